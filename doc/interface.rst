@@ -1,0 +1,559 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``warp_engine``
+and of its partition ``warp_lane``. The number formats, packet formats and the
+sample computation that these ports carry are defined in the specification
+(Specification, sections Lane stream, Number formats and Sample computation).
+Times are in core_clk cycles unless stated.
+
+Ports of warp_engine
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - function
+   * - ``core_clk``
+     - in
+     - 1
+     -
+     - north, west end
+     - core clock, 1.0 GHz
+   * - ``core_rst_n``
+     - in
+     - 1
+     - async
+     - north, west end
+     - core domain reset, active low
+   * - ``lane_rclk_k`` (k = 0 to 7)
+     - in
+     - 1
+     -
+     - south, under ``u_lane`` k
+     - recovered clock of lane k, 400 MHz
+   * - ``lane_rst_n_k``
+     - in
+     - 1
+     - async
+     - south, under ``u_lane`` k
+     - lane k reset, active low
+   * - ``lane_data_k``
+     - in
+     - 20
+     - lane_rclk_k
+     - south, under ``u_lane`` k
+     - received bits, bit 0 earliest, captured on the falling edge
+   * - ``pose_valid``
+     - in
+     - 1
+     - core_clk
+     - north
+     - pose beat valid
+   * - ``pose_data``
+     - in
+     - 96
+     - core_clk
+     - north
+     - pose beat
+   * - ``pose_ready``
+     - out
+     - 1
+     - core_clk
+     - north
+     - pose beat accepted when high with ``pose_valid``
+   * - ``sample_valid``
+     - out
+     - 1
+     - core_clk
+     - east
+     - output group valid
+   * - ``sample_data``
+     - out
+     - 64
+     - core_clk
+     - east
+     - eight samples, sample i (x = 8g + i) in bits 8i+7 to 8i
+   * - ``sample_eye``
+     - out
+     - 1
+     - core_clk
+     - east
+     - eye of the group (0 left, 1 right)
+   * - ``sample_sol``
+     - out
+     - 1
+     - core_clk
+     - east
+     - first group of an output row (g = 0)
+   * - ``sample_sof``
+     - out
+     - 1
+     - core_clk
+     - east
+     - first group of a field (g = 0, y = 0)
+   * - ``sample_ready``
+     - in
+     - 1
+     - core_clk
+     - east
+     - group taken when high with ``sample_valid``
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - north
+     - register ring clock, 100 MHz
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - async
+     - north
+     - ring domain reset, active low
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ring_clk
+     - north
+     - ring input
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ring_clk
+     - north
+     - ring output
+   * - ``scan_clk``
+     - in
+     - 1
+     -
+     - west
+     - scan shift clock, 100 MHz
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     - west
+     - 1 in the shift mode, 0 in the functional mode
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - west
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan_clk
+     - west
+     - chain c enters at ``scan_in[c]`` and leaves at ``scan_out[c]``
+
+Timing budgets at the ports
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget
+   * - ``lane_data_k``
+     - changes 0.2 ns to 1.0 ns after the rising edge of ``lane_rclk_k`` at the pins
+   * - ``pose_valid``, ``pose_data``
+     - 500 ps input delay
+   * - ``pose_ready``
+     - 500 ps output delay
+   * - ``sample_valid``, ``sample_data``, ``sample_eye``, ``sample_sol``, ``sample_sof``
+     - 450 ps output delay
+   * - ``sample_ready``
+     - 450 ps input delay
+   * - ``ring_in_data``, ``ring_in_frame``
+     - 4.0 ns input delay
+   * - ``ring_out_data``, ``ring_out_frame``
+     - 4.0 ns output delay
+
+Ports of warp_lane
+------------------
+
+The partition's ports are grouped by prefix. All ports are on the north edge
+unless the table says otherwise. The partition ports that carry a clock domain
+other than core_clk are marked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - function
+   * - ``lane_rclk``, ``lane_rst_n``, ``lane_data``
+     - in
+     - 1, 1, 20
+     - lane_rclk
+     - south edge, from the lane PHY
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1, 1
+     -
+     - core clock and raw core reset
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1, 1
+     -
+     - ring clock and raw ring reset
+   * - ``scan_clk``, ``scan_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - in, out
+     - 1 each
+     - scan_clk
+     - one chain through the partition
+   * - ``dsk_wptr_gray``
+     - out
+     - 6
+     - lane_rclk
+     - Gray copy of the elastic-buffer write pointer
+   * - ``dsk_pop``
+     - in
+     - 1
+     - core_clk
+     - pop the head of the deskew buffer
+   * - ``dsk_word``
+     - out
+     - 19
+     - core_clk
+     - word popped in the previous cycle
+   * - ``dsk_flush``
+     - out
+     - 1
+     - core_clk
+     - high while the lane path is being cleared
+   * - ``dsk_flush_req``
+     - in
+     - 1
+     - core_clk
+     - request to clear the lane path
+   * - ``dsk_lock``
+     - out
+     - 1
+     - core_clk
+     - aligner locked, synchronized
+   * - ``fld_load``, ``fld_eye``, ``fld_coef``
+     - in
+     - 1, 1, 140
+     - core_clk
+     - load one eye's field coefficients
+   * - ``grp_valid``, ``grp_eye``, ``grp_x``, ``grp_y``, ``grp_mv``
+     - in
+     - 1, 1, 8, 11, 32
+     - core_clk
+     - group announcement
+   * - ``grp_row_base``, ``grp_word_base``, ``grp_lost``, ``grp_last``
+     - in
+     - 11, 7, 4, 1
+     - core_clk
+     - window read of the announced group
+   * - ``grp_lane_id``
+     - in
+     - 3
+     - static
+     - partition index strap
+   * - ``win_data``
+     - in
+     - 1024
+     - core_clk
+     - window bus
+   * - ``smp_valid``, ``smp_data``
+     - out
+     - 1, 8
+     - core_clk
+     - output sample
+   * - ``ring_in_data``, ``ring_in_frame``
+     - in
+     - 8, 1
+     - ring_clk
+     - west edge, ring input
+   * - ``ring_out_data``, ``ring_out_frame``
+     - out
+     - 8, 1
+     - ring_clk
+     - east edge, ring output
+
+Pose port
+---------
+
+A coefficient set is two beats. Bit 95 is the beat number. Bits 94 to 90 are
+the tag, and both beats of a set carry the same tag. A beat 1 is taken only
+directly after a beat 0 with the same tag. Any other beat is discarded and
+counted in ``pose_drops``. Reserved bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - beat 0
+     - beat 1
+   * - 95
+     - 0
+     - 1
+   * - 94
+     - eye
+     - eye
+   * - 93 to 91
+     - field index f (0 to 5)
+     - field index f
+   * - 90
+     - frame parity q
+     - frame parity q
+   * - 89 to 88
+     - reserved
+     - reserved
+   * - 87 to 64
+     - ``a0``
+     - reserved
+   * - 63 to 44
+     - ``a1``
+     - ``b1``
+   * - 43 to 24
+     - ``a2``
+     - ``b2``
+   * - 23 to 0
+     - ``b0``
+     - bits 11 to 0: ``t``, bits 23 to 12 reserved
+
+The pose buffer holds a current and a next set for each eye. ``pose_ready`` is
+low while the next set of the eye named by the beat on ``pose_data`` is full,
+while the core domain is in reset, and for the setup time of 8 cycles after a
+set's beat 1 is taken. ``pose_ready`` never depends combinationally on
+``pose_valid`` in the same cycle, except through the eye bit of ``pose_data``.
+
+Output port
+-----------
+
+A group is eight samples of one output row of one eye. ``sample_valid`` stays
+high with its data until ``sample_ready`` is seen high. The groups of one eye
+leave in raster order: x ascending within a row, rows ascending, fields in
+their order. The order between the two eyes is free. Samples are never
+dropped: a stalled output stops the scheduler, and the strip loses whole rows
+instead (see Output stalls).
+
+Register ring
+-------------
+
+The ring is a chain of nodes: the top's node (node 0), then ``u_lane0`` to
+``u_lane7`` (nodes 1 to 8). Each node delays the ring by one ring_clk cycle.
+A frame is a run of bytes with ``ring_in_frame`` high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - byte
+     - content
+   * - 0
+     - bit 7: done, set by the node that executes the frame. Bit 6: 1 read, 0 write. Bits 5 to 0: node
+   * - 1
+     - register address
+   * - 2 and on
+     - data, least significant byte first
+
+A write takes effect on the byte that completes the register's width, so a
+register wider than a byte changes once, with all its bytes. Bytes beyond the
+width are passed on unchanged. A read replaces bytes 2 and on, up to the
+register's width, with the register's value captured at byte 1. A frame whose
+node matches no node, or whose address is not in the node's map, leaves the
+ring with done clear. A frame shorter than its register's width writes nothing.
+
+Top node (node 0)
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - width
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``id``
+     - 16
+     - RO
+     - 0x5741
+     - block identifier
+   * - 0x01
+     - ``link_status``
+     - 16
+     - RO
+     - 0
+     - bit 0 aligned, bits 15 to 8 lanes locked
+   * - 0x02
+     - ``realign_count``
+     - 16
+     - RO
+     - 0
+     - alignments lost or restarted, saturating
+   * - 0x03
+     - ``header_errors``
+     - 16
+     - RO
+     - 0
+     - header columns with a bad check byte, type or field, saturating
+   * - 0x04
+     - ``lost_rows``
+     - 16
+     - RO
+     - 0
+     - rows marked lost, saturating
+   * - 0x05
+     - ``dropped_packets``
+     - 16
+     - RO
+     - 0
+     - row packets dropped for lack of a free slot, saturating
+   * - 0x06
+     - ``warp_status``
+     - 16
+     - RO
+     - 0
+     - sticky flags, bits 4 to 0 for eye 0 and bits 12 to 8 for eye 1 (see Supported warp)
+   * - 0x07
+     - ``pose_drops``
+     - 16
+     - RO
+     - 0
+     - pose beats and sets discarded, saturating
+   * - 0x08
+     - ``mv_status``
+     - 8
+     - RO
+     - 0
+     - bit 0 set 0 valid, bit 1 set 1 valid, bit 2 a motion-vector packet had a code error
+   * - 0x10
+     - ``core_config``
+     - 16
+     - RW
+     - 0x000A
+     - bits 5 to 0 skew window in words (1 to 31), bits 15 to 6 reserved
+
+Lane node (nodes 1 to 8)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - width
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ``lane_info``
+     - 8
+     - RO
+     - strap
+     - bits 2 to 0 lane index, bits 6 to 4 H_TAPS
+   * - 0x01
+     - ``lane_status``
+     - 8
+     - RO
+     - 0
+     - bit 0 locked, bits 5 to 1 comma offset
+   * - 0x02
+     - ``code_errors``
+     - 16
+     - RO
+     - 0
+     - symbols with a code error, saturating
+   * - 0x03
+     - ``disparity_errors``
+     - 16
+     - RO
+     - 0
+     - symbols with a running-disparity error, saturating
+   * - 0x04
+     - ``overflows``
+     - 8
+     - RO
+     - 0
+     - words lost at a full elastic buffer, saturating
+   * - 0x10
+     - ``lane_config``
+     - 16
+     - RW
+     - 0x0440
+     - bit 0 invert the received bits, bits 7 to 4 comma hits to lock (1 to 15),
+       bits 11 to 8 consecutive errored words to lose lock (1 to 15)
+
+The status registers are copies that each domain refreshes by a handshake about
+every 40 ring_clk cycles, so a read returns a value at most 0.5 us old. A
+status write is ignored. The top's counters are cleared by a core reset and
+the lane counters by a lane reset.
+
+Reset of one domain
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - ``core_rst_n``
+     - Clears every core_clk unit at both levels: deskew buffers, deskew
+       control, parser, strip marks, pose buffer, scheduler and output
+       buffer. ``sample_valid`` and ``pose_ready`` are low from the first
+       core_clk edge of the reset until it ends. The elastic buffers are
+       cleared from both sides. Every configuration register returns to its
+       default, and each working copy is loaded with the default before its
+       domain accepts data again. Status counters of the top clear.
+   * - ``lane_rst_n_k``
+     - Clears lane k's capture, aligner, decoders and counters, and through
+       the elastic-buffer handshake lane k's pointers, synchronizers, deskew
+       buffer and deskew control's count. The lane writes nothing into its
+       elastic buffer until the core side has acknowledged the release and
+       its configuration is loaded. Deskew control realigns every lane, and
+       the packet in progress is lost.
+   * - ``ring_rst_n``
+     - Clears the ring protocol at every node and ends any frame in
+       progress. Master copies of the configuration registers are kept.
+       Status copies read 0 until refreshed.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - Strip write and window read on one plane in one cycle
+     - The read is granted. The write waits. The scheduler leaves a cycle
+       free on the writer's plane whenever the writer's queue holds 6 or more
+       columns, so a write waits at most 16 cycles.
+   * - Strip write and window read on different planes
+     - Both are granted in that cycle.
+   * - Row packet for a slot that still holds a needed row
+     - The packet is dropped whole, the row is marked lost, and
+       ``dropped_packets`` and ``lost_rows`` count it.
+   * - Pose set for a field in progress
+     - It is stored as the eye's next set. When the scheduler starts the
+       eye's next field it discards a next set whose tag is not that field's,
+       counts it in ``pose_drops``, and waits for a set with the right tag.
+   * - Motion-vector packet during the last rows of a frame
+     - It writes the set named by its own frame parity. A field reads only the
+       set of its own frame parity, so the other set's rows are unaffected.
+       A packet for the set in use by a field being output changes the vectors
+       from the next tile that is read, and is outside the supported use.
+   * - Two ring writes to one register
+     - They take effect in ring order. Each working copy ends with the last
+       value.
+   * - Register write while the register's domain is in reset
+     - The master copy takes the value. The working copy is loaded from the
+       master copy when the domain leaves reset, before it accepts data.
+   * - Pose beat while the core domain is in reset
+     - Not taken (``pose_ready`` is low).
+   * - Ring frame while the ring domain is in reset
+     - Lost. Bytes entering a node in reset leave as zeros with frame low.
