@@ -256,7 +256,8 @@ and the output sample is
 
     out = clamp(floor((sum over j of wh_j Vj + 2048) / 4096), 0, 255)
 
-A sample any of whose four tap rows r_i is lost (see Strip) is 0.
+A sample is 0 when a window row that one of its taps takes is lost (see
+Strip). For a supported group these are exactly its tap rows r_i.
 
 Supported warp
 --------------
@@ -283,7 +284,7 @@ each sets a sticky flag of the eye in ``warp_status``.
      - below 15/16 the output falls behind the input by more than the strip holds (585 / b2 cycles per source row against 645 at the engine's capacity)
    * - 2
      - ``offset``
-     - floor(Vlo) at y = 0 is at least -8
+     - floor(Vlo / 2^18), the exact row of Vlo, is at least -8
      - while the output's rows are clamped to row 0, no slot is released; 8 rows at 585 cycles fill at most 12 slots at 645
    * - 3
      - ``window``
@@ -332,7 +333,9 @@ A row packet for plane P, field (f, q), row r, is handled at its header:
    are lost (their packets never arrived).
 
 The row is committed when the column after its payload is a good header and no
-word of the packet had its error bit: wr becomes r + 1. A row that is not
+word of the packet had its error bit: wr becomes r + 1. The commit takes effect
+only once the packet's last column has been written to its bank, so a row is
+never read before it is whole. A row that is not
 committed is lost, and wr becomes r + 1 too. A lost row counts in
 ``lost_rows``.
 
@@ -349,12 +352,14 @@ its coefficients and the extreme mvy of its vector set:
 
 - Vlo is V at y = 0, x = 0 or 2047 (whichever gives the smaller b1 x), with the smallest mvy.
 - Vhi is V at y = 2047, x = 0 or 2047 (whichever gives the larger b1 x), with the largest mvy.
-- The needed rows are clamp(floor(vlo) - 1, 0, 2047) to clamp(floor(vhi) + 2, 0, 2047), with vlo and vhi the rounded rows of Vlo and Vhi.
+- The needed rows are clamp(floor(vlo) - 1, 0, 2044) to clamp(floor(vhi) + 2, 0, 2047), with vlo and vhi the rounded rows of Vlo and Vhi. The lower bound stops at 2044 because no window starts below that row.
 
 At the start of output row y the scheduler raises rel of the field's plane to
-clamp(floor(v) - 1, 0, 2047), v being the rounded row of V at y, at the x of
+clamp(floor(v) - 1, 0, 2044), v being the rounded row of V at y, at the x of
 Vlo and with the smallest mvy, when that is higher. No later output row of a
-supported field needs a lower row. When the field's last group has been read,
+supported field needs a lower row. A release is made only after every read of
+the released rows has been granted, so a freed slot is never written before
+its last read. When the field's last group has been read,
 the plane is released whole and marked done.
 
 Field sequence
@@ -412,7 +417,7 @@ Decoding
 
 Two decoders decode the first and the second symbol of each word, the second
 with the disparity that the first leaves. A symbol that is not in the code
-table is a code error. A valid symbol of the wrong disparity is a disparity
+table is a code error, and decodes as data byte 0, which no check relies on. A valid symbol of the wrong disparity is a disparity
 error, and the running disparity then follows the symbol received.
 
 Elastic buffer
