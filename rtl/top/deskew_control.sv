@@ -1,0 +1,241 @@
+module deskew_control (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [7:0][5:0]  lane_wptr_gray,
+  output logic [7:0]       lane_pop,
+  input  logic [7:0][18:0] lane_word,
+  input  logic [7:0]       lane_flush,
+  output logic [7:0]       lane_flush_req,
+  input  logic [7:0]       lane_lock,
+  input  logic [5:0]       skew_window,
+  output logic             col_valid,
+  output logic [127:0]     col_data,
+  output logic [15:0]      col_k,
+  output logic             col_err,
+  output logic             col_first,
+  output logic             aligned,
+  output logic             realign_pulse
+);
+
+  localparam logic [7:0] K28_3 = 8'h7C;
+
+  logic [7:0][5:0]  wptr_sync;
+  logic [7:0][5:0]  wptr_bin;
+  logic [5:0]       written_delay [8][4];
+  logic [5:0]       written       [8];
+  logic [5:0]       popped        [8];
+  logic [5:0]       waiting       [8];
+  logic [2:0]       hold_timer    [8];
+  logic [7:0]       hold;
+  logic [7:0]       available;
+  logic [7:0]       header_now;
+  logic [7:0]       stopped;
+  logic [7:0]       stopped_next;
+  logic [7:0]       over_window;
+  logic [7:0]       buffer_full;
+  logic [7:0]       hunt_pop;
+  logic [7:0]       hunt_pop_next;
+  logic [7:0]       hunt_seen;
+  logic [7:0]       word_seen;
+  logic [7:0]       pop_next;
+  logic [7:0]       lock_q;
+  logic [7:0]       lock_prev;
+  logic [7:0]       flush_seen;
+  logic [18:0]      held_word     [8];
+  logic [7:0]       held_header;
+  logic             flush_wait;
+  logic             column_pop;
+  logic             column_seen;
+  logic             column_held;
+  logic             hunting;
+  logic             fault;
+  logic             misaligned;
+  logic             lose;
+  logic             restart;
+  logic             align;
+  logic             aligned_next;
+  logic             column_error;
+
+  // per-lane count path
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    cdc_sync #(.WIDTH(6)) u_wptr_sync (
+      .clk (clk),
+      .d   (lane_wptr_gray[lane]),
+      .q   (wptr_sync[lane])
+    );
+
+    for (genvar bit_index = 0; bit_index < 6; bit_index++) begin : g_bin
+      assign wptr_bin[lane][bit_index] = ^wptr_sync[lane][5:bit_index];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        hold_timer[lane] <= '0;
+      end else if (lane_flush[lane]) begin
+        hold_timer[lane] <= 3'd4;
+      end else if (hold_timer[lane] != 3'd0) begin
+        hold_timer[lane] <= hold_timer[lane] - 3'd1;
+      end
+    end
+
+    assign hold[lane] = hold_timer[lane] != 3'd0;
+
+    // the count lags the synchronizer by four cycles so that every counted
+    // word has already passed the elastic buffer into the deskew buffer
+    always_ff @(posedge clk) begin
+      if (!rst_n || hold[lane]) begin
+        written_delay[lane][0] <= '0;
+        written_delay[lane][1] <= '0;
+        written_delay[lane][2] <= '0;
+        written_delay[lane][3] <= '0;
+      end else begin
+        written_delay[lane][0] <= wptr_bin[lane];
+        written_delay[lane][1] <= written_delay[lane][0];
+        written_delay[lane][2] <= written_delay[lane][1];
+        written_delay[lane][3] <= written_delay[lane][2];
+      end
+    end
+
+    assign written[lane]    = written_delay[lane][3];
+    assign waiting[lane]    = written[lane] - popped[lane];
+    assign available[lane]  = (written[lane] != popped[lane]) && !hold[lane];
+    assign header_now[lane] = hunt_seen[lane] && lane_word[lane][8] && (lane_word[lane][7:0] == K28_3);
+  end
+
+  // alignment state
+  assign hunting    = !aligned && !flush_wait;
+  assign fault      = !flush_wait && ((|(lock_prev & ~lock_q)) || (|buffer_full));
+  assign misaligned = column_held && (|held_header) && !(&held_header);
+  assign lose       = aligned && ((|hold) || misaligned);
+  assign restart    = hunting && (|(stopped & over_window));
+  assign align      = hunting && !restart && (&stopped) && !(|hold);
+
+  always_comb begin
+    if (fault) begin
+      aligned_next = 1'b0;
+    end else if (aligned) begin
+      aligned_next = !lose;
+    end else begin
+      aligned_next = align;
+    end
+  end
+
+  // hunting pops each lane every other cycle so that a header word is seen
+  // before the word behind it is popped
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (fault || flush_wait || aligned || align || restart || hold[lane]) begin
+        stopped_next[lane] = 1'b0;
+      end else begin
+        stopped_next[lane] = stopped[lane] || header_now[lane];
+      end
+      hunt_pop_next[lane] = hunting && !align && !fault && !lane_pop[lane] && !stopped_next[lane] && available[lane];
+    end
+  end
+
+  assign pop_next = (aligned && (&available)) ? 8'hFF : hunt_pop_next;
+
+  // pop side
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (!rst_n || hold[lane]) begin
+        popped[lane] <= '0;
+      end else begin
+        popped[lane] <= popped[lane] + {5'd0, pop_next[lane]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_pop    <= '0;
+      hunt_pop    <= '0;
+      hunt_seen   <= '0;
+      word_seen   <= '0;
+      column_pop  <= 1'b0;
+      column_seen <= 1'b0;
+      column_held <= 1'b0;
+      stopped     <= '0;
+      over_window <= '0;
+      buffer_full <= '0;
+    end else begin
+      lane_pop    <= pop_next;
+      hunt_pop    <= hunt_pop_next;
+      hunt_seen   <= hunt_pop;
+      word_seen   <= lane_pop;
+      column_pop  <= aligned && (&available);
+      column_seen <= column_pop;
+      column_held <= column_seen;
+      stopped     <= stopped_next;
+      for (int lane = 0; lane < 8; lane++) begin
+        over_window[lane] <= waiting[lane] > skew_window;
+        buffer_full[lane] <= waiting[lane][5];
+      end
+    end
+  end
+
+  // popped words
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (word_seen[lane]) begin
+        held_word[lane]   <= lane_word[lane];
+        held_header[lane] <= lane_word[lane][8] && (lane_word[lane][7:0] == K28_3);
+      end
+    end
+  end
+
+  // link faults
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lock_q     <= '0;
+      lock_prev  <= '0;
+      flush_wait <= 1'b0;
+      flush_seen <= '0;
+    end else begin
+      lock_q    <= lane_lock;
+      lock_prev <= lock_q;
+      if (fault) begin
+        flush_wait <= 1'b1;
+        flush_seen <= '0;
+      end else if (flush_wait) begin
+        flush_wait <= !(&flush_seen);
+        flush_seen <= flush_seen | lane_flush;
+      end
+    end
+  end
+
+  // column out
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      aligned        <= 1'b0;
+      col_valid      <= 1'b0;
+      col_first      <= 1'b0;
+      realign_pulse  <= 1'b0;
+      lane_flush_req <= '0;
+    end else begin
+      aligned        <= aligned_next;
+      col_valid      <= align || (aligned && column_held && !lose);
+      col_first      <= align;
+      realign_pulse  <= fault || lose;
+      lane_flush_req <= {8{fault}};
+    end
+  end
+
+  always_comb begin
+    column_error = 1'b0;
+    for (int lane = 0; lane < 8; lane++) begin
+      column_error = column_error || held_word[lane][18];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    col_err <= column_error;
+    for (int lane = 0; lane < 8; lane++) begin
+      col_data[16*lane +: 8]     <= held_word[lane][7:0];
+      col_data[16*lane + 8 +: 8] <= held_word[lane][16:9];
+      col_k[2*lane]              <= held_word[lane][8];
+      col_k[2*lane + 1]          <= held_word[lane][17];
+    end
+  end
+
+endmodule

@@ -1,0 +1,564 @@
+module strip_writer (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             pkt_start,
+  input  logic [1:0]       pkt_type,
+  input  logic             pkt_eye,
+  input  logic [1:0]       pkt_color,
+  input  logic [2:0]       pkt_field,
+  input  logic             pkt_parity,
+  input  logic [10:0]      pkt_row,
+  input  logic             pay_valid,
+  input  logic [6:0]       pay_index,
+  input  logic [127:0]     pay_data,
+  input  logic             pkt_end,
+  input  logic             pkt_good,
+  input  logic             hdr_good,
+  input  logic             header_error_pulse,
+  output logic             wr_req,
+  output logic [2:0]       wr_plane,
+  output logic [2:0]       wr_bank,
+  output logic [7:0]       wr_addr,
+  output logic [127:0]     wr_data,
+  input  logic             wr_grant,
+  output logic             wr_urgent,
+  input  logic [1:0]       need_valid,
+  input  logic [1:0][3:0]  need_tag,
+  input  logic [1:0][10:0] need_lo,
+  input  logic [1:0][10:0] need_hi,
+  output logic [5:0][3:0]  mark_tag,
+  output logic [5:0][11:0] mark_rel,
+  output logic [5:0][11:0] mark_wr,
+  output logic [5:0][15:0] mark_lost,
+  output logic [5:0]       mark_done,
+  input  logic             rel_update,
+  input  logic [2:0]       rel_plane,
+  input  logic [11:0]      rel_value,
+  input  logic             field_done,
+  input  logic [2:0]       done_plane,
+  output logic             lost_row_pulse,
+  output logic             dropped_pulse
+);
+
+  localparam logic [11:0] FIELD_END = 12'd2048;
+  localparam logic [1:0]  TYPE_ROW  = 2'd1;
+
+  function automatic logic [2:0] plane_of(input logic eye, input logic [2:0] field);
+    logic [2:0] color;
+    case (field)
+      3'd1, 3'd4: color = 3'd1;
+      3'd2, 3'd5: color = 3'd2;
+      default:    color = 3'd0;
+    endcase
+    return eye ? color + 3'd3 : color;
+  endfunction
+
+  function automatic logic [3:0] next_field(input logic [3:0] tag);
+    return (tag[3:1] < 3'd5) ? {tag[3:1] + 3'd1, tag[0]} : {3'd0, !tag[0]};
+  endfunction
+
+  function automatic logic [4:0] run_length(input logic signed [13:0] difference);
+    if (difference <= 14'sd0) begin
+      return 5'd0;
+    end else if (difference >= 14'sd16) begin
+      return 5'd16;
+    end else begin
+      return difference[4:0];
+    end
+  endfunction
+
+  function automatic logic [15:0] slot_range(input logic [3:0] first, input logic [4:0] length);
+    logic [15:0] run;
+    run = length[4] ? 16'hFFFF : (16'd1 << length[3:0]) - 16'd1;
+    return (run << first) | (run >> (5'd16 - {1'b0, first}));
+  endfunction
+
+  function automatic logic [13:0] wide(input logic [11:0] value);
+    return {2'b00, value};
+  endfunction
+
+  // plane marks
+  logic [3:0]  plane_tag    [6];
+  logic        plane_tagged [6];
+  logic [11:0] plane_rel    [6];
+  logic [11:0] plane_wr     [6];
+  logic [15:0] plane_lost   [6];
+  logic        plane_done   [6];
+  logic [10:0] plane_lo     [6];
+  logic [10:0] plane_hi     [6];
+  logic [3:0]  next_tag     [6];
+  logic [10:0] next_lo      [6];
+  logic [10:0] next_hi      [6];
+  logic        next_known   [6];
+  logic [11:0] rel_target   [6];
+  logic        done_request [6];
+  logic [5:0]  busy;
+
+  // eye input fields
+  logic [1:0]  eye_known;
+  logic [3:0]  eye_tag [2];
+
+  // packet in progress
+  logic        cur_active;
+  logic        cur_undecided;
+  logic        cur_damaged;
+  logic [2:0]  cur_plane;
+  logic [10:0] cur_row;
+
+  // header pipeline
+  logic        row_start;
+  logic [3:0]  start_tag;
+  logic [2:0]  start_plane;
+  logic        new_field;
+  logic        commit_now;
+  logic        commit_good;
+  logic        commit_apply;
+
+  logic        s1_valid;
+  logic [2:0]  s1_plane;
+  logic [3:0]  s1_tag;
+  logic [10:0] s1_row;
+  logic        s1_eof;
+  logic [2:0]  s1_eof_plane;
+  logic [3:0]  s1_eof_tag;
+
+  logic        rule_valid;
+  logic [2:0]  rule_plane;
+  logic [3:0]  rule_tag;
+  logic [11:0] rule_row;
+  logic        rule_take;
+  logic        rule_refused;
+  logic [10:0] rule_next_lo;
+  logic [10:0] rule_next_hi;
+  logic [10:0] rule_lo;
+  logic [10:0] rule_hi;
+  logic [11:0] rule_wr;
+  logic [11:0] rule_rel;
+
+  logic        s2_valid;
+  logic [2:0]  s2_plane;
+  logic        s2_take;
+  logic        s2_change;
+  logic        s2_accept;
+  logic        s2_drop_counted;
+  logic [3:0]  s2_tag;
+  logic [10:0] s2_lo;
+  logic [10:0] s2_hi;
+  logic [11:0] s2_wr;
+  logic [3:0]  s2_first;
+  logic [4:0]  s2_length;
+  logic [15:0] s2_mask;
+  logic [11:0] s2_lost_count;
+
+  // write queue
+  logic [127:0] queue_data  [8];
+  logic [2:0]   queue_plane [8];
+  logic [3:0]   queue_row   [8];
+  logic [6:0]   queue_word  [8];
+  logic [3:0]   queue_head;
+  logic [3:0]   queue_tail;
+  logic [3:0]   queue_open;
+  logic [3:0]   head_next;
+  logic [3:0]   tail_next;
+  logic [3:0]   count_next;
+  logic [3:0]   queue_count;
+  logic         queue_full;
+  logic         enqueue;
+  logic         granted;
+  logic         rewind;
+
+  logic [3:0]   hold_count;
+  logic [2:0]   hold_plane;
+  logic [11:0]  hold_row;
+  logic [15:0]  lost_pending;
+
+  // stage 0: commit and new-field check
+  assign row_start    = pkt_start && (pkt_type == TYPE_ROW);
+  assign start_tag    = {pkt_field, pkt_parity};
+  assign start_plane  = pkt_eye ? {1'b0, pkt_color} + 3'd3 : {1'b0, pkt_color};
+  assign new_field    = row_start && eye_known[pkt_eye] && (start_tag == next_field(eye_tag[pkt_eye]));
+  assign commit_now   = pkt_end && cur_active;
+  assign commit_good  = pkt_good && !cur_damaged;
+  assign commit_apply = commit_now && !plane_done[cur_plane];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eye_known <= '0;
+    end else if (row_start && (!eye_known[pkt_eye] || new_field)) begin
+      eye_known[pkt_eye] <= 1'b1;
+      eye_tag[pkt_eye]   <= start_tag;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s1_eof   <= 1'b0;
+    end else begin
+      s1_valid <= row_start;
+      s1_eof   <= new_field;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_plane     <= start_plane;
+    s1_tag       <= start_tag;
+    s1_row       <= pkt_row;
+    s1_eof_tag   <= eye_tag[pkt_eye];
+    s1_eof_plane <= plane_of(pkt_eye, eye_tag[pkt_eye][3:1]);
+  end
+
+  // stage 1: plane state of the previous field and of the packet
+  logic        eof_valid;
+  logic        eof_apply;
+  logic [2:0]  eof_apply_plane;
+  logic [11:0] eof_apply_last;
+  logic [3:0]  eof_first;
+  logic [4:0]  eof_length;
+  logic [2:0]  eof_plane;
+  logic [11:0] eof_last;
+  logic [11:0] eof_wr;
+  logic [11:0] eof_rel;
+  logic [11:0] eof_lost_count;
+  logic [15:0] eof_mask;
+  logic [13:0] eof_window_end;
+  logic        tag_match;
+  logic        take;
+
+  assign tag_match = plane_tagged[s1_plane] && (plane_tag[s1_plane] == s1_tag);
+  assign take      = !tag_match && plane_done[s1_plane] && next_known[s1_plane] && (next_tag[s1_plane] == s1_tag);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eof_valid  <= 1'b0;
+      rule_valid <= 1'b0;
+    end else begin
+      eof_valid  <= s1_eof && plane_tagged[s1_eof_plane] && (plane_tag[s1_eof_plane] == s1_eof_tag)
+                    && !plane_done[s1_eof_plane];
+      rule_valid <= s1_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    eof_plane    <= s1_eof_plane;
+    eof_last     <= {1'b0, plane_hi[s1_eof_plane]} + 12'd1;
+    eof_wr       <= plane_wr[s1_eof_plane];
+    eof_rel      <= plane_rel[s1_eof_plane];
+    rule_plane   <= s1_plane;
+    rule_tag     <= s1_tag;
+    rule_row     <= {1'b0, s1_row};
+    rule_take    <= take;
+    rule_refused <= !tag_match && !take;
+    rule_next_lo <= next_lo[s1_plane];
+    rule_next_hi <= next_hi[s1_plane];
+    rule_lo      <= take ? next_lo[s1_plane] : plane_lo[s1_plane];
+    rule_hi      <= take ? next_hi[s1_plane] : plane_hi[s1_plane];
+    rule_wr      <= take ? {1'b0, next_lo[s1_plane]} : plane_wr[s1_plane];
+    rule_rel     <= take ? {1'b0, next_lo[s1_plane]} : plane_rel[s1_plane];
+  end
+
+  // stage 2: end of the previous field
+  assign eof_window_end = (wide(eof_last) < wide(eof_rel) + 14'd16) ? wide(eof_last) : wide(eof_rel) + 14'd16;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      eof_apply <= 1'b0;
+    end else begin
+      eof_apply <= eof_valid && (eof_wr < eof_last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    eof_apply_plane <= eof_plane;
+    eof_apply_last  <= eof_last;
+    eof_lost_count  <= eof_last - eof_wr;
+    eof_first       <= eof_wr[3:0];
+    eof_length      <= run_length(eof_window_end - wide(eof_wr));
+  end
+
+  assign eof_mask = slot_range(eof_first, eof_length);
+
+  // stage 2: row rules
+  logic        outside;
+  logic        no_slot;
+  logic [13:0] slot_end;
+  logic [13:0] drop_end;
+
+  always_comb begin
+    outside  = (rule_row < {1'b0, rule_lo}) || (rule_row > {1'b0, rule_hi}) || (rule_row < rule_wr);
+    slot_end = wide(rule_rel) + 14'd16;
+    no_slot  = wide(rule_row) >= slot_end;
+    drop_end = (wide(rule_row) + 14'd1 < slot_end) ? wide(rule_row) + 14'd1 : slot_end;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_valid <= 1'b0;
+    end else begin
+      s2_valid <= rule_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s2_plane        <= rule_plane;
+    s2_tag          <= rule_tag;
+    s2_lo           <= rule_next_lo;
+    s2_hi           <= rule_next_hi;
+    s2_take         <= rule_take;
+    s2_change       <= rule_take || (!rule_refused && !outside);
+    s2_accept       <= !rule_refused && !outside && !no_slot;
+    s2_drop_counted <= rule_refused || (!outside && no_slot);
+    s2_first        <= rule_wr[3:0];
+    if (rule_refused || outside) begin
+      s2_wr         <= rule_wr;
+      s2_length     <= '0;
+      s2_lost_count <= '0;
+    end else if (no_slot) begin
+      s2_wr         <= rule_row + 12'd1;
+      s2_length     <= run_length(drop_end - wide(rule_wr));
+      s2_lost_count <= rule_row + 12'd1 - rule_wr;
+    end else begin
+      s2_wr         <= rule_row;
+      s2_length     <= run_length(wide(rule_row) - wide(rule_wr));
+      s2_lost_count <= rule_row - rule_wr;
+    end
+  end
+
+  assign s2_mask = slot_range(s2_first, s2_length);
+
+  // plane state
+  for (genvar plane = 0; plane < 6; plane++) begin : g_plane
+    localparam logic EYE = (plane >= 3);
+
+    logic [11:0] raised_wr;
+    logic [13:0] enter_start;
+    logic [13:0] enter_end;
+    logic        raise_ready;
+    logic [11:0] raise_rel;
+    logic [11:0] raise_wr;
+    logic [3:0]  raise_first;
+    logic [4:0]  raise_length;
+    logic [15:0] raise_mask;
+
+    assign busy[plane] = (commit_now && (cur_plane == plane))
+                         || (s1_eof && (s1_eof_plane == plane))
+                         || (s1_valid && (s1_plane == plane))
+                         || (eof_valid && (eof_plane == plane))
+                         || (eof_apply && (eof_apply_plane == plane))
+                         || (rule_valid && (rule_plane == plane))
+                         || (s2_valid && (s2_plane == plane));
+
+    // rows that move into the slot window when rel rises
+    assign raised_wr   = (rel_target[plane] > plane_wr[plane]) ? rel_target[plane] : plane_wr[plane];
+    assign enter_end   = (wide(rel_target[plane]) + 14'd16 < wide(plane_wr[plane]))
+                         ? wide(rel_target[plane]) + 14'd16 : wide(plane_wr[plane]);
+    assign enter_start = (wide(plane_rel[plane]) + 14'd16 > wide(rel_target[plane]))
+                         ? wide(plane_rel[plane]) + 14'd16 : wide(rel_target[plane]);
+
+    // a rise of rel is prepared in one idle cycle and applied in the next,
+    // and is dropped if the plane is touched in between
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        raise_ready <= 1'b0;
+      end else begin
+        raise_ready <= !busy[plane] && !done_request[plane] && !raise_ready && (rel_target[plane] > plane_rel[plane]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      raise_rel    <= rel_target[plane];
+      raise_wr     <= raised_wr;
+      raise_first  <= enter_start[3:0];
+      raise_length <= run_length(enter_end - enter_start);
+    end
+
+    assign raise_mask = slot_range(raise_first, raise_length);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        next_known[plane] <= 1'b0;
+      end else if (need_valid[EYE] && (plane_of(EYE, need_tag[EYE][3:1]) == plane)) begin
+        next_known[plane] <= 1'b1;
+        next_tag[plane]   <= need_tag[EYE];
+        next_lo[plane]    <= need_lo[EYE];
+        next_hi[plane]    <= need_hi[EYE];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        done_request[plane] <= 1'b0;
+      end else if (field_done && (done_plane == plane)) begin
+        done_request[plane] <= 1'b1;
+      end else if (!busy[plane]) begin
+        done_request[plane] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        plane_tag[plane]    <= '0;
+        plane_tagged[plane] <= 1'b0;
+        plane_rel[plane]    <= FIELD_END;
+        plane_wr[plane]     <= FIELD_END;
+        plane_lost[plane]   <= '0;
+        plane_done[plane]   <= 1'b1;
+        plane_lo[plane]     <= '0;
+        plane_hi[plane]     <= '0;
+        rel_target[plane]   <= FIELD_END;
+      end else begin
+        if (rel_update && (rel_plane == plane) && !plane_done[plane] && (rel_value > rel_target[plane])) begin
+          rel_target[plane] <= rel_value;
+        end
+
+        if (s2_valid && (s2_plane == plane)) begin
+          if (s2_take) begin
+            plane_tag[plane]    <= s2_tag;
+            plane_tagged[plane] <= 1'b1;
+            plane_lo[plane]   <= s2_lo;
+            plane_hi[plane]   <= s2_hi;
+            plane_rel[plane]  <= {1'b0, s2_lo};
+            rel_target[plane] <= {1'b0, s2_lo};
+            plane_done[plane] <= 1'b0;
+            plane_wr[plane]   <= s2_wr;
+            plane_lost[plane] <= s2_mask;
+          end else if (s2_change) begin
+            plane_wr[plane]   <= s2_wr;
+            plane_lost[plane] <= plane_lost[plane] | s2_mask;
+          end
+        end else if (eof_apply && (eof_apply_plane == plane)) begin
+          plane_wr[plane]   <= eof_apply_last;
+          plane_lost[plane] <= plane_lost[plane] | eof_mask;
+        end else if (commit_apply && (cur_plane == plane)) begin
+          plane_wr[plane]                  <= {1'b0, cur_row} + 12'd1;
+          plane_lost[plane][cur_row[3:0]]  <= !commit_good;
+        end else if (!busy[plane] && done_request[plane]) begin
+          plane_done[plane] <= 1'b1;
+          plane_rel[plane]  <= FIELD_END;
+          plane_wr[plane]   <= FIELD_END;
+        end else if (!busy[plane] && raise_ready) begin
+          plane_rel[plane]  <= raise_rel;
+          plane_wr[plane]   <= raise_wr;
+          plane_lost[plane] <= plane_lost[plane] | raise_mask;
+        end
+      end
+    end
+
+    assign mark_tag[plane]  = plane_tag[plane];
+    assign mark_rel[plane]  = plane_rel[plane];
+    assign mark_wr[plane]   = ((hold_count != 4'd0) && (hold_plane == plane)) ? hold_row : plane_wr[plane];
+    assign mark_lost[plane] = plane_lost[plane];
+    assign mark_done[plane] = plane_done[plane];
+  end
+
+  // packet in progress
+  assign rewind     = s2_valid && !s2_accept;
+  assign queue_full = queue_count == 4'd8;
+  assign enqueue    = pay_valid && cur_active && !rewind && !queue_full;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cur_active    <= 1'b0;
+      cur_undecided <= 1'b0;
+      cur_damaged   <= 1'b0;
+    end else if (row_start) begin
+      cur_active    <= 1'b1;
+      cur_undecided <= 1'b1;
+      cur_damaged   <= 1'b0;
+    end else if (pkt_start || pkt_end || rewind) begin
+      cur_active    <= 1'b0;
+      cur_undecided <= 1'b0;
+    end else begin
+      if (s2_valid) begin
+        cur_undecided <= 1'b0;
+      end
+      if (pay_valid && cur_active && queue_full) begin
+        cur_damaged <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_start) begin
+      cur_plane <= start_plane;
+      cur_row   <= pkt_row;
+    end
+  end
+
+  // write queue
+  assign wr_req   = queue_head != queue_open;
+  assign wr_plane = queue_plane[queue_head[2:0]];
+  assign wr_bank  = {queue_row[queue_head[2:0]][1:0], queue_word[queue_head[2:0]][0]};
+  assign wr_addr  = {queue_row[queue_head[2:0]][3:2], queue_word[queue_head[2:0]][6:1]};
+  assign wr_data  = queue_data[queue_head[2:0]];
+
+  assign granted    = wr_req && wr_grant;
+  assign head_next  = queue_head + {3'd0, granted};
+  assign tail_next  = rewind ? queue_open : queue_tail + {3'd0, enqueue};
+  assign count_next = tail_next - head_next;
+
+  always_ff @(posedge clk) begin
+    if (enqueue) begin
+      queue_data[queue_tail[2:0]]  <= pay_data;
+      queue_plane[queue_tail[2:0]] <= cur_plane;
+      queue_row[queue_tail[2:0]]   <= cur_row[3:0];
+      queue_word[queue_tail[2:0]]  <= pay_index;
+    end
+  end
+
+  // entries of a packet still waiting for its header decision sit behind
+  // queue_open and are discarded by moving the tail back if it is dropped
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head  <= '0;
+      queue_tail  <= '0;
+      queue_open  <= '0;
+      queue_count <= '0;
+      wr_urgent   <= 1'b0;
+    end else begin
+      queue_head  <= head_next;
+      queue_tail  <= tail_next;
+      queue_count <= count_next;
+      if (!(cur_undecided && !s2_valid) && !row_start) begin
+        queue_open <= tail_next;
+      end
+      wr_urgent <= count_next >= 4'd6;
+    end
+  end
+
+  // a good row is published only after its last column has left the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hold_count <= '0;
+    end else if (commit_apply && commit_good) begin
+      hold_count <= count_next;
+      hold_plane <= cur_plane;
+      hold_row   <= {1'b0, cur_row};
+    end else if (s2_valid && s2_take && (s2_plane == hold_plane)) begin
+      hold_count <= '0;
+    end else if (granted && (hold_count != 4'd0)) begin
+      hold_count <= hold_count - 4'd1;
+    end
+  end
+
+  // lost and dropped counts
+  logic [12:0] lost_added;
+  logic [16:0] lost_sum;
+
+  assign lost_added = {12'd0, commit_apply && !commit_good} + (eof_apply ? {1'b0, eof_lost_count} : 13'd0)
+                      + (s2_valid ? {1'b0, s2_lost_count} : 13'd0);
+  assign lost_sum   = {1'b0, lost_pending} - {16'd0, lost_pending != 16'd0} + {4'd0, lost_added};
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_pending   <= '0;
+      lost_row_pulse <= 1'b0;
+      dropped_pulse  <= 1'b0;
+    end else begin
+      lost_pending   <= lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+      lost_row_pulse <= lost_pending != 16'd0;
+      dropped_pulse  <= s2_valid && s2_drop_counted;
+    end
+  end
+
+endmodule
