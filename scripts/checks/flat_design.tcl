@@ -1,0 +1,121 @@
+proc check_fail {name reason} {
+  puts "CHECK FAIL $name: $reason"
+  exit 1
+}
+
+proc input_file {name variable} {
+  if {![info exists ::env($variable)] || $::env($variable) eq ""} {
+    check_fail $name "$variable is not set"
+  }
+  set path $::env($variable)
+  if {![file readable $path]} {
+    check_fail $name "$variable names $path, which cannot be read"
+  }
+  return $path
+}
+
+proc setting {variable default} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return $::env($variable)
+  }
+  return $default
+}
+
+# Both levels' netlists, linked at the top, with each level's parasitics and
+# the top's constraints of one mode, at one corner.
+proc read_flat_design {name} {
+  set corner [setting CHECK_CORNER SS]
+  if {$corner ni {SS TT FF}} {
+    check_fail $name "CHECK_CORNER is $corner, expected SS, TT or FF"
+  }
+  set top_netlist [input_file $name CHECK_TOP_NETLIST]
+  set lane_netlist [input_file $name CHECK_LANE_NETLIST]
+  set top_spef [input_file $name CHECK_TOP_SPEF]
+  set lane_spef [input_file $name CHECK_LANE_SPEF]
+  set sdc [input_file $name CHECK_SDC]
+  set top [setting CHECK_TOP warp_engine]
+  set lane [setting CHECK_LANE warp_lane]
+  set lane_count [setting CHECK_LANE_COUNT 8]
+
+  # kit libraries of the corner, all three flavours, and the banks; the kit's
+  # Liberty gives some timing groups on output pins, which OpenSTA warns of
+  suppress_msg 1212
+  set folder [setting CHECK_LIB_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
+  foreach vt {R L SL} {
+    foreach file [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                    OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+                    SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+      set path $folder/asap7sc7p5t_$file
+      if {![file readable $path]} { check_fail $name "missing Liberty $path" }
+      read_liberty $path
+    }
+  }
+  foreach macro {fakeram_256x128 fakeram7_256x32} {
+    set path $folder/$macro.lib
+    if {![file readable $path]} { check_fail $name "missing Liberty $path" }
+    read_liberty $path
+  }
+
+  read_verilog $top_netlist
+  read_verilog $lane_netlist
+  link_design $top
+
+  set instances [get_cells -filter "ref_name == $lane"]
+  if {[llength $instances] != $lane_count} {
+    check_fail $name "found [llength $instances] instances of $lane in $top, expected $lane_count"
+  }
+  foreach instance $instances {
+    if {![get_property $instance is_hierarchical]} {
+      check_fail $name "[get_full_name $instance] is not linked to the netlist of $lane"
+    }
+  }
+
+  read_spef $top_spef
+  foreach instance $instances {
+    read_spef -path [get_full_name $instance] $lane_spef
+  }
+
+  # the SDC reads its port budgets against the built tree
+  set ::clock_tree_built 1
+  read_sdc $sdc
+  foreach clock [all_clocks] {
+    if {![get_property $clock is_virtual]} { set_propagated_clock $clock }
+  }
+
+  puts "design $top with [llength $instances] x $lane, corner $corner, mode [setting CHECK_MODE func]"
+  return $instances
+}
+
+# Drivers of loaded nets that the parasitics left out, and drivers whose
+# parasitics stop short of some load. OpenSTA gives them only in its report, so
+# the report is read back from a file.
+proc missing_parasitics {name} {
+  set folder [setting CHECK_BUILD build/checks]
+  file mkdir $folder
+  set report $folder/annotation_[pid].txt
+  report_parasitic_annotation -report_unannotated > $report
+  set channel [open $report]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  file delete $report
+
+  set unannotated {}
+  set partial {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^Found \d+ unannotated} $line]} { set section unannotated; continue }
+    if {[regexp {^Found \d+ partially} $line]} { set section partial; continue }
+    set driver [string trim $line]
+    if {$driver eq "" || $section eq ""} continue
+    set pin [get_pins -quiet $driver]
+    if {$pin eq ""} { set pin [get_ports -quiet $driver] }
+    if {$pin eq ""} { check_fail $name "cannot find driver $driver of the annotation report" }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} continue
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
+    if {[llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} continue
+    lappend $section $driver
+  }
+  if {$section eq ""} { check_fail $name "cannot read the parasitic annotation report" }
+  return [list $unannotated $partial]
+}
