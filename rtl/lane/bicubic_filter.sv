@@ -1,0 +1,207 @@
+module bicubic_filter
+  import warp_pkg::*;
+#(
+  parameter int H_TAPS = 4
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+  input  logic                          scan_en,
+  input  logic                          capture,
+  input  logic [3:0][H_TAPS-1:0][7:0]   taps,
+  input  logic [5:0]                    vertical_phase,
+  input  logic [5:0]                    horizontal_phase,
+  input  logic                          lost,
+  output logic [7:0]                    sample
+);
+
+  localparam logic [PHASES-1:0][VERTICAL_TAPS-1:0][WEIGHT_WIDTH-1:0] VERTICAL_WEIGHTS = vertical_table();
+  localparam logic [PHASES-1:0][MAX_TAPS-1:0][WEIGHT_WIDTH-1:0] HORIZONTAL_WEIGHTS = horizontal_table(H_TAPS);
+  localparam int FIRST_HALF = H_TAPS / 2;
+
+  // tap register, loaded only on capture so that it holds across a split group
+  logic tap_clock;
+
+  clock_gate u_tap_clock_gate (
+    .clk     (clk),
+    .enable  (capture | ~rst_n),
+    .scan_en (scan_en),
+    .gclk    (tap_clock)
+  );
+
+  logic [7:0]                      tap_sample [4][H_TAPS];
+  logic signed [WEIGHT_WIDTH-1:0]  vertical_weight [4];
+  logic [5:0]                      horizontal_phase_2;
+  logic                            lost_2;
+
+  always_ff @(posedge tap_clock) begin
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < H_TAPS; column++) begin
+        if (!rst_n)
+          tap_sample[row][column] <= '0;
+        else
+          tap_sample[row][column] <= taps[row][column];
+      end
+
+      if (!rst_n)
+        vertical_weight[row] <= '0;
+      else
+        vertical_weight[row] <= VERTICAL_WEIGHTS[vertical_phase][row];
+    end
+
+    if (!rst_n) begin
+      horizontal_phase_2 <= '0;
+      lost_2 <= 1'b0;
+    end else begin
+      horizontal_phase_2 <= horizontal_phase;
+      lost_2 <= lost;
+    end
+  end
+
+  // vertical products
+  logic signed [VERTICAL_SUM_WIDTH-1:0]  vertical_product [4][H_TAPS];
+  logic [5:0]                            horizontal_phase_3;
+  logic                                  lost_3;
+
+  always_ff @(posedge clk) begin
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < H_TAPS; column++) begin
+        if (!rst_n)
+          vertical_product[row][column] <= '0;
+        else
+          vertical_product[row][column] <= vertical_weight[row] * signed'({1'b0, tap_sample[row][column]});
+      end
+    end
+
+    if (!rst_n) begin
+      horizontal_phase_3 <= '0;
+      lost_3 <= 1'b0;
+    end else begin
+      horizontal_phase_3 <= horizontal_phase_2;
+      lost_3 <= lost_2;
+    end
+  end
+
+  // vertical pairs
+  logic signed [VERTICAL_SUM_WIDTH-1:0]  vertical_pair [2][H_TAPS];
+  logic [5:0]                            horizontal_phase_4;
+  logic                                  lost_4;
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < H_TAPS; column++) begin
+      if (!rst_n) begin
+        vertical_pair[0][column] <= '0;
+        vertical_pair[1][column] <= '0;
+      end else begin
+        vertical_pair[0][column] <= vertical_product[0][column] + vertical_product[1][column];
+        vertical_pair[1][column] <= vertical_product[2][column] + vertical_product[3][column];
+      end
+    end
+
+    if (!rst_n) begin
+      horizontal_phase_4 <= '0;
+      lost_4 <= 1'b0;
+    end else begin
+      horizontal_phase_4 <= horizontal_phase_3;
+      lost_4 <= lost_3;
+    end
+  end
+
+  // column values, rounded to 4 fraction bits
+  logic signed [VERTICAL_SUM_WIDTH-1:0]  vertical_sum [H_TAPS];
+  logic signed [COLUMN_WIDTH-1:0]        column_value [H_TAPS];
+  logic signed [WEIGHT_WIDTH-1:0]        column_weight [H_TAPS];
+  logic                                  lost_5;
+
+  always_comb begin
+    for (int column = 0; column < H_TAPS; column++)
+      vertical_sum[column] = vertical_pair[0][column] + vertical_pair[1][column] + VERTICAL_SUM_WIDTH'(8);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < H_TAPS; column++) begin
+      if (!rst_n) begin
+        column_value[column] <= '0;
+        column_weight[column] <= '0;
+      end else begin
+        column_value[column] <= vertical_sum[column][VERTICAL_SUM_WIDTH-1:4];
+        column_weight[column] <= HORIZONTAL_WEIGHTS[horizontal_phase_4][column];
+      end
+    end
+
+    if (!rst_n)
+      lost_5 <= 1'b0;
+    else
+      lost_5 <= lost_4;
+  end
+
+  // horizontal products
+  logic signed [HORIZONTAL_SUM_WIDTH-1:0]  horizontal_product [H_TAPS];
+  logic                                    lost_6;
+
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < H_TAPS; column++) begin
+      if (!rst_n)
+        horizontal_product[column] <= '0;
+      else
+        horizontal_product[column] <= column_weight[column] * column_value[column];
+    end
+
+    if (!rst_n)
+      lost_6 <= 1'b0;
+    else
+      lost_6 <= lost_5;
+  end
+
+  // horizontal halves
+  logic signed [HORIZONTAL_SUM_WIDTH-1:0]  half_next [2];
+  logic signed [HORIZONTAL_SUM_WIDTH-1:0]  horizontal_half [2];
+  logic                                    lost_7;
+
+  always_comb begin
+    half_next[0] = '0;
+    half_next[1] = '0;
+    for (int column = 0; column < H_TAPS; column++) begin
+      if (column < FIRST_HALF)
+        half_next[0] = half_next[0] + horizontal_product[column];
+      else
+        half_next[1] = half_next[1] + horizontal_product[column];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      horizontal_half[0] <= '0;
+      horizontal_half[1] <= '0;
+      lost_7 <= 1'b0;
+    end else begin
+      horizontal_half[0] <= half_next[0];
+      horizontal_half[1] <= half_next[1];
+      lost_7 <= lost_6;
+    end
+  end
+
+  // horizontal sum, rounded to an integer
+  logic signed [HORIZONTAL_SUM_WIDTH-13:0] scaled;
+  logic                                    lost_8;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      scaled <= '0;
+      lost_8 <= 1'b0;
+    end else begin
+      scaled <= (HORIZONTAL_SUM_WIDTH-12)'((horizontal_half[0] + horizontal_half[1] + HORIZONTAL_SUM_WIDTH'(2048)) >>> 12);
+      lost_8 <= lost_7;
+    end
+  end
+
+  // clamp to 0..255, and 0 for a lost row
+  always_comb begin
+    if (lost_8 || scaled < 0)
+      sample = 8'd0;
+    else if (scaled > 255)
+      sample = 8'd255;
+    else
+      sample = scaled[7:0];
+  end
+
+endmodule

@@ -1,0 +1,131 @@
+module output_collector (
+  input  logic            clk,
+  input  logic            rst_n,
+  input  logic            scan_en,
+
+  input  logic [7:0]      smp_valid,
+  input  logic [7:0][7:0] smp_data,
+
+  input  logic            meta_push,
+  input  logic            meta_eye,
+  input  logic            meta_sol,
+  input  logic            meta_sof,
+  output logic            credit_return,
+
+  output logic            sample_valid,
+  output logic [63:0]     sample_data,
+  output logic            sample_eye,
+  output logic            sample_sol,
+  output logic            sample_sof,
+  input  logic            sample_ready
+);
+
+  localparam int ENTRIES = 16;
+
+  // collection registers across the band
+  logic        near_valid;
+  logic [63:0] near_data;
+  logic        far_valid;
+  logic [63:0] far_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      near_valid <= 1'b0;
+      far_valid <= 1'b0;
+    end else begin
+      near_valid <= &smp_valid;
+      far_valid <= near_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    near_data <= smp_data;
+    far_data <= near_data;
+  end
+
+  // group metadata, written when the group's last read is issued
+  logic [4:0] meta_pointer;
+  logic [2:0] meta_entry [ENTRIES];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_pointer <= '0;
+    end else if (meta_push) begin
+      meta_pointer <= meta_pointer + 5'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (meta_push) begin
+      meta_entry[meta_pointer[3:0]] <= {meta_eye, meta_sol, meta_sof};
+    end
+  end
+
+  // output buffer
+  logic [4:0]  write_pointer;
+  logic [4:0]  read_pointer;
+  logic        stored;
+  logic        port_free;
+  logic        port_load;
+  logic [63:0] buffer_entry [ENTRIES];
+  logic [2:0]  head_meta;
+
+  assign stored = write_pointer != read_pointer;
+  assign port_free = !sample_valid || sample_ready;
+  assign port_load = port_free && (stored || far_valid);
+  assign head_meta = meta_entry[read_pointer[3:0]];
+
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic        entry_clk;
+    logic [63:0] entry_data;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (far_valid && write_pointer[3:0] == 4'(i)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= far_data;
+    end
+
+    assign buffer_entry[i] = entry_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_pointer <= '0;
+      read_pointer <= '0;
+    end else begin
+      if (far_valid) begin
+        write_pointer <= write_pointer + 5'd1;
+      end
+      if (port_load) begin
+        read_pointer <= read_pointer + 5'd1;
+      end
+    end
+  end
+
+  // port register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sample_valid <= 1'b0;
+      sample_data <= '0;
+      sample_eye <= 1'b0;
+      sample_sol <= 1'b0;
+      sample_sof <= 1'b0;
+      credit_return <= 1'b0;
+    end else begin
+      credit_return <= sample_valid && sample_ready;
+      if (port_free) begin
+        sample_valid <= port_load;
+      end
+      if (port_load) begin
+        sample_data <= stored ? buffer_entry[read_pointer[3:0]] : far_data;
+        {sample_eye, sample_sol, sample_sof} <= head_meta;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1010 @@
+module window_scheduler #(
+  parameter int H_TAPS = 4
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              set_arrive,
+  input  logic              set_eye,
+  input  logic [1:0]        next_valid,
+  input  logic [1:0][3:0]   next_tag,
+  input  logic [1:0][139:0] next_coef,
+  input  logic [1:0][139:0] cur_coef,
+  output logic [1:0]        set_take,
+  output logic [1:0]        set_discard,
+
+  input  logic [1:0][15:0]  mvy_min,
+  input  logic [1:0][15:0]  mvy_max,
+  output logic              mv_rd_en,
+  output logic              mv_rd_parity,
+  output logic [6:0]        mv_rd_tile,
+  input  logic [31:0]       mv_rd_data,
+
+  output logic [1:0]        need_valid,
+  output logic [1:0][3:0]   need_tag,
+  output logic [1:0][10:0]  need_lo,
+  output logic [1:0][10:0]  need_hi,
+  input  logic [5:0][3:0]   mark_tag,
+  input  logic [5:0][11:0]  mark_rel,
+  input  logic [5:0][11:0]  mark_wr,
+  input  logic [5:0][15:0]  mark_lost,
+  input  logic [5:0]        mark_done,
+  output logic              rel_update,
+  output logic [2:0]        rel_plane,
+  output logic [11:0]       rel_value,
+  output logic              field_done,
+  output logic [2:0]        done_plane,
+  input  logic              wr_urgent,
+  input  logic [2:0]        wr_plane,
+
+  output logic              fld_load,
+  output logic              fld_eye,
+  output logic [139:0]      fld_coef,
+  output logic              grp_valid,
+  output logic              grp_eye,
+  output logic [7:0]        grp_x,
+  output logic [10:0]       grp_y,
+  output logic [31:0]       grp_mv,
+  output logic [10:0]       grp_row_base,
+  output logic [6:0]        grp_word_base,
+  output logic [3:0]        grp_lost,
+  output logic              grp_last,
+
+  output logic              rd_req,
+  output logic [2:0]        rd_plane,
+  output logic [10:0]       rd_row_base,
+  output logic [6:0]        rd_word_base,
+
+  output logic              meta_push,
+  output logic              meta_eye,
+  output logic              meta_sol,
+  output logic              meta_sof,
+  input  logic              credit_return,
+
+  output logic [15:0]       warp_status
+);
+
+  localparam int DEPTH = 4;
+  localparam int CREDITS = 16;
+  localparam logic signed [16:0] FIRST_TAP = 17'(1 - H_TAPS / 2);
+  localparam logic signed [16:0] LAST_TAP = 17'(H_TAPS / 2);
+  localparam logic signed [34:0] SPAN_LIMIT = 35'(7 * 262144);
+  localparam logic signed [33:0] OFFSET_LIMIT = -34'(8 * 262144);
+  localparam logic signed [19:0] SCALE_LOW = 20'(15 * 16384);
+  localparam logic signed [19:0] SCALE_HIGH = 20'(17 * 16384);
+
+  function automatic logic [10:0] clamp_index(input logic signed [16:0] value, input logic [10:0] upper);
+    logic signed [16:0] limit;
+    limit = $signed({6'd0, upper});
+    if (value < 0) begin
+      clamp_index = '0;
+    end else if (value > limit) begin
+      clamp_index = upper;
+    end else begin
+      clamp_index = value[10:0];
+    end
+  endfunction
+
+  function automatic logic rows_resolved(input logic [11:0] row_top, input logic [11:0] written,
+                                         input logic written_past, input logic beyond);
+    rows_resolved = (row_top < written) || written_past || beyond;
+  endfunction
+
+  // a row outside the slots or the needed range counts as lost, so that an
+  // unsupported field still reaches its end
+  function automatic logic [3:0] rows_lost(input logic [10:0] row, input logic [11:0] released,
+                                           input logic [15:0] lost, input logic [3:0] over);
+    logic signed [12:0] offset;
+    offset = $signed({2'b00, row}) - $signed({1'b0, released});
+    for (int i = 0; i < 4; i++) begin
+      rows_lost[i] = offset < -13'(i) || offset >= 13'(16 - i) || over[i] || lost[4'(row[3:0] + 4'(i))];
+    end
+  endfunction
+
+  function automatic logic [3:0] rows_over(input logic [10:0] row, input logic [10:0] last_needed);
+    for (int i = 0; i < 4; i++) begin
+      rows_over[i] = {1'b0, row} + 12'(i) > {1'b0, last_needed};
+    end
+  endfunction
+
+  function automatic logic [3:0] next_field(input logic [3:0] tag);
+    if (tag[3:1] == 3'd5) begin
+      next_field = {3'd0, ~tag[0]};
+    end else begin
+      next_field = {tag[3:1] + 3'd1, tag[0]};
+    end
+  endfunction
+
+  function automatic logic [2:0] tag_field(input logic [3:0] tag);
+    tag_field = tag[3:1];
+  endfunction
+
+  function automatic logic tag_parity(input logic [3:0] tag);
+    tag_parity = tag[0];
+  endfunction
+
+  function automatic logic [3:0] row_block(input logic [10:0] row);
+    row_block = row[10:7];
+  endfunction
+
+  function automatic logic [2:0] field_plane(input logic eye, input logic [2:0] field);
+    logic [1:0] color;
+    color = (field >= 3'd3) ? 2'(field - 3'd3) : field[1:0];
+    field_plane = eye ? 3'd3 + {1'b0, color} : {1'b0, color};
+  endfunction
+
+  // setup of an arriving set
+  logic                setup_busy;
+  logic [2:0]          setup_step;
+  logic                setup_eye;
+  logic                setup_parity;
+  logic [10:0]         setup_x;
+  logic [10:0]         setup_y;
+  logic signed [15:0]  setup_mvy;
+  logic signed [33:0]  setup_v_sum;
+  logic signed [15:0]  setup_v_int;
+  logic signed [33:0]  low_sum;
+  logic signed [15:0]  low_int;
+  logic signed [33:0]  top_sum;
+  logic signed [15:0]  high_int;
+  logic [139:0]        setup_coef;
+  logic                arrive_b1_negative;
+  logic                arrive_parity;
+  logic signed [19:0]  setup_b2;
+  logic signed [34:0]  setup_span;
+  logic [17:0]         span_low;
+
+  logic signed [33:0]  unused_setup_u_sum;
+  logic signed [15:0]  unused_setup_u_int;
+  logic [5:0]          unused_setup_u_phase;
+  logic [5:0]          unused_setup_v_phase;
+
+  assign setup_coef = next_coef[setup_eye];
+  assign arrive_b1_negative = set_eye ? next_coef[1][107] : next_coef[0][107];
+  assign arrive_parity = set_eye ? next_tag[1][0] : next_tag[0][0];
+  assign setup_b2 = setup_coef[127:108];
+
+  coord_unit u_setup_coord (
+    .clk     (clk),
+    .coef    (setup_coef),
+    .x       (setup_x),
+    .y       (setup_y),
+    .mvx     (16'sd0),
+    .mvy     (setup_mvy),
+    .u_sum   (unused_setup_u_sum),
+    .v_sum   (setup_v_sum),
+    .u_int   (unused_setup_u_int),
+    .v_int   (setup_v_int),
+    .u_phase (unused_setup_u_phase),
+    .v_phase (unused_setup_v_phase)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      setup_busy <= 1'b0;
+      setup_step <= '0;
+      setup_eye <= 1'b0;
+      setup_parity <= 1'b0;
+      setup_x <= '0;
+      setup_y <= '0;
+      setup_mvy <= '0;
+    end else if (set_arrive) begin
+      setup_busy <= 1'b1;
+      setup_step <= 3'd1;
+      setup_eye <= set_eye;
+      setup_parity <= arrive_parity;
+      setup_x <= arrive_b1_negative ? 11'd2047 : 11'd0;
+      setup_y <= '0;
+      setup_mvy <= mvy_min[arrive_parity];
+    end else if (setup_busy) begin
+      setup_step <= setup_step + 3'd1;
+      if (setup_step == 3'd1) begin
+        setup_x <= setup_coef[107] ? 11'd0 : 11'd2047;
+        setup_mvy <= mvy_max[setup_parity];
+      end
+      if (setup_step == 3'd2) begin
+        setup_y <= 11'd2047;
+      end
+      if (setup_step == 3'd7) begin
+        setup_busy <= 1'b0;
+        setup_step <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (setup_step == 3'd2) begin
+      low_sum <= setup_v_sum;
+      low_int <= setup_v_int;
+    end
+    if (setup_step == 3'd3) begin
+      top_sum <= setup_v_sum;
+    end
+    if (setup_step == 3'd4) begin
+      high_int <= setup_v_int;
+      span_low <= {1'b0, top_sum[16:0]} - {1'b0, low_sum[16:0]};
+    end
+    if (setup_step == 3'd5) begin
+      setup_span <= {18'($signed(top_sum[33:17])) - 18'($signed(low_sum[33:17])) - 18'(span_low[17]), span_low[16:0]};
+    end
+  end
+
+  // field state per eye
+  logic [1:0]          active;
+  logic [1:0]          started;
+  logic [1:0]          issue_done;
+  logic [1:0][2:0]     done_wait;
+  logic [1:0][3:0]     cur_tag;
+  logic [1:0][3:0]     expect_tag;
+  logic [1:0][2:0]     cur_plane;
+  logic [1:0][10:0]    cur_need_lo;
+  logic [1:0][10:0]    cur_need_hi;
+  logic [1:0][11:0]    cur_rel;
+  logic [1:0][33:0]    row_v;
+  logic [1:0]          next_ready;
+  logic [1:0][10:0]    next_need_lo;
+  logic [1:0][10:0]    next_need_hi;
+  logic [1:0][33:0]    next_v_low;
+
+  logic [1:0]          want_start;
+  logic                start_any;
+  logic                start_eye;
+  logic                start_accept;
+  logic [1:0]          next_accepted;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      want_start[e] = !active[e] && next_valid[e] && next_ready[e];
+      next_accepted[e] = (!started[e] || next_tag[e] == expect_tag[e]) && tag_field(next_tag[e]) <= 3'd5;
+    end
+    start_any = |want_start;
+    start_eye = !want_start[0];
+    start_accept = next_accepted[start_eye];
+    set_take = '0;
+    set_discard = '0;
+    set_take[start_eye] = start_any && start_accept;
+    set_discard[start_eye] = start_any && !start_accept;
+  end
+
+  // tile vector fetch
+  logic [1:0][10:0]    fetch_y;
+  logic [1:0][2:0]     fetch_column;
+  logic [1:0]          fetch_done;
+  logic [31:0]         tile_vector [4];
+  logic [1:0]          tile_head;
+  logic [1:0][1:0]     tile_count;
+  logic                mv_rd_eye;
+  logic                mv_pipe_valid;
+  logic                mv_pipe_eye;
+  logic [1:0]          fetch_want;
+  logic                fetch_eye;
+  logic [1:0][2:0]     tile_pending;
+  logic [1:0]          tile_slot;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      tile_pending[e] = 3'(tile_count[e]) + 3'((mv_rd_en && mv_rd_eye == 1'(e)) ? 1 : 0)
+                                           + 3'((mv_pipe_valid && mv_pipe_eye == 1'(e)) ? 1 : 0);
+      fetch_want[e] = active[e] && !fetch_done[e] && tile_pending[e] < 3'd2;
+    end
+    fetch_eye = !fetch_want[0];
+    tile_slot = {mv_pipe_eye, tile_head[mv_pipe_eye] ^ (tile_count[mv_pipe_eye] == 2'd1)};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mv_rd_en <= 1'b0;
+      mv_rd_eye <= 1'b0;
+      mv_rd_parity <= 1'b0;
+      mv_rd_tile <= '0;
+      mv_pipe_valid <= 1'b0;
+      mv_pipe_eye <= 1'b0;
+    end else begin
+      mv_rd_en <= |fetch_want;
+      mv_rd_eye <= fetch_eye;
+      mv_rd_parity <= tag_parity(cur_tag[fetch_eye]);
+      mv_rd_tile <= {row_block(fetch_y[fetch_eye]), fetch_column[fetch_eye]};
+      mv_pipe_valid <= mv_rd_en;
+      mv_pipe_eye <= mv_rd_eye;
+    end
+  end
+
+  // group evaluation
+  logic [1:0][10:0]    eval_y;
+  logic [1:0][7:0]     eval_g;
+  logic [1:0]          eval_done;
+  logic                eval_last_eye;
+  logic [1:0]          eval_want;
+  logic                eval_fire;
+  logic                eval_eye;
+  logic [1:0][2:0]     eval_pending;
+  logic [1:0][2:0]     queue_count;
+
+  logic                s1_valid;
+  logic                s1_eye;
+  logic [7:0]          s1_g;
+  logic [10:0]         s1_y;
+  logic [31:0]         s1_mv;
+  logic                s2_valid;
+  logic                s2_eye;
+  logic [31:0]         s2_mv;
+  logic                s3_valid;
+  logic                s3_eye;
+  logic [31:0]         s3_mv;
+  logic signed [15:0]  s3_u_first;
+  logic signed [15:0]  s3_u_last;
+  logic signed [15:0]  s3_v_first;
+  logic signed [15:0]  s3_v_last;
+  logic                s4_valid;
+  logic                s4_eye;
+  logic [31:0]         s4_mv;
+  logic [6:0]          s4_column_word;
+  logic [10:0]         s4_column_max;
+  logic [10:0]         s4_row_first;
+  logic [10:0]         s4_row_last;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      eval_pending[e] = queue_count[e]
+                      + 3'((s1_valid && s1_eye == 1'(e)) ? 1 : 0)
+                      + 3'((s2_valid && s2_eye == 1'(e)) ? 1 : 0)
+                      + 3'((s3_valid && s3_eye == 1'(e)) ? 1 : 0)
+                      + 3'((s4_valid && s4_eye == 1'(e)) ? 1 : 0);
+      eval_want[e] = active[e] && !eval_done[e] && tile_count[e] != 2'd0 && eval_pending[e] < 3'(DEPTH);
+    end
+    eval_fire = |eval_want;
+    if (&eval_want) begin
+      eval_eye = !eval_last_eye;
+    end else begin
+      eval_eye = !eval_want[0];
+    end
+  end
+
+  logic signed [33:0]  unused_lane_u_sum [2];
+  logic signed [33:0]  unused_lane_v_sum [2];
+  logic [5:0]          unused_lane_u_phase [2];
+  logic [5:0]          unused_lane_v_phase [2];
+  logic signed [15:0]  lane_u_int [2];
+  logic signed [15:0]  lane_v_int [2];
+  logic [139:0]        eval_coef;
+
+
+  coord_unit u_first_coord (
+    .clk     (clk),
+    .coef    (eval_coef),
+    .x       ({s1_g, 3'd0}),
+    .y       (s1_y),
+    .mvx     (s1_mv[15:0]),
+    .mvy     (s1_mv[31:16]),
+    .u_sum   (unused_lane_u_sum[0]),
+    .v_sum   (unused_lane_v_sum[0]),
+    .u_int   (lane_u_int[0]),
+    .v_int   (lane_v_int[0]),
+    .u_phase (unused_lane_u_phase[0]),
+    .v_phase (unused_lane_v_phase[0])
+  );
+
+  coord_unit u_last_coord (
+    .clk     (clk),
+    .coef    (eval_coef),
+    .x       ({s1_g, 3'd7}),
+    .y       (s1_y),
+    .mvx     (s1_mv[15:0]),
+    .mvy     (s1_mv[31:16]),
+    .u_sum   (unused_lane_u_sum[1]),
+    .v_sum   (unused_lane_v_sum[1]),
+    .u_int   (lane_u_int[1]),
+    .v_int   (lane_v_int[1]),
+    .u_phase (unused_lane_u_phase[1]),
+    .v_phase (unused_lane_v_phase[1])
+  );
+
+  logic [10:0]         s3_column_first [2];
+  logic [10:0]         s3_column_last [2];
+
+  always_comb begin
+    s3_column_first[0] = clamp_index(17'(s3_u_first) + FIRST_TAP, 11'd2047);
+    s3_column_first[1] = clamp_index(17'(s3_u_last) + FIRST_TAP, 11'd2047);
+    s3_column_last[0] = clamp_index(17'(s3_u_first) + LAST_TAP, 11'd2047);
+    s3_column_last[1] = clamp_index(17'(s3_u_last) + LAST_TAP, 11'd2047);
+  end
+
+  logic [6:0]          s4_word;
+  logic [11:0]         s4_window_end;
+  logic                s4_window_flag;
+  logic                s4_split;
+  logic                s4_vsplit_flag;
+  logic [10:0]         s4_row_gap;
+  logic [11:0]         s4_top_first;
+  logic [11:0]         s4_top_last;
+  logic [3:0]          s4_over_first;
+  logic [3:0]          s4_over_last;
+
+  always_comb begin
+    s4_word = (s4_column_word > 7'd126) ? 7'd126 : s4_column_word;
+    s4_window_end = {1'b0, s4_word, 4'd0} + 12'd31;
+    s4_window_flag = {1'b0, s4_column_max} > s4_window_end;
+    s4_split = s4_row_first != s4_row_last;
+    s4_row_gap = (s4_row_first > s4_row_last) ? s4_row_first - s4_row_last : s4_row_last - s4_row_first;
+    s4_vsplit_flag = s4_row_gap > 11'd1;
+    s4_top_first = {1'b0, s4_row_first} + 12'd3;
+    s4_top_last = {1'b0, s4_row_last} + 12'd3;
+    s4_over_first = rows_over(s4_row_first, cur_need_hi[s4_eye]);
+    s4_over_last = rows_over(s4_row_last, cur_need_hi[s4_eye]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+      s2_valid <= 1'b0;
+      s3_valid <= 1'b0;
+      s4_valid <= 1'b0;
+      eval_last_eye <= 1'b0;
+    end else begin
+      s1_valid <= eval_fire;
+      s2_valid <= s1_valid;
+      s3_valid <= s2_valid;
+      s4_valid <= s3_valid;
+      if (eval_fire) begin
+        eval_last_eye <= eval_eye;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    s1_eye <= eval_eye;
+    s1_g <= eval_g[eval_eye];
+    s1_y <= eval_y[eval_eye];
+    s1_mv <= tile_vector[{eval_eye, tile_head[eval_eye]}];
+    eval_coef <= cur_coef[eval_eye];
+
+    s2_eye <= s1_eye;
+    s2_mv <= s1_mv;
+
+    s3_eye <= s2_eye;
+    s3_mv <= s2_mv;
+    s3_u_first <= lane_u_int[0];
+    s3_u_last <= lane_u_int[1];
+    s3_v_first <= lane_v_int[0];
+    s3_v_last <= lane_v_int[1];
+
+    s4_eye <= s3_eye;
+    s4_mv <= s3_mv;
+    s4_column_word <= (s3_column_first[0] < s3_column_first[1]) ? s3_column_first[0][10:4] : s3_column_first[1][10:4];
+    s4_column_max <= (s3_column_last[0] > s3_column_last[1]) ? s3_column_last[0] : s3_column_last[1];
+    s4_row_first <= clamp_index(17'(s3_v_first) - 17'sd1, 11'd2044);
+    s4_row_last <= clamp_index(17'(s3_v_last) - 17'sd1, 11'd2044);
+  end
+
+  // evaluated groups per eye, shifted at each issue so that the head is entry 0
+  logic [31:0]         queue_mv [2][DEPTH];
+  logic [10:0]         queue_row_first [2][DEPTH];
+  logic [10:0]         queue_row_last [2][DEPTH];
+  logic [11:0]         queue_top_first [2][DEPTH];
+  logic [11:0]         queue_top_last [2][DEPTH];
+  logic [3:0]          queue_over_first [2][DEPTH];
+  logic [3:0]          queue_over_last [2][DEPTH];
+  logic [6:0]          queue_word [2][DEPTH];
+  logic                queue_split [2][DEPTH];
+  logic                issue_fire;
+  logic                issue_eye;
+  logic [1:0]          queue_pop;
+
+  assign queue_pop[0] = issue_fire && !issue_eye;
+  assign queue_pop[1] = issue_fire && issue_eye;
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        logic [2:0] landing;
+        logic load_new;
+        logic load_above;
+        landing = queue_pop[e] ? queue_count[e] - 3'd1 : queue_count[e];
+        load_new = s4_valid && s4_eye == 1'(e) && landing == 3'(i);
+        load_above = queue_pop[e] && i < DEPTH - 1;
+        if (load_new) begin
+          queue_mv[e][i] <= s4_mv;
+          queue_row_first[e][i] <= s4_row_first;
+          queue_row_last[e][i] <= s4_row_last;
+          queue_top_first[e][i] <= s4_top_first;
+          queue_top_last[e][i] <= s4_top_last;
+          queue_over_first[e][i] <= s4_over_first;
+          queue_over_last[e][i] <= s4_over_last;
+          queue_word[e][i] <= s4_word;
+          queue_split[e][i] <= s4_split;
+        end else if (load_above) begin
+          queue_mv[e][i] <= queue_mv[e][(i + 1) % DEPTH];
+          queue_row_first[e][i] <= queue_row_first[e][(i + 1) % DEPTH];
+          queue_row_last[e][i] <= queue_row_last[e][(i + 1) % DEPTH];
+          queue_top_first[e][i] <= queue_top_first[e][(i + 1) % DEPTH];
+          queue_top_last[e][i] <= queue_top_last[e][(i + 1) % DEPTH];
+          queue_over_first[e][i] <= queue_over_first[e][(i + 1) % DEPTH];
+          queue_over_last[e][i] <= queue_over_last[e][(i + 1) % DEPTH];
+          queue_word[e][i] <= queue_word[e][(i + 1) % DEPTH];
+          queue_split[e][i] <= queue_split[e][(i + 1) % DEPTH];
+        end
+      end
+    end
+  end
+
+  // strip marks of each eye's plane, one cycle old
+  logic [1:0]          mark_ok;
+  logic [1:0][11:0]    eye_rel;
+  logic [1:0][11:0]    eye_wr;
+  logic [1:0][15:0]    eye_lost;
+  logic [1:0]          eye_past;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      mark_ok <= '0;
+      eye_rel <= '0;
+      eye_wr <= '0;
+      eye_lost <= '0;
+      eye_past <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        mark_ok[e] <= active[e] && mark_tag[cur_plane[e]] == cur_tag[e] && !mark_done[cur_plane[e]];
+        eye_rel[e] <= mark_rel[cur_plane[e]];
+        eye_wr[e] <= mark_wr[cur_plane[e]];
+        eye_lost[e] <= mark_lost[cur_plane[e]];
+        eye_past[e] <= mark_wr[cur_plane[e]] > {1'b0, cur_need_hi[e]};
+      end
+    end
+  end
+
+  // readiness and lost rows of the first two queued groups, one cycle ahead
+  logic [1:0]          head_ready;
+  logic [1:0]          second_ready;
+  logic [1:0]          popped;
+  logic [3:0]          head_lost_first [2];
+  logic [3:0]          head_lost_last [2];
+  logic [3:0]          second_lost_first [2];
+  logic [3:0]          second_lost_last [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_ready <= '0;
+      second_ready <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        head_ready[e] <= queue_count[e] >= 3'd1 && mark_ok[e]
+                       && rows_resolved(queue_top_first[e][0], eye_wr[e], eye_past[e], queue_over_first[e][0][0])
+                       && (!queue_split[e][0]
+                           || rows_resolved(queue_top_last[e][0], eye_wr[e], eye_past[e], queue_over_last[e][0][0]));
+        second_ready[e] <= queue_count[e] >= 3'd2 && mark_ok[e]
+                         && rows_resolved(queue_top_first[e][1], eye_wr[e], eye_past[e], queue_over_first[e][1][0])
+                         && (!queue_split[e][1]
+                             || rows_resolved(queue_top_last[e][1], eye_wr[e], eye_past[e], queue_over_last[e][1][0]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      head_lost_first[e] <= rows_lost(queue_row_first[e][0], eye_rel[e], eye_lost[e], queue_over_first[e][0]);
+      head_lost_last[e] <= rows_lost(queue_row_last[e][0], eye_rel[e], eye_lost[e], queue_over_last[e][0]);
+      second_lost_first[e] <= rows_lost(queue_row_first[e][1], eye_rel[e], eye_lost[e], queue_over_first[e][1]);
+      second_lost_last[e] <= rows_lost(queue_row_last[e][1], eye_rel[e], eye_lost[e], queue_over_last[e][1]);
+    end
+  end
+
+  // issue
+  logic [1:0][10:0]    issue_y;
+  logic [1:0][7:0]     issue_g;
+  logic [4:0]          credits;
+  logic                issue_last_eye;
+  logic                second_pending;
+  logic [10:0]         second_row;
+  logic [3:0]          second_lost;
+  logic [1:0]          issue_ready;
+  logic [10:0]         head_row_first [2];
+  logic [10:0]         head_row_last [2];
+  logic [6:0]          head_word [2];
+  logic                head_split [2];
+  logic [31:0]         head_mv [2];
+  logic [3:0]          issue_lost_first [2];
+  logic [3:0]          issue_lost_last [2];
+
+  // after a pop the readiness of the new head comes from the second slot.
+  // wr_urgent holds back the writer's plane from this decision on, which is
+  // the read two cycles later, because the read of the next cycle is already
+  // announced to the partitions
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      head_row_first[e] = queue_row_first[e][0];
+      head_row_last[e] = queue_row_last[e][0];
+      head_word[e] = queue_word[e][0];
+      head_split[e] = queue_split[e][0];
+      head_mv[e] = queue_mv[e][0];
+      issue_lost_first[e] = popped[e] ? second_lost_first[e] : head_lost_first[e];
+      issue_lost_last[e] = popped[e] ? second_lost_last[e] : head_lost_last[e];
+      issue_ready[e] = (popped[e] ? second_ready[e] : head_ready[e])
+                     && !(wr_urgent && wr_plane == cur_plane[e]);
+    end
+    issue_fire = |issue_ready && !second_pending && credits != 5'd0;
+    if (&issue_ready) begin
+      issue_eye = !issue_last_eye;
+    end else begin
+      issue_eye = !issue_ready[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      popped <= '0;
+    end else begin
+      popped <= queue_pop;
+    end
+  end
+
+  logic                issue_row_end;
+  logic                issue_field_end;
+
+  assign issue_row_end = issue_g[issue_eye] == 8'd255;
+  assign issue_field_end = issue_row_end && issue_y[issue_eye] == 11'd2047;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grp_valid <= 1'b0;
+      grp_eye <= 1'b0;
+      grp_x <= '0;
+      grp_y <= '0;
+      grp_mv <= '0;
+      grp_row_base <= '0;
+      grp_word_base <= '0;
+      grp_lost <= '0;
+      grp_last <= 1'b0;
+      second_pending <= 1'b0;
+      second_row <= '0;
+      second_lost <= '0;
+      issue_last_eye <= 1'b0;
+    end else if (second_pending) begin
+      grp_valid <= 1'b1;
+      grp_row_base <= second_row;
+      grp_lost <= second_lost;
+      grp_last <= 1'b1;
+      second_pending <= 1'b0;
+    end else if (issue_fire) begin
+      grp_valid <= 1'b1;
+      grp_eye <= issue_eye;
+      grp_x <= issue_g[issue_eye];
+      grp_y <= issue_y[issue_eye];
+      grp_mv <= head_mv[issue_eye];
+      grp_row_base <= head_row_first[issue_eye];
+      grp_word_base <= head_word[issue_eye];
+      grp_lost <= issue_lost_first[issue_eye];
+      grp_last <= !head_split[issue_eye];
+      second_pending <= head_split[issue_eye];
+      second_row <= head_row_last[issue_eye];
+      second_lost <= issue_lost_last[issue_eye];
+      issue_last_eye <= issue_eye;
+    end else begin
+      grp_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credits <= 5'(CREDITS);
+    end else begin
+      credits <= credits + 5'(credit_return) - 5'(issue_fire);
+    end
+  end
+
+  // window read and group metadata, one cycle after the announcement
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_req <= 1'b0;
+      rd_plane <= '0;
+      rd_row_base <= '0;
+      rd_word_base <= '0;
+      meta_push <= 1'b0;
+      meta_eye <= 1'b0;
+      meta_sol <= 1'b0;
+      meta_sof <= 1'b0;
+    end else begin
+      rd_req <= grp_valid;
+      rd_plane <= cur_plane[grp_eye];
+      rd_row_base <= grp_row_base;
+      rd_word_base <= grp_word_base;
+      meta_push <= grp_valid && grp_last;
+      meta_eye <= grp_eye;
+      meta_sol <= grp_x == 8'd0;
+      meta_sof <= grp_x == 8'd0 && grp_y == 11'd0;
+    end
+  end
+
+  // released mark
+  logic [1:0]          rel_pending;
+  logic [1:0][1:0]     rel_delay;
+  logic [1:0][11:0]    rel_candidate;
+  logic [1:0]          rel_raise;
+  logic                rel_eye;
+
+  // next row's v is added in two halves and the release candidate is
+  // registered, since a row start comes at most every 256 groups
+  logic [1:0][33:0]    row_v_next;
+  logic [1:0][17:0]    row_v_low;
+
+  // rel stops at the last window row base (2044), because the bottom groups
+  // of a field still read rows 2044 and 2045
+  for (genvar e = 0; e < 2; e++) begin : g_row_step
+    logic [33:0]        row_value;
+    logic [19:0]        row_step;
+    logic signed [33:0] rounded;
+    logic signed [16:0] row_integer;
+
+    assign row_value = row_v[e];
+    assign row_step = cur_coef[e][127:108];
+    assign rounded = $signed(row_value) + 34'sd2048;
+    assign row_integer = 17'(rounded >>> 18);
+
+    always_ff @(posedge clk) begin
+      row_v_low[e] <= {1'b0, row_value[16:0]} + {1'b0, row_step[16:0]};
+      row_v_next[e] <= {row_value[33:17] + 17'($signed(row_step[19:17])) + 17'(row_v_low[e][17]), row_v_low[e][16:0]};
+      rel_candidate[e] <= {1'b0, clamp_index(row_integer - 17'sd1, 11'd2044)};
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      rel_raise[e] = rel_pending[e] && rel_delay[e] == 2'd0 && rel_candidate[e] > cur_rel[e];
+    end
+    rel_eye = !(rel_pending[0] && rel_delay[0] == 2'd0);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_update <= 1'b0;
+      rel_plane <= '0;
+      rel_value <= '0;
+    end else begin
+      rel_update <= rel_raise[rel_eye];
+      rel_plane <= cur_plane[rel_eye];
+      rel_value <= rel_candidate[rel_eye];
+    end
+  end
+
+  // end of field
+  logic [1:0]          done_ready;
+  logic                done_eye;
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      done_ready[e] = active[e] && issue_done[e] && done_wait[e] == 3'd0;
+    end
+    done_eye = !done_ready[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      field_done <= 1'b0;
+      done_plane <= '0;
+      fld_load <= 1'b0;
+      fld_eye <= 1'b0;
+    end else begin
+      field_done <= |done_ready;
+      done_plane <= cur_plane[done_eye];
+      fld_load <= start_any && start_accept;
+      fld_eye <= start_eye;
+    end
+  end
+
+  assign fld_coef = cur_coef[fld_eye];
+
+  // per-eye state
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      active <= '0;
+      started <= '0;
+      issue_done <= '0;
+      done_wait <= '0;
+      cur_tag <= '0;
+      expect_tag <= '0;
+      cur_plane <= '0;
+      cur_need_lo <= '0;
+      cur_need_hi <= '0;
+      cur_rel <= '0;
+      row_v <= '0;
+      next_ready <= '0;
+      next_need_lo <= '0;
+      next_need_hi <= '0;
+      next_v_low <= '0;
+      fetch_y <= '0;
+      fetch_column <= '0;
+      fetch_done <= '0;
+      tile_head <= '0;
+      tile_count <= '0;
+      eval_y <= '0;
+      eval_g <= '0;
+      eval_done <= '0;
+      queue_count <= '0;
+      issue_y <= '0;
+      issue_g <= '0;
+      rel_pending <= '0;
+      rel_delay <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        logic tile_push;
+        logic tile_pop;
+        logic queue_push;
+
+        // setup result
+        if (setup_busy && setup_step == 3'd5 && setup_eye == 1'(e)) begin
+          next_ready[e] <= 1'b1;
+          next_need_lo[e] <= clamp_index(17'(low_int) - 17'sd1, 11'd2044);
+          next_need_hi[e] <= clamp_index(17'(high_int) + 17'sd2, 11'd2047);
+          next_v_low[e] <= low_sum;
+        end
+
+        // field start
+        if (set_take[e]) begin
+          active[e] <= 1'b1;
+          started[e] <= 1'b1;
+          issue_done[e] <= 1'b0;
+          cur_tag[e] <= next_tag[e];
+          expect_tag[e] <= next_field(next_tag[e]);
+          cur_plane[e] <= field_plane(1'(e), tag_field(next_tag[e]));
+          cur_need_lo[e] <= next_need_lo[e];
+          cur_need_hi[e] <= next_need_hi[e];
+          cur_rel[e] <= {1'b0, next_need_lo[e]};
+          row_v[e] <= next_v_low[e];
+          next_ready[e] <= 1'b0;
+          fetch_y[e] <= '0;
+          fetch_column[e] <= '0;
+          fetch_done[e] <= 1'b0;
+          eval_y[e] <= '0;
+          eval_g[e] <= '0;
+          eval_done[e] <= 1'b0;
+          issue_y[e] <= '0;
+          issue_g[e] <= '0;
+        end
+        if (set_discard[e]) begin
+          next_ready[e] <= 1'b0;
+        end
+
+        // tile fetch pointer
+        if (|fetch_want && fetch_eye == 1'(e)) begin
+          fetch_column[e] <= fetch_column[e] + 3'd1;
+          if (fetch_column[e] == 3'd7) begin
+            fetch_y[e] <= fetch_y[e] + 11'd1;
+            if (fetch_y[e] == 11'd2047) begin
+              fetch_done[e] <= 1'b1;
+            end
+          end
+        end
+
+        // tile vectors
+        tile_push = mv_pipe_valid && mv_pipe_eye == 1'(e);
+        tile_pop = eval_fire && eval_eye == 1'(e) && (eval_g[e] & 8'd31) == 8'd31;
+        tile_count[e] <= tile_count[e] + 2'(tile_push) - 2'(tile_pop);
+        if (tile_pop) begin
+          tile_head[e] <= !tile_head[e];
+        end
+
+        // evaluation walk
+        if (eval_fire && eval_eye == 1'(e)) begin
+          eval_g[e] <= eval_g[e] + 8'd1;
+          if (eval_g[e] == 8'd255) begin
+            eval_y[e] <= eval_y[e] + 11'd1;
+            if (eval_y[e] == 11'd2047) begin
+              eval_done[e] <= 1'b1;
+            end
+          end
+        end
+
+        // group queue
+        queue_push = s4_valid && s4_eye == 1'(e);
+        queue_count[e] <= queue_count[e] + 3'(queue_push) - 3'(queue_pop[e]);
+
+        // released mark sent after the last reads of the previous row
+        if (rel_delay[e] != 2'd0) begin
+          rel_delay[e] <= rel_delay[e] - 2'd1;
+        end
+        if (rel_pending[e] && rel_delay[e] == 2'd0 && rel_eye == 1'(e)) begin
+          rel_pending[e] <= 1'b0;
+          if (rel_raise[e]) begin
+            cur_rel[e] <= rel_candidate[e];
+          end
+        end
+
+        // issue walk and row start
+        if (queue_pop[e]) begin
+          issue_g[e] <= issue_g[e] + 8'd1;
+          if (issue_g[e] == 8'd255) begin
+            issue_y[e] <= issue_y[e] + 11'd1;
+            row_v[e] <= row_v_next[e];
+            rel_pending[e] <= !issue_field_end;
+            rel_delay[e] <= 2'd3;
+          end
+          if (issue_field_end) begin
+            issue_done[e] <= 1'b1;
+            done_wait[e] <= 3'd5;
+          end
+        end
+
+        if (issue_done[e] && done_wait[e] != 3'd0) begin
+          done_wait[e] <= done_wait[e] - 3'd1;
+        end
+        if (done_ready[e] && done_eye == 1'(e)) begin
+          active[e] <= 1'b0;
+          issue_done[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mv_pipe_valid) begin
+      tile_vector[tile_slot] <= mv_rd_data;
+    end
+  end
+
+  // needed rows for the strip writer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_valid <= '0;
+      need_tag <= '0;
+      need_lo <= '0;
+      need_hi <= '0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        logic next_shown;
+        next_shown = next_valid[e] && next_ready[e] && next_accepted[e];
+        if (active[e] && (mark_done[cur_plane[e]] || !next_shown)) begin
+          need_valid[e] <= 1'b1;
+          need_tag[e] <= cur_tag[e];
+          need_lo[e] <= cur_need_lo[e];
+          need_hi[e] <= cur_need_hi[e];
+        end else if (next_shown) begin
+          need_valid[e] <= 1'b1;
+          need_tag[e] <= next_tag[e];
+          need_lo[e] <= next_need_lo[e];
+          need_hi[e] <= next_need_hi[e];
+        end else begin
+          need_valid[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // sticky warp flags
+  logic [4:0] warp_flags [2];
+
+  logic [4:0] setup_flags;
+  logic [4:0] group_flags;
+  logic       group_flags_valid;
+  logic       group_flags_eye;
+
+  always_ff @(posedge clk) begin
+    if (setup_step == 3'd6) begin
+      setup_flags <= {2'b00, low_sum < OFFSET_LIMIT, setup_b2 < SCALE_LOW || setup_b2 > SCALE_HIGH, setup_span > SPAN_LIMIT};
+    end
+    group_flags <= {s4_vsplit_flag, s4_window_flag, 3'b000};
+    group_flags_eye <= s4_eye;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_flags_valid <= 1'b0;
+      warp_flags[0] <= '0;
+      warp_flags[1] <= '0;
+    end else begin
+      group_flags_valid <= s4_valid;
+      for (int e = 0; e < 2; e++) begin
+        logic [4:0] raised;
+        raised = '0;
+        if (setup_busy && setup_step == 3'd7 && setup_eye == 1'(e)) begin
+          raised = raised | setup_flags;
+        end
+        if (group_flags_valid && group_flags_eye == 1'(e)) begin
+          raised = raised | group_flags;
+        end
+        warp_flags[e] <= warp_flags[e] | raised;
+      end
+    end
+  end
+
+  assign warp_status = {3'd0, warp_flags[1], 3'd0, warp_flags[0]};
+
+endmodule
