@@ -1,0 +1,206 @@
+Verification
+============
+
+The top-level testbench ``warp_engine_tb`` drives ``warp_engine`` at its ports
+only. It was written from the specification and the Interface document, and
+it checks every group that leaves the output port against its own scoreboard.
+It is built by Verilator (``--binary --timing``) and runs once for each
+``+test=NAME``, with ``+period_ns`` setting the core clock period. A run passes
+when its last line is ``BENCH PASS``. Every failure prints a ``BENCH FAIL``
+line with the simulation time, and every run has a watchdog.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``tb/warp_engine_tb.sv``
+     - clocks, resets, the design, the runs
+   * - ``tb/host_model.sv``
+     - packets, check bytes, striping, lane skew, idle insertion, 8b/10b encoding, fault injection
+   * - ``views/lane_phy/lane_phy.sv``
+     - behavioral model of the lane PHY, one per lane
+   * - ``tb/pose_driver.sv``
+     - two-beat coefficient sets on the pose port
+   * - ``tb/ring_driver.sv``
+     - read and write frames on the register ring
+   * - ``tb/output_monitor.sv``
+     - output protocol checks, scoreboard, throughput window
+   * - ``tb/link_code_pkg.sv``
+     - 8b/10b tables, CRC-8 of the header
+   * - ``tb/warp_ref_pkg.sv``
+     - source image, number formats, weights, position arithmetic, warp flags
+
+The file list is the RTL (``rtl/common`` with ``warp_pkg`` first,
+``rtl/lane``, ``rtl/top``, ``models``) followed by the two packages, the PHY
+model, the host, the drivers, the monitor and the bench top.
+
+Stimulus
+--------
+
+Every source row carries the image
+S(eye, f, q, row, col) = (3 col + 5 row + 17 f + 53 q + 101 eye +
+((row col) >> 4) + ((col xor (row << 1)) and 31)) mod 256, which the
+reference model uses as well.
+
+The host produces one column every 2.501 ns, which is slower than any lane
+clock at +300 ppm. Each lane transmitter sends the next word of its own
+queue at each edge of its recovered clock once the word's skew has passed,
+and an idle word (K28.5, D16.2) otherwise. Idle words therefore appear in
+each lane as that lane's clock requires. Before any gap in its stream the
+host closes the last packet with a null header.
+
+Each run draws, from its own seed, a frequency offset within +-300 ppm for
+every lane (both ends of the range are always used), a duty cycle of 45% to
+55%, a bit offset and a skew within 20 ns (one lane at 0 ns and one at the
+full skew). The workload, resets, motion, realign and errors runs use the
+full 20 ns.
+
+Scoreboard
+----------
+
+The monitor holds the coefficient sets taken at the pose port, the vector
+sets sent by the host and the state of every source row. For each group it
+computes the eight samples from the specification's formulas: the 34-bit
+source sums, rounding to 6 fraction bits, the window of lanes 0 and 7, the
+row base of each read, clamping of the tap indices, the cubic and H_TAPS
+weights, and the two rounding steps of the filter. H_TAPS is read from
+``lane_info``. When that read fails, the failure is reported and H_TAPS is
+taken as the one of 2, 4 and 6 that alone explains a group whose rows were
+all sent intact, so that the data path is still checked. The groups of each eye must arrive in raster order with
+``sample_sol`` and ``sample_sof`` on the first group of a row and a field.
+
+A row has one of four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - expected sample
+   * - good (sent intact)
+     - the computed value
+   * - lost (damaged by the bench, or never sent)
+     - 0 when any of the four rows read by the sample is in this state
+   * - uncertain (on the link during a disturbance)
+     - the computed value or 0
+   * - unsent
+     - treated as lost, since the design can only output it after marking it lost
+
+An uncertain row becomes good when a sample that reads it matches a nonzero
+value, and lost when a sample that reads it and no other uncertain row is 0
+against a nonzero value. At the end of a run ``lost_rows`` must be at least
+the number of rows the bench knows or found to be lost. Disturbances (resets,
+realignments, long stalls, bit errors) mark the rows on the link and those
+sent during the disturbance as uncertain.
+
+The monitor also checks that a group is held with its data while
+``sample_ready`` is low, and that ``sample_valid`` and ``pose_ready`` are low
+in every cycle that follows a core_clk edge inside a core reset.
+
+The bench arithmetic was compared with the reference model on the 2048
+points of the model case before any RTL was run. All points agree.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - checks
+     - review finding
+   * - ``workload``
+     - Both eyes alternating, a small rotation with scale and motion vectors, 20 ns skew. Counts 40,000 cycles from the first cycle in which both eyes have produced a group, prints ``FIGURE samples_per_cycle`` and fails below 6.1. No row, packet, header or pose beat may be lost, and every lane must end without code, disparity or overflow counts. The run reuses every strip slot about four times.
+     - DR-02, DR-15, DR-16
+   * - ``latency``
+     - No lane skew and an idle output. The pose set of eye 0 comes first, and ``pose_ready`` must stay low for its 8 cycles of setup. Then rows 0 to 3, which the first output row reads, and a null header that commits row 3. The first group must leave within 64 cycles of the moment the last word of that header reached the lane pins (``FIGURE first_sample_cycles``). That moment is taken on the latest lane, one PHY word after the word was sent when the bit offset is not 0, plus the largest data delay of 1.0 ns.
+     -
+   * - ``resets``
+     - A ring reset, a lane reset and a core reset, each alone in mid-traffic with random ``sample_ready``. A ring frame is sent in the first ring cycle after the ring reset and must come back whole or not at all, and a written ``lane_config`` must survive. The lane reset must be followed by a realignment. A pose beat waits through the core reset, which must not show ``pose_ready`` or ``sample_valid``, and the beat must be taken afterwards. The configuration must then read its default.
+     - DR-07, DR-10
+   * - ``offsets``
+     - All lanes reset 19 times, each lane stepping through all 20 PHY bit offsets. Every lane must lock, the reported comma offset must be the same function of the PHY offset on every lane and distinct for the 20 offsets, and the data must stay correct.
+     - DR-01
+   * - ``one_eye``
+     - Traffic for eye 0 only at the full link rate. The output must stay in order and correct, with 0 where rows were lost. Prints ``FIGURE one_eye_samples_per_cycle``.
+     - DR-02
+   * - ``motion``
+     - Eye 0 runs a frame of parity 0 while the vector set of parity 1 arrives at full skew. Eye 1 then starts its first field with parity 1 and must read the new set, while eye 0 keeps its own. ``mv_status`` must show both sets valid without error.
+     - DR-03, DR-04
+   * - ``shift_rows``
+     - Eye 0 at +20 rows, with 8 rows below its needed range sent first, must be correct without loss. Eye 1 at -20 rows receives 21 rows while its output is clamped to row 0, so rows are lost and counted. The offset flag must be set for eye 1 only, and both eyes must keep producing groups.
+     - DR-05
+   * - ``realign``
+     - Twelve lane resets, one lane after another, released at points of the header period that move by 11 columns and one word each time, with 20 ns skew. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery.
+     - DR-06
+   * - ``stall``
+     - A warp with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.
+     - DR-08
+   * - ``errors``
+     - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field.
+     - DR-09
+   * - ``config``
+     - ``lane_config`` with inversion written while the lane is held in reset, for a PHY that inverts. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset must return every register and its behaviour to the default. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear.
+     - DR-10
+   * - ``model``
+     - The case of ``tests/cases/model_case.memh``: both eyes, field 0, parity 0, the model's sets and vectors. Every listed point must equal the model's value, and the bench's own value.
+     -
+
+PHY model
+---------
+
+``lane_phy`` is the behavioral part of the lane PHY view. It produces the
+recovered clock with its own period of 2.5 ns x (1 + ppm) and duty cycle. It
+takes one 20-bit encoded word from the host at each rising edge and delivers
+the bit stream, shifted by the bit offset, on ``lane_data`` 0.2 ns to 1.0 ns
+after the edge (a new delay is drawn for each edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - function
+   * - ``enable``
+     - in
+     - clock runs while high and stops low while low
+   * - ``ppm``
+     - in
+     - frequency offset of the recovered clock
+   * - ``duty_permille``
+     - in
+     - high time of the clock, 450 to 550
+   * - ``delay_min_ps``, ``delay_max_ps``
+     - in
+     - range of the data delay after the rising edge
+   * - ``bit_offset``
+     - in
+     - position of the word boundary in ``lane_data`` (0 to 19)
+   * - ``invert``
+     - in
+     - inverts every received bit
+   * - ``tx_word``
+     - in
+     - transmitted word, bit 0 first, sampled at each rising edge
+   * - ``lane_rclk``, ``lane_data``
+     - out
+     - to the partition's lane pins
+
+Edges are kept on a real time line and rounded to the picosecond only when
+scheduled, so the mean period keeps its offset.
+
+Not checked
+-----------
+
+- No field ends within the simulation budget, since a field is 524,288 groups per eye. The field sequence, the release of a plane at the end of a field, the end-of-field deadlock of DR-05 and discarded pose sets with a wrong tag are not exercised.
+- The vector set in use by a field is never rewritten (outside the supported use).
+- Scan shift and the shift mode are not run. ``scan_clk`` is held.
+- ``lost_rows`` is checked only as a lower bound, since the rows lost in a long stall or after a bit error depend on timing.
+- The group flags ``window`` and ``vsplit`` are checked only for groups that the bench has seen.
+- The realignment sweep covers the header period at 12 points, not at every word.
+- The status registers are read at least 0.5 us after the event they report.
+- ``code_errors`` and ``disparity_errors`` are checked only for being 0 in clean runs.
+- With a warp whose rows span several rows across the width, the 40,000-cycle window opens before the output has reached its steady lag behind the input, which costs about one source row of each eye for every row of span. The workload therefore uses a span of about 1.5 rows.

@@ -1,0 +1,300 @@
+module host_model (
+  input  logic [7:0]       lane_clk,
+  input  logic [7:0]       lane_up,
+  output logic [7:0][19:0] tx_word
+);
+  import link_code_pkg::*;
+  import warp_ref_pkg::*;
+
+  typedef struct {
+    logic [127:0] data;
+    logic [15:0]  k;
+    logic [7:0]   code_error;
+    logic         header;
+    logic         gap;
+    int           packet;
+  } column_t;
+
+  typedef struct {
+    logic [7:0] first;
+    logic [7:0] second;
+    logic       first_k;
+    logic       second_k;
+    logic       code_error;
+    real        ready_ns;
+    int         packet;
+    logic       header;
+  } lane_entry_t;
+
+  typedef struct {
+    logic [1:0] kind;
+    int         eye;
+    int         field;
+    int         parity;
+    int         row;
+    logic       damaged;
+    real        start_ns;
+    real        finish_ns;
+    real        header_lane_ns [8];
+  } packet_record_t;
+
+  // host column period, slower than every lane at +300 ppm
+  real column_period_ns = 2.501;
+  real skew_ns [8];
+
+  column_t        columns [$];
+  lane_entry_t    lane_queue [8][$];
+  packet_record_t packets [$];
+  logic [7:0]     flip_request;
+  logic [7:0]     running_disparity;
+  logic           last_was_payload;
+  int             columns_sent;
+
+  initial begin
+    for (int lane = 0; lane < 8; lane++)
+      skew_ns[lane] = 0.0;
+    flip_request = '0;
+    running_disparity = '0;
+    last_was_payload = 1'b0;
+    columns_sent = 0;
+    tx_word = '0;
+  end
+
+  // packet building
+  function automatic column_t header_column(input logic [1:0] kind, input int eye, input int field,
+                                            input int parity, input int row, input logic corrupt,
+                                            input int packet);
+    logic [7:0] header [8];
+    column_t column;
+    header[0] = {6'd0, kind};
+    header[1] = (kind == TYPE_ROW) ? {1'b0, 1'(parity), 3'(field), 2'(field % 3), 1'(eye)} :
+                (kind == TYPE_MV) ? {1'b0, 1'(parity), 6'd0} : 8'd0;
+    header[2] = (kind == TYPE_ROW) ? 8'(row) : 8'd0;
+    header[3] = (kind == TYPE_ROW) ? {5'd0, 3'(row >> 8)} : 8'd0;
+    header[4] = 8'd0;
+    header[5] = 8'd0;
+    header[6] = 8'd0;
+    header[7] = crc8(header);
+    if (corrupt)
+      header[7] = header[7] ^ 8'h24;
+    column.data = '0;
+    column.k = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      column.data[16 * lane +: 8] = K28_3;
+      column.k[2 * lane] = 1'b1;
+      column.data[16 * lane + 8 +: 8] = header[lane];
+    end
+    column.code_error = '0;
+    column.header = 1'b1;
+    column.gap = 1'b0;
+    column.packet = packet;
+    return column;
+  endfunction
+
+  function automatic column_t payload_column(input logic [127:0] data, input int packet);
+    column_t column;
+    column.data = data;
+    column.k = '0;
+    column.code_error = '0;
+    column.header = 1'b0;
+    column.gap = 1'b0;
+    column.packet = packet;
+    return column;
+  endfunction
+
+  function automatic int log_packet(input logic [1:0] kind, input int eye, input int field,
+                                    input int parity, input int row, input logic damaged);
+    packet_record_t record;
+    record.kind = kind;
+    record.eye = eye;
+    record.field = field;
+    record.parity = parity;
+    record.row = row;
+    record.damaged = damaged;
+    record.start_ns = -1.0;
+    record.finish_ns = -1.0;
+    for (int lane = 0; lane < 8; lane++)
+      record.header_lane_ns[lane] = -1.0;
+    packets.push_back(record);
+    return packets.size() - 1;
+  endfunction
+
+  // code_error_lane puts an invalid symbol into that lane's word of the first payload column
+  function automatic int send_row(input int eye, input int field, input int parity, input int row,
+                                  input logic corrupt_header, input int code_error_lane);
+    int packet = log_packet(TYPE_ROW, eye, field, parity, row, corrupt_header || code_error_lane >= 0);
+    columns.push_back(header_column(TYPE_ROW, eye, field, parity, row, corrupt_header, packet));
+    for (int word = 0; word < 128; word++) begin
+      logic [127:0] data;
+      column_t column;
+      for (int b = 0; b < 16; b++)
+        data[8 * b +: 8] = source_sample(eye, field, parity, row, 16 * word + b);
+      column = payload_column(data, packet);
+      if (word == 0 && code_error_lane >= 0)
+        column.code_error[code_error_lane] = 1'b1;
+      columns.push_back(column);
+    end
+    return packet;
+  endfunction
+
+  function automatic int send_vectors(input int parity, input logic [31:0] entry [128]);
+    int packet = log_packet(TYPE_MV, 0, 0, parity, 0, 1'b0);
+    columns.push_back(header_column(TYPE_MV, 0, 0, parity, 0, 1'b0, packet));
+    for (int tile = 0; tile < 128; tile++) begin
+      logic [127:0] data;
+      for (int b = 4; b < 16; b++)
+        data[8 * b +: 8] = 8'(tile * 7 + b * 29 + 1);
+      data[31:0] = entry[tile];
+      columns.push_back(payload_column(data, packet));
+    end
+    return packet;
+  endfunction
+
+  function automatic void send_null();
+    int packet = log_packet(TYPE_NULL, 0, 0, 0, 0, 1'b0);
+    columns.push_back(header_column(TYPE_NULL, 0, 0, 0, 0, 1'b0, packet));
+  endfunction
+
+  // every lane idle for a number of column periods
+  function automatic void pause(input int count);
+    column_t column;
+    column.data = '0;
+    column.k = '0;
+    column.code_error = '0;
+    column.header = 1'b0;
+    column.gap = 1'b1;
+    column.packet = -1;
+    for (int i = 0; i < count; i++)
+      columns.push_back(column);
+  endfunction
+
+  function automatic int pending();
+    return columns.size();
+  endfunction
+
+  function automatic void flush_queues();
+    columns.delete();
+    for (int lane = 0; lane < 8; lane++)
+      lane_queue[lane].delete();
+  endfunction
+
+  function automatic void flip_idle(input int lane);
+    flip_request[lane] = 1'b1;
+  endfunction
+
+  task automatic wait_pending_below(input int count);
+    while (columns.size() >= count)
+      #(column_period_ns * 1ns);
+  endtask
+
+  task automatic wait_drained();
+    while (columns.size() > 0)
+      #(column_period_ns * 1ns);
+  endtask
+
+  // column striping
+  // a null header goes out ahead of any gap that follows payload, so every
+  // packet is closed by a header column as the link requires
+  function automatic void emit_column(input column_t column);
+    real now_ns = $realtime / 1ns;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_entry_t entry;
+      entry.first = column.data[16 * lane +: 8];
+      entry.second = column.data[16 * lane + 8 +: 8];
+      entry.first_k = column.k[2 * lane];
+      entry.second_k = column.k[2 * lane + 1];
+      entry.code_error = column.code_error[lane];
+      entry.ready_ns = now_ns + skew_ns[lane];
+      entry.packet = column.packet;
+      entry.header = column.header;
+      if (lane_up[lane])
+        lane_queue[lane].push_back(entry);
+    end
+    if (column.packet >= 0) begin
+      if (packets[column.packet].start_ns < 0.0)
+        packets[column.packet].start_ns = now_ns;
+      packets[column.packet].finish_ns = now_ns;
+    end
+    columns_sent++;
+  endfunction
+
+  initial begin
+    forever begin
+      #(column_period_ns * 1ns);
+      if (columns.size() == 0 || columns[0].gap) begin
+        if (last_was_payload) begin
+          send_null();
+          emit_column(columns.pop_back());
+          last_was_payload = 1'b0;
+        end else if (columns.size() > 0) begin
+          void'(columns.pop_front());
+        end
+      end else begin
+        column_t column;
+        column = columns.pop_front();
+        emit_column(column);
+        last_was_payload = !column.header;
+      end
+    end
+  end
+
+  // lane transmitters
+  for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+    always @(posedge lane_clk[lane]) begin
+      lane_entry_t entry;
+      symbol_t     first;
+      symbol_t     second;
+      logic [9:0]  first_code;
+      logic [9:0]  second_code;
+      logic        idle;
+
+      idle = 1'b1;
+      entry.first = K28_5;
+      entry.second = D16_2;
+      entry.first_k = 1'b1;
+      entry.second_k = 1'b0;
+      entry.code_error = 1'b0;
+      entry.ready_ns = 0.0;
+      entry.packet = -1;
+      entry.header = 1'b0;
+      if (!flip_request[lane] && lane_queue[lane].size() > 0) begin
+        if (lane_queue[lane][0].ready_ns <= $realtime / 1ns) begin
+          entry = lane_queue[lane].pop_front();
+          idle = 1'b0;
+        end
+      end
+
+      // edge at which the header word goes to the PHY
+      if (!idle && entry.header && entry.packet >= 0)
+        packets[entry.packet].header_lane_ns[lane] = $realtime / 1ns;
+
+      first = encode(entry.first, entry.first_k, running_disparity[lane]);
+      second = encode(entry.second, entry.second_k, first.rd);
+      running_disparity[lane] <= second.rd;
+      first_code = first.code;
+      second_code = second.code;
+
+      // D16.2 becomes D20.2 or D13.2, a valid neutral data symbol
+      if (idle && flip_request[lane]) begin
+        if (first.rd)
+          second_code[2] = ~second_code[2];
+        else
+          second_code[1] = ~second_code[1];
+        flip_request[lane] <= 1'b0;
+      end
+
+      if (entry.code_error) begin
+        if (ones(first_code, 10) == 5)
+          first_code = to_wire(INVALID_BALANCED);
+        else begin
+          if (ones(second_code, 10) != 5)
+            $display("host: lane %0d code error on an unbalanced symbol", lane);
+          second_code = to_wire(INVALID_BALANCED);
+        end
+      end
+
+      tx_word[lane] <= {second_code, first_code};
+    end
+  end
+
+endmodule

@@ -1,0 +1,1308 @@
+module warp_engine_tb;
+  import link_code_pkg::*;
+  import warp_ref_pkg::*;
+
+  // registers
+  localparam int TOP_NODE = 0;
+  localparam int REG_ID = 8'h00;
+  localparam int REG_LINK_STATUS = 8'h01;
+  localparam int REG_REALIGN = 8'h02;
+  localparam int REG_HEADER_ERRORS = 8'h03;
+  localparam int REG_LOST_ROWS = 8'h04;
+  localparam int REG_DROPPED = 8'h05;
+  localparam int REG_WARP_STATUS = 8'h06;
+  localparam int REG_POSE_DROPS = 8'h07;
+  localparam int REG_MV_STATUS = 8'h08;
+  localparam int REG_CORE_CONFIG = 8'h10;
+  localparam int REG_LANE_INFO = 8'h00;
+  localparam int REG_LANE_STATUS = 8'h01;
+  localparam int REG_CODE_ERRORS = 8'h02;
+  localparam int REG_DISPARITY_ERRORS = 8'h03;
+  localparam int REG_OVERFLOWS = 8'h04;
+  localparam int REG_LANE_CONFIG = 8'h10;
+
+  // clocks and resets
+  real         core_period_ns;
+  logic        core_clk;
+  logic        ring_clk;
+  logic        scan_clk;
+  logic        core_rst_n;
+  logic        ring_rst_n;
+  logic [7:0]  lane_rst_n;
+
+  initial begin
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+    scan_clk = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    lane_rst_n = '0;
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 1.0;
+    forever #(core_period_ns / 2.0 * 1ns) core_clk = ~core_clk;
+  end
+
+  initial forever #(5ns) ring_clk = ~ring_clk;
+
+  // lane PHYs and host
+  logic [7:0]       phy_enable;
+  int               phy_ppm [8];
+  int               phy_duty [8];
+  logic [4:0]       phy_offset [8];
+  logic [7:0]       phy_invert;
+  logic [7:0]       lane_rclk;
+  logic [7:0][19:0] lane_data;
+  logic [7:0][19:0] tx_word;
+
+  initial begin
+    phy_enable = '1;
+    phy_invert = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      phy_ppm[lane] = 0;
+      phy_duty[lane] = 500;
+      phy_offset[lane] = 5'(lane);
+    end
+  end
+
+  host_model host (
+    .lane_clk(lane_rclk),
+    .lane_up(phy_enable),
+    .tx_word(tx_word)
+  );
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_phy
+    lane_phy u_phy (
+      .enable(phy_enable[lane]),
+      .ppm(phy_ppm[lane]),
+      .duty_permille(phy_duty[lane]),
+      .delay_min_ps(200),
+      .delay_max_ps(1000),
+      .bit_offset(phy_offset[lane]),
+      .invert(phy_invert[lane]),
+      .tx_word(tx_word[lane]),
+      .lane_rclk(lane_rclk[lane]),
+      .lane_data(lane_data[lane])
+    );
+  end
+
+  // pose, samples, ring
+  logic        pose_valid;
+  logic [95:0] pose_data;
+  logic        pose_ready;
+  logic        sample_valid;
+  logic [63:0] sample_data;
+  logic        sample_eye;
+  logic        sample_sol;
+  logic        sample_sof;
+  logic        sample_ready;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic [7:0]  scan_out;
+
+  pose_driver pose (
+    .clk(core_clk),
+    .pose_ready(pose_ready),
+    .pose_valid(pose_valid),
+    .pose_data(pose_data)
+  );
+
+  ring_driver ring (
+    .ring_clk(ring_clk),
+    .in_data(ring_in_data),
+    .in_frame(ring_in_frame),
+    .out_data(ring_out_data),
+    .out_frame(ring_out_frame)
+  );
+
+  output_monitor monitor (
+    .clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .sample_valid(sample_valid),
+    .sample_data(sample_data),
+    .sample_eye(sample_eye),
+    .sample_sol(sample_sol),
+    .sample_sof(sample_sof),
+    .sample_ready(sample_ready),
+    .pose_ready(pose_ready)
+  );
+
+  warp_engine dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .lane_rclk_0(lane_rclk[0]),
+    .lane_rst_n_0(lane_rst_n[0]),
+    .lane_data_0(lane_data[0]),
+    .lane_rclk_1(lane_rclk[1]),
+    .lane_rst_n_1(lane_rst_n[1]),
+    .lane_data_1(lane_data[1]),
+    .lane_rclk_2(lane_rclk[2]),
+    .lane_rst_n_2(lane_rst_n[2]),
+    .lane_data_2(lane_data[2]),
+    .lane_rclk_3(lane_rclk[3]),
+    .lane_rst_n_3(lane_rst_n[3]),
+    .lane_data_3(lane_data[3]),
+    .lane_rclk_4(lane_rclk[4]),
+    .lane_rst_n_4(lane_rst_n[4]),
+    .lane_data_4(lane_data[4]),
+    .lane_rclk_5(lane_rclk[5]),
+    .lane_rst_n_5(lane_rst_n[5]),
+    .lane_data_5(lane_data[5]),
+    .lane_rclk_6(lane_rclk[6]),
+    .lane_rst_n_6(lane_rst_n[6]),
+    .lane_data_6(lane_data[6]),
+    .lane_rclk_7(lane_rclk[7]),
+    .lane_rst_n_7(lane_rst_n[7]),
+    .lane_data_7(lane_data[7]),
+    .pose_valid(pose_valid),
+    .pose_data(pose_data),
+    .pose_ready(pose_ready),
+    .sample_valid(sample_valid),
+    .sample_data(sample_data),
+    .sample_eye(sample_eye),
+    .sample_sol(sample_sol),
+    .sample_sof(sample_sof),
+    .sample_ready(sample_ready),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_clk(scan_clk),
+    .scan_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(8'h00),
+    .scan_out(scan_out)
+  );
+
+  // output flow control
+  int ready_percent;
+  logic ready_hold_low;
+
+  initial begin
+    ready_percent = 100;
+    ready_hold_low = 1'b0;
+    sample_ready = 1'b0;
+  end
+
+  always @(posedge core_clk)
+    sample_ready <= !ready_hold_low && (ready_percent >= 100 || int'($urandom_range(99)) < ready_percent);
+
+  // watchdog
+  real watchdog_ns;
+
+  initial watchdog_ns = 20000.0;
+
+  always #(1us) begin
+    if ($realtime / 1ns > watchdog_ns) begin
+      monitor.fail($sformatf("watchdog at %0.0f ns", watchdog_ns));
+      finish_run();
+    end
+  end
+
+  function automatic void fail(input string message);
+    monitor.fail(message);
+  endfunction
+
+  function automatic void note(input string message);
+    $display("t=%0.3f ns: %s", $realtime / 1ns, message);
+  endfunction
+
+  task automatic finish_run();
+    $display("position: eye 0 row %0d group %0d, eye 1 row %0d group %0d; rows fed %0d %0d; %0d columns sent, %0d queued",
+             monitor.position_y[0], monitor.position_g[0], monitor.position_y[1], monitor.position_g[1],
+             feed_row[0], feed_row[1], host.columns_sent, host.pending());
+    $display("summary: groups eye0 %0d eye1 %0d, zero samples %0d %0d, rows found lost %0d, errors %0d",
+             monitor.groups[0], monitor.groups[1], monitor.zero_samples[0], monitor.zero_samples[1],
+             monitor.rows_found_lost, monitor.errors);
+    if (monitor.first_mismatch_ns >= 0)
+      $display("sample mismatches from %0d ns, by link lane of the sample byte: %0d %0d %0d %0d %0d %0d %0d %0d",
+               monitor.first_mismatch_ns, monitor.mismatches[0], monitor.mismatches[1], monitor.mismatches[2],
+               monitor.mismatches[3], monitor.mismatches[4], monitor.mismatches[5], monitor.mismatches[6],
+               monitor.mismatches[7]);
+    if (monitor.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", monitor.errors);
+    $finish;
+  endtask
+
+  // register access
+  task automatic read_reg(input int node, input int address, input int width, output longint value);
+    logic done;
+    ring.read(node, address, width, value, done);
+    if (!done)
+      fail($sformatf("ring read of node %0d address 0x%02h not executed", node, address));
+  endtask
+
+  task automatic write_reg(input int node, input int address, input longint value, input int width);
+    logic done;
+    ring.write(node, address, value, width, done);
+    if (!done)
+      fail($sformatf("ring write of node %0d address 0x%02h not executed", node, address));
+  endtask
+
+  task automatic expect_reg(input int node, input int address, input int width, input longint expected,
+                            input string name);
+    longint value;
+    read_reg(node, address, width, value);
+    if (value != expected)
+      fail($sformatf("%s (node %0d): expected 0x%0h, read 0x%0h", name, node, expected, value));
+  endtask
+
+  // status of every lane in one pass around the ring
+  task automatic read_lanes(input int address, input int width, output longint value [8]);
+    ring_frame_t frames [$];
+    ring_frame_t replies [$];
+    for (int lane = 0; lane < 8; lane++)
+      frames.push_back(ring.read_frame(1 + lane, address, width));
+    ring.transfer_many(frames, replies);
+    for (int lane = 0; lane < 8; lane++) begin
+      value[lane] = -1;
+      if (lane >= replies.size() || !ring.reply_value(frames[lane], replies[lane], value[lane]))
+        fail($sformatf("ring read of lane %0d address 0x%02h not executed", lane, address));
+    end
+  endtask
+
+  typedef struct {
+    longint realign;
+    longint header_errors;
+    longint lost_rows;
+    longint dropped;
+    longint warp_status;
+    longint pose_drops;
+    longint mv_status;
+    longint link_status;
+  } top_status_t;
+
+  task automatic read_top(output top_status_t status);
+    ring_frame_t frames [$];
+    ring_frame_t replies [$];
+    longint value [8];
+    int addresses [8] = '{REG_REALIGN, REG_HEADER_ERRORS, REG_LOST_ROWS, REG_DROPPED, REG_WARP_STATUS,
+                          REG_POSE_DROPS, REG_MV_STATUS, REG_LINK_STATUS};
+    for (int i = 0; i < 8; i++)
+      frames.push_back(ring.read_frame(TOP_NODE, addresses[i], (addresses[i] == REG_MV_STATUS) ? 1 : 2));
+    ring.transfer_many(frames, replies);
+    for (int i = 0; i < 8; i++) begin
+      value[i] = -1;
+      if (i >= replies.size() || !ring.reply_value(frames[i], replies[i], value[i]))
+        fail($sformatf("ring read of top address 0x%02h not executed", addresses[i]));
+    end
+    status.realign = value[0];
+    status.header_errors = value[1];
+    status.lost_rows = value[2];
+    status.dropped = value[3];
+    status.warp_status = value[4];
+    status.pose_drops = value[5];
+    status.mv_status = value[6];
+    status.link_status = value[7];
+    note($sformatf("top status: link 0x%04h realign %0d header_errors %0d lost_rows %0d dropped %0d warp 0x%04h pose_drops %0d mv 0x%02h",
+                   status.link_status, status.realign, status.header_errors, status.lost_rows, status.dropped,
+                   status.warp_status, status.pose_drops, status.mv_status));
+  endtask
+
+  task automatic expect_link_up();
+    top_status_t status;
+    read_top(status);
+    if (status.link_status != 16'hFF01)
+      fail($sformatf("link_status 0x%04h, expected every lane locked and aligned", status.link_status));
+  endtask
+
+  task automatic expect_clean_lanes();
+    longint code [8];
+    longint disparity [8];
+    longint overflow [8];
+    read_lanes(REG_CODE_ERRORS, 2, code);
+    read_lanes(REG_DISPARITY_ERRORS, 2, disparity);
+    read_lanes(REG_OVERFLOWS, 1, overflow);
+    for (int lane = 0; lane < 8; lane++)
+      if (code[lane] != 0 || disparity[lane] != 0 || overflow[lane] != 0)
+        fail($sformatf("lane %0d: code_errors %0d disparity_errors %0d overflows %0d", lane, code[lane],
+                       disparity[lane], overflow[lane]));
+  endtask
+
+  // row packets and their expected state
+  logic disturbed;
+
+  initial disturbed = 1'b0;
+
+  function automatic void send_row(input int eye, input int field, input int parity, input int row,
+                                   input logic corrupt_header = 1'b0, input int code_error_lane = -1);
+    logic damaged = corrupt_header || code_error_lane >= 0;
+    void'(host.send_row(eye, field, parity, row, corrupt_header, code_error_lane));
+    monitor.set_row(eye, field, parity, row, damaged ? LOST : (disturbed ? MAYBE : GOOD));
+  endfunction
+
+  // rows on the link or still to come during a disturbance may be lost, so the
+  // scoreboard takes either the value or 0 for them and learns which
+  function automatic void begin_disturbance();
+    real now_ns = $realtime / 1ns;
+    disturbed = 1'b1;
+    foreach (host.packets[p]) begin
+      if (host.packets[p].kind == TYPE_ROW && !host.packets[p].damaged &&
+          (host.packets[p].finish_ns < 0.0 || host.packets[p].finish_ns > now_ns - 400.0))
+        monitor.set_row(host.packets[p].eye, host.packets[p].field, host.packets[p].parity, host.packets[p].row,
+                        MAYBE);
+    end
+  endfunction
+
+  function automatic void end_disturbance();
+    disturbed = 1'b0;
+    foreach (host.packets[p]) begin
+      if (host.packets[p].kind == TYPE_ROW && !host.packets[p].damaged && host.packets[p].start_ns < 0.0)
+        monitor.set_row(host.packets[p].eye, host.packets[p].field, host.packets[p].parity, host.packets[p].row,
+                        GOOD);
+    end
+  endfunction
+
+  // continuous rows of one field for the chosen eyes, until the next stop
+  int feed_generation;
+  int feed_row [2];
+
+  initial begin
+    feed_generation = 0;
+    feed_row = '{0, 0};
+  end
+
+  function automatic void stop_feeding();
+    feed_generation++;
+  endfunction
+
+  // both eyes are fed by one loop, alternating, since two loops polling the
+  // same queue would let one of them take every free slot
+  task automatic feed_eyes(input int eye_mask, input int field, input int parity0, input int parity1,
+                           input int first0, input int first1, input int gap_columns = 0);
+    int generation = feed_generation;
+    int row [2] = '{first0, first1};
+    int parity [2] = '{parity0, parity1};
+    while (generation == feed_generation && row[0] < 2048 && row[1] < 2048) begin
+      for (int eye = 0; eye < 2; eye++) begin
+        if (eye_mask[eye] && generation == feed_generation) begin
+          host.wait_pending_below(200);
+          if (generation == feed_generation) begin
+            send_row(eye, field, parity[eye], row[eye]);
+            feed_row[eye] = row[eye];
+            row[eye]++;
+            if (gap_columns > 0)
+              host.pause(gap_columns);
+          end
+        end
+      end
+    end
+  endtask
+
+  task automatic feed_rows(input int eye_mask, input int field, input int parity, input int first_row,
+                           input int last_row, input int gap_columns = 0);
+    feed_eyes(eye_mask, field, parity, parity, first_row, first_row, gap_columns);
+  endtask
+
+  // scenes
+  function automatic field_set_t make_set(input int eye, input int field, input int parity, input real a0,
+                                          input real a1, input real a2, input real b0, input real b1,
+                                          input real b2, input real t);
+    field_set_t set;
+    set.eye = eye;
+    set.field = field;
+    set.parity = parity;
+    set.coef.a0 = q12_12(a0);
+    set.coef.a1 = q2_18(a1);
+    set.coef.a2 = q2_18(a2);
+    set.coef.b0 = q12_12(b0);
+    set.coef.b1 = q2_18(b1);
+    set.coef.b2 = q2_18(b2);
+    set.coef.t = q0_12(t);
+    return set;
+  endfunction
+
+  function automatic void make_vectors(input int seed, input real scale_x, input real scale_y,
+                                       output logic [31:0] vectors [128]);
+    for (int tile = 0; tile < 128; tile++) begin
+      int kx = ((tile * 37 + seed * 11) % 13) - 6;
+      int ky = ((tile * 11 + seed * 5) % 9) - 4;
+      vectors[tile] = vector_entry(scale_x * real'(kx), scale_y * real'(ky) / 4.0);
+    end
+  endfunction
+
+  function automatic void send_vectors(input int parity, input logic [31:0] vectors [128]);
+    void'(host.send_vectors(parity, vectors));
+    monitor.vectors[parity] = vectors;
+  endfunction
+
+  task automatic configure_lanes(input int seed, input real max_skew_ns);
+    void'($urandom(seed));
+    for (int lane = 0; lane < 8; lane++) begin
+      phy_ppm[lane] = int'($urandom_range(600)) - 300;
+      phy_duty[lane] = 450 + int'($urandom_range(100));
+      phy_offset[lane] = 5'($urandom_range(19));
+      host.skew_ns[lane] = max_skew_ns * real'($urandom_range(1000)) / 1000.0;
+    end
+    // the range ends are always used
+    phy_ppm[int'($urandom_range(7))] = 300;
+    phy_ppm[int'($urandom_range(7))] = -300;
+    host.skew_ns[2] = 0.0;
+    host.skew_ns[5] = max_skew_ns;
+    for (int lane = 0; lane < 8; lane++)
+      note($sformatf("lane %0d: %0d ppm, duty %0d permille, bit offset %0d, skew %0.2f ns", lane, phy_ppm[lane],
+                     phy_duty[lane], phy_offset[lane], host.skew_ns[lane]));
+  endtask
+
+  // power-up with staggered reset releases, then the link's first header
+  task automatic bring_up(input logic [7:0] lanes_held = '0);
+    longint value;
+    host.pause(200);
+    #(40ns);
+    for (int lane = 0; lane < 8; lane++) begin
+      #(1.7ns);
+      if (!lanes_held[lane])
+        lane_rst_n[lane] = 1'b1;
+    end
+    #(6.3ns);
+    ring_rst_n = 1'b1;
+    #(7.9ns);
+    core_rst_n = 1'b1;
+    #(100ns);
+    expect_reg(TOP_NODE, REG_ID, 2, 64'h5741, "id");
+    read_reg(1, REG_LANE_INFO, 1, value);
+    // the data path is still checked when the ring fails, with the tap count found from the output
+    if (value[2:0] != 3'd0 || !(value[6:4] inside {3'd2, 3'd4, 3'd6})) begin
+      fail($sformatf("lane_info of lane 0 reads 0x%02h", value));
+      value = 64'h00;
+    end
+    monitor.taps = int'(value[6:4]);
+    note($sformatf("H_TAPS %0d", monitor.taps));
+    host.wait_drained();
+    host.send_null();
+    host.pause(8);
+  endtask
+
+  // vectors, then the pose sets, each registered with the scoreboard when taken
+  task automatic start_fields(input logic [1:0] eyes, input field_set_t set0, input field_set_t set1,
+                              input logic [31:0] vectors [128], input int parity);
+    send_vectors(parity, vectors);
+    host.wait_drained();
+    #(200ns);
+    if (eyes[0]) begin
+      pose.send(set0);
+      monitor.add_field(set0);
+    end
+    if (eyes[1]) begin
+      pose.send(set1);
+      monitor.add_field(set1);
+    end
+  endtask
+
+  task automatic wait_groups(input int eye, input longint count, input real limit_ns = 20000.0);
+    real deadline = $realtime / 1ns + limit_ns;
+    while (monitor.groups[eye] < count && $realtime / 1ns < deadline)
+      @(posedge core_clk);
+    if (monitor.groups[eye] < count) begin
+      fail($sformatf("eye %0d stopped at row %0d group %0d, waiting for %0d groups", eye, monitor.position_y[eye],
+                     monitor.position_g[eye], count));
+      finish_run();
+    end
+  endtask
+
+  // status copies lag by up to 0.5 us
+  task automatic wait_link_up(input real limit_ns = 5000.0);
+    real deadline = $realtime / 1ns + limit_ns;
+    longint value = 0;
+    while (value != 16'hFF01 && $realtime / 1ns < deadline) begin
+      wait_ns(300.0);
+      read_reg(TOP_NODE, REG_LINK_STATUS, 2, value);
+    end
+    if (value != 16'hFF01)
+      fail($sformatf("link_status 0x%04h, the link did not come up", value));
+  endtask
+
+  // the group taken on the first edge of a core reset is still judged
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    @(posedge core_clk);
+    #(0.1ns);
+    monitor.clear_rows();
+  endtask
+
+  task automatic wait_ns(input real delay);
+    #(delay * 1ns);
+  endtask
+
+  // packets are sent only once the link has had time to come back after a core reset
+  task automatic relink_after_core_reset();
+    host.pause(400);
+    host.send_null();
+    host.pause(8);
+  endtask
+
+  // lane k reset alone, with idle words afterwards so the lane can lock again
+  task automatic pulse_lane_reset(input int lane, input real width_ns);
+    lane_rst_n[lane] = 1'b0;
+    wait_ns(width_ns);
+    lane_rst_n[lane] = 1'b1;
+    host.pause(12);
+  endtask
+
+  task automatic check_field_flags(input logic [15:0] warp_status, input field_set_t set0, input field_set_t set1);
+    logic [2:0] expected0 = monitor.expected_field_flags(set0);
+    logic [2:0] expected1 = monitor.expected_field_flags(set1);
+    if (warp_status[2:0] != expected0 || warp_status[10:8] != expected1)
+      fail($sformatf("warp_status 0x%04h, expected field flags %03b for eye 0 and %03b for eye 1", warp_status,
+                     expected0, expected1));
+    if ((monitor.flags_seen[0][4:3] & ~warp_status[4:3]) != 0 || (monitor.flags_seen[1][4:3] & ~warp_status[12:11]) != 0)
+      fail($sformatf("warp_status 0x%04h misses group flags seen by the bench (%02b, %02b)", warp_status,
+                     monitor.flags_seen[0][4:3], monitor.flags_seen[1][4:3]));
+  endtask
+
+  task automatic check_lost_rows(input top_status_t status, input int known_lost);
+    int expected = known_lost + monitor.rows_found_lost;
+    if (status.lost_rows < expected)
+      fail($sformatf("lost_rows %0d, but at least %0d rows were lost", status.lost_rows, expected));
+  endtask
+
+  // common scene: identity scale, small offsets and vectors
+  function automatic field_set_t plain_set(input int eye, input int field, input int parity, input real b0);
+    return make_set(eye, field, parity, 3.25 + 2.0 * eye, 1.0, 0.0, b0, 0.0, 1.0, 0.25);
+  endfunction
+
+  logic [31:0] vectors_a [128];
+  logic [31:0] vectors_b [128];
+  logic [31:0] vectors_zero [128];
+  logic [31:0] vectors_small [128];
+
+  initial begin
+    make_vectors(1, 1.0, 1.0, vectors_a);
+    make_vectors(3, 1.5, 0.5, vectors_small);
+    make_vectors(7, 0.5, -1.0, vectors_b);
+    for (int tile = 0; tile < 128; tile++)
+      vectors_zero[tile] = '0;
+  end
+
+  // sustained run
+  task automatic run_workload();
+    field_set_t set0 = make_set(0, 0, 0, 2.5, 1.1, -0.0005, 1.5, 0.0005, 0.999, 0.375);
+    field_set_t set1 = make_set(1, 0, 0, -3.0, 1.05, 0.0005, 1.25, 0.0005, 0.999, 0.375);
+    top_status_t status;
+    real rate;
+    int sent_start;
+
+    watchdog_ns = 90000.0;
+    configure_lanes(101, 20.0);
+    bring_up();
+    start_fields(2'b11, set0, set1, vectors_small, 0);
+    fork
+      feed_rows(2'b11, 0, 0, 0, 2047);
+    join_none
+    wait (monitor.window_start >= 0);
+    sent_start = host.columns_sent;
+    wait (monitor.window_done);
+    note($sformatf("link columns in the window: %0d", host.columns_sent - sent_start));
+    rate = real'(monitor.window_samples) / real'(monitor.window_cycles);
+    $display("FIGURE samples_per_cycle %0.2f", rate);
+    note($sformatf("window from cycle %0d, %0d samples in %0d cycles", monitor.window_start,
+                   monitor.window_samples, monitor.window_cycles));
+    if (rate < 6.1)
+      fail($sformatf("sustained rate %0.3f samples per cycle is below 6.1", rate));
+    stop_feeding();
+    read_top(status);
+    if (status.lost_rows != 0 || status.dropped != 0 || status.header_errors != 0 || status.pose_drops != 0)
+      fail("rows, packets, headers or pose beats lost in the sustained run");
+    if (status.link_status != 16'hFF01)
+      fail($sformatf("link_status 0x%04h at the end of the sustained run", status.link_status));
+    check_field_flags(16'(status.warp_status), set0, set1);
+    expect_clean_lanes();
+  endtask
+
+  // port latency from the header that commits the first output row's last row
+  task automatic run_latency();
+    field_set_t set0 = plain_set(0, 0, 0, 1.0);
+    longint beat1;
+    int closing;
+    real pins_ns;
+    real leave_ns;
+    int latency;
+
+    watchdog_ns = 8000.0;
+    configure_lanes(202, 0.0);
+    for (int lane = 0; lane < 8; lane++)
+      host.skew_ns[lane] = 0.0;
+    bring_up();
+    send_vectors(0, vectors_zero);
+    host.wait_drained();
+    #(200ns);
+    pose.send(set0);
+    monitor.add_field(set0);
+    beat1 = pose.beat1_cycle;
+    for (int i = 0; i < 9; i++) begin
+      @(posedge core_clk);
+      if (monitor.cycle - beat1 <= 8 && pose_ready)
+        fail($sformatf("pose_ready high %0d cycles after beat 1", monitor.cycle - beat1));
+    end
+
+    // output row 0 reads rows 0 to 3, and the null header after row 3 commits it
+    for (int row = 0; row < 4; row++)
+      send_row(0, 0, 0, row);
+    host.send_null();
+    closing = host.packets.size() - 1;
+    while (!sample_valid && monitor.groups[0] == 0 && $realtime / 1ns < 6000.0)
+      @(posedge core_clk);
+    leave_ns = $realtime / 1ns - core_period_ns;
+
+    // the last bit of a word is on the pins one PHY word later unless the offset is 0
+    pins_ns = -1.0;
+    for (int lane = 0; lane < 8; lane++) begin
+      real lane_ns = host.packets[closing].header_lane_ns[lane];
+      real period_ns = 2.5 * (1.0 + real'(phy_ppm[lane]) * 1.0e-6);
+      if (lane_ns < 0.0)
+        fail($sformatf("closing header never sent on lane %0d", lane));
+      lane_ns = lane_ns + ((phy_offset[lane] == 0) ? 1.0 : 2.0) * period_ns + 1.0;
+      if (lane_ns > pins_ns)
+        pins_ns = lane_ns;
+    end
+    latency = int'($ceil((leave_ns - pins_ns) / core_period_ns));
+    if (!sample_valid && monitor.groups[0] == 0) begin
+      fail("no group after the rows of the first output row were committed");
+    end else begin
+      $display("FIGURE first_sample_cycles %0d", latency);
+      if (latency > 64)
+        fail($sformatf("first group %0d cycles after the committing header reached the pins, limit 64", latency));
+    end
+    for (int row = 4; row < 6; row++)
+      send_row(0, 0, 0, row);
+    wait_groups(0, 3 * 256);
+  endtask
+
+  // each domain reset alone in mid-traffic
+  task automatic run_resets();
+    field_set_t set0 = plain_set(0, 0, 0, 0.5);
+    field_set_t set1 = plain_set(1, 0, 0, 0.75);
+    top_status_t earlier;
+    top_status_t later;
+    ring_frame_t frame;
+    ring_frame_t reply;
+    longint value;
+    longint release_cycle;
+
+    watchdog_ns = 30000.0;
+    ready_percent = 85;
+    configure_lanes(303, 20.0);
+    bring_up();
+    start_fields(2'b11, set0, set1, vectors_a, 0);
+    fork
+      feed_rows(2'b11, 0, 0, 0, 2047);
+    join_none
+    wait_groups(0, 300);
+    wait_groups(1, 300);
+
+    // ring reset alone
+    write_reg(4, REG_LANE_CONFIG, 16'h0450, 2);
+    wait_ns(23.0);
+    ring_rst_n = 1'b0;
+    wait_ns(37.0);
+    @(posedge ring_clk);
+    #(1ns);
+    ring_rst_n = 1'b1;
+    frame = ring.read_frame(TOP_NODE, REG_ID, 2);
+    ring.transfer(frame, reply);
+    if (reply.size() != 0) begin
+      if (!ring.reply_value(frame, reply, value) || value != 16'h5741)
+        fail($sformatf("frame in the first ring cycle after the reset came back damaged (%0d bytes)", reply.size()));
+      else
+        note("frame in the first ring cycle after the ring reset was executed");
+    end else begin
+      note("frame in the first ring cycle after the ring reset was lost");
+    end
+    expect_reg(4, REG_LANE_CONFIG, 2, 16'h0450, "lane_config after a ring reset");
+    expect_reg(TOP_NODE, REG_ID, 2, 16'h5741, "id after a ring reset");
+    wait_ns(600.0);
+    read_top(earlier);
+    if (earlier.lost_rows != 0 || earlier.link_status != 16'hFF01)
+      fail("the ring reset disturbed the data path");
+
+    // lane reset alone
+    begin_disturbance();
+    wait_ns(17.0);
+    pulse_lane_reset(5, 31.0);
+    wait_ns(2000.0);
+    end_disturbance();
+    wait_ns(800.0);
+    read_top(later);
+    if (later.realign <= earlier.realign)
+      fail("no realignment counted after a lane reset");
+    if (later.link_status != 16'hFF01)
+      fail($sformatf("link_status 0x%04h after the lane reset", later.link_status));
+    check_lost_rows(later, 0);
+    wait_groups(0, monitor.groups[0] + 512);
+
+    // core reset alone in mid-traffic, with a pose beat waiting through it
+    wait_ns(13.0);
+    stop_feeding();
+    host.flush_queues();
+    assert_core_reset();
+    pose.withdraw();
+    pose.offer(set0);
+    wait_ns(29.0);
+    @(posedge core_clk);
+    #(0.2ns);
+    core_rst_n = 1'b1;
+    release_cycle = monitor.cycle;
+    @(posedge core_clk);
+    if (!pose_valid)
+      fail("pose beat not offered in the first cycle after the core reset");
+    while (pose.waiting() > 0)
+      @(posedge core_clk);
+    monitor.add_field(set0);
+    note($sformatf("pose set taken %0d cycles after the core reset", pose.beat1_cycle - release_cycle));
+    pose.send(set1);
+    monitor.add_field(set1);
+    // the field has started, so its set is sent again unchanged rather than rewritten
+    relink_after_core_reset();
+    send_vectors(0, vectors_a);
+    fork
+      feed_rows(2'b11, 0, 0, 0, 2047);
+    join_none
+    expect_reg(4, REG_LANE_CONFIG, 2, 16'h0440, "lane_config after a core reset");
+    wait_groups(0, 2 * 256);
+    wait_groups(1, 2 * 256);
+    read_top(later);
+    check_lost_rows(later, 0);
+    if (later.realign > 4 || later.lost_rows != 0)
+      fail("top counters not cleared by the core reset");
+  endtask
+
+  // every lane at every bit offset
+  task automatic run_offsets();
+    field_set_t set0 = plain_set(0, 0, 0, 0.5);
+    field_set_t set1 = plain_set(1, 0, 0, 0.5);
+    longint status [8];
+    int reported [8][20];
+
+    watchdog_ns = 60000.0;
+    configure_lanes(404, 12.0);
+    for (int lane = 0; lane < 8; lane++)
+      phy_offset[lane] = 5'((3 * lane) % 20);
+    bring_up();
+    start_fields(2'b11, set0, set1, vectors_a, 0);
+    fork
+      feed_rows(2'b11, 0, 0, 0, 2047);
+    join_none
+    wait_ns(300.0);
+
+    for (int step = 0; step < 20; step++) begin
+      if (step > 0) begin
+        begin_disturbance();
+        lane_rst_n = '0;
+        wait_ns(20.0);
+        for (int lane = 0; lane < 8; lane++)
+          phy_offset[lane] = 5'((step + 3 * lane) % 20);
+        wait_ns(5.0);
+        lane_rst_n = '1;
+        host.pause(12);
+        wait_ns(700.0);
+        end_disturbance();
+      end
+      wait_ns(400.0);
+      read_lanes(REG_LANE_STATUS, 1, status);
+      for (int lane = 0; lane < 8; lane++) begin
+        reported[lane][(step + 3 * lane) % 20] = int'(status[lane][5:1]);
+        if (!status[lane][0])
+          fail($sformatf("lane %0d not locked at bit offset %0d", lane, (step + 3 * lane) % 20));
+      end
+    end
+
+    // the reported comma offset follows the PHY offset in the same way on every lane
+    for (int offset = 0; offset < 20; offset++)
+      for (int lane = 1; lane < 8; lane++)
+        if (reported[lane][offset] != reported[0][offset])
+          fail($sformatf("bit offset %0d: lane %0d reports %0d, lane 0 reports %0d", offset, lane,
+                         reported[lane][offset], reported[0][offset]));
+    for (int a = 0; a < 20; a++)
+      for (int b = a + 1; b < 20; b++)
+        if (reported[0][a] == reported[0][b])
+          fail($sformatf("bit offsets %0d and %0d report the same comma offset %0d", a, b, reported[0][a]));
+    wait_ns(1500.0);
+    expect_link_up();
+  endtask
+
+  // one eye alone
+  task automatic run_one_eye();
+    field_set_t set0 = plain_set(0, 0, 0, 0.5);
+    top_status_t status;
+    longint start;
+    longint groups_start;
+    real rate;
+
+    watchdog_ns = 20000.0;
+    configure_lanes(505, 20.0);
+    bring_up();
+    start_fields(2'b01, set0, set0, vectors_a, 0);
+    // rows beyond the first strip fill may be dropped for want of a slot
+    for (int row = 0; row < 6; row++)
+      send_row(0, 0, 0, row);
+    disturbed = 1'b1;
+    fork
+      feed_rows(2'b01, 0, 0, 6, 2047);
+    join_none
+    wait_groups(0, 1);
+    start = monitor.cycle;
+    groups_start = monitor.groups[0];
+    wait_ns(10000.0);
+    rate = 8.0 * real'(monitor.groups[0] - groups_start) / real'(monitor.cycle - start);
+    $display("FIGURE one_eye_samples_per_cycle %0.2f", rate);
+    read_top(status);
+    check_lost_rows(status, 0);
+    if (status.dropped > status.lost_rows)
+      fail("more packets dropped than rows lost");
+  endtask
+
+  // vector packets during output, next frame's set while a frame is out
+  task automatic run_motion();
+    field_set_t set0 = make_set(0, 0, 0, 1.5, 1.0, 0.0, 0.5, 0.001, 1.0, 0.5);
+    field_set_t set1 = make_set(1, 0, 1, -2.0, 0.98, 0.0, 0.25, 0.001, 1.0, 0.5);
+    top_status_t earlier;
+    top_status_t status;
+
+    watchdog_ns = 25000.0;
+    ready_percent = 90;
+    configure_lanes(606, 20.0);
+    bring_up();
+    start_fields(2'b01, set0, set1, vectors_a, 0);
+    read_top(earlier);
+
+    // eye 0 at half the link so one plane keeps up
+    fork
+      feed_rows(2'b01, 0, 0, 0, 2047, 129);
+    join_none
+    wait_groups(0, 200);
+    note("vector set 1 at full skew while eye 0 is output");
+    stop_feeding();
+    send_vectors(1, vectors_b);
+    host.wait_drained();
+    #(300ns);
+    pose.send(set1);
+    monitor.add_field(set1);
+    fork
+      feed_eyes(2'b11, 0, 0, 1, feed_row[0] + 1, 0);
+    join_none
+    wait_groups(1, 3 * 256);
+    wait_groups(0, monitor.groups[0] + 256);
+    read_top(status);
+    if (status.mv_status != 3)
+      fail($sformatf("mv_status 0x%02h, expected both sets valid and no error", status.mv_status));
+    if (status.realign != earlier.realign || status.lost_rows != 0 || status.dropped != 0)
+      fail("vector packets disturbed the link or the strip");
+    expect_clean_lanes();
+  endtask
+
+  // vertical offsets of +20 rows (eye 0) and -20 rows (eye 1)
+  task automatic run_shift_rows();
+    field_set_t set0 = make_set(0, 0, 0, 1.0, 1.0, 0.0, 20.25, 0.0, 1.0, 0.0);
+    field_set_t set1 = make_set(1, 0, 0, 1.0, 1.0, 0.0, -19.75, 0.0, 1.0, 0.0);
+    top_status_t status;
+
+    watchdog_ns = 30000.0;
+    configure_lanes(707, 20.0);
+    bring_up();
+    start_fields(2'b11, set0, set1, vectors_zero, 0);
+
+    // eye 1 fills its strip while its output is still clamped to row 0
+    for (int row = 0; row < 16; row++)
+      send_row(1, 0, 0, row);
+    disturbed = 1'b1;
+    for (int row = 16; row <= 20; row++)
+      send_row(1, 0, 0, row);
+    disturbed = 1'b0;
+    // eye 0 rows below the field's needed rows are dropped without a count
+    for (int row = 11; row <= 18; row++) begin
+      host.wait_pending_below(300);
+      send_row(0, 0, 0, row);
+    end
+    for (int row = 0; row <= 8; row++) begin
+      host.wait_pending_below(300);
+      send_row(0, 0, 0, 19 + row);
+      send_row(1, 0, 0, 21 + row);
+    end
+    wait_groups(0, 4 * 256);
+    wait_groups(1, 30 * 256);
+    wait_ns(600.0);
+    read_top(status);
+    check_field_flags(16'(status.warp_status), set0, set1);
+    if (status.warp_status[10] != 1'b1 || status.warp_status[4:0] != 0)
+      fail($sformatf("warp_status 0x%04h: expected offset flag for eye 1 only", status.warp_status));
+    if (status.lost_rows == 0 || status.dropped == 0)
+      fail("no rows lost or dropped for the -20 row field");
+    check_lost_rows(status, 0);
+  endtask
+
+  // realignments at many phases of the header period, and a lane that stops
+  task automatic run_realign();
+    field_set_t set0 = plain_set(0, 0, 0, 0.5);
+    field_set_t set1 = plain_set(1, 0, 0, 0.5);
+    top_status_t earlier;
+    top_status_t later;
+
+    watchdog_ns = 40000.0;
+    configure_lanes(808, 20.0);
+    // idle words on every lane at any time, so a lane can lock again at once
+    host.column_period_ns = 3.0;
+    bring_up();
+    start_fields(2'b11, set0, set1, vectors_a, 0);
+    fork
+      feed_rows(2'b11, 0, 0, 0, 2047);
+    join_none
+    wait_groups(0, 100);
+    read_top(earlier);
+
+    for (int step = 0; step < 12; step++) begin
+      int packet = host.packets.size() - 1;
+      real period_ns = 129.0 * host.column_period_ns;
+      real target_ns;
+      // release at a point of the header period that moves by 11 columns and one word per step
+      while (packet > 0 && host.packets[packet].start_ns < 0.0)
+        packet--;
+      target_ns = host.packets[packet].start_ns + real'(step) * (11.0 * host.column_period_ns + 2.5);
+      while (target_ns < $realtime / 1ns + 40.0)
+        target_ns += period_ns;
+      wait_ns(target_ns - 30.0 - $realtime / 1ns);
+      begin_disturbance();
+      pulse_lane_reset(step % 8, 30.0);
+      wait_ns(900.0);
+      end_disturbance();
+    end
+    wait_ns(800.0);
+    read_top(later);
+    if (later.realign < earlier.realign + 12)
+      fail($sformatf("realign_count went from %0d to %0d over 12 lane resets", earlier.realign, later.realign));
+    if (later.link_status != 16'hFF01)
+      fail($sformatf("link_status 0x%04h after the realignments", later.link_status));
+
+    // lane 4 stops for 1 us without a reset
+    begin_disturbance();
+    phy_enable[4] = 1'b0;
+    wait_ns(1000.0);
+    phy_enable[4] = 1'b1;
+    host.pause(12);
+    wait_ns(2500.0);
+    end_disturbance();
+    wait_ns(1500.0);
+    read_top(earlier);
+    if (earlier.realign <= later.realign)
+      fail("no link fault counted while lane 4 was stopped");
+    if (earlier.link_status != 16'hFF01)
+      fail($sformatf("link_status 0x%04h after lane 4 resumed", earlier.link_status));
+    check_lost_rows(earlier, 0);
+    wait_groups(0, monitor.groups[0] + 256);
+  endtask
+
+  // sample_ready low within and beyond the specification's limit
+  task automatic run_stall();
+    field_set_t set0 = make_set(0, 0, 0, 0.5, 1.0, 0.0, -6.0, 0.0033, 1.0, 0.0);
+    field_set_t set1 = make_set(1, 0, 0, 1.5, 1.0, 0.0, -5.5, 0.0033, 1.0, 0.0);
+    top_status_t status;
+    longint count;
+
+    watchdog_ns = 40000.0;
+    configure_lanes(909, 20.0);
+    bring_up();
+    start_fields(2'b11, set0, set1, vectors_zero, 0);
+    fork
+      feed_rows(2'b11, 0, 0, 0, 2047);
+    join_none
+    wait_groups(0, 3 * 256);
+    wait_groups(1, 3 * 256);
+
+    // within the limit
+    @(posedge core_clk);
+    ready_hold_low = 1'b1;
+    repeat (2000) @(posedge core_clk);
+    ready_hold_low = 1'b0;
+    wait_ns(1500.0);
+    read_top(status);
+    if (status.lost_rows != 0 || status.dropped != 0)
+      fail($sformatf("%0d rows lost after a stall of 2000 cycles", status.lost_rows));
+
+    // beyond it
+    @(posedge core_clk);
+    ready_hold_low = 1'b1;
+    repeat (2) @(posedge core_clk);
+    count = monitor.groups[0] + monitor.groups[1];
+    repeat (1498) @(posedge core_clk);
+    begin_disturbance();
+    repeat (4500) @(posedge core_clk);
+    if (monitor.groups[0] + monitor.groups[1] != count)
+      fail("groups taken while sample_ready was low");
+    ready_hold_low = 1'b0;
+    wait_ns(3000.0);
+    end_disturbance();
+    wait_groups(0, monitor.groups[0] + 4 * 256);
+    wait_groups(1, monitor.groups[1] + 4 * 256);
+    read_top(status);
+    if (status.lost_rows == 0 || status.dropped == 0)
+      fail("no rows lost or dropped after a stall of 6000 cycles");
+    check_lost_rows(status, 0);
+    if (monitor.rows_found_lost == 0)
+      fail("no sample showed a lost row after the long stall");
+  endtask
+
+  // link and header errors
+  task automatic run_errors();
+    field_set_t set0 = make_set(0, 0, 0, 2.0, 1.0, 0.0, 4.0, 0.002, 0.0, 0.0);
+    field_set_t next0 = make_set(0, 1, 0, 2.0, 1.0, 0.0, 4.0, 0.002, 1.0, 0.0);
+    field_set_t set1 = plain_set(1, 0, 0, 0.5);
+    top_status_t status;
+    int early_lane;
+    int known_lost;
+
+    watchdog_ns = 30000.0;
+    configure_lanes(1010, 20.0);
+    // the earliest lane is one whose first payload word of eye 1 row 2 has a balanced symbol
+    early_lane = 0;
+    for (int lane = 7; lane >= 0; lane--)
+      if (balanced(source_sample(1, 0, 0, 2, 2 * lane)) || balanced(source_sample(1, 0, 0, 2, 2 * lane + 1)))
+        early_lane = lane;
+    for (int lane = 0; lane < 8; lane++)
+      host.skew_ns[lane] = (lane == early_lane) ? 0.0 : 2.5 + 17.5 * real'(lane) / 7.0;
+    note($sformatf("earliest lane %0d", early_lane));
+    bring_up();
+    start_fields(2'b11, set0, set1, vectors_zero, 0);
+    pose.send(next0);
+    monitor.add_field(next0);
+
+    send_row(1, 0, 0, 0);
+    send_row(0, 0, 0, 3);
+    send_row(1, 0, 0, 1);
+    send_row(0, 0, 0, 4);
+    // code error on the earliest lane while the previous row is still being parsed
+    send_row(1, 0, 0, 2, 1'b0, early_lane);
+    send_row(0, 0, 0, 5);
+    send_row(1, 0, 0, 3);
+    send_row(0, 0, 0, 6);
+    // a bad header loses its own row and the row that it should have closed
+    send_row(1, 0, 0, 4, 1'b1);
+    monitor.set_row(0, 0, 0, 6, LOST);
+    send_row(0, 0, 0, 7);
+    send_row(1, 0, 0, 5);
+    send_row(0, 0, 0, 8);
+    send_row(1, 0, 0, 6);
+    send_row(0, 0, 0, 9);
+    send_row(1, 0, 0, 7);
+    // the last needed row of eye 0's field loses its header
+    send_row(0, 0, 0, 10, 1'b1);
+    monitor.set_row(1, 0, 0, 7, LOST);
+    send_row(1, 0, 0, 8);
+    send_row(0, 1, 0, 3);
+    send_row(1, 0, 0, 9);
+    send_row(0, 1, 0, 4);
+    send_row(1, 0, 0, 10);
+    host.wait_drained();
+    wait_groups(0, 2 * 256);
+    wait_ns(300.0);
+
+    // a flipped bit turns an idle word into data on lane 6
+    begin_disturbance();
+    host.flip_idle(6);
+    fork
+      feed_rows(2'b10, 0, 0, 11, 2047);
+    join_none
+    wait_ns(2000.0);
+    end_disturbance();
+    wait_groups(1, 12 * 256);
+    wait_ns(600.0);
+    read_top(status);
+    known_lost = 5;
+    check_lost_rows(status, known_lost);
+    if (status.header_errors < 2)
+      fail($sformatf("header_errors %0d, expected at least 2", status.header_errors));
+    if (status.warp_status[1] != 1'b1 || status.warp_status[10:8] != 0)
+      fail($sformatf("warp_status 0x%04h, expected the scale flag of eye 0 only", status.warp_status));
+    if (monitor.groups[0] < 4 * 256)
+      fail("eye 0 did not pass the rows that need its lost last row");
+  endtask
+
+  // configuration registers through resets
+  task automatic run_config();
+    field_set_t set0 = plain_set(0, 0, 0, 0.5);
+    field_set_t set1 = plain_set(1, 0, 0, 0.5);
+    top_status_t status;
+    longint value;
+    logic done;
+
+    watchdog_ns = 30000.0;
+    configure_lanes(1111, 20.0);
+
+    // lane 5 held in reset while its register is written, for a PHY that inverts
+    phy_invert[5] = 1'b1;
+    bring_up(8'b0010_0000);
+    write_reg(6, REG_LANE_CONFIG, 16'h0441, 2);
+    expect_reg(6, REG_LANE_CONFIG, 2, 16'h0441, "lane_config written in reset");
+    lane_rst_n[5] = 1'b1;
+    host.pause(12);
+
+    // two writes to one register, the last one wins
+    write_reg(3, REG_LANE_CONFIG, 16'h0441, 2);
+    write_reg(3, REG_LANE_CONFIG, 16'h0440, 2);
+    host.pause(12);
+    write_reg(TOP_NODE, REG_CORE_CONFIG, 16'h000C, 2);
+    expect_reg(TOP_NODE, REG_CORE_CONFIG, 2, 16'h000C, "core_config");
+    expect_reg(3, REG_LANE_CONFIG, 2, 16'h0440, "lane_config after two writes");
+    ring.read(TOP_NODE, 8'h3F, 2, value, done);
+    if (done)
+      fail("a read of an unmapped address came back executed");
+    for (int lane = 0; lane < 8; lane++) begin
+      read_reg(1 + lane, REG_LANE_INFO, 1, value);
+      if (value[2:0] != 3'(lane) || int'(value[6:4]) != monitor.taps)
+        fail($sformatf("lane_info of lane %0d reads 0x%02h", lane, value));
+    end
+    host.wait_drained();
+    host.send_null();
+    wait_link_up();
+
+    start_fields(2'b11, set0, set1, vectors_a, 0);
+    fork
+      feed_rows(2'b11, 0, 0, 0, 2047);
+    join_none
+    wait_groups(0, 256);
+    wait_groups(1, 256);
+    expect_link_up();
+
+    // ring reset keeps the masters, and the data path runs on
+    ring_rst_n = 1'b0;
+    wait_ns(41.0);
+    ring_rst_n = 1'b1;
+    wait_ns(30.0);
+    expect_reg(6, REG_LANE_CONFIG, 2, 16'h0441, "lane_config after a ring reset");
+    expect_reg(TOP_NODE, REG_CORE_CONFIG, 2, 16'h000C, "core_config after a ring reset");
+
+    // lane reset reloads the inverting configuration
+    begin_disturbance();
+    pulse_lane_reset(5, 27.0);
+    wait_ns(1800.0);
+    end_disturbance();
+    wait_ns(600.0);
+    expect_link_up();
+
+    // write while lane 1 is in reset, for a PHY that now inverts
+    begin_disturbance();
+    lane_rst_n[1] = 1'b0;
+    phy_invert[1] = 1'b1;
+    write_reg(2, REG_LANE_CONFIG, 16'h0441, 2);
+    lane_rst_n[1] = 1'b1;
+    host.pause(12);
+    wait_ns(1800.0);
+    end_disturbance();
+    wait_ns(600.0);
+    expect_link_up();
+    wait_groups(0, monitor.groups[0] + 256);
+
+    // core reset returns every register and its behaviour to the default
+    stop_feeding();
+    host.flush_queues();
+    assert_core_reset();
+    phy_invert = '0;
+    wait_ns(30.0);
+    core_rst_n = 1'b1;
+    relink_after_core_reset();
+    expect_reg(6, REG_LANE_CONFIG, 2, 16'h0440, "lane_config after a core reset");
+    expect_reg(2, REG_LANE_CONFIG, 2, 16'h0440, "lane_config after a core reset");
+    expect_reg(TOP_NODE, REG_CORE_CONFIG, 2, 16'h000A, "core_config after a core reset");
+    host.send_null();
+    wait_link_up();
+    start_fields(2'b11, set0, set1, vectors_a, 0);
+    fork
+      feed_rows(2'b11, 0, 0, 0, 2047);
+    join_none
+    wait_groups(0, 2 * 256);
+    wait_groups(1, 2 * 256);
+    expect_link_up();
+    read_top(status);
+    check_lost_rows(status, 0);
+  endtask
+
+  // the reference model's case
+  task automatic run_model();
+    logic [31:0] words [0:8191];
+    field_set_t  sets [2];
+    logic [31:0] vectors [128];
+    int          points;
+    int          last_row;
+    int          index;
+
+    watchdog_ns = 40000.0;
+    for (int i = 0; i < 8192; i++)
+      words[i] = 32'hDEAD_0000;
+    $readmemh("tests/cases/model_case.memh", words);
+    if (words[0] != 32'h5752_504D) begin
+      fail($sformatf("tests/cases/model_case.memh missing or without its magic word (0x%08h)", words[0]));
+      return;
+    end
+    points = int'(words[146]);
+    if (points <= 0 || 147 + 2 * points > 8192) begin
+      fail($sformatf("model case lists %0d points", points));
+      return;
+    end
+    for (int eye = 0; eye < 2; eye++) begin
+      index = 2 + 8 * eye;
+      sets[eye].eye = eye;
+      sets[eye].coef.a0 = sign_extend(longint'(words[index]), 24);
+      sets[eye].coef.a1 = sign_extend(longint'(words[index + 1]), 20);
+      sets[eye].coef.a2 = sign_extend(longint'(words[index + 2]), 20);
+      sets[eye].coef.b0 = sign_extend(longint'(words[index + 3]), 24);
+      sets[eye].coef.b1 = sign_extend(longint'(words[index + 4]), 20);
+      sets[eye].coef.b2 = sign_extend(longint'(words[index + 5]), 20);
+      sets[eye].coef.t = longint'(words[index + 6][11:0]);
+      sets[eye].field = int'(words[index + 7][3:1]);
+      sets[eye].parity = int'(words[index + 7][0]);
+    end
+    for (int tile = 0; tile < 128; tile++)
+      vectors[tile] = words[18 + tile];
+    monitor.clear_points();
+    last_row = 0;
+    for (int p = 0; p < points; p++) begin
+      logic [31:0] location = words[147 + 2 * p];
+      monitor.add_point(int'(location[31]), int'(location[26:16]), int'(location[10:0]),
+                        words[148 + 2 * p][7:0]);
+      if (int'(location[26:16]) > last_row)
+        last_row = int'(location[26:16]);
+    end
+
+    configure_lanes(1212, 20.0);
+    bring_up();
+    if (monitor.taps != 0 && int'(words[1]) != monitor.taps)
+      fail($sformatf("model case is for H_TAPS %0d, the design has %0d", words[1], monitor.taps));
+    start_fields(2'b11, sets[0], sets[1], vectors, 0);
+    fork
+      feed_rows(2'b11, 0, 0, 0, 2047);
+    join_none
+    wait_groups(0, (last_row + 1) * 256);
+    wait_groups(1, (last_row + 1) * 256);
+    if (int'(words[1]) != monitor.taps)
+      fail($sformatf("model case is for H_TAPS %0d, the design has %0d", words[1], monitor.taps));
+    monitor.check_points();
+  endtask
+
+  // run selection
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    note($sformatf("test %s, core period %0.3f ns", test, core_period_ns));
+    case (test)
+      "workload": run_workload();
+      "latency": run_latency();
+      "resets": run_resets();
+      "offsets": run_offsets();
+      "one_eye": run_one_eye();
+      "motion": run_motion();
+      "shift_rows": run_shift_rows();
+      "realign": run_realign();
+      "stall": run_stall();
+      "errors": run_errors();
+      "config": run_config();
+      "model": run_model();
+      default: fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
