@@ -240,16 +240,16 @@ other than core_clk are marked.
      - 1
      - core_clk
      - aligner locked, synchronized
-   * - ``fld_load``, ``fld_eye``, ``fld_coef``
+   * - ``fld_load``, ``fld_eye``, ``fld_step``
      - in
-     - 1, 1, 140
+     - 1, 1, 40
      - core_clk
-     - load one eye's field coefficients
-   * - ``grp_valid``, ``grp_eye``, ``grp_x``, ``grp_y``, ``grp_mv``
+     - load one eye's column steps {b1, a1}
+   * - ``grp_valid``, ``grp_eye``, ``grp_u``, ``grp_v``
      - in
-     - 1, 1, 8, 11, 32
+     - 1, 1, 34, 34
      - core_clk
-     - group announcement
+     - group announcement with lane 0's source position sums U and V
    * - ``grp_row_base``, ``grp_word_base``, ``grp_lost``, ``grp_last``
      - in
      - 11, 7, 4, 1
@@ -323,11 +323,13 @@ counted in ``pose_drops``. Reserved bits are ignored.
      - ``b0``
      - bits 11 to 0: ``t``, bits 23 to 12 reserved
 
-The pose buffer holds a current and a next set for each eye. ``pose_ready`` is
-low while the next set of the eye named by the beat on ``pose_data`` is full,
-while the core domain is in reset, and for the setup time of 8 cycles after a
-set's beat 1 is taken. ``pose_ready`` never depends combinationally on
-``pose_valid`` in the same cycle, except through the eye bit of ``pose_data``.
+The pose buffer holds a current and a next set for each eye, behind an input
+register of one beat. ``pose_ready`` comes from a register. It is low while the
+core domain is in reset or its configuration is not loaded, while the input
+register holds a beat that waits for its eye's next set to become free, and
+for the setup time of 8 cycles after a set's beat 1 is taken. The pose set of a
+field must be taken before the field's first row packet arrives (see the
+specification's Marks).
 
 Output port
 -----------

@@ -179,8 +179,8 @@ m integer bits including the sign and n fraction bits.
      - 10
      - filter weight; the weights of one phase sum to exactly 256
 
-``fld_coef`` carries a set as {t, b2, b1, b0, a2, a1, a0} with ``a0`` in bits
-23 to 0 and ``t`` in bits 139 to 128.
+Inside the top a set is held as the 140-bit word {t, b2, b1, b0, a2, a1, a0}
+with ``a0`` in bits 23 to 0 and ``t`` in bits 139 to 128.
 
 Sample computation
 ------------------
@@ -276,7 +276,7 @@ each sets a sticky flag of the eye in ``warp_status``.
      - reason
    * - 0
      - ``span``
-     - Vhi - Vlo is at most 7 rows, where Vhi is V at y = 0 for the column and the largest mvy of the set that give the largest value, and Vlo alike for the smallest
+     - Vtop_hi - Vtop_lo is at most 7 rows, where Vtop_hi is V at y = 0 for the column (0 or 2047) and the mvy of the set that give the largest value, and Vtop_lo alike for the smallest
      - the rows that one output row needs, support included, span at most 12, so four slots stay free for the writer
    * - 1
      - ``scale``
@@ -284,7 +284,7 @@ each sets a sticky flag of the eye in ``warp_status``.
      - below 15/16 the output falls behind the input by more than the strip holds (585 / b2 cycles per source row against 645 at the engine's capacity)
    * - 2
      - ``offset``
-     - floor(Vlo / 2^18), the exact row of Vlo, is at least -8
+     - floor(Vtop_lo / 2^18), the exact row of Vtop_lo, is at least -8
      - while the output's rows are clamped to row 0, no slot is released; 8 rows at 585 cycles fill at most 12 slots at 645
    * - 3
      - ``window``
@@ -322,9 +322,11 @@ from rel + 16 up to wr is lost, and takes its lost bit when rel passes it by.
 A row packet for plane P, field (f, q), row r, is handled at its header:
 
 #. If the plane's tag is not (f, q): when the plane's previous field is done
-   (released by the scheduler), the plane takes tag (f, q), rel = wr = the
-   field's first needed row, and clears its lost bits. Otherwise the packet is
-   dropped and counted, and nothing else changes.
+   (released by the scheduler) and the eye's pose set for (f, q) has been
+   taken, the plane takes tag (f, q), rel = wr = the field's first needed
+   row, and clears its lost bits. Otherwise the packet is dropped and counted,
+   and nothing else changes. After a core reset every plane is done and has no
+   tag.
 #. If r is outside the field's needed rows, or r is below wr, the packet is
    dropped and not counted.
 #. If r is at least rel + 16, the packet is dropped and counted, and rows wr
@@ -374,16 +376,19 @@ partitions (``fld_load``), and walks rows 0 to 2047, groups 0 to 255. A set
 with another tag is discarded and counted. The expected next field after
 (f, q) is (f + 1, q) for f below 5 and (0, not q) after f = 5.
 
-A group is issued when the rows R to R + 3 of each of its reads are resolved
-and not released, and the output buffer has room for it.
+A group is issued when the rows R to R + 3 of each of its reads are resolved,
+and the output buffer has room for it. A row that is already released, has no
+slot, or lies past the field's last needed row counts as lost, so that a group
+of an unsupported field never waits for ever.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~
 
 Reads and writes are granted in the cycle of their request. Both are granted
-when they are on different planes. On one plane the read wins. When the
-writer's queue holds 6 or more columns, the scheduler does not request a read
-on the writer's plane in the next cycle. With both eyes active the scheduler
+when they are on different planes. On one plane the read wins. While the
+writer's queue holds 6 or more columns, the scheduler requests no new group's
+read on the writer's plane from its next decision on (the read already chosen,
+and the second read of a split group, still go ahead). With both eyes active the scheduler
 alternates eyes group by group, so writes rarely wait.
 
 Output stalls
@@ -520,12 +525,10 @@ Pipeline and latency
 
    * - cycle
      - step
-   * - -1
-     - scheduler announces the group on ``grp_``, partitions register it
    * - 0
-     - read request and grant, macro addresses registered; partitions multiply coordinates
+     - scheduler requests a window read and announces the group on ``grp_``, the arbiter grants it, macro addresses and the partitions' group registers are loaded
    * - 1
-     - macro read, plane multiplexer, window register in the middle of the band; partitions round coordinates and register tap indices
+     - macro read, plane multiplexer, window register in the middle of the band; partitions add their column step to lane 0's position, round, and register tap indices
    * - 2
      - window bus to every partition, tap select, tap register
    * - 3 to 5
@@ -541,18 +544,24 @@ Pipeline and latency
    * - 13
      - ``sample_valid`` from the port register
 
-The plan's pipeline takes the group information in the request cycle. Here it
-is announced one cycle earlier, because the partition's coordinate arithmetic
-(three products and a four-term sum, then rounding and clamping) does not fit
-one cycle at 1 GHz at the slow corner. The scheduler knows in the announce
-cycle that its read will be granted, since a read always wins its plane.
+The scheduler computes the position sums U and V of lane 0 of each group and
+announces them with the read. Since U and V are affine in x, lane L's sums are
+lane 0's plus L a1 and L b1, so each partition holds only its two column steps
+per eye (L a1 + 2048 and L b1 + 2048, the rounding constant included), loaded
+from ``fld_step`` when a field starts, and adds one of them in cycle 1. The
+products that are common to the eight lanes are made once, in the scheduler.
 
-A field-row request reaches its first samples at ``sample_valid`` 14 cycles
-after its announcement, within the 18 allowed. At the ports: when the rows of a
-field's first output row are resolved, the output is empty and ready, and the
-eye's pose set is the last input to arrive, the first group of the field is at
-``sample_valid`` at most 8 + 1 + 14 = 23 cycles after the set's beat 1 is
-taken (8 cycles of setup and 1 to start the field).
+A field-row request reaches its first samples at ``sample_valid`` 13 cycles
+after it, within the 18 allowed. An assertion in the output collector holds
+every group that finds the output buffer empty and ``sample_ready`` high to
+that latency, in every testbench run. At the ports the same path is measured
+from the lane pins: with no lane-to-lane skew and an idle output, the first
+group of a field leaves at most 64 cycles after the last word of the header
+column that commits the last source row that the field's first output row
+needs has reached the lane pins. That covers the lane side (about 5 lane
+cycles), the elastic buffer and deskew count (about 8 cycles), the parser and
+the writer's commit (about 8 cycles), the scheduler's decision (about 3 cycles)
+and the 13 cycles above.
 
 Internal interfaces of the top
 ------------------------------

@@ -1,5 +1,9 @@
 package warp_pkg;
 
+  // horizontal taps of every partition, chosen to bring warp_lane nearest its
+  // cell estimate
+  localparam int HORIZONTAL_TAPS = 2;
+
   // filter
   localparam int PHASES = 64;
   localparam int WEIGHT_WIDTH = 10;
@@ -81,21 +85,24 @@ package warp_pkg;
       return cubic_weight(phase, tap);
   endfunction
 
-  // lookup tables, indexed [phase][tap]
-  function automatic logic [PHASES-1:0][VERTICAL_TAPS-1:0][WEIGHT_WIDTH-1:0] vertical_table();
-    logic [PHASES-1:0][VERTICAL_TAPS-1:0][WEIGHT_WIDTH-1:0] table_value;
+  // Lookup tables are flat vectors, entry (phase, tap) at bit
+  // WEIGHT_WIDTH (taps phase + tap), because Icarus takes packed arrays
+  // neither as parameters nor indexed by a variable in a constant function.
+  function automatic logic [PHASES*VERTICAL_TAPS*WEIGHT_WIDTH-1:0] vertical_table();
+    logic [PHASES*VERTICAL_TAPS*WEIGHT_WIDTH-1:0] table_value;
     for (int phase = 0; phase < PHASES; phase++)
       for (int tap = 0; tap < VERTICAL_TAPS; tap++)
-        table_value[phase][tap] = WEIGHT_WIDTH'(cubic_weight(phase, tap));
+        table_value[WEIGHT_WIDTH * (VERTICAL_TAPS * phase + tap) +: WEIGHT_WIDTH] = WEIGHT_WIDTH'(cubic_weight(phase, tap));
     return table_value;
   endfunction
 
   // taps beyond H_TAPS read as zero
-  function automatic logic [PHASES-1:0][MAX_TAPS-1:0][WEIGHT_WIDTH-1:0] horizontal_table(int taps);
-    logic [PHASES-1:0][MAX_TAPS-1:0][WEIGHT_WIDTH-1:0] table_value;
+  function automatic logic [PHASES*MAX_TAPS*WEIGHT_WIDTH-1:0] horizontal_table(int taps);
+    logic [PHASES*MAX_TAPS*WEIGHT_WIDTH-1:0] table_value;
     for (int phase = 0; phase < PHASES; phase++)
       for (int tap = 0; tap < MAX_TAPS; tap++)
-        table_value[phase][tap] = (tap < taps) ? WEIGHT_WIDTH'(horizontal_weight(taps, phase, tap)) : '0;
+        table_value[WEIGHT_WIDTH * (MAX_TAPS * phase + tap) +: WEIGHT_WIDTH] =
+          (tap < taps) ? WEIGHT_WIDTH'(horizontal_weight(taps, phase, tap)) : '0;
     return table_value;
   endfunction
 

@@ -1,7 +1,7 @@
 module bicubic_filter
   import warp_pkg::*;
 #(
-  parameter int H_TAPS = 4
+  parameter int H_TAPS = warp_pkg::HORIZONTAL_TAPS
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
@@ -14,8 +14,9 @@ module bicubic_filter
   output logic [7:0]                    sample
 );
 
-  localparam logic [PHASES-1:0][VERTICAL_TAPS-1:0][WEIGHT_WIDTH-1:0] VERTICAL_WEIGHTS = vertical_table();
-  localparam logic [PHASES-1:0][MAX_TAPS-1:0][WEIGHT_WIDTH-1:0] HORIZONTAL_WEIGHTS = horizontal_table(H_TAPS);
+  // flat tables, laid out as in warp_pkg
+  localparam logic [PHASES*VERTICAL_TAPS*WEIGHT_WIDTH-1:0] VERTICAL_WEIGHTS = vertical_table();
+  localparam logic [PHASES*MAX_TAPS*WEIGHT_WIDTH-1:0] HORIZONTAL_WEIGHTS = horizontal_table(H_TAPS);
   localparam int FIRST_HALF = H_TAPS / 2;
 
   // tap register, loaded only on capture so that it holds across a split group
@@ -33,19 +34,25 @@ module bicubic_filter
   logic [5:0]                      horizontal_phase_2;
   logic                            lost_2;
 
+  // Icarus indexes a packed array of several dimensions only by constants, so
+  // the taps are read through a flat copy
+  logic [4*H_TAPS*8-1:0] tap_bits;
+
+  assign tap_bits = taps;
+
   always_ff @(posedge tap_clock) begin
     for (int row = 0; row < 4; row++) begin
       for (int column = 0; column < H_TAPS; column++) begin
         if (!rst_n)
           tap_sample[row][column] <= '0;
         else
-          tap_sample[row][column] <= taps[row][column];
+          tap_sample[row][column] <= tap_bits[8 * (H_TAPS * row + column) +: 8];
       end
 
       if (!rst_n)
         vertical_weight[row] <= '0;
       else
-        vertical_weight[row] <= VERTICAL_WEIGHTS[vertical_phase][row];
+        vertical_weight[row] <= VERTICAL_WEIGHTS[WEIGHT_WIDTH * (VERTICAL_TAPS * vertical_phase + row) +: WEIGHT_WIDTH];
     end
 
     if (!rst_n) begin
@@ -124,7 +131,7 @@ module bicubic_filter
         column_weight[column] <= '0;
       end else begin
         column_value[column] <= vertical_sum[column][VERTICAL_SUM_WIDTH-1:4];
-        column_weight[column] <= HORIZONTAL_WEIGHTS[horizontal_phase_4][column];
+        column_weight[column] <= HORIZONTAL_WEIGHTS[WEIGHT_WIDTH * (MAX_TAPS * horizontal_phase_4 + column) +: WEIGHT_WIDTH];
       end
     end
 

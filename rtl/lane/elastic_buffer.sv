@@ -16,6 +16,20 @@ module elastic_buffer (
   input  logic        scan_en
 );
 
+  // Each Gray register counts on from its own value instead of following the
+  // binary pointer. Synthesis otherwise merges the copy into wptr_gray and the
+  // top bits of both Gray pointers into the binary ones, and the Gray bus
+  // checks need all three as registers of their own.
+  function automatic logic [5:0] gray_next(logic [5:0] gray);
+    logic [5:0] binary;
+    binary[5] = gray[5];
+    for (int index = 4; index >= 0; index--) begin
+      binary[index] = binary[index + 1] ^ gray[index];
+    end
+    binary = binary + 6'd1;
+    return binary ^ (binary >> 1);
+  endfunction
+
   logic [15:0][18:0] storage;
 
   logic [5:0]  wptr_bin;
@@ -32,9 +46,9 @@ module elastic_buffer (
   logic        accept;
   logic        write;
 
-  logic [5:0]  rptr_bin;
+  logic [3:0]  rptr_bin;
   logic [5:0]  rptr_gray;
-  logic [5:0]  rptr_next;
+  logic [3:0]  rptr_next;
   logic [5:0]  wptr_sync;
   logic        held_sync;
   logic        report_sync;
@@ -94,8 +108,8 @@ module elastic_buffer (
       wptr_copy <= '0;
     end else if (write) begin
       wptr_bin <= wptr_next;
-      wptr_gray <= wptr_next ^ (wptr_next >> 1);
-      wptr_copy <= wptr_next ^ (wptr_next >> 1);
+      wptr_gray <= gray_next(wptr_gray);
+      wptr_copy <= gray_next(wptr_copy);
     end
   end
 
@@ -168,7 +182,7 @@ module elastic_buffer (
   // core side: read into the deskew buffer
   assign empty     = rptr_gray == wptr_sync;
   assign read      = core_rst_n & ~hold & ~empty & ~deskew_full;
-  assign rptr_next = rptr_bin + 6'd1;
+  assign rptr_next = rptr_bin + 4'd1;
 
   // the read pointer is cleared only while the lane side is held
   always_ff @(posedge core_clk) begin
@@ -177,7 +191,7 @@ module elastic_buffer (
       rptr_gray <= '0;
     end else if (read) begin
       rptr_bin <= rptr_next;
-      rptr_gray <= rptr_next ^ (rptr_next >> 1);
+      rptr_gray <= gray_next(rptr_gray);
     end
   end
 
@@ -191,7 +205,7 @@ module elastic_buffer (
 
   always_ff @(posedge core_clk) begin
     if (read) begin
-      read_word <= storage[rptr_bin[3:0]];
+      read_word <= storage[rptr_bin];
     end
   end
 

@@ -1,5 +1,5 @@
 module lane_datapath #(
-  parameter int H_TAPS = 4
+  parameter int H_TAPS = warp_pkg::HORIZONTAL_TAPS
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -8,13 +8,12 @@ module lane_datapath #(
 
   input  logic          fld_load,
   input  logic          fld_eye,
-  input  logic [139:0]  fld_coef,
+  input  logic [39:0]   fld_step,
 
   input  logic          grp_valid,
   input  logic          grp_eye,
-  input  logic [7:0]    grp_x,
-  input  logic [10:0]   grp_y,
-  input  logic [31:0]   grp_mv,
+  input  logic [33:0]   grp_u,
+  input  logic [33:0]   grp_v,
   input  logic [10:0]   grp_row_base,
   input  logic [6:0]    grp_word_base,
   input  logic [3:0]    grp_lost,
@@ -26,24 +25,22 @@ module lane_datapath #(
   output logic [7:0]    smp_data
 );
 
-  // group register
-  logic          valid_q;
-  logic          eye_q;
-  logic [7:0]    x_q;
-  logic [10:0]   y_q;
-  logic [31:0]   mv_q;
-  logic [10:0]   row_base_q;
-  logic [6:0]    word_base_q;
-  logic [3:0]    lost_q;
-  logic          last_q;
+  // group register, loaded in the cycle of the window read request
+  logic               valid_q;
+  logic               eye_q;
+  logic signed [33:0] u_q;
+  logic signed [33:0] v_q;
+  logic [10:0]        row_base_q;
+  logic [6:0]         word_base_q;
+  logic [3:0]         lost_q;
+  logic               last_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       eye_q <= 1'b0;
-      x_q <= '0;
-      y_q <= '0;
-      mv_q <= '0;
+      u_q <= '0;
+      v_q <= '0;
       row_base_q <= '0;
       word_base_q <= '0;
       lost_q <= '0;
@@ -51,9 +48,8 @@ module lane_datapath #(
     end else begin
       valid_q <= grp_valid;
       eye_q <= grp_eye;
-      x_q <= grp_x;
-      y_q <= grp_y;
-      mv_q <= grp_mv;
+      u_q <= grp_u;
+      v_q <= grp_v;
       row_base_q <= grp_row_base;
       word_base_q <= grp_word_base;
       lost_q <= grp_lost;
@@ -61,39 +57,21 @@ module lane_datapath #(
     end
   end
 
-  // coefficient sets
-  logic [139:0] coef;
+  // column steps per eye
+  logic signed [22:0] u_step;
+  logic signed [22:0] v_step;
 
   coef_store u_coef_store (
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (scan_en),
+    .lane_id   (lane_id),
     .load      (fld_load),
     .load_eye  (fld_eye),
-    .load_coef (fld_coef),
+    .load_step (fld_step),
     .read_eye  (eye_q),
-    .coef      (coef)
-  );
-
-  // source position
-  logic signed [15:0] u_int;
-  logic signed [15:0] v_int;
-  logic [5:0]         u_phase;
-  logic [5:0]         v_phase;
-
-  coord_unit u_coord_unit (
-    .clk     (clk),
-    .coef    (coef),
-    .x       ({x_q, lane_id}),
-    .y       (y_q),
-    .mvx     (mv_q[15:0]),
-    .mvy     (mv_q[31:16]),
-    .u_sum   (),
-    .v_sum   (),
-    .u_int   (u_int),
-    .v_int   (v_int),
-    .u_phase (u_phase),
-    .v_phase (v_phase)
+    .u_step    (u_step),
+    .v_step    (v_step)
   );
 
   // window position and capture
@@ -117,10 +95,10 @@ module lane_datapath #(
     .row_base         (row_base_q),
     .word_base        (word_base_q),
     .row_lost         (lost_q),
-    .u_int            (u_int),
-    .v_int            (v_int),
-    .u_phase          (u_phase),
-    .v_phase          (v_phase),
+    .u_sum            (u_q),
+    .v_sum            (v_q),
+    .u_step           (u_step),
+    .v_step           (v_step),
     .capture          (capture),
     .finish           (finish),
     .slice_row        (slice_row),

@@ -1,5 +1,5 @@
 module lane_link #(
-  parameter int H_TAPS = 4
+  parameter int H_TAPS = warp_pkg::HORIZONTAL_TAPS
 ) (
   input  logic        lane_clk,
   input  logic        lane_rst_n,

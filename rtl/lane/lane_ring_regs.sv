@@ -1,5 +1,5 @@
 module lane_ring_regs #(
-  parameter int H_TAPS = 4
+  parameter int H_TAPS = warp_pkg::HORIZONTAL_TAPS
 ) (
   input  logic        ring_clk,
   input  logic        ring_rst_n,

@@ -1,5 +1,5 @@
 module tap_select #(
-  parameter int H_TAPS = 4
+  parameter int H_TAPS = warp_pkg::HORIZONTAL_TAPS
 ) (
   input  logic [1023:0]                 window,
   input  logic [1:0]                    slice_row,

@@ -1,5 +1,5 @@
 module warp_lane #(
-  parameter int H_TAPS = 4
+  parameter int H_TAPS = warp_pkg::HORIZONTAL_TAPS
 ) (
   input  logic          lane_rclk,
   input  logic          lane_rst_n,
@@ -21,12 +21,11 @@ module warp_lane #(
   output logic          dsk_lock,
   input  logic          fld_load,
   input  logic          fld_eye,
-  input  logic [139:0]  fld_coef,
+  input  logic [39:0]   fld_step,
   input  logic          grp_valid,
   input  logic          grp_eye,
-  input  logic [7:0]    grp_x,
-  input  logic [10:0]   grp_y,
-  input  logic [31:0]   grp_mv,
+  input  logic [33:0]   grp_u,
+  input  logic [33:0]   grp_v,
   input  logic [10:0]   grp_row_base,
   input  logic [6:0]    grp_word_base,
   input  logic [3:0]    grp_lost,
@@ -138,12 +137,11 @@ module warp_lane #(
     .lane_id       (grp_lane_id),
     .fld_load      (fld_load),
     .fld_eye       (fld_eye),
-    .fld_coef      (fld_coef),
+    .fld_step      (fld_step),
     .grp_valid     (grp_valid),
     .grp_eye       (grp_eye),
-    .grp_x         (grp_x),
-    .grp_y         (grp_y),
-    .grp_mv        (grp_mv),
+    .grp_u         (grp_u),
+    .grp_v         (grp_v),
     .grp_row_base  (grp_row_base),
     .grp_word_base (grp_word_base),
     .grp_lost      (grp_lost),

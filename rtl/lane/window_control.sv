@@ -1,5 +1,5 @@
 module window_control #(
-  parameter int H_TAPS = 4
+  parameter int H_TAPS = warp_pkg::HORIZONTAL_TAPS
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -10,10 +10,10 @@ module window_control #(
   input  logic [6:0]               word_base,
   input  logic [3:0]               row_lost,
 
-  input  logic signed [15:0]       u_int,
-  input  logic signed [15:0]       v_int,
-  input  logic [5:0]               u_phase,
-  input  logic [5:0]               v_phase,
+  input  logic signed [33:0]       u_sum,
+  input  logic signed [33:0]       v_sum,
+  input  logic signed [22:0]       u_step,
+  input  logic signed [22:0]       v_step,
 
   output logic                     capture,
   output logic                     finish,
@@ -44,50 +44,26 @@ module window_control #(
       return offset[4:0];
   endfunction
 
-  // read register, with the window bases turned into offsets
-  logic                     valid_q;
-  logic                     last_q;
-  logic [3:0]               lost_q;
-  logic [1:0]               slice_row_q;
-  logic                     slice_word_q;
-  logic                     base_zero_q;
-  logic                     base_top_q;
-  logic signed [11:0]       row_offset_base_q;
-  logic signed [12:0]       column_offset_base_q;
-  logic signed [12:0]       column_offset_base;
-
-  assign column_offset_base = 13'sd1 - 13'(H_TAPS / 2) - signed'({2'b00, word_base, 4'b0000});
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      valid_q <= 1'b0;
-      last_q <= 1'b0;
-      lost_q <= '0;
-      slice_row_q <= '0;
-      slice_word_q <= 1'b0;
-      base_zero_q <= 1'b0;
-      base_top_q <= 1'b0;
-      row_offset_base_q <= '0;
-      column_offset_base_q <= '0;
-    end else begin
-      valid_q <= read_valid;
-      last_q <= read_last;
-      lost_q <= row_lost;
-      slice_row_q <= row_base[1:0];
-      slice_word_q <= word_base[0];
-      base_zero_q <= row_base == 11'd0;
-      base_top_q <= row_base == 11'd2044;
-      row_offset_base_q <= ~{1'b0, row_base};
-      column_offset_base_q <= column_offset_base;
-    end
-  end
-
-  // offsets of the first tap from the window origin
-  logic signed [16:0] row_offset;
+  // The window origin is added in the same carry-save sum as the column step,
+  // at weight 2^18, so the offsets of the first taps take one carry chain
+  // instead of two. The phases are the low bits of the same sums.
+  logic signed [12:0] column_origin;
+  logic signed [11:0] row_origin;
+  logic signed [22:0] column_position;
+  logic signed [22:0] row_position;
   logic signed [16:0] column_offset;
+  logic signed [16:0] row_offset;
+  logic signed [15:0] v_int;
 
-  assign row_offset = 17'(v_int) + 17'(row_offset_base_q);
-  assign column_offset = 17'(u_int) + 17'(column_offset_base_q);
+  assign column_origin = 13'sd1 - 13'(H_TAPS / 2) - signed'({2'b00, word_base, 4'b0000});
+  assign row_origin = ~{1'b0, row_base};
+
+  assign column_position = 23'((35'(u_sum) + 35'(u_step) + (35'(column_origin) <<< 18)) >>> 12);
+  assign row_position = 23'((35'(v_sum) + 35'(v_step) + (35'(row_origin) <<< 18)) >>> 12);
+  assign v_int = 16'((v_sum + 34'(v_step)) >>> 18);
+
+  assign column_offset = column_position[22:6];
+  assign row_offset = row_position[22:6];
 
   // tap indices
   logic [3:0][1:0]          row_index_next;
@@ -98,7 +74,7 @@ module window_control #(
     localparam int STEP = row;
 
     assign row_index_next[row] = clamp_row(row_offset + 18'(STEP));
-    assign row_lost_taps[row] = lost_q[row_index_next[row]];
+    assign row_lost_taps[row] = row_lost[row_index_next[row]];
   end
 
   for (genvar column = 0; column < H_TAPS; column++) begin : g_column
@@ -111,23 +87,27 @@ module window_control #(
   // row offset is zero, except where the clamp acts.
   logic own_low;
   logic own_high;
+  logic base_zero;
+  logic base_top;
   logic match;
 
   assign own_low = v_int < 16'sd1;
   assign own_high = v_int > 16'sd2045;
-  assign match = own_low ? base_zero_q : (own_high ? base_top_q : (row_offset == 17'sd0));
+  assign base_zero = row_base == 11'd0;
+  assign base_top = row_base == 11'd2044;
+  assign match = own_low ? base_zero : (own_high ? base_top : (row_offset == 17'sd0));
 
   // capture on the first match, else on the group's last read
   logic held;
   logic capture_next;
 
-  assign capture_next = valid_q & ~held & (match | last_q);
+  assign capture_next = read_valid & ~held & (match | read_last);
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       held <= 1'b0;
-    else if (valid_q)
-      held <= ~last_q & (held | match);
+    else if (read_valid)
+      held <= ~read_last & (held | match);
   end
 
   // tap register controls
@@ -144,14 +124,14 @@ module window_control #(
       horizontal_phase <= '0;
     end else begin
       capture <= capture_next;
-      finish <= valid_q & last_q;
-      slice_row <= slice_row_q;
-      slice_word <= slice_word_q;
+      finish <= read_valid & read_last;
+      slice_row <= row_base[1:0];
+      slice_word <= word_base[0];
       row_index <= row_index_next;
       column_index <= column_index_next;
       lost <= |row_lost_taps;
-      vertical_phase <= v_phase;
-      horizontal_phase <= u_phase;
+      vertical_phase <= row_position[5:0];
+      horizontal_phase <= column_position[5:0];
     end
   end
 

@@ -29,6 +29,7 @@ module deskew_control (
   logic [7:0]       hold;
   logic [7:0]       available;
   logic [7:0]       header_now;
+  logic [7:0]       header_word;
   logic [7:0]       stopped;
   logic [7:0]       stopped_next;
   logic [7:0]       over_window;
@@ -99,7 +100,8 @@ module deskew_control (
     assign written[lane]    = written_delay[lane][3];
     assign waiting[lane]    = written[lane] - popped[lane];
     assign available[lane]  = (written[lane] != popped[lane]) && !hold[lane];
-    assign header_now[lane] = hunt_seen[lane] && lane_word[lane][8] && (lane_word[lane][7:0] == K28_3);
+    assign header_word[lane] = lane_word[lane][8] && (lane_word[lane][7:0] == K28_3);
+    assign header_now[lane]  = hunt_seen[lane] && header_word[lane];
   end
 
   // alignment state
@@ -179,7 +181,7 @@ module deskew_control (
     for (int lane = 0; lane < 8; lane++) begin
       if (word_seen[lane]) begin
         held_word[lane]   <= lane_word[lane];
-        held_header[lane] <= lane_word[lane][8] && (lane_word[lane][7:0] == K28_3);
+        held_header[lane] <= header_word[lane];
       end
     end
   end

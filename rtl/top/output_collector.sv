@@ -128,4 +128,51 @@ module output_collector (
     end
   end
 
+`ifndef SYNTHESIS
+  // Latency check: a group whose meta_push finds the buffer empty and
+  // sample_ready high must be at sample_valid 12 cycles later, 13 after its
+  // read request, unless sample_ready falls in between. Groups are numbered in
+  // push order, which is also the order in which the port loads them.
+  localparam int PUSH_TO_PORT = 12;
+
+  logic [4:0]              pushed_count;
+  logic [4:0]              loaded_count;
+  logic [PUSH_TO_PORT-1:0] watch_valid;
+  logic [4:0]              watch_group [PUSH_TO_PORT];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pushed_count <= '0;
+      loaded_count <= '0;
+      watch_valid <= '0;
+    end else begin
+      if (meta_push) begin
+        pushed_count <= pushed_count + 5'd1;
+      end
+      if (port_load) begin
+        loaded_count <= loaded_count + 5'd1;
+      end
+      if (sample_ready) begin
+        watch_valid <= {watch_valid[PUSH_TO_PORT-2:0], meta_push && !stored};
+      end else begin
+        watch_valid <= '0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    watch_group[0] <= pushed_count;
+    for (int stage = 1; stage < PUSH_TO_PORT; stage++) begin
+      watch_group[stage] <= watch_group[stage - 1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && watch_valid[PUSH_TO_PORT-1]) begin
+      group_latency: assert (sample_valid && loaded_count - 5'd1 == watch_group[PUSH_TO_PORT-1])
+        else $error("group %0d is not at sample_valid 13 cycles after its read request", watch_group[PUSH_TO_PORT-1]);
+    end
+  end
+`endif
+
 endmodule

@@ -41,19 +41,22 @@ module packet_parser (
 
   // each check bit is computed as the parity of a fixed set of message bits,
   // which keeps the xor tree balanced instead of a chain of 56 steps
-  function automatic logic [7:0][55:0] crc_matrix();
-    logic [7:0]       column;
-    logic [7:0][55:0] matrix;
+  // The matrix is flat, with the message bits of check bit b at 56 b + 55 to
+  // 56 b, because Icarus takes packed arrays neither as parameters nor indexed
+  // by a variable in a constant function.
+  function automatic logic [447:0] crc_matrix();
+    logic [7:0]   column;
+    logic [447:0] matrix;
     for (int bit_index = 0; bit_index < 56; bit_index++) begin
       column = crc8(56'd1 << bit_index);
       for (int crc_bit = 0; crc_bit < 8; crc_bit++) begin
-        matrix[crc_bit][bit_index] = column[crc_bit];
+        matrix[56 * crc_bit + bit_index] = column[crc_bit];
       end
     end
     return matrix;
   endfunction
 
-  localparam logic [7:0][55:0] CRC_MATRIX = crc_matrix();
+  localparam logic [447:0] CRC_MATRIX = crc_matrix();
 
   logic [7:0]   header_byte [8];
   logic [55:0]  check_message;
@@ -89,7 +92,7 @@ module packet_parser (
   end
 
   for (genvar crc_bit = 0; crc_bit < 8; crc_bit++) begin : g_crc
-    assign check_crc[crc_bit] = ^(check_message & CRC_MATRIX[crc_bit]);
+    assign check_crc[crc_bit] = ^(check_message & CRC_MATRIX[56 * crc_bit +: 56]);
   end
 
   assign type_known    = (header_byte[0] == TYPE_NULL) || (header_byte[0] == TYPE_ROW) || (header_byte[0] == TYPE_MV);

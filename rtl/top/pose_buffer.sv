@@ -19,34 +19,66 @@ module pose_buffer (
   output logic [1:0]        pose_drops_add
 );
 
+  // input register of one beat, without the reserved bits 89 and 88
+  logic        in_valid;
+  logic [93:0] in_beat;
+  logic        in_clk;
+  logic        take;
+
+  assign take = pose_valid && pose_ready;
+
+  clock_gate u_in_gate (
+    .clk     (clk),
+    .enable  (take),
+    .scan_en (scan_en),
+    .gclk    (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_beat <= {pose_data[95:90], pose_data[87:0]};
+  end
+
+  // beat sequence
   logic        beat;
   logic        beat_eye;
   logic [4:0]  beat_tag;
-  logic        take;
+  logic        tag_match;
+  logic        waiting;
+  logic        advance;
   logic        take_first;
   logic        take_second;
   logic        complete;
   logic [3:0]  hold;
+  logic [3:0]  hold_next;
+  logic        in_valid_next;
+  logic        in_second_next;
 
   logic        pend_valid;
   logic [4:0]  pend_tag;
   logic [87:0] pend_data;
 
-  assign beat = pose_data[95];
-  assign beat_eye = pose_data[94];
-  assign beat_tag = pose_data[94:90];
+  assign beat = in_beat[93];
+  assign beat_eye = in_beat[92];
+  assign beat_tag = in_beat[92:88];
 
-  // the eye bit of the beat on the port selects which next set must be free
-  assign pose_ready = rst_n && hold == 4'd0 && !next_valid[beat_eye];
+  // a beat 1 that completes a set waits here until its eye's next set is free
+  assign tag_match = pend_valid && pend_tag == beat_tag;
+  assign waiting = in_valid && beat && tag_match && next_valid[beat_eye];
+  assign advance = in_valid && !waiting;
+  assign take_first = advance && !beat;
+  assign take_second = advance && beat;
+  assign complete = take_second && tag_match;
 
-  assign take = pose_valid && pose_ready;
-  assign take_first = take && !beat;
-  assign take_second = take && beat;
-  assign complete = take_second && pend_valid && pend_tag == beat_tag;
+  // pose_ready is low while a beat 1 sits in the input register, since it may
+  // have to wait, and for the 8 cycles of setup after a set is complete
+  assign hold_next = complete ? 4'd7 : ((hold != 4'd0) ? hold - 4'd1 : 4'd0);
+  assign in_valid_next = take || waiting;
+  assign in_second_next = take ? pose_data[95] : beat;
 
-  // beat sequence
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      in_valid <= 1'b0;
+      pose_ready <= 1'b0;
       pend_valid <= 1'b0;
       pend_tag <= '0;
       hold <= '0;
@@ -54,6 +86,8 @@ module pose_buffer (
       set_eye <= 1'b0;
       pose_drops_add <= '0;
     end else begin
+      in_valid <= in_valid_next;
+      pose_ready <= hold_next == 4'd0 && !(in_valid_next && in_second_next);
       set_arrive <= complete;
       set_eye <= beat_eye;
       if (take_first) begin
@@ -62,11 +96,7 @@ module pose_buffer (
       end else if (take_second) begin
         pend_valid <= 1'b0;
       end
-      if (complete) begin
-        hold <= 4'd8;
-      end else if (hold != 4'd0) begin
-        hold <= hold - 4'd1;
-      end
+      hold <= hold_next;
       pose_drops_add <= 2'(take_first && pend_valid)
                       + 2'(take_second && !complete)
                       + 2'(take_second && !complete && pend_valid)
@@ -85,7 +115,7 @@ module pose_buffer (
   );
 
   always_ff @(posedge pend_clk) begin
-    pend_data <= pose_data[87:0];
+    pend_data <= in_beat[87:0];
   end
 
   // next and current sets per eye
@@ -114,8 +144,8 @@ module pose_buffer (
     );
 
     always_ff @(posedge next_clk) begin
-      tag_value <= pose_data[93:90];
-      next_value <= {pose_data[11:0], pose_data[43:24], pose_data[63:44],
+      tag_value <= in_beat[91:88];
+      next_value <= {in_beat[11:0], in_beat[43:24], in_beat[63:44],
                      pend_data[23:0], pend_data[43:24], pend_data[63:44], pend_data[87:64]};
     end
 

@@ -59,37 +59,8 @@ module warp_engine (
   output logic [7:0]   scan_out
 );
 
-  localparam int H_TAPS = 4;
+  localparam int H_TAPS = warp_pkg::HORIZONTAL_TAPS;
 
-  // lane ports by index
-  logic [7:0]        lane_rclk;
-  logic [7:0]        lane_rst_n;
-  logic [7:0][19:0]  lane_data;
-
-  assign lane_rclk[0] = lane_rclk_0;
-  assign lane_rst_n[0] = lane_rst_n_0;
-  assign lane_data[0] = lane_data_0;
-  assign lane_rclk[1] = lane_rclk_1;
-  assign lane_rst_n[1] = lane_rst_n_1;
-  assign lane_data[1] = lane_data_1;
-  assign lane_rclk[2] = lane_rclk_2;
-  assign lane_rst_n[2] = lane_rst_n_2;
-  assign lane_data[2] = lane_data_2;
-  assign lane_rclk[3] = lane_rclk_3;
-  assign lane_rst_n[3] = lane_rst_n_3;
-  assign lane_data[3] = lane_data_3;
-  assign lane_rclk[4] = lane_rclk_4;
-  assign lane_rst_n[4] = lane_rst_n_4;
-  assign lane_data[4] = lane_data_4;
-  assign lane_rclk[5] = lane_rclk_5;
-  assign lane_rst_n[5] = lane_rst_n_5;
-  assign lane_data[5] = lane_data_5;
-  assign lane_rclk[6] = lane_rclk_6;
-  assign lane_rst_n[6] = lane_rst_n_6;
-  assign lane_data[6] = lane_data_6;
-  assign lane_rclk[7] = lane_rclk_7;
-  assign lane_rst_n[7] = lane_rst_n_7;
-  assign lane_data[7] = lane_data_7;
   // clocks, scan_clk in the shift mode
   logic core_clock;
   logic ring_clock;
@@ -156,60 +127,336 @@ module warp_engine (
 
   logic              fld_load;
   logic              fld_eye;
-  logic [139:0]      fld_coef;
+  logic [39:0]       fld_step;
   logic              grp_valid;
   logic              grp_eye;
-  logic [7:0]        grp_x;
-  logic [10:0]       grp_y;
-  logic [31:0]       grp_mv;
+  logic [33:0]       grp_u;
+  logic [33:0]       grp_v;
   logic [10:0]       grp_row_base;
   logic [6:0]        grp_word_base;
   logic [3:0]        grp_lost;
   logic              grp_last;
   logic [1023:0]     win_data;
 
-  for (genvar k = 0; k < 8; k++) begin : g_lane
-    warp_lane u_lane (
-      .lane_rclk      (lane_rclk[k]),
-      .lane_rst_n     (lane_rst_n[k]),
-      .lane_data      (lane_data[k]),
-      .core_clk       (core_clk),
-      .core_rst_n     (core_rst_n),
-      .ring_clk       (ring_clk),
-      .ring_rst_n     (ring_rst_n),
-      .scan_clk       (scan_clk),
-      .scan_mode      (scan_mode),
-      .scan_en        (scan_en),
-      .scan_in        (scan_in[k]),
-      .scan_out       (scan_out[k]),
-      .dsk_wptr_gray  (dsk_wptr_gray[k]),
-      .dsk_pop        (dsk_pop[k]),
-      .dsk_word       (dsk_word[k]),
-      .dsk_flush      (dsk_flush[k]),
-      .dsk_flush_req  (dsk_flush_req[k]),
-      .dsk_lock       (dsk_lock[k]),
-      .fld_load       (fld_load),
-      .fld_eye        (fld_eye),
-      .fld_coef       (fld_coef),
-      .grp_valid      (grp_valid),
-      .grp_eye        (grp_eye),
-      .grp_x          (grp_x),
-      .grp_y          (grp_y),
-      .grp_mv         (grp_mv),
-      .grp_row_base   (grp_row_base),
-      .grp_word_base  (grp_word_base),
-      .grp_lost       (grp_lost),
-      .grp_last       (grp_last),
-      .grp_lane_id    (3'(k)),
-      .win_data       (win_data),
-      .smp_valid      (smp_valid[k]),
-      .smp_data       (smp_data[k]),
-      .ring_in_data   (ring_data[k]),
-      .ring_in_frame  (ring_frame[k]),
-      .ring_out_data  (ring_data[k + 1]),
-      .ring_out_frame (ring_frame[k + 1])
-    );
-  end
+  warp_lane u_lane0 (
+    .lane_rclk      (lane_rclk_0),
+    .lane_rst_n     (lane_rst_n_0),
+    .lane_data      (lane_data_0),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[0]),
+    .scan_out       (scan_out[0]),
+    .dsk_wptr_gray  (dsk_wptr_gray[0]),
+    .dsk_pop        (dsk_pop[0]),
+    .dsk_word       (dsk_word[0]),
+    .dsk_flush      (dsk_flush[0]),
+    .dsk_flush_req  (dsk_flush_req[0]),
+    .dsk_lock       (dsk_lock[0]),
+    .fld_load       (fld_load),
+    .fld_eye        (fld_eye),
+    .fld_step       (fld_step),
+    .grp_valid      (grp_valid),
+    .grp_eye        (grp_eye),
+    .grp_u          (grp_u),
+    .grp_v          (grp_v),
+    .grp_row_base   (grp_row_base),
+    .grp_word_base  (grp_word_base),
+    .grp_lost       (grp_lost),
+    .grp_last       (grp_last),
+    .grp_lane_id    (3'd0),
+    .win_data       (win_data),
+    .smp_valid      (smp_valid[0]),
+    .smp_data       (smp_data[0]),
+    .ring_in_data   (ring_data[0]),
+    .ring_in_frame  (ring_frame[0]),
+    .ring_out_data  (ring_data[1]),
+    .ring_out_frame (ring_frame[1])
+  );
+
+  warp_lane u_lane1 (
+    .lane_rclk      (lane_rclk_1),
+    .lane_rst_n     (lane_rst_n_1),
+    .lane_data      (lane_data_1),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[1]),
+    .scan_out       (scan_out[1]),
+    .dsk_wptr_gray  (dsk_wptr_gray[1]),
+    .dsk_pop        (dsk_pop[1]),
+    .dsk_word       (dsk_word[1]),
+    .dsk_flush      (dsk_flush[1]),
+    .dsk_flush_req  (dsk_flush_req[1]),
+    .dsk_lock       (dsk_lock[1]),
+    .fld_load       (fld_load),
+    .fld_eye        (fld_eye),
+    .fld_step       (fld_step),
+    .grp_valid      (grp_valid),
+    .grp_eye        (grp_eye),
+    .grp_u          (grp_u),
+    .grp_v          (grp_v),
+    .grp_row_base   (grp_row_base),
+    .grp_word_base  (grp_word_base),
+    .grp_lost       (grp_lost),
+    .grp_last       (grp_last),
+    .grp_lane_id    (3'd1),
+    .win_data       (win_data),
+    .smp_valid      (smp_valid[1]),
+    .smp_data       (smp_data[1]),
+    .ring_in_data   (ring_data[1]),
+    .ring_in_frame  (ring_frame[1]),
+    .ring_out_data  (ring_data[2]),
+    .ring_out_frame (ring_frame[2])
+  );
+
+  warp_lane u_lane2 (
+    .lane_rclk      (lane_rclk_2),
+    .lane_rst_n     (lane_rst_n_2),
+    .lane_data      (lane_data_2),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[2]),
+    .scan_out       (scan_out[2]),
+    .dsk_wptr_gray  (dsk_wptr_gray[2]),
+    .dsk_pop        (dsk_pop[2]),
+    .dsk_word       (dsk_word[2]),
+    .dsk_flush      (dsk_flush[2]),
+    .dsk_flush_req  (dsk_flush_req[2]),
+    .dsk_lock       (dsk_lock[2]),
+    .fld_load       (fld_load),
+    .fld_eye        (fld_eye),
+    .fld_step       (fld_step),
+    .grp_valid      (grp_valid),
+    .grp_eye        (grp_eye),
+    .grp_u          (grp_u),
+    .grp_v          (grp_v),
+    .grp_row_base   (grp_row_base),
+    .grp_word_base  (grp_word_base),
+    .grp_lost       (grp_lost),
+    .grp_last       (grp_last),
+    .grp_lane_id    (3'd2),
+    .win_data       (win_data),
+    .smp_valid      (smp_valid[2]),
+    .smp_data       (smp_data[2]),
+    .ring_in_data   (ring_data[2]),
+    .ring_in_frame  (ring_frame[2]),
+    .ring_out_data  (ring_data[3]),
+    .ring_out_frame (ring_frame[3])
+  );
+
+  warp_lane u_lane3 (
+    .lane_rclk      (lane_rclk_3),
+    .lane_rst_n     (lane_rst_n_3),
+    .lane_data      (lane_data_3),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[3]),
+    .scan_out       (scan_out[3]),
+    .dsk_wptr_gray  (dsk_wptr_gray[3]),
+    .dsk_pop        (dsk_pop[3]),
+    .dsk_word       (dsk_word[3]),
+    .dsk_flush      (dsk_flush[3]),
+    .dsk_flush_req  (dsk_flush_req[3]),
+    .dsk_lock       (dsk_lock[3]),
+    .fld_load       (fld_load),
+    .fld_eye        (fld_eye),
+    .fld_step       (fld_step),
+    .grp_valid      (grp_valid),
+    .grp_eye        (grp_eye),
+    .grp_u          (grp_u),
+    .grp_v          (grp_v),
+    .grp_row_base   (grp_row_base),
+    .grp_word_base  (grp_word_base),
+    .grp_lost       (grp_lost),
+    .grp_last       (grp_last),
+    .grp_lane_id    (3'd3),
+    .win_data       (win_data),
+    .smp_valid      (smp_valid[3]),
+    .smp_data       (smp_data[3]),
+    .ring_in_data   (ring_data[3]),
+    .ring_in_frame  (ring_frame[3]),
+    .ring_out_data  (ring_data[4]),
+    .ring_out_frame (ring_frame[4])
+  );
+
+  warp_lane u_lane4 (
+    .lane_rclk      (lane_rclk_4),
+    .lane_rst_n     (lane_rst_n_4),
+    .lane_data      (lane_data_4),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[4]),
+    .scan_out       (scan_out[4]),
+    .dsk_wptr_gray  (dsk_wptr_gray[4]),
+    .dsk_pop        (dsk_pop[4]),
+    .dsk_word       (dsk_word[4]),
+    .dsk_flush      (dsk_flush[4]),
+    .dsk_flush_req  (dsk_flush_req[4]),
+    .dsk_lock       (dsk_lock[4]),
+    .fld_load       (fld_load),
+    .fld_eye        (fld_eye),
+    .fld_step       (fld_step),
+    .grp_valid      (grp_valid),
+    .grp_eye        (grp_eye),
+    .grp_u          (grp_u),
+    .grp_v          (grp_v),
+    .grp_row_base   (grp_row_base),
+    .grp_word_base  (grp_word_base),
+    .grp_lost       (grp_lost),
+    .grp_last       (grp_last),
+    .grp_lane_id    (3'd4),
+    .win_data       (win_data),
+    .smp_valid      (smp_valid[4]),
+    .smp_data       (smp_data[4]),
+    .ring_in_data   (ring_data[4]),
+    .ring_in_frame  (ring_frame[4]),
+    .ring_out_data  (ring_data[5]),
+    .ring_out_frame (ring_frame[5])
+  );
+
+  warp_lane u_lane5 (
+    .lane_rclk      (lane_rclk_5),
+    .lane_rst_n     (lane_rst_n_5),
+    .lane_data      (lane_data_5),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[5]),
+    .scan_out       (scan_out[5]),
+    .dsk_wptr_gray  (dsk_wptr_gray[5]),
+    .dsk_pop        (dsk_pop[5]),
+    .dsk_word       (dsk_word[5]),
+    .dsk_flush      (dsk_flush[5]),
+    .dsk_flush_req  (dsk_flush_req[5]),
+    .dsk_lock       (dsk_lock[5]),
+    .fld_load       (fld_load),
+    .fld_eye        (fld_eye),
+    .fld_step       (fld_step),
+    .grp_valid      (grp_valid),
+    .grp_eye        (grp_eye),
+    .grp_u          (grp_u),
+    .grp_v          (grp_v),
+    .grp_row_base   (grp_row_base),
+    .grp_word_base  (grp_word_base),
+    .grp_lost       (grp_lost),
+    .grp_last       (grp_last),
+    .grp_lane_id    (3'd5),
+    .win_data       (win_data),
+    .smp_valid      (smp_valid[5]),
+    .smp_data       (smp_data[5]),
+    .ring_in_data   (ring_data[5]),
+    .ring_in_frame  (ring_frame[5]),
+    .ring_out_data  (ring_data[6]),
+    .ring_out_frame (ring_frame[6])
+  );
+
+  warp_lane u_lane6 (
+    .lane_rclk      (lane_rclk_6),
+    .lane_rst_n     (lane_rst_n_6),
+    .lane_data      (lane_data_6),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[6]),
+    .scan_out       (scan_out[6]),
+    .dsk_wptr_gray  (dsk_wptr_gray[6]),
+    .dsk_pop        (dsk_pop[6]),
+    .dsk_word       (dsk_word[6]),
+    .dsk_flush      (dsk_flush[6]),
+    .dsk_flush_req  (dsk_flush_req[6]),
+    .dsk_lock       (dsk_lock[6]),
+    .fld_load       (fld_load),
+    .fld_eye        (fld_eye),
+    .fld_step       (fld_step),
+    .grp_valid      (grp_valid),
+    .grp_eye        (grp_eye),
+    .grp_u          (grp_u),
+    .grp_v          (grp_v),
+    .grp_row_base   (grp_row_base),
+    .grp_word_base  (grp_word_base),
+    .grp_lost       (grp_lost),
+    .grp_last       (grp_last),
+    .grp_lane_id    (3'd6),
+    .win_data       (win_data),
+    .smp_valid      (smp_valid[6]),
+    .smp_data       (smp_data[6]),
+    .ring_in_data   (ring_data[6]),
+    .ring_in_frame  (ring_frame[6]),
+    .ring_out_data  (ring_data[7]),
+    .ring_out_frame (ring_frame[7])
+  );
+
+  warp_lane u_lane7 (
+    .lane_rclk      (lane_rclk_7),
+    .lane_rst_n     (lane_rst_n_7),
+    .lane_data      (lane_data_7),
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .scan_clk       (scan_clk),
+    .scan_mode      (scan_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in[7]),
+    .scan_out       (scan_out[7]),
+    .dsk_wptr_gray  (dsk_wptr_gray[7]),
+    .dsk_pop        (dsk_pop[7]),
+    .dsk_word       (dsk_word[7]),
+    .dsk_flush      (dsk_flush[7]),
+    .dsk_flush_req  (dsk_flush_req[7]),
+    .dsk_lock       (dsk_lock[7]),
+    .fld_load       (fld_load),
+    .fld_eye        (fld_eye),
+    .fld_step       (fld_step),
+    .grp_valid      (grp_valid),
+    .grp_eye        (grp_eye),
+    .grp_u          (grp_u),
+    .grp_v          (grp_v),
+    .grp_row_base   (grp_row_base),
+    .grp_word_base  (grp_word_base),
+    .grp_lost       (grp_lost),
+    .grp_last       (grp_last),
+    .grp_lane_id    (3'd7),
+    .win_data       (win_data),
+    .smp_valid      (smp_valid[7]),
+    .smp_data       (smp_data[7]),
+    .ring_in_data   (ring_data[7]),
+    .ring_in_frame  (ring_frame[7]),
+    .ring_out_data  (ring_data[8]),
+    .ring_out_frame (ring_frame[8])
+  );
 
   // link
   logic              col_valid;
@@ -454,12 +701,11 @@ module warp_engine (
     .wr_plane      (wr_plane),
     .fld_load      (fld_load),
     .fld_eye       (fld_eye),
-    .fld_coef      (fld_coef),
+    .fld_step      (fld_step),
     .grp_valid     (grp_valid),
     .grp_eye       (grp_eye),
-    .grp_x         (grp_x),
-    .grp_y         (grp_y),
-    .grp_mv        (grp_mv),
+    .grp_u         (grp_u),
+    .grp_v         (grp_v),
     .grp_row_base  (grp_row_base),
     .grp_word_base (grp_word_base),
     .grp_lost      (grp_lost),

@@ -1,5 +1,5 @@
 module window_scheduler #(
-  parameter int H_TAPS = 4
+  parameter int H_TAPS = warp_pkg::HORIZONTAL_TAPS
 ) (
   input  logic              clk,
   input  logic              rst_n,
@@ -39,12 +39,11 @@ module window_scheduler #(
 
   output logic              fld_load,
   output logic              fld_eye,
-  output logic [139:0]      fld_coef,
+  output logic [39:0]       fld_step,
   output logic              grp_valid,
   output logic              grp_eye,
-  output logic [7:0]        grp_x,
-  output logic [10:0]       grp_y,
-  output logic [31:0]       grp_mv,
+  output logic [33:0]       grp_u,
+  output logic [33:0]       grp_v,
   output logic [10:0]       grp_row_base,
   output logic [6:0]        grp_word_base,
   output logic [3:0]        grp_lost,
@@ -64,7 +63,7 @@ module window_scheduler #(
   output logic [15:0]       warp_status
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 5;
   localparam int CREDITS = 16;
   localparam logic signed [16:0] FIRST_TAP = 17'(1 - H_TAPS / 2);
   localparam logic signed [16:0] LAST_TAP = 17'(H_TAPS / 2);
@@ -133,51 +132,46 @@ module window_scheduler #(
     field_plane = eye ? 3'd3 + {1'b0, color} : {1'b0, color};
   endfunction
 
-  // setup of an arriving set
+  // setup of an arriving set: V at (x low, 0) with the smallest mvy, then at
+  // (x high, 0) and (x high, 2047) with the largest, through the coordinate
+  // unit in the three cycles from set_arrive
   logic                setup_busy;
-  logic [2:0]          setup_step;
+  logic [3:0]          setup_step;
   logic                setup_eye;
   logic                setup_parity;
+  logic                setup_feed;
+  logic [139:0]        setup_coef;
   logic [10:0]         setup_x;
   logic [10:0]         setup_y;
   logic signed [15:0]  setup_mvy;
-  logic signed [33:0]  setup_v_sum;
-  logic signed [15:0]  setup_v_int;
   logic signed [33:0]  low_sum;
   logic signed [15:0]  low_int;
   logic signed [33:0]  top_sum;
   logic signed [15:0]  high_int;
-  logic [139:0]        setup_coef;
   logic                arrive_b1_negative;
   logic                arrive_parity;
   logic signed [19:0]  setup_b2;
   logic signed [34:0]  setup_span;
   logic [17:0]         span_low;
 
-  logic signed [33:0]  unused_setup_u_sum;
-  logic signed [15:0]  unused_setup_u_int;
-  logic [5:0]          unused_setup_u_phase;
-  logic [5:0]          unused_setup_v_phase;
-
-  assign setup_coef = next_coef[setup_eye];
   assign arrive_b1_negative = set_eye ? next_coef[1][107] : next_coef[0][107];
   assign arrive_parity = set_eye ? next_tag[1][0] : next_tag[0][0];
+  assign setup_feed = set_arrive || (setup_busy && (setup_step == 4'd1 || setup_step == 4'd2));
   assign setup_b2 = setup_coef[127:108];
 
-  coord_unit u_setup_coord (
-    .clk     (clk),
-    .coef    (setup_coef),
-    .x       (setup_x),
-    .y       (setup_y),
-    .mvx     (16'sd0),
-    .mvy     (setup_mvy),
-    .u_sum   (unused_setup_u_sum),
-    .v_sum   (setup_v_sum),
-    .u_int   (unused_setup_u_int),
-    .v_int   (setup_v_int),
-    .u_phase (unused_setup_u_phase),
-    .v_phase (unused_setup_v_phase)
-  );
+  always_comb begin
+    if (set_arrive) begin
+      setup_coef = next_coef[set_eye];
+      setup_x = arrive_b1_negative ? 11'd2047 : 11'd0;
+      setup_y = '0;
+      setup_mvy = mvy_min[arrive_parity];
+    end else begin
+      setup_coef = next_coef[setup_eye];
+      setup_x = setup_coef[107] ? 11'd0 : 11'd2047;
+      setup_y = (setup_step == 4'd2) ? 11'd2047 : 11'd0;
+      setup_mvy = mvy_max[setup_parity];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -185,46 +179,39 @@ module window_scheduler #(
       setup_step <= '0;
       setup_eye <= 1'b0;
       setup_parity <= 1'b0;
-      setup_x <= '0;
-      setup_y <= '0;
-      setup_mvy <= '0;
     end else if (set_arrive) begin
       setup_busy <= 1'b1;
-      setup_step <= 3'd1;
+      setup_step <= 4'd1;
       setup_eye <= set_eye;
       setup_parity <= arrive_parity;
-      setup_x <= arrive_b1_negative ? 11'd2047 : 11'd0;
-      setup_y <= '0;
-      setup_mvy <= mvy_min[arrive_parity];
     end else if (setup_busy) begin
-      setup_step <= setup_step + 3'd1;
-      if (setup_step == 3'd1) begin
-        setup_x <= setup_coef[107] ? 11'd0 : 11'd2047;
-        setup_mvy <= mvy_max[setup_parity];
-      end
-      if (setup_step == 3'd2) begin
-        setup_y <= 11'd2047;
-      end
-      if (setup_step == 3'd7) begin
+      setup_step <= setup_step + 4'd1;
+      if (setup_step == 4'd8) begin
         setup_busy <= 1'b0;
         setup_step <= '0;
       end
     end
   end
 
+  // results of the three evaluations, three cycles after each
+  logic signed [33:0]  coord_u_sum;
+  logic signed [33:0]  coord_v_sum;
+  logic signed [15:0]  coord_u_int;
+  logic signed [15:0]  coord_v_int;
+
   always_ff @(posedge clk) begin
-    if (setup_step == 3'd2) begin
-      low_sum <= setup_v_sum;
-      low_int <= setup_v_int;
+    if (setup_step == 4'd3) begin
+      low_sum <= coord_v_sum;
+      low_int <= coord_v_int;
     end
-    if (setup_step == 3'd3) begin
-      top_sum <= setup_v_sum;
+    if (setup_step == 4'd4) begin
+      top_sum <= coord_v_sum;
     end
-    if (setup_step == 3'd4) begin
-      high_int <= setup_v_int;
+    if (setup_step == 4'd5) begin
+      high_int <= coord_v_int;
       span_low <= {1'b0, top_sum[16:0]} - {1'b0, low_sum[16:0]};
     end
-    if (setup_step == 3'd5) begin
+    if (setup_step == 4'd6) begin
       setup_span <= {18'($signed(top_sum[33:17])) - 18'($signed(low_sum[33:17])) - 18'(span_low[17]), span_low[16:0]};
     end
   end
@@ -319,29 +306,38 @@ module window_scheduler #(
   logic                eval_eye;
   logic [1:0][2:0]     eval_pending;
   logic [1:0][2:0]     queue_count;
+  logic [1:0][22:0]    last_u_step;
+  logic [1:0][22:0]    last_v_step;
+  logic [1:0][22:0]    last_u_next;
+  logic [1:0][22:0]    last_v_next;
+
+  for (genvar e = 0; e < 2; e++) begin : g_last_step
+    assign last_u_next[e] = 23'($signed(next_coef[e][43:24])) * 23'sd7 + 23'sd2048;
+    assign last_v_next[e] = 23'($signed(next_coef[e][107:88])) * 23'sd7 + 23'sd2048;
+  end
 
   logic                s1_valid;
   logic                s1_eye;
-  logic [7:0]          s1_g;
-  logic [10:0]         s1_y;
-  logic [31:0]         s1_mv;
   logic                s2_valid;
   logic                s2_eye;
-  logic [31:0]         s2_mv;
   logic                s3_valid;
   logic                s3_eye;
-  logic [31:0]         s3_mv;
-  logic signed [15:0]  s3_u_first;
-  logic signed [15:0]  s3_u_last;
-  logic signed [15:0]  s3_v_first;
-  logic signed [15:0]  s3_v_last;
   logic                s4_valid;
   logic                s4_eye;
-  logic [31:0]         s4_mv;
-  logic [6:0]          s4_column_word;
-  logic [10:0]         s4_column_max;
-  logic [10:0]         s4_row_first;
-  logic [10:0]         s4_row_last;
+  logic signed [33:0]  s4_u_sum;
+  logic signed [33:0]  s4_v_sum;
+  logic signed [15:0]  s4_u_first;
+  logic signed [15:0]  s4_u_last;
+  logic signed [15:0]  s4_v_first;
+  logic signed [15:0]  s4_v_last;
+  logic                s5_valid;
+  logic                s5_eye;
+  logic signed [33:0]  s5_u_sum;
+  logic signed [33:0]  s5_v_sum;
+  logic [6:0]          s5_column_word;
+  logic [10:0]         s5_column_max;
+  logic [10:0]         s5_row_first;
+  logic [10:0]         s5_row_last;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
@@ -349,10 +345,11 @@ module window_scheduler #(
                       + 3'((s1_valid && s1_eye == 1'(e)) ? 1 : 0)
                       + 3'((s2_valid && s2_eye == 1'(e)) ? 1 : 0)
                       + 3'((s3_valid && s3_eye == 1'(e)) ? 1 : 0)
-                      + 3'((s4_valid && s4_eye == 1'(e)) ? 1 : 0);
+                      + 3'((s4_valid && s4_eye == 1'(e)) ? 1 : 0)
+                      + 3'((s5_valid && s5_eye == 1'(e)) ? 1 : 0);
       eval_want[e] = active[e] && !eval_done[e] && tile_count[e] != 2'd0 && eval_pending[e] < 3'(DEPTH);
     end
-    eval_fire = |eval_want;
+    eval_fire = |eval_want && !setup_feed;
     if (&eval_want) begin
       eval_eye = !eval_last_eye;
     end else begin
@@ -360,77 +357,84 @@ module window_scheduler #(
     end
   end
 
-  logic signed [33:0]  unused_lane_u_sum [2];
-  logic signed [33:0]  unused_lane_v_sum [2];
-  logic [5:0]          unused_lane_u_phase [2];
-  logic [5:0]          unused_lane_v_phase [2];
-  logic signed [15:0]  lane_u_int [2];
-  logic signed [15:0]  lane_v_int [2];
-  logic [139:0]        eval_coef;
+  // Lane 0 of the group goes through the coordinate unit. Lane 7 is lane 0
+  // plus 7 a1 and 7 b1, which are kept with the rounding constant per eye.
+  logic [139:0]        coord_coef;
+  logic [10:0]         coord_x;
+  logic [10:0]         coord_y;
+  logic signed [15:0]  coord_mvx;
+  logic signed [15:0]  coord_mvy;
+  logic [5:0]          unused_coord_u_phase;
+  logic [5:0]          unused_coord_v_phase;
 
-
-  coord_unit u_first_coord (
-    .clk     (clk),
-    .coef    (eval_coef),
-    .x       ({s1_g, 3'd0}),
-    .y       (s1_y),
-    .mvx     (s1_mv[15:0]),
-    .mvy     (s1_mv[31:16]),
-    .u_sum   (unused_lane_u_sum[0]),
-    .v_sum   (unused_lane_v_sum[0]),
-    .u_int   (lane_u_int[0]),
-    .v_int   (lane_v_int[0]),
-    .u_phase (unused_lane_u_phase[0]),
-    .v_phase (unused_lane_v_phase[0])
-  );
-
-  coord_unit u_last_coord (
-    .clk     (clk),
-    .coef    (eval_coef),
-    .x       ({s1_g, 3'd7}),
-    .y       (s1_y),
-    .mvx     (s1_mv[15:0]),
-    .mvy     (s1_mv[31:16]),
-    .u_sum   (unused_lane_u_sum[1]),
-    .v_sum   (unused_lane_v_sum[1]),
-    .u_int   (lane_u_int[1]),
-    .v_int   (lane_v_int[1]),
-    .u_phase (unused_lane_u_phase[1]),
-    .v_phase (unused_lane_v_phase[1])
-  );
-
-  logic [10:0]         s3_column_first [2];
-  logic [10:0]         s3_column_last [2];
-
-  always_comb begin
-    s3_column_first[0] = clamp_index(17'(s3_u_first) + FIRST_TAP, 11'd2047);
-    s3_column_first[1] = clamp_index(17'(s3_u_last) + FIRST_TAP, 11'd2047);
-    s3_column_last[0] = clamp_index(17'(s3_u_first) + LAST_TAP, 11'd2047);
-    s3_column_last[1] = clamp_index(17'(s3_u_last) + LAST_TAP, 11'd2047);
+  always_ff @(posedge clk) begin
+    if (setup_feed) begin
+      coord_coef <= setup_coef;
+      coord_x <= setup_x;
+      coord_y <= setup_y;
+      coord_mvx <= '0;
+      coord_mvy <= setup_mvy;
+    end else begin
+      coord_coef <= cur_coef[eval_eye];
+      coord_x <= {eval_g[eval_eye], 3'd0};
+      coord_y <= eval_y[eval_eye];
+      {coord_mvy, coord_mvx} <= tile_vector[{eval_eye, tile_head[eval_eye]}];
+    end
   end
 
-  logic [6:0]          s4_word;
-  logic [11:0]         s4_window_end;
-  logic                s4_window_flag;
-  logic                s4_split;
-  logic                s4_vsplit_flag;
-  logic [10:0]         s4_row_gap;
-  logic [11:0]         s4_top_first;
-  logic [11:0]         s4_top_last;
-  logic [3:0]          s4_over_first;
-  logic [3:0]          s4_over_last;
+  coord_unit u_coord (
+    .clk     (clk),
+    .coef    (coord_coef),
+    .x       (coord_x),
+    .y       (coord_y),
+    .mvx     (coord_mvx),
+    .mvy     (coord_mvy),
+    .u_sum   (coord_u_sum),
+    .v_sum   (coord_v_sum),
+    .u_int   (coord_u_int),
+    .v_int   (coord_v_int),
+    .u_phase (unused_coord_u_phase),
+    .v_phase (unused_coord_v_phase)
+  );
+
+  logic signed [15:0]  lane_last_u;
+  logic signed [15:0]  lane_last_v;
+
+  assign lane_last_u = 16'((coord_u_sum + 34'($signed(last_u_step[s3_eye]))) >>> 18);
+  assign lane_last_v = 16'((coord_v_sum + 34'($signed(last_v_step[s3_eye]))) >>> 18);
+
+  logic [10:0]         s4_column_first [2];
+  logic [10:0]         s4_column_last [2];
 
   always_comb begin
-    s4_word = (s4_column_word > 7'd126) ? 7'd126 : s4_column_word;
-    s4_window_end = {1'b0, s4_word, 4'd0} + 12'd31;
-    s4_window_flag = {1'b0, s4_column_max} > s4_window_end;
-    s4_split = s4_row_first != s4_row_last;
-    s4_row_gap = (s4_row_first > s4_row_last) ? s4_row_first - s4_row_last : s4_row_last - s4_row_first;
-    s4_vsplit_flag = s4_row_gap > 11'd1;
-    s4_top_first = {1'b0, s4_row_first} + 12'd3;
-    s4_top_last = {1'b0, s4_row_last} + 12'd3;
-    s4_over_first = rows_over(s4_row_first, cur_need_hi[s4_eye]);
-    s4_over_last = rows_over(s4_row_last, cur_need_hi[s4_eye]);
+    s4_column_first[0] = clamp_index(17'(s4_u_first) + FIRST_TAP, 11'd2047);
+    s4_column_first[1] = clamp_index(17'(s4_u_last) + FIRST_TAP, 11'd2047);
+    s4_column_last[0] = clamp_index(17'(s4_u_first) + LAST_TAP, 11'd2047);
+    s4_column_last[1] = clamp_index(17'(s4_u_last) + LAST_TAP, 11'd2047);
+  end
+
+  logic [6:0]          s5_word;
+  logic [11:0]         s5_window_end;
+  logic                s5_window_flag;
+  logic                s5_split;
+  logic                s5_vsplit_flag;
+  logic [10:0]         s5_row_gap;
+  logic [11:0]         s5_top_first;
+  logic [11:0]         s5_top_last;
+  logic [3:0]          s5_over_first;
+  logic [3:0]          s5_over_last;
+
+  always_comb begin
+    s5_word = (s5_column_word > 7'd126) ? 7'd126 : s5_column_word;
+    s5_window_end = {1'b0, s5_word, 4'd0} + 12'd31;
+    s5_window_flag = {1'b0, s5_column_max} > s5_window_end;
+    s5_split = s5_row_first != s5_row_last;
+    s5_row_gap = (s5_row_first > s5_row_last) ? s5_row_first - s5_row_last : s5_row_last - s5_row_first;
+    s5_vsplit_flag = s5_row_gap > 11'd1;
+    s5_top_first = {1'b0, s5_row_first} + 12'd3;
+    s5_top_last = {1'b0, s5_row_last} + 12'd3;
+    s5_over_first = rows_over(s5_row_first, cur_need_hi[s5_eye]);
+    s5_over_last = rows_over(s5_row_last, cur_need_hi[s5_eye]);
   end
 
   always_ff @(posedge clk) begin
@@ -439,12 +443,14 @@ module window_scheduler #(
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
       s4_valid <= 1'b0;
+      s5_valid <= 1'b0;
       eval_last_eye <= 1'b0;
     end else begin
       s1_valid <= eval_fire;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
       s4_valid <= s3_valid;
+      s5_valid <= s4_valid;
       if (eval_fire) begin
         eval_last_eye <= eval_eye;
       end
@@ -453,31 +459,29 @@ module window_scheduler #(
 
   always_ff @(posedge clk) begin
     s1_eye <= eval_eye;
-    s1_g <= eval_g[eval_eye];
-    s1_y <= eval_y[eval_eye];
-    s1_mv <= tile_vector[{eval_eye, tile_head[eval_eye]}];
-    eval_coef <= cur_coef[eval_eye];
-
     s2_eye <= s1_eye;
-    s2_mv <= s1_mv;
-
     s3_eye <= s2_eye;
-    s3_mv <= s2_mv;
-    s3_u_first <= lane_u_int[0];
-    s3_u_last <= lane_u_int[1];
-    s3_v_first <= lane_v_int[0];
-    s3_v_last <= lane_v_int[1];
 
     s4_eye <= s3_eye;
-    s4_mv <= s3_mv;
-    s4_column_word <= (s3_column_first[0] < s3_column_first[1]) ? s3_column_first[0][10:4] : s3_column_first[1][10:4];
-    s4_column_max <= (s3_column_last[0] > s3_column_last[1]) ? s3_column_last[0] : s3_column_last[1];
-    s4_row_first <= clamp_index(17'(s3_v_first) - 17'sd1, 11'd2044);
-    s4_row_last <= clamp_index(17'(s3_v_last) - 17'sd1, 11'd2044);
+    s4_u_sum <= coord_u_sum;
+    s4_v_sum <= coord_v_sum;
+    s4_u_first <= coord_u_int;
+    s4_u_last <= lane_last_u;
+    s4_v_first <= coord_v_int;
+    s4_v_last <= lane_last_v;
+
+    s5_eye <= s4_eye;
+    s5_u_sum <= s4_u_sum;
+    s5_v_sum <= s4_v_sum;
+    s5_column_word <= (s4_column_first[0] < s4_column_first[1]) ? s4_column_first[0][10:4] : s4_column_first[1][10:4];
+    s5_column_max <= (s4_column_last[0] > s4_column_last[1]) ? s4_column_last[0] : s4_column_last[1];
+    s5_row_first <= clamp_index(17'(s4_v_first) - 17'sd1, 11'd2044);
+    s5_row_last <= clamp_index(17'(s4_v_last) - 17'sd1, 11'd2044);
   end
 
   // evaluated groups per eye, shifted at each issue so that the head is entry 0
-  logic [31:0]         queue_mv [2][DEPTH];
+  logic [33:0]         queue_u [2][DEPTH];
+  logic [33:0]         queue_v [2][DEPTH];
   logic [10:0]         queue_row_first [2][DEPTH];
   logic [10:0]         queue_row_last [2][DEPTH];
   logic [11:0]         queue_top_first [2][DEPTH];
@@ -500,20 +504,22 @@ module window_scheduler #(
         logic load_new;
         logic load_above;
         landing = queue_pop[e] ? queue_count[e] - 3'd1 : queue_count[e];
-        load_new = s4_valid && s4_eye == 1'(e) && landing == 3'(i);
+        load_new = s5_valid && s5_eye == 1'(e) && landing == 3'(i);
         load_above = queue_pop[e] && i < DEPTH - 1;
         if (load_new) begin
-          queue_mv[e][i] <= s4_mv;
-          queue_row_first[e][i] <= s4_row_first;
-          queue_row_last[e][i] <= s4_row_last;
-          queue_top_first[e][i] <= s4_top_first;
-          queue_top_last[e][i] <= s4_top_last;
-          queue_over_first[e][i] <= s4_over_first;
-          queue_over_last[e][i] <= s4_over_last;
-          queue_word[e][i] <= s4_word;
-          queue_split[e][i] <= s4_split;
+          queue_u[e][i] <= s5_u_sum;
+          queue_v[e][i] <= s5_v_sum;
+          queue_row_first[e][i] <= s5_row_first;
+          queue_row_last[e][i] <= s5_row_last;
+          queue_top_first[e][i] <= s5_top_first;
+          queue_top_last[e][i] <= s5_top_last;
+          queue_over_first[e][i] <= s5_over_first;
+          queue_over_last[e][i] <= s5_over_last;
+          queue_word[e][i] <= s5_word;
+          queue_split[e][i] <= s5_split;
         end else if (load_above) begin
-          queue_mv[e][i] <= queue_mv[e][(i + 1) % DEPTH];
+          queue_u[e][i] <= queue_u[e][(i + 1) % DEPTH];
+          queue_v[e][i] <= queue_v[e][(i + 1) % DEPTH];
           queue_row_first[e][i] <= queue_row_first[e][(i + 1) % DEPTH];
           queue_row_last[e][i] <= queue_row_last[e][(i + 1) % DEPTH];
           queue_top_first[e][i] <= queue_top_first[e][(i + 1) % DEPTH];
@@ -601,21 +607,24 @@ module window_scheduler #(
   logic [10:0]         head_row_last [2];
   logic [6:0]          head_word [2];
   logic                head_split [2];
-  logic [31:0]         head_mv [2];
+  logic [33:0]         head_u [2];
+  logic [33:0]         head_v [2];
   logic [3:0]          issue_lost_first [2];
   logic [3:0]          issue_lost_last [2];
+  logic                grp_sol;
+  logic                grp_sof;
 
-  // after a pop the readiness of the new head comes from the second slot.
-  // wr_urgent holds back the writer's plane from this decision on, which is
-  // the read two cycles later, because the read of the next cycle is already
-  // announced to the partitions
+  // After a pop the readiness of the new head comes from the second slot.
+  // wr_urgent holds back the writer's plane from this decision on, whose read
+  // is requested in the next cycle.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       head_row_first[e] = queue_row_first[e][0];
       head_row_last[e] = queue_row_last[e][0];
       head_word[e] = queue_word[e][0];
       head_split[e] = queue_split[e][0];
-      head_mv[e] = queue_mv[e][0];
+      head_u[e] = queue_u[e][0];
+      head_v[e] = queue_v[e][0];
       issue_lost_first[e] = popped[e] ? second_lost_first[e] : head_lost_first[e];
       issue_lost_last[e] = popped[e] ? second_lost_last[e] : head_lost_last[e];
       issue_ready[e] = (popped[e] ? second_ready[e] : head_ready[e])
@@ -647,9 +656,11 @@ module window_scheduler #(
     if (!rst_n) begin
       grp_valid <= 1'b0;
       grp_eye <= 1'b0;
-      grp_x <= '0;
-      grp_y <= '0;
-      grp_mv <= '0;
+      grp_u <= '0;
+      grp_v <= '0;
+      grp_sol <= 1'b0;
+      grp_sof <= 1'b0;
+      rd_plane <= '0;
       grp_row_base <= '0;
       grp_word_base <= '0;
       grp_lost <= '0;
@@ -667,9 +678,11 @@ module window_scheduler #(
     end else if (issue_fire) begin
       grp_valid <= 1'b1;
       grp_eye <= issue_eye;
-      grp_x <= issue_g[issue_eye];
-      grp_y <= issue_y[issue_eye];
-      grp_mv <= head_mv[issue_eye];
+      grp_u <= head_u[issue_eye];
+      grp_v <= head_v[issue_eye];
+      grp_sol <= issue_g[issue_eye] == 8'd0;
+      grp_sof <= issue_g[issue_eye] == 8'd0 && issue_y[issue_eye] == 11'd0;
+      rd_plane <= cur_plane[issue_eye];
       grp_row_base <= head_row_first[issue_eye];
       grp_word_base <= head_word[issue_eye];
       grp_lost <= issue_lost_first[issue_eye];
@@ -691,26 +704,23 @@ module window_scheduler #(
     end
   end
 
-  // window read and group metadata, one cycle after the announcement
+  // The partitions take the group from the register that requests its read.
+  assign rd_req = grp_valid;
+  assign rd_row_base = grp_row_base;
+  assign rd_word_base = grp_word_base;
+
+  // group metadata, one cycle after the read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_req <= 1'b0;
-      rd_plane <= '0;
-      rd_row_base <= '0;
-      rd_word_base <= '0;
       meta_push <= 1'b0;
       meta_eye <= 1'b0;
       meta_sol <= 1'b0;
       meta_sof <= 1'b0;
     end else begin
-      rd_req <= grp_valid;
-      rd_plane <= cur_plane[grp_eye];
-      rd_row_base <= grp_row_base;
-      rd_word_base <= grp_word_base;
       meta_push <= grp_valid && grp_last;
       meta_eye <= grp_eye;
-      meta_sol <= grp_x == 8'd0;
-      meta_sof <= grp_x == 8'd0 && grp_y == 11'd0;
+      meta_sol <= grp_sol;
+      meta_sof <= grp_sof;
     end
   end
 
@@ -790,7 +800,14 @@ module window_scheduler #(
     end
   end
 
-  assign fld_coef = cur_coef[fld_eye];
+  // column steps {b1, a1} of the field being loaded
+  logic [1:0][39:0] eye_step;
+
+  for (genvar e = 0; e < 2; e++) begin : g_eye_step
+    assign eye_step[e] = {cur_coef[e][107:88], cur_coef[e][43:24]};
+  end
+
+  assign fld_step = eye_step[fld_eye];
 
   // per-eye state
   always_ff @(posedge clk) begin
@@ -801,6 +818,8 @@ module window_scheduler #(
       done_wait <= '0;
       cur_tag <= '0;
       expect_tag <= '0;
+      last_u_step <= '0;
+      last_v_step <= '0;
       cur_plane <= '0;
       cur_need_lo <= '0;
       cur_need_hi <= '0;
@@ -830,7 +849,7 @@ module window_scheduler #(
         logic queue_push;
 
         // setup result
-        if (setup_busy && setup_step == 3'd5 && setup_eye == 1'(e)) begin
+        if (setup_busy && setup_step == 4'd6 && setup_eye == 1'(e)) begin
           next_ready[e] <= 1'b1;
           next_need_lo[e] <= clamp_index(17'(low_int) - 17'sd1, 11'd2044);
           next_need_hi[e] <= clamp_index(17'(high_int) + 17'sd2, 11'd2047);
@@ -839,6 +858,8 @@ module window_scheduler #(
 
         // field start
         if (set_take[e]) begin
+          last_u_step[e] <= last_u_next[e];
+          last_v_step[e] <= last_v_next[e];
           active[e] <= 1'b1;
           started[e] <= 1'b1;
           issue_done[e] <= 1'b0;
@@ -894,7 +915,7 @@ module window_scheduler #(
         end
 
         // group queue
-        queue_push = s4_valid && s4_eye == 1'(e);
+        queue_push = s5_valid && s5_eye == 1'(e);
         queue_count[e] <= queue_count[e] + 3'(queue_push) - 3'(queue_pop[e]);
 
         // released mark sent after the last reads of the previous row
@@ -977,11 +998,11 @@ module window_scheduler #(
   logic       group_flags_eye;
 
   always_ff @(posedge clk) begin
-    if (setup_step == 3'd6) begin
+    if (setup_step == 4'd7) begin
       setup_flags <= {2'b00, low_sum < OFFSET_LIMIT, setup_b2 < SCALE_LOW || setup_b2 > SCALE_HIGH, setup_span > SPAN_LIMIT};
     end
-    group_flags <= {s4_vsplit_flag, s4_window_flag, 3'b000};
-    group_flags_eye <= s4_eye;
+    group_flags <= {s5_vsplit_flag, s5_window_flag, 3'b000};
+    group_flags_eye <= s5_eye;
   end
 
   always_ff @(posedge clk) begin
@@ -990,11 +1011,11 @@ module window_scheduler #(
       warp_flags[0] <= '0;
       warp_flags[1] <= '0;
     end else begin
-      group_flags_valid <= s4_valid;
+      group_flags_valid <= s5_valid;
       for (int e = 0; e < 2; e++) begin
         logic [4:0] raised;
         raised = '0;
-        if (setup_busy && setup_step == 3'd7 && setup_eye == 1'(e)) begin
+        if (setup_busy && setup_step == 4'd8 && setup_eye == 1'(e)) begin
           raised = raised | setup_flags;
         end
         if (group_flags_valid && group_flags_eye == 1'(e)) begin

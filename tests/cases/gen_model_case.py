@@ -10,7 +10,7 @@ sys.path.insert(0, str(ROOT / "model"))
 import warp_model as model
 
 MAGIC = 0x5752504D
-TAPS = 4
+TAPS = 2
 FIELD = 0
 PARITY = 0
 POINTS = 2048
@@ -72,19 +72,19 @@ def coefficient_words(coefficients):
     return words + [coefficients.t, FIELD << 1 | PARITY]
 
 
-def build_case():
+def build_case(taps=TAPS):
     coefficients = [eye_coefficients(**settings) for settings in EYES]
     vectors = tile_vectors()
     points = check_points()
 
-    words = [MAGIC, TAPS]
+    words = [MAGIC, taps]
     for eye in range(2):
         words += coefficient_words(coefficients[eye])
     words += [(mvy & 0xFFFF) << 16 | (mvx & 0xFFFF) for mvx, mvy in vectors]
     words.append(len(points))
     for eye, y, x in points:
         source = lambda row, col, eye=eye: source_sample(eye, FIELD, PARITY, row, col)
-        expected = model.warp_sample(coefficients[eye], vectors, source, x, y, TAPS)
+        expected = model.warp_sample(coefficients[eye], vectors, source, x, y, taps)
         words += [eye << 31 | y << 16 | x, expected]
     return words, coefficients, vectors, points
 
@@ -93,10 +93,10 @@ def case_lines(words):
     return [FIRST_LINE] + [f"{word:08x}" for word in words]
 
 
-def check_case(coefficients, vectors, points):
+def check_case(coefficients, vectors, points, taps):
     for eye in range(2):
         flags = model.field_flags(coefficients[eye], vectors)
-        flags |= model.group_flags(coefficients[eye], vectors, TAPS)
+        flags |= model.group_flags(coefficients[eye], vectors, taps)
         if flags:
             raise SystemExit(f"eye {eye}: the field breaks the supported warp (flags {flags:#x})")
         first, last = model.needed_rows(coefficients[eye], vectors)
@@ -106,12 +106,12 @@ def check_case(coefficients, vectors, points):
     clamped = 0
     for eye, y, x in points:
         source = lambda row, col, eye=eye: source_sample(eye, FIELD, PARITY, row, col)
-        window = model.group_window(coefficients[eye], vectors, x // model.LANES, y, TAPS)
-        lane = model.lane_position(coefficients[eye], vectors, x, y, TAPS)
+        window = model.group_window(coefficients[eye], vectors, x // model.LANES, y, taps)
+        lane = model.lane_position(coefficients[eye], vectors, x, y, taps)
         split += len(window.row_bases) > 1
         clamped += lane.columns[0] == 0 or lane.columns[-1] == model.PLANE_SIZE - 1 or lane.rows[0] == 0
-        if model.warp_sample(coefficients[eye], vectors, source, x, y, TAPS) != \
-                model.direct_sample(coefficients[eye], vectors, source, x, y, TAPS):
+        if model.warp_sample(coefficients[eye], vectors, source, x, y, taps) != \
+                model.direct_sample(coefficients[eye], vectors, source, x, y, taps):
             raise SystemExit(f"eye {eye} ({x}, {y}): window sample differs from the direct sample")
     print(f"{len(points)} points, {split} in split groups, {clamped} with clamped taps")
 
@@ -119,10 +119,12 @@ def check_case(coefficients, vectors, points):
 def main():
     parser = argparse.ArgumentParser(description="Write the model's test case for the testbench.")
     parser.add_argument("--output", type=Path, default=OUTPUT)
+    parser.add_argument("--taps", type=int, choices=model.SUPPORTED_TAPS, default=TAPS,
+                        help="H_TAPS of the design (default %(default)s)")
     options = parser.parse_args()
 
-    words, coefficients, vectors, points = build_case()
-    check_case(coefficients, vectors, points)
+    words, coefficients, vectors, points = build_case(options.taps)
+    check_case(coefficients, vectors, points, options.taps)
     options.output.write_text("\n".join(case_lines(words)) + "\n")
     print(f"wrote {len(words)} words to {options.output}")
     return 0

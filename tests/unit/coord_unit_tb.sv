@@ -74,11 +74,20 @@ module coord_unit_tb;
     mvy = 16'(motion_y);
   endtask
 
+  // inputs of the cycle before, which the two stages deliver now
+  logic [139:0]       held_coef;
+  logic [10:0]        held_x;
+  logic [10:0]        held_y;
+  logic signed [15:0] held_mvx;
+  logic signed [15:0] held_mvy;
+
   task automatic check_reference(string name);
-    expect_position({name, " u"}, u_sum, u_int, u_phase, field(coef, 0, 24, 1), field(coef, 24, 20, 1),
-                    field(coef, 44, 20, 1), field(coef, 128, 12, 0), longint'(mvx), longint'(x), longint'(y));
-    expect_position({name, " v"}, v_sum, v_int, v_phase, field(coef, 64, 24, 1), field(coef, 88, 20, 1),
-                    field(coef, 108, 20, 1), field(coef, 128, 12, 0), longint'(mvy), longint'(x), longint'(y));
+    expect_position({name, " u"}, u_sum, u_int, u_phase, field(held_coef, 0, 24, 1), field(held_coef, 24, 20, 1),
+                    field(held_coef, 44, 20, 1), field(held_coef, 128, 12, 0), longint'(held_mvx), longint'(held_x),
+                    longint'(held_y));
+    expect_position({name, " v"}, v_sum, v_int, v_phase, field(held_coef, 64, 24, 1), field(held_coef, 88, 20, 1),
+                    field(held_coef, 108, 20, 1), field(held_coef, 128, 12, 0), longint'(held_mvy), longint'(held_x),
+                    longint'(held_y));
   endtask
 
   task automatic check_hand(string name, longint sum, int integer_part, int phase, bit is_v);
@@ -96,43 +105,49 @@ module coord_unit_tb;
 
     // a0 = 100.5, a1 = 1, b0 = 20.25, b2 = 1, t = 0.5, mv = (2, -1.5) at (10, 3): u = 111.5, v = 22.5
     apply(pack_set(411648, 262144, 0, 82944, 0, 262144, 2048), 10, 3, 128, -96);
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     #0.1;
     check_hand("identity u", 29229056, 111, 32, 0);
     check_hand("identity v", 5898240, 22, 32, 1);
 
     // a0 = -3.125, a1 = -0.5, a2 = 26214 / 2^18, t = 4095 / 4096, mvx = -512 at (2047, 2047)
     apply(pack_set(-12800, -131072, 26214, 0, 0, 0, 4095), 2047, 2047, -32768, 0);
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     #0.1;
     check_hand("negative u", -349648486, -1334, 13, 0);
 
     // rounding boundary: U = -2048 rounds to 0, U = -2049 to -1/64
     apply(pack_set(0, 0, 0, 0, 0, 0, 2048), 0, 0, -1, -1);
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     #0.1;
     check_hand("boundary -2048", -2048, 0, 0, 0);
     apply(pack_set(0, 0, 0, 0, 0, 0, 2049), 0, 0, -1, -1);
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     #0.1;
     check_hand("boundary -2049", -2049, -1, 63, 0);
 
     // extremes of every field
     apply(pack_set(8388607, 524287, 524287, -8388608, -524288, -524288, 4095), 2047, 2047, 32767, -32768);
-    @(posedge clk);
+    repeat (2) @(posedge clk);
     #0.1;
     check_hand("largest u", 64'sd2817482691, 10747, 54, 0);
     check_hand("smallest v", -64'sd2817490944, -10748, 8, 1);
 
-    // random sets, one a cycle
-    for (int trial = 0; trial < 20000; trial++) begin
+    // random sets, one a cycle, each checked two edges after it is applied
+    for (int trial = 0; trial <= 20000; trial++) begin
+      held_coef = coef;
+      held_x = x;
+      held_y = y;
+      held_mvx = mvx;
+      held_mvy = mvy;
       set = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
       if (trial % 4 == 1)
         set[139:128] = 12'hfff;
       apply(set, $urandom_range(0, 2047), $urandom_range(0, 2047), int'($urandom()), int'($urandom()));
       @(posedge clk);
       #0.1;
-      check_reference($sformatf("random %0d", trial));
+      if (trial > 0)
+        check_reference($sformatf("random %0d", trial - 1));
     end
 
     if (errors == 0)

@@ -5,9 +5,9 @@ module lane_datapath_tb #(
 );
   import warp_pkg::*;
 
-  // grp_ in cycle T gives smp_valid in cycle T + 11 and takes win_data in cycle T + 3
-  localparam int SAMPLE_DELAY = 11;
-  localparam int WINDOW_DELAY = 3;
+  // grp_ in cycle T gives smp_valid in cycle T + 10 and takes win_data in cycle T + 2
+  localparam int SAMPLE_DELAY = 10;
+  localparam int WINDOW_DELAY = 2;
 
   localparam int SUPPORTED = 0;
   localparam int STRETCHED = 1;
@@ -19,12 +19,11 @@ module lane_datapath_tb #(
   logic [2:0]    lane_id;
   logic          fld_load;
   logic          fld_eye;
-  logic [139:0]  fld_coef;
+  logic [39:0]   fld_step;
   logic          grp_valid;
   logic          grp_eye;
-  logic [7:0]    grp_x;
-  logic [10:0]   grp_y;
-  logic [31:0]   grp_mv;
+  logic [33:0]   grp_u;
+  logic [33:0]   grp_v;
   logic [10:0]   grp_row_base;
   logic [6:0]    grp_word_base;
   logic [3:0]    grp_lost;
@@ -42,12 +41,11 @@ module lane_datapath_tb #(
     .lane_id       (lane_id),
     .fld_load      (fld_load),
     .fld_eye       (fld_eye),
-    .fld_coef      (fld_coef),
+    .fld_step      (fld_step),
     .grp_valid     (grp_valid),
     .grp_eye       (grp_eye),
-    .grp_x         (grp_x),
-    .grp_y         (grp_y),
-    .grp_mv        (grp_mv),
+    .grp_u         (grp_u),
+    .grp_v         (grp_v),
     .grp_row_base  (grp_row_base),
     .grp_word_base (grp_word_base),
     .grp_lost      (grp_lost),
@@ -115,16 +113,26 @@ module lane_datapath_tb #(
     return (value < low) ? low : ((value > high) ? high : value);
   endfunction
 
+  // exact sum U (or V) of one sample, in units of 2^-18
+  function automatic longint lane_sum(logic [139:0] set, int x, int y, logic [31:0] mv, bit is_v);
+    if (is_v)
+      return field(set, 64, 24, 1) * 64 + field(set, 88, 20, 1) * x + field(set, 108, 20, 1) * y
+             + field(set, 128, 12, 0) * longint'(signed'(mv[31:16]));
+    return field(set, 0, 24, 1) * 64 + field(set, 24, 20, 1) * x + field(set, 44, 20, 1) * y
+           + field(set, 128, 12, 0) * longint'(signed'(mv[15:0]));
+  endfunction
+
+  // the partitions hold only the column steps {b1, a1}
+  function automatic logic [39:0] steps_of(logic [139:0] set);
+    return {set[107:88], set[43:24]};
+  endfunction
+
   task automatic position(logic [139:0] set, int x, int y, logic [31:0] mv, output int u_int, output int u_phase,
                           output int v_int, output int v_phase);
     longint u;
     longint v;
-    u = field(set, 0, 24, 1) * 64 + field(set, 24, 20, 1) * x + field(set, 44, 20, 1) * y
-        + field(set, 128, 12, 0) * longint'(signed'(mv[15:0]));
-    v = field(set, 64, 24, 1) * 64 + field(set, 88, 20, 1) * x + field(set, 108, 20, 1) * y
-        + field(set, 128, 12, 0) * longint'(signed'(mv[31:16]));
-    u = (u + 2048) >>> 12;
-    v = (v + 2048) >>> 12;
+    u = (lane_sum(set, x, y, mv, 1'b0) + 2048) >>> 12;
+    v = (lane_sum(set, x, y, mv, 1'b1) + 2048) >>> 12;
     u_int = int'(u >>> 6);
     u_phase = int'(u & 63);
     v_int = int'(v >>> 6);
@@ -154,6 +162,8 @@ module lane_datapath_tb #(
     int          row_base;
     int          word_base;
     bit          last;
+    longint      u_sum;
+    longint      v_sum;
     int          expected;
     string       note;
   } read_t;
@@ -227,6 +237,8 @@ module lane_datapath_tb #(
       read.row_base = row_base[index];
       read.word_base = word_base;
       read.last = (index == read_count - 1);
+      read.u_sum = lane_sum(eye_set[eye], 8 * group_x, y, mv, 1'b0);
+      read.v_sum = lane_sum(eye_set[eye], 8 * group_x, y, mv, 1'b1);
       read.expected = result;
       read.note = note;
       pending.push_back(read);
@@ -302,36 +314,38 @@ module lane_datapath_tb #(
     end
   end
 
-  // window bus: the announced read's window three cycles later, noise otherwise
+  // window bus: the announced read's window two cycles later, noise otherwise
   logic [1023:0] window_at [int];
 
   task automatic drive_cycle(bit allow_read, bit allow_load, int mode, bit force_read = 1'b0);
     bit load_eye;
+    bit loaded;
     int traffic;
 
     fld_load = 1'b0;
     fld_eye = 1'($urandom());
-    fld_coef = {$urandom(), $urandom(), $urandom(), $urandom(), $urandom()};
+    fld_step = {$urandom(), $urandom()};
     grp_valid = 1'b0;
     grp_eye = 1'($urandom());
-    grp_x = 8'($urandom());
-    grp_y = 11'($urandom());
-    grp_mv = $urandom();
+    grp_u = {$urandom(), $urandom()};
+    grp_v = {$urandom(), $urandom()};
     grp_row_base = 11'($urandom());
     grp_word_base = 7'($urandom());
     grp_lost = 4'($urandom());
     grp_last = 1'($urandom());
 
-    // a new set only between groups, possibly in the cycle of the next group's first read
+    // a new set only between groups, and the next group from the cycle after it
+    loaded = 1'b0;
     if (allow_load && pending.size() == 0 && $urandom_range(0, 49) == 0) begin
       load_eye = 1'($urandom());
       eye_set[load_eye] = random_set(mode);
       fld_load = 1'b1;
       fld_eye = load_eye;
-      fld_coef = eye_set[load_eye];
+      fld_step = steps_of(eye_set[load_eye]);
+      loaded = 1'b1;
     end
 
-    if (allow_read && pending.size() == 0 && (force_read || $urandom_range(0, 3) != 0)) begin
+    if (allow_read && !loaded && pending.size() == 0 && (force_read || $urandom_range(0, 3) != 0)) begin
       traffic = $urandom_range(0, 9);
       if (mode == EDGE)
         traffic = 10;
@@ -343,9 +357,8 @@ module lane_datapath_tb #(
     if (allow_read && pending.size() != 0 && (force_read || $urandom_range(0, 4) != 0)) begin
       grp_valid = 1'b1;
       grp_eye = pending[0].eye;
-      grp_x = 8'(pending[0].group_x);
-      grp_y = 11'(pending[0].y);
-      grp_mv = pending[0].mv;
+      grp_u = 34'(pending[0].u_sum);
+      grp_v = 34'(pending[0].v_sum);
       grp_row_base = 11'(pending[0].row_base);
       grp_word_base = 7'(pending[0].word_base);
       for (int row = 0; row < 4; row++)
@@ -393,7 +406,7 @@ module lane_datapath_tb #(
       eye_set[eye] = random_set(mode);
       fld_load = 1'b1;
       fld_eye = 1'(eye);
-      fld_coef = eye_set[eye];
+      fld_step = steps_of(eye_set[eye]);
     end
   endtask
 
@@ -417,7 +430,6 @@ module lane_datapath_tb #(
     end
 
     // groups wider than the window or split by more than a row, any coefficient value, and the plane's edges
-    lost_divisor = 3;
     for (int mode = STRETCHED; mode <= EDGE; mode++) begin
       lost_divisor = (mode == EDGE) ? 0 : 3;
       for (int lane = 0; lane < 3; lane++) begin
@@ -428,7 +440,7 @@ module lane_datapath_tb #(
       end
     end
 
-    // reset in mid-traffic; a load during reset is refused, and a group follows in the first cycle after it
+    // reset in mid-traffic, a load refused in reset, and a group in the first cycle after it
     lane_id = 3'd5;
     lost_divisor = 0;
     load_both(SUPPORTED);
@@ -438,7 +450,7 @@ module lane_datapath_tb #(
     drive_cycle(1'b0, 1'b0, SUPPORTED);
     fld_load = 1'b1;
     fld_eye = 1'b0;
-    fld_coef = random_set(WILD);
+    fld_step = steps_of(random_set(WILD));
     pending.delete();
     window_at.delete();
     late.delete();

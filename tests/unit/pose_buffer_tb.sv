@@ -93,47 +93,38 @@ module pose_buffer_tb;
     set_discard = '0;
   endtask
 
-  logic [95:0] first;
-  logic [95:0] second;
-  int          base;
+  logic [95:0]  first;
+  logic [95:0]  second;
+  logic [139:0] first_old;
+  int           base;
 
   initial begin
-    // reset
+    // reset; pose_ready comes from a register, so it rises at the first edge after the reset
     idle(2);
     #0.1;
     check(!pose_ready, "pose_ready high in reset");
     rst_n = 1'b1;
     #0.1;
-    check(pose_ready, "pose_ready low in the first cycle after reset");
+    check(!pose_ready, "pose_ready high before the first edge after reset");
+    @(posedge clk);
+    #0.1;
+    check(pose_ready, "pose_ready low after the first edge after reset");
 
-    // a complete set for eye 0, then the setup hold
+    // a complete set for eye 0, then the setup hold of 8 cycles after beat 1 is taken
     first = first_beat(5'b0_011_1, {$urandom, $urandom, $urandom});
     second = second_beat(5'b0_011_1, {$urandom, $urandom});
     offer(first);
     offer(second);
-    check(next_valid == 2'b01 && next_tag[0] == 4'b011_1, "next set of eye 0");
-    check(next_coef[0] == expected_set(first, second), "coefficients of the set");
-    pose_data = first_beat(5'b1_000_0, '0);
-    for (int i = 0; i < 7; i++) begin
+    for (int i = 0; i < 8; i++) begin
       #0.1;
       check(!pose_ready, "pose_ready during the setup hold");
       @(negedge clk);
     end
-    #0.2;
-    check(!pose_ready, "pose_ready in the last cycle of the hold");
-    @(negedge clk);
     #0.1;
     check(pose_ready, "pose_ready after the setup hold");
+    check(next_valid == 2'b01 && next_tag[0] == 4'b011_1, "next set of eye 0");
+    check(next_coef[0] == expected_set(first, second), "coefficients of the set");
     check(arrivals == 1 && drops == 0, "one arrival and no drop");
-
-    // eye 0 full: ready follows the eye bit on pose_data
-    @(negedge clk);
-    pose_data = first_beat(5'b0_100_1, '0);
-    #0.1;
-    check(!pose_ready, "pose_ready for a full eye");
-    pose_data = first_beat(5'b1_000_0, '0);
-    #0.1;
-    check(pose_ready, "pose_ready for the free eye");
 
     // beat 1 alone, two beats 0, and a beat 1 with another tag
     base = drops;
@@ -155,27 +146,55 @@ module pose_buffer_tb;
     offer(first);
     idle(5);
     offer(second);
-    idle(1);
+    idle(2);
     check(next_valid == 2'b11 && next_coef[1] == expected_set(first, second), "set of eye 1 after a gap");
     check(arrivals == 2, "arrival of eye 1");
 
-    // start and discard
+    // with eye 0 full a lone beat 1 is still dropped at once
+    base = drops;
+    offer(second_beat(5'b0_111_0, '0));
+    idle(2);
+    check(drops == base + 1 && next_valid == 2'b11, "lone beat 1 for a full eye");
+
+    // a set for the full eye 0 waits in the input register with pose_ready low
+    first = first_beat(5'b0_100_1, {$urandom, $urandom, $urandom});
+    second = second_beat(5'b0_100_1, {$urandom, $urandom});
+    offer(first);
+    offer(second);
+    for (int i = 0; i < 6; i++) begin
+      #0.1;
+      check(!pose_ready, "pose_ready while a beat waits for its eye");
+      @(negedge clk);
+    end
+    check(next_tag[0] == 4'b011_1 && arrivals == 2 && drops == base + 1, "waiting set left the next set alone");
+
+    // the start of eye 0's field frees its next set, and the waiting beat completes it
+    first_old = next_coef[0];
     pulse_take(0, 1'b0);
-    check(next_valid == 2'b10, "next of eye 0 taken");
-    check(cur_coef[0] == next_coef[0], "current set loaded");
+    idle(1);
+    check(cur_coef[0] == first_old, "current set loaded");
+    check(next_valid == 2'b11 && next_tag[0] == 4'b100_1, "waiting set of eye 0 stored");
+    check(next_coef[0] == expected_set(first, second), "coefficients of the waiting set");
+    idle(1);
+    check(arrivals == 3 && drops == base + 1, "arrival of the waiting set");
+
+    // discard
     base = drops;
     pulse_take(1, 1'b1);
     idle(1);
-    check(next_valid == 2'b00 && drops == base + 1, "discarded set counted");
+    check(next_valid == 2'b01 && drops == base + 1, "discarded set counted");
 
     // reset between the beats of a set loses the first beat
-    offer(first_beat(5'b0_100_1, '0));
+    offer(first_beat(5'b1_100_1, '0));
     @(negedge clk);
     rst_n = 1'b0;
-    idle(3);
+    idle(1);
+    #0.1;
+    check(!pose_ready, "pose_ready in reset");
+    idle(2);
     rst_n = 1'b1;
     base = drops;
-    offer(second_beat(5'b0_100_1, '0));
+    offer(second_beat(5'b1_100_1, '0));
     idle(2);
     check(next_valid == 2'b00 && drops == base + 1, "beat 1 after reset is dropped");
 

@@ -2,7 +2,7 @@
 
 module window_path_tb;
 
-  localparam int H_TAPS = 4;
+  localparam int H_TAPS = warp_pkg::HORIZONTAL_TAPS;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -87,6 +87,15 @@ module window_path_tb;
     v_int = (v_value + 2048) >>> 18;
   endfunction
 
+  // exact sums U and V, which the scheduler announces for lane 0
+  function automatic void sums(input coef_t c, input int q, input int x, input int y,
+                               output longint u_value, output longint v_value);
+    logic [31:0] entry;
+    entry = vectors[128 * q + 8 * (y / 128) + x / 256];
+    u_value = c.a0 * 64 + c.a1 * x + c.a2 * y + c.t * sign_extend(longint'(entry[15:0]), 16);
+    v_value = c.b0 * 64 + c.b1 * x + c.b2 * y + c.t * sign_extend(longint'(entry[31:16]), 16);
+  endfunction
+
   // device
   logic              pose_valid = 1'b0;
   logic [95:0]       pose_data = '0;
@@ -127,12 +136,11 @@ module window_path_tb;
 
   logic              fld_load;
   logic              fld_eye;
-  logic [139:0]      fld_coef;
+  logic [39:0]       fld_step;
   logic              grp_valid;
   logic              grp_eye;
-  logic [7:0]        grp_x;
-  logic [10:0]       grp_y;
-  logic [31:0]       grp_mv;
+  logic [33:0]       grp_u;
+  logic [33:0]       grp_v;
   logic [10:0]       grp_row_base;
   logic [6:0]        grp_word_base;
   logic [3:0]        grp_lost;
@@ -224,12 +232,11 @@ module window_path_tb;
     .wr_plane      (wr_plane),
     .fld_load      (fld_load),
     .fld_eye       (fld_eye),
-    .fld_coef      (fld_coef),
+    .fld_step      (fld_step),
     .grp_valid     (grp_valid),
     .grp_eye       (grp_eye),
-    .grp_x         (grp_x),
-    .grp_y         (grp_y),
-    .grp_mv        (grp_mv),
+    .grp_u         (grp_u),
+    .grp_v         (grp_v),
     .grp_row_base  (grp_row_base),
     .grp_word_base (grp_word_base),
     .grp_lost      (grp_lost),
@@ -524,7 +531,8 @@ module window_path_tb;
     if (rst_n) begin
       read_t current;
       if (fld_load) begin
-        if (fld_coef != pack(field_coef[field_number[fld_eye] + 1])) fail("fld_coef differs from the set");
+        if (fld_step != {20'(field_coef[field_number[fld_eye] + 1].b1), 20'(field_coef[field_number[fld_eye] + 1].a1)})
+          fail("fld_step differs from the set");
         field_number[fld_eye] = field_number[fld_eye] + 1;
         expect_x[fld_eye] = 0;
         expect_y[fld_eye] = 0;
@@ -535,16 +543,23 @@ module window_path_tb;
         int number;
         int q;
         longint u0, v0, u7, v7;
+        longint u_sum, v_sum;
+        int x;
+        int y;
         longint column_min, column_max, row_first, row_last, word;
         bit eye;
         eye = grp_eye;
         number = field_number[eye];
         q = (number / 6) % 2;
         c = field_coef[number];
-        if (grp_x != expect_x[eye] || grp_y != expect_y[eye])
-          fail($sformatf("eye %0d group (%0d, %0d), expected (%0d, %0d)", eye, grp_x, grp_y, expect_x[eye], expect_y[eye]));
-        position(c, q, 8 * grp_x, grp_y, u0, v0);
-        position(c, q, 8 * grp_x + 7, grp_y, u7, v7);
+        x = expect_x[eye];
+        y = expect_y[eye];
+        sums(c, q, 8 * x, y, u_sum, v_sum);
+        if (grp_u != 34'(u_sum) || grp_v != 34'(v_sum))
+          fail($sformatf("eye %0d group (%0d, %0d): sums %0d %0d, expected %0d %0d", eye, x, y, $signed(grp_u),
+                         $signed(grp_v), u_sum, v_sum));
+        position(c, q, 8 * x, y, u0, v0);
+        position(c, q, 8 * x + 7, y, u7, v7);
         column_min = clamp(u0 - H_TAPS / 2 + 1, 0, 2047);
         if (clamp(u7 - H_TAPS / 2 + 1, 0, 2047) < column_min) column_min = clamp(u7 - H_TAPS / 2 + 1, 0, 2047);
         column_max = clamp(u0 + H_TAPS / 2, 0, 2047);
@@ -553,7 +568,6 @@ module window_path_tb;
         if (word > 126) word = 126;
         row_first = clamp(v0 - 1, 0, 2044);
         row_last = clamp(v7 - 1, 0, 2044);
-        if (grp_mv != vectors[128 * q + 8 * (grp_y / 128) + grp_x / 32]) fail("grp_mv is not the tile vector");
         if (grp_word_base != word) fail($sformatf("word base %0d, expected %0d", grp_word_base, word));
         if (expect_second[eye]) begin
           if (grp_row_base != row_last || !grp_last) fail("second read of a split group");
@@ -565,8 +579,8 @@ module window_path_tb;
           if (!grp_last) split_groups++;
         end
         current.eye = eye;
-        current.x = grp_x;
-        current.y = grp_y;
+        current.x = x;
+        current.y = y;
         current.row_base = grp_row_base;
         current.word_base = grp_word_base;
         current.lost = grp_lost;
@@ -577,44 +591,44 @@ module window_path_tb;
         end
         if (grp_last) begin
           groups_announced++;
-          expect_x[eye] = (grp_x + 1) % 256;
-          if (grp_x == 255) expect_y[eye] = grp_y + 1;
+          expect_x[eye] = (x + 1) % 256;
+          if (x == 255) expect_y[eye] = y + 1;
         end
       end
 
-      // read in the cycle after the announcement
-      if (pipe[0].valid) begin
-        if (!rd_req || rd_plane != pipe[0].plane || rd_row_base != pipe[0].row_base || rd_word_base != pipe[0].word_base)
-          fail("read does not follow its announcement");
-        if (pipe[0].row_base < plane_rel[pipe[0].plane])
-          fail($sformatf("read of released row %0d (rel %0d), eye %0d group (%0d, %0d)", pipe[0].row_base,
-                         plane_rel[pipe[0].plane], pipe[0].eye, pipe[0].x, pipe[0].y));
-        if (pipe[0].row_base + 3 >= plane_wr[pipe[0].plane] && pipe[0].row_base + 3 <= plane_hi[pipe[0].plane])
+      // read in the cycle of the announcement
+      if (current.valid) begin
+        if (!rd_req || rd_plane != current.plane || rd_row_base != current.row_base || rd_word_base != current.word_base)
+          fail("read does not match its announcement");
+        if (current.row_base < plane_rel[current.plane])
+          fail($sformatf("read of released row %0d (rel %0d), eye %0d group (%0d, %0d)", current.row_base,
+                         plane_rel[current.plane], current.eye, current.x, current.y));
+        if (current.row_base + 3 >= plane_wr[current.plane] && current.row_base + 3 <= plane_hi[current.plane])
           fail("read of an unresolved row");
-        if (pipe[0].plane == wr_plane && wr_req && wr_grant) fail("write granted on the read plane");
+        if (current.plane == wr_plane && wr_req && wr_grant) fail("write granted on the read plane");
       end else if (rd_req) begin
         fail("read without announcement");
       end
 
-      // window in the third cycle after the announcement
-      if (pipe[2].valid) begin
+      // window in the second cycle after the read
+      if (pipe[1].valid) begin
         for (int k = 0; k < 4; k++) begin
           for (int p = 0; p < 2; p++) begin
             int row;
             int word;
-            row = pipe[2].row_base + ((k - pipe[2].row_base % 4 + 4) % 4);
-            word = pipe[2].word_base + ((p - pipe[2].word_base % 2 + 2) % 2);
-            if (!row_lost[pipe[2].plane][row] && win_data[128 * (2 * k + p) +: 128] != column_data(pipe[2].plane, row, word))
-              fail($sformatf("window slice %0d of plane %0d row %0d word %0d", 2 * k + p, pipe[2].plane, row, word));
+            row = pipe[1].row_base + ((k - pipe[1].row_base % 4 + 4) % 4);
+            word = pipe[1].word_base + ((p - pipe[1].word_base % 2 + 2) % 2);
+            if (!row_lost[pipe[1].plane][row] && win_data[128 * (2 * k + p) +: 128] != column_data(pipe[1].plane, row, word))
+              fail($sformatf("window slice %0d of plane %0d row %0d word %0d", 2 * k + p, pipe[1].plane, row, word));
           end
         end
       end
 
       // samples leave the partitions ten cycles after the read
       smp_valid <= '0;
-      if (pipe[10].valid && pipe[10].last) begin
+      if (pipe[8].valid && pipe[8].last) begin
         smp_valid <= '1;
-        for (int lane = 0; lane < 8; lane++) smp_data[lane] <= group_sample(pipe[10].eye, pipe[10].x, pipe[10].y, lane);
+        for (int lane = 0; lane < 8; lane++) smp_data[lane] <= group_sample(pipe[8].eye, pipe[8].x, pipe[8].y, lane);
       end
 
       for (int i = 11; i > 0; i--) pipe[i] = pipe[i - 1];
@@ -666,7 +680,7 @@ module window_path_tb;
       field_coef[n].b2 = 245760 + int'($urandom_range(32768));
       field_coef[n].t = $urandom_range(4095);
     end
-    // field 1 breaks the window, scale, offset and span rules
+    // field 1 breaks the window (at H_TAPS of 4 and more), scale, offset and span rules
     if (unsupported) begin
       field_coef[1].a1 = 498074;
       field_coef[1].b0 = -4096 * 10;
@@ -713,7 +727,9 @@ module window_path_tb;
       $display("FIGURE groups_per_cycle %0.3f", real'(groups_out) / real'(last_out_cycle - both_eyes_cycle));
     $display("warp_status %h", warp_status);
     if (groups_out != 2 * fields * 524288) fail("output stopped early");
-    if (warp_status != ((unsupported && fields > 1) ? 16'h0f0f : 16'h0000)) fail("warp_status flags");
+    // at H_TAPS = 2 every a1 below 2 fits the window, so the window flag cannot rise
+    if (warp_status != ((unsupported && fields > 1) ? ((H_TAPS == 2) ? 16'h0707 : 16'h0f0f) : 16'h0000))
+      fail("warp_status flags");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
     $finish;
