@@ -39,7 +39,7 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
 
-set group_inputs [get_ports {fld_* grp_valid grp_eye grp_x* grp_y* grp_mv* grp_row_base* grp_word_base* grp_lost* grp_last}]
+set group_inputs [get_ports {fld_* grp_valid grp_eye grp_u* grp_v* grp_row_base* grp_word_base* grp_lost* grp_last}]
 set_input_delay {*}$core_outside -max 600 $group_inputs
 set_input_delay {*}$core_outside -min 0 $group_inputs
 set_input_delay {*}$core_outside -max 550 [get_ports win_data*]

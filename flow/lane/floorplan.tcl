@@ -39,9 +39,10 @@ foreach bterm [$block getBTerms] {
 
 # the clock and control pins in the middle of the edge take three slots
 # each to keep their neighbours away. every other slot holds two pins, one
-# on each north layer.
+# on each north layer. one more slot covers the snap of the first pin to
+# its track and an odd count in either half.
 set middle_pins [llength $middle_ports]
-set slots [expr {int(ceil(($north_pins - $middle_pins) / 2.0)) + $middle_slots * $middle_pins}]
+set slots [expr {int(ceil(($north_pins - $middle_pins) / 2.0)) + $middle_slots * $middle_pins + 2}]
 set edge_width [expr {$slots * $north_pitch + 2 * $corner_keepout}]
 set die_width [expr {ceil($edge_width / $outline_grid) * $outline_grid}]
 set core_width [expr {$die_width - 2 * $core_margin}]
