@@ -1,4 +1,4 @@
-include = "signoff/warp_engine.limits.toml"
+include = ["signoff/warp_engine.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/warp_engine.json"
 patience = 4
 
@@ -25,3 +25,30 @@ model = ["models/fakeram7_256x32.sv"]
 name = "warp_lane"
 lef = "build/lane/abstract/warp_lane.lef"
 lib = { slow = "build/lane/abstract/warp_lane_slow.lib", typical = "build/lane/abstract/warp_lane_typical.lib", fast = "build/lane/abstract/warp_lane_fast.lib" }
+
+[[timing.port]]
+name = "pose_ready"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "sample_ready"
+modes = ["func"]
+input_ns = [0.0, 0.45]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

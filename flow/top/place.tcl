@@ -1,0 +1,57 @@
+source $::env(TOP_FLOW)/load.tcl
+read_db $::env(TOP_BUILD)/3_1_gplace.odb
+source $::env(TOP_FLOW)/rc.tcl
+read_sdc constraints/warp_engine.func.sdc
+
+# deskew control's Gray synchronizers just above their own partition's pins,
+# which global placement had pulled toward the rest of deskew control
+set block [ord::get_db_block]
+set first_stages {}
+foreach inst [$block getInsts] {
+  if {![string match *u_wptr_sync* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "warp_lane"} continue
+    set pin [$iterm getBBox]
+    $inst setLocation [$pin xMin] [expr {[$pin yMax] + [ord::microns_to_dbu 3.24]}]
+    lappend first_stages $inst
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match *u_wptr_sync* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set driver [[[$inst findITerm D] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [lsearch $first_stages [$driver getInst]] < 0} continue
+  lassign [[$driver getInst] getLocation] x y
+  $inst setLocation $x [expr {$y + [ord::microns_to_dbu 1.62]}]
+}
+puts "place: [llength $first_stages] Gray synchronizer stages moved to their partitions"
+
+# scan chains by location
+source $::env(TOP_FLOW)/scan_stitch.tcl
+
+# scan_en and scan_mode are constants under the functional case analysis, which
+# hides them from the port buffering and the repair, so the case is lifted here
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports scan_mode]
+
+# port buffers, except on the lane ports, whose partition pins are the die pins
+buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
+set lane_buffers {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {![string match lane_* [$bterm getName]]} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { lappend lane_buffers [[$iterm getInst] getName] }
+  }
+}
+if {[llength $lane_buffers]} { remove_buffers {*}$lane_buffers }
+
+# electrical repair on the placed wires
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
+puts "place: repair done"
+
+# legal placement, and supplies on every cell added since the grid
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $::env(TOP_BUILD)/3_2_place.odb
