@@ -6,7 +6,6 @@
   "rtl/common/cfg_transfer.sv",
   "rtl/common/clock_gate.sv",
   "rtl/common/clock_mux.sv",
-  "rtl/common/coord_unit.sv",
   "rtl/common/reset_sync.sv",
   "rtl/common/ring_node.sv",
   "rtl/common/sram_256x128.sv",

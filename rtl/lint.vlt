@@ -8,7 +8,6 @@ lint_off -rule SPECIFYIGN -file "*/asap7sc7p5t_SEQ_RVT_TT_*.v"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/lane/warp_lane.sv" -match "*'scan_in'*"
 
 // states the unit's pipeline depth for its users
-lint_off -rule UNUSEDPARAM -file "*rtl/common/coord_unit.sv" -match "*'LATENCY'*"
 
 // reserved bits of core_config
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/warp_engine.sv" -match "*'core_config'[15:6]*"

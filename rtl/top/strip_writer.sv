@@ -43,6 +43,16 @@ module strip_writer (
   localparam logic [11:0] FIELD_END = 12'd2048;
   localparam logic [1:0]  TYPE_ROW  = 2'd1;
 
+  // Payload columns arrive at most one every two cycles, since each lane
+  // delivers a word every 2.5 ns. Two queued columns raise wr_urgent a cycle
+  // later, and the plane can still be read in that cycle and the next (the
+  // read already chosen and a split group's second read), so at most three
+  // columns wait. The fourth entry is margin for columns that deskew control
+  // pops closer together after an alignment. A column that finds the queue
+  // full damages its row, which is then lost.
+  localparam int          QUEUE_DEPTH  = 4;
+  localparam logic [2:0]  URGENT_LEVEL = 3'd2;
+
   function automatic logic [2:0] plane_of(input logic eye, input logic [2:0] field);
     logic [2:0] color;
     case (field)
@@ -151,23 +161,23 @@ module strip_writer (
   logic [11:0] s2_lost_count;
 
   // write queue
-  logic [127:0] queue_data  [8];
-  logic [2:0]   queue_plane [8];
-  logic [3:0]   queue_row   [8];
-  logic [6:0]   queue_word  [8];
-  logic [3:0]   queue_head;
-  logic [3:0]   queue_tail;
-  logic [3:0]   queue_open;
-  logic [3:0]   head_next;
-  logic [3:0]   tail_next;
-  logic [3:0]   count_next;
-  logic [3:0]   queue_count;
+  logic [127:0] queue_data  [QUEUE_DEPTH];
+  logic [2:0]   queue_plane [QUEUE_DEPTH];
+  logic [3:0]   queue_row   [QUEUE_DEPTH];
+  logic [6:0]   queue_word  [QUEUE_DEPTH];
+  logic [2:0]   queue_head;
+  logic [2:0]   queue_tail;
+  logic [2:0]   queue_open;
+  logic [2:0]   head_next;
+  logic [2:0]   tail_next;
+  logic [2:0]   count_next;
+  logic [2:0]   queue_count;
   logic         queue_full;
   logic         enqueue;
   logic         granted;
   logic         rewind;
 
-  logic [3:0]   hold_count;
+  logic [2:0]   hold_count;
   logic [2:0]   hold_plane;
   logic [11:0]  hold_row;
   logic [15:0]  lost_pending;
@@ -446,14 +456,14 @@ module strip_writer (
 
     assign mark_tag[plane]  = plane_tag[plane];
     assign mark_rel[plane]  = plane_rel[plane];
-    assign mark_wr[plane]   = ((hold_count != 4'd0) && (hold_plane == plane)) ? hold_row : plane_wr[plane];
+    assign mark_wr[plane]   = ((hold_count != 3'd0) && (hold_plane == plane)) ? hold_row : plane_wr[plane];
     assign mark_lost[plane] = plane_lost[plane];
     assign mark_done[plane] = plane_done[plane];
   end
 
   // packet in progress
   assign rewind     = s2_valid && !s2_accept;
-  assign queue_full = queue_count == 4'd8;
+  assign queue_full = queue_count == 3'(QUEUE_DEPTH);
   assign enqueue    = pay_valid && cur_active && !rewind && !queue_full;
 
   always_ff @(posedge clk) begin
@@ -487,22 +497,22 @@ module strip_writer (
 
   // write queue
   assign wr_req   = queue_head != queue_open;
-  assign wr_plane = queue_plane[queue_head[2:0]];
-  assign wr_bank  = {queue_row[queue_head[2:0]][1:0], queue_word[queue_head[2:0]][0]};
-  assign wr_addr  = {queue_row[queue_head[2:0]][3:2], queue_word[queue_head[2:0]][6:1]};
-  assign wr_data  = queue_data[queue_head[2:0]];
+  assign wr_plane = queue_plane[queue_head[1:0]];
+  assign wr_bank  = {queue_row[queue_head[1:0]][1:0], queue_word[queue_head[1:0]][0]};
+  assign wr_addr  = {queue_row[queue_head[1:0]][3:2], queue_word[queue_head[1:0]][6:1]};
+  assign wr_data  = queue_data[queue_head[1:0]];
 
   assign granted    = wr_req && wr_grant;
-  assign head_next  = queue_head + {3'd0, granted};
-  assign tail_next  = rewind ? queue_open : queue_tail + {3'd0, enqueue};
+  assign head_next  = queue_head + {2'd0, granted};
+  assign tail_next  = rewind ? queue_open : queue_tail + {2'd0, enqueue};
   assign count_next = tail_next - head_next;
 
   always_ff @(posedge clk) begin
     if (enqueue) begin
-      queue_data[queue_tail[2:0]]  <= pay_data;
-      queue_plane[queue_tail[2:0]] <= cur_plane;
-      queue_row[queue_tail[2:0]]   <= cur_row[3:0];
-      queue_word[queue_tail[2:0]]  <= pay_index;
+      queue_data[queue_tail[1:0]]  <= pay_data;
+      queue_plane[queue_tail[1:0]] <= cur_plane;
+      queue_row[queue_tail[1:0]]   <= cur_row[3:0];
+      queue_word[queue_tail[1:0]]  <= pay_index;
     end
   end
 
@@ -522,7 +532,7 @@ module strip_writer (
       if (!(cur_undecided && !s2_valid) && !row_start) begin
         queue_open <= tail_next;
       end
-      wr_urgent <= count_next >= 4'd6;
+      wr_urgent <= count_next >= URGENT_LEVEL;
     end
   end
 
@@ -536,8 +546,8 @@ module strip_writer (
       hold_row   <= {1'b0, cur_row};
     end else if (s2_valid && s2_take && (s2_plane == hold_plane)) begin
       hold_count <= '0;
-    end else if (granted && (hold_count != 4'd0)) begin
-      hold_count <= hold_count - 4'd1;
+    end else if (granted && (hold_count != 3'd0)) begin
+      hold_count <= hold_count - 3'd1;
     end
   end
 

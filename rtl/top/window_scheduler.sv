@@ -63,7 +63,7 @@ module window_scheduler #(
   output logic [15:0]       warp_status
 );
 
-  localparam int DEPTH = 5;
+  localparam int DEPTH = 4;
   localparam int CREDITS = 16;
   localparam logic signed [16:0] FIRST_TAP = 17'(1 - H_TAPS / 2);
   localparam logic signed [16:0] LAST_TAP = 17'(H_TAPS / 2);
@@ -132,87 +132,128 @@ module window_scheduler #(
     field_plane = eye ? 3'd3 + {1'b0, color} : {1'b0, color};
   endfunction
 
-  // setup of an arriving set: V at (x low, 0) with the smallest mvy, then at
-  // (x high, 0) and (x high, 2047) with the largest, through the coordinate
-  // unit in the three cycles from set_arrive
-  logic                setup_busy;
-  logic [3:0]          setup_step;
-  logic                setup_eye;
-  logic                setup_parity;
-  logic                setup_feed;
-  logic [139:0]        setup_coef;
-  logic [10:0]         setup_x;
-  logic [10:0]         setup_y;
-  logic signed [15:0]  setup_mvy;
-  logic signed [33:0]  low_sum;
-  logic signed [15:0]  low_int;
-  logic signed [33:0]  top_sum;
-  logic signed [15:0]  high_int;
-  logic                arrive_b1_negative;
-  logic                arrive_parity;
-  logic signed [19:0]  setup_b2;
-  logic signed [34:0]  setup_span;
-  logic [17:0]         span_low;
-
-  assign arrive_b1_negative = set_eye ? next_coef[1][107] : next_coef[0][107];
-  assign arrive_parity = set_eye ? next_tag[1][0] : next_tag[0][0];
-  assign setup_feed = set_arrive || (setup_busy && (setup_step == 4'd1 || setup_step == 4'd2));
-  assign setup_b2 = setup_coef[127:108];
-
-  always_comb begin
-    if (set_arrive) begin
-      setup_coef = next_coef[set_eye];
-      setup_x = arrive_b1_negative ? 11'd2047 : 11'd0;
-      setup_y = '0;
-      setup_mvy = mvy_min[arrive_parity];
-    end else begin
-      setup_coef = next_coef[setup_eye];
-      setup_x = setup_coef[107] ? 11'd0 : 11'd2047;
-      setup_y = (setup_step == 4'd2) ? 11'd2047 : 11'd0;
-      setup_mvy = mvy_max[setup_parity];
-    end
-  end
+  // t times two factors, one bit of t a cycle from the top, for the tile
+  // vectors (mvx, mvy) and for the setup (smallest and largest mvy)
+  logic                product_start;
+  logic                product_busy;
+  logic                product_ready;
+  logic [3:0]          product_count;
+  logic                product_setup;
+  logic                product_eye;
+  logic [11:0]         product_scale;
+  logic signed [15:0]  product_first_factor;
+  logic signed [15:0]  product_second_factor;
+  logic signed [27:0]  product_first;
+  logic signed [27:0]  product_second;
+  logic [11:0]         start_scale;
+  logic signed [15:0]  start_first_factor;
+  logic signed [15:0]  start_second_factor;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      setup_busy <= 1'b0;
-      setup_step <= '0;
-      setup_eye <= 1'b0;
-      setup_parity <= 1'b0;
-    end else if (set_arrive) begin
-      setup_busy <= 1'b1;
-      setup_step <= 4'd1;
-      setup_eye <= set_eye;
-      setup_parity <= arrive_parity;
-    end else if (setup_busy) begin
-      setup_step <= setup_step + 4'd1;
-      if (setup_step == 4'd8) begin
-        setup_busy <= 1'b0;
-        setup_step <= '0;
+      product_busy <= 1'b0;
+      product_ready <= 1'b0;
+      product_count <= '0;
+    end else begin
+      product_ready <= product_busy && product_count == 4'd11;
+      if (product_start) begin
+        product_busy <= 1'b1;
+        product_count <= '0;
+      end else if (product_busy) begin
+        product_count <= product_count + 4'd1;
+        if (product_count == 4'd11) begin
+          product_busy <= 1'b0;
+        end
       end
     end
   end
 
-  // results of the three evaluations, three cycles after each
-  logic signed [33:0]  coord_u_sum;
-  logic signed [33:0]  coord_v_sum;
-  logic signed [15:0]  coord_u_int;
-  logic signed [15:0]  coord_v_int;
+  always_ff @(posedge clk) begin
+    if (product_start) begin
+      product_scale <= start_scale;
+      product_first_factor <= start_first_factor;
+      product_second_factor <= start_second_factor;
+      product_first <= '0;
+      product_second <= '0;
+    end else if (product_busy) begin
+      product_scale <= {product_scale[10:0], 1'b0};
+      product_first <= (product_first <<< 1) + (product_scale[11] ? 28'(product_first_factor) : 28'sd0);
+      product_second <= (product_second <<< 1) + (product_scale[11] ? 28'(product_second_factor) : 28'sd0);
+    end
+  end
+
+  // setup of an arriving set: V at (x low, 0) with the smallest mvy, at
+  // (x high, 0) with the largest, and at (x high, 2047) from the latter
+  logic [1:0]          setup_request;
+  logic                setup_start;
+  logic                setup_pick;
+  logic                setup_active;
+  logic                setup_eye;
+  logic [2:0]          setup_stage;
+  logic signed [23:0]  setup_b0;
+  logic signed [19:0]  setup_b1;
+  logic signed [19:0]  setup_b2;
+  logic signed [30:0]  b1_span;
+  logic signed [30:0]  b2_span;
+  logic signed [33:0]  low_base;
+  logic signed [33:0]  top_base;
+  logic signed [33:0]  low_sum;
+  logic signed [33:0]  top_sum;
+  logic [22:0]         high_upper;
+  logic signed [34:0]  setup_span;
+  logic signed [15:0]  low_int;
+  logic signed [15:0]  high_int;
+
+  assign setup_pick = !setup_request[0];
+  assign setup_b0 = next_coef[setup_eye][87:64];
+  assign setup_b1 = next_coef[setup_eye][107:88];
+  assign setup_b2 = next_coef[setup_eye][127:108];
+  assign low_int = low_sum[33:18] + 16'(&low_sum[17:11]);
+  assign high_int = high_upper[22:7] + 16'(&high_upper[6:0]);
 
   always_ff @(posedge clk) begin
-    if (setup_step == 4'd3) begin
-      low_sum <= coord_v_sum;
-      low_int <= coord_v_int;
+    if (!rst_n) begin
+      setup_request <= '0;
+      setup_active <= 1'b0;
+      setup_stage <= '0;
+      setup_eye <= 1'b0;
+    end else begin
+      for (int e = 0; e < 2; e++) begin
+        if (set_arrive && set_eye == 1'(e)) begin
+          setup_request[e] <= 1'b1;
+        end else if (setup_start && setup_pick == 1'(e)) begin
+          setup_request[e] <= 1'b0;
+        end
+      end
+      if (setup_start) begin
+        setup_active <= 1'b1;
+        setup_eye <= setup_pick;
+      end
+      if (product_ready && product_setup) begin
+        setup_stage <= 3'd1;
+      end else if (setup_stage != 3'd0) begin
+        setup_stage <= setup_stage + 3'd1;
+        if (setup_stage == 3'd3) begin
+          setup_stage <= '0;
+          setup_active <= 1'b0;
+        end
+      end
     end
-    if (setup_step == 4'd4) begin
-      top_sum <= coord_v_sum;
+  end
+
+  // 2047 b = 2048 b - b
+  always_ff @(posedge clk) begin
+    b1_span <= {setup_b1, 11'd0} - 31'(setup_b1);
+    b2_span <= {setup_b2, 11'd0} - 31'(setup_b2);
+    low_base <= 34'($signed({setup_b0, 6'd0})) + (setup_b1 < 0 ? 34'(b1_span) : 34'sd0);
+    top_base <= 34'($signed({setup_b0, 6'd0})) + (setup_b1 < 0 ? 34'sd0 : 34'(b1_span));
+    if (product_ready && product_setup) begin
+      low_sum <= low_base + 34'(product_first);
+      top_sum <= top_base + 34'(product_second);
     end
-    if (setup_step == 4'd5) begin
-      high_int <= coord_v_int;
-      span_low <= {1'b0, top_sum[16:0]} - {1'b0, low_sum[16:0]};
-    end
-    if (setup_step == 4'd6) begin
-      setup_span <= {18'($signed(top_sum[33:17])) - 18'($signed(low_sum[33:17])) - 18'(span_low[17]), span_low[16:0]};
+    if (setup_stage == 3'd1) begin
+      high_upper <= 23'((top_sum + 34'(b2_span)) >>> 11);
+      setup_span <= 35'(top_sum) - 35'(low_sum);
     end
   end
 
@@ -253,29 +294,47 @@ module window_scheduler #(
     set_discard[start_eye] = start_any && !start_accept;
   end
 
-  // tile vector fetch
+  // tile vector fetch, one tile at a time through the table and the product
   logic [1:0][10:0]    fetch_y;
   logic [1:0][2:0]     fetch_column;
   logic [1:0]          fetch_done;
-  logic [31:0]         tile_vector [4];
+  logic [55:0]         tile_product [4];
   logic [1:0]          tile_head;
   logic [1:0][1:0]     tile_count;
   logic                mv_rd_eye;
   logic                mv_pipe_valid;
   logic                mv_pipe_eye;
   logic [1:0]          fetch_want;
+  logic                fetch_fire;
   logic                fetch_eye;
-  logic [1:0][2:0]     tile_pending;
+  logic                flight;
+  logic                flight_eye;
+  logic [1:0][1:0]     tile_pending;
   logic [1:0]          tile_slot;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      tile_pending[e] = 3'(tile_count[e]) + 3'((mv_rd_en && mv_rd_eye == 1'(e)) ? 1 : 0)
-                                           + 3'((mv_pipe_valid && mv_pipe_eye == 1'(e)) ? 1 : 0);
-      fetch_want[e] = active[e] && !fetch_done[e] && tile_pending[e] < 3'd2;
+      tile_pending[e] = tile_count[e] + 2'(flight && flight_eye == 1'(e));
+      fetch_want[e] = active[e] && !fetch_done[e] && tile_pending[e] < 2'd2;
     end
     fetch_eye = !fetch_want[0];
-    tile_slot = {mv_pipe_eye, tile_head[mv_pipe_eye] ^ (tile_count[mv_pipe_eye] == 2'd1)};
+    fetch_fire = |fetch_want && !flight && !setup_active && setup_request == 2'b00;
+    setup_start = setup_request != 2'b00 && !flight && !setup_active;
+    tile_slot = {product_eye, tile_head[product_eye] ^ (tile_count[product_eye] == 2'd1)};
+  end
+
+  // the setup takes the product unit only while no tile is in flight
+  always_comb begin
+    product_start = setup_start || mv_pipe_valid;
+    if (setup_start) begin
+      start_scale = next_coef[setup_pick][139:128];
+      start_first_factor = mvy_min[next_tag[setup_pick][0]];
+      start_second_factor = mvy_max[next_tag[setup_pick][0]];
+    end else begin
+      start_scale = cur_coef[mv_pipe_eye][139:128];
+      start_first_factor = mv_rd_data[15:0];
+      start_second_factor = mv_rd_data[31:16];
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -286,13 +345,33 @@ module window_scheduler #(
       mv_rd_tile <= '0;
       mv_pipe_valid <= 1'b0;
       mv_pipe_eye <= 1'b0;
+      flight <= 1'b0;
+      flight_eye <= 1'b0;
+      product_setup <= 1'b0;
+      product_eye <= 1'b0;
     end else begin
-      mv_rd_en <= |fetch_want;
+      mv_rd_en <= fetch_fire;
       mv_rd_eye <= fetch_eye;
       mv_rd_parity <= tag_parity(cur_tag[fetch_eye]);
       mv_rd_tile <= {row_block(fetch_y[fetch_eye]), fetch_column[fetch_eye]};
       mv_pipe_valid <= mv_rd_en;
       mv_pipe_eye <= mv_rd_eye;
+      if (fetch_fire) begin
+        flight <= 1'b1;
+        flight_eye <= fetch_eye;
+      end else if (product_ready && !product_setup) begin
+        flight <= 1'b0;
+      end
+      if (product_start) begin
+        product_setup <= setup_start;
+        product_eye <= setup_start ? setup_pick : mv_pipe_eye;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (product_ready && !product_setup) begin
+      tile_product[tile_slot] <= {product_second, product_first};
     end
   end
 
@@ -318,38 +397,34 @@ module window_scheduler #(
 
   logic                s1_valid;
   logic                s1_eye;
+  logic signed [33:0]  s1_u_sum;
+  logic signed [33:0]  s1_v_sum;
   logic                s2_valid;
   logic                s2_eye;
+  logic signed [33:0]  s2_u_sum;
+  logic signed [33:0]  s2_v_sum;
+  logic signed [15:0]  s2_u_first;
+  logic signed [15:0]  s2_u_last;
+  logic signed [15:0]  s2_v_first;
+  logic signed [15:0]  s2_v_last;
   logic                s3_valid;
   logic                s3_eye;
-  logic                s4_valid;
-  logic                s4_eye;
-  logic signed [33:0]  s4_u_sum;
-  logic signed [33:0]  s4_v_sum;
-  logic signed [15:0]  s4_u_first;
-  logic signed [15:0]  s4_u_last;
-  logic signed [15:0]  s4_v_first;
-  logic signed [15:0]  s4_v_last;
-  logic                s5_valid;
-  logic                s5_eye;
-  logic signed [33:0]  s5_u_sum;
-  logic signed [33:0]  s5_v_sum;
-  logic [6:0]          s5_column_word;
-  logic [10:0]         s5_column_max;
-  logic [10:0]         s5_row_first;
-  logic [10:0]         s5_row_last;
+  logic signed [33:0]  s3_u_sum;
+  logic signed [33:0]  s3_v_sum;
+  logic [6:0]          s3_column_word;
+  logic [10:0]         s3_column_max;
+  logic [10:0]         s3_row_first;
+  logic [10:0]         s3_row_last;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
       eval_pending[e] = queue_count[e]
                       + 3'((s1_valid && s1_eye == 1'(e)) ? 1 : 0)
                       + 3'((s2_valid && s2_eye == 1'(e)) ? 1 : 0)
-                      + 3'((s3_valid && s3_eye == 1'(e)) ? 1 : 0)
-                      + 3'((s4_valid && s4_eye == 1'(e)) ? 1 : 0)
-                      + 3'((s5_valid && s5_eye == 1'(e)) ? 1 : 0);
+                      + 3'((s3_valid && s3_eye == 1'(e)) ? 1 : 0);
       eval_want[e] = active[e] && !eval_done[e] && tile_count[e] != 2'd0 && eval_pending[e] < 3'(DEPTH);
     end
-    eval_fire = |eval_want && !setup_feed;
+    eval_fire = |eval_want;
     if (&eval_want) begin
       eval_eye = !eval_last_eye;
     end else begin
@@ -357,84 +432,105 @@ module window_scheduler #(
     end
   end
 
-  // Lane 0 of the group goes through the coordinate unit. Lane 7 is lane 0
-  // plus 7 a1 and 7 b1, which are kept with the rounding constant per eye.
-  logic [139:0]        coord_coef;
-  logic [10:0]         coord_x;
-  logic [10:0]         coord_y;
-  logic signed [15:0]  coord_mvx;
-  logic signed [15:0]  coord_mvy;
-  logic [5:0]          unused_coord_u_phase;
-  logic [5:0]          unused_coord_v_phase;
+  // Lane 0 of group g in row y is the row term a0 64 + a2 y, stepped by a2
+  // at each row, plus 8 a1 g, stepped at each group, plus the tile product.
+  // All sums wrap at 34 bits, which holds U and V exactly.
+  logic [1:0][33:0]    line_u;
+  logic [1:0][33:0]    line_v;
+  logic [1:0][33:0]    walk_u;
+  logic [1:0][33:0]    walk_v;
+  logic [55:0]         eval_tile;
+  logic                eval_row_end;
+  logic [19:0]         eval_a1;
+  logic [19:0]         eval_a2;
+  logic [19:0]         eval_b1;
+  logic [19:0]         eval_b2;
+  logic [33:0]         step_u;
+  logic [33:0]         step_v;
+  logic [33:0]         stepped_u;
+  logic [33:0]         stepped_v;
 
-  always_ff @(posedge clk) begin
-    if (setup_feed) begin
-      coord_coef <= setup_coef;
-      coord_x <= setup_x;
-      coord_y <= setup_y;
-      coord_mvx <= '0;
-      coord_mvy <= setup_mvy;
+  always_comb begin
+    eval_tile = tile_product[{eval_eye, tile_head[eval_eye]}];
+    eval_row_end = eval_g[eval_eye] == 8'd255;
+    eval_a1 = cur_coef[eval_eye][43:24];
+    eval_a2 = cur_coef[eval_eye][63:44];
+    eval_b1 = cur_coef[eval_eye][107:88];
+    eval_b2 = cur_coef[eval_eye][127:108];
+    if (eval_row_end) begin
+      step_u = 34'($signed(eval_a2));
+      step_v = 34'($signed(eval_b2));
+      stepped_u = line_u[eval_eye] + step_u;
+      stepped_v = line_v[eval_eye] + step_v;
     end else begin
-      coord_coef <= cur_coef[eval_eye];
-      coord_x <= {eval_g[eval_eye], 3'd0};
-      coord_y <= eval_y[eval_eye];
-      {coord_mvy, coord_mvx} <= tile_vector[{eval_eye, tile_head[eval_eye]}];
+      step_u = 34'($signed({eval_a1, 3'd0}));
+      step_v = 34'($signed({eval_b1, 3'd0}));
+      stepped_u = walk_u[eval_eye] + step_u;
+      stepped_v = walk_v[eval_eye] + step_v;
     end
   end
 
-  coord_unit u_coord (
-    .clk     (clk),
-    .coef    (coord_coef),
-    .x       (coord_x),
-    .y       (coord_y),
-    .mvx     (coord_mvx),
-    .mvy     (coord_mvy),
-    .u_sum   (coord_u_sum),
-    .v_sum   (coord_v_sum),
-    .u_int   (coord_u_int),
-    .v_int   (coord_v_int),
-    .u_phase (unused_coord_u_phase),
-    .v_phase (unused_coord_v_phase)
-  );
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 2; e++) begin
+      if (set_take[e]) begin
+        line_u[e] <= 34'($signed({next_coef[e][23:0], 6'd0}));
+        line_v[e] <= 34'($signed({next_coef[e][87:64], 6'd0}));
+        walk_u[e] <= 34'($signed({next_coef[e][23:0], 6'd0}));
+        walk_v[e] <= 34'($signed({next_coef[e][87:64], 6'd0}));
+      end else if (eval_fire && eval_eye == 1'(e)) begin
+        walk_u[e] <= stepped_u;
+        walk_v[e] <= stepped_v;
+        if (eval_row_end) begin
+          line_u[e] <= stepped_u;
+          line_v[e] <= stepped_v;
+        end
+      end
+    end
+  end
 
+  logic signed [15:0]  lane_first_u;
+  logic signed [15:0]  lane_first_v;
   logic signed [15:0]  lane_last_u;
   logic signed [15:0]  lane_last_v;
 
-  assign lane_last_u = 16'((coord_u_sum + 34'($signed(last_u_step[s3_eye]))) >>> 18);
-  assign lane_last_v = 16'((coord_v_sum + 34'($signed(last_v_step[s3_eye]))) >>> 18);
+  // adding 2048 carries into bit 18 only when bits 17 to 11 are all ones
+  assign lane_first_u = s1_u_sum[33:18] + 16'(&s1_u_sum[17:11]);
+  assign lane_first_v = s1_v_sum[33:18] + 16'(&s1_v_sum[17:11]);
+  assign lane_last_u = 16'((s1_u_sum + 34'($signed(last_u_step[s1_eye]))) >>> 18);
+  assign lane_last_v = 16'((s1_v_sum + 34'($signed(last_v_step[s1_eye]))) >>> 18);
 
-  logic [10:0]         s4_column_first [2];
-  logic [10:0]         s4_column_last [2];
+  logic [10:0]         s2_column_first [2];
+  logic [10:0]         s2_column_last [2];
 
   always_comb begin
-    s4_column_first[0] = clamp_index(17'(s4_u_first) + FIRST_TAP, 11'd2047);
-    s4_column_first[1] = clamp_index(17'(s4_u_last) + FIRST_TAP, 11'd2047);
-    s4_column_last[0] = clamp_index(17'(s4_u_first) + LAST_TAP, 11'd2047);
-    s4_column_last[1] = clamp_index(17'(s4_u_last) + LAST_TAP, 11'd2047);
+    s2_column_first[0] = clamp_index(17'(s2_u_first) + FIRST_TAP, 11'd2047);
+    s2_column_first[1] = clamp_index(17'(s2_u_last) + FIRST_TAP, 11'd2047);
+    s2_column_last[0] = clamp_index(17'(s2_u_first) + LAST_TAP, 11'd2047);
+    s2_column_last[1] = clamp_index(17'(s2_u_last) + LAST_TAP, 11'd2047);
   end
 
-  logic [6:0]          s5_word;
-  logic [11:0]         s5_window_end;
-  logic                s5_window_flag;
-  logic                s5_split;
-  logic                s5_vsplit_flag;
-  logic [10:0]         s5_row_gap;
-  logic [11:0]         s5_top_first;
-  logic [11:0]         s5_top_last;
-  logic [3:0]          s5_over_first;
-  logic [3:0]          s5_over_last;
+  logic [6:0]          s3_word;
+  logic [11:0]         s3_window_end;
+  logic                s3_window_flag;
+  logic                s3_split;
+  logic                s3_vsplit_flag;
+  logic [10:0]         s3_row_gap;
+  logic [11:0]         s3_top_first;
+  logic [11:0]         s3_top_last;
+  logic [3:0]          s3_over_first;
+  logic [3:0]          s3_over_last;
 
   always_comb begin
-    s5_word = (s5_column_word > 7'd126) ? 7'd126 : s5_column_word;
-    s5_window_end = {1'b0, s5_word, 4'd0} + 12'd31;
-    s5_window_flag = {1'b0, s5_column_max} > s5_window_end;
-    s5_split = s5_row_first != s5_row_last;
-    s5_row_gap = (s5_row_first > s5_row_last) ? s5_row_first - s5_row_last : s5_row_last - s5_row_first;
-    s5_vsplit_flag = s5_row_gap > 11'd1;
-    s5_top_first = {1'b0, s5_row_first} + 12'd3;
-    s5_top_last = {1'b0, s5_row_last} + 12'd3;
-    s5_over_first = rows_over(s5_row_first, cur_need_hi[s5_eye]);
-    s5_over_last = rows_over(s5_row_last, cur_need_hi[s5_eye]);
+    s3_word = (s3_column_word > 7'd126) ? 7'd126 : s3_column_word;
+    s3_window_end = {1'b0, s3_word, 4'd0} + 12'd31;
+    s3_window_flag = {1'b0, s3_column_max} > s3_window_end;
+    s3_split = s3_row_first != s3_row_last;
+    s3_row_gap = (s3_row_first > s3_row_last) ? s3_row_first - s3_row_last : s3_row_last - s3_row_first;
+    s3_vsplit_flag = s3_row_gap > 11'd1;
+    s3_top_first = {1'b0, s3_row_first} + 12'd3;
+    s3_top_last = {1'b0, s3_row_last} + 12'd3;
+    s3_over_first = rows_over(s3_row_first, cur_need_hi[s3_eye]);
+    s3_over_last = rows_over(s3_row_last, cur_need_hi[s3_eye]);
   end
 
   always_ff @(posedge clk) begin
@@ -442,15 +538,11 @@ module window_scheduler #(
       s1_valid <= 1'b0;
       s2_valid <= 1'b0;
       s3_valid <= 1'b0;
-      s4_valid <= 1'b0;
-      s5_valid <= 1'b0;
       eval_last_eye <= 1'b0;
     end else begin
       s1_valid <= eval_fire;
       s2_valid <= s1_valid;
       s3_valid <= s2_valid;
-      s4_valid <= s3_valid;
-      s5_valid <= s4_valid;
       if (eval_fire) begin
         eval_last_eye <= eval_eye;
       end
@@ -459,24 +551,24 @@ module window_scheduler #(
 
   always_ff @(posedge clk) begin
     s1_eye <= eval_eye;
+    s1_u_sum <= walk_u[eval_eye] + 34'($signed(eval_tile[27:0]));
+    s1_v_sum <= walk_v[eval_eye] + 34'($signed(eval_tile[55:28]));
+
     s2_eye <= s1_eye;
+    s2_u_sum <= s1_u_sum;
+    s2_v_sum <= s1_v_sum;
+    s2_u_first <= lane_first_u;
+    s2_u_last <= lane_last_u;
+    s2_v_first <= lane_first_v;
+    s2_v_last <= lane_last_v;
+
     s3_eye <= s2_eye;
-
-    s4_eye <= s3_eye;
-    s4_u_sum <= coord_u_sum;
-    s4_v_sum <= coord_v_sum;
-    s4_u_first <= coord_u_int;
-    s4_u_last <= lane_last_u;
-    s4_v_first <= coord_v_int;
-    s4_v_last <= lane_last_v;
-
-    s5_eye <= s4_eye;
-    s5_u_sum <= s4_u_sum;
-    s5_v_sum <= s4_v_sum;
-    s5_column_word <= (s4_column_first[0] < s4_column_first[1]) ? s4_column_first[0][10:4] : s4_column_first[1][10:4];
-    s5_column_max <= (s4_column_last[0] > s4_column_last[1]) ? s4_column_last[0] : s4_column_last[1];
-    s5_row_first <= clamp_index(17'(s4_v_first) - 17'sd1, 11'd2044);
-    s5_row_last <= clamp_index(17'(s4_v_last) - 17'sd1, 11'd2044);
+    s3_u_sum <= s2_u_sum;
+    s3_v_sum <= s2_v_sum;
+    s3_column_word <= (s2_column_first[0] < s2_column_first[1]) ? s2_column_first[0][10:4] : s2_column_first[1][10:4];
+    s3_column_max <= (s2_column_last[0] > s2_column_last[1]) ? s2_column_last[0] : s2_column_last[1];
+    s3_row_first <= clamp_index(17'(s2_v_first) - 17'sd1, 11'd2044);
+    s3_row_last <= clamp_index(17'(s2_v_last) - 17'sd1, 11'd2044);
   end
 
   // evaluated groups per eye, shifted at each issue so that the head is entry 0
@@ -504,19 +596,19 @@ module window_scheduler #(
         logic load_new;
         logic load_above;
         landing = queue_pop[e] ? queue_count[e] - 3'd1 : queue_count[e];
-        load_new = s5_valid && s5_eye == 1'(e) && landing == 3'(i);
+        load_new = s3_valid && s3_eye == 1'(e) && landing == 3'(i);
         load_above = queue_pop[e] && i < DEPTH - 1;
         if (load_new) begin
-          queue_u[e][i] <= s5_u_sum;
-          queue_v[e][i] <= s5_v_sum;
-          queue_row_first[e][i] <= s5_row_first;
-          queue_row_last[e][i] <= s5_row_last;
-          queue_top_first[e][i] <= s5_top_first;
-          queue_top_last[e][i] <= s5_top_last;
-          queue_over_first[e][i] <= s5_over_first;
-          queue_over_last[e][i] <= s5_over_last;
-          queue_word[e][i] <= s5_word;
-          queue_split[e][i] <= s5_split;
+          queue_u[e][i] <= s3_u_sum;
+          queue_v[e][i] <= s3_v_sum;
+          queue_row_first[e][i] <= s3_row_first;
+          queue_row_last[e][i] <= s3_row_last;
+          queue_top_first[e][i] <= s3_top_first;
+          queue_top_last[e][i] <= s3_top_last;
+          queue_over_first[e][i] <= s3_over_first;
+          queue_over_last[e][i] <= s3_over_last;
+          queue_word[e][i] <= s3_word;
+          queue_split[e][i] <= s3_split;
         end else if (load_above) begin
           queue_u[e][i] <= queue_u[e][(i + 1) % DEPTH];
           queue_v[e][i] <= queue_v[e][(i + 1) % DEPTH];
@@ -849,7 +941,7 @@ module window_scheduler #(
         logic queue_push;
 
         // setup result
-        if (setup_busy && setup_step == 4'd6 && setup_eye == 1'(e)) begin
+        if (setup_stage == 3'd2 && setup_eye == 1'(e)) begin
           next_ready[e] <= 1'b1;
           next_need_lo[e] <= clamp_index(17'(low_int) - 17'sd1, 11'd2044);
           next_need_hi[e] <= clamp_index(17'(high_int) + 17'sd2, 11'd2047);
@@ -885,7 +977,7 @@ module window_scheduler #(
         end
 
         // tile fetch pointer
-        if (|fetch_want && fetch_eye == 1'(e)) begin
+        if (fetch_fire && fetch_eye == 1'(e)) begin
           fetch_column[e] <= fetch_column[e] + 3'd1;
           if (fetch_column[e] == 3'd7) begin
             fetch_y[e] <= fetch_y[e] + 11'd1;
@@ -896,7 +988,7 @@ module window_scheduler #(
         end
 
         // tile vectors
-        tile_push = mv_pipe_valid && mv_pipe_eye == 1'(e);
+        tile_push = product_ready && !product_setup && product_eye == 1'(e);
         tile_pop = eval_fire && eval_eye == 1'(e) && (eval_g[e] & 8'd31) == 8'd31;
         tile_count[e] <= tile_count[e] + 2'(tile_push) - 2'(tile_pop);
         if (tile_pop) begin
@@ -915,7 +1007,7 @@ module window_scheduler #(
         end
 
         // group queue
-        queue_push = s5_valid && s5_eye == 1'(e);
+        queue_push = s3_valid && s3_eye == 1'(e);
         queue_count[e] <= queue_count[e] + 3'(queue_push) - 3'(queue_pop[e]);
 
         // released mark sent after the last reads of the previous row
@@ -952,12 +1044,6 @@ module window_scheduler #(
           issue_done[e] <= 1'b0;
         end
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (mv_pipe_valid) begin
-      tile_vector[tile_slot] <= mv_rd_data;
     end
   end
 
@@ -998,11 +1084,11 @@ module window_scheduler #(
   logic       group_flags_eye;
 
   always_ff @(posedge clk) begin
-    if (setup_step == 4'd7) begin
+    if (setup_stage == 3'd2) begin
       setup_flags <= {2'b00, low_sum < OFFSET_LIMIT, setup_b2 < SCALE_LOW || setup_b2 > SCALE_HIGH, setup_span > SPAN_LIMIT};
     end
-    group_flags <= {s5_vsplit_flag, s5_window_flag, 3'b000};
-    group_flags_eye <= s5_eye;
+    group_flags <= {s3_vsplit_flag, s3_window_flag, 3'b000};
+    group_flags_eye <= s3_eye;
   end
 
   always_ff @(posedge clk) begin
@@ -1011,11 +1097,11 @@ module window_scheduler #(
       warp_flags[0] <= '0;
       warp_flags[1] <= '0;
     end else begin
-      group_flags_valid <= s5_valid;
+      group_flags_valid <= s3_valid;
       for (int e = 0; e < 2; e++) begin
         logic [4:0] raised;
         raised = '0;
-        if (setup_busy && setup_step == 4'd8 && setup_eye == 1'(e)) begin
+        if (setup_stage == 3'd3 && setup_eye == 1'(e)) begin
           raised = raised | setup_flags;
         end
         if (group_flags_valid && group_flags_eye == 1'(e)) begin

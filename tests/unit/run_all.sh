@@ -59,7 +59,6 @@ run() {
 }
 
 # datapath
-run coord_unit_tb coord_unit_tb ""
 run weights_tb weights_tb ""
 for taps in 2 4 6; do
   run tap_select_tb.$taps tap_select_tb "" -GH_TAPS=$taps

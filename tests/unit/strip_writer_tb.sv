@@ -475,7 +475,7 @@ module strip_writer_tb;
     fork
       send_row(0, 1, 0, 3, 1'b1, 128, 2);
       begin
-        wait (pay_valid && pay_index == 7'd123);
+        wait (pay_valid && pay_index == 7'd125);
         grant_percent = 0;
       end
     join

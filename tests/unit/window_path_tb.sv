@@ -10,6 +10,7 @@ module window_path_tb;
   always #0.5 clk = ~clk;
 
   int fields = 4;
+  int eyes = 2;
   int seed = 1;
   int stall_permille = 0;
   int lost_permille = 0;
@@ -340,6 +341,10 @@ module window_path_tb;
     int word;
   } column_t;
 
+  // the writer's queue depth and urgency level
+  localparam int WRITER_DEPTH = 4;
+  localparam int URGENT_LEVEL = 2;
+
   column_t queue [$];
   int      write_wait = 0;
   int      write_wait_max = 0;
@@ -388,7 +393,7 @@ module window_path_tb;
       end
       urgent_q <= 1'b0;
     end else begin
-      urgent_q <= queue.size() >= 6;
+      urgent_q <= queue.size() >= URGENT_LEVEL;
       if (wr_req && !wr_grant) begin
         write_wait++;
         if (write_wait > write_wait_max) write_wait_max = write_wait;
@@ -440,10 +445,12 @@ module window_path_tb;
       plane_wr[plane] = row + 1;
       return;
     end
+    // a column every 2.5 cycles, as the lanes deliver them, and the
+    // writer has no way to hold the link back
     for (int word = 0; word < 128; word++) begin
-      while (queue.size() >= 8) @(negedge clk);
+      if (queue.size() >= WRITER_DEPTH) fail($sformatf("writer queue overflow at plane %0d row %0d", plane, row));
       queue.push_back('{plane, row, word});
-      @(negedge clk);
+      repeat (2) @(negedge clk);
       if (word % 2 == 1) @(negedge clk);
     end
   endtask
@@ -453,7 +460,8 @@ module window_path_tb;
     int first [2];
     int last [2];
     bit busy [2];
-    for (int eye = 0; eye < 2; eye++) begin
+    busy[1] = 1'b0;
+    for (int eye = 0; eye < eyes; eye++) begin
       logic [3:0] tag;
       tag = {3'(number % 6), 1'((number / 6) % 2)};
       while (!(need_valid[eye] && need_tag[eye] == tag)) @(negedge clk);
@@ -462,9 +470,9 @@ module window_path_tb;
       next_row[eye] = first[eye];
     end
     busy[0] = 1'b1;
-    busy[1] = 1'b1;
+    busy[1] = eyes == 2;
     while (busy[0] || busy[1]) begin
-      for (int eye = 0; eye < 2; eye++) begin
+      for (int eye = 0; eye < eyes; eye++) begin
         if (next_row[eye] <= last[eye]) begin
           send_row(eye, number, next_row[eye]);
           next_row[eye]++;
@@ -702,6 +710,7 @@ module window_path_tb;
     void'($value$plusargs("stall=%d", stall_permille));
     void'($value$plusargs("lost=%d", lost_permille));
     unsupported = $test$plusargs("unsupported");
+    if ($test$plusargs("one_eye")) eyes = 1;
     void'($urandom(seed));
     make_fields();
     field_number[0] = -1;
@@ -713,22 +722,23 @@ module window_path_tb;
       begin
         for (int n = 0; n < fields; n++) begin
           send_set(0, n);
-          send_set(1, n);
+          if (eyes == 2) send_set(1, n);
         end
       end
       begin
         for (int n = 0; n < fields; n++) send_field_rows(n);
       end
     join_none
-    while (groups_out < 2 * fields * 524288 && cycle - last_out_cycle < 20000) @(posedge clk);
+    while (groups_out < eyes * fields * 524288 && cycle - last_out_cycle < 20000) @(posedge clk);
     $display("groups out %0d, split groups %0d, cycles %0d, longest write wait %0d", groups_out, split_groups, cycle,
              write_wait_max);
     if (both_eyes_cycle >= 0)
       $display("FIGURE groups_per_cycle %0.3f", real'(groups_out) / real'(last_out_cycle - both_eyes_cycle));
     $display("warp_status %h", warp_status);
-    if (groups_out != 2 * fields * 524288) fail("output stopped early");
+    if (groups_out != eyes * fields * 524288) fail("output stopped early");
     // at H_TAPS = 2 every a1 below 2 fits the window, so the window flag cannot rise
-    if (warp_status != ((unsupported && fields > 1) ? ((H_TAPS == 2) ? 16'h0707 : 16'h0f0f) : 16'h0000))
+    if (warp_status != (((unsupported && fields > 1) ? ((H_TAPS == 2) ? 16'h0707 : 16'h0f0f) : 16'h0000)
+                        & ((eyes == 2) ? 16'hffff : 16'h00ff)))
       fail("warp_status flags");
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
