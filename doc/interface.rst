@@ -328,7 +328,9 @@ register of one beat. ``pose_ready`` comes from a register. It is low while the
 core domain is in reset or its configuration is not loaded, while the input
 register holds a beat that waits for its eye's next set to become free, and
 for the setup time of 8 cycles after a set's beat 1 is taken. The pose set of a
-field must be taken before the field's first row packet arrives (see the
+field must be taken at least 64 cycles before the header of the field's first
+row packet reaches the lane pins, because the scheduler needs up to 32 cycles
+after the set to hand the field's needed rows to the strip writer (see the
 specification's Marks).
 
 Output port
@@ -533,8 +535,8 @@ Where requests meet
      - outcome
    * - Strip write and window read on one plane in one cycle
      - The read is granted. The write waits. The scheduler leaves a cycle
-       free on the writer's plane whenever the writer's queue holds 6 or more
-       columns, so a write waits at most 16 cycles.
+       free on the writer's plane whenever the writer's queue holds 2 or more of
+       its 4 columns, so a write waits at most 8 cycles.
    * - Strip write and window read on different planes
      - Both are granted in that cycle.
    * - Row packet for a slot that still holds a needed row

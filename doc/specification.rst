@@ -386,7 +386,7 @@ Bank arbitration
 
 Reads and writes are granted in the cycle of their request. Both are granted
 when they are on different planes. On one plane the read wins. While the
-writer's queue holds 6 or more columns, the scheduler requests no new group's
+writer's queue holds 2 or more of its 4 columns, the scheduler requests no new group's
 read on the writer's plane from its next decision on (the read already chosen,
 and the second read of a split group, still go ahead). With both eyes active the scheduler
 alternates eyes group by group, so writes rarely wait.
@@ -526,32 +526,41 @@ Pipeline and latency
    * - cycle
      - step
    * - 0
-     - scheduler requests a window read and announces the group on ``grp_``, the arbiter grants it, macro addresses and the partitions' group registers are loaded
+     - scheduler requests a window read and announces the group, the arbiter grants it, macro addresses are registered at the macros and the announcement in the band
    * - 1
-     - macro read, plane multiplexer, window register in the middle of the band; partitions add their column step to lane 0's position, round, and register tap indices
+     - macro read, plane multiplexer, window register in the middle of the band; the announcement reaches the partitions' group registers
    * - 2
-     - window bus to every partition, tap select, tap register
-   * - 3 to 5
+     - window bus to the west and east halves of the band, into one window register for each half; partitions add their column step to lane 0's position, round, and register tap indices
+   * - 3
+     - window bus from its half's register to each partition, tap select, tap register
+   * - 4 to 6
      - vertical filter
-   * - 6 to 8
+   * - 7 to 9
      - horizontal filter
-   * - 9
+   * - 10
      - round and clamp, ``smp_`` output register
-   * - 10, 11
+   * - 11, 12
      - collection registers across the band
-   * - 12
-     - output buffer
    * - 13
+     - output buffer
+   * - 14
      - ``sample_valid`` from the port register
+
+The window takes two register stages in the band. Placed at SS, one register
+in the middle of the band left 1,234 ps from it to the pins of ``u_lane0``
+against the partition's 550 ps budget, so the bus is registered again in the
+middle of each half, where no partition is more than about a quarter of the
+die away. The announcement takes the same extra stage, so the partition sees
+the group and its window one cycle apart as before.
 
 The scheduler computes the position sums U and V of lane 0 of each group and
 announces them with the read. Since U and V are affine in x, lane L's sums are
 lane 0's plus L a1 and L b1, so each partition holds only its two column steps
 per eye (L a1 + 2048 and L b1 + 2048, the rounding constant included), loaded
-from ``fld_step`` when a field starts, and adds one of them in cycle 1. The
+from ``fld_step`` when a field starts, and adds one of them in cycle 2. The
 products that are common to the eight lanes are made once, in the scheduler.
 
-A field-row request reaches its first samples at ``sample_valid`` 13 cycles
+A field-row request reaches its first samples at ``sample_valid`` 14 cycles
 after it, within the 18 allowed. An assertion in the output collector holds
 every group that finds the output buffer empty and ``sample_ready`` high to
 that latency, in every testbench run. At the ports the same path is measured
@@ -561,7 +570,7 @@ column that commits the last source row that the field's first output row
 needs has reached the lane pins. That covers the lane side (about 5 lane
 cycles), the elastic buffer and deskew count (about 8 cycles), the parser and
 the writer's commit (about 8 cycles), the scheduler's decision (about 3 cycles)
-and the 13 cycles above.
+and the 14 cycles above.
 
 Internal interfaces of the top
 ------------------------------
@@ -634,7 +643,7 @@ Strip writer and scheduler to bank arbiter:
      - combinational, same cycle
    * - ``wr_urgent``
      - 1
-     - writer's queue holds 6 or more columns
+     - writer's queue holds 2 or more columns
    * - ``rd_req``, ``rd_plane``, ``rd_row_base``, ``rd_word_base``
      - 1, 3, 11, 7
      - window read

@@ -1,0 +1,98 @@
+Integration notes
+=================
+
+``warp_engine`` is delivered as a hard block with its GDS, LEF, Liberty views,
+netlists, SPEF, the constraints of both modes and the lane PHY view. This
+document gives what the chip top must provide and what it can rely on. The
+ports and their budgets are tabled in the Interface document, and the
+floorplan in the Top floorplan document.
+
+Hand-off views
+--------------
+
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - made by
+   * - layout
+     - ``warp_engine.gds``
+     - the top's final stage, with the partition's GDS merged in
+   * - abstract
+     - ``warp_engine.lef``
+     - ``write_abstract_lef`` on the final database
+   * - timing
+     - ``warp_engine_{ss,tt,ff}.lib``
+     - ``write_timing_model``, one session per corner, from the functional SDC without ``set_driving_cell``
+   * - netlists
+     - ``warp_engine.v``, ``warp_lane.v``
+     - final databases of both levels
+   * - parasitics
+     - ``warp_engine_{ss,ff}.spef``, ``warp_lane_{ss,ff}.spef``
+     - ``extract_parasitics`` on the final databases
+   * - constraints
+     - ``warp_engine.func.sdc``, ``warp_engine.shift.sdc``
+     - ``constraints/`` as committed
+   * - lane PHY view
+     - ``lane_phy.sv``, ``lane_phy.lib``, ``lane_phy.lef``
+     - ``views/lane_phy/`` as committed
+
+Clocks and resets
+-----------------
+
+The chip PLL drives ``core_clk`` at the northwest corner. Each lane PHY drives
+its own ``lane_rclk_k`` into the south edge under ``u_lane`` k, with a duty
+cycle of 45% to 55%. ``ring_clk`` comes from the chip's register-ring master at
+100 MHz. All three kinds of clock are asynchronous to each other, and every
+crossing inside the block is synchronized. ``scan_clk`` is used in the shift
+mode only.
+
+Each reset input is asynchronous and is synchronized inside the block at
+each level. Any reset may be asserted alone at any time. The effect of each
+is tabled in the Interface document.
+
+Lane PHY
+--------
+
+The PHY sits outside the die, directly south of each partition, and abuts the
+die's south edge. Its LEF abstract places its ``lane_data`` and ``lane_rclk``
+pins opposite the block's own. Its Liberty view states the clock-to-output
+window of ``lane_data`` (0.2 ns to 1.0 ns after the rising edge of its
+recovered clock) and the duty cycle, which the block's constraints rely on
+for the falling-edge capture. The behavioral model produces a recovered clock
+with its own ppm offset and delivers the received bits 20 at a time at an
+arbitrary bit offset.
+
+Host and pose unit
+------------------
+
+The host must send the row packets of the two eyes alternately with both
+eyes' fields in step, a null header before every pause, and the motion-vector
+packet of a frame before the pose sets of the frame's first field. Traffic for one eye alone
+is served in order, but at a lower rate (see the specification's Rates).
+
+The pose unit must deliver each field's coefficient set at least 64 core
+cycles before the field's first row packet reaches the block, and must keep
+every set within the specification's supported warp. A set that breaks a rule is processed with
+defined output and flagged in ``warp_status``.
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. The chip's
+bumps feed the top's mesh on M9 at a 50 um pitch. The static drop budget of 2%
+is shared as 1.5% in the top and 0.5% in each partition, with 3 mW assumed
+for each SRAM macro.
+
+Scan
+----
+
+In the shift mode ``scan_mode`` and ``scan_en`` are 1 and ``scan_clk`` clocks
+every flip-flop. The block has eight chains, ``scan_in[c]`` to ``scan_out[c]``.
+The kit's scan flip-flop has only an inverted output, so a chain may invert
+its data. The number of inversions and the length of each chain are reported
+by the scan shift simulation.
