@@ -48,6 +48,12 @@ so both eyes' rows arrive together every 2 x 129 x 2.5 ns = 645 ns. The
 engine's capacity must stay above the link rate, so bank conflicts never set
 the pace (see Bank arbitration).
 
+Traffic for one eye alone cannot reach the sustained rate. Its reads (one per
+8 samples) and writes (one per 16 samples) then meet on the same plane's
+macros, so at most x/8 + x/16 = 1 access per cycle serves x = 5.3 samples per
+cycle. The host therefore alternates the eyes' row packets. One eye's traffic
+is still served in order, with no loss beyond the strip's own rules.
+
 Lane stream
 -----------
 
