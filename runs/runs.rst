@@ -1,0 +1,87 @@
+Runs
+====
+
+One row per run that decided something. Placement figures are at SS with 5%
+OCV and the specification's uncertainty on ideal clocks, and are estimates.
+Bank figures rest on the fakeram's typical-only model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells / placed instances
+   * - lane-h4-synth
+     - warp_lane
+     - ad9391d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 5,101.5
+     - 43,662 cells
+   * - lane-h2-synth
+     - warp_lane
+     - ad9391d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 4,005.3
+     - 34,020 cells
+   * - lane-h4-place
+     - warp_lane
+     - ad9391d
+     - detailed placement
+     - -284.7
+     - -5,012
+     - -8.2
+     - 0 (trial global route)
+     -
+     - 5,391
+     - 45,020 placed (1,298 taps)
+   * - top-synth-1
+     - warp_engine
+     - ad9391d
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 76,892 (partitions excluded)
+     - 84,656 cells
+   * - top-place-1
+     - warp_engine
+     - ad9391d (RTL of 02:05)
+     - detailed placement
+     - -5,024 (ring through all partitions)
+     - -12,239,371
+     - -877
+     - not routed
+     -
+     - 10,455 (top cells) on a 911.3 x 358.6 die
+     - 135,258 placed (top only)
+   * - lane-h2-place
+     - warp_lane
+     - 7dc926e
+     - detailed placement
+     - -4.3
+     - -4.3
+     - -9.3
+     - not routed
+     -
+     - 3,006 synthesized, core 92.9 x 63.2
+     - 26,083 synthesized, 24,725 after placement
