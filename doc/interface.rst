@@ -347,8 +347,10 @@ Register ring
 -------------
 
 The ring is a chain of nodes: the top's node (node 0), then ``u_lane0`` to
-``u_lane7`` (nodes 1 to 8). Each node delays the ring by one ring_clk cycle.
-A frame is a run of bytes with ``ring_in_frame`` high.
+``u_lane7`` (nodes 1 to 8). The input pins are registered, and each node
+delays the ring by two ring_clk cycles, so a frame leaves ``ring_out`` 19
+cycles after it enters. A frame is a run of bytes with ``ring_in_frame``
+high.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +511,7 @@ Reset of one domain
      - Clears every core_clk unit at both levels: deskew buffers, deskew
        control, parser, strip marks, pose buffer, scheduler and output
        buffer. ``sample_valid`` and ``pose_ready`` are low from the first
-       core_clk edge of the reset until it ends. The elastic buffers are
+       core_clk edge after the reset is asserted until it ends. The elastic buffers are
        cleared from both sides. Every configuration register returns to its
        default, and each working copy is loaded with the default before its
        domain accepts data again. Status counters of the top clear.

@@ -42,12 +42,15 @@ module ring_driver (
     returned.delete();
     foreach (frame[i]) begin
       @(posedge ring_clk);
-      in_data <= frame[i];
-      in_frame <= 1'b1;
+      // off the edge, so the ring's first flop never races the driver
+      #(1ns);
+      in_data = frame[i];
+      in_frame = 1'b1;
     end
     @(posedge ring_clk);
-    in_data <= '0;
-    in_frame <= 1'b0;
+    #(1ns);
+    in_data = '0;
+    in_frame = 1'b0;
     reply = {};
     wait_cycles = 0;
     while (returned.size() == 0 && wait_cycles < 64) begin
@@ -69,12 +72,14 @@ module ring_driver (
     foreach (frames[f]) begin
       foreach (frames[f][i]) begin
         @(posedge ring_clk);
-        in_data <= frames[f][i];
-        in_frame <= 1'b1;
+        #(1ns);
+        in_data = frames[f][i];
+        in_frame = 1'b1;
       end
       @(posedge ring_clk);
-      in_data <= '0;
-      in_frame <= 1'b0;
+      #(1ns);
+      in_data = '0;
+      in_frame = 1'b0;
     end
     wait_cycles = 0;
     while (returned.size() < frames.size() && wait_cycles < 64) begin

@@ -519,6 +519,7 @@ module warp_engine_tb;
 
   // the group taken on the first edge of a core reset is still judged
   task automatic assert_core_reset();
+    @(negedge core_clk);
     core_rst_n = 1'b0;
     @(posedge core_clk);
     #(0.1ns);
@@ -802,7 +803,7 @@ module warp_engine_tb;
         wait_ns(700.0);
         end_disturbance();
       end
-      wait_ns(400.0);
+      wait_ns(1000.0);
       read_lanes(REG_LANE_STATUS, 1, status);
       for (int lane = 0; lane < 8; lane++) begin
         reported[lane][(step + 3 * lane) % 20] = int'(status[lane][5:1]);

@@ -26,7 +26,8 @@ module ring_node (
   logic        writable;
   logic [31:0] read_value;
   logic [31:0] staged;
-  logic [7:0]  out_byte;
+  logic        held_frame;
+  logic [7:0]  held_byte;
 
   logic        start;
   logic        live;
@@ -130,26 +131,35 @@ module ring_node (
     end
   end
 
-  // output byte
+  // first output stage
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      out_frame <= 1'b0;
-      out_byte <= '0;
+      held_frame <= 1'b0;
+      held_byte <= '0;
     end else begin
-      out_frame <= live;
+      held_frame <= live;
       if (!live) begin
-        out_byte <= '0;
+        held_byte <= '0;
       end else if (in_width & read_op) begin
-        out_byte <= read_byte;
+        held_byte <= read_byte;
       end else begin
-        out_byte <= in_data;
+        held_byte <= in_data;
       end
     end
   end
 
-  // the done bit of byte 0 leaves while byte 1 arrives, so it is set from the
-  // address decode of the arriving byte (a combinational path in to out)
+  // second output stage, which sets the done bit of byte 0 from the address
+  // decode of byte 1 so that no path runs from the ring input to the output
   assign done_now = done_slot & address_phase & (reg_bytes != 3'd0);
-  assign out_data = {out_byte[7] | done_now, out_byte[6:0]};
+
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      out_frame <= 1'b0;
+      out_data <= '0;
+    end else begin
+      out_frame <= held_frame;
+      out_data <= {held_byte[7] | done_now, held_byte[6:0]};
+    end
+  end
 
 endmodule

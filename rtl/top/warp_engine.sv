@@ -779,6 +779,17 @@ module warp_engine (
     .sample_ready  (sample_ready)
   );
 
+  // Ring input register at the pins, so that node 0 decodes a registered byte
+  // like every other node. It has no reset because node 0 must see where a
+  // frame cut by a ring reset began, or it takes the rest for a new frame.
+  logic [7:0] ring_in_byte;
+  logic       ring_in_live;
+
+  always_ff @(posedge ring_clock) begin
+    ring_in_byte <= ring_in_data;
+    ring_in_live <= ring_in_frame;
+  end
+
   // registers and the ring, node 0 then u_lane0 to u_lane7
   top_ring_regs u_top_ring_regs (
     .ring_clk           (ring_clock),
@@ -786,8 +797,8 @@ module warp_engine (
     .ring_core_rst_n    (ring_core_reset_n),
     .core_clk           (core_clock),
     .core_rst_n         (core_reset_n),
-    .ring_in_data       (ring_in_data),
-    .ring_in_frame      (ring_in_frame),
+    .ring_in_data       (ring_in_byte),
+    .ring_in_frame      (ring_in_live),
     .ring_out_data      (ring_data[0]),
     .ring_out_frame     (ring_frame[0]),
     .core_config        (core_config),
