@@ -336,19 +336,64 @@ module strip_writer (
 
   assign s2_mask = slot_range(s2_first, s2_length);
 
+  // released mark rise
+  logic [5:0]  raise_want;
+  logic [2:0]  pick_plane;
+  logic [11:0] pick_target;
+  logic [11:0] pick_rel;
+  logic [11:0] pick_wr;
+  logic [11:0] raised_wr;
+  logic [13:0] enter_start;
+  logic [13:0] enter_end;
+  logic        raise_ready;
+  logic [2:0]  raise_plane;
+  logic [11:0] raise_rel;
+  logic [11:0] raise_wr;
+  logic [3:0]  raise_first;
+  logic [4:0]  raise_length;
+  logic [15:0] raise_mask;
+
+  always_comb begin
+    pick_plane = '0;
+    for (int plane = 5; plane >= 0; plane--) begin
+      if (raise_want[plane]) begin
+        pick_plane = 3'(plane);
+      end
+    end
+    pick_target = rel_target[pick_plane];
+    pick_rel    = plane_rel[pick_plane];
+    pick_wr     = plane_wr[pick_plane];
+  end
+
+  // rows that move into the slot window when rel rises
+  assign raised_wr   = (pick_target > pick_wr) ? pick_target : pick_wr;
+  assign enter_end   = (wide(pick_target) + 14'd16 < wide(pick_wr)) ? wide(pick_target) + 14'd16 : wide(pick_wr);
+  assign enter_start = (wide(pick_rel) + 14'd16 > wide(pick_target)) ? wide(pick_rel) + 14'd16 : wide(pick_target);
+
+  // One plane's rise is prepared in an idle cycle and applied in the next,
+  // and is dropped if that plane is touched in between. Rises come once per
+  // output row of an eye, so one unit serves all six planes.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      raise_ready <= 1'b0;
+    end else begin
+      raise_ready <= !raise_ready && (raise_want != 6'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    raise_plane  <= pick_plane;
+    raise_rel    <= pick_target;
+    raise_wr     <= raised_wr;
+    raise_first  <= enter_start[3:0];
+    raise_length <= run_length(enter_end - enter_start);
+  end
+
+  assign raise_mask = slot_range(raise_first, raise_length);
+
   // plane state
   for (genvar plane = 0; plane < 6; plane++) begin : g_plane
     localparam logic EYE = (plane >= 3);
-
-    logic [11:0] raised_wr;
-    logic [13:0] enter_start;
-    logic [13:0] enter_end;
-    logic        raise_ready;
-    logic [11:0] raise_rel;
-    logic [11:0] raise_wr;
-    logic [3:0]  raise_first;
-    logic [4:0]  raise_length;
-    logic [15:0] raise_mask;
 
     assign busy[plane] = (commit_now && (cur_plane == plane))
                          || (s1_eof && (s1_eof_plane == plane))
@@ -358,31 +403,7 @@ module strip_writer (
                          || (rule_valid && (rule_plane == plane))
                          || (s2_valid && (s2_plane == plane));
 
-    // rows that move into the slot window when rel rises
-    assign raised_wr   = (rel_target[plane] > plane_wr[plane]) ? rel_target[plane] : plane_wr[plane];
-    assign enter_end   = (wide(rel_target[plane]) + 14'd16 < wide(plane_wr[plane]))
-                         ? wide(rel_target[plane]) + 14'd16 : wide(plane_wr[plane]);
-    assign enter_start = (wide(plane_rel[plane]) + 14'd16 > wide(rel_target[plane]))
-                         ? wide(plane_rel[plane]) + 14'd16 : wide(rel_target[plane]);
-
-    // a rise of rel is prepared in one idle cycle and applied in the next,
-    // and is dropped if the plane is touched in between
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        raise_ready <= 1'b0;
-      end else begin
-        raise_ready <= !busy[plane] && !done_request[plane] && !raise_ready && (rel_target[plane] > plane_rel[plane]);
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      raise_rel    <= rel_target[plane];
-      raise_wr     <= raised_wr;
-      raise_first  <= enter_start[3:0];
-      raise_length <= run_length(enter_end - enter_start);
-    end
-
-    assign raise_mask = slot_range(raise_first, raise_length);
+    assign raise_want[plane] = !busy[plane] && !done_request[plane] && (rel_target[plane] > plane_rel[plane]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -446,7 +467,7 @@ module strip_writer (
           plane_done[plane] <= 1'b1;
           plane_rel[plane]  <= FIELD_END;
           plane_wr[plane]   <= FIELD_END;
-        end else if (!busy[plane] && raise_ready) begin
+        end else if (!busy[plane] && raise_ready && (raise_plane == plane)) begin
           plane_rel[plane]  <= raise_rel;
           plane_wr[plane]   <= raise_wr;
           plane_lost[plane] <= plane_lost[plane] | raise_mask;

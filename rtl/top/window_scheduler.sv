@@ -84,9 +84,10 @@ module window_scheduler #(
     end
   endfunction
 
-  function automatic logic rows_resolved(input logic [11:0] row_top, input logic [11:0] written,
+  // written_low is the written mark less 3, so the test covers rows R to R + 3
+  function automatic logic rows_resolved(input logic [10:0] row, input logic [11:0] written_low,
                                          input logic written_past, input logic beyond);
-    rows_resolved = (row_top < written) || written_past || beyond;
+    rows_resolved = ({1'b0, row} < written_low) || written_past || beyond;
   endfunction
 
   // a row outside the slots or the needed range counts as lost, so that an
@@ -189,16 +190,15 @@ module window_scheduler #(
   logic                setup_pick;
   logic                setup_active;
   logic                setup_eye;
+  logic [2:0]          setup_early;
   logic [2:0]          setup_stage;
   logic signed [23:0]  setup_b0;
   logic signed [19:0]  setup_b1;
   logic signed [19:0]  setup_b2;
-  logic signed [30:0]  b1_span;
-  logic signed [30:0]  b2_span;
-  logic signed [33:0]  low_base;
-  logic signed [33:0]  top_base;
+  logic signed [33:0]  row_zero;
+  logic signed [33:0]  row_edge;
+  logic signed [33:0]  row_bottom;
   logic signed [33:0]  low_sum;
-  logic signed [33:0]  top_sum;
   logic [22:0]         high_upper;
   logic signed [34:0]  setup_span;
   logic signed [15:0]  low_int;
@@ -208,6 +208,7 @@ module window_scheduler #(
   assign setup_b0 = next_coef[setup_eye][87:64];
   assign setup_b1 = next_coef[setup_eye][107:88];
   assign setup_b2 = next_coef[setup_eye][127:108];
+  assign row_zero = 34'($signed({setup_b0, 6'd0}));
   assign low_int = low_sum[33:18] + 16'(&low_sum[17:11]);
   assign high_int = high_upper[22:7] + 16'(&high_upper[6:0]);
 
@@ -215,6 +216,7 @@ module window_scheduler #(
     if (!rst_n) begin
       setup_request <= '0;
       setup_active <= 1'b0;
+      setup_early <= '0;
       setup_stage <= '0;
       setup_eye <= 1'b0;
     end else begin
@@ -228,12 +230,15 @@ module window_scheduler #(
       if (setup_start) begin
         setup_active <= 1'b1;
         setup_eye <= setup_pick;
+        setup_early <= 3'd1;
+      end else if (setup_early != 3'd0) begin
+        setup_early <= (setup_early == 3'd4) ? 3'd0 : setup_early + 3'd1;
       end
       if (product_ready && product_setup) begin
         setup_stage <= 3'd1;
       end else if (setup_stage != 3'd0) begin
         setup_stage <= setup_stage + 3'd1;
-        if (setup_stage == 3'd3) begin
+        if (setup_stage == 3'd5) begin
           setup_stage <= '0;
           setup_active <= 1'b0;
         end
@@ -241,19 +246,73 @@ module window_scheduler #(
     end
   end
 
-  // 2047 b = 2048 b - b
+  // One adder makes every sum of the setup. Four steps run while the
+  // products are made (2047 b = 2048 b - b), and four after them, the
+  // needed rows first and the span last.
+  logic signed [34:0]  setup_left;
+  logic signed [34:0]  setup_right;
+  logic                setup_borrow;
+  logic signed [34:0]  setup_sum;
+
+  always_comb begin
+    setup_left = 35'(row_edge);
+    setup_right = 35'(product_first);
+    setup_borrow = 1'b0;
+    case (setup_early)
+      3'd1: begin
+        setup_left = 35'(row_zero);
+        setup_right = 35'($signed({setup_b1, 11'd0}));
+      end
+      3'd2: begin
+        setup_right = ~35'(setup_b1);
+        setup_borrow = 1'b1;
+      end
+      3'd3: begin
+        setup_left = (setup_b1 < 0) ? 35'(row_zero) : 35'(row_edge);
+        setup_right = 35'($signed({setup_b2, 11'd0}));
+      end
+      3'd4: begin
+        setup_left = 35'(row_bottom);
+        setup_right = ~35'(setup_b2);
+        setup_borrow = 1'b1;
+      end
+      default: begin
+        if (product_ready && product_setup) begin
+          setup_left = 35'(row_bottom);
+          setup_right = 35'(product_second);
+        end else if (setup_stage == 3'd1) begin
+          setup_left = (setup_b1 < 0) ? 35'(row_edge) : 35'(row_zero);
+          setup_right = 35'(product_first);
+        end else if (setup_stage == 3'd2) begin
+          setup_left = (setup_b1 < 0) ? 35'(row_zero) : 35'(row_edge);
+          setup_right = 35'(product_second);
+        end else begin
+          setup_left = 35'(row_bottom);
+          setup_right = ~35'(low_sum);
+          setup_borrow = 1'b1;
+        end
+      end
+    endcase
+    setup_sum = setup_left + setup_right + 35'(setup_borrow);
+  end
+
+  // row_edge holds b0 64 + 2047 b1. row_bottom holds the bottom row's V
+  // less its t mvy term, and later the top row's largest V.
   always_ff @(posedge clk) begin
-    b1_span <= {setup_b1, 11'd0} - 31'(setup_b1);
-    b2_span <= {setup_b2, 11'd0} - 31'(setup_b2);
-    low_base <= 34'($signed({setup_b0, 6'd0})) + (setup_b1 < 0 ? 34'(b1_span) : 34'sd0);
-    top_base <= 34'($signed({setup_b0, 6'd0})) + (setup_b1 < 0 ? 34'sd0 : 34'(b1_span));
+    if (setup_early == 3'd1 || setup_early == 3'd2) begin
+      row_edge <= 34'(setup_sum);
+    end
+    if (setup_early == 3'd3 || setup_early == 3'd4 || setup_stage == 3'd2) begin
+      row_bottom <= 34'(setup_sum);
+    end
     if (product_ready && product_setup) begin
-      low_sum <= low_base + 34'(product_first);
-      top_sum <= top_base + 34'(product_second);
+      high_upper <= 23'(setup_sum >>> 11);
     end
     if (setup_stage == 3'd1) begin
-      high_upper <= 23'((top_sum + 34'(b2_span)) >>> 11);
-      setup_span <= 35'(top_sum) - 35'(low_sum);
+      low_sum <= 34'(setup_sum);
+    end
+    if (setup_stage == 3'd3) begin
+      setup_span <= setup_sum;
     end
   end
 
@@ -515,8 +574,6 @@ module window_scheduler #(
   logic                s3_split;
   logic                s3_vsplit_flag;
   logic [10:0]         s3_row_gap;
-  logic [11:0]         s3_top_first;
-  logic [11:0]         s3_top_last;
   logic [3:0]          s3_over_first;
   logic [3:0]          s3_over_last;
 
@@ -527,8 +584,6 @@ module window_scheduler #(
     s3_split = s3_row_first != s3_row_last;
     s3_row_gap = (s3_row_first > s3_row_last) ? s3_row_first - s3_row_last : s3_row_last - s3_row_first;
     s3_vsplit_flag = s3_row_gap > 11'd1;
-    s3_top_first = {1'b0, s3_row_first} + 12'd3;
-    s3_top_last = {1'b0, s3_row_last} + 12'd3;
     s3_over_first = rows_over(s3_row_first, cur_need_hi[s3_eye]);
     s3_over_last = rows_over(s3_row_last, cur_need_hi[s3_eye]);
   end
@@ -576,8 +631,6 @@ module window_scheduler #(
   logic [33:0]         queue_v [2][DEPTH];
   logic [10:0]         queue_row_first [2][DEPTH];
   logic [10:0]         queue_row_last [2][DEPTH];
-  logic [11:0]         queue_top_first [2][DEPTH];
-  logic [11:0]         queue_top_last [2][DEPTH];
   logic [3:0]          queue_over_first [2][DEPTH];
   logic [3:0]          queue_over_last [2][DEPTH];
   logic [6:0]          queue_word [2][DEPTH];
@@ -603,8 +656,6 @@ module window_scheduler #(
           queue_v[e][i] <= s3_v_sum;
           queue_row_first[e][i] <= s3_row_first;
           queue_row_last[e][i] <= s3_row_last;
-          queue_top_first[e][i] <= s3_top_first;
-          queue_top_last[e][i] <= s3_top_last;
           queue_over_first[e][i] <= s3_over_first;
           queue_over_last[e][i] <= s3_over_last;
           queue_word[e][i] <= s3_word;
@@ -614,8 +665,6 @@ module window_scheduler #(
           queue_v[e][i] <= queue_v[e][(i + 1) % DEPTH];
           queue_row_first[e][i] <= queue_row_first[e][(i + 1) % DEPTH];
           queue_row_last[e][i] <= queue_row_last[e][(i + 1) % DEPTH];
-          queue_top_first[e][i] <= queue_top_first[e][(i + 1) % DEPTH];
-          queue_top_last[e][i] <= queue_top_last[e][(i + 1) % DEPTH];
           queue_over_first[e][i] <= queue_over_first[e][(i + 1) % DEPTH];
           queue_over_last[e][i] <= queue_over_last[e][(i + 1) % DEPTH];
           queue_word[e][i] <= queue_word[e][(i + 1) % DEPTH];
@@ -628,7 +677,7 @@ module window_scheduler #(
   // strip marks of each eye's plane, one cycle old
   logic [1:0]          mark_ok;
   logic [1:0][11:0]    eye_rel;
-  logic [1:0][11:0]    eye_wr;
+  logic [1:0][11:0]    eye_wr_low;
   logic [1:0][15:0]    eye_lost;
   logic [1:0]          eye_past;
 
@@ -636,14 +685,14 @@ module window_scheduler #(
     if (!rst_n) begin
       mark_ok <= '0;
       eye_rel <= '0;
-      eye_wr <= '0;
+      eye_wr_low <= '0;
       eye_lost <= '0;
       eye_past <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
         mark_ok[e] <= active[e] && mark_tag[cur_plane[e]] == cur_tag[e] && !mark_done[cur_plane[e]];
         eye_rel[e] <= mark_rel[cur_plane[e]];
-        eye_wr[e] <= mark_wr[cur_plane[e]];
+        eye_wr_low[e] <= (mark_wr[cur_plane[e]] > 12'd3) ? mark_wr[cur_plane[e]] - 12'd3 : 12'd0;
         eye_lost[e] <= mark_lost[cur_plane[e]];
         eye_past[e] <= mark_wr[cur_plane[e]] > {1'b0, cur_need_hi[e]};
       end
@@ -666,13 +715,13 @@ module window_scheduler #(
     end else begin
       for (int e = 0; e < 2; e++) begin
         head_ready[e] <= queue_count[e] >= 3'd1 && mark_ok[e]
-                       && rows_resolved(queue_top_first[e][0], eye_wr[e], eye_past[e], queue_over_first[e][0][0])
+                       && rows_resolved(queue_row_first[e][0], eye_wr_low[e], eye_past[e], queue_over_first[e][0][0])
                        && (!queue_split[e][0]
-                           || rows_resolved(queue_top_last[e][0], eye_wr[e], eye_past[e], queue_over_last[e][0][0]));
+                           || rows_resolved(queue_row_last[e][0], eye_wr_low[e], eye_past[e], queue_over_last[e][0][0]));
         second_ready[e] <= queue_count[e] >= 3'd2 && mark_ok[e]
-                         && rows_resolved(queue_top_first[e][1], eye_wr[e], eye_past[e], queue_over_first[e][1][0])
+                         && rows_resolved(queue_row_first[e][1], eye_wr_low[e], eye_past[e], queue_over_first[e][1][0])
                          && (!queue_split[e][1]
-                             || rows_resolved(queue_top_last[e][1], eye_wr[e], eye_past[e], queue_over_last[e][1][0]));
+                             || rows_resolved(queue_row_last[e][1], eye_wr_low[e], eye_past[e], queue_over_last[e][1][0]));
       end
     end
   end
@@ -1084,7 +1133,7 @@ module window_scheduler #(
   logic       group_flags_eye;
 
   always_ff @(posedge clk) begin
-    if (setup_stage == 3'd2) begin
+    if (setup_stage == 3'd4) begin
       setup_flags <= {2'b00, low_sum < OFFSET_LIMIT, setup_b2 < SCALE_LOW || setup_b2 > SCALE_HIGH, setup_span > SPAN_LIMIT};
     end
     group_flags <= {s3_vsplit_flag, s3_window_flag, 3'b000};
@@ -1101,7 +1150,7 @@ module window_scheduler #(
       for (int e = 0; e < 2; e++) begin
         logic [4:0] raised;
         raised = '0;
-        if (setup_stage == 3'd3 && setup_eye == 1'(e)) begin
+        if (setup_stage == 3'd5 && setup_eye == 1'(e)) begin
           raised = raised | setup_flags;
         end
         if (group_flags_valid && group_flags_eye == 1'(e)) begin
