@@ -75,7 +75,7 @@ eyes' fields in step, a null header before every pause, and the motion-vector
 packet of a frame before the pose sets of the frame's first field. Traffic for one eye alone
 is served in order, but at a lower rate (see the specification's Rates).
 
-The pose unit must deliver each field's coefficient set at least 64 core
+The pose unit must deliver each field's coefficient set at least 128 core
 cycles before the field's first row packet reaches the block, and must keep
 every set within the specification's supported warp. A set that breaks a rule is processed with
 defined output and flagged in ``warp_status``.

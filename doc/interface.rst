@@ -328,9 +328,10 @@ register of one beat. ``pose_ready`` comes from a register. It is low while the
 core domain is in reset or its configuration is not loaded, while the input
 register holds a beat that waits for its eye's next set to become free, and
 for the setup time of 8 cycles after a set's beat 1 is taken. The pose set of a
-field must be taken at least 64 cycles before the header of the field's first
-row packet reaches the lane pins, because the scheduler needs up to 32 cycles
-after the set to hand the field's needed rows to the strip writer (see the
+field must be taken at least 128 cycles before the header of the field's first
+row packet reaches the lane pins, because the scheduler may need up to 64
+cycles after the set (another eye's setup and a tile product in flight
+included) to hand the field's needed rows to the strip writer (see the
 specification's Marks).
 
 Output port
