@@ -659,7 +659,11 @@ Strip writer and scheduler to bank arbiter:
 
 The bank array takes per macro chip enable, write enable, address and data
 from the arbiter, registered at the macros' pins, and returns the window
-register ``win_data`` at the end of cycle 1. Macro (k, p) of plane P drives
+register ``win_data`` at the end of cycle 1. The top registers it again into
+``window_west`` (for ``u_lane0`` to ``u_lane3``) and ``window_east`` (for
+``u_lane4`` to ``u_lane7``) at the end of cycle 2, and the scheduler's
+``fld_`` and ``grp_`` outputs into the ``announce_`` registers in the band,
+which drive the partitions. Macro (k, p) of plane P drives
 slice 2k + p of the window: bits 128 (2k + p) + 127 to 128 (2k + p).
 
 Scheduler and strip writer share the plane marks through ports of the writer:
@@ -669,8 +673,9 @@ rows of each eye's next set go from the scheduler to the writer with the set's
 tag.
 
 The output collector gives the scheduler one credit per free entry of its
-16-group output buffer, taken when a group's last read is issued and returned
-when the group leaves the port.
+16-group output buffer, taken when a group's last read is decided and returned
+when the group leaves the buffer for the port register. The loop is then 16
+cycles, so 16 credits sustain one group a cycle.
 
 Clocks
 ------

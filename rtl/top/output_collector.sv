@@ -20,6 +20,10 @@ module output_collector (
   input  logic            sample_ready
 );
 
+  // A credit is returned when its group leaves the buffer for the port
+  // register, so the loop from the scheduler's decision back to it is 16
+  // cycles and the 16 entries keep one group a cycle going. Returning it when
+  // the group leaves the port would make the loop 17 cycles.
   localparam int ENTRIES = 16;
 
   // collection registers across the band
@@ -117,7 +121,7 @@ module output_collector (
       sample_sof <= 1'b0;
       credit_return <= 1'b0;
     end else begin
-      credit_return <= sample_valid && sample_ready;
+      credit_return <= port_load;
       if (port_free) begin
         sample_valid <= port_load;
       end
@@ -129,11 +133,11 @@ module output_collector (
   end
 
 `ifndef SYNTHESIS
-  // Latency check: a group whose meta_push finds the buffer empty and
-  // sample_ready high must be at sample_valid 12 cycles later, 13 after its
-  // read request, unless sample_ready falls in between. Groups are numbered in
-  // push order, which is also the order in which the port loads them.
-  localparam int PUSH_TO_PORT = 12;
+  // A group whose meta_push finds the buffer empty and sample_ready high must
+  // be at sample_valid 13 cycles later, 14 after its read request, unless
+  // sample_ready falls in between. Groups are numbered in push order, which is
+  // also the order in which the port loads them.
+  localparam int PUSH_TO_PORT = 13;
 
   logic [4:0]              pushed_count;
   logic [4:0]              loaded_count;
@@ -170,7 +174,15 @@ module output_collector (
   always_ff @(posedge clk) begin
     if (rst_n && watch_valid[PUSH_TO_PORT-1]) begin
       group_latency: assert (sample_valid && loaded_count - 5'd1 == watch_group[PUSH_TO_PORT-1])
-        else $error("group %0d is not at sample_valid 13 cycles after its read request", watch_group[PUSH_TO_PORT-1]);
+        else $error("group %0d is not at sample_valid 14 cycles after its read request", watch_group[PUSH_TO_PORT-1]);
+    end
+  end
+
+  // credits bound the buffer
+  always_ff @(posedge clk) begin
+    if (rst_n && far_valid && !port_load) begin
+      buffer_room: assert (write_pointer - read_pointer != 5'(ENTRIES))
+        else $error("group written into a full output buffer");
     end
   end
 `endif

@@ -136,7 +136,20 @@ module warp_engine (
   logic [6:0]        grp_word_base;
   logic [3:0]        grp_lost;
   logic              grp_last;
-  logic [1023:0]     win_data;
+
+  logic              announce_fld_load;
+  logic              announce_fld_eye;
+  logic [39:0]       announce_fld_step;
+  logic              announce_grp_valid;
+  logic              announce_grp_eye;
+  logic [33:0]       announce_grp_u;
+  logic [33:0]       announce_grp_v;
+  logic [10:0]       announce_grp_row_base;
+  logic [6:0]        announce_grp_word_base;
+  logic [3:0]        announce_grp_lost;
+  logic              announce_grp_last;
+  logic [1023:0]     window_west;
+  logic [1023:0]     window_east;
 
   warp_lane u_lane0 (
     .lane_rclk      (lane_rclk_0),
@@ -157,19 +170,19 @@ module warp_engine (
     .dsk_flush      (dsk_flush[0]),
     .dsk_flush_req  (dsk_flush_req[0]),
     .dsk_lock       (dsk_lock[0]),
-    .fld_load       (fld_load),
-    .fld_eye        (fld_eye),
-    .fld_step       (fld_step),
-    .grp_valid      (grp_valid),
-    .grp_eye        (grp_eye),
-    .grp_u          (grp_u),
-    .grp_v          (grp_v),
-    .grp_row_base   (grp_row_base),
-    .grp_word_base  (grp_word_base),
-    .grp_lost       (grp_lost),
-    .grp_last       (grp_last),
+    .fld_load       (announce_fld_load),
+    .fld_eye        (announce_fld_eye),
+    .fld_step       (announce_fld_step),
+    .grp_valid      (announce_grp_valid),
+    .grp_eye        (announce_grp_eye),
+    .grp_u          (announce_grp_u),
+    .grp_v          (announce_grp_v),
+    .grp_row_base   (announce_grp_row_base),
+    .grp_word_base  (announce_grp_word_base),
+    .grp_lost       (announce_grp_lost),
+    .grp_last       (announce_grp_last),
     .grp_lane_id    (3'd0),
-    .win_data       (win_data),
+    .win_data       (window_west),
     .smp_valid      (smp_valid[0]),
     .smp_data       (smp_data[0]),
     .ring_in_data   (ring_data[0]),
@@ -197,19 +210,19 @@ module warp_engine (
     .dsk_flush      (dsk_flush[1]),
     .dsk_flush_req  (dsk_flush_req[1]),
     .dsk_lock       (dsk_lock[1]),
-    .fld_load       (fld_load),
-    .fld_eye        (fld_eye),
-    .fld_step       (fld_step),
-    .grp_valid      (grp_valid),
-    .grp_eye        (grp_eye),
-    .grp_u          (grp_u),
-    .grp_v          (grp_v),
-    .grp_row_base   (grp_row_base),
-    .grp_word_base  (grp_word_base),
-    .grp_lost       (grp_lost),
-    .grp_last       (grp_last),
+    .fld_load       (announce_fld_load),
+    .fld_eye        (announce_fld_eye),
+    .fld_step       (announce_fld_step),
+    .grp_valid      (announce_grp_valid),
+    .grp_eye        (announce_grp_eye),
+    .grp_u          (announce_grp_u),
+    .grp_v          (announce_grp_v),
+    .grp_row_base   (announce_grp_row_base),
+    .grp_word_base  (announce_grp_word_base),
+    .grp_lost       (announce_grp_lost),
+    .grp_last       (announce_grp_last),
     .grp_lane_id    (3'd1),
-    .win_data       (win_data),
+    .win_data       (window_west),
     .smp_valid      (smp_valid[1]),
     .smp_data       (smp_data[1]),
     .ring_in_data   (ring_data[1]),
@@ -237,19 +250,19 @@ module warp_engine (
     .dsk_flush      (dsk_flush[2]),
     .dsk_flush_req  (dsk_flush_req[2]),
     .dsk_lock       (dsk_lock[2]),
-    .fld_load       (fld_load),
-    .fld_eye        (fld_eye),
-    .fld_step       (fld_step),
-    .grp_valid      (grp_valid),
-    .grp_eye        (grp_eye),
-    .grp_u          (grp_u),
-    .grp_v          (grp_v),
-    .grp_row_base   (grp_row_base),
-    .grp_word_base  (grp_word_base),
-    .grp_lost       (grp_lost),
-    .grp_last       (grp_last),
+    .fld_load       (announce_fld_load),
+    .fld_eye        (announce_fld_eye),
+    .fld_step       (announce_fld_step),
+    .grp_valid      (announce_grp_valid),
+    .grp_eye        (announce_grp_eye),
+    .grp_u          (announce_grp_u),
+    .grp_v          (announce_grp_v),
+    .grp_row_base   (announce_grp_row_base),
+    .grp_word_base  (announce_grp_word_base),
+    .grp_lost       (announce_grp_lost),
+    .grp_last       (announce_grp_last),
     .grp_lane_id    (3'd2),
-    .win_data       (win_data),
+    .win_data       (window_west),
     .smp_valid      (smp_valid[2]),
     .smp_data       (smp_data[2]),
     .ring_in_data   (ring_data[2]),
@@ -277,19 +290,19 @@ module warp_engine (
     .dsk_flush      (dsk_flush[3]),
     .dsk_flush_req  (dsk_flush_req[3]),
     .dsk_lock       (dsk_lock[3]),
-    .fld_load       (fld_load),
-    .fld_eye        (fld_eye),
-    .fld_step       (fld_step),
-    .grp_valid      (grp_valid),
-    .grp_eye        (grp_eye),
-    .grp_u          (grp_u),
-    .grp_v          (grp_v),
-    .grp_row_base   (grp_row_base),
-    .grp_word_base  (grp_word_base),
-    .grp_lost       (grp_lost),
-    .grp_last       (grp_last),
+    .fld_load       (announce_fld_load),
+    .fld_eye        (announce_fld_eye),
+    .fld_step       (announce_fld_step),
+    .grp_valid      (announce_grp_valid),
+    .grp_eye        (announce_grp_eye),
+    .grp_u          (announce_grp_u),
+    .grp_v          (announce_grp_v),
+    .grp_row_base   (announce_grp_row_base),
+    .grp_word_base  (announce_grp_word_base),
+    .grp_lost       (announce_grp_lost),
+    .grp_last       (announce_grp_last),
     .grp_lane_id    (3'd3),
-    .win_data       (win_data),
+    .win_data       (window_west),
     .smp_valid      (smp_valid[3]),
     .smp_data       (smp_data[3]),
     .ring_in_data   (ring_data[3]),
@@ -317,19 +330,19 @@ module warp_engine (
     .dsk_flush      (dsk_flush[4]),
     .dsk_flush_req  (dsk_flush_req[4]),
     .dsk_lock       (dsk_lock[4]),
-    .fld_load       (fld_load),
-    .fld_eye        (fld_eye),
-    .fld_step       (fld_step),
-    .grp_valid      (grp_valid),
-    .grp_eye        (grp_eye),
-    .grp_u          (grp_u),
-    .grp_v          (grp_v),
-    .grp_row_base   (grp_row_base),
-    .grp_word_base  (grp_word_base),
-    .grp_lost       (grp_lost),
-    .grp_last       (grp_last),
+    .fld_load       (announce_fld_load),
+    .fld_eye        (announce_fld_eye),
+    .fld_step       (announce_fld_step),
+    .grp_valid      (announce_grp_valid),
+    .grp_eye        (announce_grp_eye),
+    .grp_u          (announce_grp_u),
+    .grp_v          (announce_grp_v),
+    .grp_row_base   (announce_grp_row_base),
+    .grp_word_base  (announce_grp_word_base),
+    .grp_lost       (announce_grp_lost),
+    .grp_last       (announce_grp_last),
     .grp_lane_id    (3'd4),
-    .win_data       (win_data),
+    .win_data       (window_east),
     .smp_valid      (smp_valid[4]),
     .smp_data       (smp_data[4]),
     .ring_in_data   (ring_data[4]),
@@ -357,19 +370,19 @@ module warp_engine (
     .dsk_flush      (dsk_flush[5]),
     .dsk_flush_req  (dsk_flush_req[5]),
     .dsk_lock       (dsk_lock[5]),
-    .fld_load       (fld_load),
-    .fld_eye        (fld_eye),
-    .fld_step       (fld_step),
-    .grp_valid      (grp_valid),
-    .grp_eye        (grp_eye),
-    .grp_u          (grp_u),
-    .grp_v          (grp_v),
-    .grp_row_base   (grp_row_base),
-    .grp_word_base  (grp_word_base),
-    .grp_lost       (grp_lost),
-    .grp_last       (grp_last),
+    .fld_load       (announce_fld_load),
+    .fld_eye        (announce_fld_eye),
+    .fld_step       (announce_fld_step),
+    .grp_valid      (announce_grp_valid),
+    .grp_eye        (announce_grp_eye),
+    .grp_u          (announce_grp_u),
+    .grp_v          (announce_grp_v),
+    .grp_row_base   (announce_grp_row_base),
+    .grp_word_base  (announce_grp_word_base),
+    .grp_lost       (announce_grp_lost),
+    .grp_last       (announce_grp_last),
     .grp_lane_id    (3'd5),
-    .win_data       (win_data),
+    .win_data       (window_east),
     .smp_valid      (smp_valid[5]),
     .smp_data       (smp_data[5]),
     .ring_in_data   (ring_data[5]),
@@ -397,19 +410,19 @@ module warp_engine (
     .dsk_flush      (dsk_flush[6]),
     .dsk_flush_req  (dsk_flush_req[6]),
     .dsk_lock       (dsk_lock[6]),
-    .fld_load       (fld_load),
-    .fld_eye        (fld_eye),
-    .fld_step       (fld_step),
-    .grp_valid      (grp_valid),
-    .grp_eye        (grp_eye),
-    .grp_u          (grp_u),
-    .grp_v          (grp_v),
-    .grp_row_base   (grp_row_base),
-    .grp_word_base  (grp_word_base),
-    .grp_lost       (grp_lost),
-    .grp_last       (grp_last),
+    .fld_load       (announce_fld_load),
+    .fld_eye        (announce_fld_eye),
+    .fld_step       (announce_fld_step),
+    .grp_valid      (announce_grp_valid),
+    .grp_eye        (announce_grp_eye),
+    .grp_u          (announce_grp_u),
+    .grp_v          (announce_grp_v),
+    .grp_row_base   (announce_grp_row_base),
+    .grp_word_base  (announce_grp_word_base),
+    .grp_lost       (announce_grp_lost),
+    .grp_last       (announce_grp_last),
     .grp_lane_id    (3'd6),
-    .win_data       (win_data),
+    .win_data       (window_east),
     .smp_valid      (smp_valid[6]),
     .smp_data       (smp_data[6]),
     .ring_in_data   (ring_data[6]),
@@ -437,19 +450,19 @@ module warp_engine (
     .dsk_flush      (dsk_flush[7]),
     .dsk_flush_req  (dsk_flush_req[7]),
     .dsk_lock       (dsk_lock[7]),
-    .fld_load       (fld_load),
-    .fld_eye        (fld_eye),
-    .fld_step       (fld_step),
-    .grp_valid      (grp_valid),
-    .grp_eye        (grp_eye),
-    .grp_u          (grp_u),
-    .grp_v          (grp_v),
-    .grp_row_base   (grp_row_base),
-    .grp_word_base  (grp_word_base),
-    .grp_lost       (grp_lost),
-    .grp_last       (grp_last),
+    .fld_load       (announce_fld_load),
+    .fld_eye        (announce_fld_eye),
+    .fld_step       (announce_fld_step),
+    .grp_valid      (announce_grp_valid),
+    .grp_eye        (announce_grp_eye),
+    .grp_u          (announce_grp_u),
+    .grp_v          (announce_grp_v),
+    .grp_row_base   (announce_grp_row_base),
+    .grp_word_base  (announce_grp_word_base),
+    .grp_lost       (announce_grp_lost),
+    .grp_last       (announce_grp_last),
     .grp_lane_id    (3'd7),
-    .win_data       (win_data),
+    .win_data       (window_east),
     .smp_valid      (smp_valid[7]),
     .smp_data       (smp_data[7]),
     .ring_in_data   (ring_data[7]),
@@ -722,8 +735,38 @@ module warp_engine (
     .warp_status   (warp_status)
   );
 
+  // announcement stage in the band
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n) begin
+      announce_fld_load <= 1'b0;
+      announce_fld_eye <= 1'b0;
+      announce_fld_step <= '0;
+      announce_grp_valid <= 1'b0;
+      announce_grp_eye <= 1'b0;
+      announce_grp_u <= '0;
+      announce_grp_v <= '0;
+      announce_grp_row_base <= '0;
+      announce_grp_word_base <= '0;
+      announce_grp_lost <= '0;
+      announce_grp_last <= 1'b0;
+    end else begin
+      announce_fld_load <= fld_load;
+      announce_fld_eye <= fld_eye;
+      announce_fld_step <= fld_step;
+      announce_grp_valid <= grp_valid;
+      announce_grp_eye <= grp_eye;
+      announce_grp_u <= grp_u;
+      announce_grp_v <= grp_v;
+      announce_grp_row_base <= grp_row_base;
+      announce_grp_word_base <= grp_word_base;
+      announce_grp_lost <= grp_lost;
+      announce_grp_last <= grp_last;
+    end
+  end
+
   // banks
   logic              rd_grant;
+  logic [1023:0]     win_data;
   logic [47:0]       bank_ce;
   logic [47:0]       bank_we;
   logic [47:0][7:0]  bank_addr;
@@ -758,6 +801,15 @@ module warp_engine (
     .rd_plane   (rd_plane),
     .win_data   (win_data)
   );
+
+  // Window registers of the west half (u_lane0 to u_lane3) and the east half.
+  // Both copies are kept, because synthesis would otherwise merge two flops
+  // with the same input and undo the split.
+  (* keep *)
+  always_ff @(posedge core_clock) begin
+    window_west <= win_data;
+    window_east <= win_data;
+  end
 
   // samples
   output_collector u_output_collector (

@@ -632,11 +632,11 @@ module window_path_tb;
         end
       end
 
-      // samples leave the partitions ten cycles after the read
+      // samples leave the partitions eleven cycles after the read
       smp_valid <= '0;
-      if (pipe[8].valid && pipe[8].last) begin
+      if (pipe[9].valid && pipe[9].last) begin
         smp_valid <= '1;
-        for (int lane = 0; lane < 8; lane++) smp_data[lane] <= group_sample(pipe[8].eye, pipe[8].x, pipe[8].y, lane);
+        for (int lane = 0; lane < 8; lane++) smp_data[lane] <= group_sample(pipe[9].eye, pipe[9].x, pipe[9].y, lane);
       end
 
       for (int i = 11; i > 0; i--) pipe[i] = pipe[i - 1];
