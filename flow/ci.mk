@@ -1,0 +1,18 @@
+SIGNOFF_OUT := build/signoff
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: model-test check-tests function-lane function-top top-early
+model-test:
+	python3 -m pytest -q -p no:cacheprovider model
+
+check-tests:
+	bash tests/checks/run_bad_inputs.sh
+
+function-lane:
+	signoff run signoff/warp_lane.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_lane
+
+function-top:
+	signoff run signoff/warp_engine.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_top
+
+top-early: $(TOP_BUILD)/synth.v
+	signoff run signoff/warp_engine.toml --early $(TOP_BUILD)/synth.v
