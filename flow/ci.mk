@@ -14,5 +14,5 @@ function-lane:
 function-top:
 	signoff run signoff/warp_engine.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_top
 
-top-early: $(TOP_BUILD)/synth.v
+top-early: lane-abstract $(TOP_BUILD)/synth.v
 	signoff run signoff/warp_engine.toml --early $(TOP_BUILD)/synth.v
