@@ -85,3 +85,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      - 3,006 synthesized, core 92.9 x 63.2
      - 26,083 synthesized, 24,725 after placement
+   * - top-cts-1
+     - warp_engine
+     - ad9391d (placement of 02:05)
+     - clock tree and repair; global route stopped
+     - -545.7
+     - -185,700
+     - +18.2 (SS), +9.6 (FF)
+     - stopped with overflow
+     -
+     - 15,663 (top cells)
+     - 147,913 placed (top only)

@@ -1,0 +1,173 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(TOP_THREADS)
+suppress_message STA 1212
+suppress_message ODB 1003
+
+# libraries at the slow and the fast corner
+set lane_views [dict create SS $::env(TOP_LANE_LIB) FF [string map {_slow.lib _fast.lib} $::env(TOP_LANE_LIB)]]
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach vt {L R SL} {
+    foreach name [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
+                    OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
+                    SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
+  if {[dict get $lane_views $corner] ne ""} {
+    read_liberty -corner $corner [dict get $lane_views $corner]
+  }
+}
+
+read_db $::env(TOP_BUILD)/5_route.odb
+source $::env(TOP_FLOW)/rc.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+
+# extracted parasitics, read for each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $::env(TOP_BUILD)/5_route.spef
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc constraints/warp_engine.func.sdc
+# The scan enable is left free while repairing, so that the shift paths get
+# their hold repair too.
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+
+# A partition view written before the partition's tree states about 1 ns of
+# core_clk insertion (the tree stage records which kind it found). Repairs
+# against it would fill the band with hold buffers, so with such a view the
+# paths through the partition ports are left out of this session's repairs.
+set lane_insertion [odb::dbStringProperty_find $block core_clk_lane_insertion]
+if {$lane_insertion ne "NULL" && [lindex [$lane_insertion getValue] 1] eq "budget"} {
+  set lane_ports {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == warp_lane" *]] {
+    if {[get_property $pin lib_pin_name] ni {core_clk lane_rclk ring_clk scan_clk}} {
+      lappend lane_ports $pin
+    }
+  }
+  set_false_path -through $lane_ports
+  puts "the partition view has no tree: [llength $lane_ports] partition pins left out of repair"
+}
+
+proc state {} {
+  set text {}
+  foreach corner {SS FF} {
+    append text [format "%s: setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps\n" $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+  append text [format "endpoints: setup %d, hold %d; violations: slew %d, capacitance %d" \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  return $text
+}
+set report [open $reports/5_eco.rpt w]
+puts $report "before\n[state]"
+
+set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] \
+  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+if {$misses == 0} {
+  puts $report "nothing to repair, the routed database is kept"
+  close $report
+  write_db $::env(TOP_BUILD)/5_eco.odb
+  exit
+}
+
+# cells and pins before the repair
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set before_cells {}
+foreach inst [$block getInsts] {
+  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set before_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL"} {
+    dict set before_pins [$net getName] [net_pins $net]
+  }
+}
+
+# repair
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -max_iterations 300 -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
+
+# Cells that the repair left alone are locked while legalizing, so only new
+# and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before_cells $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {[lindex [dict get $before_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# nets to route again: every net of a new, resized or moved cell, and every
+# net that gained or lost a pin
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  if {![dict exists $before_pins [$net getName]] || [dict get $before_pins [$net getName]] ne [net_pins $net]} {
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+detailed_route \
+  -bottom_routing_layer M1 \
+  -top_routing_layer M7 \
+  -droute_end_iter 64 \
+  -output_drc $reports/5_eco_drc.rpt \
+  -verbose 1
+if {![design_is_routed -verbose]} {
+  error "eco: nets are left unrouted"
+}
+set antenna_nets [check_antennas -report_file $reports/5_eco_antennas.rpt]
+
+# after the repair, on fresh parasitics
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $spef
+}
+puts $report "rerouted nets [dict size $touched], router violations [drt::detailed_route_num_drvs], antenna nets $antenna_nets"
+puts $report "after\n[state]"
+close $report
+puts "eco: [exec cat $reports/5_eco.rpt]"
+
+write_db $::env(TOP_BUILD)/5_eco.odb
