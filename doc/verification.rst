@@ -116,13 +116,13 @@ Runs
      - Both eyes alternating, a small rotation with scale and motion vectors, 20 ns skew. Counts 40,000 cycles from the first cycle in which both eyes have produced a group, prints ``FIGURE samples_per_cycle`` and fails below 6.1. No row, packet, header or pose beat may be lost, and every lane must end without code, disparity or overflow counts. The run reuses every strip slot about four times.
      - DR-02, DR-15, DR-16
    * - ``latency``
-     - No lane skew and an idle output. The pose set of eye 0 comes first, and ``pose_ready`` must stay low for its 8 cycles of setup. Then rows 0 to 3, which the first output row reads, and a null header that commits row 3. The first group must leave within 64 cycles of the moment the last word of that header reached the lane pins (``FIGURE first_sample_cycles``). That moment is taken on the latest lane, one PHY word after the word was sent when the bit offset is not 0, plus the largest data delay of 1.0 ns.
+     - No lane skew and an idle output. The pose set of eye 0 comes first, and ``pose_ready`` must stay low for its 8 cycles of setup. Then rows 0 to 3, which the first output row reads, and a null header that commits row 3. The first group must leave within 64 cycles of the moment the last word of that header reached the lane pins (``FIGURE first_sample_cycles``). That moment is taken on the latest lane, one PHY word after the word was sent when the bit offset is not 0, plus the largest data delay of 1.0 ns. Eye 1 then runs a blue field that falls 0.6 rows per column from above the plane, so its first group is read at row bases 0 and 1 and the lanes whose own row base is clamped to 0 must take the first read.
      -
    * - ``resets``
      - A ring reset, a lane reset and a core reset, each alone in mid-traffic with random ``sample_ready``. A ring frame is sent in the first ring cycle after the ring reset and must come back whole or not at all, and a written ``lane_config`` must survive. The lane reset must be followed by a realignment. A pose beat waits through the core reset, which must not show ``pose_ready`` or ``sample_valid``, and the beat must be taken afterwards. The configuration must then read its default.
      - DR-07, DR-10
    * - ``offsets``
-     - All lanes reset 19 times, each lane stepping through all 20 PHY bit offsets. Every lane must lock, the reported comma offset must be the same function of the PHY offset on every lane and distinct for the 20 offsets, and the data must stay correct.
+     - A green field for eye 0 and a blue field for eye 1 (planes 1 and 5). All lanes reset 19 times, each lane stepping through all 20 PHY bit offsets. Every lane must lock, the reported comma offset must be the same function of the PHY offset on every lane and distinct for the 20 offsets, and the data must stay correct.
      - DR-01
    * - ``one_eye``
      - Traffic for eye 0 only at the full link rate. The output must stay in order and correct, with 0 where rows were lost. Prints ``FIGURE one_eye_samples_per_cycle``.
@@ -137,17 +137,57 @@ Runs
      - Twelve lane resets, one lane after another, released at points of the header period that move by 11 columns and one word each time, with 20 ns skew. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery.
      - DR-06
    * - ``stall``
-     - A warp with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.
+     - A blue field for eye 0 and a green field for eye 1 (planes 2 and 4), with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.
      - DR-08
    * - ``errors``
-     - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field.
+     - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field. Before the first pose set, a beat 1 follows a beat 0 of another tag and must be counted in ``pose_drops``. At the end every lane in turn sends an idle word whose K28.5 has the wrong disparity. Such a word carries the error bit, so it is not an idle and is written, and each of the eight must count a realignment.
      - DR-09
    * - ``config``
-     - ``lane_config`` with inversion written while the lane is held in reset, for a PHY that inverts. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset must return every register and its behaviour to the default. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear.
+     - ``lane_config`` with inversion written on six lanes while they are held in reset, for PHYs that invert, and read back on all eight after a write to each lane's read-only ``lane_status``. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset, with the ring held in reset from before it to 0.5 us after it, must return every register and its behaviour to the default on all eight lanes. Since no lane can load its copy in that time, each must drop its inverting copy at the reset, and at most 24 code and disparity errors may be counted on a lane. ``realign_count`` may then reach at most 4. A row packet sent after the core reset and before any pose set must be dropped and counted. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear.
      - DR-10
    * - ``model``
      - The case of ``tests/cases/model_case.memh``: both eyes, field 0, parity 0, the model's sets and vectors. Every listed point must equal the model's value, and the bench's own value.
      -
+
+Mutants
+-------
+
+``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
+control logic. The bench caught 17 of 30 and 13 of 20 before the checks above
+were added, and 23 of 30 and 15 of 20 after them (two further mutants of the
+first draw are proved equivalent). The control bar of 14 is met. The bar of 26
+over all modules is not. The survivors of the last run are listed below with
+the reason that no functional test catches them, or with what is still open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - reason
+   * - ``clock_gate`` SE stuck at 0 in a deskew-buffer entry gate of lane 5
+     - ``scan_en`` is 0 in the functional mode, so the pin already has that value.
+   * - ``clock_mux`` ``scan_clk`` inverted in lane 0
+     - The multiplexer selects ``scan_clk`` only while ``scan_mode`` is 1, and the RTL has no chain (``scan_out`` is tied to 0), so no port shows it.
+   * - ``status_transfer`` reset value of ``wait_count`` with bit 5 set, lane 1
+     - The first snapshot after a lane reset is taken 32 lane cycles sooner. The Interface bounds only the age of a status value (0.5 us), and the request from before the reset has long finished by then.
+   * - ``reset_sync`` ``meta`` never reset, lane 3 ring-domain copy of the core reset
+     - The synchronized core reset is released one ring cycle sooner. The master copy is still reset at least once, and no release latency is specified.
+   * - ``bicubic_filter`` ``rst_n`` inverted at ``horizontal_half[0]``, lane 4
+     - The register loads in every cycle, so its reset value is overwritten in the first cycle after the reset and never reaches a valid sample.
+   * - ``coef_store`` ``load_q & rst_n`` stuck at 1, lane 7
+     - A load in reset takes the steps of eye 0's current set from ``fld_step``. Every field starts with ``fld_load``, which rewrites the steps before the field's first group.
+   * - ``lane_ring_regs`` ``lane_core_rst_n`` stuck at 1, lane 0
+     - Lane 0 keeps its old working copy after a core reset only until the first load of the default, which the ring makes while the core reset is still asserted. The core domain waits for its own ``core_config`` load through the same ring, so no lane word is taken meanwhile. With the ring held in reset as well (``config`` run) no load is made and the core domain does not start at all.
+   * - ``cfg_transfer`` ``pending`` stuck at 1, lane 1
+     - The handshake repeats while idle and reloads an unchanged master copy. The source changes its held value only after the previous load was acknowledged, so the working copy never differs.
+   * - ``window_scheduler`` ``field_done`` stuck at 0
+     - Acts only at the end of a field, which no run reaches (see Not checked).
+   * - ``window_scheduler`` ``rel_delay[e] == 0`` inverted at ``cur_rel``
+     - Open. The released mark moves a few cycles early, which shows only when a freed slot is written before the last read of its old row.
+   * - ``strip_writer`` ``row_start`` inverted at ``cur_plane``
+     - Open. The current plane and row follow the parser's header fields in every other cycle, which has not been found to reach a commit.
+   * - ``strip_writer`` ``next_known`` reset value stuck at 1
+     - Open. A row packet sent after a core reset and before any pose set is dropped with the mutant as well.
 
 PHY model
 ---------
@@ -195,12 +235,13 @@ scheduled, so the mean period keeps its offset.
 Not checked
 -----------
 
-- No field ends within the simulation budget, since a field is 524,288 groups per eye. The field sequence, the release of a plane at the end of a field, the end-of-field deadlock of DR-05 and discarded pose sets with a wrong tag are not exercised.
+- No field ends within the simulation budget, since a field is 524,288 groups per eye. The field sequence, the release of a plane at the end of a field, the end-of-field deadlock of DR-05 and whole pose sets discarded for a wrong tag at a field start are not exercised. A beat 1 discarded for a tag that differs from its beat 0 is.
 - The vector set in use by a field is never rewritten (outside the supported use).
 - Scan shift and the shift mode are not run. ``scan_clk`` is held.
 - ``lost_rows`` is checked only as a lower bound, since the rows lost in a long stall or after a bit error depend on timing.
 - The group flags ``window`` and ``vsplit`` are checked only for groups that the bench has seen.
 - The realignment sweep covers the header period at 12 points, not at every word.
 - The status registers are read at least 0.5 us after the event they report.
-- ``code_errors`` and ``disparity_errors`` are checked only for being 0 in clean runs.
+- ``code_errors`` and ``disparity_errors`` are checked only for being 0 in clean runs, and for staying within 24 on each lane over the core reset of the ``config`` run.
+- The steep field of eye 1 in the ``latency`` run is checked for its first two groups only. Its later groups of row 0 read rows past the 16 that are sent, and in this run they did not leave while eye 0 waited for its own unsent rows. Whether such a group should count those rows as lost and go on was not analysed further.
 - With a warp whose rows span several rows across the width, the 40,000-cycle window opens before the output has reached its steady lag behind the input, which costs about one source row of each eye for every row of span. The workload therefore uses a span of about 1.5 rows.

@@ -96,3 +96,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      - 15,663 (top cells)
      - 147,913 placed (top only)
+   * - lane-place-3
+     - warp_lane
+     - 7455280
+     - detailed placement
+     - 0.0
+     - 0.0
+     - -9.3
+     - not routed
+     -
+     - 3,000 synthesized, core 92.9 x 63.2
+     - 26,045 synthesized, 24,704 after placement (SLVT 25.0%)

@@ -46,6 +46,7 @@ module host_model (
   lane_entry_t    lane_queue [8][$];
   packet_record_t packets [$];
   logic [7:0]     flip_request;
+  logic [7:0]     disparity_request;
   logic [7:0]     running_disparity;
   logic           last_was_payload;
   int             columns_sent;
@@ -54,6 +55,7 @@ module host_model (
     for (int lane = 0; lane < 8; lane++)
       skew_ns[lane] = 0.0;
     flip_request = '0;
+    disparity_request = '0;
     running_disparity = '0;
     last_was_payload = 1'b0;
     columns_sent = 0;
@@ -182,6 +184,10 @@ module host_model (
     flip_request[lane] = 1'b1;
   endfunction
 
+  function automatic void disparity_idle(input int lane);
+    disparity_request[lane] = 1'b1;
+  endfunction
+
   task automatic wait_pending_below(input int count);
     while (columns.size() >= count)
       #(column_period_ns * 1ns);
@@ -247,6 +253,7 @@ module host_model (
       logic [9:0]  first_code;
       logic [9:0]  second_code;
       logic        idle;
+      logic        wrong_disparity;
 
       idle = 1'b1;
       entry.first = K28_5;
@@ -257,7 +264,7 @@ module host_model (
       entry.ready_ns = 0.0;
       entry.packet = -1;
       entry.header = 1'b0;
-      if (!flip_request[lane] && lane_queue[lane].size() > 0) begin
+      if (!flip_request[lane] && !disparity_request[lane] && lane_queue[lane].size() > 0) begin
         if (lane_queue[lane][0].ready_ns <= $realtime / 1ns) begin
           entry = lane_queue[lane].pop_front();
           idle = 1'b0;
@@ -268,7 +275,12 @@ module host_model (
       if (!idle && entry.header && entry.packet >= 0)
         packets[entry.packet].header_lane_ns[lane] = $realtime / 1ns;
 
-      first = encode(entry.first, entry.first_k, running_disparity[lane]);
+      // an idle whose K28.5 has the wrong disparity still decodes as K28.5,
+      // with the error bit set, and the receiver follows its disparity
+      wrong_disparity = idle && disparity_request[lane];
+      if (wrong_disparity)
+        disparity_request[lane] <= 1'b0;
+      first = encode(entry.first, entry.first_k, running_disparity[lane] ^ wrong_disparity);
       second = encode(entry.second, entry.second_k, first.rd);
       running_disparity[lane] <= second.rd;
       first_code = first.code;

@@ -24,6 +24,10 @@ module pose_driver (
     beats.push_back(pose_beat(set, 1));
   endfunction
 
+  function automatic void offer_beat(input field_set_t set, input int beat);
+    beats.push_back(pose_beat(set, beat));
+  endfunction
+
   function automatic void withdraw();
     beats.delete();
   endfunction

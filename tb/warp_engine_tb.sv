@@ -373,17 +373,18 @@ module warp_engine_tb;
 
   // both eyes are fed by one loop, alternating, since two loops polling the
   // same queue would let one of them take every free slot
-  task automatic feed_eyes(input int eye_mask, input int field, input int parity0, input int parity1,
-                           input int first0, input int first1, input int gap_columns = 0);
+  task automatic feed_eyes(input int eye_mask, input int field0, input int field1, input int parity0,
+                           input int parity1, input int first0, input int first1, input int gap_columns = 0);
     int generation = feed_generation;
     int row [2] = '{first0, first1};
+    int field [2] = '{field0, field1};
     int parity [2] = '{parity0, parity1};
     while (generation == feed_generation && row[0] < 2048 && row[1] < 2048) begin
       for (int eye = 0; eye < 2; eye++) begin
         if (eye_mask[eye] && generation == feed_generation) begin
           host.wait_pending_below(200);
           if (generation == feed_generation) begin
-            send_row(eye, field, parity[eye], row[eye]);
+            send_row(eye, field[eye], parity[eye], row[eye]);
             feed_row[eye] = row[eye];
             row[eye]++;
             if (gap_columns > 0)
@@ -396,7 +397,7 @@ module warp_engine_tb;
 
   task automatic feed_rows(input int eye_mask, input int field, input int parity, input int first_row,
                            input int last_row, input int gap_columns = 0);
-    feed_eyes(eye_mask, field, parity, parity, first_row, first_row, gap_columns);
+    feed_eyes(eye_mask, field, field, parity, parity, first_row, first_row, gap_columns);
   endtask
 
   // scenes
@@ -512,9 +513,20 @@ module warp_engine_tb;
     while (value != 16'hFF01 && $realtime / 1ns < deadline) begin
       wait_ns(300.0);
       read_reg(TOP_NODE, REG_LINK_STATUS, 2, value);
+      // an alignment that fails waits for the next header, so one is sent
+      if (value != 16'hFF01)
+        host.send_null();
     end
-    if (value != 16'hFF01)
+    if (value != 16'hFF01) begin
+      top_status_t status;
+      longint lane_value [8];
       fail($sformatf("link_status 0x%04h, the link did not come up", value));
+      read_top(status);
+      read_lanes(REG_LANE_CONFIG, 2, lane_value);
+      note($sformatf("lane_config 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h 0x%04h", lane_value[0],
+                     lane_value[1], lane_value[2], lane_value[3], lane_value[4], lane_value[5], lane_value[6],
+                     lane_value[7]));
+    end
   endtask
 
   // the group taken on the first edge of a core reset is still judged
@@ -618,13 +630,14 @@ module warp_engine_tb;
   // port latency from the header that commits the first output row's last row
   task automatic run_latency();
     field_set_t set0 = plain_set(0, 0, 0, 1.0);
+    field_set_t steep = make_set(1, 2, 0, 3.25, 1.0, 0.0, -2.1, 0.6, 1.0, 0.0);
     longint beat1;
     int closing;
     real pins_ns;
     real leave_ns;
     int latency;
 
-    watchdog_ns = 8000.0;
+    watchdog_ns = 14000.0;
     configure_lanes(202, 0.0);
     for (int lane = 0; lane < 8; lane++)
       host.skew_ns[lane] = 0.0;
@@ -672,6 +685,17 @@ module warp_engine_tb;
     for (int row = 4; row < 6; row++)
       send_row(0, 0, 0, row);
     wait_groups(0, 3 * 256);
+
+    // Eye 1 falls 0.6 rows per column from above the plane, so the first group
+    // is read at row bases 0 and 1. Lanes 0 to 5 sit above row 1 and must take
+    // the first read. Only the first two groups are waited for, since they
+    // need no row past the 16 that are sent.
+    pose.send(steep);
+    monitor.add_field(steep);
+    wait_ns(200.0);
+    for (int row = 0; row < 16; row++)
+      send_row(1, 2, 0, row);
+    wait_groups(1, 2);
   endtask
 
   // each domain reset alone in mid-traffic
@@ -774,8 +798,8 @@ module warp_engine_tb;
 
   // every lane at every bit offset
   task automatic run_offsets();
-    field_set_t set0 = plain_set(0, 0, 0, 0.5);
-    field_set_t set1 = plain_set(1, 0, 0, 0.5);
+    field_set_t set0 = plain_set(0, 1, 0, 0.5);
+    field_set_t set1 = plain_set(1, 2, 0, 0.5);
     longint status [8];
     int reported [8][20];
 
@@ -786,7 +810,7 @@ module warp_engine_tb;
     bring_up();
     start_fields(2'b11, set0, set1, vectors_a, 0);
     fork
-      feed_rows(2'b11, 0, 0, 0, 2047);
+      feed_eyes(2'b11, 1, 2, 0, 0, 0, 0);
     join_none
     wait_ns(300.0);
 
@@ -884,7 +908,7 @@ module warp_engine_tb;
     pose.send(set1);
     monitor.add_field(set1);
     fork
-      feed_eyes(2'b11, 0, 0, 1, feed_row[0] + 1, 0);
+      feed_eyes(2'b11, 0, 0, 0, 1, feed_row[0] + 1, 0);
     join_none
     wait_groups(1, 3 * 256);
     wait_groups(0, monitor.groups[0] + 256);
@@ -998,8 +1022,8 @@ module warp_engine_tb;
 
   // sample_ready low within and beyond the specification's limit
   task automatic run_stall();
-    field_set_t set0 = make_set(0, 0, 0, 0.5, 1.0, 0.0, -6.0, 0.0033, 1.0, 0.0);
-    field_set_t set1 = make_set(1, 0, 0, 1.5, 1.0, 0.0, -5.5, 0.0033, 1.0, 0.0);
+    field_set_t set0 = make_set(0, 2, 0, 0.5, 1.0, 0.0, -6.0, 0.0033, 1.0, 0.0);
+    field_set_t set1 = make_set(1, 1, 0, 1.5, 1.0, 0.0, -5.5, 0.0033, 1.0, 0.0);
     top_status_t status;
     longint count;
 
@@ -1008,7 +1032,7 @@ module warp_engine_tb;
     bring_up();
     start_fields(2'b11, set0, set1, vectors_zero, 0);
     fork
-      feed_rows(2'b11, 0, 0, 0, 2047);
+      feed_eyes(2'b11, 2, 1, 0, 0, 0, 0);
     join_none
     wait_groups(0, 3 * 256);
     wait_groups(1, 3 * 256);
@@ -1052,6 +1076,7 @@ module warp_engine_tb;
     field_set_t next0 = make_set(0, 1, 0, 2.0, 1.0, 0.0, 4.0, 0.002, 1.0, 0.0);
     field_set_t set1 = plain_set(1, 0, 0, 0.5);
     top_status_t status;
+    top_status_t earlier;
     int early_lane;
     int known_lost;
 
@@ -1066,6 +1091,12 @@ module warp_engine_tb;
       host.skew_ns[lane] = (lane == early_lane) ? 0.0 : 2.5 + 17.5 * real'(lane) / 7.0;
     note($sformatf("earliest lane %0d", early_lane));
     bring_up();
+
+    // a beat 1 after a beat 0 of another tag completes nothing
+    pose.offer_beat(make_set(0, 0, 0, 9.0, 0.5, 0.0, 3.0, 0.0, 1.0, 0.0), 0);
+    pose.offer_beat(make_set(0, 1, 0, 9.0, 0.5, 0.0, 3.0, 0.0, 1.0, 0.0), 1);
+    while (pose.waiting() > 0)
+      @(posedge core_clk);
     start_fields(2'b11, set0, set1, vectors_zero, 0);
     pose.send(next0);
     monitor.add_field(next0);
@@ -1119,6 +1150,27 @@ module warp_engine_tb;
       fail($sformatf("warp_status 0x%04h, expected the scale flag of eye 0 only", status.warp_status));
     if (monitor.groups[0] < 4 * 256)
       fail("eye 0 did not pass the rows that need its lost last row");
+    if (status.pose_drops == 0)
+      fail("a beat 1 with another tag than its beat 0 was not counted in pose_drops");
+
+    // An idle word with a disparity error is not an idle, so it is written and
+    // slips its lane by one word, which the next header shows.
+    earlier = status;
+    begin_disturbance();
+    for (int lane = 0; lane < 8; lane++) begin
+      host.disparity_idle(lane);
+      wait_ns(800.0);
+    end
+    wait_ns(400.0);
+    end_disturbance();
+    wait_ns(600.0);
+    read_top(status);
+    if (status.realign < earlier.realign + 8)
+      fail($sformatf("realign_count went from %0d to %0d over 8 idle words with a disparity error",
+                     earlier.realign, status.realign));
+    if (status.link_status != 16'hFF01)
+      fail($sformatf("link_status 0x%04h after the idle words with a disparity error", status.link_status));
+    wait_groups(1, monitor.groups[1] + 256);
   endtask
 
   // configuration registers through resets
@@ -1127,17 +1179,31 @@ module warp_engine_tb;
     field_set_t set1 = plain_set(1, 0, 0, 0.5);
     top_status_t status;
     longint value;
+    longint lane_config [8];
+    longint code_before [8];
+    longint disparity_before [8];
+    longint code_after [8];
+    longint disparity_after [8];
     logic done;
 
-    watchdog_ns = 30000.0;
+    watchdog_ns = 40000.0;
     configure_lanes(1111, 20.0);
 
-    // lane 5 held in reset while its register is written, for a PHY that inverts
-    phy_invert[5] = 1'b1;
-    bring_up(8'b0010_0000);
-    write_reg(6, REG_LANE_CONFIG, 16'h0441, 2);
-    expect_reg(6, REG_LANE_CONFIG, 2, 16'h0441, "lane_config written in reset");
-    lane_rst_n[5] = 1'b1;
+    // every lane but 1 and 2 held in reset while its register is written, for a PHY that inverts
+    phy_invert = 8'b1111_1001;
+    bring_up(phy_invert);
+    for (int lane = 0; lane < 8; lane++)
+      if (phy_invert[lane])
+        write_reg(1 + lane, REG_LANE_CONFIG, 16'h0441, 2);
+
+    // a write to a read-only register must not reach lane_config
+    for (int lane = 0; lane < 8; lane++)
+      ring.write(1 + lane, REG_LANE_STATUS, 64'hFF, 1, done);
+    read_lanes(REG_LANE_CONFIG, 2, lane_config);
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_config[lane] != (phy_invert[lane] ? 16'h0441 : 16'h0440))
+        fail($sformatf("lane_config of lane %0d reads 0x%04h after its write", lane, lane_config[lane]));
+    lane_rst_n = '1;
     host.pause(12);
 
     // two writes to one register, the last one wins
@@ -1197,18 +1263,48 @@ module warp_engine_tb;
     wait_groups(0, monitor.groups[0] + 256);
 
     // core reset returns every register and its behaviour to the default
+    read_lanes(REG_CODE_ERRORS, 2, code_before);
+    read_lanes(REG_DISPARITY_ERRORS, 2, disparity_before);
     stop_feeding();
     host.flush_queues();
+
+    // The ring is held in reset from before the core reset to 0.5 us after
+    // it, so no copy can be loaded. Each lane must drop its inverting copy at
+    // once, which leaves only the few words still in its pipeline when the
+    // PHYs stop inverting to be counted as errors.
+    ring_rst_n = 1'b0;
+    wait_ns(20.0);
     assert_core_reset();
     phy_invert = '0;
     wait_ns(30.0);
     core_rst_n = 1'b1;
+    wait_ns(500.0);
+    ring_rst_n = 1'b1;
     relink_after_core_reset();
-    expect_reg(6, REG_LANE_CONFIG, 2, 16'h0440, "lane_config after a core reset");
-    expect_reg(2, REG_LANE_CONFIG, 2, 16'h0440, "lane_config after a core reset");
+    read_lanes(REG_LANE_CONFIG, 2, lane_config);
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_config[lane] != 16'h0440)
+        fail($sformatf("lane_config of lane %0d reads 0x%04h after a core reset", lane, lane_config[lane]));
     expect_reg(TOP_NODE, REG_CORE_CONFIG, 2, 16'h000A, "core_config after a core reset");
     host.send_null();
     wait_link_up();
+    read_lanes(REG_CODE_ERRORS, 2, code_after);
+    read_lanes(REG_DISPARITY_ERRORS, 2, disparity_after);
+    for (int lane = 0; lane < 8; lane++)
+      if (code_after[lane] + disparity_after[lane] - code_before[lane] - disparity_before[lane] > 24)
+        fail($sformatf("lane %0d counted %0d code and %0d disparity errors while its copy was not loaded", lane,
+                       code_after[lane] - code_before[lane], disparity_after[lane] - disparity_before[lane]));
+
+    // a row before its pose set is dropped, since no plane has a tag after a core reset
+    send_row(0, 0, 0, 0);
+    host.wait_drained();
+    host.send_null();
+    wait_ns(900.0);
+    read_top(status);
+    if (status.dropped + status.lost_rows == 0)
+      fail("a row packet before any pose set was taken after a core reset");
+    if (status.realign > 4)
+      fail($sformatf("realign_count %0d after a core reset with the ring in reset", status.realign));
     start_fields(2'b11, set0, set1, vectors_a, 0);
     fork
       feed_rows(2'b11, 0, 0, 0, 2047);

@@ -4,13 +4,64 @@ The warp engine is the color-breakup compensation stage of an AR display
 processor. It takes both eyes' color-sequential fields from the host over eight
 8b/10b lanes, keeps a 16-row strip of every color plane in 48 SRAM banks, and
 warps every field to its own illumination time: an affine warp per field plus
-a per-tile motion vector scaled by the field's time offset, filtered 4 by 4
-(vertical cubic, horizontal `H_TAPS` taps). It delivers eight samples per
+a per-tile motion vector scaled by the field's time offset, filtered by four
+vertical cubic taps and `H_TAPS` horizontal taps. It delivers eight samples per
 1.0 GHz core cycle to the panel interface. The block is implemented in ASAP7 as
 one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 `fakeram_256x128` banks and a `fakeram7_256x32` motion-vector table.
 
-The design is not signed off. See Status below.
+![warp_engine placed](runs/warp_engine_place.png)
+
+**The design is not signed off.** The RTL, its testbench and both levels'
+placement are done; clock trees, routing, GDS and the whole sign-off run are
+not. The figures below come from commit COMMIT unless a row names another.
+
+## Targets and results
+
+| target | specification | measured | run |
+|---|---|---|---|
+| sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload` |
+| request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
+| lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
+| one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
+| bench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
+| mutants, warp_lane | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` |
+| mutants, warp_engine | 26 of 30, 14 of 20 | 17 of 30, 13 of 20 (4daa535) | `signoff --only mutants`, open |
+| partition cells | 25,000 planned, H_TAPS 2 to 6 | 26,045 synthesized at H_TAPS 2, 24,704 placed | `lane-place-3` |
+| partition setup at placement | within 5% of 1 ns | WNS 0.0 ps at SS | `lane-place-3` |
+| partition utilization | 54% | 53.9% (floorplan), 52.4% placed | `lane-place-3` |
+| partition SLVT share | 25% or less | 25.0% placed (6,164 of 24,704) | `lane-place-3` |
+| top's own cells | 32,000 (48,000 at synthesis) | 50,652 (buffers and ties aside) | top synthesis, open |
+| top setup at placement | within 5% of 1 ns | TOP_WNS | `top-place` |
+| die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place` |
+| core_clk insertion and skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
+| lane_rclk insertion and skew | 350 ps, 80 ps | not measured | |
+| Gray buses | 800 ps each bit, spread 200 ps | placed estimate: partition 218 ps and 59 ps, top wires under 10 ps | placement reports |
+| static IR drop | 1.5% top, 0.5% partition | not run | |
+| DRC, LVS, antennas | clean | not run | |
+
+Placement figures are at SS with 5% OCV and the specification's uncertainty,
+on ideal clocks, and are estimates. Bank figures rest on the fakeram's
+typical-only timing model and are estimates too.
+
+## Open items
+
+- The top's own logic is 50,652 cells against the 48,000 that the size check
+  allows. Two passes (shared coordinate products, accumulated scheduler
+  coordinates, a shorter write queue, a shared release unit) took it from
+  84,656.
+- The top's mutants are below the bars. The survivors are being answered by
+  better tests.
+- Clock trees, routing, GDS, timing at FF and in the shift mode, IR drop,
+  DRC and LVS, and the project's own flat timing, clock table and Gray report
+  on routed data have not run. Scripts for the partition's and the top's back
+  end exist (`flow/lane/backend.mk`, `flow/top/backend.mk`) and have run only
+  on earlier placements.
+- The top's early sign-off runs on its synthesized netlist, with the
+  partitions as functional-view black boxes, so its shift-mode checks stand
+  in `signoff/pending` until the partition has a shift-mode view.
+- A top-level run with opposite tile-row vectors (review case R2-2) is not in
+  the bench. The span flag is covered by the unit bench `window_path_tb`.
 
 ## Documents
 
@@ -22,26 +73,23 @@ The design is not signed off. See Status below.
 | doc/verification.rst | testbench runs and what they check |
 | doc/partition.rst | physical plan of `warp_lane` |
 | doc/floorplan.rst | physical plan of `warp_engine` |
+| doc/checks.rst | the project's own checks |
+| doc/integration.rst | what the chip top provides and relies on |
 | runs/ | runs table and run records |
 
 ## Tools
 
-The project needs the machine's `signoff` command (the sign-off), OpenROAD
-with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with read_slang,
-Verilator 5, Icarus Verilog, and Python 3 with pytest. Only a `signoff` run
-that ends in SIGNOFF PASS counts as signed off.
+The project needs the machine's `signoff` command, which is its sign-off:
+only a run that ends in SIGNOFF PASS counts as signed off. It also needs
+OpenROAD with OpenROAD-flow-scripts and its ASAP7 platform, Yosys with
+read_slang, Verilator 5, Icarus Verilog, KLayout's Python module, and
+Python 3 with pytest.
 
 ## Test
 
     make ci
 
-runs the model's tests, `signoff run --only lock,design,bench` at both levels,
-`signoff run --early` at both levels, the partition's flow through global
-placement with its constraint and supply checks, and the floorplan check.
-`make signoff` rebuilds every level and runs the whole sign-off.
-
-## Status
-
-| target | specification | measured | run |
-|---|---|---|---|
-| sustained output | 6.1 samples/cycle | not yet measured | |
+runs the model's tests, every own check on its bad input, `signoff run --only
+lock,design,bench,mutants` at both levels, the partition's flow through
+placement with its constraint, supply and floorplan checks, and `signoff run
+--early` at both levels. It takes about 35 minutes with 4 threads.
