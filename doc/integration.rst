@@ -10,8 +10,10 @@ floorplan in the Top floorplan document.
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout into
-``build/handoff/``.
+The views below are planned for the hand-off. The constraints and the lane
+PHY view are committed. The others come from the final databases, which the
+back-end stages make and which have not been built yet, and no make target
+collects them yet.
 
 .. list-table::
    :header-rows: 1

@@ -49,23 +49,6 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
 puts "place: repair done"
 
-# Repair buffers join no group, and the detailed placer keeps other cells
-# out of a region, so each one that repair dropped inside a band region is
-# added to that region's group before legalizing.
-set block [ord::get_db_block]
-foreach region [$block getRegions] {
-  set group [lindex [$region getGroups] 0]
-  foreach box [$region getBoundaries] {
-    foreach inst [$block getInsts] {
-      if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
-      lassign [$inst getLocation] x y
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-      }
-    }
-  }
-}
-
 # legal placement, and supplies on every cell added since the grid
 detailed_placement
 check_placement -verbose

@@ -1,0 +1,32 @@
+Top placement with the band registers held in regions
+=====================================================
+
+Runs ``top-place-2`` and ``top-place-3`` on commit 7455280 (the window
+registered twice in the band), with the partition's abstract of
+``lane-place-3``. The die came to 862.92 x 321.84 um with 10.37 um channels.
+
+Global placement held four groups of registers in INCLUSIVE regions in the
+band: the middle window register, ``window_west`` and ``window_east`` in the
+middle of their halves, and the announcement stage. Both attempts failed in
+the detailed placer after ``repair_design`` had inserted about 16,000
+buffers:
+
+::
+
+    [ERROR DPL-0017] cannot place instance u_bank_array/win_data\[32\]$_DFF_P_.
+    [INFO DPL-0034] Detailed placement failed on the following 594 instances:
+    [INFO DPL-0035]  max_length14224
+
+The first failure came from two regions sharing one box (the middle window
+register and the announcement stage), which were then merged into one
+region. The second came from repair buffers, which join no group and which
+the placer keeps out of the regions; adding the buffers found inside a
+region's box to its group before legalizing cut the failures from 952 to 594
+but did not clear them. Each attempt took about 19 minutes, most of it in
+``repair_design``.
+
+The regions were taken out again, so the band registers are placed by the
+global placer alone (run ``top-place-4``). Holding them where the window
+timing needs them is still open: the next attempt should size each box for
+its registers and the buffers that repair adds there, or place the registers
+as fixed rows before global placement.
