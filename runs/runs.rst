@@ -107,3 +107,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      - 3,000 synthesized, core 92.9 x 63.2
      - 26,045 synthesized, 24,704 after placement (SLVT 25.0%)
+   * - lane-route-1
+     - warp_lane
+     - 7455280
+     - detailed route
+     - -40.1 (global route)
+     - -293.5
+     - +6.4
+     - 0
+     - 0 router violations, 0 antennas
+     - 3,303.0
+     - 27,657 placed

@@ -1,0 +1,122 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+# Timing on extracted parasitics crashed OpenSTA in two of four sessions
+# with four threads (ORD-2018 or a segmentation fault), so analysis and
+# repair run on one thread and only routing on four.
+set_thread_count 1
+
+read_db $build/14_detail_route.odb
+read_corner_libraries $repair_corners
+foreach corner $repair_corners {
+  read_spef -corner $corner $build/14_detail_route.spef
+}
+set_wire_models
+read_built_constraints $::env(LANE_SDC)
+set_repair_cells
+set block [ord::get_db_block]
+
+proc violation_counts {} {
+  return [list \
+    setup [sta::endpoint_violation_count max] \
+    hold [sta::endpoint_violation_count min] \
+    slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count]]
+}
+
+# The slacks are taken first. A violation count asked for before any
+# timing update crashes OpenSTA.
+set setup_wns [sta::worst_slack -max]
+set hold_wns [sta::worst_slack -min]
+set before [violation_counts]
+set report [open $build/reports/15_eco.txt w]
+puts $report "before $before [format {setup_wns %.1f hold_wns %.1f} $setup_wns $hold_wns]"
+
+set pending [expr {$setup_wns < 0 || $hold_wns < $eco_hold_margin}]
+foreach kind {slew capacitance} {
+  incr pending [dict get $before $kind]
+}
+if {!$pending} {
+  puts $report "no change"
+  close $report
+  write_db $build/15_eco.odb
+  exit
+}
+
+# placement and connections before the repair
+set placed {}
+foreach inst [$block getInsts] {
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
+}
+set connections {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  dict set connections [$net getName] [net_pins $net]
+}
+
+# repair
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0 -max_iterations $setup_iterations -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit -verbose
+
+# Cells that the repair left alone are locked, so that legalizing moves
+# only new and resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $placed $name] || [lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+set_placement_padding -global -left $placement_padding -right $placement_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Every net whose cells changed, moved or lost a pin is routed again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL"} continue
+  set name [$net getName]
+  if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $build/reports/15_eco_congestion.rpt
+
+set_thread_count $thread_count
+detailed_route \
+  -droute_end_iter $route_iterations \
+  -output_drc $build/reports/15_eco_drc.rpt \
+  -verbose 1
+if {![design_is_routed -verbose]} {
+  error "nets are left unrouted after the ECO"
+}
+
+puts $report "rerouted_nets [dict size $touched]"
+puts $report "route_violations [drt::detailed_route_num_drvs]"
+close $report
+
+write_db $build/15_eco.odb

@@ -1,0 +1,40 @@
+source [file join [file dirname [info script]] backend.tcl]
+
+# one thread on extracted parasitics, as in the ECO
+set_thread_count 1
+
+set corner $::env(LANE_CORNER)
+set folder $build/views
+file mkdir $folder
+
+read_db $build/17_final.odb
+read_corner_libraries $corner
+read_spef $build/17_final.spef
+
+# view constraints
+# The view serves both modes of the top, so the mode's case analysis is
+# left out and scan_clk is added beside the functional clocks. Drivers,
+# uncertainty and derates are left to the top's own constraints, which
+# would otherwise count them twice (a driver adds 25 ps to every arc).
+set source [open $::env(LANE_SDC)]
+set lines [split [read $source] \n]
+close $source
+set view_sdc $folder/warp_lane_view.sdc
+set copy [open $view_sdc w]
+puts $copy "# written by flow/lane/views.tcl from $::env(LANE_SDC)"
+foreach line $lines {
+  if {[regexp {^\s*(set_driving_cell|set_case_analysis|set_clock_uncertainty|set_timing_derate)\M} $line]} continue
+  puts $copy $line
+}
+puts $copy "create_clock -name scan_clk -period 10000 \[get_ports scan_clk\]"
+close $copy
+read_built_constraints $view_sdc
+
+# The source latency of lane_rclk stands for the duty cycle of the PHY,
+# which the top applies at its own pin.
+set_clock_latency -source 0 [all_clocks]
+
+write_timing_model -library_name warp_lane_$corner -cell_name warp_lane $folder/warp_lane_$corner.lib
+if {$corner eq $timing_corner} {
+  write_abstract_lef -bloat_occupied_layers $folder/warp_lane.lef
+}

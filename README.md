@@ -26,7 +26,7 @@ not. The figures below come from commit COMMIT unless a row names another.
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
 | bench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
 | mutants, warp_lane | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` |
-| mutants, warp_engine | 26 of 30, 14 of 20 | 17 of 30, 13 of 20 (4daa535) | `signoff --only mutants`, open |
+| mutants, warp_engine | 26 of 30, 14 of 20 | 23 of 30 (open), 15 of 20 | `signoff --only mutants` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 26,045 synthesized at H_TAPS 2, 24,704 placed | `lane-place-3` |
 | partition setup at placement | within 5% of 1 ns | WNS 0.0 ps at SS | `lane-place-3` |
 | partition utilization | 54% | 53.9% (floorplan), 52.4% placed | `lane-place-3` |
@@ -50,8 +50,13 @@ typical-only timing model and are estimates too.
   allows. Two passes (shared coordinate products, accumulated scheduler
   coordinates, a shorter write queue, a shared release unit) took it from
   84,656.
-- The top's mutants are below the bars. The survivors are being answered by
-  better tests.
+- The top's mutants are below the bar over all modules (23 of 30 against 26).
+  The seven survivors are answered in writing in doc/verification.rst as
+  unobservable in the functional mode, which no proof has shown yet.
+- In a steep unsupported field of the latency run, one group that reads rows
+  past those sent did not leave while the other eye waited for its rows. The
+  specification says such a group counts those rows as lost and goes on. The
+  bench checks only the field's first two groups, so this is not settled.
 - Clock trees, routing, GDS, timing at FF and in the shift mode, IR drop,
   DRC and LVS, and the project's own flat timing, clock table and Gray report
   on routed data have not run. Scripts for the partition's and the top's back
