@@ -118,3 +118,14 @@ Bank figures rest on the fakeram's typical-only model.
      - 0 router violations, 0 antennas
      - 3,303.0
      - 27,657 placed
+   * - top-place-4
+     - warp_engine
+     - 49a5d89
+     - detailed placement
+     - -792.9
+     - -3,536,805
+     - -500.9
+     - not routed
+     -
+     - on a 862.9 x 321.8 die
+     - top logic placed with the partitions of lane-place-3

@@ -30,3 +30,23 @@ global placer alone (run ``top-place-4``). Holding them where the window
 timing needs them is still open: the next attempt should size each box for
 its registers and the buffers that repair adds there, or place the registers
 as fixed rows before global placement.
+
+``top-place-4`` placed without the regions. At SS on ideal clocks it missed
+setup by 792.9 ps (TNS -3.54 us), worst on the status handshake from
+core_clk into ring_clk in the top's ring registers and on the reset
+synchronizers' fan-out. Window cycle 1 met with 354.2 ps to spare; the
+report script still names the single window register for cycle 2 and found
+no path, so cycle 2 is not measured on this placement. The Gray copies from
+the partition pins to their synchronizers spread 63 to 64 ps per bus. The
+trunk estimate to the far partition pin (1,039 um, seven SLVT BUFx12f on the
+M7 wire model) gave 303.5 to 338.0 ps on the rising edge, against the plan's
+320 ps.
+
+::
+
+    wns max -792.87
+    tns max -3536805.00
+    core_clk port (15.984, 321.34) to ... core_clk (798.576, 65.14): 1038.792 um, 7 BUFx12f_ASAP7_75t_SL, wire model M7
+    (core_clk ^) r 303.52:337.98 f ---:---
+
+The picture ``warp_engine_place.png`` is of this placement.

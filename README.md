@@ -12,9 +12,11 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 
 ![warp_engine placed](runs/warp_engine_place.png)
 
-**The design is not signed off.** The RTL, its testbench and both levels'
-placement are done; clock trees, routing, GDS and the whole sign-off run are
-not. The figures below come from commit COMMIT unless a row names another.
+**The design is not signed off.** The RTL and its testbench pass, the
+partition meets timing at placement and routes clean in a trial, and the top
+is placed; the top's timing, clock tree, routing, GDS and the whole sign-off
+run are open. The figures below come from commit 49a5d89 unless a row names
+another, and each names the run in runs/runs.rst that made it.
 
 ## Targets and results
 
@@ -25,6 +27,7 @@ not. The figures below come from commit COMMIT unless a row names another.
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
 | bench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
+| top setup at placement, window cycle 1 | 1 ns | +354.2 ps slack | `top-place-4` |
 | mutants, warp_lane | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` |
 | mutants, warp_engine | 26 of 30, 14 of 20 | 23 of 30 (open), 15 of 20 | `signoff --only mutants` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 26,045 synthesized at H_TAPS 2, 24,704 placed | `lane-place-3` |
@@ -32,13 +35,13 @@ not. The figures below come from commit COMMIT unless a row names another.
 | partition utilization | 54% | 53.9% (floorplan), 52.4% placed | `lane-place-3` |
 | partition SLVT share | 25% or less | 25.0% placed (6,164 of 24,704) | `lane-place-3` |
 | top's own cells | 32,000 (48,000 at synthesis) | 50,652 (buffers and ties aside) | top synthesis, open |
-| top setup at placement | within 5% of 1 ns | TOP_WNS | `top-place` |
-| die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place` |
-| core_clk insertion and skew | 595 ps, 100 ps | not measured (no clock tree yet) | |
-| lane_rclk insertion and skew | 350 ps, 80 ps | not measured | |
+| top setup at placement | within 5% of 1 ns | WNS -792.9 ps, open | `top-place-4` (49a5d89) |
+| die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-4` |
+| core_clk insertion and skew | 595 ps, 100 ps | partition tree 184 to 242 ps; trunk estimate 304 to 338 ps to the far partition pin; the first top tree trial put the top flops at 766 to 1,014 ps | `lane-route-1`, `top-place-4`, `top-cts-1`, open |
+| lane_rclk insertion and skew | 350 ps, 80 ps | not measured on routed data | |
 | Gray buses | 800 ps each bit, spread 200 ps | placed estimate: partition 218 ps and 59 ps, top wires under 10 ps | placement reports |
 | static IR drop | 1.5% top, 0.5% partition | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | partition: router checker 0, antennas 0 (`lane-route-1`); DRC and LVS not run | |
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
 on ideal clocks, and are estimates. Bank figures rest on the fakeram's
@@ -57,6 +60,10 @@ typical-only timing model and are estimates too.
   past those sent did not leave while the other eye waited for its rows. The
   specification says such a group counts those rows as lost and goes on. The
   bench checks only the field's first two groups, so this is not settled.
+- The top misses setup at placement by 792.9 ps (status handshake into
+  ring_clk, reset fan-out), and holding the band's window registers in
+  regions failed in the detailed placer (runs/top_place_regions.rst).
+- `make signoff` and a hand-off target do not exist yet.
 - Clock trees, routing, GDS, timing at FF and in the shift mode, IR drop,
   DRC and LVS, and the project's own flat timing, clock table and Gray report
   on routed data have not run. Scripts for the partition's and the top's back
