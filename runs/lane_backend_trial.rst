@@ -49,3 +49,57 @@ The shift-mode figure is the shift SDC's own, timed through the scan
 multiplexers, and has not been read path by path. Fill, the final database,
 the GDS, the views for the top and signoff's extracted timing have not run;
 the stages exist (``flow/lane/backend.mk``).
+
+Final run
+---------
+
+Run ``lane-final-1`` continued the same stages through the ECO, fill and the
+final database, GDS, netlist and SPEF (``build/lane/17_final.*``), make
+exit 0. Detailed route took 53 minutes and the ECO 31 (259 nets rerouted,
+0 DRC). Timing on the final database with extracted parasitics, one session
+per mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup WNS (ps)
+     - setup endpoints
+     - hold WNS (ps)
+     - slew violations
+   * - func SS
+     - -25.1
+     - 20
+     - +20.7
+     - 18
+   * - func TT
+     - 0
+     - 0
+     - +13.3
+     - 11
+   * - func FF
+     - 0
+     - 0
+     - +8.1
+     - 17
+   * - shift SS
+     - -365.2
+     - 21
+     - +20.7
+     - 18
+   * - shift FF
+     - -335.4
+     - 21
+     - +8.4
+     - 17
+
+Clock insertion from the partition pin at SS, late and derated: core_clk
+227.7 ps with 23.3 ps skew (budget 250), lane_rclk 205.4 ps with 20.5 ps
+skew (targets 350 and 80), ring_clk 99.1 ps. The 20 setup misses are all
+``win_data`` into the tap register, and the 18 slew misses sit on a few nets
+in the tap select (worst 451 ps against 320) that the resizer could not
+buffer (RSZ-0075). The shift-mode misses come from the shift constraints,
+which give ``lane_data`` a 5,000 ps input delay into falling-edge capture
+flops and so leave no time. The final database has 26,850 cells, 3,305 um2,
+56.3% utilization and 24.3% SLVT. signoff has not been run on it, and the
+top still reads the partition's placed abstract, not these views.

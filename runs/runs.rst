@@ -129,3 +129,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      - on a 862.9 x 321.8 die
      - top logic placed with the partitions of lane-place-3
+   * - lane-final-1
+     - warp_lane
+     - 7455280
+     - final database and GDS
+     - -25.1 (func SS, extracted)
+     - -165.5
+     - +8.1 (FF)
+     - 0
+     - 0 after the ECO
+     - 3,305
+     - 26,850 cells, 118,737 instances with fill

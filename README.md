@@ -38,7 +38,8 @@ another, and each names the run in runs/runs.rst that made it.
 | top setup at placement | within 5% of 1 ns | WNS -792.9 ps, open | `top-place-4` (49a5d89) |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-4` |
 | core_clk insertion and skew | 595 ps, 100 ps | partition tree 184 to 242 ps; trunk estimate 304 to 338 ps to the far partition pin; the first top tree trial put the top flops at 766 to 1,014 ps | `lane-route-1`, `top-place-4`, `top-cts-1`, open |
-| lane_rclk insertion and skew | 350 ps, 80 ps | not measured on routed data | |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 205.4 ps, 20.5 ps in the routed partition at SS | `lane-final-1` |
+| partition setup, routed, extracted | met at SS and FF | func SS -25.1 ps (20 window endpoints), TT and FF met; shift SS -365.2 ps | `lane-final-1`, open |
 | Gray buses | 800 ps each bit, spread 200 ps | placed estimate: partition 218 ps and 59 ps, top wires under 10 ps | placement reports |
 | static IR drop | 1.5% top, 0.5% partition | not run | |
 | DRC, LVS, antennas | clean | partition: router checker 0, antennas 0 (`lane-route-1`); DRC and LVS not run | |
