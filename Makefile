@@ -12,3 +12,4 @@ include flow/ci.mk
 .PHONY: ci
 ci: model-test check-tests function-lane function-top lane-ci top-early
 -include flow/top/backend.mk
+include flow/signoff.mk

@@ -10,10 +10,10 @@ floorplan in the Top floorplan document.
 Hand-off views
 --------------
 
-The views below are planned for the hand-off. The constraints and the lane
-PHY view are committed. The others come from the final databases, which the
-back-end stages make and which have not been built yet, and no make target
-collects them yet.
+``make handoff`` collects the views below into ``build/handoff`` from the
+final databases, with a SHA-256 manifest. It needs the final top database,
+so it runs after ``make signoff`` or ``make top-final``. The partition's own
+views stay inside the block's GDS and are not handed off.
 
 .. list-table::
    :header-rows: 1
@@ -22,26 +22,30 @@ collects them yet.
      - file
      - made by
    * - layout
-     - ``warp_engine.gds``
-     - the top's final stage, with the partition's GDS merged in
+     - ``warp_engine/warp_engine.gds``
+     - the top's final stage, with the partition's and the kit's GDS merged in
    * - abstract
-     - ``warp_engine.lef``
-     - ``write_abstract_lef`` on the final database
+     - ``warp_engine/warp_engine.lef``
+     - ``write_abstract_lef`` on the final database (``flow/top/views.tcl``)
    * - timing
-     - ``warp_engine_{ss,tt,ff}.lib``
-     - ``write_timing_model``, one session per corner, from the functional SDC without ``set_driving_cell``
-   * - netlists
-     - ``warp_engine.v``, ``warp_lane.v``
-     - final databases of both levels
+     - ``warp_engine/warp_engine_{slow,typical,fast}.lib``
+     - ``write_timing_model``, one session per corner, from the functional SDC without drivers, uncertainty or derates
+   * - netlist
+     - ``warp_engine/warp_engine.v``
+     - the top's final database, with the partitions as instances of ``warp_lane``
    * - parasitics
-     - ``warp_engine_{ss,ff}.spef``, ``warp_lane_{ss,ff}.spef``
-     - ``extract_parasitics`` on the final databases
+     - ``warp_engine/warp_engine.spef``
+     - ``extract_parasitics`` on the top's final database
    * - constraints
-     - ``warp_engine.func.sdc``, ``warp_engine.shift.sdc``
-     - ``constraints/`` as committed
+     - ``warp_engine/warp_engine.func.sdc``, ``warp_engine/warp_engine.shift.sdc``
+     - ``write_sdc`` from the committed constraints (``flow/top/handoff_sdc.tcl``), so that no procedure of the project's sign-off tools is needed to read them
    * - lane PHY view
-     - ``lane_phy.sv``, ``lane_phy.lib``, ``lane_phy.lef``
+     - ``lane_phy/lane_phy.sv``, ``lane_phy/lane_phy.lib``, ``lane_phy/lane_phy.lef``
      - ``views/lane_phy/`` as committed
+
+The top's timing view times the functional mode. The shift mode is covered
+by the shift SDC alone, which the chip's test insertion reads with the
+netlist.
 
 Clocks and resets
 -----------------

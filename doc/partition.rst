@@ -31,38 +31,38 @@ runs right beside a clock. A keep-out of 2.16 um is left at each corner.
      - value
      - derivation
    * - north pins
-     - 1,292
+     - 1,209
      - every port but ``lane_*``, ``ring_in_*`` and ``ring_out_*``
    * - north slots
-     - 669
-     - (1,292 - 9) / 2 rounded up, plus 3 x 9
+     - 629
+     - (1,209 - 9) / 2, plus 3 x 9, plus 2 for the track snap of the first pin
    * - die width
-     - 101.088 um
-     - 669 x 0.144 um + 2 x 2.16 um, rounded up to 0.432 um
+     - 95.040 um
+     - 629 x 0.144 um + 2 x 2.16 um, rounded up to 0.432 um
    * - core width
-     - 98.928 um
+     - 92.880 um
      - die width less a 1.08 um margin on each side
    * - cell area
-     - 5,318.7 um2
+     - 3,161.1 um2
      - synthesized cells, with every plain flop counted at the area of its scan twin
    * - core height
-     - 99.900 um
+     - 63.180 um
      - cell area / 0.54 / core width, rounded up to a pair of rows (0.54 um)
    * - die height
-     - 102.060 um
+     - 65.340 um
      - core height plus the two margins
    * - utilization
-     - 53.8%
+     - 53.9%
      - cell area over the core, before taps
 
-Run: ``make lane-place`` at H_TAPS = 4. The outline follows the netlist at
-every run. The 0.432 um grid is the least common multiple of the site width
-(54 nm) and the vertical track pitches (36 nm on M3, 48 nm on M5), so every
-copy has the same track pattern whatever its offset on that grid.
+Run: ``lane-place-3`` (``make lane-place`` at H_TAPS = 2). The outline
+follows the netlist at every run. The 0.432 um grid is the least common
+multiple of the site width (54 nm) and the vertical track pitches (36 nm on
+M3, 48 nm on M5), so every copy has the same track pattern whatever its
+offset on that grid.
 
 The plan's first estimate was 90 x 70 um. The pin count fixes the width near
-101 um whatever H_TAPS is. Eight partitions and seven 10 um channels then
-take 879 um, about 60 um more than the plan's die width.
+95 um. Eight partitions and seven 10 um channels then take 833 um.
 
 Size
 ----
@@ -74,18 +74,23 @@ Size
      - cells
      - cell area
      - SLVT share
-   * - 2
+   * - 2, coordinates in the partition
      - 34,020
      - 4,005 um2
      - 33.8%
-   * - 4
+   * - 4, coordinates in the partition
      - 43,662
      - 5,102 um2
      - 38.0%
+   * - 2, shared coordinates (the design)
+     - 26,045
+     - 3,001 um2
+     - 25.0% placed
 
-Runs: ``make lane-synth`` at H_TAPS = 4 (the RTL's default) and at
-H_TAPS = 2 by a top-level parameter on the synthesis command line. The RTL
-was not changed for either.
+Runs: ``lane-h4-synth`` and ``lane-h2-synth`` on the first RTL, then
+``lane-place-3`` on the RTL in which the scheduler forms the coordinate
+sums that all eight lanes share. The first table below is of the first RTL
+at H_TAPS = 4. The second is of the design.
 
 .. list-table::
    :header-rows: 1
@@ -111,15 +116,35 @@ was not changed for either.
    * - decoders, capture, ring registers and the rest
      - 2,670
 
-The specification's estimate is 25,000 cells. H_TAPS = 2 comes nearest, at
-36% above it, and is the recommended setting. Even there the tap select
-(10,209 cells) and the coordinate unit (9,493) are each about twice the
-plan's share, and the filter falls from 12,848 to 6,307 cells. H_TAPS = 6
-was not synthesized, since it can only be larger than H_TAPS = 4. The SLVT
-share at synthesis is above the specification's 25% at both settings, and
-must be recovered by swapping cells with slack to LVT after the tree. A
-synthesis without SLVT (LVT and RVT only) kept the cell count and made the
-lane datapath's worst path at SS 230 ps slower.
+The specification's estimate is 25,000 cells. H_TAPS = 2 comes nearest on
+the first RTL, at 36% above it. There the coordinate unit alone was 9,493
+cells, and its products are the same in every lane, so the scheduler now
+forms the sums once and sends them to all eight partitions. H_TAPS = 6 was
+not synthesized, since it can only be larger than H_TAPS = 4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit (H_TAPS = 2, shared coordinates)
+     - cells
+   * - tap select
+     - 10,209
+   * - bicubic filter
+     - 6,308
+   * - deskew buffer
+     - 1,924
+   * - window control
+     - 1,472
+   * - elastic buffer
+     - 1,338
+   * - coefficient store
+     - 1,215
+   * - symbol aligner
+     - 809
+   * - ring node, ring registers and status transfer
+     - 1,514
+   * - decoders, capture and the rest
+     - 1,256
 
 Pins
 ----
@@ -380,15 +405,15 @@ the next segment sees a value held for half a cycle.
    * - quantity
      - value
    * - scan flops on the chain
-     - 2,979
+     - 2,199
    * - core_clk, lane_rclk, ring_clk segments
-     - 2,246, 564, 169
+     - 1,450, 571, 178
    * - lockup latches
      - 3
    * - flops left off the chain
      - 8 (reset synchronizers)
 
-Run: ``make lane-place`` at H_TAPS = 4.
+Run: ``lane-place-3``.
 
 Flow
 ----
@@ -478,38 +503,31 @@ tree and none of its segments ending on a synchronizer's first stage.
 Results at placement
 --------------------
 
-Run: ``make lane-timing`` at H_TAPS = 4, after detailed placement, at SS
-(0.63 V, 100 C) with 5% derates, the specification's uncertainty, ideal
-clocks and placement parasitics. These are estimates until the tree is
-built and the partition is routed.
+Run: ``lane-place-3`` (``make lane-place lane-timing`` at H_TAPS = 2), after
+detailed placement, at SS (0.63 V, 100 C) with 5% derates, the
+specification's uncertainty, ideal clocks and placement parasitics. These
+are estimates. The routed figures are in the run records of the partition's
+back end.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - value
-   * - cells (taps aside)
-     - 43,722
-   * - taps
-     - 1,298
-   * - cell area, taps included
-     - 5,391 um2
+   * - cells
+     - 24,704
    * - outline
-     - 101.088 x 102.060 um
-   * - utilization after placement
-     - 55%
+     - 95.040 x 65.340 um
+   * - utilization, floorplan measure and placed logic
+     - 53.9%, 52.4%
    * - SLVT share
-     - 31.7%
+     - 25.0% (6,164 cells)
    * - setup WNS, TNS
-     - -284.7 ps, -5,012 ps
-   * - setup endpoints that fail
-     - 74
-   * - hold, worst (inputs with a 0 ps minimum, before any hold repair)
-     - -8.2 ps, 228 endpoints
+     - 0.0 ps, 0.0 ps
+   * - hold, worst (before any hold repair)
+     - -9.3 ps, 31 endpoints
    * - slew and capacitance violations
      - 0, 0
-   * - global route at placement, overflow
-     - 0 on every layer (M2 50%, M3 48%, M4 19%, M5 17%, M6 9% used)
 
 .. list-table::
    :header-rows: 1
@@ -517,56 +535,26 @@ built and the partition is routed.
    * - unit
      - worst setup slack
      - path
-   * - window control
-     - -284.7 ps
-     - the coordinate unit's ``v_column`` registers to the ``lost`` register, through the rounding and the window test in one cycle
-   * - coordinate unit
-     - -41.5 ps
-     - ``eye_q`` through the coefficient select into the products
+   * - ports
+     - 0.0 ps
+     - the last capture flop into the first lockup latch of the chain
    * - bicubic filter
-     - -11.5 ps
+     - 1.9 ps
      - ``win_data`` through the tap select to the tap register
    * - lane capture
-     - +6.7 ps
+     - 17.8 ps
      - ``lane_data`` to the falling-edge capture flops, with ideal clocks
+   * - window control
+     - 105.8 ps
+     - ``eye_q`` to the ``lost`` register
 
-The first two are paths of the RTL that do not fit one cycle at the slow
-corner. The tap select misses its 420 ps by 11.5 ps before any timing
-repair. The lane capture gains the lane_rclk insertion delay once the tree
-is built, and its hold slack of about 1,300 ps pays for it.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Gray bus
-     - latest bit
-     - earliest bit
-     - spread
-     - limit
-   * - write pointer to the core-side synchronizer
-     - 153.4 ps
-     - 128.3 ps
-     - 25.2 ps
-     - 800 ps, spread 200 ps
-   * - read pointer to the lane-side synchronizer
-     - 115.9 ps
-     - 100.1 ps
-     - 15.8 ps
-     - 800 ps, spread 200 ps
-   * - ``dsk_wptr_gray`` to its pins
-     - 218.4 ps
-     - 159.0 ps
-     - 59.4 ps
-     - 400 ps in the partition
-
-The global route was a single run of the router on the placed database,
-before the tree, to probe the north edge. The pins leave the edge without
-overflow, and no layer overflows anywhere in the partition.
+The lane capture gains the lane_rclk insertion delay once the tree is
+built, and its hold slack pays for it.
 
 Checks
 ------
 
-``make lane-place`` passes every item of both check scripts at H_TAPS = 4,
+``make lane-place`` passes every item of both check scripts at H_TAPS = 2,
 and ``signoff run --early`` on the placed database passed its sdc,
 constrained and exceptions checks in both modes, with a configuration that
 carries the port budgets of this document.

@@ -20,7 +20,7 @@ def fail(reason):
 
 
 def design_files():
-    """The design's own list when it has one, else every RTL and model file, packages first."""
+    """The design's own list and the macro models when it has one, else every RTL and model file, packages first."""
     config = ROOT / "designs" / "warp_engine.json"
     if config.exists():
         try:
@@ -31,7 +31,11 @@ def design_files():
         includes = [str(ROOT / d) for d in design.get("inc") or []]
         if not files:
             fail(f"{config} lists no files")
-        return without_kit_cells(files), includes
+        # the macros' simulation models are not part of the design's list
+        models = sorted(glob.glob(str(ROOT / "models" / "*.sv")))
+        if not models:
+            fail("no macro models found in models/")
+        return without_kit_cells(files + models), includes
     files = []
     for folder in ("rtl/common", "rtl/lane", "rtl/top", "models"):
         files += sorted(glob.glob(str(ROOT / folder / "*.sv")))

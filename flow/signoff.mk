@@ -1,0 +1,94 @@
+SIGNOFF_LANE := build/signoff/warp_lane
+SIGNOFF_TOP := build/signoff/warp_engine
+SIGNOFF_STATUS := build/signoff/status
+CHECK_OUT := build/checks/final
+CHECK_THREADS := 4
+CHECK_STA := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
+CHECK_RUN := python3 scripts/checks/run_check.py
+
+.PHONY: signoff signoff-lane signoff-top own-checks handoff
+
+# full sign-off of both levels from a clean checkout
+# Each step records its exit status and the next one runs regardless, so
+# that every check has a figure. The target fails at the end if any step
+# failed, and prints the verdicts.
+signoff: signoff-lane signoff-top own-checks
+	@echo "sign-off steps:"; fail=0; \
+	for file in $(SIGNOFF_STATUS)/*; do \
+	  printf '  %-28s %s\n' "$$(basename $$file)" "$$(cat $$file)"; \
+	  [ "$$(cut -d' ' -f1 $$file)" = 0 ] || fail=1; \
+	done; exit $$fail
+
+define recorded
+	@mkdir -p $(SIGNOFF_STATUS) $(CHECK_OUT)
+	@{ $(2) ; } > $(CHECK_OUT)/$(1).out 2>&1; status=$$?; \
+	  echo "$$status $$(grep -E '^(SIGNOFF|CHECK) ' $(CHECK_OUT)/$(1).out | tail -1)" > $(SIGNOFF_STATUS)/$(1); \
+	  tail -3 $(CHECK_OUT)/$(1).out
+endef
+
+signoff-lane: lane-final lane-views
+	rm -rf $(SIGNOFF_STATUS)
+	$(call recorded,signoff_warp_lane,signoff run signoff/warp_lane.toml --out $(SIGNOFF_LANE))
+
+# the top's levels check reads the partition's run in build/signoff
+signoff-top: signoff-lane top-final
+	$(call recorded,signoff_warp_engine,signoff run signoff/warp_engine.toml --out $(SIGNOFF_TOP))
+
+# the project's own checks on the signed-off layouts
+# They read the netlists and parasitics that the sign-off runs wrote, one
+# mode and corner a session.
+CHECK_TIMING_ENV = CHECK_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v CHECK_LANE_NETLIST=$(SIGNOFF_LANE)/layout/final.v \
+  CHECK_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(2).spef CHECK_LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$(2).spef \
+  CHECK_SDC=constraints/warp_engine.$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(3) \
+  CHECK_REPORT=$(CHECK_OUT)/$(4)_$(1)_$(3).rpt CHECK_BUILD=$(CHECK_OUT)
+
+own-checks: signoff-top
+	$(call recorded,flat_timing_func_SS,$(call CHECK_TIMING_ENV,func,slow,SS,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_func_SS.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
+	$(call recorded,flat_timing_func_FF,$(call CHECK_TIMING_ENV,func,fast,FF,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_func_FF.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
+	$(call recorded,flat_timing_shift_SS,$(call CHECK_TIMING_ENV,shift,slow,SS,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_shift_SS.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
+	$(call recorded,flat_timing_shift_FF,$(call CHECK_TIMING_ENV,shift,fast,FF,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_shift_FF.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
+	$(call recorded,clock_table_SS,$(call CHECK_TIMING_ENV,func,slow,SS,clock_table) $(CHECK_RUN) clock_table --log $(CHECK_OUT)/clock_table_SS.log -- $(CHECK_STA) scripts/checks/clock_table.tcl)
+	$(call recorded,clock_table_TT,$(call CHECK_TIMING_ENV,func,typical,TT,clock_table) $(CHECK_RUN) clock_table --log $(CHECK_OUT)/clock_table_TT.log -- $(CHECK_STA) scripts/checks/clock_table.tcl)
+	$(call recorded,clock_table_FF,$(call CHECK_TIMING_ENV,func,fast,FF,clock_table) $(CHECK_RUN) clock_table --log $(CHECK_OUT)/clock_table_FF.log -- $(CHECK_STA) scripts/checks/clock_table.tcl)
+	$(call recorded,gray_report_SS,$(call CHECK_TIMING_ENV,func,slow,SS,gray_report) $(CHECK_RUN) gray_report --log $(CHECK_OUT)/gray_report_SS.log -- $(CHECK_STA) scripts/checks/gray_report.tcl)
+	$(call recorded,gray_report_TT,$(call CHECK_TIMING_ENV,func,typical,TT,gray_report) $(CHECK_RUN) gray_report --log $(CHECK_OUT)/gray_report_TT.log -- $(CHECK_STA) scripts/checks/gray_report.tcl)
+	$(call recorded,gray_report_FF,$(call CHECK_TIMING_ENV,func,fast,FF,gray_report) $(CHECK_RUN) gray_report --log $(CHECK_OUT)/gray_report_FF.log -- $(CHECK_STA) scripts/checks/gray_report.tcl)
+	$(call recorded,slvt_share,$(CHECK_RUN) slvt_share --log $(CHECK_OUT)/slvt_share.log -- python3 scripts/checks/slvt_share.py $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_LANE)/layout/final.v)
+	$(call recorded,floorplan_targets,CHECK_TOP_DB=$(TOP_BUILD)/6_final.odb CHECK_LANE_DB=$(LANE)/17_final.odb $(CHECK_RUN) floorplan_targets --log $(CHECK_OUT)/floorplan_targets.log -- openroad -no_init -no_splash -exit scripts/checks/floorplan_targets.tcl)
+	$(call recorded,four_state_sim,$(CHECK_RUN) four_state_sim --log $(CHECK_OUT)/four_state_sim.log -- python3 scripts/checks/four_state_sim.py --build $(CHECK_OUT)/four_state)
+	$(call recorded,scan_shift_sim,$(CHECK_RUN) scan_shift_sim --log $(CHECK_OUT)/scan_shift_sim.log -- python3 scripts/checks/scan_shift_sim.py --build $(CHECK_OUT)/scan_shift $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_LANE)/layout/final.v)
+
+# hand-off views of warp_engine for the chip top
+# The top's Liberty is written one corner a session, like the partition's.
+HANDOFF := build/handoff
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_CORNERS := SS TT FF
+LANE_VIEW_FOLDER := build/lane/views
+
+$(TOP_KEYS)/views: $(TOP_KEYS)/final TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/final $(TOP_FLOW)/views.tcl $(TOP_FLOW)/handoff_sdc.tcl \
+	  constraints/warp_engine.func.sdc constraints/warp_engine.shift.sdc $(wildcard $(LANE_VIEW_FOLDER)/*.lib)
+
+$(TOP_VIEWS)/warp_engine.lef: $(TOP_KEYS)/views $(TOP_BUILD)/6_final.odb
+	@mkdir -p $(TOP_LOGS) $(@D)
+	for corner in $(TOP_VIEW_CORNERS); do \
+	  TOP_VIEW_CORNER=$$corner TOP_VIEWS=$(TOP_VIEWS) TOP_LANE_VIEWS=$(LANE_VIEW_FOLDER) $(OPENROAD_RUN) $(TOP_FLOW)/views.tcl \
+	    > $(TOP_LOGS)/views_$$corner.log 2>&1 || { tail -30 $(TOP_LOGS)/views_$$corner.log; exit 1; }; \
+	done
+	for mode in func shift; do \
+	  TOP_SDC_MODE=$$mode TOP_VIEWS=$(TOP_VIEWS) TOP_LANE_VIEWS=$(LANE_VIEW_FOLDER) $(OPENROAD_RUN) $(TOP_FLOW)/handoff_sdc.tcl \
+	    > $(TOP_LOGS)/handoff_sdc_$$mode.log 2>&1 || { tail -30 $(TOP_LOGS)/handoff_sdc_$$mode.log; exit 1; }; \
+	done
+
+handoff: $(TOP_VIEWS)/warp_engine.lef
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/warp_engine $(HANDOFF)/lane_phy
+	cp $(TOP_BUILD)/6_final.gds $(HANDOFF)/warp_engine/warp_engine.gds
+	cp $(TOP_BUILD)/6_final.v $(HANDOFF)/warp_engine/warp_engine.v
+	cp $(TOP_BUILD)/6_final.spef $(HANDOFF)/warp_engine/warp_engine.spef
+	cp $(TOP_VIEWS)/warp_engine.lef $(TOP_VIEWS)/warp_engine_slow.lib $(TOP_VIEWS)/warp_engine_typical.lib \
+	  $(TOP_VIEWS)/warp_engine_fast.lib $(HANDOFF)/warp_engine/
+	cp $(TOP_VIEWS)/warp_engine.func.sdc $(TOP_VIEWS)/warp_engine.shift.sdc $(HANDOFF)/warp_engine/
+	cp views/lane_phy/lane_phy.sv views/lane_phy/lane_phy.lib views/lane_phy/lane_phy.lef $(HANDOFF)/lane_phy/
+	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	@cat $(HANDOFF)/MANIFEST
