@@ -116,7 +116,7 @@ Runs
      - Both eyes alternating, a small rotation with scale and motion vectors, 20 ns skew. Counts 40,000 cycles from the first cycle in which both eyes have produced a group, prints ``FIGURE samples_per_cycle`` and fails below 6.1. No row, packet, header or pose beat may be lost, and every lane must end without code, disparity or overflow counts. The run reuses every strip slot about four times.
      - DR-02, DR-15, DR-16
    * - ``latency``
-     - No lane skew and an idle output. The pose set of eye 0 comes first, and ``pose_ready`` must stay low for its 8 cycles of setup. Then rows 0 to 3, which the first output row reads, and a null header that commits row 3. The first group must leave within 64 cycles of the moment the last word of that header reached the lane pins (``FIGURE first_sample_cycles``). That moment is taken on the latest lane, one PHY word after the word was sent when the bit offset is not 0, plus the largest data delay of 1.0 ns. Eye 1 then runs a blue field that falls 0.6 rows per column from above the plane, so its first group is read at row bases 0 and 1 and the lanes whose own row base is clamped to 0 must take the first read.
+     - No lane skew and an idle output. The pose set of eye 0 comes first, and ``pose_ready`` must stay low for its 8 cycles of setup. Then rows 0 to 3, which the first output row reads, and a null header that commits row 3. The first group must leave within 64 cycles of the moment the last word of that header reached the lane pins (``FIGURE first_sample_cycles``). That moment is taken on the latest lane, one PHY word after the word was sent when the bit offset is not 0, plus the largest data delay of 1.0 ns. Eye 1 then runs a blue field that falls 0.6 rows per column from above the plane, so its first group is read at row bases 0 and 1 and the lanes whose own row base is clamped to 0 must take the first read. Only its rows 0 to 15 are sent. While its released mark is 0, every later row has no slot and counts as lost, so the first five output rows of eye 1 (1,280 groups, with 0 in every sample that reads row 16 or later) must leave while eye 0 waits for its row 6, and eye 0 must not move meanwhile.
      -
    * - ``resets``
      - A ring reset, a lane reset and a core reset, each alone in mid-traffic with random ``sample_ready``. A ring frame is sent in the first ring cycle after the ring reset and must come back whole or not at all, and a written ``lane_config`` must survive. The lane reset must be followed by a realignment. A pose beat waits through the core reset, which must not show ``pose_ready`` or ``sample_valid``, and the beat must be taken afterwards. The configuration must then read its default.
@@ -128,8 +128,8 @@ Runs
      - Traffic for eye 0 only at the full link rate. The output must stay in order and correct, with 0 where rows were lost. Prints ``FIGURE one_eye_samples_per_cycle``.
      - DR-02
    * - ``motion``
-     - Eye 0 runs a frame of parity 0 while the vector set of parity 1 arrives at full skew. Eye 1 then starts its first field with parity 1 and must read the new set, while eye 0 keeps its own. ``mv_status`` must show both sets valid without error.
-     - DR-03, DR-04
+     - Eye 0 runs a frame of parity 0 while the vector set of parity 1 arrives at full skew. Eye 1 then starts its first field with parity 1 and must read the new set, while eye 0 keeps its own. ``mv_status`` must show both sets valid without error. In set 1, tile row 0 moves 10 samples down and tile row 1 moves 10 samples up. At t = 0.5 this spans 12 rows across the width, so ``warp_status`` must show the span flag of eye 1 and no other field flag. Eye 1 is sent its rows 0 to 15 only, because its released mark follows the smallest mvy and later rows would find no slot.
+     - DR-03, DR-04, R2-2
    * - ``shift_rows``
      - Eye 0 at +20 rows, with 8 rows below its needed range sent first, must be correct without loss. Eye 1 at -20 rows receives 21 rows while its output is clamped to row 0, so rows are lost and counted. The offset flag must be set for eye 1 only, and both eyes must keep producing groups.
      - DR-05
@@ -140,10 +140,10 @@ Runs
      - A blue field for eye 0 and a green field for eye 1 (planes 2 and 4), with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.
      - DR-08
    * - ``errors``
-     - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field. Before the first pose set, a beat 1 follows a beat 0 of another tag and must be counted in ``pose_drops``. At the end every lane in turn sends an idle word whose K28.5 has the wrong disparity. Such a word carries the error bit, so it is not an idle and is written, and each of the eight must count a realignment.
+     - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field. Before the first pose set, a beat 1 follows a beat 0 of another tag and must be counted in ``pose_drops``. At the end every lane in turn sends an idle word whose K28.5 has the wrong disparity. Such a word carries the error bit, so it is not an idle and is written, and each of the eight must count a realignment. Last, lane 3 sends six words with an invalid symbol in both halves. At the default ``lane_config`` the fourth of them unlocks the lane, so the four must be counted in ``code_errors`` (at least 8 symbols), the loss of lock must count a link fault, and the link must come back aligned after a pause of idle words.
      - DR-09
    * - ``config``
-     - ``lane_config`` with inversion written on six lanes while they are held in reset, for PHYs that invert, and read back on all eight after a write to each lane's read-only ``lane_status``. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset, with the ring held in reset from before it to 0.5 us after it, must return every register and its behaviour to the default on all eight lanes. Since no lane can load its copy in that time, each must drop its inverting copy at the reset, and at most 24 code and disparity errors may be counted on a lane. ``realign_count`` may then reach at most 4. A row packet sent after the core reset and before any pose set must be dropped and counted. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear.
+     - ``lane_config`` with inversion written on six lanes while they are held in reset, for PHYs that invert, and read back on all eight after a write to each lane's read-only ``lane_status``. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset, with the ring held in reset from before it to 0.5 us after it, must return every register and its behaviour to the default on all eight lanes. Since no lane can load its copy in that time, each must drop its inverting copy at the reset, and at most 24 code and disparity errors may be counted on a lane. No lane may count an overflow over the core reset. Only idle words are sent until the core domain has loaded its copy, and an inverted idle word decodes as K28.5 and D16.5, which is data, so a lane that kept inverting would fill its buffers. ``realign_count`` may then reach at most 4. A row packet sent after the core reset and before any pose set must be dropped and counted. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear.
      - DR-10
    * - ``model``
      - The case of ``tests/cases/model_case.memh``: both eyes, field 0, parity 0, the model's sets and vectors. Every listed point must equal the model's value, and the bench's own value.

@@ -47,6 +47,7 @@ module host_model (
   packet_record_t packets [$];
   logic [7:0]     flip_request;
   logic [7:0]     disparity_request;
+  int             burst_request [8];
   logic [7:0]     running_disparity;
   logic           last_was_payload;
   int             columns_sent;
@@ -56,6 +57,8 @@ module host_model (
       skew_ns[lane] = 0.0;
     flip_request = '0;
     disparity_request = '0;
+    for (int lane = 0; lane < 8; lane++)
+      burst_request[lane] = 0;
     running_disparity = '0;
     last_was_payload = 1'b0;
     columns_sent = 0;
@@ -188,6 +191,11 @@ module host_model (
     disparity_request[lane] = 1'b1;
   endfunction
 
+  // that many words in a row with an invalid symbol in both halves
+  function automatic void error_burst(input int lane, input int words);
+    burst_request[lane] = words;
+  endfunction
+
   task automatic wait_pending_below(input int count);
     while (columns.size() >= count)
       #(column_period_ns * 1ns);
@@ -264,7 +272,8 @@ module host_model (
       entry.ready_ns = 0.0;
       entry.packet = -1;
       entry.header = 1'b0;
-      if (!flip_request[lane] && !disparity_request[lane] && lane_queue[lane].size() > 0) begin
+      if (!flip_request[lane] && !disparity_request[lane] && burst_request[lane] == 0 &&
+          lane_queue[lane].size() > 0) begin
         if (lane_queue[lane][0].ready_ns <= $realtime / 1ns) begin
           entry = lane_queue[lane].pop_front();
           idle = 1'b0;
@@ -293,6 +302,13 @@ module host_model (
         else
           second_code[1] = ~second_code[1];
         flip_request[lane] <= 1'b0;
+      end
+
+      // both invalid symbols are balanced, so the running disparity stays as the idle leaves it
+      if (idle && burst_request[lane] > 0) begin
+        first_code = to_wire(INVALID_BALANCED);
+        second_code = to_wire(INVALID_BALANCED);
+        burst_request[lane] <= burst_request[lane] - 1;
       end
 
       if (entry.code_error) begin

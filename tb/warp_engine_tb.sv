@@ -374,14 +374,16 @@ module warp_engine_tb;
   // both eyes are fed by one loop, alternating, since two loops polling the
   // same queue would let one of them take every free slot
   task automatic feed_eyes(input int eye_mask, input int field0, input int field1, input int parity0,
-                           input int parity1, input int first0, input int first1, input int gap_columns = 0);
+                           input int parity1, input int first0, input int first1, input int gap_columns = 0,
+                           input int last1 = 2047);
     int generation = feed_generation;
     int row [2] = '{first0, first1};
+    int last [2] = '{2047, last1};
     int field [2] = '{field0, field1};
     int parity [2] = '{parity0, parity1};
-    while (generation == feed_generation && row[0] < 2048 && row[1] < 2048) begin
+    while (generation == feed_generation && ((eye_mask[0] && row[0] <= last[0]) || (eye_mask[1] && row[1] <= last[1]))) begin
       for (int eye = 0; eye < 2; eye++) begin
-        if (eye_mask[eye] && generation == feed_generation) begin
+        if (eye_mask[eye] && row[eye] <= last[eye] && generation == feed_generation) begin
           host.wait_pending_below(200);
           if (generation == feed_generation) begin
             send_row(eye, field[eye], parity[eye], row[eye]);
@@ -588,6 +590,9 @@ module warp_engine_tb;
     make_vectors(1, 1.0, 1.0, vectors_a);
     make_vectors(3, 1.5, 0.5, vectors_small);
     make_vectors(7, 0.5, -1.0, vectors_b);
+    // tile row 0 moves down and tile row 1 up, as in review case R2-2
+    for (int tile = 0; tile < 16; tile++)
+      vectors_b[tile] = vector_entry(real'(entry_mvx(vectors_b[tile])) / 64.0, (tile < 8) ? 10.0 : -10.0);
     for (int tile = 0; tile < 128; tile++)
       vectors_zero[tile] = '0;
   end
@@ -688,14 +693,20 @@ module warp_engine_tb;
 
     // Eye 1 falls 0.6 rows per column from above the plane, so the first group
     // is read at row bases 0 and 1. Lanes 0 to 5 sit above row 1 and must take
-    // the first read. Only the first two groups are waited for, since they
-    // need no row past the 16 that are sent.
+    // the first read.
     pose.send(steep);
     monitor.add_field(steep);
     wait_ns(200.0);
     for (int row = 0; row < 16; row++)
       send_row(1, 2, 0, row);
     wait_groups(1, 2);
+
+    // Only rows 0 to 15 are sent. Up to output row 4 the released mark stays
+    // at 0, so every later row has no slot and counts as lost, and the first
+    // five output rows must leave while eye 0 waits for its row 6.
+    wait_groups(1, 5 * 256, 6000.0);
+    if (monitor.groups[0] != 3 * 256)
+      fail($sformatf("eye 0 left %0d groups without its rows 6 and on", monitor.groups[0]));
   endtask
 
   // each domain reset alone in mid-traffic
@@ -907,14 +918,20 @@ module warp_engine_tb;
     #(300ns);
     pose.send(set1);
     monitor.add_field(set1);
+    // The span of set 1 breaks the limit, so the released mark trails the rows
+    // that tile row 0 reads by 10 rows. Eye 1 gets the 16 rows that its first
+    // output rows need, since later rows could find no slot.
     fork
-      feed_eyes(2'b11, 0, 0, 0, 1, feed_row[0] + 1, 0);
+      feed_eyes(2'b11, 0, 0, 0, 1, feed_row[0] + 1, 0, 0, 15);
     join_none
     wait_groups(1, 3 * 256);
     wait_groups(0, monitor.groups[0] + 256);
     read_top(status);
     if (status.mv_status != 3)
       fail($sformatf("mv_status 0x%02h, expected both sets valid and no error", status.mv_status));
+    if (status.warp_status[8] != 1'b1 || status.warp_status[0] != 1'b0)
+      fail($sformatf("warp_status 0x%04h, expected the span flag of eye 1 only", status.warp_status));
+    check_field_flags(16'(status.warp_status), set0, set1);
     if (status.realign != earlier.realign || status.lost_rows != 0 || status.dropped != 0)
       fail("vector packets disturbed the link or the strip");
     expect_clean_lanes();
@@ -1077,6 +1094,8 @@ module warp_engine_tb;
     field_set_t set1 = plain_set(1, 0, 0, 0.5);
     top_status_t status;
     top_status_t earlier;
+    longint code_before [8];
+    longint code_after [8];
     int early_lane;
     int known_lost;
 
@@ -1171,6 +1190,27 @@ module warp_engine_tb;
     if (status.link_status != 16'hFF01)
       fail($sformatf("link_status 0x%04h after the idle words with a disparity error", status.link_status));
     wait_groups(1, monitor.groups[1] + 256);
+
+    // Four errored words in a row unlock lane 3 at the default lane_config,
+    // which is a link fault. The four are decoded while the lane is locked.
+    // The pause gives the idle words that the lane needs to lock again.
+    read_lanes(REG_CODE_ERRORS, 2, code_before);
+    earlier = status;
+    begin_disturbance();
+    host.error_burst(3, 6);
+    host.pause(12);
+    wait_ns(2500.0);
+    end_disturbance();
+    wait_ns(600.0);
+    read_top(status);
+    read_lanes(REG_CODE_ERRORS, 2, code_after);
+    if (status.realign <= earlier.realign)
+      fail("no link fault counted after six errored words on lane 3");
+    if (status.link_status != 16'hFF01)
+      fail($sformatf("link_status 0x%04h after lane 3 locked again", status.link_status));
+    if (code_after[3] - code_before[3] < 8)
+      fail($sformatf("lane 3 counted %0d code errors over six errored words", code_after[3] - code_before[3]));
+    wait_groups(1, monitor.groups[1] + 256);
   endtask
 
   // configuration registers through resets
@@ -1184,6 +1224,8 @@ module warp_engine_tb;
     longint disparity_before [8];
     longint code_after [8];
     longint disparity_after [8];
+    longint overflow_before [8];
+    longint overflow_after [8];
     logic done;
 
     watchdog_ns = 40000.0;
@@ -1265,6 +1307,7 @@ module warp_engine_tb;
     // core reset returns every register and its behaviour to the default
     read_lanes(REG_CODE_ERRORS, 2, code_before);
     read_lanes(REG_DISPARITY_ERRORS, 2, disparity_before);
+    read_lanes(REG_OVERFLOWS, 1, overflow_before);
     stop_feeding();
     host.flush_queues();
 
@@ -1294,6 +1337,15 @@ module warp_engine_tb;
       if (code_after[lane] + disparity_after[lane] - code_before[lane] - disparity_before[lane] > 24)
         fail($sformatf("lane %0d counted %0d code and %0d disparity errors while its copy was not loaded", lane,
                        code_after[lane] - code_before[lane], disparity_after[lane] - disparity_before[lane]));
+
+    // Inverted, an idle word decodes as K28.5 and D16.5, which is data. Only
+    // idle words were sent while the core domain waited for its copy, so a
+    // lane that kept inverting would have filled its buffers and overflowed.
+    read_lanes(REG_OVERFLOWS, 1, overflow_after);
+    for (int lane = 0; lane < 8; lane++)
+      if (overflow_after[lane] != overflow_before[lane])
+        fail($sformatf("lane %0d counted %0d overflows over the core reset, when only idle words were sent", lane,
+                       overflow_after[lane] - overflow_before[lane]));
 
     // a row before its pose set is dropped, since no plane has a tag after a core reset
     send_row(0, 0, 0, 0);

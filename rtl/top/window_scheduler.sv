@@ -84,10 +84,19 @@ module window_scheduler #(
     end
   endfunction
 
-  // written_low is the written mark less 3, so the test covers rows R to R + 3
-  function automatic logic rows_resolved(input logic [10:0] row, input logic [11:0] written_low,
-                                         input logic written_past, input logic beyond);
-    rows_resolved = ({1'b0, row} < written_low) || written_past || beyond;
+  // a row is resolved once written, released, past the field or without a slot
+  function automatic logic rows_resolved(input logic [10:0] row, input logic [11:0] written,
+                                         input logic [11:0] released, input logic written_past,
+                                         input logic [3:0] over);
+    rows_resolved = written_past;
+    if (!written_past) begin
+      rows_resolved = 1'b1;
+      for (int i = 0; i < 4; i++) begin
+        logic [11:0] index;
+        index = {1'b0, row} + 12'(i);
+        rows_resolved &= index < written || over[i] || index < released || index >= released + 12'd16;
+      end
+    end
   endfunction
 
   // a row outside the slots or the needed range counts as lost, so that an
@@ -677,7 +686,7 @@ module window_scheduler #(
   // strip marks of each eye's plane, one cycle old
   logic [1:0]          mark_ok;
   logic [1:0][11:0]    eye_rel;
-  logic [1:0][11:0]    eye_wr_low;
+  logic [1:0][11:0]    eye_wr;
   logic [1:0][15:0]    eye_lost;
   logic [1:0]          eye_past;
 
@@ -685,14 +694,14 @@ module window_scheduler #(
     if (!rst_n) begin
       mark_ok <= '0;
       eye_rel <= '0;
-      eye_wr_low <= '0;
+      eye_wr <= '0;
       eye_lost <= '0;
       eye_past <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
         mark_ok[e] <= active[e] && mark_tag[cur_plane[e]] == cur_tag[e] && !mark_done[cur_plane[e]];
         eye_rel[e] <= mark_rel[cur_plane[e]];
-        eye_wr_low[e] <= (mark_wr[cur_plane[e]] > 12'd3) ? mark_wr[cur_plane[e]] - 12'd3 : 12'd0;
+        eye_wr[e] <= mark_wr[cur_plane[e]];
         eye_lost[e] <= mark_lost[cur_plane[e]];
         eye_past[e] <= mark_wr[cur_plane[e]] > {1'b0, cur_need_hi[e]};
       end
@@ -715,13 +724,13 @@ module window_scheduler #(
     end else begin
       for (int e = 0; e < 2; e++) begin
         head_ready[e] <= queue_count[e] >= 3'd1 && mark_ok[e]
-                       && rows_resolved(queue_row_first[e][0], eye_wr_low[e], eye_past[e], queue_over_first[e][0][0])
+                       && rows_resolved(queue_row_first[e][0], eye_wr[e], eye_rel[e], eye_past[e], queue_over_first[e][0])
                        && (!queue_split[e][0]
-                           || rows_resolved(queue_row_last[e][0], eye_wr_low[e], eye_past[e], queue_over_last[e][0][0]));
+                           || rows_resolved(queue_row_last[e][0], eye_wr[e], eye_rel[e], eye_past[e], queue_over_last[e][0]));
         second_ready[e] <= queue_count[e] >= 3'd2 && mark_ok[e]
-                         && rows_resolved(queue_row_first[e][1], eye_wr_low[e], eye_past[e], queue_over_first[e][1][0])
+                         && rows_resolved(queue_row_first[e][1], eye_wr[e], eye_rel[e], eye_past[e], queue_over_first[e][1])
                          && (!queue_split[e][1]
-                             || rows_resolved(queue_row_last[e][1], eye_wr_low[e], eye_past[e], queue_over_last[e][1][0]));
+                             || rows_resolved(queue_row_last[e][1], eye_wr[e], eye_rel[e], eye_past[e], queue_over_last[e][1]));
       end
     end
   end

@@ -57,10 +57,6 @@ typical-only timing model and are estimates too.
 - The top's mutants are below the bar over all modules (23 of 30 against 26).
   The seven survivors are answered in writing in doc/verification.rst as
   unobservable in the functional mode, which no proof has shown yet.
-- In a steep unsupported field of the latency run, one group that reads rows
-  past those sent did not leave while the other eye waited for its rows. The
-  specification says such a group counts those rows as lost and goes on. The
-  bench checks only the field's first two groups, so this is not settled.
 - The top misses setup at placement by 792.9 ps (status handshake into
   ring_clk, reset fan-out), and holding the band's window registers in
   regions failed in the detailed placer (runs/top_place_regions.rst).
@@ -73,8 +69,6 @@ typical-only timing model and are estimates too.
 - The top's early sign-off runs on its synthesized netlist, with the
   partitions as functional-view black boxes, so its shift-mode checks stand
   in `signoff/pending` until the partition has a shift-mode view.
-- A top-level run with opposite tile-row vectors (review case R2-2) is not in
-  the bench. The span flag is covered by the unit bench `window_path_tb`.
 
 ## Documents
 
