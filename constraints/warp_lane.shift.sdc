@@ -22,13 +22,29 @@ set_load 4.0 [all_outputs]
 # port budgets, half the shift cycle on each side
 source /opt/signoff/sdc.tcl
 set scan_outside [at_mean_arrival scan_clk]
-set data_inputs [get_ports -filter "direction == input" {lane_data* dsk_* fld_* grp_* win_* ring_in_* scan_in}]
-set data_outputs [all_outputs]
+set data_inputs [get_ports -filter "direction == input" {dsk_* fld_* grp_* win_* ring_in_* scan_in}]
+set data_outputs [get_ports -filter "direction == output" {dsk_* smp_* ring_out_*}]
 
 set_input_delay {*}$scan_outside -max 5000 $data_inputs
 set_input_delay {*}$scan_outside -min 0 $data_inputs
 set_output_delay {*}$scan_outside -max 5000 $data_outputs
 set_output_delay {*}$scan_outside -min 0 $data_outputs
+
+# lane data
+# lane_data reaches only the falling-edge capture flops, which take it half
+# a shift cycle after the launching edge, so half the cycle would leave them
+# nothing. it comes straight from the top's lane pins, whose shift budget of
+# 3,000 ps it keeps here.
+set_input_delay {*}$scan_outside -max 3000 [get_ports lane_data*]
+set_input_delay {*}$scan_outside -min 0 [get_ports lane_data*]
+
+# chain output
+# the chain leaves through a lockup latch that is open while scan_clk is
+# low, so scan_out changes half a cycle after the launching edge. the top
+# carries it from the far partition to its own scan_out pins within
+# 1,000 ps and gives those 3,000 ps, so 4,000 ps is what it needs here.
+set_output_delay {*}$scan_outside -max 4000 [get_ports scan_out]
+set_output_delay {*}$scan_outside -min 0 [get_ports scan_out]
 
 # asynchronous resets
 # the resets are asynchronous to scan_clk and only reach the reset synchronizers

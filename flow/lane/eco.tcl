@@ -6,6 +6,8 @@ source [file join [file dirname [info script]] backend.tcl]
 set_thread_count 1
 
 read_db $build/14_detail_route.odb
+set block [ord::get_db_block]
+
 read_corner_libraries $repair_corners
 foreach corner $repair_corners {
   read_spef -corner $corner $build/14_detail_route.spef
@@ -13,7 +15,6 @@ foreach corner $repair_corners {
 set_wire_models
 read_built_constraints $::env(LANE_SDC)
 set_repair_cells
-set block [ord::get_db_block]
 
 proc violation_counts {} {
   return [list \
@@ -31,7 +32,15 @@ set before [violation_counts]
 set report [open $build/reports/15_eco.txt w]
 puts $report "before $before [format {setup_wns %.1f hold_wns %.1f} $setup_wns $hold_wns]"
 
-set pending [expr {$setup_wns < 0 || $hold_wns < $eco_hold_margin}]
+set open_clock_pins 0
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
+    incr open_clock_pins
+  }
+}
+puts $report "open_clock_pins $open_clock_pins"
+set pending [expr {$setup_wns < 0 || $hold_wns < $eco_hold_margin || $open_clock_pins}]
 foreach kind {slew capacitance} {
   incr pending [dict get $before $kind]
 }
@@ -52,14 +61,40 @@ proc net_pins {net} {
 }
 set connections {}
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   dict set connections [$net getName] [net_pins $net]
 }
 
-# repair
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0 -max_iterations $setup_iterations -verbose
+
+# clock gate input
+# The tree builder leaves the clock input of the right eye's coefficient
+# gate without a net, which stops the clock of its 46 registers. The gate
+# is joined to the leaf of its twin, the left eye's gate, one row below it.
+set open_gate [$block findInst u_lane_datapath/u_coef_store/u_right_clock_gate/u_icg]
+set twin_gate [$block findInst u_lane_datapath/u_coef_store/u_left_clock_gate/u_icg]
+set open_pin [$open_gate findITerm CLK]
+if {[$open_pin getNet] eq "NULL"} {
+  $open_pin connect [[$twin_gate findITerm CLK] getNet]
+}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
+    error "[$inst getName]/CLK has no net"
+  }
+}
+
+# repair
+# After read_spef the resizer has no parasitics of its own, so it took every
+# net that it changed as bare of wire (EST-0027) and could build no buffer
+# tree for any driver (RSZ-0075). It is given the global routes instead.
+# These read about 5 ps of setup and a sixth of the slew short of the
+# extraction in the tap select, so the repair keeps that much in hand.
+set eco_slew_margin 20
+set eco_setup_margin 15
+estimate_parasitics -global_routing
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_iterations -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit -verbose
 
 # Cells that the repair left alone are locked, so that legalizing moves
@@ -79,20 +114,21 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Every net whose cells changed, moved or lost a pin is routed again.
+# Every net whose cells changed, moved or lost or gained a pin is routed
+# again, clock nets too.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name] && [dict get $placed $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       dict set touched [$net getName] $net
     }
   }
 }
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "SIGNAL"} continue
+  if {[$net getSigType] ni {SIGNAL CLOCK}} continue
   set name [$net getName]
   if {![dict exists $connections $name] || [dict get $connections $name] ne [net_pins $net]} {
     dict set touched $name $net

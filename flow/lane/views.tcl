@@ -30,11 +30,8 @@ puts $copy "create_clock -name scan_clk -period 10000 \[get_ports scan_clk\]"
 close $copy
 read_built_constraints $view_sdc
 
-# The source latency of lane_rclk stands for the duty cycle of the PHY,
-# which the top applies at its own pin.
-set_clock_latency -source 0 [all_clocks]
-
-write_timing_model -library_name warp_lane_$corner -cell_name warp_lane $folder/warp_lane_$corner.lib
+set role [dict get {SS slow TT typical FF fast} $corner]
+write_timing_model -library_name warp_lane_$role -cell_name warp_lane $folder/warp_lane_$role.lib
 if {$corner eq $timing_corner} {
   write_abstract_lef -bloat_occupied_layers $folder/warp_lane.lef
 }
