@@ -31,7 +31,8 @@ signoff-lane: lane-final lane-views
 	$(call recorded,signoff_warp_lane,signoff run signoff/warp_lane.toml --out $(SIGNOFF_LANE))
 
 # the top's levels check reads the partition's run in build/signoff
-signoff-top: signoff-lane top-final
+signoff-top: signoff-lane
+	$(MAKE) --no-print-directory top-final
 	$(call recorded,signoff_warp_engine,signoff run signoff/warp_engine.toml --out $(SIGNOFF_TOP))
 
 # the project's own checks on the signed-off layouts

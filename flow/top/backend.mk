@@ -1,5 +1,19 @@
+TOP_BACK_THREADS := 8
 TOP_LANE_GDS := build/lane/17_final.gds
 TOP_TIMING_RUNS := func_SS func_FF shift_SS shift_FF
+
+# The back end starts from the placed database as it stands and never rebuilds
+# it: placement is made by its own targets, and a placement from another
+# folder is taken with TOP_PLACED_DB=PATH.
+TOP_PLACED_DB ?= $(TOP_BUILD)/3_2_place.odb
+TOP_PLACED_BUILD := $(if $(wildcard $(TOP_PLACED_DB)),,$(TOP_PLACED_DB))
+
+# partition views: the routed partition's views once they exist, else the
+# abstract that the placement was made with
+TOP_LANE_VIEWS ?= $(if $(wildcard build/lane/views/warp_lane.lef),build/lane/views,$(TOP_LANE_ABSTRACT))
+TOP_BACK_LANE_LEF := $(TOP_LANE_VIEWS)/warp_lane.lef
+TOP_BACK_LANE_SLOW := $(firstword $(wildcard $(TOP_LANE_VIEWS)/warp_lane_slow.lib $(TOP_LANE_VIEWS)/warp_lane_SS.lib))
+TOP_BACK_LANE_FAST := $(firstword $(wildcard $(TOP_LANE_VIEWS)/warp_lane_fast.lib $(TOP_LANE_VIEWS)/warp_lane_FF.lib))
 
 # the final database is made from the routed one, or from its ECO with TOP_ECO=1
 TOP_ECO ?= 0
@@ -11,43 +25,67 @@ TOP_ROUTED_STAGE := route
 TOP_ROUTED_DB := $(TOP_BUILD)/5_route.odb
 endif
 
-export TOP_LANE_GDS TOP_ROUTED_DB
+TOP_BACK_ENV := TOP_THREADS=$(TOP_BACK_THREADS) TOP_PLACED_DB=$(TOP_PLACED_DB) \
+  TOP_LANE_LEF=$(TOP_BACK_LANE_LEF) TOP_LANE_LIB=$(TOP_BACK_LANE_SLOW) TOP_LANE_LIB_FAST=$(TOP_BACK_LANE_FAST) \
+  TOP_LANE_GDS=$(TOP_LANE_GDS) TOP_ROUTED_DB=$(TOP_ROUTED_DB)
+TOP_BACK_RUN := $(TOP_BACK_ENV) openroad -no_init -no_splash -threads $(TOP_BACK_THREADS) -exit
 
-.PHONY: top-cts top-route top-eco top-final
+.PHONY: top-cts top-route top-eco top-final top-picture
 
 # content keys of the stages after placement
 
-$(TOP_KEYS)/cts: $(TOP_KEYS)/place TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/place $(TOP_KEYS)/lane $(TOP_FLOW)/cts.tcl constraints/warp_engine.func.sdc
+$(TOP_KEYS)/lane_views: $(TOP_PLACED_BUILD) TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_BACK_LANE_LEF) $(TOP_BACK_LANE_SLOW) $(TOP_BACK_LANE_FAST)
 
-$(TOP_KEYS)/route: $(TOP_KEYS)/cts TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/cts $(TOP_FLOW)/route.tcl constraints/warp_engine.func.sdc
+$(TOP_KEYS)/cts: $(TOP_KEYS)/lane_views $(TOP_PLACED_BUILD) TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/lane_views $(TOP_PLACED_DB) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/rc.tcl \
+	  $(TOP_FLOW)/cts.tcl constraints/warp_engine.func.sdc
+
+$(TOP_KEYS)/global_route: $(TOP_KEYS)/cts TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/cts $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route.tcl constraints/warp_engine.func.sdc
+
+$(TOP_KEYS)/route: $(TOP_KEYS)/global_route TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/global_route $(TOP_FLOW)/detail_route.tcl
 
 $(TOP_KEYS)/eco: $(TOP_KEYS)/route TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_FLOW)/eco.tcl constraints/warp_engine.func.sdc constraints/warp_engine.shift.sdc
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/eco.tcl \
+	  constraints/warp_engine.func.sdc
 
 $(TOP_KEYS)/final: $(TOP_KEYS)/$(TOP_ROUTED_STAGE) TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/$(TOP_ROUTED_STAGE) $(TOP_FLOW)/final.tcl $(TOP_LANE_GDS)
 
 $(TOP_KEYS)/timing: $(TOP_KEYS)/final TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/final constraints/warp_engine.func.sdc constraints/warp_engine.shift.sdc
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/final $(TOP_FLOW)/final_timing.tcl \
+	  constraints/warp_engine.func.sdc constraints/warp_engine.shift.sdc
 
-# stages
+# stages, one database each
 
-$(eval $(call top_stage,cts,4_cts,$(TOP_BUILD)/3_2_place.odb,cts.tcl))
-$(eval $(call top_stage,route,5_route,$(TOP_BUILD)/4_cts.odb,route.tcl))
-$(eval $(call top_stage,eco,5_eco,$(TOP_BUILD)/5_route.odb,eco.tcl))
-$(eval $(call top_stage,final,6_final,$(TOP_ROUTED_DB),final.tcl))
+define top_back_stage
+$(TOP_BUILD)/$(2).odb: $(TOP_KEYS)/$(1) $(4)
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_BACK_RUN) $(TOP_FLOW)/$(3) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }
+endef
+
+$(eval $(call top_back_stage,cts,4_cts,cts.tcl))
+$(eval $(call top_back_stage,global_route,5_2_global_route,route.tcl,$(TOP_BUILD)/4_cts.odb))
+$(eval $(call top_back_stage,route,5_route,detail_route.tcl,$(TOP_BUILD)/5_2_global_route.odb))
+$(eval $(call top_back_stage,eco,5_eco,eco.tcl,$(TOP_BUILD)/5_route.odb))
+$(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_ROUTED_DB)))
 
 # timing of the final database, one session for each mode and corner
 $(TOP_BUILD)/reports/6_final_timing.rpt: $(TOP_KEYS)/timing $(TOP_BUILD)/6_final.odb
 	@mkdir -p $(TOP_LOGS) $(dir $@)
 	rm -f $@
 	for run in $(TOP_TIMING_RUNS); do \
-	  TOP_REPORT_MODE=$${run%_*} TOP_REPORT_CORNER=$${run#*_} $(OPENROAD_RUN) $(TOP_FLOW)/final.tcl \
+	  $(TOP_BACK_ENV) TOP_REPORT_MODE=$${run%_*} TOP_REPORT_CORNER=$${run#*_} \
+	    openroad -no_init -no_splash -threads $(TOP_BACK_THREADS) -exit $(TOP_FLOW)/final_timing.tcl \
 	    > $(TOP_LOGS)/6_final_$$run.log 2>&1 || { tail -30 $(TOP_LOGS)/6_final_$$run.log; exit 1; }; \
 	done
 	cat $(foreach run,$(TOP_TIMING_RUNS),$(TOP_BUILD)/reports/6_final_$(run).rpt) > $@
+
+$(TOP_BUILD)/warp_engine_route.png: $(TOP_BUILD)/6_final.odb
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/layout_picture.py $(TOP_BUILD)/6_final.def $@ 900 \
+	  $(abspath $(TOP_BACK_LANE_LEF)) > $(TOP_LOGS)/picture.log 2>&1 || { tail -30 $(TOP_LOGS)/picture.log; exit 1; }
 
 top-cts: $(TOP_BUILD)/4_cts.odb
 	@cat $(TOP_BUILD)/reports/4_cts.rpt
@@ -58,5 +96,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 top-eco: $(TOP_BUILD)/5_eco.odb
 	@cat $(TOP_BUILD)/reports/5_eco.rpt
 
-top-final: $(TOP_BUILD)/reports/6_final_timing.rpt
+top-final: $(TOP_BUILD)/reports/6_final_timing.rpt $(TOP_BUILD)/warp_engine_route.png
 	@grep -E "^(6_final|setup|hold|violations)" $<
+
+top-picture: $(TOP_BUILD)/warp_engine_route.png

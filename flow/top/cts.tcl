@@ -1,7 +1,7 @@
 # The tree is built at the slow corner alone, as the partition's is: with the
 # fast corner loaded too, the builder finds no master for its dummy loads.
 source $::env(TOP_FLOW)/load.tcl
-read_db $::env(TOP_BUILD)/3_2_place.odb
+read_db $::env(TOP_PLACED_DB)
 source $::env(TOP_FLOW)/rc.tcl
 read_sdc constraints/warp_engine.func.sdc
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
@@ -28,12 +28,16 @@ proc place_cell {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
 # partition latency
 # The top is balanced to the partition's own core_clk insertion as its view
 # states it. A view written before the partition's tree is built states the
 # delay of an unbuffered net, well over 1 ns, and the budget is used instead.
 set lane_budget 250.0
-set lane_latency $lane_budget
+set lane_range [list $lane_budget $lane_budget]
 set lane_source budget
 if {$::env(TOP_LANE_LIB) ne ""} {
   set liberty [open $::env(TOP_LANE_LIB)]
@@ -41,21 +45,24 @@ if {$::env(TOP_LANE_LIB) ne ""} {
   close $liberty
   set start [string first {pin("core_clk")} $text]
   set text [string range $text $start [string first "pin(" $text [expr {$start + 4}]]]
-  if {$start >= 0 && [regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $text -> stated]} {
-    if {$stated <= 2 * $lane_budget} {
-      set lane_latency $stated
-      set lane_source view
-    } else {
-      puts "cts: the partition view states $stated ps of core_clk insertion, from before its tree; the budget of $lane_budget ps is used"
+  set stated {}
+  foreach kind {min max} {
+    set pattern [string map [list KIND $kind] {KIND_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}]
+    if {$start >= 0 && [regexp $pattern $text -> value]} {
+      lappend stated $value
     }
   }
+  if {[llength $stated] == 2 && [lindex $stated 1] <= 2 * $lane_budget} {
+    set lane_range $stated
+    set lane_source view
+  } else {
+    puts "cts: the partition view states {$stated} ps of core_clk insertion, from before its tree; the budget of $lane_budget ps is used"
+  }
 }
-# The partitions' flops spread below their latest insertion, so the top's
-# own sinks are aimed at the middle of that spread.
-set lane_spread 25.0
-set lane_offset [expr {$lane_latency - $lane_spread}]
-puts "cts: partition core_clk insertion $lane_latency ps, top sinks aimed $lane_offset ps after the partition pins"
-odb::dbStringProperty_create [ord::get_db_block] core_clk_lane_insertion "$lane_latency $lane_source"
+lassign $lane_range lane_early lane_late
+set lane_latency [expr {($lane_early + $lane_late) / 2}]
+puts [format "cts: partition core_clk insertion %.1f to %.1f ps (%s)" $lane_early $lane_late $lane_source]
+odb::dbStringProperty_create $block core_clk_lane_insertion "$lane_late $lane_source"
 
 # sinks of the core_clk port
 set port [$block findBTerm core_clk]
@@ -86,11 +93,9 @@ set bank_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
 set drive_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
 set drive_y [expr {($lane_pin_y + $bank_bottom) / 2}]
 
-# bank branch
+# bank pins
 # The builder puts SRAMs on one macro tree with the partitions, away from the
-# registers. They get a branch of their own instead, from a root on the
-# multiplexer output, which is hung at the top of the register tree after it
-# is built and then set against the registers.
+# registers, so the SRAM clock pins get a branch of their own.
 set srams {}
 foreach inst [$block getInsts] {
   if {![string match fakeram* [[$inst getMaster] getName]]} continue
@@ -104,10 +109,10 @@ foreach inst [$block getInsts] {
 puts "cts: [llength $srams] SRAM clock pins on a branch of their own"
 
 # trunk
-# It runs down the west edge on M7 and east along the band on M6 to the drive
-# point, from SLVT buffers about 130 um apart. M6 and M7 allow only odd
-# multiples of their minimum width, and 0.16 um is the first wide step of
-# their width tables, so the trunk rule is that width at double spacing.
+# It runs down the west edge and east along the band to the drive point, from
+# SLVT buffers about 150 um apart. M6 and M7 allow only odd multiples of their
+# minimum width, and 0.16 um is the first wide step of their width tables, so
+# the trunk rule is that width at double spacing.
 set trunk_buffer BUFx16f_ASAP7_75t_SL
 create_ndr -name core_clk_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.064 M7 0.064}
 set trunk_rule [$block findNonDefaultRule core_clk_trunk]
@@ -142,11 +147,17 @@ for {set stage 0} {$stage < $stages} {incr stage} {
   [$buffer findITerm Y] connect $previous
   $previous setNonDefaultRule $trunk_rule
 }
+puts [format "cts: trunk of %d %s over %.0f um from (%.1f, %.1f) to the drive point (%.1f, %.1f)" \
+  $stages $trunk_buffer $length $port_x $port_y $drive_x $drive_y]
 
 # drive point: one root for the partitions and one for the multiplexer
-proc add_root {name net x y} {
-  global db block trunk_buffer trunk_rule
-  set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] $name]
+set branch_buffer BUFx16f_ASAP7_75t_SL
+proc add_buffer {name net x y {master ""}} {
+  global db block branch_buffer
+  if {$master eq ""} {
+    set master $branch_buffer
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
   place_cell $buffer $x $y
   [$buffer findITerm A] connect $net
   set output [odb::dbNet_create $block $name]
@@ -154,35 +165,10 @@ proc add_root {name net x y} {
   [$buffer findITerm Y] connect $output
   return $output
 }
-set lane_net [add_root core_clk_lanes_root $previous $drive_x $drive_y]
-
-# partition branch
-# The partition pins stand at one pitch along the band, so a binary tree of
-# equal buffers and wide wires along the band reaches all eight at one depth.
-proc lane_branch {input pins name} {
-  global drive_y trunk_rule
-  set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set output [add_root $name $input $x $drive_y]
-  $output setNonDefaultRule $trunk_rule
-  if {[llength $pins] <= 2} {
-    foreach iterm $pins {
-      $iterm connect $output
-    }
-    return
-  }
-  set half [expr {[llength $pins] / 2}]
-  lane_branch $output [lrange $pins 0 [expr {$half - 1}]] ${name}0
-  lane_branch $output [lrange $pins $half end] ${name}1
-}
-set lane_pins [lsort -command {apply {{a b} {
-  expr {[lindex [pin_location $a] 0] < [lindex [pin_location $b] 0] ? -1 : 1}
-}}} $lane_pins]
-lane_branch $lane_net [lrange $lane_pins 0 3] core_clk_lanes_0
-lane_branch $lane_net [lrange $lane_pins 4 7] core_clk_lanes_1
-set core_root_net [add_root core_clk_core_root $previous [expr {$drive_x + 3.0}] $drive_y]
-$mux_input connect $core_root_net
+set lane_net [add_buffer core_clk_lanes_root $previous $drive_x $drive_y $trunk_buffer]
 $lane_net setNonDefaultRule $trunk_rule
+set core_root_net [add_buffer core_clk_core_root $previous [expr {$drive_x + 3.0}] $drive_y $trunk_buffer]
+$mux_input connect $core_root_net
 
 # The multiplexer and its select logic move to the drive point, so that the
 # register tree starts there.
@@ -193,16 +179,25 @@ foreach inst [$block getInsts] {
   }
 }
 
-# The banks stand in a regular array, so their branch is a tree of equal
-# buffers that halves the pins along the longer side at each level.
-proc bank_branch {input pins name} {
+# geometric branch
+# A tree of equal buffers that halves its pins along the longer side of their
+# box at each level, with a buffer at the middle of each box. It serves the
+# partition pins, the bank pins and the register groups alike, and records
+# each buffer's parent so that a late group can be hung higher later.
+set parent_of {}
+proc branch {input pins name {master ""} {rule ""}} {
+  global parent_of
   set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
   set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
   set low_x [tcl::mathfunc::min {*}$xs]
   set high_x [tcl::mathfunc::max {*}$xs]
   set low_y [tcl::mathfunc::min {*}$ys]
   set high_y [tcl::mathfunc::max {*}$ys]
-  set output [add_root $name $input [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}]]
+  set output [add_buffer $name $input [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}] $master]
+  dict set parent_of $name $input
+  if {$rule ne ""} {
+    $output setNonDefaultRule $rule
+  }
   if {[llength $pins] <= 2} {
     foreach iterm $pins {
       $iterm connect $output
@@ -214,24 +209,119 @@ proc bank_branch {input pins name} {
     expr {[lindex [pin_location $a] $axis] < [lindex [pin_location $b] $axis] ? -1 : 1}
   }} $axis] $pins]
   set half [expr {[llength $pins] / 2}]
-  bank_branch $output [lrange $pins 0 [expr {$half - 1}]] ${name}0
-  bank_branch $output [lrange $pins $half end] ${name}1
+  branch $output [lrange $pins 0 [expr {$half - 1}]] ${name}0 $master $rule
+  branch $output [lrange $pins $half end] ${name}1 $master $rule
 }
-bank_branch $core_net $srams core_clk_banks
-puts [format "cts: trunk of %d %s over %.0f um from (%.1f, %.1f) to the drive point (%.1f, %.1f)" \
-  $stages $trunk_buffer $length $port_x $port_y $drive_x $drive_y]
 
-# nets for the builder
-# With the trunk and the partition and bank branches built by hand, the
-# builder is given every other clock net, so that it does not buffer them
-# again: the multiplexer outputs, every clock gate output and the ring clock.
+# partition branch
+# The partition pins stand at one pitch along the band, so the branch reaches
+# all eight at one depth, on the trunk rule.
+set lane_pins [lsort -command {apply {{a b} {
+  expr {[lindex [pin_location $a] 0] < [lindex [pin_location $b] 0] ? -1 : 1}
+}}} $lane_pins]
+branch $lane_net [lrange $lane_pins 0 3] core_clk_lanes_0 "" $trunk_rule
+branch $lane_net [lrange $lane_pins 4 7] core_clk_lanes_1 "" $trunk_rule
+
+# bank branch, from the multiplexer output
+branch $core_net $srams core_clk_banks
+
+# register groups
+# The flops, latches and clock gates on the multiplexer output are split by
+# location into groups of at most 400 pins and 150 um. Each group is driven
+# by a buffer at its middle, the builder makes the group's own tree, and a
+# geometric branch joins the group buffers to the multiplexer, so that the
+# builder never spans the die.
 proc is_leaf {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match fakeram* $name] || $name eq "warp_lane" || [string match {*DFF*} $name] \
     || [string match {SDF*} $name] || [string match {DLL*} $name] || [string match {DHL*} $name]}]
 }
+set register_pins {}
+foreach iterm [$core_net getITerms] {
+  if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+  if {[string match core_clk_* [[$iterm getInst] getName]]} continue
+  lappend register_pins $iterm
+}
+proc split_groups {pins} {
+  set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
+  set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] <= 400 && $width + $height <= 150.0} {
+    return [list $pins]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set pins [lsort -command [list apply {{axis a b} {
+    expr {[lindex [pin_location $a] $axis] < [lindex [pin_location $b] $axis] ? -1 : 1}
+  }} $axis] $pins]
+  set half [expr {[llength $pins] / 2}]
+  return [concat [split_groups [lrange $pins 0 [expr {$half - 1}]]] [split_groups [lrange $pins $half end]]]
+}
+# Clock gates form groups of their own, since their flops come one gate and
+# one subtree later than the free ones and are hung higher up after the tree.
+set gate_pins {}
+set free_pins {}
+foreach iterm $register_pins {
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend free_pins $iterm
+  }
+}
+set groups [split_groups $free_pins]
+set gate_groups {}
+if {[llength $gate_pins]} {
+  set gate_groups [split_groups $gate_pins]
+}
+
+# One group buffer per group stands in for the group's pins in the branch.
+# The branch is built on stand-in pins: each group's first pin, moved in
+# thought to the group's middle.
+set group_buffers {}
+set group_middle {}
+set index 0
+foreach pins [concat $groups $gate_groups] {
+  set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
+  set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
+  set x [mean $xs]
+  set y [mean $ys]
+  set name core_clk_group_$index
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] $name]
+  place_cell $buffer $x $y
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  [$buffer findITerm Y] connect $output
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lappend group_buffers $buffer
+  dict set group_middle [$buffer findITerm A] [list $x $y]
+  incr index
+}
+set gate_buffers [lrange $group_buffers [llength $groups] end]
+puts "cts: [llength $register_pins] register and gate clock pins in [llength $groups] groups and [llength $gate_groups] gate groups"
+
+# The branch sees the group buffer inputs, which stand at the group middles.
+proc pin_location_group {iterm} {
+  global group_middle
+  if {[dict exists $group_middle $iterm]} {
+    return [dict get $group_middle $iterm]
+  }
+  set box [$iterm getBBox]
+  return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+rename pin_location pin_location_plain
+rename pin_location_group pin_location
+branch $core_net [lmap buffer $group_buffers { $buffer findITerm A }] core_clk_registers
+rename pin_location pin_location_group
+rename pin_location_plain pin_location
+
+# nets for the builder: the group nets, every clock gate output behind them
+# and the ring clock
 set tree_nets {}
-set pending [list $core_net [[$block findBTerm ring_clk] getNet]]
+set pending [lmap buffer $group_buffers { [$buffer findITerm Y] getNet }]
+lappend pending [[$block findBTerm ring_clk] getNet]
 while {[llength $pending]} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
@@ -250,6 +340,7 @@ while {[llength $pending]} {
         lappend pending [$output getNet]
       }
     }
+    incr leaves
   }
   if {$leaves} {
     lappend tree_nets $net
@@ -257,45 +348,16 @@ while {[llength $pending]} {
 }
 puts "cts: [llength $tree_nets] nets for the builder"
 
-# ungated core_clk flops
-set core_flops {}
-foreach iterm [$core_net getITerms] {
-  if {[string match {SDF*} [[[$iterm getInst] getMaster] getName]]} {
-    lappend core_flops $iterm
-  }
-}
-
-# The trunk and the branch roots are kept from the later repairs.
-proc keep_trunk {} {
-  set block [ord::get_db_block]
-  foreach inst [$block getInsts] {
-    if {![string match core_clk_* [$inst getName]]} continue
-    set_dont_touch [get_cells [$inst getName]]
-    set_dont_touch [get_nets [[[$inst getFirstOutput] getNet] getName]]
-  }
-}
-
 # tree
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tree_nets { $net getName }] " "] \
-  -root_buf BUFx16f_ASAP7_75t_SL \
+  -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 50 \
-  -no_insertion_delay \
-  -obstruction_aware \
-  -balance_levels
+  -sink_clustering_enable
 
-# The builder can hang a cluster on a branch point a few hundred um away.
-# Such nets get repeaters; the hand-built nets are all shorter than the limit.
+# The builder can hang a cluster on a branch point far away, and the
+# multiplexer is too weak for its two branches. Such nets get repeaters.
 repair_clock_nets -max_wire_length 250
-
-# The bank root goes to the top of the register tree, where the builder's
-# first buffer takes the multiplexer output.
-set bank_input [[$block findInst core_clk_banks] findITerm A]
-$bank_input disconnect
-$bank_input connect $core_net
 
 # legalize
 detailed_placement
@@ -305,18 +367,12 @@ estimate_parasitics -placement
 proc arrivals {pins} {
   return [lmap pin $pins { get_property $pin arrival_max_rise }]
 }
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
-}
 proc pin_of {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# clock gates
-# The builder does not balance a gated branch against the free ones, so the
-# flops behind a gate come one gate and one subtree late. Each gate is hung
-# higher up the register tree, on the net whose arrival takes that back.
-proc gated_pins {net} {
+# clock pins of the flops and latches below a net, through clock gates
+proc leaf_pins {net} {
   set pins {}
   set pending [list $net]
   while {[llength $pending]} {
@@ -324,69 +380,52 @@ proc gated_pins {net} {
     set pending [lrange $pending 1 end]
     foreach iterm [$net getITerms] {
       if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-      set output [[$iterm getInst] getFirstOutput]
-      if {[is_leaf [$iterm getInst]]} {
+      set inst [$iterm getInst]
+      if {[is_leaf $inst]} {
         lappend pins [pin_of $iterm]
-      } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend pending [$output getNet]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
       }
     }
   }
   return $pins
 }
-set free_pins [lmap iterm $core_flops { pin_of $iterm }]
-set gates {}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend gates $inst
-  }
+set group_leaves {}
+foreach buffer $group_buffers {
+  dict set group_leaves [$buffer getName] [leaf_pins [[$buffer findITerm Y] getNet]]
 }
-# The new wire to a gate costs some of the gain, so a second pass moves the
-# gates that are still late one step further.
-for {set pass 0} {$pass < 2} {incr pass} {
-  set free_mean [mean [arrivals $free_pins]]
-  foreach gate $gates {
-    set clock_input [$gate findITerm CLK]
-    set late [expr {[mean [arrivals [gated_pins [[$gate findITerm GCLK] getNet]]]] - $free_mean}]
-    set now [get_property [pin_of $clock_input] arrival_max_rise]
-    set best [$clock_input getNet]
-    set best_error $late
-    set net $best
-    while {1} {
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL" || ![string match clkbuf* [[$driver getInst] getName]]} break
-      set net [[[$driver getInst] findITerm A] getNet]
-      if {[$net getFirstOutput] eq "NULL"} break
-      set source [[$net getFirstOutput] getInst]
-      set gain [expr {$now - [get_property [get_pins [$source getName]/Y] arrival_max_rise]}]
-      if {abs($late - $gain) < abs($best_error)} {
-        set best $net
-        set best_error [expr {$late - $gain}]
-      }
-    }
-    if {$best ne [$clock_input getNet]} {
-      $clock_input disconnect
-      $clock_input connect $best
-    }
-    puts [format "cts: gate %s %.1f ps late, hung on %s" [$gate getName] $late [$best getName]]
-  }
-  estimate_parasitics -placement
+proc group_arrival {buffer} {
+  global group_leaves
+  return [mean [arrivals [dict get $group_leaves [$buffer getName]]]]
 }
 
-# balance
-# The bank branch and the partition branch are set against the register tree
-# by buffers in front of their roots, or in front of the multiplexer when the
-# registers come early. Each step is measured, since a buffer's delay depends
-# on its neighbours.
-set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == warp_lane" *] -filter "name == core_clk"]
-set flop_clock_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered -cells] -filter "name == CLK"]
-proc lead {} {
-  global lane_clock_pins flop_clock_pins lane_offset
-  return [expr {[mean [arrivals $flop_clock_pins]] - [mean [arrivals $lane_clock_pins]] - $lane_offset}]
+# delay buffers in front of a group, a root or a branch buffer
+set delay_count 0
+proc add_delay {inst_name count} {
+  global db block delay_count
+  set root [$block findInst $inst_name]
+  set input [$root findITerm A]
+  lassign [$root getLocation] root_x root_y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] core_clk_delay_$delay_count]
+    place_cell $buffer [um $root_x] [um $root_y]
+    set output [odb::dbNet_create $block core_clk_delay_$delay_count]
+    $output setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $input connect $output
+    incr delay_count
+  }
 }
-proc remove_delay {root_name} {
-  set block [ord::get_db_block]
-  set input [[$block findInst $root_name] findITerm A]
+proc remove_delay {inst_name} {
+  global block
+  set input [[$block findInst $inst_name] findITerm A]
   set buffer [[[$input getNet] getFirstOutput] getInst]
   if {![string match core_clk_delay_* [$buffer getName]]} {
     return 0
@@ -397,49 +436,108 @@ proc remove_delay {root_name} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $output
   $input connect $net
-  estimate_parasitics -placement
   return 1
 }
-proc add_delay {root_name count} {
-  global db block delay_count
-  set root [$block findInst $root_name]
-  set input [$root findITerm A]
-  $root setDoNotTouch false
-  for {set index 0} {$index < $count} {incr index} {
-    set net [$input getNet]
-    $net setDoNotTouch false
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] core_clk_delay_$delay_count]
-    lassign [$root getLocation] root_x root_y
-    place_cell $buffer [um $root_x] [um $root_y]
-    set output [odb::dbNet_create $block core_clk_delay_$delay_count]
-    $output setSigType CLOCK
-    $input disconnect
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $output
-    $input connect $output
-    incr delay_count
-  }
+proc settle {} {
   detailed_placement
   estimate_parasitics -placement
 }
-set delay_count 0
+
+# gate groups
+# A gate group whose flops come later than the free groups is hung on the
+# branch net one or more levels up, whichever takes the difference back best.
+set free_buffers [lrange $group_buffers 0 [expr {[llength $groups] - 1}]]
+set free_mean [mean [lmap buffer $free_buffers { group_arrival $buffer }]]
+foreach buffer $gate_buffers {
+  set late [expr {[group_arrival $buffer] - $free_mean}]
+  set input [$buffer findITerm A]
+  set now [get_property [pin_of $input] arrival_max_rise]
+  set best [$input getNet]
+  set best_error $late
+  set net $best
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set source_name [[$driver getInst] getName]
+    if {![dict exists $parent_of $source_name]} break
+    set net [dict get $parent_of $source_name]
+    set source [$net getFirstOutput]
+    if {$source eq "NULL"} break
+    set gain [expr {$now - [get_property [pin_of $source] arrival_max_rise]}]
+    if {abs($late - $gain) < abs($best_error)} {
+      set best $net
+      set best_error [expr {$late - $gain}]
+    }
+  }
+  if {$best ne [$input getNet]} {
+    $input disconnect
+    $input connect $best
+  }
+  puts [format "cts: gate group %s %.1f ps late, hung on %s" [$buffer getName] $late [$best getName]]
+}
+settle
+
+# groups against each other
+# Every group is brought to the latest one by delay buffers in front of its
+# group buffer. The step of one buffer is measured after each round.
+set step 20.0
+for {set round 0} {$round < 3} {incr round} {
+  set means [lmap buffer $group_buffers { group_arrival $buffer }]
+  set target [tcl::mathfunc::max {*}$means]
+  set added 0
+  set counts {}
+  foreach buffer $group_buffers value $means {
+    set count [expr {min(int(round(($target - $value) / $step)), 12)}]
+    dict set counts [$buffer getName] [list $count $value]
+    if {$count > 0} {
+      add_delay [$buffer getName] $count
+      incr added $count
+    }
+  }
+  puts [format "cts: groups round %d, means %.1f to %.1f ps, %d delay buffers of about %.1f ps" \
+    $round [tcl::mathfunc::min {*}$means] $target $added $step]
+  if {$added == 0} break
+  settle
+  set gains {}
+  foreach buffer $group_buffers {
+    lassign [dict get $counts [$buffer getName]] count value
+    if {$count > 0} {
+      lappend gains [expr {([group_arrival $buffer] - $value) / $count}]
+    }
+  }
+  set step [expr {max(5.0, [mean $gains])}]
+}
+
+# top sinks
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == warp_lane" *] -filter "name == core_clk"]
+set flop_clock_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered -cells] -filter "name == CLK"]
 set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
 
 # banks against the registers; their branch is the shallower one
-set step 30.0
+set step 20.0
 for {set round 0} {$round < 4} {incr round} {
   set gap [expr {[mean [arrivals $flop_clock_pins]] - [mean [arrivals $sram_clock_pins]]}]
   set count [expr {min(int(round($gap / $step)), 16)}]
   puts [format "cts: banks round %d, registers %.1f ps, banks %.1f ps, %d buffers of about %.1f ps" \
     $round [mean [arrivals $flop_clock_pins]] [mean [arrivals $sram_clock_pins]] $count $step]
-  if {$count < 0 && [remove_delay core_clk_banks]} continue
+  if {$count < 0 && [remove_delay core_clk_banks]} {
+    settle
+    continue
+  }
   if {$count <= 0} break
   add_delay core_clk_banks $count
-  set step [expr {($gap - [mean [arrivals $flop_clock_pins]] + [mean [arrivals $sram_clock_pins]]) / $count}]
+  settle
+  set step [expr {max(5.0, ($gap - [mean [arrivals $flop_clock_pins]] + [mean [arrivals $sram_clock_pins]]) / $count)}]
 }
 
 # partitions against the registers
-set step 30.0
+# The partition's flops come its own insertion after its pin, so the pins are
+# aimed that much ahead of the top flops.
+proc lead {} {
+  global lane_clock_pins flop_clock_pins lane_latency
+  return [expr {[mean [arrivals $flop_clock_pins]] - [mean [arrivals $lane_clock_pins]] - $lane_latency}]
+}
+set step 20.0
 for {set round 0} {$round < 4} {incr round} {
   set gap [lead]
   set count [expr {min(int(round(abs($gap) / $step)), 16)}]
@@ -447,26 +545,40 @@ for {set round 0} {$round < 4} {incr round} {
     $round [mean [arrivals $lane_clock_pins]] [mean [arrivals $flop_clock_pins]] $gap $count $step]
   if {$count == 0} break
   add_delay [expr {$gap < 0 ? "core_clk_core_root" : "core_clk_lanes_root"}] $count
-  set step [expr {abs([lead] - $gap) / $count}]
+  settle
+  set step [expr {max(5.0, abs([lead] - $gap) / $count)}]
 }
-keep_trunk
+
+# The trunk, the branches and the group buffers are kept from the later
+# repairs.
+foreach inst [$block getInsts] {
+  if {![string match core_clk_* [$inst getName]]} continue
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst getFirstOutput] getNet] getName]]
+}
 check_placement -verbose
 
 # tree report
-proc spread {name pins} {
-  set values [arrivals $pins]
+proc spread {name values} {
   return [format "%-24s %6d %8.1f %8.1f %8.1f %8.1f" $name [llength $values] \
     [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
+set lane_arrivals [arrivals $lane_clock_pins]
+set lane_flops [concat [lmap value $lane_arrivals { expr {$value + $lane_early} }] [lmap value $lane_arrivals { expr {$value + $lane_late} }]]
+set flop_arrivals [arrivals $flop_clock_pins]
+set sram_arrivals [arrivals $sram_clock_pins]
 set report [open $reports/4_cts.rpt w]
 puts $report "core_clk at SS, placement parasitics, clock wires as M5, ps from the port"
 puts $report [format "%-24s %6s %8s %8s %8s %8s" sinks count min mean max spread]
-puts $report [spread "partition pins" $lane_clock_pins]
-puts $report [spread "top flops" $flop_clock_pins]
-puts $report [spread "SRAM clock pins" $sram_clock_pins]
-puts $report "partition insertion $lane_latency ps, aim $lane_offset ps after the partition pins, $delay_count delay buffers"
-puts $report "clock buffers [llength [get_cells -filter {ref_name =~ BUF*_SL} clkbuf*]], trunk, branch and delay buffers [llength [get_cells core_clk_*]]"
+puts $report [spread "partition pins" $lane_arrivals]
+puts $report [spread "partition flops, view" $lane_flops]
+puts $report [spread "top flops" $flop_arrivals]
+puts $report [spread "SRAM clock pins" $sram_arrivals]
+puts $report [spread "every flop and macro" [concat $lane_flops $flop_arrivals $sram_arrivals]]
+puts $report [format "partition insertion %.1f to %.1f ps (%s), %d groups, %d gate groups, %d delay buffers" \
+  $lane_early $lane_late $lane_source [llength $groups] [llength $gate_groups] $delay_count]
+puts $report "clock buffers [llength [get_cells -filter {ref_name =~ BUF*_SL} clkbuf*]], trunk, branch, group and delay buffers [llength [get_cells core_clk_*]]"
 close $report
 report_clock_latency -include_internal_latency -digits 1 > $reports/4_cts_latency.rpt
 puts "cts: [exec cat $reports/4_cts.rpt]"

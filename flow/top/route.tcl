@@ -1,26 +1,4 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count $::env(TOP_THREADS)
-suppress_message STA 1212
-suppress_message ODB 1003
-
-# libraries at the slow and the fast corner
-set lane_views [dict create SS $::env(TOP_LANE_LIB) FF [string map {_slow.lib _fast.lib} $::env(TOP_LANE_LIB)]]
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {L R SL} {
-    foreach name [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-                    OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-                    SEQ_${vt}VT_${corner}_nldm_220123.lib] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
-    }
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-  if {[dict get $lane_views $corner] ne ""} {
-    read_liberty -corner $corner [dict get $lane_views $corner]
-  }
-}
-
+source $::env(TOP_FLOW)/corners.tcl
 read_db $::env(TOP_BUILD)/4_cts.odb
 source $::env(TOP_FLOW)/rc.tcl
 set_wire_rc -clock -layer M5
@@ -79,12 +57,31 @@ proc summary {stage} {
   puts "route: [exec tail -5 $reports/$stage.rpt]"
 }
 
+# core_clk arrivals at the top flops, the SRAM pins and the partition pins
+proc clock_table {stage} {
+  global reports
+  set groups [list \
+    "partition pins" [get_pins -of_objects [get_cells -filter "ref_name == warp_lane" *] -filter "name == core_clk"] \
+    "top flops" [get_pins -of_objects [all_registers -clock core_clk -edge_triggered -cells] -filter "name == CLK"] \
+    "SRAM clock pins" [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] -filter "name == clk"]]
+  set report [open $reports/$stage.rpt a]
+  foreach {label pins} $groups {
+    set values [lmap pin $pins { get_property $pin arrival_max_rise }]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $report [format "%s core_clk SS %s: %d pins, %.1f to %.1f ps, spread %.1f ps" $stage $label \
+      [llength $values] $low $high [expr {$high - $low}]]
+  }
+  close $report
+}
+
 # repair after the tree
 estimate_parasitics -placement
 file delete $reports/5_1_repair.rpt
 summary 5_1_repair
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -max_iterations 600 -verbose
+# Setup is repaired on the routed database (eco stage): at this stage it took
+# 45 minutes for a WNS that placement has to mend first.
 # Every fakeram input needs 50 ps of hold at every corner, several buffers a
 # pin across the 48 banks, so the buffer limit is raised a little above the
 # default.
@@ -93,27 +90,27 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 summary 5_1_repair
+write_db $::env(TOP_BUILD)/5_1_repair.odb
 
 # global route
+# The overflow sits in a strip a few um above the partitions' north edges,
+# where every window-bus and deskew bit turns down onto its M3 or M5 pin. With
+# the stock reduction on the vertical layers too few tracks were left there,
+# so M3, M5 and M7 keep more of their tracks.
 set_global_routing_layer_adjustment M2 0.35
-set_global_routing_layer_adjustment M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.2
-pin_access
-global_route -congestion_iterations 100 -congestion_report_file $reports/5_2_congestion.rpt -verbose
+set_global_routing_layer_adjustment M3 0.15
+set_global_routing_layer_adjustment M4 0.2
+set_global_routing_layer_adjustment M5 0.1
+set_global_routing_layer_adjustment M6 0.15
+set_global_routing_layer_adjustment M7 0.05
+# A residue of about 60 overflowing edges in those strips is left to the
+# detailed router, and the figure is kept in the report.
+global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/5_2_congestion.rpt -verbose
 
-# repair on the routed wires
 estimate_parasitics -global_routing
 file delete $reports/5_2_global_route.rpt
 summary 5_2_global_route
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -max_iterations 300 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
-check_placement -verbose
-estimate_parasitics -global_routing
-summary 5_2_global_route
+clock_table 5_2_global_route
 
 # antennas
 # The technology LEF states no antenna rules and the kit has no diode cell,
@@ -123,24 +120,3 @@ if {$antenna_nets > 0} {
   error "route: $antenna_nets nets break the antenna rules after global route"
 }
 write_db $::env(TOP_BUILD)/5_2_global_route.odb
-
-# detailed route, M1 to M7
-detailed_route \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M7 \
-  -droute_end_iter 64 \
-  -output_drc $reports/5_3_route_drc.rpt \
-  -output_maze $reports/5_3_route_maze.log \
-  -drc_report_iter_step 8 \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file $reports/5_3_antennas.rpt]
-set report [open $reports/5_3_route.rpt w]
-puts $report "router violations $violations"
-puts $report "antenna nets $antenna_nets"
-close $report
-if {![design_is_routed -verbose]} {
-  error "route: nets are left unrouted"
-}
-
-write_db $::env(TOP_BUILD)/5_route.odb

@@ -9,9 +9,11 @@ OPENROAD_RUN := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 TOP_VERILOG := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-# partition views: the partition's own abstract once it exists, else an
-# outline of the plan's first estimate
-TOP_LANE_ABSTRACT := build/lane/abstract
+# partition views: the routed partition's views once they exist, else its
+# abstract from placement, else an outline of the plan's first estimate. The
+# choice is made when make reads this file, so `make signoff` builds the top
+# in a make of its own after the partition's views.
+TOP_LANE_ABSTRACT ?= $(firstword $(patsubst %/warp_lane.lef,%,$(wildcard build/lane/views/warp_lane.lef)) build/lane/abstract)
 TOP_LANE_ESTIMATE_WIDTH := 90
 TOP_LANE_ESTIMATE_HEIGHT := 70
 ifneq ($(wildcard $(TOP_LANE_ABSTRACT)/warp_lane.lef),)
@@ -81,7 +83,7 @@ $(TOP_BUILD)/synth.v: $(TOP_KEYS)/synth
 	cp $(TOP_ORFS_RESULTS)/mem.json $(TOP_BUILD)/synth_modules.json
 
 $(TOP_BUILD)/lane_estimate/warp_lane.lef: $(TOP_KEYS)/synth $(TOP_FLOW)/lane_estimate.py $(MAKEFILE_LIST)
-	@mkdir -p $(dir $@)
+	@mkdir -p $(dir $@) $(TOP_LOGS)
 	yosys -q -l $(TOP_LOGS)/lane_ports.log -p "read_liberty -lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib; \
 	  read_slang $(TOP_VERILOG) --top warp_lane \
 	  --blackboxed-module lane_link --blackboxed-module lane_datapath; write_json $(dir $@)ports.json"
