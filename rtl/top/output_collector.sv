@@ -143,6 +143,16 @@ module output_collector (
   logic [4:0]              loaded_count;
   logic [PUSH_TO_PORT-1:0] watch_valid;
   logic [4:0]              watch_group [PUSH_TO_PORT];
+  logic                    armed;
+
+  // the checks start at the first reset, since the state before it is unknown
+  initial armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -172,7 +182,7 @@ module output_collector (
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && watch_valid[PUSH_TO_PORT-1]) begin
+    if (armed && rst_n && watch_valid[PUSH_TO_PORT-1]) begin
       group_latency: assert (sample_valid && loaded_count - 5'd1 == watch_group[PUSH_TO_PORT-1])
         else $error("group %0d is not at sample_valid 14 cycles after its read request", watch_group[PUSH_TO_PORT-1]);
     end
@@ -180,7 +190,7 @@ module output_collector (
 
   // credits bound the buffer
   always_ff @(posedge clk) begin
-    if (rst_n && far_valid && !port_load) begin
+    if (armed && rst_n && far_valid && !port_load) begin
       buffer_room: assert (write_pointer - read_pointer != 5'(ENTRIES))
         else $error("group written into a full output buffer");
     end
