@@ -140,3 +140,58 @@ Bank figures rest on the fakeram's typical-only model.
      - 0 after the ECO
      - 3,305
      - 26,850 cells, 118,737 instances with fill
+   * - top-route-1
+     - warp_engine
+     - 336c776 with later back-end scripts
+     - global route, stopped
+     - not timed
+     -
+     -
+     - GRT-0116 after 71 minutes
+     -
+     - on a 862.9 x 321.8 die
+     - 85,946 nets, 3.18 m of global wire; placement of top-place-4 with its clock tree
+   * - lane-final-2
+     - warp_lane
+     - 8f6e7eb
+     - final database, GDS and views
+     - -10.4 (func SS, extracted)
+     - -59.9
+     - +4.2 (FF)
+     - 0
+     - 0 (deck), 0 router violations
+     - 3,313.3
+     - 26,936 placed cells
+   * - signoff-lane-1
+     - warp_lane
+     - layout of 8f6e7eb, top RTL of 336c776, testbench of 9076bd4
+     - whole sign-off run
+     - -10.4
+     - -59.9
+     - +4.2
+     - 0
+     - 0
+     - 3,313.3
+     - SIGNOFF FAIL, 19 checks passed
+   * - top-place-5
+     - warp_engine
+     - 34e4c31
+     - detailed placement
+     - -809.6
+     - -917,902
+     - +38.6
+     - not routed
+     -
+     - on a 862.9 x 321.8 die
+     - top logic placed with the views of lane-final-2
+   * - top-cts-2
+     - warp_engine
+     - 34e4c31
+     - clock tree, repair still running at this record
+     - not timed yet
+     -
+     -
+     - not routed
+     -
+     - on a 862.9 x 321.8 die
+     - every top flop and macro 866.8 to 944.6 ps (mean 898.2, spread 77.8); partition pins 179.3 to 217.0 ps inside the view

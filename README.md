@@ -12,11 +12,13 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 
 ![warp_engine placed](runs/warp_engine_place.png)
 
-**The design is not signed off.** The RTL and its testbench pass, the
-partition meets timing at placement and routes clean in a trial, and the top
-is placed; the top's timing, clock tree, routing, GDS and the whole sign-off
-run are open. The figures below come from commit 49a5d89 unless a row names
-another, and each names the run in runs/runs.rst that made it.
+**The design is not signed off.** The RTL passes its bench at both levels.
+The partition is built to a routed database, GDS and per-corner views, and
+its whole sign-off run passes DRC, LVS, routing, equivalence, IR drop, bench,
+coverage and gate simulation, with setup, slew, port buffers and one register
+check still failing. The top is placed on the current RTL and its clock tree
+is in trial; the top's routing, GDS and sign-off run are open. Each figure
+below names its run in runs/runs.rst and the commit that made it.
 
 ## Targets and results
 
@@ -26,7 +28,7 @@ another, and each names the run in runs/runs.rst that made it.
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 12 of 12 | `signoff --only bench`, both levels |
+| bench runs | all pass | 12 of 12 at the top, and the partition's bench, coverage and gate simulation | `signoff run`, 7a3bd9e |
 | top setup at placement, window cycle 1 | 1 ns | +354.2 ps slack | `top-place-4` |
 | mutants, warp_lane | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` |
 | mutants, warp_engine | 26 of 30, 14 of 20 | 23 of 30 (open), 15 of 20 | `signoff --only mutants` |
@@ -35,14 +37,14 @@ another, and each names the run in runs/runs.rst that made it.
 | partition utilization | 54% | 53.9% (floorplan), 52.4% placed | `lane-place-3` |
 | partition SLVT share | 25% or less | 25.0% placed (6,164 of 24,704) | `lane-place-3` |
 | top's own cells | 32,000 (48,000 at synthesis) | 50,652 (buffers and ties aside) | top synthesis, open |
-| top setup at placement | within 5% of 1 ns | WNS -792.9 ps, open | `top-place-4` (49a5d89) |
+| top setup at placement | within 5% of 1 ns | WNS -809.6 ps (core reset fan-out to the output buffer), open | `top-place-5` (34e4c31) |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-4` |
 | core_clk insertion and skew | 595 ps, 100 ps | partition tree 184 to 242 ps; trunk estimate 304 to 338 ps to the far partition pin; the first top tree trial put the top flops at 766 to 1,014 ps | `lane-route-1`, `top-place-4`, `top-cts-1`, open |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 205.4 ps, 20.5 ps in the routed partition at SS | `lane-final-1` |
-| partition setup, routed, extracted | met at SS and FF | func SS -25.1 ps (20 window endpoints), TT and FF met; shift SS -365.2 ps | `lane-final-1`, open |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 179.5 ps mean arrival at SS in the partition | `signoff-lane-1` (8f6e7eb) |
+| partition setup, routed, extracted | met at SS and FF | func SS -10.4 ps (16 window endpoints), TT and FF met, shift met | `lane-final-2` (8f6e7eb), open |
 | Gray buses | 800 ps each bit, spread 200 ps | placed estimate: partition 218 ps and 59 ps, top wires under 10 ps | placement reports |
-| static IR drop | 1.5% top, 0.5% partition | not run | |
-| DRC, LVS, antennas | clean | partition: router checker 0, antennas 0 (`lane-route-1`); DRC and LVS not run | |
+| static IR drop | 1.5% top, 0.5% partition | partition 0.30% (2.11 mV); top not run | `signoff-lane-1` (8f6e7eb) |
+| DRC, LVS, antennas | clean | partition: DRC 0 on the deck, LVS pass, 0 router violations (the kit has no antenna rules); top not routed | `signoff-lane-1` (8f6e7eb) |
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
 on ideal clocks, and are estimates. Bank figures rest on the fakeram's
@@ -50,25 +52,31 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
+- The top misses setup at placement by 809.6 ps. The worst paths are the
+  synchronous core reset fanned out from one synchronizer across the die,
+  and a pipelined reset tree is the planned fix. A first version of it
+  broke the strip writer's unit bench and was withdrawn.
+- The top's clock tree in trial (`top-cts-2`) puts the top flops at 867 to
+  945 ps of core_clk insertion against 595 ps. The top has not been routed:
+  its last global route (`top-route-1`) ended in congestion (GRT-0116) after
+  71 minutes. So the top has no GDS, no extracted timing, no IR drop and no
+  sign-off run, and `make signoff` stops at the top.
+- The partition misses setup by 10.4 ps at SS, has 11 to 17 slew
+  violations, has no port buffers, and fails one register check of its
+  sign-off run (runs/lane_signoff.rst). Each stands in signoff/pending.
 - The top's own logic is 50,652 cells against the 48,000 that the size check
-  allows. Two passes (shared coordinate products, accumulated scheduler
-  coordinates, a shorter write queue, a shared release unit) took it from
-  84,656.
-- The top's mutants are below the bar over all modules (23 of 30 against 26).
-  The seven survivors are answered in writing in doc/verification.rst as
-  unobservable in the functional mode, which no proof has shown yet.
-- The top misses setup at placement by 792.9 ps (status handshake into
-  ring_clk, reset fan-out), and holding the band's window registers in
-  regions failed in the detailed placer (runs/top_place_regions.rst).
-- `make signoff` and a hand-off target do not exist yet.
-- Clock trees, routing, GDS, timing at FF and in the shift mode, IR drop,
-  DRC and LVS, and the project's own flat timing, clock table and Gray report
-  on routed data have not run. Scripts for the partition's and the top's back
-  end exist (`flow/lane/backend.mk`, `flow/top/backend.mk`) and have run only
-  on earlier placements.
-- The top's early sign-off runs on its synthesized netlist, with the
+  allows.
+- The top's mutants are below the bar over all modules (23 of 30 against
+  26). The seven survivors are answered in writing in doc/verification.rst
+  as unobservable in the functional mode, which no proof has shown yet.
+- The project's own flat timing, clock table, Gray report, SLVT share,
+  floorplan, scan shift and four-state checks have not run on routed data,
+  since they need the routed top. The four-state simulation fails to compile
+  in Icarus on the scheduler's indexed part-selects.
+- The top's early sign-off runs on its synthesized netlist with the
   partitions as functional-view black boxes, so its shift-mode checks stand
-  in `signoff/pending` until the partition has a shift-mode view.
+  in `signoff/pending`.
+- Coverage at the top has not been measured.
 
 ## Documents
 
