@@ -73,8 +73,11 @@ In gate simulation with every flop at one, the output buffer's latency check
 fired in the first cycle, before the core reset had reached the reset
 synchronizer. The check is simulation-only and now starts at the first reset
 (7a3bd9e). A second run on 7a3bd9e's RTL and testbench with the same layout
-passed bench (18 of 18), coverage (3 of 3) and gatesim (24 of 24), and
-failed slack, electrical and rtl as above.
+passed bench (18 of 18), coverage (3 of 3), gatesim (24 of 24) and mutants
+(27 of 30 over all modules and 16 of 20 in control), and failed slack,
+electrical, rtl and record as above: SIGNOFF FAIL with 22 checks passed
+(``runs/excerpts/signoff_lane_2.txt``). That run was made outside the
+project's root, so its lock check had nothing to compare.
 
 Open after these runs:
 

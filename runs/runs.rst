@@ -195,3 +195,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      - on a 862.9 x 321.8 die
      - every top flop and macro 866.8 to 944.6 ps (mean 898.2, spread 77.8); partition pins 179.3 to 217.0 ps inside the view
+   * - signoff-lane-2
+     - warp_lane
+     - layout of 8f6e7eb, RTL and testbench of 7a3bd9e
+     - whole sign-off run
+     - -10.4
+     - -59.9
+     - +4.2
+     - 0
+     - 0
+     - 3,313.3
+     - SIGNOFF FAIL, 22 checks passed; rtl, slack, electrical and record fail

@@ -30,7 +30,7 @@ below names its run in runs/runs.rst and the commit that made it.
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
 | bench runs | all pass | 12 of 12 at the top, and the partition's bench, coverage and gate simulation | `signoff run`, 7a3bd9e |
 | top setup at placement, window cycle 1 | 1 ns | +354.2 ps slack | `top-place-4` |
-| mutants, warp_lane | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff --only mutants` |
+| mutants, warp_lane | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff-lane-2` (7a3bd9e) |
 | mutants, warp_engine | 26 of 30, 14 of 20 | 23 of 30 (open), 15 of 20 | `signoff --only mutants` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 26,045 synthesized at H_TAPS 2, 24,704 placed | `lane-place-3` |
 | partition setup at placement | within 5% of 1 ns | WNS 0.0 ps at SS | `lane-place-3` |
