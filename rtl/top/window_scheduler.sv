@@ -213,10 +213,19 @@ module window_scheduler #(
   logic signed [15:0]  low_int;
   logic signed [15:0]  high_int;
 
+  // Icarus takes no part-select after a variable index, so the eye's set is
+  // picked whole first, here and below
+  logic [139:0]        setup_coef;
+  logic [139:0]        pick_coef;
+  logic                pick_parity;
+
   assign setup_pick = !setup_request[0];
-  assign setup_b0 = next_coef[setup_eye][87:64];
-  assign setup_b1 = next_coef[setup_eye][107:88];
-  assign setup_b2 = next_coef[setup_eye][127:108];
+  assign setup_coef = setup_eye ? next_coef[1] : next_coef[0];
+  assign setup_b0 = setup_coef[87:64];
+  assign setup_b1 = setup_coef[107:88];
+  assign setup_b2 = setup_coef[127:108];
+  assign pick_coef = setup_pick ? next_coef[1] : next_coef[0];
+  assign pick_parity = setup_pick ? next_tag[1][0] : next_tag[0][0];
   assign row_zero = 34'($signed({setup_b0, 6'd0}));
   assign low_int = low_sum[33:18] + 16'(&low_sum[17:11]);
   assign high_int = high_upper[22:7] + 16'(&high_upper[6:0]);
@@ -395,11 +404,11 @@ module window_scheduler #(
   always_comb begin
     product_start = setup_start || mv_pipe_valid;
     if (setup_start) begin
-      start_scale = next_coef[setup_pick][139:128];
-      start_first_factor = mvy_min[next_tag[setup_pick][0]];
-      start_second_factor = mvy_max[next_tag[setup_pick][0]];
+      start_scale = pick_coef[139:128];
+      start_first_factor = pick_parity ? mvy_min[1] : mvy_min[0];
+      start_second_factor = pick_parity ? mvy_max[1] : mvy_max[0];
     end else begin
-      start_scale = cur_coef[mv_pipe_eye][139:128];
+      start_scale = mv_pipe_eye ? cur_coef[1][139:128] : cur_coef[0][139:128];
       start_first_factor = mv_rd_data[15:0];
       start_second_factor = mv_rd_data[31:16];
     end
@@ -513,6 +522,7 @@ module window_scheduler #(
   logic [19:0]         eval_a2;
   logic [19:0]         eval_b1;
   logic [19:0]         eval_b2;
+  logic [139:0]        eval_coef;
   logic [33:0]         step_u;
   logic [33:0]         step_v;
   logic [33:0]         stepped_u;
@@ -521,10 +531,11 @@ module window_scheduler #(
   always_comb begin
     eval_tile = tile_product[{eval_eye, tile_head[eval_eye]}];
     eval_row_end = eval_g[eval_eye] == 8'd255;
-    eval_a1 = cur_coef[eval_eye][43:24];
-    eval_a2 = cur_coef[eval_eye][63:44];
-    eval_b1 = cur_coef[eval_eye][107:88];
-    eval_b2 = cur_coef[eval_eye][127:108];
+    eval_coef = eval_eye ? cur_coef[1] : cur_coef[0];
+    eval_a1 = eval_coef[43:24];
+    eval_a2 = eval_coef[63:44];
+    eval_b1 = eval_coef[107:88];
+    eval_b2 = eval_coef[127:108];
     if (eval_row_end) begin
       step_u = 34'($signed(eval_a2));
       step_v = 34'($signed(eval_b2));
@@ -538,13 +549,21 @@ module window_scheduler #(
     end
   end
 
+  logic [1:0][23:0]    start_u;
+  logic [1:0][23:0]    start_v;
+
+  for (genvar e = 0; e < 2; e++) begin : g_start
+    assign start_u[e] = next_coef[e][23:0];
+    assign start_v[e] = next_coef[e][87:64];
+  end
+
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
       if (set_take[e]) begin
-        line_u[e] <= 34'($signed({next_coef[e][23:0], 6'd0}));
-        line_v[e] <= 34'($signed({next_coef[e][87:64], 6'd0}));
-        walk_u[e] <= 34'($signed({next_coef[e][23:0], 6'd0}));
-        walk_v[e] <= 34'($signed({next_coef[e][87:64], 6'd0}));
+        line_u[e] <= 34'($signed({start_u[e], 6'd0}));
+        line_v[e] <= 34'($signed({start_v[e], 6'd0}));
+        walk_u[e] <= 34'($signed({start_u[e], 6'd0}));
+        walk_v[e] <= 34'($signed({start_v[e], 6'd0}));
       end else if (eval_fire && eval_eye == 1'(e)) begin
         walk_u[e] <= stepped_u;
         walk_v[e] <= stepped_v;

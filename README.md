@@ -71,8 +71,8 @@ typical-only timing model and are estimates too.
   as unobservable in the functional mode, which no proof has shown yet.
 - The project's own flat timing, clock table, Gray report, SLVT share,
   floorplan, scan shift and four-state checks have not run on routed data,
-  since they need the routed top. The four-state simulation fails to compile
-  in Icarus on the scheduler's indexed part-selects.
+  since they need the routed top. The four-state simulation runs on the RTL
+  and passes (runs/excerpts/four_state_sim.txt).
 - The top's early sign-off runs on its synthesized netlist with the
   partitions as functional-view black boxes, so its shift-mode checks stand
   in `signoff/pending`.
