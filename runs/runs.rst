@@ -187,7 +187,7 @@ Bank figures rest on the fakeram's typical-only model.
    * - top-cts-2
      - warp_engine
      - 34e4c31
-     - clock tree, repair still running at this record
+     - clock tree
      - not timed yet
      -
      -
@@ -206,3 +206,14 @@ Bank figures rest on the fakeram's typical-only model.
      - 0
      - 3,313.3
      - SIGNOFF FAIL, 22 checks passed; rtl, slack, electrical and record fail
+   * - top-route-2
+     - warp_engine
+     - 34e4c31
+     - global route
+     - -1,367.0 (SS, global-route parasitics)
+     - -1,411,058
+     - -178.2 (FF)
+     - 0
+     -
+     - 13,003 cell area, on a 862.9 x 321.8 die
+     - 115,837 instances, 89,908 nets, 3.18 m of wire; detailed route not started

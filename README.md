@@ -39,7 +39,7 @@ below names its run in runs/runs.rst and the commit that made it.
 | top's own cells | 32,000 (48,000 at synthesis) | 50,652 (buffers and ties aside) | top synthesis, open |
 | top setup at placement | within 5% of 1 ns | WNS -809.6 ps (core reset fan-out to the output buffer), open | `top-place-5` (34e4c31) |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-4` |
-| core_clk insertion and skew | 595 ps, 100 ps | partition tree 184 to 242 ps; trunk estimate 304 to 338 ps to the far partition pin; the first top tree trial put the top flops at 766 to 1,014 ps | `lane-route-1`, `top-place-4`, `top-cts-1`, open |
+| core_clk insertion and skew | 595 ps, 100 ps | top flops 880.6 to 1,002.6 ps, partition pins 904.5 to 959.7 ps after global route; partition's own tree 179 to 217 ps | `top-route-2` (34e4c31), open |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 179.5 ps mean arrival at SS in the partition | `signoff-lane-1` (8f6e7eb) |
 | partition setup, routed, extracted | met at SS and FF | func SS -10.4 ps (16 window endpoints), TT and FF met, shift met | `lane-final-2` (8f6e7eb), open |
 | Gray buses | 800 ps each bit, spread 200 ps | placed estimate: partition 218 ps and 59 ps, top wires under 10 ps | placement reports |
@@ -57,9 +57,10 @@ typical-only timing model and are estimates too.
   and a pipelined reset tree is the planned fix. A first version of it
   broke the strip writer's unit bench and was withdrawn.
 - The top's clock tree in trial (`top-cts-2`) puts the top flops at 867 to
-  945 ps of core_clk insertion against 595 ps. The top has not been routed:
-  its last global route (`top-route-1`) ended in congestion (GRT-0116) after
-  71 minutes. So the top has no GDS, no extracted timing, no IR drop and no
+  945 ps of core_clk insertion against 595 ps. Global route now converges
+  with no overflow (`top-route-2`, runs/top_route.rst), but timing after it
+  is -1,367 ps at SS and -178 ps hold at FF, so detailed route was not
+  started. The top has no GDS, no extracted timing, no IR drop and no
   sign-off run, and `make signoff` stops at the top.
 - The partition misses setup by 10.4 ps at SS, has 11 to 17 slew
   violations, has no port buffers, and fails one register check of its
