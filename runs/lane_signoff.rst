@@ -93,5 +93,12 @@ Open after these runs:
   RTL have not been traced. The equivalence check of the same netlist passed,
   so the difference may lie in how the check reads the synchronous reset of
   ``tap_sample``, but that has not been shown.
-- The run has no row in ``runs/signoff.csv``, which the record check asks
-  for from a run made with ``--record``.
+
+A third run (``signoff-lane-3``, RTL and testbench of 20cf45b, same layout)
+was made with ``--record`` and wrote ``runs/signoff.csv``. It passed 23
+checks. rtl, slack and electrical stood open on their rows in
+``signoff/pending``. The record check failed only because its own pending row
+no longer covered a failure, and that row has been removed
+(``runs/excerpts/signoff_lane_3.txt``). No run has been made since the
+removal, so the partition's verdict without that row (SIGNOFF OPEN) has not
+been shown.

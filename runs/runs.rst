@@ -217,3 +217,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      - 13,003 cell area, on a 862.9 x 321.8 die
      - 115,837 instances, 89,908 nets, 3.18 m of wire; detailed route not started
+   * - signoff-lane-3
+     - warp_lane
+     - layout of 8f6e7eb, RTL and testbench of 20cf45b
+     - whole sign-off run with --record
+     - -10.4
+     - -59.9
+     - +4.2
+     - 0
+     - 0
+     - 3,313.3
+     - 23 checks passed; rtl, slack and electrical open; record failed on its own pending row, since removed

@@ -64,7 +64,10 @@ typical-only timing model and are estimates too.
   sign-off run, and `make signoff` stops at the top.
 - The partition misses setup by 10.4 ps at SS, has 11 to 17 slew
   violations, has no port buffers, and fails one register check of its
-  sign-off run (runs/lane_signoff.rst). Each stands in signoff/pending.
+  sign-off run (runs/lane_signoff.rst). Each stands in signoff/pending. Its
+  last whole run (`signoff-lane-3`, 20cf45b) passed 23 checks.
+  `runs/signoff.csv` holds that run's figures and is written by
+  `signoff run --record`.
 - The top's own logic is 50,652 cells against the 48,000 that the size check
   allows.
 - The top's mutants are below the bar over all modules (23 of 30 against
