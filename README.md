@@ -31,7 +31,7 @@ below names its run in runs/runs.rst and the commit that made it.
 | bench runs | all pass | 12 of 12 at the top, and the partition's bench, coverage and gate simulation | `signoff run`, 7a3bd9e |
 | top setup at placement, window cycle 1 | 1 ns | +354.2 ps slack | `top-place-4` |
 | mutants, warp_lane | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff-lane-2` (7a3bd9e) |
-| mutants, warp_engine | 26 of 30, 14 of 20 | 23 of 30 (open), 15 of 20 | `signoff --only mutants` |
+| mutants, warp_engine | 26 of 30, 14 of 20 | 22 of 30 (open), 15 of 20 | `signoff --only mutants`, 20cf45b |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 26,045 synthesized at H_TAPS 2, 24,704 placed | `lane-place-3` |
 | partition setup at placement | within 5% of 1 ns | WNS 0.0 ps at SS | `lane-place-3` |
 | partition utilization | 54% | 53.9% (floorplan), 52.4% placed | `lane-place-3` |
@@ -70,9 +70,11 @@ typical-only timing model and are estimates too.
   `signoff run --record`.
 - The top's own logic is 50,652 cells against the 48,000 that the size check
   allows.
-- The top's mutants are below the bar over all modules (23 of 30 against
-  26). The seven survivors are answered in writing in doc/verification.rst
-  as unobservable in the functional mode, which no proof has shown yet.
+- The top's mutants are below the bar over all modules (22 of 30 against
+  26 on 20cf45b). The draw changed with the RTL. Two of the eight survivors
+  act only in the shift mode, and six are reset details that no test
+  answers yet. The written answers in doc/verification.rst are for the
+  earlier draw.
 - The project's own flat timing, clock table, Gray report, SLVT share,
   floorplan, scan shift and four-state checks have not run on routed data,
   since they need the routed top. The four-state simulation runs on the RTL
