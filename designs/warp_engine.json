@@ -31,6 +31,7 @@
   "rtl/top/output_collector.sv",
   "rtl/top/packet_parser.sv",
   "rtl/top/pose_buffer.sv",
+  "rtl/top/reset_copy.sv",
   "rtl/top/strip_writer.sv",
   "rtl/top/top_ring_regs.sv",
   "rtl/top/warp_engine.sv",

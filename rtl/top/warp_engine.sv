@@ -109,9 +109,34 @@ module warp_engine (
   // core reset, so that neither takes a transfer with a stale working copy
   logic [15:0] core_config;
   logic        core_config_loaded;
-  logic        core_run_n;
 
-  assign core_run_n = core_reset_n && core_config_loaded;
+  // reset copies, one for each unit of the core domain (see reset_copy)
+  localparam int CORE_RESET_COPIES = 10;
+  localparam int RESET_DESKEW = 0;
+  localparam int RESET_PARSER = 1;
+  localparam int RESET_STRIP = 2;
+  localparam int RESET_MV = 3;
+  localparam int RESET_POSE = 4;
+  localparam int RESET_SCHEDULER = 5;
+  localparam int RESET_BAND = 6;
+  localparam int RESET_BANKS = 7;
+  localparam int RESET_COLLECTOR = 8;
+  localparam int RESET_REGS = 9;
+  logic [CORE_RESET_COPIES-1:0] core_unit_reset_n;
+
+  for (genvar copy = 0; copy < CORE_RESET_COPIES; copy++) begin : g_core_reset
+    reset_copy u_copy (
+      .clk      (core_clock),
+      .rst_n_in (core_reset_n),
+      .rst_n    (core_unit_reset_n[copy])
+    );
+  end
+
+  logic deskew_run_n;
+  logic pose_run_n;
+
+  assign deskew_run_n = core_unit_reset_n[RESET_DESKEW] && core_config_loaded;
+  assign pose_run_n = core_unit_reset_n[RESET_POSE] && core_config_loaded;
 
   // partitions
   logic [7:0][5:0]   dsk_wptr_gray;
@@ -482,7 +507,7 @@ module warp_engine (
 
   deskew_control u_deskew_control (
     .clk            (core_clock),
-    .rst_n          (core_run_n),
+    .rst_n          (deskew_run_n),
     .lane_wptr_gray (dsk_wptr_gray),
     .lane_pop       (dsk_pop),
     .lane_word      (dsk_word),
@@ -516,7 +541,7 @@ module warp_engine (
 
   packet_parser u_packet_parser (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
+    .rst_n              (core_unit_reset_n[RESET_PARSER]),
     .col_valid          (col_valid),
     .col_data           (col_data),
     .col_k              (col_k),
@@ -565,7 +590,7 @@ module warp_engine (
 
   strip_writer u_strip_writer (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
+    .rst_n              (core_unit_reset_n[RESET_STRIP]),
     .pkt_start          (pkt_start),
     .pkt_type           (pkt_type),
     .pkt_eye            (pkt_eye),
@@ -617,7 +642,7 @@ module warp_engine (
 
   mv_table u_mv_table (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (core_unit_reset_n[RESET_MV]),
     .pkt_start  (pkt_start),
     .pkt_type   (pkt_type),
     .pkt_parity (pkt_parity),
@@ -649,7 +674,7 @@ module warp_engine (
 
   pose_buffer u_pose_buffer (
     .clk            (core_clock),
-    .rst_n          (core_run_n),
+    .rst_n          (pose_run_n),
     .scan_en        (scan_en),
     .pose_valid     (pose_valid),
     .pose_data      (pose_data),
@@ -681,7 +706,7 @@ module warp_engine (
     .H_TAPS (H_TAPS)
   ) u_window_scheduler (
     .clk           (core_clock),
-    .rst_n         (core_reset_n),
+    .rst_n         (core_unit_reset_n[RESET_SCHEDULER]),
     .set_arrive    (set_arrive),
     .set_eye       (set_eye),
     .next_valid    (next_valid),
@@ -737,7 +762,7 @@ module warp_engine (
 
   // announcement stage in the band
   always_ff @(posedge core_clock) begin
-    if (!core_reset_n) begin
+    if (!core_unit_reset_n[RESET_BAND]) begin
       announce_fld_load <= 1'b0;
       announce_fld_eye <= 1'b0;
       announce_fld_step <= '0;
@@ -792,7 +817,7 @@ module warp_engine (
 
   bank_array u_bank_array (
     .clk        (core_clock),
-    .rst_n      (core_reset_n),
+    .rst_n      (core_unit_reset_n[RESET_BANKS]),
     .bank_ce    (bank_ce),
     .bank_we    (bank_we),
     .bank_addr  (bank_addr),
@@ -814,7 +839,7 @@ module warp_engine (
   // samples
   output_collector u_output_collector (
     .clk           (core_clock),
-    .rst_n         (core_reset_n),
+    .rst_n         (core_unit_reset_n[RESET_COLLECTOR]),
     .scan_en       (scan_en),
     .smp_valid     (smp_valid),
     .smp_data      (smp_data),
@@ -848,7 +873,7 @@ module warp_engine (
     .ring_rst_n         (ring_reset_n),
     .ring_core_rst_n    (ring_core_reset_n),
     .core_clk           (core_clock),
-    .core_rst_n         (core_reset_n),
+    .core_rst_n         (core_unit_reset_n[RESET_REGS]),
     .ring_in_data       (ring_in_byte),
     .ring_in_frame      (ring_in_live),
     .ring_out_data      (ring_data[0]),
