@@ -15,4 +15,4 @@ function-top:
 	signoff run signoff/warp_engine.toml --only $(FUNCTION_CHECKS) --out $(SIGNOFF_OUT)/function_top
 
 top-early: lane-abstract $(TOP_BUILD)/synth.v
-	signoff run signoff/warp_engine.toml --early $(TOP_BUILD)/synth.v
+	signoff run signoff/warp_engine.toml -D lane_views=build/lane/abstract --early $(TOP_BUILD)/synth.v

@@ -2,8 +2,15 @@ include = ["signoff/warp_engine.limits.toml", "flow/top/power_sources.toml"]
 design = "designs/warp_engine.json"
 patience = 4
 
+# the partition's views: the routed partition's by default; the early run of
+# the test command takes its abstract from placement
+[vars]
+lane_views = "build/lane/views"
+
 [files]
 synth = "build/top/synth.v"
+odb = "build/top/6_final.odb"
+gds = "build/top/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -23,8 +30,9 @@ model = ["models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "warp_lane"
-lef = "build/lane/abstract/warp_lane.lef"
-lib = { slow = "build/lane/abstract/warp_lane_slow.lib", typical = "build/lane/abstract/warp_lane_typical.lib", fast = "build/lane/abstract/warp_lane_fast.lib" }
+lef = "$lane_views/warp_lane.lef"
+gds = "build/lane/17_final.gds"
+lib = { slow = "$lane_views/warp_lane_slow.lib", typical = "$lane_views/warp_lane_typical.lib", fast = "$lane_views/warp_lane_fast.lib" }
 
 [[timing.port]]
 name = "pose_ready"

@@ -62,7 +62,7 @@ if {$::env(TOP_LANE_LIB) ne ""} {
 lassign $lane_range lane_early lane_late
 set lane_latency [expr {($lane_early + $lane_late) / 2}]
 puts [format "cts: partition core_clk insertion %.1f to %.1f ps (%s)" $lane_early $lane_late $lane_source]
-odb::dbStringProperty_create $block core_clk_lane_insertion "$lane_late $lane_source"
+odb::dbStringProperty_create $block core_clk_lane_insertion "$lane_late $lane_source $lane_latency"
 
 # sinks of the core_clk port
 set port [$block findBTerm core_clk]
@@ -213,6 +213,50 @@ proc branch {input pins name {master ""} {rule ""}} {
   branch $output [lrange $pins $half end] ${name}1 $master $rule
 }
 
+# four-way branch
+# The same tree with four children a buffer: the pins are halved along the
+# longer side of their box, and each half again along its own longer side.
+# The register and bank branches span the die from the drive point, where a
+# two-way tree took six or seven levels of buffers; this one takes three or
+# four, each buffer driving four wires of a quarter of its box.
+proc halve {pins} {
+  set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
+  set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set pins [lsort -command [list apply {{axis a b} {
+    expr {[lindex [pin_location $a] $axis] < [lindex [pin_location $b] $axis] ? -1 : 1}
+  }} $axis] $pins]
+  set half [expr {[llength $pins] / 2}]
+  return [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]]
+}
+proc branch4 {input pins name {master ""}} {
+  global parent_of
+  set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
+  set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set output [add_buffer $name $input $x $y $master]
+  dict set parent_of $name $input
+  if {[llength $pins] <= 4} {
+    foreach iterm $pins {
+      $iterm connect $output
+    }
+    return
+  }
+  set index 0
+  foreach half [halve $pins] {
+    foreach quarter [halve $half] {
+      if {[llength $quarter] == 1} {
+        [lindex $quarter 0] connect $output
+      } elseif {[llength $quarter] > 1} {
+        branch4 $output $quarter $name$index $master
+      }
+      incr index
+    }
+  }
+}
+
 # partition branch
 # The partition pins stand at one pitch along the band, so the branch reaches
 # all eight at one depth, on the trunk rule.
@@ -223,7 +267,7 @@ branch $lane_net [lrange $lane_pins 0 3] core_clk_lanes_0 "" $trunk_rule
 branch $lane_net [lrange $lane_pins 4 7] core_clk_lanes_1 "" $trunk_rule
 
 # bank branch, from the multiplexer output
-branch $core_net $srams core_clk_banks
+branch4 $core_net $srams core_clk_banks
 
 # register groups
 # The flops, latches and clock gates on the multiplexer output are split by
@@ -313,7 +357,7 @@ proc pin_location_group {iterm} {
 }
 rename pin_location pin_location_plain
 rename pin_location_group pin_location
-branch $core_net [lmap buffer $group_buffers { $buffer findITerm A }] core_clk_registers
+branch4 $core_net [lmap buffer $group_buffers { $buffer findITerm A }] core_clk_registers
 rename pin_location pin_location_group
 rename pin_location_plain pin_location
 

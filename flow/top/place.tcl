@@ -49,6 +49,13 @@ estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
 puts "place: repair done"
 
+# setup repair with ideal clocks on the placed wires
+# The clock tree stage repairs hold only, so the long paths are mended here,
+# where moves are cheap. The repair stops after a bounded number of moves; a
+# path left over is an RTL or floorplan matter and stays in the report.
+repair_timing -setup -setup_margin 20 -repair_tns 50 -max_iterations 3000 -verbose
+puts "place: setup repair done"
+
 # legal placement, and supplies on every cell added since the grid
 detailed_placement
 check_placement -verbose

@@ -112,6 +112,119 @@ file delete $reports/5_2_global_route.rpt
 summary 5_2_global_route
 clock_table 5_2_global_route
 
+# clock balance on routed wires
+# The tree stage balances the top flops, the SRAM pins and the partition pins
+# on placement estimates. On global-route wires the long branches to the
+# partitions and the banks come out later than estimated (top-route-2: the
+# partition pins 200 to 250 ps), so the delay buffers in front of the three
+# roots are set again here, against the global-route parasitics, and the
+# changed nets are routed incrementally.
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+proc arrivals {pins} {
+  return [lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == warp_lane" *] -filter "name == core_clk"]
+set flop_clock_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered -cells] -filter "name == CLK"]
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+set lane_latency 250.0
+if {$lane_insertion ne "NULL" && [llength [$lane_insertion getValue]] >= 3} {
+  set lane_latency [lindex [$lane_insertion getValue] 2]
+}
+set delay_count 0
+proc add_delay {inst_name count} {
+  global block delay_count
+  set db [ord::get_db]
+  set root [$block findInst $inst_name]
+  set input [$root findITerm A]
+  lassign [$root getLocation] root_x root_y
+  for {set index 0} {$index < $count} {incr index} {
+    set net [$input getNet]
+    set name core_clk_delay_route_$delay_count
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] $name]
+    $buffer setLocation $root_x $root_y
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block $name]
+    $output setSigType CLOCK
+    $input disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    $input connect $output
+    incr delay_count
+  }
+}
+proc remove_delay {inst_name} {
+  global block
+  set input [[$block findInst $inst_name] findITerm A]
+  set buffer [[[$input getNet] getFirstOutput] getInst]
+  if {![string match core_clk_delay_* [$buffer getName]]} {
+    return 0
+  }
+  set net [[$buffer findITerm A] getNet]
+  set output [$input getNet]
+  $input disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+  $input connect $net
+  return 1
+}
+proc lane_lead {} {
+  global lane_clock_pins flop_clock_pins lane_latency
+  return [expr {[mean [arrivals $flop_clock_pins]] - [mean [arrivals $lane_clock_pins]] - $lane_latency}]
+}
+proc bank_lead {} {
+  global sram_clock_pins flop_clock_pins
+  return [expr {[mean [arrivals $flop_clock_pins]] - [mean [arrivals $sram_clock_pins]]}]
+}
+# One delay buffer is worth about 20 ps; a root's own delay buffers are taken
+# out before the other side is delayed, so that insertion does not grow.
+proc balance {late_root early_root gap} {
+  set count [expr {int(round(abs($gap) / 20.0))}]
+  set changed 0
+  for {set index 0} {$index < $count} {incr index} {
+    set root [expr {$gap > 0 ? $early_root : $late_root}]
+    set other [expr {$gap > 0 ? $late_root : $early_root}]
+    # gap > 0: the first side is early and takes a delay, or the other side
+    # gives one back
+    if {$other ne "" && [remove_delay $other]} {
+      incr changed
+    } elseif {$root ne ""} {
+      add_delay $root 1
+      incr changed
+    }
+  }
+  return $changed
+}
+set report [open $reports/5_2_global_route.rpt a]
+global_route -start_incremental
+for {set round 0} {$round < 3} {incr round} {
+  set lane_gap [lane_lead]
+  set bank_gap [bank_lead]
+  puts $report [format "clock balance round %d: partition pins %.1f ps from their aim, SRAM pins %.1f ps before the top flops" \
+    $round $lane_gap $bank_gap]
+  # lane_gap > 0: the partitions are early; bank_gap > 0: the banks are early
+  set changed [balance core_clk_core_root core_clk_lanes_root $lane_gap]
+  incr changed [balance "" core_clk_banks $bank_gap]
+  if {$changed == 0} break
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {$round < 2} {
+    global_route -start_incremental
+  }
+}
+if {$changed != 0} {
+  puts $report [format "clock balance after round %d: partition pins %.1f ps from their aim, SRAM pins %.1f ps before the top flops" \
+    $round [lane_lead] [bank_lead]]
+} else {
+  global_route -end_incremental
+}
+puts $report "clock balance: $delay_count delay buffers added on global-route wires"
+close $report
+clock_table 5_2_global_route
+summary 5_2_global_route
+
 # antennas
 # The technology LEF states no antenna rules and the kit has no diode cell,
 # so the check runs and any finding stops the stage.
