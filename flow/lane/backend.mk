@@ -31,7 +31,9 @@ $(eval $(call lane_back_stage,12_shift_hold,shift_hold,$(LANE)/11_post_cts.odb,$
 $(eval $(call lane_back_stage,13_global_route,global_route,$(LANE)/12_shift_hold.odb,$(LANE_SDC)))
 $(eval $(call lane_back_stage,14_detail_route,detail_route,$(LANE)/13_global_route.odb,))
 $(eval $(call lane_extraction,14_detail_route))
-$(eval $(call lane_back_stage,15_eco,eco,$(LANE)/14_detail_route.odb $(LANE)/14_detail_route.spef,$(LANE_SDC)))
+$(eval $(call lane_back_stage,14_1_ports,ports,$(LANE)/14_detail_route.odb $(LANE)/14_detail_route.spef,$(LANE_SDC)))
+$(eval $(call lane_extraction,14_1_ports))
+$(eval $(call lane_back_stage,15_eco,eco,$(LANE)/14_1_ports.odb $(LANE)/14_1_ports.spef,$(LANE_SDC)))
 $(eval $(call lane_back_stage,16_fill,fill,$(LANE)/15_eco.odb,))
 $(eval $(call lane_back_stage,17_final,final,$(LANE)/16_fill.odb,))
 $(eval $(call lane_extraction,17_final))
@@ -60,7 +62,23 @@ $(LANE_VIEWS)/warp_lane.lef: $(LANE_VIEWS)/views.stamp
 			|| { tail -30 $(LANE)/logs/views_$$corner.log; exit 1; }; \
 	done
 
-.PHONY: lane-cts lane-route lane-eco lane-final lane-views
+# early views for the top's placement, from the routed database before the
+# ECO, one session a corner
+LANE_EARLY_VIEWS := $(LANE)/early_views
+$(LANE_EARLY_VIEWS)/views.stamp: $(LANE)/14_detail_route.odb $(LANE)/14_detail_route.spef FORCE
+	$(call content_stamp,$(LANE)/14_detail_route.odb $(LANE)/14_detail_route.spef $(LANE_SDC) flow/lane/views.tcl $(LANE_BACK_FILES),$(LANE_VIEW_CORNERS))
+
+$(LANE_EARLY_VIEWS)/warp_lane.lef: $(LANE_EARLY_VIEWS)/views.stamp
+	rm -f $(LANE_EARLY_VIEWS)/warp_lane*
+	for corner in $(LANE_VIEW_CORNERS); do \
+		$(LANE_ENV) LANE_CORNER=$$corner LANE_VIEW_STAGE=14_detail_route LANE_VIEW_FOLDER=early_views $(OPENROAD) flow/lane/views.tcl \
+			> $(LANE)/logs/early_views_$$corner.log 2>&1 || { tail -30 $(LANE)/logs/early_views_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views lane-early-views
+lane-early-views: $(LANE_EARLY_VIEWS)/warp_lane.lef
+	@ls $(LANE_EARLY_VIEWS)
+
 lane-cts: $(LANE)/12_shift_hold.odb
 	@cat $(LANE)/reports/11_post_cts.txt $(LANE)/reports/12_shift_hold.txt
 

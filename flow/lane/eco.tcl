@@ -5,36 +5,16 @@ source [file join [file dirname [info script]] backend.tcl]
 # repair run on one thread and only routing on four.
 set_thread_count 1
 
-read_db $build/14_detail_route.odb
+read_db $build/14_1_ports.odb
 set block [ord::get_db_block]
 
 read_corner_libraries $repair_corners
 foreach corner $repair_corners {
-  read_spef -corner $corner $build/14_detail_route.spef
+  read_spef -corner $corner $build/14_1_ports.spef
 }
 set_wire_models
 read_built_constraints $::env(LANE_SDC)
 set_repair_cells
-
-# nets that break the slew limit on the extracted parasitics
-# The repair below works on global-route estimates, which read about a sixth
-# less slew than extraction on long nets, so it left one tap-select net of
-# 62 loads 5 to 7% over the limit at every corner (signoff-lane-1 to -3).
-# Such nets are found here, on the extracted parasitics, and their far loads
-# are split off onto a buffer of their own before the repair.
-proc slew_violator_nets {} {
-  set nets {}
-  foreach line [split [report_check_types -max_slew -violators] \n] {
-    if {![string match {*VIOLATED*} $line]} continue
-    set pin [get_pins -quiet [lindex $line 0]]
-    if {$pin eq ""} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    dict set nets [get_full_name $net] 1
-  }
-  return [dict keys $nets]
-}
-set slew_nets [slew_violator_nets]
 
 proc violation_counts {} {
   return [list \
@@ -60,32 +40,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts $report "open_clock_pins $open_clock_pins"
-# ports whose net reaches logic with no buffer between
-# Every digital port gets a buffer of its own next to its pin, so that the
-# partition's ports see one known load or driver. Clock ports are left to the
-# trees, whose root buffers stand next to their pins.
-set clock_ports {core_clk lane_rclk ring_clk scan_clk}
-proc unbuffered_ports {} {
-  global block clock_ports
-  set ports {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ni {SIGNAL}} continue
-    if {[$bterm getName] in $clock_ports} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
-      set master [[[lindex $iterms 0] getInst] getMaster]
-      if {[string match BUF* [$master getName]]} continue
-    }
-    lappend ports $bterm
-  }
-  return $ports
-}
-set unbuffered [unbuffered_ports]
-puts $report "unbuffered_ports [llength $unbuffered] slew_nets [llength $slew_nets]"
-
-set pending [expr {$setup_wns < 0 || $hold_wns < $eco_hold_margin || $open_clock_pins || [llength $unbuffered] || [llength $slew_nets]}]
+set pending [expr {$setup_wns < 0 || $hold_wns < $eco_hold_margin || $open_clock_pins}]
 foreach kind {slew capacitance} {
   incr pending [dict get $before $kind]
 }
@@ -100,13 +55,6 @@ if {!$pending} {
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-proc iterm_xy {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc mean {values} {
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
@@ -134,87 +82,6 @@ foreach inst [$block getInsts] {
   if {$clock_pin ne "NULL" && [$clock_pin getNet] eq "NULL"} {
     error "[$inst getName]/CLK has no net"
   }
-}
-
-# port buffers
-# buffer_ports skips the inputs under case analysis (scan_mode, scan_en) and
-# ports with no net to a cell, so the ports left over get a buffer each by
-# insert_buffer, at the pin.
-set port_buffer BUFx4_ASAP7_75t_L
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-set index 0
-foreach bterm [unbuffered_ports] {
-  set box [$bterm getBBox]
-  set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  insert_buffer -buffer_cell $port_buffer -net [get_nets [[$bterm getNet] getName]] -location [list $x $y] \
-    -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
-  incr index
-}
-# The new buffers are placed at their pins; legalizing below moves them to
-# the nearest free sites.
-set port_buffers 0
-foreach inst [$block getInsts] {
-  if {[dict exists $placed [$inst getName]]} continue
-  incr port_buffers
-  if {[$inst getPlacementStatus] in {PLACED LOCKED FIRM COVER}} continue
-  set where {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      set where [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-    }
-  }
-  if {$where eq ""} {
-    error "port buffer [$inst getName] has no port"
-  }
-  $inst setLocation {*}$where
-  $inst setPlacementStatus PLACED
-}
-set unbuffered [unbuffered_ports]
-puts $report "port buffers: $port_buffers new, [llength $unbuffered] ports left unbuffered"
-if {[llength $unbuffered]} {
-  error "ports left unbuffered: [lmap bterm [lrange $unbuffered 0 9] { $bterm getName }]"
-}
-
-# slew nets: the loads of each net are halved along the longer side of their
-# box, and the half farther from the driver goes onto a new buffer at its
-# middle
-set index 0
-foreach name $slew_nets {
-  set net [$block findNet $name]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [iterm_xy $driver] driver_x driver_y
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-    lassign [iterm_xy $iterm] x y
-    lappend loads [list $iterm $x $y]
-  }
-  set xs [lmap load $loads { lindex $load 1 }]
-  set ys [lmap load $loads { lindex $load 2 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-  set middle [expr {([tcl::mathfunc::max {*}[lmap load $loads { lindex $load $axis }]] + \
-    [tcl::mathfunc::min {*}[lmap load $loads { lindex $load $axis }]]) / 2}]
-  set near_driver [expr {($axis == 1 ? $driver_x : $driver_y) < $middle}]
-  set far {}
-  foreach load $loads {
-    if {([lindex $load $axis] >= $middle) == $near_driver} {
-      lappend far $load
-    }
-  }
-  if {[llength $far] < 2} continue
-  set far_x [ord::dbu_to_microns [expr {round([mean [lmap load $far { lindex $load 1 }]])}]]
-  set far_y [ord::dbu_to_microns [expr {round([mean [lmap load $far { lindex $load 2 }]])}]]
-  set pins [lmap load $far { get_pins [[[lindex $load 0] getInst] getName]/[[[lindex $load 0] getMTerm] getName] }]
-  insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -net [get_nets $name] -load_pins $pins -location [list $far_x $far_y] \
-    -buffer_name eco_slew_buffer_$index -net_name eco_slew_net_$index
-  puts $report "slew net $name: [llength $far] of [llength $loads] loads onto eco_slew_buffer_$index"
-  incr index
 }
 
 # repair

@@ -3,13 +3,18 @@ source [file join [file dirname [info script]] backend.tcl]
 # one thread on extracted parasitics, as in the ECO
 set_thread_count 1
 
+# The views are written from the final database. The early views, from
+# which the top is placed while the partition's ECO and final stages run,
+# are written the same way from the routed database before the ECO; the
+# stage and the folder come from LANE_VIEW_STAGE and LANE_VIEW_FOLDER.
 set corner $::env(LANE_CORNER)
-set folder $build/views
+set stage [expr {[info exists ::env(LANE_VIEW_STAGE)] ? $::env(LANE_VIEW_STAGE) : "17_final"}]
+set folder $build/[expr {[info exists ::env(LANE_VIEW_FOLDER)] ? $::env(LANE_VIEW_FOLDER) : "views"}]
 file mkdir $folder
 
-read_db $build/17_final.odb
+read_db $build/$stage.odb
 read_corner_libraries $corner
-read_spef $build/17_final.spef
+read_spef $build/$stage.spef
 
 # view constraints
 # The view serves both modes of the top, so the mode's case analysis is

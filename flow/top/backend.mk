@@ -35,6 +35,8 @@ TOP_BACK_RUN := $(TOP_BACK_ENV) openroad -no_init -no_splash -threads $(TOP_BACK
 # content keys of the stages after placement
 
 $(TOP_KEYS)/lane_views: $(TOP_PLACED_BUILD) TOP_FORCE
+	@cmp -s $(TOP_LANE_LEF) $(TOP_BACK_LANE_LEF) || { echo "the partition LEF that the top was placed with, \
+	  $(TOP_LANE_LEF), differs from the back end's, $(TOP_BACK_LANE_LEF)"; exit 1; }
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_BACK_LANE_LEF) $(TOP_BACK_LANE_SLOW) $(TOP_BACK_LANE_FAST)
 
 $(TOP_KEYS)/cts: $(TOP_KEYS)/lane_views $(TOP_PLACED_BUILD) TOP_FORCE

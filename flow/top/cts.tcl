@@ -216,9 +216,11 @@ proc branch {input pins name {master ""} {rule ""}} {
 # four-way branch
 # The same tree with four children a buffer: the pins are halved along the
 # longer side of their box, and each half again along its own longer side.
-# The register and bank branches span the die from the drive point, where a
-# two-way tree took six or seven levels of buffers; this one takes three or
-# four, each buffer driving four wires of a quarter of its box.
+# The register branch spans the die from the drive point, where a two-way
+# tree took six or seven levels of buffers; this one takes three or four,
+# each buffer driving four wires of a quarter of its box. The bank branch
+# stays two-way: four-way, its 49 pins spread over 186 ps (top-cts-3)
+# against 78 ps two-way (top-cts-2).
 proc halve {pins} {
   set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
   set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
@@ -267,7 +269,7 @@ branch $lane_net [lrange $lane_pins 0 3] core_clk_lanes_0 "" $trunk_rule
 branch $lane_net [lrange $lane_pins 4 7] core_clk_lanes_1 "" $trunk_rule
 
 # bank branch, from the multiplexer output
-branch4 $core_net $srams core_clk_banks
+branch $core_net $srams core_clk_banks
 
 # register groups
 # The flops, latches and clock gates on the multiplexer output are split by
@@ -487,13 +489,22 @@ proc settle {} {
   estimate_parasitics -placement
 }
 
-# gate groups
-# A gate group whose flops come later than the free groups is hung on the
-# branch net one or more levels up, whichever takes the difference back best.
+# late groups
+# A group whose flops come later than the median group, a gate group behind
+# its gate or a free group far from the drive point, is hung on the branch
+# net one or more levels up, whichever takes the difference back best. In
+# the first trial (top-cts-3) the free groups alone spread from 651 to 858 ps,
+# and bringing every group to the latest took 358 delay buffers.
+proc median {values} {
+  set values [lsort -real $values]
+  return [lindex $values [expr {[llength $values] / 2}]]
+}
 set free_buffers [lrange $group_buffers 0 [expr {[llength $groups] - 1}]]
-set free_mean [mean [lmap buffer $free_buffers { group_arrival $buffer }]]
-foreach buffer $gate_buffers {
-  set late [expr {[group_arrival $buffer] - $free_mean}]
+set free_median [median [lmap buffer $free_buffers { group_arrival $buffer }]]
+set rehung 0
+foreach buffer $group_buffers {
+  set late [expr {[group_arrival $buffer] - $free_median}]
+  if {$late < 15.0} continue
   set input [$buffer findITerm A]
   set now [get_property [pin_of $input] arrival_max_rise]
   set best [$input getNet]
@@ -516,9 +527,11 @@ foreach buffer $gate_buffers {
   if {$best ne [$input getNet]} {
     $input disconnect
     $input connect $best
+    incr rehung
   }
-  puts [format "cts: gate group %s %.1f ps late, hung on %s" [$buffer getName] $late [$best getName]]
+  puts [format "cts: group %s %.1f ps late, hung on %s" [$buffer getName] $late [$best getName]]
 }
+puts "cts: $rehung late groups hung higher"
 settle
 
 # groups against each other

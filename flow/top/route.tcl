@@ -80,8 +80,10 @@ estimate_parasitics -placement
 file delete $reports/5_1_repair.rpt
 summary 5_1_repair
 repair_design -slew_margin 20 -cap_margin 20
-# Setup is repaired on the routed database (eco stage): at this stage it took
-# 45 minutes for a WNS that placement has to mend first.
+# Setup is repaired here with the built tree, in a bounded number of moves
+# (placement repairs it first, on ideal clocks), and again on the routed
+# database in the ECO stage.
+repair_timing -setup -setup_margin 10 -repair_tns 30 -max_iterations 1500 -verbose
 # Every fakeram input needs 50 ps of hold at every corner, several buffers a
 # pin across the 48 banks, so the buffer limit is raised a little above the
 # default.

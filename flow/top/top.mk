@@ -9,11 +9,13 @@ OPENROAD_RUN := openroad -no_init -no_splash -threads $(TOP_THREADS) -exit
 
 TOP_VERILOG := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/lane/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 
-# partition views: the routed partition's views once they exist, else its
-# abstract from placement, else an outline of the plan's first estimate. The
-# choice is made when make reads this file, so `make signoff` builds the top
-# in a make of its own after the partition's views.
-TOP_LANE_ABSTRACT ?= $(firstword $(patsubst %/warp_lane.lef,%,$(wildcard build/lane/views/warp_lane.lef)) build/lane/abstract)
+# partition views for placement: the early views, written from the routed
+# partition before its ECO, so that the top is placed while the partition's
+# ECO and final stages run. Their LEF is the routed partition's (the back end
+# checks that the final views' LEF is the same file), and their timing is the
+# routed partition's before port buffers and repair. Without them, an
+# outline of the plan's first estimate stands in.
+TOP_LANE_ABSTRACT ?= build/lane/early_views
 TOP_LANE_ESTIMATE_WIDTH := 90
 TOP_LANE_ESTIMATE_HEIGHT := 70
 ifneq ($(wildcard $(TOP_LANE_ABSTRACT)/warp_lane.lef),)
