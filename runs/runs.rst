@@ -228,3 +228,36 @@ Bank figures rest on the fakeram's typical-only model.
      - 0
      - 3,313.3
      - 23 checks passed; rtl, slack and electrical open; record failed on its own pending row, since removed
+   * - lane-route-3
+     - warp_lane
+     - a5ff3b6 (partition RTL unchanged since 20cf45b)
+     - detailed route, from a clean build on a new machine
+     -
+     -
+     -
+     - 0
+     - 0 router violations
+     -
+     - 47 minutes of detailed route at 4 threads; the early views (core_clk 178.6 to 186.4 ps at SS) are written from this database
+   * - top-place-6
+     - warp_engine
+     - 5c8d011 (reset copies, setup repair at placement)
+     - placement, with the partition's placement abstract
+     - -587.2 (every worst path into a partition pin, read against the placement abstract's 600 ps of unbuffered clock)
+     - -2,710,317
+     -
+     -
+     -
+     -
+     - 108,778 instances; the ten reset copies' recovery paths have 673 to 814 ps of slack; superseded by the placement on early views
+   * - top-cts-3
+     - warp_engine
+     - 5c8d011
+     - clock tree, on top-place-6
+     -
+     -
+     -
+     -
+     -
+     -
+     - four-way register branch; group means 651 to 858 ps before balancing, 472 delay buffers; top flops 861 to 922 ps, SRAM pins 825 to 1,011 ps, partition pins 654 to 657 ps

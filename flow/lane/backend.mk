@@ -33,7 +33,12 @@ $(eval $(call lane_back_stage,14_detail_route,detail_route,$(LANE)/13_global_rou
 $(eval $(call lane_extraction,14_detail_route))
 $(eval $(call lane_back_stage,14_1_ports,ports,$(LANE)/14_detail_route.odb $(LANE)/14_detail_route.spef,$(LANE_SDC)))
 $(eval $(call lane_extraction,14_1_ports))
-$(eval $(call lane_back_stage,15_eco,eco,$(LANE)/14_1_ports.odb $(LANE)/14_1_ports.spef,$(LANE_SDC)))
+# The ECO starts from the port buffers' stage, or with LANE_PORT_BUFFERS=0
+# from the routed database, without port buffers or slew splits.
+LANE_PORT_BUFFERS ?= 1
+LANE_ECO_INPUT := $(if $(filter 1,$(LANE_PORT_BUFFERS)),14_1_ports,14_detail_route)
+export LANE_ECO_INPUT
+$(eval $(call lane_back_stage,15_eco,eco,$(LANE)/$(LANE_ECO_INPUT).odb $(LANE)/$(LANE_ECO_INPUT).spef,$(LANE_SDC)))
 $(eval $(call lane_back_stage,16_fill,fill,$(LANE)/15_eco.odb,))
 $(eval $(call lane_back_stage,17_final,final,$(LANE)/16_fill.odb,))
 $(eval $(call lane_extraction,17_final))

@@ -5,12 +5,15 @@ source [file join [file dirname [info script]] backend.tcl]
 # repair run on one thread and only routing on four.
 set_thread_count 1
 
-read_db $build/14_1_ports.odb
+# The ECO starts from the port-buffer stage, or with LANE_ECO_INPUT set, from
+# another routed stage of the same flow (make's LANE_PORT_BUFFERS=0).
+set eco_input [expr {[info exists ::env(LANE_ECO_INPUT)] ? $::env(LANE_ECO_INPUT) : "14_1_ports"}]
+read_db $build/$eco_input.odb
 set block [ord::get_db_block]
 
 read_corner_libraries $repair_corners
 foreach corner $repair_corners {
-  read_spef -corner $corner $build/14_1_ports.spef
+  read_spef -corner $corner $build/$eco_input.spef
 }
 set_wire_models
 read_built_constraints $::env(LANE_SDC)

@@ -43,8 +43,11 @@ $(TOP_KEYS)/cts: $(TOP_KEYS)/lane_views $(TOP_PLACED_BUILD) TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/lane_views $(TOP_PLACED_DB) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/rc.tcl \
 	  $(TOP_FLOW)/cts.tcl constraints/warp_engine.func.sdc
 
-$(TOP_KEYS)/global_route: $(TOP_KEYS)/cts TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/cts $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route.tcl constraints/warp_engine.func.sdc
+$(TOP_KEYS)/repair: $(TOP_KEYS)/cts TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/cts $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/repair.tcl constraints/warp_engine.func.sdc
+
+$(TOP_KEYS)/global_route: $(TOP_KEYS)/repair TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/repair $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route.tcl constraints/warp_engine.func.sdc
 
 $(TOP_KEYS)/route: $(TOP_KEYS)/global_route TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/global_route $(TOP_FLOW)/detail_route.tcl
@@ -69,7 +72,8 @@ $(TOP_BUILD)/$(2).odb: $(TOP_KEYS)/$(1) $(4)
 endef
 
 $(eval $(call top_back_stage,cts,4_cts,cts.tcl))
-$(eval $(call top_back_stage,global_route,5_2_global_route,route.tcl,$(TOP_BUILD)/4_cts.odb))
+$(eval $(call top_back_stage,repair,5_1_repair,repair.tcl,$(TOP_BUILD)/4_cts.odb))
+$(eval $(call top_back_stage,global_route,5_2_global_route,route.tcl,$(TOP_BUILD)/5_1_repair.odb))
 $(eval $(call top_back_stage,route,5_route,detail_route.tcl,$(TOP_BUILD)/5_2_global_route.odb))
 $(eval $(call top_back_stage,eco,5_eco,eco.tcl,$(TOP_BUILD)/5_route.odb))
 $(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_ROUTED_DB)))

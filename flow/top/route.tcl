@@ -1,5 +1,5 @@
 source $::env(TOP_FLOW)/corners.tcl
-read_db $::env(TOP_BUILD)/4_cts.odb
+read_db $::env(TOP_BUILD)/5_1_repair.odb
 source $::env(TOP_FLOW)/rc.tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -74,25 +74,6 @@ proc clock_table {stage} {
   }
   close $report
 }
-
-# repair after the tree
-estimate_parasitics -placement
-file delete $reports/5_1_repair.rpt
-summary 5_1_repair
-repair_design -slew_margin 20 -cap_margin 20
-# Setup is repaired here with the built tree, in a bounded number of moves
-# (placement repairs it first, on ideal clocks), and again on the routed
-# database in the ECO stage.
-repair_timing -setup -setup_margin 10 -repair_tns 30 -max_iterations 1500 -verbose
-# Every fakeram input needs 50 ps of hold at every corner, several buffers a
-# pin across the 48 banks, so the buffer limit is raised a little above the
-# default.
-repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose
-detailed_placement
-check_placement -verbose
-estimate_parasitics -placement
-summary 5_1_repair
-write_db $::env(TOP_BUILD)/5_1_repair.odb
 
 # global route
 # The overflow sits in a strip a few um above the partitions' north edges,
@@ -199,6 +180,16 @@ proc balance {late_root early_root gap} {
   return $changed
 }
 set report [open $reports/5_2_global_route.rpt a]
+# The tree stage keeps its buffers from the later repairs; here they are
+# free again for the delay buffers, and kept again afterwards.
+foreach inst [$block getInsts] {
+  if {![string match core_clk_* [$inst getName]]} continue
+  unset_dont_touch [get_cells [$inst getName]]
+  set output [[$inst getFirstOutput] getNet]
+  if {$output ne "NULL"} {
+    unset_dont_touch [get_nets [$output getName]]
+  }
+}
 global_route -start_incremental
 for {set round 0} {$round < 3} {incr round} {
   set lane_gap [lane_lead]
@@ -223,6 +214,11 @@ if {$changed != 0} {
   global_route -end_incremental
 }
 puts $report "clock balance: $delay_count delay buffers added on global-route wires"
+foreach inst [$block getInsts] {
+  if {![string match core_clk_* [$inst getName]]} continue
+  set_dont_touch [get_cells [$inst getName]]
+  set_dont_touch [get_nets [[[$inst getFirstOutput] getNet] getName]]
+}
 close $report
 clock_table 5_2_global_route
 summary 5_2_global_route
