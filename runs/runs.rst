@@ -261,3 +261,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - four-way register branch; group means 651 to 858 ps before balancing, 472 delay buffers; top flops 861 to 922 ps, SRAM pins 825 to 1,011 ps, partition pins 654 to 657 ps
+   * - lane-ports-1
+     - warp_lane
+     - d7f919a
+     - port buffers and slew splits on the routed partition (flow/lane/ports.tcl), stopped in detailed route
+     -
+     -
+     -
+     -
+     - 35,486 router violations after the first pass, 1,161 after the tenth, in 100 minutes
+     -
+     - 1,099 port buffers at their pins and one slew split (99 pins over the limit on the routed parasitics); the pin band along the north edge could not take them, so the stage is off (LANE_PORT_BUFFERS=0) and port buffers are to go in at placement

@@ -33,9 +33,13 @@ $(eval $(call lane_back_stage,14_detail_route,detail_route,$(LANE)/13_global_rou
 $(eval $(call lane_extraction,14_detail_route))
 $(eval $(call lane_back_stage,14_1_ports,ports,$(LANE)/14_detail_route.odb $(LANE)/14_detail_route.spef,$(LANE_SDC)))
 $(eval $(call lane_extraction,14_1_ports))
-# The ECO starts from the port buffers' stage, or with LANE_PORT_BUFFERS=0
-# from the routed database, without port buffers or slew splits.
-LANE_PORT_BUFFERS ?= 1
+# The ECO starts from the routed database. With LANE_PORT_BUFFERS=1 it starts
+# from the port buffers' stage instead, which adds a buffer at every port and
+# splits the nets over the slew limit on the routed database. That stage did
+# not route (run lane-ports-1: 35,486 router violations after the first pass
+# and still 1,161 after ten, in the pin band along the north edge), so it is
+# off, and port buffers are to go in at placement.
+LANE_PORT_BUFFERS ?= 0
 LANE_ECO_INPUT := $(if $(filter 1,$(LANE_PORT_BUFFERS)),14_1_ports,14_detail_route)
 export LANE_ECO_INPUT
 $(eval $(call lane_back_stage,15_eco,eco,$(LANE)/$(LANE_ECO_INPUT).odb $(LANE)/$(LANE_ECO_INPUT).spef,$(LANE_SDC)))
