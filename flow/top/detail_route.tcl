@@ -5,9 +5,8 @@ set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
 # detailed route, M1 to M7, on the guides of the global route
+set_routing_layers -signal M1-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M7 \
   -droute_end_iter 24 \
   -output_drc $reports/5_3_route_drc.rpt \
   -output_maze $reports/5_3_route_maze.log \
