@@ -351,7 +351,9 @@ The ring is a chain of nodes: the top's node (node 0), then ``u_lane0`` to
 ``u_lane7`` (nodes 1 to 8). The input pins are registered, and each node
 delays the ring by two ring_clk cycles, so a frame leaves ``ring_out`` 19
 cycles after it enters. A frame is a run of bytes with ``ring_in_frame``
-high.
+high. Node n acts on a byte (takes a read value at byte 1, or applies a write
+at its last byte) on the rising edge of ring_clk 2n + 1 cycles after the edge
+that samples the byte at ``ring_in_data``.
 
 .. list-table::
    :header-rows: 1
@@ -499,6 +501,11 @@ The status registers are copies that each domain refreshes by a handshake about
 every 40 ring_clk cycles, so a read returns a value at most 0.5 us old. A
 status write is ignored. The top's counters are cleared by a core reset and
 the lane counters by a lane reset.
+
+A lane reset holds the lane's refresh as well. The first refresh after it
+takes its snapshot 160 lane_rclk cycles after the lane leaves reset, so the
+lane's status registers read their values from before the reset until 0.42 us
+after ``lane_rst_n_k`` rises, and the values after it from 0.44 us on.
 
 Reset of one domain
 -------------------

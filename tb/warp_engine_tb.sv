@@ -266,6 +266,17 @@ module warp_engine_tb;
     end
   endtask
 
+  // Node n takes byte 1 of a frame 2n + 3 ring_clk edges after the edge that
+  // drives byte 0 (the input register, then two edges per node), so the read
+  // is started to capture the register on the first edge at or after the
+  // given time.
+  task automatic read_at(input int node, input int address, input int width, input real capture_ns,
+                         output longint value);
+    while ($realtime / 1ns + 10.0 * real'(2 * node + 4) < capture_ns)
+      @(posedge ring_clk);
+    read_reg(node, address, width, value);
+  endtask
+
   typedef struct {
     longint realign;
     longint header_errors;
@@ -807,12 +818,27 @@ module warp_engine_tb;
       fail("top counters not cleared by the core reset");
   endtask
 
+  // The first refresh after a lane reset takes its snapshot 160 lane cycles
+  // after the release, so the ring shows the old status until 0.42 us at the
+  // earliest and the new one from 0.44 us at the latest.
+  task automatic check_status_refresh(input int lane, input longint earlier, input real released_ns);
+    longint value;
+    read_at(1 + lane, REG_LANE_STATUS, 1, released_ns + 380.0, value);
+    if (value != earlier)
+      fail($sformatf("lane_status of lane %0d reads 0x%02h 0.38 us after its reset, before the first refresh (0x%02h)",
+                     lane, value, earlier));
+    read_at(1 + lane, REG_LANE_STATUS, 1, released_ns + 460.0, value);
+    if (value == earlier)
+      fail($sformatf("lane_status of lane %0d still reads 0x%02h 0.46 us after its reset", lane, value));
+  endtask
+
   // every lane at every bit offset
   task automatic run_offsets();
     field_set_t set0 = plain_set(0, 1, 0, 0.5);
     field_set_t set1 = plain_set(1, 2, 0, 0.5);
     longint status [8];
     int reported [8][20];
+    real released_ns;
 
     watchdog_ns = 60000.0;
     configure_lanes(404, 12.0);
@@ -834,8 +860,11 @@ module warp_engine_tb;
           phy_offset[lane] = 5'((step + 3 * lane) % 20);
         wait_ns(5.0);
         lane_rst_n = '1;
+        released_ns = $realtime / 1ns;
         host.pause(12);
-        wait_ns(700.0);
+        check_status_refresh((step - 1) % 8, status[(step - 1) % 8], released_ns);
+        if ($realtime / 1ns < released_ns + 700.0)
+          wait_ns(released_ns + 700.0 - $realtime / 1ns);
         end_disturbance();
       end
       wait_ns(1000.0);
