@@ -523,6 +523,14 @@ Reset of one domain
        cleared from both sides. Every configuration register returns to its
        default, and each working copy is loaded with the default before its
        domain accepts data again. Status counters of the top clear.
+       Each lane's working copy of ``lane_config`` returns to the default by
+       the third rising edge of lane_rclk after ``core_rst_n`` falls, without
+       the ring, and the lane runs on the default until the ring loads the
+       copy again. The ring nodes see the core reset through a synchronizer of
+       their own, so the master copies leave it on the second rising edge of
+       ring_clk after ``core_rst_n`` rises. A write that takes effect on that
+       edge or earlier is lost, and one that takes effect on the next edge is
+       kept.
    * - ``lane_rst_n_k``
      - Clears lane k's capture, aligner, decoders and counters, and through
        the elastic-buffer handshake lane k's pointers, synchronizers, deskew

@@ -91,6 +91,52 @@ module ring_driver (
     busy = 1'b0;
   endtask
 
+  // frame f goes out from the starts[f]-th ring_clk edge after the call, for
+  // frames that must reach a node on one given edge
+  task automatic transfer_at(input ring_frame_t frames [$], input int starts [$], output ring_frame_t replies [$]);
+    int next_edge;
+    int wait_cycles;
+    while (busy)
+      @(posedge ring_clk);
+    busy = 1'b1;
+    returned.delete();
+    next_edge = 0;
+    foreach (frames[f]) begin
+      foreach (frames[f][i]) begin
+        while (next_edge <= starts[f] + i) begin
+          @(posedge ring_clk);
+          #(1ns);
+          in_data = '0;
+          in_frame = 1'b0;
+          next_edge++;
+        end
+        in_data = frames[f][i];
+        in_frame = 1'b1;
+      end
+    end
+    @(posedge ring_clk);
+    #(1ns);
+    in_data = '0;
+    in_frame = 1'b0;
+    wait_cycles = 0;
+    while (returned.size() < frames.size() && wait_cycles < 64) begin
+      @(posedge ring_clk);
+      wait_cycles++;
+    end
+    replies = returned;
+    returned.delete();
+    busy = 1'b0;
+  endtask
+
+  function automatic ring_frame_t write_frame(input int node, input int address, input longint value, input int width);
+    ring_frame_t frame;
+    frame.push_back({1'b0, 1'b0, 6'(node)});
+    frame.push_back(8'(address));
+    for (int b = 0; b < width; b++)
+      frame.push_back(8'(value >> (8 * b)));
+    return frame;
+  endfunction
+
   function automatic ring_frame_t read_frame(input int node, input int address, input int width);
     ring_frame_t frame;
     frame.push_back({1'b0, 1'b1, 6'(node)});
@@ -111,12 +157,8 @@ module ring_driver (
 
   task automatic write(input int node, input int address, input longint value, input int width,
                        output logic done);
-    ring_frame_t frame;
+    ring_frame_t frame = write_frame(node, address, value, width);
     ring_frame_t reply;
-    frame.push_back({1'b0, 1'b0, 6'(node)});
-    frame.push_back(8'(address));
-    for (int b = 0; b < width; b++)
-      frame.push_back(8'(value >> (8 * b)));
     transfer(frame, reply);
     done = reply.size() == frame.size() && reply[0][7] && reply[0][5:0] == 6'(node) && reply[1] == 8'(address);
   endtask

@@ -1257,7 +1257,7 @@ module warp_engine_tb;
     longint overflow_after [8];
     logic done;
 
-    watchdog_ns = 40000.0;
+    watchdog_ns = 50000.0;
     configure_lanes(1111, 20.0);
 
     // every lane but 1 and 2 held in reset while its register is written, for a PHY that inverts
@@ -1395,6 +1395,103 @@ module warp_engine_tb;
     expect_link_up();
     read_top(status);
     check_lost_rows(status, 0);
+
+    // A core reset returns every working copy to its default without the ring.
+    // With the ring held in reset the copy cannot be loaded again, so a burst
+    // of six errored words on every lane must meet the default unlock_errors
+    // of 4, and not the 1 written before the reset.
+    for (int lane = 0; lane < 8; lane++)
+      write_reg(1 + lane, REG_LANE_CONFIG, 16'h0140, 2);
+    read_lanes(REG_LANE_CONFIG, 2, lane_config);
+    for (int lane = 0; lane < 8; lane++)
+      if (lane_config[lane] != 16'h0140)
+        fail($sformatf("lane_config of lane %0d reads 0x%04h after its write", lane, lane_config[lane]));
+    wait_ns(500.0);
+    read_lanes(REG_CODE_ERRORS, 2, code_before);
+    stop_feeding();
+    host.flush_queues();
+    ring_rst_n = 1'b0;
+    wait_ns(20.0);
+    assert_core_reset();
+    wait_ns(30.0);
+    core_rst_n = 1'b1;
+    wait_ns(100.0);
+    for (int lane = 0; lane < 8; lane++)
+      host.error_burst(lane, 6);
+    wait_ns(400.0);
+    ring_rst_n = 1'b1;
+    wait_ns(600.0);
+    read_lanes(REG_CODE_ERRORS, 2, code_after);
+    for (int lane = 0; lane < 8; lane++)
+      if (code_after[lane] - code_before[lane] < 8)
+        fail($sformatf("lane %0d counted %0d code errors over six errored words after a core reset, expected 8 at the default unlock_errors",
+                       lane, code_after[lane] - code_before[lane]));
+
+    check_core_release();
+  endtask
+
+  // The master copies leave a core reset on the second ring_clk edge after
+  // core_rst_n rises. On each node in turn, a write that takes effect on that
+  // edge must be lost, and a write to another node that takes effect on the
+  // next edge must be kept. A write takes effect at node n 2n + 5 edges after
+  // the edge that drives byte 0 of its four bytes.
+  task automatic check_core_release();
+    for (int node = 0; node < 9; node++) begin
+      int other = (node + 3) % 9;
+      int lost_start;
+      int release_edge;
+      ring_frame_t frames [$];
+      int starts [$];
+      ring_frame_t replies [$];
+      longint value [2];
+      longint written [2];
+      longint defaults [2];
+      int nodes [2] = '{node, other};
+
+      for (int i = 0; i < 2; i++) begin
+        written[i] = (nodes[i] == TOP_NODE) ? 16'h000B : 16'h0450;
+        defaults[i] = (nodes[i] == TOP_NODE) ? 16'h000A : 16'h0440;
+      end
+      if (other > node) begin
+        frames = '{ring.write_frame(other, REG_CORE_CONFIG, written[1], 2),
+                   ring.write_frame(node, REG_CORE_CONFIG, written[0], 2)};
+        starts = '{0, 2 * (other - node) - 1};
+        lost_start = starts[1];
+      end else begin
+        frames = '{ring.write_frame(node, REG_CORE_CONFIG, written[0], 2),
+                   ring.write_frame(other, REG_CORE_CONFIG, written[1], 2)};
+        starts = '{0, 2 * (node - other) + 1};
+        lost_start = 0;
+      end
+      release_edge = lost_start + 2 * node + 3;
+
+      assert_core_reset();
+      wait_ns(20.0);
+      fork
+        ring.transfer_at(frames, starts, replies);
+        begin
+          repeat (release_edge + 1) @(posedge ring_clk);
+          #(5ns);
+          core_rst_n = 1'b1;
+        end
+      join
+      if (replies.size() != 2)
+        fail($sformatf("%0d of 2 write frames came back around the core reset release", replies.size()));
+
+      frames = '{ring.read_frame(node, REG_CORE_CONFIG, 2), ring.read_frame(other, REG_CORE_CONFIG, 2)};
+      ring.transfer_many(frames, replies);
+      for (int i = 0; i < 2; i++) begin
+        value[i] = -1;
+        if (i >= replies.size() || !ring.reply_value(frames[i], replies[i], value[i]))
+          fail($sformatf("ring read of node %0d after the core reset not executed", nodes[i]));
+      end
+      if (value[0] != defaults[0])
+        fail($sformatf("node %0d: a write on the second ring_clk edge after the core reset left 0x%04h", node,
+                       value[0]));
+      if (value[1] != written[1])
+        fail($sformatf("node %0d: a write on the third ring_clk edge after the core reset was lost (0x%04h)", other,
+                       value[1]));
+    end
   endtask
 
   // the reference model's case
