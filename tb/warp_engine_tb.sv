@@ -1367,9 +1367,7 @@ module warp_engine_tb;
         fail($sformatf("lane %0d counted %0d code and %0d disparity errors while its copy was not loaded", lane,
                        code_after[lane] - code_before[lane], disparity_after[lane] - disparity_before[lane]));
 
-    // Inverted, an idle word decodes as K28.5 and D16.5, which is data. Only
-    // idle words were sent while the core domain waited for its copy, so a
-    // lane that kept inverting would have filled its buffers and overflowed.
+    // only idle words were sent over the core reset
     read_lanes(REG_OVERFLOWS, 1, overflow_after);
     for (int lane = 0; lane < 8; lane++)
       if (overflow_after[lane] != overflow_before[lane])
