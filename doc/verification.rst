@@ -26,7 +26,7 @@ Bench structure
    * - ``tb/pose_driver.sv``
      - two-beat coefficient sets on the pose port
    * - ``tb/ring_driver.sv``
-     - read and write frames on the register ring
+     - read and write frames on the register ring, also sent on given ring_clk edges
    * - ``tb/output_monitor.sv``
      - output protocol checks, scoreboard, throughput window
    * - ``tb/link_code_pkg.sv``
@@ -122,7 +122,7 @@ Runs
      - A ring reset, a lane reset and a core reset, each alone in mid-traffic with random ``sample_ready``. A ring frame is sent in the first ring cycle after the ring reset and must come back whole or not at all, and a written ``lane_config`` must survive. The lane reset must be followed by a realignment. A pose beat waits through the core reset, which must not show ``pose_ready`` or ``sample_valid``, and the beat must be taken afterwards. The configuration must then read its default.
      - DR-07, DR-10
    * - ``offsets``
-     - A green field for eye 0 and a blue field for eye 1 (planes 1 and 5). All lanes reset 19 times, each lane stepping through all 20 PHY bit offsets. Every lane must lock, the reported comma offset must be the same function of the PHY offset on every lane and distinct for the 20 offsets, and the data must stay correct.
+     - A green field for eye 0 and a blue field for eye 1 (planes 1 and 5). All lanes reset 19 times, each lane stepping through all 20 PHY bit offsets. Every lane must lock, the reported comma offset must be the same function of the PHY offset on every lane and distinct for the 20 offsets, and the data must stay correct. After each reset one lane in turn must read its ``lane_status`` from before the reset 0.38 us after the release and a new value 0.46 us after it (the first refresh after a lane reset, Interface, Register ring).
      - DR-01
    * - ``one_eye``
      - Traffic for eye 0 only at the full link rate. The output must stay in order and correct, with 0 where rows were lost. Prints ``FIGURE one_eye_samples_per_cycle``.
@@ -143,7 +143,7 @@ Runs
      - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field. Before the first pose set, a beat 1 follows a beat 0 of another tag and must be counted in ``pose_drops``. At the end every lane in turn sends an idle word whose K28.5 has the wrong disparity. Such a word carries the error bit, so it is not an idle and is written, and each of the eight must count a realignment. Last, lane 3 sends six words with an invalid symbol in both halves. At the default ``lane_config`` the fourth of them unlocks the lane, so the four must be counted in ``code_errors`` (at least 8 symbols), the loss of lock must count a link fault, and the link must come back aligned after a pause of idle words.
      - DR-09
    * - ``config``
-     - ``lane_config`` with inversion written on six lanes while they are held in reset, for PHYs that invert, and read back on all eight after a write to each lane's read-only ``lane_status``. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset, with the ring held in reset from before it to 0.5 us after it, must return every register and its behaviour to the default on all eight lanes. Since no lane can load its copy in that time, each must drop its inverting copy at the reset, and at most 24 code and disparity errors may be counted on a lane. No lane may count an overflow over the core reset. Only idle words are sent until the core domain has loaded its copy, and an inverted idle word decodes as K28.5 and D16.5, which is data, so a lane that kept inverting would fill its buffers. ``realign_count`` may then reach at most 4. A row packet sent after the core reset and before any pose set must be dropped and counted. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear.
+     - ``lane_config`` with inversion written on six lanes while they are held in reset, for PHYs that invert, and read back on all eight after a write to each lane's read-only ``lane_status``. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset, with the ring held in reset from before it to 0.5 us after it, must return every register and its behaviour to the default on all eight lanes. Since no lane can load its copy in that time, each must drop its inverting copy at the reset. At most 24 code and disparity errors may be counted on a lane, and no lane may count an overflow over the core reset, while only idle words are sent. These two checks alone do not show a lane that keeps its inverting copy, because an inverted 8b/10b stream decodes without code errors and deskew control pops the words of a lone lane while it hunts for a header. ``realign_count`` may then reach at most 4. A row packet sent after the core reset and before any pose set must be dropped and counted. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear. At the end every lane is written with an ``unlock_errors`` of 1, and a second core reset follows with the ring held in reset. Six errored words on every lane must then add at least 8 to each lane's ``code_errors``, as at the default of 4, where one errored word would unlock a lane that kept its copy. Last, nine core resets, one for each node: a write that takes effect on the second ring_clk edge after ``core_rst_n`` rises must be lost, and a write to another node that takes effect on the third edge must be kept.
      - DR-10
    * - ``model``
      - The case of ``tests/cases/model_case.memh``: both eyes, field 0, parity 0, the model's sets and vectors. Every listed point must equal the model's value, and the bench's own value.
@@ -153,41 +153,93 @@ Mutants
 -------
 
 ``signoff run --only mutants`` draws 30 mutants over all modules and 20 in
-control logic. The bench caught 17 of 30 and 13 of 20 before the checks above
-were added, and 23 of 30 and 15 of 20 after them (two further mutants of the
-first draw are proved equivalent). The control bar of 14 is met. The bar of 26
-over all modules is not. The survivors of the last run are listed below with
-the reason that no functional test catches them, or with what is still open.
+control logic. On the current draw the bench caught 23 of 30 (three more are
+proved equivalent) and 15 of 20 before the status refresh check of the
+``offsets`` run and the two checks at the end of the ``config`` run were
+added. With them it catches 26 of 30 and 15 of 20 (mutants run on commit
+2708ffe, same draw), which meets both bars (26 of 30 and 14 of 20).
 
 .. list-table::
    :header-rows: 1
 
-   * - mutant
-     - reason
-   * - ``clock_gate`` SE stuck at 0 in a deskew-buffer entry gate of lane 5
-     - ``scan_en`` is 0 in the functional mode, so the pin already has that value.
-   * - ``clock_mux`` ``scan_clk`` inverted in lane 0
-     - The multiplexer selects ``scan_clk`` only while ``scan_mode`` is 1, and the RTL has no chain (``scan_out`` is tied to 0), so no port shows it.
-   * - ``status_transfer`` reset value of ``wait_count`` with bit 5 set, lane 1
-     - The first snapshot after a lane reset is taken 32 lane cycles sooner. The Interface bounds only the age of a status value (0.5 us), and the request from before the reset has long finished by then.
-   * - ``reset_sync`` ``meta`` never reset, lane 3 ring-domain copy of the core reset
-     - The synchronized core reset is released one ring cycle sooner. The master copy is still reset at least once, and no release latency is specified.
-   * - ``bicubic_filter`` ``rst_n`` inverted at ``horizontal_half[0]``, lane 4
-     - The register loads in every cycle, so its reset value is overwritten in the first cycle after the reset and never reaches a valid sample.
-   * - ``coef_store`` ``load_q & rst_n`` stuck at 1, lane 7
-     - A load in reset takes the steps of eye 0's current set from ``fld_step``. Every field starts with ``fld_load``, which rewrites the steps before the field's first group.
-   * - ``lane_ring_regs`` ``lane_core_rst_n`` stuck at 1, lane 0
-     - Lane 0 keeps its old working copy after a core reset only until the first load of the default, which the ring makes while the core reset is still asserted. The core domain waits for its own ``core_config`` load through the same ring, so no lane word is taken meanwhile. With the ring held in reset as well (``config`` run) no load is made and the core domain does not start at all.
-   * - ``cfg_transfer`` ``pending`` stuck at 1, lane 1
-     - The handshake repeats while idle and reloads an unchanged master copy. The source changes its held value only after the previous load was acknowledged, so the working copy never differs.
-   * - ``window_scheduler`` ``field_done`` stuck at 0
-     - Acts only at the end of a field, which no run reaches (see Not checked).
-   * - ``window_scheduler`` ``rel_delay[e] == 0`` inverted at ``cur_rel``
-     - Open. The released mark moves a few cycles early, which shows only when a freed slot is written before the last read of its old row.
-   * - ``strip_writer`` ``row_start`` inverted at ``cur_plane``
-     - Open. The current plane and row follow the parser's header fields in every other cycle, which has not been found to reach a commit.
-   * - ``strip_writer`` ``next_known`` reset value stuck at 1
-     - Open. A row packet sent after a core reset and before any pose set is dropped with the mutant as well.
+   * - draw
+     - mutant
+     - outcome
+   * - all
+     - ``clock_gate`` SE stuck at 0 in a deskew-buffer entry gate of lane 5
+     - Not caught. In the functional mode ``scan_en`` is 0, the stuck value.
+       In the shift mode the entry's flops would not shift, which shows only
+       as a broken chain. The RTL has no chain (``scan_out`` is tied to 0
+       until the chain is stitched after synthesis), so no RTL run can show
+       it. The scan shift simulation of the stitched netlist is the check for
+       it, and it was not run for this draw.
+   * - all
+     - ``status_transfer`` reset value of ``wait_count`` with bit 5 set, lane 1
+     - Caught by ``offsets``. The first refresh after a lane reset came 32
+       lane cycles early. The Interface now states when it comes, and
+       ``lane_status`` read 0.38 us after the reset must still hold its value
+       from before the reset.
+   * - all
+     - ``bicubic_filter`` ``rst_n`` inverted at the reset write of
+       ``horizontal_half[0]``, lane 4
+     - Not caught, equivalent at the ports. The mutant turns off only the
+       reset write, so the register keeps its value through a core reset. The
+       first edge after the reset loads it from a product that the reset has
+       cleared, and the old value reaches the sample register once, two
+       cycles after the reset, with ``smp_valid`` low. The output collector
+       takes ``smp_data`` only with ``smp_valid``, and the first group after a
+       core reset needs a pose set and committed rows.
+   * - all
+     - ``coef_store`` ``load_q & rst_n`` stuck at 1, lane 7
+     - Not caught, equivalent at the ports. Eye 0's step register then loads
+       in every cycle in which the announced ``fld_eye`` is 0, in reset too.
+       Outside reset the scheduler announces eye 0 only while eye 0 has no
+       field in progress and is starting one, and ``fld_step`` then carries
+       eye 0's current set, the value that the register holds or that the
+       next ``fld_load`` writes. Every field starts with ``fld_load`` before
+       its first group.
+   * - all
+     - ``reset_sync`` ``meta`` never reset, lane 3 ring-domain copy of the
+       core reset
+     - Caught by ``config``. Lane 3's master copy left the core reset one
+       ring_clk cycle early. The Interface now fixes the edge, and a write on
+       the second ring_clk edge after ``core_rst_n`` rises must be lost on
+       every node.
+   * - all
+     - ``lane_ring_regs`` ``lane_core_rst_n`` stuck at 1, lane 0
+     - Caught by ``config``. Lane 0 kept its working copy through a core
+       reset. With the ring held in reset the copy could not be loaded again,
+       and the errored words unlocked the lane after one word (2 code errors)
+       instead of four (8).
+   * - all
+     - ``clock_mux`` ``scan_clk`` inverted in lane 0's core clock multiplexer
+     - Not caught. The multiplexer selects ``scan_clk`` only while
+       ``scan_mode`` is 1, so the functional mode is unchanged. In the shift
+       mode lane 0's core-domain flops would shift on the falling edge, which
+       shows only through a chain. As for the clock gate above, the scan shift
+       simulation of the stitched netlist is the check, and it was not run for
+       this draw.
+   * - control
+     - ``cfg_transfer`` ``pending`` stuck at 1, lane 1
+     - Not caught. The handshake repeats while idle and reloads an unchanged
+       master copy. The source changes its held value only after the previous
+       load was acknowledged, so the working copy never differs.
+   * - control
+     - ``window_scheduler`` ``field_done`` stuck at 0
+     - Not caught. It acts only at the end of a field, which no run reaches
+       (see Not checked).
+   * - control
+     - ``window_scheduler`` ``rel_delay[e] == 0`` inverted at ``cur_rel``
+     - Open. The released mark moves a few cycles early, which shows only
+       when a freed slot is written before the last read of its old row.
+   * - control
+     - ``strip_writer`` ``row_start`` inverted at ``cur_plane``
+     - Open. The current plane and row follow the parser's header fields in
+       every other cycle, which has not been found to reach a commit.
+   * - control
+     - ``strip_writer`` ``next_known`` reset value stuck at 1
+     - Open. A row packet sent after a core reset and before any pose set is
+       dropped with the mutant as well.
 
 PHY model
 ---------
@@ -241,7 +293,7 @@ Not checked
 - ``lost_rows`` is checked only as a lower bound, since the rows lost in a long stall or after a bit error depend on timing.
 - The group flags ``window`` and ``vsplit`` are checked only for groups that the bench has seen.
 - The realignment sweep covers the header period at 12 points, not at every word.
-- The status registers are read at least 0.5 us after the event they report.
+- Apart from the first refresh after a lane reset in the ``offsets`` run, the status registers are read at least 0.5 us after the event they report.
 - ``code_errors`` and ``disparity_errors`` are checked only for being 0 in clean runs, and for staying within 24 on each lane over the core reset of the ``config`` run.
 - The steep field of eye 1 in the ``latency`` run is checked for its first two groups only. Its later groups of row 0 read rows past the 16 that are sent, and in this run they did not leave while eye 0 waited for its own unsent rows. Whether such a group should count those rows as lost and go on was not analysed further.
 - With a warp whose rows span several rows across the width, the 40,000-cycle window opens before the output has reached its steady lag behind the input, which costs about one source row of each eye for every row of span. The workload therefore uses a span of about 1.5 rows.
