@@ -1446,6 +1446,7 @@ module warp_engine_tb;
       longint defaults [2];
       int nodes [2] = '{node, other};
 
+      // core_config and lane_config share one address
       for (int i = 0; i < 2; i++) begin
         written[i] = (nodes[i] == TOP_NODE) ? 16'h000B : 16'h0450;
         defaults[i] = (nodes[i] == TOP_NODE) ? 16'h000A : 16'h0440;
