@@ -272,3 +272,47 @@ Bank figures rest on the fakeram's typical-only model.
      - 35,486 router violations after the first pass, 1,161 after the tenth, in 100 minutes
      -
      - 1,099 port buffers at their pins and one slew split (99 pins over the limit on the routed parasitics); the pin band along the north edge could not take them, so the stage is off (LANE_PORT_BUFFERS=0) and port buffers are to go in at placement
+   * - top-place-7
+     - warp_engine
+     - d7f919a
+     - placement, on the early partition views
+     - -231.5 (strip writer to a bank's write enable)
+     - -139,022
+     - +23.8
+     -
+     -
+     -
+     - 108,974 instances; setup repair at placement took the worst path from -813.6 to -231.5 ps
+   * - top-cts-4
+     - warp_engine
+     - d7f919a
+     - clock tree, on top-place-7
+     -
+     -
+     -
+     -
+     -
+     -
+     - late groups hung higher made the register tree later (group means up to 898.9 ps, 639 delay buffers); top flops 955.1 to 1,013.4 ps, SRAM pins 977.0 to 1,054.8 ps, partition pins 793.5 to 797.9 ps, every flop and macro within 99.7 ps
+   * - top-repair-3
+     - warp_engine
+     - d7f919a
+     - repair after the tree (setup, bounded to 1,500 moves, then hold)
+     - -261.0 (SS)
+     - -144,328
+     - +17.8 (SS), +8.1 (FF)
+     -
+     -
+     - 13,259 cell area
+     - 118,697 instances, 3,131 setup endpoints
+   * - top-route-3
+     - warp_engine
+     - f033c08 (the repair database of top-repair-3)
+     - global route and clock balance on its wires
+     - -780.1 (SS, global-route parasitics)
+     - -820,899
+     - +15.4 (SS), -76.8 (FF)
+     - 0
+     -
+     - 13,258 cell area
+     - 118,684 instances, 3.18 m of wire, 0 antenna violations; the partition pins came 250.8 ps late on global-route wires and were brought back to 2.6 ps of their aim by removing 14 delay buffers
