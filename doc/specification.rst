@@ -523,6 +523,16 @@ clock. All other flip-flops have synchronous resets. In the shift mode the
 synchronized resets are held inactive, so that every flip-flop shifts. The
 effect of each reset alone is tabled in the Interface document.
 
+At the top, the synchronized core reset reaches each core_clk unit (deskew
+control, parser, strip writer, motion-vector table, pose buffer, scheduler,
+band stage, banks, output buffer and the core side of the register node)
+through a reset copy of its own: one flip-flop that asserts with the
+synchronizer and releases one core_clk edge after it. Every unit thus leaves
+reset in the same cycle, three core_clk edges after ``core_rst_n`` rises, and
+each unit's reset net is timed within one cycle from a register that
+placement puts among the unit's flops. A single synchronizer output fanned
+out over the die missed setup by 809.6 ps at placement (run top-place-5).
+
 Pipeline and latency
 --------------------
 

@@ -316,3 +316,25 @@ Bank figures rest on the fakeram's typical-only model.
      -
      - 13,258 cell area
      - 118,684 instances, 3.18 m of wire, 0 antenna violations; the partition pins came 250.8 ps late on global-route wires and were brought back to 2.6 ps of their aim by removing 14 delay buffers
+   * - lane-final-3
+     - warp_lane
+     - f033c08 (partition RTL of 20cf45b)
+     - ECO, fill, final, extraction and views, from lane-route-3
+     - -10.4 (func SS, 16 window endpoints)
+     - -59.9
+     - +4.2 (FF)
+     - 0
+     - 0 router violations
+     - 3,313.3
+     - the same figures as lane-final-2, on a new machine; 80 hold buffers and 152 resized cells in the ECO
+   * - signoff-lane-4
+     - warp_lane
+     - layout of lane-final-3, bench of 4b018b1
+     - whole sign-off run with --record
+     - -10.4
+     - -59.9
+     - +4.2
+     - 0
+     - 0
+     - 3,313.3
+     - SIGNOFF OPEN: 23 checks passed; rtl, slack and electrical open on their pending rows (runs/excerpts/signoff_lane_4.txt)

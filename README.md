@@ -12,13 +12,16 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 
 ![warp_engine placed](runs/warp_engine_place.png)
 
-**The design is not signed off.** The RTL passes its bench at both levels.
-The partition is built to a routed database, GDS and per-corner views, and
-its whole sign-off run passes DRC, LVS, routing, equivalence, IR drop, bench,
-coverage and gate simulation, with setup, slew, port buffers and one register
-check still failing. The top is placed on the current RTL and its clock tree
-is in trial; the top's routing, GDS and sign-off run are open. Each figure
-below names its run in runs/runs.rst and the commit that made it.
+**The design is not signed off.** The RTL passes its bench at both levels,
+and both levels' mutants meet their bars. The partition is built from a
+clean checkout to a routed database, GDS and per-corner views, and its whole
+sign-off run passes DRC, LVS, routing, equivalence, IR drop, bench, coverage,
+gate simulation and mutants, with setup, slew, port buffers and one register
+check failing. The top is placed, clocked and globally routed on the current
+RTL with the reset copies; its detailed route is the run in progress at the
+figures' commit, and its GDS, sign-off run and the project's own checks on
+routed data are open. Each figure below names its run in runs/runs.rst and
+the commit that made it.
 
 ## Targets and results
 
@@ -28,23 +31,25 @@ below names its run in runs/runs.rst and the commit that made it.
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 12 of 12 at the top, and the partition's bench, coverage and gate simulation | `signoff run`, 7a3bd9e |
-| top setup at placement, window cycle 1 | 1 ns | +354.2 ps slack | `top-place-4` |
+| bench runs | all pass | 25 of 25 items at the top | `signoff --only bench`, 4b018b1 |
+| mutants, warp_engine | 26 of 30, 14 of 20 | 26 of 30 (3 more equivalent), 15 of 20 | `signoff --only mutants`, bench of 2708ffe on RTL a5ff3b6 |
 | mutants, warp_lane | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff-lane-2` (7a3bd9e) |
-| mutants, warp_engine | 26 of 30, 14 of 20 | 22 of 30 (open), 15 of 20 | `signoff --only mutants`, 20cf45b |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 26,045 synthesized at H_TAPS 2, 24,704 placed | `lane-place-3` |
-| partition setup at placement | within 5% of 1 ns | WNS 0.0 ps at SS | `lane-place-3` |
 | partition utilization | 54% | 53.9% (floorplan), 52.4% placed | `lane-place-3` |
 | partition SLVT share | 25% or less | 25.0% placed (6,164 of 24,704) | `lane-place-3` |
-| top's own cells | 32,000 (48,000 at synthesis) | 50,652 (buffers and ties aside) | top synthesis, open |
-| top setup at placement | within 5% of 1 ns | WNS -809.6 ps (core reset fan-out to the output buffer), open | `top-place-5` (34e4c31) |
+| partition setup, routed, extracted | met at SS and FF | func SS -10.4 ps (16 window endpoints), TT and FF met, shift met | `lane-final-3` (f033c08), open |
+| partition hold | met | +4.2 ps at FF, +19.2 ps at SS | `lane-final-3` (f033c08) |
+| partition slew | 0.32 ns | 11 to 17 pins over on one tap-select net, worst 0.341 ns | `signoff-lane-4`, open |
+| top's own cells | 32,000 (48,000 at synthesis) | 63,912 synthesized with buffers and ties (50,652 without, top-place-5) | top synthesis, open |
+| top setup at placement | within 5% of 1 ns | WNS -231.5 ps (strip writer to a bank write enable), TNS -139.0 ns | `top-place-7` (d7f919a), open |
+| top setup and hold at global route | met | SS setup -780.1 ps, hold +15.4 ps; FF hold -76.8 ps on 565 endpoints; 0 overflow | `top-route-3` (f033c08), open |
+| window bus, cycle 1 | 1 ns | +346.7 ps slack at placement | `top-place-7` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-4` |
-| core_clk insertion and skew | 595 ps, 100 ps | top flops 880.6 to 1,002.6 ps, partition pins 904.5 to 959.7 ps after global route; partition's own tree 179 to 217 ps | `top-route-2` (34e4c31), open |
+| core_clk insertion and skew | 595 ps, 100 ps | top flops 949.5 to 1,025.1 ps, SRAM pins 959.1 to 1,022.8 ps, partition pins 763.8 to 820.0 ps plus the partition's own 178.6 to 217.4 ps, after global route at SS | `top-route-3` (f033c08), open |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 179.5 ps mean arrival at SS in the partition | `signoff-lane-1` (8f6e7eb) |
-| partition setup, routed, extracted | met at SS and FF | func SS -10.4 ps (16 window endpoints), TT and FF met, shift met | `lane-final-2` (8f6e7eb), open |
-| Gray buses | 800 ps each bit, spread 200 ps | placed estimate: partition 218 ps and 59 ps, top wires under 10 ps | placement reports |
-| static IR drop | 1.5% top, 0.5% partition | partition 0.30% (2.11 mV); top not run | `signoff-lane-1` (8f6e7eb) |
-| DRC, LVS, antennas | clean | partition: DRC 0 on the deck, LVS pass, 0 router violations (the kit has no antenna rules); top not routed | `signoff-lane-1` (8f6e7eb) |
+| Gray buses | 800 ps each bit, spread 200 ps | placed estimate: partition to top 177.6 to 229.8 ps, 48 to 50 ps spread a bus | `top-place-7` |
+| static IR drop | 1.5% top, 0.5% partition | partition 0.30%; top not run | `signoff-lane-1` (8f6e7eb) |
+| DRC, LVS, antennas | clean | partition: DRC 0 on the deck, LVS pass, 0 router violations (the kit has no antenna rules); top not routed yet | `signoff-lane-4` |
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
 on ideal clocks, and are estimates. Bank figures rest on the fakeram's
@@ -52,37 +57,38 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- The top misses setup at placement by 809.6 ps. The worst paths are the
-  synchronous core reset fanned out from one synchronizer across the die,
-  and a pipelined reset tree is the planned fix. A first version of it
-  broke the strip writer's unit bench and was withdrawn.
-- The top's clock tree in trial (`top-cts-2`) puts the top flops at 867 to
-  945 ps of core_clk insertion against 595 ps. Global route now converges
-  with no overflow (`top-route-2`, runs/top_route.rst), but timing after it
-  is -1,367 ps at SS and -178 ps hold at FF, so detailed route was not
-  started. The top has no GDS, no extracted timing, no IR drop and no
-  sign-off run, and `make signoff` stops at the top.
-- The partition misses setup by 10.4 ps at SS, has 11 to 17 slew
-  violations, has no port buffers, and fails one register check of its
-  sign-off run (runs/lane_signoff.rst). Each stands in signoff/pending. Its
-  last whole run (`signoff-lane-3`, 20cf45b) passed 23 checks.
-  `runs/signoff.csv` holds that run's figures and is written by
-  `signoff run --record`.
-- The top's own logic is 50,652 cells against the 48,000 that the size check
-  allows.
-- The top's mutants are below the bar over all modules (22 of 30 against
-  26 on 20cf45b). The draw changed with the RTL. Two of the eight survivors
-  act only in the shift mode, and six are reset details that no test
-  answers yet. The written answers in doc/verification.rst are for the
-  earlier draw.
-- The project's own flat timing, clock table, Gray report, SLVT share,
-  floorplan, scan shift and four-state checks have not run on routed data,
-  since they need the routed top. The four-state simulation runs on the RTL
-  and passes (runs/excerpts/four_state_sim.txt).
+- The top is not yet routed in detail. Its first detailed route (on
+  `top-route-3`) is the run in progress at the commit of these figures. The
+  top has no GDS, no extracted timing, no IR drop and no sign-off run, and
+  the project's own flat timing, clock table, Gray report, SLVT share,
+  floorplan and scan shift checks have not run on routed data.
+- Top setup misses at placement by 231.5 ps on RTL paths: the strip
+  writer's queue head to a bank's write enable, its `raise_length`, and
+  deskew control's `popped`. These need pipelining in the RTL. The reset
+  fan-out that missed by 809.6 ps is fixed by the reset copies
+  (runs/top_flow_3.rst).
+- The top's core_clk tree lands about 400 ps over the specification's
+  595 ps: the register groups' own trees spread from 651 to 858 ps and are
+  balanced to the latest. Hanging late groups higher made it later
+  (`top-cts-4`). Every flop and macro is within 100 ps.
+- The partition misses setup by 10.4 ps at SS on 16 window endpoints, has 11
+  to 17 slew violations on one tap-select net, has no port buffers, and
+  fails one register check (65 tap_sample registers, whose flattened names,
+  tap_sample[1][31] for a 2 x 8-bit row, suggest that the check pairs them
+  with other RTL bits; not traced). Port buffers put in on the routed
+  partition did not route (`lane-ports-1`), so they are to go in at
+  placement, which needs the partition rebuilt. Each stands in
+  signoff/pending.
+- The top's own logic is over the size that the sign-off allows.
+- Coverage at the top has not been measured.
+- The Interface document says that `realign_count` counts alignments lost
+  or restarted; the RTL counts lost alignments and link faults only. This
+  was found by reading the code, and neither was changed.
+- The bench's twelve runs took 39.1 s together on a loaded machine against
+  the 40 s that the requirements allow.
 - The top's early sign-off runs on its synthesized netlist with the
   partitions as functional-view black boxes, so its shift-mode checks stand
   in `signoff/pending`.
-- Coverage at the top has not been measured.
 
 ## Documents
 
