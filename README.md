@@ -73,9 +73,11 @@ typical-only timing model and are estimates too.
   (`top-cts-4`). Every flop and macro is within 100 ps.
 - The partition misses setup by 10.4 ps at SS on 16 window endpoints, has 11
   to 17 slew violations on one tap-select net, has no port buffers, and
-  fails one register check (65 tap_sample registers, whose flattened names,
-  tap_sample[1][31] for a 2 x 8-bit row, suggest that the check pairs them
-  with other RTL bits; not traced). Port buffers put in on the routed
+  fails one register check: 65 registers differ, among them the bicubic
+  filter's `tap_sample` and `vertical_weight`, unpacked arrays that the
+  netlist names as two rows of twice the width (`tap_sample[1][31]` for a
+  row of 2 x 8 bits), so the check pairs them with RTL bits of another row.
+  Packed arrays in the RTL are the planned fix. Port buffers put in on the routed
   partition did not route (`lane-ports-1`), so they are to go in at
   placement, which needs the partition rebuilt. Each stands in
   signoff/pending.
