@@ -32,6 +32,7 @@ the commit that made it.
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
 | bench runs | all pass | 25 of 25 items at the top | `signoff --only bench`, 4b018b1 |
+| coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `signoff --only coverage`, 33157df |
 | mutants, warp_engine | 26 of 30, 14 of 20 | 26 of 30 (3 more equivalent), 15 of 20 | `signoff --only mutants`, bench of 2708ffe on RTL a5ff3b6 |
 | mutants, warp_lane | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff-lane-2` (7a3bd9e) |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 26,045 synthesized at H_TAPS 2, 24,704 placed | `lane-place-3` |
@@ -82,7 +83,6 @@ typical-only timing model and are estimates too.
   placement, which needs the partition rebuilt. Each stands in
   signoff/pending.
 - The top's own logic is over the size that the sign-off allows.
-- Coverage at the top has not been measured.
 - The Interface document says that `realign_count` counts alignments lost
   or restarted; the RTL counts lost alignments and link faults only. This
   was found by reading the code, and neither was changed.
