@@ -77,8 +77,9 @@ typical-only timing model and are estimates too.
   fails one register check: 65 registers differ, among them the bicubic
   filter's `tap_sample` and `vertical_weight`, unpacked arrays that the
   netlist names as two rows of twice the width (`tap_sample[1][31]` for a
-  row of 2 x 8 bits), so the check pairs them with RTL bits of another row.
-  Packed arrays in the RTL are the planned fix. Port buffers put in on the routed
+  row of 2 x 8 bits), so the check likely pairs them with RTL bits of
+  another row. This is not traced further; packed arrays in the RTL are the
+  next thing to try. Port buffers put in on the routed
   partition did not route (`lane-ports-1`), so they are to go in at
   placement, which needs the partition rebuilt. Each stands in
   signoff/pending.
@@ -88,6 +89,8 @@ typical-only timing model and are estimates too.
   was found by reading the code, and neither was changed.
 - The bench's twelve runs took 39.1 s together on a loaded machine against
   the 40 s that the requirements allow.
+- No RTL commit is a candidate for freeze yet: the top's setup misses and
+  the partition's register check call for RTL changes.
 - The top's early sign-off runs on its synthesized netlist with the
   partitions as functional-view black boxes, so its shift-mode checks stand
   in `signoff/pending`.
