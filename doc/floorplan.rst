@@ -15,7 +15,14 @@ the floorplan script reads from their abstracts. The script
 index, and the banks by their master and the plane and slot indices of their
 hierarchical names, so no instance name is typed in. Until the partition's own
 abstract exists, the flow uses an outline of 90 x 70 um, the plan's first
-estimate, set once in ``flow/top/top.mk``. The figures below come from the run
+estimate, set once in ``flow/top/top.mk``. The top is placed from the
+partition's early views (``build/lane/early_views``, written by ``make
+lane-early-views`` from the routed partition before its ECO, one session a
+corner), so that the top's placement runs beside the partition's ECO and
+final stages. Their LEF is the final views' LEF, which the top's back end
+checks (``cmp``) before the clock tree; the partition's placement abstract
+states about 600 ps of unbuffered core_clk insertion and cannot place the top
+(run top-place-6). The figures below come from the run
 ``make top-place`` on the partition's first abstract (``build/lane/abstract``,
 101.088 x 102.06 um) and move with it. Bank figures rest on the fakeram's
 typical-only model and are estimates.

@@ -454,9 +454,12 @@ Flow
    * - timing report at SS
      - ``flow/lane/timing.tcl``
      - ``reports/timing_ss.rpt``
-   * - abstract for the top
+   * - abstract for the top's early sign-off run
      - ``flow/lane/abstract.tcl``
      - ``abstract/warp_lane.lef`` and ``warp_lane_{slow,typical,fast}.lib``
+   * - early views for the top's placement, from the routed database before the ECO
+     - ``flow/lane/views.tcl`` (``make lane-early-views``)
+     - ``early_views/warp_lane.lef`` and ``warp_lane_{slow,typical,fast}.lib``
 
 Each stage hashes the content of its inputs, its script and the settings
 into a stamp file, and reruns only when that hash changes. The settings of
