@@ -338,3 +338,14 @@ Bank figures rest on the fakeram's typical-only model.
      - 0
      - 3,313.3
      - SIGNOFF OPEN: 23 checks passed; rtl, slack and electrical open on their pending rows (runs/excerpts/signoff_lane_4.txt)
+   * - top-droute-1
+     - warp_engine
+     - 68cd5ea (on top-route-3)
+     - detailed route, in progress at the commit that adds this row
+     -
+     -
+     -
+     -
+     - 29,213 router violations after the first pass (57 minutes), 8,431 after the second (about 60 minutes)
+     -
+     - 8 threads, up to 27 GB; runs/excerpts/top_droute_1.txt
