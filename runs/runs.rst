@@ -349,3 +349,14 @@ Bank figures rest on the fakeram's typical-only model.
      - 29,213 router violations after the first pass (57 minutes), 8,431 after the second (about 60 minutes)
      -
      - 8 threads, up to 27 GB; runs/excerpts/top_droute_1.txt
+   * - lane-rtl-trial-1
+     - warp_lane
+     - 36f4db6 with tap_sample and vertical_weight packed in the bicubic filter (not landed)
+     - placement, then ``signoff run --only rtl`` on the placed netlist
+     -
+     -
+     -
+     -
+     -
+     -
+     - the top bench passed on the changed RTL; 76 of 2,247 registers differ, all of them vertical_product[1], the next unpacked array, and none of tap_sample or vertical_weight

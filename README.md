@@ -80,8 +80,10 @@ typical-only timing model and are estimates too.
   filter's `tap_sample` and `vertical_weight`, unpacked arrays that the
   netlist names as two rows of twice the width (`tap_sample[1][31]` for a
   row of 2 x 8 bits), so the check likely pairs them with RTL bits of
-  another row. This is not traced further; packed arrays in the RTL are the
-  next thing to try. Port buffers put in on the routed
+  another row. In a trial with those two arrays packed (`lane-rtl-trial-1`,
+  on a placed netlist, not landed) they passed and the next unpacked array,
+  `vertical_product`, differed instead, so the filter's arrays are to be
+  packed, which needs a partition rebuild. Port buffers put in on the routed
   partition did not route (`lane-ports-1`), so they are to go in at
   placement, which needs the partition rebuilt. Each stands in
   signoff/pending.
