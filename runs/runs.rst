@@ -341,12 +341,12 @@ Bank figures rest on the fakeram's typical-only model.
    * - top-droute-1
      - warp_engine
      - 68cd5ea (on top-route-3)
-     - detailed route, in progress at the commit that adds this row
+     - detailed route, stopped unfinished at the end of the session
      -
      -
      -
      -
-     - 29,213 router violations after the first pass (57 minutes), 8,431 after the second (about 60 minutes)
+     - 29,213 router violations after the first pass (57 minutes), 8,431 after the second and 6,981 after the third (about an hour each)
      -
      - 8 threads, up to 27 GB; runs/excerpts/top_droute_1.txt
    * - lane-rtl-trial-1

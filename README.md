@@ -19,7 +19,7 @@ sign-off run passes DRC, LVS, routing, equivalence, IR drop, bench, coverage,
 gate simulation and mutants, with setup, slew, port buffers and one register
 check failing. The top is placed, clocked and globally routed on the current
 RTL with the reset copies. Its first detailed route (`top-droute-1`) went
-from 29,213 to 8,431 router violations in two passes of about an hour each
+from 29,213 to 6,981 router violations in three passes of about an hour each
 and ended unfinished with the session, so the top's GDS, sign-off run and
 the project's own checks on routed data are open. Each figure below names its run in runs/runs.rst and
 the commit that made it.
@@ -60,7 +60,7 @@ typical-only timing model and are estimates too.
 ## Open items
 
 - The top is not yet routed in detail. Its first detailed route (on
-  `top-route-3`, 8 threads) ended unfinished after two passes (8,431 router
+  `top-route-3`, 8 threads) ended unfinished after three passes (6,981 router
   violations left), which at about an hour a pass does not fit a working
   session beside the partition's rebuild. The top has no GDS, no extracted timing, no IR drop and no sign-off run, and
   the project's own flat timing, clock table, Gray report, SLVT share,
