@@ -44,8 +44,12 @@ $(TOP_KEYS)/synth: TOP_FORCE
 $(TOP_KEYS)/lane: $(TOP_LANE_LEF) TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_LANE_LEF) $(TOP_LANE_LIB)
 
-$(TOP_KEYS)/floorplan: $(TOP_KEYS)/synth $(TOP_KEYS)/lane TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/synth $(TOP_KEYS)/lane $(TOP_FLOW)/load.tcl $(TOP_FLOW)/floorplan.tcl
+# The floorplan keys on the synthesized netlist itself, not on the sources:
+# the partitions are black boxes in the top's synthesis, so a change inside
+# the partition's RTL resynthesizes the top but leaves its later stages
+# standing when the netlist comes out the same.
+$(TOP_KEYS)/floorplan: $(TOP_BUILD)/synth.v $(TOP_KEYS)/lane TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_BUILD)/synth.v $(TOP_KEYS)/lane $(TOP_FLOW)/load.tcl $(TOP_FLOW)/floorplan.tcl
 
 $(TOP_KEYS)/pins: $(TOP_KEYS)/floorplan TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/floorplan $(TOP_FLOW)/pins.tcl
