@@ -55,11 +55,21 @@ runs right beside a clock. A keep-out of 2.16 um is left at each corner.
      - 53.9%
      - cell area over the core, before taps
 
-Run: ``lane-place-3`` (``make lane-place`` at H_TAPS = 2). The outline
-follows the netlist at every run. The 0.432 um grid is the least common
+Run: ``lane-place-3`` (``make lane-place`` at H_TAPS = 2). The 0.432 um grid is the least common
 multiple of the site width (54 nm) and the vertical track pitches (36 nm on
 M3, 48 nm on M5), so every copy has the same track pattern whatever its
 offset on that grid.
+
+Held outline. The top is placed and routed with the partition's LEF, so the
+outline is held once the top has been routed with it: ``held_die`` in
+``flow/lane/settings.tcl`` is 95.040 x 65.340 um, the outline derived above
+from the netlist of run ``lane-final-3``. ``flow/lane/floorplan.tcl`` still
+derives the outline from each netlist and reports it beside the held one,
+and it stops when the held outline no longer matches: when the north edge
+needs another width, or when the utilization in it leaves 53% to 55%. The
+outline is then derived anew and the top placed again. The netlist of run
+``lane-final-4`` (the filter's tap register without its reset) derives a die
+0.54 um lower, 64.800 um, and fills the held outline to 53.5%.
 
 The plan's first estimate was 90 x 70 um. The pin count fixes the width near
 95 um. Eight partitions and seven 10 um channels then take 833 um.
@@ -442,13 +452,13 @@ Flow
    * - scan flops
      - ``flow/lane/scan_cells.tcl``
      - ``6_scan_cells.odb``
-   * - global placement, timing and routability driven
+   * - port buffers (``flow/lane/port_buffers.tcl``), then global placement, timing and routability driven
      - ``flow/lane/global_place.tcl``
      - ``7_global_place.odb``
    * - scan chain
      - ``flow/lane/scan_chains.tcl``
      - ``8_scan_chains.odb``
-   * - electrical repair and detailed placement
+   * - the scan ports' buffers, electrical repair and detailed placement
      - ``flow/lane/detail_place.tcl``
      - ``9_detail_place.odb``
    * - timing report at SS
@@ -460,6 +470,17 @@ Flow
    * - early views for the top's placement, from the routed database before the ECO
      - ``flow/lane/views.tcl`` (``make lane-early-views``)
      - ``early_views/warp_lane.lef`` and ``warp_lane_{slow,typical,fast}.lib``
+
+Every digital port has a buffer of its own, so that the top sees one known
+load or driver at each pin: a BUFx2 behind each input, which the repairs
+size like any other cell, and a BUFx4 in front of each output. They are made
+in the database at their pins before global placement, which then places
+them with the logic; ``scan_in`` and ``scan_out`` get theirs after the chain
+is stitched, and the detailed placement stops if any port is left without
+one. Clock ports are left to the trees. Made on the routed database instead,
+the 1,049 buffers did not route (run ``lane-ports-1``), so the routed
+database's port stage now only checks them and splits the nets over the
+slew limit.
 
 Each stage hashes the content of its inputs, its script and the settings
 into a stamp file, and reruns only when that hash changes. The settings of

@@ -519,7 +519,12 @@ Resets
 
 Every domain has its own asynchronous reset input, synchronized at each level
 by a two-stage synchronizer that asserts at once and releases on the domain's
-clock. All other flip-flops have synchronous resets. In the shift mode the
+clock. All other flip-flops have synchronous resets, but for the bicubic
+filter's tap register in each partition: its reset gate lay on the window
+bus's path from the partition pin, which missed setup by 10.4 ps (run
+lane-final-3). It loads only on a capture, so after a reset it holds what it
+held until the first capture, and the products of that reach ``smp_data``
+only with ``smp_valid`` low, which the output collector ignores. In the shift mode the
 synchronized resets are held inactive, so that every flip-flop shifts. The
 effect of each reset alone is tabled in the Interface document.
 

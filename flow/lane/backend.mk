@@ -1,4 +1,4 @@
-LANE_BACK_FILES := flow/lane/setup.tcl flow/lane/settings.tcl flow/lane/backend.tcl
+LANE_BACK_FILES := flow/lane/setup.tcl flow/lane/settings.tcl flow/lane/backend.tcl flow/lane/port_buffers.tcl
 LANE_VIEWS := $(LANE)/views
 LANE_TIMING_RUNS := func_SS func_TT func_FF shift_SS shift_FF
 LANE_VIEW_CORNERS := SS TT FF
@@ -33,14 +33,10 @@ $(eval $(call lane_back_stage,14_detail_route,detail_route,$(LANE)/13_global_rou
 $(eval $(call lane_extraction,14_detail_route))
 $(eval $(call lane_back_stage,14_1_ports,ports,$(LANE)/14_detail_route.odb $(LANE)/14_detail_route.spef,$(LANE_SDC)))
 $(eval $(call lane_extraction,14_1_ports))
-# The ECO starts from the routed database. With LANE_PORT_BUFFERS=1 it starts
-# from the port buffers' stage instead, which adds a buffer at every port and
-# splits the nets over the slew limit on the routed database. That stage did
-# not route (run lane-ports-1: 35,486 router violations after the first pass
-# and still 1,161 after ten, in the pin band along the north edge), so it is
-# off, and port buffers are to go in at placement.
-LANE_PORT_BUFFERS ?= 0
-LANE_ECO_INPUT := $(if $(filter 1,$(LANE_PORT_BUFFERS)),14_1_ports,14_detail_route)
+# The ECO starts from the port stage, which checks that every port has its
+# buffer from placement and splits the nets over the slew limit on the routed
+# database.
+LANE_ECO_INPUT := 14_1_ports
 export LANE_ECO_INPUT
 $(eval $(call lane_back_stage,15_eco,eco,$(LANE)/$(LANE_ECO_INPUT).odb $(LANE)/$(LANE_ECO_INPUT).spef,$(LANE_SDC)))
 $(eval $(call lane_back_stage,16_fill,fill,$(LANE)/15_eco.odb,))

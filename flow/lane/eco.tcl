@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] backend.tcl]
 # repair run on one thread and only routing on four.
 set_thread_count 1
 
-# The ECO starts from the port-buffer stage, or with LANE_ECO_INPUT set, from
-# another routed stage of the same flow (make's LANE_PORT_BUFFERS=0).
+# The ECO starts from the port stage, or with LANE_ECO_INPUT set, from
+# another routed stage of the same flow.
 set eco_input [expr {[info exists ::env(LANE_ECO_INPUT)] ? $::env(LANE_ECO_INPUT) : "14_1_ports"}]
 read_db $build/$eco_input.odb
 set block [ord::get_db_block]
@@ -97,7 +97,8 @@ set eco_slew_margin 20
 set eco_setup_margin 15
 estimate_parasitics -global_routing
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_iterations -verbose
+# Buffer removal is off here, since it may take out a port buffer.
+repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_iterations -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit -verbose
 
 # Cells that the repair left alone are locked, so that legalizing moves

@@ -51,6 +51,26 @@ set core_width [expr {$die_width - 2 * $core_margin}]
 set core_height [expr {$cell_area / $utilization / $core_width}]
 set core_height [expr {ceil($core_height / (2 * $row_height)) * 2 * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+set derived_die [list $die_width $die_height]
+
+# The outline is held once the top has been placed and routed with it: a
+# later netlist keeps it while its utilization there stays within the band,
+# and beyond the band the flow stops, so that the outline is derived anew and
+# the top placed again.
+if {[info exists held_die]} {
+  lassign $held_die held_width held_height
+  set held_utilization [expr {$cell_area / ($held_width - 2 * $core_margin) / ($held_height - 2 * $core_margin)}]
+  lassign $held_utilization_band band_low band_high
+  if {abs($held_width - $die_width) > 1e-6} {
+    error [format "the north edge's pins need a die %.3f um wide, and the held outline is %.3f um" $die_width $held_width]
+  }
+  if {$held_utilization < $band_low || $held_utilization > $band_high} {
+    error [format "utilization %.4f in the held outline %.3f x %.3f um is outside %.2f to %.2f: derive the outline anew" \
+      $held_utilization $held_width $held_height $band_low $band_high]
+  }
+  set die_height $held_height
+  set core_height [expr {$die_height - 2 * $core_margin}]
+}
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
@@ -64,6 +84,7 @@ puts $report "flops_to_replace $flop_count"
 puts $report [format "cell_area_um2 %.1f" $cell_area]
 puts $report "north_pins $north_pins"
 puts $report "north_slots $slots"
+puts $report [format "derived_die_um %.3f %.3f" {*}$derived_die]
 puts $report [format "die_um %.3f %.3f" $die_width $die_height]
 puts $report [format "core_um %.3f %.3f" $core_width $core_height]
 puts $report [format "utilization %.4f" [expr {$cell_area / $core_width / $core_height}]]

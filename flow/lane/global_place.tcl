@@ -1,6 +1,15 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_db $build/6_scan_cells.odb
+
+# port buffers, placed with the rest of the cells; scan_in and scan_out get
+# theirs once the chains are stitched (detail_place.tcl)
+source [file join [file dirname [info script]] port_buffers.tcl]
+set block [ord::get_db_block]
+set port_buffers [insert_port_buffers $block [unbuffered_ports $block {scan_in scan_out}]]
+set report [open $build/reports/global_place.txt w]
+puts $report "port_buffers $port_buffers"
+close $report
 read_libraries $timing_corner
 read_sdc $::env(LANE_SDC)
 source $platform_dir/setRC.tcl

@@ -33,7 +33,7 @@ $(LANE)/1_synth.v: $(LANE)/1_synth.stamp
 	cp $(LANE_ORFS_OUT)/1_2_yosys.v $@
 
 # openroad stages
-LANE_FLOW_FILES := flow/lane/setup.tcl flow/lane/settings.tcl
+LANE_FLOW_FILES := flow/lane/setup.tcl flow/lane/settings.tcl flow/lane/port_buffers.tcl
 LANE_ENV = LANE_BUILD=$(LANE) LANE_VT='$(LANE_VT)' LANE_DONT_USE='$(LANE_DONT_USE)' LANE_SDC=$(LANE_SDC) LANE_SHIFT_SDC=$(LANE_SHIFT_SDC) FLOW_HOME=$(FLOW_HOME)
 
 # lane_stage: name, script, input, constraints read by the script

@@ -1,12 +1,14 @@
 source [file join [file dirname [info script]] backend.tcl]
 
-# Port buffers and slew splits on the routed database, ahead of the timing
-# ECO. They are a session of their own: edits made in the database after the
-# global-route estimate is taken leave the resizer's parasitics inconsistent
-# (EST-0104), and made before it they leave the estimate without routes
-# (EST-0005), and the resizer's buffer_ports stopped on a signal in the
-# legalizer here. The ECO stage then repairs timing on this stage's routed
-# and extracted database.
+# Slew splits on the routed database, ahead of the timing ECO, and a check
+# that every port has its buffer. The port buffers themselves are made at
+# placement (global_place.tcl, detail_place.tcl): made here, on the routed
+# database, 1,049 of them did not route (run lane-ports-1). The stage is a
+# session of its own: edits made in the database after the global-route
+# estimate is taken leave the resizer's parasitics inconsistent (EST-0104),
+# and made before it they leave the estimate without routes (EST-0005). The
+# ECO stage then repairs timing on this stage's routed and extracted
+# database.
 set_thread_count 1
 
 read_db $build/14_detail_route.odb
@@ -53,29 +55,10 @@ foreach line $lines {
 }
 set slew_nets [dict keys $slew_nets]
 
-# ports whose net reaches logic with no buffer between
-# Every digital port gets a buffer of its own next to its pin, so that the
-# partition's ports see one known load or driver. Clock ports are left to the
-# trees, whose root buffers stand next to their pins.
-set clock_ports {core_clk lane_rclk ring_clk scan_clk}
-proc unbuffered_ports {} {
-  global block clock_ports
-  set ports {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] ne "SIGNAL"} continue
-    if {[$bterm getName] in $clock_ports} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set iterms [$net getITerms]
-    if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1} {
-      set master [[[lindex $iterms 0] getInst] getMaster]
-      if {[string match BUF* [$master getName]]} continue
-    }
-    lappend ports $bterm
-  }
-  return $ports
-}
-set unbuffered [unbuffered_ports]
+# ports whose net reaches logic with no buffer between: none once the
+# placement has made the port buffers, which this stage checks
+source [file join [file dirname [info script]] port_buffers.tcl]
+set unbuffered [unbuffered_ports $block]
 puts $report "unbuffered_ports [llength $unbuffered] slew_nets [llength $slew_nets]"
 
 # placement and connections before the edits
@@ -91,34 +74,9 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# port buffers
-# Each buffer is made in the database, at its pin, on the port's net, with
-# the cells that the port drove, or the cell that drove it, moved to a new
-# net.
-set port_buffer BUFx4_ASAP7_75t_L
-set index 0
-foreach bterm $unbuffered {
-  set net [$bterm getNet]
-  set box [$bterm getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer] port_buffer_$index]
-  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-  set inner [odb::dbNet_create $block port_net_$index]
-  $inner setSigType SIGNAL
-  foreach iterm [lmap iterm [$net getITerms] { set iterm }] {
-    $iterm disconnect
-    $iterm connect $inner
-  }
-  if {[$bterm getIoType] eq "INPUT"} {
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $inner
-  } else {
-    [$buffer findITerm A] connect $inner
-    [$buffer findITerm Y] connect $net
-  }
-  incr index
-}
-set left [unbuffered_ports]
+# port buffers, for any port that the placement left without one
+set index [insert_port_buffers $block $unbuffered]
+set left [unbuffered_ports $block]
 puts $report "port buffers: $index new, [llength $left] ports left unbuffered"
 if {[llength $left]} {
   error "ports left unbuffered: [lmap bterm [lrange $left 0 9] { $bterm getName }]"

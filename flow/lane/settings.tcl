@@ -16,6 +16,11 @@ set row_height 0.270
 set site_width 0.054
 set core_margin 1.08
 set outline_grid 0.432
+# The outline with which the top was placed and routed (derived from the
+# netlist of run lane-final-3 at 0.54), held while the utilization in it
+# stays within the band.
+set held_die {95.040 65.340}
+set held_utilization_band {0.53 0.55}
 
 # pins
 set south_pattern lane_*

@@ -148,9 +148,10 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
 
+# the detailed route's layers, as in detail_route.tcl (the router's own
+# -bottom_routing_layer and -top_routing_layer flags are retired)
+set_routing_layers -signal M1-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M1 \
-  -top_routing_layer M7 \
   -droute_end_iter 64 \
   -output_drc $reports/5_eco_drc.rpt \
   -verbose 1

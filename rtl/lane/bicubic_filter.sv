@@ -19,6 +19,10 @@ module bicubic_filter
   localparam logic [PHASES*MAX_TAPS*WEIGHT_WIDTH-1:0] HORIZONTAL_WEIGHTS = horizontal_table(H_TAPS);
   localparam int FIRST_HALF = H_TAPS / 2;
 
+  // Every register array below is packed, so that the synthesized netlist
+  // names each row as the RTL does; arithmetic takes its operands through
+  // signed casts.
+
   // tap register, loaded only on capture so that it holds across a split group
   logic tap_clock;
 
@@ -29,8 +33,8 @@ module bicubic_filter
     .gclk    (tap_clock)
   );
 
-  logic [7:0]                      tap_sample [4][H_TAPS];
-  logic signed [WEIGHT_WIDTH-1:0]  vertical_weight [4];
+  logic [3:0][H_TAPS-1:0][7:0]     tap_sample;
+  logic [3:0][WEIGHT_WIDTH-1:0]    vertical_weight;
   logic [5:0]                      horizontal_phase_2;
   logic                            lost_2;
 
@@ -40,13 +44,14 @@ module bicubic_filter
 
   assign tap_bits = taps;
 
+  // The tap samples have no reset: the reset's gate in front of the data
+  // input lay on the window bus's path from the partition pin (run
+  // lane-final-3). Until the first capture after a reset they hold what they
+  // held, and the products of that reach smp_data only with smp_valid low.
   always_ff @(posedge tap_clock) begin
     for (int row = 0; row < 4; row++) begin
       for (int column = 0; column < H_TAPS; column++) begin
-        if (!rst_n)
-          tap_sample[row][column] <= '0;
-        else
-          tap_sample[row][column] <= tap_bits[8 * (H_TAPS * row + column) +: 8];
+        tap_sample[row][column] <= tap_bits[8 * (H_TAPS * row + column) +: 8];
       end
 
       if (!rst_n)
@@ -65,7 +70,7 @@ module bicubic_filter
   end
 
   // vertical products
-  logic signed [VERTICAL_SUM_WIDTH-1:0]  vertical_product [4][H_TAPS];
+  logic [3:0][H_TAPS-1:0][VERTICAL_SUM_WIDTH-1:0]  vertical_product;
   logic [5:0]                            horizontal_phase_3;
   logic                                  lost_3;
 
@@ -75,7 +80,7 @@ module bicubic_filter
         if (!rst_n)
           vertical_product[row][column] <= '0;
         else
-          vertical_product[row][column] <= vertical_weight[row] * signed'({1'b0, tap_sample[row][column]});
+          vertical_product[row][column] <= signed'(vertical_weight[row]) * signed'({1'b0, tap_sample[row][column]});
       end
     end
 
@@ -89,7 +94,7 @@ module bicubic_filter
   end
 
   // vertical pairs
-  logic signed [VERTICAL_SUM_WIDTH-1:0]  vertical_pair [2][H_TAPS];
+  logic [1:0][H_TAPS-1:0][VERTICAL_SUM_WIDTH-1:0]  vertical_pair;
   logic [5:0]                            horizontal_phase_4;
   logic                                  lost_4;
 
@@ -99,8 +104,8 @@ module bicubic_filter
         vertical_pair[0][column] <= '0;
         vertical_pair[1][column] <= '0;
       end else begin
-        vertical_pair[0][column] <= vertical_product[0][column] + vertical_product[1][column];
-        vertical_pair[1][column] <= vertical_product[2][column] + vertical_product[3][column];
+        vertical_pair[0][column] <= signed'(vertical_product[0][column]) + signed'(vertical_product[1][column]);
+        vertical_pair[1][column] <= signed'(vertical_product[2][column]) + signed'(vertical_product[3][column]);
       end
     end
 
@@ -115,13 +120,13 @@ module bicubic_filter
 
   // column values, rounded to 4 fraction bits
   logic signed [VERTICAL_SUM_WIDTH-1:0]  vertical_sum [H_TAPS];
-  logic signed [COLUMN_WIDTH-1:0]        column_value [H_TAPS];
-  logic signed [WEIGHT_WIDTH-1:0]        column_weight [H_TAPS];
+  logic [H_TAPS-1:0][COLUMN_WIDTH-1:0]   column_value;
+  logic [H_TAPS-1:0][WEIGHT_WIDTH-1:0]   column_weight;
   logic                                  lost_5;
 
   always_comb begin
     for (int column = 0; column < H_TAPS; column++)
-      vertical_sum[column] = vertical_pair[0][column] + vertical_pair[1][column] + VERTICAL_SUM_WIDTH'(8);
+      vertical_sum[column] = signed'(vertical_pair[0][column]) + signed'(vertical_pair[1][column]) + VERTICAL_SUM_WIDTH'(8);
   end
 
   always_ff @(posedge clk) begin
@@ -142,7 +147,7 @@ module bicubic_filter
   end
 
   // horizontal products
-  logic signed [HORIZONTAL_SUM_WIDTH-1:0]  horizontal_product [H_TAPS];
+  logic [H_TAPS-1:0][HORIZONTAL_SUM_WIDTH-1:0]  horizontal_product;
   logic                                    lost_6;
 
   always_ff @(posedge clk) begin
@@ -150,7 +155,7 @@ module bicubic_filter
       if (!rst_n)
         horizontal_product[column] <= '0;
       else
-        horizontal_product[column] <= column_weight[column] * column_value[column];
+        horizontal_product[column] <= signed'(column_weight[column]) * signed'(column_value[column]);
     end
 
     if (!rst_n)
@@ -161,7 +166,7 @@ module bicubic_filter
 
   // horizontal halves
   logic signed [HORIZONTAL_SUM_WIDTH-1:0]  half_next [2];
-  logic signed [HORIZONTAL_SUM_WIDTH-1:0]  horizontal_half [2];
+  logic [1:0][HORIZONTAL_SUM_WIDTH-1:0]    horizontal_half;
   logic                                    lost_7;
 
   always_comb begin
@@ -169,9 +174,9 @@ module bicubic_filter
     half_next[1] = '0;
     for (int column = 0; column < H_TAPS; column++) begin
       if (column < FIRST_HALF)
-        half_next[0] = half_next[0] + horizontal_product[column];
+        half_next[0] = half_next[0] + signed'(horizontal_product[column]);
       else
-        half_next[1] = half_next[1] + horizontal_product[column];
+        half_next[1] = half_next[1] + signed'(horizontal_product[column]);
     end
   end
 
@@ -196,7 +201,7 @@ module bicubic_filter
       scaled <= '0;
       lost_8 <= 1'b0;
     end else begin
-      scaled <= (HORIZONTAL_SUM_WIDTH-12)'((horizontal_half[0] + horizontal_half[1] + HORIZONTAL_SUM_WIDTH'(2048)) >>> 12);
+      scaled <= (HORIZONTAL_SUM_WIDTH-12)'((signed'(horizontal_half[0]) + signed'(horizontal_half[1]) + HORIZONTAL_SUM_WIDTH'(2048)) >>> 12);
       lost_8 <= lost_7;
     end
   end
