@@ -65,8 +65,9 @@ $(TOP_KEYS)/timing: $(TOP_KEYS)/final TOP_FORCE
 
 # stages, one database each
 
+# as in top.mk, the database that a stage reads is an order-only prerequisite
 define top_back_stage
-$(TOP_BUILD)/$(2).odb: $(TOP_KEYS)/$(1) $(4)
+$(TOP_BUILD)/$(2).odb: $(TOP_KEYS)/$(1) | $(4)
 	@mkdir -p $(TOP_LOGS)
 	$(TOP_BACK_RUN) $(TOP_FLOW)/$(3) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }
 endef
@@ -79,7 +80,7 @@ $(eval $(call top_back_stage,eco,5_eco,eco.tcl,$(TOP_BUILD)/5_route.odb))
 $(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_ROUTED_DB)))
 
 # timing of the final database, one session for each mode and corner
-$(TOP_BUILD)/reports/6_final_timing.rpt: $(TOP_KEYS)/timing $(TOP_BUILD)/6_final.odb
+$(TOP_BUILD)/reports/6_final_timing.rpt: $(TOP_KEYS)/timing | $(TOP_BUILD)/6_final.odb
 	@mkdir -p $(TOP_LOGS) $(dir $@)
 	rm -f $@
 	for run in $(TOP_TIMING_RUNS); do \

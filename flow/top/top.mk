@@ -98,8 +98,11 @@ $(TOP_BUILD)/lane_estimate/warp_lane.lef: $(TOP_KEYS)/synth $(TOP_FLOW)/lane_est
 
 # own stages, one database each
 
+# A stage reruns when its key changes; the databases that it reads are
+# order-only prerequisites, so that a file written anew with the same
+# content reruns nothing.
 define top_stage
-$(TOP_BUILD)/$(2).odb: $(TOP_KEYS)/$(1) $(3)
+$(TOP_BUILD)/$(2).odb: $(TOP_KEYS)/$(1) | $(3)
 	@mkdir -p $(TOP_LOGS)
 	$(OPENROAD_RUN) $(TOP_FLOW)/$(4) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }
 endef
@@ -112,7 +115,7 @@ $(eval $(call top_stage,pdn,2_5_pdn,$(TOP_BUILD)/2_4_scan.odb,pdn.tcl))
 $(eval $(call top_stage,gplace,3_1_gplace,$(TOP_BUILD)/2_5_pdn.odb,global_place.tcl))
 $(eval $(call top_stage,place,3_2_place,$(TOP_BUILD)/3_1_gplace.odb,place.tcl))
 
-$(TOP_BUILD)/reports/timing_ss.rpt: $(TOP_KEYS)/report $(TOP_BUILD)/3_2_place.odb
+$(TOP_BUILD)/reports/timing_ss.rpt: $(TOP_KEYS)/report | $(TOP_BUILD)/3_2_place.odb
 	@mkdir -p $(TOP_LOGS) $(dir $@)
 	$(OPENROAD_RUN) $(TOP_FLOW)/report.tcl > $(TOP_LOGS)/4_report.log 2>&1 || { tail -30 $(TOP_LOGS)/4_report.log; exit 1; }
 
