@@ -19,8 +19,13 @@ estimate, set once in ``flow/top/top.mk``. The top is placed from the
 partition's early views (``build/lane/early_views``, written by ``make
 lane-early-views`` from the routed partition before its ECO, one session a
 corner), so that the top's placement runs beside the partition's ECO and
-final stages. Their LEF is the final views' LEF, which the top's back end
-checks (``cmp``) before the clock tree; the partition's placement abstract
+final stages. The top is clocked and routed with the same early views, and
+repaired after routing and timed with the partition's final views
+(``build/lane/views``). Their LEF is the final views' LEF, which the top's
+back end checks (``cmp``) before the clock tree and again before the repair
+after routing, so a new partition layout with the same outline and pins
+(the outline is held, see the Partition document, Outline) leaves the
+top's routing standing; the partition's placement abstract
 states about 600 ps of unbuffered core_clk insertion and cannot place the top
 (run top-place-6). The figures below come from the run
 ``make top-place`` on the partition's first abstract (``build/lane/abstract``,

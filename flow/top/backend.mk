@@ -8,12 +8,19 @@ TOP_TIMING_RUNS := func_SS func_FF shift_SS shift_FF
 TOP_PLACED_DB ?= $(TOP_BUILD)/3_2_place.odb
 TOP_PLACED_BUILD := $(if $(wildcard $(TOP_PLACED_DB)),,$(TOP_PLACED_DB))
 
-# partition views: the routed partition's views once they exist, else the
-# abstract that the placement was made with
-TOP_LANE_VIEWS ?= $(if $(wildcard build/lane/views/warp_lane.lef),build/lane/views,$(TOP_LANE_ABSTRACT))
+# partition views. The top is clocked and routed with the views that it was
+# placed with (TOP_LANE_VIEWS, the early views), and repaired after routing
+# and timed with the partition's final views (TOP_FINAL_LANE_VIEWS) once they
+# exist. Both have the same LEF, which the keys check, so a new partition
+# layout with the same outline and pins leaves the top's routing standing.
+TOP_LANE_VIEWS ?= $(TOP_LANE_ABSTRACT)
 TOP_BACK_LANE_LEF := $(TOP_LANE_VIEWS)/warp_lane.lef
 TOP_BACK_LANE_SLOW := $(firstword $(wildcard $(TOP_LANE_VIEWS)/warp_lane_slow.lib $(TOP_LANE_VIEWS)/warp_lane_SS.lib))
 TOP_BACK_LANE_FAST := $(firstword $(wildcard $(TOP_LANE_VIEWS)/warp_lane_fast.lib $(TOP_LANE_VIEWS)/warp_lane_FF.lib))
+TOP_FINAL_LANE_VIEWS ?= $(if $(wildcard build/lane/views/warp_lane.lef),build/lane/views,$(TOP_LANE_VIEWS))
+TOP_FINAL_LANE_LEF := $(TOP_FINAL_LANE_VIEWS)/warp_lane.lef
+TOP_FINAL_LANE_SLOW := $(firstword $(wildcard $(TOP_FINAL_LANE_VIEWS)/warp_lane_slow.lib))
+TOP_FINAL_LANE_FAST := $(firstword $(wildcard $(TOP_FINAL_LANE_VIEWS)/warp_lane_fast.lib))
 
 # the final database is made from the routed one, or from its ECO with TOP_ECO=1
 TOP_ECO ?= 0
@@ -29,6 +36,9 @@ TOP_BACK_ENV := TOP_THREADS=$(TOP_BACK_THREADS) TOP_PLACED_DB=$(TOP_PLACED_DB) \
   TOP_LANE_LEF=$(TOP_BACK_LANE_LEF) TOP_LANE_LIB=$(TOP_BACK_LANE_SLOW) TOP_LANE_LIB_FAST=$(TOP_BACK_LANE_FAST) \
   TOP_LANE_GDS=$(TOP_LANE_GDS) TOP_ROUTED_DB=$(TOP_ROUTED_DB)
 TOP_BACK_RUN := $(TOP_BACK_ENV) openroad -no_init -no_splash -threads $(TOP_BACK_THREADS) -exit
+TOP_FINAL_ENV := $(TOP_BACK_ENV) \
+  TOP_LANE_LEF=$(TOP_FINAL_LANE_LEF) TOP_LANE_LIB=$(TOP_FINAL_LANE_SLOW) TOP_LANE_LIB_FAST=$(TOP_FINAL_LANE_FAST)
+TOP_FINAL_RUN := $(TOP_FINAL_ENV) openroad -no_init -no_splash -threads $(TOP_BACK_THREADS) -exit
 
 .PHONY: top-cts top-route top-eco top-final top-picture
 
@@ -38,6 +48,11 @@ $(TOP_KEYS)/lane_views: $(TOP_PLACED_BUILD) TOP_FORCE
 	@cmp -s $(TOP_LANE_LEF) $(TOP_BACK_LANE_LEF) || { echo "the partition LEF that the top was placed with, \
 	  $(TOP_LANE_LEF), differs from the back end's, $(TOP_BACK_LANE_LEF)"; exit 1; }
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_BACK_LANE_LEF) $(TOP_BACK_LANE_SLOW) $(TOP_BACK_LANE_FAST)
+
+$(TOP_KEYS)/final_lane_views: TOP_FORCE
+	@cmp -s $(TOP_LANE_LEF) $(TOP_FINAL_LANE_LEF) || { echo "the partition LEF that the top was placed with, \
+	  $(TOP_LANE_LEF), differs from the final views', $(TOP_FINAL_LANE_LEF)"; exit 1; }
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_FINAL_LANE_LEF) $(TOP_FINAL_LANE_SLOW) $(TOP_FINAL_LANE_FAST)
 
 $(TOP_KEYS)/cts: $(TOP_KEYS)/lane_views $(TOP_PLACED_BUILD) TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/lane_views $(TOP_PLACED_DB) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/rc.tcl \
@@ -52,39 +67,40 @@ $(TOP_KEYS)/global_route: $(TOP_KEYS)/repair TOP_FORCE
 $(TOP_KEYS)/route: $(TOP_KEYS)/global_route TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/global_route $(TOP_FLOW)/detail_route.tcl
 
-$(TOP_KEYS)/eco: $(TOP_KEYS)/route TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/eco.tcl \
+$(TOP_KEYS)/eco: $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/eco.tcl \
 	  constraints/warp_engine.func.sdc
 
 $(TOP_KEYS)/final: $(TOP_KEYS)/$(TOP_ROUTED_STAGE) TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/$(TOP_ROUTED_STAGE) $(TOP_FLOW)/final.tcl $(TOP_LANE_GDS)
 
-$(TOP_KEYS)/timing: $(TOP_KEYS)/final TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/final $(TOP_FLOW)/final_timing.tcl \
+$(TOP_KEYS)/timing: $(TOP_KEYS)/final $(TOP_KEYS)/final_lane_views TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/final $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/final_timing.tcl \
 	  constraints/warp_engine.func.sdc constraints/warp_engine.shift.sdc
 
 # stages, one database each
 
 # as in top.mk, the database that a stage reads is an order-only prerequisite
+# stage, database, script, database read, runner (TOP_BACK_RUN if empty)
 define top_back_stage
 $(TOP_BUILD)/$(2).odb: $(TOP_KEYS)/$(1) | $(4)
 	@mkdir -p $(TOP_LOGS)
-	$(TOP_BACK_RUN) $(TOP_FLOW)/$(3) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }
+	$(if $(5),$(5),$(TOP_BACK_RUN)) $(TOP_FLOW)/$(3) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }
 endef
 
 $(eval $(call top_back_stage,cts,4_cts,cts.tcl))
 $(eval $(call top_back_stage,repair,5_1_repair,repair.tcl,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call top_back_stage,global_route,5_2_global_route,route.tcl,$(TOP_BUILD)/5_1_repair.odb))
 $(eval $(call top_back_stage,route,5_route,detail_route.tcl,$(TOP_BUILD)/5_2_global_route.odb))
-$(eval $(call top_back_stage,eco,5_eco,eco.tcl,$(TOP_BUILD)/5_route.odb))
-$(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_ROUTED_DB)))
+$(eval $(call top_back_stage,eco,5_eco,eco.tcl,$(TOP_BUILD)/5_route.odb,$(TOP_FINAL_RUN)))
+$(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_ROUTED_DB),$(TOP_FINAL_RUN)))
 
 # timing of the final database, one session for each mode and corner
 $(TOP_BUILD)/reports/6_final_timing.rpt: $(TOP_KEYS)/timing | $(TOP_BUILD)/6_final.odb
 	@mkdir -p $(TOP_LOGS) $(dir $@)
 	rm -f $@
 	for run in $(TOP_TIMING_RUNS); do \
-	  $(TOP_BACK_ENV) TOP_REPORT_MODE=$${run%_*} TOP_REPORT_CORNER=$${run#*_} \
+	  $(TOP_FINAL_ENV) TOP_REPORT_MODE=$${run%_*} TOP_REPORT_CORNER=$${run#*_} \
 	    openroad -no_init -no_splash -threads $(TOP_BACK_THREADS) -exit $(TOP_FLOW)/final_timing.tcl \
 	    > $(TOP_LOGS)/6_final_$$run.log 2>&1 || { tail -30 $(TOP_LOGS)/6_final_$$run.log; exit 1; }; \
 	done
