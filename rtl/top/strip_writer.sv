@@ -77,6 +77,27 @@ module strip_writer (
     end
   endfunction
 
+  function automatic logic [4:0] shorter(input logic [4:0] first, input logic [4:0] second);
+    return (first < second) ? first : second;
+  endfunction
+
+  // the three compares are made side by side rather than in a chain
+  function automatic logic [4:0] smallest(input logic [4:0] first, input logic [4:0] second, input logic [4:0] third);
+    logic first_below_second;
+    logic first_below_third;
+    logic second_below_third;
+    first_below_second = first < second;
+    first_below_third  = first < third;
+    second_below_third = second < third;
+    if (first_below_second && first_below_third) begin
+      return first;
+    end else if (!first_below_second && second_below_third) begin
+      return second;
+    end else begin
+      return third;
+    end
+  endfunction
+
   function automatic logic [15:0] slot_range(input logic [3:0] first, input logic [4:0] length);
     logic [15:0] run;
     run = length[4] ? 16'hFFFF : (16'd1 << length[3:0]) - 16'd1;
@@ -231,7 +252,8 @@ module strip_writer (
   logic [11:0] eof_rel;
   logic [11:0] eof_lost_count;
   logic [15:0] eof_mask;
-  logic [13:0] eof_window_end;
+  logic [13:0] eof_last_gap;
+  logic [13:0] eof_window_gap;
   logic        tag_match;
   logic        take;
 
@@ -268,7 +290,8 @@ module strip_writer (
   end
 
   // stage 2: end of the previous field
-  assign eof_window_end = (wide(eof_last) < wide(eof_rel) + 14'd16) ? wide(eof_last) : wide(eof_rel) + 14'd16;
+  assign eof_last_gap   = wide(eof_last) - wide(eof_wr);
+  assign eof_window_gap = wide(eof_rel) + 14'd16 - wide(eof_wr);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -283,22 +306,27 @@ module strip_writer (
     eof_apply_last  <= eof_last;
     eof_lost_count  <= eof_last - eof_wr;
     eof_first       <= eof_wr[3:0];
-    eof_length      <= run_length(eof_window_end - wide(eof_wr));
+    eof_length      <= shorter(run_length(eof_last_gap), run_length(eof_window_gap));
   end
 
   assign eof_mask = slot_range(eof_first, eof_length);
 
   // stage 2: row rules
+  // A row with no slot lies at or past rel + 16, so its lost run ends at
+  // rel + 16. Every difference is formed side by side from the registers,
+  // and no compare waits for a sum.
   logic        outside;
   logic        no_slot;
-  logic [13:0] slot_end;
-  logic [13:0] drop_end;
+  logic [13:0] row_gap;
+  logic [13:0] slot_gap;
+  logic [13:0] rel_gap;
 
   always_comb begin
     outside  = (rule_row < {1'b0, rule_lo}) || (rule_row > {1'b0, rule_hi}) || (rule_row < rule_wr);
-    slot_end = wide(rule_rel) + 14'd16;
-    no_slot  = wide(rule_row) >= slot_end;
-    drop_end = (wide(rule_row) + 14'd1 < slot_end) ? wide(rule_row) + 14'd1 : slot_end;
+    row_gap  = wide(rule_row) - wide(rule_wr);
+    slot_gap = wide(rule_rel) + 14'd16 - wide(rule_wr);
+    rel_gap  = wide(rule_row) - wide(rule_rel);
+    no_slot  = $signed(rel_gap) >= 14'sd16;
   end
 
   always_ff @(posedge clk) begin
@@ -325,11 +353,11 @@ module strip_writer (
       s2_lost_count <= '0;
     end else if (no_slot) begin
       s2_wr         <= rule_row + 12'd1;
-      s2_length     <= run_length(drop_end - wide(rule_wr));
+      s2_length     <= run_length(slot_gap);
       s2_lost_count <= rule_row + 12'd1 - rule_wr;
     end else begin
       s2_wr         <= rule_row;
-      s2_length     <= run_length(wide(rule_row) - wide(rule_wr));
+      s2_length     <= run_length(row_gap);
       s2_lost_count <= rule_row - rule_wr;
     end
   end
@@ -339,12 +367,9 @@ module strip_writer (
   // released mark rise
   logic [5:0]  raise_want;
   logic [2:0]  pick_plane;
-  logic [11:0] pick_target;
-  logic [11:0] pick_rel;
-  logic [11:0] pick_wr;
-  logic [11:0] raised_wr;
-  logic [13:0] enter_start;
-  logic [13:0] enter_end;
+  logic [11:0] rise_wr     [6];
+  logic [3:0]  rise_first  [6];
+  logic [4:0]  rise_length [6];
   logic        raise_ready;
   logic [2:0]  raise_plane;
   logic [11:0] raise_rel;
@@ -360,19 +385,13 @@ module strip_writer (
         pick_plane = 3'(plane);
       end
     end
-    pick_target = rel_target[pick_plane];
-    pick_rel    = plane_rel[pick_plane];
-    pick_wr     = plane_wr[pick_plane];
   end
 
-  // rows that move into the slot window when rel rises
-  assign raised_wr   = (pick_target > pick_wr) ? pick_target : pick_wr;
-  assign enter_end   = (wide(pick_target) + 14'd16 < wide(pick_wr)) ? wide(pick_target) + 14'd16 : wide(pick_wr);
-  assign enter_start = (wide(pick_rel) + 14'd16 > wide(pick_target)) ? wide(pick_rel) + 14'd16 : wide(pick_target);
-
-  // One plane's rise is prepared in an idle cycle and applied in the next,
+  // One plane's rise is picked in an idle cycle and applied in the next,
   // and is dropped if that plane is touched in between. Rises come once per
-  // output row of an eye, so one unit serves all six planes.
+  // output row of an eye, so one pick serves all six planes. The rise of
+  // every plane is worked out beside the pick (see the plane state), so the
+  // pick only selects a finished result.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       raise_ready <= 1'b0;
@@ -383,10 +402,10 @@ module strip_writer (
 
   always_ff @(posedge clk) begin
     raise_plane  <= pick_plane;
-    raise_rel    <= pick_target;
-    raise_wr     <= raised_wr;
-    raise_first  <= enter_start[3:0];
-    raise_length <= run_length(enter_end - enter_start);
+    raise_rel    <= rel_target[pick_plane];
+    raise_wr     <= rise_wr[pick_plane];
+    raise_first  <= rise_first[pick_plane];
+    raise_length <= rise_length[pick_plane];
   end
 
   assign raise_mask = slot_range(raise_first, raise_length);
@@ -402,6 +421,22 @@ module strip_writer (
                          || (eof_apply && (eof_apply_plane == plane))
                          || (rule_valid && (rule_plane == plane))
                          || (s2_valid && (s2_plane == plane));
+
+    // Rows rel + 16 up to min(target + 16, wr) enter the slot window when
+    // rel rises to the target. The run is the smallest of three differences
+    // of the registers, each clamped to 0 to 16, which is the same length
+    // as the difference of the bounds and needs no compare before it.
+    logic [13:0] target_gap;
+    logic [13:0] written_gap;
+    logic [13:0] window_gap;
+
+    assign target_gap  = wide(rel_target[plane]) - wide(plane_rel[plane]);
+    assign written_gap = wide(plane_wr[plane]) - wide(rel_target[plane]);
+    assign window_gap  = wide(plane_wr[plane]) - wide(plane_rel[plane]) - 14'd16;
+
+    assign rise_wr[plane]     = written_gap[13] ? rel_target[plane] : plane_wr[plane];
+    assign rise_first[plane]  = ($signed(target_gap) < 14'sd16) ? plane_rel[plane][3:0] : rel_target[plane][3:0];
+    assign rise_length[plane] = smallest(run_length(target_gap), run_length(written_gap), run_length(window_gap));
 
     assign raise_want[plane] = !busy[plane] && !done_request[plane] && (rel_target[plane] > plane_rel[plane]);
 
