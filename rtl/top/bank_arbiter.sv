@@ -34,13 +34,16 @@ module bank_arbiter (
     end
   end
 
+  // A macro's write enable is its own decode of the writer's registered head,
+  // turned off by the read of its plane. It does not wait for wr_grant, whose
+  // plane compare would otherwise sit in front of a net that spans the array.
   always_comb begin
     for (int plane = 0; plane < 6; plane++) begin
       for (int slice = 0; slice < 8; slice++) begin
         logic read_hit;
         logic write_hit;
         read_hit = rd_req && rd_plane == 3'(plane);
-        write_hit = wr_grant && wr_plane == 3'(plane) && wr_bank == 3'(slice);
+        write_hit = wr_req && wr_plane == 3'(plane) && wr_bank == 3'(slice) && !read_hit;
         bank_ce[8 * plane + slice] = read_hit || write_hit;
         bank_we[8 * plane + slice] = write_hit;
         bank_addr[8 * plane + slice] = read_hit ? read_addr[slice] : wr_addr;

@@ -191,6 +191,10 @@ module strip_writer (
   logic [2:0]   queue_open;
   logic [2:0]   head_next;
   logic [2:0]   tail_next;
+  logic [2:0]   open_next;
+  logic [1:0]   after_head;
+  logic         fill_head;
+  logic         fill_after;
   logic [2:0]   count_next;
   logic [2:0]   queue_count;
   logic         queue_full;
@@ -552,16 +556,11 @@ module strip_writer (
   end
 
   // write queue
-  assign wr_req   = queue_head != queue_open;
-  assign wr_plane = queue_plane[queue_head[1:0]];
-  assign wr_bank  = {queue_row[queue_head[1:0]][1:0], queue_word[queue_head[1:0]][0]};
-  assign wr_addr  = {queue_row[queue_head[1:0]][3:2], queue_word[queue_head[1:0]][6:1]};
-  assign wr_data  = queue_data[queue_head[1:0]];
-
   assign granted    = wr_req && wr_grant;
   assign head_next  = queue_head + {2'd0, granted};
   assign tail_next  = rewind ? queue_open : queue_tail + {2'd0, enqueue};
   assign count_next = tail_next - head_next;
+  assign open_next  = (!(cur_undecided && !s2_valid) && !row_start) ? tail_next : queue_open;
 
   always_ff @(posedge clk) begin
     if (enqueue) begin
@@ -569,6 +568,28 @@ module strip_writer (
       queue_plane[queue_tail[1:0]] <= cur_plane;
       queue_row[queue_tail[1:0]]   <= cur_row[3:0];
       queue_word[queue_tail[1:0]]  <= pay_index;
+    end
+  end
+
+  // The head column is held in the wr_ registers, so that the write request
+  // leaves flip-flops and not a multiplexer behind the head pointer. They take
+  // the column behind the head when the head is granted, or the column being
+  // queued when it lands in the head's place.
+  assign after_head = queue_head[1:0] + 2'd1;
+  assign fill_head  = enqueue && (queue_tail == queue_head);
+  assign fill_after = enqueue && (queue_tail[1:0] == after_head);
+
+  always_ff @(posedge clk) begin
+    if ((granted && fill_after) || (!granted && fill_head)) begin
+      wr_plane <= cur_plane;
+      wr_bank  <= {cur_row[1:0], pay_index[0]};
+      wr_addr  <= {cur_row[3:2], pay_index[6:1]};
+      wr_data  <= pay_data;
+    end else if (granted) begin
+      wr_plane <= queue_plane[after_head];
+      wr_bank  <= {queue_row[after_head][1:0], queue_word[after_head][0]};
+      wr_addr  <= {queue_row[after_head][3:2], queue_word[after_head][6:1]};
+      wr_data  <= queue_data[after_head];
     end
   end
 
@@ -580,15 +601,15 @@ module strip_writer (
       queue_tail  <= '0;
       queue_open  <= '0;
       queue_count <= '0;
+      wr_req      <= 1'b0;
       wr_urgent   <= 1'b0;
     end else begin
       queue_head  <= head_next;
       queue_tail  <= tail_next;
+      queue_open  <= open_next;
       queue_count <= count_next;
-      if (!(cur_undecided && !s2_valid) && !row_start) begin
-        queue_open <= tail_next;
-      end
-      wr_urgent <= count_next >= URGENT_LEVEL;
+      wr_req      <= head_next != open_next;
+      wr_urgent   <= count_next >= URGENT_LEVEL;
     end
   end
 
