@@ -26,25 +26,32 @@ module deskew_control (
   logic [5:0]       popped        [8];
   logic [5:0]       waiting       [8];
   logic [2:0]       hold_timer    [8];
+  logic [5:0]       popped_plus   [8];
   logic [7:0]       hold;
+  logic [7:0]       hold_next;
   logic [7:0]       available;
+  logic [7:0]       available_next;
+  logic [7:0]       count_one;
+  logic [7:0]       count_two;
   logic [7:0]       header_now;
   logic [7:0]       header_word;
+  logic [7:0]       header_next;
   logic [7:0]       stopped;
   logic [7:0]       stopped_next;
-  logic [7:0]       over_window;
-  logic [7:0]       buffer_full;
+  logic [7:0]       stop_held;
+  logic [7:0]       over_window_next;
+  logic [7:0]       waiting_top;
   logic [7:0]       hunt_pop;
   logic [7:0]       hunt_pop_next;
   logic [7:0]       hunt_seen;
   logic [7:0]       word_seen;
   logic [7:0]       pop_next;
   logic [7:0]       lock_q;
-  logic [7:0]       lock_prev;
   logic [7:0]       flush_seen;
   logic [18:0]      held_word     [8];
   logic [7:0]       held_header;
   logic             flush_wait;
+  logic             column_go;
   logic             column_pop;
   logic             column_seen;
   logic             column_held;
@@ -56,6 +63,13 @@ module deskew_control (
   logic             align;
   logic             aligned_next;
   logic             column_error;
+  logic             settle;
+  logic             link_fault;
+  logic             restart_cause;
+  logic             all_stopped;
+  logic             any_hold;
+  logic             any_header;
+  logic             all_header;
 
   // per-lane count path
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -79,7 +93,8 @@ module deskew_control (
       end
     end
 
-    assign hold[lane] = hold_timer[lane] != 3'd0;
+    assign hold[lane]      = hold_timer[lane] != 3'd0;
+    assign hold_next[lane] = lane_flush[lane] || (hold_timer[lane] > 3'd1);
 
     // the count lags the synchronizer by four cycles so that every counted
     // word has already passed the elastic buffer into the deskew buffer
@@ -97,20 +112,31 @@ module deskew_control (
       end
     end
 
-    assign written[lane]    = written_delay[lane][3];
-    assign waiting[lane]    = written[lane] - popped[lane];
-    assign available[lane]  = (written[lane] != popped[lane]) && !hold[lane];
+    assign written[lane]     = written_delay[lane][3];
+    assign waiting[lane]     = written[lane] - popped[lane];
+    assign popped_plus[lane] = popped[lane] + 6'd1;
     assign header_word[lane] = lane_word[lane][8] && (lane_word[lane][7:0] == K28_3);
     assign header_now[lane]  = hunt_seen[lane] && header_word[lane];
+    assign header_next[lane] = word_seen[lane] ? header_word[lane] : held_header[lane];
+    assign stop_held[lane]   = !hold[lane] && (stopped[lane] || header_now[lane]);
+
+    // words that the lane holds in the next cycle, with and without a pop now
+    assign count_one[lane] = !hold[lane] && !hold_next[lane] && (written_delay[lane][2] != popped[lane]);
+    assign count_two[lane] = !hold[lane] && !hold_next[lane] && (written_delay[lane][2] != popped_plus[lane]);
+    assign available_next[lane] = pop_next[lane] ? count_two[lane] : count_one[lane];
+
+    assign over_window_next[lane] = waiting[lane] > skew_window;
+    assign waiting_top[lane]      = waiting[lane][5];
   end
 
   // alignment state
   assign hunting    = !aligned && !flush_wait;
-  assign fault      = !flush_wait && ((|(lock_prev & ~lock_q)) || (|buffer_full));
-  assign misaligned = column_held && (|held_header) && !(&held_header);
-  assign lose       = aligned && ((|hold) || misaligned);
-  assign restart    = hunting && (|(stopped & over_window));
-  assign align      = hunting && !restart && (&stopped) && !(|hold);
+  assign fault      = !flush_wait && link_fault;
+  assign misaligned = column_held && any_header && !all_header;
+  assign lose       = aligned && (any_hold || misaligned);
+  assign restart    = hunting && restart_cause;
+  assign align      = hunting && !restart && all_stopped && !any_hold;
+  assign settle     = fault || flush_wait || aligned || align || restart;
 
   always_comb begin
     if (fault) begin
@@ -126,24 +152,49 @@ module deskew_control (
   // before the word behind it is popped
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      if (fault || flush_wait || aligned || align || restart || hold[lane]) begin
-        stopped_next[lane] = 1'b0;
-      end else begin
-        stopped_next[lane] = stopped[lane] || header_now[lane];
-      end
+      stopped_next[lane] = !settle && stop_held[lane];
       hunt_pop_next[lane] = hunting && !align && !fault && !lane_pop[lane] && !stopped_next[lane] && available[lane];
     end
   end
 
-  assign pop_next = (aligned && (&available)) ? 8'hFF : hunt_pop_next;
+  // column_go is aligned && &available, registered. When it is set every
+  // lane pops, and otherwise none pops into an aligned cycle, so the next
+  // value takes count_two or count_one of all lanes.
+  assign pop_next = column_go ? 8'hFF : hunt_pop_next;
+
+  // Every reduction over the eight lanes is registered, one cycle ahead of
+  // the cycle that uses it, so that a decision crosses the row of
+  // partitions once a cycle and not there and back.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      available     <= '0;
+      column_go     <= 1'b0;
+      link_fault    <= 1'b0;
+      restart_cause <= 1'b0;
+      all_stopped   <= 1'b0;
+      any_hold      <= 1'b0;
+    end else begin
+      available     <= available_next;
+      column_go     <= aligned_next && (column_go ? (&count_two) : (&count_one));
+      link_fault    <= (|(lock_q & ~lane_lock)) || (|waiting_top);
+      restart_cause <= !settle && (|(stop_held & over_window_next));
+      all_stopped   <= !settle && (&stop_held);
+      any_hold      <= |hold_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    any_header <= |header_next;
+    all_header <= &header_next;
+  end
 
   // pop side
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 8; lane++) begin
       if (!rst_n || hold[lane]) begin
         popped[lane] <= '0;
-      end else begin
-        popped[lane] <= popped[lane] + {5'd0, pop_next[lane]};
+      end else if (pop_next[lane]) begin
+        popped[lane] <= popped_plus[lane];
       end
     end
   end
@@ -158,21 +209,15 @@ module deskew_control (
       column_seen <= 1'b0;
       column_held <= 1'b0;
       stopped     <= '0;
-      over_window <= '0;
-      buffer_full <= '0;
     end else begin
       lane_pop    <= pop_next;
       hunt_pop    <= hunt_pop_next;
       hunt_seen   <= hunt_pop;
       word_seen   <= lane_pop;
-      column_pop  <= aligned && (&available);
+      column_pop  <= column_go;
       column_seen <= column_pop;
       column_held <= column_seen;
       stopped     <= stopped_next;
-      for (int lane = 0; lane < 8; lane++) begin
-        over_window[lane] <= waiting[lane] > skew_window;
-        buffer_full[lane] <= waiting[lane][5];
-      end
     end
   end
 
@@ -190,12 +235,10 @@ module deskew_control (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       lock_q     <= '0;
-      lock_prev  <= '0;
       flush_wait <= 1'b0;
       flush_seen <= '0;
     end else begin
       lock_q    <= lane_lock;
-      lock_prev <= lock_q;
       if (fault) begin
         flush_wait <= 1'b1;
         flush_seen <= '0;
