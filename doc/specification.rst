@@ -538,6 +538,54 @@ each unit's reset net is timed within one cycle from a register that
 placement puts among the unit's flops. A single synchronizer output fanned
 out over the die missed setup by 809.6 ps at placement (run top-place-5).
 
+Control across the die
+----------------------
+
+The bank array is about 570 um wide, and deskew control serves eight lanes
+along 880 um of the band. A decision that reaches every macro or every lane
+therefore gets a cycle of its own, with little logic between its registers
+and the long nets. Three units are built that way. None of them changes the
+cycle at which anything in this document happens. Without this structure
+the worst paths of the top missed setup at placement by 231.5 ps (bank write
+enable), 200 ps (released mark rise) and 195 ps (deskew pop count) (run
+top-place-7).
+
+Bank write enable
+~~~~~~~~~~~~~~~~~
+
+The strip writer holds the column at the head of its queue in the ``wr_``
+registers. When the head is granted they take the next column of the queue,
+or the column being queued if that is the next one, and an empty queue loads
+the column being queued. Each macro's write enable is decoded from these
+registers and turned off by a read of its plane. It has the form of the
+read's chip enable, a decode of registers and one gate ahead of the net
+across the array, and does not wait for ``wr_grant``, which goes to the
+writer only.
+
+Released mark rise
+~~~~~~~~~~~~~~~~~~
+
+The rows that enter the slot window when rel rises to its target (rel + 16
+up to the lower of target + 16 and wr) are worked out for all six planes in
+parallel, and the pick of one plane selects a finished result. The length of
+each run of lost rows, whether from a rise, a row with no slot or the end of
+a field, is the smallest of two or three differences of registers, each
+clamped to 0 to 16. That equals the clamped difference of the run's bounds
+and needs no compare ahead of a subtraction.
+
+Deskew decisions
+~~~~~~~~~~~~~~~~
+
+Every value that depends on all eight lanes is registered one cycle before
+the cycle that uses it: the aligned column pop (aligned, and every lane
+holding a word), every lane stopped at a header, a stopped lane past the
+skew window, a hold on any lane, a link fault, and whether any or all of the
+held words are header words. Each lane's next state uses only these
+registers and its own, so the logic of one cycle crosses the band once. The
+column pop of the next cycle is decided from the words that every lane will
+hold with the present pop and without it, and the present pop selects
+between the two.
+
 Pipeline and latency
 --------------------
 
@@ -658,7 +706,7 @@ Strip writer and scheduler to bank arbiter:
      - function
    * - ``wr_req``, ``wr_plane``, ``wr_bank``, ``wr_addr``, ``wr_data``
      - 1, 3, 3, 8, 128
-     - strip write to macro (plane, bank = 2k + p) at address; combinational from the writer's queue head
+     - strip write to macro (plane, bank = 2k + p) at address; the writer's queue head, held in registers
    * - ``wr_grant``
      - 1
      - combinational, same cycle

@@ -20,6 +20,9 @@ and no reset path is among the worst. The worst paths left at placement
 are RTL paths: the strip writer's queue head to a bank's write enable
 (-231.5 ps), the strip writer's ``raise_length`` (-200 ps) and deskew
 control's ``popped`` (-195 ps) (``runs/excerpts/top_place_7_timing.txt``).
+The RTL that followed restructures all three without moving any cycle
+(specification, Control across the die). It has been simulated and has not
+been placed yet.
 
 A first placement on the partition's placement abstract (``top-place-6``)
 read -587 ps into every partition pin. That abstract states about 600 ps of
