@@ -360,3 +360,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - the top bench passed on the changed RTL; 76 of 2,247 registers differ, all of them vertical_product[1], the next unpacked array, and none of tap_sample or vertical_weight
+   * - top-place-8
+     - warp_engine
+     - 3e11513 (strip writer, bank write enable and deskew control restructured), early views of lane-final-3
+     - placement with setup repair, in a folder of its own at 4 threads
+     - -184.8 (one endpoint: the output collector's reset net)
+     - -3,987
+     - +29.3
+     -
+     -
+     -
+     - 67,319 synthesized cells (63,912 before), 112,471 placed; the three families of top-place-7 no longer among the worst; next: bank write data -64.1, fld_step into u_lane7 -42.8 (runs/excerpts/top_place_8_timing.txt)
