@@ -371,3 +371,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - 67,319 synthesized cells (63,912 before), 112,471 placed; the three families of top-place-7 no longer among the worst; next: bank write data -64.1, fld_step into u_lane7 -42.8 (runs/excerpts/top_place_8_timing.txt)
+   * - lane-final-4
+     - warp_lane
+     - 3dfda95 (port buffers at placement, filter arrays packed, tap register without reset, outline held)
+     - the whole partition flow from synthesis to views, 4 threads
+     - -11.1 (func SS, 10 window endpoints through their port buffers); TT, FF and shift met
+     -
+     - +6.6 (func FF), +1.0 (shift FF)
+     - 0
+     - 0 router violations
+     - 3,352.3
+     - 25,849 synthesized cells (the held outline at 53.5%), 27,718 placed cells; 1,236 port buffers; 0 slew violations after two splits of tap-select nets (72 and 63 loads); the views' LEF is byte-identical to the early views'

@@ -7,6 +7,7 @@ set_thread_count 1
 
 # The ECO starts from the port stage, or with LANE_ECO_INPUT set, from
 # another routed stage of the same flow.
+source [file join [file dirname [info script]] port_buffers.tcl]
 set eco_input [expr {[info exists ::env(LANE_ECO_INPUT)] ? $::env(LANE_ECO_INPUT) : "14_1_ports"}]
 read_db $build/$eco_input.odb
 set block [ord::get_db_block]
@@ -86,6 +87,25 @@ foreach inst [$block getInsts] {
     error "[$inst getName]/CLK has no net"
   }
 }
+
+# input port buffers on the window bus's paths
+# The port buffers are made as BUFx2 at placement. On the extracted
+# parasitics the buffer of a window-bus pin, driving 16 to 20 fF into the tap
+# select, took 57 to 65 ps, and the paths from those pins missed by up to
+# 11.1 ps at SS, which the repair on global-route estimates did not see
+# (run lane-final-4). Each input port buffer whose output has less than
+# 20 ps of setup slack on the extracted parasitics is made a BUFx4 here.
+set port_sizing_margin 20
+set sized_port_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match port_buffer_* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] ne $port_input_buffer} continue
+  set slack [get_property [get_pins [$inst getName]/Y] slack_max]
+  if {$slack eq "" || $slack >= $port_sizing_margin} continue
+  replace_cell [$inst getName] BUFx4_ASAP7_75t_L
+  incr sized_port_buffers
+}
+puts $report "sized_port_buffers $sized_port_buffers"
 
 # repair
 # After read_spef the resizer has no parasitics of its own, so it took every
