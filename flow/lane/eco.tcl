@@ -71,6 +71,7 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
+
 # clock gate input
 # The tree builder leaves the clock input of the right eye's coefficient
 # gate without a net, which stops the clock of its 46 registers. The gate
@@ -120,6 +121,18 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # Buffer removal is off here, since it may take out a port buffer.
 repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_iterations -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit -verbose
+
+# scan_clk's port buffer
+# scan_clk reaches the clock multiplexers without a tree of its own, so
+# unlike the other clock ports it has no root buffer beside its pin, and the
+# sign-off found it the one port that meets logic directly (run
+# signoff-lane-5). It gets a port buffer here, like a signal port. The
+# buffer is common to every flop's shift clock, so it moves no shift-mode
+# skew. It goes in after the repair, which needs a global route on every
+# net (EST-0005).
+set port_clock_ports [lsearch -all -inline -not -exact $port_clock_ports scan_clk]
+set clock_port_buffers [insert_port_buffers $block [unbuffered_ports $block]]
+puts $report "clock_port_buffers $clock_port_buffers"
 
 # Cells that the repair left alone are locked, so that legalizing moves
 # only new and resized cells.

@@ -1,27 +1,76 @@
 set_thread_count $::env(TOP_THREADS)
 suppress_message ODB 1003
-read_db $::env(TOP_BUILD)/5_2_global_route.odb
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
-# detailed route, M1 to M7, on the guides of the global route
-set_routing_layers -signal M1-M7 -clock M4-M7
-detailed_route \
-  -droute_end_iter 24 \
-  -output_drc $reports/5_3_route_drc.rpt \
-  -output_maze $reports/5_3_route_maze.log \
-  -drc_report_iter_step 8 \
-  -verbose 1
-set violations [drt::detailed_route_num_drvs]
-set antenna_nets [check_antennas -report_file $reports/5_3_antennas.rpt]
-set report [open $reports/5_3_route.rpt w]
-puts $report "router violations $violations"
-puts $report "antenna nets $antenna_nets"
+if {[info exists ::env(TOP_ROUTE_RESUME)]} {
+  # The router's database from a run of this stage that the check below
+  # stopped, read instead of routing again: the router repeats exactly at a
+  # fixed thread count, so the database is the one that routing would give.
+  read_db $::env(TOP_ROUTE_RESUME)
+  set antenna_nets [check_antennas -report_file $reports/5_3_antennas.rpt]
+} else {
+  read_db $::env(TOP_BUILD)/5_2_global_route.odb
+
+  # detailed route, M1 to M7, on the guides of the global route
+  set_routing_layers -signal M1-M7 -clock M4-M7
+  detailed_route \
+    -droute_end_iter 24 \
+    -output_drc $reports/5_3_route_drc.rpt \
+    -output_maze $reports/5_3_route_maze.log \
+    -drc_report_iter_step 8 \
+    -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+  set antenna_nets [check_antennas -report_file $reports/5_3_antennas.rpt]
+  set report [open $reports/5_3_route.rpt w]
+  puts $report "router violations $violations"
+  puts $report "antenna nets $antenna_nets"
+  close $report
+}
+set block [ord::get_db_block]
+
+# Nets without a wire. A net of one top port and one partition pin whose
+# shapes coincide needs none: the partitions stand on the die's south edge,
+# and their lane_data, lane_rclk and lane_rst_n pins lie exactly under the
+# top's pins, which the router leaves alone and design_is_routed counts as
+# unrouted (176 nets, run top-droute-2).
+proc boxes_meet {a b} {
+  return [expr {[$a xMin] <= [$b xMax] && [$b xMin] <= [$a xMax] && [$a yMin] <= [$b yMax] && [$b yMin] <= [$a yMax]}]
+}
+proc abutted {net} {
+  if {[llength [$net getBTerms]] != 1 || [llength [$net getITerms]] != 1} {
+    return 0
+  }
+  set iterm_box [[lindex [$net getITerms] 0] getBBox]
+  foreach bpin [[lindex [$net getBTerms] 0] getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[boxes_meet $box $iterm_box]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+set unrouted {}
+set abutted_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[abutted $net]} {
+    incr abutted_nets
+    continue
+  }
+  lappend unrouted [$net getName]
+}
+set report [open $reports/5_3_route.rpt a]
+puts $report "nets joined by abutting pins $abutted_nets"
+puts $report "nets without a wire [llength $unrouted]"
 close $report
 # A database with open nets is kept under another name, so that make never
 # takes it for a finished stage.
-if {![design_is_routed -verbose]} {
+if {[llength $unrouted]} {
   write_db $::env(TOP_BUILD)/5_route_open.odb
-  error "route: nets are left unrouted"
+  error "route: [llength $unrouted] nets are left unrouted: [lrange $unrouted 0 9]"
 }
 write_db $::env(TOP_BUILD)/5_route.odb

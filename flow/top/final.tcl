@@ -10,10 +10,38 @@ set block [ord::get_db_block]
 
 # fill
 # Fill goes in after routing, so it takes filler cells alone: a decap cell
-# carries M1 shapes that can land against a wire routed before it.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# carries M1 shapes that can land against a wire routed before it. The
+# filler placer keeps each threshold implant continuous, so it needs the
+# fill cells of every flavor in use (with LVT alone it stopped on the first
+# RVT row, DPL-0050).
+filler_placement [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
 check_placement -verbose
+# Every cell's supply pins join the supply nets, those of cells marked
+# dont_touch too: global_connect skips a dont_touch cell (ODB-0383), which
+# left the clock tree's delay buffers of the balance after global route
+# without supply nets. The mark is lifted for the connection and put back.
+set untouched {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+    lappend untouched $inst
+  }
+}
 global_connect
+foreach inst $untouched {
+  $inst setDoNotTouch 1
+}
+set open_supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr open_supply_pins
+    }
+  }
+}
+if {$open_supply_pins} {
+  error "final: $open_supply_pins supply pins on no net"
+}
 
 write_db $final.odb
 write_def $final.def
