@@ -43,6 +43,27 @@ if {$open_supply_pins} {
   error "final: $open_supply_pins supply pins on no net"
 }
 
+# Instance names that are also net names: the clock tree stages name each
+# buffer after the net it drives (core_clk_banks, core_clk_delay_N and 799
+# more), which Verilog does not allow in one module and Yosys refuses to
+# read. Each such instance takes the suffix _cell.
+set net_names {}
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $net_names $name]} continue
+  set new ${name}_cell
+  while {[dict exists $net_names $new] || [$block findInst $new] ne "NULL"} {
+    append new _
+  }
+  $inst rename $new
+  incr renamed
+}
+puts "final: $renamed instances renamed off net names"
+
 write_db $final.odb
 write_def $final.def
 
