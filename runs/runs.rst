@@ -382,3 +382,14 @@ Bank figures rest on the fakeram's typical-only model.
      - 0 router violations
      - 3,352.3
      - 25,849 synthesized cells (the held outline at 53.5%), 27,718 placed cells; 1,236 port buffers; 0 slew violations after two splits of tap-select nets (72 and 63 loads); the views' LEF is byte-identical to the early views'
+   * - lane-final-5
+     - warp_lane
+     - 099f0ee on the routed database of lane-final-4 (trial, reverted): the ECO made 166 input port buffers with less than 20 ps of slack BUFx4 and gave scan_clk a port buffer
+     - ECO, fill, final and views in a folder of their own
+     - -20.0 (func SS, 6 window endpoints)
+     -
+     - +6.6 (func FF)
+     - 0
+     - 0 router violations
+     -
+     - worse than lane-final-4: the 739 rerouted nets moved the window paths, and the worst one kept its BUFx2; the flow keeps the ECO of lane-final-4, and scan_clk's port buffer is to go in at placement with the others

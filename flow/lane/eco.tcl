@@ -7,7 +7,6 @@ set_thread_count 1
 
 # The ECO starts from the port stage, or with LANE_ECO_INPUT set, from
 # another routed stage of the same flow.
-source [file join [file dirname [info script]] port_buffers.tcl]
 set eco_input [expr {[info exists ::env(LANE_ECO_INPUT)] ? $::env(LANE_ECO_INPUT) : "14_1_ports"}]
 read_db $build/$eco_input.odb
 set block [ord::get_db_block]
@@ -71,7 +70,6 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-
 # clock gate input
 # The tree builder leaves the clock input of the right eye's coefficient
 # gate without a net, which stops the clock of its 46 registers. The gate
@@ -89,25 +87,6 @@ foreach inst [$block getInsts] {
   }
 }
 
-# input port buffers on the window bus's paths
-# The port buffers are made as BUFx2 at placement. On the extracted
-# parasitics the buffer of a window-bus pin, driving 16 to 20 fF into the tap
-# select, took 57 to 65 ps, and the paths from those pins missed by up to
-# 11.1 ps at SS, which the repair on global-route estimates did not see
-# (run lane-final-4). Each input port buffer whose output has less than
-# 20 ps of setup slack on the extracted parasitics is made a BUFx4 here.
-set port_sizing_margin 20
-set sized_port_buffers 0
-foreach inst [$block getInsts] {
-  if {![string match port_buffer_* [$inst getName]]} continue
-  if {[[$inst getMaster] getName] ne $port_input_buffer} continue
-  set slack [get_property [get_pins [$inst getName]/Y] slack_max]
-  if {$slack eq "" || $slack >= $port_sizing_margin} continue
-  replace_cell [$inst getName] BUFx4_ASAP7_75t_L
-  incr sized_port_buffers
-}
-puts $report "sized_port_buffers $sized_port_buffers"
-
 # repair
 # After read_spef the resizer has no parasitics of its own, so it took every
 # net that it changed as bare of wire (EST-0027) and could build no buffer
@@ -121,18 +100,6 @@ repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # Buffer removal is off here, since it may take out a port buffer.
 repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_iterations -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit -verbose
-
-# scan_clk's port buffer
-# scan_clk reaches the clock multiplexers without a tree of its own, so
-# unlike the other clock ports it has no root buffer beside its pin, and the
-# sign-off found it the one port that meets logic directly (run
-# signoff-lane-5). It gets a port buffer here, like a signal port. The
-# buffer is common to every flop's shift clock, so it moves no shift-mode
-# skew. It goes in after the repair, which needs a global route on every
-# net (EST-0005).
-set port_clock_ports [lsearch -all -inline -not -exact $port_clock_ports scan_clk]
-set clock_port_buffers [insert_port_buffers $block [unbuffered_ports $block]]
-puts $report "clock_port_buffers $clock_port_buffers"
 
 # Cells that the repair left alone are locked, so that legalizing moves
 # only new and resized cells.
