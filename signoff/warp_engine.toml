@@ -60,3 +60,13 @@ output_ns = [0.0, 3.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches of the scan chains, one wherever a chain passes from one clock tree to another"
+
+[[allow]]
+what = "unread_input"
+names = ["pose_data[[]8[89]]"]
+reason = "bits 89 and 88 of the pose word are reserved, and the Interface document (Pose port) says reserved bits are ignored"
