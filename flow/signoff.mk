@@ -6,7 +6,7 @@ CHECK_THREADS := 4
 CHECK_STA := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_RUN := python3 scripts/checks/run_check.py
 
-.PHONY: signoff signoff-lane signoff-top own-checks handoff
+.PHONY: signoff signoff-lane signoff-top own-checks own-checks-run handoff
 
 # full sign-off of both levels from a clean checkout
 # Each step records its exit status and the next one runs regardless, so
@@ -39,11 +39,15 @@ signoff-top: signoff-lane
 # They read the netlists and parasitics that the sign-off runs wrote, one
 # mode and corner a session.
 CHECK_TIMING_ENV = CHECK_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v CHECK_LANE_NETLIST=$(SIGNOFF_LANE)/layout/final.v \
-  CHECK_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(2).spef CHECK_LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$(2).spef \
+  CHECK_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(3).spef CHECK_LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$(3).spef \
   CHECK_SDC=constraints/warp_engine.$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(3) \
   CHECK_REPORT=$(CHECK_OUT)/$(4)_$(1)_$(3).rpt CHECK_BUILD=$(CHECK_OUT)
 
+# own-checks-run runs them on the sign-off folders as they stand
 own-checks: signoff-top
+	$(MAKE) --no-print-directory own-checks-run
+
+own-checks-run:
 	$(call recorded,flat_timing_func_SS,$(call CHECK_TIMING_ENV,func,slow,SS,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_func_SS.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
 	$(call recorded,flat_timing_func_FF,$(call CHECK_TIMING_ENV,func,fast,FF,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_func_FF.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
 	$(call recorded,flat_timing_shift_SS,$(call CHECK_TIMING_ENV,shift,slow,SS,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_shift_SS.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
