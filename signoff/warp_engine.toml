@@ -76,3 +76,44 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*", "u_lane*/scan_in"]
 stage = "layout"
 reason = "the top's scan flops, its chain segments and their lockup latches are added after synthesis: in the RTL each chain's scan_in goes straight to its partition, and in the layout a segment of the top's flops stands between them"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "ring_rst_n"]
+to = ["u_core_reset_sync.meta", "u_core_reset_sync.sync", "u_ring_core_reset_sync.meta", "u_ring_core_reset_sync.sync", "u_ring_reset_sync.meta", "u_ring_reset_sync.sync"]
+reason = "each raw reset enters the top's two-stage reset synchronizers, which assert at once and release on their own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ring_rst_n", "lane_rst_n_*"]
+to = ["u_lane*.core_rst_n", "u_lane*.ring_rst_n", "u_lane*.lane_rst_n"]
+reason = "the raw resets pass to each partition, whose own two-stage synchronizers take them; the partition's sign-off run checks those crossings"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*.dsk_wptr_gray"]
+reason = "each partition's Gray write pointer of its deskew buffer, one bit changing at a time, into two-stage synchronizers in core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_top_ring_regs.u_config.dst_loaded", "u_top_ring_regs.u_config.load_toggle", "u_top_ring_regs.u_config.toggle_seen", "u_top_ring_regs.u_status.request", "u_top_ring_regs.u_status.request_seen"]
+reason = "toggles and acknowledges of the top node's configuration and status handshakes between ring_clk and core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_ring_regs.u_config.hold_value"]
+to = ["u_top_ring_regs.u_config.dst_value"]
+reason = "configuration value held in ring_clk and taken in core_clk on the synchronized load toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_top_ring_regs.u_status.hold_value"]
+to = ["u_top_ring_regs.u_status.dst_value"]
+reason = "status value held in core_clk and taken in ring_clk on the synchronized request"
+
+[[crossing]]
+scheme = "other"
+from = ["u_lane*.scan_out"]
+to = ["scan_out"]
+reason = "the partitions' scan outputs, which carry data only in the shift mode; in the functional mode scan_out is not read"

@@ -1,0 +1,54 @@
+Top back end to GDS, and the first whole sign-off runs
+======================================================
+
+Runs: ``top-droute-2``, ``top-final-1``, ``signoff-lane-6``, ``signoff-top-1``.
+Layout commits: the top's RTL and placement of ``top-place-7`` (d7f919a), its
+tree, repair and global route of ``top-route-3`` (f033c08), detailed route
+and final stages of 099f0ee to 2991102; the partition of ``lane-final-4``
+(3dfda95).
+
+Detailed route
+--------------
+
+``top-droute-2`` is ``make build/top/5_route.odb`` on the global route of
+``top-route-3``, 8 threads. It repeated ``top-droute-1`` exactly (the same
+counts after every pass, since the thread count is fixed) and ran on to the
+end: 29,213 router violations in the first pass, 8,968, 7,484, 1,500 and 626
+after the next four, 47 after the ninth, 22 after the tenth and eleventh, 1
+from the nineteenth to the last (the twenty-fourth). It took 3 h 01 min and
+up to 29.5 GB. Wire: 2.85 m on M1 to M7, 0 antenna violations.
+
+The stage then stopped on its own check: 176 nets had no wire. They are the
+``lane_data``, ``lane_rclk`` and ``lane_rst_n`` nets, each of one top pin and
+one partition pin. The partitions stand on the die's south edge, and each of
+these partition pins lies exactly under its top pin (the same M5 shape), so
+no wire is needed and the router leaves them; ``design_is_routed`` counts
+them as open. The check now accepts a net of one port and one partition pin
+whose shapes meet, and finds no other net without a wire. The stage took the
+router's database of this run (``TOP_ROUTE_RESUME``) rather than routing
+again for three hours.
+
+Final
+-----
+
+``top-final-1`` (``make build/top/6_final.odb``) met three faults of a stage
+that had not run before:
+
+- The filler placer stopped on the first RVT row (DPL-0050) with LVT fillers
+  alone; it now takes every flavor's. It placed 4,258,052 fillers, since the
+  partitions and banks leave much of the die's rows empty.
+- 9,836 cells had no supply nets: repair buffers made after the last
+  ``global_connect``, and the tree's delay buffers, which ``global_connect``
+  skips as dont_touch (ODB-0383). The stage lifts the mark for the
+  connection, and stops if any supply pin is left on no net.
+- 801 clock-tree instances carried the name of the net that they drive
+  (``core_clk_banks`` and the like), which Verilog does not allow and Yosys
+  refused in the first sign-off attempt. The stage gives them the suffix
+  ``_cell``. The tree stages name them so, and are to be changed with the
+  next tree.
+
+The GDS merges the partition's GDS of ``lane-final-4``; its LEF is the
+early views' LEF, which the top was placed and routed with.
+
+No hold ECO ran on the top: ``flow/top/eco.tcl`` has not run yet, so the
+sign-off reads the routed database as it came from the router.
