@@ -94,6 +94,15 @@ Makefile can set them.
    * - ``CHECK_GRAY_BUSES``, ``CHECK_GRAY_WIDTH``
      - optional replacement of the bus list (name and first-stage pattern, ``{k}`` for the lane) and of the width 6
 
+Each check first asks OpenSTA which loaded nets lack parasitics, and fails
+on any. Two kinds are not counted: an input port that nothing reads (the
+pose word's reserved bits), and a net of one top input port whose loads all
+lie in one partition copy and are annotated by its SPEF. Such a net is
+joined by abutment: the partitions stand on the die's south edge, each
+``lane_data``, ``lane_rclk`` and ``lane_rst_n`` pin lies under its top pin,
+and the top has no wire on the net and no SPEF entry for it (176 nets, run
+``top-droute-2``).
+
 A typical call is::
 
     CHECK_TOP_NETLIST=... CHECK_LANE_NETLIST=... CHECK_TOP_SPEF=... CHECK_LANE_SPEF=... \

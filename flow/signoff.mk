@@ -47,20 +47,51 @@ CHECK_TIMING_ENV = CHECK_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v CHECK_LANE_NE
 own-checks: signoff-top
 	$(MAKE) --no-print-directory own-checks-run
 
-own-checks-run:
+# each check is a target of its own, so that make -j runs them side by side
+OWN_CHECK_NAMES := flat_timing_func_SS flat_timing_func_FF flat_timing_shift_SS flat_timing_shift_FF clock_table_SS clock_table_TT clock_table_FF gray_report_SS gray_report_TT gray_report_FF slvt_share floorplan_targets four_state_sim scan_shift_sim
+.PHONY: $(addprefix own-check-,$(OWN_CHECK_NAMES))
+own-checks-run: $(addprefix own-check-,$(OWN_CHECK_NAMES))
+
+own-check-flat_timing_func_SS:
 	$(call recorded,flat_timing_func_SS,$(call CHECK_TIMING_ENV,func,slow,SS,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_func_SS.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
+
+own-check-flat_timing_func_FF:
 	$(call recorded,flat_timing_func_FF,$(call CHECK_TIMING_ENV,func,fast,FF,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_func_FF.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
+
+own-check-flat_timing_shift_SS:
 	$(call recorded,flat_timing_shift_SS,$(call CHECK_TIMING_ENV,shift,slow,SS,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_shift_SS.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
+
+own-check-flat_timing_shift_FF:
 	$(call recorded,flat_timing_shift_FF,$(call CHECK_TIMING_ENV,shift,fast,FF,flat_timing) $(CHECK_RUN) flat_timing --log $(CHECK_OUT)/flat_timing_shift_FF.log -- $(CHECK_STA) scripts/checks/flat_timing.tcl)
+
+own-check-clock_table_SS:
 	$(call recorded,clock_table_SS,$(call CHECK_TIMING_ENV,func,slow,SS,clock_table) $(CHECK_RUN) clock_table --log $(CHECK_OUT)/clock_table_SS.log -- $(CHECK_STA) scripts/checks/clock_table.tcl)
+
+own-check-clock_table_TT:
 	$(call recorded,clock_table_TT,$(call CHECK_TIMING_ENV,func,typical,TT,clock_table) $(CHECK_RUN) clock_table --log $(CHECK_OUT)/clock_table_TT.log -- $(CHECK_STA) scripts/checks/clock_table.tcl)
+
+own-check-clock_table_FF:
 	$(call recorded,clock_table_FF,$(call CHECK_TIMING_ENV,func,fast,FF,clock_table) $(CHECK_RUN) clock_table --log $(CHECK_OUT)/clock_table_FF.log -- $(CHECK_STA) scripts/checks/clock_table.tcl)
+
+own-check-gray_report_SS:
 	$(call recorded,gray_report_SS,$(call CHECK_TIMING_ENV,func,slow,SS,gray_report) $(CHECK_RUN) gray_report --log $(CHECK_OUT)/gray_report_SS.log -- $(CHECK_STA) scripts/checks/gray_report.tcl)
+
+own-check-gray_report_TT:
 	$(call recorded,gray_report_TT,$(call CHECK_TIMING_ENV,func,typical,TT,gray_report) $(CHECK_RUN) gray_report --log $(CHECK_OUT)/gray_report_TT.log -- $(CHECK_STA) scripts/checks/gray_report.tcl)
+
+own-check-gray_report_FF:
 	$(call recorded,gray_report_FF,$(call CHECK_TIMING_ENV,func,fast,FF,gray_report) $(CHECK_RUN) gray_report --log $(CHECK_OUT)/gray_report_FF.log -- $(CHECK_STA) scripts/checks/gray_report.tcl)
+
+own-check-slvt_share:
 	$(call recorded,slvt_share,$(CHECK_RUN) slvt_share --log $(CHECK_OUT)/slvt_share.log -- python3 scripts/checks/slvt_share.py $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_LANE)/layout/final.v)
+
+own-check-floorplan_targets:
 	$(call recorded,floorplan_targets,CHECK_TOP_DB=$(TOP_BUILD)/6_final.odb CHECK_LANE_DB=$(LANE)/17_final.odb $(CHECK_RUN) floorplan_targets --log $(CHECK_OUT)/floorplan_targets.log -- openroad -no_init -no_splash -exit scripts/checks/floorplan_targets.tcl)
+
+own-check-four_state_sim:
 	$(call recorded,four_state_sim,$(CHECK_RUN) four_state_sim --log $(CHECK_OUT)/four_state_sim.log -- python3 scripts/checks/four_state_sim.py --build $(CHECK_OUT)/four_state)
+
+own-check-scan_shift_sim:
 	$(call recorded,scan_shift_sim,$(CHECK_RUN) scan_shift_sim --log $(CHECK_OUT)/scan_shift_sim.log -- python3 scripts/checks/scan_shift_sim.py --build $(CHECK_OUT)/scan_shift $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_LANE)/layout/final.v)
 
 # hand-off views of warp_engine for the chip top

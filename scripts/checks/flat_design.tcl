@@ -35,6 +35,7 @@ proc read_flat_design {name} {
   set sdc [input_file $name CHECK_SDC]
   set top [setting CHECK_TOP warp_engine]
   set lane [setting CHECK_LANE warp_lane]
+  set ::flat_lane_master $lane
   set lane_count [setting CHECK_LANE_COUNT 8]
 
   # kit libraries of the corner, all three flavours, and the banks; the kit's
@@ -97,24 +98,67 @@ proc missing_parasitics {name} {
   set channel [open $report]
   set lines [split [read $channel] "\n"]
   close $channel
+  if {[info exists ::env(CHECK_LIST_ANNOTATION)]} {
+    file copy -force $report $folder/annotation.txt
+  }
   file delete $report
 
   set unannotated {}
   set partial {}
   set section ""
+  set driver_indent -1
   foreach line $lines {
-    if {[regexp {^Found \d+ unannotated} $line]} { set section unannotated; continue }
-    if {[regexp {^Found \d+ partially} $line]} { set section partial; continue }
+    if {[regexp {^Found \d+ unannotated} $line]} { set section unannotated; set driver_indent -1; continue }
+    if {[regexp {^Found \d+ partially} $line]} { set section partial; set driver_indent -1; continue }
     set driver [string trim $line]
     if {$driver eq "" || $section eq ""} continue
+    # the report lists each driver, and under it, indented further, the pins
+    # of its net that lack parasitics; the net is judged by its driver
+    regexp {^(\s*)} $line -> indent
+    if {$driver_indent < 0} { set driver_indent [string length $indent] }
+    if {[string length $indent] > $driver_indent} continue
+    # a driver is a pin or a top port; a port's net goes by the port's name,
+    # since get_nets takes no port in -of_objects
     set pin [get_pins -quiet $driver]
-    if {$pin eq ""} { set pin [get_ports -quiet $driver] }
-    if {$pin eq ""} { check_fail $name "cannot find driver $driver of the annotation report" }
-    set net [get_nets -quiet -of_objects $pin]
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $driver] ne ""} {
+      set net [get_nets -quiet $driver]
+    } else {
+      check_fail $name "cannot find driver $driver of the annotation report"
+    }
     if {$net eq "" || $net eq "NULL"} continue
     set loads [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
-    if {[llength $loads] == 0 && [llength [get_ports -quiet -of_objects $net]] == 0} continue
+    set out_ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $loads] == 0 && [llength $out_ports] == 0} continue
+    # A net joined by abutment: a top input port whose every load lies in one
+    # partition copy. The partition's pin lies under the top's pin, so the top
+    # has no wire on the net and its SPEF no entry, and the partition's SPEF
+    # annotates the rest.
+    if {$section eq "partial" && [llength $out_ports] == 0 \
+          && [llength [get_ports -quiet -of_objects $net -filter "direction == input"]] == 1} {
+      set copies [lsort -unique [lmap load [get_full_name $loads] { lindex [split $load /] 0 }]]
+      if {[llength $copies] == 1 && [get_cells -quiet [lindex $copies 0] -filter "ref_name == $::flat_lane_master"] ne ""} continue
+    }
+    # the same net seen from inside the copy: its load's net reaches the
+    # copy's boundary pin, whose net above is such a port's
+    if {$section eq "partial"} {
+      set joined 0
+      foreach boundary [get_pins -quiet -of_objects $net -filter "is_hierarchical == 1"] {
+        set above [get_nets -quiet -of_objects $boundary]
+        if {$above eq "" || [get_full_name $above] eq [get_full_name $net]} continue
+        if {[llength [get_ports -quiet -of_objects $above -filter "direction == input"]] == 1 \
+              && [llength [get_ports -quiet -of_objects $above -filter "direction == output"]] == 0} {
+          set joined 1
+        }
+      }
+      if {$joined} continue
+    }
     lappend $section $driver
+  }
+  if {[info exists ::env(CHECK_LIST_ANNOTATION)]} {
+    puts "unannotated: [lrange $unannotated 0 19]"
+    puts "partial: [lrange $partial 0 39]"
   }
   if {$section eq ""} { check_fail $name "cannot read the parasitic annotation report" }
   return [list $unannotated $partial]
