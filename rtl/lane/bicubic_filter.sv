@@ -21,7 +21,11 @@ module bicubic_filter
 
   // Every register array below is packed, so that the synthesized netlist
   // names each row as the RTL does; arithmetic takes its operands through
-  // signed casts.
+  // signed casts. The tap samples and the vertical products, which are
+  // indexed by row and column together, are flat vectors read by part
+  // selects, since Icarus indexes a packed array of several dimensions only
+  // by constants; their bits are numbered as a [row][column][bit] array's
+  // would be.
 
   // tap register, loaded only on capture so that it holds across a split group
   logic tap_clock;
@@ -33,7 +37,7 @@ module bicubic_filter
     .gclk    (tap_clock)
   );
 
-  logic [3:0][H_TAPS-1:0][7:0]     tap_sample;
+  logic [4*H_TAPS*8-1:0]           tap_sample;
   logic [3:0][WEIGHT_WIDTH-1:0]    vertical_weight;
   logic [5:0]                      horizontal_phase_2;
   logic                            lost_2;
@@ -51,7 +55,7 @@ module bicubic_filter
   always_ff @(posedge tap_clock) begin
     for (int row = 0; row < 4; row++) begin
       for (int column = 0; column < H_TAPS; column++) begin
-        tap_sample[row][column] <= tap_bits[8 * (H_TAPS * row + column) +: 8];
+        tap_sample[8 * (H_TAPS * row + column) +: 8] <= tap_bits[8 * (H_TAPS * row + column) +: 8];
       end
 
       if (!rst_n)
@@ -70,7 +74,7 @@ module bicubic_filter
   end
 
   // vertical products
-  logic [3:0][H_TAPS-1:0][VERTICAL_SUM_WIDTH-1:0]  vertical_product;
+  logic [4*H_TAPS*VERTICAL_SUM_WIDTH-1:0]  vertical_product;
   logic [5:0]                            horizontal_phase_3;
   logic                                  lost_3;
 
@@ -78,9 +82,10 @@ module bicubic_filter
     for (int row = 0; row < 4; row++) begin
       for (int column = 0; column < H_TAPS; column++) begin
         if (!rst_n)
-          vertical_product[row][column] <= '0;
+          vertical_product[VERTICAL_SUM_WIDTH * (H_TAPS * row + column) +: VERTICAL_SUM_WIDTH] <= '0;
         else
-          vertical_product[row][column] <= signed'(vertical_weight[row]) * signed'({1'b0, tap_sample[row][column]});
+          vertical_product[VERTICAL_SUM_WIDTH * (H_TAPS * row + column) +: VERTICAL_SUM_WIDTH] <=
+            signed'(vertical_weight[row]) * signed'({1'b0, tap_sample[8 * (H_TAPS * row + column) +: 8]});
       end
     end
 
@@ -104,8 +109,10 @@ module bicubic_filter
         vertical_pair[0][column] <= '0;
         vertical_pair[1][column] <= '0;
       end else begin
-        vertical_pair[0][column] <= signed'(vertical_product[0][column]) + signed'(vertical_product[1][column]);
-        vertical_pair[1][column] <= signed'(vertical_product[2][column]) + signed'(vertical_product[3][column]);
+        vertical_pair[0][column] <= signed'(vertical_product[VERTICAL_SUM_WIDTH * column +: VERTICAL_SUM_WIDTH])
+          + signed'(vertical_product[VERTICAL_SUM_WIDTH * (H_TAPS + column) +: VERTICAL_SUM_WIDTH]);
+        vertical_pair[1][column] <= signed'(vertical_product[VERTICAL_SUM_WIDTH * (2 * H_TAPS + column) +: VERTICAL_SUM_WIDTH])
+          + signed'(vertical_product[VERTICAL_SUM_WIDTH * (3 * H_TAPS + column) +: VERTICAL_SUM_WIDTH]);
       end
     end
 
