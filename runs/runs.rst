@@ -393,3 +393,36 @@ Bank figures rest on the fakeram's typical-only model.
      - 0 router violations
      -
      - worse than lane-final-4: the 739 rerouted nets moved the window paths, and the worst one kept its BUFx2; the flow keeps the ECO of lane-final-4, and scan_clk's port buffer is to go in at placement with the others
+   * - top-droute-2
+     - warp_engine
+     - feb2f48 to 099f0ee (on top-route-3)
+     - detailed route, 24 passes, 8 threads, 3 h 01 min, up to 29.5 GB
+     -
+     -
+     -
+     -
+     - 1 router violation (29,213 after the first pass), 0 antenna violations
+     -
+     - 2.85 m of wire; the first pass counts repeated top-droute-1 exactly; 176 nets joined by abutting partition pins (runs/top_flow_4.rst)
+   * - top-final-1
+     - warp_engine
+     - 37309c4 (final.tcl with the filler, supply and rename fixes), partition GDS of lane-final-4
+     - fill, supply connection, extraction, netlist, GDS merge
+     -
+     -
+     -
+     -
+     -
+     -
+     - 4,258,052 fillers; 9,836 cells joined to their supplies; 801 instances renamed off net names; GDS 556 MB; no hold ECO
+   * - signoff-lane-6
+     - warp_lane
+     - layout of lane-final-4, checked out at 099f0ee
+     - whole sign-off run with --record, 4 cores
+     - -11.1
+     -
+     - +1.0
+     - 0
+     - 0
+     - 3,352.6
+     - SIGNOFF OPEN: 24 checks passed (rtl, DRC, LVS, equiv, IR, gatesim, mutants among them); open: slack (setup func SS) and electrical (scan_clk without a port buffer)

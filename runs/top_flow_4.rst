@@ -4,7 +4,7 @@ Top back end to GDS, and the first whole sign-off runs
 Runs: ``top-droute-2``, ``top-final-1``, ``signoff-lane-6``, ``signoff-top-1``.
 Layout commits: the top's RTL and placement of ``top-place-7`` (d7f919a), its
 tree, repair and global route of ``top-route-3`` (f033c08), detailed route
-and final stages of 099f0ee to 2991102; the partition of ``lane-final-4``
+and final stages of 099f0ee and 37309c4; the partition of ``lane-final-4``
 (3dfda95).
 
 Detailed route

@@ -10,48 +10,60 @@ vertical cubic taps and `H_TAPS` horizontal taps. It delivers eight samples per
 one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 `fakeram_256x128` banks and a `fakeram7_256x32` motion-vector table.
 
-![warp_engine placed](runs/warp_engine_place.png)
+![warp_engine routed](runs/warp_engine_route.png)
 
-**The design is not signed off.** The RTL passes its bench at both levels,
-and both levels' mutants meet their bars. The partition is built from a
-clean checkout to a routed database, GDS and per-corner views, and its whole
-sign-off run passes DRC, LVS, routing, equivalence, IR drop, bench, coverage,
-gate simulation and mutants, with setup, slew, port buffers and one register
-check failing. The top is placed, clocked and globally routed on the current
-RTL with the reset copies. Its first detailed route (`top-droute-1`) went
-from 29,213 to 6,981 router violations in three passes of about an hour each
-and ended unfinished with the session, so the top's GDS, sign-off run and
-the project's own checks on routed data are open. Each figure below names its run in runs/runs.rst and
+The picture is the top's final layout of run `top-final-1` (all routing
+shown; the partitions along the south edge, the bank array above the band).
+
+**The design is not signed off.** Both levels now have a routed database, a
+GDS and a whole sign-off run in both modes, and the project's own checks have
+run on the routed data; each figure below names its run in runs/runs.rst and
 the commit that made it.
+
+- Partition: rebuilt from a clean build with port buffers made at placement,
+  the bicubic filter's register arrays packed and its tap register without
+  a reset (`lane-final-4`, commit 3dfda95). Its whole sign-off run
+  `signoff-lane-6` ends in SIGNOFF OPEN with 24 checks passing, among them
+  rtl, DRC, LVS, equivalence, IR drop, gate simulation and mutants; open are
+  setup at SS (-11.1 ps on 10 window-bus endpoints) and one port buffer
+  (`scan_clk`).
+- Top: detailed route finished (`top-droute-2`, 1 router violation left
+  after 24 passes), final stage and GDS with the partition merged
+  (`top-final-1`), whole sign-off run `signoff-top-1`: @@TOPSIGNOFF@@
+- The top's RTL changed after that layout was placed: the strip writer,
+  bank write enable and deskew control were restructured (a13a024 to
+  3e11513), which placed at -184.8 ps WNS and -4.0 ns TNS against -231.5 ps
+  and -139.0 ns (`top-place-8`, not yet routed). The routed top and its
+  sign-off run are of the RTL before that change (feb2f48).
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload` |
+| sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload`, `signoff-top-1` |
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 25 of 25 items at the top | `signoff --only bench`, 4b018b1 |
+| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `signoff-top-1`, `signoff-lane-6` |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `signoff --only coverage`, 33157df |
-| mutants, warp_engine | 26 of 30, 14 of 20 | 26 of 30 (3 more equivalent), 15 of 20 | `signoff --only mutants`, bench of 2708ffe on RTL a5ff3b6 |
-| mutants, warp_lane | 26 of 30, 14 of 20 | 27 of 30, 16 of 20 | `signoff-lane-2` (7a3bd9e) |
-| partition cells | 25,000 planned, H_TAPS 2 to 6 | 26,045 synthesized at H_TAPS 2, 24,704 placed | `lane-place-3` |
-| partition utilization | 54% | 53.9% (floorplan), 52.4% placed | `lane-place-3` |
-| partition SLVT share | 25% or less | 25.0% placed (6,164 of 24,704) | `lane-place-3` |
-| partition setup, routed, extracted | met at SS and FF | func SS -10.4 ps (16 window endpoints), TT and FF met, shift met | `lane-final-3` (f033c08), open |
-| partition hold | met | +4.2 ps at FF, +19.2 ps at SS | `lane-final-3` (f033c08) |
-| partition slew | 0.32 ns | 11 to 17 pins over on one tap-select net, worst 0.341 ns | `signoff-lane-4`, open |
-| top's own cells | 32,000 (48,000 at synthesis) | 63,912 synthesized with buffers and ties (50,652 without, top-place-5) | top synthesis, open |
-| top setup at placement | within 5% of 1 ns | WNS -231.5 ps (strip writer to a bank write enable), TNS -139.0 ns | `top-place-7` (d7f919a), open |
-| top setup and hold at global route | met | SS setup -780.1 ps, hold +15.4 ps; FF hold -76.8 ps on 565 endpoints; 0 overflow | `top-route-3` (f033c08), open |
+| mutants | 26 of 30, 14 of 20 at each level | pass at both levels | `signoff-top-1`, `signoff-lane-6` |
+| partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,849 synthesized at H_TAPS 2, 27,718 placed with 1,236 port buffers | `lane-final-4` (3dfda95) |
+| partition utilization | 54% | 53.5% in the held outline at the floorplan | `lane-final-4` |
+| partition setup, routed, extracted | met at SS and FF | func SS -11.1 ps (10 window endpoints behind their port buffers), TT, FF and shift met | `lane-final-4`, `signoff-lane-6`, open |
+| partition hold | met | +6.6 ps func FF, +1.0 ps shift FF | `lane-final-4` |
+| partition slew | 0.32 ns | met (two tap-select nets split on the routed database) | `signoff-lane-6` |
+| partition port buffers | every port | all but `scan_clk` | `signoff-lane-6`, open |
+| top's own cells | 32,000 (48,000 at synthesis) | 58,293 in the layout, buffers and ties aside; 67,319 synthesized on the newer RTL | `signoff-top-1`, `top-place-8`, open |
+| top setup at placement | within 5% of 1 ns | WNS -184.8 ps (the output collector's reset net), TNS -4.0 ns, on the RTL of 3e11513 | `top-place-8`, open |
+| top routing | clean | 1 router violation after 24 passes, 0 antenna violations, 2.85 m of wire | `top-droute-2` |
+| flat timing, func | met | SS setup -841.1 ps, hold -767.4 ps; FF setup -627.2 ps, hold -683.1 ps | own check, `signoff-top-1` data |
+| flat timing, shift | met | SS setup -558.0 ps, hold -938.5 ps; FF hold -721.1 ps | own check, `signoff-top-1` data |
+| core_clk insertion and skew | 595 ps, 100 ps | 1,048.0 ps and 289.3 ps at SS, 913.1 ps and 283.3 ps at TT | own clock table, open |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 191.8 ps and 38.8 ps at SS | own clock table |
 | window bus, cycle 1 | 1 ns | +346.7 ps slack at placement | `top-place-7` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-4` |
-| core_clk insertion and skew | 595 ps, 100 ps | top flops 949.5 to 1,025.1 ps, SRAM pins 959.1 to 1,022.8 ps, partition pins 763.8 to 820.0 ps plus the partition's own 178.6 to 217.4 ps, after global route at SS | `top-route-3` (f033c08), open |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 179.5 ps mean arrival at SS in the partition | `signoff-lane-1` (8f6e7eb) |
-| Gray buses | 800 ps each bit, spread 200 ps | placed estimate: partition to top 177.6 to 229.8 ps, 48 to 50 ps spread a bus | `top-place-7` |
-| static IR drop | 1.5% top, 0.5% partition | partition 0.30%; top not run | `signoff-lane-1` (8f6e7eb) |
-| DRC, LVS, antennas | clean | partition: DRC 0 on the deck, LVS pass, 0 router violations (the kit has no antenna rules); top not routed yet | `signoff-lane-4` |
+| static IR drop | 1.5% top, 0.5% partition | partition: pass | `signoff-lane-6` |
+| DRC, LVS | clean | partition: DRC and LVS pass | `signoff-lane-6` |
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
 on ideal clocks, and are estimates. Bank figures rest on the fakeram's
@@ -59,45 +71,41 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- The top is not yet routed in detail. Its first detailed route (on
-  `top-route-3`, 8 threads) ended unfinished after three passes (6,981 router
-  violations left), which at about an hour a pass does not fit a working
-  session beside the partition's rebuild. The top has no GDS, no extracted timing, no IR drop and no sign-off run, and
-  the project's own flat timing, clock table, Gray report, SLVT share,
-  floorplan and scan shift checks have not run on routed data.
-- Top setup misses at placement by 231.5 ps on RTL paths: the strip
-  writer's queue head to a bank's write enable, its `raise_length`, and
-  deskew control's `popped`. These need pipelining in the RTL. The reset
-  fan-out that missed by 809.6 ps is fixed by the reset copies
-  (runs/top_flow_3.rst).
-- The top's core_clk tree lands about 400 ps over the specification's
-  595 ps: the register groups' own trees spread from 651 to 858 ps and are
-  balanced to the latest. Hanging late groups higher made it later
-  (`top-cts-4`). Every flop and macro is within 100 ps.
-- The partition misses setup by 10.4 ps at SS on 16 window endpoints, has 11
-  to 17 slew violations on one tap-select net, has no port buffers, and
-  fails one register check: 65 registers differ, among them the bicubic
-  filter's `tap_sample` and `vertical_weight`, unpacked arrays that the
-  netlist names as two rows of twice the width (`tap_sample[1][31]` for a
-  row of 2 x 8 bits), so the check likely pairs them with RTL bits of
-  another row. In a trial with those two arrays packed (`lane-rtl-trial-1`,
-  on a placed netlist, not landed) they passed and the next unpacked array,
-  `vertical_product`, differed instead, so the filter's arrays are to be
-  packed, which needs a partition rebuild. Port buffers put in on the routed
-  partition did not route (`lane-ports-1`), so they are to go in at
-  placement, which needs the partition rebuilt. Each stands in
-  signoff/pending.
+- Top timing. The routed top misses setup and hold by several hundred
+  picoseconds. The flat timing's worst setup path is the window bus's
+  second cycle: a `window_west` register drives three partitions through
+  one 90 fF net, whose wire takes 593 ps into `u_lane0`'s port buffer.
+  No repair has run on the routed top: `flow/top/eco.tcl` has not run yet.
+  The flat timing's worst hold paths end on the partitions' own
+  synchronizer first stages, whose crossings the partition's constraints
+  except and the top's constraints, which the flat check reads alone, do
+  not: the flat check reads too little there, and is to take the
+  partition's exceptions.
+- The core_clk tree lands at 1,048 ps of insertion with 289 ps of skew at
+  SS, against 595 ps and 100 ps: the register groups' trees spread from 651
+  to 858 ps and are balanced to the latest (`top-cts-4`).
+- The newer top RTL (`top-place-8`) is not yet routed, so the routed top is
+  of the RTL before it. Its worst paths at placement are the output
+  collector's reset net (-184.8 ps), bank write data (-64.1 ps) and
+  `fld_step` into `u_lane7` (-42.8 ps).
+- The partition misses setup by 11.1 ps at SS on the window bus: its 550 ps
+  input budget leaves about 420 ps for a port buffer and the tap select's
+  seven levels. A trial that sized those port buffers up in the ECO
+  (`lane-final-5`) came out worse (-20.0 ps) and was not kept. `scan_clk`
+  has no port buffer: the flow leaves it with the clock ports, but it meets
+  the clock multiplexers directly.
 - The top's own logic is over the size that the sign-off allows.
+- The top's tree stages name each buffer after the net it drives; the final
+  stage renames 801 of them so that the netlist is legal Verilog.
 - The Interface document says that `realign_count` counts alignments lost
   or restarted; the RTL counts lost alignments and link faults only. This
   was found by reading the code, and neither was changed.
-- The bench's twelve runs took 39.1 s together on a loaded machine against
-  the 40 s that the requirements allow.
-- No RTL commit is a candidate for freeze yet: the top's setup misses and
-  the partition's register check call for RTL changes.
-- The top's early sign-off runs on its synthesized netlist with the
-  partitions as functional-view black boxes, so its shift-mode checks stand
-  in `signoff/pending`.
+- The bench's twelve runs took 40 s together in `signoff-top-1` on a loaded
+  machine, at the 40 s that the requirements allow.
+- No RTL commit is a candidate for freeze yet: the top's setup misses call
+  for more RTL changes.
+- The partition's SLVT share is 25.3% of its cells (`lane-final-4`),
+  against 25%.
 
 ## Documents
 
