@@ -29,7 +29,17 @@ the commit that made it.
   (`scan_clk`).
 - Top: detailed route finished (`top-droute-2`, 1 router violation left
   after 24 passes), final stage and GDS with the partition merged
-  (`top-final-1`), whole sign-off run `signoff-top-1`: @@TOPSIGNOFF@@
+  (`top-final-1`), whole sign-off run `signoff-top-1` on that layout. At the
+  time of this README it had passed lock, design, bench (25 of 25),
+  coverage, gate simulation (24 of 24), mutants, grid, placement, corners
+  and power, and failed size, structure, equivalence, rtl, crossings,
+  electrical, parasitics, slack and IR drop; its DRC, LVS, routing, clock
+  and constraint checks were still running (runs/runs.rst gives the state
+  of each). The structure, equivalence, rtl and crossing failures came from
+  the top's sign-off configuration, which listed no scan insertion, lockup
+  latches or crossings, and the IR drop error from stale bump points; those
+  are mended in signoff/warp_engine.toml and flow/top/power_sources.toml,
+  and the partial run `signoff-top-1b` checks them.
 - The top's RTL changed after that layout was placed: the strip writer,
   bank write enable and deskew control were restructured (a13a024 to
   3e11513), which placed at -184.8 ps WNS and -4.0 ns TNS against -231.5 ps
@@ -60,6 +70,11 @@ the commit that made it.
 | flat timing, shift | met | SS setup -558.0 ps, hold -938.5 ps; FF hold -721.1 ps | own check, `signoff-top-1` data |
 | core_clk insertion and skew | 595 ps, 100 ps | 1,048.0 ps and 289.3 ps at SS, 913.1 ps and 283.3 ps at TT | own clock table, open |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 191.8 ps and 38.8 ps at SS | own clock table |
+| Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 200.5 ps a bit and 38.5 ps of spread at SS | own Gray report on `signoff-top-1` data |
+| SLVT share | 25% of cells or less | 24.6% of 308,500 cells, both levels | own check |
+| scan shift | every chain shifts | 8 chains of 3,638 to 3,640 stages shift 64 pattern bits right; the stages outnumber the scan flops by 8 (one a chain), which is not explained yet | own check, open |
+| four-state | no control output unknown after reset | pass | own check, RTL of 31c14ad |
+| floorplan targets | south edge, channels, bank pairs, pins, wires | pass, but the partition's placed utilization, 57.5% against 54 +- 2 | own check, open |
 | window bus, cycle 1 | 1 ns | +346.7 ps slack at placement | `top-place-7` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-4` |
 | static IR drop | 1.5% top, 0.5% partition | partition: pass | `signoff-lane-6` |
@@ -104,8 +119,20 @@ typical-only timing model and are estimates too.
   machine, at the 40 s that the requirements allow.
 - No RTL commit is a candidate for freeze yet: the top's setup misses call
   for more RTL changes.
-- The partition's SLVT share is 25.3% of its cells (`lane-final-4`),
-  against 25%.
+- The partition's SLVT share is 25.3% of its own cells (`lane-final-4`);
+  the own check counts both levels together, 24.6%.
+- The partition's RTL changed after `lane-final-4` in coding only: the
+  bicubic filter's tap samples and vertical products became flat vectors
+  (31c14ad), so that Icarus compiles them for the four-state check. The
+  partition's rtl and equivalence checks pass that RTL against the netlist
+  of `lane-final-4`; `make` rebuilds the partition from it.
+- The flat timing check accepts nets joined by abutting partition pins
+  without parasitics at the top; that exemption has no bad input of its own
+  in tests/checks yet.
+- The flat timing check reads the top's constraints alone, so it times the
+  partitions' internal crossings, which the partition's constraints except;
+  its worst hold paths are such crossings, and it is to take the
+  partition's exceptions.
 
 ## Documents
 
