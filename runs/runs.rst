@@ -426,3 +426,36 @@ Bank figures rest on the fakeram's typical-only model.
      - 0
      - 3,352.6
      - SIGNOFF OPEN: 24 checks passed (rtl, DRC, LVS, equiv, IR, gatesim, mutants among them); open: slack (setup func SS) and electrical (scan_clk without a port buffer)
+   * - signoff-top-1
+     - warp_engine
+     - layout of top-final-1, checked out at feb2f48 (the RTL of the layout) with the pending rows of 099f0ee
+     - whole sign-off run, 8 cores, with --record
+     - -766.1 (func SS)
+     - -469,100
+     - -97.5 (func FF), -915.6 (shift SS)
+     -
+     - DRC still running when recorded here
+     -
+     - passed lock, design, bench, coverage, gatesim, mutants, grid, placement, corners, power; failed size (58,293 cells), structure, equiv, rtl and crossings (configuration), electrical (slew, 168 ports), parasitics (176 abutted nets), slack, IR (stale bump points)
+   * - signoff-top-1b
+     - warp_engine
+     - layout of top-final-1, checkout of feb2f48 with the sign-off configuration, pending rows and bump points of c3cf74b
+     - ``--only structure,equiv,rtl,crossings,ir``, 4 cores
+     -
+     -
+     -
+     -
+     -
+     -
+     - checks the configuration's scan insertion, lockup latches, crossings and the regenerated bump points (runs/top_flow_4.rst)
+   * - own-checks-1
+     - both
+     - aa33646 (checks), on the sign-off folders of signoff-lane-6 and signoff-top-1
+     - make -j3 own-checks-run
+     - flat func SS -841.1, FF -627.2; shift SS -558.0
+     -
+     - flat func SS -767.4, FF -683.1; shift SS -938.5, FF -721.1
+     -
+     -
+     -
+     - clock table: core_clk 1,048.0 ps insertion and 289.3 ps skew at SS (fail), lane_rclk 191.8 and 38.8 ps (pass); Gray report pass (200.5 ps, 38.5 ps); SLVT 24.6% pass; four-state pass (after 31c14ad); scan shift: 8 chains right, count off by 8; floorplan: partition utilization 57.5% fail

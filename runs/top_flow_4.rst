@@ -52,3 +52,35 @@ early views' LEF, which the top was placed and routed with.
 
 No hold ECO ran on the top: ``flow/top/eco.tcl`` has not run yet, so the
 sign-off reads the routed database as it came from the router.
+
+Sign-off and own checks
+-----------------------
+
+``signoff-top-1`` is the top's first whole sign-off run, on the layout of
+``top-final-1``, from a checkout of feb2f48, which holds the RTL that the
+layout was built from (the top's RTL changed afterwards, see
+``top-place-8``). It times the partitions by the final views of
+``lane-final-4``. Its failures fall into three kinds:
+
+- Configuration: the top's sign-off configuration listed no scan insertion,
+  no lockup latches and no crossings, so every register's next state
+  differed from the RTL through its scan multiplexer, and 220 crossings
+  were unlisted; the IR drop check found the bump points of an older
+  floorplan off the straps. These are mended (c3cf74b and before) and
+  checked by the partial run ``signoff-top-1b``.
+- Design, open: the top's cell count (58,293 against 48,000), slew on the
+  ring status bus (1.15 ns), and setup and hold, with no repair after
+  routing: the worst setup path is the window bus's second cycle, where one
+  90 fF net from a ``window_west`` register to three partitions takes
+  593 ps; the worst hold paths in the shift mode are the Gray pointers into
+  their synchronizers.
+- Abutment: 168 top ports meet the partitions with no top buffer, and 176
+  nets have no parasitics at the top, since the partitions' pins lie under
+  the top's pins at the die's south edge.
+
+The project's own checks ran on the sign-off folders of ``signoff-lane-6``
+and ``signoff-top-1`` (``own-checks-1``). Flat timing first stopped on a
+port among the drivers without parasitics, then on the abutted nets; the
+check now reads the annotation report by driver and accepts exactly the
+nets joined by abutment. Its figures include the partitions' internal
+crossings, which the top's constraints alone do not except.
