@@ -68,12 +68,12 @@ reason = "lockup latches of the scan chains, one wherever a chain passes from on
 
 [[allow]]
 what = "unread_input"
-names = ["pose_data[[]8[89]]"]
+names = ["pose_data[88]", "pose_data[89]"]
 reason = "bits 89 and 88 of the pose word are reserved, and the Interface document (Pose port) says reserved bits are ignored"
 
 [[inserted]]
 hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*", "u_lane*/scan_in"]
+ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops, its chain segments and their lockup latches are added after synthesis: in the RTL each chain's scan_in goes straight to its partition, and in the layout a segment of the top's flops stands between them"
 
