@@ -29,17 +29,21 @@ the commit that made it.
   (`scan_clk`).
 - Top: detailed route finished (`top-droute-2`, 1 router violation left
   after 24 passes), final stage and GDS with the partition merged
-  (`top-final-1`), whole sign-off run `signoff-top-1` on that layout. At the
-  time of this README it had passed lock, design, bench (25 of 25),
-  coverage, gate simulation (24 of 24), mutants, grid, placement, corners
-  and power, and failed size, structure, equivalence, rtl, crossings,
-  electrical, parasitics, slack and IR drop; its DRC, LVS, routing, clock
-  and constraint checks were still running (runs/runs.rst gives the state
-  of each). The structure, equivalence, rtl and crossing failures came from
-  the top's sign-off configuration, which listed no scan insertion, lockup
-  latches or crossings, and the IR drop error from stale bump points; those
-  are mended in signoff/warp_engine.toml and flow/top/power_sources.toml,
-  and the partial run `signoff-top-1b` checks them.
+  (`top-final-1`), whole sign-off run `signoff-top-1` on that layout. That run
+  did not end: after 420 DRC windows the kernel's out-of-memory killer
+  stopped the sign-off process at 41 GB, with other runs beside it on the
+  47 GB machine, so the top's DRC, LVS, routing, clock, constraint, macro
+  and levels checks have no figure yet. Before that it passed lock, design,
+  bench (25 of 25), coverage, gate simulation (24 of 24), mutants, grid,
+  placement, corners and power, and failed size, structure, equivalence,
+  rtl, crossings, electrical, parasitics, slack and IR drop. The structure,
+  equivalence, rtl and crossing failures came mostly from the top's
+  sign-off configuration, which listed no scan insertion, lockup latches or
+  crossings, and the IR drop error from bump points of an older floorplan;
+  with both mended, partial runs on the same layout pass structure and
+  crossings, leave equivalence with only the 8 partition scan inputs that
+  the chains rewire, and rtl with 475 registers of deskew control's
+  unpacked arrays and 15 partition inputs (`signoff-top-1b` to `-1d`).
 - The top's RTL changed after that layout was placed: the strip writer,
   bank write enable and deskew control were restructured (a13a024 to
   3e11513), which placed at -184.8 ps WNS and -4.0 ns TNS against -231.5 ps
