@@ -434,9 +434,9 @@ Bank figures rest on the fakeram's typical-only model.
      - -469,100
      - -97.5 (func FF), -915.6 (shift SS)
      -
-     - DRC still running when recorded here
+     - not reached
      -
-     - passed lock, design, bench, coverage, gatesim, mutants, grid, placement, corners, power; failed size (58,293 cells), structure, equiv, rtl and crossings (configuration), electrical (slew, 168 ports), parasitics (176 abutted nets), slack, IR (stale bump points)
+     - stopped by the out-of-memory killer (the sign-off process at 41 GB) after 420 DRC windows; passed lock, design, bench, coverage, gatesim, mutants, grid, placement, corners, power; failed size (58,293 cells), structure, equiv, rtl and crossings (configuration), electrical (slew, 168 ports), parasitics (176 abutted nets), slack, IR (stale bump points); routing, macros, clocks, constrained, exceptions, sdc, drc, lvs and levels not reached
    * - signoff-top-1b
      - warp_engine
      - layout of top-final-1, checkout of feb2f48 with the sign-off configuration, pending rows and bump points of c3cf74b
@@ -447,7 +447,18 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      -
-     - checks the configuration's scan insertion, lockup latches, crossings and the regenerated bump points (runs/top_flow_4.rst)
+     - crossings pass (9 of 9); structure, equiv and rtl stopped on two configuration faults (a bracket in a name, a partition pin among the inserted ports), mended and run again as signoff-top-1c and -1d
+   * - signoff-top-1c, signoff-top-1d
+     - warp_engine
+     - as signoff-top-1b, configuration of the commit after c3cf74b; -1d with the top's synthesized netlist of the layout's RTL restored
+     - ``--only structure,equiv,rtl`` and ``--only equiv``
+     -
+     -
+     -
+     -
+     -
+     -
+     - structure passes (7 of 7); equiv: every register equal, 8 partition scan_in pins differ (the chains); rtl: 475 registers (deskew control's unpacked arrays) and 15 partition inputs differ
    * - own-checks-1
      - both
      - aa33646 (checks), on the sign-off folders of signoff-lane-6 and signoff-top-1
