@@ -84,3 +84,19 @@ port among the drivers without parasitics, then on the abutted nets; the
 check now reads the annotation report by driver and accepts exactly the
 nets joined by abutment. Its figures include the partitions' internal
 crossings, which the top's constraints alone do not except.
+
+``signoff-top-1`` did not end: after 420 DRC windows the kernel's
+out-of-memory killer stopped the sign-off process, which had grown to 41 GB
+while own checks and partial runs shared the 47 GB machine. Its DRC, LVS,
+routing, clock, constraint, macro and levels checks have no figure. Each
+DRC window held some hundreds to 1,500 markers, most of them via rules
+(``V5.M6.AUX.2``, ``V7.M8.AUX.2``) that the sign-off does not judge on stock
+blocks; they were not read further. The next run of the remaining checks is
+to run alone on the machine.
+
+While the partial runs were prepared, ``make top-views`` resynthesized the
+top from the newer RTL and so overwrote ``build/top/synth.v``, which the
+equivalence check reads; ``signoff-top-1c``'s equivalence figures are of
+that mix-up and are not used. ``signoff-top-1d`` ran with a synthesized
+netlist of the layout's RTL (the same netlist, source attributes aside, as
+the one the layout was made from).
