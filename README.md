@@ -15,10 +15,11 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 The picture is the top's final layout of run `top-final-1` (all routing
 shown; the partitions along the south edge, the bank array above the band).
 
-**The design is not signed off.** Both levels now have a routed database, a
-GDS and a whole sign-off run in both modes, and the project's own checks have
-run on the routed data; each figure below names its run in runs/runs.rst and
-the commit that made it.
+**The design is not signed off.** Both levels now have a routed database
+and a GDS. The partition has a whole sign-off run in both modes; the top's
+first whole run was stopped during DRC, as below. The project's own checks
+have run on the routed data. Each figure below names its run in
+runs/runs.rst and the commit that made it.
 
 - Partition: rebuilt from a clean build with port buffers made at placement,
   the bicubic filter's register arrays packed and its tap register without
