@@ -470,3 +470,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - clock table: core_clk 1,048.0 ps insertion and 289.3 ps skew at SS (fail), lane_rclk 191.8 and 38.8 ps (pass); Gray report pass (200.5 ps, 38.5 ps); SLVT 24.6% pass; four-state pass (after 31c14ad); scan shift: 8 chains right, count off by 8; floorplan: partition utilization 57.5% fail
+   * - top-mutants-7
+     - warp_engine
+     - c3cf74b and after (the restructured strip writer and deskew control)
+     - ``--only lock,design,bench,mutants``, 6 cores
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench 25 of 25, mutants pass (2 of 2 items)

@@ -61,7 +61,7 @@ runs/runs.rst and the commit that made it.
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
 | bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `signoff-top-1`, `signoff-lane-6` |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `signoff --only coverage`, 33157df |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels | `signoff-top-1`, `signoff-lane-6` |
+| mutants | 26 of 30, 14 of 20 at each level | pass at both levels, and at the top on the newer RTL of 3e11513 too | `signoff-top-1`, `signoff-lane-6`, `top-mutants-7` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,849 synthesized at H_TAPS 2, 27,718 placed with 1,236 port buffers | `lane-final-4` (3dfda95) |
 | partition utilization | 54% | 53.5% in the held outline at the floorplan | `lane-final-4` |
 | partition setup, routed, extracted | met at SS and FF | func SS -11.1 ps (10 window endpoints behind their port buffers), TT, FF and shift met | `lane-final-4`, `signoff-lane-6`, open |
