@@ -447,7 +447,7 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      -
-     - crossings pass (9 of 9); structure, equiv and rtl stopped on two configuration faults (a bracket in a name, a partition pin among the inserted ports), mended and run again as signoff-top-1c and -1d
+     - crossings pass (9 of 9); IR drop 2.77% on VDD and 3.56% on VSS with the regenerated bump points (fail); structure, equiv and rtl stopped on two configuration faults (a bracket in a name, a partition pin among the inserted ports), mended and run again as signoff-top-1c and -1d
    * - signoff-top-1c, signoff-top-1d
      - warp_engine
      - as signoff-top-1b, configuration of the commit after c3cf74b; -1d with the top's synthesized netlist of the layout's RTL restored

@@ -82,7 +82,7 @@ runs/runs.rst and the commit that made it.
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass, but the partition's placed utilization, 57.5% against 54 +- 2 | own check, open |
 | window bus, cycle 1 | 1 ns | +346.7 ps slack at placement | `top-place-7` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-4` |
-| static IR drop | 1.5% top, 0.5% partition | partition: pass | `signoff-lane-6` |
+| static IR drop | 1.5% top, 0.5% partition | top: 2.77% on VDD, 3.56% on VSS; partition: pass | `signoff-top-1b`, `signoff-lane-6`, top open |
 | DRC, LVS | clean | partition: DRC and LVS pass | `signoff-lane-6` |
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
@@ -114,6 +114,9 @@ typical-only timing model and are estimates too.
   (`lane-final-5`) came out worse (-20.0 ps) and was not kept. `scan_clk`
   has no port buffer: the flow leaves it with the clock ports, but it meets
   the clock multiplexers directly.
+- The top's static IR drop is 2.77% on VDD and 3.56% on VSS against 1.5%
+  (`signoff-top-1b`): each bump is fed as three points 6 um apart on one M9
+  strap, and is to be fed over its full pad.
 - The top's own logic is over the size that the sign-off allows.
 - The top's tree stages name each buffer after the net it drives; the final
   stage renames 801 of them so that the netlist is legal Verilog.
