@@ -115,8 +115,9 @@ typical-only timing model and are estimates too.
   has no port buffer: the flow leaves it with the clock ports, but it meets
   the clock multiplexers directly.
 - The top's static IR drop is 2.77% on VDD and 3.56% on VSS against 1.5%
-  (`signoff-top-1b`): each bump is fed as three points 6 um apart on one M9
-  strap, and is to be fed over its full pad.
+  (`signoff-top-1b`). Each bump already feeds every M9 strap under its
+  16 um pad, but the checkerboard leaves a rail's bumps 100 um apart along
+  a row; the bump grid or the upper straps are to be revisited.
 - The top's own logic is over the size that the sign-off allows.
 - The top's tree stages name each buffer after the net it drives; the final
   stage renames 801 of them so that the netlist is legal Verilog.
