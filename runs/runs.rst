@@ -481,3 +481,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - bench 25 of 25, mutants pass (2 of 2 items)
+   * - signoff-top-1e
+     - warp_engine
+     - layout of top-final-1, checkout of feb2f48 with the sign-off configuration and pending rows of eebc119
+     - ``--only routing,clocks,constrained,exceptions,sdc,macros,levels,lvs``, run alone on the machine
+     -
+     -
+     -
+     -
+     - 1 (routing: M3 spacing, VSS against a deskew-control net at 314.632, 75.600)
+     -
+     - LVS pass (7 of 7), macros pass (15 of 15), sdc pass (30 of 30); fail: exceptions (2 exceptions of the functional constraints match no path), clocks (clock-pin slew 64.4 ps against 60 at TT on 16 bank clock pins; scan_clk port skew 0.82 ns at SS), constrained (scan_clk without an input delay in func, the partitions' scan_clk pins without a clock in func, no bound from core_clk to the ring node's scan inputs on ring_clk, partition clock pins without clocks in shift), routing (the one router violation), levels (the partition's report is OPEN and the RTL changed since); DRC not run
