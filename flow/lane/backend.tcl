@@ -19,7 +19,11 @@ set clock_cluster_diameter 50
 # Hold inside the partition reads 4 to 6 ps worse in flat timing than
 # alone, and the routed database another few ps worse than the placed
 # estimate, so hold is repaired with that much to spare.
-set setup_margin 10
+# Setup is repaired after the tree with 30 ps to spare: with 10 ps, the
+# window bus's paths from the north-edge pins came out 11.1 ps short once
+# routed and extracted (lane-final-4), so the placed estimate of those paths
+# was at least 21 ps too kind.
+set setup_margin 30
 set hold_margin 10
 set hold_buffer_limit 30
 # Setup repair stops after this many moves. A path that it has not closed

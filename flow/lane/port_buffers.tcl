@@ -1,8 +1,10 @@
 # Port buffers, shared by the placement stages and the routed database's port
 # stage. Every digital port gets a buffer of its own, so that the partition's
 # ports see one known load or driver: an input meets the input of one buffer,
-# an output is driven by one buffer. Clock ports are left to the trees, whose
-# root buffers stand next to their pins.
+# an output is driven by one buffer. The functional clock ports are left to
+# the trees, whose root buffers stand next to their pins. scan_clk meets the
+# three clock multiplexers with no tree above them, so it gets a port buffer
+# like a data input (signoff-lane-6 found it without one).
 #
 # The buffers are made in the database, at the pin, on the port's net, with
 # the cells that the port drove, or the cell that drove it, moved to a new
@@ -10,7 +12,7 @@
 # sizes like any other cell; an output buffer is a BUFx4, since it drives the
 # top's wire to the next register.
 
-set port_clock_ports {core_clk lane_rclk ring_clk scan_clk}
+set port_clock_ports {core_clk lane_rclk ring_clk}
 set port_input_buffer BUFx2_ASAP7_75t_L
 set port_output_buffer BUFx4_ASAP7_75t_L
 
