@@ -492,3 +492,47 @@ Bank figures rest on the fakeram's typical-only model.
      - 1 (routing: M3 spacing, VSS against a deskew-control net at 314.632, 75.600)
      -
      - LVS pass (7 of 7), macros pass (15 of 15), sdc pass (30 of 30); fail: exceptions (2 exceptions of the functional constraints match no path), clocks (clock-pin slew 64.4 ps against 60 at TT on 16 bank clock pins; scan_clk port skew 0.82 ns at SS), constrained (scan_clk without an input delay in func, the partitions' scan_clk pins without a clock in func, no bound from core_clk to the ring node's scan inputs on ring_clk, partition clock pins without clocks in shift), routing (the one router violation), levels (the partition's report is OPEN and the RTL changed since); DRC not run
+   * - lane-final-6
+     - warp_lane
+     - 52b675b with scan_clk given a port buffer at placement and 30 ps of setup margin after the tree
+     - the whole partition flow from synthesis to views, 8 threads, on a new machine with an empty build folder
+     - -1.9 (func SS, one window endpoint behind a BUFx2 port buffer); TT, FF and shift met
+     -
+     - +6.8 (func FF), +5.9 (shift FF)
+     - 0
+     - 0 router violations
+     - 3,345.9
+     - 27,624 placed cells, core utilization 57.0% placed (53.55% at the floorplan); clock insertion at SS: core_clk 174.4 to 231.7 ps, lane_rclk 153.5 to 202.2 ps; no port without a buffer
+   * - top-place-9
+     - warp_engine
+     - 52b675b (RTL of 3e11513 and after), early views of lane-final-6
+     - placement with setup repair, 4 threads
+     - -177.4 (one endpoint: near_valid, from the output collector's reset copy across the band)
+     - -1,313
+     - +28.6
+     -
+     -
+     -
+     - 109,460 placed instances; next: bank write data into plane 5 and 4, slice 7 (-32.2)
+   * - top-cts-5
+     - warp_engine
+     - trials of flow/top/cts.tcl on the placement of top-place-9, 2 threads each
+     - clock tree only
+     -
+     -
+     -
+     -
+     -
+     -
+     - register and bank arrivals at SS (mean): 983.9 ps as it stood; 986.8 ps with a strong buffer after the clock multiplexer (no gain, not kept); 946.6 ps with repeaters every 120 um as well (kept). Before balancing the groups spread from about 628 to 876 ps: the gate groups behind clock gates and the far west groups come last, and every group is delayed to the latest
+   * - top-place-10
+     - warp_engine
+     - output collector's near_valid without reset, otherwise as top-place-9
+     - placement with setup repair, 4 threads
+     - -42.9 (bank write data into plane 5 and 4, slice 7)
+     - -1,091
+     - +28.5
+     -
+     -
+     -
+     - 108,929 placed instances; every path from a partition's smp_valid to near_valid meets with at least 179 ps (runs/excerpts/top_place_10_timing.txt)

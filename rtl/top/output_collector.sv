@@ -32,12 +32,17 @@ module output_collector (
   logic        far_valid;
   logic [63:0] far_data;
 
+  // near_valid has no reset, because the reset copy at the east end lay on
+  // its path across the band. The partitions hold smp_valid low in a core
+  // reset, so near_valid is low from the second cycle of a reset on.
+  always_ff @(posedge clk) begin
+    near_valid <= &smp_valid;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      near_valid <= 1'b0;
       far_valid <= 1'b0;
     end else begin
-      near_valid <= &smp_valid;
       far_valid <= near_valid;
     end
   end
