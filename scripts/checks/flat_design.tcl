@@ -72,6 +72,7 @@ proc read_flat_design {name} {
   }
 
   read_spef $top_spef
+  set ::flat_top_missing [top_missing_parasitics $name $instances]
   foreach instance $instances {
     read_spef -path [get_full_name $instance] $lane_spef
   }
@@ -88,9 +89,11 @@ proc read_flat_design {name} {
 }
 
 # Drivers of loaded nets that the parasitics left out, and drivers whose
-# parasitics stop short of some load. OpenSTA gives them only in its report, so
-# the report is read back from a file.
-proc missing_parasitics {name} {
+# parasitics stop short of some load, each with the net that it drives.
+# OpenSTA gives them only in its report, so the report is read back from a
+# file. Drivers that drive no load are left out, and so are drivers inside
+# the copies named in skipped.
+proc annotation_report {name {skipped {}}} {
   set folder [setting CHECK_BUILD build/checks]
   file mkdir $folder
   set report $folder/annotation_[pid].txt
@@ -103,8 +106,7 @@ proc missing_parasitics {name} {
   }
   file delete $report
 
-  set unannotated {}
-  set partial {}
+  set found [dict create unannotated {} partial {}]
   set section ""
   set driver_indent -1
   foreach line $lines {
@@ -112,6 +114,7 @@ proc missing_parasitics {name} {
     if {[regexp {^Found \d+ partially} $line]} { set section partial; set driver_indent -1; continue }
     set driver [string trim $line]
     if {$driver eq "" || $section eq ""} continue
+    if {[string first / $driver] > 0 && [lindex [split $driver /] 0] in $skipped} continue
     # the report lists each driver, and under it, indented further, the pins
     # of its net that lack parasitics; the net is judged by its driver
     regexp {^(\s*)} $line -> indent
@@ -128,38 +131,97 @@ proc missing_parasitics {name} {
       check_fail $name "cannot find driver $driver of the annotation report"
     }
     if {$net eq "" || $net eq "NULL"} continue
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input && is_hierarchical == 0"]
-    set out_ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+    lassign [flat_net $net] loads out_ports in_ports
     if {[llength $loads] == 0 && [llength $out_ports] == 0} continue
-    # A net joined by abutment: a top input port whose every load lies in one
-    # partition copy. The partition's pin lies under the top's pin, so the top
-    # has no wire on the net and its SPEF no entry, and the partition's SPEF
-    # annotates the rest.
-    if {$section eq "partial" && [llength $out_ports] == 0 \
-          && [llength [get_ports -quiet -of_objects $net -filter "direction == input"]] == 1} {
-      set copies [lsort -unique [lmap load [get_full_name $loads] { lindex [split $load /] 0 }]]
-      if {[llength $copies] == 1 && [get_cells -quiet [lindex $copies 0] -filter "ref_name == $::flat_lane_master"] ne ""} continue
-    }
-    # the same net seen from inside the copy: its load's net reaches the
-    # copy's boundary pin, whose net above is such a port's
-    if {$section eq "partial"} {
-      set joined 0
-      foreach boundary [get_pins -quiet -of_objects $net -filter "is_hierarchical == 1"] {
-        set above [get_nets -quiet -of_objects $boundary]
-        if {$above eq "" || [get_full_name $above] eq [get_full_name $net]} continue
-        if {[llength [get_ports -quiet -of_objects $above -filter "direction == input"]] == 1 \
-              && [llength [get_ports -quiet -of_objects $above -filter "direction == output"]] == 0} {
-          set joined 1
-        }
+    dict lappend found $section [list $driver $net $loads $out_ports $in_ports]
+  }
+  if {$section eq ""} { check_fail $name "cannot read the parasitic annotation report" }
+  return $found
+}
+
+# Leaf loads and top ports of a net across the partition boundary: a
+# boundary pin joins the net outside a copy to the one inside, which has the
+# port's name.
+proc flat_net {net} {
+  set pending [list $net]
+  set seen {}
+  set loads {}
+  set out_ports {}
+  set in_ports {}
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    set key [get_full_name $current]
+    if {[dict exists $seen $key]} continue
+    dict set seen $key 1
+    lappend loads {*}[get_pins -quiet -of_objects $current -filter "direction == input && is_hierarchical == 0"]
+    lappend out_ports {*}[get_ports -quiet -of_objects $current -filter "direction == output"]
+    lappend in_ports {*}[get_ports -quiet -of_objects $current -filter "direction == input"]
+    foreach boundary [get_pins -quiet -of_objects $current -filter "is_hierarchical == 1"] {
+      set outside [get_nets -quiet -of_objects $boundary]
+      if {$outside ne "" && [get_full_name $outside] ne $key} {
+        lappend pending $outside
+      } else {
+        lappend pending {*}[get_nets -quiet [get_full_name $boundary]]
       }
-      if {$joined} continue
     }
-    lappend $section $driver
+  }
+  return [list $loads $out_ports $in_ports]
+}
+
+# A net joined by abutment: a top input port whose every load lies in one
+# partition copy. The partition's pin lies under the top's pin, so the top
+# has no wire on the net and its SPEF no entry, and the partition's SPEF
+# annotates the rest.
+proc joined_by_abutment {loads out_ports in_ports} {
+  if {[llength $out_ports] || [llength $in_ports] != 1} {
+    return 0
+  }
+  set copies [lsort -unique [lmap load $loads { lindex [split [get_full_name $load] /] 0 }]]
+  return [expr {[llength $copies] == 1 && [get_cells -quiet [lindex $copies 0] -filter "ref_name == $::flat_lane_master"] ne ""}]
+}
+
+# Top drivers that the top's parasitics leave out, read before the
+# partition's parasitics. Once those are read, OpenSTA takes a copy's
+# network for the whole of a net that crosses into the copy, so a top
+# segment without parasitics would no longer show.
+proc top_missing_parasitics {name instances} {
+  set copies [lmap instance $instances { get_full_name $instance }]
+  set missing {}
+  foreach entry [dict get [annotation_report $name $copies] unannotated] {
+    lassign $entry driver net loads out_ports in_ports
+    if {[joined_by_abutment $loads $out_ports $in_ports]} continue
+    lappend missing $driver
+  }
+  return $missing
+}
+
+# Drivers without parasitics once every level's parasitics are read, and the
+# top drivers found before the partition's were read.
+proc missing_parasitics {name} {
+  set found [annotation_report $name]
+  set unannotated $::flat_top_missing
+  set partial {}
+  foreach section {unannotated partial} {
+    foreach entry [dict get $found $section] {
+      lassign $entry driver net loads out_ports in_ports
+      if {$section eq "partial" && [joined_by_abutment $loads $out_ports $in_ports]} continue
+      # the same net seen from inside the copy: its load's net reaches the
+      # copy's boundary pin, whose net above is such a port's
+      if {$section eq "partial"} {
+        set joined 0
+        foreach boundary [get_pins -quiet -of_objects $net -filter "is_hierarchical == 1"] {
+          set above [get_nets -quiet -of_objects $boundary]
+          if {$above eq "" || [get_full_name $above] eq [get_full_name $net]} continue
+          if {[joined_by_abutment {*}[flat_net $above]]} { set joined 1 }
+        }
+        if {$joined} continue
+      }
+      if {$driver ni $unannotated} { lappend $section $driver }
+    }
   }
   if {[info exists ::env(CHECK_LIST_ANNOTATION)]} {
     puts "unannotated: [lrange $unannotated 0 19]"
     puts "partial: [lrange $partial 0 39]"
   }
-  if {$section eq ""} { check_fail $name "cannot read the parasitic annotation report" }
   return [list $unannotated $partial]
 }

@@ -62,8 +62,8 @@ OUTPUT_PINS = {"Y", "QN", "Q", "GCLK"}
 MODULE_OUTPUTS = {"dsk_wptr_gray", "scan_out", "smp_valid"}
 
 
-def spef(netlist, slow_nets):
-    """One lumped RC a net; the nets in slow_nets get (ohm, fF) of their own."""
+def spef(netlist, slow_nets, left_out=()):
+    """One lumped RC a net; the nets in slow_nets get (ohm, fF) of their own, and those in left_out none."""
     lines = ['*SPEF "IEEE 1481-1998"', f'*DESIGN "{netlist.name}"', '*DATE ""', '*VENDOR ""',
              '*PROGRAM "make_fixtures.py"', '*VERSION ""', '*DESIGN_FLOW ""', "*DIVIDER /",
              "*DELIMITER :", "*BUS_DELIMITER [ ]", "*T_UNIT 1 PS", "*C_UNIT 1 FF",
@@ -78,6 +78,8 @@ def spef(netlist, slow_nets):
             if net:
                 members.setdefault(net, []).append((name, pin, master))
     for net, joined in sorted(members.items()):
+        if net in left_out:
+            continue
         ohm, cap = slow_nets.get(net, (20.0, 0.5))
         driver = None
         entries = []
@@ -186,17 +188,26 @@ def timing_top():
     return top
 
 
+# Nets joined by abutment: each lane's pins lie under the top's pins, so the
+# top's parasitics have no entry for them.
+ABUTTED = [f"{name}_{k}" for k in range(LANES) for name in ("lane_data", "lane_rclk", "lane_rst_n")]
+
+
 def write_timing(out):
     lane = timing_lane()
     top = timing_top()
     (out / "warp_lane.spef").write_text(spef(lane, {}))
-    (out / "warp_engine.spef").write_text(spef(top, {}))
+    (out / "warp_engine.spef").write_text(spef(top, {}, ABUTTED))
     slow = {
         "core_lane_3": (4000.0, 150.0),
         "lane_gray_5_3": (9000.0, 100.0),
         "bank_ce": (6000.0, 160.0),
     }
-    (out / "warp_engine_bad.spef").write_text(spef(top, slow))
+    (out / "warp_engine_bad.spef").write_text(spef(top, slow, ABUTTED))
+    # no parasitics on nets that are not joined by abutment: a port into
+    # every copy, a top cell's net into one copy, and a port into the top's
+    # own cells
+    (out / "warp_engine_unjoined.spef").write_text(spef(top, {}, ABUTTED + ["ring_clk", "pop_3", "sample_ready"]))
     (out / "warp_lane.v").write_text(lane.verilog())
     (out / "warp_engine.v").write_text(top.verilog())
 

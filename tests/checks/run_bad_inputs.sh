@@ -48,6 +48,7 @@ CORNER=FF export -f sta_run
 expect flat_timing pass "" sta_run "" flat_timing
 expect flat_timing fail "setup WNS" sta_run _bad flat_timing
 LANE_SPEF=$fixtures/timing/missing.spef expect flat_timing fail "missing.spef, which cannot be read" sta_run "" flat_timing
+expect flat_timing fail "parasitics missing at ring_clk and 2 more drivers" sta_run _unjoined flat_timing
 
 expect clock_table pass "" sta_run "" clock_table
 expect clock_table fail "core_clk insertion" sta_run _bad clock_table
