@@ -40,7 +40,7 @@ signoff-top: signoff-lane
 # mode and corner a session.
 CHECK_TIMING_ENV = CHECK_TOP_NETLIST=$(SIGNOFF_TOP)/layout/final.v CHECK_LANE_NETLIST=$(SIGNOFF_LANE)/layout/final.v \
   CHECK_TOP_SPEF=$(SIGNOFF_TOP)/parasitics/$(3).spef CHECK_LANE_SPEF=$(SIGNOFF_LANE)/parasitics/$(3).spef \
-  CHECK_SDC=constraints/warp_engine.$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(3) \
+  CHECK_SDC=constraints/warp_engine.$(1).sdc CHECK_LANE_SDC=constraints/warp_lane.$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(3) \
   CHECK_REPORT=$(CHECK_OUT)/$(4)_$(1)_$(3).rpt CHECK_BUILD=$(CHECK_OUT)
 
 # own-checks-run runs them on the sign-off folders as they stand

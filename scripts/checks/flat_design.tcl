@@ -21,6 +21,32 @@ proc setting {variable default} {
   return $default
 }
 
+# A false path for both checks hides its paths from every later search,
+# unconstrained ones too. Such false paths are held back while the check
+# looks for the paths of each exception, and set afterwards; OpenSTA ranks
+# exceptions by their form, not by their order.
+proc defer_false_paths {} {
+  set ::flat_deferred {}
+  rename ::set_false_path ::flat_set_false_path
+  proc ::set_false_path {args} {
+    if {"-setup" in $args || "-hold" in $args} {
+      return [uplevel 1 [list ::flat_set_false_path {*}$args]]
+    }
+    lappend ::flat_deferred $args
+    return ""
+  }
+}
+
+proc release_false_paths {} {
+  if {![info exists ::flat_deferred]} { return 0 }
+  rename ::set_false_path ""
+  rename ::flat_set_false_path ::set_false_path
+  foreach words $::flat_deferred {
+    set_false_path {*}$words
+  }
+  return [llength $::flat_deferred]
+}
+
 # Both levels' netlists, linked at the top, with each level's parasitics and
 # the top's constraints of one mode, at one corner.
 proc read_flat_design {name} {
@@ -79,6 +105,7 @@ proc read_flat_design {name} {
 
   # the SDC reads its port budgets against the built tree
   set ::clock_tree_built 1
+  if {[info exists ::flat_defer_false_paths]} { defer_false_paths }
   read_sdc $sdc
   foreach clock [all_clocks] {
     if {![get_property $clock is_virtual]} { set_propagated_clock $clock }

@@ -1,9 +1,13 @@
 source [file join [file dirname [info script]] flat_design.tcl]
+source [file join [file dirname [info script]] partition_exceptions.tcl]
 
 set name flat_timing
-read_flat_design $name
+set lane_sdc [input_file $name CHECK_LANE_SDC]
+set flat_defer_false_paths 1
+set instances [read_flat_design $name]
 set mode [setting CHECK_MODE func]
 set corner [setting CHECK_CORNER SS]
+lassign [apply_partition_exceptions $name $lane_sdc $instances] exception_count unmatched
 
 lassign [missing_parasitics $name] unannotated partial
 puts "parasitics: [llength $unannotated] loaded nets unannotated, [llength $partial] partly annotated"
@@ -25,6 +29,10 @@ foreach {check side} {setup max hold min} {
   puts [format "%s %s %s: WNS %.1f ps, TNS %.1f ps, worst endpoint %s %s" \
           $check $mode $corner $worst $total $endpoint $verdict]
   if {$verdict eq "FAIL"} { lappend failed "$check WNS [format %.1f $worst] ps" }
+}
+
+if {[llength $unmatched]} {
+  lappend failed "[llength $unmatched] of $exception_count partition exceptions match nothing"
 }
 
 if {[info exists ::env(CHECK_REPORT)] && $::env(CHECK_REPORT) ne ""} {

@@ -58,7 +58,7 @@ def escape(name):
     return "\\" + name + " "
 
 
-OUTPUT_PINS = {"Y", "QN", "Q", "GCLK"}
+OUTPUT_PINS = {"Y", "QN", "Q", "GCLK", "H", "L"}
 MODULE_OUTPUTS = {"dsk_wptr_gray", "scan_out", "smp_valid"}
 
 
@@ -117,8 +117,10 @@ def flop(netlist, name, clock, data, out):
 
 def timing_lane():
     lane = Netlist("warp_lane")
-    for name in ("lane_rclk", "core_clk", "ring_clk", "scan_clk", "scan_mode", "scan_en", "scan_in", "lane_data", "dsk_pop"):
+    for name in ("lane_rclk", "core_clk", "ring_clk", "scan_clk", "scan_mode", "scan_en", "scan_in", "lane_data", "dsk_pop",
+                 "core_rst_n", "lane_rst_n", "ring_rst_n"):
         lane.port("input", name)
+    lane.port("input", "grp_lane_id", 3)
     lane.port("output", "scan_out")
     lane.port("output", "smp_valid")
     lane.port("output", "dsk_wptr_gray", WIDTH)
@@ -147,16 +149,28 @@ def timing_lane():
     lane.cell("INVx2" + KIT, "output_smp_valid", {"A": "smp_valid_n", "Y": "smp_valid"})
     flop(lane, "u_lane_link/u_ring_node/frame_q", "ring_clock", "scan_in", "ring_frame")
     lane.cell("BUFx2" + KIT, "output_scan", {"A": "ring_frame", "Y": "scan_out"})
+
+    # the other crossings and ports that the partition's exceptions name
+    flop(lane, "u_lane_link/u_ring_regs/config_q", "lane_clock", "ring_frame", "config_lane")
+    flop(lane, "u_lane_link/u_ring_regs/status_q", "ring_clock", f"{buffer}/wptr_gray_0", "status_ring")
+    flop(lane, "u_core_reset_sync/meta_q", "core_clock", "core_rst_n", "core_reset_meta")
+    flop(lane, "u_lane_reset_sync/meta_q", "lane_clock", "lane_rst_n", "lane_reset_meta")
+    flop(lane, "u_ring_reset_sync/meta_q", "ring_clock", "ring_rst_n", "ring_reset_meta")
+    for bit in range(3):
+        flop(lane, f"u_lane_datapath/lane_id_q_{bit}_", "core_clock", f"grp_lane_id[{bit}]", f"lane_id_{bit}")
     return lane
 
 
-def timing_top():
+def timing_top(tied=False):
+    """With tied, the top ties each copy's lane number, as the design does, so no path crosses those pins."""
     top = Netlist("warp_engine")
-    for name in ("core_clk", "ring_clk", "scan_clk", "scan_mode", "scan_en", "sample_ready"):
+    for name in ("core_clk", "ring_clk", "scan_clk", "scan_mode", "scan_en", "sample_ready", "core_rst_n", "ring_rst_n"):
         top.port("input", name)
     for k in range(LANES):
         top.port("input", f"lane_rclk_{k}")
+        top.port("input", f"lane_rst_n_{k}")
         top.port("input", f"lane_data_{k}")
+        top.port("output", f"scan_out_{k}")
     top.port("output", "sample_valid")
 
     top.cell("BUFx8" + KIT, "clock_core_root", {"A": "core_clk", "Y": "core_trunk"})
@@ -173,8 +187,16 @@ def timing_top():
             "lane_rclk": f"lane_rclk_{k}", "core_clk": f"core_lane_{k}", "ring_clk": "ring_clk",
             "scan_clk": "scan_clk", "scan_mode": "scan_mode", "scan_en": "scan_en", "scan_in": "scan_en",
             "lane_data": f"lane_data_{k}", "dsk_pop": f"pop_{k}", "scan_out": f"scan_out_{k}",
-            "smp_valid": f"smp_valid_{k}",
+            "smp_valid": f"smp_valid_{k}", "core_rst_n": "core_rst_n", "ring_rst_n": "ring_rst_n",
+            "lane_rst_n": f"lane_rst_n_{k}",
+            **{f"grp_lane_id[{bit}]": f"lane_id_{k}_{bit}" for bit in range(3)},
             **{f"dsk_wptr_gray[{bit}]": f"lane_gray_{k}_{bit}" for bit in range(WIDTH)}})
+        for bit in range(3):
+            if tied:
+                tie = "TIEHIx1" if k >> bit & 1 else "TIELOx1"
+                top.cell(tie + KIT, f"lane_id_tie_{k}_{bit}", {"H" if tie == "TIEHIx1" else "L": f"lane_id_{k}_{bit}"})
+            else:
+                top.cell("BUFx2" + KIT, f"lane_id_buffer_{k}_{bit}", {"A": "sample_ready", "Y": f"lane_id_{k}_{bit}"})
         flop(top, f"u_deskew_control/pop_q_{k}_", "core_band", f"count_{k}", f"pop_{k}")
         for bit in range(WIDTH):
             sync = f"u_deskew_control/g_lane_{k}_/u_wptr_sync/meta_{bit}_"
@@ -193,7 +215,7 @@ def timing_top():
 ABUTTED = [f"{name}_{k}" for k in range(LANES) for name in ("lane_data", "lane_rclk", "lane_rst_n")]
 
 
-def write_timing(out):
+def write_timing(out, root):
     lane = timing_lane()
     top = timing_top()
     (out / "warp_lane.spef").write_text(spef(lane, {}))
@@ -210,6 +232,16 @@ def write_timing(out):
     (out / "warp_engine_unjoined.spef").write_text(spef(top, {}, ABUTTED + ["ring_clk", "pop_3", "sample_ready"]))
     (out / "warp_lane.v").write_text(lane.verilog())
     (out / "warp_engine.v").write_text(top.verilog())
+
+    tied = timing_top(tied=True)
+    (out / "warp_engine_tied.spef").write_text(spef(tied, {}, ABUTTED))
+    (out / "warp_engine_tied.v").write_text(tied.verilog())
+
+    # the partition's functional constraints with one exception more, on a
+    # synchronizer that the partition does not have
+    sdc = (root / "constraints" / "warp_lane.func.sdc").read_text()
+    sdc += "set_false_path -hold -to [get_pins u_lane_link/u_missing_sync/meta*/D]\n"
+    (out / "warp_lane_unmatched.func.sdc").write_text(sdc)
 
 
 def def_header(design, width, height):
@@ -333,7 +365,7 @@ def main():
     args = parser.parse_args()
     timing = args.out / "timing"
     timing.mkdir(parents=True, exist_ok=True)
-    write_timing(timing)
+    write_timing(timing, pathlib.Path(__file__).resolve().parent.parent.parent)
     floorplan = args.out / "floorplan"
     floorplan.mkdir(parents=True, exist_ok=True)
     for bad in (False, True):

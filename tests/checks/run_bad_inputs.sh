@@ -36,19 +36,22 @@ for design in warp_engine warp_engine_bad warp_lane warp_lane_bad; do
 done
 
 sta_run() {
-  CHECK_TOP_NETLIST=$fixtures/timing/warp_engine.v CHECK_LANE_NETLIST=$fixtures/timing/warp_lane.v \
+  CHECK_TOP_NETLIST=$fixtures/timing/warp_engine${TOP:-}.v CHECK_LANE_NETLIST=$fixtures/timing/warp_lane.v \
   CHECK_TOP_SPEF=$fixtures/timing/warp_engine$1.spef CHECK_LANE_SPEF=${LANE_SPEF:-$fixtures/timing/warp_lane.spef} \
-  CHECK_SDC=tests/checks/warp_engine.func.sdc CHECK_MODE=func CHECK_CORNER=${CORNER:-SS} CHECK_BUILD=$build \
+  CHECK_SDC=tests/checks/warp_engine.func.sdc CHECK_LANE_SDC=${LANE_SDC:-constraints/warp_lane.func.sdc} \
+  CHECK_MODE=func CHECK_CORNER=${CORNER:-SS} CHECK_BUILD=$build \
     sta -no_init -no_splash -threads 2 -exit "scripts/checks/$2.tcl"
 }
 
 export -f sta_run
 expect flat_timing pass "" sta_run "" flat_timing
-CORNER=FF export -f sta_run
-expect flat_timing pass "" sta_run "" flat_timing
+CORNER=FF expect flat_timing pass "" sta_run "" flat_timing
 expect flat_timing fail "setup WNS" sta_run _bad flat_timing
 LANE_SPEF=$fixtures/timing/missing.spef expect flat_timing fail "missing.spef, which cannot be read" sta_run "" flat_timing
 expect flat_timing fail "parasitics missing at ring_clk and 2 more drivers" sta_run _unjoined flat_timing
+LANE_SDC=$fixtures/timing/warp_lane_unmatched.func.sdc \
+  expect flat_timing fail "8 of 136 partition exceptions match nothing" sta_run "" flat_timing
+TOP=_tied expect flat_timing fail "16 of 128 partition exceptions match nothing" sta_run _tied flat_timing
 
 expect clock_table pass "" sta_run "" clock_table
 expect clock_table fail "core_clk insertion" sta_run _bad clock_table

@@ -22,7 +22,22 @@ for {set k 0} {$k < 8} {incr k} {
   set_input_delay -clock lane_rclk_$k -min 200 [get_ports lane_data_$k]
 }
 
-# the crossings are timed by the Gray report
-set_clock_groups -asynchronous -group core_clk -group ring_clk \
-  -group lane_rclk_0 -group lane_rclk_1 -group lane_rclk_2 -group lane_rclk_3 \
-  -group lane_rclk_4 -group lane_rclk_5 -group lane_rclk_6 -group lane_rclk_7
+set_output_delay -clock core_clk 500 [get_ports scan_out_*]
+set_false_path -to [get_ports scan_out_*]
+
+# Gray copies, as the design's constraints give them
+foreach partition [get_cells -hierarchical -filter "ref_name == warp_lane" *] {
+  regexp {(\d+)\D*$} [get_full_name $partition] -> lane
+  set gray_pins [get_pins -of_objects $partition -filter "name =~ dsk_wptr_gray*"]
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks lane_rclk_$lane] -through $gray_pins
+  set_false_path -hold -from [get_clocks lane_rclk_$lane] -through $gray_pins
+}
+
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+set reset_ports [get_ports {core_rst_n ring_rst_n lane_rst_n_*}]
+set_max_delay 1000 -from $reset_ports
+set_false_path -hold -from $reset_ports
