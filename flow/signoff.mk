@@ -86,7 +86,7 @@ own-check-slvt_share:
 	$(call recorded,slvt_share,$(CHECK_RUN) slvt_share --log $(CHECK_OUT)/slvt_share.log -- python3 scripts/checks/slvt_share.py $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_LANE)/layout/final.v)
 
 own-check-floorplan_targets:
-	$(call recorded,floorplan_targets,CHECK_TOP_DB=$(TOP_BUILD)/6_final.odb CHECK_LANE_DB=$(LANE)/17_final.odb $(CHECK_RUN) floorplan_targets --log $(CHECK_OUT)/floorplan_targets.log -- openroad -no_init -no_splash -exit scripts/checks/floorplan_targets.tcl)
+	$(call recorded,floorplan_targets,CHECK_TOP_DB=$(TOP_BUILD)/6_final.odb CHECK_LANE_DB=$(LANE)/17_final.odb CHECK_LANE_FLOORPLAN_DB=$(LANE)/2_floorplan.odb $(CHECK_RUN) floorplan_targets --log $(CHECK_OUT)/floorplan_targets.log -- openroad -no_init -no_splash -exit scripts/checks/floorplan_targets.tcl)
 
 own-check-four_state_sim:
 	$(call recorded,four_state_sim,$(CHECK_RUN) four_state_sim --log $(CHECK_OUT)/four_state_sim.log -- python3 scripts/checks/four_state_sim.py --build $(CHECK_OUT)/four_state)

@@ -55,6 +55,7 @@ proc highest_wire {block} {
 
 set top_db_path [input_file $name CHECK_TOP_DB]
 set lane_db_path [input_file $name CHECK_LANE_DB]
+set floorplan_db_path [input_file $name CHECK_LANE_FLOORPLAN_DB]
 set channel_limit [expr {[info exists ::env(CHECK_CHANNEL_UM)] ? $::env(CHECK_CHANNEL_UM) : 12.0}]
 
 read_db $top_db_path
@@ -191,21 +192,48 @@ foreach box [$master getObstructions] {
 item "partition abstract" [expr {[llength $high] ? "FAIL" : "PASS"}] \
   [expr {[llength $high] ? "above M6: [join [lsort -unique [lrange $high 0 5]] {, }]" : "pins and obstructions on M6 or below"}]
 
-# the partition's own placed database
+# Partition utilization as the plan sets the outline: the synthesized cells,
+# each plain flop at the area of its scan twin, over the core, before taps.
+# The placed figure is printed beside it and not judged, since repair, the
+# tree and the port buffers add to it after the outline is fixed.
+proc cell_area {block {scan_twins 0}} {
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$master getName]]} continue
+    if {$scan_twins && [regexp {^DFF([HL])QNx(\d)(_.*)$} [$master getName] -> edge drive suffix]} {
+      set twin [[[$block getChip] getDb] findMaster SDF${edge}x$drive$suffix]
+      if {$twin eq "NULL" || $twin eq ""} { check_fail floorplan_targets "[$master getName] has no scan twin" }
+      set master $twin
+    }
+    set area [expr {$area + [um $block [$master getWidth]] * [um $block [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc core_area {block} {
+  set core [$block getCoreArea]
+  return [expr {[um $block [$core dx]] * [um $block [$core dy]]}]
+}
+
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $floorplan_db_path
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set floorplan_core [core_area $floorplan_block]
+set utilization [expr {100.0 * [cell_area $floorplan_block 1] / $floorplan_core}]
+
 set lane_db [odb::dbDatabase_create]
 odb::read_db $lane_db $lane_db_path
 set lane_block [[$lane_db getChip] getBlock]
-set core [$lane_block getCoreArea]
-set core_area [expr {[um $lane_block [$core dx]] * [um $lane_block [$core dy]]}]
-set cell_area 0.0
-foreach inst [$lane_block getInsts] {
-  set lane_master [$inst getMaster]
-  if {[$lane_master getType] in {CORE_SPACER CORE_ANTENNACELL} || [string match DECAP* [$lane_master getName]]} continue
-  set cell_area [expr {$cell_area + [um $lane_block [$lane_master getWidth]] * [um $lane_block [$lane_master getHeight]]}]
+set core_area [core_area $lane_block]
+set placed [expr {100.0 * [cell_area $lane_block] / $core_area}]
+
+if {abs($core_area - $floorplan_core) > 1e-3} {
+  item "partition outline" FAIL [format "placed core %.1f um2, floorplan core %.1f um2" $core_area $floorplan_core]
 }
-set utilization [expr {100.0 * $cell_area / $core_area}]
 item "partition utilization" [expr {abs($utilization - 54.0) <= 2.0 ? "PASS" : "FAIL"}] \
-  [format "%.1f%% of a %.1f um2 core (target 54 +- 2)" $utilization $core_area]
+  [format "%.1f%% at the floorplan, synthesized cells with scan flops over a %.1f um2 core (target 54 +- 2); placed cells %.1f%%, not judged" \
+     $utilization $floorplan_core $placed]
 
 set lane_wire [highest_wire $lane_block]
 set lane_tech [$lane_db getTech]

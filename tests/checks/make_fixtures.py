@@ -274,20 +274,27 @@ def write_floorplan(out, bad):
               "END NETS", "END DESIGN"]
     (out / f"warp_engine{'_bad' if bad else ''}.def").write_text("\n".join(lines) + "\n")
 
-    # partition: 30 rows of 8.64 um, filled to 54% (bad: 33%) with flops
+    # partition: 30 rows of 8.64 um. At the floorplan it holds plain flops
+    # whose scan twins fill 54.2% of the core (bad: 32.8%); placed, scan
+    # flops fill 57.3%, as repair and the tree add cells.
     rows, sites = 30, 160
-    lines = def_header("warp_lane", 10800, 10260)
+    rows_text = []
     for row in range(rows):
         orient = "FS" if row % 2 else "N"
-        lines.append(f"ROW row_{row} asap7sc7p5t 1080 {1080 + row * 270} {orient} DO {sites} BY 1 STEP 54 0 ;")
-    flop_sites = 20
-    count = 77 if bad else 130
+        rows_text.append(f"ROW row_{row} asap7sc7p5t 1080 {1080 + row * 270} {orient} DO {sites} BY 1 STEP 54 0 ;")
+    components = [f"- flop_{index} DFFHQNx1_ASAP7_75t_R ;" for index in range(63 if bad else 104)]
+    lines = def_header("warp_lane", 10800, 10260) + rows_text
+    lines += [f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS", "END DESIGN"]
+    (out / f"warp_lane_floorplan{'_bad' if bad else ''}.def").write_text("\n".join(lines) + "\n")
+
+    flop_sites = 25
     components = []
-    for index in range(count):
+    for index in range(110):
         row, slot = divmod(index, sites // flop_sites)
         orient = "FS" if row % 2 else "N"
-        components.append(f"- flop_{index} DFFHQNx1_ASAP7_75t_R + PLACED ( {1080 + slot * flop_sites * 54} "
+        components.append(f"- flop_{index} SDFHx1_ASAP7_75t_R + PLACED ( {1080 + slot * flop_sites * 54} "
                           f"{1080 + row * 270} ) {orient} ;")
+    lines = def_header("warp_lane", 10800, 10260) + rows_text
     lines += [f"COMPONENTS {len(components)} ;", *components, "END COMPONENTS", "END DESIGN"]
     (out / f"warp_lane{'_bad' if bad else ''}.def").write_text("\n".join(lines) + "\n")
 

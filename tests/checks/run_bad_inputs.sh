@@ -29,7 +29,7 @@ expect() {
 }
 
 python3 tests/checks/make_fixtures.py "$fixtures" || exit 1
-for design in warp_engine warp_engine_bad warp_lane warp_lane_bad; do
+for design in warp_engine warp_engine_bad warp_lane warp_lane_bad warp_lane_floorplan warp_lane_floorplan_bad; do
   FIXTURE_DEF=$fixtures/floorplan/$design.def FIXTURE_DB=$fixtures/floorplan/$design.odb \
     openroad -no_init -no_splash -exit tests/checks/def_to_db.tcl > "$build/$design.def.log" 2>&1 \
     || { echo "cannot build the layout fixture $design"; exit 1; }
@@ -65,6 +65,7 @@ expect slvt_share fail "over 25%" python3 scripts/checks/slvt_share.py tests/che
 
 floorplan_run() {
   CHECK_TOP_DB=$fixtures/floorplan/warp_engine$1.odb CHECK_LANE_DB=$fixtures/floorplan/warp_lane$1.odb \
+  CHECK_LANE_FLOORPLAN_DB=$fixtures/floorplan/warp_lane_floorplan$1.odb \
   CHECK_TOP_MAX_LAYER=M7 CHECK_LANE_MAX_LAYER=M6 \
     openroad -no_init -no_splash -exit scripts/checks/floorplan_targets.tcl
 }
