@@ -324,46 +324,91 @@ def clock_mux(netlist, name, functional, output):
                                         "B2": "scan_mode", "Y": output})
 
 
-def scan_flop(netlist, name, clock, scan_in, out):
-    netlist.cell("SDFHx1" + KIT, name, {"CLK": clock, "D": "zero", "SE": "scan_en", "SI": scan_in, "QN": out})
+def scan_flop(netlist, name, clock, scan_in, out, edge="H"):
+    netlist.cell(f"SDF{edge}x1" + KIT, name, {"CLK": clock, "D": "zero", "SE": "scan_en", "SI": scan_in, "QN": out})
+
+
+def lockup(netlist, name, clock, data, out):
+    netlist.cell("DLLx1" + KIT, name, {"CLK": clock, "D": data, "Q": out})
 
 
 def write_scan(out, bad):
-    """Eight chains, each a top segment and then one partition, with inversions, a gate and a lockup latch."""
+    """Eight chains, each a top segment and then one partition, as the flow stitches them: the top's reset
+    synchronizer flops behind scan multiplexers, a lockup latch at each change of tree, the partition's
+    falling-edge capture flops at the end of its lane segment, inversions and a clock gate."""
     lane = Netlist("warp_lane")
-    for name in ("lane_rclk", "core_clk", "ring_clk", "scan_clk", "scan_mode", "scan_en", "scan_in"):
+    for name in ("lane_rclk", "core_clk", "ring_clk", "scan_clk", "scan_mode", "scan_en", "scan_in", "core_rst_n"):
         lane.port("input", name)
     lane.port("output", "scan_out")
     lane.cell("TIELOx1" + KIT, "tie_zero", {"L": "zero"})
     clock_mux(lane, "u_core_clock_mux", "core_clk", "core_clock")
     clock_mux(lane, "u_lane_clock_mux", "lane_rclk", "lane_clock")
+    clock_mux(lane, "u_ring_clock_mux", "ring_clk", "ring_clock")
     lane.cell("ICGx1" + KIT, "u_clock_gate", {"GCLK": "gated_clock", "ENA": "zero", "SE": "scan_en", "CLK": "core_clock"})
+    # the partition's reset synchronizer stays off the chain
+    lane.cell("DFFASRHQNx1" + KIT, "u_core_reset_sync/meta", {"CLK": "core_clock", "D": "zero", "RESETN": "core_rst_n",
+                                                              "SETN": "core_rst_n", "QN": "reset_meta"})
     scan_flop(lane, "core_0", "core_clock", "scan_in", "core_0_q")
     scan_flop(lane, "core_1", "gated_clock", "core_0_q", "core_1_q")
     lane.cell("INVx1" + KIT, "chain_inverter", {"A": "core_1_q", "Y": "core_1_n"})
     scan_flop(lane, "core_2", "core_clock", "core_1_n", "core_2_q")
-    lane.cell("DLLx1" + KIT, "scan_lockup_0", {"CLK": "core_clock", "D": "core_2_q", "Q": "lockup_q"})
-    scan_flop(lane, "lane_0", "lane_clock", "lockup_q", "lane_0_q")
+    lockup(lane, "scan_lockup_0", "core_clock", "core_2_q", "lockup_0_q")
+    scan_flop(lane, "lane_0", "lane_clock", "lockup_0_q", "lane_0_q")
     scan_flop(lane, "lane_1", "lane_clock", "lane_0_q", "lane_1_q")
-    scan_flop(lane, "lane_2", "lane_clock", "lane_1_q", "lane_2_q")
-    lane.cell("BUFx2" + KIT, "scan_out_buffer", {"A": "lane_2_q", "Y": "scan_out"})
+    scan_flop(lane, "falling_0", "lane_clock", "lane_1_q", "falling_0_q", edge="L")
+    scan_flop(lane, "falling_1", "lane_clock", "falling_0_q", "falling_1_q", edge="L")
+    lockup(lane, "scan_lockup_1", "lane_clock", "falling_1_q", "lockup_1_q")
+    scan_flop(lane, "ring_0", "ring_clock", "lockup_1_q", "ring_0_q")
+    lane.cell("HB1xp67" + KIT, "hold_ring_0", {"A": "ring_0_q", "Y": "ring_0_held"})
+    scan_flop(lane, "ring_1", "ring_clock", "ring_0_held", "ring_1_q")
+    lockup(lane, "scan_lockup_2", "ring_clock", "ring_1_q", "lockup_2_q")
+    lane.cell("BUFx2" + KIT, "scan_out_buffer", {"A": "lockup_2_q", "Y": "scan_out"})
+    phase = lane_phase_fault(lane)
 
     top = Netlist("warp_engine")
     top_ports(top)
     top.cell("TIELOx1" + KIT, "tie_zero", {"L": "zero"})
+    top.cell("TIEHIx1" + KIT, "tie_one", {"H": "one"})
+    top.cell("INVx1" + KIT, "scan_en_inverter", {"A": "scan_en", "Y": "scan_en_n"})
     clock_mux(top, "u_core_clock_mux", "core_clk", "core_clock")
     for c in range(CHAINS):
         scan_flop(top, f"top_{c}_0", "core_clock", f"scan_in[{c}]", f"top_{c}_0_q")
         scan_flop(top, f"top_{c}_1", "core_clock", "zero" if bad and c == 5 else f"top_{c}_0_q", f"top_{c}_1_q")
+        last = f"top_{c}_1_q"
+        if c in (0, 3):
+            # a reset synchronizer flop takes its scan input through a multiplexer on D
+            flop_name = f"u_reset_sync_{c}/meta"
+            top.cell("AO22x1" + KIT, f"{flop_name}_scan_mux", {"A1": "scan_en", "A2": last, "B1": "scan_en_n",
+                                                                "B2": "one", "Y": f"reset_{c}_d"})
+            top.cell("DFFASRHQNx1" + KIT, flop_name, {"CLK": "core_clock", "D": f"reset_{c}_d", "RESETN": "one",
+                                                      "SETN": "one", "QN": f"reset_{c}_q"})
+            last = f"reset_{c}_q"
+        lockup(top, f"scan_lockup_{c}_0", "core_clock", last, f"lockup_{c}_q")
         top.cell("warp_lane", f"u_lane{c}", {
             "lane_rclk": f"lane_rclk_{c}", "core_clk": "core_clk", "ring_clk": "ring_clk", "scan_clk": "scan_clk",
-            "scan_mode": "scan_mode", "scan_en": "scan_en", "scan_in": f"top_{c}_1_q", "scan_out": f"lane_out_{c}"})
+            "scan_mode": "scan_mode", "scan_en": "scan_en", "scan_in": f"lockup_{c}_q", "scan_out": f"lane_out_{c}",
+            "core_rst_n": "core_rst_n"})
         top.cell("BUFx2" + KIT, f"scan_out_buffer_{c}", {"A": f"lane_out_{c}", "Y": f"scan_out[{c}]"})
     if bad:
         flop(top, "u_deskew_control/unscanned_q", "core_clock", "zero", "unscanned")
     suffix = "_bad" if bad else ""
     (out / f"warp_lane{suffix}.v").write_text(lane.verilog())
     (out / f"warp_engine{suffix}.v").write_text(top.verilog())
+    if not bad:
+        (out / "warp_lane_phase.v").write_text(phase.verilog())
+
+
+def lane_phase_fault(lane):
+    """A copy of the partition whose last core flop is clocked on the inverted core clock, so that it takes
+    its bit on the falling edge, half a cycle early, and the chain is one shift shorter than its stages."""
+    phase = Netlist(lane.name)
+    phase.ports = list(lane.ports)
+    for master, name, pins in lane.instances:
+        if name == "core_2":
+            phase.cell("INVx1" + KIT, "core_clock_inverter", {"A": "core_clock", "Y": "core_clock_n"})
+            pins = {**pins, "CLK": "core_clock_n"}
+        phase.cell(master, name, pins)
+    return phase
 
 
 def main():

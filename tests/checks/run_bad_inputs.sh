@@ -80,8 +80,10 @@ expect four_state_sim fail "1 control outputs unknown" python3 scripts/checks/fo
 
 expect scan_shift_sim pass "" python3 scripts/checks/scan_shift_sim.py --build $build/scan_good \
   $fixtures/scan/warp_engine.v $fixtures/scan/warp_lane.v
-expect scan_shift_sim fail "chain 5 broken, 1 flops without scan" python3 scripts/checks/scan_shift_sim.py \
+expect scan_shift_sim fail "chain 5 traced broken, chain 5 broken, 1 flops without scan" python3 scripts/checks/scan_shift_sim.py \
   --build $build/scan_bad $fixtures/scan/warp_engine_bad.v $fixtures/scan/warp_lane_bad.v
+expect scan_shift_sim fail "chain 0 length 10, expected 11" python3 scripts/checks/scan_shift_sim.py \
+  --build $build/scan_phase $fixtures/scan/warp_engine.v $fixtures/scan/warp_lane_phase.v
 
 # the runner itself: a time-out and a crash fail, whatever was printed before
 TIMEOUT=2 expect run_check fail "timed out" bash -c 'echo "CHECK PASS run_check"; sleep 30'
