@@ -99,6 +99,7 @@ proc read_flat_design {name} {
 
   read_spef $top_spef
   set ::flat_top_missing [top_missing_parasitics $name $instances]
+  lappend ::flat_top_missing {*}[partition_port_parasitics $name $lane_spef [lindex $instances 0]]
   foreach instance $instances {
     read_spef -path [get_full_name $instance] $lane_spef
   }
@@ -222,8 +223,42 @@ proc top_missing_parasitics {name instances} {
   return $missing
 }
 
-# Drivers without parasitics once every level's parasitics are read, and the
-# top drivers found before the partition's were read.
+# Ports of the partition whose net inside has no entry in the partition's
+# SPEF. Once the top's parasitics are read, OpenSTA takes the top's network
+# for the whole of such a net, so the report would not show them.
+proc partition_port_parasitics {name spef instance} {
+  set channel [open $spef]
+  set names {}
+  set nets {}
+  set section ""
+  while {[gets $channel line] >= 0} {
+    if {[string match {\*NAME_MAP*} $line]} { set section map; continue }
+    if {$section eq "map" && [regexp {^\*(\d+)\s+(\S+)} $line -> index net]} {
+      dict set names *$index [string map {\\ {}} $net]
+      continue
+    }
+    if {[regexp {^\*D_NET\s+(\S+)} $line -> net]} {
+      set section nets
+      if {[dict exists $names $net]} { set net [dict get $names $net] }
+      dict set nets [string map {\\ {}} $net] 1
+    }
+  }
+  close $channel
+  if {![dict size $nets]} { check_fail $name "$spef holds no net" }
+
+  set path [get_full_name $instance]
+  set missing {}
+  foreach boundary [get_pins -quiet -of_objects $instance] {
+    set port [string range [get_full_name $boundary] [string length $path/] end]
+    set inside [get_nets -quiet $path/$port]
+    if {$inside eq "" || ![llength [get_pins -quiet -of_objects $inside -filter "is_hierarchical == 0"]]} continue
+    if {![dict exists $nets $port]} { lappend missing "[get_property $instance ref_name] port $port" }
+  }
+  return $missing
+}
+
+# Drivers without parasitics once every level's parasitics are read, and
+# those found before.
 proc missing_parasitics {name} {
   set found [annotation_report $name]
   set unannotated $::flat_top_missing

@@ -230,6 +230,8 @@ def write_timing(out, root):
     # every copy, a top cell's net into one copy, and a port into the top's
     # own cells
     (out / "warp_engine_unjoined.spef").write_text(spef(top, {}, ABUTTED + ["ring_clk", "pop_3", "sample_ready"]))
+    # and the partition's side of a net that leaves it
+    (out / "warp_lane_unjoined.spef").write_text(spef(lane, {}, ["smp_valid"]))
     (out / "warp_lane.v").write_text(lane.verilog())
     (out / "warp_engine.v").write_text(top.verilog())
 

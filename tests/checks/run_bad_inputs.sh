@@ -49,6 +49,8 @@ CORNER=FF expect flat_timing pass "" sta_run "" flat_timing
 expect flat_timing fail "setup WNS" sta_run _bad flat_timing
 LANE_SPEF=$fixtures/timing/missing.spef expect flat_timing fail "missing.spef, which cannot be read" sta_run "" flat_timing
 expect flat_timing fail "parasitics missing at ring_clk and 2 more drivers" sta_run _unjoined flat_timing
+LANE_SPEF=$fixtures/timing/warp_lane_unjoined.spef \
+  expect flat_timing fail "parasitics missing at warp_lane port smp_valid and 0 more drivers" sta_run "" flat_timing
 LANE_SDC=$fixtures/timing/warp_lane_unmatched.func.sdc \
   expect flat_timing fail "8 of 136 partition exceptions match nothing" sta_run "" flat_timing
 TOP=_tied expect flat_timing fail "16 of 128 partition exceptions match nothing" sta_run _tied flat_timing
