@@ -46,6 +46,9 @@ sta_run() {
 export -f sta_run
 expect flat_timing pass "" sta_run "" flat_timing
 CORNER=FF expect flat_timing pass "" sta_run "" flat_timing
+# with the shift mode's partition exceptions alone (all 16 match), the
+# partition's crossings are timed as synchronous and fail
+LANE_SDC=constraints/warp_lane.shift.sdc expect flat_timing fail "setup WNS -157.0 ps, hold WNS -29.6 ps" sta_run "" flat_timing
 expect flat_timing fail "setup WNS" sta_run _bad flat_timing
 LANE_SPEF=$fixtures/timing/missing.spef expect flat_timing fail "missing.spef, which cannot be read" sta_run "" flat_timing
 expect flat_timing fail "parasitics missing at ring_clk and 2 more drivers" sta_run _unjoined flat_timing
