@@ -136,10 +136,10 @@ proc object_kinds {objects} {
 }
 
 # One exception of the partition, as the arguments of the same command for one
-# copy. A port of the partition becomes a -through its boundary pin, which
-# ranks the exception below any of the top's own on the same path in OpenSTA's
-# order of precedence, so the top's constraints govern the paths that cross
-# the boundary. An exception between clocks alone keeps its rank, and is held
+# copy. A port of the partition becomes a -through its boundary pin. In
+# OpenSTA's order of precedence that ranks the exception below any of the
+# top's on the same path that names a clock, pin or port, so the top's
+# constraints govern the paths that cross the boundary. An exception between clocks alone keeps its rank, and is held
 # to the copy by the copy's own lane clock on one side; between two shared
 # clocks it would reach the top's own paths, and fails.
 proc flat_exception {name exception instance lane} {
