@@ -148,6 +148,7 @@ proc flat_exception {name exception instance lane} {
   set trailing {}
   set objects_named 0
   set own_clock 0
+  set ports {}
   foreach side {from to} {
     set objects [dict get $exception $side]
     if {![llength $objects]} continue
@@ -168,7 +169,10 @@ proc flat_exception {name exception instance lane} {
     set objects_named 1
     if {$kinds ne "port"} {
       lappend words -$side $pins
-    } elseif {$side eq "from"} {
+      continue
+    }
+    lappend ports {*}$pins
+    if {$side eq "from"} {
       set leading [list -through $pins]
     } else {
       set trailing [list -through $pins]
@@ -181,6 +185,7 @@ proc flat_exception {name exception instance lane} {
       return [list error "-through [lmap object $objects { lindex $object 1 }] finds no pin of $instance"]
     }
     lappend throughs -through $pins
+    lappend ports {*}[flat_pins $name [lsearch -all -inline -index 0 $objects port] $instance]
     set objects_named 1
   }
   if {!$objects_named && !$own_clock} {
@@ -188,7 +193,50 @@ proc flat_exception {name exception instance lane} {
   }
   lappend words {*}[concat $leading $throughs $trailing]
   if {[dict get $exception value] ne ""} { lappend words [dict get $exception value] }
-  return [list ok $words]
+  return [list ok $words $ports]
+}
+
+# How the top holds a partition input constant, or "" where it does not: the
+# net outside the copy is driven by tie cells alone, or is a constant of the
+# netlist without a driver. Case analysis does not count, since it holds the
+# port in one mode only.
+proc held_constant {pin} {
+  if {[get_property $pin direction] ne "input"} { return "" }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq "" || $net eq "NULL"} { return "" }
+  set drivers [sta::net_driver_pins $net]
+  if {![llength $drivers]} {
+    foreach other [get_pins -quiet -of_objects $net] {
+      if {[sta::pin_case_logic_value $other] ne "X"} { return "" }
+    }
+    set value [sta::pin_sim_logic_value $pin]
+    return [expr {$value in {0 1} ? "constant $value" : ""}]
+  }
+  set ties {}
+  foreach driver $drivers {
+    if {[get_property $driver is_port]} { return "" }
+    set cell [get_cells -of_objects $driver]
+    set port [get_lib_pins -quiet -of_objects [get_lib_cells -of_objects $cell] \
+                -filter "name == [get_property $driver lib_pin_name]"]
+    if {$port eq "" || [$port function] ni {0 1}} { return "" }
+    lappend ties "[get_full_name $cell] ([get_property $cell ref_name])"
+  }
+  return "tie [join $ties {, }]"
+}
+
+# An exception without a path is accepted only where it names partition
+# ports and the top holds every one of them constant, as it does the lane
+# number strap. Returns 1 and the reason for each port, or 0 and why not.
+proc constant_ports {instance ports} {
+  if {![llength $ports]} { return [list 0 "names no port"] }
+  set reasons {}
+  foreach pin $ports {
+    set port [string range [get_full_name $pin] [string length $instance/] end]
+    set reason [held_constant $pin]
+    if {$reason eq ""} { return [list 0 "$port is not held constant at the top"] }
+    lappend reasons "$port by $reason"
+  }
+  return [list 1 $reasons]
 }
 
 # A path matches whatever its check, so a -hold exception also matches a
@@ -231,30 +279,39 @@ proc apply_partition_exceptions {name sdc instances} {
     }
     foreach exception $exceptions {
       set command [dict get $exception command]
-      lassign [flat_exception $name $exception $path $lane] status words
+      lassign [flat_exception $name $exception $path $lane] status words ports
       if {$status ne "ok"} {
         lappend unmatched "$path: [exception_text $exception]: $words"
         continue
       }
       $command {*}$words
-      lappend applied [list $path [exception_text $exception] $words]
+      lappend applied [list $path [exception_text $exception] $words $ports]
     }
   }
 
   # paths of each exception, before the false paths for both checks
   set matched 0
+  set constant {}
   foreach entry $applied {
-    lassign $entry path text words
+    lassign $entry path text words ports
     set paths [find_timing_paths {*}[exception_paths $words] -unconstrained -group_path_count 1]
     if {[llength $paths]} {
       incr matched
+      continue
+    }
+    lassign [constant_ports $path $ports] held reasons
+    if {$held} {
+      lappend constant "$path: $text: no path, held constant at the top: [join $reasons {, }]"
     } else {
-      lappend unmatched "$path: $text: no path"
+      lappend unmatched "$path: $text: no path, $reasons"
     }
   }
   release_false_paths
   set total [expr {[llength $exceptions] * [llength $instances]}]
-  puts "partition exceptions: [llength $exceptions] in [file tail $sdc], $total for [llength $instances] copies, $matched match"
+  puts "partition exceptions: [llength $exceptions] in [file tail $sdc], $total for [llength $instances] copies, $matched match, [llength $constant] on ports held constant at the top"
+  foreach line $constant {
+    puts "  accepted: $line"
+  }
   foreach line $unmatched {
     puts "  unmatched: $line"
   }

@@ -2,6 +2,7 @@
 
 import argparse
 import pathlib
+import re
 
 LANES = 8
 CHAINS = 8
@@ -27,7 +28,7 @@ class Netlist:
             bus = f"[{width - 1}:0] " if width else ""
             lines.append(f"  {direction} {bus}{name};")
         port_names = {p[1] for p in self.ports}
-        nets = {net for _, _, pins in self.instances for net in pins.values() if net}
+        nets = {net for _, _, pins in self.instances for net in pins.values() if net and not constant(net)}
         for net in sorted(nets):
             if net.split("[")[0] not in port_names:
                 lines.append(f"  wire {escape(net)};")
@@ -50,7 +51,13 @@ def connections(pins):
         yield f".{base}({{{', '.join(escape(bits[b]) for b in sorted(bits, reverse=True))}}})"
 
 
+def constant(name):
+    return re.fullmatch(r"1'b[01]", name) is not None
+
+
 def escape(name):
+    if constant(name):
+        return name
     if all(c.isalnum() or c == "_" for c in name):
         return name
     if "/" not in name and name.count("[") == 1 and name.endswith("]"):
@@ -75,7 +82,7 @@ def spef(netlist, slow_nets, left_out=()):
     members = {}
     for master, name, pins in netlist.instances:
         for pin, net in pins.items():
-            if net:
+            if net and not constant(net):
                 members.setdefault(net, []).append((name, pin, master))
     for net, joined in sorted(members.items()):
         if net in left_out:
@@ -162,7 +169,8 @@ def timing_lane():
 
 
 def timing_top(tied=False):
-    """With tied, the top ties each copy's lane number, as the design does, so no path crosses those pins."""
+    """With tied, the top ties each copy's lane number, as the design does, so no path crosses those pins.
+    Copy 5 takes constants of the netlist instead of tie cells."""
     top = Netlist("warp_engine")
     for name in ("core_clk", "ring_clk", "scan_clk", "scan_mode", "scan_en", "sample_ready", "core_rst_n", "ring_rst_n"):
         top.port("input", name)
@@ -189,9 +197,12 @@ def timing_top(tied=False):
             "lane_data": f"lane_data_{k}", "dsk_pop": f"pop_{k}", "scan_out": f"scan_out_{k}",
             "smp_valid": f"smp_valid_{k}", "core_rst_n": "core_rst_n", "ring_rst_n": "ring_rst_n",
             "lane_rst_n": f"lane_rst_n_{k}",
-            **{f"grp_lane_id[{bit}]": f"lane_id_{k}_{bit}" for bit in range(3)},
+            **{f"grp_lane_id[{bit}]": f"1'b{k >> bit & 1}" if tied and k == 5 else f"lane_id_{k}_{bit}"
+               for bit in range(3)},
             **{f"dsk_wptr_gray[{bit}]": f"lane_gray_{k}_{bit}" for bit in range(WIDTH)}})
         for bit in range(3):
+            if tied and k == 5:
+                continue
             if tied:
                 tie = "TIEHIx1" if k >> bit & 1 else "TIELOx1"
                 top.cell(tie + KIT, f"lane_id_tie_{k}_{bit}", {"H" if tie == "TIEHIx1" else "L": f"lane_id_{k}_{bit}"})
@@ -244,6 +255,13 @@ def write_timing(out, root):
     sdc = (root / "constraints" / "warp_lane.func.sdc").read_text()
     sdc += "set_false_path -hold -to [get_pins u_lane_link/u_missing_sync/meta*/D]\n"
     (out / "warp_lane_unmatched.func.sdc").write_text(sdc)
+
+    # and two exceptions without a path from ports that the top drives: one
+    # on dsk_pop, and one on grp_lane_id with lane_rst_n beside it
+    sdc = (root / "constraints" / "warp_lane.func.sdc").read_text()
+    sdc += "set_max_delay 2000 -from [get_ports dsk_pop] -to [get_pins u_lane_link/u_ring_regs/config_q/D]\n"
+    sdc += "set_false_path -hold -from [get_ports {grp_lane_id* lane_rst_n}] -to [get_pins u_lane_datapath/smp_valid_q/D]\n"
+    (out / "warp_lane_driven.func.sdc").write_text(sdc)
 
 
 def def_header(design, width, height):

@@ -56,7 +56,12 @@ LANE_SPEF=$fixtures/timing/warp_lane_unjoined.spef \
   expect flat_timing fail "parasitics missing at warp_lane port smp_valid and 0 more drivers" sta_run "" flat_timing
 LANE_SDC=$fixtures/timing/warp_lane_unmatched.func.sdc \
   expect flat_timing fail "8 of 136 partition exceptions match nothing" sta_run "" flat_timing
-TOP=_tied expect flat_timing fail "16 of 128 partition exceptions match nothing" sta_run _tied flat_timing
+# a top that ties grp_lane_id as the design does (copy 5 by constants of the
+# netlist): its 16 exceptions have no path and are accepted, while those
+# without a path from dsk_pop or lane_rst_n, which the top drives, fail
+TOP=_tied expect flat_timing pass "" sta_run _tied flat_timing
+TOP=_tied LANE_SDC=$fixtures/timing/warp_lane_driven.func.sdc \
+  expect flat_timing fail "16 of 144 partition exceptions match nothing" sta_run _tied flat_timing
 
 expect clock_table pass "" sta_run "" clock_table
 expect clock_table fail "core_clk insertion" sta_run _bad clock_table
