@@ -403,7 +403,10 @@ clock_tree_synthesis \
 
 # The builder can hang a cluster on a branch point far away, and the
 # multiplexer is too weak for its two branches. Such nets get repeaters.
-repair_clock_nets -max_wire_length 250
+# Repeaters every 120 um rather than 250 took 40 ps off the latest register
+# group and so off the whole balanced tree (trial on the placement of
+# top-place-9).
+repair_clock_nets -max_wire_length 120
 
 # legalize
 detailed_placement
