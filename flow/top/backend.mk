@@ -65,10 +65,10 @@ $(TOP_KEYS)/global_route: $(TOP_KEYS)/repair TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/repair $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route.tcl constraints/warp_engine.func.sdc
 
 $(TOP_KEYS)/route: $(TOP_KEYS)/global_route TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/global_route $(TOP_FLOW)/detail_route.tcl
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/global_route $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/open_nets.tcl
 
 $(TOP_KEYS)/eco: $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/eco.tcl \
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/open_nets.tcl \
 	  constraints/warp_engine.func.sdc
 
 $(TOP_KEYS)/final: $(TOP_KEYS)/$(TOP_ROUTED_STAGE) TOP_FORCE

@@ -155,8 +155,10 @@ detailed_route \
   -droute_end_iter 64 \
   -output_drc $reports/5_eco_drc.rpt \
   -verbose 1
-if {![design_is_routed -verbose]} {
-  error "eco: nets are left unrouted"
+source $::env(TOP_FLOW)/open_nets.tcl
+lassign [open_nets $block] unrouted abutted_nets
+if {[llength $unrouted]} {
+  error "eco: [llength $unrouted] nets are left unrouted: [lrange $unrouted 0 9]"
 }
 set antenna_nets [check_antennas -report_file $reports/5_eco_antennas.rpt]
 
