@@ -222,6 +222,25 @@ foreach inst [$block getInsts] {
 close $report
 clock_table 5_2_global_route
 summary 5_2_global_route
+report_checks -path_delay max -group_path_count 20 -format end > $reports/5_2_paths_before_repair.rpt
+report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/5_2_paths_before_repair.rpt
+
+# repair on the global routes
+# The placement's wire estimate read the routed top far too kindly: after
+# the tree and its repair at -109 ps, the global routes gave -737 ps of setup
+# and 1,163 slew misses (top-route-4). The repair runs again on the global
+# routes' own parasitics, and the changed nets are routed again.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 30 -max_iterations 1500 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
+estimate_parasitics -global_routing
+summary 5_2_global_route
+report_checks -path_delay max -group_path_count 20 -format end > $reports/5_2_paths.rpt
+report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/5_2_paths.rpt
 
 # antennas
 # The technology LEF states no antenna rules and the kit has no diode cell,
