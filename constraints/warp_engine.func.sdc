@@ -77,15 +77,14 @@ set_false_path -from [get_ports scan_in[*]]
 # partition's chain drives on any of its clocks
 set_false_path -to [get_ports scan_out[*]]
 
-# Gray write-pointer copies, found by the partitions' master and lane index
-foreach partition [get_cells -hierarchical -filter "ref_name == warp_lane" *] {
-  regexp {(\d+)\D*$} [get_full_name $partition] -> lane
-  set gray_pins [get_pins -of_objects $partition -filter "name =~ dsk_wptr_gray*"]
+# Gray write-pointer copies into deskew control
+for {set lane 0} {$lane < 8} {incr lane} {
+  set first_stage [get_pins u_deskew_control/g_lane\[$lane\].u_wptr_sync/meta*/D]
   # crossing: one bit of the pointer changes at a time, so each bit is bounded
-  # from its register in the partition to deskew control's synchronizer
-  set_max_delay 800 -ignore_clock_latency -from [get_clocks lane_rclk_$lane] -through $gray_pins
+  # from the partition's lane clock pin to the first synchronizer stage
+  set_max_delay 800 -ignore_clock_latency -from [get_clocks lane_rclk_$lane] -to $first_stage
   # crossing: the bound above replaces the hold check
-  set_false_path -hold -from [get_clocks lane_rclk_$lane] -through $gray_pins
+  set_false_path -hold -from [get_clocks lane_rclk_$lane] -to $first_stage
 }
 
 # configuration and status handshakes
