@@ -22,6 +22,13 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 300 [get_clocks ring_clk]
 set_clock_uncertainty -hold 10 [get_clocks ring_clk]
 
+# scan_clk
+# scan_clk reaches only the clock multiplexers of both levels, which pass the
+# functional clocks in this mode. the partitions' views serve both modes and
+# keep their scan_clk arcs, so scan_clk is held low here as the multiplexers
+# hold it.
+set_case_analysis 0 [get_ports scan_clk]
+
 # functional mode: the clock multiplexers pass the functional clocks
 set_case_analysis 0 [get_ports scan_mode]
 # functional mode: scan flops and clock gates take their functional inputs

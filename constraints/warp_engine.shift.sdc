@@ -10,6 +10,13 @@ set_case_analysis 1 [get_ports scan_mode]
 # shift mode: every scan flop takes its scan input and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
+# functional clocks
+# the functional clock ports reach only the clock multiplexers, which select
+# scan_clk in this mode. the partitions' views serve both modes and keep arcs
+# from their functional clock pins, so these clocks are held low here as the
+# multiplexers hold them.
+set_case_analysis 0 [get_ports {core_clk ring_clk lane_rclk_*}]
+
 # derates
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
