@@ -77,11 +77,14 @@ set_input_delay {*}$core_outside -max 500 [get_ports scan_in[*]]
 set_input_delay {*}$core_outside -min 0 [get_ports scan_in[*]]
 set_output_delay {*}$core_outside -max 500 [get_ports scan_out[*]]
 set_output_delay {*}$core_outside -min 0 [get_ports scan_out[*]]
-# scan ports: scan_en is 0 in the functional mode, so no scan input is
-# captured, and the shift mode times the chains
-set_false_path -from [get_ports scan_in[*]]
-# scan ports: as above, for the chain outputs, which the last flop of a
-# partition's chain drives on any of its clocks
+# scan ports: scan_en is held at 0, so no scan flop takes its scan input. a
+# chain may start on a ring_clk flop, so the inputs keep a loose bound of half
+# a shift cycle in place of a false path.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports scan_in[*]]
+# scan ports: the bound above replaces the hold checks
+set_false_path -hold -from [get_ports scan_in[*]]
+# scan ports: scan_out carries no data in this mode, and the last flop of a
+# partition's chain drives it on any of its clocks
 set_false_path -to [get_ports scan_out[*]]
 
 # Gray write-pointer copies into deskew control
