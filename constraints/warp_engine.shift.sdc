@@ -30,6 +30,10 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # scan chains
+# the port budgets below count from the mean arrival of scan_clk at the port
+# registers, which lie on the trees of both levels behind their multiplexers.
+# they hold only while each such arrival is within 500 ps (5% of the shift
+# cycle) of that mean, which the shift trees must meet.
 set scan_outside [at_mean_arrival scan_clk]
 set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in[*]]
 set_input_delay {*}$scan_outside -min 0 [get_ports scan_in[*]]
