@@ -28,10 +28,12 @@ puts "place: [llength $first_stages] Gray synchronizer stages moved to their par
 # scan chains by location
 source $::env(TOP_FLOW)/scan_stitch.tcl
 
-# scan_en and scan_mode are constants under the functional case analysis, which
-# hides them from the port buffering and the repair, so the case is lifted here
+# scan_en, scan_mode and scan_clk are constants under the functional case
+# analysis, which hides them from the port buffering and the repair, so the
+# case is lifted here
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
+unset_case_analysis [get_ports scan_clk]
 
 # port buffers, except on the lane ports, whose partition pins are the die pins
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
