@@ -55,7 +55,10 @@ its own ``lane_rclk_k`` into the south edge under ``u_lane`` k, with a duty
 cycle of 45% to 55%. ``ring_clk`` comes from the chip's register-ring master at
 100 MHz. All three kinds of clock are asynchronous to each other, and every
 crossing inside the block is synchronized. ``scan_clk`` is used in the shift
-mode only.
+mode only. The constraints hold ``scan_clk`` low in the functional mode and
+``core_clk``, ``ring_clk`` and every ``lane_rclk_k`` low in the shift mode,
+since the block's clock multiplexers deselect them and an unused clock
+reaches no register.
 
 Each reset input is asynchronous and is synchronized inside the block at
 each level. Any reset may be asserted alone at any time. The effect of each
