@@ -91,10 +91,15 @@ foreach inst [$block getInsts] {
 # After read_spef the resizer has no parasitics of its own, so it took every
 # net that it changed as bare of wire (EST-0027) and could build no buffer
 # tree for any driver (RSZ-0075). It is given the global routes instead.
-# These read about 5 ps of setup and a sixth of the slew short of the
-# extraction in the tap select, so the repair keeps that much in hand.
+# These read about a sixth of the slew short of the extraction in the tap
+# select, and some window paths more than 15 ps of setup short, so the
+# repair keeps 30 ps in hand. With 15 ps it left one window path 1.9 ps
+# short (lane-final-6); with 30 ps it resized 173 cells and left another
+# 1.8 ps short, whose estimate is kinder still (lane-final-9). A first pass
+# that only sized cells on the extracted parasitics stopped OpenROAD with a
+# segmentation fault in the resizer's cell swap (lane-final-8).
 set eco_slew_margin 20
-set eco_setup_margin 15
+set eco_setup_margin 30
 estimate_parasitics -global_routing
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # Buffer removal is off here, since it may take out a port buffer.
