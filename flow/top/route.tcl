@@ -229,9 +229,11 @@ report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/5_
 # The placement's wire estimate read the routed top far too kindly: after
 # the tree and its repair at -109 ps, the global routes gave -737 ps of setup
 # and 1,163 slew misses (top-route-4). The repair runs again on the global
-# routes' own parasitics, and the changed nets are routed again.
-estimate_parasitics -global_routing
+# routes' own parasitics, and the changed nets are routed again. The
+# estimate follows the start of the incremental route, as in the
+# partition's ECO: the other order stopped the repair (EST-0104).
 global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 30 -max_iterations 1500 -verbose
 repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose
