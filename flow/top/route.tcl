@@ -232,11 +232,28 @@ report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/5_
 # routes' own parasitics, and the changed nets are routed again. The
 # estimate follows the start of the incremental route, as in the
 # partition's ECO: the other order stopped the repair (EST-0104).
+# The 176 nets that join a top pin to an abutting partition pin get no
+# global route, and with them the repair stopped on EST-0104 twice, so they
+# are kept from it. Should it stop all the same, the stage records that and
+# goes on without the repair.
+source $::env(TOP_FLOW)/open_nets.tcl
+set abutted_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [abutted $net]} {
+    lappend abutted_nets [$net getName]
+  }
+}
+set_dont_touch [get_nets $abutted_nets]
 global_route -start_incremental
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 30 -max_iterations 1500 -verbose
-repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose
+set repair_error [catch {
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 10 -repair_tns 30 -max_iterations 1500 -verbose
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose
+} repair_message]
+set report [open $reports/5_2_global_route.rpt a]
+puts $report [expr {$repair_error ? "repair on the global routes stopped: $repair_message" : "repair on the global routes done, [llength $abutted_nets] abutted nets kept from it"}]
+close $report
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
