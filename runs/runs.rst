@@ -536,3 +536,69 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - 108,929 placed instances; every path from a partition's smp_valid to near_valid meets with at least 179 ps (runs/excerpts/top_place_10_timing.txt)
+   * - lane-final-7
+     - warp_lane
+     - lane-final-6's routed database, ECO with the BUFx2 input port buffers within 5 ps of failing on the extraction made BUFx4 first (trial, not kept)
+     - ECO, fill, final, views
+     - -1.8 (func SS, another window endpoint: a tap-select gate far from its port buffer)
+     -
+     - +6.8 (func FF)
+     - 0
+     - 0 router violations
+     -
+     - 9 port buffers swapped, 56 nets rerouted; the worst path moved to a gate that the swap does not touch
+   * - lane-final-8
+     - warp_lane
+     - as lane-final-7, with a sizing-only setup repair on the extracted parasitics in place of the swap (trial)
+     - ECO
+     -
+     -
+     -
+     -
+     -
+     -
+     - OpenROAD stopped with a segmentation fault in the resizer's cell swap (dbInst::swapMaster), so the pass was dropped
+   * - lane-final-9
+     - warp_lane
+     - 3ac8c62: the ECO's setup repair keeps 30 ps in hand on the global-route estimate
+     - ECO, fill, final, timing in five sessions, views in three
+     - -1.8 (func SS, win_data[823] into a tap register clocked 39 ps before the latest core_clk sink); TT, FF and shift met
+     -
+     - +6.8 (func FF), +6.2 (shift FF)
+     - 0
+     - 0 router violations
+     - 3,347.5
+     - 173 cells resized, 476 nets rerouted; 27,626 cells, SLVT 25.4%; the views' LEF is byte-identical to the early views'
+   * - signoff-lane-7
+     - warp_lane
+     - layout of lane-final-9 at 3ac8c62, pending rows of the commit after it
+     - whole sign-off run with --record, 4 cores
+     - -1.8
+     -
+     - +6.2
+     - 0
+     - 0
+     - 3,347.8
+     - SIGNOFF OPEN: 25 checks passed, electrical and rtl among them; open: slack (setup func SS, on its pending row) (runs/excerpts/signoff_lane_7.txt)
+   * - top-mutants-8
+     - warp_engine
+     - 8064621 (near_valid without reset)
+     - ``--only lock,design,bench,mutants``, 4 cores
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench 25 of 25, mutants pass
+   * - top-route-4
+     - warp_engine
+     - tree and repair of 4cb14f7 on top-place-10, global route of d8ba998
+     - global route, stopped before detailed route
+     - -736.6 (SS, window bus into u_lane0 and fld_step into u_lane7)
+     - -516,786
+     - -22.8 (SS), -60.1 (FF)
+     - 0
+     -
+     -
+     - 1,163 slew misses; the window bus's repeaters drive 35 to 85 fF each and take 210 to 400 ps a stage on the global routes, which the placement estimate read at under 100 ps; the detailed route was stopped, and the repair on the global routes' parasitics stopped twice on EST-0104 (runs/excerpts/top_route_4_paths.txt)
