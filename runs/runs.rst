@@ -602,3 +602,25 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - 1,163 slew misses; the window bus's repeaters drive 35 to 85 fF each and take 210 to 400 ps a stage on the global routes, which the placement estimate read at under 100 ps; the detailed route was stopped, and the repair on the global routes' parasitics stopped twice on EST-0104 (runs/excerpts/top_route_4_paths.txt)
+   * - top-route-5
+     - warp_engine
+     - 46a18c5's route.tcl on the tree and repair of top-route-4 (checkout of the flow before the constraint changes)
+     - global route with a repair on its parasitics in the same session
+     - -711.3 (SS)
+     - -509,857
+     - -22.8 (SS), -60.1 (FF)
+     - 0
+     -
+     -
+     - the repair stopped on EST-0104 at its first call in three orders of the calls, and the stage went on without it; 234 slew misses after the balance's incremental route
+   * - top-grx-1
+     - warp_engine
+     - the global-route database of top-route-5 in a session of its own: incremental start, estimate, repair_design
+     - trial of the repair on the global routes
+     - -736.6 before, -682.8 when it stopped
+     -
+     -
+     -
+     -
+     -
+     - the estimate worked in a fresh session; repair_design stopped on GRT-0183 (heap underflow in 3D maze routing) while routing a changed net, win_data[654], which enters a partition at its crowded north edge

@@ -29,8 +29,8 @@ each row names; the table of runs is runs/runs.rst.
   route read -736.6 ps (`top-route-4`), because the window bus and the
   field step reach the partitions through long repeater stages that the
   placement estimate read far too kindly. The repair on the global routes'
-  parasitics is being brought up, so the top's layout of this RTL is not
-  routed yet. The routed top in the picture, and its sign-off figures
+  parasitics stops inside OpenROAD (`top-route-5`, `top-grx-1`), so the
+  top's layout of this RTL is not routed yet. The routed top in the picture, and its sign-off figures
   below (`signoff-top-1`), are of the RTL of feb2f48.
 - The top's constraints now pass sdc, constrained and exceptions in
   `signoff run --early` on the placed top with the partition's views; the
@@ -80,9 +80,12 @@ typical-only timing model and are estimates too.
   than the placement estimate: the window bus's second cycle and the field
   step cross half the die through repeaters of 35 to 85 fF, each stage
   taking 200 to 400 ps on the routed wires. The repair on the global routes'
-  parasitics stopped on EST-0104 twice in OpenROAD; the stage now keeps the
-  176 abutted nets from it and records a stopped repair. The routed-database
-  ECO (`flow/top/eco.tcl`) has never run.
+  parasitics stops in OpenROAD: on EST-0104 in the global-route session
+  (`top-route-5`), and on GRT-0183, a heap underflow while routing a
+  changed window-bus net, in a session of its own (`top-grx-1`). The stage
+  records a stopped repair and goes on without it. Detailed routing waits
+  for a repair that runs; the routed-database ECO (`flow/top/eco.tcl`) has
+  never run.
 - The core_clk tree is far over its 595 ps budget. From the northwest port
   to the drive point at the die's centre takes about 360 ps, the
   multiplexer and branch buffers another 300, and every register group is
