@@ -624,3 +624,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - the estimate worked in a fresh session; repair_design stopped on GRT-0183 (heap underflow in 3D maze routing) while routing a changed net, win_data[654], which enters a partition at its crowded north edge
+   * - ci-1
+     - both
+     - e6560cd, from an empty build folder and an empty HOME
+     - ``.ci/run`` (``make ci``)
+     -
+     -
+     -
+     -
+     -
+     -
+     - passes in 29 minutes with the top's global-route trials beside it: model tests, bad inputs, lock, design, bench and mutants at both levels, the partition through placement with its checks, ``--early`` at both levels (the top's scan_out row in the shift mode on its pending row)

@@ -147,4 +147,4 @@ Python 3 with pytest.
 runs the model's tests, every own check on its bad input, `signoff run --only
 lock,design,bench,mutants` at both levels, the partition's flow through
 placement with its constraint, supply and floorplan checks, and `signoff run
---early` at both levels. It takes about 35 minutes with 4 threads.
+--early` at both levels. It took 29 minutes at e6560cd (run `ci-1`).
