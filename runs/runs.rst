@@ -635,3 +635,36 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - passes in 29 minutes with the top's global-route trials beside it: model tests, bad inputs, lock, design, bench and mutants at both levels, the partition through placement with its checks, ``--early`` at both levels (the top's scan_out row in the shift mode on its pending row)
+   * - top-grx-2
+     - warp_engine
+     - the global-route database of top-route-5, full global route and repair_design without the incremental route, in a session of its own
+     - trial of the repair on the global routes
+     - -704.7 before
+     -
+     -
+     -
+     -
+     -
+     - repair_design had not finished its first iteration after 35 minutes and was stopped by the session's time limit; a repair on global-route parasitics is not usable at this size in this OpenROAD
+   * - top-grx-3
+     - warp_engine
+     - the repaired tree of top-route-4 (5_1_repair.odb), placement estimates with the signal wires taken as M4, M3 or M2
+     - estimate only
+     - -60.8 (M4), -104.3 (M3), -216.4 (M2)
+     -
+     -
+     -
+     -
+     -
+     - the window path into u_lane0/win_data[944] reads +102.3, +32.5 and -124.8 ps, against -736.6 ps on the global routes: no single layer's wire explains the global-route figure, and the router's layer use did (M2 30% of capacity used, M7 2.35%)
+   * - top-grx-4
+     - warp_engine
+     - as top-grx-3, global route alone with ``-resistance_aware``, the stage's layer adjustments, 6 threads
+     - global route, no repair
+     - -179.0 (SS, window bus into u_lane0, field step and group data into u_lane7)
+     - -70,254
+     - +18.7 (SS)
+     -
+     -
+     -
+     - 694 slew misses; against -736.6 ps and -516,786 ps of TNS with the default layer assignment; the stage takes the flag from d-commit on

@@ -88,7 +88,11 @@ set_global_routing_layer_adjustment M6 0.15
 set_global_routing_layer_adjustment M7 0.05
 # A residue of about 60 overflowing edges in those strips is left to the
 # detailed router, and the figure is kept in the report.
-global_route -congestion_iterations 15 -allow_congestion -congestion_report_file $reports/5_2_congestion.rpt -verbose
+# Layer assignment weighs each layer's resistance. Without it the router
+# gave M2 30% of its capacity's use and M7 2%, and the window bus's
+# repeater stages took 200 to 400 ps each (-736.6 ps, top-route-4); with it
+# the same placement read -179.0 ps (trial top-grx-4).
+global_route -congestion_iterations 15 -allow_congestion -resistance_aware -congestion_report_file $reports/5_2_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 file delete $reports/5_2_global_route.rpt
