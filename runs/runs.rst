@@ -667,4 +667,4 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      -
-     - 694 slew misses; against -736.6 ps and -516,786 ps of TNS with the default layer assignment; the stage takes the flag from d-commit on
+     - 694 slew misses; against -736.6 ps and -516,786 ps of TNS with the default layer assignment; the stage takes the flag from 199f400 on
