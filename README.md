@@ -83,9 +83,12 @@ typical-only timing model and are estimates too.
   parasitics stops in OpenROAD: on EST-0104 in the global-route session
   (`top-route-5`), and on GRT-0183, a heap underflow while routing a
   changed window-bus net, in a session of its own (`top-grx-1`). The stage
-  records a stopped repair and goes on without it. Detailed routing waits
-  for a repair that runs; the routed-database ECO (`flow/top/eco.tcl`) has
-  never run.
+  records a stopped repair and goes on without it. The cause was the
+  router's layer assignment, which put most long wires on M2 and left M7
+  nearly empty: with resistance-aware assignment, now in the stage, the
+  same placement read -179.0 ps at global route (`top-grx-4`). Detailed
+  routing has not run on this placement, and the routed-database ECO
+  (`flow/top/eco.tcl`) has never run.
 - The core_clk tree is far over its 595 ps budget. From the northwest port
   to the drive point at the die's centre takes about 360 ps, the
   multiplexer and branch buffers another 300, and every register group is
