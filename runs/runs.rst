@@ -668,3 +668,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - 694 slew misses; against -736.6 ps and -516,786 ps of TNS with the default layer assignment; the stage takes the flag from 199f400 on
+   * - top-grx-5
+     - warp_engine
+     - as top-grx-4 without the flag, with M2 and M3 derated to 0.6 and 0.5 to push long wires up
+     - global route, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     - had not finished the global route after 67 minutes (the stage's takes 13) and was stopped; not pursued, since the resistance-aware assignment serves
