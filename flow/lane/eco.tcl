@@ -103,7 +103,22 @@ set eco_setup_margin 30
 estimate_parasitics -global_routing
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
 # Buffer removal is off here, since it may take out a port buffer.
-repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_iterations -skip_buffer_removal -verbose
+# The window inputs are read kindest of all: with 30 ps in hand the repair
+# left win_data[823] 1.8 ps short on the extracted parasitics (lane-final-9).
+# For the setup repair alone their budget is taken 30 ps tighter than the
+# SDC's, and the SDC's is set back before the hold repair and the reports.
+set window_budget 550
+if {![regexp "max $window_budget \\\[get_ports win_data\\*\\\]" [exec cat $::env(LANE_SDC)]]} {
+  error "eco: the SDC no longer bounds win_data* at $window_budget ps"
+}
+# The repair's closing swap of every cell on its critical paths to the
+# fastest threshold is skipped: with the tighter window budget it turned
+# 2,285 cells to SLVT (33.1% of the partition) to win the last 2 ps.
+set core_outside [at_mean_arrival core_clk]
+set_input_delay {*}$core_outside -max [expr {$window_budget + 30}] [get_ports win_data*]
+repair_timing -setup -setup_margin $eco_setup_margin -max_iterations $setup_iterations -skip_buffer_removal \
+  -skip_crit_vt_swap -verbose
+set_input_delay {*}$core_outside -max $window_budget [get_ports win_data*]
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_limit -verbose
 
 # Cells that the repair left alone are locked, so that legalizing moves
