@@ -166,7 +166,14 @@ proc bank_lead {} {
 }
 # One delay buffer is worth about 20 ps; a root's own delay buffers are taken
 # out before the other side is delayed, so that insertion does not grow.
+# A gap under 25 ps is left alone: each change reroutes the root's net
+# incrementally, without the resistance-aware assignment of the full route,
+# and a 14 ps gap so mended widened the partition pins' spread from 35.7 to
+# 101.2 ps and took setup from -179.0 to -439.2 ps (top-route-6).
 proc balance {late_root early_root gap} {
+  if {abs($gap) < 25.0} {
+    return 0
+  }
   set count [expr {int(round(abs($gap) / 20.0))}]
   set changed 0
   for {set index 0} {$index < $count} {incr index} {
