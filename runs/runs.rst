@@ -679,3 +679,80 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - had not finished the global route after 67 minutes (the stage's takes 13) and was stopped; not pursued, since the resistance-aware assignment serves
+   * - lane-full-10
+     - warp_lane
+     - a4d3882, from an empty build folder on a new machine
+     - synthesis to the routed database and its early views, 8 threads
+     -
+     -
+     -
+     - 0
+     - 0 router violations
+     -
+     - synthesis to the early views in 56 minutes; the top is placed from these views
+   * - lane-final-10
+     - warp_lane
+     - the ECO's setup repair with the window inputs' budget 30 ps tighter (trial, not kept)
+     - ECO, fill, final, timing, views
+     - met (SS, TT, FF, both modes)
+     -
+     - +6.8 (func FF), +5.3 (shift FF)
+     - 0
+     - 0 router violations
+     -
+     - 2,474 cells resized, 2,285 of them by the repair's closing critical-path Vt swap: SLVT 33.1% of the partition's cells, over the 25% bound
+   * - lane-final-11
+     - warp_lane
+     - 52e5d63: as lane-final-10 without the closing Vt swap
+     - ECO, fill, final, timing in five sessions, views in three
+     - met (SS, TT, FF, both modes)
+     -
+     - +6.8 (func FF), +6.2 (shift FF)
+     - 0
+     - 0 router violations
+     - 3,352.0
+     - 398 cells resized (209 Vt), 882 nets rerouted; 27,634 cells, SLVT 25.6%; the views' LEF is byte-identical to the early views'
+   * - top-place-11
+     - warp_engine
+     - a4d3882 (constraints of a55373b to 43d30ed), on a new machine from an empty build folder
+     - placement with setup repair, 4 threads
+     - -42.9
+     - -1,091
+     - +28.5
+     -
+     -
+     -
+     - 108,929 placed instances: the same figures as top-place-10, so the constraint changes did not move the placement
+   * - top-cts-6
+     - warp_engine
+     - a4d3882 on top-place-11
+     - tree and its repair, 8 threads
+     - -109.2 (SS, after repair; FF +69.6)
+     - -1,860
+     - +26.7 (SS), +7.7 (FF)
+     -
+     -
+     - 12,912 (logic cells)
+     - core_clk at every flop and bank at SS: 963.6 to 1,064.7 ps, mean 999.9 ps, spread 101.1 ps; partitions 182.5 to 219.4 ps inside (view); 118,184 instances after repair
+   * - top-route-6
+     - warp_engine
+     - a4d3882 on top-cts-6
+     - global route, clock balance, stopped in the repair that follows
+     - -179.0 (SS) before the balance, -439.2 after it
+     - -70,254 before, -64,544 after
+     - +18.7 (SS), -2.1 (FF) before; -9.7 (FF) after
+     - 0
+     -
+     -
+     - 694 slew misses; the resistance-aware route gave the same figures as top-grx-4; before the balance the partition pins were 8.0 ps from their aim and the banks 14.3 ps early, and one delay buffer at the banks' root, rerouted incrementally, widened the partition pins' spread from 35.7 to 101.2 ps (FF setup -138.4 ps); the stage was stopped and the balance now leaves gaps under 25 ps alone (d9cd16b)
+   * - signoff-lane-8
+     - warp_lane
+     - layout of lane-final-11 at d9cd16b, pending rows of d9cd16b
+     - whole sign-off run with --record, 6 cores
+     - met
+     -
+     - +6.2
+     - 0
+     - 0
+     - 3,352.3
+     - SIGNOFF FAIL: 25 checks passed; slack failed only because its pending row for setup func SS was left standing after setup was met ("nothing fails under the pending row"); the row is removed for the next run

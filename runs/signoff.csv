@@ -2,16 +2,16 @@ name,figure,value
 warp_lane,bench_first_sample_cycles,39
 warp_lane,bench_one_eye_samples_per_cycle,4.83
 warp_lane,bench_samples_per_cycle,6.32
-warp_lane,cell_area_um2,3347.85
+warp_lane,cell_area_um2,3352.26
 warp_lane,core_area_um2,5868.16
 warp_lane,die_area_um2,6209.91
 warp_lane,excepted_endpoints,441
 warp_lane,exceptions,23
-warp_lane,hold_slack_ns,0.00621
+warp_lane,hold_slack_ns,0.006232
 warp_lane,max_delays_ns,19.699
 warp_lane,period_ns,1
-warp_lane,power_mw,8.94688
-warp_lane,setup_slack_ns,-0.001769
+warp_lane,power_mw,8.97659
+warp_lane,setup_slack_ns,0
 warp_lane,synth_cells,25864
 warp_lane,timed_endpoints,8986
-warp_lane,wire_length_um,171090
+warp_lane,wire_length_um,171174
