@@ -233,43 +233,14 @@ foreach inst [$block getInsts] {
 close $report
 clock_table 5_2_global_route
 summary 5_2_global_route
-report_checks -path_delay max -group_path_count 20 -format end > $reports/5_2_paths_before_repair.rpt
-report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/5_2_paths_before_repair.rpt
-
-# repair on the global routes
-# The placement's wire estimate read the routed top far too kindly: after
-# the tree and its repair at -109 ps, the global routes gave -737 ps of setup
-# and 1,163 slew misses (top-route-4). The repair runs again on the global
-# routes' own parasitics, and the changed nets are routed again. The
-# estimate follows the start of the incremental route, as in the
-# partition's ECO: the other order stopped the repair (EST-0104).
-# The 176 nets that join a top pin to an abutting partition pin get no
-# global route, and with them the repair stopped on EST-0104 twice, so they
-# are kept from it. Should it stop all the same, the stage records that and
-# goes on without the repair.
-source $::env(TOP_FLOW)/open_nets.tcl
-set abutted_nets {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [abutted $net]} {
-    lappend abutted_nets [$net getName]
-  }
-}
-set_dont_touch [get_nets $abutted_nets]
-global_route -start_incremental
-estimate_parasitics -global_routing
-set repair_error [catch {
-  repair_design -slew_margin 20 -cap_margin 20
-  repair_timing -setup -setup_margin 10 -repair_tns 30 -max_iterations 1500 -verbose
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 25 -verbose
-} repair_message]
-set report [open $reports/5_2_global_route.rpt a]
-puts $report [expr {$repair_error ? "repair on the global routes stopped: $repair_message" : "repair on the global routes done, [llength $abutted_nets] abutted nets kept from it"}]
-close $report
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -congestion_report_file $reports/5_2_congestion_repair.rpt
-estimate_parasitics -global_routing
-summary 5_2_global_route
+# no repair on the global routes
+# A repair on the global routes' parasitics is not run here. In this
+# OpenROAD it either stopped (EST-0104 in this session, top-route-5; GRT-0183
+# in a session of its own, top-grx-1) or made no visible progress: repair_design
+# had not left its first iteration after 35 minutes (top-grx-2) and after
+# 16 minutes on the resistance-aware routes (top-route-7). The slew and setup
+# misses that the global routes show are left to the ECO on the routed
+# database, and the figures above are kept in the report.
 report_checks -path_delay max -group_path_count 20 -format end > $reports/5_2_paths.rpt
 report_checks -path_delay max -fields {cap slew fanout} -digits 1 >> $reports/5_2_paths.rpt
 
