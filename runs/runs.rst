@@ -756,3 +756,25 @@ Bank figures rest on the fakeram's typical-only model.
      - 0
      - 3,352.3
      - SIGNOFF FAIL: 25 checks passed; slack failed only because its pending row for setup func SS was left standing after setup was met ("nothing fails under the pending row"); the row is removed for the next run
+   * - top-route-7
+     - warp_engine
+     - d9cd16b on top-cts-6
+     - global route, clock balance, stopped in the repair that follows
+     - -179.0 (SS, window bus into u_lane0, field step and group data into u_lane7)
+     - -70,254
+     - +18.7 (SS), -2.1 (FF)
+     - 0
+     -
+     -
+     - 694 slew misses; the balance left the 8.0 ps and 14.3 ps gaps alone (partition pins 661.1 to 696.8 ps, spread 35.7 ps); the global route took 40 minutes; repair_design on the global routes had not left its first iteration after 16 minutes and was stopped, and the stage no longer runs it (8a54f06)
+   * - signoff-lane-9
+     - warp_lane
+     - layout of lane-final-11, pending rows of 518dc51
+     - whole sign-off run with --record, 6 cores
+     - met
+     -
+     - +6.2
+     - 0
+     - 0
+     - 3,352.3
+     - SIGNOFF PASS: 26 checks passed, none open (runs/excerpts/signoff_lane_9.txt)
