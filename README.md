@@ -18,12 +18,11 @@ shown; the partitions along the south edge, the bank array above the band).
 **The design is not signed off.** Figures below come from the commits that
 each row names; the table of runs is runs/runs.rst.
 
-- Partition: rebuilt from an empty build folder on the flow of 3ac8c62
-  (`lane-final-9`). Its whole sign-off run `signoff-lane-7` ends in SIGNOFF
-  OPEN with 25 checks passing, among them electrical (every port now has a
-  buffer, `scan_clk` included), rtl, DRC, LVS, equivalence, IR drop, gate
-  simulation and mutants. Open is setup at SS: one window-bus endpoint
-  misses by 1.8 ps.
+- Partition: **signed off.** Rebuilt from an empty build folder on the flow
+  of 52e5d63 (`lane-final-11`), its whole sign-off run `signoff-lane-9`
+  (commit 518dc51) ends in SIGNOFF PASS with 26 checks passing and none
+  open: slack, electrical, rtl, DRC, LVS, equivalence, IR drop, gate
+  simulation and mutants among them.
 - Top: placed on the current RTL at -42.9 ps WNS and -1.09 ns TNS
   (`top-place-10`, commit 8064621), within 5% of the period. Its global
   route read -736.6 ps (`top-route-4`), because the window bus and the
@@ -47,12 +46,12 @@ each row names; the table of runs is runs/runs.rst.
 | bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `top-mutants-8` (8064621), `signoff-lane-7` |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `signoff --only coverage`, 33157df |
 | mutants | 26 of 30, 14 of 20 at each level | pass at both levels | `top-mutants-8`, `signoff-lane-7` |
-| partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,864 synthesized at H_TAPS 2, 27,626 placed with their port buffers | `lane-final-9` (3ac8c62) |
-| partition utilization | 54% | 53.55% at the floorplan, 57.0% placed | `lane-final-9` |
-| partition setup, routed, extracted | met at SS and FF | func SS -1.8 ps (one window endpoint), TT, FF and shift met | `lane-final-9`, `signoff-lane-7`, open |
-| partition hold | met | +6.8 ps func FF, +6.2 ps shift FF | `lane-final-9` |
-| partition slew and port buffers | 0.32 ns, every port | met | `signoff-lane-7` |
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF OPEN, 25 passed, slack open | `signoff-lane-7` |
+| partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,864 synthesized at H_TAPS 2, 27,634 in the final layout with their port buffers | `lane-final-11` (52e5d63) |
+| partition utilization | 54% | 53.55% at the floorplan, 57.1% in the final layout | `lane-final-11` |
+| partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-11`, `signoff-lane-9` |
+| partition hold | met | +6.8 ps func FF, +6.2 ps shift FF | `lane-final-11` |
+| partition slew and port buffers | 0.32 ns, every port | met | `signoff-lane-9` |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `signoff-lane-9` (518dc51) |
 | top's own cells | 32,000 (48,000 at synthesis) | 66,786 synthesized with the macros and partitions; 58,293 in the last routed layout, buffers and ties aside | `top-place-10`, `signoff-top-1`, open |
 | top setup at placement | within 5% of 1 ns | WNS -42.9 ps (bank write data), TNS -1.09 ns | `top-place-10` (8064621) |
 | top setup at global route | met | -736.6 ps before its repair (window bus, field step) | `top-route-4`, open |
@@ -62,7 +61,7 @@ each row names; the table of runs is runs/runs.rst.
 | core_clk insertion and skew | 595 ps, 100 ps | 1,048.0 ps and 289.3 ps at SS on the last routed layout; 999.9 ps mean and 101.1 ps of spread at the tree of `top-place-10`, placement parasitics | own clock table, `top-route-4`, open |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 153.5 to 202.2 ps at SS inside the partition | `lane-final-9` |
 | Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 200.5 ps a bit and 38.5 ps of spread at SS | own Gray report on `signoff-top-1` data |
-| SLVT share | 25% of cells or less | partition 25.4% (`lane-final-9`); both levels 24.6% on the last routed layout | own check |
+| SLVT share | 25% of cells or less | partition 25.6% (`lane-final-11`); both levels 24.6% on the last routed layout | own check |
 | scan shift | every chain shifts | 8 chains shift right on the last routed layout; the check now holds each chain to its traced length (+16 reset-synchronizer stages at the top, -8 for the partitions' falling-edge capture flops) and has not run on a new layout | own check, open |
 | four-state | no control output unknown after reset | pass | own check, RTL of 8064621 |
 | floorplan targets | south edge, channels, bank pairs, pins, wires | the check now judges the partition's utilization at the floorplan (53.55%); not yet run on a whole new layout | own check, open |
@@ -95,11 +94,6 @@ typical-only timing model and are estimates too.
   then delayed to the latest one, which is a clock-gate group or a group at
   the die's west end. Repeaters every 120 um took 40 ps off (`top-cts-5`).
   Reaching 595 ps needs a different tree, not a retune.
-- The partition misses setup by 1.8 ps at SS on one window-bus path into a
-  tap register, whose gated clock comes 39 ps before the latest core_clk
-  sink. The ECO's repair works on global-route estimates, which read this
-  path more than 30 ps too kindly; a sizing pass on the extracted
-  parasitics stopped OpenROAD with a segmentation fault (`lane-final-8`).
 - The top's static IR drop was 2.77% and 3.56% against 1.5% on the old
   grid; the M8 and M9 straps are now at their 2 um maximum width and
   6.08 um pitch, which is not yet measured.
