@@ -23,14 +23,16 @@ each row names; the table of runs is runs/runs.rst.
   (commit 518dc51) ends in SIGNOFF PASS with 26 checks passing and none
   open: slack, electrical, rtl, DRC, LVS, equivalence, IR drop, gate
   simulation and mutants among them.
-- Top: placed on the current RTL at -42.9 ps WNS and -1.09 ns TNS
-  (`top-place-10`, commit 8064621), within 5% of the period. Its global
-  route read -736.6 ps (`top-route-4`), because the window bus and the
-  field step reach the partitions through long repeater stages that the
-  placement estimate read far too kindly. The repair on the global routes'
-  parasitics stops inside OpenROAD (`top-route-5`, `top-grx-1`), so the
-  top's layout of this RTL is not routed yet. The routed top in the picture, and its sign-off figures
-  below (`signoff-top-1`), are of the RTL of feb2f48.
+- Top: rebuilt on the current RTL from an empty build folder and placed at
+  -42.9 ps WNS and -1.09 ns TNS (`top-place-11`, a4d3882), within 5% of
+  the period. After the tree and its repair, -109.2 ps at SS
+  (`top-cts-6`); the resistance-aware global route reads -179.0 ps and
+  694 slew misses (`top-route-7`, 8a54f06). OpenROAD's repair on the
+  global routes' parasitics stops or makes no progress at this size, so
+  the stage no longer runs it and the misses go to the ECO on the routed
+  database, which has not run yet. The detailed route of this layout runs
+  in `top-droute-3`; until it lands, the routed top in the picture and its
+  sign-off figures below (`signoff-top-1`) are of the RTL of feb2f48.
 - The top's constraints now pass sdc, constrained and exceptions in
   `signoff run --early` on the placed top with the partition's views; the
   last whole run had failed all three (`signoff-top-1e`).
@@ -54,7 +56,7 @@ each row names; the table of runs is runs/runs.rst.
 | partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `signoff-lane-9` (518dc51) |
 | top's own cells | 32,000 (48,000 at synthesis) | 66,786 synthesized with the macros and partitions; 58,293 in the last routed layout, buffers and ties aside | `top-place-10`, `signoff-top-1`, open |
 | top setup at placement | within 5% of 1 ns | WNS -42.9 ps (bank write data), TNS -1.09 ns | `top-place-10` (8064621) |
-| top setup at global route | met | -736.6 ps before its repair (window bus, field step) | `top-route-4`, open |
+| top setup at global route | met | -179.0 ps at SS, 694 slew misses (window bus, field step); no repair on the global routes | `top-route-7` (8a54f06), open |
 | top routing | clean | last routed layout: 1 router violation, 0 antenna violations | `top-droute-2`, open |
 | flat timing, func | met | SS setup -841.1 ps, hold -767.4 ps; FF setup -627.2 ps, hold -683.1 ps, on the last routed layout, before the check took the partition's exceptions | own check, `signoff-top-1` data, open |
 | flat timing, shift | met | SS setup -558.0 ps, hold -938.5 ps; FF hold -721.1 ps, as above | own check, `signoff-top-1` data, open |
@@ -75,19 +77,18 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- Top timing after placement. The global routes read the top 700 ps worse
-  than the placement estimate: the window bus's second cycle and the field
-  step cross half the die through repeaters of 35 to 85 fF, each stage
-  taking 200 to 400 ps on the routed wires. The repair on the global routes'
-  parasitics stops in OpenROAD: on EST-0104 in the global-route session
-  (`top-route-5`), and on GRT-0183, a heap underflow while routing a
-  changed window-bus net, in a session of its own (`top-grx-1`). The stage
-  records a stopped repair and goes on without it. The cause was the
-  router's layer assignment, which put most long wires on M2 and left M7
-  nearly empty: with resistance-aware assignment, now in the stage, the
-  same placement read -179.0 ps at global route (`top-grx-4`). Detailed
-  routing has not run on this placement, and the routed-database ECO
-  (`flow/top/eco.tcl`) has never run.
+- Top timing after the tree. With the router's default layer assignment
+  the global routes read the top 700 ps worse than the placement estimate
+  (`top-route-4`): most long wires went to M2 and M7 stayed nearly empty.
+  With resistance-aware assignment, now in the stage, the same placement
+  reads -179.0 ps and 694 slew misses at global route (`top-route-7`),
+  against -109.2 ps on the placement estimate after the tree. OpenROAD's
+  repair on the global routes' parasitics stopped (EST-0104 in
+  `top-route-5`, GRT-0183 in `top-grx-1`) or made no progress (`top-grx-2`,
+  `top-route-7`), so the stage no longer runs it. The routed-database ECO
+  (`flow/top/eco.tcl`) repairs with the same incremental global-route
+  estimate and has never run; at this size it may need the placement
+  estimate with a pessimistic wire model instead.
 - The core_clk tree is far over its 595 ps budget. From the northwest port
   to the drive point at the die's centre takes about 360 ps, the
   multiplexer and branch buffers another 300, and every register group is
@@ -98,11 +99,6 @@ typical-only timing model and are estimates too.
   grid; the M8 and M9 straps are now at their 2 um maximum width and
   6.08 um pitch, which is not yet measured.
 - The top's own logic is over the size that the sign-off allows.
-- The top's constraints changed after the placement of `top-place-10`
-  (a55373b to 43d30ed: Gray bounds to the synchronizer stages, unused
-  clocks held low, scan inputs bounded), so `make` places the top again
-  from them; the routing of this placement runs from the checkout before
-  them.
 - The flat timing check now applies the partition's exceptions to every
   copy and accepts an unmatched one only on a port that the top ties to a
   constant; it has not yet run on a routed top.
