@@ -30,9 +30,12 @@ each row names; the table of runs is runs/runs.rst.
   694 slew misses (`top-route-7`, 8a54f06). OpenROAD's repair on the
   global routes' parasitics stops or makes no progress at this size, so
   the stage no longer runs it and the misses go to the ECO on the routed
-  database, which has not run yet. The detailed route of this layout runs
-  in `top-droute-3`; until it lands, the routed top in the picture and its
-  sign-off figures below (`signoff-top-1`) are of the RTL of feb2f48.
+  database, which has not run yet. The detailed route of this layout
+  (`top-droute-3`) had run three of its passes at the end of the last
+  session, with 13,597 violations left, about twice the count of the
+  earlier routed top at the same pass; it has not finished, so the routed
+  top in the picture and its sign-off figures below (`signoff-top-1`) are
+  of the RTL of feb2f48.
 - The top's constraints now pass sdc, constrained and exceptions in
   `signoff run --early` on the placed top with the partition's views; the
   last whole run had failed all three (`signoff-top-1e`).
@@ -41,13 +44,13 @@ each row names; the table of runs is runs/runs.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload`, `signoff-lane-7`, `top-mutants-8` |
+| sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload`, `signoff-lane-9`, `top-mutants-8` |
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `top-mutants-8` (8064621), `signoff-lane-7` |
+| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `top-mutants-8` (8064621), `signoff-lane-9` |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `signoff --only coverage`, 33157df |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels | `top-mutants-8`, `signoff-lane-7` |
+| mutants | 26 of 30, 14 of 20 at each level | pass at both levels | `top-mutants-8`, `signoff-lane-9` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,864 synthesized at H_TAPS 2, 27,634 in the final layout with their port buffers | `lane-final-11` (52e5d63) |
 | partition utilization | 54% | 53.55% at the floorplan, 57.1% in the final layout | `lane-final-11` |
 | partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-11`, `signoff-lane-9` |
@@ -68,8 +71,8 @@ each row names; the table of runs is runs/runs.rst.
 | four-state | no control output unknown after reset | pass | own check, RTL of 8064621 |
 | floorplan targets | south edge, channels, bank pairs, pins, wires | the check now judges the partition's utilization at the floorplan (53.55%); not yet run on a whole new layout | own check, open |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
-| static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 2.77% on VDD, 3.56% on VSS on the old grid, not yet measured with the wider M8 and M9 straps | `signoff-lane-7`, `signoff-top-1b`, open |
-| DRC, LVS | clean | partition: pass; top: LVS pass on the last routed layout, DRC never completed | `signoff-lane-7`, `signoff-top-1e`, open |
+| static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 2.77% on VDD, 3.56% on VSS on the old grid, not yet measured with the wider M8 and M9 straps | `signoff-lane-9`, `signoff-top-1b`, open |
+| DRC, LVS | clean | partition: pass; top: LVS pass on the last routed layout, DRC never completed | `signoff-lane-9`, `signoff-top-1e`, open |
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
 on ideal clocks, and are estimates. Bank figures rest on the fakeram's
@@ -88,7 +91,11 @@ typical-only timing model and are estimates too.
   `top-route-7`), so the stage no longer runs it. The routed-database ECO
   (`flow/top/eco.tcl`) repairs with the same incremental global-route
   estimate and has never run; at this size it may need the placement
-  estimate with a pessimistic wire model instead.
+  estimate with a pessimistic wire model instead. The detailed router
+  finds about twice as many violations on the resistance-aware guides as
+  on the default ones (`top-droute-3` against `top-droute-1`), with
+  end-of-line keep-out on M2 and M4 and via spacing on V3 and V4 first;
+  the cause has not been traced.
 - The core_clk tree is far over its 595 ps budget. From the northwest port
   to the drive point at the die's centre takes about 360 ps, the
   multiplexer and branch buffers another 300, and every register group is
