@@ -781,11 +781,11 @@ Bank figures rest on the fakeram's typical-only model.
    * - top-droute-3
      - warp_engine
      - 8a54f06 on top-route-7
-     - detailed route, 14 threads, running at the end of the session
+     - detailed route, 14 threads, unfinished at the end of the session (pass 13 of 24)
      -
      -
      -
      -
-     - 13,597 after the 2nd optimization pass
+     - 571 after the 12th optimization pass
      -
-     - passes take 18 to 35 minutes; after passes 0, 1 and 2 the router counted 56,074, 14,917 and 13,597 violations, about twice top-droute-1's on the placement with the default layer assignment (29,213 after pass 0, 6,981 after pass 2), spread over M1 to M7 with end-of-line keep-out on M2 and M4 first; peak 33 GB (runs/excerpts/top_droute_3.txt)
+     - passes took 35 minutes at first and 5 to 10 later; after passes 0, 1 and 2 the router counted 56,074, 14,917 and 13,597 violations, after pass 12 571, about twice top-droute-1's on the placement with the default layer assignment (29,213 after pass 0, 6,981 after pass 2), spread over M1 to M7 with end-of-line keep-out on M2 and M4 first; peak 33 GB (runs/excerpts/top_droute_3.txt)

@@ -31,9 +31,9 @@ each row names; the table of runs is runs/runs.rst.
   global routes' parasitics stops or makes no progress at this size, so
   the stage no longer runs it and the misses go to the ECO on the routed
   database, which has not run yet. The detailed route of this layout
-  (`top-droute-3`) had run three of its passes at the end of the last
-  session, with 13,597 violations left, about twice the count of the
-  earlier routed top at the same pass; it has not finished, so the routed
+  (`top-droute-3`) had run 13 of its 24 passes when the last session
+  ended, with 571 violations left (13,597 after pass 2, about twice the
+  earlier routed top's count there); it has not finished, so the routed
   top in the picture and its sign-off figures below (`signoff-top-1`) are
   of the RTL of feb2f48.
 - The top's constraints now pass sdc, constrained and exceptions in
