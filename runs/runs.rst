@@ -789,3 +789,36 @@ Bank figures rest on the fakeram's typical-only model.
      - 571 after the 12th optimization pass
      -
      - passes took 35 minutes at first and 5 to 10 later; after passes 0, 1 and 2 the router counted 56,074, 14,917 and 13,597 violations, after pass 12 571, about twice top-droute-1's on the placement with the default layer assignment (29,213 after pass 0, 6,981 after pass 2), spread over M1 to M7 with end-of-line keep-out on M2 and M4 first; peak 33 GB (runs/excerpts/top_droute_3.txt)
+   * - top-synth-area-1
+     - warp_engine
+     - 1024230, with ABC's area script (ABC_AREA=1)
+     - synthesis, 1 thread
+     -
+     -
+     -
+     -
+     -
+     - 75,603 with macros and partitions (74,878 with the speed script)
+     - 70,253 logic cells against 60,857 with the speed script, buffers and ties aside; the window scheduler 27,768 (26,464) and the strip writer 15,562 (13,887). The area script does not bring the top under the 48,000 that the size check allows, so the flow keeps the speed script
+   * - top-droute-4
+     - warp_engine
+     - flow of 1024230 on top-route-7
+     - detailed route, 14 threads, 24 passes in 4 h 46 min
+     -
+     -
+     -
+     -
+     - 54 router violations (18 M3 spacing, shorts and end-of-line keep-out on M1 to M5), 0 antenna nets, 0 open nets
+     -
+     - the same counts as top-droute-3 pass for pass (the router repeats at a fixed thread count): 56,074 after pass 0, 571 after pass 12, 437 after pass 13, 80 after pass 20, 54 at the end; passes 11 to 18 took 7 to 14 minutes each on under two busy cores; 2.71 m of wire, peak 33.7 GB (runs/excerpts/top_droute_4.txt)
+   * - top-final-2
+     - warp_engine
+     - flow of 1024230 on top-droute-4
+     - fill, supply connection, extraction, netlist and GDS with the partition's final views and GDS, 14 threads, 5 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - build/top/6_final.odb, .gds, .v and .spef; the layout picture in the README

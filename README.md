@@ -12,8 +12,9 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 
 ![warp_engine routed](runs/warp_engine_route.png)
 
-The picture is the top's final layout of run `top-final-1` (all routing
-shown; the partitions along the south edge, the bank array above the band).
+The picture is the top's final layout of run `top-final-2` (flow of 1024230;
+all routing shown; the partitions along the south edge, the bank array above
+the band).
 
 **The design is not signed off.** Figures below come from the commits that
 each row names; the table of runs is runs/runs.rst.
@@ -23,19 +24,20 @@ each row names; the table of runs is runs/runs.rst.
   (commit 518dc51) ends in SIGNOFF PASS with 26 checks passing and none
   open: slack, electrical, rtl, DRC, LVS, equivalence, IR drop, gate
   simulation and mutants among them.
-- Top: rebuilt on the current RTL from an empty build folder and placed at
-  -42.9 ps WNS and -1.09 ns TNS (`top-place-11`, a4d3882), within 5% of
-  the period. After the tree and its repair, -109.2 ps at SS
-  (`top-cts-6`); the resistance-aware global route reads -179.0 ps and
-  694 slew misses (`top-route-7`, 8a54f06). OpenROAD's repair on the
-  global routes' parasitics stops or makes no progress at this size, so
-  the stage no longer runs it and the misses go to the ECO on the routed
-  database, which has not run yet. The detailed route of this layout
-  (`top-droute-3`) had run 13 of its 24 passes when the last session
-  ended, with 571 violations left (13,597 after pass 2, about twice the
-  earlier routed top's count there); it has not finished, so the routed
-  top in the picture and its sign-off figures below (`signoff-top-1`) are
-  of the RTL of feb2f48.
+- Top: routed, extracted and streamed to GDS on the current RTL for the
+  first time (`top-droute-4`, `top-final-2`, flow of 1024230). The detailed
+  route took 4 h 46 min at 14 threads and left 54 router violations, 0
+  antenna violations and no open net. No repair has run after routing, so
+  the figures below are the layout as routed. The flat timing check reads
+  -375.8 ps of setup in func at SS (the west window register into
+  `u_lane0`'s filter taps), -37.6 ps setup and -10.4 ps hold at FF, and
+  -677.8 ps of hold in the shift mode. The core_clk tree is 986.9 ps long
+  with 264.5 ps of skew at SS. Scan shift, the Gray report, the SLVT share,
+  the floorplan targets and the four-state simulation pass on this layout.
+  The sign-off groups of `signoff-top-2` passed structure, crossings,
+  placement, grid, macros, power and levels; routing fails on 11 shorts,
+  size and IR drop stay open, and LVS, DRC, equivalence and gate simulation
+  have no figure on this layout (see Open items).
 - The top's constraints now pass sdc, constrained and exceptions in
   `signoff run --early` on the placed top with the partition's views; the
   last whole run had failed all three (`signoff-top-1e`).
