@@ -822,3 +822,47 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - build/top/6_final.odb, .gds, .v and .spef; the layout picture in the README
+   * - signoff-top-2a
+     - warp_engine
+     - layout of top-final-2, checkout of 1024230
+     - ``--only size,structure,crossings,placement,grid,macros,routing,antenna,levels``, 3 cores, beside -2b to -2d
+     -
+     -
+     -
+     -
+     - 11 shorts (deskew control, near 310 to 317, 76 to 77 um)
+     - 12,913
+     - SIGNOFF FAIL: structure, crossings (9 of 9), placement, grid, macros (15 of 15) and levels pass, antenna not applicable (the kit has no antenna rules); size open (60,857 logic cells against 48,000); routing fails on the shorts, and its rule check was killed for memory; 86,200 placed cells at 47.6% utilization, 2.71 m of wire
+   * - signoff-top-2b
+     - warp_engine
+     - as -2a
+     - ``--only power,ir``, 3 cores, beside -2a, -2c and -2d
+     -
+     -
+     -
+     -
+     -
+     -
+     - power passes (446.8 mW on the workload); IR drop 3.47% on VSS against 1.5%, at a core_clk branch buffer near (326.8, 144.7) um; the VDD analysis was killed for memory
+   * - signoff-top-2c, signoff-top-2d
+     - warp_engine
+     - as -2a
+     - ``--only lvs`` (2 cores) and the timing group (5 cores), beside -2a and -2b
+     -
+     -
+     -
+     -
+     -
+     -
+     - the out-of-memory killer stopped the LVS run (the sign-off process at 15 GB) and every timing session (12 to 14 GB each): four runs side by side took about 40 GB. No verdict from either; the timing group was run again alone as -2e
+   * - own-checks-2
+     - both
+     - 1024230, on the sign-off folders of signoff-top-2d (netlist and SPEF written before its timing sessions were killed) and signoff-lane-9
+     - make -j4 own-checks-run
+     - flat func SS -375.8, FF -37.6
+     -
+     - flat func FF -10.4; shift SS -677.8, FF -498.8
+     -
+     -
+     -
+     - clock table fails (core_clk 986.9 ps, skew 264.5 ps at SS); Gray report (24 buses, at most 219.5 ps a bit, 57.1 ps spread at SS), SLVT share (24.3%), scan shift (8 chains), floorplan targets and four-state simulation pass

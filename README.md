@@ -59,22 +59,22 @@ each row names; the table of runs is runs/runs.rst.
 | partition hold | met | +6.8 ps func FF, +6.2 ps shift FF | `lane-final-11` |
 | partition slew and port buffers | 0.32 ns, every port | met | `signoff-lane-9` |
 | partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `signoff-lane-9` (518dc51) |
-| top's own cells | 32,000 (48,000 at synthesis) | 66,786 synthesized with the macros and partitions; 58,293 in the last routed layout, buffers and ties aside | `top-place-10`, `signoff-top-1`, open |
+| top's own cells | 32,000 (48,000 at synthesis) | 60,857 logic cells synthesized (window scheduler 26,464, strip writer 13,887), buffers and ties aside | `signoff-top-2a` (1024230), open |
 | top setup at placement | within 5% of 1 ns | WNS -42.9 ps (bank write data), TNS -1.09 ns | `top-place-10` (8064621) |
 | top setup at global route | met | -179.0 ps at SS, 694 slew misses (window bus, field step); no repair on the global routes | `top-route-7` (8a54f06), open |
-| top routing | clean | last routed layout: 1 router violation, 0 antenna violations | `top-droute-2`, open |
-| flat timing, func | met | SS setup -841.1 ps, hold -767.4 ps; FF setup -627.2 ps, hold -683.1 ps, on the last routed layout, before the check took the partition's exceptions | own check, `signoff-top-1` data, open |
-| flat timing, shift | met | SS setup -558.0 ps, hold -938.5 ps; FF hold -721.1 ps, as above | own check, `signoff-top-1` data, open |
-| core_clk insertion and skew | 595 ps, 100 ps | 1,048.0 ps and 289.3 ps at SS on the last routed layout; 999.9 ps mean and 101.1 ps of spread at the tree of `top-place-10`, placement parasitics | own clock table, `top-route-4`, open |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 153.5 to 202.2 ps at SS inside the partition | `lane-final-9` |
-| Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 200.5 ps a bit and 38.5 ps of spread at SS | own Gray report on `signoff-top-1` data |
-| SLVT share | 25% of cells or less | partition 25.6% (`lane-final-11`); both levels 24.6% on the last routed layout | own check |
-| scan shift | every chain shifts | 8 chains shift right on the last routed layout; the check now holds each chain to its traced length (+16 reset-synchronizer stages at the top, -8 for the partitions' falling-edge capture flops) and has not run on a new layout | own check, open |
+| top routing | clean | 54 router violations, 0 antenna violations, no open net; the sign-off finds 11 shorts in one spot of deskew control | `top-droute-4`, `signoff-top-2a`, open |
+| flat timing, func | met | SS setup -375.8 ps; FF setup -37.6 ps, hold -10.4 ps; no repair after routing | own check on `top-final-2`, open |
+| flat timing, shift | met | hold -677.8 ps at SS, -498.8 ps at FF (handshake synchronizers, Gray pointers) | own check on `top-final-2`, open |
+| core_clk insertion and skew | 595 ps, 100 ps | 986.9 ps and 264.5 ps at SS, 781.0 and 206.7 at TT, 675.9 and 179.6 at FF | own clock table on `top-final-2`, open |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 153.9 to 193.6 ps, 39.6 ps of skew at SS | own clock table on `top-final-2` |
+| Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 219.5 ps a bit and 57.1 ps of spread at SS; pass at TT and FF | own Gray report on `top-final-2` |
+| SLVT share | 25% of cells or less | partition 25.6%; both levels 24.3% | own check on `top-final-2` |
+| scan shift | every chain shifts | 8 chains of 3,653 to 3,657 flops shift at their traced lengths, 29,244 scan flops, none off a chain but the 64 asynchronous-reset flops | own check on `top-final-2` |
 | four-state | no control output unknown after reset | pass | own check, RTL of 8064621 |
-| floorplan targets | south edge, channels, bank pairs, pins, wires | the check now judges the partition's utilization at the floorplan (53.55%); not yet run on a whole new layout | own check, open |
+| floorplan targets | south edge, channels, bank pairs, pins, wires | pass | own check on `top-final-2` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
-| static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 2.77% on VDD, 3.56% on VSS on the old grid, not yet measured with the wider M8 and M9 straps | `signoff-lane-9`, `signoff-top-1b`, open |
-| DRC, LVS | clean | partition: pass; top: LVS pass on the last routed layout, DRC never completed | `signoff-lane-9`, `signoff-top-1e`, open |
+| static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 3.47% on VSS with the 2 um M8 and M9 straps, VDD not measured (the analysis was killed for memory) | `signoff-lane-9`, `signoff-top-2b`, open |
+| DRC, LVS | clean | partition: pass; top: not judged on this layout (LVS killed for memory, DRC left out) | `signoff-lane-9`, `signoff-top-2c`, open |
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
 on ideal clocks, and are estimates. Bank figures rest on the fakeram's
@@ -98,6 +98,20 @@ typical-only timing model and are estimates too.
   on the default ones (`top-droute-3` against `top-droute-1`), with
   end-of-line keep-out on M2 and M4 and via spacing on V3 and V4 first;
   the cause has not been traced.
+- The routed top has had no repair. The ECO stage (`flow/top/eco.tcl`,
+  `make TOP_ECO=1`) is the next step on `top-droute-4`'s database; its
+  shorts, the flat timing misses and the slew misses are its work. The
+  detailed route alone takes 4 h 46 min at 14 threads, and its late passes
+  keep fewer than two cores busy, so a session that starts from global
+  route has little time left after it. The router's debug snapshot
+  (`detailed_route_debug -snapshot_dir`) wrote no database after its
+  passes in a trial on the partition, so it is no checkpoint.
+- Sign-off runs of the top share the machine badly. Four groups started
+  side by side (`signoff-top-2`) took 40 GB, and the out-of-memory killer
+  stopped the LVS run, the routing rule check, the VDD drop analysis and
+  every timing session (each about 12 GB). The timing group was run again
+  alone as `signoff-top-2e`; LVS, DRC, equivalence, rtl and gate simulation
+  still have no figure on this layout.
 - The core_clk tree is far over its 595 ps budget. From the northwest port
   to the drive point at the die's centre takes about 360 ps, the
   multiplexer and branch buffers another 300, and every register group is
@@ -107,10 +121,10 @@ typical-only timing model and are estimates too.
 - The top's static IR drop was 2.77% and 3.56% against 1.5% on the old
   grid; the M8 and M9 straps are now at their 2 um maximum width and
   6.08 um pitch, which is not yet measured.
-- The top's own logic is over the size that the sign-off allows.
-- The flat timing check now applies the partition's exceptions to every
-  copy and accepts an unmatched one only on a port that the top ties to a
-  constant; it has not yet run on a routed top.
+- The top's own logic is over the size that the sign-off allows: 60,857
+  logic cells against 48,000, of which the window scheduler holds 26,464
+  and the strip writer 13,887. ABC's area script gives more cells
+  (`top-synth-area-1`), so the fix is in those two units' RTL.
 - The partition's 8 reset-synchronizer flops per copy are on no scan chain;
   the top's are.
 - The top's tree stages name each buffer after the net it drives; the final
