@@ -866,3 +866,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - clock table fails (core_clk 986.9 ps, skew 264.5 ps at SS); Gray report (24 buses, at most 219.5 ps a bit, 57.1 ps spread at SS), SLVT share (24.3%), scan shift (8 chains), floorplan targets and four-state simulation pass
+   * - signoff-top-2e
+     - warp_engine
+     - as -2a
+     - the timing group alone, 3 cores
+     -
+     -
+     -
+     -
+     -
+     -
+     - the sessions ran one at a time, about 7 minutes each; stopped after func SS and during shift SS so that the work could land, no verdict

@@ -71,6 +71,8 @@ What failed or went unchecked
 The four sign-off groups were started side by side and took about 40 GB.
 The out-of-memory killer stopped the LVS run, the routing rule check, the
 VDD drop analysis and every timing session, so LVS, the rule check and the
-VDD drop have no figure, and the timing group was started again alone
-(``signoff-top-2e``). DRC was left out, as was the logic group (equivalence,
+VDD drop have no figure. The timing group, started again alone
+(``signoff-top-2e``), ran one session at a time, about 7 minutes each, and
+was stopped after two of its six sessions so that the work could land, so
+the sign-off's timing checks have no verdict on this layout. DRC was left out, as was the logic group (equivalence,
 rtl and gate simulation) for lack of time. The ECO stage has not run.

@@ -109,9 +109,12 @@ typical-only timing model and are estimates too.
 - Sign-off runs of the top share the machine badly. Four groups started
   side by side (`signoff-top-2`) took 40 GB, and the out-of-memory killer
   stopped the LVS run, the routing rule check, the VDD drop analysis and
-  every timing session (each about 12 GB). The timing group was run again
-  alone as `signoff-top-2e`; LVS, DRC, equivalence, rtl and gate simulation
-  still have no figure on this layout.
+  every timing session (each about 12 GB). Run again alone
+  (`signoff-top-2e`), the timing group ran its sessions one at a time, about
+  7 minutes each, and was stopped unfinished to land. So slack, electrical,
+  clocks and the other timing checks, LVS, DRC, equivalence, rtl and gate
+  simulation have no sign-off verdict on this layout; the flat timing and
+  clock table checks give its timing.
 - The core_clk tree is far over its 595 ps budget. From the northwest port
   to the drive point at the die's centre takes about 360 ps, the
   multiplexer and branch buffers another 300, and every register group is
