@@ -345,6 +345,21 @@ The trunk estimate at placement (``build/top/reports/trunk_estimate.rpt``)
 places a BUFx12f SLVT buffer every 150 um on the Manhattan path from the port
 to ``u_lane7``'s clock pin and times it with the wire model of M7.
 
+scan_clk in the shift mode
+--------------------------
+
+``scan_clk`` has no tree of its own at the top. Its port drives a chain of
+repeaters along the band, which feeds the ring and core clock multiplexers
+and the eight partition ``scan_clk`` pins, and each multiplexer hands
+scan_clk to its functional tree. The core tree is much the longest, so the
+other sinks are delayed to match it. The routed-database ECO
+(``flow/top/eco_shift.tcl``) puts a chain of BUFx4 SLVT buffers in front of
+the ring multiplexer and of each partition pin, sized so that the ring
+tree's flops arrive at the core tree's mean and each partition's latest
+flops, as its view states them, 50 ps after it. The chains are dont-touch.
+In the functional mode the multiplexers select the functional clocks, so
+the chains carry no functional clock.
+
 Known risks at placement
 ------------------------
 

@@ -67,8 +67,12 @@ $(TOP_KEYS)/global_route: $(TOP_KEYS)/repair TOP_FORCE
 $(TOP_KEYS)/route: $(TOP_KEYS)/global_route TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/global_route $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/open_nets.tcl
 
-$(TOP_KEYS)/eco: $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/open_nets.tcl \
+$(TOP_KEYS)/eco_shift: $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+	  $(TOP_FLOW)/eco_shift.tcl constraints/warp_engine.shift.sdc
+
+$(TOP_KEYS)/eco: $(TOP_KEYS)/eco_shift TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_shift $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/open_nets.tcl \
 	  constraints/warp_engine.func.sdc
 
 $(TOP_KEYS)/final: $(TOP_KEYS)/$(TOP_ROUTED_STAGE) TOP_FORCE
@@ -92,7 +96,8 @@ $(eval $(call top_back_stage,cts,4_cts,cts.tcl))
 $(eval $(call top_back_stage,repair,5_1_repair,repair.tcl,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call top_back_stage,global_route,5_2_global_route,route.tcl,$(TOP_BUILD)/5_1_repair.odb))
 $(eval $(call top_back_stage,route,5_route,detail_route.tcl,$(TOP_BUILD)/5_2_global_route.odb))
-$(eval $(call top_back_stage,eco,5_eco,eco.tcl,$(TOP_BUILD)/5_route.odb,$(TOP_FINAL_RUN)))
+$(eval $(call top_back_stage,eco_shift,5_eco_shift,eco_shift.tcl,$(TOP_BUILD)/5_route.odb,$(TOP_FINAL_RUN)))
+$(eval $(call top_back_stage,eco,5_eco,eco.tcl,$(TOP_BUILD)/5_eco_shift.odb,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_ROUTED_DB),$(TOP_FINAL_RUN)))
 
 # timing of the final database, one session for each mode and corner

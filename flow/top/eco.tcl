@@ -1,38 +1,16 @@
-set platform $::env(FLOW_HOME)/platforms/asap7
-set_thread_count $::env(TOP_THREADS)
-suppress_message STA 1212
-suppress_message ODB 1003
+source $::env(TOP_FLOW)/corners.tcl
 
-# libraries at the slow and the fast corner
-set lane_views [dict create SS $::env(TOP_LANE_LIB) FF [string map {_slow.lib _fast.lib} $::env(TOP_LANE_LIB)]]
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach vt {L R SL} {
-    foreach name [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-                    OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-                    SEQ_${vt}VT_${corner}_nldm_220123.lib] {
-      read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_$name
-    }
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x128.lib
-  read_liberty -corner $corner $platform/lib/NLDM/fakeram7_256x32.lib
-  if {[dict get $lane_views $corner] ne ""} {
-    read_liberty -corner $corner [dict get $lane_views $corner]
-  }
-}
-
-read_db $::env(TOP_BUILD)/5_route.odb
+read_db $::env(TOP_BUILD)/5_eco_shift.odb
 source $::env(TOP_FLOW)/rc.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
-# extracted parasitics, read for each corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+# The shift session extracted the routed database. Its new nets have no
+# parasitics in that file and are counted as wireless until the extraction
+# after the route.
 set spef $::env(TOP_BUILD)/5_route.spef
-write_spef $spef
 foreach corner {SS FF} {
   read_spef -corner $corner $spef
 }
@@ -75,15 +53,6 @@ proc state {} {
 set report [open $reports/5_eco.rpt w]
 puts $report "before\n[state]"
 
-set misses [expr {[sta::endpoint_violation_count max] + [sta::endpoint_violation_count min] \
-  + [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$misses == 0} {
-  puts $report "nothing to repair, the routed database is kept"
-  close $report
-  write_db $::env(TOP_BUILD)/5_eco.odb
-  exit
-}
-
 # cells and pins before the repair
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] { format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]]
@@ -99,9 +68,48 @@ foreach net [$block getNets] {
   }
 }
 
-# repair
+# nets that the incremental route takes besides this session's own: those
+# that the shift session changed, and every signal net at a violation that
+# the detailed route left (11 shorts in deskew control, run top-droute-4).
+# The incremental route takes only nets that change after its start, so
+# each of them is marked by connecting one of its pins again.
+set carried {}
+set list [open $::env(TOP_BUILD)/5_eco_shift_nets.txt]
+foreach name [split [string trim [read $list]] \n] {
+  dict set carried $name 1
+}
+close $list
+set drc [open $reports/5_3_route_drc.rpt]
+foreach line [split [read $drc] \n] {
+  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name]} {
+      dict set carried [string map {\\ {}} $name] 1
+    }
+  }
+}
+close $drc
+set marked 0
 remove_fillers
 global_route -start_incremental
+foreach name [dict keys $carried] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
+  set iterm [lindex [$net getITerms] 0]
+  if {$iterm eq ""} continue
+  set inst [$iterm getInst]
+  set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
+  $inst setDoNotTouch 0
+  $net setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch [lindex $held 0]
+  $net setDoNotTouch [lindex $held 1]
+  incr marked
+}
+puts $report "nets carried from the shift session and the route's violations: $marked"
+
+# repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose
@@ -133,6 +141,12 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
       dict set touched [$net getName] $net
     }
+  }
+}
+foreach name [dict keys $carried] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+    dict set touched $name $net
   }
 }
 foreach net [$block getNets] {
