@@ -877,3 +877,47 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - the sessions ran one at a time, about 7 minutes each; stopped after func SS and during shift SS so that the work could land, no verdict
+   * - signoff-top-3t
+     - warp_engine
+     - layout of top-final-2, checkout of c6a8c26
+     - ``--only parasitics,slack,corners,clocks,electrical,sdc,constrained,exceptions`` alone, 2 cores, 54 minutes
+     - -262.2 (func SS), -63.7 (func TT)
+     - -99,300 (1,586 endpoints, func SS)
+     - func FF -10.4 (65 endpoints), TT -2.6; shift SS -677.8 (207), TT -564.1, FF -498.8 (390)
+     -
+     -
+     -
+     - SIGNOFF FAIL: corners, sdc, constrained and exceptions pass; clocks fails on port skew (core_clk 58.9 ps at SS over 94 of 170 port registers, scan_clk 674.8 ps at SS and 548.5 ps at TT over 11 of 187); slack, electrical (671 slew pins at SS, 168 ports without a top buffer) and parasitics (176 abutted nets) open; worst setup window_west[437] into u_lane0's win_data pin
+   * - top-eco-shift-1
+     - warp_engine
+     - flow/top/eco_shift.tcl on top-droute-4
+     - shift-mode session of the ECO: scan_clk delay chains and shift hold repair, 8 threads, 14 minutes
+     -
+     -
+     - shift SS -677.8 before, -89.7 after the chains, +5.7 after repair; FF -498.8, -76.4, +5.0 (top with the partition's views, extraction of the routed top)
+     -
+     -
+     -
+     - 167 BUFx4 SLVT delay buffers bring the ring multiplexer and the eight partition scan_clk pins from 356 to 1,181 ps to 1,112 to 1,180 ps against the core tree's mean of 1,118 ps; 645 hold buffers; 1,329 nets to route again
+   * - signoff-top-3l
+     - warp_engine
+     - layout of top-final-2, checkout of c6a8c26
+     - ``--only lvs`` alone, 1 core, 19 minutes
+     -
+     -
+     -
+     -
+     - 6 shorts (deskew control)
+     -
+     - SIGNOFF FAIL: 6 of 7 LVS items pass; the shorts join VDD and signal nets of deskew control where the router left its violations (runs/excerpts/signoff_top_3.txt)
+   * - top-eco-1
+     - warp_engine
+     - flow/top/eco.tcl on top-eco-shift-1
+     - functional session of the ECO, 8 threads; repair done, incremental global route running at the commit that adds this row
+     - -200.4 after setup repair (from -262.2, top with the partition's views)
+     -
+     - func +5.0 after hold repair (93 buffers)
+     -
+     -
+     -
+     - 794 slew misses repaired with 218 buffers and 241 resized cells; setup repair stopped on the west window bus into u_lane0 (RSZ-0075, the last repeater's wire to the partition pin could not be buffered); see runs/top_eco_1.rst

@@ -24,20 +24,25 @@ each row names; the table of runs is runs/runs.rst.
   (commit 518dc51) ends in SIGNOFF PASS with 26 checks passing and none
   open: slack, electrical, rtl, DRC, LVS, equivalence, IR drop, gate
   simulation and mutants among them.
-- Top: routed, extracted and streamed to GDS on the current RTL for the
-  first time (`top-droute-4`, `top-final-2`, flow of 1024230). The detailed
-  route took 4 h 46 min at 14 threads and left 54 router violations, 0
-  antenna violations and no open net. No repair has run after routing, so
-  the figures below are the layout as routed. The flat timing check reads
-  -375.8 ps of setup in func at SS (the west window register into
-  `u_lane0`'s filter taps), -37.6 ps setup and -10.4 ps hold at FF, and
-  -677.8 ps of hold in the shift mode. The core_clk tree is 986.9 ps long
-  with 264.5 ps of skew at SS. Scan shift, the Gray report, the SLVT share,
-  the floorplan targets and the four-state simulation pass on this layout.
-  The sign-off groups of `signoff-top-2` passed structure, crossings,
-  placement, grid, macros, power and levels; routing fails on 11 shorts,
-  size and IR drop stay open, and LVS, DRC, equivalence and gate simulation
-  have no figure on this layout (see Open items).
+- Top: routed, extracted and streamed to GDS on the current RTL
+  (`top-droute-4`, `top-final-2`, flow of 1024230), with 54 router
+  violations, 0 antenna violations and no open net. Its sign-off groups
+  have now run one at a time on this layout (checkout of c6a8c26). Timing
+  (`signoff-top-3t`): corners, sdc, constrained and exceptions pass; setup
+  misses by 262.2 ps at SS in func, hold by 10.4 ps at FF in func and by
+  677.8 ps at SS in shift, 671 pins break the slew limit, and clocks fails
+  on port skew. LVS (`signoff-top-3l`) passes 6 of 7 items and finds 6
+  shorts where the router left its violations. The own flat timing check
+  reads -375.8 ps of setup in func at SS; the core_clk tree is 986.9 ps
+  long with 264.5 ps of skew at SS. Scan shift, the Gray report, the SLVT
+  share, the floorplan targets and the four-state simulation pass.
+- Top ECO: the shift-mode session (`flow/top/eco_shift.tcl`,
+  `top-eco-shift-1`) delays scan_clk into the ring tree and the partitions
+  to the core tree's arrival and takes the shift hold from -677.8 ps to
+  +5.7 ps at SS on the top's own timing. The functional session
+  (`top-eco-1`) repaired 794 slew misses and took func setup from -262.2
+  to -200.4 ps before its incremental route; its route, and a sign-off run
+  on the ECO's database, had not finished at this commit (see Open items).
 - The top's constraints now pass sdc, constrained and exceptions in
   `signoff run --early` on the placed top with the partition's views; the
   last whole run had failed all three (`signoff-top-1e`).
@@ -74,7 +79,10 @@ each row names; the table of runs is runs/runs.rst.
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass | own check on `top-final-2` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
 | static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 3.47% on VSS with the 2 um M8 and M9 straps, VDD not measured (the analysis was killed for memory) | `signoff-lane-9`, `signoff-top-2b`, open |
-| DRC, LVS | clean | partition: pass; top: not judged on this layout (LVS killed for memory, DRC left out) | `signoff-lane-9`, `signoff-top-2c`, open |
+| DRC, LVS | clean | partition: pass; top: LVS finds 6 shorts in deskew control, its other 6 items pass; DRC not run on the top | `signoff-lane-9`, `signoff-top-3l`, open |
+| top slack, sign-off | met in both modes at SS, TT and FF | func setup -262.2 ps at SS (1,586 endpoints), -63.7 ps at TT; func hold -10.4 ps at FF; shift hold -677.8 ps at SS, -498.8 ps at FF | `signoff-top-3t` (c6a8c26), open |
+| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | 671 pins over at SS (worst 1.176 ns, ring status bus); core_clk port registers 58.9 ps, scan_clk 674.8 ps | `signoff-top-3t`, open |
+| top shift hold after the ECO's shift session | met | +5.7 ps at SS, +5.0 ps at FF (top with partition views, not sign-off) | `top-eco-shift-1` |
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
 on ideal clocks, and are estimates. Bank figures rest on the fakeram's
@@ -98,23 +106,22 @@ typical-only timing model and are estimates too.
   on the default ones (`top-droute-3` against `top-droute-1`), with
   end-of-line keep-out on M2 and M4 and via spacing on V3 and V4 first;
   the cause has not been traced.
-- The routed top has had no repair. The ECO stage (`flow/top/eco.tcl`,
-  `make TOP_ECO=1`) is the next step on `top-droute-4`'s database; its
-  shorts, the flat timing misses and the slew misses are its work. The
-  detailed route alone takes 4 h 46 min at 14 threads, and its late passes
-  keep fewer than two cores busy, so a session that starts from global
-  route has little time left after it. The router's debug snapshot
-  (`detailed_route_debug -snapshot_dir`) wrote no database after its
-  passes in a trial on the partition, so it is no checkpoint.
-- Sign-off runs of the top share the machine badly. Four groups started
-  side by side (`signoff-top-2`) took 40 GB, and the out-of-memory killer
-  stopped the LVS run, the routing rule check, the VDD drop analysis and
-  every timing session (each about 12 GB). Run again alone
-  (`signoff-top-2e`), the timing group ran its sessions one at a time, about
-  7 minutes each, and was stopped unfinished to land. So slack, electrical,
-  clocks and the other timing checks, LVS, DRC, equivalence, rtl and gate
-  simulation have no sign-off verdict on this layout; the flat timing and
-  clock table checks give its timing.
+- The routed top's ECO is unfinished. Its shift session ran
+  (`top-eco-shift-1`); the functional session's incremental global route
+  was still running at this commit, so no ECO database exists and sign-off
+  has judged only the unrepaired layout. The setup repair stopped at
+  -200.4 ps on the west window bus into `u_lane0`, whose last repeater
+  drives a long wire to the partition pin that the repair could not buffer
+  (RSZ-0075); that path needs the window register moved or a bank-slot
+  latency cycle, not an ECO. The detailed route alone takes 4 h 46 min at
+  14 threads, and its late passes keep fewer than two cores busy. The
+  router's debug snapshot (`detailed_route_debug -snapshot_dir`) wrote no
+  database after its passes in a trial on the partition, so it is no
+  checkpoint.
+- Sign-off runs of the top must run one group at a time: four side by side
+  (`signoff-top-2`) took 40 GB and the out-of-memory killer stopped them.
+  Alone, the timing group took 54 minutes and LVS 19. The VDD drop
+  analysis, the routing rule check and DRC have not run on the routed top.
 - The core_clk tree is far over its 595 ps budget. From the northwest port
   to the drive point at the die's centre takes about 360 ps, the
   multiplexer and branch buffers another 300, and every register group is
