@@ -921,3 +921,14 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - 794 slew misses repaired with 218 buffers and 241 resized cells; setup repair stopped on the west window bus into u_lane0 (RSZ-0075, the last repeater's wire to the partition pin could not be buffered); see runs/top_eco_1.rst
+   * - signoff-top-3g
+     - warp_engine
+     - layout of top-final-2, checkout of 89fbe30
+     - ``--only size,equiv,rtl,gatesim,structure,crossings`` alone, 2 cores, 11 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - gate simulation passes on the routed top for the first time (24 of 24 items), as do structure (7 of 7) and crossings (9 of 9); equivalence proves every register, output, clock and reset equal to the synthesized netlist and stays open on the 8 partition scan_in pins; rtl open on 561 registers and 15 partition inputs; size open at 60,857 cells

@@ -32,7 +32,11 @@ each row names; the table of runs is runs/runs.rst.
   misses by 262.2 ps at SS in func, hold by 10.4 ps at FF in func and by
   677.8 ps at SS in shift, 671 pins break the slew limit, and clocks fails
   on port skew. LVS (`signoff-top-3l`) passes 6 of 7 items and finds 6
-  shorts where the router left its violations. The own flat timing check
+  shorts where the router left its violations. Gate simulation (24 of 24),
+  structure and crossings pass, and equivalence proves every register
+  equal to the synthesized netlist (`signoff-top-3g`); equivalence and rtl
+  stay open on partition inputs rewired by the scan chains and on 561
+  registers that rtl cannot match to the RTL. The own flat timing check
   reads -375.8 ps of setup in func at SS; the core_clk tree is 986.9 ps
   long with 264.5 ps of skew at SS. Scan shift, the Gray report, the SLVT
   share, the floorplan targets and the four-state simulation pass.
@@ -56,6 +60,7 @@ each row names; the table of runs is runs/runs.rst.
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
 | bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `top-mutants-8` (8064621), `signoff-lane-9` |
+| gate simulation, routed top | all pass | 24 of 24 items | `signoff-top-3g` (89fbe30) |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `signoff --only coverage`, 33157df |
 | mutants | 26 of 30, 14 of 20 at each level | pass at both levels | `top-mutants-8`, `signoff-lane-9` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,864 synthesized at H_TAPS 2, 27,634 in the final layout with their port buffers | `lane-final-11` (52e5d63) |
