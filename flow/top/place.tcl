@@ -25,6 +25,39 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $first_stages] Gray synchronizer stages moved to their partitions"
 
+# window register copies: each bit, with the inverter after its flop, just
+# above the mean of its partition pins. Its input leg has a whole cycle and its
+# output leg only the partition's 550 ps input budget. Global placement had
+# left both copies near the middle of the die, 210 um on average from their
+# pins' mean.
+set window_bits 0
+foreach net [$block getNets] {
+  if {![regexp {^window_(west|east)\\?\[} [$net getName]]} continue
+  set sum 0
+  set pins 0
+  set top 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] ne "warp_lane"} continue
+    set box [$iterm getBBox]
+    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2}]
+    set top [expr {max($top, [$box yMax])}]
+    incr pins
+  }
+  set driver [$net getFirstOutput]
+  if {!$pins || $driver eq "NULL"} continue
+  set x [expr {$sum / $pins}]
+  set y [expr {$top + [ord::microns_to_dbu 3.24]}]
+  set inst [$driver getInst]
+  $inst setLocation $x $y
+  if {[string match INV* [[$inst getMaster] getName]]} {
+    set flop [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$flop ne "NULL"} { [$flop getInst] setLocation $x [expr {$y + [ord::microns_to_dbu 1.08]}] }
+  }
+  incr window_bits
+}
+if {$window_bits != 2048} { error "place: $window_bits window register bits found, 2048 expected" }
+puts "place: $window_bits window register bits moved over their partition pins"
+
 # scan chains by location
 source $::env(TOP_FLOW)/scan_stitch.tcl
 

@@ -35,19 +35,22 @@ set window [get_cells -hierarchical -filter "ref_name =~ SDFH*" u_bank_array/win
 report_checks -from $banks -to $window -path_delay max -format full_clock_expanded \
   > $reports/window_cycle1.rpt
 
-# window bus, cycle 2: window register to the pins of the near and the far
+# window bus, cycle 2: window register to its west and east copies
+set copies [get_cells -filter "ref_name =~ SDFH*" window_*]
+report_checks -from $window -to $copies -path_delay max -format full_clock_expanded \
+  > $reports/window_cycle2.rpt
+
+# window bus, cycle 3: each copy to the pins of its far and its near
 # partitions; the partition's own path from the pin is in its view, else the
 # pins are made endpoints here to read the arrival
-set far [lane_inst 0]
-set near [lane_inst 4]
-set out [open $reports/window_cycle2.rpt w]
+set out [open $reports/window_cycle3.rpt w]
 close $out
-foreach lane [list $far $near] {
-  set pins [get_pins -of_objects [get_cells [$lane getName]] -filter "name =~ win_data*"]
+foreach lane {0 3 4 7} {
+  set pins [get_pins -of_objects [get_cells [[lane_inst $lane] getName]] -filter "name =~ win_data*"]
   if {$::env(TOP_LANE_LIB) eq ""} {
-    set_max_delay 1000 -from $window -to $pins
+    set_max_delay 1000 -from $copies -to $pins
   }
-  report_checks -from $window -to $pins -path_delay max -format full_clock_expanded >> $reports/window_cycle2.rpt
+  report_checks -from $copies -to $pins -path_delay max -format full_clock_expanded >> $reports/window_cycle3.rpt
 }
 
 # Gray write-pointer copies: each partition pin to deskew control's first stage
