@@ -403,7 +403,8 @@ Top node (node 0)
      - 16
      - RO
      - 0
-     - alignments lost or restarted, saturating
+     - alignments lost and link faults, saturating. An alignment attempt that
+       the skew window restarts is not counted.
    * - 0x03
      - ``header_errors``
      - 16

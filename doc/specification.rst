@@ -483,13 +483,15 @@ Alignment:
 #. A stopped lane's count is the number of words waiting behind its header.
    When every lane has stopped while no count exceeds ``skew window`` words,
    the lanes are aligned. When a count exceeds it first, every stopped lane
-   pops on and the alignment starts again at the next header.
+   pops on and the alignment starts again at the next header. This restart
+   is not counted in ``realign_count``.
 #. Once aligned, all eight lanes are popped together, a column a cycle, when
    each lane's count is above zero. The first column after an alignment is the
    header column on which the lanes stopped.
 
 While aligned, a column in which some but not all lanes show a header word
-loses the alignment, counts in ``realign_count``, and restarts it. A lane that
+loses the alignment, counts in ``realign_count``, and restarts it. So does
+``dsk_flush`` from any lane (after a lane reset, for example). A lane that
 loses lock, or a count that reaches 32 (a full deskew buffer), is a link
 fault: deskew control raises ``dsk_flush_req`` to every lane for one cycle,
 which clears every lane's buffers through the handshake, counts in

@@ -134,7 +134,7 @@ Runs
      - Eye 0 at +20 rows, with 8 rows below its needed range sent first, must be correct without loss. Eye 1 at -20 rows receives 21 rows while its output is clamped to row 0, so rows are lost and counted. The offset flag must be set for eye 1 only, and both eyes must keep producing groups.
      - DR-05
    * - ``realign``
-     - Twelve lane resets, one lane after another, released at points of the header period that move by 11 columns and one word each time, with 20 ns skew. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery.
+     - Twelve lane resets, one lane after another, released at points of the header period that move by 11 columns and one word each time, with 20 ns skew. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery. Last, lane 6 is held in reset for about 4 us, so the alignment restarts at every header. ``realign_count`` must not change from 1 us into the reset until the link has aligned again after the release.
      - DR-06
    * - ``stall``
      - A blue field for eye 0 and a green field for eye 1 (planes 2 and 4), with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.

@@ -932,3 +932,36 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - gate simulation passes on the routed top for the first time (24 of 24 items), as do structure (7 of 7) and crossings (9 of 9); equivalence proves every register, output, clock and reset equal to the synthesized netlist and stays open on the 8 partition scan_in pins; rtl open on 561 registers and 15 partition inputs; size open at 60,857 cells
+   * - rtl-floorplan-1
+     - warp_engine
+     - floorplan database of the committed RTL (77a5e8a)
+     - ``--only rtl`` alone, 1 core, 5 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl open on 533 registers and the 7 ``dsk_flush_req`` partition pins, as on the routed top: unpacked arrays that synthesis widens pair registers of different lanes by name, and eight merged flush registers; see runs/top_rtl_names.rst
+   * - rtl-floorplan-2
+     - warp_engine
+     - floorplan database of 77a5e8a with deskew control's arrays packed and one flush register
+     - ``--only rtl`` alone, 1 core, 6 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - every macro input proved; 334 registers left (3 differ, in the window scheduler's unpacked lost-row arrays), which all pass once those arrays are packed too (rtl-floorplan-3)
+   * - rtl-floorplan-3
+     - warp_engine
+     - as rtl-floorplan-2, with the window scheduler's five unpacked arrays packed in a copy (not committed)
+     - ``--only rtl`` alone, 1 core, 5 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl passes, 7 of 7 items; 24 points rest on 64 random runs of 20,000 cycles

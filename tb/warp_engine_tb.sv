@@ -1064,6 +1064,29 @@ module warp_engine_tb;
       fail($sformatf("link_status 0x%04h after lane 4 resumed", earlier.link_status));
     check_lost_rows(earlier, 0);
     wait_groups(0, monitor.groups[0] + 256);
+
+    // lane 6 held in reset keeps the link from aligning, and the restarts at
+    // every header must not count
+    begin_disturbance();
+    lane_rst_n[6] = 1'b0;
+    wait_ns(1000.0);
+    read_top(earlier);
+    wait_ns(2000.0);
+    read_top(later);
+    if (later.link_status[0])
+      fail("aligned with lane 6 in reset");
+    if (later.realign != earlier.realign)
+      fail($sformatf("realign_count went from %0d to %0d while lane 6 was held in reset", earlier.realign,
+                     later.realign));
+    lane_rst_n[6] = 1'b1;
+    host.pause(12);
+    wait_link_up();
+    end_disturbance();
+    read_top(earlier);
+    if (earlier.realign != later.realign)
+      fail($sformatf("realign_count went from %0d to %0d when the link aligned again", later.realign,
+                     earlier.realign));
+    wait_groups(0, monitor.groups[0] + 256);
   endtask
 
   // sample_ready low within and beyond the specification's limit

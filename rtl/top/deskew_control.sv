@@ -19,14 +19,17 @@ module deskew_control (
 
   localparam logic [7:0] K28_3 = 8'h7C;
 
+  // per-lane state is kept in packed arrays, because synthesis widens an
+  // unpacked array written at constant indices into rows of two or four
+  // lanes, and the netlist's register names then no longer follow the lanes
   logic [7:0][5:0]  wptr_sync;
   logic [7:0][5:0]  wptr_bin;
-  logic [5:0]       written_delay [8][4];
-  logic [5:0]       written       [8];
-  logic [5:0]       popped        [8];
-  logic [5:0]       waiting       [8];
-  logic [2:0]       hold_timer    [8];
-  logic [5:0]       popped_plus   [8];
+  logic [7:0][3:0][5:0] written_delay;
+  logic [7:0][5:0]  written;
+  logic [7:0][5:0]  popped;
+  logic [7:0][5:0]  waiting;
+  logic [7:0][2:0]  hold_timer;
+  logic [7:0][5:0]  popped_plus;
   logic [7:0]       hold;
   logic [7:0]       hold_next;
   logic [7:0]       available;
@@ -48,9 +51,10 @@ module deskew_control (
   logic [7:0]       pop_next;
   logic [7:0]       lock_q;
   logic [7:0]       flush_seen;
-  logic [18:0]      held_word     [8];
+  logic [7:0][18:0] held_word;
   logic [7:0]       held_header;
   logic             flush_wait;
+  logic             flush_request;
   logic             column_go;
   logic             column_pop;
   logic             column_seen;
@@ -256,15 +260,17 @@ module deskew_control (
       col_valid      <= 1'b0;
       col_first      <= 1'b0;
       realign_pulse  <= 1'b0;
-      lane_flush_req <= '0;
+      flush_request  <= 1'b0;
     end else begin
       aligned        <= aligned_next;
       col_valid      <= align || (aligned && column_held && !lose);
       col_first      <= align;
       realign_pulse  <= fault || lose;
-      lane_flush_req <= {8{fault}};
+      flush_request  <= fault;
     end
   end
+
+  assign lane_flush_req = {8{flush_request}};
 
   always_comb begin
     column_error = 1'b0;

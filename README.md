@@ -144,9 +144,15 @@ typical-only timing model and are estimates too.
   the top's are.
 - The top's tree stages name each buffer after the net it drives; the final
   stage renames them so that the netlist is legal Verilog.
-- The Interface document says that `realign_count` counts alignments lost
-  or restarted; the RTL counts lost alignments and link faults only. This
-  was found by reading the code, and neither was changed.
+- The rtl check's 561 registers on the routed top come from unpacked
+  arrays that synthesis widens into rows of two or more lanes or eyes, so
+  that registers of one name hold different bits in the netlist and the
+  RTL, and its 7 `dsk_flush_req` pins from eight flush registers that
+  synthesis merged into one (runs/top_rtl_names.rst). Deskew control now
+  keeps its arrays packed and has one flush register. The window
+  scheduler's lost-row arrays are still unpacked; with them packed in a
+  copy, rtl passes on a floorplan database (`rtl-floorplan-3`). No routed
+  top has been built from this RTL.
 - No RTL commit is a candidate for freeze yet.
 
 ## Documents
