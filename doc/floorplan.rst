@@ -315,13 +315,45 @@ the rails) and its density is lower than the banks'.
 Clock tree plan for core_clk
 ----------------------------
 
-``core_clk`` enters at the northwest corner. Its trunk runs on M7 with a
-double-width rule, built from SLVT buffers, to a drive point near the centre
-of the band, and the tree is balanced from there to the top's flops, the 48
-bank clock pins, the motion-vector table and the eight partition clock pins.
-A partition's own core_clk tree, with its scan clock multiplexer and gates, is
-budgeted at 250 ps, so the top delivers to the partition pins that much
-earlier than to its own flops.
+``core_clk`` enters at the northwest corner, and the port feeds two branches
+from buffers beside it. The partition branch carries the port's clock to the
+eight partition clock pins, since each partition has its own scan clock
+multiplexer. The register branch starts at the top's clock multiplexer, which
+stands beside the port, and serves the top's flops, the 48 bank clock pins
+and the motion-vector table. A partition's own core_clk tree, with its scan
+clock multiplexer and gates, is budgeted at 250 ps, so the top delivers to the
+partition pins that much earlier than to its own flops.
+
+The partition trunk runs down the west edge and east along the band to a
+drive point over the middle of the partition pins, 6 um above their edge.
+From there a binary tree along the pins, with a buffer at the middle of each
+half, reaches every pin over the same length of wire and the same number of
+buffers, so the eight pins arrive within 1 ps of each other at every corner.
+
+The registers on the multiplexer output are split by location into groups of
+at most 400 clock pins within 150 um. Clock gates, the window register copies
+and the bank pins form groups of their own, two bank pins to a group because
+a bank clock pin is 25 fF. Each group is driven by a buffer at its middle. A
+tree with four children to a buffer joins the group buffers to a buffer
+beside the multiplexer, and the bank groups hang on a branch of their own
+from that tree's root. The tree builder makes each register group's own tree
+and the tree behind each clock gate, while a gate group's buffer drives its
+gates directly. Every group is then brought by delay buffers (LVT BUFx4) to
+the partition pins' arrival plus the partition's latest insertion less 25 ps,
+about half the spread within a group, so that the latest flops of both levels
+come together. The later stages hold the top flops' mean that far (225 ps
+with the budget) after the partition pins.
+
+Every net that the tree stage draws itself is at most 150 um long between
+SLVT BUFx12f buffers, the spacing that gave the least delay for each um in a
+buffer chain at SS (0.31 ps/um). The extraction rules give M6 and M7 a single
+width, so a wider wire is extracted with the resistance of a minimum-width
+one (12.5 ohm/um on M7 at 0.032 and at 0.16 um alike) and only adds
+capacitance. The tree's nets are therefore drawn at minimum width with three
+times the minimum spacing, which the rules do credit with 0.15 fF/um against
+about 0.26 fF/um between neighbours at minimum spacing. Clock wires are
+estimated with that capacitance and the resistance of M6 for east-west runs
+and of M7 for north-south runs (``flow/top/rc.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +370,53 @@ earlier than to its own flops.
      - 25 ps
    * - top latency to the farthest partition pin
      - 320 ps
+   * - top flops after the partition pins
+     - 225 ps
    * - farthest partition pin (``u_lane7``), Manhattan distance from the port
-     - 1,084 um
+     - 1,038 um
+   * - buffers of the tree's own nets, largest spacing
+     - SLVT BUFx12f, 150 um
+   * - rule of the tree's own nets on M4 to M7
+     - minimum width, three times the minimum spacing
+
+The tree stage's estimate on the top's placement (run top-cts-23) is given
+below. It rests on placement parasitics and on the placed partition's
+abstract, whose timing was written before the partition's tree. A partition's
+flops are therefore counted from its pin, with the budget added at SS and the
+partition's own tree at its tree stage (118 to 158 ps) added at FF. The
+figures are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - SS min / max (ps)
+     - FF min / max (ps)
+   * - partition clock pins
+     - 386.1 / 387.1
+     - 276.6 / 277.5
+   * - partition flops
+     - 636.1 / 637.1
+     - 395.0 / 435.9
+   * - top flops
+     - 593.1 / 638.1
+     - 393.7 / 433.9
+   * - bank and table clock pins
+     - 593.5 / 635.4
+     - 391.4 / 438.6
+   * - every flop and macro, skew
+     - 593.1 / 638.1, 45.0
+     - 391.4 / 438.6, 47.1
+
+The insertion target is missed at SS, and by the partition branch. The
+farthest partition pin is 1,038 um from the port. At the best delay that a
+repeated M6 or M7 wire reaches at SS with the rules' resistance (0.31 ps/um),
+it cannot be reached before about 350 ps, and the branch reaches all eight
+pins at 386 ps. With the partition's 250 ps its flops come at 636 ps, and the
+top's latest flops at 638 ps. The top's own groups could be served earlier,
+since the latest of them is 29 ps ahead of its aim before the delay buffers.
+The insertion at SS therefore falls only with a faster partition tree or a
+partition clock pin nearer the port.
 
 The trunk estimate at placement (``build/top/reports/trunk_estimate.rpt``)
 places a BUFx12f SLVT buffer every 150 um on the Manhattan path from the port

@@ -6,11 +6,6 @@ source $::env(TOP_FLOW)/rc.tcl
 read_sdc constraints/warp_engine.func.sdc
 set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
 
-# The platform estimates clock wires at 51 ohm/um, the M1 and M2 figure. The
-# tree is routed on M4 to M7, so it is estimated with M5.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_wire_rc -clock -layer M5
-
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
@@ -31,6 +26,17 @@ proc place_cell {inst x y} {
 proc mean {values} {
   return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
+
+# clock wires
+# The extraction rules give M6 and M7 one width only, so a wider wire is
+# extracted with the resistance of a minimum-width one and only adds
+# capacitance. The tree's own nets are therefore drawn at minimum width with
+# three times the minimum spacing, which the rules credit: 0.15 fF/um on M6
+# and M7 against about 0.26 fF/um between neighbours at minimum spacing.
+# rc.tcl estimates clock wires at that spacing.
+create_ndr -name core_clk_trunk -spacing {M4 0.072 M5 0.072 M6 0.096 M7 0.096}
+set trunk_rule [$block findNonDefaultRule core_clk_trunk]
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # partition latency
 # The top is balanced to the partition's own core_clk insertion as its view
@@ -60,9 +66,14 @@ if {$::env(TOP_LANE_LIB) ne ""} {
   }
 }
 lassign $lane_range lane_early lane_late
-set lane_latency [expr {($lane_early + $lane_late) / 2}]
 puts [format "cts: partition core_clk insertion %.1f to %.1f ps (%s)" $lane_early $lane_late $lane_source]
-odb::dbStringProperty_create $block core_clk_lane_insertion "$lane_late $lane_source $lane_latency"
+
+# The top's groups are aimed 25 ps before the partition's latest flops, about
+# half the spread within a group, so that the latest flops of both levels
+# come together. The later stages hold the top flops' mean this far after
+# the partition pins.
+set top_lead [expr {$lane_late - 25.0}]
+odb::dbStringProperty_create $block core_clk_lane_insertion "$lane_late $lane_source $top_lead"
 
 # sinks of the core_clk port
 set port [$block findBTerm core_clk]
@@ -82,218 +93,156 @@ if {[llength $lane_pins] != 8 || [llength $core_inputs] != 1} {
 set mux_input [lindex $core_inputs 0]
 set mux [$mux_input getInst]
 set core_net [[$mux findITerm Y] getNet]
-
-# drive point: over the middle of the partition pins, halfway up the band
-set xs [lmap iterm $lane_pins { lindex [pin_location $iterm] 0 }]
-set lane_pin_y [lindex [pin_location [lindex $lane_pins 0]] 1]
-set bank_bottom [tcl::mathfunc::min {*}[lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-  um [[$inst getBBox] yMin]
-}]]
-set drive_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-set drive_y [expr {($lane_pin_y + $bank_bottom) / 2}]
-
-# bank pins
-# The builder puts SRAMs on one macro tree with the partitions, away from the
-# registers, so the SRAM clock pins get a branch of their own.
-set srams {}
-foreach inst [$block getInsts] {
-  if {![string match fakeram* [[$inst getMaster] getName]]} continue
-  set iterm [$inst findITerm clk]
-  if {[$iterm getNet] ne $core_net} {
-    error "cts: [$inst getName] is not clocked by the core clock multiplexer"
-  }
+foreach iterm [$port_net getITerms] {
   $iterm disconnect
-  lappend srams $iterm
 }
-puts "cts: [llength $srams] SRAM clock pins on a branch of their own"
-
-# trunk
-# It runs down the west edge and east along the band to the drive point, from
-# SLVT buffers about 150 um apart. M6 and M7 allow only odd multiples of their
-# minimum width, and 0.16 um is the first wide step of their width tables, so
-# the trunk rule is that width at double spacing.
-set trunk_buffer BUFx16f_ASAP7_75t_SL
-create_ndr -name core_clk_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.064 M7 0.064}
-set trunk_rule [$block findNonDefaultRule core_clk_trunk]
 
 set port_box [$port getBBox]
 set port_x [um [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set port_y [um [$port_box yMin]]
-set west_x [expr {$port_x + 4.0}]
-set drop [expr {$port_y - $drive_y}]
-set run [expr {$drive_x - $west_x}]
-set length [expr {$drop + $run}]
-set stages [expr {int(ceil($length / 150.0))}]
+set lane_pins [lsort -command {apply {{a b} {
+  expr {[lindex [pin_location $a] 0] < [lindex [pin_location $b] 0] ? -1 : 1}
+}}} $lane_pins]
+set lane_pin_y [lindex [pin_location [lindex $lane_pins 0]] 1]
 
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-}
-set previous $port_net
-for {set stage 0} {$stage < $stages} {incr stage} {
-  set distance [expr {$length * $stage / $stages}]
-  if {$distance <= $drop} {
-    set x $west_x
-    set y [expr {$port_y - 2.0 - $distance}]
-  } else {
-    set x [expr {$west_x + $distance - $drop}]
-    set y $drive_y
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster $trunk_buffer] core_clk_trunk_$stage]
-  place_cell $buffer $x $y
-  [$buffer findITerm A] connect $previous
-  set previous [odb::dbNet_create $block core_clk_trunk_$stage]
-  $previous setSigType CLOCK
-  [$buffer findITerm Y] connect $previous
-  $previous setNonDefaultRule $trunk_rule
-}
-puts [format "cts: trunk of %d %s over %.0f um from (%.1f, %.1f) to the drive point (%.1f, %.1f)" \
-  $stages $trunk_buffer $length $port_x $port_y $drive_x $drive_y]
-
-# drive point: one root for the partitions and one for the multiplexer
-set branch_buffer BUFx16f_ASAP7_75t_SL
-proc add_buffer {name net x y {master ""}} {
-  global db block branch_buffer
-  if {$master eq ""} {
-    set master $branch_buffer
-  }
-  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
+# repeated wires
+# Every net of the tree's own is at most 150 um long between SLVT BUFx12f
+# buffers. In a chain of such buffers on M7 at the rule's spacing, 150 um
+# gave the least delay at SS (0.31 ps/um, against 0.31 at 200 um, 0.33 at
+# 100 um and 0.35 at 300 um); BUFx16f and BUFx24 were slower. With 215 um the
+# partition pins came 4 ps later (top-cts-21).
+set tree_buffer BUFx12f_ASAP7_75t_SL
+set step 150.0
+set parent_of {}
+proc add_buffer {name net x y} {
+  global db block tree_buffer trunk_rule parent_of
+  set buffer [odb::dbInst_create $block [$db findMaster $tree_buffer] $name]
   place_cell $buffer $x $y
   [$buffer findITerm A] connect $net
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
+  $output setNonDefaultRule $trunk_rule
   [$buffer findITerm Y] connect $output
+  dict set parent_of $name $net
   return $output
 }
-set lane_net [add_buffer core_clk_lanes_root $previous $drive_x $drive_y $trunk_buffer]
-$lane_net setNonDefaultRule $trunk_rule
-set core_root_net [add_buffer core_clk_core_root $previous [expr {$drive_x + 3.0}] $drive_y $trunk_buffer]
-$mux_input connect $core_root_net
 
-# The multiplexer and its select logic move to the drive point, so that the
-# register tree starts there.
-set mux_prefix [file dirname [$mux getName]]
-foreach inst [$block getInsts] {
-  if {[file dirname [$inst getName]] eq $mux_prefix} {
-    place_cell $inst [expr {$drive_x + 6.0}] [expr {$drive_y + 1.0}]
+# Repeaters along the L-shaped path from a driver to a point, vertical run
+# first; the net that reaches the point is returned.
+proc repeat {net from to name} {
+  global step
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set rise [expr {abs($y1 - $y0)}]
+  set length [expr {$rise + abs($x1 - $x0)}]
+  set count [expr {int(ceil($length / $step)) - 1}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$length * $index / ($count + 1)}]
+    if {$distance <= $rise} {
+      set x $x0
+      set y [expr {$y1 > $y0 ? $y0 + $distance : $y0 - $distance}]
+    } else {
+      set x [expr {$x1 > $x0 ? $x0 + $distance - $rise : $x0 - $distance + $rise}]
+      set y $y1
+    }
+    set net [add_buffer ${name}_repeater$index $net $x $y]
   }
+  return $net
 }
 
-# geometric branch
-# A tree of equal buffers that halves its pins along the longer side of their
-# box at each level, with a buffer at the middle of each box. It serves the
-# partition pins, the bank pins and the register groups alike, and records
-# each buffer's parent so that a late group can be hung higher later.
-set parent_of {}
-proc branch {input pins name {master ""} {rule ""}} {
-  global parent_of
+# drive point: over the middle of the partition pins, just above their edge
+set xs [lmap iterm $lane_pins { lindex [pin_location $iterm] 0 }]
+set drive_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+set drive_y [expr {$lane_pin_y + 6.0}]
+
+# trunk
+# The port drives one buffer beside it, and the trunk runs from there down
+# the west edge and east along the band to the drive point.
+set first [add_buffer core_clk_trunk_0 $port_net [expr {$port_x + 2.0}] [expr {$port_y - 3.0}]]
+set trunk_net [repeat $first [list [expr {$port_x + 2.0}] [expr {$port_y - 3.0}]] [list $drive_x $drive_y] core_clk_trunk]
+puts [format "cts: trunk from (%.1f, %.1f) to the drive point (%.1f, %.1f), %.0f um" $port_x $port_y $drive_x $drive_y \
+  [expr {$port_y - $drive_y + $drive_x - $port_x}]]
+
+# partition branch
+# A binary tree along the partition pins with a buffer at the middle of each
+# half, so that every pin is reached over the same length of wire and the
+# same number of buffers at every corner.
+proc line_tree {net from pins path} {
+  global drive_y
+  set name [expr {$path eq "" ? "core_clk_lanes_root" : "core_clk_lanes_$path"}]
   set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
-  set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
-  set low_x [tcl::mathfunc::min {*}$xs]
-  set high_x [tcl::mathfunc::max {*}$xs]
-  set low_y [tcl::mathfunc::min {*}$ys]
-  set high_y [tcl::mathfunc::max {*}$ys]
-  set output [add_buffer $name $input [expr {($low_x + $high_x) / 2}] [expr {($low_y + $high_y) / 2}] $master]
-  dict set parent_of $name $input
-  if {$rule ne ""} {
-    $output setNonDefaultRule $rule
-  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set net [repeat $net $from [list $x $drive_y] $name]
+  set output [add_buffer $name $net $x $drive_y]
   if {[llength $pins] <= 2} {
     foreach iterm $pins {
       $iterm connect $output
     }
     return
   }
-  set axis [expr {$high_x - $low_x >= $high_y - $low_y ? 0 : 1}]
-  set pins [lsort -command [list apply {{axis a b} {
-    expr {[lindex [pin_location $a] $axis] < [lindex [pin_location $b] $axis] ? -1 : 1}
-  }} $axis] $pins]
   set half [expr {[llength $pins] / 2}]
-  branch $output [lrange $pins 0 [expr {$half - 1}]] ${name}0 $master $rule
-  branch $output [lrange $pins $half end] ${name}1 $master $rule
+  line_tree $output [list $x $drive_y] [lrange $pins 0 [expr {$half - 1}]] ${path}0
+  line_tree $output [list $x $drive_y] [lrange $pins $half end] ${path}1
 }
+line_tree $trunk_net [list $drive_x $drive_y] $lane_pins ""
 
-# four-way branch
-# The same tree with four children a buffer: the pins are halved along the
-# longer side of their box, and each half again along its own longer side.
-# The register branch spans the die from the drive point, where a two-way
-# tree took six or seven levels of buffers; this one takes three or four,
-# each buffer driving four wires of a quarter of its box. The bank branch
-# stays two-way: four-way, its 49 pins spread over 186 ps (top-cts-3)
-# against 78 ps two-way (top-cts-2).
-proc halve {pins} {
-  set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
-  set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-  set pins [lsort -command [list apply {{axis a b} {
-    expr {[lindex [pin_location $a] $axis] < [lindex [pin_location $b] $axis] ? -1 : 1}
-  }} $axis] $pins]
-  set half [expr {[llength $pins] / 2}]
-  return [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]]
-}
-proc branch4 {input pins name {master ""}} {
-  global parent_of
-  set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
-  set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
-  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-  set output [add_buffer $name $input $x $y $master]
-  dict set parent_of $name $input
-  if {[llength $pins] <= 4} {
-    foreach iterm $pins {
-      $iterm connect $output
-    }
-    return
-  }
-  set index 0
-  foreach half [halve $pins] {
-    foreach quarter [halve $half] {
-      if {[llength $quarter] == 1} {
-        [lindex $quarter 0] connect $output
-      } elseif {[llength $quarter] > 1} {
-        branch4 $output $quarter $name$index $master
-      }
-      incr index
-    }
+# clock multiplexer
+# The multiplexer and its select logic move beside the port, and the
+# register branch starts there. Hung on the trunk at the drive point, every
+# register path first ran 660 um east and back, three gate groups came 19 to
+# 32 ps after their aim and had to be hung higher (top-cts-16); from the port
+# the latest group is 29 ps early (top-cts-19).
+set mux_x [expr {$port_x + 4.0}]
+set mux_y [expr {$port_y - 6.0}]
+$mux_input connect $port_net
+set mux_prefix [file dirname [$mux getName]]
+foreach inst [$block getInsts] {
+  if {[file dirname [$inst getName]] eq $mux_prefix} {
+    place_cell $inst $mux_x $mux_y
   }
 }
-
-# partition branch
-# The partition pins stand at one pitch along the band, so the branch reaches
-# all eight at one depth, on the trunk rule.
-set lane_pins [lsort -command {apply {{a b} {
-  expr {[lindex [pin_location $a] 0] < [lindex [pin_location $b] 0] ? -1 : 1}
-}}} $lane_pins]
-branch $lane_net [lrange $lane_pins 0 3] core_clk_lanes_0 "" $trunk_rule
-branch $lane_net [lrange $lane_pins 4 7] core_clk_lanes_1 "" $trunk_rule
-
-# bank branch, from the multiplexer output
-branch $core_net $srams core_clk_banks
 
 # register groups
 # The flops, latches and clock gates on the multiplexer output are split by
 # location into groups of at most 400 pins and 150 um. Each group is driven
 # by a buffer at its middle, the builder makes the group's own tree, and a
 # geometric branch joins the group buffers to the multiplexer, so that the
-# builder never spans the die.
+# builder never spans the die. The bank pins form groups of their own that
+# the builder never sees, since it hangs macros on a tree apart from the
+# registers.
 proc is_leaf {inst} {
   set name [[$inst getMaster] getName]
   return [expr {[string match fakeram* $name] || $name eq "warp_lane" || [string match {*DFF*} $name] \
     || [string match {SDF*} $name] || [string match {DLL*} $name] || [string match {DHL*} $name]}]
 }
-set register_pins {}
+set gate_pins {}
+set window_pins {}
+set free_pins {}
+set sram_pins {}
 foreach iterm [$core_net getITerms] {
   if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
-  if {[string match core_clk_* [[$iterm getInst] getName]]} continue
-  lappend register_pins $iterm
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match fakeram* $master]} {
+    lappend sram_pins $iterm
+  } elseif {[string match ICG* $master]} {
+    lappend gate_pins $iterm
+  } elseif {[regexp {^window_(west|east)\\?\[} [$inst getName]]} {
+    lappend window_pins $iterm
+  } else {
+    lappend free_pins $iterm
+  }
 }
-proc split_groups {pins} {
+if {[llength $sram_pins] != 49} {
+  error "cts: [llength $sram_pins] SRAM clock pins on the multiplexer output, expected 49"
+}
+
+proc split_groups {pins size span} {
   set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
   set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] <= 400 && $width + $height <= 150.0} {
+  if {[llength $pins] <= $size && $width + $height <= $span} {
     return [list $pins]
   }
   set axis [expr {$width >= $height ? 0 : 1}]
@@ -301,38 +250,34 @@ proc split_groups {pins} {
     expr {[lindex [pin_location $a] $axis] < [lindex [pin_location $b] $axis] ? -1 : 1}
   }} $axis] $pins]
   set half [expr {[llength $pins] / 2}]
-  return [concat [split_groups [lrange $pins 0 [expr {$half - 1}]]] [split_groups [lrange $pins $half end]]]
-}
-# Clock gates form groups of their own, since their flops come one gate and
-# one subtree later than the free ones and are hung higher up after the tree.
-set gate_pins {}
-set free_pins {}
-foreach iterm $register_pins {
-  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    lappend gate_pins $iterm
-  } else {
-    lappend free_pins $iterm
-  }
-}
-set groups [split_groups $free_pins]
-set gate_groups {}
-if {[llength $gate_pins]} {
-  set gate_groups [split_groups $gate_pins]
+  return [concat [split_groups [lrange $pins 0 [expr {$half - 1}]] $size $span] \
+    [split_groups [lrange $pins $half end] $size $span]]
 }
 
-# One group buffer per group stands in for the group's pins in the branch.
-# The branch is built on stand-in pins: each group's first pin, moved in
-# thought to the group's middle.
+# Clock gates form groups of their own, whose flops come one gate later, and
+# so do the window register copies, which can be aimed earlier than the
+# rest. A bank clock pin is 25 fF, so a bank group holds two.
+set group_kind {}
+set groups {}
+foreach {kind pins size span} [list free $free_pins 400 150.0 gate $gate_pins 400 150.0 \
+                                 window $window_pins 400 150.0 bank $sram_pins 2 60.0] {
+  if {![llength $pins]} continue
+  foreach group [split_groups $pins $size $span] {
+    lappend groups $group
+    lappend group_kind $kind
+  }
+}
+
+# One group buffer per group stands in for the group's pins in the branch,
+# at the group's middle.
 set group_buffers {}
 set group_middle {}
 set index 0
-foreach pins [concat $groups $gate_groups] {
-  set xs [lmap iterm $pins { lindex [pin_location $iterm] 0 }]
-  set ys [lmap iterm $pins { lindex [pin_location $iterm] 1 }]
-  set x [mean $xs]
-  set y [mean $ys]
+foreach pins $groups kind $group_kind {
+  set x [mean [lmap iterm $pins { lindex [pin_location $iterm] 0 }]]
+  set y [mean [lmap iterm $pins { lindex [pin_location $iterm] 1 }]]
   set name core_clk_group_$index
-  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] $name]
+  set buffer [odb::dbInst_create $block [$db findMaster $tree_buffer] $name]
   place_cell $buffer $x $y
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
@@ -345,10 +290,16 @@ foreach pins [concat $groups $gate_groups] {
   dict set group_middle [$buffer findITerm A] [list $x $y]
   incr index
 }
-set gate_buffers [lrange $group_buffers [llength $groups] end]
-puts "cts: [llength $register_pins] register and gate clock pins in [llength $groups] groups and [llength $gate_groups] gate groups"
+set group_counts {}
+foreach kind {free gate window bank} {
+  lappend group_counts "[llength [lsearch -all $group_kind $kind]] $kind"
+}
+puts "cts: [join $group_counts {, }] groups"
 
-# The branch sees the group buffer inputs, which stand at the group middles.
+# register branch
+# A tree with four children a buffer: the group buffers are halved along the
+# longer side of their box, and each half again along its own longer side,
+# with a buffer at the middle of each box and repeaters on every longer run.
 proc pin_location_group {iterm} {
   global group_middle
   if {[dict exists $group_middle $iterm]} {
@@ -357,16 +308,87 @@ proc pin_location_group {iterm} {
   set box [$iterm getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
-rename pin_location pin_location_plain
-rename pin_location_group pin_location
-branch4 $core_net [lmap buffer $group_buffers { $buffer findITerm A }] core_clk_registers
-rename pin_location pin_location_group
-rename pin_location_plain pin_location
+proc halve {pins} {
+  set xs [lmap iterm $pins { lindex [pin_location_group $iterm] 0 }]
+  set ys [lmap iterm $pins { lindex [pin_location_group $iterm] 1 }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set pins [lsort -command [list apply {{axis a b} {
+    expr {[lindex [pin_location_group $a] $axis] < [lindex [pin_location_group $b] $axis] ? -1 : 1}
+  }} $axis] $pins]
+  set half [expr {[llength $pins] / 2}]
+  return [list [lrange $pins 0 [expr {$half - 1}]] [lrange $pins $half end]]
+}
+proc branch4 {net from pins name} {
+  set xs [lmap iterm $pins { lindex [pin_location_group $iterm] 0 }]
+  set ys [lmap iterm $pins { lindex [pin_location_group $iterm] 1 }]
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set net [repeat $net $from [list $x $y] $name]
+  set output [add_buffer $name $net $x $y]
+  if {[llength $pins] <= 4} {
+    set index 0
+    foreach iterm $pins {
+      $iterm connect [repeat $output [list $x $y] [pin_location_group $iterm] $name$index]
+      incr index
+    }
+    return
+  }
+  set index 0
+  foreach half [halve $pins] {
+    foreach quarter [halve $half] {
+      if {[llength $quarter] == 1} {
+        set iterm [lindex $quarter 0]
+        $iterm connect [repeat $output [list $x $y] [pin_location_group $iterm] $name$index]
+      } elseif {[llength $quarter] > 1} {
+        branch4 $output [list $x $y] $quarter $name$index
+      }
+      incr index
+    }
+  }
+}
 
-# nets for the builder: the group nets, every clock gate output behind them
+# The bank groups hang on a branch of their own, fed from the register
+# branch's root, so that the later stages can move the banks against the
+# registers with delay buffers in front of the bank root. Hung as a leaf of
+# the register branch, the banks came up to 59 ps after their aim
+# (top-cts-10, on the global placement).
+set register_inputs {}
+set bank_inputs {}
+foreach buffer $group_buffers kind $group_kind {
+  if {$kind eq "bank"} {
+    lappend bank_inputs [$buffer findITerm A]
+  } else {
+    lappend register_inputs [$buffer findITerm A]
+  }
+}
+
+# The multiplexer drives one buffer beside it, which drives the branch.
+set core_drive [add_buffer core_clk_core_drive $core_net [expr {$mux_x + 2.0}] $mux_y]
+branch4 $core_drive [list [expr {$mux_x + 2.0}] $mux_y] $register_inputs core_clk_core_root
+set root [$block findInst core_clk_core_root]
+set root_location [lmap value [$root getLocation] { um $value }]
+branch4 [[$root findITerm Y] getNet] $root_location $bank_inputs core_clk_banks
+
+# nets for the builder: the register group nets, every clock gate output
 # and the ring clock
+# A gate group's buffer drives its few gates itself; with a tree of the
+# builder's in front of the gates as well, the flops behind them came 150 ps
+# after the group buffer against 85 for the free groups (top-cts-11, on the
+# global placement).
 set tree_nets {}
-set pending [lmap buffer $group_buffers { [$buffer findITerm Y] getNet }]
+set pending {}
+foreach buffer $group_buffers kind $group_kind {
+  set net [[$buffer findITerm Y] getNet]
+  if {$kind eq "gate"} {
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+      lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
+    }
+  } elseif {$kind ne "bank"} {
+    lappend pending $net
+  }
+}
 lappend pending [[$block findBTerm ring_clk] getNet]
 while {[llength $pending]} {
   set net [lindex $pending 0]
@@ -401,12 +423,9 @@ clock_tree_synthesis \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
   -sink_clustering_enable
 
-# The builder can hang a cluster on a branch point far away, and the
-# multiplexer is too weak for its two branches. Such nets get repeaters.
-# Repeaters every 120 um rather than 250 took 40 ps off the latest register
-# group and so off the whole balanced tree (trial on the placement of
-# top-place-9).
-repair_clock_nets -max_wire_length 120
+# The builder can hang a cluster on a branch point far away. Such nets get
+# repeaters; the tree's own nets are already shorter than this.
+repair_clock_nets -max_wire_length 160
 
 # legalize
 detailed_placement
@@ -420,7 +439,7 @@ proc pin_of {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
-# clock pins of the flops and latches below a net, through clock gates
+# clock pins of the flops, latches and macros below a net, through clock gates
 proc leaf_pins {net} {
   set pins {}
   set pending [list $net]
@@ -452,7 +471,10 @@ proc group_arrival {buffer} {
   return [mean [arrivals [dict get $group_leaves [$buffer getName]]]]
 }
 
-# delay buffers in front of a group, a root or a branch buffer
+# delay buffers in front of a group or a branch buffer
+# LVT delay buffers keep the die under its SLVT share. They also balanced
+# better than SLVT ones: 546 buffers and 45.0 ps of skew at SS, against 632
+# and 52.8 ps (top-cts-23, top-cts-22).
 set delay_count 0
 proc add_delay {inst_name count} {
   global db block delay_count
@@ -461,7 +483,7 @@ proc add_delay {inst_name count} {
   lassign [$root getLocation] root_x root_y
   for {set index 0} {$index < $count} {incr index} {
     set net [$input getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_SL] core_clk_delay_$delay_count]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] core_clk_delay_$delay_count]
     place_cell $buffer [um $root_x] [um $root_y]
     set output [odb::dbNet_create $block core_clk_delay_$delay_count]
     $output setSigType CLOCK
@@ -492,24 +514,36 @@ proc settle {} {
   estimate_parasitics -placement
 }
 
-# late groups
-# A group whose flops come later than the median group, a gate group behind
-# its gate or a free group far from the drive point, is hung on the branch
-# net one or more levels up, whichever takes the difference back best. In
-# the first trial (top-cts-3) the free groups alone spread from 651 to 858 ps,
-# and bringing every group to the latest took 358 delay buffers.
-proc median {values} {
-  set values [lsort -real $values]
-  return [lindex $values [expr {[llength $values] / 2}]]
+# aims
+# The partition pins are reached first, over the shortest path the tree
+# allows, and the top's groups top_lead after them. The window register
+# copies can be aimed window_lead earlier still.
+set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == warp_lane" *] -filter "name == core_clk"]
+
+# The window register copies stand over their partitions' pins, and at
+# placement both legs of the window bus have slack to spare at SS: 208 ps
+# into the copies and 199 ps against the partitions' 550 ps input budget out
+# of them (top-cts-23). A lead would only take hold margin at the partition
+# inputs, which the copies reach 33 ps after the partition's mean clock at
+# FF, so the copies are aimed with the other registers.
+set window_lead 0.0
+proc aim {kind} {
+  global lane_clock_pins top_lead window_lead
+  set aim [expr {[tcl::mathfunc::max {*}[arrivals $lane_clock_pins]] + $top_lead}]
+  return [expr {$kind eq "window" ? $aim - $window_lead : $aim}]
 }
-set free_buffers [lrange $group_buffers 0 [expr {[llength $groups] - 1}]]
-set free_median [median [lmap buffer $free_buffers { group_arrival $buffer }]]
+puts [format "cts: partition pins %.1f to %.1f ps, aim %.1f ps" \
+  [tcl::mathfunc::min {*}[arrivals $lane_clock_pins]] [tcl::mathfunc::max {*}[arrivals $lane_clock_pins]] [aim free]]
+
+# late groups
+# A group whose flops come later than its aim is hung on the branch net one
+# or more levels up, whichever takes the difference back best.
 set rehung 0
-foreach buffer $group_buffers {
-  set late [expr {[group_arrival $buffer] - $free_median}]
-  if {$late < 15.0} continue
+set lates [lmap buffer $group_buffers kind $group_kind { expr {[group_arrival $buffer] - [aim $kind]} }]
+set nows [lmap buffer $group_buffers { get_property [pin_of [$buffer findITerm A]] arrival_max_rise }]
+foreach buffer $group_buffers kind $group_kind late $lates now $nows {
+  if {$late < 10.0} continue
   set input [$buffer findITerm A]
-  set now [get_property [pin_of $input] arrival_max_rise]
   set best [$input getNet]
   set best_error $late
   set net $best
@@ -532,81 +566,48 @@ foreach buffer $group_buffers {
     $input connect $best
     incr rehung
   }
-  puts [format "cts: group %s %.1f ps late, hung on %s" [$buffer getName] $late [$best getName]]
+  puts [format "cts: group %s (%s) %.1f ps late, hung on %s" [$buffer getName] $kind $late [$best getName]]
 }
 puts "cts: $rehung late groups hung higher"
 settle
 
-# groups against each other
-# Every group is brought to the latest one by delay buffers in front of its
-# group buffer. The step of one buffer is measured after each round.
-set step 20.0
-for {set round 0} {$round < 3} {incr round} {
-  set means [lmap buffer $group_buffers { group_arrival $buffer }]
-  set target [tcl::mathfunc::max {*}$means]
-  set added 0
+# groups against their aim
+# Every group is brought to its aim by delay buffers in front of its group
+# buffer, and a group that overshot loses some again. The step of one buffer
+# is measured after each round.
+set step_delay 25.0
+for {set round 0} {$round < 5} {incr round} {
+  set changed 0
   set counts {}
-  foreach buffer $group_buffers value $means {
-    set count [expr {min(int(round(($target - $value) / $step)), 12)}]
-    dict set counts [$buffer getName] [list $count $value]
+  set means {}
+  set values [lmap buffer $group_buffers { group_arrival $buffer }]
+  set aims [lmap kind $group_kind { aim $kind }]
+  foreach buffer $group_buffers kind $group_kind value $values aim $aims {
+    lappend means [expr {$value - $aim}]
+    set count [expr {min(int(round(($aim - $value) / $step_delay)), 12)}]
+    set done 0
     if {$count > 0} {
       add_delay [$buffer getName] $count
-      incr added $count
+      set done $count
     }
+    while {$done > $count && [remove_delay [$buffer getName]]} {
+      incr done -1
+    }
+    dict set counts [$buffer getName] [list $done $value]
+    incr changed [expr {abs($done)}]
   }
-  puts [format "cts: groups round %d, means %.1f to %.1f ps, %d delay buffers of about %.1f ps" \
-    $round [tcl::mathfunc::min {*}$means] $target $added $step]
-  if {$added == 0} break
+  puts [format "cts: groups round %d, %.1f to %.1f ps from their aim, %d delay buffers added or removed, about %.1f ps each" \
+    $round [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] $changed $step_delay]
+  if {$changed == 0} break
   settle
   set gains {}
   foreach buffer $group_buffers {
-    lassign [dict get $counts [$buffer getName]] count value
-    if {$count > 0} {
-      lappend gains [expr {([group_arrival $buffer] - $value) / $count}]
+    lassign [dict get $counts [$buffer getName]] done value
+    if {$done != 0} {
+      lappend gains [expr {([group_arrival $buffer] - $value) / $done}]
     }
   }
-  set step [expr {max(5.0, [mean $gains])}]
-}
-
-# top sinks
-set lane_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == warp_lane" *] -filter "name == core_clk"]
-set flop_clock_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered -cells] -filter "name == CLK"]
-set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
-
-# banks against the registers; their branch is the shallower one
-set step 20.0
-for {set round 0} {$round < 4} {incr round} {
-  set gap [expr {[mean [arrivals $flop_clock_pins]] - [mean [arrivals $sram_clock_pins]]}]
-  set count [expr {min(int(round($gap / $step)), 16)}]
-  puts [format "cts: banks round %d, registers %.1f ps, banks %.1f ps, %d buffers of about %.1f ps" \
-    $round [mean [arrivals $flop_clock_pins]] [mean [arrivals $sram_clock_pins]] $count $step]
-  if {$count < 0 && [remove_delay core_clk_banks]} {
-    settle
-    continue
-  }
-  if {$count <= 0} break
-  add_delay core_clk_banks $count
-  settle
-  set step [expr {max(5.0, ($gap - [mean [arrivals $flop_clock_pins]] + [mean [arrivals $sram_clock_pins]]) / $count)}]
-}
-
-# partitions against the registers
-# The partition's flops come its own insertion after its pin, so the pins are
-# aimed that much ahead of the top flops.
-proc lead {} {
-  global lane_clock_pins flop_clock_pins lane_latency
-  return [expr {[mean [arrivals $flop_clock_pins]] - [mean [arrivals $lane_clock_pins]] - $lane_latency}]
-}
-set step 20.0
-for {set round 0} {$round < 4} {incr round} {
-  set gap [lead]
-  set count [expr {min(int(round(abs($gap) / $step)), 16)}]
-  puts [format "cts: partitions round %d, partition pins %.1f ps, registers %.1f ps, %.1f ps from their aim, %d buffers of about %.1f ps" \
-    $round [mean [arrivals $lane_clock_pins]] [mean [arrivals $flop_clock_pins]] $gap $count $step]
-  if {$count == 0} break
-  add_delay [expr {$gap < 0 ? "core_clk_core_root" : "core_clk_lanes_root"}] $count
-  settle
-  set step [expr {max(5.0, abs([lead] - $gap) / $count)}]
+  set step_delay [expr {max(5.0, [mean $gains])}]
 }
 
 # The trunk, the branches and the group buffers are kept from the later
@@ -624,20 +625,31 @@ proc spread {name values} {
     [tcl::mathfunc::min {*}$values] [mean $values] [tcl::mathfunc::max {*}$values] \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]]
 }
+set flop_clock_pins [get_pins -of_objects [all_registers -clock core_clk -edge_triggered -cells] -filter "name == CLK"]
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+set window_clock_pins [lmap iterm $window_pins { pin_of $iterm }]
+set gate_clock_pins {}
+foreach buffer $group_buffers kind $group_kind {
+  if {$kind eq "gate"} {
+    lappend gate_clock_pins {*}[dict get $group_leaves [$buffer getName]]
+  }
+}
 set lane_arrivals [arrivals $lane_clock_pins]
 set lane_flops [concat [lmap value $lane_arrivals { expr {$value + $lane_early} }] [lmap value $lane_arrivals { expr {$value + $lane_late} }]]
 set flop_arrivals [arrivals $flop_clock_pins]
 set sram_arrivals [arrivals $sram_clock_pins]
 set report [open $reports/4_cts.rpt w]
-puts $report "core_clk at SS, placement parasitics, clock wires as M5, ps from the port"
+puts $report "core_clk at SS, placement parasitics, clock wires as M6 and M7 at the trunk's spacing, ps from the port"
 puts $report [format "%-24s %6s %8s %8s %8s %8s" sinks count min mean max spread]
 puts $report [spread "partition pins" $lane_arrivals]
-puts $report [spread "partition flops, view" $lane_flops]
+puts $report [spread "partition flops, $lane_source" $lane_flops]
 puts $report [spread "top flops" $flop_arrivals]
+puts $report [spread "window registers" [arrivals $window_clock_pins]]
+puts $report [spread "flops behind gates" [arrivals $gate_clock_pins]]
 puts $report [spread "SRAM clock pins" $sram_arrivals]
 puts $report [spread "every flop and macro" [concat $lane_flops $flop_arrivals $sram_arrivals]]
-puts $report [format "partition insertion %.1f to %.1f ps (%s), %d groups, %d gate groups, %d delay buffers" \
-  $lane_early $lane_late $lane_source [llength $groups] [llength $gate_groups] $delay_count]
+puts $report [format "partition insertion %.1f to %.1f ps (%s), window lead %.1f ps, %s groups, %d delay buffers" \
+  $lane_early $lane_late $lane_source $window_lead [join $group_counts {, }] $delay_count]
 puts $report "clock buffers [llength [get_cells -filter {ref_name =~ BUF*_SL} clkbuf*]], trunk, branch, group and delay buffers [llength [get_cells core_clk_*]]"
 close $report
 report_clock_latency -include_internal_latency -digits 1 > $reports/4_cts_latency.rpt

@@ -1,7 +1,6 @@
 source $::env(TOP_FLOW)/corners.tcl
 read_db $::env(TOP_BUILD)/5_1_repair.odb
 source $::env(TOP_FLOW)/rc.tcl
-set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M4-M7
 set ::clock_tree_built 1
 read_sdc constraints/warp_engine.func.sdc
