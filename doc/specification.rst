@@ -567,9 +567,12 @@ writer only.
 Released mark rise
 ~~~~~~~~~~~~~~~~~~
 
-The rows that enter the slot window when rel rises to its target (rel + 16
-up to the lower of target + 16 and wr) are worked out for all six planes in
-parallel, and the pick of one plane selects a finished result. The length of
+One plane's rise is picked in a cycle in which nothing else touches that
+plane, and its marks are registered. The rows that enter the slot window
+when rel rises to its target (rel + 16 up to the lower of target + 16 and
+wr) are worked out from those registers in the next cycle, and the rise is
+applied in the cycle after, so that a plane's released mark rises one cycle
+after its pick. The length of
 each run of lost rows, whether from a rise, a row with no slot or the end of
 a field, is the smallest of two or three differences of registers, each
 clamped to 0 to 16. That equals the clamped difference of the run's bounds

@@ -40,8 +40,11 @@ module bank_array (
     end
   end
 
-  // window register, loaded every cycle and zero when nothing was read
+  // Window register, loaded every cycle and zero when nothing was read. It
+  // holds the complement, so that the window leaves from the flops' inverted
+  // outputs without an inverter in each bit.
   logic [1023:0] window_next;
+  logic [1023:0] win_data_n;
 
   always_comb begin
     window_next = '0;
@@ -54,7 +57,9 @@ module bank_array (
   end
 
   always_ff @(posedge clk) begin
-    win_data <= window_next;
+    win_data_n <= ~window_next;
   end
+
+  assign win_data = ~win_data_n;
 
 endmodule

@@ -272,21 +272,29 @@ module deskew_control (
 
   assign lane_flush_req = {8{flush_request}};
 
+  // column out of the held words
+  logic [18:0]  column_word;
+  logic [127:0] column_data;
+  logic [15:0]  column_k;
+
   always_comb begin
     column_error = 1'b0;
+    column_data  = '0;
+    column_k     = '0;
     for (int lane = 0; lane < 8; lane++) begin
-      column_error = column_error || held_word[lane][18];
+      column_word = held_word[lane];
+      column_error = column_error || column_word[18];
+      column_data[16*lane +: 8]     = column_word[7:0];
+      column_data[16*lane + 8 +: 8] = column_word[16:9];
+      column_k[2*lane]              = column_word[8];
+      column_k[2*lane + 1]          = column_word[17];
     end
   end
 
   always_ff @(posedge clk) begin
-    col_err <= column_error;
-    for (int lane = 0; lane < 8; lane++) begin
-      col_data[16*lane +: 8]     <= held_word[lane][7:0];
-      col_data[16*lane + 8 +: 8] <= held_word[lane][16:9];
-      col_k[2*lane]              <= held_word[lane][8];
-      col_k[2*lane + 1]          <= held_word[lane][17];
-    end
+    col_err  <= column_error;
+    col_data <= column_data;
+    col_k    <= column_k;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module mv_table (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             pkt_start,
   input  logic [1:0]       pkt_type,
   input  logic             pkt_parity,
@@ -46,11 +47,26 @@ module mv_table (
   assign push         = loading && pay_valid && !buffer_full;
   assign write_now    = !rd_en && !buffer_empty;
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      buffer_addr[buffer_tail[1:0]] <= {load_parity, pay_index};
-      buffer_data[buffer_tail[1:0]] <= pay_data[31:0];
+  // each entry behind its own clock gate
+  for (genvar entry = 0; entry < 4; entry++) begin : g_entry
+    logic        entry_clk;
+    logic [7:0]  entry_addr;
+    logic [31:0] entry_data;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (push && buffer_tail[1:0] == 2'(entry)),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_addr <= {load_parity, pay_index};
+      entry_data <= pay_data[31:0];
     end
+
+    assign buffer_addr[entry] = entry_addr;
+    assign buffer_data[entry] = entry_data;
   end
 
   always_ff @(posedge clk) begin

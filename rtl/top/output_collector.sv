@@ -77,12 +77,23 @@ module output_collector (
   logic        port_free;
   logic        port_load;
   logic [63:0] buffer_entry [ENTRIES];
+  logic [15:0] read_select;
+  logic [63:0] head_data;
   logic [2:0]  head_meta;
 
   assign stored = write_pointer != read_pointer;
   assign port_free = !sample_valid || sample_ready;
   assign port_load = port_free && (stored || far_valid);
-  assign head_meta = meta_entry[read_pointer[3:0]];
+
+  // the head is read through a one-hot copy of the read pointer
+  always_comb begin
+    head_data = '0;
+    head_meta = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      head_data = head_data | (buffer_entry[i] & {64{read_select[i]}});
+      head_meta = head_meta | (meta_entry[i] & {3{read_select[i]}});
+    end
+  end
 
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
     logic        entry_clk;
@@ -106,12 +117,14 @@ module output_collector (
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer <= '0;
+      read_select <= 16'd1;
     end else begin
       if (far_valid) begin
         write_pointer <= write_pointer + 5'd1;
       end
       if (port_load) begin
         read_pointer <= read_pointer + 5'd1;
+        read_select <= {read_select[14:0], read_select[15]};
       end
     end
   end
@@ -131,7 +144,7 @@ module output_collector (
         sample_valid <= port_load;
       end
       if (port_load) begin
-        sample_data <= stored ? buffer_entry[read_pointer[3:0]] : far_data;
+        sample_data <= stored ? head_data : far_data;
         {sample_eye, sample_sol, sample_sof} <= head_meta;
       end
     end

@@ -118,13 +118,15 @@ module pose_buffer (
     pend_data <= in_beat[87:0];
   end
 
-  // next and current sets per eye
+  // Next and current sets per eye. The next set is held as its complement,
+  // since the kit's flops have inverted outputs only, so that it leaves
+  // without an inverter.
   for (genvar e = 0; e < 2; e++) begin : g_eye
     logic         next_clk;
     logic         cur_clk;
     logic         next_load;
-    logic [3:0]   tag_value;
-    logic [139:0] next_value;
+    logic [3:0]   tag_value_n;
+    logic [139:0] next_value_n;
     logic [139:0] cur_value;
 
     assign next_load = complete && beat_eye == e;
@@ -144,17 +146,17 @@ module pose_buffer (
     );
 
     always_ff @(posedge next_clk) begin
-      tag_value <= in_beat[91:88];
-      next_value <= {in_beat[11:0], in_beat[43:24], in_beat[63:44],
-                     pend_data[23:0], pend_data[43:24], pend_data[63:44], pend_data[87:64]};
+      tag_value_n <= ~in_beat[91:88];
+      next_value_n <= ~{in_beat[11:0], in_beat[43:24], in_beat[63:44],
+                        pend_data[23:0], pend_data[43:24], pend_data[63:44], pend_data[87:64]};
     end
 
     always_ff @(posedge cur_clk) begin
-      cur_value <= next_value;
+      cur_value <= ~next_value_n;
     end
 
-    assign next_tag[e] = tag_value;
-    assign next_coef[e] = next_value;
+    assign next_tag[e] = ~tag_value_n;
+    assign next_coef[e] = ~next_value_n;
     assign cur_coef[e] = cur_value;
 
     always_ff @(posedge clk) begin

@@ -1,6 +1,7 @@
 module strip_writer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             pkt_start,
   input  logic [1:0]       pkt_type,
   input  logic             pkt_eye,
@@ -117,10 +118,6 @@ module strip_writer (
   logic        plane_done   [6];
   logic [10:0] plane_lo     [6];
   logic [10:0] plane_hi     [6];
-  logic [3:0]  next_tag     [6];
-  logic [10:0] next_lo      [6];
-  logic [10:0] next_hi      [6];
-  logic        next_known   [6];
   logic [11:0] rel_target   [6];
   logic        done_request [6];
   logic [5:0]  busy;
@@ -128,6 +125,12 @@ module strip_writer (
   // eye input fields
   logic [1:0]  eye_known;
   logic [3:0]  eye_tag [2];
+
+  // needed rows of each eye's next field
+  logic [1:0]  next_known;
+  logic [1:0][3:0]  next_tag;
+  logic [1:0][10:0] next_lo;
+  logic [1:0][10:0] next_hi;
 
   // packet in progress
   logic        cur_active;
@@ -146,6 +149,7 @@ module strip_writer (
   logic        commit_apply;
 
   logic        s1_valid;
+  logic        s1_eye;
   logic [2:0]  s1_plane;
   logic [3:0]  s1_tag;
   logic [10:0] s1_row;
@@ -226,6 +230,21 @@ module strip_writer (
   end
 
   always_ff @(posedge clk) begin
+    for (int eye = 0; eye < 2; eye++) begin
+      if (!rst_n) begin
+        next_known[eye] <= 1'b0;
+      end else if (need_valid[eye]) begin
+        next_known[eye] <= 1'b1;
+      end
+      if (need_valid[eye]) begin
+        next_tag[eye] <= need_tag[eye];
+        next_lo[eye]  <= need_lo[eye];
+        next_hi[eye]  <= need_hi[eye];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_eof   <= 1'b0;
@@ -236,6 +255,7 @@ module strip_writer (
   end
 
   always_ff @(posedge clk) begin
+    s1_eye       <= pkt_eye;
     s1_plane     <= start_plane;
     s1_tag       <= start_tag;
     s1_row       <= pkt_row;
@@ -262,7 +282,7 @@ module strip_writer (
   logic        take;
 
   assign tag_match = plane_tagged[s1_plane] && (plane_tag[s1_plane] == s1_tag);
-  assign take      = !tag_match && plane_done[s1_plane] && next_known[s1_plane] && (next_tag[s1_plane] == s1_tag);
+  assign take      = !tag_match && plane_done[s1_plane] && next_known[s1_eye] && (next_tag[s1_eye] == s1_tag);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -285,12 +305,12 @@ module strip_writer (
     rule_row     <= {1'b0, s1_row};
     rule_take    <= take;
     rule_refused <= !tag_match && !take;
-    rule_next_lo <= next_lo[s1_plane];
-    rule_next_hi <= next_hi[s1_plane];
-    rule_lo      <= take ? next_lo[s1_plane] : plane_lo[s1_plane];
-    rule_hi      <= take ? next_hi[s1_plane] : plane_hi[s1_plane];
-    rule_wr      <= take ? {1'b0, next_lo[s1_plane]} : plane_wr[s1_plane];
-    rule_rel     <= take ? {1'b0, next_lo[s1_plane]} : plane_rel[s1_plane];
+    rule_next_lo <= next_lo[s1_eye];
+    rule_next_hi <= next_hi[s1_eye];
+    rule_lo      <= take ? next_lo[s1_eye] : plane_lo[s1_plane];
+    rule_hi      <= take ? next_hi[s1_eye] : plane_hi[s1_plane];
+    rule_wr      <= take ? {1'b0, next_lo[s1_eye]} : plane_wr[s1_plane];
+    rule_rel     <= take ? {1'b0, next_lo[s1_eye]} : plane_rel[s1_plane];
   end
 
   // stage 2: end of the previous field
@@ -301,14 +321,14 @@ module strip_writer (
     if (!rst_n) begin
       eof_apply <= 1'b0;
     end else begin
-      eof_apply <= eof_valid && (eof_wr < eof_last);
+      eof_apply <= eof_valid && !eof_last_gap[13] && (eof_last_gap != 14'd0);
     end
   end
 
   always_ff @(posedge clk) begin
     eof_apply_plane <= eof_plane;
     eof_apply_last  <= eof_last;
-    eof_lost_count  <= eof_last - eof_wr;
+    eof_lost_count  <= eof_last_gap[11:0];
     eof_first       <= eof_wr[3:0];
     eof_length      <= shorter(run_length(eof_last_gap), run_length(eof_window_gap));
   end
@@ -326,8 +346,8 @@ module strip_writer (
   logic [13:0] rel_gap;
 
   always_comb begin
-    outside  = (rule_row < {1'b0, rule_lo}) || (rule_row > {1'b0, rule_hi}) || (rule_row < rule_wr);
     row_gap  = wide(rule_row) - wide(rule_wr);
+    outside  = (rule_row < {1'b0, rule_lo}) || (rule_row > {1'b0, rule_hi}) || row_gap[13];
     slot_gap = wide(rule_rel) + 14'd16 - wide(rule_wr);
     rel_gap  = wide(rule_row) - wide(rule_rel);
     no_slot  = $signed(rel_gap) >= 14'sd16;
@@ -358,22 +378,27 @@ module strip_writer (
     end else if (no_slot) begin
       s2_wr         <= rule_row + 12'd1;
       s2_length     <= run_length(slot_gap);
-      s2_lost_count <= rule_row + 12'd1 - rule_wr;
+      s2_lost_count <= row_gap[11:0] + 12'd1;
     end else begin
       s2_wr         <= rule_row;
       s2_length     <= run_length(row_gap);
-      s2_lost_count <= rule_row - rule_wr;
+      s2_lost_count <= row_gap[11:0];
     end
   end
 
   assign s2_mask = slot_range(s2_first, s2_length);
 
-  // released mark rise
+  // Released mark rise, one at a time. A plane is picked in a cycle in which
+  // nothing else touches it, its rise is worked out from the picked marks in
+  // the next cycle and applied in the third, and it is dropped if the plane
+  // is touched in between. Rises come once per output row of an eye.
   logic [5:0]  raise_want;
   logic [2:0]  pick_plane;
-  logic [11:0] rise_wr     [6];
-  logic [3:0]  rise_first  [6];
-  logic [4:0]  rise_length [6];
+  logic        pick_valid;
+  logic [2:0]  picked_plane;
+  logic [11:0] picked_target;
+  logic [11:0] picked_rel;
+  logic [11:0] picked_wr;
   logic        raise_ready;
   logic [2:0]  raise_plane;
   logic [11:0] raise_rel;
@@ -391,33 +416,49 @@ module strip_writer (
     end
   end
 
-  // One plane's rise is picked in an idle cycle and applied in the next,
-  // and is dropped if that plane is touched in between. Rises come once per
-  // output row of an eye, so one pick serves all six planes. The rise of
-  // every plane is worked out beside the pick (see the plane state), so the
-  // pick only selects a finished result.
+  // Rows rel + 16 up to min(target + 16, wr) enter the slot window when rel
+  // rises to the target. The run is the smallest of three differences of the
+  // marks, each clamped to 0 to 16, which is the same length as the
+  // difference of the bounds and needs no compare before it.
+  logic [13:0] target_gap;
+  logic [13:0] written_gap;
+  logic [13:0] window_gap;
+
+  assign target_gap  = wide(picked_target) - wide(picked_rel);
+  assign written_gap = wide(picked_wr) - wide(picked_target);
+  assign window_gap  = wide(picked_wr) - wide(picked_rel) - 14'd16;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pick_valid  <= 1'b0;
       raise_ready <= 1'b0;
     end else begin
-      raise_ready <= !raise_ready && (raise_want != 6'd0);
+      pick_valid  <= !pick_valid && !raise_ready && (raise_want != 6'd0);
+      raise_ready <= pick_valid && !busy[picked_plane] && !done_request[picked_plane];
     end
   end
 
   always_ff @(posedge clk) begin
-    raise_plane  <= pick_plane;
-    raise_rel    <= rel_target[pick_plane];
-    raise_wr     <= rise_wr[pick_plane];
-    raise_first  <= rise_first[pick_plane];
-    raise_length <= rise_length[pick_plane];
+    picked_plane  <= pick_plane;
+    picked_target <= rel_target[pick_plane];
+    picked_rel    <= plane_rel[pick_plane];
+    picked_wr     <= plane_wr[pick_plane];
+    raise_plane   <= picked_plane;
+    raise_rel     <= picked_target;
+    raise_wr      <= written_gap[13] ? picked_target : picked_wr;
+    raise_first   <= ($signed(target_gap) < 14'sd16) ? picked_rel[3:0] : picked_target[3:0];
+    raise_length  <= smallest(run_length(target_gap), run_length(written_gap), run_length(window_gap));
   end
 
   assign raise_mask = slot_range(raise_first, raise_length);
 
+  // a released mark from the scheduler only ever raises the target
+  logic rel_above;
+
+  assign rel_above = rel_value > rel_target[rel_plane];
+
   // plane state
   for (genvar plane = 0; plane < 6; plane++) begin : g_plane
-    localparam logic EYE = (plane >= 3);
-
     assign busy[plane] = (commit_now && (cur_plane == plane))
                          || (s1_eof && (s1_eof_plane == plane))
                          || (s1_valid && (s1_plane == plane))
@@ -426,34 +467,9 @@ module strip_writer (
                          || (rule_valid && (rule_plane == plane))
                          || (s2_valid && (s2_plane == plane));
 
-    // Rows rel + 16 up to min(target + 16, wr) enter the slot window when
-    // rel rises to the target. The run is the smallest of three differences
-    // of the registers, each clamped to 0 to 16, which is the same length
-    // as the difference of the bounds and needs no compare before it.
-    logic [13:0] target_gap;
-    logic [13:0] written_gap;
-    logic [13:0] window_gap;
-
-    assign target_gap  = wide(rel_target[plane]) - wide(plane_rel[plane]);
-    assign written_gap = wide(plane_wr[plane]) - wide(rel_target[plane]);
-    assign window_gap  = wide(plane_wr[plane]) - wide(plane_rel[plane]) - 14'd16;
-
-    assign rise_wr[plane]     = written_gap[13] ? rel_target[plane] : plane_wr[plane];
-    assign rise_first[plane]  = ($signed(target_gap) < 14'sd16) ? plane_rel[plane][3:0] : rel_target[plane][3:0];
-    assign rise_length[plane] = smallest(run_length(target_gap), run_length(written_gap), run_length(window_gap));
-
-    assign raise_want[plane] = !busy[plane] && !done_request[plane] && (rel_target[plane] > plane_rel[plane]);
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        next_known[plane] <= 1'b0;
-      end else if (need_valid[EYE] && (plane_of(EYE, need_tag[EYE][3:1]) == plane)) begin
-        next_known[plane] <= 1'b1;
-        next_tag[plane]   <= need_tag[EYE];
-        next_lo[plane]    <= need_lo[EYE];
-        next_hi[plane]    <= need_hi[EYE];
-      end
-    end
+    // rel never passes the target, so a target above rel is one that differs
+    assign raise_want[plane] = !busy[plane] && !done_request[plane] && !plane_done[plane]
+                               && (rel_target[plane] != plane_rel[plane]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -477,7 +493,7 @@ module strip_writer (
         plane_hi[plane]     <= '0;
         rel_target[plane]   <= FIELD_END;
       end else begin
-        if (rel_update && (rel_plane == plane) && !plane_done[plane] && (rel_value > rel_target[plane])) begin
+        if (rel_update && (rel_plane == plane) && !plane_done[plane] && rel_above) begin
           rel_target[plane] <= rel_value;
         end
 
@@ -562,13 +578,32 @@ module strip_writer (
   assign count_next = tail_next - head_next;
   assign open_next  = (!(cur_undecided && !s2_valid) && !row_start) ? tail_next : queue_open;
 
-  always_ff @(posedge clk) begin
-    if (enqueue) begin
-      queue_data[queue_tail[1:0]]  <= pay_data;
-      queue_plane[queue_tail[1:0]] <= cur_plane;
-      queue_row[queue_tail[1:0]]   <= cur_row[3:0];
-      queue_word[queue_tail[1:0]]  <= pay_index;
+  // each entry is written only by an enqueue, behind its own clock gate
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : g_entry
+    logic         entry_clk;
+    logic [127:0] entry_data;
+    logic [2:0]   entry_plane;
+    logic [3:0]   entry_row;
+    logic [6:0]   entry_word;
+
+    clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (enqueue && (queue_tail[1:0] == 2'(entry))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data  <= pay_data;
+      entry_plane <= cur_plane;
+      entry_row   <= cur_row[3:0];
+      entry_word  <= pay_index;
     end
+
+    assign queue_data[entry]  = entry_data;
+    assign queue_plane[entry] = entry_plane;
+    assign queue_row[entry]   = entry_row;
+    assign queue_word[entry]  = entry_word;
   end
 
   // The head column is held in the wr_ registers, so that the write request
@@ -592,6 +627,7 @@ module strip_writer (
       wr_data  <= queue_data[after_head];
     end
   end
+
 
   // entries of a packet still waiting for its header decision sit behind
   // queue_open and are discarded by moving the tail back if it is dropped

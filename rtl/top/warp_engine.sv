@@ -591,6 +591,7 @@ module warp_engine (
   strip_writer u_strip_writer (
     .clk                (core_clock),
     .rst_n              (core_unit_reset_n[RESET_STRIP]),
+    .scan_en            (scan_en),
     .pkt_start          (pkt_start),
     .pkt_type           (pkt_type),
     .pkt_eye            (pkt_eye),
@@ -643,6 +644,7 @@ module warp_engine (
   mv_table u_mv_table (
     .clk        (core_clock),
     .rst_n      (core_unit_reset_n[RESET_MV]),
+    .scan_en    (scan_en),
     .pkt_start  (pkt_start),
     .pkt_type   (pkt_type),
     .pkt_parity (pkt_parity),
@@ -707,6 +709,7 @@ module warp_engine (
   ) u_window_scheduler (
     .clk           (core_clock),
     .rst_n         (core_unit_reset_n[RESET_SCHEDULER]),
+    .scan_en       (scan_en),
     .set_arrive    (set_arrive),
     .set_eye       (set_eye),
     .next_valid    (next_valid),
@@ -764,29 +767,24 @@ module warp_engine (
   always_ff @(posedge core_clock) begin
     if (!core_unit_reset_n[RESET_BAND]) begin
       announce_fld_load <= 1'b0;
-      announce_fld_eye <= 1'b0;
-      announce_fld_step <= '0;
       announce_grp_valid <= 1'b0;
-      announce_grp_eye <= 1'b0;
-      announce_grp_u <= '0;
-      announce_grp_v <= '0;
-      announce_grp_row_base <= '0;
-      announce_grp_word_base <= '0;
-      announce_grp_lost <= '0;
-      announce_grp_last <= 1'b0;
     end else begin
       announce_fld_load <= fld_load;
-      announce_fld_eye <= fld_eye;
-      announce_fld_step <= fld_step;
       announce_grp_valid <= grp_valid;
-      announce_grp_eye <= grp_eye;
-      announce_grp_u <= grp_u;
-      announce_grp_v <= grp_v;
-      announce_grp_row_base <= grp_row_base;
-      announce_grp_word_base <= grp_word_base;
-      announce_grp_lost <= grp_lost;
-      announce_grp_last <= grp_last;
     end
+  end
+
+  // the announced values are read only with their valid bits
+  always_ff @(posedge core_clock) begin
+    announce_fld_eye <= fld_eye;
+    announce_fld_step <= fld_step;
+    announce_grp_eye <= grp_eye;
+    announce_grp_u <= grp_u;
+    announce_grp_v <= grp_v;
+    announce_grp_row_base <= grp_row_base;
+    announce_grp_word_base <= grp_word_base;
+    announce_grp_lost <= grp_lost;
+    announce_grp_last <= grp_last;
   end
 
   // banks

@@ -3,6 +3,7 @@ module window_scheduler #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic              set_arrive,
   input  logic              set_eye,
@@ -81,38 +82,6 @@ module window_scheduler #(
       clamp_index = upper;
     end else begin
       clamp_index = value[10:0];
-    end
-  endfunction
-
-  // a row is resolved once written, released, past the field or without a slot
-  function automatic logic rows_resolved(input logic [10:0] row, input logic [11:0] written,
-                                         input logic [11:0] released, input logic written_past,
-                                         input logic [3:0] over);
-    rows_resolved = written_past;
-    if (!written_past) begin
-      rows_resolved = 1'b1;
-      for (int i = 0; i < 4; i++) begin
-        logic [11:0] index;
-        index = {1'b0, row} + 12'(i);
-        rows_resolved &= index < written || over[i] || index < released || index >= released + 12'd16;
-      end
-    end
-  endfunction
-
-  // a row outside the slots or the needed range counts as lost, so that an
-  // unsupported field still reaches its end
-  function automatic logic [3:0] rows_lost(input logic [10:0] row, input logic [11:0] released,
-                                           input logic [15:0] lost, input logic [3:0] over);
-    logic signed [12:0] offset;
-    offset = $signed({2'b00, row}) - $signed({1'b0, released});
-    for (int i = 0; i < 4; i++) begin
-      rows_lost[i] = offset < -13'(i) || offset >= 13'(16 - i) || over[i] || lost[4'(row[3:0] + 4'(i))];
-    end
-  endfunction
-
-  function automatic logic [3:0] rows_over(input logic [10:0] row, input logic [10:0] last_needed);
-    for (int i = 0; i < 4; i++) begin
-      rows_over[i] = {1'b0, row} + 12'(i) > {1'b0, last_needed};
     end
   endfunction
 
@@ -209,7 +178,7 @@ module window_scheduler #(
   logic signed [33:0]  row_bottom;
   logic signed [33:0]  low_sum;
   logic [22:0]         high_upper;
-  logic signed [34:0]  setup_span;
+  logic                span_over;
   logic signed [15:0]  low_int;
   logic signed [15:0]  high_int;
 
@@ -330,7 +299,7 @@ module window_scheduler #(
       low_sum <= 34'(setup_sum);
     end
     if (setup_stage == 3'd3) begin
-      setup_span <= setup_sum;
+      span_over <= setup_sum > SPAN_LIMIT;
     end
   end
 
@@ -342,6 +311,7 @@ module window_scheduler #(
   logic [1:0][3:0]     cur_tag;
   logic [1:0][3:0]     expect_tag;
   logic [1:0][2:0]     cur_plane;
+  logic [1:0][1:0]     cur_color;
   logic [1:0][10:0]    cur_need_lo;
   logic [1:0][10:0]    cur_need_hi;
   logic [1:0][11:0]    cur_rel;
@@ -446,10 +416,23 @@ module window_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (product_ready && !product_setup) begin
-      tile_product[tile_slot] <= {product_second, product_first};
+  // two tile products per eye, each slot behind its own clock gate
+  for (genvar slot = 0; slot < 4; slot++) begin : g_tile
+    logic        slot_clk;
+    logic [55:0] slot_product;
+
+    clock_gate u_slot_gate (
+      .clk     (clk),
+      .enable  (product_ready && !product_setup && tile_slot == 2'(slot)),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_product <= {product_second, product_first};
     end
+
+    assign tile_product[slot] = slot_product;
   end
 
   // group evaluation
@@ -462,20 +445,13 @@ module window_scheduler #(
   logic                eval_eye;
   logic [1:0][2:0]     eval_pending;
   logic [1:0][2:0]     queue_count;
-  logic [1:0][22:0]    last_u_step;
-  logic [1:0][22:0]    last_v_step;
-  logic [1:0][22:0]    last_u_next;
-  logic [1:0][22:0]    last_v_next;
-
-  for (genvar e = 0; e < 2; e++) begin : g_last_step
-    assign last_u_next[e] = 23'($signed(next_coef[e][43:24])) * 23'sd7 + 23'sd2048;
-    assign last_v_next[e] = 23'($signed(next_coef[e][107:88])) * 23'sd7 + 23'sd2048;
-  end
 
   logic                s1_valid;
   logic                s1_eye;
   logic signed [33:0]  s1_u_sum;
   logic signed [33:0]  s1_v_sum;
+  logic [22:0]         s1_u_last_step;
+  logic [22:0]         s1_v_last_step;
   logic                s2_valid;
   logic                s2_eye;
   logic signed [33:0]  s2_u_sum;
@@ -512,10 +488,10 @@ module window_scheduler #(
   // Lane 0 of group g in row y is the row term a0 64 + a2 y, stepped by a2
   // at each row, plus 8 a1 g, stepped at each group, plus the tile product.
   // All sums wrap at 34 bits, which holds U and V exactly.
-  logic [1:0][33:0]    line_u;
-  logic [1:0][33:0]    line_v;
-  logic [1:0][33:0]    walk_u;
-  logic [1:0][33:0]    walk_v;
+  logic [33:0]         line_u [2];
+  logic [33:0]         line_v [2];
+  logic [33:0]         walk_u [2];
+  logic [33:0]         walk_v [2];
   logic [55:0]         eval_tile;
   logic                eval_row_end;
   logic [19:0]         eval_a1;
@@ -557,22 +533,46 @@ module window_scheduler #(
     assign start_v[e] = next_coef[e][87:64];
   end
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      if (set_take[e]) begin
-        line_u[e] <= 34'($signed({start_u[e], 6'd0}));
-        line_v[e] <= 34'($signed({start_v[e], 6'd0}));
-        walk_u[e] <= 34'($signed({start_u[e], 6'd0}));
-        walk_v[e] <= 34'($signed({start_v[e], 6'd0}));
-      end else if (eval_fire && eval_eye == 1'(e)) begin
-        walk_u[e] <= stepped_u;
-        walk_v[e] <= stepped_v;
-        if (eval_row_end) begin
-          line_u[e] <= stepped_u;
-          line_v[e] <= stepped_v;
-        end
-      end
+  // the walk of each eye behind a clock gate, and the row start behind another
+  for (genvar e = 0; e < 2; e++) begin : g_walk
+    logic        walk_clk;
+    logic        line_clk;
+    logic        walk_step;
+    logic [33:0] eye_walk_u;
+    logic [33:0] eye_walk_v;
+    logic [33:0] eye_line_u;
+    logic [33:0] eye_line_v;
+
+    assign walk_step = eval_fire && eval_eye == 1'(e);
+
+    clock_gate u_walk_gate (
+      .clk     (clk),
+      .enable  (set_take[e] || walk_step),
+      .scan_en (scan_en),
+      .gclk    (walk_clk)
+    );
+
+    clock_gate u_line_gate (
+      .clk     (clk),
+      .enable  (set_take[e] || (walk_step && eval_row_end)),
+      .scan_en (scan_en),
+      .gclk    (line_clk)
+    );
+
+    always_ff @(posedge walk_clk) begin
+      eye_walk_u <= set_take[e] ? 34'($signed({start_u[e], 6'd0})) : stepped_u;
+      eye_walk_v <= set_take[e] ? 34'($signed({start_v[e], 6'd0})) : stepped_v;
     end
+
+    always_ff @(posedge line_clk) begin
+      eye_line_u <= set_take[e] ? 34'($signed({start_u[e], 6'd0})) : stepped_u;
+      eye_line_v <= set_take[e] ? 34'($signed({start_v[e], 6'd0})) : stepped_v;
+    end
+
+    assign walk_u[e] = eye_walk_u;
+    assign walk_v[e] = eye_walk_v;
+    assign line_u[e] = eye_line_u;
+    assign line_v[e] = eye_line_v;
   end
 
   logic signed [15:0]  lane_first_u;
@@ -583,8 +583,8 @@ module window_scheduler #(
   // adding 2048 carries into bit 18 only when bits 17 to 11 are all ones
   assign lane_first_u = s1_u_sum[33:18] + 16'(&s1_u_sum[17:11]);
   assign lane_first_v = s1_v_sum[33:18] + 16'(&s1_v_sum[17:11]);
-  assign lane_last_u = 16'((s1_u_sum + 34'($signed(last_u_step[s1_eye]))) >>> 18);
-  assign lane_last_v = 16'((s1_v_sum + 34'($signed(last_v_step[s1_eye]))) >>> 18);
+  assign lane_last_u = 16'((s1_u_sum + 34'($signed(s1_u_last_step))) >>> 18);
+  assign lane_last_v = 16'((s1_v_sum + 34'($signed(s1_v_last_step))) >>> 18);
 
   logic [10:0]         s2_column_first [2];
   logic [10:0]         s2_column_last [2];
@@ -601,19 +601,15 @@ module window_scheduler #(
   logic                s3_window_flag;
   logic                s3_split;
   logic                s3_vsplit_flag;
-  logic [10:0]         s3_row_gap;
-  logic [3:0]          s3_over_first;
-  logic [3:0]          s3_over_last;
+  logic [11:0]         s3_row_gap;
 
   always_comb begin
     s3_word = (s3_column_word > 7'd126) ? 7'd126 : s3_column_word;
     s3_window_end = {1'b0, s3_word, 4'd0} + 12'd31;
     s3_window_flag = {1'b0, s3_column_max} > s3_window_end;
     s3_split = s3_row_first != s3_row_last;
-    s3_row_gap = (s3_row_first > s3_row_last) ? s3_row_first - s3_row_last : s3_row_last - s3_row_first;
-    s3_vsplit_flag = s3_row_gap > 11'd1;
-    s3_over_first = rows_over(s3_row_first, cur_need_hi[s3_eye]);
-    s3_over_last = rows_over(s3_row_last, cur_need_hi[s3_eye]);
+    s3_row_gap = {1'b0, s3_row_first} - {1'b0, s3_row_last};
+    s3_vsplit_flag = s3_row_gap != 12'd0 && s3_row_gap != 12'd1 && s3_row_gap != 12'hFFF;
   end
 
   always_ff @(posedge clk) begin
@@ -634,6 +630,9 @@ module window_scheduler #(
 
   always_ff @(posedge clk) begin
     s1_eye <= eval_eye;
+    // lane 7 step 7 a1 + 2048, as 8 (a1 + 256) - a1
+    s1_u_last_step <= {eval_a1 + 20'd256, 3'd0} - 23'($signed(eval_a1));
+    s1_v_last_step <= {eval_b1 + 20'd256, 3'd0} - 23'($signed(eval_b1));
     s1_u_sum <= walk_u[eval_eye] + 34'($signed(eval_tile[27:0]));
     s1_v_sum <= walk_v[eval_eye] + 34'($signed(eval_tile[55:28]));
 
@@ -654,15 +653,15 @@ module window_scheduler #(
     s3_row_last <= clamp_index(17'(s2_v_last) - 17'sd1, 11'd2044);
   end
 
-  // evaluated groups per eye, shifted at each issue so that the head is entry 0
+  // evaluated groups per eye, four entries in a ring, each written behind its
+  // own clock gate
   logic [33:0]         queue_u [2][DEPTH];
   logic [33:0]         queue_v [2][DEPTH];
   logic [10:0]         queue_row_first [2][DEPTH];
   logic [10:0]         queue_row_last [2][DEPTH];
-  logic [3:0]          queue_over_first [2][DEPTH];
-  logic [3:0]          queue_over_last [2][DEPTH];
   logic [6:0]          queue_word [2][DEPTH];
   logic                queue_split [2][DEPTH];
+  logic [1:0][1:0]     queue_head;
   logic                issue_fire;
   logic                issue_eye;
   logic [1:0]          queue_pop;
@@ -670,96 +669,153 @@ module window_scheduler #(
   assign queue_pop[0] = issue_fire && !issue_eye;
   assign queue_pop[1] = issue_fire && issue_eye;
 
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 2; e++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        logic [2:0] landing;
-        logic load_new;
-        logic load_above;
-        landing = queue_pop[e] ? queue_count[e] - 3'd1 : queue_count[e];
-        load_new = s3_valid && s3_eye == 1'(e) && landing == 3'(i);
-        load_above = queue_pop[e] && i < DEPTH - 1;
-        if (load_new) begin
-          queue_u[e][i] <= s3_u_sum;
-          queue_v[e][i] <= s3_v_sum;
-          queue_row_first[e][i] <= s3_row_first;
-          queue_row_last[e][i] <= s3_row_last;
-          queue_over_first[e][i] <= s3_over_first;
-          queue_over_last[e][i] <= s3_over_last;
-          queue_word[e][i] <= s3_word;
-          queue_split[e][i] <= s3_split;
-        end else if (load_above) begin
-          queue_u[e][i] <= queue_u[e][(i + 1) % DEPTH];
-          queue_v[e][i] <= queue_v[e][(i + 1) % DEPTH];
-          queue_row_first[e][i] <= queue_row_first[e][(i + 1) % DEPTH];
-          queue_row_last[e][i] <= queue_row_last[e][(i + 1) % DEPTH];
-          queue_over_first[e][i] <= queue_over_first[e][(i + 1) % DEPTH];
-          queue_over_last[e][i] <= queue_over_last[e][(i + 1) % DEPTH];
-          queue_word[e][i] <= queue_word[e][(i + 1) % DEPTH];
-          queue_split[e][i] <= queue_split[e][(i + 1) % DEPTH];
-        end
+  for (genvar e = 0; e < 2; e++) begin : g_queue
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic        entry_clk;
+      logic [33:0] entry_u;
+      logic [33:0] entry_v;
+      logic [10:0] entry_row_first;
+      logic [10:0] entry_row_last;
+      logic [6:0]  entry_word;
+      logic        entry_split;
+
+      clock_gate u_entry_gate (
+        .clk     (clk),
+        .enable  (s3_valid && s3_eye == 1'(e) && 2'(queue_head[e] + queue_count[e][1:0]) == 2'(i)),
+        .scan_en (scan_en),
+        .gclk    (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_u <= s3_u_sum;
+        entry_v <= s3_v_sum;
+        entry_row_first <= s3_row_first;
+        entry_row_last <= s3_row_last;
+        entry_word <= s3_word;
+        entry_split <= s3_split;
       end
+
+      assign queue_u[e][i] = entry_u;
+      assign queue_v[e][i] = entry_v;
+      assign queue_row_first[e][i] = entry_row_first;
+      assign queue_row_last[e][i] = entry_row_last;
+      assign queue_word[e][i] = entry_word;
+      assign queue_split[e][i] = entry_split;
     end
   end
 
-  // strip marks of each eye's plane, one cycle old
+  // strip marks of each eye's plane, one cycle old. Rows from eye_low up to
+  // eye_bound are the only ones that are neither resolved nor lost: below
+  // them rows are written or released, and above them rows have no slot or
+  // lie past the field.
   logic [1:0]          mark_ok;
   logic [1:0][11:0]    eye_rel;
-  logic [1:0][11:0]    eye_wr;
+  logic [1:0][11:0]    eye_low;
+  logic [1:0][11:0]    eye_bound;
   logic [1:0][15:0]    eye_lost;
-  logic [1:0]          eye_past;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       mark_ok <= '0;
       eye_rel <= '0;
-      eye_wr <= '0;
+      eye_low <= '0;
+      eye_bound <= '0;
       eye_lost <= '0;
-      eye_past <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        mark_ok[e] <= active[e] && mark_tag[cur_plane[e]] == cur_tag[e] && !mark_done[cur_plane[e]];
-        eye_rel[e] <= mark_rel[cur_plane[e]];
-        eye_wr[e] <= mark_wr[cur_plane[e]];
-        eye_lost[e] <= mark_lost[cur_plane[e]];
-        eye_past[e] <= mark_wr[cur_plane[e]] > {1'b0, cur_need_hi[e]};
+        logic [3:0]  tag;
+        logic        done;
+        logic [11:0] released;
+        logic [11:0] written;
+        logic [11:0] window_end;
+        logic [11:0] field_end;
+
+        tag = mark_tag[3 * e + 2];
+        done = mark_done[3 * e + 2];
+        released = mark_rel[3 * e + 2];
+        written = mark_wr[3 * e + 2];
+        eye_lost[e] <= mark_lost[3 * e + 2];
+        for (int color = 1; color >= 0; color--) begin
+          if (cur_color[e] == 2'(color)) begin
+            tag = mark_tag[3 * e + color];
+            done = mark_done[3 * e + color];
+            released = mark_rel[3 * e + color];
+            written = mark_wr[3 * e + color];
+            eye_lost[e] <= mark_lost[3 * e + color];
+          end
+        end
+        window_end = released + 12'd16;
+        field_end = {1'b0, cur_need_hi[e]} + 12'd1;
+        mark_ok[e] <= active[e] && tag == cur_tag[e] && !done;
+        eye_rel[e] <= released;
+        eye_low[e] <= (written > released) ? written : released;
+        eye_bound[e] <= (window_end < field_end) ? window_end : field_end;
       end
     end
   end
 
-  // readiness and lost rows of the first two queued groups, one cycle ahead
+  // readiness and lost rows of the group that heads the queue in the next
+  // cycle, the second entry when the head leaves now
   logic [1:0]          head_ready;
-  logic [1:0]          second_ready;
-  logic [1:0]          popped;
-  logic [3:0]          head_lost_first [2];
-  logic [3:0]          head_lost_last [2];
-  logic [3:0]          second_lost_first [2];
-  logic [3:0]          second_lost_last [2];
+  logic [1:0][3:0]     head_lost_first;
+  logic [1:0][3:0]     head_lost_last;
+
+  function automatic logic signed [12:0] row_offset(input logic [10:0] row, input logic [11:0] mark);
+    row_offset = $signed({2'b00, row}) - $signed({1'b0, mark});
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_ready <= '0;
-      second_ready <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        head_ready[e] <= queue_count[e] >= 3'd1 && mark_ok[e]
-                       && rows_resolved(queue_row_first[e][0], eye_wr[e], eye_rel[e], eye_past[e], queue_over_first[e][0])
-                       && (!queue_split[e][0]
-                           || rows_resolved(queue_row_last[e][0], eye_wr[e], eye_rel[e], eye_past[e], queue_over_last[e][0]));
-        second_ready[e] <= queue_count[e] >= 3'd2 && mark_ok[e]
-                         && rows_resolved(queue_row_first[e][1], eye_wr[e], eye_rel[e], eye_past[e], queue_over_first[e][1])
-                         && (!queue_split[e][1]
-                             || rows_resolved(queue_row_last[e][1], eye_wr[e], eye_rel[e], eye_past[e], queue_over_last[e][1]));
+        logic [1:0]  next_head;
+        logic [10:0] row_first;
+        logic [10:0] row_last;
+        logic        split;
+        logic        present;
+        logic        clear;
+        logic        first_ready;
+        logic        last_ready;
+        next_head = queue_head[e] + 2'(queue_pop[e]);
+        row_first = queue_row_first[e][next_head];
+        row_last = queue_row_last[e][next_head];
+        split = queue_split[e][next_head];
+        present = queue_pop[e] ? queue_count[e] >= 3'd2 : queue_count[e] >= 3'd1;
+        clear = eye_low[e] >= eye_bound[e];
+        first_ready = row_offset(row_first, eye_low[e]) < -13'sd3 || row_offset(row_first, eye_bound[e]) >= 13'sd0;
+        last_ready = row_offset(row_last, eye_low[e]) < -13'sd3 || row_offset(row_last, eye_bound[e]) >= 13'sd0;
+        head_ready[e] <= present && mark_ok[e] && (clear || (first_ready && (!split || last_ready)));
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < 2; e++) begin
-      head_lost_first[e] <= rows_lost(queue_row_first[e][0], eye_rel[e], eye_lost[e], queue_over_first[e][0]);
-      head_lost_last[e] <= rows_lost(queue_row_last[e][0], eye_rel[e], eye_lost[e], queue_over_last[e][0]);
-      second_lost_first[e] <= rows_lost(queue_row_first[e][1], eye_rel[e], eye_lost[e], queue_over_first[e][1]);
-      second_lost_last[e] <= rows_lost(queue_row_last[e][1], eye_rel[e], eye_lost[e], queue_over_last[e][1]);
+      logic [1:0]         next_head;
+      logic [10:0]        row_first;
+      logic [10:0]        row_last;
+      logic [15:0]        lost;
+      logic signed [12:0] first_released;
+      logic signed [12:0] first_bound;
+      logic signed [12:0] last_released;
+      logic signed [12:0] last_bound;
+      logic [3:0]         first_lost;
+      logic [3:0]         last_lost;
+      next_head = queue_head[e] + 2'(queue_pop[e]);
+      row_first = queue_row_first[e][next_head];
+      row_last = queue_row_last[e][next_head];
+      lost = eye_lost[e];
+      first_released = row_offset(row_first, eye_rel[e]);
+      first_bound = row_offset(row_first, eye_bound[e]);
+      last_released = row_offset(row_last, eye_rel[e]);
+      last_bound = row_offset(row_last, eye_bound[e]);
+      for (int i = 0; i < 4; i++) begin
+        first_lost[i] = first_released < -13'(i) || first_bound >= -13'(i) || lost[4'(row_first[3:0] + 4'(i))];
+        last_lost[i] = last_released < -13'(i) || last_bound >= -13'(i) || lost[4'(row_last[3:0] + 4'(i))];
+      end
+      head_lost_first[e] <= first_lost;
+      head_lost_last[e] <= last_lost;
     end
   end
 
@@ -778,26 +834,20 @@ module window_scheduler #(
   logic                head_split [2];
   logic [33:0]         head_u [2];
   logic [33:0]         head_v [2];
-  logic [3:0]          issue_lost_first [2];
-  logic [3:0]          issue_lost_last [2];
   logic                grp_sol;
   logic                grp_sof;
 
-  // After a pop the readiness of the new head comes from the second slot.
   // wr_urgent holds back the writer's plane from this decision on, whose read
   // is requested in the next cycle.
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      head_row_first[e] = queue_row_first[e][0];
-      head_row_last[e] = queue_row_last[e][0];
-      head_word[e] = queue_word[e][0];
-      head_split[e] = queue_split[e][0];
-      head_u[e] = queue_u[e][0];
-      head_v[e] = queue_v[e][0];
-      issue_lost_first[e] = popped[e] ? second_lost_first[e] : head_lost_first[e];
-      issue_lost_last[e] = popped[e] ? second_lost_last[e] : head_lost_last[e];
-      issue_ready[e] = (popped[e] ? second_ready[e] : head_ready[e])
-                     && !(wr_urgent && wr_plane == cur_plane[e]);
+      head_row_first[e] = queue_row_first[e][queue_head[e]];
+      head_row_last[e] = queue_row_last[e][queue_head[e]];
+      head_word[e] = queue_word[e][queue_head[e]];
+      head_split[e] = queue_split[e][queue_head[e]];
+      head_u[e] = queue_u[e][queue_head[e]];
+      head_v[e] = queue_v[e][queue_head[e]];
+      issue_ready[e] = head_ready[e] && !(wr_urgent && wr_plane == cur_plane[e]);
     end
     issue_fire = |issue_ready && !second_pending && credits != 5'd0;
     if (&issue_ready) begin
@@ -807,16 +857,16 @@ module window_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      popped <= '0;
-    end else begin
-      popped <= queue_pop;
-    end
-  end
-
   logic                issue_row_end;
   logic                issue_field_end;
+
+  // The announced sums are held as their complement, since the kit's flops
+  // have inverted outputs only, so that they leave without an inverter.
+  logic [33:0]         grp_u_n;
+  logic [33:0]         grp_v_n;
+
+  assign grp_u = ~grp_u_n;
+  assign grp_v = ~grp_v_n;
 
   assign issue_row_end = issue_g[issue_eye] == 8'd255;
   assign issue_field_end = issue_row_end && issue_y[issue_eye] == 11'd2047;
@@ -825,8 +875,8 @@ module window_scheduler #(
     if (!rst_n) begin
       grp_valid <= 1'b0;
       grp_eye <= 1'b0;
-      grp_u <= '0;
-      grp_v <= '0;
+      grp_u_n <= '1;
+      grp_v_n <= '1;
       grp_sol <= 1'b0;
       grp_sof <= 1'b0;
       rd_plane <= '0;
@@ -847,18 +897,18 @@ module window_scheduler #(
     end else if (issue_fire) begin
       grp_valid <= 1'b1;
       grp_eye <= issue_eye;
-      grp_u <= head_u[issue_eye];
-      grp_v <= head_v[issue_eye];
+      grp_u_n <= ~head_u[issue_eye];
+      grp_v_n <= ~head_v[issue_eye];
       grp_sol <= issue_g[issue_eye] == 8'd0;
       grp_sof <= issue_g[issue_eye] == 8'd0 && issue_y[issue_eye] == 11'd0;
       rd_plane <= cur_plane[issue_eye];
       grp_row_base <= head_row_first[issue_eye];
       grp_word_base <= head_word[issue_eye];
-      grp_lost <= issue_lost_first[issue_eye];
+      grp_lost <= head_lost_first[issue_eye];
       grp_last <= !head_split[issue_eye];
       second_pending <= head_split[issue_eye];
       second_row <= head_row_last[issue_eye];
-      second_lost <= issue_lost_last[issue_eye];
+      second_lost <= head_lost_last[issue_eye];
       issue_last_eye <= issue_eye;
     end else begin
       grp_valid <= 1'b0;
@@ -893,55 +943,54 @@ module window_scheduler #(
     end
   end
 
-  // released mark
+  // Released mark. At a row end the eye's row_v steps by b2 in the next
+  // cycle, and once the last reads of the row are granted its release
+  // candidate is formed. One adder and one candidate register serve both
+  // eyes, since an eye's row ends come at most every 256 groups.
+  logic                step_valid;
+  logic                step_eye;
+  logic [33:0]         row_v_stepped;
   logic [1:0]          rel_pending;
   logic [1:0][1:0]     rel_delay;
-  logic [1:0][11:0]    rel_candidate;
-  logic [1:0]          rel_raise;
+  logic [1:0]          rel_due;
   logic                rel_eye;
+  logic signed [16:0]  rel_integer;
+  logic                candidate_valid;
+  logic                candidate_eye;
+  logic [11:0]         candidate;
+  logic                rel_raise;
 
-  // next row's v is added in two halves and the release candidate is
-  // registered, since a row start comes at most every 256 groups
-  logic [1:0][33:0]    row_v_next;
-  logic [1:0][17:0]    row_v_low;
+  assign row_v_stepped = row_v[step_eye] + 34'($signed(step_eye ? cur_coef[1][127:108] : cur_coef[0][127:108]));
 
   // rel stops at the last window row base (2044), because the bottom groups
   // of a field still read rows 2044 and 2045
-  for (genvar e = 0; e < 2; e++) begin : g_row_step
-    logic [33:0]        row_value;
-    logic [19:0]        row_step;
-    logic signed [33:0] rounded;
-    logic signed [16:0] row_integer;
-
-    assign row_value = row_v[e];
-    assign row_step = cur_coef[e][127:108];
-    assign rounded = $signed(row_value) + 34'sd2048;
-    assign row_integer = 17'(rounded >>> 18);
-
-    always_ff @(posedge clk) begin
-      row_v_low[e] <= {1'b0, row_value[16:0]} + {1'b0, row_step[16:0]};
-      row_v_next[e] <= {row_value[33:17] + 17'($signed(row_step[19:17])) + 17'(row_v_low[e][17]), row_v_low[e][16:0]};
-      rel_candidate[e] <= {1'b0, clamp_index(row_integer - 17'sd1, 11'd2044)};
-    end
-  end
-
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      rel_raise[e] = rel_pending[e] && rel_delay[e] == 2'd0 && rel_candidate[e] > cur_rel[e];
+      rel_due[e] = rel_pending[e] && rel_delay[e] == 2'd0;
     end
-    rel_eye = !(rel_pending[0] && rel_delay[0] == 2'd0);
+    rel_eye = !rel_due[0];
+    rel_integer = 17'(($signed(row_v[rel_eye]) + 34'sd2048) >>> 18);
+    rel_raise = candidate_valid && candidate > cur_rel[candidate_eye];
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      step_valid <= 1'b0;
+      candidate_valid <= 1'b0;
       rel_update <= 1'b0;
-      rel_plane <= '0;
-      rel_value <= '0;
     end else begin
-      rel_update <= rel_raise[rel_eye];
-      rel_plane <= cur_plane[rel_eye];
-      rel_value <= rel_candidate[rel_eye];
+      step_valid <= issue_fire && issue_row_end;
+      candidate_valid <= |rel_due;
+      rel_update <= rel_raise;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    step_eye <= issue_eye;
+    candidate_eye <= rel_eye;
+    candidate <= {1'b0, clamp_index(rel_integer - 17'sd1, 11'd2044)};
+    rel_plane <= cur_plane[candidate_eye];
+    rel_value <= candidate;
   end
 
   // end of field
@@ -987,9 +1036,8 @@ module window_scheduler #(
       done_wait <= '0;
       cur_tag <= '0;
       expect_tag <= '0;
-      last_u_step <= '0;
-      last_v_step <= '0;
       cur_plane <= '0;
+      cur_color <= '0;
       cur_need_lo <= '0;
       cur_need_hi <= '0;
       cur_rel <= '0;
@@ -1007,6 +1055,7 @@ module window_scheduler #(
       eval_g <= '0;
       eval_done <= '0;
       queue_count <= '0;
+      queue_head <= '0;
       issue_y <= '0;
       issue_g <= '0;
       rel_pending <= '0;
@@ -1025,16 +1074,20 @@ module window_scheduler #(
           next_v_low[e] <= low_sum;
         end
 
+        // row step of the release walk
+        if (step_valid && step_eye == 1'(e)) begin
+          row_v[e] <= row_v_stepped;
+        end
+
         // field start
         if (set_take[e]) begin
-          last_u_step[e] <= last_u_next[e];
-          last_v_step[e] <= last_v_next[e];
           active[e] <= 1'b1;
           started[e] <= 1'b1;
           issue_done[e] <= 1'b0;
           cur_tag[e] <= next_tag[e];
           expect_tag[e] <= next_field(next_tag[e]);
           cur_plane[e] <= field_plane(1'(e), tag_field(next_tag[e]));
+          cur_color[e] <= 2'(field_plane(1'b0, tag_field(next_tag[e])));
           cur_need_lo[e] <= next_need_lo[e];
           cur_need_hi[e] <= next_need_hi[e];
           cur_rel[e] <= {1'b0, next_need_lo[e]};
@@ -1086,16 +1139,17 @@ module window_scheduler #(
         // group queue
         queue_push = s3_valid && s3_eye == 1'(e);
         queue_count[e] <= queue_count[e] + 3'(queue_push) - 3'(queue_pop[e]);
+        queue_head[e] <= queue_head[e] + 2'(queue_pop[e]);
 
         // released mark sent after the last reads of the previous row
         if (rel_delay[e] != 2'd0) begin
           rel_delay[e] <= rel_delay[e] - 2'd1;
         end
-        if (rel_pending[e] && rel_delay[e] == 2'd0 && rel_eye == 1'(e)) begin
+        if (rel_due[e] && rel_eye == 1'(e)) begin
           rel_pending[e] <= 1'b0;
-          if (rel_raise[e]) begin
-            cur_rel[e] <= rel_candidate[e];
-          end
+        end
+        if (rel_raise && candidate_eye == 1'(e)) begin
+          cur_rel[e] <= candidate;
         end
 
         // issue walk and row start
@@ -1103,9 +1157,8 @@ module window_scheduler #(
           issue_g[e] <= issue_g[e] + 8'd1;
           if (issue_g[e] == 8'd255) begin
             issue_y[e] <= issue_y[e] + 11'd1;
-            row_v[e] <= row_v_next[e];
             rel_pending[e] <= !issue_field_end;
-            rel_delay[e] <= 2'd3;
+            rel_delay[e] <= 2'd2;
           end
           if (issue_field_end) begin
             issue_done[e] <= 1'b1;
@@ -1153,7 +1206,7 @@ module window_scheduler #(
   end
 
   // sticky warp flags
-  logic [4:0] warp_flags [2];
+  logic [1:0][4:0] warp_flags;
 
   logic [4:0] setup_flags;
   logic [4:0] group_flags;
@@ -1162,7 +1215,7 @@ module window_scheduler #(
 
   always_ff @(posedge clk) begin
     if (setup_stage == 3'd4) begin
-      setup_flags <= {2'b00, low_sum < OFFSET_LIMIT, setup_b2 < SCALE_LOW || setup_b2 > SCALE_HIGH, setup_span > SPAN_LIMIT};
+      setup_flags <= {2'b00, low_sum < OFFSET_LIMIT, setup_b2 < SCALE_LOW || setup_b2 > SCALE_HIGH, span_over};
     end
     group_flags <= {s3_vsplit_flag, s3_window_flag, 3'b000};
     group_flags_eye <= s3_eye;
