@@ -70,13 +70,13 @@ finding. The state of each run is in the README's results table.
    * - DR-11
      - serious
      - The worst window bit runs about 930 um from a bank slot to ``u_lane0``, which with the tap select needs about 1,131 ps at SS against 935 ps.
-     - The window register sits in the middle of the band and splits the bus over cycles 1 and 2. A slot register may take a spare latency cycle.
-     - placed timing at SS of both window cycles (top placement run record)
+     - The window register sits at the bank slots, and a west and an east copy of it, each placed over the mean of its four partitions' pins, carry the bus to the partitions in the next cycle, one of the spare latency cycles.
+     - placed timing at SS of the three window cycles (``top-place-13``, ``top-place-14``)
    * - DR-12
      - serious
      - A partition's core_clk tree with its scan multiplexer and gates is 250 to 280 ps, so the far partition's flops see 620 to 650 ps against 595 ps.
-     - The partition's tree is budgeted at 250 ps, and the top's trunk on double-width M7 from SLVT buffers at about 320 ps to the farthest partition pin.
-     - insertion and skew table at every corner on the routed design, and a trunk estimate at placement
+     - The partition's tree is budgeted at 250 ps. The top's partition branch runs from the port on M7 and M6 with SLVT buffers every 150 um or less, to reach the farthest partition pin in about 400 ps at SS. The double-width rule was dropped, because the extraction rules give a wider M6 or M7 wire the resistance of a minimum-width one, and the tree's nets are drawn at three times the minimum spacing instead.
+     - insertion and skew table at every corner on the routed design, the tree stage's table at placement (``top-cts-26``) and on global routes (``top-route-8``, ``top-route-9``)
    * - DR-13
      - serious
      - Lane data may change 200 ps after lane_rclk while a capture flop at the 350 ps insertion target sees its edge at 367 ps, so hold slack is about -145 ps at SS.

@@ -418,6 +418,15 @@ since the latest of them is 29 ps ahead of its aim before the delay buffers.
 The insertion at SS therefore falls only with a faster partition tree or a
 partition clock pin nearer the port.
 
+With the routed partition's views in place of the abstract (run
+``top-cts-26``, on the placement of the present RTL), the estimate at SS is
+567.1 to 616.5 ps to every flop and macro with 49.4 ps of skew, and 395.6 to
+397.1 ps to the partition pins. On global routes the same tree is far later
+(618.4 to 807.2 ps in ``top-route-9``), because the segments that run east
+along the band share M6 with the window bus and are routed at about twice
+their length. They need tracks of their own before the tree is judged on
+routed wires.
+
 The trunk estimate at placement (``build/top/reports/trunk_estimate.rpt``)
 places a BUFx12f SLVT buffer every 150 um on the Manhattan path from the port
 to ``u_lane7``'s clock pin and times it with the wire model of M7.

@@ -913,7 +913,7 @@ Bank figures rest on the fakeram's typical-only model.
    * - top-eco-1
      - warp_engine
      - flow/top/eco.tcl on top-eco-shift-1
-     - functional session of the ECO, 8 threads; repair done, incremental global route running at the commit that adds this row
+     - functional session of the ECO, 8 threads; repair done, then stopped during its incremental global route, so no ECO database was written
      - -200.4 after setup repair (from -262.2, top with the partition's views)
      -
      - func +5.0 after hold repair (93 buffers)
@@ -965,3 +965,179 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - rtl passes, 7 of 7 items; 24 points rest on 64 random runs of 20,000 cycles
+   * - lane-final-12
+     - warp_lane
+     - RTL and flow of 77a5e8a, unchanged through 9e2aab0
+     - the whole partition flow from an empty build folder, 4 threads, about 2 h 15 min to the views
+     - met (SS, TT, FF, both modes)
+     -
+     - +6.8 (func FF), +6.2 (shift FF)
+     - 0
+     - 0 router violations
+     - 3,352.0
+     - 27,634 cells, SLVT 25.6%, utilization 57.1%: the figures of lane-final-11
+   * - signoff-lane-10
+     - warp_lane
+     - layout of lane-final-12, checkout of 17b4013
+     - whole sign-off run, 12 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - SIGNOFF PASS, 27 passed (runs/excerpts/signoff_lane_10.txt)
+   * - top-place-12
+     - warp_engine
+     - synthesis of the RTL of 77a5e8a, place.tcl of 795f4c3, the placed partition's abstract
+     - placement for the clock-tree trial, 4 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - setup figures rest on the abstract's pre-tree timing and are not compared
+   * - top-cts-7 to top-cts-24
+     - warp_engine
+     - tree stage variants on top-place-12
+     - clock-tree trial, 4 threads, about 5 minutes each
+     -
+     -
+     -
+     -
+     -
+     -
+     - core_clk at SS from 758.5 to 870.9 ps (skew 112.4) with the old tree (top-cts-15) to 593.1 to 638.1 ps (skew 45.0) with the new one (top-cts-24); estimate on placement parasitics; see runs/top_tree_3.rst
+   * - top-place-13
+     - warp_engine
+     - synthesis of the RTL of 77a5e8a, flow of 795f4c3, early partition views
+     - placement, 4 threads
+     - -31.3
+     - -828.6
+     -
+     -
+     -
+     -
+     - window copies moved over their partition pins: cycle 3 +317.1 ps at the worst partition; worst path bank write data into slot 7; 8 slew pins on one tie net
+   * - top-cts-25
+     - warp_engine
+     - cts.tcl of 9e0e366 on top-place-13
+     - tree stage, 4 threads, 2 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - core_clk at SS 567.3 to 616.1 ps, skew 48.8, partition pins 395.0 to 396.7 ps (estimate)
+   * - top-repair-8
+     - warp_engine
+     - repair.tcl of 9e0e366 on top-cts-25
+     - repair, 4 threads, 6 minutes
+     - -70.4
+     - -1,281.0
+     - +11.3 (SS), +6.3 (FF)
+     -
+     -
+     -
+     - 64 setup endpoints left, 12 slew pins
+   * - top-route-8
+     - warp_engine
+     - route.tcl of 9e0e366 on top-repair-8
+     - global route and the route stage's clock balance, 4 threads, 40 minutes
+     - -1,010.6
+     - -267,981.3
+     - -30.2 (SS), -102.0 (FF)
+     - 8
+     -
+     -
+     - 3,383 slew pins; core_clk on global routes 663.4 to 780.7 ps to the partition pins, the band's east-west tree segments routed at about twice their length; see runs/top_tree_3.rst
+   * - signoff-top-4s
+     - warp_engine
+     - synthesis of 9e2aab0
+     - ``--only size``, 20 s
+     -
+     -
+     -
+     -
+     -
+     -
+     - size passes: 46,568 logic cells against 48,000 (60,857 before)
+   * - top-place-14
+     - warp_engine
+     - synthesis and RTL of 9e2aab0, flow of 9e0e366, early partition views
+     - synthesis and placement, 4 threads, about 1 hour
+     - -91.2
+     - -1,327.9
+     -
+     -
+     -
+     -
+     - 94,110 instances (110,207 in top-place-13); worst path bank read data into the window register
+   * - top-cts-26
+     - warp_engine
+     - cts.tcl of 9e0e366 on top-place-14
+     - tree stage, 8 threads
+     -
+     -
+     -
+     -
+     -
+     -
+     - core_clk at SS 567.1 to 616.5 ps, skew 49.4, partition pins 395.6 to 397.1 ps (estimate)
+   * - top-repair-9
+     - warp_engine
+     - repair.tcl of 9e0e366 on top-cts-26
+     - repair, 8 threads
+     - -92.3
+     - -3,145.0
+     - +10.5 (SS), +8.6 (FF)
+     -
+     -
+     -
+     - 175 setup endpoints left, 8 slew pins
+   * - top-route-9
+     - warp_engine
+     - route.tcl of 9e0e366 on top-repair-9
+     - global route, 8 threads; stopped with GRT-0116 in the clock balance's incremental route
+     - -892.5
+     - -198,348.7
+     - -67.7 (SS), -128.2 (FF)
+     - 6
+     -
+     -
+     - 3,859 slew pins; core_clk on global routes 618.4 to 679.9 ps to the partition pins and 650.6 to 807.2 ps to the top flops
+   * - top-place-15
+     - warp_engine
+     - place.tcl of this commit on top-place-14's global placement
+     - placement, 4 threads
+     - -91.2
+     - -1,327.9
+     -
+     -
+     -
+     -
+     - one tie cell for each load (48 TIELO, 41 TIEHI): no slew pin left at placement
+   * - top-mutants-9
+     - warp_engine
+     - RTL and bench of 9e2aab0
+     - ``--only mutants``, 4 cores, about 25 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutants pass: 27 of 30 and 16 of 20 caught, 2 proved equivalent by the command, 1 set aside; survivors at the top in the strip writer, the window scheduler and deskew control (doc/verification.rst)
+   * - rtl-floorplan-4
+     - warp_engine
+     - floorplan database of top-place-14 (RTL of 9e2aab0)
+     - ``--only rtl`` alone, 1 core, 4 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - rtl passes all 7 items: 11,342 of 11,365 registers proved and 23 on 64 random runs of 20,000 cycles, 16,355 of 16,355 macro inputs; the pending rows of the routed top are then unused

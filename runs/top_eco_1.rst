@@ -116,6 +116,8 @@ as the plan allows, and not an ECO.
 Not checked
 -----------
 
-The figures above are the top's own timing with the partition's views, on
+The session was stopped during its incremental global route, about 15
+minutes in, so no ECO database was written, and nothing after the repair
+was run. The figures above are the top's own timing with the partition's views, on
 the routed top's extraction with the new nets unannotated. Sign-off has not
 judged the ECO's database.

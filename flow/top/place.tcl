@@ -68,6 +68,15 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_clk]
 
+# tie cells
+# Synthesis leaves one tie cell for each constant, so a tie cell can drive
+# loads across the die (the ring status bus's took 1.78 ns of slew), and each
+# load gets a tie cell of its own beside it.
+foreach tie {TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_L/H} {
+  set library [get_name [get_property [get_lib_cells [file dirname $tie]] library]]
+  repair_tie_fanout -separation 1 $library/$tie
+}
+
 # port buffers, except on the lane ports, whose partition pins are the die pins
 buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_L
 set lane_buffers {}

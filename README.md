@@ -20,12 +20,23 @@ the band).
 each row names; the table of runs is runs/runs.rst.
 
 - Partition: **signed off.** Rebuilt from an empty build folder on the flow
-  of 52e5d63 (`lane-final-11`), its whole sign-off run `signoff-lane-9`
-  (commit 518dc51) ends in SIGNOFF PASS with 26 checks passing and none
-  open: slack, electrical, rtl, DRC, LVS, equivalence, IR drop, gate
-  simulation and mutants among them.
-- Top: routed, extracted and streamed to GDS on the current RTL
-  (`top-droute-4`, `top-final-2`, flow of 1024230), with 54 router
+  of 52e5d63 (`lane-final-11`, and again as `lane-final-12` with the same
+  figures), its whole sign-off run ends in SIGNOFF PASS with 27 checks
+  passing and none open (`signoff-lane-10`, checkout of 17b4013; 26 in
+  `signoff-lane-9` at 518dc51): slack, electrical, rtl, DRC, LVS,
+  equivalence, IR drop, gate simulation and mutants among them.
+- Top RTL and flow since the routed top: the top's own logic is down from
+  60,857 to 46,568 cells and passes the size check (`signoff-top-4s`,
+  9e2aab0); the window register copies are placed over their partitions'
+  pins, which clears the window bus at placement (+317 ps on its last leg);
+  and the core_clk tree is new, estimated at 567 to 617 ps with 49 ps of
+  skew at SS after the tree stage (`top-cts-26`). On global routes the same
+  tree reads 618 to 807 ps and setup -892.5 ps (`top-route-9`), because the
+  tree's east-west segments in the band are routed at about twice their
+  length; the route stage then stopped with GRT-0116. No layout of this
+  RTL is routed (runs/top_tree_3.rst).
+- Top, last routed layout: routed, extracted and streamed to GDS on the
+  RTL and flow of 1024230 (`top-droute-4`, `top-final-2`), with 54 router
   violations, 0 antenna violations and no open net. Its sign-off groups
   have now run one at a time on this layout (checkout of c6a8c26). Timing
   (`signoff-top-3t`): corners, sdc, constrained and exceptions pass; setup
@@ -45,8 +56,8 @@ each row names; the table of runs is runs/runs.rst.
   to the core tree's arrival and takes the shift hold from -677.8 ps to
   +5.7 ps at SS on the top's own timing. The functional session
   (`top-eco-1`) repaired 794 slew misses and took func setup from -262.2
-  to -200.4 ps before its incremental route; its route, and a sign-off run
-  on the ECO's database, had not finished at this commit (see Open items).
+  to -200.4 ps before its incremental route, which was stopped before it
+  finished, so no ECO database exists (see Open items).
 - The top's constraints now pass sdc, constrained and exceptions in
   `signoff run --early` on the placed top with the partition's views; the
   last whole run had failed all three (`signoff-top-1e`).
@@ -59,28 +70,29 @@ each row names; the table of runs is runs/runs.rst.
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `top-mutants-8` (8064621), `signoff-lane-9` |
+| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `signoff --only lock,design,bench` on 9e2aab0, `signoff-lane-10` |
 | gate simulation, routed top | all pass | 24 of 24 items | `signoff-top-3g` (89fbe30) |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `signoff --only coverage`, 33157df |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels | `top-mutants-8`, `signoff-lane-9` |
+| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 16 of 20 at the top, with 3 survivors in the top's own logic that no test catches yet | `top-mutants-9` (9e2aab0), `signoff-lane-10` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,864 synthesized at H_TAPS 2, 27,634 in the final layout with their port buffers | `lane-final-11` (52e5d63) |
 | partition utilization | 54% | 53.55% at the floorplan, 57.1% in the final layout | `lane-final-11` |
 | partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-11`, `signoff-lane-9` |
 | partition hold | met | +6.8 ps func FF, +6.2 ps shift FF | `lane-final-11` |
 | partition slew and port buffers | 0.32 ns, every port | met | `signoff-lane-9` |
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 passed | `signoff-lane-9` (518dc51) |
-| top's own cells | 32,000 (48,000 at synthesis) | 60,857 logic cells synthesized (window scheduler 26,464, strip writer 13,887), buffers and ties aside | `signoff-top-2a` (1024230), open |
-| top setup at placement | within 5% of 1 ns | WNS -42.9 ps (bank write data), TNS -1.09 ns | `top-place-10` (8064621) |
-| top setup at global route | met | -179.0 ps at SS, 694 slew misses (window bus, field step); no repair on the global routes | `top-route-7` (8a54f06), open |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `signoff-lane-10` (17b4013) |
+| top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
+| top setup at placement | within 5% of 1 ns | WNS -91.2 ps (bank read data into the window register), TNS -1.33 ns; window bus last leg +317 ps | `top-place-14` (9e2aab0) |
+| top setup at global route | met | -892.5 ps at SS, 3,859 slew misses, with the tree late on its detoured east-west segments; the stage stopped with GRT-0116 | `top-route-9` (9e2aab0), open |
 | top routing | clean | 54 router violations, 0 antenna violations, no open net; the sign-off finds 11 shorts in one spot of deskew control | `top-droute-4`, `signoff-top-2a`, open |
 | flat timing, func | met | SS setup -375.8 ps; FF setup -37.6 ps, hold -10.4 ps; no repair after routing | own check on `top-final-2`, open |
 | flat timing, shift | met | hold -677.8 ps at SS, -498.8 ps at FF (handshake synchronizers, Gray pointers) | own check on `top-final-2`, open |
 | core_clk insertion and skew | 595 ps, 100 ps | 986.9 ps and 264.5 ps at SS, 781.0 and 206.7 at TT, 675.9 and 179.6 at FF | own clock table on `top-final-2`, open |
+| core_clk at the tree stage and on global routes | 595 ps, 100 ps | 567.1 to 616.5 ps, skew 49.4 ps at SS (estimate); 618.4 to 807.2 ps on the global routes | `top-cts-26`, `top-route-9` (9e2aab0), open |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 153.9 to 193.6 ps, 39.6 ps of skew at SS | own clock table on `top-final-2` |
 | Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 219.5 ps a bit and 57.1 ps of spread at SS; pass at TT and FF | own Gray report on `top-final-2` |
 | SLVT share | 25% of cells or less | partition 25.6%; both levels 24.3% | own check on `top-final-2` |
 | scan shift | every chain shifts | 8 chains of 3,653 to 3,657 flops shift at their traced lengths, 29,244 scan flops, none off a chain but the 64 asynchronous-reset flops | own check on `top-final-2` |
-| four-state | no control output unknown after reset | pass | own check, RTL of 8064621 |
+| four-state | no control output unknown after reset | pass | own check, RTL of 9e2aab0 |
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass | own check on `top-final-2` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
 | static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 3.47% on VSS with the 2 um M8 and M9 straps, VDD not measured (the analysis was killed for memory) | `signoff-lane-9`, `signoff-top-2b`, open |
@@ -111,48 +123,61 @@ typical-only timing model and are estimates too.
   on the default ones (`top-droute-3` against `top-droute-1`), with
   end-of-line keep-out on M2 and M4 and via spacing on V3 and V4 first;
   the cause has not been traced.
-- The routed top's ECO is unfinished. Its shift session ran
-  (`top-eco-shift-1`); the functional session's incremental global route
-  was still running at this commit, so no ECO database exists and sign-off
-  has judged only the unrepaired layout. The setup repair stopped at
-  -200.4 ps on the west window bus into `u_lane0`, whose last repeater
-  drives a long wire to the partition pin that the repair could not buffer
-  (RSZ-0075); that path needs the window register moved or a bank-slot
-  latency cycle, not an ECO. The detailed route alone takes 4 h 46 min at
-  14 threads, and its late passes keep fewer than two cores busy. The
-  router's debug snapshot (`detailed_route_debug -snapshot_dir`) wrote no
-  database after its passes in a trial on the partition, so it is no
-  checkpoint.
+- The routed top's ECO is unfinished, and it was for the RTL before the
+  size work. Its shift session ran (`top-eco-shift-1`); the functional
+  session was stopped during its incremental global route, so no ECO
+  database exists and sign-off has judged only the unrepaired layout of
+  `top-final-2`. Its setup repair had stopped at -200.4 ps on the west
+  window bus into `u_lane0` (RSZ-0075), which the placement of the window
+  copies now removes (`top-place-13`, `top-place-14`). The detailed route
+  alone takes 4 h 46 min at 14 threads, and its late passes keep fewer than
+  two cores busy. The router's debug snapshot (`detailed_route_debug
+  -snapshot_dir`) wrote no database after its passes in a trial on the
+  partition, so it is no checkpoint.
 - Sign-off runs of the top must run one group at a time: four side by side
   (`signoff-top-2`) took 40 GB and the out-of-memory killer stopped them.
   Alone, the timing group took 54 minutes and LVS 19. The VDD drop
   analysis, the routing rule check and DRC have not run on the routed top.
-- The core_clk tree is far over its 595 ps budget. From the northwest port
-  to the drive point at the die's centre takes about 360 ps, the
-  multiplexer and branch buffers another 300, and every register group is
-  then delayed to the latest one, which is a clock-gate group or a group at
-  the die's west end. Repeaters every 120 um took 40 ps off (`top-cts-5`).
-  Reaching 595 ps needs a different tree, not a retune.
+- The core_clk tree. The new tree (doc/floorplan.rst) is estimated at
+  567.1 to 616.5 ps with 49.4 ps of skew at SS after the tree stage
+  (`top-cts-26`), against 595 ps and 100 ps; at SS the partition branch
+  alone cannot reach the farthest partition pin much before 400 ps, so the
+  partitions' flops stay about 20 ps over. On global routes the tree is
+  late and uneven (618.4 to 807.2 ps in `top-route-9`), because its
+  east-west segments in the band share M6 with the window bus and are
+  routed at about twice their length (runs/top_tree_3.rst). Those segments
+  need tracks of their own, or a path where M6 is free, before the tree can
+  be judged on routed wires. The route stage's incremental global route
+  after its clock balance stopped with GRT-0116 in `top-route-9`, and the
+  moved clock multiplexer has not been checked in the shift mode.
 - The top's static IR drop was 2.77% and 3.56% against 1.5% on the old
-  grid; the M8 and M9 straps are now at their 2 um maximum width and
-  6.08 um pitch, which is not yet measured.
-- The top's own logic is over the size that the sign-off allows: 60,857
-  logic cells against 48,000, of which the window scheduler holds 26,464
-  and the strip writer 13,887. ABC's area script gives more cells
-  (`top-synth-area-1`), so the fix is in those two units' RTL.
+  grid and 3.47% on VSS on the present one (`signoff-top-2b`); VDD has no
+  figure. The sign-off's drop analysis extracts the routed nets first, so
+  it could not be run on the placed tops of this work.
+- The top's own logic passes the size check at 46,568 cells but is still
+  over the planned 32,000 (16,000 in the requirements); the window
+  scheduler holds about 16,000 and the strip writer about 9,300. A window
+  queue of 3 entries would save about 1,200 cells but drops rows in the
+  `one_eye` run, so the queue stays at 4.
 - The partition's 8 reset-synchronizer flops per copy are on no scan chain;
   the top's are.
 - The top's tree stages name each buffer after the net it drives; the final
   stage renames them so that the netlist is legal Verilog.
-- The rtl check's 561 registers on the routed top come from unpacked
-  arrays that synthesis widens into rows of two or more lanes or eyes, so
-  that registers of one name hold different bits in the netlist and the
-  RTL, and its 7 `dsk_flush_req` pins from eight flush registers that
-  synthesis merged into one (runs/top_rtl_names.rst). Deskew control now
-  keeps its arrays packed and has one flush register. The window
-  scheduler's lost-row arrays are still unpacked; with them packed in a
-  copy, rtl passes on a floorplan database (`rtl-floorplan-3`). No routed
-  top has been built from this RTL.
+- The rtl check's 561 registers on the routed top came from unpacked
+  arrays that synthesis widens into rows of two or more lanes or eyes, and
+  its 7 `dsk_flush_req` pins from eight flush registers that synthesis
+  merged into one (runs/top_rtl_names.rst). With those arrays packed and
+  one flush register, rtl passes every item on a floorplan database of
+  9e2aab0 (`rtl-floorplan-4`); that database has no scan chains, so the 8
+  rewired `scan_in` pins stay open until a routed top of this RTL is
+  judged.
+- Three mutants in the top's own logic survive the bench without a test
+  that catches them (doc/verification.rst, section Mutants): `row_start`
+  inverted in the strip writer, which acts only on a payload column in the
+  cycle after its row header, `field_done` never asserted in the window
+  scheduler, which acts only at the end of a field (about a million
+  cycles, more than the bench's runs reach), and one lane's hold dropped
+  from deskew control's `any_hold`. None was proved equivalent.
 - No RTL commit is a candidate for freeze yet.
 
 ## Documents
