@@ -116,7 +116,7 @@ as the plan allows, and not an ECO.
 Not checked
 -----------
 
-The session was stopped during its incremental global route, about 15
+The session was stopped during its incremental global route, more than 15
 minutes in, so no ECO database was written, and nothing after the repair
 was run. The figures above are the top's own timing with the partition's views, on
 the routed top's extraction with the new nets unannotated. Sign-off has not

@@ -28,7 +28,8 @@ each row names; the table of runs is runs/runs.rst.
 - Top RTL and flow since the routed top: the top's own logic is down from
   60,857 to 46,568 cells and passes the size check (`signoff-top-4s`,
   9e2aab0); the window register copies are placed over their partitions'
-  pins, which clears the window bus at placement (+317 ps on its last leg);
+  pins, which clears the window bus at placement (+320.7 ps on its last
+  leg in `top-place-14`);
   and the core_clk tree is new, estimated at 567 to 617 ps with 49 ps of
   skew at SS after the tree stage (`top-cts-26`). On global routes the same
   tree reads 618 to 807 ps and setup -892.5 ps (`top-route-9`), because the
