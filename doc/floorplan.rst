@@ -349,11 +349,23 @@ SLVT BUFx12f buffers, the spacing that gave the least delay for each um in a
 buffer chain at SS (0.31 ps/um). The extraction rules give M6 and M7 a single
 width, so a wider wire is extracted with the resistance of a minimum-width
 one (12.5 ohm/um on M7 at 0.032 and at 0.16 um alike) and only adds
-capacitance. The tree's nets are therefore drawn at minimum width with three
-times the minimum spacing, which the rules do credit with 0.15 fF/um against
-about 0.26 fF/um between neighbours at minimum spacing. Clock wires are
-estimated with that capacitance and the resistance of M6 for east-west runs
-and of M7 for north-south runs (``flow/top/rc.tcl``).
+capacitance. The tree's nets are therefore drawn at minimum width. The plan's
+double-width M7 trunk is not drawn, for that reason.
+
+They are also drawn at the minimum spacing. Three times the minimum spacing
+is credited by the rules (0.15 fF/um against about 0.26 fF/um between
+neighbours at minimum spacing), but the global router's cells are 0.57 um
+high, nine M6 tracks, and a net at that spacing needs three of them. In the
+band, just above the partition pins, M6 carries a mean of 1.8 to 3.4 wires a
+cell, since every window-bus bit turns down onto its partition pin there.
+With the wide spacing, each east-west segment of the tree went round busy
+cells, up to 100 um north and back on M7, at 1.5 to 2.1 times its length
+(guides of ``top-route-8``, and of ``top-route-10`` with the wide spacing on
+M5 and M7 only). The partition pins then came at 644 to 705 ps on the global
+routes, against 416 ps estimated. At the minimum spacing they came at 424 to
+428 ps, against 415 ps estimated (``top-route-11``). Clock wires are
+estimated with the platform's per-um values of M6 for east-west runs and of
+M7 for north-south runs (``flow/top/rc.tcl``).
 
 .. list-table::
    :header-rows: 1
@@ -377,7 +389,7 @@ and of M7 for north-south runs (``flow/top/rc.tcl``).
    * - buffers of the tree's own nets, largest spacing
      - SLVT BUFx12f, 150 um
    * - rule of the tree's own nets on M4 to M7
-     - minimum width, three times the minimum spacing
+     - minimum width and spacing
 
 The tree stage's estimate on the top's placement (run top-cts-23) is given
 below. It rests on placement parasitics and on the placed partition's
@@ -421,11 +433,20 @@ partition clock pin nearer the port.
 With the routed partition's views in place of the abstract (run
 ``top-cts-26``, on the placement of the present RTL), the estimate at SS is
 567.1 to 616.5 ps to every flop and macro with 49.4 ps of skew, and 395.6 to
-397.1 ps to the partition pins. On global routes the same tree is far later
+397.1 ps to the partition pins. On global routes the same tree was far later
 (618.4 to 807.2 ps in ``top-route-9``), because the segments that run east
-along the band share M6 with the window bus and are routed at about twice
-their length. They need tracks of their own before the tree is judged on
-routed wires.
+along the band, at three times the minimum spacing, were routed round busy
+router cells at about twice their length.
+
+At the minimum spacing (``top-cts-28`` on the placement ``top-place-15``),
+the estimate at SS is 414.3 to 415.8 ps to the partition pins and 587.1 to
+636.0 ps to every flop and macro, 48.8 ps of skew. On its global routes
+(``top-route-11``) the partition pins come at 424.2 to 428.1 ps, the top
+flops at 610.2 to 668.5 ps and the bank clock pins at 612.9 to 647.1 ps, so
+that the route stage's balance adds no delay buffer. With the partition's
+insertion of 182.5 to 219.4 ps from its view, the latest flops of both levels
+come near 668 ps, 73 ps over the 595 ps insertion target, and the skew
+estimate across both levels is about 61 ps.
 
 The trunk estimate at placement (``build/top/reports/trunk_estimate.rpt``)
 places a BUFx12f SLVT buffer every 150 um on the Manhattan path from the port

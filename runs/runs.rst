@@ -1119,6 +1119,83 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - one tie cell for each load (48 TIELO, 41 TIEHI): no slew pin left at placement
+   * - top-cts-27
+     - warp_engine
+     - cts.tcl of e6df2ef with the wide spacing on M5 and M7 only (a trial edit), on top-place-15
+     - tree stage, 6 threads, 1 minute
+     -
+     -
+     -
+     -
+     -
+     -
+     - core_clk at SS 589.1 to 638.0 ps, skew 48.9, partition pins 415.6 to 417.4 ps (estimate, with M6's per-um capacitance for east-west clock wires)
+   * - top-repair-10
+     - warp_engine
+     - repair.tcl of e6df2ef on top-cts-27
+     - repair, 6 threads, 5 minutes
+     - -91.6
+     - -4,785.4
+     - +11.1 (SS), +9.3 (FF)
+     -
+     -
+     -
+     - 204 setup endpoints left, 3 slew pins
+   * - top-route-10
+     - warp_engine
+     - route.tcl of this commit on top-repair-10
+     - global route and the clock balance, 6 threads, 30 minutes
+     - -1,067.0
+     - -271,971.9
+     - -53.3 (SS), -65.7 (FF)
+     - 8
+     -
+     -
+     - before the balance -905.2 ps; core_clk 643.8 to 705.2 ps to the partition pins, 650.2 to 786.6 ps to the top flops, the balance's 12 delay buffers took the top flops to 812.0 to 948.5; the tree's east-west nets in the band have 1.5 to 2.1 times their length in guides (M6 guides equal to their extent, M7 up to 207 um for a level net); the worst paths, group issue data into u_lane6 and u_lane7, run on M2 and M3 at 2 to 2.9 times their length, 170 to 350 ps a 110 um stage; 3,788 slew pins
+   * - top-cts-28
+     - warp_engine
+     - cts.tcl and rc.tcl of this commit on top-place-15
+     - tree stage, 6 threads, 2 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - the tree's own nets at minimum width and spacing; core_clk at SS 587.1 to 636.0 ps, skew 48.8, partition pins 414.3 to 415.8 ps (estimate)
+   * - top-repair-11
+     - warp_engine
+     - repair.tcl of this commit on top-cts-28
+     - repair, 6 threads, 5 minutes
+     - -91.0
+     - -4,822.9
+     - +10.4 (SS), +9.3 (FF)
+     -
+     -
+     -
+     - 205 setup endpoints left, 3 slew pins; 102,713 instances
+   * - top-route-11
+     - warp_engine
+     - route.tcl of this commit on top-repair-11
+     - global route and the clock balance, 6 threads, 57 minutes, 4.6 GB
+     - -126.7
+     - -11,700.5
+     - +2.5 (SS), -6.4 (FF)
+     - 0
+     -
+     -
+     - core_clk on global routes 424.2 to 428.1 ps to the partition pins, 610.2 to 668.5 ps to the top flops, 612.9 to 647.1 ps to the bank pins; no delay buffer added by the balance; 398 setup and 32 hold endpoints, 2,791 slew pins; worst paths group issue data into u_lane6 and u_lane7 and deskew control's pop logic; layer use M2 29.6%, M3 22.8%, M4 27.2%, M5 12.0%, M6 26.6%, M7 4.7%
+   * - top-route-12
+     - warp_engine
+     - a trial: the partition branch 8 um under the bank row and the worst tenth of nets first in global routing, with the wide spacing on M5 and M7, on top-place-15
+     - tree stage (partition pins 451.4 to 453.3 ps estimated) and repair; global route stopped when top-route-11's figures came
+     -
+     -
+     -
+     -
+     -
+     -
+     - no figure at global route
    * - top-mutants-9
      - warp_engine
      - RTL and bench of 9e2aab0

@@ -28,14 +28,18 @@ proc mean {values} {
 }
 
 # clock wires
-# The extraction rules give M6 and M7 one width only, so a wider wire is
-# extracted with the resistance of a minimum-width one and only adds
-# capacitance. The tree's own nets are therefore drawn at minimum width with
-# three times the minimum spacing, which the rules credit: 0.15 fF/um on M6
-# and M7 against about 0.26 fF/um between neighbours at minimum spacing.
-# rc.tcl estimates clock wires at that spacing.
-create_ndr -name core_clk_trunk -spacing {M4 0.072 M5 0.072 M6 0.096 M7 0.096}
-set trunk_rule [$block findNonDefaultRule core_clk_trunk]
+# The tree's own nets are drawn at the minimum width and spacing. The
+# extraction rules give M6 and M7 one width only, so a wider wire would only
+# add capacitance; three times the minimum spacing is credited (0.15 fF/um
+# against about 0.26 fF/um between neighbours at minimum spacing), but the
+# global router's cells are 0.57 um, nine M6 tracks, and a net at that
+# spacing takes three of them. In the band the tree's segments were then
+# routed round busy cells at 1.5 to 2.1 times their length, up to 100 um
+# north and back on M7 (top-route-8, and top-route-10 with the wide spacing
+# on M5 and M7 only): the partition pins came at 644 to 705 ps on the global
+# routes against 416 ps estimated. Without the rule they came at 424 to
+# 428 ps against 415 (top-route-11). rc.tcl estimates clock wires with the
+# platform's per-um values of M6 and M7.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # partition latency
@@ -115,13 +119,12 @@ set tree_buffer BUFx12f_ASAP7_75t_SL
 set step 150.0
 set parent_of {}
 proc add_buffer {name net x y} {
-  global db block tree_buffer trunk_rule parent_of
+  global db block tree_buffer parent_of
   set buffer [odb::dbInst_create $block [$db findMaster $tree_buffer] $name]
   place_cell $buffer $x $y
   [$buffer findITerm A] connect $net
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
-  $output setNonDefaultRule $trunk_rule
   [$buffer findITerm Y] connect $output
   dict set parent_of $name $net
   return $output

@@ -5,7 +5,7 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
-# Clock wires are estimated as M6 east-west and M7 north-south at three times
-# the minimum spacing, the rule of the clock tree's own nets: the extraction
-# rules' capacitance at that spacing, M6's and M7's resistance.
-set_wire_rc -clock -h_resistance 1.18619E-02 -h_capacitance 1.53E-01 -v_resistance 1.25311E-02 -v_capacitance 1.52E-01
+# Clock wires are estimated as M6 east-west and M7 north-south, at the
+# minimum spacing that the clock tree's own nets keep: the platform's values
+# of those layers above.
+set_wire_rc -clock -h_resistance 1.18619E-02 -h_capacitance 1.76146E-01 -v_resistance 1.25311E-02 -v_capacitance 1.47030E-01

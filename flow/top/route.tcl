@@ -200,6 +200,9 @@ foreach inst [$block getInsts] {
     unset_dont_touch [get_nets [$output getName]]
   }
 }
+# The incremental route inherits the residue of overflow that the full route
+# leaves, and stops with GRT-0116 unless it too allows congestion
+# (top-route-9).
 global_route -start_incremental
 for {set round 0} {$round < 3} {incr round} {
   set lane_gap [lane_lead]
@@ -211,7 +214,7 @@ for {set round 0} {$round < 3} {incr round} {
   incr changed [balance "" core_clk_banks $bank_gap]
   if {$changed == 0} break
   detailed_placement
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
   if {$round < 2} {
     global_route -start_incremental
@@ -221,7 +224,7 @@ if {$changed != 0} {
   puts $report [format "clock balance after round %d: partition pins %.1f ps from their aim, SRAM pins %.1f ps before the top flops" \
     $round [lane_lead] [bank_lead]]
 } else {
-  global_route -end_incremental
+  global_route -end_incremental -allow_congestion
 }
 puts $report "clock balance: $delay_count delay buffers added on global-route wires"
 foreach inst [$block getInsts] {

@@ -83,12 +83,12 @@ each row names; the table of runs is runs/runs.rst.
 | partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `signoff-lane-10` (17b4013) |
 | top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
 | top setup at placement | within 5% of 1 ns | WNS -91.2 ps (bank read data into the window register), TNS -1.33 ns; window bus last leg +317 ps | `top-place-14` (9e2aab0) |
-| top setup at global route | met | -892.5 ps at SS, 3,859 slew misses, with the tree late on its detoured east-west segments; the stage stopped with GRT-0116 | `top-route-9` (9e2aab0), open |
+| top setup at global route | met | -126.7 ps at SS (group issue data into `u_lane6` and `u_lane7`, deskew control's pop logic), 398 endpoints; hold +2.5 ps SS, -6.4 ps FF; 0 overflow; 2,791 slew misses | `top-route-11` (RTL 9e2aab0, flow of this commit), open |
 | top routing | clean | 54 router violations, 0 antenna violations, no open net; the sign-off finds 11 shorts in one spot of deskew control | `top-droute-4`, `signoff-top-2a`, open |
 | flat timing, func | met | SS setup -375.8 ps; FF setup -37.6 ps, hold -10.4 ps; no repair after routing | own check on `top-final-2`, open |
 | flat timing, shift | met | hold -677.8 ps at SS, -498.8 ps at FF (handshake synchronizers, Gray pointers) | own check on `top-final-2`, open |
 | core_clk insertion and skew | 595 ps, 100 ps | 986.9 ps and 264.5 ps at SS, 781.0 and 206.7 at TT, 675.9 and 179.6 at FF | own clock table on `top-final-2`, open |
-| core_clk at the tree stage and on global routes | 595 ps, 100 ps | 567.1 to 616.5 ps, skew 49.4 ps at SS (estimate); 618.4 to 807.2 ps on the global routes | `top-cts-26`, `top-route-9` (9e2aab0), open |
+| core_clk at the tree stage and on global routes | 595 ps, 100 ps | 587.1 to 636.0 ps, skew 48.8 ps at SS (estimate); on the global routes partition pins 424.2 to 428.1 ps, top flops 610.2 to 668.5 ps, bank pins 612.9 to 647.1 ps, about 61 ps of skew across both levels with the partition's view | `top-cts-28`, `top-route-11` (9e2aab0), open |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 153.9 to 193.6 ps, 39.6 ps of skew at SS | own clock table on `top-final-2` |
 | Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 219.5 ps a bit and 57.1 ps of spread at SS; pass at TT and FF | own Gray report on `top-final-2` |
 | SLVT share | 25% of cells or less | partition 25.6%; both levels 24.3% | own check on `top-final-2` |
@@ -139,18 +139,18 @@ typical-only timing model and are estimates too.
   (`signoff-top-2`) took 40 GB and the out-of-memory killer stopped them.
   Alone, the timing group took 54 minutes and LVS 19. The VDD drop
   analysis, the routing rule check and DRC have not run on the routed top.
-- The core_clk tree. The new tree (doc/floorplan.rst) is estimated at
-  567.1 to 616.5 ps with 49.4 ps of skew at SS after the tree stage
-  (`top-cts-26`), against 595 ps and 100 ps; at SS the partition branch
-  alone cannot reach the farthest partition pin much before 400 ps, so the
-  partitions' flops stay about 20 ps over. On global routes the tree is
-  late and uneven (618.4 to 807.2 ps in `top-route-9`), because its
-  east-west segments in the band share M6 with the window bus and are
-  routed at about twice their length (runs/top_tree_3.rst). Those segments
-  need tracks of their own, or a path where M6 is free, before the tree can
-  be judged on routed wires. The route stage's incremental global route
-  after its clock balance stopped with GRT-0116 in `top-route-9`, and the
-  moved clock multiplexer has not been checked in the shift mode.
+- The core_clk tree. Its own nets were drawn at three times the minimum
+  spacing, which takes three of the nine M6 tracks of a global-route cell;
+  in the band each of its east-west segments went round busy cells at 1.5
+  to 2.1 times its length, and the tree came 200 to 290 ps late on the
+  global routes (`top-route-9`, `top-route-10`). At the minimum spacing it
+  routes as estimated (`top-route-11`: partition pins 424.2 to 428.1 ps
+  against 415 ps estimated), but the latest flops of both levels come near
+  668 ps at SS against the 595 ps target: the farthest partition pin is
+  1,038 um from the port. The plan's double-width M7 trunk is not drawn,
+  since the extraction rules give a wider wire no less resistance
+  (doc/floorplan.rst). The moved clock multiplexer has not been checked in
+  the shift mode.
 - The top's static IR drop was 2.77% and 3.56% against 1.5% on the old
   grid and 3.47% on VSS on the present one (`signoff-top-2b`); VDD has no
   figure. The sign-off's drop analysis extracts the routed nets first, so
