@@ -75,8 +75,8 @@ finding. The state of each run is in the README's results table.
    * - DR-12
      - serious
      - A partition's core_clk tree with its scan multiplexer and gates is 250 to 280 ps, so the far partition's flops see 620 to 650 ps against 595 ps.
-     - The partition's tree is budgeted at 250 ps. The top's partition branch runs from the port on M7 and M6 with SLVT buffers every 150 um or less, to reach the farthest partition pin in about 400 ps at SS. The double-width rule was dropped, because the extraction rules give a wider M6 or M7 wire the resistance of a minimum-width one, and the tree's nets are drawn at three times the minimum spacing instead.
-     - insertion and skew table at every corner on the routed design, the tree stage's table at placement (``top-cts-26``) and on global routes (``top-route-8``, ``top-route-9``)
+     - The partition's tree is budgeted at 250 ps. The top's partition branch runs from the port on M7 and M6 with SLVT buffers every 150 um or less, to reach the farthest partition pin in about 400 ps at SS. The double-width rule was dropped, because the extraction rules give a wider M6 or M7 wire the resistance of a minimum-width one. The tree's nets are drawn at minimum width and spacing: at three times the minimum spacing the global router took three of nine M6 tracks a cell for each of them and routed the band's segments at about twice their length.
+     - insertion and skew table at every corner on the routed design, the tree stage's table at placement (``top-cts-26``, ``top-cts-28``) and on global routes (``top-route-8`` to ``top-route-11``)
    * - DR-13
      - serious
      - Lane data may change 200 ps after lane_rclk while a capture flop at the 350 ps insertion target sees its edge at 367 ps, so hold slack is about -145 ps at SS.
