@@ -134,8 +134,11 @@ Runs
      - Eye 0 at +20 rows, with 8 rows below its needed range sent first, must be correct without loss. Eye 1 at -20 rows receives 21 rows while its output is clamped to row 0, so rows are lost and counted. The offset flag must be set for eye 1 only, and both eyes must keep producing groups.
      - DR-05
    * - ``realign``
-     - Twelve lane resets, one lane after another, released at points of the header period that move by 11 columns and one word each time, with 20 ns skew. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery. Last, lane 6 is held in reset for about 4 us, so the alignment restarts at every header. ``realign_count`` must not change from 1 us into the reset until the link has aligned again after the release.
+     - Twelve lane resets, one lane after another, released at points of the header period that move by 11 columns and one word each time, with 20 ns skew. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery. Last, lane 6 is held in reset for about 4 us, so the alignment restarts at every header. ``realign_count`` must not change from 1 us into the reset until the link has aligned again after the release. Then, with no lane skew and only idle words on the link, each lane in turn is reset, and once ``link_status`` reads 0xFF00 (every lane locked, not aligned) a null header is sent with one row of each eye straight behind it. The link must align on that null header, so both rows must be output with their computed values, and ``lost_rows`` and ``dropped_packets`` must not change. The lanes then hold a few words behind the header, so the row header and the row's first payload column are popped in consecutive cycles.
      - DR-06
+   * - ``fields``
+     - Eye 0 alone runs fields 0 to 3 of frame parity 0. Fields 0 to 2 are each sent one row packet, for row 2047, which finds no slot, so every row of the field is lost and the field is output as zeros. Field 3 needs the red plane of field 0, which it can take only after field 0 has ended and released it (Specification, Marks and Field sequence). Its rows 0 to 5 are sent while field 2 is output, and its first two output rows must leave with their computed values. ``lost_rows`` must reach at least 6,144 and ``dropped_packets`` at least 3 (6,144 and 3 were read). The lane clocks are stopped while the link carries nothing. A field takes about 786,000 cycles at the output's pace, so the run simulates 2.36 ms in about 49 s with Verilator, over the 40 s of a run. It is therefore not among the twelve runs of the design's bench list (twelve is the most that sign-off takes, in 40 s together). ``make bench-long`` (``scripts/bench_long.sh``) builds the bench with Verilator and runs it: it passed on the RTL of 9e2aab0 in 62 s after a build of about 10 minutes, and the script exits 1 on a run that fails (tried with a run name that the bench does not know).
+     -
    * - ``stall``
      - A blue field for eye 0 and a green field for eye 1 (planes 2 and 4), with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.
      - DR-08
@@ -156,7 +159,11 @@ Mutants
 control logic, and the bars are 26 of 30 and 14 of 20. On the RTL of commit
 9e2aab0 the bench caught 27 of 30 (two more proved equivalent by the command,
 one set aside as a scan-mode change) and 16 of 20. Three of the survivors
-are in the top's own logic, and none of them is caught yet.
+are in the top's own logic. Since then, with each mutant applied by hand to
+a copy of the RTL, the ``realign`` run catches the strip writer's, and the
+``fields`` run, which is not in the bench list, catches the window
+scheduler's; deskew control's is caught by no run. The mutant check of
+sign-off has not run on the new bench.
 
 .. list-table::
    :header-rows: 1
@@ -166,15 +173,18 @@ are in the top's own logic, and none of them is caught yet.
      - outcome
    * - all
      - ``deskew_control`` ``hold_next[2]`` stuck at 0 in ``any_hold``
-     - Not caught, and not proved equivalent. ``any_hold`` drops an aligned
-       link and holds off an alignment while a lane's ``dsk_flush`` is high.
-       Lane 2 raises ``dsk_flush`` alone only after a reset of lane 2, which
-       also clears its lock, and the link fault then drops the alignment and
-       counts it as well. In a trial with the link idle and aligned, each of
-       eight lane resets counted once in ``realign_count`` with the mutant and
-       without it. The mutant can differ only when that flush rises in the cycle after every
-       lane has stopped at its header, and no run places a lane reset on one
-       cycle.
+     - Not caught, and not proved equivalent by the command. By a reading
+       of the RTL, not by a proof, it is equivalent at the ports: ``any_hold`` equals the OR of every lane's hold, so the
+       mutant differs only while lane 2 alone holds. Lane 2 starts a hold on
+       its own only after a reset of lane 2, since a core reset and
+       ``dsk_flush_req`` hold every lane. That reset sets the lane's reset
+       report and clears its lock on the same lane_rclk edge, and both cross
+       by two-stage synchronizers, so the lock loss reaches deskew control as
+       a link fault in the cycle in which ``dsk_flush`` rises. The fault drops
+       the alignment and starts the wait for the flush before ``any_hold``
+       acts, and a held lane cannot stop at a header, so no alignment is made
+       while lane 2 holds. With the mutant applied by hand to a copy of the
+       RTL, all twelve runs passed.
    * - all
      - ``coef_store`` ``load_q & rst_n`` stuck at 1, lane 7
      - Not caught, equivalent at the ports. Eye 0's step register then loads
@@ -193,24 +203,26 @@ are in the top's own logic, and none of them is caught yet.
        netlist is the check for it.
    * - control
      - ``strip_writer`` ``row_start`` inverted at ``cur_plane``
-     - Not caught. The current plane and row then follow the parser's header
-       fields in every cycle but the one after a row header, so only a payload
-       column in that cycle goes to the plane and row of the header before.
-       A running link gives a column at most every two cycles, and after an
-       alignment the next column comes four cycles behind the header column,
-       so a row header and its first payload column can meet in consecutive
-       cycles only after an alignment on a null header with a row packet
-       straight behind it. A trial phase of the ``realign`` run made that
-       case after a reset of each lane on an idle link, but 15 of its 16 rows
-       were lost with the alignment and the mutant survived it, so the phase
-       was not kept.
+     - Caught by the null-header phase of the ``realign`` run, with the
+       mutant applied by hand to a copy of the RTL. The current plane and row
+       then follow the parser's header fields in every cycle but the one after
+       a row header, so a payload column in that cycle goes to the plane and
+       row that the previous header named. After an alignment on a null
+       header with a row packet straight behind it, the row's first payload
+       column comes in that cycle, and the samples that read word 0 of the
+       row are wrong (``eye 0 y 41 x 1: expected 131, seen 119 (rows
+       40..43)``, 130 sample errors in the run).
    * - control
      - ``window_scheduler`` ``field_done`` stuck at 0
-     - Not caught. ``field_done`` releases a plane when its field ends, and
-       the plane is taken again by the eye's fourth field, which uses the
-       same color. No run reaches the end of a field (see Not checked): both
-       eyes' fields take about a million core cycles, near three minutes of
-       simulation at the bench's 6 us a second.
+     - Caught by the ``fields`` run, with the mutant applied by hand to a
+       copy of the RTL: the red plane is never released, field 3's row
+       packets are dropped and its first group never leaves
+       (``eye 0 stopped at row 0 group 0, waiting for 1573376 groups``).
+       ``field_done``
+       releases a plane when its field ends, and the plane is taken again by
+       the eye's fourth field, which uses the same color, after about 2.36
+       million cycles. The run is not one of the bench list's runs (see Runs),
+       so the mutant check of sign-off does not run it.
    * - control
      - ``cfg_transfer`` ``pending`` stuck at 1, lane 1
      - Not caught. The handshake repeats while idle and reloads an unchanged
@@ -267,7 +279,7 @@ scheduled, so the mean period keeps its offset.
 Not checked
 -----------
 
-- No field ends within the simulation budget, since a field is 524,288 groups per eye. The field sequence, the release of a plane at the end of a field, the end-of-field deadlock of DR-05 and whole pose sets discarded for a wrong tag at a field start are not exercised. A beat 1 discarded for a tag that differs from its beat 0 is.
+- No field ends within the bench list's runs, since a field is 524,288 groups per eye. The ``fields`` run, outside the list, takes eye 0 alone through four fields and checks the release of a plane at the end of a field; the end-of-field deadlock of DR-05, both eyes' field sequences together and whole pose sets discarded for a wrong tag at a field start are not exercised. A beat 1 discarded for a tag that differs from its beat 0 is.
 - The vector set in use by a field is never rewritten (outside the supported use).
 - Scan shift and the shift mode are not run. ``scan_clk`` is held.
 - ``lost_rows`` is checked only as a lower bound, since the rows lost in a long stall or after a bit error depend on timing.

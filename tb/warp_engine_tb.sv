@@ -1013,7 +1013,7 @@ module warp_engine_tb;
     top_status_t earlier;
     top_status_t later;
 
-    watchdog_ns = 40000.0;
+    watchdog_ns = 80000.0;
     configure_lanes(808, 20.0);
     // idle words on every lane at any time, so a lane can lock again at once
     host.column_period_ns = 3.0;
@@ -1087,6 +1087,54 @@ module warp_engine_tb;
       fail($sformatf("realign_count went from %0d to %0d when the link aligned again", later.realign,
                      earlier.realign));
     wait_groups(0, monitor.groups[0] + 256);
+
+    // Without lane skew the link aligns on the first header after a reset of
+    // any lane on an idle link, so the row packet straight behind that null
+    // header must arrive whole. The lanes then hold a few words behind the
+    // header, and its first payload column follows the row header at once.
+    stop_feeding();
+    host.wait_drained();
+    host.column_period_ns = 2.501;
+    for (int lane = 0; lane < 8; lane++)
+      host.skew_ns[lane] = 0.0;
+    wait_ns(600.0);
+    read_top(earlier);
+    for (int lane = 0; lane < 8; lane++) begin
+      longint value = 0;
+      real deadline;
+      pulse_lane_reset(lane, 30.0);
+      deadline = $realtime / 1ns + 3000.0;
+      while (value != 16'hFF00 && $realtime / 1ns < deadline) begin
+        wait_ns(200.0);
+        read_reg(TOP_NODE, REG_LINK_STATUS, 2, value);
+      end
+      if (value != 16'hFF00)
+        fail($sformatf("link_status 0x%04h on an idle link after a reset of lane %0d", value, lane));
+
+      // the lane writes again only once its configuration is loaded
+      wait_ns(1000.0);
+      host.send_null();
+      for (int eye = 0; eye < 2; eye++) begin
+        send_row(eye, 0, 0, feed_row[eye] + 1);
+        feed_row[eye]++;
+      end
+
+      // the null header that closes the last row must pass the lanes before the next reset
+      host.wait_drained();
+      wait_ns(300.0);
+    end
+    fork
+      feed_eyes(2'b11, 0, 0, 0, 0, feed_row[0] + 1, feed_row[1] + 1);
+    join_none
+    wait_groups(0, (feed_row[0] + 4) * 256);
+    wait_groups(1, (feed_row[1] + 4) * 256);
+    read_top(later);
+    if (later.realign < earlier.realign + 8)
+      fail($sformatf("realign_count went from %0d to %0d over 8 lane resets on an idle link", earlier.realign,
+                     later.realign));
+    if (later.lost_rows != earlier.lost_rows || later.dropped != earlier.dropped)
+      fail($sformatf("lost_rows went from %0d to %0d and dropped_packets from %0d to %0d over rows sent after an alignment",
+                     earlier.lost_rows, later.lost_rows, earlier.dropped, later.dropped));
   endtask
 
   // sample_ready low within and beyond the specification's limit
@@ -1516,6 +1564,72 @@ module warp_engine_tb;
     end
   endtask
 
+  // The lane clocks stop while the link carries nothing, which shortens the
+  // simulation. All eight stop together, so no lane's deskew buffer fills
+  // against the others, and the run checks that the rows sent after the
+  // clocks resume still leave with their computed values.
+  task automatic stop_link();
+    host.wait_drained();
+    wait_ns(300.0);
+    phy_enable = '0;
+  endtask
+
+  task automatic resume_link();
+    phy_enable = '1;
+    wait_ns(100.0);
+  endtask
+
+  // A single row packet at row 2047 finds no slot, so every row of the field
+  // is lost and the field runs at the output's pace.
+  task automatic lose_field_rows(input int field);
+    wait_ns(200.0);
+    void'(host.send_row(0, field, 0, 2047, 1'b0, -1));
+    monitor.set_row(0, field, 0, 2047, LOST);
+  endtask
+
+  // Three whole fields of eye 0, so that its fourth field takes the red plane
+  // again, which it can only do once the first field has released it.
+  task automatic run_fields();
+    field_set_t sets [4];
+    top_status_t status;
+    longint field_groups = longint'(PLANE_SIZE) * GROUPS;
+
+    watchdog_ns = 2500000.0;
+    configure_lanes(1313, 20.0);
+    bring_up();
+    for (int field = 0; field < 4; field++)
+      sets[field] = plain_set(0, field, 0, 0.5);
+    start_fields(2'b01, sets[0], sets[0], vectors_a, 0);
+    lose_field_rows(0);
+
+    // A set waits in the pose buffer until the field before it has started,
+    // and a row packet of its field is sent only once the set is the next one.
+    for (int field = 1; field < 4; field++) begin
+      pose.send(sets[field]);
+      monitor.add_field(sets[field]);
+      stop_link();
+      wait_groups(0, longint'(field - 1) * field_groups + 1, 1700000.0);
+      note($sformatf("field %0d started", field - 1));
+      resume_link();
+      if (field < 3) begin
+        lose_field_rows(field);
+      end else begin
+        wait_ns(200.0);
+        for (int row = 0; row < 6; row++)
+          send_row(0, 3, 0, row);
+      end
+    end
+    stop_link();
+    wait_groups(0, 3 * field_groups, 1700000.0);
+    note("fields 0 to 2 done");
+    wait_groups(0, 3 * field_groups + 2 * GROUPS, 20000.0);
+    resume_link();
+    read_top(status);
+    check_lost_rows(status, 3 * PLANE_SIZE);
+    if (status.dropped < 3)
+      fail($sformatf("dropped_packets %0d, expected the three row packets that found no slot", status.dropped));
+  endtask
+
   // the reference model's case
   task automatic run_model();
     logic [31:0] words [0:8191];
@@ -1597,6 +1711,7 @@ module warp_engine_tb;
       "errors": run_errors();
       "config": run_config();
       "model": run_model();
+      "fields": run_fields();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
