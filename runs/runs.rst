@@ -1196,6 +1196,17 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - no figure at global route
+   * - top-droute-5
+     - warp_engine
+     - detail_route.tcl of 73f921e on top-route-11, 12 passes
+     - detailed route, 14 threads; stopped 40% into the second pass, 66 minutes in, for a shorter route that leaves time for sign-off in the session
+     -
+     -
+     -
+     -
+     - 37,999 after the first pass (56,074 in top-droute-4)
+     -
+     - the first pass took 41 minutes, and the second had reached 40% after 20 minutes, at 28 to 33 GB
    * - top-mutants-9
      - warp_engine
      - RTL and bench of 9e2aab0

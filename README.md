@@ -74,7 +74,7 @@ each row names; the table of runs is runs/runs.rst.
 | bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `signoff --only lock,design,bench` on 9e2aab0, `signoff-lane-10` |
 | gate simulation, routed top | all pass | 24 of 24 items | `signoff-top-3g` (89fbe30) |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `signoff --only coverage`, 33157df |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 16 of 20 at the top, with 3 survivors in the top's own logic that no test catches yet | `top-mutants-9` (9e2aab0), `signoff-lane-10` |
+| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 16 of 20 at the top, with 3 survivors in the top's own logic; two are now caught by hand-applied runs (see Open items) | `top-mutants-9` (9e2aab0), `signoff-lane-10` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,864 synthesized at H_TAPS 2, 27,634 in the final layout with their port buffers | `lane-final-11` (52e5d63) |
 | partition utilization | 54% | 53.55% at the floorplan, 57.1% in the final layout | `lane-final-11` |
 | partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-11`, `signoff-lane-9` |
@@ -172,13 +172,16 @@ typical-only timing model and are estimates too.
   9e2aab0 (`rtl-floorplan-4`); that database has no scan chains, so the 8
   rewired `scan_in` pins stay open until a routed top of this RTL is
   judged.
-- Three mutants in the top's own logic survive the bench without a test
-  that catches them (doc/verification.rst, section Mutants): `row_start`
-  inverted in the strip writer, which acts only on a payload column in the
-  cycle after its row header, `field_done` never asserted in the window
-  scheduler, which acts only at the end of a field (about a million
-  cycles, more than the bench's runs reach), and one lane's hold dropped
-  from deskew control's `any_hold`. None was proved equivalent.
+- Three mutants in the top's own logic survived the last mutant check
+  (`top-mutants-9`). With each applied by hand to a copy of the RTL, the
+  new last phase of the `realign` run catches the strip writer's `row_start`
+  mutant, and a new `fields` run catches the window scheduler's
+  `field_done` mutant; `fields` takes 49 to 62 s alone, over the 40 s that
+  the bench list's twelve runs share, so it is run by `make bench-long` and
+  not by sign-off, whose mutant check still counts it as a survivor.
+  Deskew control's `any_hold` mutant is caught by no run; by a reading of
+  the RTL (not a proof) it is equivalent at the ports. The mutant check has
+  not run on the new bench.
 - No RTL commit is a candidate for freeze yet.
 
 ## Documents
@@ -211,3 +214,8 @@ runs the model's tests, every own check on its bad input, `signoff run --only
 lock,design,bench,mutants` at both levels, the partition's flow through
 placement with its constraint, supply and floorplan checks, and `signoff run
 --early` at both levels. It took 29 minutes at e6560cd (run `ci-1`).
+
+    make bench-long
+
+builds the bench with Verilator and runs its `fields` run, which is too long
+for the bench list (about 10 minutes of build and a minute of simulation).
