@@ -1198,15 +1198,26 @@ Bank figures rest on the fakeram's typical-only model.
      - no figure at global route
    * - top-droute-5
      - warp_engine
-     - detail_route.tcl of 73f921e on top-route-11, 12 passes
+     - detail_route.tcl of 73f921e on top-route-11, end pass 12
      - detailed route, 14 threads; stopped 40% into the second pass, 66 minutes in, for a shorter route that leaves time for sign-off in the session
      -
      -
      -
      -
-     - 37,999 after the first pass (56,074 in top-droute-4)
+     - 53,614 after the first pass (56,074 in top-droute-4)
      -
      - the first pass took 41 minutes, and the second had reached 40% after 20 minutes, at 28 to 33 GB
+   * - top-droute-6
+     - warp_engine
+     - detail_route.tcl of 73f921e on top-route-11, end pass 2
+     - detailed route, 14 threads; killed by the machine's out-of-memory killer 95 minutes in, at the start of the third pass, when a mutant check (Yosys at 10 GB) started beside the router's 34 GB
+     -
+     -
+     -
+     -
+     - 53,614 after the first pass, 13,054 after the second (56,074 and 14,917 in top-droute-4)
+     -
+     - the same counts as top-droute-5 pass for pass; the second pass took 47 minutes, and of its 13,054 violations 2,621 were shorts and 4,776 end-of-line keep-out; 3.21 m of wire, 1,463,271 vias; no database
    * - top-mutants-9
      - warp_engine
      - RTL and bench of 9e2aab0

@@ -1,6 +1,6 @@
 TOP_BACK_THREADS := 8
-# the detailed router's passes (flow/top/detail_route.tcl)
-TOP_ROUTE_PASSES ?= 24
+# the detailed router's last pass, counted from 0 (flow/top/detail_route.tcl)
+TOP_ROUTE_END_ITER ?= 24
 TOP_LANE_GDS := build/lane/17_final.gds
 TOP_TIMING_RUNS := func_SS func_FF shift_SS shift_FF
 
@@ -34,7 +34,7 @@ TOP_ROUTED_STAGE := route
 TOP_ROUTED_DB := $(TOP_BUILD)/5_route.odb
 endif
 
-TOP_BACK_ENV := TOP_THREADS=$(TOP_BACK_THREADS) TOP_ROUTE_PASSES=$(TOP_ROUTE_PASSES) TOP_PLACED_DB=$(TOP_PLACED_DB) \
+TOP_BACK_ENV := TOP_THREADS=$(TOP_BACK_THREADS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) TOP_PLACED_DB=$(TOP_PLACED_DB) \
   TOP_LANE_LEF=$(TOP_BACK_LANE_LEF) TOP_LANE_LIB=$(TOP_BACK_LANE_SLOW) TOP_LANE_LIB_FAST=$(TOP_BACK_LANE_FAST) \
   TOP_LANE_GDS=$(TOP_LANE_GDS) TOP_ROUTED_DB=$(TOP_ROUTED_DB)
 TOP_BACK_RUN := $(TOP_BACK_ENV) openroad -no_init -no_splash -threads $(TOP_BACK_THREADS) -exit
@@ -67,8 +67,8 @@ $(TOP_KEYS)/global_route: $(TOP_KEYS)/repair TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/repair $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route.tcl constraints/warp_engine.func.sdc
 
 $(TOP_KEYS)/route: $(TOP_KEYS)/global_route TOP_FORCE
-	@mkdir -p $(TOP_KEYS) && echo $(TOP_ROUTE_PASSES) > $(TOP_KEYS)/route_passes
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/global_route $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/open_nets.tcl $(TOP_KEYS)/route_passes
+	@mkdir -p $(TOP_KEYS) && echo $(TOP_ROUTE_END_ITER) > $(TOP_KEYS)/route_end_iter
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/global_route $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/open_nets.tcl $(TOP_KEYS)/route_end_iter
 
 $(TOP_KEYS)/eco_shift: $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \

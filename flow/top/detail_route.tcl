@@ -13,15 +13,15 @@ if {[info exists ::env(TOP_ROUTE_RESUME)]} {
   read_db $::env(TOP_BUILD)/5_2_global_route.odb
 
   # detailed route, M1 to M7, on the guides of the global route
-  # The router's passes are 24, or TOP_ROUTE_PASSES. At 14 threads the 24
-  # passes took 4 h 46 min on the top (top-droute-4): the first took 35
-  # minutes, and from the eleventh on each took 7 to 14 minutes on under two
-  # busy cores while the violations fell from about 600 to 54. A shorter
-  # route leaves more violations, which the report states.
-  set passes [expr {[info exists ::env(TOP_ROUTE_PASSES)] ? $::env(TOP_ROUTE_PASSES) : 24}]
+  # The router runs its passes 0 to TOP_ROUTE_END_ITER, 24 by default. At
+  # 14 threads those took 4 h 46 min on the top (top-droute-4): the first
+  # took 35 minutes, and from the eleventh on each took 7 to 14 minutes on
+  # under two busy cores while the violations fell from about 600 to 54. A
+  # shorter route leaves more violations, which the report states.
+  set end_iter [expr {[info exists ::env(TOP_ROUTE_END_ITER)] ? $::env(TOP_ROUTE_END_ITER) : 24}]
   set_routing_layers -signal M1-M7 -clock M4-M7
   detailed_route \
-    -droute_end_iter $passes \
+    -droute_end_iter $end_iter \
     -output_drc $reports/5_3_route_drc.rpt \
     -output_maze $reports/5_3_route_maze.log \
     -drc_report_iter_step 8 \
@@ -29,7 +29,7 @@ if {[info exists ::env(TOP_ROUTE_RESUME)]} {
   set violations [drt::detailed_route_num_drvs]
   set antenna_nets [check_antennas -report_file $reports/5_3_antennas.rpt]
   set report [open $reports/5_3_route.rpt w]
-  puts $report "router passes $passes"
+  puts $report "router end pass $end_iter"
   puts $report "router violations $violations"
   puts $report "antenna nets $antenna_nets"
   close $report

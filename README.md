@@ -29,13 +29,17 @@ each row names; the table of runs is runs/runs.rst.
   60,857 to 46,568 cells and passes the size check (`signoff-top-4s`,
   9e2aab0); the window register copies are placed over their partitions'
   pins, which clears the window bus at placement (+320.7 ps on its last
-  leg in `top-place-14`);
-  and the core_clk tree is new, estimated at 567 to 617 ps with 49 ps of
-  skew at SS after the tree stage (`top-cts-26`). On global routes the same
-  tree reads 618 to 807 ps and setup -892.5 ps (`top-route-9`), because the
-  tree's east-west segments in the band are routed at about twice their
-  length; the route stage then stopped with GRT-0116. No layout of this
-  RTL is routed (runs/top_tree_3.rst).
+  leg in `top-place-14`); the core_clk tree is new, and its own nets are
+  now drawn at the minimum spacing, since at three times the minimum
+  spacing the global router routed them round busy cells at twice their
+  length. On the global routes of the reduced RTL (`top-route-11`, flow of
+  08c439d) setup reads -126.7 ps at SS, hold +2.5 ps at SS and -6.4 ps at
+  FF, with no overflow and 2,791 slew misses; core_clk reaches the
+  partition pins at 424 to 428 ps and the top flops at 610 to 669 ps. Two
+  detailed routes of it ran (`top-droute-5`, `top-droute-6`, 13,054
+  violations after two passes); the second was killed by the out-of-memory
+  killer when a mutant check started beside it. No layout of this RTL is
+  routed (runs/top_route_11.rst).
 - Top, last routed layout: routed, extracted and streamed to GDS on the
   RTL and flow of 1024230 (`top-droute-4`, `top-final-2`), with 54 router
   violations, 0 antenna violations and no open net. Its sign-off groups
@@ -84,7 +88,7 @@ each row names; the table of runs is runs/runs.rst.
 | top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
 | top setup at placement | within 5% of 1 ns | WNS -91.2 ps (bank read data into the window register), TNS -1.33 ns; window bus last leg +317 ps | `top-place-14` (9e2aab0) |
 | top setup at global route | met | -126.7 ps at SS (group issue data into `u_lane6` and `u_lane7`, deskew control's pop logic), 398 endpoints; hold +2.5 ps SS, -6.4 ps FF; 0 overflow; 2,791 slew misses | `top-route-11` (RTL 9e2aab0, flow of this commit), open |
-| top routing | clean | 54 router violations, 0 antenna violations, no open net; the sign-off finds 11 shorts in one spot of deskew control | `top-droute-4`, `signoff-top-2a`, open |
+| top routing | clean | RTL of 1024230: 54 router violations, 0 antenna violations, no open net, and the sign-off finds 11 shorts in one spot of deskew control; reduced RTL: not routed (13,054 violations after two passes when the router was killed) | `top-droute-4`, `signoff-top-2a`, `top-droute-6`, open |
 | flat timing, func | met | SS setup -375.8 ps; FF setup -37.6 ps, hold -10.4 ps; no repair after routing | own check on `top-final-2`, open |
 | flat timing, shift | met | hold -677.8 ps at SS, -498.8 ps at FF (handshake synchronizers, Gray pointers) | own check on `top-final-2`, open |
 | core_clk insertion and skew | 595 ps, 100 ps | 986.9 ps and 264.5 ps at SS, 781.0 and 206.7 at TT, 675.9 and 179.6 at FF | own clock table on `top-final-2`, open |
@@ -108,22 +112,17 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- Top timing after the tree. With the router's default layer assignment
-  the global routes read the top 700 ps worse than the placement estimate
-  (`top-route-4`): most long wires went to M2 and M7 stayed nearly empty.
-  With resistance-aware assignment, now in the stage, the same placement
-  reads -179.0 ps and 694 slew misses at global route (`top-route-7`),
-  against -109.2 ps on the placement estimate after the tree. OpenROAD's
-  repair on the global routes' parasitics stopped (EST-0104 in
-  `top-route-5`, GRT-0183 in `top-grx-1`) or made no progress (`top-grx-2`,
-  `top-route-7`), so the stage no longer runs it. The routed-database ECO
-  (`flow/top/eco.tcl`) repairs with the same incremental global-route
-  estimate and has never run; at this size it may need the placement
-  estimate with a pessimistic wire model instead. The detailed router
-  finds about twice as many violations on the resistance-aware guides as
-  on the default ones (`top-droute-3` against `top-droute-1`), with
-  end-of-line keep-out on M2 and M4 and via spacing on V3 and V4 first;
-  the cause has not been traced.
+- Top timing after the tree. With resistance-aware layer assignment and the
+  tree at the minimum spacing, the global routes of the reduced RTL read
+  -126.7 ps at SS (`top-route-11`) against -91.0 ps at the repair stage.
+  In the run before it, with the wide spacing left on M5 and M7, the same
+  group issue nets went to M2 and M3 and read -905.2 ps (`top-route-10`);
+  why was not traced. OpenROAD's repair on the global routes' parasitics
+  stopped (EST-0104 in `top-route-5`, GRT-0183 in `top-grx-1`) or made no
+  progress (`top-grx-2`, `top-route-7`), so the stage does not run it, and
+  the 2,791 slew misses and the setup and hold misses of the global routes
+  are left to the routed-database ECO (`flow/top/eco.tcl`), which has never
+  finished.
 - The routed top's ECO is unfinished, and it was for the RTL before the
   size work. Its shift session ran (`top-eco-shift-1`); the functional
   session was stopped during its incremental global route, so no ECO
@@ -137,6 +136,8 @@ typical-only timing model and are estimates too.
   partition, so it is no checkpoint.
 - Sign-off runs of the top must run one group at a time: four side by side
   (`signoff-top-2`) took 40 GB and the out-of-memory killer stopped them.
+  The top's detailed route holds up to 34 GB and needs the machine to
+  itself (`top-droute-6` was killed beside a mutant check).
   Alone, the timing group took 54 minutes and LVS 19. The VDD drop
   analysis, the routing rule check and DRC have not run on the routed top.
 - The core_clk tree. Its own nets were drawn at three times the minimum
