@@ -1218,6 +1218,39 @@ Bank figures rest on the fakeram's typical-only model.
      - 53,614 after the first pass, 13,054 after the second (56,074 and 14,917 in top-droute-4)
      -
      - the same counts as top-droute-5 pass for pass; the second pass took 47 minutes, and of its 13,054 violations 2,621 were shorts and 4,776 end-of-line keep-out; 3.21 m of wire, 1,463,271 vias; no database
+   * - top-shift-probe-1
+     - warp_engine
+     - shift-mode timing of top-repair-11 (cts.tcl of 08c439d) on placement parasitics, both corners loaded
+     - a script of its own in OpenROAD, 2 threads
+     -
+     -
+     - -1,338.2 (SS), -1,110.5 (FF)
+     -
+     -
+     -
+     - scan_clk at SS: the moved clock multiplexer's scan input at 1,199 ps, at the end of a long wire that placement had buffered to the multiplexer's old place; top flops 1,743.8 to 1,783.8 ps, partition pins 147.3 to 743.4 ps; 531 hold endpoints, the ring registers' synchronizers worst
+   * - top-cts-30
+     - warp_engine
+     - cts.tcl of this commit on top-place-15
+     - tree stage and repair (top-repair-13), 4 threads, 8 minutes
+     - -92.4 (after the tree)
+     -
+     -
+     -
+     -
+     -
+     - the multiplexer's scan_clk input fed by repeaters of its own from the port buffer; core_clk at SS 587.5 to 636.3 ps, partition pins 414.4 to 416.0 ps, as top-cts-28
+   * - top-shift-probe-2
+     - warp_engine
+     - shift-mode timing of top-repair-13 on placement parasitics
+     - a script of its own in OpenROAD, 2 threads
+     -
+     -
+     - -327.5 (SS), -266.5 (FF)
+     -
+     -
+     -
+     - scan_clk at SS: top flops 739.3 to 779.3 ps, the ring registers 418.8 to 775.1 ps, partition pins 177.7 to 727.2 ps; 1,876 hold endpoints, before the ECO's shift session, which delays the early sinks to the core tree
    * - top-mutants-9
      - warp_engine
      - RTL and bench of 9e2aab0

@@ -205,6 +205,57 @@ foreach inst [$block getInsts] {
   }
 }
 
+# scan_clk into the moved multiplexer
+# Placement buffered scan_clk to where the multiplexer stood, so the moved
+# multiplexer's scan_clk input was left at the end of a long unbuffered
+# wire: at SS scan_clk reached it at 1,199 ps and the top's flops at 1,744
+# to 1,784 ps in the shift mode, against 147 to 743 ps at the partition pins
+# (probe on top-repair-11). The input is fed instead by repeaters of its own
+# from the scan_clk port's buffer, on the tree's spacing.
+proc reaches_port {net port_name} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port_name} { return 1 }
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return 0 }
+    set inst [$driver getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+  }
+  return 0
+}
+set scan_port [$block findBTerm scan_clk]
+set scan_inputs {}
+foreach inst [$block getInsts] {
+  if {[file dirname [$inst getName]] ne $mux_prefix} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getNet] eq "NULL"} continue
+    if {[reaches_port [$iterm getNet] scan_clk]} { lappend scan_inputs $iterm }
+  }
+}
+if {[llength $scan_inputs] != 1} {
+  error "cts: [llength $scan_inputs] inputs of the clock multiplexer come from scan_clk, expected 1"
+}
+set scan_input [lindex $scan_inputs 0]
+set scan_source [$scan_port getNet]
+foreach iterm [$scan_source getITerms] {
+  if {[string match BUF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getIoType] eq "INPUT"} {
+    set scan_source [[[$iterm getInst] findITerm Y] getNet]
+    set scan_box [[$iterm getInst] getBBox]
+    break
+  }
+}
+if {![info exists scan_box]} {
+  error "cts: the scan_clk port has no port buffer"
+}
+set scan_from [list [um [$scan_box xMin]] [um [$scan_box yMin]]]
+$scan_input disconnect
+set scan_net [repeat $scan_source $scan_from [list $mux_x $mux_y] core_clk_scan]
+set scan_drive [add_buffer core_clk_scan_drive $scan_net $mux_x $mux_y]
+$scan_input connect $scan_drive
+
 # register groups
 # The flops, latches and clock gates on the multiplexer output are split by
 # location into groups of at most 400 pins and 150 um. Each group is driven
