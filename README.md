@@ -150,8 +150,12 @@ typical-only timing model and are estimates too.
   668 ps at SS against the 595 ps target: the farthest partition pin is
   1,038 um from the port. The plan's double-width M7 trunk is not drawn,
   since the extraction rules give a wider wire no less resistance
-  (doc/floorplan.rst). The moved clock multiplexer has not been checked in
-  the shift mode.
+  (doc/floorplan.rst). In the shift mode the moved clock multiplexer took
+  scan_clk at the end of a long wire (the top flops at 1.74 to 1.78 ns at
+  SS, `top-shift-probe-1`); the tree stage now feeds it by repeaters from
+  the scan_clk port, which brings the top flops to 739 to 779 ps and the
+  shift hold before the ECO from -1,338.2 to -327.5 ps at SS
+  (`top-shift-probe-2`, placement parasitics, not routed).
 - The top's static IR drop was 2.77% and 3.56% against 1.5% on the old
   grid and 3.47% on VSS on the present one (`signoff-top-2b`); VDD has no
   figure. The sign-off's drop analysis extracts the routed nets first, so
