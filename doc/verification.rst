@@ -134,7 +134,7 @@ Runs
      - Eye 0 at +20 rows, with 8 rows below its needed range sent first, must be correct without loss. Eye 1 at -20 rows receives 21 rows while its output is clamped to row 0, so rows are lost and counted. The offset flag must be set for eye 1 only, and both eyes must keep producing groups.
      - DR-05
    * - ``realign``
-     - Twelve lane resets, one lane after another, released at points of the header period that move by 11 columns and one word each time, with 20 ns skew. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery. Last, lane 6 is held in reset for about 4 us, so the alignment restarts at every header. ``realign_count`` must not change from 1 us into the reset until the link has aligned again after the release. Then, with no lane skew and only idle words on the link, each lane in turn is reset, and once ``link_status`` reads 0xFF00 (every lane locked, not aligned) a null header is sent with one row of each eye straight behind it. The link must align on that null header, so both rows must be output with their computed values, and ``lost_rows`` and ``dropped_packets`` must not change. The lanes then hold a few words behind the header, so the row header and the row's first payload column are popped in consecutive cycles.
+     - Twelve lane resets, one lane after another, released at points of the header period that move by 11 columns and one word each time, with 20 ns skew. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery. Last, lane 6 is held in reset for about 4 us, so the alignment restarts at every header. ``realign_count`` must not change from 1 us into the reset until the link has aligned again after the release. Then, with no lane skew and only idle words on the link, each lane in turn is reset, and once ``link_status`` reads 0xFF00 (every lane locked, not aligned) a null header is sent with one row of each eye straight behind it, eye 1's first after the odd lanes' resets. The link must align on that null header, so both rows must be output with their computed values, and ``lost_rows`` and ``dropped_packets`` must not change. The lanes then hold a few words behind the header, so the row header and the row's first payload column are popped in consecutive cycles.
      - DR-06
    * - ``fields``
      - Eye 0 alone runs fields 0 to 3 of frame parity 0. Fields 0 to 2 are each sent one row packet, for row 2047, which finds no slot, so every row of the field is lost and the field is output as zeros. Field 3 needs the red plane of field 0, which it can take only after field 0 has ended and released it (Specification, Marks and Field sequence). Its rows 0 to 5 are sent while field 2 is output, and its first two output rows must leave with their computed values. ``lost_rows`` must reach at least 6,144 and ``dropped_packets`` at least 3 (6,144 and 3 were read). The lane clocks are stopped while the link carries nothing. A field takes about 786,000 cycles at the output's pace, so the run simulates 2.36 ms in about 49 s with Verilator, over the 40 s of a run. It is therefore not among the twelve runs of the design's bench list (twelve is the most that sign-off takes, in 40 s together). ``make bench-long`` (``scripts/bench_long.sh``) builds the bench with Verilator and runs it: it passed on the RTL of 9e2aab0 in 62 s after a build of about 10 minutes, and the script exits 1 on a run that fails (tried with a run name that the bench does not know).
@@ -204,14 +204,18 @@ sign-off has not run on the new bench.
    * - control
      - ``strip_writer`` ``row_start`` inverted at ``cur_plane``
      - Caught by the null-header phase of the ``realign`` run, with the
-       mutant applied by hand to a copy of the RTL. The current plane and row
-       then follow the parser's header fields in every cycle but the one after
-       a row header, so a payload column in that cycle goes to the plane and
-       row that the previous header named. After an alignment on a null
-       header with a row packet straight behind it, the row's first payload
-       column comes in that cycle, and the samples that read word 0 of the
-       row are wrong (``eye 0 y 41 x 1: expected 131, seen 119 (rows
-       40..43)``, 130 sample errors in the run).
+       mutant applied by hand to a copy of the RTL as sign-off draws it (the
+       condition inverted for ``cur_plane`` alone). The current plane then
+       follows the parser's header fields in every cycle but the one after a
+       row header, so a payload column in that cycle goes to the plane that
+       the previous header named. After an alignment on a null header with a
+       row packet straight behind it, the row's first payload column comes in
+       that cycle; after the odd lanes' resets the row is eye 1's, whose plane
+       differs from the null header's, and the samples that read word 0 of
+       the row are wrong (``eye 1 y 41 x 0: expected 108, seen 114 (rows
+       40..43)``, 208 sample errors in the run). With the rows in eye order
+       after every reset the run caught it only when ``cur_row`` was
+       inverted as well.
    * - control
      - ``window_scheduler`` ``field_done`` stuck at 0
      - Caught by the ``fields`` run, with the mutant applied by hand to a

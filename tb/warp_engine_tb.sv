@@ -1114,7 +1114,11 @@ module warp_engine_tb;
       // the lane writes again only once its configuration is loaded
       wait_ns(1000.0);
       host.send_null();
-      for (int eye = 0; eye < 2; eye++) begin
+      // After odd lanes' resets eye 1's row comes first, so that the row
+      // straight behind the null header is of another plane than the header
+      // before it.
+      for (int order = 0; order < 2; order++) begin
+        int eye = (lane % 2 == 1) ? 1 - order : order;
         send_row(eye, 0, 0, feed_row[eye] + 1);
         feed_row[eye]++;
       end
