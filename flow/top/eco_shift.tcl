@@ -167,8 +167,9 @@ if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*va
 # whole core tree, after the ring tree's flops and the partition pins (at
 # SS on placement parasitics 739 to 779 ps, against 419 to 775 ps and 178
 # to 727 ps, top-shift-probe-2; about 750 ps apart in own-checks-2), and
-# every crossing of the functional mode becomes a hold path of one clock. Each other sink gets a delay chain that brings its flops to
-# the core tree's mean. A partition's latest flops are aimed 50 ps after
+# every crossing of the functional mode becomes a hold path of one clock.
+# Each other sink gets a delay chain that brings its flops to the core
+# tree's mean. A partition's latest flops are aimed 50 ps after
 # the core tree, so that its lane_rclk flops, about 60 ps earlier inside
 # the partition, still launch the Gray pointers after the top captures.
 set lane_lag 50.0
