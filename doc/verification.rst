@@ -162,8 +162,10 @@ one set aside as a scan-mode change) and 16 of 20. Three of the survivors
 are in the top's own logic. Since then, with each mutant applied by hand to
 a copy of the RTL, the ``realign`` run catches the strip writer's, and the
 ``fields`` run, which is not in the bench list, catches the window
-scheduler's; deskew control's is caught by no run. The mutant check of
-sign-off has not run on the new bench.
+scheduler's; deskew control's is caught by no run. The mutant check on the
+bench of this commit (``top-mutants-10``) caught 27 of 30 and 17 of 20: the
+strip writer's mutant is caught, and the window scheduler's and deskew
+control's stay survivors.
 
 .. list-table::
    :header-rows: 1

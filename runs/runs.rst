@@ -1251,6 +1251,17 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - scan_clk at SS: top flops 739.3 to 779.3 ps, the ring registers 418.8 to 775.1 ps, partition pins 177.7 to 727.2 ps; 1,876 hold endpoints, before the ECO's shift session, which delays the early sinks to the core tree
+   * - top-mutants-10
+     - warp_engine
+     - RTL of 9e2aab0, bench of this commit
+     - ``--only lock,design,bench,mutants``, 4 cores, 18 minutes
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench 25 of 25 (figures 6.32, 39, 4.83 unchanged); mutants pass: 27 of 30 and 17 of 20 caught, 2 proved equivalent, 1 set aside; the strip writer's survivor of top-mutants-9 is caught, the window scheduler's and deskew control's survive
    * - top-mutants-9
      - warp_engine
      - RTL and bench of 9e2aab0

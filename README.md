@@ -75,10 +75,10 @@ each row names; the table of runs is runs/runs.rst.
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `signoff --only lock,design,bench` on 9e2aab0, `signoff-lane-10` |
+| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `top-mutants-10` (bench of this commit), `signoff-lane-10` |
 | gate simulation, routed top | all pass | 24 of 24 items | `signoff-top-3g` (89fbe30) |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `signoff --only coverage`, 33157df |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 16 of 20 at the top, with 3 survivors in the top's own logic; two are now caught by hand-applied runs (see Open items) | `top-mutants-9` (9e2aab0), `signoff-lane-10` |
+| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 17 of 20 at the top, with 2 survivors in the top's own logic (see Open items) | `top-mutants-10` (bench of this commit), `signoff-lane-10` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,864 synthesized at H_TAPS 2, 27,634 in the final layout with their port buffers | `lane-final-11` (52e5d63) |
 | partition utilization | 54% | 53.55% at the floorplan, 57.1% in the final layout | `lane-final-11` |
 | partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-11`, `signoff-lane-9` |
@@ -177,16 +177,15 @@ typical-only timing model and are estimates too.
   9e2aab0 (`rtl-floorplan-4`); that database has no scan chains, so the 8
   rewired `scan_in` pins stay open until a routed top of this RTL is
   judged.
-- Three mutants in the top's own logic survived the last mutant check
-  (`top-mutants-9`). With each applied by hand to a copy of the RTL, the
-  new last phase of the `realign` run catches the strip writer's `row_start`
-  mutant, and a new `fields` run catches the window scheduler's
-  `field_done` mutant; `fields` takes 49 to 62 s alone, over the 40 s that
-  the bench list's twelve runs share, so it is run by `make bench-long` and
-  not by sign-off, whose mutant check still counts it as a survivor.
-  Deskew control's `any_hold` mutant is caught by no run; by a reading of
-  the RTL (not a proof) it is equivalent at the ports. The mutant check has
-  not run on the new bench.
+- Two mutants in the top's own logic survive the mutant check
+  (`top-mutants-10`: 27 of 30 and 17 of 20 caught). The strip writer's
+  `row_start` mutant, a survivor of `top-mutants-9`, is caught by the new
+  last phase of the `realign` run. The window scheduler's `field_done`
+  mutant is caught by a new `fields` run when applied by hand, but that run
+  takes 49 to 62 s alone, over the 40 s that the bench list's twelve runs
+  share, so it is run by `make bench-long` and not by sign-off. Deskew
+  control's `any_hold` mutant is caught by no run; by a reading of the RTL
+  (not a proof) it is equivalent at the ports.
 - No RTL commit is a candidate for freeze yet.
 
 ## Documents
