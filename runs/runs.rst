@@ -1262,6 +1262,17 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - bench 25 of 25 (figures 6.32, 39, 4.83 unchanged); mutants pass: 27 of 30 and 17 of 20 caught, 2 proved equivalent, 1 set aside; the strip writer's survivor of top-mutants-9 is caught, the window scheduler's and deskew control's survive
+   * - top-route-13
+     - warp_engine
+     - route.tcl of 08c439d on top-repair-13 (the flow of this commit)
+     - global route and the clock balance, 6 threads, 57 minutes
+     - -149.9
+     - -10,326.2
+     - +7.0 (SS), -7.8 (FF)
+     - 0
+     -
+     -
+     - core_clk on global routes 424.0 to 427.1 ps to the partition pins, 611.3 to 669.4 ps to the top flops, 613.1 to 647.3 ps to the bank pins; no delay buffer added; 393 setup and 23 hold endpoints, 2,800 slew pins; 102,716 instances; the database for the next detailed route
    * - top-mutants-9
      - warp_engine
      - RTL and bench of 9e2aab0

@@ -39,7 +39,9 @@ each row names; the table of runs is runs/runs.rst.
   detailed routes of it ran (`top-droute-5`, `top-droute-6`, 13,054
   violations after two passes); the second was killed by the out-of-memory
   killer when a mutant check started beside it. No layout of this RTL is
-  routed (runs/top_route_11.rst).
+  routed (runs/top_route_11.rst). The flow with the scan_clk feed of the
+  clock multiplexer reads -149.9 ps at SS on its global routes, with no
+  overflow (`top-route-13`), and is the start of the next detailed route.
 - Top, last routed layout: routed, extracted and streamed to GDS on the
   RTL and flow of 1024230 (`top-droute-4`, `top-final-2`), with 54 router
   violations, 0 antenna violations and no open net. Its sign-off groups
