@@ -143,7 +143,7 @@ Runs
      - A blue field for eye 0 and a green field for eye 1 (planes 2 and 4), with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.
      - DR-08
    * - ``errors``
-     - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field. Before the first pose set, a beat 1 follows a beat 0 of another tag and must be counted in ``pose_drops``. At the end every lane in turn sends an idle word whose K28.5 has the wrong disparity. Such a word carries the error bit, so it is not an idle and is written, and each of the eight must count a realignment. Last, lane 3 sends six words with an invalid symbol in both halves. At the default ``lane_config`` the fourth of them unlocks the lane, so the four must be counted in ``code_errors`` (at least 8 symbols), the loss of lock must count a link fault, and the link must come back aligned after a pause of idle words.
+     - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field. Before the first pose set, a beat 1 follows a beat 0 of another tag and must be counted in ``pose_drops``. At the end every lane in turn sends an idle word whose K28.5 has the wrong disparity. Such a word carries the error bit, so it is not an idle and is written, and each of the eight must count a realignment. Last, lane 3 sends six words with an invalid symbol in both halves. At the default ``lane_config`` the fourth of them unlocks the lane, so the four must be counted in ``code_errors`` (at least 8 symbols), the loss of lock must count a link fault, and the link must come back aligned after a pause of idle words. Between the header errors and the flipped idle word, while the link is idle, every lane sends four words of the control symbols K23.7, K27.7, K29.7 and K30.7, each symbol once as the first and once as the second symbol of a word: they are in the code table, so no lane may count a code or disparity error for them.
      - DR-09
    * - ``config``
      - ``lane_config`` with inversion written on six lanes while they are held in reset, for PHYs that invert, and read back on all eight after a write to each lane's read-only ``lane_status``. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset, with the ring held in reset from before it to 0.5 us after it, must return every register and its behaviour to the default on all eight lanes. Since no lane can load its copy in that time, each must drop its inverting copy at the reset. At most 24 code and disparity errors may be counted on a lane, and no lane may count an overflow over the core reset, while only idle words are sent. These two checks alone do not show a lane that keeps its inverting copy, because an inverted 8b/10b stream decodes without code errors and deskew control pops the words of a lone lane while it hunts for a header. ``realign_count`` may then reach at most 4. A row packet sent after the core reset and before any pose set must be dropped and counted. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear. At the end every lane is written with an ``unlock_errors`` of 1, and a second core reset follows with the ring held in reset. Six errored words on every lane must then add at least 8 to each lane's ``code_errors``, as at the default of 4, where one errored word would unlock a lane that kept its copy. Last, nine core resets, one for each node: a write that takes effect on the second ring_clk edge after ``core_rst_n`` rises must be lost, and a write to another node that takes effect on the third edge must be kept.
@@ -237,7 +237,14 @@ control's stay survivors.
    * - control
      - ``decoder_8b10b`` ``six_value == 5'd29`` stuck at 0 in
        ``control_seven``, lane 4
-     - Open, not analysed.
+     - Caught by the control-symbol phase of the ``errors`` run, with the
+       mutant applied by hand to the decoder module (so to both decoders of
+       every lane, where sign-off draws one): K29.7 then decodes as a code
+       error, and every lane counts 2 code errors over its four words
+       (``lane 4 counted 2 code and 0 disparity errors over words of K23.7,
+       K27.7, K29.7 and K30.7``). Before that phase no run sent a control
+       symbol other than K28.3 and K28.5. Not yet confirmed by a sign-off
+       mutant check, whose draw need not pick this mutant again.
 
 PHY model
 ---------
@@ -292,6 +299,7 @@ Not checked
 - The group flags ``window`` and ``vsplit`` are checked only for groups that the bench has seen.
 - The realignment sweep covers the header period at 12 points, not at every word.
 - Apart from the first refresh after a lane reset in the ``offsets`` run, the status registers are read at least 0.5 us after the event they report.
-- ``code_errors`` and ``disparity_errors`` are checked only for being 0 in clean runs, and for staying within 24 on each lane over the core reset of the ``config`` run.
+- ``code_errors`` and ``disparity_errors`` are checked only for being 0 in clean runs, for staying within 24 on each lane over the core reset of the ``config`` run, for staying unchanged over the words of control symbols in the ``errors`` run, and for the lower bound after lane 3's errored words there.
+- The scoreboard does not model the strip's slot rule. In the ``errors`` run eye 1's rows are fed without pacing from the flipped idle word on, and from about 18 us each row arrives at rel + 16 or later, is dropped and counted as the specification says (seen in a debug copy of the strip writer, plane 3), and is held as good by the scoreboard. The run ends (at about 28 us) before the output reaches those rows, so they are never judged, and the margin was not measured. A version of the control-symbol phase placed during that feed, eight lanes a round for four rounds, made the run longer, and its output reached the dropped rows of eye 1 (output row 43, at 26.3 us in that version), where the scoreboard failed on zeros that the slot rule explains. It was replaced by the phase on the idle link.
 - The steep field of eye 1 in the ``latency`` run is checked for its first two groups only. Its later groups of row 0 read rows past the 16 that are sent, and in this run they did not leave while eye 0 waited for its own unsent rows. Whether such a group should count those rows as lost and go on was not analysed further.
 - With a warp whose rows span several rows across the width, the 40,000-cycle window opens before the output has reached its steady lag behind the input, which costs about one source row of each eye for every row of span. The workload therefore uses a span of about 1.5 rows.

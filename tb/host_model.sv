@@ -48,6 +48,7 @@ module host_model (
   logic [7:0]     flip_request;
   logic [7:0]     disparity_request;
   int             burst_request [8];
+  int             control_request [8];
   logic [7:0]     running_disparity;
   logic           last_was_payload;
   int             columns_sent;
@@ -57,8 +58,10 @@ module host_model (
       skew_ns[lane] = 0.0;
     flip_request = '0;
     disparity_request = '0;
-    for (int lane = 0; lane < 8; lane++)
+    for (int lane = 0; lane < 8; lane++) begin
       burst_request[lane] = 0;
+      control_request[lane] = 0;
+    end
     running_disparity = '0;
     last_was_payload = 1'b0;
     columns_sent = 0;
@@ -196,6 +199,13 @@ module host_model (
     burst_request[lane] = words;
   endfunction
 
+  // four words of the control symbols K23.7, K27.7, K29.7 and K30.7 in place
+  // of idle words, each symbol once as the first and once as the second
+  // symbol of a word
+  function automatic void control_words(input int lane);
+    control_request[lane] = 4;
+  endfunction
+
   task automatic wait_pending_below(input int count);
     while (columns.size() >= count)
       #(column_period_ns * 1ns);
@@ -273,7 +283,7 @@ module host_model (
       entry.packet = -1;
       entry.header = 1'b0;
       if (!flip_request[lane] && !disparity_request[lane] && burst_request[lane] == 0 &&
-          lane_queue[lane].size() > 0) begin
+          control_request[lane] == 0 && lane_queue[lane].size() > 0) begin
         if (lane_queue[lane][0].ready_ns <= $realtime / 1ns) begin
           entry = lane_queue[lane].pop_front();
           idle = 1'b0;
@@ -283,6 +293,17 @@ module host_model (
       // edge at which the header word goes to the PHY
       if (!idle && entry.header && entry.packet >= 0)
         packets[entry.packet].header_lane_ns[lane] = $realtime / 1ns;
+
+      if (idle && control_request[lane] > 0) begin
+        case (control_request[lane])
+          4: {entry.first, entry.second} = {K23_7, K27_7};
+          3: {entry.first, entry.second} = {K27_7, K29_7};
+          2: {entry.first, entry.second} = {K29_7, K30_7};
+          default: {entry.first, entry.second} = {K30_7, K23_7};
+        endcase
+        entry.second_k = 1'b1;
+        control_request[lane] <= control_request[lane] - 1;
+      end
 
       // an idle whose K28.5 has the wrong disparity still decodes as K28.5,
       // with the error bit set, and the receiver follows its disparity

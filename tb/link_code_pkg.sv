@@ -3,6 +3,10 @@ package link_code_pkg;
   localparam logic [7:0] K28_5 = 8'hBC;
   localparam logic [7:0] K28_3 = 8'h7C;
   localparam logic [7:0] D16_2 = 8'h50;
+  localparam logic [7:0] K23_7 = 8'hF7;
+  localparam logic [7:0] K27_7 = 8'hFB;
+  localparam logic [7:0] K29_7 = 8'hFD;
+  localparam logic [7:0] K30_7 = 8'hFE;
 
   localparam logic [1:0] TYPE_NULL = 2'd0;
   localparam logic [1:0] TYPE_ROW = 2'd1;
@@ -104,17 +108,19 @@ package link_code_pkg;
     return wire_bits;
   endfunction
 
-  // only K28.y is sent as a control symbol
+  // control symbols: K28.y, and K23.7, K27.7, K29.7 and K30.7, which take
+  // the data code of their x and the alternate code of 7
   function automatic symbol_t encode(input logic [7:0] value, input logic k, input logic rd);
     logic [4:0] x = value[4:0];
     logic [2:0] y = value[7:5];
+    logic       k28 = k && x == 5'd28;
     logic [5:0] six;
     logic [3:0] four;
     logic       rd_mid;
     logic       alternate;
     symbol_t    result;
 
-    if (k) begin
+    if (k28) begin
       six = rd ? 6'b110000 : 6'b001111;
     end else begin
       six = six_neg(x);
@@ -123,10 +129,10 @@ package link_code_pkg;
     end
     rd_mid = block_rd(rd, {4'd0, six}, 6);
 
-    if (k) begin
+    if (k28) begin
       four = rd_mid ? ~kfour_neg(y) : kfour_neg(y);
     end else if (y == 3'd7) begin
-      alternate = (!rd_mid && (x == 5'd17 || x == 5'd18 || x == 5'd20)) ||
+      alternate = k || (!rd_mid && (x == 5'd17 || x == 5'd18 || x == 5'd20)) ||
                   (rd_mid && (x == 5'd11 || x == 5'd13 || x == 5'd14));
       if (alternate)
         four = rd_mid ? 4'b1000 : 4'b0111;

@@ -1200,10 +1200,12 @@ module warp_engine_tb;
     top_status_t earlier;
     longint code_before [8];
     longint code_after [8];
+    longint disparity_before [8];
+    longint disparity_after [8];
     int early_lane;
     int known_lost;
 
-    watchdog_ns = 30000.0;
+    watchdog_ns = 35000.0;
     configure_lanes(1010, 20.0);
     // the earliest lane is one whose first payload word of eye 1 row 2 has a balanced symbol
     early_lane = 0;
@@ -1253,6 +1255,22 @@ module warp_engine_tb;
     host.wait_drained();
     wait_groups(0, 2 * 256);
     wait_ns(300.0);
+
+    // K23.7, K27.7, K29.7 and K30.7 are in the code table, so words of them
+    // count neither code nor disparity errors. Sent on every lane of the idle
+    // link, four words a lane, they are written like every word that is not
+    // an idle and reach deskew control as four whole columns.
+    read_lanes(REG_CODE_ERRORS, 2, code_before);
+    read_lanes(REG_DISPARITY_ERRORS, 2, disparity_before);
+    for (int lane = 0; lane < 8; lane++)
+      host.control_words(lane);
+    wait_ns(300.0);
+    read_lanes(REG_CODE_ERRORS, 2, code_after);
+    read_lanes(REG_DISPARITY_ERRORS, 2, disparity_after);
+    for (int lane = 0; lane < 8; lane++)
+      if (code_after[lane] != code_before[lane] || disparity_after[lane] != disparity_before[lane])
+        fail($sformatf("lane %0d counted %0d code and %0d disparity errors over words of K23.7, K27.7, K29.7 and K30.7",
+                       lane, code_after[lane] - code_before[lane], disparity_after[lane] - disparity_before[lane]));
 
     // a flipped bit turns an idle word into data on lane 6
     begin_disturbance();
