@@ -1295,3 +1295,25 @@ Bank figures rest on the fakeram's typical-only model.
      -
      -
      - rtl passes all 7 items: 11,342 of 11,365 registers proved and 23 on 64 random runs of 20,000 cycles, 16,355 of 16,355 macro inputs; the pending rows of the routed top are then unused
+   * - bench-errors-1
+     - warp_engine
+     - bench and RTL of 894f3a1
+     - ``scripts/bench_long.sh`` with BENCH_LONG_RUNS=errors (Verilator, one job), beside the detailed route
+     -
+     -
+     -
+     -
+     -
+     -
+     - errors run passes with the control-symbol phase: 28 us simulated, 2.3 s; no lane counts a code or disparity error over K23.7, K27.7, K29.7 and K30.7
+   * - bench-errors-2
+     - warp_engine
+     - bench of 894f3a1 on a copy of the RTL with ``six_value == 5'd29`` taken out of the decoder's ``control_seven``
+     - as bench-errors-1
+     -
+     -
+     -
+     -
+     -
+     -
+     - BENCH FAIL (8 errors): each of the 8 lanes counts 2 code errors over its four words of control symbols, so the decoder mutant that survived top-mutants-10 is caught when applied by hand
