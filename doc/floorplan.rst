@@ -455,17 +455,24 @@ to ``u_lane7``'s clock pin and times it with the wire model of M7.
 scan_clk in the shift mode
 --------------------------
 
-``scan_clk`` has no tree of its own at the top. Its port drives a chain of
-repeaters along the band, which feeds the ring and core clock multiplexers
-and the eight partition ``scan_clk`` pins, and each multiplexer hands
-scan_clk to its functional tree. The core tree is much the longest, so the
-other sinks are delayed to match it. The routed-database ECO
-(``flow/top/eco_shift.tcl``) puts a chain of BUFx4 SLVT buffers in front of
-the ring multiplexer and of each partition pin, sized so that the ring
-tree's flops arrive at the core tree's mean and each partition's latest
-flops, as its view states them, 50 ps after it. The chains are dont-touch.
-In the functional mode the multiplexers select the functional clocks, so
-the chains carry no functional clock.
+``scan_clk`` has no tree of its own at the top. Its port, at the west
+edge, drives a chain of repeaters along the band, which feeds the ring and
+core clock multiplexers and the eight partition ``scan_clk`` pins, and each
+multiplexer hands scan_clk to its functional tree; the tree stage feeds the
+core multiplexer's scan_clk input by repeaters of its own. On the routed top
+of run top-droute-7 at SS the partitions' latest flops see scan_clk from
+392 ps (``u_lane0``) to 1,371 ps (``u_lane7``), the ring tree's flops at a
+mean of 409 ps and the core tree's at 766 ps. A delay chain can only add
+delay, so the routed-database ECO (``flow/top/eco_shift.tcl``) puts a chain
+of BUFx4 SLVT buffers in front of every sink, the core multiplexer's
+scan_clk input too, sized so that each arrives with the latest sink: the
+trees' flops at it, and each partition's latest flops, as its view states
+them, 50 ps after it. In run top-eco-shift-5 that took 296 buffers and left
+every sink within 1,369 to 1,385 ps. The chains are dont-touch. In the
+functional mode the multiplexers select the functional clocks, so the
+chains carry no functional clock. A feed that reached the partitions
+together, a scan_clk tree from the middle of the band, would avoid most of
+the chains and about 0.6 ns of shift-mode insertion; it is not built.
 
 Known risks at placement
 ------------------------

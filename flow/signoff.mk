@@ -126,5 +126,5 @@ handoff: $(TOP_VIEWS)/warp_engine.lef
 	  $(TOP_VIEWS)/warp_engine_fast.lib $(HANDOFF)/warp_engine/
 	cp $(TOP_VIEWS)/warp_engine.func.sdc $(TOP_VIEWS)/warp_engine.shift.sdc $(HANDOFF)/warp_engine/
 	cp views/lane_phy/lane_phy.sv views/lane_phy/lane_phy.lib views/lane_phy/lane_phy.lef $(HANDOFF)/lane_phy/
-	cd $(HANDOFF) && find . -type f | sort | xargs sha256sum > MANIFEST
+	cd $(HANDOFF) && find . -type f ! -name 'MANIFEST*' | sort | xargs sha256sum > MANIFEST.tmp && mv MANIFEST.tmp MANIFEST
 	@cat $(HANDOFF)/MANIFEST

@@ -163,26 +163,38 @@ if {$start < 0 || ![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*va
 }
 
 # aims
-# In the shift mode scan_clk reaches the core tree's flops through the
-# whole core tree, after the ring tree's flops and the partition pins (at
-# SS on placement parasitics 739 to 779 ps, against 419 to 775 ps and 178
-# to 727 ps, top-shift-probe-2; about 750 ps apart in own-checks-2), and
-# every crossing of the functional mode becomes a hold path of one clock.
-# Each other sink gets a delay chain that brings its flops to the core
-# tree's mean. A partition's latest flops are aimed 50 ps after
-# the core tree, so that its lane_rclk flops, about 60 ps earlier inside
-# the partition, still launch the Gray pointers after the top captures.
+# In the shift mode scan_clk runs from the port at the west edge along the
+# band, so the partition pins and the two clock multiplexers see it at
+# different times: on the routed top of top-droute-7 at SS the core tree's
+# flops at a mean of 765.9 ps, the ring tree's at 409.0 ps, and the
+# partitions' latest flops at 392.2 ps (u_lane0) to 1,371.4 ps (u_lane7),
+# with every crossing of the functional mode a hold path of one clock. A
+# delay chain can only add delay, so every sink, the core multiplexer's
+# scan_clk input too, gets a chain that brings it to the latest sink. A
+# partition's latest flops are aimed 50 ps after the top's trees, so that
+# its lane_rclk flops, about 60 ps earlier inside the partition, still
+# launch the Gray pointers after the top captures.
 set lane_lag 50.0
-proc aim {} {
-  global core_leaves
-  return [mean [arrivals $core_leaves]]
-}
 proc sink_arrival {iterm} {
-  global ring_leaves lane_latest lane_lag
-  if {[[[$iterm getInst] getMaster] getName] eq "warp_lane"} {
+  global core_leaves ring_leaves lane_latest lane_lag
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "warp_lane"} {
     return [expr {[get_property [pin_of $iterm] arrival_max_rise] + $lane_latest - $lane_lag}]
   }
+  if {[string match u_core_clock_mux/* [$inst getName]]} {
+    return [mean [arrivals $core_leaves]]
+  }
   return [mean [arrivals $ring_leaves]]
+}
+set chain_sinks [concat $lane_sinks [list [dict get $mux_sinks u_ring_clock_mux] [dict get $mux_sinks u_core_clock_mux]]]
+# The aim is the latest sink before any chain and stays fixed: a chain can
+# speed the sinks after it on the feed, since its buffer's input loads the
+# feed less than the pin it takes over, so an aim read again after each
+# round drifts to the latest overshoot.
+set shift_aim [tcl::mathfunc::max {*}[lmap iterm $chain_sinks { sink_arrival $iterm }]]
+proc aim {} {
+  global shift_aim
+  return $shift_aim
 }
 
 # delay chains, one buffer after another in front of the sink
@@ -196,7 +208,10 @@ proc add_delay {iterm count} {
   set y [expr {[[$iterm getInst] getMaster] eq [$db findMaster warp_lane] ? [$box yMax] + [dbu 2.0] : [$box yMin]}]
   set type [[$iterm getNet] getSigType]
   for {set index 0} {$index < $count} {incr index} {
+    # the tree stage's own scan_clk feed is dont_touch; the chain keeps that
     set net [$iterm getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     set buffer [odb::dbInst_create $block [$db findMaster $chain_buffer] scan_clk_delay_${chain_count}_cell]
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
@@ -206,13 +221,16 @@ proc add_delay {iterm count} {
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $output
     $iterm connect $output
+    $net setDoNotTouch $held
+    $output setDoNotTouch $held
     lappend chain_cells $buffer
     incr chain_count
   }
 }
 
-# The arrivals are read again after each round; the step of one buffer is
-# the mean gain of the last round.
+# The arrivals are read again after each round, and each sink still short
+# of the aim takes the buffers that the step gives (top-eco-shift-5: 296
+# buffers, every sink within 1,369 to 1,385 ps of the aim of 1,375 ps).
 set report [open $reports/5_eco_shift.rpt w]
 proc state {} {
   set text {}
@@ -237,7 +255,7 @@ for {set round 0} {$round < 4} {incr round} {
   set target [aim]
   set added 0
   set counts {}
-  foreach iterm [concat $lane_sinks [list [dict get $mux_sinks u_ring_clock_mux]]] {
+  foreach iterm $chain_sinks {
     set value [sink_arrival $iterm]
     set count [expr {int(round(($target - $value) / $step))}]
     puts $report [format "round %d: %s/%s %.1f ps against %.1f ps, %d buffers of %.1f ps" $round \
@@ -251,12 +269,19 @@ for {set round 0} {$round < 4} {incr round} {
   flush $report
   if {$added == 0} break
   detailed_placement
+  # the step of one buffer is the median gain of the sinks that took five
+  # or more, whose gain the faster feed disturbs least
   set gains {}
   dict for {iterm entry} $counts {
     lassign $entry count value
-    lappend gains [expr {([sink_arrival $iterm] - $value) / $count}]
+    if {$count >= 5} {
+      lappend gains [expr {([sink_arrival $iterm] - $value) / $count}]
+    }
   }
-  set step [expr {max(5.0, [mean $gains])}]
+  if {[llength $gains]} {
+    set gains [lsort -real $gains]
+    set step [expr {min(30.0, max(10.0, [lindex $gains [expr {[llength $gains] / 2}]]))}]
+  }
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -265,9 +290,10 @@ foreach inst $chain_cells {
   set_dont_touch [get_cells [$inst getName]]
 }
 puts $report "$chain_count delay buffers on scan_clk"
-foreach iterm [concat $lane_sinks [list [dict get $mux_sinks u_ring_clock_mux]]] {
+set target [aim]
+foreach iterm $chain_sinks {
   puts $report [format "%s/%s %.1f ps against %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-    [sink_arrival $iterm] [aim]]
+    [sink_arrival $iterm] $target]
 }
 puts $report "shift mode after the delay chains\n[state]"
 

@@ -12,101 +12,102 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 
 ![warp_engine routed](runs/warp_engine_route.png)
 
-The picture is the top's final layout of run `top-final-2` (flow of 1024230;
-all routing shown; the partitions along the south edge, the bank array above
-the band).
+The picture is the top's final layout of run `top-final-3` (RTL of 9e2aab0,
+flow of 6ca2f4c; all routing shown; the partitions along the south edge,
+the bank array above the band).
 
 **The design is not signed off.** Figures below come from the commits that
-each row names; the table of runs is runs/runs.rst.
+each row names; the table of runs is runs/runs.rst. The figures of this
+section and the table come from the runs of commit 894f3a1 and the commit
+after it, unless a row names another.
 
 - Partition: **signed off.** Rebuilt from an empty build folder on the flow
   of 52e5d63 (`lane-final-11`, and again as `lane-final-12` with the same
   figures), its whole sign-off run ends in SIGNOFF PASS with 27 checks
-  passing and none open (`signoff-lane-10`, checkout of 17b4013; 26 in
-  `signoff-lane-9` at 518dc51): slack, electrical, rtl, DRC, LVS,
+  passing and none open (`signoff-lane-11`, checkout of 894f3a1, as
+  `signoff-lane-10` at 17b4013): slack, electrical, rtl, DRC, LVS,
   equivalence, IR drop, gate simulation and mutants among them.
-- Top RTL and flow since the routed top: the top's own logic is down from
-  60,857 to 46,568 cells and passes the size check (`signoff-top-4s`,
-  9e2aab0); the window register copies are placed over their partitions'
-  pins, which clears the window bus at placement (+320.7 ps on its last
-  leg in `top-place-14`); the core_clk tree is new, and its own nets are
-  now drawn at the minimum spacing, since at three times the minimum
-  spacing the global router routed them round busy cells at twice their
-  length. On the global routes of the reduced RTL (`top-route-11`, flow of
-  08c439d) setup reads -126.7 ps at SS, hold +2.5 ps at SS and -6.4 ps at
-  FF, with no overflow and 2,791 slew misses; core_clk reaches the
-  partition pins at 424 to 428 ps and the top flops at 610 to 669 ps. Two
-  detailed routes of it ran (`top-droute-5`, `top-droute-6`, 13,054
-  violations after two passes); the second was killed by the out-of-memory
-  killer when a mutant check started beside it. No layout of this RTL is
-  routed (runs/top_route_11.rst). The flow with the scan_clk feed of the
-  clock multiplexer reads -149.9 ps at SS on its global routes, with no
-  overflow (`top-route-13`), and is the start of the next detailed route.
-- Top, last routed layout: routed, extracted and streamed to GDS on the
-  RTL and flow of 1024230 (`top-droute-4`, `top-final-2`), with 54 router
-  violations, 0 antenna violations and no open net. Its sign-off groups
-  have now run one at a time on this layout (checkout of c6a8c26). Timing
-  (`signoff-top-3t`): corners, sdc, constrained and exceptions pass; setup
-  misses by 262.2 ps at SS in func, hold by 10.4 ps at FF in func and by
-  677.8 ps at SS in shift, 671 pins break the slew limit, and clocks fails
-  on port skew. LVS (`signoff-top-3l`) passes 6 of 7 items and finds 6
-  shorts where the router left its violations. Gate simulation (24 of 24),
-  structure and crossings pass, and equivalence proves every register
-  equal to the synthesized netlist (`signoff-top-3g`); equivalence and rtl
-  stay open on partition inputs rewired by the scan chains and on 561
-  registers that rtl cannot match to the RTL. The own flat timing check
-  reads -375.8 ps of setup in func at SS; the core_clk tree is 986.9 ps
-  long with 264.5 ps of skew at SS. Scan shift, the Gray report, the SLVT
-  share, the floorplan targets and the four-state simulation pass.
-- Top ECO: the shift-mode session (`flow/top/eco_shift.tcl`,
-  `top-eco-shift-1`) delays scan_clk into the ring tree and the partitions
-  to the core tree's arrival and takes the shift hold from -677.8 ps to
-  +5.7 ps at SS on the top's own timing. The functional session
-  (`top-eco-1`) repaired 794 slew misses and took func setup from -262.2
-  to -200.4 ps before its incremental route, which was stopped before it
-  finished, so no ECO database exists (see Open items).
-- The top's constraints now pass sdc, constrained and exceptions in
-  `signoff run --early` on the placed top with the partition's views; the
-  last whole run had failed all three (`signoff-top-1e`).
+- Top, routed: the RTL of 9e2aab0 (the top's own logic at 46,568 cells)
+  is routed with 0 router violations, 0 antenna nets and no net left
+  without a wire (`top-droute-7`, 24 passes allowed, clean after 21, 3 h 07
+  min at 14 threads), and extracted and streamed to GDS (`top-final-3`).
+  Its sign-off groups ran one at a time on this layout before any repair:
+  - LVS: every item passes, 0 shorts and 0 of 76,913 nets open
+    (`signoff-top-5l`); the 6 shorts of the last layout are gone.
+  - Timing (`signoff-top-5t`): corners, sdc, constrained and exceptions
+    pass, and port skew now passes in both modes. Func setup misses by
+    262.0 ps at SS (239 endpoints, `u_lane6`'s dsk_word into deskew
+    control) and 20.4 ps at TT; func hold by 14.1 to 19.0 ps; shift hold
+    by 401.2 ps at SS, since scan_clk reaches the partitions from 392 to
+    1,371 ps along the band; 2,856 pins break the slew limit at SS; 5
+    clock pins reach 61.4 ps of clock slew at TT against 60 ps.
+  - Structure, crossings, gate simulation, size, placement, macros, grid
+    and levels pass (`signoff-top-5g`, `signoff-top-5v`); equiv and rtl
+    stay open on the 8 partition scan_in pins, and rtl fails on 380 of
+    11,293 registers, which the same synthesis passes on the floorplan
+    database (not traced).
+  - Power 452.1 mW on the workload at TT; static IR drop 3.05% on VDD
+    (its first figure) and 2.77% on VSS against 1.5% (`signoff-top-5p`).
+  - Not run on this layout: DRC, the routing rule check, and a whole run
+    with --record.
+  - Own checks (`own-checks-3`): flat timing fails in both modes (func
+    setup -274.1 ps at SS); the clock table fails on core_clk (736.0 ps
+    and 217.7 ps of skew at SS); the Gray report, SLVT share, scan shift,
+    floorplan targets and four-state simulation pass.
+  - Hand-off views (GDS, netlist, SPEF, LEF, Liberty at three corners, both
+    modes' SDC, the lane PHY view) are written by the hand-off recipe from
+    this layout (`handoff-1`).
+- Top ECO on this layout: the shift session now brings every scan_clk sink,
+  the core multiplexer's too, to the latest one (1,369 to 1,385 ps, 296
+  delay buffers) and takes shift hold from -401.2 ps to +5.4 ps at SS
+  (`top-eco-shift-5`). The functional session's repairs take func setup
+  from -262.0 to -94.3 ps and func hold to +5.0 ps on the top's own timing
+  (`top-eco-2`); its incremental route was still running when this was
+  written, so no repaired layout has been judged by sign-off.
+- Function: the mutant check on the bench of 894f3a1 catches 27 of 30 and
+  18 of 20 (`top-mutants-11`); the decoder mutant that no run caught is
+  caught by a new phase of the `errors` run, which sends the control
+  symbols K23.7, K27.7, K29.7 and K30.7. Coverage 98.3% of lines and 95.8%
+  of branches on the same run.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload`, `signoff-lane-9`, `top-mutants-8` |
+| sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload`, `signoff-lane-11`, `top-mutants-11` |
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition | `top-mutants-10` (bench of this commit), `signoff-lane-10` |
-| gate simulation, routed top | all pass | 24 of 24 items | `signoff-top-3g` (89fbe30) |
-| coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `signoff --only coverage`, 33157df |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 17 of 20 at the top, with 2 survivors in the top's own logic (see Open items) | `top-mutants-10` (bench of this commit), `signoff-lane-10` |
+| bench runs | all pass | 25 of 25 items at the top (twelve runs in 39.6 s), 18 of 18 at the partition | `top-mutants-11` (bench of 894f3a1), `signoff-lane-11` |
+| gate simulation, routed top | all pass | pass | `signoff-top-5g` (layout of `top-final-3`) |
+| coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `top-mutants-11` (894f3a1) |
+| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 18 of 20 at the top, with 2 survivors in the top's own logic (see Open items) | `top-mutants-11` (894f3a1), `signoff-lane-11` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,864 synthesized at H_TAPS 2, 27,634 in the final layout with their port buffers | `lane-final-11` (52e5d63) |
 | partition utilization | 54% | 53.55% at the floorplan, 57.1% in the final layout | `lane-final-11` |
 | partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-11`, `signoff-lane-9` |
 | partition hold | met | +6.8 ps func FF, +6.2 ps shift FF | `lane-final-11` |
 | partition slew and port buffers | 0.32 ns, every port | met | `signoff-lane-9` |
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `signoff-lane-10` (17b4013) |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `signoff-lane-11` (894f3a1), `signoff-lane-10` (17b4013) |
 | top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
 | top setup at placement | within 5% of 1 ns | WNS -91.2 ps (bank read data into the window register), TNS -1.33 ns; window bus last leg +317 ps | `top-place-14` (9e2aab0) |
 | top setup at global route | met | -126.7 ps at SS (group issue data into `u_lane6` and `u_lane7`, deskew control's pop logic), 398 endpoints; hold +2.5 ps SS, -6.4 ps FF; 0 overflow; 2,791 slew misses | `top-route-11` (RTL 9e2aab0, flow of this commit), open |
-| top routing | clean | RTL of 1024230: 54 router violations, 0 antenna violations, no open net, and the sign-off finds 11 shorts in one spot of deskew control; reduced RTL: not routed (13,054 violations after two passes when the router was killed) | `top-droute-4`, `signoff-top-2a`, `top-droute-6`, open |
-| flat timing, func | met | SS setup -375.8 ps; FF setup -37.6 ps, hold -10.4 ps; no repair after routing | own check on `top-final-2`, open |
-| flat timing, shift | met | hold -677.8 ps at SS, -498.8 ps at FF (handshake synchronizers, Gray pointers) | own check on `top-final-2`, open |
-| core_clk insertion and skew | 595 ps, 100 ps | 986.9 ps and 264.5 ps at SS, 781.0 and 206.7 at TT, 675.9 and 179.6 at FF | own clock table on `top-final-2`, open |
+| top routing | clean | 0 router violations, 0 antenna nets, no net without a wire; the routing rule check not run | `top-droute-7` (RTL 9e2aab0, flow of 6ca2f4c) |
+| flat timing, func | met | SS setup -274.1 ps (deskew control's column_go), hold +10.2 ps; FF hold -19.0 ps, setup met; before any repair | `own-checks-3` on `top-final-3`, open |
+| flat timing, shift | met | setup -285.5 ps at SS (scan_out[7]); hold -358.0 ps at SS, -307.9 ps at FF; before the ECO | `own-checks-3` on `top-final-3`, open |
+| core_clk insertion and skew | 595 ps, 100 ps | 736.0 ps and 217.7 ps at SS (bank clock pins earliest at 518.3 ps), 600.0 and 182.2 at TT, 533.9 and 173.8 at FF | own clock table, `own-checks-3` on `top-final-3`, open |
 | core_clk at the tree stage and on global routes | 595 ps, 100 ps | 587.1 to 636.0 ps, skew 48.8 ps at SS (estimate); on the global routes partition pins 424.2 to 428.1 ps, top flops 610.2 to 668.5 ps, bank pins 612.9 to 647.1 ps, about 61 ps of skew across both levels with the partition's view | `top-cts-28`, `top-route-11` (9e2aab0), open |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 153.9 to 193.6 ps, 39.6 ps of skew at SS | own clock table on `top-final-2` |
-| Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 219.5 ps a bit and 57.1 ps of spread at SS; pass at TT and FF | own Gray report on `top-final-2` |
-| SLVT share | 25% of cells or less | partition 25.6%; both levels 24.3% | own check on `top-final-2` |
-| scan shift | every chain shifts | 8 chains of 3,653 to 3,657 flops shift at their traced lengths, 29,244 scan flops, none off a chain but the 64 asynchronous-reset flops | own check on `top-final-2` |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 153.9 to 193.6 ps, 39.6 ps of skew at SS | `own-checks-3` |
+| Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 219.0 ps a bit and 56.6 ps of spread at SS; pass at TT and FF | `own-checks-3` |
+| SLVT share | 25% of cells or less | partition 25.6%; both levels 24.1% | `own-checks-3` |
+| scan shift | every chain shifts | 8 chains of 3,619 flops shift at their traced lengths, 28,941 scan flops, none off a chain but the 64 asynchronous-reset flops | `own-checks-3` |
 | four-state | no control output unknown after reset | pass | own check, RTL of 9e2aab0 |
-| floorplan targets | south edge, channels, bank pairs, pins, wires | pass | own check on `top-final-2` |
+| floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-3` on `top-final-3` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
-| static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 3.47% on VSS with the 2 um M8 and M9 straps, VDD not measured (the analysis was killed for memory) | `signoff-lane-9`, `signoff-top-2b`, open |
-| DRC, LVS | clean | partition: pass; top: LVS finds 6 shorts in deskew control, its other 6 items pass; DRC not run on the top | `signoff-lane-9`, `signoff-top-3l`, open |
-| top slack, sign-off | met in both modes at SS, TT and FF | func setup -262.2 ps at SS (1,586 endpoints), -63.7 ps at TT; func hold -10.4 ps at FF; shift hold -677.8 ps at SS, -498.8 ps at FF | `signoff-top-3t` (c6a8c26), open |
-| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | 671 pins over at SS (worst 1.176 ns, ring status bus); core_clk port registers 58.9 ps, scan_clk 674.8 ps | `signoff-top-3t`, open |
-| top shift hold after the ECO's shift session | met | +5.7 ps at SS, +5.0 ps at FF (top with partition views, not sign-off) | `top-eco-shift-1` |
+| static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 3.05% on VDD, 2.77% on VSS, both in the band north of the partitions | `signoff-lane-11`, `signoff-top-5p`, open |
+| DRC, LVS | clean | partition: pass; top: LVS passes every item (0 shorts, 0 open nets); DRC not run on the top | `signoff-lane-11`, `signoff-top-5l`, open |
+| top slack, sign-off | met in both modes at SS, TT and FF | before any repair: func setup -262.0 ps at SS (239 endpoints), -20.4 ps at TT; func hold -14.1 (SS) to -19.0 ps (FF); shift output setup -266.7 ps at SS; shift hold -401.2 ps at SS, -369.5 ps at FF | `signoff-top-5t` (layout of `top-final-3`), open |
+| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | 2,856 pins over at SS (worst 0.939 ns, window_west[789]); port skew passes in both modes; clock slew 61.4 ps at TT at 5 pins against 60 ps | `signoff-top-5t`, open |
+| top shift hold after the ECO's shift session | met | +5.4 ps at SS, +5.0 ps at FF with scan_clk balanced at 1,369 to 1,385 ps (top with partition views, not sign-off) | `top-eco-shift-5` |
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
 on ideal clocks, and are estimates. Bank figures rest on the fakeram's
@@ -114,54 +115,41 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- Top timing after the tree. With resistance-aware layer assignment and the
-  tree at the minimum spacing, the global routes of the reduced RTL read
-  -126.7 ps at SS (`top-route-11`) against -91.0 ps at the repair stage.
-  In the run before it, with the wide spacing left on M5 and M7, the same
-  group issue nets went to M2 and M3 and read -905.2 ps (`top-route-10`);
-  why was not traced. OpenROAD's repair on the global routes' parasitics
-  stopped (EST-0104 in `top-route-5`, GRT-0183 in `top-grx-1`) or made no
-  progress (`top-grx-2`, `top-route-7`), so the stage does not run it, and
-  the 2,791 slew misses and the setup and hold misses of the global routes
-  are left to the routed-database ECO (`flow/top/eco.tcl`), which has never
-  finished.
-- The routed top's ECO is unfinished, and it was for the RTL before the
-  size work. Its shift session ran (`top-eco-shift-1`); the functional
-  session was stopped during its incremental global route, so no ECO
-  database exists and sign-off has judged only the unrepaired layout of
-  `top-final-2`. Its setup repair had stopped at -200.4 ps on the west
-  window bus into `u_lane0` (RSZ-0075), which the placement of the window
-  copies now removes (`top-place-13`, `top-place-14`). The detailed route
-  alone takes 4 h 46 min at 14 threads, and its late passes keep fewer than
-  two cores busy. The router's debug snapshot (`detailed_route_debug
-  -snapshot_dir`) wrote no database after its passes in a trial on the
-  partition, so it is no checkpoint.
-- Sign-off runs of the top must run one group at a time: four side by side
-  (`signoff-top-2`) took 40 GB and the out-of-memory killer stopped them.
-  The top's detailed route holds up to 34 GB and needs the machine to
-  itself (`top-droute-6` was killed beside a mutant check).
-  Alone, the timing group took 54 minutes and LVS 19. The VDD drop
-  analysis, the routing rule check and DRC have not run on the routed top.
-- The core_clk tree. Its own nets were drawn at three times the minimum
-  spacing, which takes three of the nine M6 tracks of a global-route cell;
-  in the band each of its east-west segments went round busy cells at 1.5
-  to 2.1 times its length, and the tree came 200 to 290 ps late on the
-  global routes (`top-route-9`, `top-route-10`). At the minimum spacing it
-  routes as estimated (`top-route-11`: partition pins 424.2 to 428.1 ps
-  against 415 ps estimated), but the latest flops of both levels come near
-  668 ps at SS against the 595 ps target: the farthest partition pin is
-  1,038 um from the port. The plan's double-width M7 trunk is not drawn,
-  since the extraction rules give a wider wire no less resistance
-  (doc/floorplan.rst). In the shift mode the moved clock multiplexer took
-  scan_clk at the end of a long wire (the top flops at 1.74 to 1.78 ns at
-  SS, `top-shift-probe-1`); the tree stage now feeds it by repeaters from
-  the scan_clk port, which brings the top flops to 739 to 779 ps and the
-  shift hold before the ECO from -1,338.2 to -327.5 ps at SS
-  (`top-shift-probe-2`, placement parasitics, not routed).
-- The top's static IR drop was 2.77% and 3.56% against 1.5% on the old
-  grid and 3.47% on VSS on the present one (`signoff-top-2b`); VDD has no
-  figure. The sign-off's drop analysis extracts the routed nets first, so
-  it could not be run on the placed tops of this work.
+- The routed top is not repaired. The ECO's shift session is reworked for
+  this layout (`top-eco-shift-5`): scan_clk runs from the port at the west
+  edge along the band and reaches `u_lane0` at 392 ps and `u_lane7` at
+  1,371 ps at SS, so the session now delays every sink, the core
+  multiplexer's scan_clk input too, to the latest one, with 296 delay
+  buffers. That puts shift-mode insertion near 1.38 ns; a scan_clk feed
+  that reaches the partitions together (a tree from the middle of the
+  band) would need the tree stage again. The functional session's repairs
+  leave func setup at -94.3 ps (56 endpoints, worst `u_lane7`'s fld_step
+  pins) on the top's own timing (`top-eco-2`); its incremental route and
+  the sign-off of the repaired layout are open.
+- The top's sign-off is in groups, one at a time: four side by side took
+  40 GB (`signoff-top-2`), and one IR solve takes about 14 GB. So no whole
+  run exists, the record check has no row, and goals has no bench figure
+  in a partial run. DRC and the routing rule check have not run on the
+  routed top; DRC on the last layout stopped at 41 GB. The top's detailed
+  route holds up to 34 GB and needs the machine to itself.
+- The rtl check fails on 380 of 11,293 registers of the routed top
+  (`signoff-top-5g`), mostly in the strip writer, the top's ring node, the
+  window scheduler and the packet parser. The same synthesis passes every
+  register on its floorplan database (`rtl-floorplan-4`), so a later stage
+  changes what the check can pair (scan, tree, repair or the final
+  renaming); not traced. Equivalence and rtl stay open on the 8 partition
+  scan_in pins that the chains rewire.
+- The core_clk tree: on the routed top the latest flops (in `u_lane6`)
+  see core_clk at 736.0 ps at SS against 595 ps, and the bank clock pins
+  at 518.3 ps give 217.7 ps of skew across both levels (`own-checks-3`).
+  The farthest partition pin is 1,038 um from the port. The plan's
+  double-width M7 trunk is not drawn, since the extraction rules give a
+  wider wire no less resistance (doc/floorplan.rst). Five clock pins in
+  deskew control reach 61.4 ps of clock slew at TT against 60 ps.
+- The top's static IR drop is 3.05% on VDD and 2.77% on VSS against 1.5%
+  (`signoff-top-5p`), both in the band of the top's logic just north of the
+  partitions; the bump grid, the strap widths or the rail vias there are
+  to be revisited.
 - The top's own logic passes the size check at 46,568 cells but is still
   over the planned 32,000 (16,000 in the requirements); the window
   scheduler holds about 16,000 and the strip writer about 9,300. A window
@@ -171,24 +159,21 @@ typical-only timing model and are estimates too.
   the top's are.
 - The top's tree stages name each buffer after the net it drives; the final
   stage renames them so that the netlist is legal Verilog.
-- The rtl check's 561 registers on the routed top came from unpacked
-  arrays that synthesis widens into rows of two or more lanes or eyes, and
-  its 7 `dsk_flush_req` pins from eight flush registers that synthesis
-  merged into one (runs/top_rtl_names.rst). With those arrays packed and
-  one flush register, rtl passes every item on a floorplan database of
-  9e2aab0 (`rtl-floorplan-4`); that database has no scan chains, so the 8
-  rewired `scan_in` pins stay open until a routed top of this RTL is
-  judged.
 - Two mutants in the top's own logic survive the mutant check
-  (`top-mutants-10`: 27 of 30 and 17 of 20 caught). The strip writer's
-  `row_start` mutant, a survivor of `top-mutants-9`, is caught by the new
-  last phase of the `realign` run. The window scheduler's `field_done`
-  mutant is caught by a new `fields` run when applied by hand, but that run
-  takes 49 to 62 s alone, over the 40 s that the bench list's twelve runs
-  share, so it is run by `make bench-long` and not by sign-off. Deskew
-  control's `any_hold` mutant is caught by no run; by a reading of the RTL
-  (not a proof) it is equivalent at the ports.
-- No RTL commit is a candidate for freeze yet.
+  (`top-mutants-11`: 27 of 30 and 18 of 20 caught). The window scheduler's
+  `field_done` mutant is caught by the `fields` run when applied by hand,
+  but that run takes 49 to 62 s alone, over the 40 s that the bench list's
+  twelve runs share (they take 39.6 s), so it is run by `make bench-long`
+  and not by sign-off. Deskew control's `any_hold` mutant is caught by no
+  run; by a reading of the RTL (not a proof) it is equivalent at the
+  ports. Three survivors in the partitions are argued in
+  doc/verification.rst; none has a proof.
+- The bench's scoreboard does not model the strip's slot rule, so rows
+  that arrive 16 or more ahead of the released mark are held as good; the
+  `errors` run ends before its output reaches such rows
+  (doc/verification.rst).
+- No RTL commit is a candidate for freeze yet: the routed top's repair and
+  sign-off, which may call for RTL changes, are open.
 
 ## Documents
 
