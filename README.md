@@ -48,8 +48,9 @@ after it, unless a row names another.
     database (not traced).
   - Power 452.1 mW on the workload at TT; static IR drop 3.05% on VDD
     (its first figure) and 2.77% on VSS against 1.5% (`signoff-top-5p`).
-  - Not run on this layout: DRC, the routing rule check, and a whole run
-    with --record.
+  - Routing: the rule check passes every item (0 violations, 0 shorts, 0
+    of 76,911 signal nets open, no net above M7; `signoff-top-5r`).
+  - Not run to the end on this layout: DRC, and a whole run with --record.
   - Own checks (`own-checks-3`): flat timing fails in both modes (func
     setup -274.1 ps at SS); the clock table fails on core_clk (736.0 ps
     and 217.7 ps of skew at SS); the Gray report, SLVT share, scan shift,
@@ -62,8 +63,10 @@ after it, unless a row names another.
   delay buffers) and takes shift hold from -401.2 ps to +5.4 ps at SS
   (`top-eco-shift-5`). The functional session's repairs take func setup
   from -262.0 to -94.3 ps and func hold to +5.0 ps on the top's own timing
-  (`top-eco-2`); its incremental route was still running when this was
-  written, so no repaired layout has been judged by sign-off.
+  (`top-eco-2`). Its incremental global route then ran single-threaded
+  in FastRoute's rerouting of dirty nets for 65 minutes without finishing
+  and was stopped for time, as the last ECO was, so no repaired layout
+  exists and sign-off has judged only the unrepaired one.
 - Function: the mutant check on the bench of 894f3a1 catches 27 of 30 and
   18 of 20 (`top-mutants-11`); the decoder mutant that no run caught is
   caught by a new phase of the `errors` run, which sends the control
@@ -91,7 +94,7 @@ after it, unless a row names another.
 | top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
 | top setup at placement | within 5% of 1 ns | WNS -91.2 ps (bank read data into the window register), TNS -1.33 ns; window bus last leg +317 ps | `top-place-14` (9e2aab0) |
 | top setup at global route | met | -126.7 ps at SS (group issue data into `u_lane6` and `u_lane7`, deskew control's pop logic), 398 endpoints; hold +2.5 ps SS, -6.4 ps FF; 0 overflow; 2,791 slew misses | `top-route-11` (RTL 9e2aab0, flow of this commit), open |
-| top routing | clean | 0 router violations, 0 antenna nets, no net without a wire; the routing rule check not run | `top-droute-7` (RTL 9e2aab0, flow of 6ca2f4c) |
+| top routing | clean | 0 router violations, 0 antenna nets, no net without a wire; the sign-off's routing check passes every item | `top-droute-7` (RTL 9e2aab0, flow of 6ca2f4c), `signoff-top-5r` |
 | flat timing, func | met | SS setup -274.1 ps (deskew control's column_go), hold +10.2 ps; FF hold -19.0 ps, setup met; before any repair | `own-checks-3` on `top-final-3`, open |
 | flat timing, shift | met | setup -285.5 ps at SS (scan_out[7]); hold -358.0 ps at SS, -307.9 ps at FF; before the ECO | `own-checks-3` on `top-final-3`, open |
 | core_clk insertion and skew | 595 ps, 100 ps | 736.0 ps and 217.7 ps at SS (bank clock pins earliest at 518.3 ps), 600.0 and 182.2 at TT, 533.9 and 173.8 at FF | own clock table, `own-checks-3` on `top-final-3`, open |
@@ -124,13 +127,17 @@ typical-only timing model and are estimates too.
   that reaches the partitions together (a tree from the middle of the
   band) would need the tree stage again. The functional session's repairs
   leave func setup at -94.3 ps (56 endpoints, worst `u_lane7`'s fld_step
-  pins) on the top's own timing (`top-eco-2`); its incremental route and
-  the sign-off of the repaired layout are open.
+  pins) on the top's own timing (`top-eco-2`). Its incremental global
+  route (4,679 nets from the shift session, and those of the repairs)
+  ran 65 minutes single-threaded without finishing, as in the last ECO;
+  the stage needs another way to route its nets (a full global route
+  of the repaired database at several threads takes about an hour), and
+  the sign-off of a repaired layout is open.
 - The top's sign-off is in groups, one at a time: four side by side took
   40 GB (`signoff-top-2`), and one IR solve takes about 14 GB. So no whole
   run exists, the record check has no row, and goals has no bench figure
-  in a partial run. DRC and the routing rule check have not run on the
-  routed top; DRC on the last layout stopped at 41 GB. The top's detailed
+  in a partial run. The routing rule check passes on the routed top
+  (`signoff-top-5r`, 50 minutes); DRC on the last layout stopped at 41 GB. The top's detailed
   route holds up to 34 GB and needs the machine to itself.
 - The rtl check fails on 380 of 11,293 registers of the routed top
   (`signoff-top-5g`), mostly in the strip writer, the top's ring node, the
