@@ -163,9 +163,12 @@ are in the top's own logic. Since then, with each mutant applied by hand to
 a copy of the RTL, the ``realign`` run catches the strip writer's, and the
 ``fields`` run, which is not in the bench list, catches the window
 scheduler's; deskew control's is caught by no run. The mutant check on the
-bench of this commit (``top-mutants-10``) caught 27 of 30 and 17 of 20: the
+bench of 138a6ca (``top-mutants-10``) caught 27 of 30 and 17 of 20: the
 strip writer's mutant is caught, and the window scheduler's and deskew
-control's stay survivors.
+control's stay survivors. On the bench of 894f3a1, with the control-symbol
+phase of the ``errors`` run, the check (``top-mutants-11``, the same draw)
+caught 27 of 30 and 18 of 20: the decoder's ``control_seven`` mutant is
+caught too. The twelve runs took 39.6 s of the 40 s in that check.
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +246,8 @@ control's stay survivors.
        error, and every lane counts 2 code errors over its four words
        (``lane 4 counted 2 code and 0 disparity errors over words of K23.7,
        K27.7, K29.7 and K30.7``). Before that phase no run sent a control
-       symbol other than K28.3 and K28.5. Not yet confirmed by a sign-off
-       mutant check, whose draw need not pick this mutant again.
+       symbol other than K28.3 and K28.5. The sign-off mutant check on that
+       bench (``top-mutants-11``) drew it again and caught it.
 
 PHY model
 ---------
