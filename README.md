@@ -18,8 +18,8 @@ the bank array above the band).
 
 **The design is not signed off.** Figures below come from the commits that
 each row names; the table of runs is runs/runs.rst. The figures of this
-section and the table come from the runs of commit 894f3a1 and the commit
-after it, unless a row names another.
+section and the table come from the runs recorded in commits 894f3a1 to
+3f23241 (layout `top-final-3`), unless a row names another.
 
 - Partition: **signed off.** Rebuilt from an empty build folder on the flow
   of 52e5d63 (`lane-final-11`, and again as `lane-final-12` with the same
