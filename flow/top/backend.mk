@@ -27,7 +27,7 @@ TOP_FINAL_LANE_FAST := $(firstword $(wildcard $(TOP_FINAL_LANE_VIEWS)/warp_lane_
 # the final database is made from the routed one, or from its ECO with TOP_ECO=1
 TOP_ECO ?= 0
 ifeq ($(TOP_ECO),1)
-TOP_ROUTED_STAGE := eco
+TOP_ROUTED_STAGE := eco_route
 TOP_ROUTED_DB := $(TOP_BUILD)/5_eco.odb
 else
 TOP_ROUTED_STAGE := route
@@ -64,7 +64,8 @@ $(TOP_KEYS)/repair: $(TOP_KEYS)/cts TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/cts $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/repair.tcl constraints/warp_engine.func.sdc
 
 $(TOP_KEYS)/global_route: $(TOP_KEYS)/repair TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/repair $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route.tcl constraints/warp_engine.func.sdc
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/repair $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/route.tcl $(TOP_FLOW)/groute.tcl \
+	  constraints/warp_engine.func.sdc
 
 $(TOP_KEYS)/route: $(TOP_KEYS)/global_route TOP_FORCE
 	@mkdir -p $(TOP_KEYS) && echo $(TOP_ROUTE_END_ITER) > $(TOP_KEYS)/route_end_iter
@@ -75,8 +76,12 @@ $(TOP_KEYS)/eco_shift: $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views TOP_FORCE
 	  $(TOP_FLOW)/eco_shift.tcl constraints/warp_engine.shift.sdc
 
 $(TOP_KEYS)/eco: $(TOP_KEYS)/eco_shift TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_shift $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/open_nets.tcl \
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_shift $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/groute.tcl \
 	  constraints/warp_engine.func.sdc
+
+$(TOP_KEYS)/eco_route: $(TOP_KEYS)/eco TOP_FORCE
+	@mkdir -p $(TOP_KEYS) && echo $(TOP_ROUTE_END_ITER) > $(TOP_KEYS)/route_end_iter
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/open_nets.tcl $(TOP_KEYS)/route_end_iter
 
 $(TOP_KEYS)/final: $(TOP_KEYS)/$(TOP_ROUTED_STAGE) TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/$(TOP_ROUTED_STAGE) $(TOP_FLOW)/final.tcl $(TOP_LANE_GDS)
@@ -100,7 +105,8 @@ $(eval $(call top_back_stage,repair,5_1_repair,repair.tcl,$(TOP_BUILD)/4_cts.odb
 $(eval $(call top_back_stage,global_route,5_2_global_route,route.tcl,$(TOP_BUILD)/5_1_repair.odb))
 $(eval $(call top_back_stage,route,5_route,detail_route.tcl,$(TOP_BUILD)/5_2_global_route.odb))
 $(eval $(call top_back_stage,eco_shift,5_eco_shift,eco_shift.tcl,$(TOP_BUILD)/5_route.odb,$(TOP_FINAL_RUN)))
-$(eval $(call top_back_stage,eco,5_eco,eco.tcl,$(TOP_BUILD)/5_eco_shift.odb,$(TOP_FINAL_RUN)))
+$(eval $(call top_back_stage,eco,5_eco_global_route,eco.tcl,$(TOP_BUILD)/5_eco_shift.odb,$(TOP_FINAL_RUN)))
+$(eval $(call top_back_stage,eco_route,5_eco,detail_route.tcl,$(TOP_BUILD)/5_eco_global_route.odb,TOP_DROUTE_STAGE=eco $(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_ROUTED_DB),$(TOP_FINAL_RUN)))
 
 # timing of the final database, one session for each mode and corner
@@ -125,7 +131,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 	@cat $(TOP_BUILD)/reports/5_1_repair.rpt $(TOP_BUILD)/reports/5_2_global_route.rpt $(TOP_BUILD)/reports/5_3_route.rpt
 
 top-eco: $(TOP_BUILD)/5_eco.odb
-	@cat $(TOP_BUILD)/reports/5_eco.rpt
+	@cat $(TOP_BUILD)/reports/5_eco.rpt $(TOP_BUILD)/reports/5_eco_route.rpt
 
 top-final: $(TOP_BUILD)/reports/6_final_timing.rpt $(TOP_BUILD)/warp_engine_route.png
 	@grep -E "^(6_final|setup|hold|violations)" $<

@@ -2,15 +2,23 @@ set_thread_count $::env(TOP_THREADS)
 suppress_message ODB 1003
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
+# The stage routes the global routes of the placement (TOP_DROUTE_STAGE
+# route, the default) or of the ECO (eco): the database that it reads, the
+# one that it writes and its reports' prefix.
+set droute_stage [expr {[info exists ::env(TOP_DROUTE_STAGE)] ? $::env(TOP_DROUTE_STAGE) : "route"}]
+lassign [dict get {
+  route {5_2_global_route 5_route 5_3}
+  eco {5_eco_global_route 5_eco 5_eco}
+} $droute_stage] droute_input droute_output droute_report
 
 if {[info exists ::env(TOP_ROUTE_RESUME)]} {
   # The router's database from a run of this stage that the check below
   # stopped, read instead of routing again: the router repeats exactly at a
   # fixed thread count, so the database is the one that routing would give.
   read_db $::env(TOP_ROUTE_RESUME)
-  set antenna_nets [check_antennas -report_file $reports/5_3_antennas.rpt]
+  set antenna_nets [check_antennas -report_file $reports/${droute_report}_antennas.rpt]
 } else {
-  read_db $::env(TOP_BUILD)/5_2_global_route.odb
+  read_db $::env(TOP_BUILD)/$droute_input.odb
 
   # detailed route, M1 to M7, on the guides of the global route
   # The router runs its passes 0 to TOP_ROUTE_END_ITER, 24 by default. At
@@ -22,13 +30,13 @@ if {[info exists ::env(TOP_ROUTE_RESUME)]} {
   set_routing_layers -signal M1-M7 -clock M4-M7
   detailed_route \
     -droute_end_iter $end_iter \
-    -output_drc $reports/5_3_route_drc.rpt \
-    -output_maze $reports/5_3_route_maze.log \
+    -output_drc $reports/${droute_report}_route_drc.rpt \
+    -output_maze $reports/${droute_report}_route_maze.log \
     -drc_report_iter_step 8 \
     -verbose 1
   set violations [drt::detailed_route_num_drvs]
-  set antenna_nets [check_antennas -report_file $reports/5_3_antennas.rpt]
-  set report [open $reports/5_3_route.rpt w]
+  set antenna_nets [check_antennas -report_file $reports/${droute_report}_antennas.rpt]
+  set report [open $reports/${droute_report}_route.rpt w]
   puts $report "router end pass $end_iter"
   puts $report "router violations $violations"
   puts $report "antenna nets $antenna_nets"
@@ -38,14 +46,14 @@ set block [ord::get_db_block]
 
 source $::env(TOP_FLOW)/open_nets.tcl
 lassign [open_nets $block] unrouted abutted_nets
-set report [open $reports/5_3_route.rpt a]
+set report [open $reports/${droute_report}_route.rpt a]
 puts $report "nets joined by abutting pins $abutted_nets"
 puts $report "nets without a wire [llength $unrouted]"
 close $report
 # A database with open nets is kept under another name, so that make never
 # takes it for a finished stage.
 if {[llength $unrouted]} {
-  write_db $::env(TOP_BUILD)/5_route_open.odb
-  error "route: [llength $unrouted] nets are left unrouted: [lrange $unrouted 0 9]"
+  write_db $::env(TOP_BUILD)/${droute_output}_open.odb
+  error "$droute_stage: [llength $unrouted] nets are left unrouted: [lrange $unrouted 0 9]"
 }
-write_db $::env(TOP_BUILD)/5_route.odb
+write_db $::env(TOP_BUILD)/$droute_output.odb

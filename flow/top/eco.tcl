@@ -68,11 +68,9 @@ foreach net [$block getNets] {
   }
 }
 
-# nets that the incremental route takes besides this session's own: those
-# that the shift session changed, and every signal net at a violation that
-# the detailed route left (11 shorts in deskew control, run top-droute-4).
-# The incremental route takes only nets that change after its start, so
-# each of them is marked by connecting one of its pins again.
+# nets routed again besides this session's own: those that the shift
+# session changed, and every signal net at a violation that the detailed
+# route left
 set carried {}
 set list [open $::env(TOP_BUILD)/5_eco_shift_nets.txt]
 foreach name [split [string trim [read $list]] \n] {
@@ -89,25 +87,55 @@ foreach line [split [read $drc] \n] {
   }
 }
 close $drc
-set marked 0
+puts $report "nets carried from the shift session and the route's violations: [dict size $carried]"
 remove_fillers
-global_route -start_incremental
-foreach name [dict keys $carried] {
-  set net [$block findNet $name]
-  if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-  set iterm [lindex [$net getITerms] 0]
-  if {$iterm eq ""} continue
-  set inst [$iterm getInst]
-  set held [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-  $inst setDoNotTouch 0
-  $net setDoNotTouch 0
-  $iterm disconnect
-  $iterm connect $net
-  $inst setDoNotTouch [lindex $held 0]
-  $net setDoNotTouch [lindex $held 1]
-  incr marked
+
+# clock sinks over the slew limit
+# The tree builder left one leaf net of core_clk 90 um long, with five flops
+# 86 um from its driver, and their clock pins read 66.3 ps of slew at SS and
+# 61.4 ps at TT against 60 ps (top-final-3, signoff-top-5t). Every flop clock
+# pin over 58 ps at SS here takes a tree buffer placed among the far sinks of
+# its net, which then drives them.
+set slew_aim 58.0
+set far_sinks {}
+foreach pin [get_pins -of_objects [all_registers -edge_triggered -cells] -filter "name == CLK"] {
+  if {[get_property $pin slew_max_rise] > $slew_aim} {
+    dict lappend far_sinks [sta::sta_to_db_net [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
+  }
 }
-puts $report "nets carried from the shift session and the route's violations: $marked"
+set db [ord::get_db]
+set split_count 0
+dict for {net iterms} $far_sinks {
+  set net_name [$net getName]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    incr x $inst_x
+    incr y $inst_y
+  }
+  set name core_clk_slew_$split_count
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx12f_ASAP7_75t_SL] $name]
+  $buffer setLocation [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block $name]
+  $output setSigType CLOCK
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $net setDoNotTouch $held
+  $output setDoNotTouch 1
+  $buffer setDoNotTouch 1
+  dict set carried $net_name 1
+  dict set carried $name 1
+  puts $report "clock slew: [llength $iterms] sinks of $net_name moved to $name"
+  incr split_count
+}
 
 # repair
 repair_design -slew_margin 10 -cap_margin 10
@@ -160,31 +188,19 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
-
-# the detailed route's layers, as in detail_route.tcl (the router's own
-# -bottom_routing_layer and -top_routing_layer flags are retired)
-set_routing_layers -signal M1-M7 -clock M4-M7
-detailed_route \
-  -droute_end_iter 64 \
-  -output_drc $reports/5_eco_drc.rpt \
-  -verbose 1
-source $::env(TOP_FLOW)/open_nets.tcl
-lassign [open_nets $block] unrouted abutted_nets
-if {[llength $unrouted]} {
-  error "eco: [llength $unrouted] nets are left unrouted: [lrange $unrouted 0 9]"
-}
-set antenna_nets [check_antennas -report_file $reports/5_eco_antennas.rpt]
-
-# after the repair, on fresh parasitics
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
-}
-puts $report "rerouted nets [dict size $touched], router violations [drt::detailed_route_num_drvs], antenna nets $antenna_nets"
-puts $report "after\n[state]"
+# global route of the whole design
+# The incremental route of the changed nets did not finish in either run
+# that tried it (top-eco-1, top-eco-2); in the second it spent 65 minutes
+# single-threaded in its maze stage.
+# The whole design is routed again instead with the route stage's recipe
+# (groute.tcl; 57 minutes with the clock balance in top-route-13). The
+# detailed router then takes every net again, from the wires kept here, as
+# it did in the partition's ECO.
+source $::env(TOP_FLOW)/groute.tcl
+top_global_route $reports/5_eco_congestion.rpt
+estimate_parasitics -global_routing
+puts $report "nets whose wires were removed: [dict size $touched]"
+puts $report "after, on global-route parasitics\n[state]"
 close $report
 puts "eco: [exec cat $reports/5_eco.rpt]"
-
-write_db $::env(TOP_BUILD)/5_eco.odb
+write_db $::env(TOP_BUILD)/5_eco_global_route.odb

@@ -1,0 +1,21 @@
+# The top's global route, as the route stage and the ECO run it.
+proc top_global_route {congestion_report} {
+  # The overflow sits in a strip a few um above the partitions' north edges,
+  # where every window-bus and deskew bit turns down onto its M3 or M5 pin. With
+  # the stock reduction on the vertical layers too few tracks were left there,
+  # so M3, M5 and M7 keep more of their tracks.
+  set_global_routing_layer_adjustment M2 0.35
+  set_global_routing_layer_adjustment M3 0.15
+  set_global_routing_layer_adjustment M4 0.2
+  set_global_routing_layer_adjustment M5 0.1
+  set_global_routing_layer_adjustment M6 0.15
+  set_global_routing_layer_adjustment M7 0.05
+  # A residue of about 60 overflowing edges in those strips is left to the
+  # detailed router, and the figure is kept in the report.
+  # Layer assignment weighs each layer's resistance. Without it the router
+  # gave M2 30% of its capacity's use and M7 2%, and the window bus's
+  # repeater stages took 200 to 400 ps each (-736.6 ps, top-route-4); with it
+  # the same placement read -179.0 ps (trial top-grx-4).
+  global_route -congestion_iterations 15 -allow_congestion -resistance_aware \
+    -congestion_report_file $congestion_report -verbose
+}
