@@ -19,6 +19,18 @@ if {[info exists ::env(TOP_ROUTE_RESUME)]} {
   set antenna_nets [check_antennas -report_file $reports/${droute_report}_antennas.rpt]
 } else {
   read_db $::env(TOP_BUILD)/$droute_input.odb
+  if {$droute_stage eq "eco"} {
+    # The ECO's database keeps the wires of the nets that its repairs left
+    # alone. Routed from them, the router's first pass had 408,579
+    # violations at 10% and held 34 GB (top-eco-route-1, stopped), against
+    # 1,925 from guides alone (top-droute-7), so every signal and clock net
+    # is routed from its guides.
+    foreach net [[ord::get_db_block] getNets] {
+      if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
 
   # detailed route, M1 to M7, on the guides of the global route
   # The router runs its passes 0 to TOP_ROUTE_END_ITER, 24 by default. At

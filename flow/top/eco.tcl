@@ -192,10 +192,11 @@ dict for {name net} $touched {
 # The incremental route of the changed nets did not finish in either run
 # that tried it (top-eco-1, top-eco-2); in the second it spent 65 minutes
 # single-threaded in its maze stage.
-# The whole design is routed again instead with the route stage's recipe
-# (groute.tcl; 57 minutes with the clock balance in top-route-13). The
-# detailed router then takes every net again, from the wires kept here, as
-# it did in the partition's ECO.
+# The global route is called instead with the route stage's recipe
+# (groute.tcl). On this database it routes only the nets without wires, those
+# whose wires are removed above and the new ones (6,821 nets in 9 minutes,
+# top-eco-3); the others keep the guides of the route stage. The detailed
+# route (detail_route.tcl) routes every net from its guides.
 source $::env(TOP_FLOW)/groute.tcl
 top_global_route $reports/5_eco_congestion.rpt
 estimate_parasitics -global_routing
