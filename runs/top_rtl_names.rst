@@ -95,3 +95,82 @@ still merges registers that hold copies of others (the packet parser's
 A floorplan database has no scan chains, so these runs do not show the 8
 ``scan_in`` pins that the chains rewire on the routed top. None of these
 changes has been through a routed top yet.
+
+Scan stitching and the routed top
+---------------------------------
+
+On the RTL of 9e2aab0 the rtl check passed on the floorplan database
+(``rtl-floorplan-4``) and failed on the routed top on 380 of 11,293
+registers and the 8 partition ``scan_in`` pins (``signoff-top-5g``). The
+check was run with ``--only rtl`` on the databases of that build in flow
+order (runs ``rtl-trace-1`` to ``-10``, one core each, 4 to 10 minutes,
+up to 5.8 GB), and on databases that take one step of the placement stage
+at a time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - registers
+     - macro inputs
+   * - 2_4_scan (scan cells in place, no chains), 2_5_pdn
+     - 11,343 of 11,365 proved
+     - all 16,355 proved
+   * - global placement with the tie cells, port buffers and the partitions'
+       input buffers taken out
+     - 11,343 of 11,365 proved
+     - all proved
+   * - global placement with ``scan_stitch.tcl`` alone
+     - 1,528 of 11,282 differ
+     - 328 differ
+   * - global placement with the SI chaining alone (no latches, partition
+       ``scan_in`` as drawn)
+     - 379 of 11,291 differ; 47 RTL and 106 netlist registers without a
+       partner
+     - all proved
+   * - global placement with the partition ``scan_in`` rewiring alone
+     - 39 undecided
+     - 8 differ (``u_laneN/scan_in``)
+   * - 3_2_place, and the routed top (6_final)
+     - 380 of 11,293 differ
+     - 8 differ
+   * - 3_2_place and 6_final with SI and the partitions' scan_in held at 0
+     - 11,342 of 11,365 proved
+     - all 16,355 proved; 0 differences in 64 random runs of 20,000 cycles
+
+The tree, repair and route databases (4_cts, 5_1_repair, 5_route) cannot be
+read by the check: Yosys stops on the instance ``core_clk_banks``, which has
+the name of a net. The final stage renames those instances.
+
+Cause. The stitching changes three things only: each flop's SI is joined to
+the QN of the cell before it, lockup latches are added, and each partition's
+``scan_in`` is taken from the last latch of the top's segment. The D, SE and
+clock nets of the flops are the same in 2_5_pdn and 3_2_place, read from
+both netlists for the three registers below and not for every flop. About
+150 registers that synthesis merged, recoded or renamed (the packet
+parser's ``state`` of 2 bits against ``state[0..2]`` and ``hdr_good``,
+``grp_eye`` against ``issue_last_eye``, bits of each eye's ``cur_value``,
+the ring node's ``width`` and ``frame_live``) have no partner of the same
+name in the netlist. With each SI reading a neighbour's QN those registers
+are left unpaired (47 of the RTL's and 106 of the netlist's in the
+SI-only run), although SI has no effect with ``scan_en`` at 0, and the
+registers that read them cannot be proved. The 8 ``scan_in`` pins fail the
+macro item, and with it failing the random runs that settle the last 22 to
+29 registers are not made. Examples, before and after the stitching:
+
+- ``u_window_scheduler/issue_last_eye`` (the RTL's ``grp_eye``): same D;
+  SE from a buffered ``scan_en``; SI from ``queue_head[0]``'s QN; its own
+  QN now feeds ``head_ready[1]``'s SI as well as the inverter that drives
+  ``grp_eye``.
+- ``u_packet_parser/state[0]``: same D; SI from ``pay_data[7]``'s QN; its QN
+  feeds ``index[1]``'s SI.
+- ``u_pose_buffer/g_eye[0].cur_value[0]``: same D and clock; SI from
+  ``g_eye[1].cur_value[0]``'s QN.
+
+Fix. The configuration's ``[[inserted]]`` entry holds every scan flop's SI
+and every partition's ``scan_in`` at 0 besides ``scan_en``. In the
+functional mode that the check compares, neither carries a function; the
+flops' SE pins are not held, so an SE wired to anything but ``scan_en``
+still shows. With it the check passes all 7 items on the routed top of
+``top-final-3`` (``rtl-trace-10``). The shift path is the own scan shift
+simulation's to test.

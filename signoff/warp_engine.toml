@@ -72,10 +72,10 @@ names = ["pose_data[88]", "pose_data[89]"]
 reason = "bits 89 and 88 of the pose word are reserved, and the Interface document (Pose port) says reserved bits are ignored"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "SDFH*/SI" = 0, "u_lane*/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the top's scan flops, its chain segments and their lockup latches are added after synthesis: in the RTL each chain's scan_in goes straight to its partition, and in the layout a segment of the top's flops stands between them"
+reason = "the top's scan flops, its chain segments and their lockup latches are added after synthesis: in the RTL each chain's scan_in goes straight to its partition, and in the layout a segment of the top's flops stands between them. In the functional mode that is compared, a scan flop's SI input and a partition's scan_in pin carry no function (the partition's RTL does not read scan_in), so both are held at 0. scan_en is held at its port and not at the flops' SE pins, so an SE pin wired to anything else still shows. The chains' shift path is tested by the own scan shift simulation"
 
 [[crossing]]
 scheme = "reset"
