@@ -31,9 +31,13 @@ signoff-lane: lane-final lane-views
 	$(call recorded,signoff_warp_lane,signoff run signoff/warp_lane.toml --out $(SIGNOFF_LANE))
 
 # the top's levels check reads the partition's run in build/signoff
+# The top's run takes two cores: its LVS, DRC, routing and timing sessions
+# hold 12 to 16 GB each, and four side by side were stopped for memory on
+# this 47 GB machine (signoff-top-2c, -2d).
+SIGNOFF_TOP_CORES := 2
 signoff-top: signoff-lane
 	$(MAKE) --no-print-directory top-final
-	$(call recorded,signoff_warp_engine,signoff run signoff/warp_engine.toml --out $(SIGNOFF_TOP))
+	$(call recorded,signoff_warp_engine,signoff run signoff/warp_engine.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_TOP))
 
 # the project's own checks on the signed-off layouts
 # They read the netlists and parasitics that the sign-off runs wrote, one

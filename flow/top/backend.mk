@@ -24,8 +24,9 @@ TOP_FINAL_LANE_LEF := $(TOP_FINAL_LANE_VIEWS)/warp_lane.lef
 TOP_FINAL_LANE_SLOW := $(firstword $(wildcard $(TOP_FINAL_LANE_VIEWS)/warp_lane_slow.lib))
 TOP_FINAL_LANE_FAST := $(firstword $(wildcard $(TOP_FINAL_LANE_VIEWS)/warp_lane_fast.lib))
 
-# the final database is made from the routed one, or from its ECO with TOP_ECO=1
-TOP_ECO ?= 0
+# the final database is made from the routed database's ECO, or with
+# TOP_ECO=0 from the routed database as it stands
+TOP_ECO ?= 1
 ifeq ($(TOP_ECO),1)
 TOP_ROUTED_STAGE := eco_route
 TOP_ROUTED_DB := $(TOP_BUILD)/5_eco.odb

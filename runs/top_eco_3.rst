@@ -1,0 +1,64 @@
+ECO on the routed top of top-final-3
+====================================
+
+The routed top of ``top-droute-7`` (RTL of 9e2aab0) was repaired on its
+routed database by the ECO's two sessions, routed again and extracted.
+
+Shift session
+-------------
+
+``eco_shift.tcl`` (``top-eco-shift-5``) delays every scan_clk sink to the
+latest one, with 296 delay buffers, and takes shift hold at SS from
+-401.2 ps to +5.4 ps on the top's own timing. doc/floorplan.rst gives the
+rule.
+
+Functional session
+------------------
+
+``eco.tcl`` of 1ba8b43 (``top-eco-3``, 8 threads, 13 minutes, 6.4 GB) reads
+the shift session's database and the route's SPEF and repairs on them:
+
+- clock slew: the tree builder had left one leaf net of core_clk 90 um long,
+  and its five far sinks read 66.3 ps of slew at SS (61.4 ps at TT in
+  ``signoff-top-5t``, against 60 ps). A tree buffer among them now drives
+  them.
+- slew and capacitance: 3,412 violations; 1,261 cells resized, 53 buffers.
+- setup: -262.0 ps to -94.3 ps at SS, 56 endpoints left, the worst on
+  ``u_lane7``'s fld_step pins; 718 cells resized (565 of them to a faster
+  threshold), 37 pin swaps, 4 clones. The repair could not buffer 619 times
+  (RSZ-0075).
+- hold: +5.0 ps at FF with 477 buffers.
+
+Routing the changes
+-------------------
+
+The incremental global route of the changed nets did not finish in either
+run that tried it (``top-eco-1``, ``top-eco-2``; 65 minutes
+single-threaded in its maze stage in the second). The session now calls the
+route stage's global route (``flow/top/groute.tcl``) after removing the
+wires of every changed net. On this database it routes only the nets without
+wires, 6,821 of them in 9 minutes, with 630 overflowing edges among them;
+the other nets keep the guides of the route stage.
+
+The first detailed route of the ECO (``top-eco-route-1``) started from the
+wires that the session kept for the 72,017 nets it did not change. Its first
+pass reached 408,579 violations at 10% and 34.5 GB, against 1,925
+violations and 22.4 GB at the same point when routing from guides alone
+(``top-droute-7``), and it was stopped. The detailed route stage now removes
+every signal and clock wire of the ECO's database and routes all nets from
+their guides (``top-eco-route-2``).
+
+Repair on placement estimates
+-----------------------------
+
+The repairs read the SPEF of the route. The resizer has no parasitics of its
+own for the nets that it changes and takes them as bare (EST-0027), and it
+could not build a buffer tree 619 times. A probe on the same database
+(``top-eco-probe-1``, nothing written) made the placement estimates first and
+read the SPEF over them, so that only the changed nets are estimated. The
+same repairs then reached -61.4 ps of setup at SS with 4 endpoints left and
+no failed buffering, and hold +5.0 ps at FF with 448 buffers. 1,574 pins
+stayed over the slew limit, on routed nets that the SPEF annotates and the
+repair did not buffer: the last leg of fld_step[1] into ``u_lane7`` holds
+98.2 fF, and its 523 ps of wire delay and 1,568 ps of slew make that path's
+-61.4 ps. This order is not yet in ``eco.tcl``.
