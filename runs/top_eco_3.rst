@@ -46,7 +46,12 @@ pass reached 408,579 violations at 10% and 34.5 GB, against 1,925
 violations and 22.4 GB at the same point when routing from guides alone
 (``top-droute-7``), and it was stopped. The detailed route stage now removes
 every signal and clock wire of the ECO's database and routes all nets from
-their guides (``top-eco-route-2``).
+their guides. That route (``top-eco-route-2``, 14 threads) had 44,206
+violations after its first pass, 6,633 after the second and 4,790 after the
+third (52,673, 12,174 and 11,633 in ``top-droute-7``), and none after pass
+10, in 2 h 12 min with 34.9 GB at its peak. It left 0 antenna nets and no
+net without a wire. The final stage (``top-final-4``, 5 minutes) filled the
+rows with 4,305,878 filler cells and wrote the GDS, netlist and SPEF.
 
 Repair on placement estimates
 -----------------------------

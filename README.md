@@ -12,14 +12,16 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 
 ![warp_engine routed](runs/warp_engine_route.png)
 
-The picture is the top's final layout of run `top-final-3` (RTL of 9e2aab0,
-flow of 6ca2f4c; all routing shown; the partitions along the south edge,
-the bank array above the band).
+The picture is the top's final layout of run `top-final-4`, the repaired and
+routed top (RTL of 9e2aab0, ECO flow of 9b85708; all routing shown; the
+partitions along the south edge, the bank array above the band).
 
 **The design is not signed off.** Figures below come from the commits that
 each row names; the table of runs is runs/runs.rst. The figures of this
 section and the table come from the runs recorded in commits 894f3a1 to
-3f23241 (layout `top-final-3`), unless a row names another.
+3f23241 (layout `top-final-3`, before repair) and from this session's
+commits from 1ba8b43 on (the repaired layout `top-final-4`, and the rtl
+and equiv runs), unless a row names another.
 
 - Partition: **signed off.** Rebuilt from an empty build folder on the flow
   of 52e5d63 (`lane-final-11`, and again as `lane-final-12` with the same
@@ -42,10 +44,12 @@ section and the table come from the runs recorded in commits 894f3a1 to
     1,371 ps along the band; 2,856 pins break the slew limit at SS; 5
     clock pins reach 61.4 ps of clock slew at TT against 60 ps.
   - Structure, crossings, gate simulation, size, placement, macros, grid
-    and levels pass (`signoff-top-5g`, `signoff-top-5v`); equiv and rtl
-    stay open on the 8 partition scan_in pins, and rtl fails on 380 of
-    11,293 registers, which the same synthesis passes on the floorplan
-    database (not traced).
+    and levels pass (`signoff-top-5g`, `signoff-top-5v`). Equiv and rtl
+    pass every item (`signoff-top-5e`) since the configuration holds the
+    scan flops' SI and the partitions' scan_in at 0 in the functional
+    comparison: the chain stitching had left the registers that synthesis
+    renamed without a partner, so 380 registers and the 8 scan_in pins
+    failed (traced stage by stage in runs/top_rtl_names.rst).
   - Power 452.1 mW on the workload at TT; static IR drop 3.05% on VDD
     (its first figure) and 2.77% on VSS against 1.5% (`signoff-top-5p`).
   - Routing: the rule check passes every item (0 violations, 0 shorts, 0
@@ -62,15 +66,22 @@ section and the table come from the runs recorded in commits 894f3a1 to
   - Hand-off views (GDS, netlist, SPEF, LEF, Liberty at three corners, both
     modes' SDC, the lane PHY view) are written by the hand-off recipe from
     this layout (`handoff-1`).
-- Top ECO on this layout: the shift session now brings every scan_clk sink,
-  the core multiplexer's too, to the latest one (1,369 to 1,385 ps, 296
-  delay buffers) and takes shift hold from -401.2 ps to +5.4 ps at SS
-  (`top-eco-shift-5`). The functional session's repairs take func setup
-  from -262.0 to -94.3 ps and func hold to +5.0 ps on the top's own timing
-  (`top-eco-2`). Its incremental global route then ran single-threaded
-  in FastRoute's rerouting of dirty nets for 65 minutes without finishing
-  and was stopped for time, as the last ECO was, so no repaired layout
-  exists and sign-off has judged only the unrepaired one.
+- Top ECO on this layout, routed (runs/top_eco_3.rst): the shift session
+  brings every scan_clk sink, the core multiplexer's too, to the latest
+  one (1,369 to 1,385 ps, 296 delay buffers) and takes shift hold from
+  -401.2 ps to +5.4 ps at SS (`top-eco-shift-5`). The functional session
+  gives the five flops with 61.4 ps of clock slew a tree buffer of their
+  own, and its repairs take func setup from -262.0 to -94.3 ps (56
+  endpoints, `u_lane7`'s fld_step pins) and func hold to +5.0 ps on the
+  top's own timing (`top-eco-3`). Instead of the incremental route that
+  never finished, it now calls the route stage's global route, which
+  routes the 6,821 nets without wires in 9 minutes; the detailed route
+  then routes every net from its guides: 0 violations after pass 10, 0
+  antenna nets, no net without a wire (`top-eco-route-2`, 2 h 12 min at
+  14 threads, 34.9 GB). The final stage made GDS, netlist and SPEF
+  (`top-final-4`). Starting from the wires kept for unchanged nets gave
+  408,579 violations at 10% of the first pass and was stopped
+  (`top-eco-route-1`). Sign-off of this layout: see the next item.
 - Function: the mutant check on the bench of 894f3a1 catches 27 of 30 and
   18 of 20 (`top-mutants-11`); the decoder mutant that no run caught is
   caught by a new phase of the `errors` run, which sends the control
@@ -98,7 +109,7 @@ section and the table come from the runs recorded in commits 894f3a1 to
 | top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
 | top setup at placement | within 5% of 1 ns | WNS -91.2 ps (bank read data into the window register), TNS -1.33 ns; window bus last leg +317 ps | `top-place-14` (9e2aab0) |
 | top setup at global route | met | -126.7 ps at SS (group issue data into `u_lane6` and `u_lane7`, deskew control's pop logic), 398 endpoints; hold +2.5 ps SS, -6.4 ps FF; 0 overflow; 2,791 slew misses | `top-route-11` (RTL 9e2aab0, flow of this commit), open |
-| top routing | clean | 0 router violations, 0 antenna nets, no net without a wire; the sign-off's routing check passes every item | `top-droute-7` (RTL 9e2aab0, flow of 6ca2f4c), `signoff-top-5r` |
+| top routing | clean | 0 router violations, 0 antenna nets, no net without a wire; the sign-off's routing check passes every item on `top-final-3`; the repaired top routes clean too (0 violations after pass 10) | `top-droute-7` (RTL 9e2aab0, flow of 6ca2f4c), `signoff-top-5r`; `top-eco-route-2` (flow of 9b85708) |
 | flat timing, func | met | SS setup -274.1 ps (deskew control's column_go), hold +10.2 ps; FF hold -19.0 ps, setup met; before any repair | `own-checks-3` on `top-final-3`, open |
 | flat timing, shift | met | setup -285.5 ps at SS (scan_out[7]); hold -358.0 ps at SS, -307.9 ps at FF; before the ECO | `own-checks-3` on `top-final-3`, open |
 | core_clk insertion and skew | 595 ps, 100 ps | 736.0 ps and 217.7 ps at SS (bank clock pins earliest at 518.3 ps), 600.0 and 182.2 at TT, 533.9 and 173.8 at FF | own clock table, `own-checks-3` on `top-final-3`, open |
@@ -122,21 +133,19 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- The routed top is not repaired. The ECO's shift session is reworked for
-  this layout (`top-eco-shift-5`): scan_clk runs from the port at the west
-  edge along the band and reaches `u_lane0` at 392 ps and `u_lane7` at
-  1,371 ps at SS, so the session now delays every sink, the core
-  multiplexer's scan_clk input too, to the latest one, with 296 delay
-  buffers. That puts shift-mode insertion near 1.38 ns; a scan_clk feed
-  that reaches the partitions together (a tree from the middle of the
-  band) would need the tree stage again. The functional session's repairs
-  leave func setup at -94.3 ps (56 endpoints, worst `u_lane7`'s fld_step
-  pins) on the top's own timing (`top-eco-2`). Its incremental global
-  route (4,679 nets from the shift session, and those of the repairs)
-  ran 65 minutes single-threaded without finishing, as in the last ECO;
-  the stage needs another way to route its nets (a full global route
-  of the repaired database at several threads takes about an hour), and
-  the sign-off of a repaired layout is open.
+- The repaired and routed top (`top-final-4`) has no sign-off verdict yet:
+  its whole run with --record, at two cores (`signoff-top-6`, commit
+  a5d26d1), was started when this was written, and until its figures are
+  here the sign-off figures above are those of the unrepaired layout
+  `top-final-3`. On the top's own timing the repair leaves func setup at
+  -94.3 ps (56 endpoints, worst `u_lane7`'s fld_step pins, whose last leg
+  held 98.2 fF and 523 ps of wire delay in the probe below). A repair that estimates the nets it
+  changes from placement, with the route's SPEF read over the estimates,
+  reached -61.4 ps with 4 endpoints in a probe (`top-eco-probe-1`); it is
+  not yet in `eco.tcl`. scan_clk still runs from the port at the west edge
+  along the band, so the shift session delays every sink to the latest
+  one, about 1.38 ns; a scan_clk feed that reaches the partitions together
+  (a tree from the middle of the band) would need the tree stage again.
 - The top's sign-off is in groups, one at a time: four side by side took
   40 GB (`signoff-top-2`), and one IR solve takes about 14 GB. So no whole
   run exists, the record check has no row, and goals has no bench figure
@@ -144,20 +153,14 @@ typical-only timing model and are estimates too.
   minutes) and DRC (`signoff-top-5d`, 46 minutes, 16 GB alone) pass on
   the routed top. The top's detailed
   route holds up to 34 GB and needs the machine to itself.
-- The rtl check fails on 380 of 11,293 registers of the routed top
-  (`signoff-top-5g`), mostly in the strip writer, the top's ring node, the
-  window scheduler and the packet parser. The same synthesis passes every
-  register on its floorplan database (`rtl-floorplan-4`), so a later stage
-  changes what the check can pair (scan, tree, repair or the final
-  renaming); not traced. Equivalence and rtl stay open on the 8 partition
-  scan_in pins that the chains rewire.
 - The core_clk tree: on the routed top the latest flops (in `u_lane6`)
   see core_clk at 736.0 ps at SS against 595 ps, and the bank clock pins
   at 518.3 ps give 217.7 ps of skew across both levels (`own-checks-3`).
   The farthest partition pin is 1,038 um from the port. The plan's
   double-width M7 trunk is not drawn, since the extraction rules give a
   wider wire no less resistance (doc/floorplan.rst). Five clock pins in
-  deskew control reach 61.4 ps of clock slew at TT against 60 ps.
+  deskew control reached 61.4 ps of clock slew at TT against 60 ps on
+  `top-final-3`; the ECO gives them a tree buffer of their own.
 - The top's static IR drop is 3.05% on VDD and 2.77% on VSS against 1.5%
   (`signoff-top-5p`), both in the band of the top's logic just north of the
   partitions; the bump grid, the strap widths or the rail vias there are
