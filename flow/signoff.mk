@@ -6,7 +6,7 @@ CHECK_THREADS := 4
 CHECK_STA := sta -no_init -no_splash -threads $(CHECK_THREADS) -exit
 CHECK_RUN := python3 scripts/checks/run_check.py
 
-.PHONY: signoff signoff-lane signoff-top own-checks own-checks-run handoff
+.PHONY: signoff signoff-lane signoff-top signoff-top-whole own-checks own-checks-run handoff
 
 # full sign-off of both levels from a clean checkout
 # Each step records its exit status and the next one runs regardless, so
@@ -31,13 +31,33 @@ signoff-lane: lane-final lane-views
 	$(call recorded,signoff_warp_lane,signoff run signoff/warp_lane.toml --out $(SIGNOFF_LANE))
 
 # the top's levels check reads the partition's run in build/signoff
-# The top's run takes two cores: its LVS, DRC, routing and timing sessions
-# hold 12 to 16 GB each, and four side by side were stopped for memory on
-# this 47 GB machine (signoff-top-2c, -2d).
-SIGNOFF_TOP_CORES := 2
+# The top's sign-off runs in groups, one at a time, each on the cores that
+# suit it. A whole run at two cores drew 45 of the DRC's 575 windows in 44
+# minutes (signoff-top-6, stopped); with more cores its timing, LVS and DRC
+# sessions side by side need more memory than this 47 GB machine has (four
+# runs side by side took about 40 GB and were stopped, signoff-top-2c and
+# -2d). The timing group writes into $(SIGNOFF_TOP), where the own checks
+# read the netlist and the parasitics. signoff-top-whole makes the whole run
+# with --record, for a machine with more memory.
+SIGNOFF_TOP_RUN := signoff run signoff/warp_engine.toml
+SIGNOFF_TOP_TIMING := parasitics,slack,corners,clocks,electrical,sdc,constrained,exceptions
+SIGNOFF_TOP_ROUTE := routing,antenna
+SIGNOFF_TOP_IR := power,ir
+SIGNOFF_TOP_STRUCTURE := size,equiv,rtl,gatesim,structure,crossings,frozen,rebuilt,placement,macros,grid,levels,goals,faults
+SIGNOFF_TOP_FUNCTION := lock,design,bench,coverage,mutants
 signoff-top: signoff-lane
 	$(MAKE) --no-print-directory top-final
-	$(call recorded,signoff_warp_engine,signoff run signoff/warp_engine.toml -j $(SIGNOFF_TOP_CORES) --out $(SIGNOFF_TOP))
+	$(call recorded,signoff_warp_engine,$(SIGNOFF_TOP_RUN) -j 3 --only $(SIGNOFF_TOP_TIMING) --out $(SIGNOFF_TOP))
+	$(call recorded,signoff_top_lvs,$(SIGNOFF_TOP_RUN) -j 2 --only lvs --out build/signoff/top_lvs)
+	$(call recorded,signoff_top_drc,$(SIGNOFF_TOP_RUN) -j 12 --only drc --out build/signoff/top_drc)
+	$(call recorded,signoff_top_route,$(SIGNOFF_TOP_RUN) -j 4 --only $(SIGNOFF_TOP_ROUTE) --out build/signoff/top_route)
+	$(call recorded,signoff_top_ir,$(SIGNOFF_TOP_RUN) -j 2 --only $(SIGNOFF_TOP_IR) --out build/signoff/top_ir)
+	$(call recorded,signoff_top_structure,$(SIGNOFF_TOP_RUN) -j 3 --only $(SIGNOFF_TOP_STRUCTURE) --out build/signoff/top_structure)
+	$(call recorded,signoff_top_function,$(SIGNOFF_TOP_RUN) -j 3 --only $(SIGNOFF_TOP_FUNCTION) --out build/signoff/top_function)
+
+signoff-top-whole: signoff-lane
+	$(MAKE) --no-print-directory top-final
+	$(call recorded,signoff_warp_engine_whole,$(SIGNOFF_TOP_RUN) --record --out build/signoff/warp_engine_whole)
 
 # the project's own checks on the signed-off layouts
 # They read the netlists and parasitics that the sign-off runs wrote, one
