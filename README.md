@@ -81,7 +81,28 @@ and equiv runs), unless a row names another.
   14 threads, 34.9 GB). The final stage made GDS, netlist and SPEF
   (`top-final-4`). Starting from the wires kept for unchanged nets gave
   408,579 violations at 10% of the first pass and was stopped
-  (`top-eco-route-1`). Sign-off of this layout: see the next item.
+  (`top-eco-route-1`).
+- Sign-off of the repaired top (`top-final-4`), in groups, since a whole
+  run at two cores drew 45 of the DRC's 575 windows in 44 minutes and was
+  stopped (`signoff-top-6`; its 13 checks that reported all passed):
+  - Pass: LVS (7 of 7), rtl (7 of 7), equiv, gate simulation (24 of 24),
+    structure, size, design, placement, crossings, grid, bench (25 of 25)
+    and coverage (`signoff-top-6`, `signoff-top-6f`); DRC (3 of 3, 575
+    windows, `signoff-top-6d`); corners, sdc, constrained, exceptions and
+    clocks: clock slew now 48.2 ps at TT against 60 ps, port skew passes
+    in both modes (`signoff-top-6t`).
+  - Slack fails (`signoff-top-6t`): func setup -517.9 ps at SS, -341.3 ps
+    at TT, -236.9 ps at FF, all on the fld_step broadcast into `u_lane7`,
+    whose repeater chain along the band the new route laid mostly on M2
+    and M3 (150 to 370 ps of wire delay a leg); the repair had read -94.3
+    ps on the old wires. Func hold -1.8 ps at FF on 4 endpoints, met at SS
+    and TT. Shift hold -258.2 to -274.6 ps on 2,411 to 2,857 endpoints
+    (window_east into `u_lane7`'s win_data), shift output setup -167.1 ps
+    at SS. Slew: 1,930 pins over at SS (2,856 before the repair).
+  - Routing, power and IR drop, and the own checks on this layout are
+    running as this is written; the mutant figures are those of
+    `top-mutants-11` (the RTL and bench are unchanged), since the mutant
+    check's proofs beside the other groups left under 1 GB of memory.
 - Function: the mutant check on the bench of 894f3a1 catches 27 of 30 and
   18 of 20 (`top-mutants-11`); the decoder mutant that no run caught is
   caught by a new phase of the `errors` run, which sends the control
@@ -97,7 +118,7 @@ and equiv runs), unless a row names another.
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
 | bench runs | all pass | 25 of 25 items at the top (twelve runs in 39.6 s), 18 of 18 at the partition | `top-mutants-11` (bench of 894f3a1), `signoff-lane-11` |
-| gate simulation, routed top | all pass | pass | `signoff-top-5g` (layout of `top-final-3`) |
+| gate simulation, routed top | all pass | pass, 24 of 24 | `signoff-top-6` (layout of `top-final-4`), `signoff-top-5g` (`top-final-3`) |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `top-mutants-11` (894f3a1) |
 | mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 18 of 20 at the top, with 2 survivors in the top's own logic (see Open items) | `top-mutants-11` (894f3a1), `signoff-lane-11` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,864 synthesized at H_TAPS 2, 27,634 in the final layout with their port buffers | `lane-final-11` (52e5d63) |
@@ -122,9 +143,9 @@ and equiv runs), unless a row names another.
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-3` on `top-final-3` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
 | static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 3.05% on VDD, 2.77% on VSS, both in the band north of the partitions | `signoff-lane-11`, `signoff-top-5p`, open |
-| DRC, LVS | clean | partition: pass; top: LVS passes every item (0 shorts, 0 open nets); DRC passes on 575 of 2,871 windows drawn by the check | `signoff-lane-11`, `signoff-top-5l`, `signoff-top-5d` |
-| top slack, sign-off | met in both modes at SS, TT and FF | before any repair: func setup -262.0 ps at SS (239 endpoints), -20.4 ps at TT; func hold -14.1 (SS) to -19.0 ps (FF); shift output setup -266.7 ps at SS; shift hold -401.2 ps at SS, -369.5 ps at FF | `signoff-top-5t` (layout of `top-final-3`), open |
-| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | 2,856 pins over at SS (worst 0.939 ns, window_west[789]); port skew passes in both modes; clock slew 61.4 ps at TT at 5 pins against 60 ps | `signoff-top-5t`, open |
+| DRC, LVS | clean | partition: pass; repaired top: LVS passes every item, DRC passes its 3 items on the 575 windows that the check draws | `signoff-lane-11`, `signoff-top-6`, `signoff-top-6d` (layout of `top-final-4`) |
+| top slack, sign-off | met in both modes at SS, TT and FF | repaired top: func setup -517.9 ps at SS (241 endpoints, the fld_step broadcast into `u_lane7`), -341.3 at TT, -236.9 at FF; func hold -1.8 ps at FF (4 endpoints), met at SS and TT; shift output setup -167.1 ps at SS; shift hold -258.2 (SS) to -274.6 ps (FF) (`signoff-top-6t`, layout of `top-final-4`, open). Before any repair: func setup -262.0 ps at SS (239 endpoints), -20.4 ps at TT; func hold -14.1 (SS) to -19.0 ps (FF); shift output setup -266.7 ps at SS; shift hold -401.2 ps at SS, -369.5 ps at FF | `signoff-top-5t` (layout of `top-final-3`), open |
+| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | repaired top: 1,930 pins over at SS (worst 0.963 ns, window_west[789]); port skew passes in both modes; clock slew 48.2 ps at TT, passes (`signoff-top-6t`, open). Before repair: 2,856 pins over at SS, clock slew 61.4 ps at 5 pins | `signoff-top-6t`, `signoff-top-5t`, open |
 | top shift hold after the ECO's shift session | met | +5.4 ps at SS, +5.0 ps at FF with scan_clk balanced at 1,369 to 1,385 ps (top with partition views, not sign-off) | `top-eco-shift-5` |
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
@@ -133,19 +154,24 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- The repaired and routed top (`top-final-4`) has no sign-off verdict yet:
-  its whole run with --record, at two cores (`signoff-top-6`, commit
-  a5d26d1), was started when this was written, and until its figures are
-  here the sign-off figures above are those of the unrepaired layout
-  `top-final-3`. On the top's own timing the repair leaves func setup at
-  -94.3 ps (56 endpoints, worst `u_lane7`'s fld_step pins, whose last leg
-  held 98.2 fF and 523 ps of wire delay in the probe below). A repair that estimates the nets it
-  changes from placement, with the route's SPEF read over the estimates,
-  reached -61.4 ps with 4 endpoints in a probe (`top-eco-probe-1`); it is
-  not yet in `eco.tcl`. scan_clk still runs from the port at the west edge
-  along the band, so the shift session delays every sink to the latest
-  one, about 1.38 ns; a scan_clk feed that reaches the partitions together
-  (a tree from the middle of the band) would need the tree stage again.
+- The repaired top fails its slack (`signoff-top-6t`). Func setup is
+  worse than before the repair, -517.9 ps against -262.0 ps at SS: the ECO
+  removed the wires of the 6,645 nets that its repairs touched, and the
+  global route laid those nets (6,821 with the new ones) in the room that
+  the other nets' wires left: its track resources were 24.8 million
+  against 28.7 million in the route stage's full global route, and the
+  fld_step repeater chain ended up mostly on M2 and M3. A global route of the whole repaired design (about
+  an hour) before the detailed route, or layer ranges for the long band
+  nets, is the next step. Shift hold (-258.2 to -274.6 ps
+  into `u_lane7`) shows that the shift session's balance, set on the old
+  wires, did not hold through the new route; not traced yet. A repair
+  that estimates the nets it changes from placement, with the route's
+  SPEF read over the estimates, reached -61.4 ps with 4 endpoints in a
+  probe (`top-eco-probe-1`); it is not yet in `eco.tcl`. scan_clk still
+  runs from the port at the west edge along the band, so the shift
+  session delays every sink to the latest one, about 1.38 ns; a scan_clk
+  feed that reaches the partitions together (a tree from the middle of
+  the band) would need the tree stage again.
 - The top's sign-off is in groups, one at a time: four side by side took
   40 GB (`signoff-top-2`), and one IR solve takes about 14 GB. So no whole
   run exists, the record check has no row, and goals has no bench figure
