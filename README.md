@@ -99,8 +99,13 @@ and equiv runs), unless a row names another.
     and TT. Shift hold -258.2 to -274.6 ps on 2,411 to 2,857 endpoints
     (window_east into `u_lane7`'s win_data), shift output setup -167.1 ps
     at SS. Slew: 1,930 pins over at SS (2,856 before the repair).
-  - Routing, power and IR drop, and the own checks on this layout are
-    running as this is written; the mutant figures are those of
+  - Own checks (`own-checks-4`): flat timing fails in both modes (func
+    setup -708.7 ps at SS), the clock table fails on core_clk (713.8 ps,
+    195.1 ps of skew at SS); the Gray report, SLVT share (24.2%), scan
+    shift, floorplan targets and four-state simulation pass. Hand-off
+    views are written from this layout (`handoff-2`).
+  - Routing, power and IR drop are running as this is written; the
+    mutant figures are those of
     `top-mutants-11` (the RTL and bench are unchanged), since the mutant
     check's proofs beside the other groups left under 1 GB of memory.
 - Function: the mutant check on the bench of 894f3a1 catches 27 of 30 and
@@ -131,16 +136,16 @@ and equiv runs), unless a row names another.
 | top setup at placement | within 5% of 1 ns | WNS -91.2 ps (bank read data into the window register), TNS -1.33 ns; window bus last leg +317 ps | `top-place-14` (9e2aab0) |
 | top setup at global route | met | -126.7 ps at SS (group issue data into `u_lane6` and `u_lane7`, deskew control's pop logic), 398 endpoints; hold +2.5 ps SS, -6.4 ps FF; 0 overflow; 2,791 slew misses | `top-route-11` (RTL 9e2aab0, flow of this commit), open |
 | top routing | clean | 0 router violations, 0 antenna nets, no net without a wire; the sign-off's routing check passes every item on `top-final-3`; the repaired top routes clean too (0 violations after pass 10) | `top-droute-7` (RTL 9e2aab0, flow of 6ca2f4c), `signoff-top-5r`; `top-eco-route-2` (flow of 9b85708) |
-| flat timing, func | met | SS setup -274.1 ps (deskew control's column_go), hold +10.2 ps; FF hold -19.0 ps, setup met; before any repair | `own-checks-3` on `top-final-3`, open |
-| flat timing, shift | met | setup -285.5 ps at SS (scan_out[7]); hold -358.0 ps at SS, -307.9 ps at FF; before the ECO | `own-checks-3` on `top-final-3`, open |
-| core_clk insertion and skew | 595 ps, 100 ps | 736.0 ps and 217.7 ps at SS (bank clock pins earliest at 518.3 ps), 600.0 and 182.2 at TT, 533.9 and 173.8 at FF | own clock table, `own-checks-3` on `top-final-3`, open |
+| flat timing, func | met | repaired top: SS setup -708.7 ps (the fld_step path into `u_lane7`'s coefficient store), hold +13.0 ps; FF setup -366.0 ps, hold -1.8 ps. Before repair: SS setup -274.1 ps, FF hold -19.0 ps | `own-checks-4` on `top-final-4`, `own-checks-3` on `top-final-3`, open |
+| flat timing, shift | met | repaired top: setup -38.2 ps at SS (scan_out[7]); hold -110.2 ps at SS, -149.0 ps at FF (`u_lane4`'s row_base_q). Before repair: setup -285.5 ps, hold -358.0 ps at SS | `own-checks-4`, `own-checks-3`, open |
+| core_clk insertion and skew | 595 ps, 100 ps | repaired top: 713.8 ps and 195.1 ps at SS (bank clock pins earliest at 518.7 ps), 580.2 and 162.2 at TT, 515.4 and 155.2 at FF; before repair 736.0 and 217.7 at SS | own clock table, `own-checks-4` on `top-final-4`, open |
 | core_clk at the tree stage and on global routes | 595 ps, 100 ps | 587.1 to 636.0 ps, skew 48.8 ps at SS (estimate); on the global routes partition pins 424.2 to 428.1 ps, top flops 610.2 to 668.5 ps, bank pins 612.9 to 647.1 ps, about 61 ps of skew across both levels with the partition's view | `top-cts-28`, `top-route-11` (9e2aab0), open |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 153.9 to 193.6 ps, 39.6 ps of skew at SS | `own-checks-3` |
-| Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 219.0 ps a bit and 56.6 ps of spread at SS; pass at TT and FF | `own-checks-3` |
-| SLVT share | 25% of cells or less | partition 25.6%; both levels 24.1% | `own-checks-3` |
-| scan shift | every chain shifts | 8 chains of 3,619 flops shift at their traced lengths, 28,941 scan flops, none off a chain but the 64 asynchronous-reset flops | `own-checks-3` |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 153.9 to 193.6 ps, 39.6 ps of skew at SS | `own-checks-4` |
+| Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 524.5 ps a bit (lane 1's dsk bus) and 42.7 ps of spread at SS; pass at TT and FF. 219.0 ps on `top-final-3`; the growth on the dsk buses is not traced | `own-checks-4` |
+| SLVT share | 25% of cells or less | partition 25.6%; both levels 24.2% | `own-checks-4` |
+| scan shift | every chain shifts | 8 chains shift at their traced lengths, 28,941 scan flops, none off a chain but the 64 asynchronous-reset flops | `own-checks-4` |
 | four-state | no control output unknown after reset | pass | own check, RTL of 9e2aab0 |
-| floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-3` on `top-final-3` |
+| floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-4` on `top-final-4` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
 | static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 3.05% on VDD, 2.77% on VSS, both in the band north of the partitions | `signoff-lane-11`, `signoff-top-5p`, open |
 | DRC, LVS | clean | partition: pass; repaired top: LVS passes every item, DRC passes its 3 items on the 575 windows that the check draws | `signoff-lane-11`, `signoff-top-6`, `signoff-top-6d` (layout of `top-final-4`) |
@@ -172,16 +177,21 @@ typical-only timing model and are estimates too.
   session delays every sink to the latest one, about 1.38 ns; a scan_clk
   feed that reaches the partitions together (a tree from the middle of
   the band) would need the tree stage again.
-- The top's sign-off is in groups, one at a time: four side by side took
-  40 GB (`signoff-top-2`), and one IR solve takes about 14 GB. So no whole
-  run exists, the record check has no row, and goals has no bench figure
-  in a partial run. The routing rule check (`signoff-top-5r`, 50
-  minutes) and DRC (`signoff-top-5d`, 46 minutes, 16 GB alone) pass on
-  the routed top. The top's detailed
-  route holds up to 34 GB and needs the machine to itself.
+- The top's sign-off runs in groups (`make signoff` does the same), so no
+  whole run exists and goals has no bench figure in a partial run: a whole
+  run at two cores drew 45 of the DRC's 575 windows in 44 minutes
+  (`signoff-top-6`, stopped), and with more cores its sessions side by
+  side need more memory than the machine's 47 GB (four runs side by side
+  took about 40 GB, `signoff-top-2`; the mutant check's two proofs beside
+  a timing session and the DRC left under 1 GB, `signoff-top-6f`). The
+  groups record their figures in runs/signoff.csv. The record check's
+  pending row was removed, since the check fails on a row with nothing
+  under it; a whole run (`make signoff-top-whole`) would judge it. The
+  top's detailed route holds up to 35 GB and needs the machine to itself.
 - The core_clk tree: on the routed top the latest flops (in `u_lane6`)
   see core_clk at 736.0 ps at SS against 595 ps, and the bank clock pins
-  at 518.3 ps give 217.7 ps of skew across both levels (`own-checks-3`).
+  at 518.3 ps give 217.7 ps of skew across both levels (`own-checks-3`);
+  on the repaired top 713.8 ps and 195.1 ps (`own-checks-4`).
   The farthest partition pin is 1,038 um from the port. The plan's
   double-width M7 trunk is not drawn, since the extraction rules give a
   wider wire no less resistance (doc/floorplan.rst). Five clock pins in
