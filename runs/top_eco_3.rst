@@ -67,3 +67,51 @@ stayed over the slew limit, on routed nets that the SPEF annotates and the
 repair did not buffer: the last leg of fld_step[1] into ``u_lane7`` holds
 98.2 fF, and its 523 ps of wire delay and 1,568 ps of slew make that path's
 -61.4 ps. This order is not yet in ``eco.tcl``.
+
+Sign-off of the repaired layout
+-------------------------------
+
+The timing group (``signoff-top-6t``) gives, against ``signoff-top-5t`` on
+the layout before the repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-final-3
+     - top-final-4
+   * - func setup, SS
+     - -262.0 ps, 239 endpoints
+     - -517.9 ps, 241 endpoints
+   * - func hold, FF
+     - -19.0 ps
+     - -1.8 ps, 4 endpoints
+   * - shift hold, SS
+     - -401.2 ps
+     - -258.2 ps, 2,411 endpoints
+   * - shift output setup, SS
+     - -266.7 ps
+     - -167.1 ps
+   * - slew pins over 0.32 ns, SS
+     - 2,856
+     - 1,930
+   * - clock slew, TT
+     - 61.4 ps at 5 pins
+     - 48.2 ps, pass
+
+The func setup misses are all on the fld_step broadcast into ``u_lane7``.
+Its repeater chain along the band (``wire4172`` to ``wire4169`` for bit 5)
+was routed again, since the repair resized or moved cells on it, and the
+new wires run mostly on M2 and M3: 76 um of M2 and 78 um of M3 in the
+first leg, 91 um and 60 um in the second, 93 um and 72 um in the third.
+Each leg takes 150 to 240 ps of wire delay and the last, into the
+partition pin, 370 ps with 1.11 ns of slew. The global route of the ECO
+laid these nets in the room that the kept wires of the other nets left (its
+track resources were 24.8 million against 28.7 million in the full global
+route of ``top-route-13``). A full global route of the repaired design, or
+layer ranges for the band's long nets, is the next step; neither has been
+run.
+
+The shift hold misses are window_east registers into ``u_lane7``'s win_data
+pins, so the balance of scan_clk that the shift session set on the old
+wires did not hold through the new route; that has not been traced.
