@@ -104,7 +104,9 @@ and equiv runs), unless a row names another.
     195.1 ps of skew at SS); the Gray report, SLVT share (24.2%), scan
     shift, floorplan targets and four-state simulation pass. Hand-off
     views are written from this layout (`handoff-2`).
-  - Routing, power and IR drop are running as this is written; the
+  - Routing passes every item: 0 of 78,971 signal nets open, 0
+    violations, 0 shorts, none above M7 (`signoff-top-6r`); power passes
+    (`signoff-top-6p`). IR drop: see the targets table. The
     mutant figures are those of
     `top-mutants-11` (the RTL and bench are unchanged), since the mutant
     check's proofs beside the other groups left under 1 GB of memory.
@@ -135,7 +137,7 @@ and equiv runs), unless a row names another.
 | top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
 | top setup at placement | within 5% of 1 ns | WNS -91.2 ps (bank read data into the window register), TNS -1.33 ns; window bus last leg +317 ps | `top-place-14` (9e2aab0) |
 | top setup at global route | met | -126.7 ps at SS (group issue data into `u_lane6` and `u_lane7`, deskew control's pop logic), 398 endpoints; hold +2.5 ps SS, -6.4 ps FF; 0 overflow; 2,791 slew misses | `top-route-11` (RTL 9e2aab0, flow of this commit), open |
-| top routing | clean | 0 router violations, 0 antenna nets, no net without a wire; the sign-off's routing check passes every item on `top-final-3`; the repaired top routes clean too (0 violations after pass 10) | `top-droute-7` (RTL 9e2aab0, flow of 6ca2f4c), `signoff-top-5r`; `top-eco-route-2` (flow of 9b85708) |
+| top routing | clean | repaired top: 0 router violations after pass 10, 0 antenna nets; the sign-off's routing check passes every item (0 of 78,971 nets open, 0 shorts) | `top-eco-route-2` (flow of 9b85708), `signoff-top-6r`; before repair `top-droute-7`, `signoff-top-5r` |
 | flat timing, func | met | repaired top: SS setup -708.7 ps (the fld_step path into `u_lane7`'s coefficient store), hold +13.0 ps; FF setup -366.0 ps, hold -1.8 ps. Before repair: SS setup -274.1 ps, FF hold -19.0 ps | `own-checks-4` on `top-final-4`, `own-checks-3` on `top-final-3`, open |
 | flat timing, shift | met | repaired top: setup -38.2 ps at SS (scan_out[7]); hold -110.2 ps at SS, -149.0 ps at FF (`u_lane4`'s row_base_q). Before repair: setup -285.5 ps, hold -358.0 ps at SS | `own-checks-4`, `own-checks-3`, open |
 | core_clk insertion and skew | 595 ps, 100 ps | repaired top: 713.8 ps and 195.1 ps at SS (bank clock pins earliest at 518.7 ps), 580.2 and 162.2 at TT, 515.4 and 155.2 at FF; before repair 736.0 and 217.7 at SS | own clock table, `own-checks-4` on `top-final-4`, open |
@@ -147,7 +149,7 @@ and equiv runs), unless a row names another.
 | four-state | no control output unknown after reset | pass | own check, RTL of 9e2aab0 |
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-4` on `top-final-4` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
-| static IR drop | 1.5% top, 0.5% partition | partition: pass; top: 3.05% on VDD, 2.77% on VSS, both in the band north of the partitions | `signoff-lane-11`, `signoff-top-5p`, open |
+| static IR drop | 1.5% top, 0.5% partition | partition: pass; repaired top: 2.93% on VDD, 2.49% on VSS, both in the band north of the partitions (3.05% and 2.77% before repair) | `signoff-lane-11`, `signoff-top-6p`, open |
 | DRC, LVS | clean | partition: pass; repaired top: LVS passes every item, DRC passes its 3 items on the 575 windows that the check draws | `signoff-lane-11`, `signoff-top-6`, `signoff-top-6d` (layout of `top-final-4`) |
 | top slack, sign-off | met in both modes at SS, TT and FF | repaired top: func setup -517.9 ps at SS (241 endpoints, the fld_step broadcast into `u_lane7`), -341.3 at TT, -236.9 at FF; func hold -1.8 ps at FF (4 endpoints), met at SS and TT; shift output setup -167.1 ps at SS; shift hold -258.2 (SS) to -274.6 ps (FF) (`signoff-top-6t`, layout of `top-final-4`, open). Before any repair: func setup -262.0 ps at SS (239 endpoints), -20.4 ps at TT; func hold -14.1 (SS) to -19.0 ps (FF); shift output setup -266.7 ps at SS; shift hold -401.2 ps at SS, -369.5 ps at FF | `signoff-top-5t` (layout of `top-final-3`), open |
 | top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | repaired top: 1,930 pins over at SS (worst 0.963 ns, window_west[789]); port skew passes in both modes; clock slew 48.2 ps at TT, passes (`signoff-top-6t`, open). Before repair: 2,856 pins over at SS, clock slew 61.4 ps at 5 pins | `signoff-top-6t`, `signoff-top-5t`, open |
@@ -197,9 +199,9 @@ typical-only timing model and are estimates too.
   wider wire no less resistance (doc/floorplan.rst). Five clock pins in
   deskew control reached 61.4 ps of clock slew at TT against 60 ps on
   `top-final-3`; the ECO gives them a tree buffer of their own.
-- The top's static IR drop is 3.05% on VDD and 2.77% on VSS against 1.5%
-  (`signoff-top-5p`), both in the band of the top's logic just north of the
-  partitions; the bump grid, the strap widths or the rail vias there are
+- The top's static IR drop is 2.93% on VDD and 2.49% on VSS against 1.5%
+  on the repaired top (`signoff-top-6p`), both in the band of the top's
+  logic just north of the partitions; the bump grid, the strap widths or the rail vias there are
   to be revisited.
 - The top's own logic passes the size check at 46,568 cells but is still
   over the planned 32,000 (16,000 in the requirements); the window
