@@ -43,8 +43,8 @@ SIGNOFF_TOP_RUN := signoff run signoff/warp_engine.toml
 SIGNOFF_TOP_TIMING := parasitics,slack,corners,clocks,electrical,sdc,constrained,exceptions
 SIGNOFF_TOP_ROUTE := routing,antenna
 SIGNOFF_TOP_IR := power,ir
-SIGNOFF_TOP_STRUCTURE := size,equiv,rtl,gatesim,structure,crossings,frozen,rebuilt,placement,macros,grid,levels,goals,faults
-SIGNOFF_TOP_FUNCTION := lock,design,bench,coverage,mutants
+SIGNOFF_TOP_STRUCTURE := size,equiv,rtl,gatesim,structure,crossings,frozen,rebuilt,placement,macros,grid,levels,faults
+SIGNOFF_TOP_FUNCTION := lock,design,bench,coverage,mutants,goals
 signoff-top: signoff-lane
 	$(MAKE) --no-print-directory top-final
 	$(call recorded,signoff_warp_engine,$(SIGNOFF_TOP_RUN) -j 3 --only $(SIGNOFF_TOP_TIMING) --out $(SIGNOFF_TOP))

@@ -87,7 +87,8 @@ and equiv runs), unless a row names another.
   stopped (`signoff-top-6`; its 13 checks that reported all passed):
   - Pass: LVS (7 of 7), rtl (7 of 7), equiv, gate simulation (24 of 24),
     structure, size, design, placement, crossings, grid, bench (25 of 25)
-    and coverage (`signoff-top-6`, `signoff-top-6f`); DRC (3 of 3, 575
+    and coverage (`signoff-top-6`, `signoff-top-6f`); macros (15 of 15)
+    and levels (`signoff-top-6s`); DRC (3 of 3, 575
     windows, `signoff-top-6d`); corners, sdc, constrained, exceptions and
     clocks: clock slew now 48.2 ps at TT against 60 ps, port skew passes
     in both modes (`signoff-top-6t`).
