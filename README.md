@@ -88,7 +88,7 @@ and equiv runs), unless a row names another.
   - Pass: LVS (7 of 7), rtl (7 of 7), equiv, gate simulation (24 of 24),
     structure, size, design, placement, crossings, grid, bench (25 of 25)
     and coverage (`signoff-top-6`, `signoff-top-6f`); macros (15 of 15)
-    and levels (`signoff-top-6s`); DRC (3 of 3, 575
+    and levels (`signoff-top-6s`); goals (`signoff-top-6g`); DRC (3 of 3, 575
     windows, `signoff-top-6d`); corners, sdc, constrained, exceptions and
     clocks: clock slew now 48.2 ps at TT against 60 ps, port skew passes
     in both modes (`signoff-top-6t`).
@@ -181,7 +181,7 @@ typical-only timing model and are estimates too.
   feed that reaches the partitions together (a tree from the middle of
   the band) would need the tree stage again.
 - The top's sign-off runs in groups (`make signoff` does the same), so no
-  whole run exists and goals has no bench figure in a partial run: a whole
+  whole run exists: a whole
   run at two cores drew 45 of the DRC's 575 windows in 44 minutes
   (`signoff-top-6`, stopped), and with more cores its sessions side by
   side need more memory than the machine's 47 GB (four runs side by side
