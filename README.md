@@ -19,7 +19,7 @@ partitions along the south edge, the bank array above the band).
 **The design is not signed off.** Figures below come from the commits that
 each row names; the table of runs is runs/runs.rst. The figures of this
 section and the table come from the runs recorded in commits 894f3a1 to
-3f23241 (layout `top-final-3`, before repair) and from this session's
+3f23241 (layout `top-final-3`, before repair) and from the
 commits from 1ba8b43 on (the repaired layout `top-final-4`, and the rtl
 and equiv runs), unless a row names another.
 
