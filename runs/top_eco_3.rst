@@ -113,5 +113,10 @@ layer ranges for the band's long nets, is the next step; neither has been
 run.
 
 The shift hold misses are window_east registers into ``u_lane7``'s win_data
-pins, so the balance of scan_clk that the shift session set on the old
-wires did not hold through the new route; that has not been traced.
+pins, and they have the same cause (``top-eco-probe-2``, the shift mode at
+FF on ``top-final-4``). The scan_clk feed net from the band repeater
+``wire11527`` (552 um east) to the delay chains of ``u_lane5`` to
+``u_lane7``, which the shift session had changed, was routed again with
+212 um of M2 and 100 um of M3. Its leg to ``u_lane7``'s chain takes 293 ps
+at FF, and ``u_lane7``'s scan_clk pin sees 1,539 ps at SS against 1,373 ps
+at the window_east flops, so the shift session's balance no longer holds.

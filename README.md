@@ -171,8 +171,12 @@ typical-only timing model and are estimates too.
   fld_step repeater chain ended up mostly on M2 and M3. A global route of the whole repaired design (about
   an hour) before the detailed route, or layer ranges for the long band
   nets, is the next step. Shift hold (-258.2 to -274.6 ps
-  into `u_lane7`) shows that the shift session's balance, set on the old
-  wires, did not hold through the new route; not traced yet. A repair
+  into `u_lane7`) has the same cause: the scan_clk feed net from the band
+  repeater `wire11527` to the delay chains of `u_lane5` to `u_lane7`,
+  which the shift session had changed, was routed again with 212 um of
+  M2 and 100 um of M3; its leg to `u_lane7`'s chain takes 293 ps at FF,
+  and `u_lane7`'s scan_clk pin sees 1,539 ps at SS against 1,373 ps at
+  the window_east flops (a probe on `top-final-4`, `top-eco-probe-2`). A repair
   that estimates the nets it changes from placement, with the route's
   SPEF read over the estimates, reached -61.4 ps with 4 endpoints in a
   probe (`top-eco-probe-1`); it is not yet in `eco.tcl`. scan_clk still
