@@ -81,7 +81,8 @@ A decoded lane word has 19 bits, as stored in the elastic and deskew buffers:
    * - 17
      - second symbol is a K code
    * - 18
-     - error: either symbol had a code or running-disparity error
+     - error: either symbol had a code or running-disparity error, or the
+       second symbol is K28.5
 
 The idle word is K28.5 followed by D16.2. A K28.5 therefore only ever starts a
 word, and the aligner takes the comma's bit position as the word boundary.
@@ -420,8 +421,11 @@ either disparity) at each of the 20 bit offsets. While unlocked, a K28.5 at the
 offset of the previous hit counts a hit, and one at any other offset restarts
 the count at 1 there. After ``lock hits`` consecutive hits at one offset the
 lane locks at that offset. While locked, ``unlock errors`` consecutive words
-with an error unlock it. A locked lane passes every word that is not idle to
-the elastic buffer.
+with an error unlock it. A word whose second symbol is K28.5 is a word with an
+error, as a comma at an odd code-group position is in IEEE 802.3 clause 36,
+because it shows the lane locked one symbol off (after the PHY's bit stream
+moved by 10 bits, for example). A locked lane passes every word that is not
+idle to the elastic buffer.
 
 Decoding
 ~~~~~~~~

@@ -25,6 +25,8 @@ module lane_link #(
 
   localparam logic [8:0] IDLE_FIRST  = 9'h1BC;
   localparam logic [8:0] IDLE_SECOND = 9'h050;
+  localparam logic [9:0] COMMA_MINUS = 10'b0101111100;
+  localparam logic [9:0] COMMA_PLUS  = 10'b1010000011;
 
   logic        invert;
   logic [3:0]  lock_hits;
@@ -95,7 +97,11 @@ module lane_link #(
     .rd_out          (second_rd)
   );
 
-  assign word_error = first_code_error | first_disparity_error | second_code_error | second_disparity_error;
+  // a K28.5 in the second symbol means the lane is locked a symbol off
+  logic second_comma;
+
+  assign second_comma = (aligned[19:10] == COMMA_MINUS) | (aligned[19:10] == COMMA_PLUS);
+  assign word_error = first_code_error | first_disparity_error | second_code_error | second_disparity_error | second_comma;
 
   logic [18:0] decoded;
   logic        decoded_valid;

@@ -100,13 +100,17 @@ module lane_link_tb;
   endfunction
 
   // host: idles at first, then data words (K28.3 in some first symbols) with
-  // an idle every seventh word, sent with a skew of 11 bits
+  // an idle every seventh word, sent with a skew of 11 bits; idle_words forces
+  // idles, plain_words data without idles, slip_bits drops bits from the line
   localparam int SKEW = 11;
   bit   disparity = 1'b1;
   bit   line_bits [$];
   int   sent [$];
   int   word_count = 0;
   bit   invert_line = 1'b0;
+  int   idle_words = 0;
+  int   plain_words = 0;
+  int   slip_bits = 0;
 
   always @(posedge lane_clk) begin
     int first;
@@ -114,12 +118,14 @@ module lane_link_tb;
     int first_code;
     int second_code;
     logic [19:0] value;
-    if (word_count < 40 || word_count % 7 == 0) begin
+    if (idle_words > 0 || (plain_words == 0 && (word_count < 40 || word_count % 7 == 0))) begin
       first = 9'h1BC;
       second = 8'h50;
+      if (idle_words > 0) idle_words--;
     end else begin
       first = ($urandom_range(15) == 0) ? 9'h17C : $urandom_range(255);
       second = $urandom_range(255);
+      if (plain_words > 0) plain_words--;
       if (dsk_lock && dut.config_loaded) begin
         sent.push_back({1'b0, 1'b0, 8'(second), first[8:0]});
       end
@@ -133,6 +139,8 @@ module lane_link_tb;
       for (int index = 0; index < SKEW; index++) begin
         if (word_count == 2) void'(line_bits.pop_front());
       end
+      for (int index = 0; index < slip_bits; index++) void'(line_bits.pop_front());
+      slip_bits = 0;
       for (int index = 0; index < 20; index++) value[index] = line_bits.pop_front();
       lane_data <= #0.2 (invert_line ? ~value : value);
     end
@@ -233,6 +241,16 @@ module lane_link_tb;
     repeat (3) @(negedge ring_clk);
   endtask
 
+  logic [4:0] slip_offset;
+  bit       slip_watch = 1'b0;
+  bit       slip_unlocked = 1'b0;
+  int       slip_skipped;
+  int       slip_delivered;
+
+  always @(negedge lane_clk) begin
+    if (slip_watch && !dut.locked) slip_unlocked = 1'b1;
+  end
+
   initial begin
     repeat (5) @(negedge ring_clk);
     core_rst_n = 1'b1;
@@ -274,8 +292,42 @@ module lane_link_tb;
       $display("FAIL: %0d words skipped", skipped);
       failures++;
     end
-    $display("lane link: %0d words delivered, %0d skipped and %0d errored at the polarity change and the reset, %0d failures",
-             delivered, skipped, errored, failures);
+    $display("lane link: %0d words delivered, %0d skipped and %0d errored at the polarity change and the reset",
+             delivered, skipped, errored);
+
+    // a pause in which the line slips by one symbol; the lane must lock again
+    // a symbol later and carry data
+    slip_offset = dut.comma_offset;
+    if (!dut.locked) begin
+      $display("FAIL: no lock before the slip");
+      failures++;
+    end
+    checking = 1'b0;
+    idle_words = 200;
+    #50;
+    slip_bits = 10;
+    slip_watch = 1'b1;
+    wait (idle_words == 0);
+    slip_watch = 1'b0;
+    slip_skipped = skipped;
+    slip_delivered = delivered;
+    synced = 1'b0;
+    checking = 1'b1;
+    #1500;
+    ring_frame('{8'h43, 8'h01, 8'h00});
+    expected_reply = '{8'hC3, 8'h01, 8'({(slip_offset + 5'd10) % 5'd20, 1'b1})};
+    if (!slip_unlocked || reply != expected_reply) begin
+      $display("FAIL: after a slip of 10 bits unlocked %b, lane_status read %p, expected %p", slip_unlocked, reply,
+               expected_reply);
+      failures++;
+    end
+    if (delivered - slip_delivered < 300 || skipped - slip_skipped > 20) begin
+      $display("FAIL: after the slip %0d words delivered, %0d skipped", delivered - slip_delivered,
+               skipped - slip_skipped);
+      failures++;
+    end
+    $display("lane link: slip from offset %0d, unlocked %b, %0d words delivered and %0d skipped after it, %0d failures",
+             slip_offset, slip_unlocked, delivered - slip_delivered, skipped - slip_skipped, failures);
     if (failures == 0) $display("PASS");
     else $display("FAIL");
     $finish;
