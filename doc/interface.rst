@@ -535,10 +535,12 @@ Reset of one domain
    * - ``lane_rst_n_k``
      - Clears lane k's capture, aligner, decoders and counters, and through
        the elastic-buffer handshake lane k's pointers, synchronizers, deskew
-       buffer and deskew control's count. The lane writes nothing into its
-       elastic buffer until the core side has acknowledged the release and
-       its configuration is loaded. Deskew control realigns every lane, and
-       the packet in progress is lost.
+       buffer and deskew control's count. The aligner stays in reset until
+       the lane's working copy of ``lane_config`` is loaded from the master
+       copy, so commas before that load count no hit. The lane writes
+       nothing into its elastic buffer until the core side has acknowledged
+       the release and its configuration is loaded. Deskew control realigns
+       every lane, and the packet in progress is lost.
    * - ``ring_rst_n``
      - Clears the ring protocol at every node and ends any frame in
        progress. Master copies of the configuration registers are kept.

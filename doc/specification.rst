@@ -427,6 +427,11 @@ because it shows the lane locked one symbol off (after the PHY's bit stream
 moved by 10 bits, for example). A locked lane passes every word that is not
 idle to the elastic buffer.
 
+After a lane reset the aligner stays in reset until the lane's working copy
+of ``lane_config`` has been loaded from the ring, so the lane never locks on
+the default copy. A core reset alone does not hold it: the lane runs on the
+default until the ring loads the copy again.
+
 Decoding
 ~~~~~~~~
 
@@ -513,8 +518,11 @@ Each configuration register has a master copy in its ring node. A ring reset
 keeps it. A core reset returns it to its default. The domain that uses a
 register keeps a working copy, loaded by a handshake from the master copy
 after each write, after a core reset, and when the domain leaves reset, before
-it accepts data again. A domain waits for that load after its reset, so it
-never runs with a copy that differs from its register.
+it accepts data again. A domain waits for that load after its own reset, so
+it never runs with a copy that differs from its register. A lane waits with
+its aligner held, as Capture and alignment states. After a core reset alone
+the lanes run on the default copy until the ring loads them, as the Interface
+document's Reset of one domain states.
 
 Status values cross into the ring domain by a handshake that each domain
 repeats, so every node answers a read from its own copy in the same ring

@@ -44,7 +44,20 @@ module lane_link #(
     .word       (captured)
   );
 
-  // alignment
+  // alignment, held after a lane reset until the first load
+  logic        configured;
+  logic        aligner_rst_n;
+
+  always_ff @(posedge lane_clk) begin
+    if (!lane_rst_n) begin
+      configured <= 1'b0;
+    end else if (config_loaded) begin
+      configured <= 1'b1;
+    end
+  end
+
+  assign aligner_rst_n = lane_rst_n & configured;
+
   logic [19:0] aligned;
   logic        aligned_valid;
   logic        locked;
@@ -53,7 +66,7 @@ module lane_link #(
 
   symbol_aligner u_aligner (
     .lane_clk      (lane_clk),
-    .lane_rst_n    (lane_rst_n),
+    .lane_rst_n    (aligner_rst_n),
     .word          (captured),
     .lock_hits     (lock_hits),
     .unlock_errors (unlock_errors),

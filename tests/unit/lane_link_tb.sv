@@ -241,6 +241,7 @@ module lane_link_tb;
     repeat (3) @(negedge ring_clk);
   endtask
 
+  int       reset_locks = 0;
   logic [4:0] slip_offset;
   bit       slip_watch = 1'b0;
   bit       slip_unlocked = 1'b0;
@@ -295,8 +296,46 @@ module lane_link_tb;
     $display("lane link: %0d words delivered, %0d skipped and %0d errored at the polarity change and the reset",
              delivered, skipped, errored);
 
-    // a pause in which the line slips by one symbol; the lane must lock again
-    // a symbol later and carry data
+    // lock hits 15; each lane reset ends a number of lane cycles after the
+    // working copy took a load in reset, and six idles follow its release
+    ring_frame('{8'h03, 8'h10, 8'hF1, 8'h04});
+    #200;
+    checking = 1'b0;
+    for (int trial = 0; trial < 12; trial++) begin
+      @(negedge lane_clk);
+      plain_words = 1000;
+      repeat (4) @(negedge lane_clk);
+      lane_rst_n = 1'b0;
+      repeat (20) @(negedge lane_clk);
+      @(posedge lane_clk iff dut.u_ring_regs.u_config.toggle_sync != dut.u_ring_regs.u_config.toggle_seen);
+      repeat (trial) @(posedge lane_clk);
+      @(negedge lane_clk);
+      lane_rst_n = 1'b1;
+      idle_words = 6;
+      plain_words = 60;
+      repeat (70) begin
+        @(negedge lane_clk);
+        if (dut.locked) begin
+          reset_locks++;
+          $display("FAIL %t: lane reset %0d locked on six commas at lock hits 15", $realtime, trial);
+          break;
+        end
+      end
+    end
+    failures += reset_locks;
+
+    // default lane_config again, then a pause in which the line slips by one
+    // symbol; the lane must lock again a symbol later and carry data
+    ring_frame('{8'h03, 8'h10, 8'h41, 8'h04});
+    plain_words = 0;
+    #200;
+    @(negedge lane_clk);
+    lane_rst_n = 1'b0;
+    repeat (4) @(negedge lane_clk);
+    lane_rst_n = 1'b1;
+    synced = 1'b0;
+    checking = 1'b1;
+    #3000;
     slip_offset = dut.comma_offset;
     if (!dut.locked) begin
       $display("FAIL: no lock before the slip");
@@ -326,8 +365,8 @@ module lane_link_tb;
                skipped - slip_skipped);
       failures++;
     end
-    $display("lane link: slip from offset %0d, unlocked %b, %0d words delivered and %0d skipped after it, %0d failures",
-             slip_offset, slip_unlocked, delivered - slip_delivered, skipped - slip_skipped, failures);
+    $display("lane link: %0d of 12 lane resets locked at lock hits 15; slip from offset %0d, unlocked %b, %0d words delivered and %0d skipped after it, %0d failures",
+             reset_locks, slip_offset, slip_unlocked, delivered - slip_delivered, skipped - slip_skipped, failures);
     if (failures == 0) $display("PASS");
     else $display("FAIL");
     $finish;
