@@ -271,13 +271,13 @@ One supply pair, VDD and VSS. The top's mesh (``flow/top/pdn.tcl``):
      - whole die
    * - M8
      - horizontal
-     - 1.6 um
-     - 8.64 um
+     - 2.0 um
+     - 6.08 um
      - whole die
    * - M9
      - vertical
-     - 1.6 um
-     - 8.64 um
+     - 2.0 um
+     - 6.08 um
      - whole die, the bump layer
 
 The partitions' M6 supply pins are joined from the M7 straps that pass over

@@ -62,7 +62,9 @@ reaches no register.
 
 Each reset input is asynchronous and is synchronized inside the block at
 each level. Any reset may be asserted alone at any time. The effect of each
-is tabled in the Interface document.
+is tabled in the Interface document. ``ring_clk`` must run whenever a domain
+leaves reset, since every working copy of configuration is loaded through it.
+Between resets it may stop.
 
 Lane PHY
 --------

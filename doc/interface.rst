@@ -250,16 +250,21 @@ other than core_clk are marked.
      - 1, 1, 34, 34
      - core_clk
      - group announcement with lane 0's source position sums U and V
-   * - ``grp_row_base``, ``grp_word_base``, ``grp_lost``, ``grp_last``
+   * - ``grp_row_base``, ``grp_word_base``, ``grp_last``
      - in
-     - 11, 7, 4, 1
+     - 11, 7, 1
      - core_clk
      - window read of the announced group
+   * - ``grp_lost``
+     - in
+     - 4
+     - core_clk
+     - bit i: window row i of the read (row base + i) is lost
    * - ``grp_lane_id``
      - in
      - 3
      - static
-     - partition index strap
+     - partition index strap; the partition's ring node is ``grp_lane_id`` + 1
    * - ``win_data``
      - in
      - 1024
@@ -281,13 +286,18 @@ other than core_clk are marked.
      - ring_clk
      - east edge, ring output
 
+A group may be announced in the cycle after its eye's ``fld_load``, and a load
+may share a cycle with a group of the other eye.
+
 Pose port
 ---------
 
 A coefficient set is two beats. Bit 95 is the beat number. Bits 94 to 90 are
 the tag, and both beats of a set carry the same tag. A beat 1 is taken only
-directly after a beat 0 with the same tag. Any other beat is discarded and
-counted in ``pose_drops``. Reserved bits are ignored.
+directly after a beat 0 with the same tag. Any other beat is discarded.
+``pose_drops`` counts each discarded beat, a beat 0 that its beat 1 does not
+directly follow included, and each set discarded for its tag. Reserved bits
+are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -334,6 +344,10 @@ cycles after the set (another eye's setup and a tile product in flight
 included) to hand the field's needed rows to the strip writer (see the
 specification's Marks).
 
+A set whose eye's next set is still occupied is taken whole: its beat 1 then
+waits in the input register and ``pose_ready`` stays low. The 128 cycles
+count from when the set leaves the input register.
+
 Output port
 -----------
 
@@ -352,8 +366,9 @@ The ring is a chain of nodes: the top's node (node 0), then ``u_lane0`` to
 delays the ring by two ring_clk cycles, so a frame leaves ``ring_out`` 19
 cycles after it enters. A frame is a run of bytes with ``ring_in_frame``
 high. Node n acts on a byte (takes a read value at byte 1, or applies a write
-at its last byte) on the rising edge of ring_clk 2n + 1 cycles after the edge
-that samples the byte at ``ring_in_data``.
+at the byte that completes the register's width) on the rising edge of
+ring_clk 2n + 1 cycles after the edge that samples the byte at
+``ring_in_data``.
 
 .. list-table::
    :header-rows: 1
@@ -373,6 +388,9 @@ width are passed on unchanged. A read replaces bytes 2 and on, up to the
 register's width, with the register's value captured at byte 1. A frame whose
 node matches no node, or whose address is not in the node's map, leaves the
 ring with done clear. A frame shorter than its register's width writes nothing.
+The node that a frame names sets done for every address in its map, also when
+the frame writes nothing (a read-only register, or a frame shorter than the
+register) and when a read frame is shorter than the register.
 
 Top node (node 0)
 ~~~~~~~~~~~~~~~~~
@@ -440,13 +458,13 @@ Top node (node 0)
      - 8
      - RO
      - 0
-     - bit 0 set 0 valid, bit 1 set 1 valid, bit 2 a motion-vector packet had a code error
+     - bit 0 set 0 valid, bit 1 set 1 valid, bit 2 a motion-vector packet was not loaded (a word had its error bit, or the column after it was not a good header), sticky
    * - 0x10
      - ``core_config``
      - 16
      - RW
      - 0x000A
-     - bits 5 to 0 skew window in words (1 to 31), bits 15 to 6 reserved
+     - bits 5 to 0 skew window in words (1 to 31), bits 15 to 6 reserved, read back as written
 
 Lane node (nodes 1 to 8)
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -471,7 +489,7 @@ Lane node (nodes 1 to 8)
      - 8
      - RO
      - 0
-     - bit 0 locked, bits 5 to 1 comma offset
+     - bit 0 locked, bits 5 to 1 comma offset, the bit of ``lane_data`` (0 to 19) at which a word begins
    * - 0x02
      - ``code_errors``
      - 16
@@ -496,12 +514,14 @@ Lane node (nodes 1 to 8)
      - RW
      - 0x0440
      - bit 0 invert the received bits, bits 7 to 4 comma hits to lock (1 to 15),
-       bits 11 to 8 consecutive errored words to lose lock (1 to 15)
+       bits 11 to 8 consecutive errored words to lose lock (1 to 15), other
+       bits reserved, read as 0
 
 The status registers are copies that each domain refreshes by a handshake about
 every 40 ring_clk cycles, so a read returns a value at most 0.5 us old. A
 status write is ignored. The top's counters are cleared by a core reset and
-the lane counters by a lane reset.
+the lane counters by a lane reset. During a core reset the top's status
+registers read their values from before it, until the first refresh after it.
 
 A lane reset holds the lane's refresh as well. The first refresh after it
 takes its snapshot 160 lane_rclk cycles after the lane leaves reset, so the
@@ -544,7 +564,10 @@ Reset of one domain
    * - ``ring_rst_n``
      - Clears the ring protocol at every node and ends any frame in
        progress. Master copies of the configuration registers are kept.
-       Status copies read 0 until refreshed.
+       Status copies read 0 until refreshed. A frame whose byte 0 is sampled
+       at ``ring_in_data`` on the second rising edge of ring_clk after
+       ``ring_rst_n`` rises, or later, is executed. One sampled on the first
+       edge may be lost whole.
 
 Where requests meet
 -------------------

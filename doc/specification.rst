@@ -39,7 +39,10 @@ Rates
      - one window read a cycle, one sample per partition
    * - sustained goal
      - 6.1 samples/cycle
-     - over 40,000 cycles, counted from the first cycle in which both eyes have produced a sample
+     - over 40,000 cycles, counted from the first cycle in which both eyes have produced a sample, for the warp of the workload run (Verification, Runs): horizontal scale 1.05 and 1.1, vertical scale 0.999, output rows spanning 1.4 source rows
+
+A warp whose output rows span more source rows gives less over the first
+40,000 cycles, since the first rows' last groups wait for later source rows.
 
 Idle words that the host inserts for clock compensation cost at most 600 ppm
 (two lanes at opposite ends of the +-300 ppm range), so the link delivers at
@@ -51,8 +54,9 @@ the pace (see Bank arbitration).
 Traffic for one eye alone cannot reach the sustained rate. Its reads (one per
 8 samples) and writes (one per 16 samples) then meet on the same plane's
 macros, so at most x/8 + x/16 = 1 access per cycle serves x = 5.3 samples per
-cycle. The host therefore alternates the eyes' row packets. One eye's traffic
-is still served in order, with no loss beyond the strip's own rules.
+cycle. One eye alone is served at up to 5.3 samples per cycle, with or without
+writes, in order and with no loss beyond the strip's own rules. The host
+therefore alternates the eyes' row packets.
 
 Lane stream
 -----------
@@ -136,13 +140,19 @@ waits for the next header column.
    * - row
      - 128 columns, words 0 to 127 of source row ``row`` of plane (eye, color), field (f, q)
    * - motion vector
-     - 128 columns; column i carries tile vector i of set q in its bytes 0 to 3, and bytes 4 to 15 are ignored
+     - 128 columns; column i carries tile vector i of set q in its bytes 0 to 3, and bytes 4 to 15 are ignored. Byte b of the column holds entry bits 8b + 7 to 8b. The set is invalid from the packet's header, and becomes valid by the rule that commits a row, when the column after the payload is a good header and no word of the packet had its error bit. A field that starts on an invalid set is outside the supported use.
 
 The host sends a null header before any pause in its stream, so every packet
 is followed by a header column. It sends the row packets of the two eyes
 alternately, both eyes' fields in step, rows of a field in ascending order.
 It sends the motion-vector packet of frame parity q before the first row
-packet of that frame's field 0.
+packet of that frame's field 0. The host never cuts a packet short. The parser
+takes the 128 columns after a row or motion-vector header as its payload,
+whatever they hold.
+
+Payload bytes are sent as data symbols. A K code received in a payload is
+taken as its byte, except that K28.3 as a first symbol is a header word to
+deskew control and the idle word is dropped.
 
 Number formats
 --------------
@@ -438,7 +448,10 @@ Decoding
 Two decoders decode the first and the second symbol of each word, the second
 with the disparity that the first leaves. A symbol that is not in the code
 table is a code error, and decodes as data byte 0, which no check relies on. A valid symbol of the wrong disparity is a disparity
-error, and the running disparity then follows the symbol received.
+error, and the running disparity then follows the symbol received. Only a
+locked lane decodes, so code and disparity errors count only while it is
+locked. After a code error the running disparity follows the received group by
+the clause's sub-block rules.
 
 Elastic buffer
 ~~~~~~~~~~~~~~
@@ -493,7 +506,9 @@ Alignment:
    When every lane has stopped while no count exceeds ``skew window`` words,
    the lanes are aligned. When a count exceeds it first, every stopped lane
    pops on and the alignment starts again at the next header. This restart
-   is not counted in ``realign_count``.
+   is not counted in ``realign_count``. A count that reaches 32 is a link
+   fault also while the lanes align, so with a skew window of 31 a skew
+   beyond it counts in ``realign_count``.
 #. Once aligned, all eight lanes are popped together, a column a cycle, when
    each lane's count is above zero. The first column after an alignment is the
    header column on which the lanes stopped.
@@ -636,8 +651,8 @@ The window takes two register stages in the band. Placed at SS, one register
 in the middle of the band left 1,234 ps from it to the pins of ``u_lane0``
 against the partition's 550 ps budget, so the bus is registered again in the
 middle of each half, where no partition is more than about a quarter of the
-die away. The announcement takes the same extra stage, so the partition sees
-the group and its window one cycle apart as before.
+die away. The announcement takes the same extra stage, so the window reaches
+the partition two cycles after its announcement.
 
 The scheduler computes the position sums U and V of lane 0 of each group and
 announces them with the read. Since U and V are affine in x, lane L's sums are
@@ -744,7 +759,8 @@ register ``win_data`` at the end of cycle 1. The top registers it again into
 ``u_lane4`` to ``u_lane7``) at the end of cycle 2, and the scheduler's
 ``fld_`` and ``grp_`` outputs into the ``announce_`` registers in the band,
 which drive the partitions. Macro (k, p) of plane P drives
-slice 2k + p of the window: bits 128 (2k + p) + 127 to 128 (2k + p).
+slice 2k + p of the window, bits 128 (2k + p) + 127 to 128 (2k + p), with
+column byte b of the bank word in bits 8b + 7 to 8b of its slice.
 
 Scheduler and strip writer share the plane marks through ports of the writer:
 the scheduler reads each plane's tag, rel, wr, lost bits and done flag, and

@@ -305,4 +305,4 @@ Not checked
 - ``code_errors`` and ``disparity_errors`` are checked only for being 0 in clean runs, for staying within 24 on each lane over the core reset of the ``config`` run, for staying unchanged over the words of control symbols in the ``errors`` run, and for the lower bound after lane 3's errored words there.
 - The scoreboard does not model the strip's slot rule. In the ``errors`` run eye 1's rows are fed without pacing from the flipped idle word on, and from about 18 us each row arrives at rel + 16 or later, is dropped and counted as the specification says (seen in a debug copy of the strip writer, plane 3), and is held as good by the scoreboard. The run ends (at about 28 us) before the output reaches those rows, so they are never judged, and the margin was not measured. A version of the control-symbol phase placed during that feed, eight lanes a round for four rounds, made the run longer, and its output reached the dropped rows of eye 1 (output row 43, at 26.3 us in that version), where the scoreboard failed on zeros that the slot rule explains. It was replaced by the phase on the idle link.
 - The steep field of eye 1 in the ``latency`` run is checked for its first two groups only. Its later groups of row 0 read rows past the 16 that are sent, and in this run they did not leave while eye 0 waited for its own unsent rows. Whether such a group should count those rows as lost and go on was not analysed further.
-- With a warp whose rows span several rows across the width, the 40,000-cycle window opens before the output has reached its steady lag behind the input, which costs about one source row of each eye for every row of span. The workload therefore uses a span of about 1.5 rows.
+- With a warp whose rows span several rows across the width, the 40,000-cycle window opens before the output has reached its steady lag behind the input, which costs about one source row of each eye for every row of span. The workload therefore uses a span of 1.4 rows.

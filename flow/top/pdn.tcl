@@ -16,9 +16,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5 -pitch 10.8 -offset 2.0
 # M8 and M9 carry no signals, so their straps are as wide as the rules allow
-# (2 um) at the wide-metal spacing. With 1.6 um at 8.64 um, each rail's
-# bumps 100 um apart along a row left 2.77% and 3.56% of static drop
-# (signoff-top-1b).
+# (2 um) at the wide-metal spacing. A rail's bumps are 100 um apart along a
+# row, and narrower straps drop more than the top's share between them.
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.04 -pitch 6.08 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
