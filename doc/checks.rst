@@ -28,10 +28,10 @@ Checks
      - reads
      - does not cover
    * - flat_timing
-     - WNS of setup and hold at least 0 in ``func`` and ``shift``, and every partition exception applied to every copy
-     - ``flat_timing.tcl`` with ``flat_design.tcl`` and ``partition_exceptions.tcl``
+     - WNS of setup and hold at least 0 in ``func`` and ``shift``, registers behind clock gates included, and every partition exception applied to every copy
+     - ``flat_timing.tcl`` with ``flat_design.tcl``, ``partition_exceptions.tcl`` and ``clock_gate_liberty.tcl``
      - ``sta -exit``, once for each mode and corner (SS and FF)
-     - both levels' final netlists and SPEF, the SDC of the mode of each level, the kit's Liberty of the corner
+     - both levels' final netlists and SPEF, the SDC of the mode of each level, the kit's Liberty of the corner (the SEQ files through a copy, see Clock gates)
      - recovery, removal, slew and capacitance limits, which the sign-off command judges
    * - clock_table
      - core_clk insertion 595 ps or less and skew 100 ps or less, lane_rclk 350 ps and 80 ps
@@ -93,7 +93,7 @@ Makefile can set them.
    * - ``CHECK_CORNER``
      - ``SS``, ``TT`` or ``FF``. Every flavour of the kit's Liberty of that corner is read, with the fakeram views.
    * - ``CHECK_BUILD``
-     - folder for the parasitic annotation report, ``build/checks`` by default
+     - folder for the parasitic annotation report and the Liberty copies of flat_timing, ``build/checks`` by default
    * - ``CHECK_REPORT``
      - optional file for the worst paths of flat_timing
    * - ``CHECK_GRAY_BUSES``, ``CHECK_GRAY_WIDTH``
@@ -208,6 +208,30 @@ the design this applies to the two ``grp_lane_id`` exceptions of each copy,
 since the top ties the strap to the copy's lane number. Every other exception
 without an object or a path is printed, and fails the check after the timing
 figures.
+
+Clock gates
+-----------
+
+The kit's ICG gives its rising arc from CLK to GCLK only without a ``when``
+condition, beside two falling arcs with conditions on ENA and SE. OpenSTA
+drops the arc without a condition once a constant makes one of the others
+true, so with ``scan_en`` held at 1, as the shift SDC holds it, no rising edge
+passes a gate and no path into or out of a register behind one is timed.
+flat_timing therefore reads each SEQ Liberty of the corner through a copy,
+written to ``CHECK_BUILD`` at run time and deleted once read, in which the
+CLK to GCLK arcs carry no condition. All three arcs then stay in both modes,
+as they do in the functional mode while the enable is free, so a falling
+edge takes the later or earlier of the kit's falling arcs, which differ by at
+most 1.3 ps in ``ICGx1_ASAP7_75t_R``, the design's only gate. The check fails
+if a SEQ file holds no ICG cell.
+
+``scan_en`` stays held at 1, because that keeps the shift mode's timing right:
+every scan flop times its scan input alone, and the gates' enable checks,
+which an open gate makes void, are left out. Freeing ``scan_en``, as the
+partition flow does for its repairs, would also time the functional inputs of
+the scan flops and the gates' enable pins against scan_clk, paths that do not
+exist while shifting. The top's shift-hold repair and its final timing
+reports read the same copies.
 
 Utilization
 -----------
@@ -344,6 +368,12 @@ constraints.
    * - flat_timing
      - the same top, with two exceptions more that find no path, from ``dsk_pop`` and from ``grp_lane_id`` with ``lane_rst_n``
      - fail, 16 of 144 partition exceptions match nothing
+   * - flat_timing
+     - a partition with a register behind a clock gate and one fed from it, in ``shift`` at SS and at FF (``tests/checks/warp_engine.shift.sdc``: scan_clk at ``core_clk``, ``scan_en`` at 1)
+     - pass
+   * - flat_timing
+     - the same at SS, with a 4 kohm, 150 fF gated clock net in the partition
+     - fail, hold WNS -1772.5 ps in shift
    * - clock_table
      - good fixture
      - pass

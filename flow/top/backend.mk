@@ -74,7 +74,7 @@ $(TOP_KEYS)/route: $(TOP_KEYS)/global_route TOP_FORCE
 
 $(TOP_KEYS)/eco_shift: $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
-	  $(TOP_FLOW)/eco_shift.tcl constraints/warp_engine.shift.sdc
+	  $(TOP_FLOW)/eco_shift.tcl constraints/warp_engine.shift.sdc scripts/clock_gate_liberty.tcl
 
 $(TOP_KEYS)/eco: $(TOP_KEYS)/eco_shift TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_shift $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/groute.tcl \
@@ -89,7 +89,7 @@ $(TOP_KEYS)/final: $(TOP_KEYS)/$(TOP_ROUTED_STAGE) TOP_FORCE
 
 $(TOP_KEYS)/timing: $(TOP_KEYS)/final $(TOP_KEYS)/final_lane_views TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/final $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/final_timing.tcl \
-	  constraints/warp_engine.func.sdc constraints/warp_engine.shift.sdc
+	  constraints/warp_engine.func.sdc constraints/warp_engine.shift.sdc scripts/clock_gate_liberty.tcl
 
 # stages, one database each
 

@@ -1,4 +1,23 @@
+# libraries, with each SEQ file read from a copy in which the clock gates'
+# arcs carry no condition, so that scan_en at 1 leaves the registers behind
+# the gates clocked and this session repairs their hold
+source scripts/clock_gate_liberty.tcl
+rename read_liberty kit_read_liberty
+proc read_liberty {args} {
+  set path [lindex $args end]
+  if {![string match *_SEQ_* [file tail $path]]} {
+    return [kit_read_liberty {*}$args]
+  }
+  lassign [clock_gate_liberty $path $::env(TOP_BUILD)/liberty] copy count
+  if {!$count} {
+    error "eco_shift: no clock gate cell in $path"
+  }
+  kit_read_liberty {*}[lreplace $args end end $copy]
+  file delete $copy
+}
 source $::env(TOP_FLOW)/corners.tcl
+rename read_liberty ""
+rename kit_read_liberty read_liberty
 
 read_db $::env(TOP_BUILD)/5_route.odb
 source $::env(TOP_FLOW)/rc.tcl

@@ -1,3 +1,4 @@
+source scripts/clock_gate_liberty.tcl
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(TOP_THREADS)
 suppress_message STA 1212
@@ -11,10 +12,17 @@ set mode $::env(TOP_REPORT_MODE)
 set corner $::env(TOP_REPORT_CORNER)
 foreach vt {L R SL} {
   foreach name [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
-                  OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
-                  SEQ_${vt}VT_${corner}_nldm_220123.lib] {
+                  OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz] {
     read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
   }
+  # the clock gates' arcs without conditions, so that the shift mode's
+  # registers behind them are clocked
+  lassign [clock_gate_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${corner}_nldm_220123.lib $::env(TOP_BUILD)/liberty] copy count
+  if {!$count} {
+    error "final_timing: no clock gate cell in the SEQ_${vt}VT Liberty"
+  }
+  read_liberty $copy
+  file delete $copy
 }
 read_liberty $platform/lib/NLDM/fakeram_256x128.lib
 read_liberty $platform/lib/NLDM/fakeram7_256x32.lib

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] .. clock_gate_liberty.tcl]
+
 proc check_fail {name reason} {
   puts "CHECK FAIL $name: $reason"
   exit 1
@@ -68,14 +70,26 @@ proc read_flat_design {name} {
   # Liberty gives some timing groups on output pins, which OpenSTA warns of
   suppress_msg 1212
   set folder [setting CHECK_LIB_DIR $::env(FLOW_HOME)/platforms/asap7/lib/NLDM]
+  set gates 0
   foreach vt {R L SL} {
     foreach file [list AO_${vt}VT_${corner}_nldm_211120.lib.gz INVBUF_${vt}VT_${corner}_nldm_220122.lib.gz \
                     OA_${vt}VT_${corner}_nldm_211120.lib.gz SIMPLE_${vt}VT_${corner}_nldm_211120.lib.gz \
                     SEQ_${vt}VT_${corner}_nldm_220123.lib] {
       set path $folder/asap7sc7p5t_$file
       if {![file readable $path]} { check_fail $name "missing Liberty $path" }
-      read_liberty $path
+      if {[info exists ::flat_open_gates] && [string match SEQ_* $file]} {
+        lassign [clock_gate_liberty $path [setting CHECK_BUILD build/checks]] copy count
+        if {!$count} { check_fail $name "no clock gate cell in $path" }
+        read_liberty $copy
+        file delete $copy
+        incr gates $count
+      } else {
+        read_liberty $path
+      }
     }
+  }
+  if {[info exists ::flat_open_gates]} {
+    puts "clock gates: $gates ICG cells read with their clock arcs free of conditions"
   }
   foreach macro {fakeram_256x128 fakeram7_256x32} {
     set path $folder/$macro.lib

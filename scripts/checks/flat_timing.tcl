@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] partition_exceptions.tcl]
 set name flat_timing
 set lane_sdc [input_file $name CHECK_LANE_SDC]
 set flat_defer_false_paths 1
+# every register behind a clock gate is timed in both modes
+set flat_open_gates 1
 set instances [read_flat_design $name]
 set mode [setting CHECK_MODE func]
 set corner [setting CHECK_CORNER SS]

@@ -122,7 +122,8 @@ def flop(netlist, name, clock, data, out):
     netlist.cell("DFFHQNx1" + KIT, name, {"CLK": clock, "D": data, "QN": out})
 
 
-def timing_lane():
+def timing_lane(gated=False):
+    """With gated, a register behind a clock gate, with scan_en on its test enable, and a register fed from it."""
     lane = Netlist("warp_lane")
     for name in ("lane_rclk", "core_clk", "ring_clk", "scan_clk", "scan_mode", "scan_en", "scan_in", "lane_data", "dsk_pop",
                  "core_rst_n", "lane_rst_n", "ring_rst_n"):
@@ -165,6 +166,14 @@ def timing_lane():
     flop(lane, "u_ring_reset_sync/meta_q", "ring_clock", "ring_rst_n", "ring_reset_meta")
     for bit in range(3):
         flop(lane, f"u_lane_datapath/lane_id_q_{bit}_", "core_clock", f"grp_lane_id[{bit}]", f"lane_id_{bit}")
+
+    if not gated:
+        return lane
+    store = "u_lane_datapath/u_coef_store"
+    lane.cell("ICGx1" + KIT, f"{store}/u_left_clock_gate/u_icg",
+              {"GCLK": "gated_clock", "ENA": "pop_seen", "SE": "scan_en", "CLK": "core_clock"})
+    flop(lane, f"{store}/step_q", "gated_clock", "pop_seen", "step_n")
+    flop(lane, "u_lane_datapath/step_used_q", "core_clock", "step_n", "step_used")
     return lane
 
 
@@ -245,6 +254,13 @@ def write_timing(out, root):
     (out / "warp_lane_unjoined.spef").write_text(spef(lane, {}, ["smp_valid"]))
     (out / "warp_lane.v").write_text(lane.verilog())
     (out / "warp_engine.v").write_text(top.verilog())
+
+    # the partition with a clock gate, and a slow gated clock that makes the
+    # paths into the register behind the gate miss hold
+    gated = timing_lane(gated=True)
+    (out / "warp_lane_gated.v").write_text(gated.verilog())
+    (out / "warp_lane_gated.spef").write_text(spef(gated, {}))
+    (out / "warp_lane_gated_slow.spef").write_text(spef(gated, {"gated_clock": (4000.0, 150.0)}))
 
     tied = timing_top(tied=True)
     (out / "warp_engine_tied.spef").write_text(spef(tied, {}, ABUTTED))

@@ -36,10 +36,10 @@ for design in warp_engine warp_engine_bad warp_lane warp_lane_bad warp_lane_floo
 done
 
 sta_run() {
-  CHECK_TOP_NETLIST=$fixtures/timing/warp_engine${TOP:-}.v CHECK_LANE_NETLIST=$fixtures/timing/warp_lane.v \
+  CHECK_TOP_NETLIST=$fixtures/timing/warp_engine${TOP:-}.v CHECK_LANE_NETLIST=$fixtures/timing/warp_lane${LANE:-}.v \
   CHECK_TOP_SPEF=$fixtures/timing/warp_engine$1.spef CHECK_LANE_SPEF=${LANE_SPEF:-$fixtures/timing/warp_lane.spef} \
-  CHECK_SDC=tests/checks/warp_engine.func.sdc CHECK_LANE_SDC=${LANE_SDC:-constraints/warp_lane.func.sdc} \
-  CHECK_MODE=func CHECK_CORNER=${CORNER:-SS} CHECK_BUILD=$build \
+  CHECK_SDC=tests/checks/warp_engine.${MODE:-func}.sdc CHECK_LANE_SDC=${LANE_SDC:-constraints/warp_lane.${MODE:-func}.sdc} \
+  CHECK_MODE=${MODE:-func} CHECK_CORNER=${CORNER:-SS} CHECK_BUILD=$build \
     sta -no_init -no_splash -threads 2 -exit "scripts/checks/$2.tcl"
 }
 
@@ -62,6 +62,14 @@ LANE_SDC=$fixtures/timing/warp_lane_unmatched.func.sdc \
 TOP=_tied expect flat_timing pass "" sta_run _tied flat_timing
 TOP=_tied LANE_SDC=$fixtures/timing/warp_lane_driven.func.sdc \
   expect flat_timing fail "16 of 144 partition exceptions match nothing" sta_run _tied flat_timing
+# the shift mode, with scan_en held at 1 on the test enable of each copy's
+# clock gate: a slow gated clock makes the paths into the gated register
+# miss hold
+MODE=shift LANE=_gated LANE_SPEF=$fixtures/timing/warp_lane_gated.spef expect flat_timing pass "" sta_run "" flat_timing
+MODE=shift LANE=_gated LANE_SPEF=$fixtures/timing/warp_lane_gated.spef CORNER=FF \
+  expect flat_timing pass "" sta_run "" flat_timing
+MODE=shift LANE=_gated LANE_SPEF=$fixtures/timing/warp_lane_gated_slow.spef \
+  expect flat_timing fail "hold WNS -1772.5 ps in shift" sta_run "" flat_timing
 
 expect clock_table pass "" sta_run "" clock_table
 expect clock_table fail "core_clk insertion" sta_run _bad clock_table
