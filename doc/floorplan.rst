@@ -19,11 +19,13 @@ estimate, set once in ``flow/top/top.mk``. The top is placed from the
 partition's early views (``build/lane/early_views``, written by ``make
 lane-early-views`` from the routed partition before its ECO, one session a
 corner), so that the top's placement runs beside the partition's ECO and
-final stages. The top is clocked and routed with the same early views, and
-repaired after routing and timed with the partition's final views
-(``build/lane/views``). Their LEF is the final views' LEF, which the top's
-back end checks (``cmp``) before the clock tree and again before the repair
-after routing, so a new partition layout with the same outline and pins
+final stages. The top is clocked and routed globally with the same early
+views. Its ECO then repairs it with the partition's final views
+(``build/lane/views``) on the global routes' parasitics, routes it globally
+again and routes it in detail once; ``TOP_ECO_FROM=route`` starts the ECO
+from a detailed route instead. The early views' LEF is the final views' LEF,
+which the top's back end checks (``cmp``) before the clock tree and again
+before the ECO, so a new partition layout with the same outline and pins
 (the outline is held, see the Partition document, Outline) leaves the
 top's routing standing; the partition's placement abstract
 states about 600 ps of unbuffered core_clk insertion and cannot place the top
@@ -463,7 +465,7 @@ core multiplexer's scan_clk input by repeaters of its own. On the routed top
 of run top-droute-7 at SS the partitions' latest flops see scan_clk from
 392 ps (``u_lane0``) to 1,371 ps (``u_lane7``), the ring tree's flops at a
 mean of 409 ps and the core tree's at 766 ps. A delay chain can only add
-delay, so the routed-database ECO (``flow/top/eco_shift.tcl``) puts a chain
+delay, so the ECO's shift session (``flow/top/eco_shift.tcl``) puts a chain
 of BUFx4 SLVT buffers in front of every sink, the core multiplexer's
 scan_clk input too, sized so that each arrives with the latest sink: the
 trees' flops at it, and each partition's latest flops, as its view states

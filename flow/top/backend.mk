@@ -25,8 +25,13 @@ TOP_FINAL_LANE_SLOW := $(firstword $(wildcard $(TOP_FINAL_LANE_VIEWS)/warp_lane_
 TOP_FINAL_LANE_FAST := $(firstword $(wildcard $(TOP_FINAL_LANE_VIEWS)/warp_lane_fast.lib))
 
 # the final database is made from the routed database's ECO, or with
-# TOP_ECO=0 from the routed database as it stands
+# TOP_ECO=0 from the routed database as it stands. The ECO starts from the
+# global routes (TOP_ECO_FROM=global_route, one detailed route in all) or
+# from the detailed route (route).
 TOP_ECO ?= 1
+TOP_ECO_FROM ?= global_route
+TOP_ECO_INPUT := $(if $(filter route,$(TOP_ECO_FROM)),route,global_route)
+TOP_ECO_INPUT_DB := $(TOP_BUILD)/$(if $(filter route,$(TOP_ECO_FROM)),5_route,5_2_global_route).odb
 ifeq ($(TOP_ECO),1)
 TOP_ROUTED_STAGE := eco_route
 TOP_ROUTED_DB := $(TOP_BUILD)/5_eco.odb
@@ -37,7 +42,7 @@ endif
 
 TOP_BACK_ENV := TOP_THREADS=$(TOP_BACK_THREADS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) TOP_PLACED_DB=$(TOP_PLACED_DB) \
   TOP_LANE_LEF=$(TOP_BACK_LANE_LEF) TOP_LANE_LIB=$(TOP_BACK_LANE_SLOW) TOP_LANE_LIB_FAST=$(TOP_BACK_LANE_FAST) \
-  TOP_LANE_GDS=$(TOP_LANE_GDS) TOP_ROUTED_DB=$(TOP_ROUTED_DB)
+  TOP_LANE_GDS=$(TOP_LANE_GDS) TOP_ROUTED_DB=$(TOP_ROUTED_DB) TOP_ECO_FROM=$(TOP_ECO_INPUT)
 TOP_BACK_RUN := $(TOP_BACK_ENV) openroad -no_init -no_splash -threads $(TOP_BACK_THREADS) -exit
 TOP_FINAL_ENV := $(TOP_BACK_ENV) \
   TOP_LANE_LEF=$(TOP_FINAL_LANE_LEF) TOP_LANE_LIB=$(TOP_FINAL_LANE_SLOW) TOP_LANE_LIB_FAST=$(TOP_FINAL_LANE_FAST)
@@ -72,8 +77,8 @@ $(TOP_KEYS)/route: $(TOP_KEYS)/global_route TOP_FORCE
 	@mkdir -p $(TOP_KEYS) && echo $(TOP_ROUTE_END_ITER) > $(TOP_KEYS)/route_end_iter
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/global_route $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/open_nets.tcl $(TOP_KEYS)/route_end_iter
 
-$(TOP_KEYS)/eco_shift: $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+$(TOP_KEYS)/eco_shift: $(TOP_KEYS)/$(TOP_ECO_INPUT) $(TOP_KEYS)/final_lane_views TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/$(TOP_ECO_INPUT) $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
 	  $(TOP_FLOW)/eco_shift.tcl constraints/warp_engine.shift.sdc scripts/clock_gate_liberty.tcl
 
 $(TOP_KEYS)/eco: $(TOP_KEYS)/eco_shift TOP_FORCE
@@ -105,7 +110,7 @@ $(eval $(call top_back_stage,cts,4_cts,cts.tcl))
 $(eval $(call top_back_stage,repair,5_1_repair,repair.tcl,$(TOP_BUILD)/4_cts.odb))
 $(eval $(call top_back_stage,global_route,5_2_global_route,route.tcl,$(TOP_BUILD)/5_1_repair.odb))
 $(eval $(call top_back_stage,route,5_route,detail_route.tcl,$(TOP_BUILD)/5_2_global_route.odb))
-$(eval $(call top_back_stage,eco_shift,5_eco_shift,eco_shift.tcl,$(TOP_BUILD)/5_route.odb,$(TOP_FINAL_RUN)))
+$(eval $(call top_back_stage,eco_shift,5_eco_shift,eco_shift.tcl,$(TOP_ECO_INPUT_DB),$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco,5_eco_global_route,eco.tcl,$(TOP_BUILD)/5_eco_shift.odb,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco_route,5_eco,detail_route.tcl,$(TOP_BUILD)/5_eco_global_route.odb,TOP_DROUTE_STAGE=eco $(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_ROUTED_DB),$(TOP_FINAL_RUN)))

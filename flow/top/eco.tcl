@@ -7,12 +7,17 @@ set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
-# The shift session extracted the routed database. Its new nets have no
-# parasitics in that file and are counted as wireless until the extraction
-# after the route.
-set spef $::env(TOP_BUILD)/5_route.spef
+# parasitics of the shift session, read over placement estimates
+# Its new nets and those of this session's repairs have no parasitics in the
+# file. Without the estimates they were taken as wireless, and the repair
+# left -94.3 ps on 56 endpoints with 619 failed buffer trees (RSZ-0075,
+# top-eco-3); with them a probe on the same database reached -61.4 ps on 4
+# endpoints with none (top-eco-probe-1).
+set eco_from $::env(TOP_ECO_FROM)
+set spef_stage [dict get {global_route 5_2_global_route route 5_route} $eco_from]
+estimate_parasitics -placement
 foreach corner {SS FF} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(TOP_BUILD)/${spef_stage}_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc constraints/warp_engine.func.sdc
@@ -77,16 +82,18 @@ foreach name [split [string trim [read $list]] \n] {
   dict set carried $name 1
 }
 close $list
-set drc [open $reports/5_3_route_drc.rpt]
-foreach line [split [read $drc] \n] {
-  if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
-  foreach source $sources {
-    if {[regexp {^net:(.+)$} $source -> name]} {
-      dict set carried [string map {\\ {}} $name] 1
+if {$eco_from eq "route"} {
+  set drc [open $reports/5_3_route_drc.rpt]
+  foreach line [split [read $drc] \n] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        dict set carried [string map {\\ {}} $name] 1
+      }
     }
   }
+  close $drc
 }
-close $drc
 puts $report "nets carried from the shift session and the route's violations: [dict size $carried]"
 remove_fillers
 
@@ -193,10 +200,12 @@ dict for {name net} $touched {
 # that tried it (top-eco-1, top-eco-2); in the second it spent 65 minutes
 # single-threaded in its maze stage.
 # The global route is called instead with the route stage's recipe
-# (groute.tcl). On this database it routes only the nets without wires, those
-# whose wires are removed above and the new ones (6,821 nets in 9 minutes,
-# top-eco-3); the others keep the guides of the route stage. The detailed
-# route (detail_route.tcl) routes every net from its guides.
+# (groute.tcl). It routes the nets without wires. From the global routes
+# that is every net. From the detailed route it is only the nets whose wires
+# are removed above and the new ones (6,821 nets in 9 minutes, top-eco-3),
+# around the other nets' wires: there the repeater chain of fld_step into
+# u_lane7 went to M2 and M3 and setup fell to -517.9 ps (signoff-top-6t).
+# The detailed route (detail_route.tcl) routes every net from its guides.
 source $::env(TOP_FLOW)/groute.tcl
 top_global_route $reports/5_eco_congestion.rpt
 estimate_parasitics -global_routing

@@ -19,7 +19,10 @@ source $::env(TOP_FLOW)/corners.tcl
 rename read_liberty ""
 rename kit_read_liberty read_liberty
 
-read_db $::env(TOP_BUILD)/5_route.odb
+# The ECO starts from the global routes (TOP_ECO_FROM global_route) or
+# from the detailed route (route).
+set eco_from $::env(TOP_ECO_FROM)
+read_db $::env(TOP_BUILD)/[dict get {global_route 5_2_global_route route 5_route} $eco_from].odb
 source $::env(TOP_FLOW)/rc.tcl
 remove_fillers
 set db [ord::get_db]
@@ -46,14 +49,24 @@ foreach inst [$block getInsts] {
   $inst rename $new
 }
 
-# extracted parasitics, read for each corner; the functional session of the
-# ECO reads the same file
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $::env(TOP_BUILD)/5_route.spef
-write_spef $spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
+# parasitics, read for each corner; the functional session of the ECO
+# reads the same files
+# From the global routes, the route stage's estimates are read over
+# placement estimates, so that the nets that the ECO adds are not taken as
+# wireless. From the detailed route, the database is extracted here.
+if {$eco_from eq "global_route"} {
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::env(TOP_BUILD)/5_2_global_route_$corner.spef
+  }
+} else {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $::env(TOP_BUILD)/5_route.spef
+  foreach corner {SS FF} {
+    file copy -force $::env(TOP_BUILD)/5_route.spef $::env(TOP_BUILD)/5_route_$corner.spef
+    read_spef -corner $corner $::env(TOP_BUILD)/5_route_$corner.spef
+  }
 }
 set ::clock_tree_built 1
 read_sdc constraints/warp_engine.shift.sdc

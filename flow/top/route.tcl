@@ -238,4 +238,22 @@ set antenna_nets [check_antennas -report_file $reports/5_2_antennas.rpt]
 if {$antenna_nets > 0} {
   error "route: $antenna_nets nets break the antenna rules after global route"
 }
+# parasitics of the global routes for the ECO
+# Clock tree buffers named after the nets they drive read as node names in
+# a SPEF, where their parasitics are lost (STA-1652), so they take the
+# suffix _cell before the file is written, as the final stage names them.
+set net_names {}
+foreach net [$block getNets] {
+  dict set net_names [$net getName] 1
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $net_names $name]} continue
+  set new ${name}_cell
+  while {[dict exists $net_names $new] || [$block findInst $new] ne "NULL"} {
+    append new _
+  }
+  $inst rename $new
+}
+estimate_parasitics -global_routing -spef_file $::env(TOP_BUILD)/5_2_global_route.spef
 write_db $::env(TOP_BUILD)/5_2_global_route.odb
