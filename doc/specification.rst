@@ -339,11 +339,11 @@ from rel + 16 up to wr is lost, and takes its lost bit when rel passes it by.
 A row packet for plane P, field (f, q), row r, is handled at its header:
 
 #. If the plane's tag is not (f, q): when the plane's previous field is done
-   (released by the scheduler) and the eye's pose set for (f, q) has been
-   taken, the plane takes tag (f, q), rel = wr = the field's first needed
-   row, and clears its lost bits. Otherwise the packet is dropped and counted,
-   and nothing else changes. After a core reset every plane is done and has no
-   tag.
+   (released by the scheduler) and the scheduler holds the eye's pose set for
+   (f, q), as the field in progress or as the next set, the plane takes tag
+   (f, q), rel = wr = the field's first needed row, and clears its lost bits.
+   Otherwise the packet is dropped and counted, and nothing else changes.
+   After a core reset every plane is done and has no tag.
 #. If r is outside the field's needed rows, or r is below wr, the packet is
    dropped and not counted.
 #. If r is at least rel + 16, the packet is dropped and counted, and rows wr
@@ -358,10 +358,21 @@ never read before it is whole. A row that is not
 committed is lost, and wr becomes r + 1 too. A lost row counts in
 ``lost_rows``.
 
-When a good row header starts a new field for an eye (its (f, q) is the eye's
-next field), every row of the eye's previous field from wr up to the field's
-last needed row is lost, and wr is set past it, so that the scheduler can
-finish that field.
+Each eye has an input field, the (f, q) of the last good row header that
+started a field for it. The eye's first row header after a core reset starts
+one. A later good row header starts a new field when its (f, q) is neither
+the input field nor the field that precedes the input field (see Field
+sequence), and its (f, q) becomes the input field.
+
+A field is ended by a good row header of its eye whose (f, q) is neither that
+field nor the field that precedes it, so that the scheduler can finish the
+field: every row of it from wr up to its last needed row is lost, and wr is
+set past it. The scheduler's field in progress is ended so at every such
+header. If its plane has not taken its tag, because none of its rows reached
+the strip, the plane first takes the tag with rel = wr = the field's first
+needed row, so every needed row is lost and the field is output with 0 in
+every sample. The previous input field is ended at a header that starts a new
+field, while its plane holds its tag.
 
 Needed rows and release
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +427,10 @@ The strip keeps taking rows until a plane has no free slot. For any supported
 field at least 4 slots are free, so ``sample_ready`` may stay low for 2,000
 cycles with no row lost. A longer stall loses whole rows, which are counted,
 and the output resumes in order when ``sample_ready`` rises, with 0 for the
-samples that need a lost row.
+samples that need a lost row. When the stall lets the rows of a later field
+arrive before its pose set reaches the scheduler, every row of that field is
+lost, and the field ends at the first row header of a field after it (see
+Marks).
 
 Link
 ----
@@ -765,8 +779,8 @@ column byte b of the bank word in bits 8b + 7 to 8b of its slice.
 Scheduler and strip writer share the plane marks through ports of the writer:
 the scheduler reads each plane's tag, rel, wr, lost bits and done flag, and
 writes ``rel_update`` (plane, value) and ``field_done`` (plane). The needed
-rows of each eye's next set go from the scheduler to the writer with the set's
-tag.
+rows of each eye's next set and of its field in progress go from the scheduler
+to the writer with their tags.
 
 The output collector gives the scheduler one credit per free entry of its
 16-group output buffer, taken when a group's last read is decided and returned

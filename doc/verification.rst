@@ -137,8 +137,14 @@ Runs
      - Twelve lane resets, one lane after another, released at points of the header period that move by 11 columns and one word each time, with 20 ns skew. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery. Last, lane 6 is held in reset for about 4 us, so the alignment restarts at every header. ``realign_count`` must not change from 1 us into the reset until the link has aligned again after the release. Then, with no lane skew and only idle words on the link, each lane in turn is reset, and once ``link_status`` reads 0xFF00 (every lane locked, not aligned) a null header is sent with one row of each eye straight behind it, eye 1's first after the odd lanes' resets. The link must align on that null header, so both rows must be output with their computed values, and ``lost_rows`` and ``dropped_packets`` must not change. The lanes then hold a few words behind the header, so the row header and the row's first payload column are popped in consecutive cycles.
      - DR-06
    * - ``fields``
-     - Eye 0 alone runs fields 0 to 3 of frame parity 0. Fields 0 to 2 are each sent one row packet, for row 2047, which finds no slot, so every row of the field is lost and the field is output as zeros. Field 3 needs the red plane of field 0, which it can take only after field 0 has ended and released it (Specification, Marks and Field sequence). Its rows 0 to 5 are sent while field 2 is output, and its first two output rows must leave with their computed values. ``lost_rows`` must reach at least 6,144 and ``dropped_packets`` at least 3 (6,144 and 3 were read). The lane clocks are stopped while the link carries nothing. A field takes about 786,000 cycles at the output's pace, so the run simulates 2.36 ms in about 49 s with Verilator, over the 40 s of a run. It is therefore not among the twelve runs of the design's bench list (twelve is the most that sign-off takes, in 40 s together). ``make bench-long`` (``scripts/bench_long.sh``) builds the bench with Verilator and runs it: it passed on the RTL of 9e2aab0 in 62 s after a build of about 10 minutes, and the script exits 1 on a run that fails (tried with a run name that the bench does not know).
+     - Eye 0 alone runs fields 0 to 3 of frame parity 0. Fields 0 to 2 are each sent one row packet, for row 2047, which finds no slot, so every row of the field is lost and the field is output as zeros. Field 3 needs the red plane of field 0, which it can take only after field 0 has ended and released it (Specification, Marks and Field sequence). Its rows 0 to 5 are sent while field 2 is output, and its first two output rows must leave with their computed values. ``lost_rows`` must reach at least 6,144 and ``dropped_packets`` at least 3 (6,144 and 3 were read). The lane clocks are stopped while the link carries nothing. A field takes about 786,000 cycles at the output's pace, so the run simulates 2.36 ms in about 49 s with Verilator, over the 40 s of a run. It is therefore not among the twelve runs of the design's bench list (twelve is the most that sign-off takes, in 40 s together). ``make bench-long`` (``scripts/bench_long.sh``) builds the bench with Verilator and runs it, with ``lost_field`` and ``stall_fields``: it passed on the RTL of 9e2aab0 in 62 s after a build of about 10 minutes, and the script exits 1 on a run that fails (tried with a run name that the bench does not know).
      -
+   * - ``lost_field``
+     - Eye 0 alone runs fields 0 to 2 of frame parity 0, each an identity warp at b2 = 15/16 from row 1,899.5, which needs rows 1,898 to 2,047 only, so ``warp_status`` must stay 0. The sets of fields 0 and 1 are taken, field 0's needed rows are sent one every 450 ns, and no row of field 1 is sent, so field 1's plane never takes its tag. Once field 0 has run out, field 2's set is taken and its first 20 rows are sent. The first of them must end field 1 and take field 2's plane, which holds 16 rows while field 1 is output, so the last four find no slot. Field 1 must give its first group within 40,000 cycles and run out with 0 in every sample, and field 2's output rows 0 to 17 must leave with their computed values, 0 where they read the four rows without a slot. ``lost_rows`` must read 154 (field 1's 150 needed rows and the four) and ``dropped_packets`` 4. The run simulates 1.6 ms in about 32 s, so it is run by ``make bench-long`` with ``fields``.
+     -
+   * - ``stall_fields``
+     - Both eyes run fields 0 to 3 of frame parity 0 with b2 = 0 (scale flag), each needing rows 0 to 3. While field 0 is output, ``sample_ready`` is held low for 6,000 cycles. In that time field 1's rows arrive, eye 0's set of field 2 is taken at the port and waits there with eye 1's set behind it (checked), and 3,000 ns later field 2's rows arrive, which are dropped since field 2's sets have not reached the scheduler. After fields 0 and 1 have run out, field 3's sets are taken and its rows are sent. Their row headers must end field 2, whose planes never took their tags: field 2 must give its first groups within 40,000 cycles and run out with 0 in every sample, and field 3's first two output rows must leave with their computed values. ``lost_rows`` and ``dropped_packets`` must each read 8. The run simulates 3.2 ms in about 55 s, so it is run by ``make bench-long`` with ``fields``.
+     - DR-08
    * - ``stall``
      - A blue field for eye 0 and a green field for eye 1 (planes 2 and 4), with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.
      - DR-08
@@ -295,10 +301,10 @@ scheduled, so the mean period keeps its offset.
 Not checked
 -----------
 
-- No field ends within the bench list's runs, since a field is 524,288 groups per eye. The ``fields`` run, outside the list, takes eye 0 alone through four fields and checks the release of a plane at the end of a field; the end-of-field deadlock of DR-05, both eyes' field sequences together and whole pose sets discarded for a wrong tag at a field start are not exercised. A beat 1 discarded for a tag that differs from its beat 0 is.
+- No field ends within the bench list's runs, since a field is 524,288 groups per eye. Outside the list, the ``fields`` run takes eye 0 alone through four fields and checks the release of a plane at the end of a field, and the ``lost_field`` and ``stall_fields`` runs end fields none of whose rows reached the strip, the latter with both eyes' field sequences together. The end-of-field deadlock of DR-05 and whole pose sets discarded for a wrong tag at a field start are not exercised. A beat 1 discarded for a tag that differs from its beat 0 is.
 - The vector set in use by a field is never rewritten (outside the supported use).
 - Scan shift and the shift mode are not run. ``scan_clk`` is held.
-- ``lost_rows`` is checked only as a lower bound, since the rows lost in a long stall or after a bit error depend on timing.
+- ``lost_rows`` is checked only as a lower bound, since the rows lost in a long stall or after a bit error depend on timing, but for the exact counts of the ``lost_field`` and ``stall_fields`` runs.
 - The group flags ``window`` and ``vsplit`` are checked only for groups that the bench has seen.
 - The realignment sweep covers the header period at 12 points, not at every word.
 - Apart from the first refresh after a lane reset in the ``offsets`` run, the status registers are read at least 0.5 us after the event they report.

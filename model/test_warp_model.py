@@ -189,6 +189,12 @@ def test_needed_rows():
     assert model.needed_rows(shifted(rows=-20), STILL) == (0, 2029)
     assert model.needed_rows(shifted(rows=2.5, b2=ONE // 2), STILL) == (1, 1028)
 
+    # fields of the bench's lost_field and stall_fields runs, whose rows are
+    # all lost when none of them reaches the strip
+    assert model.needed_rows(shifted(rows=1899.5, b2=15 << 14), STILL) == (1898, 2047)
+    assert model.needed_rows(shifted(rows=1.5, b2=0), STILL) == (0, 3)
+    assert model.needed_rows(shifted(rows=1.75, b2=0), STILL) == (0, 3)
+
 
 def test_release_bound():
     assert model.release_bound(IDENTITY, STILL, 0) == 0

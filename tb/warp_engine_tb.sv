@@ -1652,6 +1652,156 @@ module warp_engine_tb;
       fail($sformatf("dropped_packets %0d, expected the three row packets that found no slot", status.dropped));
   endtask
 
+  // Eye 0 alone, with fields that need rows 1,898 to 2,047 only. Field 1 is
+  // lost on the link, so its plane never takes its tag. The first row header
+  // of field 2 must end field 1, whose rows are then all lost, and take
+  // field 2's plane.
+  task automatic run_lost_field();
+    field_set_t sets [3];
+    top_status_t status;
+    longint field_groups = longint'(PLANE_SIZE) * GROUPS;
+    int first;
+    int last;
+    int expected_lost;
+
+    watchdog_ns = 2000000.0;
+    configure_lanes(1414, 20.0);
+    bring_up();
+    for (int field = 0; field < 3; field++)
+      sets[field] = make_set(0, field, 0, 3.25, 1.0, 0.0, 1899.5, 0.0, 0.9375, 0.0);
+    needed_rows(sets[0].coef, 0, 0, first, last);
+    note($sformatf("needed rows %0d to %0d", first, last));
+    start_fields(2'b01, sets[0], sets[0], vectors_zero, 0);
+    pose.send(sets[1]);
+    monitor.add_field(sets[1]);
+
+    // one row every 450 ns
+    for (int row = first; row <= last; row++) begin
+      send_row(0, 0, 0, row);
+      host.pause(51);
+    end
+    stop_link();
+    wait_groups(0, field_groups, 1000000.0);
+    note("field 0 done");
+
+    // While field 1 is output, field 2's plane holds its first 16 rows and
+    // the next four find no slot.
+    resume_link();
+    pose.send(sets[2]);
+    monitor.add_field(sets[2]);
+    wait_ns(200.0);
+    for (int row = first; row < first + 20; row++) begin
+      send_row(0, 2, 0, row);
+      if (row >= first + 16)
+        monitor.set_row(0, 2, 0, row, LOST);
+      host.pause(51);
+    end
+    stop_link();
+    read_top(status);
+    wait_groups(0, field_groups + 1, 40000.0);
+    note("field 1 started");
+    wait_groups(0, 2 * field_groups, 1000000.0);
+    note("field 1 done");
+
+    // Output rows 0 to 17 read rows up to 1,917 only.
+    wait_groups(0, 2 * field_groups + 18 * GROUPS, 40000.0);
+    resume_link();
+    read_top(status);
+    expected_lost = last - first + 1 + 4;
+    if (status.lost_rows != expected_lost || status.dropped != 4)
+      fail($sformatf("lost_rows %0d and dropped_packets %0d, expected %0d and 4", status.lost_rows, status.dropped,
+                     expected_lost));
+    if (status.warp_status != 0)
+      fail($sformatf("warp_status 0x%04h, expected supported fields", status.warp_status));
+  endtask
+
+  // Both eyes, with fields that need rows 0 to 3 only. A long output stall
+  // while field 0 is output lets field 2's rows arrive before field 2's sets
+  // reach the scheduler, so they are dropped and field 2's planes never take
+  // their tags. The first row headers of field 3 must end field 2, whose
+  // rows are then all lost, and start field 3.
+  task automatic run_stall_fields();
+    field_set_t sets [2][4];
+    top_status_t status;
+    longint field_groups = longint'(PLANE_SIZE) * GROUPS;
+    int first;
+    int last;
+    longint stall_start;
+
+    watchdog_ns = 3700000.0;
+    configure_lanes(1515, 20.0);
+    bring_up();
+    for (int eye = 0; eye < 2; eye++)
+      for (int field = 0; field < 4; field++)
+        sets[eye][field] = make_set(eye, field, 0, 3.25 + 2.0 * eye, 1.0, 0.0, 1.5 + 0.25 * eye, 0.0, 0.0, 0.0);
+    needed_rows(sets[0][0].coef, 0, 0, first, last);
+    note($sformatf("needed rows %0d to %0d", first, last));
+    start_fields(2'b11, sets[0][0], sets[1][0], vectors_zero, 0);
+    for (int eye = 0; eye < 2; eye++) begin
+      pose.send(sets[eye][1]);
+      monitor.add_field(sets[eye][1]);
+    end
+    for (int row = first; row <= last; row++)
+      for (int eye = 0; eye < 2; eye++)
+        send_row(eye, 0, 0, row);
+    wait_groups(0, 2 * GROUPS);
+    wait_groups(1, 2 * GROUPS);
+
+    // Eye 0's set of field 2 is taken at the port and waits there, since
+    // field 1's set is still the next one, and eye 1's set waits behind it.
+    @(posedge core_clk);
+    ready_hold_low = 1'b1;
+    stall_start = monitor.cycle;
+    for (int row = first; row <= last; row++)
+      for (int eye = 0; eye < 2; eye++)
+        send_row(eye, 1, 0, row);
+    pose.send(sets[0][2]);
+    monitor.add_field(sets[0][2]);
+    pose.offer(sets[1][2]);
+    monitor.add_field(sets[1][2]);
+    wait_ns(3000.0);
+    if (pose.waiting() != 2)
+      fail($sformatf("%0d pose beats wait during the stall, expected eye 1's two", pose.waiting()));
+    for (int row = first; row <= last; row++)
+      for (int eye = 0; eye < 2; eye++)
+        void'(host.send_row(eye, 2, 0, row, 1'b0, -1));
+    while (monitor.cycle < stall_start + 6000)
+      @(posedge core_clk);
+    ready_hold_low = 1'b0;
+    stop_link();
+    for (int field = 1; field <= 2; field++) begin
+      wait_groups(0, field * field_groups, 1300000.0);
+      wait_groups(1, field * field_groups, 20000.0);
+      note($sformatf("field %0d done", field - 1));
+    end
+
+    resume_link();
+    for (int eye = 0; eye < 2; eye++) begin
+      pose.send(sets[eye][3]);
+      monitor.add_field(sets[eye][3]);
+    end
+    wait_ns(200.0);
+    for (int row = first; row <= last; row++)
+      for (int eye = 0; eye < 2; eye++)
+        send_row(eye, 3, 0, row);
+    stop_link();
+    read_top(status);
+    wait_groups(0, 2 * field_groups + 1, 40000.0);
+    wait_groups(1, 2 * field_groups + 1, 40000.0);
+    note("field 2 started");
+    wait_groups(0, 3 * field_groups, 1300000.0);
+    wait_groups(1, 3 * field_groups, 20000.0);
+    note("field 2 done");
+    wait_groups(0, 3 * field_groups + 2 * GROUPS, 20000.0);
+    wait_groups(1, 3 * field_groups + 2 * GROUPS, 20000.0);
+    resume_link();
+    read_top(status);
+    if (status.lost_rows != 2 * (last - first + 1) || status.dropped != 2 * (last - first + 1))
+      fail($sformatf("lost_rows %0d and dropped_packets %0d, expected %0d each", status.lost_rows, status.dropped,
+                     2 * (last - first + 1)));
+    check_field_flags(16'(status.warp_status), sets[0][0], sets[1][0]);
+  endtask
+
   // the reference model's case
   task automatic run_model();
     logic [31:0] words [0:8191];
@@ -1734,6 +1884,8 @@ module warp_engine_tb;
       "config": run_config();
       "model": run_model();
       "fields": run_fields();
+      "lost_field": run_lost_field();
+      "stall_fields": run_stall_fields();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -181,4 +181,15 @@ package warp_ref_pkg;
     return flags;
   endfunction
 
+  // first and last needed row of a field
+  function automatic void needed_rows(input coef_t coef, input longint mvy_min, input longint mvy_max,
+                                      output int first, output int last);
+    longint high_x = (coef.b1 > 0) ? 2047 : 0;
+    longint low_x = (coef.b1 > 0) ? 0 : 2047;
+    position_t v_low = round_position(sum_v(coef, low_x, 0, mvy_min));
+    position_t v_high = round_position(sum_v(coef, high_x, 2047, mvy_max));
+    first = int'(clamp(v_low.whole - 1, 0, 2044));
+    last = int'(clamp(v_high.whole + 2, 0, 2047));
+  endfunction
+
 endpackage

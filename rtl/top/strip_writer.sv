@@ -27,6 +27,10 @@ module strip_writer (
   input  logic [1:0][3:0]  need_tag,
   input  logic [1:0][10:0] need_lo,
   input  logic [1:0][10:0] need_hi,
+  input  logic [1:0]       field_valid,
+  input  logic [1:0][3:0]  field_tag,
+  input  logic [1:0][10:0] field_lo,
+  input  logic [1:0][10:0] field_hi,
   output logic [5:0][3:0]  mark_tag,
   output logic [5:0][11:0] mark_rel,
   output logic [5:0][11:0] mark_wr,
@@ -66,6 +70,11 @@ module strip_writer (
 
   function automatic logic [3:0] next_field(input logic [3:0] tag);
     return (tag[3:1] < 3'd5) ? {tag[3:1] + 3'd1, tag[0]} : {3'd0, !tag[0]};
+  endfunction
+
+  // neither the field itself nor the one before it
+  function automatic logic later_field(input logic [3:0] tag, input logic [3:0] following, input logic [3:0] field);
+    return (tag != field) && (following != field);
   endfunction
 
   function automatic logic [4:0] run_length(input logic signed [13:0] difference);
@@ -126,11 +135,15 @@ module strip_writer (
   logic [1:0]  eye_known;
   logic [3:0]  eye_tag [2];
 
-  // needed rows of each eye's next field
+  // needed rows of each eye's next field and of its field in progress
   logic [1:0]  next_known;
   logic [1:0][3:0]  next_tag;
   logic [1:0][10:0] next_lo;
   logic [1:0][10:0] next_hi;
+  logic [1:0]  current_known;
+  logic [1:0][3:0]  current_tag;
+  logic [1:0][10:0] current_lo;
+  logic [1:0][10:0] current_hi;
 
   // packet in progress
   logic        cur_active;
@@ -142,13 +155,22 @@ module strip_writer (
   // header pipeline
   logic        row_start;
   logic [3:0]  start_tag;
+  logic [3:0]  start_following;
   logic [2:0]  start_plane;
+  logic        input_new;
+  logic        input_current;
   logic        new_field;
+  logic        current_new;
+  logic        end_pending;
+  logic        end_eye;
+  logic        end_now;
+  logic [3:0]  end_tag;
   logic        commit_now;
   logic        commit_good;
   logic        commit_apply;
 
   logic        s1_valid;
+  logic        s1_end;
   logic        s1_eye;
   logic [2:0]  s1_plane;
   logic [3:0]  s1_tag;
@@ -158,6 +180,7 @@ module strip_writer (
   logic [3:0]  s1_eof_tag;
 
   logic        rule_valid;
+  logic        rule_end;
   logic [2:0]  rule_plane;
   logic [3:0]  rule_tag;
   logic [11:0] rule_row;
@@ -212,18 +235,23 @@ module strip_writer (
   logic [15:0]  lost_pending;
 
   // stage 0: commit and new-field check
-  assign row_start    = pkt_start && (pkt_type == TYPE_ROW);
-  assign start_tag    = {pkt_field, pkt_parity};
-  assign start_plane  = pkt_eye ? {1'b0, pkt_color} + 3'd3 : {1'b0, pkt_color};
-  assign new_field    = row_start && eye_known[pkt_eye] && (start_tag == next_field(eye_tag[pkt_eye]));
-  assign commit_now   = pkt_end && cur_active;
-  assign commit_good  = pkt_good && !cur_damaged;
-  assign commit_apply = commit_now && !plane_done[cur_plane];
+  assign row_start       = pkt_start && (pkt_type == TYPE_ROW);
+  assign start_tag       = {pkt_field, pkt_parity};
+  assign start_following = next_field(start_tag);
+  assign start_plane     = pkt_eye ? {1'b0, pkt_color} + 3'd3 : {1'b0, pkt_color};
+  assign input_new       = eye_known[pkt_eye] && later_field(start_tag, start_following, eye_tag[pkt_eye]);
+  assign input_current   = current_known[pkt_eye] && (eye_tag[pkt_eye] == current_tag[pkt_eye]);
+  assign new_field       = row_start && input_new && !input_current;
+  assign current_new     = row_start && current_known[pkt_eye]
+                           && later_field(start_tag, start_following, current_tag[pkt_eye]);
+  assign commit_now      = pkt_end && cur_active;
+  assign commit_good     = pkt_good && !cur_damaged;
+  assign commit_apply    = commit_now && !plane_done[cur_plane];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       eye_known <= '0;
-    end else if (row_start && (!eye_known[pkt_eye] || new_field)) begin
+    end else if (row_start && (!eye_known[pkt_eye] || input_new)) begin
       eye_known[pkt_eye] <= 1'b1;
       eye_tag[pkt_eye]   <= start_tag;
     end
@@ -246,19 +274,58 @@ module strip_writer (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      current_known <= '0;
+    end else begin
+      current_known <= field_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    current_tag <= field_tag;
+    current_lo  <= field_lo;
+    current_hi  <= field_hi;
+  end
+
+  // A row header of a later field ends the field in progress, whose rows can
+  // no longer come. A header of that field's last needed row, with no slot,
+  // follows the packet's own through the pipeline: it takes the plane if the
+  // field never did, and loses the rows from wr on. The end-of-field stage
+  // leaves the field in progress to it, so no plane is ended twice at once.
+  assign end_now = end_pending && !row_start;
+  assign end_tag = current_tag[end_eye];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      end_pending <= 1'b0;
+    end else if (current_new) begin
+      end_pending <= 1'b1;
+    end else if (end_now) begin
+      end_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (current_new) begin
+      end_eye <= pkt_eye;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       s1_valid <= 1'b0;
       s1_eof   <= 1'b0;
     end else begin
-      s1_valid <= row_start;
+      s1_valid <= row_start || end_now;
       s1_eof   <= new_field;
     end
   end
 
   always_ff @(posedge clk) begin
-    s1_eye       <= pkt_eye;
-    s1_plane     <= start_plane;
-    s1_tag       <= start_tag;
-    s1_row       <= pkt_row;
+    s1_end       <= end_now;
+    s1_eye       <= end_now ? end_eye : pkt_eye;
+    s1_plane     <= end_now ? plane_of(end_eye, end_tag[3:1]) : start_plane;
+    s1_tag       <= end_now ? end_tag : start_tag;
+    s1_row       <= end_now ? current_hi[end_eye] : pkt_row;
     s1_eof_tag   <= eye_tag[pkt_eye];
     s1_eof_plane <= plane_of(pkt_eye, eye_tag[pkt_eye][3:1]);
   end
@@ -279,10 +346,19 @@ module strip_writer (
   logic [13:0] eof_last_gap;
   logic [13:0] eof_window_gap;
   logic        tag_match;
+  logic        next_match;
+  logic        current_match;
   logic        take;
+  logic [10:0] take_lo;
+  logic [10:0] take_hi;
 
-  assign tag_match = plane_tagged[s1_plane] && (plane_tag[s1_plane] == s1_tag);
-  assign take      = !tag_match && plane_done[s1_plane] && next_known[s1_eye] && (next_tag[s1_eye] == s1_tag);
+  // a plane takes the tag of the eye's next field or of its field in progress
+  assign tag_match     = plane_tagged[s1_plane] && (plane_tag[s1_plane] == s1_tag);
+  assign next_match    = next_known[s1_eye] && (next_tag[s1_eye] == s1_tag);
+  assign current_match = current_known[s1_eye] && (current_tag[s1_eye] == s1_tag);
+  assign take          = !tag_match && plane_done[s1_plane] && (next_match || current_match);
+  assign take_lo       = next_match ? next_lo[s1_eye] : current_lo[s1_eye];
+  assign take_hi       = next_match ? next_hi[s1_eye] : current_hi[s1_eye];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -296,6 +372,10 @@ module strip_writer (
   end
 
   always_ff @(posedge clk) begin
+    rule_end <= s1_end;
+  end
+
+  always_ff @(posedge clk) begin
     eof_plane    <= s1_eof_plane;
     eof_last     <= {1'b0, plane_hi[s1_eof_plane]} + 12'd1;
     eof_wr       <= plane_wr[s1_eof_plane];
@@ -305,12 +385,12 @@ module strip_writer (
     rule_row     <= {1'b0, s1_row};
     rule_take    <= take;
     rule_refused <= !tag_match && !take;
-    rule_next_lo <= next_lo[s1_eye];
-    rule_next_hi <= next_hi[s1_eye];
-    rule_lo      <= take ? next_lo[s1_eye] : plane_lo[s1_plane];
-    rule_hi      <= take ? next_hi[s1_eye] : plane_hi[s1_plane];
-    rule_wr      <= take ? {1'b0, next_lo[s1_eye]} : plane_wr[s1_plane];
-    rule_rel     <= take ? {1'b0, next_lo[s1_eye]} : plane_rel[s1_plane];
+    rule_next_lo <= take_lo;
+    rule_next_hi <= take_hi;
+    rule_lo      <= take ? take_lo : plane_lo[s1_plane];
+    rule_hi      <= take ? take_hi : plane_hi[s1_plane];
+    rule_wr      <= take ? {1'b0, take_lo} : plane_wr[s1_plane];
+    rule_rel     <= take ? {1'b0, take_lo} : plane_rel[s1_plane];
   end
 
   // stage 2: end of the previous field
@@ -368,14 +448,14 @@ module strip_writer (
     s2_hi           <= rule_next_hi;
     s2_take         <= rule_take;
     s2_change       <= rule_take || (!rule_refused && !outside);
-    s2_accept       <= !rule_refused && !outside && !no_slot;
-    s2_drop_counted <= rule_refused || (!outside && no_slot);
+    s2_accept       <= rule_end || (!rule_refused && !outside && !no_slot);
+    s2_drop_counted <= !rule_end && (rule_refused || (!outside && no_slot));
     s2_first        <= rule_wr[3:0];
     if (rule_refused || outside) begin
       s2_wr         <= rule_wr;
       s2_length     <= '0;
       s2_lost_count <= '0;
-    end else if (no_slot) begin
+    end else if (no_slot || rule_end) begin
       s2_wr         <= rule_row + 12'd1;
       s2_length     <= run_length(slot_gap);
       s2_lost_count <= row_gap[11:0] + 12'd1;
@@ -497,7 +577,8 @@ module strip_writer (
           rel_target[plane] <= rel_value;
         end
 
-        if (s2_valid && (s2_plane == plane)) begin
+        // a packet that changes nothing lets an end of field on its plane through
+        if (s2_valid && s2_change && (s2_plane == plane)) begin
           if (s2_take) begin
             plane_tag[plane]    <= s2_tag;
             plane_tagged[plane] <= 1'b1;

@@ -575,6 +575,10 @@ module warp_engine (
   logic [1:0][3:0]   need_tag;
   logic [1:0][10:0]  need_lo;
   logic [1:0][10:0]  need_hi;
+  logic [1:0]        field_valid;
+  logic [1:0][3:0]   field_tag;
+  logic [1:0][10:0]  field_lo;
+  logic [1:0][10:0]  field_hi;
   logic [5:0][3:0]   mark_tag;
   logic [5:0][11:0]  mark_rel;
   logic [5:0][11:0]  mark_wr;
@@ -617,6 +621,10 @@ module warp_engine (
     .need_tag           (need_tag),
     .need_lo            (need_lo),
     .need_hi            (need_hi),
+    .field_valid        (field_valid),
+    .field_tag          (field_tag),
+    .field_lo           (field_lo),
+    .field_hi           (field_hi),
     .mark_tag           (mark_tag),
     .mark_rel           (mark_rel),
     .mark_wr            (mark_wr),
@@ -728,6 +736,10 @@ module warp_engine (
     .need_tag      (need_tag),
     .need_lo       (need_lo),
     .need_hi       (need_hi),
+    .field_valid   (field_valid),
+    .field_tag     (field_tag),
+    .field_lo      (field_lo),
+    .field_hi      (field_hi),
     .mark_tag      (mark_tag),
     .mark_rel      (mark_rel),
     .mark_wr       (mark_wr),

@@ -25,6 +25,10 @@ module window_scheduler #(
   output logic [1:0][3:0]   need_tag,
   output logic [1:0][10:0]  need_lo,
   output logic [1:0][10:0]  need_hi,
+  output logic [1:0]        field_valid,
+  output logic [1:0][3:0]   field_tag,
+  output logic [1:0][10:0]  field_lo,
+  output logic [1:0][10:0]  field_hi,
   input  logic [5:0][3:0]   mark_tag,
   input  logic [5:0][11:0]  mark_rel,
   input  logic [5:0][11:0]  mark_wr,
@@ -1177,7 +1181,7 @@ module window_scheduler #(
     end
   end
 
-  // needed rows for the strip writer
+  // needed rows of the next set and of the field in progress for the strip writer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       need_valid <= '0;
@@ -1186,24 +1190,18 @@ module window_scheduler #(
       need_hi <= '0;
     end else begin
       for (int e = 0; e < 2; e++) begin
-        logic next_shown;
-        next_shown = next_valid[e] && next_ready[e] && next_accepted[e];
-        if (active[e] && (mark_done[cur_plane[e]] || !next_shown)) begin
-          need_valid[e] <= 1'b1;
-          need_tag[e] <= cur_tag[e];
-          need_lo[e] <= cur_need_lo[e];
-          need_hi[e] <= cur_need_hi[e];
-        end else if (next_shown) begin
-          need_valid[e] <= 1'b1;
-          need_tag[e] <= next_tag[e];
-          need_lo[e] <= next_need_lo[e];
-          need_hi[e] <= next_need_hi[e];
-        end else begin
-          need_valid[e] <= 1'b0;
-        end
+        need_valid[e] <= next_valid[e] && next_ready[e] && next_accepted[e];
+        need_tag[e] <= next_tag[e];
+        need_lo[e] <= next_need_lo[e];
+        need_hi[e] <= next_need_hi[e];
       end
     end
   end
+
+  assign field_valid = active;
+  assign field_tag = cur_tag;
+  assign field_lo = cur_need_lo;
+  assign field_hi = cur_need_hi;
 
   // sticky warp flags
   logic [1:0][4:0] warp_flags;

@@ -4,6 +4,7 @@ module strip_writer_tb;
 
   logic             clk = 1'b0;
   logic             rst_n;
+  logic             scan_en = 1'b0;
   logic             pkt_start;
   logic [1:0]       pkt_type;
   logic             pkt_eye;
@@ -29,6 +30,10 @@ module strip_writer_tb;
   logic [1:0][3:0]  need_tag;
   logic [1:0][10:0] need_lo;
   logic [1:0][10:0] need_hi;
+  logic [1:0]       field_valid;
+  logic [1:0][3:0]  field_tag;
+  logic [1:0][10:0] field_lo;
+  logic [1:0][10:0] field_hi;
   logic [5:0][3:0]  mark_tag;
   logic [5:0][11:0] mark_rel;
   logic [5:0][11:0] mark_wr;
@@ -65,6 +70,10 @@ module strip_writer_tb;
   bit  next_known  [6];
   bit  eye_known   [2];
   int  eye_tag     [2];
+  bit  field_known [2];
+  int  field_now   [2];
+  int  field_first [2];
+  int  field_last  [2];
   bit  cur_active;
   int  cur_plane;
   int  cur_row;
@@ -92,6 +101,11 @@ module strip_writer_tb;
     int field;
     field = tag >> 1;
     return (field < 5) ? (((field + 1) << 1) | (tag & 1)) : ((tag & 1) ^ 1);
+  endfunction
+
+  // a field other than the given one and the one before it
+  function automatic bit later(int tag, int field);
+    return tag != field && successor(tag) != field;
   endfunction
 
   function automatic logic [127:0] payload(int tag, int plane, int row, int word);
@@ -134,20 +148,33 @@ module strip_writer_tb;
     end
   endtask
 
+  task automatic model_take(int plane, int tag, int low, int high);
+    model_tag[plane] = tag;
+    model_lo[plane] = low;
+    model_hi[plane] = high;
+    model_rel[plane] = low;
+    model_wr[plane] = low;
+    model_done[plane] = 1'b0;
+    for (int index = 0; index < 2048; index++) begin
+      model_lost[plane][index] = 1'b0;
+    end
+  endtask
+
   task automatic model_start(int eye, int field, int parity, int row);
     int tag;
     int plane;
     int previous;
-    bit new_field;
+    bit input_new;
     tag = (field << 1) | parity;
     plane = plane_of(eye, field);
-    new_field = eye_known[eye] && (tag == successor(eye_tag[eye]));
+    input_new = eye_known[eye] && later(tag, eye_tag[eye]);
     previous = eye_tag[eye];
-    if (!eye_known[eye] || new_field) begin
+    if (!eye_known[eye] || input_new) begin
       eye_known[eye] = 1'b1;
       eye_tag[eye] = tag;
     end
-    if (new_field) begin
+    // the previous input field ends, unless it is the field in progress
+    if (input_new && !(field_known[eye] && previous == field_now[eye])) begin
       int old_plane;
       old_plane = plane_of(eye, previous >> 1);
       if (model_tag[old_plane] == previous && !model_done[old_plane] && model_wr[old_plane] <= model_hi[old_plane]) begin
@@ -155,17 +182,28 @@ module strip_writer_tb;
         model_wr[old_plane] = model_hi[old_plane] + 1;
       end
     end
+    // the field in progress ends, taking its plane first if it never did
+    if (field_known[eye] && later(tag, field_now[eye])) begin
+      int field_plane;
+      field_plane = plane_of(eye, field_now[eye] >> 1);
+      if (model_tag[field_plane] != field_now[eye] && model_done[field_plane]) begin
+        if (next_known[field_plane] && next_tag[field_plane] == field_now[eye]) begin
+          model_take(field_plane, field_now[eye], next_lo[field_plane], next_hi[field_plane]);
+        end else begin
+          model_take(field_plane, field_now[eye], field_first[eye], field_last[eye]);
+        end
+      end
+      if (model_tag[field_plane] == field_now[eye] && !model_done[field_plane]
+          && model_wr[field_plane] <= model_hi[field_plane] && model_lo[field_plane] <= model_hi[field_plane]) begin
+        model_lose(field_plane, model_wr[field_plane], model_hi[field_plane] + 1);
+        model_wr[field_plane] = model_hi[field_plane] + 1;
+      end
+    end
     if (model_tag[plane] != tag) begin
       if (model_done[plane] && next_known[plane] && next_tag[plane] == tag) begin
-        model_tag[plane] = tag;
-        model_lo[plane] = next_lo[plane];
-        model_hi[plane] = next_hi[plane];
-        model_rel[plane] = next_lo[plane];
-        model_wr[plane] = next_lo[plane];
-        model_done[plane] = 1'b0;
-        for (int index = 0; index < 2048; index++) begin
-          model_lost[plane][index] = 1'b0;
-        end
+        model_take(plane, tag, next_lo[plane], next_hi[plane]);
+      end else if (model_done[plane] && field_known[eye] && field_now[eye] == tag) begin
+        model_take(plane, tag, field_first[eye], field_last[eye]);
       end else begin
         dropped_expected++;
         return;
@@ -256,6 +294,19 @@ module strip_writer_tb;
     next_lo[plane] = low;
     next_hi[plane] = high;
     @(posedge clk);
+  endtask
+
+  // the scheduler's field in progress for an eye
+  task automatic set_field(int eye, bit known, int field, int parity, int low, int high);
+    field_valid[eye] <= known;
+    field_tag[eye]   <= 4'((field << 1) | parity);
+    field_lo[eye]    <= 11'(low);
+    field_hi[eye]    <= 11'(high);
+    field_known[eye] = known;
+    field_now[eye] = (field << 1) | parity;
+    field_first[eye] = low;
+    field_last[eye] = high;
+    idle(3);
   endtask
 
   task automatic raise(int plane, int value);
@@ -401,6 +452,14 @@ module strip_writer_tb;
     need_tag = '0;
     need_lo = '0;
     need_hi = '0;
+    field_valid = '0;
+    field_tag = '0;
+    field_lo = '0;
+    field_hi = '0;
+    for (int eye = 0; eye < 2; eye++) begin
+      field_known[eye] = 1'b0;
+      field_now[eye] = 0;
+    end
     rel_update = 1'b0;
     rel_plane = '0;
     rel_value = '0;
@@ -488,6 +547,20 @@ module strip_writer_tb;
     grant_percent = 70;
     honor_urgent = 1'b1;
     compare_marks("delayed commit");
+
+    // A field in progress that never took its plane (field 2) ends at the
+    // first row header of a later field, which takes its own plane.
+    set_field(0, 1'b1, 2, 0, 5, 60);
+    set_need(0, 3, 0, 4, 50);
+    send_row(0, 3, 0, 4, 1'b1);
+    send_row(0, 3, 0, 5, 1'b1);
+    null_header();
+    compare_marks("field without rows");
+    raise(2, 30);
+    compare_marks("field without rows, rel raised");
+    finish_field(2);
+    set_field(0, 1'b0, 2, 0, 5, 60);
+    compare_marks("field without rows done");
 
     // random traffic for both eyes over several fields
     row_of[0] = 4;

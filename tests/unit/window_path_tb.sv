@@ -122,6 +122,10 @@ module window_path_tb;
   logic [1:0][3:0]   need_tag;
   logic [1:0][10:0]  need_lo;
   logic [1:0][10:0]  need_hi;
+  logic [1:0]        field_valid;
+  logic [1:0][3:0]   field_tag;
+  logic [1:0][10:0]  field_lo;
+  logic [1:0][10:0]  field_hi;
   logic [5:0][3:0]   mark_tag;
   logic [5:0][11:0]  mark_rel;
   logic [5:0][11:0]  mark_wr;
@@ -219,6 +223,10 @@ module window_path_tb;
     .need_tag      (need_tag),
     .need_lo       (need_lo),
     .need_hi       (need_hi),
+    .field_valid   (field_valid),
+    .field_tag     (field_tag),
+    .field_lo      (field_lo),
+    .field_hi      (field_hi),
     .mark_tag      (mark_tag),
     .mark_rel      (mark_rel),
     .mark_wr       (mark_wr),
@@ -416,6 +424,19 @@ module window_path_tb;
     end
   end
 
+  // needed rows of the next set, or of the field in progress
+  function automatic logic needed(input int eye, input logic [3:0] tag);
+    return (need_valid[eye] && need_tag[eye] == tag) || (field_valid[eye] && field_tag[eye] == tag);
+  endfunction
+
+  function automatic int first_needed(input int eye, input logic [3:0] tag);
+    return (need_valid[eye] && need_tag[eye] == tag) ? int'(need_lo[eye]) : int'(field_lo[eye]);
+  endfunction
+
+  function automatic int last_needed(input int eye, input logic [3:0] tag);
+    return (need_valid[eye] && need_tag[eye] == tag) ? int'(need_hi[eye]) : int'(field_hi[eye]);
+  endfunction
+
   // the bench host waits for a slot instead of losing rows
   task automatic send_row(input int eye, input int number, input int row);
     int plane;
@@ -423,12 +444,12 @@ module window_path_tb;
     plane = 3 * eye + number % 3;
     tag = {3'(number % 6), 1'((number / 6) % 2)};
     while (plane_tag[plane] != tag || plane_done[plane]) begin
-      if (plane_done[plane] && need_valid[eye] && need_tag[eye] == tag) begin
+      if (plane_done[plane] && needed(eye, tag)) begin
         plane_tag[plane] = tag;
-        plane_rel[plane] = need_lo[eye];
-        plane_wr[plane] = need_lo[eye];
-        plane_lo[plane] = need_lo[eye];
-        plane_hi[plane] = need_hi[eye];
+        plane_rel[plane] = first_needed(eye, tag);
+        plane_wr[plane] = first_needed(eye, tag);
+        plane_lo[plane] = first_needed(eye, tag);
+        plane_hi[plane] = last_needed(eye, tag);
         plane_lost[plane] = '0;
         plane_done[plane] = 1'b0;
         for (int r = 0; r < 2048; r++) row_lost[plane][r] = 1'b0;
@@ -464,9 +485,9 @@ module window_path_tb;
     for (int eye = 0; eye < eyes; eye++) begin
       logic [3:0] tag;
       tag = {3'(number % 6), 1'((number / 6) % 2)};
-      while (!(need_valid[eye] && need_tag[eye] == tag)) @(negedge clk);
-      first[eye] = need_lo[eye];
-      last[eye] = need_hi[eye];
+      while (!needed(eye, tag)) @(negedge clk);
+      first[eye] = first_needed(eye, tag);
+      last[eye] = last_needed(eye, tag);
       next_row[eye] = first[eye];
     end
     busy[0] = 1'b1;
