@@ -131,16 +131,22 @@ module output_monitor (
       row_state[eye][field][parity][row] = state;
   endfunction
 
-  function automatic logic [2:0] expected_field_flags(input field_set_t set);
-    longint low = 0;
-    longint high = 0;
+  function automatic void mvy_range(input int parity, output longint low, output longint high);
+    low = 0;
+    high = 0;
     for (int tile = 0; tile < 128; tile++) begin
-      longint mvy = entry_mvy(vectors[set.parity][tile]);
+      longint mvy = entry_mvy(vectors[parity][tile]);
       if (tile == 0 || mvy < low)
         low = mvy;
       if (tile == 0 || mvy > high)
         high = mvy;
     end
+  endfunction
+
+  function automatic logic [5:0] expected_field_flags(input field_set_t set);
+    longint low;
+    longint high;
+    mvy_range(set.parity, low, high);
     return field_flags(set.coef, low, high);
   endfunction
 

@@ -571,10 +571,11 @@ module warp_engine_tb;
   endtask
 
   task automatic check_field_flags(input logic [15:0] warp_status, input field_set_t set0, input field_set_t set1);
-    logic [2:0] expected0 = monitor.expected_field_flags(set0);
-    logic [2:0] expected1 = monitor.expected_field_flags(set1);
-    if (warp_status[2:0] != expected0 || warp_status[10:8] != expected1)
-      fail($sformatf("warp_status 0x%04h, expected field flags %03b for eye 0 and %03b for eye 1", warp_status,
+    logic [5:0] field_mask = 6'b100111;
+    logic [5:0] expected0 = monitor.expected_field_flags(set0);
+    logic [5:0] expected1 = monitor.expected_field_flags(set1);
+    if ((warp_status[5:0] & field_mask) != expected0 || (warp_status[13:8] & field_mask) != expected1)
+      fail($sformatf("warp_status 0x%04h, expected field flags %06b for eye 0 and %06b for eye 1", warp_status,
                      expected0, expected1));
     if ((monitor.flags_seen[0][4:3] & ~warp_status[4:3]) != 0 || (monitor.flags_seen[1][4:3] & ~warp_status[12:11]) != 0)
       fail($sformatf("warp_status 0x%04h misses group flags seen by the bench (%02b, %02b)", warp_status,
@@ -1802,6 +1803,117 @@ module warp_engine_tb;
     check_field_flags(16'(status.warp_status), sets[0][0], sets[1][0]);
   endtask
 
+  // largest b0 for which no output row above the bottom tile row reads row 2047
+  function automatic longint tail_bound_b0(input coef_t coef, input longint mvy_max);
+    longint high_x = (coef.b1 > 0) ? 2047 : 0;
+    longint rest = coef.b1 * high_x + coef.b2 * TAIL_ROW + coef.t * mvy_max;
+    return floor_div(2045 * 262144 - 2049 - rest, 64);
+  endfunction
+
+  // smallest b0 whose top row is at least -8
+  function automatic longint offset_bound_b0(input coef_t coef, input longint mvy_min);
+    longint low_x = (coef.b1 > 0) ? 0 : 2047;
+    longint rest = coef.b1 * low_x + coef.t * mvy_min;
+    return -floor_div(8 * 262144 + rest, 64);
+  endfunction
+
+  // Both eyes' field 0 is at the tail rule's bound, so its last 128 output
+  // rows wait on row 2047. Field 1 is at the offset rule's bound with the
+  // smallest scale, so its released mark stays at its first row for 11
+  // output rows. The host sends both fields at the link rate with the least
+  // gap between them (Specification, Field pacing). +tail_gap_ns and
+  // +tail_extra_rows (rows added to field 0's b0) measure the margin.
+  task automatic run_tail();
+    field_set_t first [2];
+    field_set_t second [2];
+    field_set_t beyond [2];
+    top_status_t status;
+    longint mvy_low;
+    longint mvy_high;
+    longint field_groups = longint'(PLANE_SIZE) * GROUPS;
+    logic [15:0] expected;
+    logic [1:0] ended = '0;
+    real gap_ns;
+    real extra_rows;
+    int gap_columns;
+    int last_packet;
+
+    if (!$value$plusargs("tail_gap_ns=%f", gap_ns))
+      gap_ns = 64000.0;
+    if (!$value$plusargs("tail_extra_rows=%f", extra_rows))
+      extra_rows = 0.0;
+    watchdog_ns = 1700000.0;
+    configure_lanes(1414, 20.0);
+    bring_up();
+    monitor.vectors[0] = vectors_small;
+    monitor.mvy_range(0, mvy_low, mvy_high);
+    first[0] = make_set(0, 0, 0, 3.25, 1.0, 0.0, 0.0, 0.003, 17.0 / 16.0, 0.25);
+    first[1] = make_set(1, 0, 0, 5.25, 1.0, 0.0, 0.0, -0.003, 15.0 / 16.0, 0.25);
+    second[0] = make_set(0, 1, 0, 3.25, 1.0, 0.0, 0.0, 0.003, 15.0 / 16.0, 0.25);
+    second[1] = make_set(1, 1, 0, 5.25, 1.0, 0.0, 0.0, -0.003, 15.0 / 16.0, 0.25);
+    for (int eye = 0; eye < 2; eye++) begin
+      first[eye].coef.b0 = tail_bound_b0(first[eye].coef, mvy_high);
+      second[eye].coef.b0 = offset_bound_b0(second[eye].coef, mvy_low);
+    end
+
+    // eye 0 past the bound at 17/16 and +32 rows, eye 1 by one unit of b0
+    beyond[0] = make_set(0, 2, 0, 0.0, 1.0, 0.0, 32.0, 0.0, 17.0 / 16.0, 0.0);
+    beyond[1] = first[1];
+    beyond[1].field = 2;
+    beyond[1].coef.b0 += 1;
+    for (int eye = 0; eye < 2; eye++) begin
+      if (monitor.expected_field_flags(first[eye]) != 0 || monitor.expected_field_flags(second[eye]) != 0 ||
+          monitor.expected_field_flags(beyond[eye]) != 6'b100000)
+        fail($sformatf("eye %0d: the bench's sets give field flags %06b, %06b and %06b", eye,
+                       monitor.expected_field_flags(first[eye]), monitor.expected_field_flags(second[eye]),
+                       monitor.expected_field_flags(beyond[eye])));
+      first[eye].coef.b0 += q12_12(extra_rows);
+      note($sformatf("eye %0d: field 0 b0 %0d, field 1 b0 %0d (units of 2^-12 rows)", eye, first[eye].coef.b0,
+                     second[eye].coef.b0));
+    end
+
+    start_fields(2'b11, first[0], first[1], vectors_small, 0);
+    for (int eye = 0; eye < 2; eye++) begin
+      pose.send(second[eye]);
+      monitor.add_field(second[eye]);
+    end
+    feed_rows(2'b11, 0, 0, 0, 2047);
+    last_packet = host.packets.size() - 1;
+    gap_columns = int'($ceil(gap_ns / host.column_period_ns)) - 1;
+    host.pause(gap_columns);
+    fork
+      feed_rows(2'b11, 1, 0, 0, 63);
+    join_none
+    while ((!ended[0] || !ended[1]) && $realtime / 1ns < 1500000.0) begin
+      @(posedge core_clk);
+      for (int eye = 0; eye < 2; eye++)
+        if (!ended[eye] && monitor.groups[eye] >= field_groups) begin
+          ended[eye] = 1'b1;
+          note($sformatf("eye %0d: field 0 ends %0.0f ns after its last row", eye,
+                         $realtime / 1ns - host.packets[last_packet - 1 + eye].finish_ns));
+        end
+    end
+    for (int eye = 0; eye < 2; eye++)
+      wait_groups(eye, field_groups + 60 * GROUPS, 200000.0);
+    note($sformatf("gap from field 0's last payload column to field 1's first header %0.0f ns",
+                   host.packets[last_packet + 2].start_ns - host.packets[last_packet].finish_ns));
+    read_top(status);
+    if (status.lost_rows != 0 || status.dropped != 0)
+      fail($sformatf("lost_rows %0d and dropped_packets %0d over two supported fields at the least gap",
+                     status.lost_rows, status.dropped));
+    check_field_flags(16'(status.warp_status), first[0], first[1]);
+
+    for (int eye = 0; eye < 2; eye++)
+      pose.send(beyond[eye]);
+    wait_ns(600.0);
+    read_top(status);
+    expected = {2'b00, monitor.expected_field_flags(first[1]) | monitor.expected_field_flags(beyond[1]), 2'b00,
+                monitor.expected_field_flags(first[0]) | monitor.expected_field_flags(beyond[0])};
+    if (16'(status.warp_status) != expected)
+      fail($sformatf("warp_status 0x%04h after a set past the tail bound for each eye, expected 0x%04h",
+                     status.warp_status, expected));
+  endtask
+
   // the reference model's case
   task automatic run_model();
     logic [31:0] words [0:8191];
@@ -1886,6 +1998,7 @@ module warp_engine_tb;
       "fields": run_fields();
       "lost_field": run_lost_field();
       "stall_fields": run_stall_fields();
+      "tail": run_tail();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

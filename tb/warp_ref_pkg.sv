@@ -2,6 +2,8 @@ package warp_ref_pkg;
 
   localparam int PLANE_SIZE = 2048;
   localparam int GROUPS = 256;
+  // last output row above the bottom tile row
+  localparam int TAIL_ROW = 1919;
 
   typedef enum logic [1:0] {UNSENT, GOOD, LOST, MAYBE} row_state_t;
 
@@ -168,16 +170,18 @@ package warp_ref_pkg;
     end
   endfunction
 
-  // field flags of warp_status, bits 2 to 0
-  function automatic logic [2:0] field_flags(input coef_t coef, input longint mvy_min, input longint mvy_max);
+  // field flags of warp_status, bits 2 to 0 and 5
+  function automatic logic [5:0] field_flags(input coef_t coef, input longint mvy_min, input longint mvy_max);
     longint high_x = (coef.b1 > 0) ? 2047 : 0;
     longint low_x = (coef.b1 > 0) ? 0 : 2047;
     longint v_high = sum_v(coef, high_x, 0, mvy_max);
     longint v_low = sum_v(coef, low_x, 0, mvy_min);
-    logic [2:0] flags = '0;
+    longint v_tail = sum_v(coef, high_x, TAIL_ROW, mvy_max);
+    logic [5:0] flags = '0;
     flags[0] = (v_high - v_low) > (longint'(7) << 18);
     flags[1] = (coef.b2 < 245760) || (coef.b2 > 278528);
     flags[2] = (v_low >>> 18) < -8;
+    flags[5] = round_position(v_tail).whole > 2044;
     return flags;
   endfunction
 
