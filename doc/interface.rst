@@ -289,6 +289,16 @@ other than core_clk are marked.
 A group may be announced in the cycle after its eye's ``fld_load``, and a load
 may share a cycle with a group of the other eye.
 
+Field pacing
+------------
+
+The host sends row packets at no more than the link rate and leaves at least
+64 us between the end of a field's last row packet (row 2047 of both eyes)
+and the header of the next field's first row packet. Each cycle in which
+``sample_ready`` is low, from the field's last row up to the next field's
+row 16, adds a cycle to that gap. A row that arrives earlier can find no slot,
+and is then dropped and counted (Specification, Field pacing).
+
 Pose port
 ---------
 
@@ -446,7 +456,7 @@ Top node (node 0)
      - 16
      - RO
      - 0
-     - sticky flags, bits 4 to 0 for eye 0 and bits 12 to 8 for eye 1 (see Supported warp)
+     - sticky flags, bits 5 to 0 for eye 0 and bits 13 to 8 for eye 1 (see Supported warp)
    * - 0x07
      - ``pose_drops``
      - 16

@@ -280,9 +280,10 @@ Supported warp
 --------------
 
 The strip holds 16 rows of each plane and the window 4 rows by 32 columns.
-The engine serves a field correctly when all of these hold. The first three
-are checked per field when its pose set arrives, the last two per group, and
-each sets a sticky flag of the eye in ``warp_status``.
+The engine serves a field correctly when all of these hold and the host keeps
+the field pacing (see Field pacing). Rules 0 to 2 and 5 are checked per field
+when its pose set arrives, rules 3 and 4 per group, and each sets a sticky
+flag of the eye in ``warp_status``.
 
 .. list-table::
    :header-rows: 1
@@ -311,6 +312,10 @@ each sets a sticky flag of the eye in ``warp_status``.
      - ``vsplit``
      - the row bases of a group differ by at most one
      - two window reads serve a group
+   * - 5
+     - ``tail``
+     - the rounded row of V at y = 1919, for the column and the mvy that give the largest value, is at most 2044
+     - no output row above the bottom tile row reads row 2047, so at most 128 output rows wait for the field's last row (see Field pacing)
 
 Fields that break a rule are still processed to their end, with defined
 samples, and rows that the strip cannot hold are lost and counted.
@@ -408,6 +413,51 @@ A group is issued when the rows R to R + 3 of each of its reads are resolved,
 and the output buffer has room for it. A row that is already released, has no
 slot, or lies past the field's last needed row counts as lost, so that a group
 of an unsupported field never waits for ever.
+
+Field pacing
+~~~~~~~~~~~~
+
+An eye's next field starts only when its current field's last group has
+been read. Until the next field has started and released its first needed
+row, its plane holds 16 rows from that row on, and a later row of the field
+finds no slot. The host therefore leaves at least 64 us between the end of
+the last row packet of a field (row 2047 of both eyes) and the header of the
+next field's first row packet. It sends rows at no more than the link rate,
+and ``sample_ready`` is high from the field's last row until the next field's
+row 16. Each cycle in which it is low adds a cycle to the gap.
+
+The gap is set by the longest tail of a supported field, the longest head of
+the next one, and the next field's 16 slots. Both eyes' groups are issued one
+a cycle, so an output row of both eyes takes 512 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+     - derivation
+   * - tail
+     - 66,048
+     - By the tail rule at most 128 output rows read row 2047, and at most two more read row 2046, which arrives 645 cycles earlier, so the field's output ends at most 129 x 512 cycles after its last row is committed. The groups that read row 2047 have row base 2044 and do not split, and the next field's rows are written to other planes.
+   * - head
+     - 5,632
+     - With Vtop_lo at -8 rows and b2 = 15/16 (offset and scale rules), rel first rises above the field's first row at the start of output row 11 (v = -8 + 11 x 15/16 = 2.3), 11 x 512 cycles after the field starts.
+   * - latencies
+     - 300
+     - start of the next field, evaluation of its first groups and the release of its rows
+   * - slots
+     - -10,320
+     - the next field's rows 0 to 15 arrive while it waits, one row pair every 645 ns
+   * - sum
+     - 61,660
+     - the least gap in ns
+
+The 64 us required leave 2.3 us of margin. A next field whose first
+needed row is above row 0 gains 645 ns for each row before it, since those
+rows are dropped without a slot. At 720 fields per second the field period is
+1,388,889 ns, and the 2,048 row pairs of a field take 1,320,960 ns at the
+link rate and 1,321,753 ns at its lowest rate (see Rates), which leaves a
+host at least 67.1 us for the gap.
 
 Bank arbitration
 ~~~~~~~~~~~~~~~~

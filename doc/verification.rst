@@ -145,6 +145,9 @@ Runs
    * - ``stall_fields``
      - Both eyes run fields 0 to 3 of frame parity 0 with b2 = 0 (scale flag), each needing rows 0 to 3. While field 0 is output, ``sample_ready`` is held low for 6,000 cycles. In that time field 1's rows arrive, eye 0's set of field 2 is taken at the port and waits there with eye 1's set behind it (checked), and 3,000 ns later field 2's rows arrive, which are dropped since field 2's sets have not reached the scheduler. After fields 0 and 1 have run out, field 3's sets are taken and its rows are sent. Their row headers must end field 2, whose planes never took their tags: field 2 must give its first groups within 40,000 cycles and run out with 0 in every sample, and field 3's first two output rows must leave with their computed values. ``lost_rows`` and ``dropped_packets`` must each read 8. The run simulates 3.2 ms in about 55 s, so it is run by ``make bench-long`` with ``fields``.
      - DR-08
+   * - ``tail``
+     - Both eyes, 20 ns skew, sent at the link rate from row 0, and field 0's vector set with mvy from -0.5 to 0.5. Field 0 is at the tail rule's bound (the largest b0 that it allows), with b2 = 17/16 for eye 0 and 15/16 for eye 1 and a span of about 6.4 rows, so 128 output rows of each eye wait on row 2047. Field 1 is at the offset rule's bound (Vtop_lo at -8 rows) with b2 = 15/16, so its released mark first rises at output row 11. The host leaves 64 us between field 0's last payload column and field 1's first row header (Specification, Field pacing), and sends field 1's rows 0 to 63. Field 1's first 60 output rows of each eye must leave with their computed values, ``lost_rows`` and ``dropped_packets`` must read 0 and ``warp_status`` 0. Then each eye takes a set past the tail bound (eye 0 at 17/16 and +32 rows, eye 1 one unit of b0 past its field 0), and ``warp_status`` must read 0x2020. The run simulates 1.43 ms in about 106 s with Verilator, so it runs in ``make bench-long`` and not in the bench list. ``+tail_gap_ns`` sets another gap and ``+tail_extra_rows`` adds rows to field 0's b0: at 61 us nothing was lost and at 60 us 13 rows, and at 64 us 4 rows past the bound lost nothing and 8 rows lost 17.
+     -
    * - ``stall``
      - A blue field for eye 0 and a green field for eye 1 (planes 2 and 4), with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.
      - DR-08
@@ -301,7 +304,8 @@ scheduled, so the mean period keeps its offset.
 Not checked
 -----------
 
-- No field ends within the bench list's runs, since a field is 524,288 groups per eye. Outside the list, the ``fields`` run takes eye 0 alone through four fields and checks the release of a plane at the end of a field, and the ``lost_field`` and ``stall_fields`` runs end fields none of whose rows reached the strip, the latter with both eyes' field sequences together. The end-of-field deadlock of DR-05 and whole pose sets discarded for a wrong tag at a field start are not exercised. A beat 1 discarded for a tag that differs from its beat 0 is.
+- No field ends within the bench list's runs, since a field is 524,288 groups per eye. Outside the list, the ``fields`` run takes eye 0 alone through four fields and checks the release of a plane at the end of a field, the ``lost_field`` and ``stall_fields`` runs end fields none of whose rows reached the strip, the latter with both eyes' field sequences together, and the ``tail`` run takes both eyes from one field into the next. The end-of-field deadlock of DR-05 and whole pose sets discarded for a wrong tag at a field start are not exercised. A beat 1 discarded for a tag that differs from its beat 0 is.
+- The ``tail`` run covers one pair of fields at the bounds, with one seed. Its field 1 starts about 1.2 us after its first row arrives, so its first output rows wait on their own rows rather than running at the engine's pace as the specification's Field pacing assumes. The least gap found at the bounds lay between 60 and 61 us, against the 61.66 us derived there. Stalls of ``sample_ready`` between fields and traffic for one eye alone are not run against the pacing.
 - The vector set in use by a field is never rewritten (outside the supported use).
 - Scan shift and the shift mode are not run. ``scan_clk`` is held.
 - ``lost_rows`` is checked only as a lower bound, since the rows lost in a long stall or after a bit error depend on timing, but for the exact counts of the ``lost_field`` and ``stall_fields`` runs.

@@ -183,6 +183,36 @@ def test_field_flags():
     assert model.field_flags(shifted(b1=b1, t=spare + 1), vectors) == model.FLAG_SPAN
 
 
+def test_tail_flag():
+    # output row 1919 at rounded row 2044 reads up to row 2046
+    bound = 126 * 4096 - 33
+    assert model.field_flags(shifted(b0=bound), STILL) == 0
+    assert model.field_flags(shifted(b0=bound + 1), STILL) == model.FLAG_TAIL
+    assert model.tail_rows(shifted(b0=bound), STILL) == 128
+    assert model.tail_rows(shifted(b0=bound + 1), STILL) == 129
+    assert model.tail_bound_b0(ONE) == bound
+
+    # fields of the field pacing's figures
+    assert model.field_flags(shifted(rows=16, b2=17 << 14), STILL) == model.FLAG_TAIL
+    assert model.field_flags(shifted(rows=5, b2=17 << 14), STILL) == 0
+    assert model.field_flags(shifted(rows=245, b2=15 << 14), STILL) == 0
+
+    # the column and the vector that give the largest row
+    vectors = list(STILL)
+    vectors[100] = (0, 128)
+    assert model.field_flags(shifted(b0=bound - 4096, t=2049), vectors) == model.FLAG_TAIL
+    assert model.field_flags(shifted(b0=bound - 4096, t=2048), vectors) == 0
+    assert model.field_flags(shifted(b0=bound - 4096, b1=128), STILL) == 0
+    assert model.field_flags(shifted(b0=bound - 4096, b1=129), STILL) == model.FLAG_TAIL
+    assert model.field_flags(shifted(b0=bound - 4096, b1=-129), STILL) == 0
+
+
+def test_head_rows():
+    assert model.head_rows(shifted(rows=-8, b2=15 << 14), STILL) == 11
+    assert model.head_rows(IDENTITY, STILL) == 2
+    assert model.head_rows(shifted(rows=20), STILL) == 1
+
+
 def test_needed_rows():
     assert model.needed_rows(IDENTITY, STILL) == (0, 2047)
     assert model.needed_rows(shifted(rows=20), STILL) == (19, 2047)

@@ -23,12 +23,22 @@ FLAG_SCALE = 1 << 1
 FLAG_OFFSET = 1 << 2
 FLAG_WINDOW = 1 << 3
 FLAG_VSPLIT = 1 << 4
+FLAG_TAIL = 1 << 5
 
 ROW_UNIT = 1 << 18
 SPAN_LIMIT_ROWS = 7
 SCALE_LOW = 15 << 14
 SCALE_HIGH = 17 << 14
 OFFSET_LIMIT_ROWS = -8
+TAIL_ROW = PLANE_SIZE - 1 - TILE_HEIGHT
+
+# field pacing: cycles of one output row of both eyes at a group a cycle,
+# core cycles between row pairs at the link rate, and the latencies allowed
+ROW_PAIR_CYCLES = 2 * GROUPS
+ARRIVAL_CYCLES = 645
+PACING_LATENCY = 300
+
+STILL_VECTORS = [(0, 0)] * TILES
 
 COEFFICIENT_WIDTHS = (("a0", 24), ("a1", 20), ("a2", 20), ("b0", 24), ("b1", 20), ("b2", 20))
 TIME_WIDTH = 12
@@ -278,6 +288,8 @@ def field_flags(coefficients, vectors):
         flags |= FLAG_SCALE
     if v_low >> 18 < OFFSET_LIMIT_ROWS:
         flags |= FLAG_OFFSET
+    if output_row_range(coefficients, vectors, TAIL_ROW)[1] == PLANE_SIZE - 1:
+        flags |= FLAG_TAIL
     return flags
 
 
@@ -307,6 +319,18 @@ def needed_rows(coefficients, vectors):
 
 def release_bound(coefficients, vectors, y):
     return output_row_range(coefficients, vectors, y)[0]
+
+
+# output rows that wait on the plane's last row
+def tail_rows(coefficients, vectors):
+    return sum(1 for y in range(PLANE_SIZE)
+               if output_row_range(coefficients, vectors, y)[1] == PLANE_SIZE - 1)
+
+
+# output rows read before the released mark first rises
+def head_rows(coefficients, vectors):
+    first = needed_rows(coefficients, vectors)[0]
+    return next(y for y in range(PLANE_SIZE) if release_bound(coefficients, vectors, y) > first)
 
 
 def strip_occupancy(coefficients, vectors, row_cycles=585, arrival_cycles=645):
@@ -588,6 +612,21 @@ def _occupancy_case(b0_rows, b2):
     return strip_occupancy(coefficients, [(0, 0)] * TILES)
 
 
+def _plain_field(b0, b2):
+    return FieldCoefficients(a0=0, a1=ROW_UNIT, a2=0, b0=b0, b1=0, b2=b2, t=0)
+
+
+def tail_bound_b0(b2):
+    low, high = -ROW_UNIT, 600 * 4096
+    while high - low > 1:
+        middle = (low + high) // 2
+        if field_flags(_plain_field(middle, b2), STILL_VECTORS) & FLAG_TAIL:
+            high = middle
+        else:
+            low = middle
+    return low
+
+
 def limit_report():
     lines = ["window: largest horizontal step a1 with every group inside 32 columns"]
     for taps in SUPPORTED_TAPS:
@@ -611,6 +650,22 @@ def limit_report():
         for b2 in (15 / 16, 1.0, 17 / 16):
             lines.append(f"  floor(Vlo) {offset}, span 7, b2 {b2:.4f}: {_occupancy_case(float(offset), b2)}")
     lines.append("  specification: at most 12 slots at floor(Vlo) = -8")
+
+    lines.append("tail: output rows that read row 2047 with b0 at the bound, then one unit past it")
+    for b2 in (SCALE_LOW, ROW_UNIT, SCALE_HIGH):
+        b0 = tail_bound_b0(b2)
+        rows = [tail_rows(_plain_field(b0 + step, b2), STILL_VECTORS) for step in (0, 1)]
+        lines.append(f"  b2 {b2 / ROW_UNIT:.4f}: b0 {b0 / 4096:.4f} rows, {rows[0]} rows; {rows[1]} rows")
+    head = head_rows(_plain_field(OFFSET_LIMIT_ROWS * 4096, SCALE_LOW), STILL_VECTORS)
+    lines.append(f"pacing: the next field's released mark first rises at output row {head}"
+                 " (floor(Vlo) -8, b2 15/16)")
+    gap = (TILE_HEIGHT + 1 + head) * ROW_PAIR_CYCLES + PACING_LATENCY - 16 * ARRIVAL_CYCLES
+    lines.append(f"  least gap ({TILE_HEIGHT + 1} + {head}) x {ROW_PAIR_CYCLES} + {PACING_LATENCY}"
+                 f" - 16 x {ARRIVAL_CYCLES} = {gap} ns (specification: 64 us)")
+    period = 1e9 / 720
+    lowest = PLANE_SIZE * ARRIVAL_CYCLES * (1 + 600e-6)
+    lines.append(f"  720 fields/s: period {period:.0f} ns, rows {PLANE_SIZE * ARRIVAL_CYCLES} ns at the link rate,"
+                 f" {lowest:.0f} ns at its lowest, gap left {period - lowest:.0f} ns")
     return lines
 
 

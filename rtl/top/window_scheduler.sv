@@ -73,6 +73,7 @@ module window_scheduler #(
   localparam logic signed [16:0] FIRST_TAP = 17'(1 - H_TAPS / 2);
   localparam logic signed [16:0] LAST_TAP = 17'(H_TAPS / 2);
   localparam logic signed [34:0] SPAN_LIMIT = 35'(7 * 262144);
+  localparam logic signed [34:0] TAIL_LIMIT = 35'(2045 * 262144 - 2048);
   localparam logic signed [33:0] OFFSET_LIMIT = -34'(8 * 262144);
   localparam logic signed [19:0] SCALE_LOW = 20'(15 * 16384);
   localparam logic signed [19:0] SCALE_HIGH = 20'(17 * 16384);
@@ -181,7 +182,7 @@ module window_scheduler #(
   logic signed [33:0]  row_edge;
   logic signed [33:0]  row_bottom;
   logic signed [33:0]  low_sum;
-  logic [22:0]         high_upper;
+  logic signed [33:0]  high_sum;
   logic                span_over;
   logic signed [15:0]  low_int;
   logic signed [15:0]  high_int;
@@ -201,7 +202,7 @@ module window_scheduler #(
   assign pick_parity = setup_pick ? next_tag[1][0] : next_tag[0][0];
   assign row_zero = 34'($signed({setup_b0, 6'd0}));
   assign low_int = low_sum[33:18] + 16'(&low_sum[17:11]);
-  assign high_int = high_upper[22:7] + 16'(&high_upper[6:0]);
+  assign high_int = high_sum[33:18] + 16'(&high_sum[17:11]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,8 +239,9 @@ module window_scheduler #(
   end
 
   // One adder makes every sum of the setup. Four steps run while the
-  // products are made (2047 b = 2048 b - b), and four after them, the
-  // needed rows first and the span last.
+  // products are made (2047 b = 2048 b - b), and five after them, the
+  // needed rows first, then the span, and last V at (x high, 1919), the
+  // bottom row's V less 128 b2.
   logic signed [34:0]  setup_left;
   logic signed [34:0]  setup_right;
   logic                setup_borrow;
@@ -277,6 +279,10 @@ module window_scheduler #(
         end else if (setup_stage == 3'd2) begin
           setup_left = (setup_b1 < 0) ? 35'(row_zero) : 35'(row_edge);
           setup_right = 35'(product_second);
+        end else if (setup_stage == 3'd4) begin
+          setup_left = 35'(high_sum);
+          setup_right = ~35'($signed({setup_b2, 7'd0}));
+          setup_borrow = 1'b1;
         end else begin
           setup_left = 35'(row_bottom);
           setup_right = ~35'(low_sum);
@@ -297,7 +303,7 @@ module window_scheduler #(
       row_bottom <= 34'(setup_sum);
     end
     if (product_ready && product_setup) begin
-      high_upper <= 23'(setup_sum >>> 11);
+      high_sum <= 34'(setup_sum);
     end
     if (setup_stage == 3'd1) begin
       low_sum <= 34'(setup_sum);
@@ -1204,18 +1210,19 @@ module window_scheduler #(
   assign field_hi = cur_need_hi;
 
   // sticky warp flags
-  logic [1:0][4:0] warp_flags;
+  logic [1:0][5:0] warp_flags;
 
-  logic [4:0] setup_flags;
-  logic [4:0] group_flags;
+  logic [5:0] setup_flags;
+  logic [5:0] group_flags;
   logic       group_flags_valid;
   logic       group_flags_eye;
 
   always_ff @(posedge clk) begin
     if (setup_stage == 3'd4) begin
-      setup_flags <= {2'b00, low_sum < OFFSET_LIMIT, setup_b2 < SCALE_LOW || setup_b2 > SCALE_HIGH, span_over};
+      setup_flags <= {setup_sum >= TAIL_LIMIT, 2'b00, low_sum < OFFSET_LIMIT, setup_b2 < SCALE_LOW || setup_b2 > SCALE_HIGH,
+                      span_over};
     end
-    group_flags <= {s3_vsplit_flag, s3_window_flag, 3'b000};
+    group_flags <= {1'b0, s3_vsplit_flag, s3_window_flag, 3'b000};
     group_flags_eye <= s3_eye;
   end
 
@@ -1227,7 +1234,7 @@ module window_scheduler #(
     end else begin
       group_flags_valid <= s3_valid;
       for (int e = 0; e < 2; e++) begin
-        logic [4:0] raised;
+        logic [5:0] raised;
         raised = '0;
         if (setup_stage == 3'd5 && setup_eye == 1'(e)) begin
           raised = raised | setup_flags;
@@ -1240,6 +1247,6 @@ module window_scheduler #(
     end
   end
 
-  assign warp_status = {3'd0, warp_flags[1], 3'd0, warp_flags[0]};
+  assign warp_status = {2'd0, warp_flags[1], 2'd0, warp_flags[0]};
 
 endmodule
