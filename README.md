@@ -266,6 +266,6 @@ placement with its constraint, supply and floorplan checks, and `signoff run
 
     make bench-long
 
-builds the bench with Verilator and runs its `fields`, `lost_field` and
-`stall_fields` runs, which are too long for the bench list (10 to 20 minutes
-of build and about two minutes of simulation).
+builds the bench with Verilator and runs its `fields`, `lost_field`,
+`stall_fields` and `tail` runs, which are too long for the bench list (10 to
+20 minutes of build and about five minutes of simulation).
