@@ -130,7 +130,8 @@ module deskew_control (
     assign available_next[lane] = pop_next[lane] ? count_two[lane] : count_one[lane];
 
     assign over_window_next[lane] = waiting[lane] > skew_window;
-    assign waiting_top[lane]      = waiting[lane][5];
+    // a flushed lane's count clears a cycle after its hold starts
+    assign waiting_top[lane]      = waiting[lane][5] && !hold[lane];
   end
 
   // alignment state

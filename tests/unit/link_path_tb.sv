@@ -462,8 +462,9 @@ module link_path_tb;
     wait_packets(6);
     allow_overflow = 1'b0;
     checks++;
-    if (flush_requests == mark_flush || realigns == mark) begin
-      fail("a full deskew buffer gave no flush request");
+    if (flush_requests != mark_flush + 1 || realigns != mark + 1) begin
+      fail($sformatf("a full deskew buffer gave %0d flush requests and %0d realignments, expected 1 and 1",
+                     flush_requests - mark_flush, realigns - mark));
     end
     check_run(stage_packet + 4, last_good, "after a full buffer");
 
