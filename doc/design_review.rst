@@ -45,8 +45,8 @@ finding. The state of each run is in the README's results table.
    * - DR-06
      - serious
      - At a realignment a lane just past header N waits for header N + 1 while the others hold at N, so they overflow and N + 1 is paired with N.
-     - An alignment stands only if every lane stops on a header while no lane holds more than the skew window behind its own. Otherwise it restarts at the next header.
-     - ``realign``: every lane phase with 20 ns of skew
+     - An alignment stands only if every lane stops on a header within the skew window's time of the first lane's stop, while no lane holds more than the skew window behind its own. Otherwise it restarts at the next header.
+     - ``realign``: every lane phase with 20 ns of skew; ``alignment``: lanes that stop or start while only idle words and null headers pass
    * - DR-07
      - serious
      - A lane reset clears the write pointer in one edge, changing several Gray bits at once, so deskew control counts 31 words and pops an empty buffer. A core reset alone delivers 13 stale words as data.

@@ -432,7 +432,8 @@ Top node (node 0)
      - RO
      - 0
      - alignments lost and link faults, saturating. An alignment attempt that
-       the skew window restarts is not counted.
+       the skew window restarts, on a count or on the time between the lanes'
+       stops, is not counted.
    * - 0x03
      - ``header_errors``
      - 16

@@ -567,12 +567,17 @@ Alignment:
 #. Deskew control pops each lane on its own until the word popped is a header
    word (first symbol K28.3), and then stops that lane.
 #. A stopped lane's count is the number of words waiting behind its header.
-   When every lane has stopped while no count exceeds ``skew window`` words,
-   the lanes are aligned. When a count exceeds it first, every stopped lane
-   pops on and the alignment starts again at the next header. This restart
-   is not counted in ``realign_count``. A count that reaches 32 is a link
-   fault also while the lanes align, so with a skew window of 31 a skew
-   beyond it counts in ``realign_count``.
+   Idle words are not written, so a count does not grow while the host
+   pauses, and the time between the lanes' stops is bounded as well. The
+   bound is ``skew window`` words at 2.5 ns a word, which is 2.5 x ``skew
+   window`` core_clk cycles rounded up (25 cycles at the default of 10
+   words). When every lane has stopped within that bound of the first lane's
+   stop, while no count exceeds ``skew window`` words, the lanes are aligned.
+   When a count exceeds it, or the bound passes before every lane has
+   stopped, every stopped lane pops on and the alignment starts again at the
+   next header. This restart is not counted in ``realign_count``. A count
+   that reaches 32 is a link fault also while the lanes align, so with a
+   skew window of 31 a skew beyond it counts in ``realign_count``.
 #. Once aligned, all eight lanes are popped together, a column a cycle, when
    each lane's count is above zero. The first column after an alignment is the
    header column on which the lanes stopped.
@@ -674,9 +679,10 @@ Deskew decisions
 
 Every value that depends on all eight lanes is registered one cycle before
 the cycle that uses it: the aligned column pop (aligned, and every lane
-holding a word), every lane stopped at a header, a stopped lane past the
-skew window, a hold on any lane, a link fault, and whether any or all of the
-held words are header words. Each lane's next state uses only these
+holding a word), every lane stopped at a header, any lane stopped at a
+header, a stopped lane past the skew window or the first stop past its
+bound, a hold on any lane, a link fault, and whether any or all of the held
+words are header words. Each lane's next state uses only these
 registers and its own, so the logic of one cycle crosses the band once. The
 column pop of the next cycle is decided from the words that every lane will
 hold with the present pop and without it, and the present pop selects

@@ -148,6 +148,9 @@ Runs
    * - ``tail``
      - Both eyes, 20 ns skew, sent at the link rate from row 0, and field 0's vector set with mvy from -0.5 to 0.5. Field 0 is at the tail rule's bound (the largest b0 that it allows), with b2 = 17/16 for eye 0 and 15/16 for eye 1 and a span of about 6.4 rows, so 128 output rows of each eye wait on row 2047. Field 1 is at the offset rule's bound (Vtop_lo at -8 rows) with b2 = 15/16, so its released mark first rises at output row 11. The host leaves 64 us between field 0's last payload column and field 1's first row header (Specification, Field pacing), and sends field 1's rows 0 to 63. Field 1's first 60 output rows of each eye must leave with their computed values, ``lost_rows`` and ``dropped_packets`` must read 0 and ``warp_status`` 0. Then each eye takes a set past the tail bound (eye 0 at 17/16 and +32 rows, eye 1 one unit of b0 past its field 0), and ``warp_status`` must read 0x2020. The run simulates 1.43 ms in about 106 s with Verilator, so it runs in ``make bench-long`` and not in the bench list. ``+tail_gap_ns`` sets another gap and ``+tail_extra_rows`` adds rows to field 0's b0: at 61 us nothing was lost and at 60 us 13 rows, and at 64 us 4 rows past the bound lost nothing and 8 rows lost 17.
      -
+   * - ``alignment``
+     - At bring-up lane 6's PHY starts 3.2 us after the others, while the host sends a null header every 64 column periods with idle words between them. The link must align on one header column, so ``realign_count``, ``header_errors``, ``lost_rows`` and ``dropped_packets`` must read 0 once each eye has output six rows. With rows streaming, four errored words then unlock lane 2 in a row packet, two more packets follow, and the host pauses for 3 us, in which lane 2 locks again. Lane 4 is then reset in a row packet, and the host again pauses for 3 us before the lane's next idle word. Each must count exactly one realignment and no header error, and the rows sent after each pause must be output with their computed values. Last, lane 1 sends idle words for 45 words in a row packet, so the other lanes' deskew buffers fill, and two packets later the other lanes are held back by as many words. That must count exactly one realignment. The run simulates 52 us in about 6 s with Verilator, more than the bench list's 40 s leaves, so ``make bench-long`` runs it after the ``fields`` run.
+     - DR-06
    * - ``stall``
      - A blue field for eye 0 and a green field for eye 1 (planes 2 and 4), with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.
      - DR-08

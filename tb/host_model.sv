@@ -127,9 +127,11 @@ module host_model (
     return packets.size() - 1;
   endfunction
 
-  // code_error_lane puts an invalid symbol into that lane's word of the first payload column
+  // code_error_lane puts an invalid symbol into that lane's word of the first
+  // code_error_words payload columns
   function automatic int send_row(input int eye, input int field, input int parity, input int row,
-                                  input logic corrupt_header, input int code_error_lane);
+                                  input logic corrupt_header, input int code_error_lane,
+                                  input int code_error_words = 1);
     int packet = log_packet(TYPE_ROW, eye, field, parity, row, corrupt_header || code_error_lane >= 0);
     columns.push_back(header_column(TYPE_ROW, eye, field, parity, row, corrupt_header, packet));
     for (int word = 0; word < 128; word++) begin
@@ -138,7 +140,7 @@ module host_model (
       for (int b = 0; b < 16; b++)
         data[8 * b +: 8] = source_sample(eye, field, parity, row, 16 * word + b);
       column = payload_column(data, packet);
-      if (word == 0 && code_error_lane >= 0)
+      if (word < code_error_words && code_error_lane >= 0)
         column.code_error[code_error_lane] = 1'b1;
       columns.push_back(column);
     end

@@ -341,9 +341,10 @@ module warp_engine_tb;
   initial disturbed = 1'b0;
 
   function automatic void send_row(input int eye, input int field, input int parity, input int row,
-                                   input logic corrupt_header = 1'b0, input int code_error_lane = -1);
+                                   input logic corrupt_header = 1'b0, input int code_error_lane = -1,
+                                   input int code_error_words = 1);
     logic damaged = corrupt_header || code_error_lane >= 0;
-    void'(host.send_row(eye, field, parity, row, corrupt_header, code_error_lane));
+    void'(host.send_row(eye, field, parity, row, corrupt_header, code_error_lane, code_error_words));
     monitor.set_row(eye, field, parity, row, damaged ? LOST : (disturbed ? MAYBE : GOOD));
   endfunction
 
@@ -1140,6 +1141,123 @@ module warp_engine_tb;
     if (later.lost_rows != earlier.lost_rows || later.dropped != earlier.dropped)
       fail($sformatf("lost_rows went from %0d to %0d and dropped_packets from %0d to %0d over rows sent after an alignment",
                      earlier.lost_rows, later.lost_rows, earlier.dropped, later.dropped));
+  endtask
+
+  // Alignment on one header column when a lane stops or starts while only
+  // idle words and null headers pass, and one link fault for a full deskew
+  // buffer.
+  task automatic run_alignment();
+    field_set_t set0 = plain_set(0, 0, 0, 0.5);
+    field_set_t set1 = plain_set(1, 0, 0, 0.5);
+    top_status_t earlier;
+    top_status_t later;
+    real until_ns;
+
+    watchdog_ns = 60000.0;
+    configure_lanes(1414, 20.0);
+
+    // Lane 6's PHY delivers its first commas 3.2 us after the others, while
+    // the host sends a null header every 64 column periods.
+    phy_enable[6] = 1'b0;
+    bring_up();
+    until_ns = $realtime / 1ns + 3200.0;
+    while ($realtime / 1ns < until_ns) begin
+      host.send_null();
+      host.pause(63);
+      host.wait_drained();
+    end
+    phy_enable[6] = 1'b1;
+    until_ns = $realtime / 1ns + 2500.0;
+    while ($realtime / 1ns < until_ns) begin
+      host.send_null();
+      host.pause(63);
+      host.wait_drained();
+    end
+    read_top(earlier);
+    if (earlier.link_status != 16'hFF01)
+      fail($sformatf("link_status 0x%04h after lane 6 came up", earlier.link_status));
+    start_fields(2'b11, set0, set1, vectors_a, 0);
+    fork
+      feed_rows(2'b11, 0, 0, 0, 2047);
+    join_none
+    wait_groups(0, 6 * 256);
+    wait_groups(1, 6 * 256);
+    read_top(later);
+    note($sformatf("late lane at bring-up: realign_count %0d, header_errors %0d, lost_rows %0d, dropped_packets %0d",
+                   later.realign, later.header_errors, later.lost_rows, later.dropped));
+    if (later.realign != 0 || later.header_errors != 0 || later.lost_rows != 0 || later.dropped != 0)
+      fail("counts after a late lane at bring-up");
+
+    // Four errored words unlock lane 2 in a row packet. It locks again only
+    // on the idle words of the pause that follows two more packets, so its
+    // first header word is the row header after the pause, while the other
+    // lanes stop at the null header that opens the pause.
+    read_top(earlier);
+    begin_disturbance();
+    stop_feeding();
+    send_row(0, 0, 0, feed_row[0] + 1, 1'b0, 2, 4);
+    send_row(1, 0, 0, feed_row[1] + 1);
+    send_row(0, 0, 0, feed_row[0] + 2);
+    feed_row[0] += 2;
+    feed_row[1] += 1;
+    host.wait_drained();
+    wait_ns(3000.0);
+    end_disturbance();
+    fork
+      feed_eyes(2'b11, 0, 0, 0, 0, feed_row[0] + 1, feed_row[1] + 1);
+    join_none
+    wait_groups(0, (feed_row[0] + 4) * 256);
+    wait_groups(1, (feed_row[1] + 4) * 256);
+    read_top(later);
+    note($sformatf("lane 2 locked again in a pause: realign_count +%0d, header_errors +%0d, link_status 0x%04h",
+                   later.realign - earlier.realign, later.header_errors - earlier.header_errors, later.link_status));
+    if (later.realign != earlier.realign + 1 || later.header_errors != earlier.header_errors ||
+        later.link_status != 16'hFF01)
+      fail("counts after lane 2 locked again in a pause");
+
+    // a reset of lane 4 in a row packet, with the pause before its next idle
+    // word, counts one realignment
+    read_top(earlier);
+    begin_disturbance();
+    stop_feeding();
+    lane_rst_n[4] = 1'b0;
+    wait_ns(30.0);
+    lane_rst_n[4] = 1'b1;
+    host.wait_drained();
+    wait_ns(3000.0);
+    end_disturbance();
+    fork
+      feed_eyes(2'b11, 0, 0, 0, 0, feed_row[0] + 1, feed_row[1] + 1);
+    join_none
+    wait_groups(0, (feed_row[0] + 4) * 256);
+    wait_groups(1, (feed_row[1] + 4) * 256);
+    read_top(later);
+    note($sformatf("lane 4 reset before a pause: realign_count +%0d, header_errors +%0d, link_status 0x%04h",
+                   later.realign - earlier.realign, later.header_errors - earlier.header_errors, later.link_status));
+    if (later.realign != earlier.realign + 1 || later.header_errors != earlier.header_errors ||
+        later.link_status != 16'hFF01)
+      fail("counts after lane 4 was reset before a pause");
+
+    // Lane 1 sends idle words for 45 words in a row packet, so the other
+    // lanes' deskew buffers fill, which is one link fault. Two packets later
+    // the other lanes are held back by as many words, and the lanes are in
+    // step again.
+    read_top(earlier);
+    begin_disturbance();
+    host.skew_ns[1] += 112.5;
+    wait_ns(650.0);
+    for (int lane = 0; lane < 8; lane++)
+      if (lane != 1)
+        host.skew_ns[lane] += 112.5;
+    wait_ns(1500.0);
+    end_disturbance();
+    wait_groups(0, (feed_row[0] + 4) * 256);
+    wait_groups(1, (feed_row[1] + 4) * 256);
+    read_top(later);
+    note($sformatf("full deskew buffer: realign_count +%0d, link_status 0x%04h", later.realign - earlier.realign,
+                   later.link_status));
+    if (later.realign != earlier.realign + 1 || later.link_status != 16'hFF01)
+      fail("counts after a full deskew buffer");
   endtask
 
   // sample_ready low within and beyond the specification's limit
@@ -1991,6 +2109,7 @@ module warp_engine_tb;
       "motion": run_motion();
       "shift_rows": run_shift_rows();
       "realign": run_realign();
+      "alignment": run_alignment();
       "stall": run_stall();
       "errors": run_errors();
       "config": run_config();

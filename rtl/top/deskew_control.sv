@@ -71,6 +71,11 @@ module deskew_control (
   logic             link_fault;
   logic             restart_cause;
   logic             all_stopped;
+  logic             any_stopped;
+  logic [7:0]       stop_cycles;
+  logic [8:0]       window_halves;
+  logic [7:0]       stop_limit;
+  logic             stop_late;
   logic             any_hold;
   logic             any_header;
   logic             all_header;
@@ -177,14 +182,32 @@ module deskew_control (
       link_fault    <= 1'b0;
       restart_cause <= 1'b0;
       all_stopped   <= 1'b0;
+      any_stopped   <= 1'b0;
       any_hold      <= 1'b0;
     end else begin
       available     <= available_next;
       column_go     <= aligned_next && (column_go ? (&count_two) : (&count_one));
       link_fault    <= (|(lock_q & ~lane_lock)) || (|waiting_top);
-      restart_cause <= !settle && (|(stop_held & over_window_next));
+      restart_cause <= !settle && ((|(stop_held & over_window_next)) || stop_late);
       all_stopped   <= !settle && (&stop_held);
+      any_stopped   <= !settle && (|stop_held);
       any_hold      <= |hold_next;
+    end
+  end
+
+  // idle words never reach the counts, so the last lane must also stop
+  // within the skew window's words of the first, at 2.5 cycles a word
+  assign window_halves = {1'b0, skew_window, 2'b00} + {3'b000, skew_window} + 9'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_limit  <= '0;
+      stop_cycles <= 8'd1;
+      stop_late   <= 1'b0;
+    end else begin
+      stop_limit  <= window_halves[8:1];
+      stop_cycles <= any_stopped ? stop_cycles + 8'd1 : 8'd1;
+      stop_late   <= !settle && any_stopped && (stop_cycles >= stop_limit);
     end
   end
 

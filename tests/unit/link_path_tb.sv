@@ -59,6 +59,7 @@ module link_path_tb;
   bit       packet_taken  [PACKETS];
   int       column_packet [PACKETS * 129];
   int       column_offset [PACKETS * 129];
+  int       column_slot   [PACKETS * 129];
   int       total_columns;
   bit       bad_check     [PACKETS];
   bit       word_error    [PACKETS * 129];
@@ -99,21 +100,42 @@ module link_path_tb;
     return {word_error[column] && lane == 3, 1'b0, payload_byte(column, 2 * lane + 1), 1'b0, payload_byte(column, 2 * lane)};
   endfunction
 
+  // A null header and 1,200 idle column periods (3 us) at PAUSE_PACKET, and
+  // NULL_COUNT null headers from NULL_FIRST on, each followed by 25 idle
+  // column periods, so that one comes every 65 ns.
+  localparam int PAUSE_PACKET = 110;
+  localparam int NULL_FIRST   = 130;
+  localparam int NULL_COUNT   = 60;
+
   task automatic build_stream();
     int column;
+    int slot;
     column = 0;
+    slot = 0;
     for (int packet = 0; packet < PACKETS; packet++) begin
       int length;
       int field;
+      bit null_run;
+      null_run = packet >= NULL_FIRST && packet < NULL_FIRST + NULL_COUNT;
       packet_first[packet] = column;
       packet_type[packet] = (packet % 17 == 5) ? 0 : ((packet % 23 == 7) ? 2 : 1);
+      if (packet == PAUSE_PACKET || null_run) begin
+        packet_type[packet] = 0;
+      end
       field = (packet / 40) % 6;
       packet_info[packet] = {1'b0, 1'((packet / 240) % 2), 3'(field), 2'(field % 3), 1'(packet % 2)};
       length = (packet_type[packet] == 0) ? 1 : 129;
       for (int offset = 0; offset < length; offset++) begin
         column_packet[column] = packet;
         column_offset[column] = offset;
+        column_slot[column] = slot;
         column++;
+        slot++;
+      end
+      if (packet == PAUSE_PACKET) begin
+        slot += 1200;
+      end else if (null_run) begin
+        slot += 25;
       end
     end
     total_columns = column;
@@ -128,6 +150,7 @@ module link_path_tb;
   logic [18:0] lane_delay   [8][$];
   int          lane_delay_age [8][$];
   bit          lane_drop_next [8];
+  bit          lane_mute    [8];
   int          lane_burst   [8];
   bit          allow_overflow = 0;
   real         start_ns = 40.0;
@@ -169,14 +192,14 @@ module link_path_tb;
       end
 
       // a word reaches the elastic buffer every 2.5 ns, offset by the lane skew
-      arrival = start_ns + lane_skew_ns[lane] + 2.5 * lane_next[lane];
+      arrival = start_ns + lane_skew_ns[lane] + 2.5 * column_slot[lane_next[lane]];
       if (($realtime >= arrival || lane_burst[lane] > 0) && lane_next[lane] < total_columns) begin
         if (lane_burst[lane] > 0) begin
           lane_burst[lane]--;
         end else begin
           lane_next[lane]++;
         end
-        if (lane_flush_cycles[lane] == 0 && !lane_drop_next[lane]) begin
+        if (lane_flush_cycles[lane] == 0 && !lane_drop_next[lane] && !lane_mute[lane]) begin
           lane_delay[lane].push_back(host_word(lane_next[lane] - 1, lane));
           lane_delay_age[lane].push_back(cycle);
           lane_count[lane]++;
@@ -207,6 +230,7 @@ module link_path_tb;
   int  columns_seen = 0;
   int  flush_requests = 0;
   int  mark_flush;
+  int  mark_errors;
 
   always @(posedge clk) begin
     if (rst_n && col_valid) begin
@@ -337,6 +361,7 @@ module link_path_tb;
       lane_flush_cycles[lane] = 0;
       lane_burst[lane] = 0;
       lane_drop_next[lane] = 1'b0;
+      lane_mute[lane] = 1'b0;
     end
     lane_skew_ns[$urandom_range(0, 7)] = 0.0;
     latest_lane = $urandom_range(0, 7);
@@ -481,6 +506,52 @@ module link_path_tb;
     stage_packet = packet_at(lane_next[0]);
     wait_packets(4);
     check_run(stage_packet + 3, last_good, "after widening the window");
+
+    // Lane 2 loses lock three packets before the pause and passes no word
+    // until it locks again in the pause. Its first header is then the row
+    // header after the pause, while the other lanes stop at the null header
+    // that opens it.
+    if (lane_next[0] >= packet_first[PAUSE_PACKET - 3]) begin
+      fail("the stream passed the pause before its stage");
+    end
+    wait (lane_next[0] >= packet_first[PAUSE_PACKET - 3]);
+    mark = realigns;
+    mark_errors = header_errors;
+    for (int packet = PAUSE_PACKET - 4; packet <= PAUSE_PACKET; packet++) packet_excused[packet] = 1'b1;
+    fault_window = 1'b1;
+    lane_lock[2] <= 1'b0;
+    lane_mute[2] = 1'b1;
+    wait (lane_next[2] > packet_first[PAUSE_PACKET]);
+    repeat (1000) @(posedge clk);
+    lane_lock[2] <= 1'b1;
+    lane_mute[2] = 1'b0;
+    wait_packets(5);
+    checks++;
+    if (realigns != mark + 1 || header_errors != mark_errors) begin
+      fail($sformatf("%0d realignments and %0d header errors after lane 2 locked again in a pause, expected 1 and 0",
+                     realigns - mark, header_errors - mark_errors));
+    end
+    check_run(PAUSE_PACKET + 1, last_good, "after a pause");
+
+    // Lane 6 loses lock and comes back after 3 us, while null headers pass
+    // 65 ns apart with idle words between them.
+    wait (lane_next[0] >= packet_first[NULL_FIRST + 2]);
+    mark = realigns;
+    mark_errors = header_errors;
+    for (int packet = NULL_FIRST - 1; packet < NULL_FIRST + NULL_COUNT; packet++) packet_excused[packet] = 1'b1;
+    fault_window = 1'b1;
+    lane_lock[6] <= 1'b0;
+    lane_mute[6] = 1'b1;
+    wait (lane_next[6] >= packet_first[NULL_FIRST + 48]);
+    lane_lock[6] <= 1'b1;
+    lane_mute[6] = 1'b0;
+    wait_packets(5);
+    checks++;
+    if (realigns != mark + 1 || header_errors != mark_errors) begin
+      fail($sformatf("%0d realignments and %0d header errors after lane 6 came back among null headers, expected 1 and 0",
+                     realigns - mark, header_errors - mark_errors));
+    end
+    check_run(NULL_FIRST + NULL_COUNT, last_good, "after a late lane");
 
     $display("link_path_tb: %0d checks, %0d errors, %0d columns, %0d alignments, %0d realigns, %0d good packets",
              checks, errors, columns_seen, alignments, realigns, good_packets);

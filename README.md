@@ -267,5 +267,5 @@ placement with its constraint, supply and floorplan checks, and `signoff run
     make bench-long
 
 builds the bench with Verilator and runs its `fields`, `lost_field`,
-`stall_fields` and `tail` runs, which are too long for the bench list (10 to
-20 minutes of build and about five minutes of simulation).
+`stall_fields`, `tail` and `alignment` runs, which do not fit in the bench
+list (10 to 20 minutes of build and about six minutes of simulation).
