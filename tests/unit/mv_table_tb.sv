@@ -4,6 +4,7 @@ module mv_table_tb;
 
   logic             clk = 1'b0;
   logic             rst_n;
+  logic             scan_en = 1'b0;
   logic             pkt_start;
   logic [1:0]       pkt_type;
   logic             pkt_parity;
@@ -36,6 +37,13 @@ module mv_table_tb;
     $display("ERROR %0t: %s", $time, message);
   endtask
 
+  // Inputs change 0.1 ns after the edge. Verilator lets a flop see a
+  // nonblocking write that a timed process makes at the same edge.
+  task automatic tick();
+    @(posedge clk);
+    #0.1;
+  endtask
+
   function automatic logic [31:0] entry(int parity, int tile, int serial);
     int mixed;
     mixed = parity * 977 + tile * 40503 + serial * 2654435;
@@ -50,11 +58,11 @@ module mv_table_tb;
     pkt_start  <= 1'b1;
     pkt_type   <= 2'(packet_type);
     pkt_parity <= 1'(parity);
-    @(posedge clk);
+    tick();
     pkt_start <= 1'b0;
     for (int tile = 0; tile < 128; tile++) begin
       logic [31:0] value;
-      repeat ($urandom_range(0, 2)) @(posedge clk);
+      repeat ($urandom_range(0, 2)) tick();
       value = entry(parity, tile, serial);
       pay_valid <= 1'b1;
       pay_index <= 7'(tile);
@@ -64,15 +72,15 @@ module mv_table_tb;
         if ($signed(value[31:16]) < low) low = $signed(value[31:16]);
         if ($signed(value[31:16]) > high) high = $signed(value[31:16]);
       end
-      @(posedge clk);
+      tick();
       pay_valid <= 1'b0;
     end
     pkt_end  <= 1'b1;
     pkt_good <= good;
-    @(posedge clk);
+    tick();
     pkt_end  <= 1'b0;
     pkt_good <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) tick();
     if (packet_type != 2) begin
       return;
     end
@@ -132,9 +140,9 @@ module mv_table_tb;
     rd_en = 1'b0;
     rd_parity = 1'b0;
     rd_tile = '0;
-    repeat (4) @(posedge clk);
+    repeat (4) tick();
     rst_n <= 1'b1;
-    repeat (2) @(posedge clk);
+    repeat (2) tick();
     checks++;
     if (set_valid !== 2'b00 || mv_error !== 1'b0) begin
       fail("sets valid or error after reset");
@@ -165,7 +173,7 @@ module mv_table_tb;
       fail("error flag is not sticky");
     end
     read_parity_allowed = 0;
-    repeat (400) @(posedge clk);
+    repeat (400) tick();
     read_percent = 0;
 
     $display("mv_table_tb: %0d checks, %0d errors", checks, errors);

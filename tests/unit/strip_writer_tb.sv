@@ -227,8 +227,16 @@ module strip_writer_tb;
   endtask
 
   // stimulus
+
+  // Inputs change 0.1 ns after the edge. Verilator lets a flop see a
+  // nonblocking write that a timed process makes at the same edge.
+  task automatic tick();
+    @(posedge clk);
+    #0.1;
+  endtask
+
   task automatic idle(int cycles);
-    repeat (cycles) @(posedge clk);
+    repeat (cycles) tick();
   endtask
 
   task automatic header(bit start, int eye, int field, int parity, int row, int packet_type);
@@ -252,7 +260,7 @@ module strip_writer_tb;
     end else begin
       cur_active = 1'b0;
     end
-    @(posedge clk);
+    tick();
     pkt_start <= 1'b0;
     pkt_end   <= 1'b0;
     pkt_good  <= 1'b0;
@@ -270,7 +278,7 @@ module strip_writer_tb;
       pay_valid <= 1'b1;
       pay_index <= 7'(word);
       pay_data  <= payload(tag, plane, row, word);
-      @(posedge clk);
+      tick();
       pay_valid <= 1'b0;
     end
     idle((gap >= 0) ? gap : $urandom_range(0, 2));
@@ -293,7 +301,7 @@ module strip_writer_tb;
     next_tag[plane] = (field << 1) | parity;
     next_lo[plane] = low;
     next_hi[plane] = high;
-    @(posedge clk);
+    tick();
   endtask
 
   // the scheduler's field in progress for an eye
@@ -313,12 +321,17 @@ module strip_writer_tb;
     rel_update <= 1'b1;
     rel_plane  <= 3'(plane);
     rel_value  <= 12'(value);
-    @(posedge clk);
+    tick();
     rel_update <= 1'b0;
     if (!model_done[plane] && value > model_rel[plane]) begin
       model_rel[plane] = value;
       if (model_rel[plane] > model_wr[plane]) begin
         model_wr[plane] = model_rel[plane];
+      end
+
+      // wait for the rise, which a header on the plane defers (Specification, Released mark rise)
+      for (int cycle = 0; cycle < 16 && !mark_done[plane] && int'(mark_rel[plane]) < value; cycle++) begin
+        tick();
       end
     end
   endtask
@@ -326,7 +339,7 @@ module strip_writer_tb;
   task automatic finish_field(int plane);
     field_done <= 1'b1;
     done_plane <= 3'(plane);
-    @(posedge clk);
+    tick();
     field_done <= 1'b0;
     model_done[plane] = 1'b1;
     model_rel[plane] = 2048;
@@ -390,7 +403,7 @@ module strip_writer_tb;
     int quiet;
     quiet = 0;
     while (quiet < 4) begin
-      @(posedge clk);
+      tick();
       quiet = (wr_req || pay_valid) ? 0 : quiet + 1;
     end
     idle(2);
