@@ -266,6 +266,18 @@ module warp_engine_tb;
     end
   endtask
 
+  task automatic write_lanes(input int address, input longint value, input int width);
+    ring_frame_t frames [$];
+    ring_frame_t replies [$];
+    for (int lane = 0; lane < 8; lane++)
+      frames.push_back(ring.write_frame(1 + lane, address, value, width));
+    ring.transfer_many(frames, replies);
+    for (int lane = 0; lane < 8; lane++)
+      if (lane >= replies.size() || replies[lane].size() != frames[lane].size() || !replies[lane][0][7] ||
+          replies[lane][1] != 8'(address))
+        fail($sformatf("ring write of lane %0d address 0x%02h not executed", lane, address));
+  endtask
+
   // Node n takes byte 1 of a frame 2n + 3 ring_clk edges after the edge that
   // drives byte 0 (the input register, then two edges per node), so the read
   // is started to capture the register on the first edge at or after the
@@ -1014,6 +1026,7 @@ module warp_engine_tb;
     field_set_t set1 = plain_set(1, 0, 0, 0.5);
     top_status_t earlier;
     top_status_t later;
+    real slip_ns;
 
     watchdog_ns = 80000.0;
     configure_lanes(808, 20.0);
@@ -1129,15 +1142,17 @@ module warp_engine_tb;
       host.wait_drained();
       wait_ns(300.0);
     end
+    slip_symbols(slip_ns);
     fork
       feed_eyes(2'b11, 0, 0, 0, 0, feed_row[0] + 1, feed_row[1] + 1);
+      check_slip(slip_ns);
     join_none
     wait_groups(0, (feed_row[0] + 4) * 256);
     wait_groups(1, (feed_row[1] + 4) * 256);
     read_top(later);
-    if (later.realign < earlier.realign + 8)
-      fail($sformatf("realign_count went from %0d to %0d over 8 lane resets on an idle link", earlier.realign,
-                     later.realign));
+    if (later.realign < earlier.realign + 9)
+      fail($sformatf("realign_count went from %0d to %0d over 8 lane resets and a symbol slip on an idle link",
+                     earlier.realign, later.realign));
     if (later.lost_rows != earlier.lost_rows || later.dropped != earlier.dropped)
       fail($sformatf("lost_rows went from %0d to %0d and dropped_packets from %0d to %0d over rows sent after an alignment",
                      earlier.lost_rows, later.lost_rows, earlier.dropped, later.dropped));
@@ -1258,6 +1273,29 @@ module warp_engine_tb;
                    later.link_status));
     if (later.realign != earlier.realign + 1 || later.link_status != 16'hFF01)
       fail("counts after a full deskew buffer");
+  endtask
+
+  // The PHYs of every lane lock again 10 bits away on the idle link, so each
+  // lane sees every idle word with its comma second. Each lane must unlock
+  // and lock again 10 bits on, and the link must align on the next null
+  // header, with the rows that follow straight behind it.
+  task automatic slip_symbols(output real slip_ns);
+    for (int lane = 0; lane < 8; lane++)
+      phy_offset[lane] = 5'((int'(phy_offset[lane]) + 10) % 20);
+    slip_ns = $realtime / 1ns;
+    wait_ns(300.0);
+    host.send_null();
+  endtask
+
+  // lane_status gives the bit of lane_data at which a word begins, which is the PHY's bit offset
+  task automatic check_slip(input real slip_ns);
+    longint status [8];
+    wait_ns(slip_ns + 550.0 - $realtime / 1ns);
+    read_lanes(REG_LANE_STATUS, 1, status);
+    for (int lane = 0; lane < 8; lane++)
+      if (status[lane] != longint'({phy_offset[lane], 1'b1}))
+        fail($sformatf("lane_status of lane %0d reads 0x%02h after its bit stream moved by 10 bits to offset %0d",
+                       lane, status[lane], phy_offset[lane]));
   endtask
 
   // sample_ready low within and beyond the specification's limit
@@ -1638,6 +1676,7 @@ module warp_engine_tb;
                        lane, code_after[lane] - code_before[lane]));
 
     check_core_release();
+    check_reset_load();
   endtask
 
   // The master copies leave a core reset on the second ring_clk edge after
@@ -1703,6 +1742,35 @@ module warp_engine_tb;
         fail($sformatf("node %0d: a write on the third ring_clk edge after the core reset was lost (0x%04h)", other,
                        value[1]));
     end
+  endtask
+
+  // lane_config with lock hits 15 is written while every lane is in reset.
+  // The ring is held in reset over the release, so that no load can come
+  // before the seven to nine idle words behind it have passed, and row
+  // packets follow them. Each lane must wait for its load, and so must not
+  // lock on those commas.
+  task automatic check_reset_load();
+    longint value;
+    real released_ns;
+
+    lane_rst_n = '0;
+    for (int lane = 0; lane < 8; lane++)
+      host.skew_ns[lane] = 0.0;
+    write_lanes(REG_LANE_CONFIG, 16'h04F0, 2);
+    ring_rst_n = 1'b0;
+    wait_ns(50.0);
+    lane_rst_n = '1;
+    released_ns = $realtime / 1ns;
+    wait_ns(20.0);
+    for (int row = 0; row < 2; row++)
+      void'(host.send_row(0, 0, 0, row, 1'b0, -1));
+    wait_ns(30.0);
+    ring_rst_n = 1'b1;
+    read_at(TOP_NODE, REG_LINK_STATUS, 2, released_ns + 350.0, value);
+    for (int lane = 0; lane < 8; lane++)
+      if (value[8 + lane])
+        fail($sformatf("lane %0d locked on the idle words after its reset, before its lane_config of lock hits 15 was loaded (link_status 0x%04h)",
+                       lane, value));
   endtask
 
   // The lane clocks stop while the link carries nothing, which shortens the
