@@ -153,10 +153,20 @@ proc repeat {net from to name} {
   return $net
 }
 
-# drive point: over the middle of the partition pins, just above their edge
+# drive point: over the middle of the partition pins, 8 um under the bank row
+# Six um above the partitions' edge, the branch ran through the strip where
+# every window-bus and deskew bit turns down to its pin, and the global route
+# took its east-west nets round it at 1.3 to 2.1 times their length, up to
+# 80 um north: the partition pins came at 688.6 to 783.8 ps on the global
+# routes against 414.5 to 416.4 ps estimated (top-route-14). Under the bank
+# row they came at 418.6 to 421.9 ps against 452.7 (top-route-15).
 set xs [lmap iterm $lane_pins { lindex [pin_location $iterm] 0 }]
 set drive_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-set drive_y [expr {$lane_pin_y + 6.0}]
+set bank_edges [lmap inst [$block getInsts] {
+  if {![string match fakeram_256x128* [[$inst getMaster] getName]]} continue
+  um [[$inst getBBox] yMin]
+}]
+set drive_y [expr {[tcl::mathfunc::min {*}$bank_edges] - 8.0}]
 
 # trunk
 # The port drives one buffer beside it, and the trunk runs from there down

@@ -13,139 +13,107 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 ![warp_engine routed](runs/warp_engine_route.png)
 
 The picture is the top's final layout of run `top-final-4`, the repaired and
-routed top (RTL of 9e2aab0, ECO flow of 9b85708; all routing shown; the
-partitions along the south edge, the bank array above the band).
+routed top of the RTL of 9e2aab0 (ECO flow of 9b85708; all routing shown; the
+partitions along the south edge, the bank array above the band). The RTL has
+changed since (see below), and the top of the current RTL is not yet routed.
 
-**The design is not signed off.** Figures below come from the commits that
-each row names; the table of runs is runs/runs.rst. The figures of this
-section and the table come from the runs recorded in commits 894f3a1 to
-3f23241 (layout `top-final-3`, before repair) and from the
-commits from 1ba8b43 on (the repaired layout `top-final-4`, and the rtl
-and equiv runs), unless a row names another.
+**The design is not signed off.** Figures below come from the runs that each
+row names; the table of runs is runs/runs.rst, and each run names its commit.
 
-- Partition: **signed off.** Rebuilt from an empty build folder on the flow
-  of 52e5d63 (`lane-final-11`, and again as `lane-final-12` with the same
-  figures), its whole sign-off run ends in SIGNOFF PASS with 27 checks
-  passing and none open (`signoff-lane-11`, checkout of 894f3a1, as
-  `signoff-lane-10` at 17b4013): slack, electrical, rtl, DRC, LVS,
-  equivalence, IR drop, gate simulation and mutants among them.
-- Top, routed: the RTL of 9e2aab0 (the top's own logic at 46,568 cells)
-  is routed with 0 router violations, 0 antenna nets and no net left
-  without a wire (`top-droute-7`, 24 passes allowed, clean after 21, 3 h 07
-  min at 14 threads), and extracted and streamed to GDS (`top-final-3`).
-  Its sign-off groups ran one at a time on this layout before any repair:
-  - LVS: every item passes, 0 shorts and 0 of 76,913 nets open
-    (`signoff-top-5l`); the 6 shorts of the last layout are gone.
-  - Timing (`signoff-top-5t`): corners, sdc, constrained and exceptions
-    pass, and port skew now passes in both modes. Func setup misses by
-    262.0 ps at SS (239 endpoints, `u_lane6`'s dsk_word into deskew
-    control) and 20.4 ps at TT; func hold by 14.1 to 19.0 ps; shift hold
-    by 401.2 ps at SS, since scan_clk reaches the partitions from 392 to
-    1,371 ps along the band; 2,856 pins break the slew limit at SS; 5
-    clock pins reach 61.4 ps of clock slew at TT against 60 ps.
-  - Structure, crossings, gate simulation, size, placement, macros, grid
-    and levels pass (`signoff-top-5g`, `signoff-top-5v`). Equiv and rtl
-    pass every item (`signoff-top-5e`) since the configuration holds the
-    scan flops' SI and the partitions' scan_in at 0 in the functional
-    comparison: the chain stitching had left the registers that synthesis
-    renamed without a partner, so 380 registers and the 8 scan_in pins
-    failed (traced stage by stage in runs/top_rtl_names.rst).
-  - Power 452.1 mW on the workload at TT; static IR drop 3.05% on VDD
-    (its first figure) and 2.77% on VSS against 1.5% (`signoff-top-5p`).
-  - Routing: the rule check passes every item (0 violations, 0 shorts, 0
-    of 76,911 signal nets open, no net above M7; `signoff-top-5r`).
-  - DRC passes its 3 items on 575 of the die's 2,871 windows, which the
-    check draws, with 258 rules run; 566,470 markers lie in 18 rules that
-    the check does not judge, since stock blocks break them too
-    (`signoff-top-5d`, 46 minutes, 16 GB, the machine otherwise idle).
-  - Not made: a whole run with --record.
-  - Own checks (`own-checks-3`): flat timing fails in both modes (func
-    setup -274.1 ps at SS); the clock table fails on core_clk (736.0 ps
-    and 217.7 ps of skew at SS); the Gray report, SLVT share, scan shift,
-    floorplan targets and four-state simulation pass.
-  - Hand-off views (GDS, netlist, SPEF, LEF, Liberty at three corners, both
-    modes' SDC, the lane PHY view) are written by the hand-off recipe from
-    this layout (`handoff-1`).
-- Top ECO on this layout, routed (runs/top_eco_3.rst): the shift session
-  brings every scan_clk sink, the core multiplexer's too, to the latest
-  one (1,369 to 1,385 ps, 296 delay buffers) and takes shift hold from
-  -401.2 ps to +5.4 ps at SS (`top-eco-shift-5`). The functional session
-  gives the five flops with 61.4 ps of clock slew a tree buffer of their
-  own, and its repairs take func setup from -262.0 to -94.3 ps (56
-  endpoints, `u_lane7`'s fld_step pins) and func hold to +5.0 ps on the
-  top's own timing (`top-eco-3`). Instead of the incremental route that
-  never finished, it now calls the route stage's global route, which
-  routes the 6,821 nets without wires in 9 minutes; the detailed route
-  then routes every net from its guides: 0 violations after pass 10, 0
-  antenna nets, no net without a wire (`top-eco-route-2`, 2 h 12 min at
-  14 threads, 34.9 GB). The final stage made GDS, netlist and SPEF
-  (`top-final-4`). Starting from the wires kept for unchanged nets gave
-  408,579 violations at 10% of the first pass and was stopped
-  (`top-eco-route-1`).
-- Sign-off of the repaired top (`top-final-4`), in groups, since a whole
-  run at two cores drew 45 of the DRC's 575 windows in 44 minutes and was
-  stopped (`signoff-top-6`; its 13 checks that reported all passed):
-  - Pass: LVS (7 of 7), rtl (7 of 7), equiv, gate simulation (24 of 24),
-    structure, size, design, placement, crossings, grid, bench (25 of 25)
-    and coverage (`signoff-top-6`, `signoff-top-6f`); macros (15 of 15)
-    and levels (`signoff-top-6s`); goals (`signoff-top-6g`); DRC (3 of 3, 575
-    windows, `signoff-top-6d`); corners, sdc, constrained, exceptions and
-    clocks: clock slew now 48.2 ps at TT against 60 ps, port skew passes
-    in both modes (`signoff-top-6t`).
-  - Slack fails (`signoff-top-6t`): func setup -517.9 ps at SS, -341.3 ps
-    at TT, -236.9 ps at FF, all on the fld_step broadcast into `u_lane7`,
-    whose repeater chain along the band the new route laid mostly on M2
-    and M3 (150 to 370 ps of wire delay a leg); the repair had read -94.3
-    ps on the old wires. Func hold -1.8 ps at FF on 4 endpoints, met at SS
-    and TT. Shift hold -258.2 to -274.6 ps on 2,411 to 2,857 endpoints
-    (window_east into `u_lane7`'s win_data), shift output setup -167.1 ps
-    at SS. Slew: 1,930 pins over at SS (2,856 before the repair).
-  - Own checks (`own-checks-4`): flat timing fails in both modes (func
-    setup -708.7 ps at SS), the clock table fails on core_clk (713.8 ps,
-    195.1 ps of skew at SS); the Gray report, SLVT share (24.2%), scan
-    shift, floorplan targets and four-state simulation pass. Hand-off
-    views are written from this layout (`handoff-2`).
-  - Routing passes every item: 0 of 78,971 signal nets open, 0
-    violations, 0 shorts, none above M7 (`signoff-top-6r`); power passes
-    (`signoff-top-6p`). IR drop: see the targets table. The
-    mutant figures are those of
-    `top-mutants-11` (the RTL and bench are unchanged), since the mutant
-    check's proofs beside the other groups left under 1 GB of memory.
-- Function: the mutant check on the bench of 894f3a1 catches 27 of 30 and
-  18 of 20 (`top-mutants-11`); the decoder mutant that no run caught is
-  caught by a new phase of the `errors` run, which sends the control
-  symbols K23.7, K27.7, K29.7 and K30.7. Coverage 98.3% of lines and 95.8%
-  of branches on the same run.
+- RTL of this commit: six faults are mended, each with a case of the
+  project's testbench that fails on the RTL before its mend and passes after
+  it (runs `bench-lane-slip-1` to `bench-align-4` and `bench-lane-top-1` to
+  `-3` in runs/runs.rst):
+  - a lane locked one symbol off after a 10-bit slip now unlocks, since a
+    K28.5 in a word's second symbol counts as an error (`lane_link_tb`, and
+    the `realign` run for every lane);
+  - after a lane reset the aligner waits for lane_config's first load
+    (`lane_link_tb`, and the `config` run);
+  - a field none of whose rows reaches the strip now ends at the next
+    field's row header (`lost_field`, `stall_fields`);
+  - a sixth supported-warp rule, `tail`, bounds the output rows that wait on
+    a field's last row, and the Specification states the host's field
+    pacing, at least 64 us between fields, which a host at 720 fields per
+    second can give (`tail`);
+  - deskew control aligns the lanes only on one header column, with the time
+    between their stops bounded too (`alignment`, `link_path_tb`);
+  - a full deskew buffer counts one link fault, not two (`alignment`).
+  The new long runs are in `make bench-long`; the bench list's twelve runs
+  pass 25 of 25 items at the top and 18 of 18 in the partition, with
+  6.32, 39 and 4.83 as before (`function-lane-13`, `function-top-16`).
+  Every unit bench passes, 24 of 24 (`unit-benches-2`).
+- The flat timing check and the top's shift-hold repair now time the
+  registers behind clock gates in the shift mode (doc/checks.rst, Clock
+  gates). Neither has run on a layout of the current RTL.
+- Partition: **signed off on the current RTL.** Rebuilt from an empty build
+  folder on the flow of 52e5d63 with the RTL of 68d5e2c (`lane-final-13`),
+  its whole sign-off run ends in SIGNOFF PASS with 27 checks passing and none
+  open (`signoff-lane-12`); setup met at SS, TT and FF in both modes, hold
+  +7.3 ps func FF and +6.4 ps shift FF, SLVT 24.0%. The mutant check catches
+  27 of 30 and 17 of 20, again with the bench of the top-level lane cases
+  (`function-lane-13`).
+- Top of the current RTL (RTL of 01304d1, flow of 60ec687 and the tree
+  stage of this commit), from an empty build folder on the partition's
+  early views:
+  - synthesis to placement (`top-place-16`): 51,205 cells synthesized with
+    the macros and partitions, 94,701 placed; setup -74.1 ps at SS on the
+    bank read data into the window registers;
+  - tree stage and repair (`top-cts-29`, `top-repair-12`): core_clk 575.1
+    to 635.3 ps to every flop and macro (estimate), setup -93.9 ps on 202
+    endpoints, hold met at SS and FF;
+  - global route (`top-route-14`): 2 overflowing edges, but the clock
+    branch to the partitions detoured round the band's busiest strip and
+    setup read -1,009.6 ps at SS (see Open items);
+  - with the branch drawn 8 um under the bank row (`top-route-15`, the
+    tree stage of this commit): 0 overflow, partition pins at 418.6 to
+    421.9 ps on the global routes, setup -147.2 ps at SS before the clock
+    balance and -218.0 ps on 241 endpoints after it (which delays the
+    partitions by 70 ps), hold -0.6 ps at SS and -9.6 ps at FF, 2,482 slew
+    pins;
+  - not yet run: the ECO, the detailed route, the final stage and the top's
+    sign-off.
+- Last routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst): 0
+  router violations, and in its sign-off groups LVS, rtl, equiv, gate
+  simulation, structure, DRC (575 windows), routing, power, bench, goals,
+  macros, levels, corners, sdc, constrained, exceptions and clocks passed
+  (`signoff-top-6` to `-6t`). It failed slack (func setup -517.9 ps at SS on
+  the fld_step broadcast into `u_lane7`, whose repeater chain the ECO's
+  partial global route had laid on M2 and M3; shift hold -274.6 ps at FF),
+  1,930 slew pins and IR drop (2.93% on VDD, 2.49% on VSS). Own checks
+  (`own-checks-4`): flat timing and the clock table (713.8 ps, 195.1 ps of
+  skew) failed; Gray, SLVT, scan shift, floorplan and four-state passed.
+  These figures describe that layout, not the current RTL; the targets
+  table keeps them until the new top reaches the same stages.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload`, `signoff-lane-11`, `top-mutants-11` |
+| sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload`, `function-top-16`, `signoff-lane-12` |
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 25 of 25 items at the top (twelve runs in 39.6 s), 18 of 18 at the partition | `top-mutants-11` (bench of 894f3a1), `signoff-lane-11` |
-| gate simulation, routed top | all pass | pass, 24 of 24 | `signoff-top-6` (layout of `top-final-4`), `signoff-top-5g` (`top-final-3`) |
-| coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches | `top-mutants-11` (894f3a1) |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 18 of 20 at the top, with 2 survivors in the top's own logic (see Open items) | `top-mutants-11` (894f3a1), `signoff-lane-11` |
-| partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,864 synthesized at H_TAPS 2, 27,634 in the final layout with their port buffers | `lane-final-11` (52e5d63) |
-| partition utilization | 54% | 53.55% at the floorplan, 57.1% in the final layout | `lane-final-11` |
-| partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-11`, `signoff-lane-9` |
-| partition hold | met | +6.8 ps func FF, +6.2 ps shift FF | `lane-final-11` |
-| partition slew and port buffers | 0.32 ns, every port | met | `signoff-lane-9` |
-| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed | `signoff-lane-11` (894f3a1), `signoff-lane-10` (17b4013) |
+| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition; the twelve runs took 41 to 45 s together on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); the long runs of `make bench-long` pass | `function-top-16`, `function-lane-13` (bench of fa327bd), runs/runs.rst |
+| gate simulation, routed top | all pass | RTL of 9e2aab0: pass, 24 of 24; not run on the current RTL, whose top is not routed | `signoff-top-6` (layout of `top-final-4`) |
+| coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches on the RTL and bench of 894f3a1; not run on the current RTL at the top (the partition's passes in `signoff-lane-12`) | `top-mutants-11` |
+| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 18 of 20 at the top, 27 of 30 and 17 of 20 in the partition (survivors in Open items) | `function-top-16`, `function-lane-13`, `signoff-lane-12` |
+| partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,932 synthesized at H_TAPS 2, 27,759 in the final layout with their port buffers | `lane-final-13` (RTL of 68d5e2c) |
+| partition utilization | 54% | 53.6% at the floorplan, 57.3% in the final layout | `lane-final-13` |
+| partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-13`, `signoff-lane-12` |
+| partition hold | met | +7.3 ps func FF, +6.4 ps shift FF | `lane-final-13` |
+| partition slew and port buffers | 0.32 ns, every port | met | `signoff-lane-12` |
+| partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, on the current RTL | `signoff-lane-12` (layout of `lane-final-13`, checkout of 01304d1) |
 | top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
-| top setup at placement | within 5% of 1 ns | WNS -91.2 ps (bank read data into the window register), TNS -1.33 ns; window bus last leg +317 ps | `top-place-14` (9e2aab0) |
-| top setup at global route | met | -126.7 ps at SS (group issue data into `u_lane6` and `u_lane7`, deskew control's pop logic), 398 endpoints; hold +2.5 ps SS, -6.4 ps FF; 0 overflow; 2,791 slew misses | `top-route-11` (RTL 9e2aab0, flow of this commit), open |
+| top setup at placement | within 5% of 1 ns | WNS -74.1 ps (bank read data into the window register), TNS -4.38 ns; after the tree and repair -93.9 ps on 202 endpoints, hold met | `top-place-16`, `top-repair-12` (RTL of 01304d1) |
+| top setup at global route | met | current RTL, branch under the bank row: -218.0 ps at SS after the clock balance (-147.2 ps before it), 241 endpoints; hold -0.6 ps SS, -9.6 ps FF; 0 overflow; 2,482 slew pins. With the branch 6 um above the partition pins: -1,009.6 ps, 2 overflowing edges. RTL of 9e2aab0: -126.7 ps at SS, 398 endpoints, 0 overflow | `top-route-15`, `top-route-14` (RTL of 01304d1), `top-route-11`, open |
 | top routing | clean | repaired top: 0 router violations after pass 10, 0 antenna nets; the sign-off's routing check passes every item (0 of 78,971 nets open, 0 shorts) | `top-eco-route-2` (flow of 9b85708), `signoff-top-6r`; before repair `top-droute-7`, `signoff-top-5r` |
 | flat timing, func | met | repaired top: SS setup -708.7 ps (the fld_step path into `u_lane7`'s coefficient store), hold +13.0 ps; FF setup -366.0 ps, hold -1.8 ps. Before repair: SS setup -274.1 ps, FF hold -19.0 ps | `own-checks-4` on `top-final-4`, `own-checks-3` on `top-final-3`, open |
 | flat timing, shift | met | repaired top: setup -38.2 ps at SS (scan_out[7]); hold -110.2 ps at SS, -149.0 ps at FF (`u_lane4`'s row_base_q). Before repair: setup -285.5 ps, hold -358.0 ps at SS | `own-checks-4`, `own-checks-3`, open |
 | core_clk insertion and skew | 595 ps, 100 ps | repaired top: 713.8 ps and 195.1 ps at SS (bank clock pins earliest at 518.7 ps), 580.2 and 162.2 at TT, 515.4 and 155.2 at FF; before repair 736.0 and 217.7 at SS | own clock table, `own-checks-4` on `top-final-4`, open |
-| core_clk at the tree stage and on global routes | 595 ps, 100 ps | 587.1 to 636.0 ps, skew 48.8 ps at SS (estimate); on the global routes partition pins 424.2 to 428.1 ps, top flops 610.2 to 668.5 ps, bank pins 612.9 to 647.1 ps, about 61 ps of skew across both levels with the partition's view | `top-cts-28`, `top-route-11` (9e2aab0), open |
+| core_clk at the tree stage and on global routes | 595 ps, 100 ps | current RTL: 605.8 to 678.8 ps, 73.0 ps of spread at SS (estimate of `top-route-15`'s tree stage; 575.1 to 635.3 ps in `top-cts-29` with the branch above the pins); on the global routes partition pins 489.4 to 492.8 ps after the balance, top flops 629.9 to 708.5 ps, bank pins 653.1 to 684.9 ps. RTL of 9e2aab0: on the global routes partition pins 424.2 to 428.1 ps, top flops 610.2 to 668.5 ps | `top-cts-29`, `top-route-15`; `top-route-11`, open |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 153.9 to 193.6 ps, 39.6 ps of skew at SS | `own-checks-4` |
 | Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 524.5 ps a bit (lane 1's dsk bus) and 42.7 ps of spread at SS; pass at TT and FF. 219.0 ps on `top-final-3`; the growth on the dsk buses is not traced | `own-checks-4` |
-| SLVT share | 25% of cells or less | partition 25.6%; both levels 24.2% | `own-checks-4` |
+| SLVT share | 25% of cells or less | partition 24.0% (`lane-final-13`); both levels 24.2% on `top-final-4` | `lane-final-13`, `own-checks-4` |
 | scan shift | every chain shifts | 8 chains shift at their traced lengths, 28,941 scan flops, none off a chain but the 64 asynchronous-reset flops | `own-checks-4` |
 | four-state | no control output unknown after reset | pass | own check, RTL of 9e2aab0 |
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-4` on `top-final-4` |
@@ -156,34 +124,38 @@ and equiv runs), unless a row names another.
 | top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | repaired top: 1,930 pins over at SS (worst 0.963 ns, window_west[789]); port skew passes in both modes; clock slew 48.2 ps at TT, passes (`signoff-top-6t`, open). Before repair: 2,856 pins over at SS, clock slew 61.4 ps at 5 pins | `signoff-top-6t`, `signoff-top-5t`, open |
 | top shift hold after the ECO's shift session | met | +5.4 ps at SS, +5.0 ps at FF with scan_clk balanced at 1,369 to 1,385 ps (top with partition views, not sign-off) | `top-eco-shift-5` |
 
+Rows whose runs are `top-final-3`, `top-final-4`, `signoff-top-5` or `-6`,
+`own-checks-3` or `-4`, `top-eco-*` or `top-route-11` describe the top of the
+RTL of 9e2aab0. The top of the current RTL has reached the global route only.
+
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
 on ideal clocks, and are estimates. Bank figures rest on the fakeram's
 typical-only timing model and are estimates too.
 
 ## Open items
 
-- The repaired top fails its slack (`signoff-top-6t`). Func setup is
-  worse than before the repair, -517.9 ps against -262.0 ps at SS: the ECO
-  removed the wires of the 6,645 nets that its repairs touched, and the
-  global route laid those nets (6,821 with the new ones) in the room that
-  the other nets' wires left: its track resources were 24.8 million
-  against 28.7 million in the route stage's full global route, and the
-  fld_step repeater chain ended up mostly on M2 and M3. A global route of the whole repaired design (about
-  an hour) before the detailed route, or layer ranges for the long band
-  nets, is the next step. Shift hold (-258.2 to -274.6 ps
-  into `u_lane7`) has the same cause: the scan_clk feed net from the band
-  repeater `wire11527` to the delay chains of `u_lane5` to `u_lane7`,
-  which the shift session had changed, was routed again with 212 um of
-  M2 and 100 um of M3; its leg to `u_lane7`'s chain takes 293 ps at FF,
-  and `u_lane7`'s scan_clk pin sees 1,539 ps at SS against 1,373 ps at
-  the window_east flops (a probe on `top-final-4`, `top-eco-probe-2`). A repair
-  that estimates the nets it changes from placement, with the route's
-  SPEF read over the estimates, reached -61.4 ps with 4 endpoints in a
-  probe (`top-eco-probe-1`); it is not yet in `eco.tcl`. scan_clk still
-  runs from the port at the west edge along the band, so the shift
-  session delays every sink to the latest one, about 1.38 ns; a scan_clk
-  feed that reaches the partitions together (a tree from the middle of
-  the band) would need the tree stage again.
+- The top of the current RTL is not routed. On its global routes
+  (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
+  their pins, was routed round the strip where every window-bus and deskew
+  bit turns down to its pin, at 1.3 to 2.1 times its length, so the
+  partition pins came at 688.6 to 783.8 ps against 415 ps estimated; the
+  clock balance then delayed the top flops by 255 ps, and setup read
+  -1,009.6 ps at SS (runs/excerpts/top_route_14.txt). The tree stage now draws the branch 8 um under the bank row:
+  the partition pins came at 418.6 to 421.9 ps and setup read -218.0 ps
+  after the balance (`top-route-15`), about where the last routed top stood
+  at this stage (-149.9 ps, `top-route-13`). The balance's aim for the
+  partition pins, which took setup from -147.2 to -218.0 ps, is to be
+  reviewed before the ECO. The ECO now
+  starts from the global routes (`TOP_ECO_FROM=global_route`): it repairs
+  with the partition's final views on the global routes' parasitics, read
+  over placement estimates, routes the whole design globally again and then
+  in detail once. It has not run yet. On the last routed top (RTL of
+  9e2aab0) the ECO had started from the detailed route, and its partial
+  global route laid the fld_step repeater chain and the scan_clk feed to
+  `u_lane5` to `u_lane7` on M2 and M3 (func setup -517.9 ps, shift hold
+  -274.6 ps, `signoff-top-6t`, `top-eco-probe-2`). scan_clk still runs from
+  the port at the west edge along the band, so the shift session delays
+  every sink to the latest one, about 1.38 ns.
 - The top's sign-off runs in groups (`make signoff` does the same), so no
   whole run exists: a whole
   run at two cores drew 45 of the DRC's 575 windows in 44 minutes
@@ -195,7 +167,7 @@ typical-only timing model and are estimates too.
   pending row was removed, since the check fails on a row with nothing
   under it; a whole run (`make signoff-top-whole`) would judge it. The
   top's detailed route holds up to 35 GB and needs the machine to itself.
-- The core_clk tree: on the routed top the latest flops (in `u_lane6`)
+- The core_clk tree: on the routed top of the RTL of 9e2aab0 the latest flops (in `u_lane6`)
   see core_clk at 736.0 ps at SS against 595 ps, and the bank clock pins
   at 518.3 ps give 217.7 ps of skew across both levels (`own-checks-3`);
   on the repaired top 713.8 ps and 195.1 ps (`own-checks-4`).
@@ -205,7 +177,7 @@ typical-only timing model and are estimates too.
   deskew control reached 61.4 ps of clock slew at TT against 60 ps on
   `top-final-3`; the ECO gives them a tree buffer of their own.
 - The top's static IR drop is 2.93% on VDD and 2.49% on VSS against 1.5%
-  on the repaired top (`signoff-top-6p`), both in the band of the top's
+  on the last routed top (RTL of 9e2aab0) (`signoff-top-6p`), both in the band of the top's
   logic just north of the partitions; the bump grid, the strap widths or the rail vias there are
   to be revisited.
 - The top's own logic passes the size check at 46,568 cells but is still
@@ -215,23 +187,43 @@ typical-only timing model and are estimates too.
   `one_eye` run, so the queue stays at 4.
 - The partition's 8 reset-synchronizer flops per copy are on no scan chain;
   the top's are.
-- The top's tree stages name each buffer after the net it drives; the final
-  stage renames them so that the netlist is legal Verilog.
-- Two mutants in the top's own logic survive the mutant check
-  (`top-mutants-11`: 27 of 30 and 18 of 20 caught). The window scheduler's
-  `field_done` mutant is caught by the `fields` run when applied by hand,
-  but that run takes 49 to 62 s alone, over the 40 s that the bench list's
-  twelve runs share (they take 39.6 s), so it is run by `make bench-long`
-  and not by sign-off. Deskew control's `any_hold` mutant is caught by no
-  run; by a reading of the RTL (not a proof) it is equivalent at the
-  ports. Three survivors in the partitions are argued in
-  doc/verification.rst; none has a proof.
+- The top's tree stages name each buffer after the net it drives; the route
+  stage renames them before it writes the global routes' SPEF, and the final
+  stage renames any left, so that the netlist is legal Verilog.
+- Mutant survivors (`function-top-16`: 27 of 30 and 18 of 20 caught at
+  the top; `signoff-lane-12` and `function-lane-13`: 27 of 30 and 17 of 20
+  in the partition). At the top: deskew control's `any_hold` bit, which by a
+  reading of the RTL (not a proof) is equivalent at the ports; the window
+  scheduler's `field_done` reset, caught by the `fields` run of `make
+  bench-long` when applied by hand but not by the bench list; a coefficient
+  store's enable, a partition's scan_clk inverted at its clock multiplexer
+  and a configuration copy's pending flag held. In the partition: a
+  disparity sum's top bit, the aligner's unlock branch held, the
+  configuration copy's update held, the overflow count's bit 7, a decoder's
+  alternate-disparity term and the filter pipeline's reset. None has a
+  better test or a proof yet.
+- The bench list's twelve runs took 41 to 45 s together on this machine
+  while other runs were loading it, over the 40 s that they are kept under;
+  sign-off passed the bench check at those times. Instruction counts put
+  the lane cases added to the `realign` and `config` runs at 0.42% of the
+  list.
+- The new runs leave gaps (doc/verification.rst): the `tail` run covers one
+  pair of fields at the bounds with one seed, and its field 1 starts on its
+  own rows rather than at the engine's pace that Field pacing assumes; the
+  top-level slip moves all eight lanes at once, and a slip of one lane alone
+  is run only in `lane_link_tb`; the strip writer's new rule
+  assumes the host's field order, so a stray row of a field two or more
+  behind would end the field in progress; deskew control's time bound
+  cannot tell apart headers sent less than about 25 ns plus the lane skew
+  apart, which the host's header spacing never gives.
+- The tail rule narrows the supported warps: at a scale of 17/16 the offset
+  can reach about +6 rows, at a scale of 1 about +126 rows.
 - The bench's scoreboard does not model the strip's slot rule, so rows
   that arrive 16 or more ahead of the released mark are held as good; the
   `errors` run ends before its output reaches such rows
   (doc/verification.rst).
-- No RTL commit is a candidate for freeze yet: the routed top's repair and
-  sign-off, which may call for RTL changes, are open.
+- No RTL commit is a candidate for freeze yet: the top of the current RTL
+  is not routed, and its closure may call for RTL changes.
 
 ## Documents
 
