@@ -15,10 +15,14 @@ file mkdir $reports
 # endpoints with none (top-eco-probe-1).
 set eco_from $::env(TOP_ECO_FROM)
 set spef_stage [dict get {global_route 5_2_global_route route 5_route} $eco_from]
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $::env(TOP_BUILD)/${spef_stage}_$corner.spef
+proc read_parasitics {} {
+  global spef_stage
+  estimate_parasitics -placement
+  foreach corner {SS FF} {
+    read_spef -corner $corner $::env(TOP_BUILD)/${spef_stage}_$corner.spef
+  }
 }
+read_parasitics
 set ::clock_tree_built 1
 read_sdc constraints/warp_engine.func.sdc
 # The scan enable is left free while repairing, so that the shift paths get
@@ -145,6 +149,10 @@ dict for {net iterms} $far_sinks {
 }
 
 # repair
+# Cells and nets made through the database after an estimate stop the
+# repair (EST-0104), so the estimate is taken again and the SPEF read over
+# it again; a net that a split cut keeps its parasitics.
+read_parasitics
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -max_iterations 300 -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 40 -verbose

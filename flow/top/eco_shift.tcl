@@ -54,11 +54,14 @@ foreach inst [$block getInsts] {
 # From the global routes, the route stage's estimates are read over
 # placement estimates, so that the nets that the ECO adds are not taken as
 # wireless. From the detailed route, the database is extracted here.
-if {$eco_from eq "global_route"} {
+proc read_global_route_parasitics {} {
   estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $::env(TOP_BUILD)/5_2_global_route_$corner.spef
   }
+}
+if {$eco_from eq "global_route"} {
+  read_global_route_parasitics
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
@@ -332,6 +335,12 @@ puts $report "shift mode after the delay chains\n[state]"
 # hold in the shift mode
 # What the chains leave is repaired here, with scan_en held as the mode
 # holds it; the functional session repairs the functional mode after this.
+# Cells and nets made through the database after an estimate stop the
+# repair (EST-0104), so the estimate is taken again and the SPEF read over
+# it again; a net that a chain cut keeps its global-route parasitics.
+if {$eco_from eq "global_route"} {
+  read_global_route_parasitics
+}
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
 
 set locked {}
