@@ -151,11 +151,14 @@ Runs
    * - ``alignment``
      - At bring-up lane 6's PHY starts 3.2 us after the others, while the host sends a null header every 64 column periods with idle words between them. The link must align on one header column, so ``realign_count``, ``header_errors``, ``lost_rows`` and ``dropped_packets`` must read 0 once each eye has output six rows. With rows streaming, four errored words then unlock lane 2 in a row packet, two more packets follow, and the host pauses for 3 us, in which lane 2 locks again. Lane 4 is then reset in a row packet, and the host again pauses for 3 us before the lane's next idle word. Each must count exactly one realignment and no header error, and the rows sent after each pause must be output with their computed values. Last, lane 1 sends idle words for 45 words in a row packet, so the other lanes' deskew buffers fill, and two packets later the other lanes are held back by as many words. That must count exactly one realignment. The run simulates 52 us in about 6 s with Verilator, more than the bench list's 40 s leaves, so ``make bench-long`` runs it after the ``fields`` run.
      - DR-06
+   * - ``saturation``
+     - After bring-up, the end of the ``errors`` run (lane 0 alone with core_clk stopped), followed by enough words of two disparity errors to pass 65,535. ``disparity_errors`` must then read 65,535 and ``overflows`` 255, since both saturate. Lane 0 needs about 32,800 such words, with an idle word in every 15 to stay locked, which is 88 us of lane_rclk. The run simulates 95 us in 5.05 G instructions of the -O1 build, 3.5% of the bench list's 144.9 G (about 1.4 s of the list's 39.7 s), so it runs in ``make bench-long``.
+     -
    * - ``stall``
      - A blue field for eye 0 and a green field for eye 1 (planes 2 and 4), with a row span near the supported limit. ``sample_ready`` low for 2,000 cycles must lose nothing. Low for 6,000 cycles must lose rows, count them and give 0 for the samples that read them, and the output must resume in order.
      - DR-08
    * - ``errors``
-     - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field. Before the first pose set, a beat 1 follows a beat 0 of another tag and must be counted in ``pose_drops``. At the end every lane in turn sends an idle word whose K28.5 has the wrong disparity. Such a word carries the error bit, so it is not an idle and is written, and each of the eight must count a realignment. Last, lane 3 sends six words with an invalid symbol in both halves. At the default ``lane_config`` the fourth of them unlocks the lane, so the four must be counted in ``code_errors`` (at least 8 symbols), the loss of lock must count a link fault, and the link must come back aligned after a pause of idle words. Between the header errors and the flipped idle word, while the link is idle, every lane sends four words of the control symbols K23.7, K27.7, K29.7 and K30.7, each symbol once as the first and once as the second symbol of a word: they are in the code table, so no lane may count a code or disparity error for them.
+     - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field. Before the first pose set, a beat 1 follows a beat 0 of another tag and must be counted in ``pose_drops``. At the end every lane in turn sends an idle word whose K28.5 has the wrong disparity. Such a word carries the error bit, so it is not an idle and is written, and each of the eight must count a realignment. Last, lane 3 sends six words with an invalid symbol in both halves. At the default ``lane_config`` the fourth of them unlocks the lane, so the four must be counted in ``code_errors`` (at least 8 symbols), the loss of lock must count a link fault, and the link must come back aligned after a pause of idle words. Between the header errors and the flipped idle word, while the link is idle, every lane sends four words of the control symbols K23.7, K27.7, K29.7 and K30.7, each symbol once as the first and once as the second symbol of a word: they are in the code table, so no lane may count a code or disparity error for them. Lane 0 takes part in lane 3's phase with ten words of its own ahead of its queue. Three errored words and a fourth whose second symbol is D11.7 in its primary code after a positive disparity, which is not in the code table, unlock it. Of the four idle words that follow, the first is in the aligner's window as the lane unlocks and counts no hit, so the other three leave it one hit short of the default lock hits, and the two errored words after them are not decoded. Lane 0 must count exactly 7 code errors. After that phase core_clk and the other lanes' clocks stop, so that lane 0's elastic buffer is no longer read. Lane 0 is written an unlock errors of 15 and sent 116 words whose two symbols both have the wrong disparity, with an idle word after every 14, which keeps it locked. It writes them, so ``overflows`` must rise by exactly 100 (the buffer holds the first 16), ``disparity_errors`` by 232 and ``code_errors`` by 0. Then lane 0 is written an unlock errors of 1 three times, each write one ring_clk edge later in the configuration handshake's turn of three ring_clk edges, while it is sent errored words from 6 lane_rclk cycles before the handshake starts, two ring_clk edges after the write takes effect. The errored word on which the lane unlocks gives the edge at which its working copy took the value, and it must be the same word, within one, for the three writes (the fifth in this run). A handshake that repeated without a write would take the value a ring_clk cycle early or late at two of the three phases. This end of the run simulates 5 us of lane 0 and the ring alone, and the run takes 0.28 G instructions more, 0.2% of the bench list's.
      - DR-09
    * - ``config``
      - ``lane_config`` with inversion written on six lanes while they are held in reset, for PHYs that invert, and read back on all eight after a write to each lane's read-only ``lane_status``. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset, with the ring held in reset from before it to 0.5 us after it, must return every register and its behaviour to the default on all eight lanes. Since no lane can load its copy in that time, each must drop its inverting copy at the reset. At most 24 code and disparity errors may be counted on a lane, and no lane may count an overflow over the core reset, while only idle words are sent. These two checks alone do not show a lane that keeps its inverting copy, because an inverted 8b/10b stream decodes without code errors and deskew control pops the words of a lone lane while it hunts for a header. ``realign_count`` may then reach at most 4. A row packet sent after the core reset and before any pose set must be dropped and counted. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear. At the end every lane is written with an ``unlock_errors`` of 1, and a second core reset follows with the ring held in reset. Six errored words on every lane must then add at least 8 to each lane's ``code_errors``, as at the default of 4, where one errored word would unlock a lane that kept its copy. Then nine core resets, one for each node: a write that takes effect on the second ring_clk edge after ``core_rst_n`` rises must be lost, and a write to another node that takes effect on the third edge must be kept. After them every lane is held in reset with its skew set to 0, and ``lane_config`` is written with a lock hits of 15 (0x04F0) to every lane. The ring is then held in reset while the lanes are released together, and two row packets are sent 20 ns after the release, so that every lane sees seven to nine idle words and then data words. No working copy can be loaded before the ring leaves reset, so every lane must wait for its load with its aligner held (Specification, Capture and alignment), and none may lock on those commas. Bits 15 to 8 of ``link_status`` (the lanes' locks) must read 0 0.35 us after the release. A lane that ran on the default lock hits of 4 would lock on them. With the ring running, the load follows the release within one turn of the configuration handshake, so such a lane locks only when the release falls early in that turn. Holding the ring in reset makes the case certain.
@@ -261,6 +264,64 @@ caught too. The twelve runs took 39.6 s of the 40 s in that check.
        symbol other than K28.3 and K28.5. The sign-off mutant check on that
        bench (``top-mutants-11``) drew it again and caught it.
 
+The partition's draw on the bench of fa327bd (``function-lane-13``,
+``signoff-lane-12``) caught 27 of 30 and 17 of 20. Each survivor was then
+applied by hand to a copy of the RTL, in ``u_lane0`` alone, and run with the
+bench of ``bench-lane-mutants-1``, which passes on the RTL itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - mutant
+     - outcome
+   * - all
+     - ``lane_ring_regs`` bit 16 of ``disparity_errors`` plus the first
+       symbol's error stuck at 0 in ``disparity_sum``
+     - Caught by the ``saturation`` run of ``make bench-long``, not by the
+       bench list: at 65,535 the next error returns the count to 0, and it
+       read 31. It shows only at the top of the count, which the bench list's
+       40 s cannot reach.
+   * - all
+     - ``symbol_aligner`` ``hit_count`` set to 1 instead of 0 on an unlock
+     - Caught by the ``errors`` run: lane 0 locks again on the third hit after
+       its unlock, decodes the two errored words behind the idle words, and
+       counts 11 code errors instead of 7.
+   * - all
+     - ``cfg_transfer`` ``config_update`` stuck at 1 at ``pending``, lane 0
+     - Caught by the ``errors`` run. The handshake then repeats without a
+       write, one turn every three ring_clk cycles, and the values are never
+       wrong, but a write reaches the working copy a ring_clk cycle early or
+       late depending on its phase: lane 0 unlocked on errored word 1, 9 and
+       5 of its runs instead of 5, 5 and 5.
+   * - control
+     - ``lane_ring_regs`` bit 7 of ``overflows + 8'd1`` stuck at 1
+     - Caught by the ``errors`` run: ``overflows`` rose by 228 over 100 lost
+       words. No run had filled an elastic buffer before.
+   * - control
+     - ``decoder_8b10b`` ``~alternate_after_plus`` stuck at 1 in the second
+       decoder's ``four_ok_plus``
+     - Caught by the ``errors`` run: D11.7 with its primary code after a
+       positive disparity decodes without an error, lane 0 stays locked, and
+       it counts 10 code errors instead of 7.
+   * - control
+     - ``lane_datapath`` ``finish_pipe`` without its reset
+     - Not caught, and equivalent at the top's ports. The partition's
+       ``smp_valid`` does differ, after a core reset shorter than the
+       pipeline while a group is in it. The output collector takes a group
+       only when every partition's ``smp_valid`` is high, and every partition
+       gets the same group announcement and reset, so the other seven clear
+       their pipelines in that reset while the mutant's ``smp_valid`` is high
+       whenever theirs is. ``tests/formal/run_finish_pipe.sh`` proves this
+       with SymbiYosys (abc pdr) from any state after the first reset, for
+       the real and the mutant datapath on the same inputs against a third
+       that shares only the clock, the reset and the announcement, and
+       ``smp_data``, which ``finish_pipe`` does not reach, is left out. Its
+       two other tasks fail as they must on the partition's own
+       ``smp_valid``, the second with a trace of 18 cycles: a group, then a
+       reset of one cycle while its finish flag is in the pipeline. No run of
+       a bench that drives the top can see this mutant.
+
 PHY model
 ---------
 
@@ -315,7 +376,9 @@ Not checked
 - The group flags ``window`` and ``vsplit`` are checked only for groups that the bench has seen.
 - The realignment sweep covers the header period at 12 points, not at every word.
 - Apart from the first refresh after a lane reset in the ``offsets`` run, the status registers are read at least 0.5 us after the event they report.
-- ``code_errors`` and ``disparity_errors`` are checked only for being 0 in clean runs, for staying within 24 on each lane over the core reset of the ``config`` run, for staying unchanged over the words of control symbols in the ``errors`` run, and for the lower bound after lane 3's errored words there.
-- The scoreboard does not model the strip's slot rule. In the ``errors`` run eye 1's rows are fed without pacing from the flipped idle word on, and from about 18 us each row arrives at rel + 16 or later, is dropped and counted as the specification says (seen in a debug copy of the strip writer, plane 3), and is held as good by the scoreboard. The run ends (at about 28 us) before the output reaches those rows, so they are never judged, and the margin was not measured. A version of the control-symbol phase placed during that feed, eight lanes a round for four rounds, made the run longer, and its output reached the dropped rows of eye 1 (output row 43, at 26.3 us in that version), where the scoreboard failed on zeros that the slot rule explains. It was replaced by the phase on the idle link.
+- ``code_errors`` and ``disparity_errors`` are checked only for being 0 in clean runs, for staying within 24 on each lane over the core reset of the ``config`` run, for staying unchanged over the words of control symbols in the ``errors`` run, for the lower bound after lane 3's errored words there, and on lane 0 alone for the exact counts at the end of the ``errors`` run. Their saturation is run on lane 0 only, and by ``make bench-long``.
+- The host keeps its running disparity across the invalid symbols of an error burst and of a row's code error, while by the sub-block rules the receiver is positive after them (the symbol ends in 1011). Where the host was negative, the receiver can count a disparity error on the next unbalanced symbol. No run checks ``disparity_errors`` across such words. The words that the bench sends ahead of a lane's queue follow the sub-block rule.
+- The load time of a written ``lane_config`` is checked on lane 0 only, for being the same at three phases of the ring, and not against a figure of the specification, which states none.
+- The scoreboard does not model the strip's slot rule. In the ``errors`` run eye 1's rows are fed without pacing from the flipped idle word on, and from about 18 us each row arrives at rel + 16 or later, is dropped and counted as the specification says (seen in a debug copy of the strip writer, plane 3), and is held as good by the scoreboard. The output stops (at about 28 us, where core_clk stops) before it reaches those rows, so they are never judged, and the margin was not measured. A version of the control-symbol phase placed during that feed, eight lanes a round for four rounds, made the run longer, and its output reached the dropped rows of eye 1 (output row 43, at 26.3 us in that version), where the scoreboard failed on zeros that the slot rule explains. It was replaced by the phase on the idle link.
 - The steep field of eye 1 in the ``latency`` run is checked for its first two groups only. Its later groups of row 0 read rows past the 16 that are sent, and in this run they did not leave while eye 0 waited for its own unsent rows. Whether such a group should count those rows as lost and go on was not analysed further.
 - With a warp whose rows span several rows across the width, the 40,000-cycle window opens before the output has reached its steady lag behind the input, which costs about one source row of each eye for every row of span. The workload therefore uses a span of 1.4 rows.

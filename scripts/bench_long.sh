@@ -1,8 +1,8 @@
 #!/bin/bash
 # Builds the bench of designs/warp_engine.json with Verilator and runs the
 # bench's runs that do not fit in the 40 s that the design's bench list
-# shares: at present the fields, lost_field, stall_fields, tail and alignment
-# runs, or the runs that BENCH_LONG_RUNS names.
+# shares: at present the fields, lost_field, stall_fields, tail, alignment and
+# saturation runs, or the runs that BENCH_LONG_RUNS names.
 # usage: scripts/bench_long.sh [BUILD_FOLDER]   (default build/bench_long)
 set -eu
 out=${1:-build/bench_long}
@@ -17,7 +17,7 @@ verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
   --x-initial unique --x-assign unique -Itb -Iviews/lane_phy -Irtl/common -Irtl/lane -Irtl/top $files
 make -s -C "$out/obj" -f Vbench.mk -j "${JOBS:-2}" OPT_FAST=-O1 OPT_GLOBAL=-O1 > "$out/make.log" 2>&1 || { tail -20 "$out/make.log"; exit 1; }
 status=0
-for run in ${BENCH_LONG_RUNS:-fields lost_field stall_fields tail alignment}; do
+for run in ${BENCH_LONG_RUNS:-fields lost_field stall_fields tail alignment saturation}; do
   "$out/obj/bench" +test=$run +period_ns=1.0 > "$out/$run.log" 2>&1 || true
   last=$(grep -E "^BENCH (PASS|FAIL)" "$out/$run.log" | tail -1)
   echo "$run: $last"

@@ -49,6 +49,7 @@ module host_model (
   logic [7:0]     disparity_request;
   int             burst_request [8];
   int             control_request [8];
+  word_kind_t     inserted [8][$];
   logic [7:0]     running_disparity;
   logic           last_was_payload;
   int             columns_sent;
@@ -208,6 +209,13 @@ module host_model (
     control_request[lane] = 4;
   endfunction
 
+  // words sent ahead of the lane's queue, one at each edge, each built from
+  // the lane's running disparity at that edge
+  function automatic void insert_words(input int lane, input word_kind_t kinds [$]);
+    foreach (kinds[i])
+      inserted[lane].push_back(kinds[i]);
+  endfunction
+
   task automatic wait_pending_below(input int count);
     while (columns.size() >= count)
       #(column_period_ns * 1ns);
@@ -274,6 +282,9 @@ module host_model (
       logic [9:0]  second_code;
       logic        idle;
       logic        wrong_disparity;
+      word_kind_t  kind;
+      symbol_t     lead;
+      symbol_t     seven;
 
       idle = 1'b1;
       entry.first = K28_5;
@@ -290,6 +301,19 @@ module host_model (
           entry = lane_queue[lane].pop_front();
           idle = 1'b0;
         end
+      end
+
+      // an inserted word goes ahead of the queue
+      if (!idle && inserted[lane].size() > 0) begin
+        lane_queue[lane].push_front(entry);
+        idle = 1'b1;
+        entry.first = K28_5;
+        entry.second = D16_2;
+        entry.first_k = 1'b1;
+        entry.second_k = 1'b0;
+        entry.code_error = 1'b0;
+        entry.packet = -1;
+        entry.header = 1'b0;
       end
 
       // edge at which the header word goes to the PHY
@@ -342,6 +366,37 @@ module host_model (
             $display("host: lane %0d code error on an unbalanced symbol", lane);
           second_code = to_wire(INVALID_BALANCED);
         end
+      end
+
+      if (idle && inserted[lane].size() > 0) begin
+        kind = inserted[lane].pop_front();
+        case (kind)
+          // by the sub-block rules an invalid symbol's 1011 leaves a positive disparity
+          WORD_INVALID: begin
+            first_code = to_wire(INVALID_BALANCED);
+            second_code = to_wire(INVALID_BALANCED);
+            running_disparity[lane] <= 1'b1;
+          end
+          // D3.0 from the other disparity's column leaves the disparity as it was
+          WORD_WRONG_DISPARITY: begin
+            lead = encode(8'h03, 1'b0, ~running_disparity[lane]);
+            first_code = lead.code;
+            second_code = lead.code;
+          end
+          // a data symbol that leaves a positive disparity, then D11.7 with
+          // the primary code 0001 where that disparity takes the alternate
+          WORD_BAD_ALTERNATE: begin
+            lead = encode(8'h00, 1'b0, running_disparity[lane]);
+            for (int value = 1; value < 256 && !lead.rd; value++)
+              lead = encode(8'(value), 1'b0, running_disparity[lane]);
+            seven = encode(8'hEB, 1'b0, 1'b1);
+            seven.code[9:6] = 4'b1000;
+            first_code = lead.code;
+            second_code = seven.code;
+            running_disparity[lane] <= 1'b0;
+          end
+          default: ;
+        endcase
       end
 
       tx_word[lane] <= {second_code, first_code};

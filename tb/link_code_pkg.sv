@@ -21,6 +21,9 @@ package link_code_pkg;
     logic       rd;
   } symbol_t;
 
+  // words that the host can send ahead of a lane's queue
+  typedef enum {WORD_IDLE, WORD_INVALID, WORD_WRONG_DISPARITY, WORD_BAD_ALTERNATE} word_kind_t;
+
   function automatic int ones(input logic [9:0] value, input int width);
     int count = 0;
     for (int i = 0; i < width; i++)

@@ -1477,6 +1477,7 @@ module warp_engine_tb;
     earlier = status;
     begin_disturbance();
     host.error_burst(3, 6);
+    relock_probe(0);
     host.pause(12);
     wait_ns(2500.0);
     end_disturbance();
@@ -1489,7 +1490,177 @@ module warp_engine_tb;
       fail($sformatf("link_status 0x%04h after lane 3 locked again", status.link_status));
     if (code_after[3] - code_before[3] < 8)
       fail($sformatf("lane 3 counted %0d code errors over six errored words", code_after[3] - code_before[3]));
+    check_relock_probe(0, code_after[0] - code_before[0]);
     wait_groups(1, monitor.groups[1] + 256);
+    check_lane_limits(1'b0);
+  endtask
+
+  // Lane 0 unlocks on four errored words, the fourth with D11.7 in its
+  // primary code after a positive disparity, which is not in the code table.
+  // The first idle word behind it is in the aligner's window as it unlocks
+  // and counts no hit, so the four idle words leave it one hit short of the
+  // default lock hits, and the two errored words after them are not decoded:
+  // 7 code errors in all.
+  function automatic void relock_probe(input int lane);
+    host.insert_words(lane, '{WORD_INVALID, WORD_INVALID, WORD_INVALID, WORD_BAD_ALTERNATE, WORD_IDLE, WORD_IDLE,
+                              WORD_IDLE, WORD_IDLE, WORD_INVALID, WORD_INVALID});
+  endfunction
+
+  function automatic void check_relock_probe(input int lane, input longint counted);
+    if (counted != 7)
+      fail($sformatf("lane %0d counted %0d code errors over four errored words, four idle words and two errored words, expected 7",
+                     lane, counted));
+  endfunction
+
+  // that many words with both symbols at the wrong disparity on lane 0, an
+  // idle word after every 14, so that an unlock_errors of 15 keeps it locked
+  task automatic send_disparity_words(input int words);
+    word_kind_t kinds [$];
+    for (int i = 0; i < words; i++) begin
+      kinds.push_back(WORD_WRONG_DISPARITY);
+      if (i % 14 == 13)
+        kinds.push_back(WORD_IDLE);
+    end
+    kinds.push_back(WORD_IDLE);
+    host.insert_words(0, kinds);
+    while (host.inserted[0].size() > 0)
+      wait_ns(2.5);
+  endtask
+
+  // code_errors, disparity_errors and overflows of lane 0 in one pass of the ring
+  task automatic read_lane0(output longint code, output longint disparity, output longint overflow);
+    ring_frame_t frames [$];
+    ring_frame_t replies [$];
+    longint value [3];
+    frames = '{ring.read_frame(1, REG_CODE_ERRORS, 2), ring.read_frame(1, REG_DISPARITY_ERRORS, 2),
+               ring.read_frame(1, REG_OVERFLOWS, 1)};
+    ring.transfer_many(frames, replies);
+    for (int i = 0; i < 3; i++) begin
+      value[i] = -1;
+      if (i >= replies.size() || !ring.reply_value(frames[i], replies[i], value[i]))
+        fail($sformatf("ring read of lane 0 address 0x%02h not executed", frames[i][1]));
+    end
+    code = value[0];
+    disparity = value[1];
+    overflow = value[2];
+  endtask
+
+  // A write of unlock errors 1 while lane 0 is sent a run of errored words.
+  // The words that it counts before it unlocks give the lane_rclk edge at
+  // which its working copy took the value. The run starts LOAD_LEAD cycles
+  // before the configuration handshake starts, two ring_clk edges after the
+  // write takes effect, so the count does not depend on the phase of the
+  // write against the handshake's turn of three ring_clk edges.
+  localparam int LOAD_LEAD = 6;
+
+  task automatic count_load_words(input real drive_ns, inout longint code, output longint counted);
+    real period_ns = 2.5 * (1.0 + real'(phy_ppm[0]) * 1.0e-6);
+    real sent_ns;
+    longint later;
+    word_kind_t kinds [$];
+
+    for (int i = 0; i < 24; i++)
+      kinds.push_back(WORD_INVALID);
+    for (int i = 0; i < 8; i++)
+      kinds.push_back(WORD_IDLE);
+    // node 1 takes the last byte 7 ring_clk edges after byte 0 is driven, and
+    // the handshake starts 2 edges later
+    fork
+      write_reg(1, REG_LANE_CONFIG, 16'h0140, 2);
+      begin
+        wait_ns(drive_ns + 90.0 - real'(LOAD_LEAD) * period_ns - $realtime / 1ns);
+        host.insert_words(0, kinds);
+      end
+    join
+    while (host.inserted[0].size() > 0)
+      wait_ns(2.5);
+    sent_ns = $realtime / 1ns;
+    write_reg(1, REG_LANE_CONFIG, 16'h0F40, 2);
+    wait_ns(sent_ns + 550.0 - $realtime / 1ns);
+    read_reg(1, REG_CODE_ERRORS, 2, later);
+    counted = (later - code) / 2;
+    code = later;
+  endtask
+
+  // Lane 0's counters at the end of a run. core_clk stops low, so that its
+  // elastic buffer is no longer read, and the other lanes' clocks stop. With
+  // an unlock errors of 15 lane 0 stays locked over words of two disparity
+  // errors, which it writes. The three writes of unlock errors 1 fall one
+  // ring_clk edge apart in the handshake's turn. With saturate set, lane 0 is
+  // last sent enough such words to pass 65,535 disparity errors.
+  task automatic check_lane_limits(input logic saturate);
+    longint code;
+    longint disparity;
+    longint overflow;
+    longint later [3];
+    longint counted [3];
+    longint least;
+    longint most;
+    real base_ns;
+    int words;
+
+    stop_feeding();
+    host.flush_queues();
+    wait_ns(100.0);
+    // core_clk falls once more and the clock generator then waits for half a
+    // second, and the host's column loop for a second
+    @(posedge core_clk);
+    core_period_ns = 1.0e9;
+    host.column_period_ns = 1.0e9;
+    phy_enable[7:1] = '0;
+    watchdog_ns = $realtime / 1ns + 120000.0;
+    write_reg(1, REG_LANE_CONFIG, 16'h0F40, 2);
+    read_lane0(code, disparity, overflow);
+
+    // the elastic buffer takes 16 words, and the other 100 are lost and counted
+    send_disparity_words(116);
+    wait_ns(550.0);
+    read_lane0(later[0], later[1], later[2]);
+    if (later[2] != overflow + 100 || later[1] != disparity + 232 || later[0] != code)
+      fail($sformatf("lane 0 counted %0d overflows, %0d disparity and %0d code errors over 116 words of two disparity errors at a full elastic buffer, expected 100, 232 and 0",
+                     later[2] - overflow, later[1] - disparity, later[0] - code));
+    code = later[0];
+
+    @(posedge ring_clk);
+    base_ns = $realtime / 1ns;
+    for (int trial = 0; trial < 3; trial++) begin
+      @(posedge ring_clk);
+      while (int'(($realtime / 1ns - base_ns) / 10.0) % 3 != trial)
+        @(posedge ring_clk);
+      // the driver drives byte 0 on the next edge
+      #(2ns);
+      count_load_words($realtime / 1ns + 8.0, code, counted[trial]);
+    end
+    note($sformatf("lane 0 unlocked on errored word %0d, %0d and %0d after a write of unlock errors 1", counted[0],
+                   counted[1], counted[2]));
+    least = counted[0];
+    most = counted[0];
+    for (int trial = 1; trial < 3; trial++) begin
+      least = (counted[trial] < least) ? counted[trial] : least;
+      most = (counted[trial] > most) ? counted[trial] : most;
+    end
+    if (least < 1 || most > 14 || most - least > 1)
+      fail($sformatf("lane 0 took a write of unlock errors 1 after %0d, %0d and %0d errored words at three phases of the ring",
+                     counted[0], counted[1], counted[2]));
+
+    if (saturate) begin
+      read_lane0(code, disparity, overflow);
+      words = int'((65536 - disparity) / 2) + 16;
+      send_disparity_words(words);
+      wait_ns(550.0);
+      read_lane0(later[0], later[1], later[2]);
+      if (later[1] != 16'hFFFF || later[2] != 8'hFF)
+        fail($sformatf("lane 0 reads disparity_errors %0d and overflows %0d after %0d more words of two disparity errors from %0d, expected 65535 and 255",
+                       later[1], later[2], words, disparity));
+    end
+  endtask
+
+  // lane 0's counters to their saturation on the idle link after bring-up
+  task automatic run_saturation();
+    watchdog_ns = 20000.0;
+    configure_lanes(1616, 20.0);
+    bring_up();
+    check_lane_limits(1'b1);
   endtask
 
   // configuration registers through resets
@@ -2186,6 +2357,7 @@ module warp_engine_tb;
       "lost_field": run_lost_field();
       "stall_fields": run_stall_fields();
       "tail": run_tail();
+      "saturation": run_saturation();
       default: fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
