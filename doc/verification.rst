@@ -267,7 +267,9 @@ caught too. The twelve runs took 39.6 s of the 40 s in that check.
 The partition's draw on the bench of fa327bd (``function-lane-13``,
 ``signoff-lane-12``) caught 27 of 30 and 17 of 20. Each survivor was then
 applied by hand to a copy of the RTL, in ``u_lane0`` alone, and run with the
-bench of ``bench-lane-mutants-1``, which passes on the RTL itself.
+bench of ``bench-lane-mutants-1``, which passes on the RTL itself. The
+check on that bench (``function-lane-14``, the same draw) caught 29 of 30
+and 19 of 20, with the first and the last below as its survivors.
 
 .. list-table::
    :header-rows: 1

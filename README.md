@@ -191,17 +191,23 @@ typical-only timing model and are estimates too.
   stage renames them before it writes the global routes' SPEF, and the final
   stage renames any left, so that the netlist is legal Verilog.
 - Mutant survivors (`function-top-16`: 27 of 30 and 18 of 20 caught at
-  the top; `signoff-lane-12` and `function-lane-13`: 27 of 30 and 17 of 20
-  in the partition). At the top: deskew control's `any_hold` bit, which by a
-  reading of the RTL (not a proof) is equivalent at the ports; the window
+  the top; `function-lane-14`: 29 of 30 and 19 of 20 in the partition). At
+  the top: deskew control's `any_hold` bit, which by a reading of the RTL
+  (not a proof) is equivalent at the ports; the window
   scheduler's `field_done` reset, caught by the `fields` run of `make
   bench-long` when applied by hand but not by the bench list; a coefficient
   store's enable, a partition's scan_clk inverted at its clock multiplexer
-  and a configuration copy's pending flag held. In the partition: a
-  disparity sum's top bit, the aligner's unlock branch held, the
-  configuration copy's update held, the overflow count's bit 7, a decoder's
-  alternate-disparity term and the filter pipeline's reset. None has a
-  better test or a proof yet.
+  and a configuration copy's pending flag held. None of these has a better
+  test or a proof yet. In the partition the `errors` run now catches four of
+  the six survivors of `function-lane-13` on lane 0 (the aligner's unlock
+  branch held, the configuration copy's update held, the overflow count's
+  bit 7 and a decoder's alternate-disparity term), for 0.23% more
+  instructions in the bench list. Two survive: a disparity sum's top bit is
+  caught only by the `saturation` run of `make bench-long`, since reaching
+  65,535 errors would add 3.5% to the list; the filter pipeline's reset is
+  equivalent at the top's ports, which `tests/formal/run_finish_pipe.sh`
+  proves, so no run of the bench can catch it (`bench-lane-mutants-1`,
+  `formal-finish-pipe-1`, doc/verification.rst).
 - The bench list's twelve runs took 41 to 45 s together on this machine
   while other runs were loading it, over the 40 s that they are kept under;
   sign-off passed the bench check at those times. Instruction counts put
