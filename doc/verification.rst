@@ -182,6 +182,15 @@ phase of the ``errors`` run, the check (``top-mutants-11``, the same draw)
 caught 27 of 30 and 18 of 20: the decoder's ``control_seven`` mutant is
 caught too. The twelve runs took 39.6 s of the 40 s in that check.
 
+The check of ``function-top-16`` (RTL of 01304d1, the same draw) caught 27
+of 30 and 18 of 20. Each of its five survivors was run against the bench
+list from the check's own mutated netlist (``mut-top-1``), and none is
+caught by a run that fits in the list's 40 s, as the table gives. The
+window scheduler's is caught outside the list, and the clock multiplexer's
+by a run in the shift mode that the list cannot afford. The coefficient
+store's and the configuration copy's change no value at the ports, and
+deskew control's changes none within the bounded formal check below.
+
 .. list-table::
    :header-rows: 1
 
@@ -190,18 +199,34 @@ caught too. The twelve runs took 39.6 s of the 40 s in that check.
      - outcome
    * - all
      - ``deskew_control`` ``hold_next[2]`` stuck at 0 in ``any_hold``
-     - Not caught, and not proved equivalent by the command. By a reading
-       of the RTL, not by a proof, it is equivalent at the ports: ``any_hold`` equals the OR of every lane's hold, so the
-       mutant differs only while lane 2 alone holds. Lane 2 starts a hold on
-       its own only after a reset of lane 2, since a core reset and
-       ``dsk_flush_req`` hold every lane. That reset sets the lane's reset
-       report and clears its lock on the same lane_rclk edge, and both cross
-       by two-stage synchronizers, so the lock loss reaches deskew control as
-       a link fault in the cycle in which ``dsk_flush`` rises. The fault drops
-       the alignment and starts the wait for the flush before ``any_hold``
-       acts, and a held lane cannot stop at a header, so no alignment is made
-       while lane 2 holds. With the mutant applied by hand to a copy of the
-       RTL, all twelve runs passed.
+     - Not caught, and not proved equivalent by the command. ``any_hold``
+       equals the OR of every lane's hold, so the mutant differs only while
+       lane 2 alone holds, and ``any_hold`` acts only through the loss of an
+       alignment (with ``aligned``) and a new one (with ``all_stopped``).
+       Lane 2 starts a hold on its own only after a reset of lane 2, since a
+       core reset and ``dsk_flush_req`` hold every lane. That reset sets the
+       lane's reset report and clears its lock on the same lane_rclk edge,
+       and both cross by two-stage synchronizers, so the lock loss reaches
+       deskew control as a link fault in the cycle in which ``dsk_flush``
+       rises. The fault drops the alignment and starts the wait for the
+       flush before ``any_hold`` acts, and a held lane cannot stop at a
+       header. A lane that lost its lock while a flush was pending is in
+       that flush's hold when the wait ends, and it writes nothing after
+       it, so it cannot stop at a header either. With the mutant applied by
+       hand to a copy of the RTL, all twelve runs passed. A formal model
+       (``formal-any-hold-1``) holds deskew control with lane 2's own
+       elastic buffer and lock synchronizer, a lane side that writes only
+       while locked, lane_rclk at two or three core_clk edges a cycle, and
+       the other lanes free but holding on ``dsk_flush_req``. Its check
+       that ``aligned`` and ``all_stopped`` are low wherever the mutant's
+       ``any_hold`` differs passed to a depth of 90 steps, and the model
+       reaches an alignment in which lane 2 starts a hold (step 87). With
+       lane 2's lock taken from a free input instead of its synchronizer,
+       the check fails at step 85. The unbounded proof did not finish, so
+       the result is bounded. The argument rests on the two synchronizers
+       resolving in the same cycle, as they do in simulation. A lock loss
+       that resolves one cycle after the report would let the mutant pass
+       one more column, in the cycle of the link fault.
    * - all
      - ``coef_store`` ``load_q & rst_n`` stuck at 1, lane 7
      - Not caught, equivalent at the ports. Eye 0's step register then loads
@@ -212,12 +237,30 @@ caught too. The twelve runs took 39.6 s of the 40 s in that check.
        next ``fld_load`` writes. Every field starts with ``fld_load`` before
        its first group.
    * - all
-     - ``clock_mux`` ``scan_clk`` inverted in lane 0's core clock multiplexer
+     - ``clock_mux`` ``scan_clk`` inverted in lane 0's core clock
+       multiplexer (in the mutated netlist, at lane 3's lane_rclk
+       multiplexer)
      - Not caught. The multiplexer selects ``scan_clk`` only while
        ``scan_mode`` is 1, so the functional mode is unchanged. In the shift
-       mode lane 0's core-domain flops would shift on the falling edge, which
-       shows only through a chain. The scan shift simulation of the stitched
-       netlist is the check for it.
+       mode lane 3's lane_rclk flops then take the falling edge of
+       ``scan_clk``. A phase in the shift mode, tried on a copy of the bench
+       (``mut-top-1``), catches it: with the resets held inactive and
+       ``scan_clk`` following ring_clk, idle words are driven on ``lane_data``
+       around each falling edge of ``scan_clk`` and invalid symbols around each
+       rising edge, and every lane must read ``lane_status`` 0x01 (locked at
+       comma offset 0) after 1.75 us. With the mutant lane 3 read 0x3e (0x00
+       with the mutant applied by hand), and without it every lane read 0x01
+       and the run passed. The phase itself costs about 0.3 G instructions, the
+       part of the ``offsets`` run's growth from 20.39 G to 26.38 G that the
+       driven scan inputs leave, but a ``scan_mode`` that the bench drives
+       instead of a tied 0 turns every clock multiplexer into logic that the
+       Verilator model evaluates, and every run then takes 21.6% more
+       instructions (27.7% with ``scan_en`` driven too; ``one_eye`` 5.45 G,
+       6.62 G and 6.95 G, callgrind, more than half of the growth in the
+       model's trigger evaluation). That would take the bench list, and the
+       partition's, which runs the same bench, to about 48 s, so the bench
+       keeps both tied to 0. The scan shift simulation of the stitched netlist
+       is the check for it.
    * - control
      - ``strip_writer`` ``row_start`` inverted at ``cur_plane``
      - Caught by the null-header phase of the ``realign`` run, with the
@@ -243,12 +286,22 @@ caught too. The twelve runs took 39.6 s of the 40 s in that check.
        releases a plane when its field ends, and the plane is taken again by
        the eye's fourth field, which uses the same color, after about 2.36
        million cycles. The run is not one of the bench list's runs (see Runs),
-       so the mutant check of sign-off does not run it.
+       so the mutant check of sign-off does not run it. No shorter run shows
+       it, since ``field_done`` acts only when a field ends, after 524,288
+       groups of one eye at one group a cycle at most. At the 48 us of
+       simulated time a second of the ``fields`` run, that is 11 s or more,
+       against the 0.4 s that the list has left.
    * - control
      - ``cfg_transfer`` ``pending`` stuck at 1, lane 1
-     - Not caught. The handshake repeats while idle and reloads an unchanged
-       master copy. The source changes its held value only after the previous
-       load was acknowledged, so the working copy never differs.
+     - Not caught. With ``pending`` held, the source starts a load in every
+       turn of the handshake (three ring_clk cycles at 400 MHz lanes), so it
+       reloads an unchanged master copy while idle. After a write the
+       working copy takes the new value one ring_clk cycle earlier, in the
+       same cycle or one cycle later than without the mutant, as the turn
+       falls. The source changes its held value only after the previous load
+       was acknowledged, so the working copy never holds a value that the
+       master copy did not hold. The Interface document does not fix the
+       load's latency to the ring_clk cycle, so no run can fail on it.
    * - control
      - ``decoder_8b10b`` ``six_value == 5'd29`` stuck at 0 in
        ``control_seven``, lane 4
