@@ -202,31 +202,37 @@ deskew control's changes none within the bounded formal check below.
      - Not caught, and not proved equivalent by the command. ``any_hold``
        equals the OR of every lane's hold, so the mutant differs only while
        lane 2 alone holds, and ``any_hold`` acts only through the loss of an
-       alignment (with ``aligned``) and a new one (with ``all_stopped``).
-       Lane 2 starts a hold on its own only after a reset of lane 2, since a
-       core reset and ``dsk_flush_req`` hold every lane. That reset sets the
-       lane's reset report and clears its lock on the same lane_rclk edge,
-       and both cross by two-stage synchronizers, so the lock loss reaches
-       deskew control as a link fault in the cycle in which ``dsk_flush``
-       rises. The fault drops the alignment and starts the wait for the
-       flush before ``any_hold`` acts, and a held lane cannot stop at a
-       header. A lane that lost its lock while a flush was pending is in
-       that flush's hold when the wait ends, and it writes nothing after
-       it, so it cannot stop at a header either. With the mutant applied by
-       hand to a copy of the RTL, all twelve runs passed. A formal model
-       (``formal-any-hold-1``) holds deskew control with lane 2's own
-       elastic buffer and lock synchronizer, a lane side that writes only
-       while locked, lane_rclk at two or three core_clk edges a cycle, and
-       the other lanes free but holding on ``dsk_flush_req``. Its check
-       that ``aligned`` and ``all_stopped`` are low wherever the mutant's
-       ``any_hold`` differs passed to a depth of 90 steps, and the model
-       reaches an alignment in which lane 2 starts a hold (step 87). With
-       lane 2's lock taken from a free input instead of its synchronizer,
-       the check fails at step 85. The unbounded proof did not finish, so
-       the result is bounded. The argument rests on the two synchronizers
-       resolving in the same cycle, as they do in simulation. A lock loss
-       that resolves one cycle after the report would let the mutant pass
-       one more column, in the cycle of the link fault.
+       alignment (with ``aligned``) and a new one (with ``all_stopped``). Lane
+       2 starts a hold on its own only after a reset of lane 2, since a core
+       reset and ``dsk_flush_req`` hold every lane. That reset sets the lane's
+       reset report and clears its lock on the same lane_rclk edge, and both
+       cross by two-stage synchronizers, so the lock loss reaches deskew
+       control as a link fault in the cycle in which ``dsk_flush`` rises. The
+       fault drops the alignment and starts the wait for the flush before
+       ``any_hold`` acts, and a held lane cannot stop at a header. A lane that
+       lost its lock while a flush was pending is in that flush's hold when the
+       wait ends, and it writes nothing after it, so it cannot stop at a header
+       either. With the mutant applied by hand to a copy of the RTL, all twelve
+       runs passed. Two formal models were checked with Yosys and SymbiYosys
+       (``formal-any-hold-1``). The first holds deskew control with lane 2's
+       own elastic buffer and lock synchronizer, a lane side that writes only
+       while locked, lane_rclk at two or three core_clk edges a cycle, and the
+       other lanes free but holding on ``dsk_flush_req``. The second holds
+       deskew control alone, with lane 2's inputs held to what its partition
+       gives: a hold starts on ``dsk_flush_req`` or with the lock low in that
+       cycle and the one before, the lock stays low for 8 cycles after such a
+       start, a hold lasts 16 cycles and ends with the write-pointer copy at 0,
+       and the copy moves only by a write, out of a hold for 6 cycles and
+       within a few cycles of the lock. In both, the check that ``aligned`` and
+       ``all_stopped`` are low wherever the mutant's ``any_hold`` differs
+       passed, to 90 steps of either clock in the first and to 200 core_clk
+       cycles in the second, and both reach an alignment in which lane 2 starts
+       a hold. Without the link between lane 2's lock and the start of its
+       hold, the check fails in both (steps 85 and 29). Neither unbounded proof
+       finished, so the result is bounded. The argument rests on the two
+       synchronizers resolving in the same cycle, as they do in simulation. A
+       lock loss that resolves one cycle after the report would let the mutant
+       pass one more column, in the cycle of the link fault.
    * - all
      - ``coef_store`` ``load_q & rst_n`` stuck at 1, lane 7
      - Not caught, equivalent at the ports. Eye 0's step register then loads

@@ -194,17 +194,18 @@ typical-only timing model and are estimates too.
   the top; `signoff-lane-12` and `function-lane-13`: 27 of 30 and 17 of 20
   in the partition). No run that fits in the bench list catches any of the
   top's five (`mut-top-1`, doc/verification.rst). For deskew control's
-  `any_hold` bit, a formal model of deskew control with lane 2's own
-  elastic buffer finds no state within 90 steps in which the mutant acts
-  (`formal-any-hold-1`), a bounded result and not a proof. A coefficient
-  store's enable and a configuration copy's pending flag change no value at
-  the ports, the latter only the load's timing by a ring_clk cycle, which
-  the Interface document leaves free. The window scheduler's `field_done` reset acts
-  only when a field ends, 11 s or more of simulation, and the `fields` run
-  of `make bench-long` catches it. A partition's scan_clk inverted at its
-  clock multiplexer is caught by a phase in the shift mode (tried on a copy
-  of the bench), but a `scan_mode` that the bench drives makes every run
-  about 22% slower, so the bench ties it to 0. In the partition: a
+  `any_hold` bit, two formal models of deskew control with lane 2's
+  partition find no state in which the mutant acts, within 90 steps and 200
+  cycles (`formal-any-hold-1`), a bounded result and not a proof. A
+  coefficient store's enable and a configuration copy's pending flag change
+  no value at the ports, the latter only the load's timing by a ring_clk
+  cycle, which the Interface document leaves free. The window scheduler's
+  `field_done` reset acts only when a field ends, 11 s or more of
+  simulation, and the `fields` run of `make bench-long` catches it. A
+  partition's scan_clk inverted at its clock multiplexer is caught by a
+  phase in the shift mode (tried on a copy of the bench), but a `scan_mode`
+  that the bench drives makes every run about 22% slower, so the bench ties
+  it to 0. In the partition: a
   disparity sum's top bit, the aligner's unlock branch held, the
   configuration copy's update held, the overflow count's bit 7, a decoder's
   alternate-disparity term and the filter pipeline's reset. None of the
