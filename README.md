@@ -190,24 +190,31 @@ typical-only timing model and are estimates too.
 - The top's tree stages name each buffer after the net it drives; the route
   stage renames them before it writes the global routes' SPEF, and the final
   stage renames any left, so that the netlist is legal Verilog.
-- Mutant survivors (`function-top-16`: 27 of 30 and 18 of 20 caught at
-  the top; `function-lane-14`: 29 of 30 and 19 of 20 in the partition). At
-  the top: deskew control's `any_hold` bit, which by a reading of the RTL
-  (not a proof) is equivalent at the ports; the window
-  scheduler's `field_done` reset, caught by the `fields` run of `make
-  bench-long` when applied by hand but not by the bench list; a coefficient
-  store's enable, a partition's scan_clk inverted at its clock multiplexer
-  and a configuration copy's pending flag held. None of these has a better
-  test or a proof yet. In the partition the `errors` run now catches four of
-  the six survivors of `function-lane-13` on lane 0 (the aligner's unlock
-  branch held, the configuration copy's update held, the overflow count's
-  bit 7 and a decoder's alternate-disparity term), for 0.23% more
+- Mutant survivors (27 of 30 and 18 of 20 caught at the top,
+  `function-top-16`; 29 of 30 and 19 of 20 in the partition,
+  `function-lane-14`). The top's five were run from the check's own mutated
+  netlist (`mut-top-1`), and no run that fits in the bench list catches any
+  of them. Deskew control's `any_hold` bit acts, by a reading of the RTL
+  (not a proof), only while lane 2 alone holds after its own reset, when its
+  link fault has already dropped the alignment. A coefficient store's enable
+  changes no value at the ports. A configuration copy's pending flag held
+  moves a load by one ring_clk cycle; the `errors` run's load-timing check
+  that catches it in the partition watches lane 0, and at the top the
+  mutant falls on lane 1. The window scheduler's `field_done` reset acts
+  only when a field ends, and the `fields` run of `make bench-long` catches
+  it. A partition's scan_clk inverted at its clock multiplexer is caught by
+  a phase in the shift mode (tried on a copy of the bench), but a
+  `scan_mode` that the bench drives makes every run about 22% slower, so
+  the bench ties it to 0. In the partition the `errors` run now catches four
+  of the six survivors of `function-lane-13` on lane 0 (the aligner's
+  unlock branch held, the configuration copy's update held, the overflow
+  count's bit 7 and a decoder's alternate-disparity term), for 0.23% more
   instructions in the bench list. Two survive: a disparity sum's top bit is
   caught only by the `saturation` run of `make bench-long`, since reaching
-  65,535 errors would add 3.5% to the list; the filter pipeline's reset is
-  by a reading of the RTL (not a proof) equivalent at the top's ports, so
-  that no run of the bench can catch it (`bench-lane-mutants-1`,
-  doc/verification.rst).
+  65,535 errors would add 3.5% to the list; the filter pipeline's reset is,
+  by a reading of the RTL (not a proof), equivalent at the top's ports
+  (`bench-lane-mutants-1`, doc/verification.rst). The top's mutant check
+  has not run on the bench of the errors run's new checks.
 - The bench list's twelve runs took 41 to 45 s together on this machine
   while other runs were loading it, over the 40 s that they are kept under;
   sign-off passed the bench check at those times. Instruction counts put
