@@ -70,8 +70,16 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     balance and -218.0 ps on 241 endpoints after it (which delays the
     partitions by 70 ps), hold -0.6 ps at SS and -9.6 ps at FF, 2,482 slew
     pins;
-  - not yet run: the ECO, the detailed route, the final stage and the top's
-    sign-off.
+  - ECO on the global routes' parasitics with the partition's final views
+    (`top-eco-shift-6`, `top-eco-4`, runs/excerpts/top_eco_4.txt): shift
+    hold from -478.4 ps to +5.1 ps at SS and +5.0 ps at FF with 310 delay
+    buffers on scan_clk; func setup from -213.7 ps to -4.4 ps on those
+    parasitics; after the whole design was routed globally again (0
+    overflow) setup read -93.6 ps at SS on 208 endpoints, FF hold -12.3 ps
+    on 193, 1,560 slew pins;
+  - the detailed route of the ECO's database (`top-eco-route-3`, 12
+    threads) was still running when this commit was made; the final stage
+    and the top's sign-off have not run on this layout.
 - Last routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst): 0
   router violations, and in its sign-off groups LVS, rtl, equiv, gate
   simulation, structure, DRC (575 windows), routing, power, bench, goals,
@@ -93,10 +101,10 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition; the twelve runs took 41 to 45 s together on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); the long runs of `make bench-long` pass | `function-top-16`, `function-lane-13` (bench of fa327bd), runs/runs.rst |
+| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition; the twelve runs took 40.5 s together at the top and 39.7 s in the partition on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); the long runs of `make bench-long` passed on the bench of fa327bd, and its `saturation` run on the bench of 9d992e6 | `function-top-17`, `function-lane-14` (bench of 9d992e6), `bench-lane-mutants-1`, runs/runs.rst |
 | gate simulation, routed top | all pass | RTL of 9e2aab0: pass, 24 of 24; not run on the current RTL, whose top is not routed | `signoff-top-6` (layout of `top-final-4`) |
-| coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.8% of branches on the RTL and bench of 894f3a1; not run on the current RTL at the top (the partition's passes in `signoff-lane-12`) | `top-mutants-11` |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 18 of 20 at the top, 27 of 30 and 17 of 20 in the partition (survivors in Open items) | `function-top-16`, `function-lane-13`, `signoff-lane-12` |
+| coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.9% of branches on the current RTL and bench (the partition's passes in `signoff-lane-12`) | `function-top-17` |
+| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 18 of 20 at the top on the bench of fa327bd, 29 of 30 and 19 of 20 in the partition on the bench of 9d992e6 (survivors in Open items); the top's check has not run on the bench of 9d992e6 | `function-top-16`, `function-lane-14` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,932 synthesized at H_TAPS 2, 27,759 in the final layout with their port buffers | `lane-final-13` (RTL of 68d5e2c) |
 | partition utilization | 54% | 53.6% at the floorplan, 57.3% in the final layout | `lane-final-13` |
 | partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-13`, `signoff-lane-12` |
@@ -105,7 +113,7 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | partition whole sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 passed, on the current RTL | `signoff-lane-12` (layout of `lane-final-13`, checkout of 01304d1) |
 | top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
 | top setup at placement | within 5% of 1 ns | WNS -74.1 ps (bank read data into the window register), TNS -4.38 ns; after the tree and repair -93.9 ps on 202 endpoints, hold met | `top-place-16`, `top-repair-12` (RTL of 01304d1) |
-| top setup at global route | met | current RTL, branch under the bank row: -218.0 ps at SS after the clock balance (-147.2 ps before it), 241 endpoints; hold -0.6 ps SS, -9.6 ps FF; 0 overflow; 2,482 slew pins. With the branch 6 um above the partition pins: -1,009.6 ps, 2 overflowing edges. RTL of 9e2aab0: -126.7 ps at SS, 398 endpoints, 0 overflow | `top-route-15`, `top-route-14` (RTL of 01304d1), `top-route-11`, open |
+| top setup at global route | met | current RTL after the ECO, on its new global routes: -93.6 ps at SS on 208 endpoints, FF hold -12.3 ps on 193, 0 overflow, 1,560 slew pins. Before the ECO, branch under the bank row: -218.0 ps at SS after the clock balance (-147.2 ps before it), 241 endpoints; hold -0.6 ps SS, -9.6 ps FF; 0 overflow; 2,482 slew pins. With the branch 6 um above the partition pins: -1,009.6 ps, 2 overflowing edges. RTL of 9e2aab0: -126.7 ps at SS, 398 endpoints, 0 overflow | `top-eco-4`, `top-route-15`, `top-route-14` (RTL of 01304d1), `top-route-11`, open |
 | top routing | clean | repaired top: 0 router violations after pass 10, 0 antenna nets; the sign-off's routing check passes every item (0 of 78,971 nets open, 0 shorts) | `top-eco-route-2` (flow of 9b85708), `signoff-top-6r`; before repair `top-droute-7`, `signoff-top-5r` |
 | flat timing, func | met | repaired top: SS setup -708.7 ps (the fld_step path into `u_lane7`'s coefficient store), hold +13.0 ps; FF setup -366.0 ps, hold -1.8 ps. Before repair: SS setup -274.1 ps, FF hold -19.0 ps | `own-checks-4` on `top-final-4`, `own-checks-3` on `top-final-3`, open |
 | flat timing, shift | met | repaired top: setup -38.2 ps at SS (scan_out[7]); hold -110.2 ps at SS, -149.0 ps at FF (`u_lane4`'s row_base_q). Before repair: setup -285.5 ps, hold -358.0 ps at SS | `own-checks-4`, `own-checks-3`, open |
@@ -134,28 +142,32 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- The top of the current RTL is not routed. On its global routes
+- The top of the current RTL is not yet signed off; its detailed route
+  was running when this commit was made. On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
   their pins, was routed round the strip where every window-bus and deskew
-  bit turns down to its pin, at 1.3 to 2.1 times its length, so the
-  partition pins came at 688.6 to 783.8 ps against 415 ps estimated; the
-  clock balance then delayed the top flops by 255 ps, and setup read
-  -1,009.6 ps at SS (runs/excerpts/top_route_14.txt). The tree stage now draws the branch 8 um under the bank row:
-  the partition pins came at 418.6 to 421.9 ps and setup read -218.0 ps
-  after the balance (`top-route-15`), about where the last routed top stood
-  at this stage (-149.9 ps, `top-route-13`). The balance's aim for the
-  partition pins, which took setup from -147.2 to -218.0 ps, is to be
-  reviewed before the ECO. The ECO now
-  starts from the global routes (`TOP_ECO_FROM=global_route`): it repairs
-  with the partition's final views on the global routes' parasitics, read
-  over placement estimates, routes the whole design globally again and then
-  in detail once. It has not run yet. On the last routed top (RTL of
-  9e2aab0) the ECO had started from the detailed route, and its partial
-  global route laid the fld_step repeater chain and the scan_clk feed to
-  `u_lane5` to `u_lane7` on M2 and M3 (func setup -517.9 ps, shift hold
-  -274.6 ps, `signoff-top-6t`, `top-eco-probe-2`). scan_clk still runs from
-  the port at the west edge along the band, so the shift session delays
-  every sink to the latest one, about 1.38 ns.
+  bit turns down to its pin, at 1.3 to 2.1 times its length, and setup read
+  -1,009.6 ps at SS (runs/excerpts/top_route_14.txt). The tree stage now
+  draws the branch 8 um under the bank row: the partition pins came at
+  418.6 to 421.9 ps (`top-route-15`). The clock balance then aims the
+  partitions' own flops at the top flops' mean, and delayed the partition
+  pins by 70 ps: that took setup from -147.2 ps on 436 endpoints to
+  -218.0 ps on 241 (TNS from -11,330 to -7,890 ps). The aim stays: the
+  worst path that it lengthened, a partition's dsk_word output into deskew
+  control over three repeaters of 160 to 200 ps each on the global routes,
+  is one that the ECO's setup repair then took to -4.4 ps (`top-eco-4`).
+- The ECO starts from the global routes (`TOP_ECO_FROM=global_route`): it
+  repairs on the global routes' SPEF with placement estimates for the nets
+  it changes, then routes the whole design globally again, and the
+  detailed route follows once. The new global route undoes part of the
+  repair: -4.4 ps became -93.6 ps at SS, and FF hold went from met to
+  -12.3 ps on 193 endpoints, since every net is routed anew (M2 29.9% used,
+  M7 4.8%). A repair on the new global routes in the same session, or an
+  incremental global route of only the changed nets, would keep more of it;
+  neither is in the flow yet (the incremental route did not finish in
+  `top-eco-1` and `top-eco-2`). scan_clk still runs from the port at the
+  west edge along the band, so the shift session delays every sink to the
+  latest one, about 1.48 ns.
 - The top's sign-off runs in groups (`make signoff` does the same), so no
   whole run exists: a whole
   run at two cores drew 45 of the DRC's 575 windows in 44 minutes
