@@ -140,7 +140,7 @@ Runs
      - Eye 0 alone runs fields 0 to 3 of frame parity 0. Fields 0 to 2 are each sent one row packet, for row 2047, which finds no slot, so every row of the field is lost and the field is output as zeros. Field 3 needs the red plane of field 0, which it can take only after field 0 has ended and released it (Specification, Marks and Field sequence). Its rows 0 to 5 are sent while field 2 is output, and its first two output rows must leave with their computed values. ``lost_rows`` must reach at least 6,144 and ``dropped_packets`` at least 3 (6,144 and 3 were read). The lane clocks are stopped while the link carries nothing. A field takes about 786,000 cycles at the output's pace, so the run simulates 2.36 ms in about 49 s with Verilator, over the 40 s of a run. It is therefore not among the twelve runs of the design's bench list (twelve is the most that sign-off takes, in 40 s together). ``make bench-long`` (``scripts/bench_long.sh``) builds the bench with Verilator and runs it, with ``lost_field`` and ``stall_fields``: it passed on the RTL of 9e2aab0 in 62 s after a build of about 10 minutes, and the script exits 1 on a run that fails (tried with a run name that the bench does not know).
      -
    * - ``lost_field``
-     - Eye 0 alone runs fields 0 to 2 of frame parity 0, each an identity warp at b2 = 15/16 from row 1,899.5, which needs rows 1,898 to 2,047 only, so ``warp_status`` must stay 0. The sets of fields 0 and 1 are taken, field 0's needed rows are sent one every 450 ns, and no row of field 1 is sent, so field 1's plane never takes its tag. Once field 0 has run out, field 2's set is taken and its first 20 rows are sent. The first of them must end field 1 and take field 2's plane, which holds 16 rows while field 1 is output, so the last four find no slot. Field 1 must give its first group within 40,000 cycles and run out with 0 in every sample, and field 2's output rows 0 to 17 must leave with their computed values, 0 where they read the four rows without a slot. ``lost_rows`` must read 154 (field 1's 150 needed rows and the four) and ``dropped_packets`` 4. The run simulates 1.6 ms in about 32 s, so it is run by ``make bench-long`` with ``fields``.
+     - Eye 0 alone runs fields 0 to 2 of frame parity 0, each an identity warp at b2 = 15/16 from row 1,899.5, which needs rows 1,898 to 2,047 only. Its output rows 157 to 2,047 read row 2,047, so each field breaks the tail rule alone and ``warp_status`` must read 0x0020. The sets of fields 0 and 1 are taken, field 0's needed rows are sent one every 450 ns, and no row of field 1 is sent, so field 1's plane never takes its tag. Once field 0 has run out, field 2's set is taken and its first 20 rows are sent. The first of them must end field 1 and take field 2's plane, which holds 16 rows while field 1 is output, so the last four find no slot. Field 1 must give its first group within 40,000 cycles and run out with 0 in every sample, and field 2's output rows 0 to 17 must leave with their computed values, 0 where they read the four rows without a slot. ``lost_rows`` must read 154 (field 1's 150 needed rows and the four) and ``dropped_packets`` 4. The run simulates 1.6 ms in about 32 s, so it is run by ``make bench-long`` with ``fields``.
      -
    * - ``stall_fields``
      - Both eyes run fields 0 to 3 of frame parity 0 with b2 = 0 (scale flag), each needing rows 0 to 3. While field 0 is output, ``sample_ready`` is held low for 6,000 cycles. In that time field 1's rows arrive, eye 0's set of field 2 is taken at the port and waits there with eye 1's set behind it (checked), and 3,000 ns later field 2's rows arrive, which are dropped since field 2's sets have not reached the scheduler. After fields 0 and 1 have run out, field 3's sets are taken and its rows are sent. Their row headers must end field 2, whose planes never took their tags: field 2 must give its first groups within 40,000 cycles and run out with 0 in every sample, and field 3's first two output rows must leave with their computed values. ``lost_rows`` and ``dropped_packets`` must each read 8. The run simulates 3.2 ms in about 55 s, so it is run by ``make bench-long`` with ``fields``.

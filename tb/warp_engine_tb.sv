@@ -2069,8 +2069,9 @@ module warp_engine_tb;
     if (status.lost_rows != expected_lost || status.dropped != 4)
       fail($sformatf("lost_rows %0d and dropped_packets %0d, expected %0d and 4", status.lost_rows, status.dropped,
                      expected_lost));
-    if (status.warp_status != 0)
-      fail($sformatf("warp_status 0x%04h, expected supported fields", status.warp_status));
+    // output rows 157 on read row 2047: the tail rule's flag alone
+    if (status.warp_status != 16'h0020)
+      fail($sformatf("warp_status 0x%04h, expected 0x0020 (eye 0's tail rule alone)", status.warp_status));
   endtask
 
   // Both eyes, with fields that need rows 0 to 3 only. A long output stall

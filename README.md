@@ -78,8 +78,11 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     overflow) setup read -93.6 ps at SS on 208 endpoints, FF hold -12.3 ps
     on 193, 1,560 slew pins;
   - the detailed route of the ECO's database (`top-eco-route-3`, 12
-    threads) was still running when this commit was made; the final stage
-    and the top's sign-off have not run on this layout.
+    threads) was still running when this commit was made: 55,286 violations
+    after pass 0, 14,059 after pass 1, 43 after pass 11 and 26 from pass 13
+    on, all in the strip a few um north of the partitions (M3 spacing and
+    shorts, M1); the final stage and the top's sign-off have not run on
+    this layout.
 - Last routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst): 0
   router violations, and in its sign-off groups LVS, rtl, equiv, gate
   simulation, structure, DRC (575 windows), routing, power, bench, goals,
@@ -101,7 +104,7 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition; the twelve runs took 40.5 s together at the top and 39.7 s in the partition on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); the long runs of `make bench-long` passed on the bench of fa327bd, and its `saturation` run on the bench of 9d992e6 | `function-top-17`, `function-lane-14` (bench of 9d992e6), `bench-lane-mutants-1`, runs/runs.rst |
+| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition; the twelve runs took 40.5 s together at the top and 39.7 s in the partition on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); on the bench of 9d992e6 `make bench-long` passes `fields`, `stall_fields`, `tail`, `alignment` and `saturation`; `lost_field` failed on its expectation that `warp_status` read 0, which the tail rule (a18776b) makes 0x0020 for its fields, and is mended in its expectation (`bench-long-3`) | `function-top-17`, `function-lane-14` (bench of 9d992e6), `bench-lane-mutants-1`, runs/runs.rst |
 | gate simulation, routed top | all pass | RTL of 9e2aab0: pass, 24 of 24; not run on the current RTL, whose top is not routed | `signoff-top-6` (layout of `top-final-4`) |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.9% of branches on the current RTL and bench (the partition's passes in `signoff-lane-12`) | `function-top-17` |
 | mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 18 of 20 at the top on the bench of fa327bd, 29 of 30 and 19 of 20 in the partition on the bench of 9d992e6 (survivors in Open items); the top's check has not run on the bench of 9d992e6 | `function-top-16`, `function-lane-14` |
