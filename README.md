@@ -78,11 +78,11 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     overflow) setup read -93.6 ps at SS on 208 endpoints, FF hold -12.3 ps
     on 193, 1,560 slew pins;
   - the detailed route of the ECO's database (`top-eco-route-3`, 12
-    threads) was still running when this commit was made: 55,286 violations
-    after pass 0, 14,059 after pass 1, 43 after pass 11 and 26 from pass 13
-    on, all in the strip a few um north of the partitions (M3 spacing and
-    shorts, M1); the final stage and the top's sign-off have not run on
-    this layout.
+    threads, 3 h 58 min, 36.0 GB): 6 router violations after pass 24
+    (55,286 after pass 0, 26 from pass 13 to 19), in the strip a few um
+    north of the partitions (M3 spacing and shorts, M1), 0 antenna nets, no
+    open net; the final stage and the top's sign-off had not run on this
+    layout when this commit was made.
 - Last routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst): 0
   router violations, and in its sign-off groups LVS, rtl, equiv, gate
   simulation, structure, DRC (575 windows), routing, power, bench, goals,
