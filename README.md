@@ -12,10 +12,10 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 
 ![warp_engine routed](runs/warp_engine_route.png)
 
-The picture is the top's final layout of run `top-final-4`, the repaired and
-routed top of the RTL of 9e2aab0 (ECO flow of 9b85708; all routing shown; the
-partitions along the south edge, the bank array above the band). The RTL has
-changed since (see below), and the top of the current RTL is not yet routed.
+The picture is the top's final layout of run `top-final-5`, the top of the
+current RTL (RTL of 01304d1) after its ECO from the global routes and one
+detailed route (flow of e0ec3c1; all routing shown; the partitions along the
+south edge, the bank array above the band).
 
 **The design is not signed off.** Figures below come from the runs that each
 row names; the table of runs is runs/runs.rst, and each run names its commit.
@@ -117,17 +117,17 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
 | top setup at placement | within 5% of 1 ns | WNS -74.1 ps (bank read data into the window register), TNS -4.38 ns; after the tree and repair -93.9 ps on 202 endpoints, hold met | `top-place-16`, `top-repair-12` (RTL of 01304d1) |
 | top setup at global route | met | current RTL after the ECO, on its new global routes: -93.6 ps at SS on 208 endpoints, FF hold -12.3 ps on 193, 0 overflow, 1,560 slew pins. Before the ECO, branch under the bank row: -218.0 ps at SS after the clock balance (-147.2 ps before it), 241 endpoints; hold -0.6 ps SS, -9.6 ps FF; 0 overflow; 2,482 slew pins. With the branch 6 um above the partition pins: -1,009.6 ps, 2 overflowing edges. RTL of 9e2aab0: -126.7 ps at SS, 398 endpoints, 0 overflow | `top-eco-4`, `top-route-15`, `top-route-14` (RTL of 01304d1), `top-route-11`, open |
-| top routing | clean | repaired top: 0 router violations after pass 10, 0 antenna nets; the sign-off's routing check passes every item (0 of 78,971 nets open, 0 shorts) | `top-eco-route-2` (flow of 9b85708), `signoff-top-6r`; before repair `top-droute-7`, `signoff-top-5r` |
-| flat timing, func | met | repaired top: SS setup -708.7 ps (the fld_step path into `u_lane7`'s coefficient store), hold +13.0 ps; FF setup -366.0 ps, hold -1.8 ps. Before repair: SS setup -274.1 ps, FF hold -19.0 ps | `own-checks-4` on `top-final-4`, `own-checks-3` on `top-final-3`, open |
-| flat timing, shift | met | repaired top: setup -38.2 ps at SS (scan_out[7]); hold -110.2 ps at SS, -149.0 ps at FF (`u_lane4`'s row_base_q). Before repair: setup -285.5 ps, hold -358.0 ps at SS | `own-checks-4`, `own-checks-3`, open |
-| core_clk insertion and skew | 595 ps, 100 ps | repaired top: 713.8 ps and 195.1 ps at SS (bank clock pins earliest at 518.7 ps), 580.2 and 162.2 at TT, 515.4 and 155.2 at FF; before repair 736.0 and 217.7 at SS | own clock table, `own-checks-4` on `top-final-4`, open |
+| top routing | clean | current RTL: 6 router violations after pass 24 (M3 spacing and shorts, M1, in the strip north of the partitions), 0 antenna nets, no open net; the sign-off's routing check has not run on it. RTL of 9e2aab0: 0 router violations, the routing check passed every item | `top-eco-route-3`, open; `top-eco-route-2`, `signoff-top-6r` |
+| flat timing, func | met | current RTL: SS setup -341.5 ps (the fld_step broadcast into `u_lane7`'s coefficient store, its last repeater leg 319 ps), hold +19.9 ps; FF setup met, hold -11.3 ps (window_east scan inputs). RTL of 9e2aab0: SS setup -708.7 ps, FF hold -1.8 ps | `own-checks-5` on `top-final-5`, open; `own-checks-4` on `top-final-4` |
+| flat timing, shift | met | current RTL, with the registers behind clock gates timed: setup met at SS and FF; hold -125.7 ps at SS and -180.2 ps at FF, window_east into `u_lane7`'s and `u_lane6`'s filter taps: the top flops see scan_clk at 1,284 ps and those partition flops at 1,776 ps, where the shift session balanced the partition pins on the partition's view. RTL of 9e2aab0, gated registers untimed: hold -110.2 ps at SS, -149.0 ps at FF | `own-checks-5` on `top-final-5`, open; `own-checks-4` |
+| core_clk insertion and skew | 595 ps, 100 ps | current RTL: 552.6 to 739.3 ps at SS, 186.7 ps of skew (earliest the motion-vector table's flops, latest `u_lane3`'s deskew buffer); 153.6 ps of skew at FF; lane_rclk 140.4 to 193.7 ps, 53.3 ps, passes. RTL of 9e2aab0: 713.8 ps and 195.1 ps at SS | own clock table, `own-checks-5` on `top-final-5`, open; `own-checks-4` |
 | core_clk at the tree stage and on global routes | 595 ps, 100 ps | current RTL: 605.8 to 678.8 ps, 73.0 ps of spread at SS (estimate of `top-route-15`'s tree stage; 575.1 to 635.3 ps in `top-cts-29` with the branch above the pins); on the global routes partition pins 489.4 to 492.8 ps after the balance, top flops 629.9 to 708.5 ps, bank pins 653.1 to 684.9 ps. RTL of 9e2aab0: on the global routes partition pins 424.2 to 428.1 ps, top flops 610.2 to 668.5 ps | `top-cts-29`, `top-route-15`; `top-route-11`, open |
-| lane_rclk insertion and skew | 350 ps, 80 ps | 153.9 to 193.6 ps, 39.6 ps of skew at SS | `own-checks-4` |
+| lane_rclk insertion and skew | 350 ps, 80 ps | 140.4 to 193.7 ps, 53.3 ps of skew at SS | `own-checks-5` |
 | Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 524.5 ps a bit (lane 1's dsk bus) and 42.7 ps of spread at SS; pass at TT and FF. 219.0 ps on `top-final-3`; the growth on the dsk buses is not traced | `own-checks-4` |
-| SLVT share | 25% of cells or less | partition 24.0% (`lane-final-13`); both levels 24.2% on `top-final-4` | `lane-final-13`, `own-checks-4` |
+| SLVT share | 25% of cells or less | partition 24.0%; both levels 22.9% on `top-final-5` | `lane-final-13`, `own-checks-5` |
 | scan shift | every chain shifts | 8 chains shift at their traced lengths, 28,941 scan flops, none off a chain but the 64 asynchronous-reset flops | `own-checks-4` |
 | four-state | no control output unknown after reset | pass | own check, RTL of 9e2aab0 |
-| floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-4` on `top-final-4` |
+| floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-5` on `top-final-5` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
 | static IR drop | 1.5% top, 0.5% partition | partition: pass; repaired top: 2.93% on VDD, 2.49% on VSS, both in the band north of the partitions (3.05% and 2.77% before repair) | `signoff-lane-11`, `signoff-top-6p`, open |
 | DRC, LVS | clean | partition: pass; repaired top: LVS passes every item, DRC passes its 3 items on the 575 windows that the check draws | `signoff-lane-11`, `signoff-top-6`, `signoff-top-6d` (layout of `top-final-4`) |
