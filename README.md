@@ -81,20 +81,20 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     threads, 3 h 58 min, 36.0 GB): 6 router violations after pass 24
     (55,286 after pass 0, 26 from pass 13 to 19), in the strip a few um
     north of the partitions (M3 spacing and shorts, M1), 0 antenna nets, no
-    open net; the final stage and the top's sign-off had not run on this
-    layout when this commit was made.
-- Last routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst): 0
-  router violations, and in its sign-off groups LVS, rtl, equiv, gate
-  simulation, structure, DRC (575 windows), routing, power, bench, goals,
-  macros, levels, corners, sdc, constrained, exceptions and clocks passed
-  (`signoff-top-6` to `-6t`). It failed slack (func setup -517.9 ps at SS on
-  the fld_step broadcast into `u_lane7`, whose repeater chain the ECO's
-  partial global route had laid on M2 and M3; shift hold -274.6 ps at FF),
-  1,930 slew pins and IR drop (2.93% on VDD, 2.49% on VSS). Own checks
-  (`own-checks-4`): flat timing and the clock table (713.8 ps, 195.1 ps of
-  skew) failed; Gray, SLVT, scan shift, floorplan and four-state passed.
-  These figures describe that layout, not the current RTL; the targets
-  table keeps them until the new top reaches the same stages.
+    open net;
+  - final stage (`top-final-5`) and the sign-off's timing group
+    (`signoff-top-7t`): func setup -226.1 ps at SS on 305 endpoints (the
+    fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps
+    at FF on 82 endpoints; shift hold -130.0 (SS) to -179.2 ps (FF) on up
+    to 2,571 endpoints, window_east into `u_lane7`; 2,087 slew pins at SS;
+    corners passes. The DRC, LVS, routing, IR, structure and function
+    groups had not finished or not run when this commit was made.
+- Previous routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst):
+  in its sign-off groups LVS, rtl, equiv, gate simulation, structure, DRC,
+  routing, power, bench, goals, macros, levels, corners, sdc, constrained,
+  exceptions and clocks passed (`signoff-top-6` to `-6t`); it failed slack,
+  slew and IR drop. The checks that have not yet run on `top-final-5` keep
+  its figures in the table below, marked as such.
 
 ## Targets and results
 
@@ -105,9 +105,9 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
 | one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
 | bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition; the twelve runs took 40.5 s together at the top and 39.7 s in the partition on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); on the bench of 9d992e6 `make bench-long` passes `fields`, `stall_fields`, `tail`, `alignment` and `saturation`; `lost_field` failed on its expectation that `warp_status` read 0, which the tail rule (a18776b) makes 0x0020 for its fields, and is mended in its expectation (`bench-long-3`) | `function-top-17`, `function-lane-14` (bench of 9d992e6), `bench-lane-mutants-1`, runs/runs.rst |
-| gate simulation, routed top | all pass | RTL of 9e2aab0: pass, 24 of 24; not run on the current RTL, whose top is not routed | `signoff-top-6` (layout of `top-final-4`) |
+| gate simulation, routed top | all pass | RTL of 9e2aab0: pass, 24 of 24; not run on the layout of the current RTL (`top-final-5`) | `signoff-top-6` (layout of `top-final-4`), open |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.9% of branches on the current RTL and bench (the partition's passes in `signoff-lane-12`) | `function-top-17` |
-| mutants | 26 of 30, 14 of 20 at each level | pass at both levels: 27 of 30 and 18 of 20 at the top on the bench of fa327bd, 29 of 30 and 19 of 20 in the partition on the bench of 9d992e6 (survivors in Open items); the top's check has not run on the bench of 9d992e6 | `function-top-16`, `function-lane-14` |
+| mutants | 26 of 30, 14 of 20 at each level | partition: 29 of 30 and 19 of 20 on the bench of 9d992e6 (`function-lane-14`). Top: 27 of 30 and 18 of 20 on the bench of fa327bd (`function-top-16`); on the current bench the check failed at 25 of 30 and 18 of 20, since its proof of equivalent survivors was killed by the kernel at memory exhaustion beside the sign-off groups (`function-top-18`), and it is to run again with the machine free. Survivors in Open items | `function-lane-14`, `function-top-16`, `function-top-18`, open |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,932 synthesized at H_TAPS 2, 27,759 in the final layout with their port buffers | `lane-final-13` (RTL of 68d5e2c) |
 | partition utilization | 54% | 53.6% at the floorplan, 57.3% in the final layout | `lane-final-13` |
 | partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-13`, `signoff-lane-12` |
@@ -129,15 +129,16 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | four-state | no control output unknown after reset | pass | own check, RTL of 9e2aab0 |
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-5` on `top-final-5` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
-| static IR drop | 1.5% top, 0.5% partition | partition: pass; repaired top: 2.93% on VDD, 2.49% on VSS, both in the band north of the partitions (3.05% and 2.77% before repair) | `signoff-lane-11`, `signoff-top-6p`, open |
-| DRC, LVS | clean | partition: pass; repaired top: LVS passes every item, DRC passes its 3 items on the 575 windows that the check draws | `signoff-lane-11`, `signoff-top-6`, `signoff-top-6d` (layout of `top-final-4`) |
-| top slack, sign-off | met in both modes at SS, TT and FF | repaired top: func setup -517.9 ps at SS (241 endpoints, the fld_step broadcast into `u_lane7`), -341.3 at TT, -236.9 at FF; func hold -1.8 ps at FF (4 endpoints), met at SS and TT; shift output setup -167.1 ps at SS; shift hold -258.2 (SS) to -274.6 ps (FF) (`signoff-top-6t`, layout of `top-final-4`, open). Before any repair: func setup -262.0 ps at SS (239 endpoints), -20.4 ps at TT; func hold -14.1 (SS) to -19.0 ps (FF); shift output setup -266.7 ps at SS; shift hold -401.2 ps at SS, -369.5 ps at FF | `signoff-top-5t` (layout of `top-final-3`), open |
-| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | repaired top: 1,930 pins over at SS (worst 0.963 ns, window_west[789]); port skew passes in both modes; clock slew 48.2 ps at TT, passes (`signoff-top-6t`, open). Before repair: 2,856 pins over at SS, clock slew 61.4 ps at 5 pins | `signoff-top-6t`, `signoff-top-5t`, open |
+| static IR drop | 1.5% top, 0.5% partition | partition: pass; top: not run on `top-final-5`, whose grid is that of `top-final-4`, which dropped 2.93% on VDD and 2.49% on VSS, both in the band north of the partitions | `signoff-lane-11`, `signoff-top-6p`, open |
+| DRC, LVS | clean | partition: pass; top: running on `top-final-5` when this commit was made; on `top-final-4` LVS passed every item and DRC its 3 items on the 575 windows that the check draws | `signoff-lane-11`, `signoff-top-6`, `signoff-top-6d`, open |
+| top slack, sign-off | met in both modes at SS, TT and FF | current RTL: func setup -226.1 ps at SS (305 endpoints, the fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps at FF (82 endpoints, window_east scan inputs), met at SS and TT; shift setup met; shift hold -130.0 ps at SS, -165.6 at TT, -179.2 at FF (up to 2,571 endpoints, window_east into `u_lane7`'s win_data pins). RTL of 9e2aab0 (`top-final-4`): func setup -517.9 ps at SS, shift hold -274.6 ps at FF | `signoff-top-7t` (layout of `top-final-5`), open; `signoff-top-6t` |
+| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | current RTL: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns at a scan_clk delay buffer's input, 0.779 ns at a repeater); port skew and clock slew not yet read from the clocks check | `signoff-top-7t`, open; RTL of 9e2aab0: 1,930 pins at SS, port skew passed (`signoff-top-6t`) |
 | top shift hold after the ECO's shift session | met | +5.4 ps at SS, +5.0 ps at FF with scan_clk balanced at 1,369 to 1,385 ps (top with partition views, not sign-off) | `top-eco-shift-5` |
 
-Rows whose runs are `top-final-3`, `top-final-4`, `signoff-top-5` or `-6`,
-`own-checks-3` or `-4`, `top-eco-*` or `top-route-11` describe the top of the
-RTL of 9e2aab0. The top of the current RTL has reached the global route only.
+Figures marked RTL of 9e2aab0, or whose runs are `top-final-3`,
+`top-final-4`, `signoff-top-5` or `-6`, `own-checks-3` or `-4`,
+`top-eco-route-2` or `top-route-11`, describe the previous top. The top of
+the current RTL is `top-final-5`.
 
 Placement figures are at SS with 5% OCV and the specification's uncertainty,
 on ideal clocks, and are estimates. Bank figures rest on the fakeram's
@@ -145,8 +146,13 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- The top of the current RTL is not yet signed off; its detailed route
-  was running when this commit was made. On its first global routes
+- The top of the current RTL (`top-final-5`) is not signed off: it misses
+  func setup at SS by 226.1 ps on the fld_step broadcast into `u_lane7`,
+  func hold at FF by 11.3 ps, shift hold by up to 179.2 ps, and the slew
+  limit at 2,087 pins (`signoff-top-7t`); the router left 6 violations; the
+  flat check and the clock table fail too (`own-checks-5`). The next step is
+  a repair on the routed and extracted database, with the shift session's
+  balance made on the routed wires. On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
   their pins, was routed round the strip where every window-bus and deskew
   bit turns down to its pin, at 1.3 to 2.1 times its length, and setup read
