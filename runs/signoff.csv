@@ -4,12 +4,12 @@ warp_engine,bench_one_eye_samples_per_cycle,4.83
 warp_engine,bench_samples_per_cycle,6.32
 warp_engine,excepted_endpoints,532
 warp_engine,exceptions,19
-warp_engine,hold_slack_ns,-0.274558
+warp_engine,hold_slack_ns,-0.179175
 warp_engine,max_delays_ns,6.8
 warp_engine,period_ns,1
 warp_engine,power_mw,451.573
-warp_engine,setup_slack_ns,-0.517904
-warp_engine,timed_endpoints,78341
+warp_engine,setup_slack_ns,-0.226062
+warp_engine,timed_endpoints,78701
 warp_engine,wire_length_um,3.19477e+06
 warp_lane,bench_first_sample_cycles,39
 warp_lane,bench_one_eye_samples_per_cycle,4.83

@@ -87,8 +87,10 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps
     at FF on 82 endpoints; shift hold -130.0 (SS) to -179.2 ps (FF) on up
     to 2,571 endpoints, window_east into `u_lane7`; 2,087 slew pins at SS;
-    corners passes. The DRC, LVS, routing, IR, structure and function
-    groups had not finished or not run when this commit was made.
+    corners, clocks (port skew, clock slew), sdc, constrained and
+    exceptions pass. The DRC and LVS were running when this commit was
+    made; the routing, IR, structure and function groups have not run on
+    this layout.
 - Previous routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst):
   in its sign-off groups LVS, rtl, equiv, gate simulation, structure, DRC,
   routing, power, bench, goals, macros, levels, corners, sdc, constrained,
@@ -132,7 +134,7 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | static IR drop | 1.5% top, 0.5% partition | partition: pass; top: not run on `top-final-5`, whose grid is that of `top-final-4`, which dropped 2.93% on VDD and 2.49% on VSS, both in the band north of the partitions | `signoff-lane-11`, `signoff-top-6p`, open |
 | DRC, LVS | clean | partition: pass; top: running on `top-final-5` when this commit was made; on `top-final-4` LVS passed every item and DRC its 3 items on the 575 windows that the check draws | `signoff-lane-11`, `signoff-top-6`, `signoff-top-6d`, open |
 | top slack, sign-off | met in both modes at SS, TT and FF | current RTL: func setup -226.1 ps at SS (305 endpoints, the fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps at FF (82 endpoints, window_east scan inputs), met at SS and TT; shift setup met; shift hold -130.0 ps at SS, -165.6 at TT, -179.2 at FF (up to 2,571 endpoints, window_east into `u_lane7`'s win_data pins). RTL of 9e2aab0 (`top-final-4`): func setup -517.9 ps at SS, shift hold -274.6 ps at FF | `signoff-top-7t` (layout of `top-final-5`), open; `signoff-top-6t` |
-| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | current RTL: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns at a scan_clk delay buffer's input, 0.779 ns at a repeater); port skew and clock slew not yet read from the clocks check | `signoff-top-7t`, open; RTL of 9e2aab0: 1,930 pins at SS, port skew passed (`signoff-top-6t`) |
+| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | current RTL: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns at a scan_clk delay buffer's input, 0.779 ns at a repeater); port skew and clock slew pass (the clocks check, 13 of 13) | `signoff-top-7t`, open; RTL of 9e2aab0: 1,930 pins at SS, port skew passed (`signoff-top-6t`) |
 | top shift hold after the ECO's shift session | met | +5.4 ps at SS, +5.0 ps at FF with scan_clk balanced at 1,369 to 1,385 ps (top with partition views, not sign-off) | `top-eco-shift-5` |
 
 Figures marked RTL of 9e2aab0, or whose runs are `top-final-3`,
