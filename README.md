@@ -122,17 +122,17 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | top routing | clean | current RTL: 6 router violations after pass 24 (M3 spacing and shorts, M1, in the strip north of the partitions), 0 antenna nets, no open net; the sign-off's routing check has not run on it. RTL of 9e2aab0: 0 router violations, the routing check passed every item | `top-eco-route-3`, open; `top-eco-route-2`, `signoff-top-6r` |
 | flat timing, func | met | current RTL: SS setup -341.5 ps (the fld_step broadcast into `u_lane7`'s coefficient store, its last repeater leg 319 ps), hold +19.9 ps; FF setup met, hold -11.3 ps (window_east scan inputs). RTL of 9e2aab0: SS setup -708.7 ps, FF hold -1.8 ps | `own-checks-5` on `top-final-5`, open; `own-checks-4` on `top-final-4` |
 | flat timing, shift | met | current RTL, with the registers behind clock gates timed: setup met at SS and FF; hold -125.7 ps at SS and -180.2 ps at FF, window_east into `u_lane7`'s and `u_lane6`'s filter taps: the top flops see scan_clk at 1,284 ps and those partition flops at 1,776 ps, where the shift session balanced the partition pins on the partition's view. RTL of 9e2aab0, gated registers untimed: hold -110.2 ps at SS, -149.0 ps at FF | `own-checks-5` on `top-final-5`, open; `own-checks-4` |
-| core_clk insertion and skew | 595 ps, 100 ps | current RTL: 552.6 to 739.3 ps at SS, 186.7 ps of skew (earliest the motion-vector table's flops, latest `u_lane3`'s deskew buffer); 153.6 ps of skew at FF; lane_rclk 140.4 to 193.7 ps, 53.3 ps, passes. RTL of 9e2aab0: 713.8 ps and 195.1 ps at SS | own clock table, `own-checks-5` on `top-final-5`, open; `own-checks-4` |
+| core_clk insertion and skew | 595 ps, 100 ps | current RTL: 552.6 to 739.3 ps at SS, 186.7 ps of skew (earliest the motion-vector table's flops, latest `u_lane3`'s deskew buffer); 597.3 ps and 160.7 ps of skew at TT, 153.6 ps of skew at FF; lane_rclk 140.4 to 193.7 ps, 53.3 ps, passes. RTL of 9e2aab0: 713.8 ps and 195.1 ps at SS | own clock table, `own-checks-5` on `top-final-5`, open; `own-checks-4` |
 | core_clk at the tree stage and on global routes | 595 ps, 100 ps | current RTL: 605.8 to 678.8 ps, 73.0 ps of spread at SS (estimate of `top-route-15`'s tree stage; 575.1 to 635.3 ps in `top-cts-29` with the branch above the pins); on the global routes partition pins 489.4 to 492.8 ps after the balance, top flops 629.9 to 708.5 ps, bank pins 653.1 to 684.9 ps. RTL of 9e2aab0: on the global routes partition pins 424.2 to 428.1 ps, top flops 610.2 to 668.5 ps | `top-cts-29`, `top-route-15`; `top-route-11`, open |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 140.4 to 193.7 ps, 53.3 ps of skew at SS | `own-checks-5` |
-| Gray buses | 800 ps each bit, spread 200 ps | 24 buses, at most 524.5 ps a bit (lane 1's dsk bus) and 42.7 ps of spread at SS; pass at TT and FF. 219.0 ps on `top-final-3`; the growth on the dsk buses is not traced | `own-checks-4` |
+| Gray buses | 800 ps each bit, spread 200 ps | `top-final-5`: 24 buses, at most 420.5 ps a bit (a dsk bus) and 57.7 ps of spread at SS; TT and FF not run on it. RTL of 9e2aab0: at most 524.5 ps | `own-checks-5`, `own-checks-4` |
 | SLVT share | 25% of cells or less | partition 24.0%; both levels 22.9% on `top-final-5` | `lane-final-13`, `own-checks-5` |
-| scan shift | every chain shifts | 8 chains shift at their traced lengths, 28,941 scan flops, none off a chain but the 64 asynchronous-reset flops | `own-checks-4` |
-| four-state | no control output unknown after reset | pass | own check, RTL of 9e2aab0 |
+| scan shift | every chain shifts | `top-final-5`: all 8 chains shift 64 of 64 pattern bits at their expected lengths (3,630 to 3,631), but the check fails on chain 4, whose tracer expects each reset copy's scan multiplexer to drive its flop directly, and g_core_reset[7]'s now drives it through a repair buffer (a weakness of the check, not mended yet) | `own-checks-5`, open |
+| four-state | no control output unknown after reset | pass | own check, `own-checks-5` |
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-5` on `top-final-5` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
 | static IR drop | 1.5% top, 0.5% partition | partition: pass; top: not run on `top-final-5`, whose grid is that of `top-final-4`, which dropped 2.93% on VDD and 2.49% on VSS, both in the band north of the partitions | `signoff-lane-11`, `signoff-top-6p`, open |
-| DRC, LVS | clean | partition: pass; top: running on `top-final-5` when this commit was made; on `top-final-4` LVS passed every item and DRC its 3 items on the 575 windows that the check draws | `signoff-lane-11`, `signoff-top-6`, `signoff-top-6d`, open |
+| DRC, LVS | clean | partition: pass; top of the current RTL: DRC passes its 3 items on the windows that the check draws (`signoff-top-7d`); LVS was running when this commit was made (on `top-final-4` it passed every item) | `signoff-lane-11`, `signoff-top-7d` (layout of `top-final-5`), `signoff-top-6`, open |
 | top slack, sign-off | met in both modes at SS, TT and FF | current RTL: func setup -226.1 ps at SS (305 endpoints, the fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps at FF (82 endpoints, window_east scan inputs), met at SS and TT; shift setup met; shift hold -130.0 ps at SS, -165.6 at TT, -179.2 at FF (up to 2,571 endpoints, window_east into `u_lane7`'s win_data pins). RTL of 9e2aab0 (`top-final-4`): func setup -517.9 ps at SS, shift hold -274.6 ps at FF | `signoff-top-7t` (layout of `top-final-5`), open; `signoff-top-6t` |
 | top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | current RTL: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns at a scan_clk delay buffer's input, 0.779 ns at a repeater); port skew and clock slew pass (the clocks check, 13 of 13) | `signoff-top-7t`, open; RTL of 9e2aab0: 1,930 pins at SS, port skew passed (`signoff-top-6t`) |
 | top shift hold after the ECO's shift session | met | +5.4 ps at SS, +5.0 ps at FF with scan_clk balanced at 1,369 to 1,385 ps (top with partition views, not sign-off) | `top-eco-shift-5` |
@@ -154,7 +154,8 @@ typical-only timing model and are estimates too.
   limit at 2,087 pins (`signoff-top-7t`); the router left 6 violations; the
   flat check and the clock table fail too (`own-checks-5`). The next step is
   a repair on the routed and extracted database, with the shift session's
-  balance made on the routed wires. On its first global routes
+  balance made on the routed wires. The own scan shift check fails on
+  chain 4 although every chain shifts its pattern (see the table). On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
   their pins, was routed round the strip where every window-bus and deskew
   bit turns down to its pin, at 1.3 to 2.1 times its length, and setup read
