@@ -82,7 +82,8 @@ Host and pose unit
 ------------------
 
 The host must send the row packets of the two eyes alternately with both
-eyes' fields in step, a null header before every pause, the least gap of the
+eyes' fields in step, a null header and the idle words after it before every
+pause (specification, Columns and packets), the least gap of the
 specification's Field pacing between the fields, and the motion-vector
 packet of a frame before the pose sets of the frame's first field. Traffic for one eye alone
 is served in order, but at a lower rate (see the specification's Rates).

@@ -294,7 +294,8 @@ Field pacing
 
 The host sends row packets at no more than the link rate and leaves at least
 64 us between the end of a field's last row packet (row 2047 of both eyes)
-and the header of the next field's first row packet. Each cycle in which
+and the header of the next field's first row packet, a pause that starts with
+a null header and its idle words (Specification, Columns and packets). Each cycle in which
 ``sample_ready`` is low, from the field's last row up to the next field's
 row 16, adds a cycle to that gap. A row that arrives earlier can find no slot,
 and is then dropped and counted (Specification, Field pacing).
