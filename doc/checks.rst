@@ -280,8 +280,10 @@ Scan chains
 
 scan_shift_sim first traces each chain in the netlists, from ``scan_in[c]``
 through the top's segment, ``u_lane c`` and back to ``scan_out[c]``. The trace
-passes buffers, inverters, delay cells, scan multiplexers and latches. A chain
-that ends, forks, loops or passes another copy fails. The expected length of
+passes buffers, inverters, delay cells, scan multiplexers and latches, and
+from a scan multiplexer it passes the buffers, inverters and delay cells that a
+repair may put before the flop's D. A chain that ends, forks, loops or passes
+another copy fails. The expected length of
 each chain is the cycle in which a bit from ``scan_in`` reaches ``scan_out``,
 in the harness's timing: rising edges at whole cycles, falling edges half a
 cycle later, and a latch open while the clock is low passes its bit at the

@@ -130,6 +130,27 @@ def kit_base(master):
     return match.group(1) if match else master
 
 
+def reset_flops(module, net):
+    """The reset flops whose D a scan multiplexer's output reaches, directly or through buffers,
+    inverters and delay cells that a repair put behind it."""
+    flops = []
+    pending = [net]
+    seen = set()
+    while pending:
+        current = pending.pop()
+        if current is None or current in seen:
+            continue
+        seen.add(current)
+        for load, load_pin in module.loads.get(current, []):
+            master, pins = module.instances[load]
+            base = kit_base(master)
+            if load_pin == "D" and base.startswith("DFFASR"):
+                flops.append(load)
+            elif base.startswith(("BUF", "HB", "INV")) and load_pin == "A" and pins.get("Y"):
+                pending.append(pins["Y"])
+    return flops
+
+
 def trace_segment(module, start, end, lane_master):
     """Chain elements from net start to net end, as (kind, edge or level, name, how the flop takes
     its scan input), passing buffers, inverters and delay cells; and an error or None."""
@@ -158,8 +179,7 @@ def trace_segment(module, start, end, lane_master):
                 elif base.startswith("SDF") and pin == "SI":
                     found.append(("flop", name, pins.get("QN") or pins.get("Q")))
                 elif name.endswith("_scan_mux") and pin == "A2":
-                    flops = [load for load, load_pin in module.loads.get(pins.get("Y"), [])
-                             if load_pin == "D" and kit_base(module.instances[load][0]).startswith("DFFASR")]
+                    flops = reset_flops(module, pins.get("Y"))
                     if len(flops) != 1:
                         return elements, f"scan multiplexer {name} drives {len(flops)} reset flops"
                     found.append(("muxed", flops[0], module.instances[flops[0]][1].get("QN")))

@@ -415,8 +415,12 @@ def write_scan(out, bad):
             # a reset synchronizer flop takes its scan input through a multiplexer on D
             flop_name = f"u_reset_sync_{c}/meta"
             top.cell("AO22x1" + KIT, f"{flop_name}_scan_mux", {"A1": "scan_en", "A2": last, "B1": "scan_en_n",
-                                                                "B2": "one", "Y": f"reset_{c}_d"})
-            top.cell("DFFASRHQNx1" + KIT, flop_name, {"CLK": "core_clock", "D": f"reset_{c}_d", "RESETN": "one",
+                                                                "B2": "one", "Y": f"reset_{c}_mux"})
+            if c == 3:
+                # on chain 3 a repair buffer stands between the multiplexer and the flop
+                top.cell("BUFx2" + KIT, f"hold_reset_{c}", {"A": f"reset_{c}_mux", "Y": f"reset_{c}_d"})
+            data = f"reset_{c}_d" if c == 3 else f"reset_{c}_mux"
+            top.cell("DFFASRHQNx1" + KIT, flop_name, {"CLK": "core_clock", "D": data, "RESETN": "one",
                                                       "SETN": "one", "QN": f"reset_{c}_q"})
             last = f"reset_{c}_q"
         lockup(top, f"scan_lockup_{c}_0", "core_clock", last, f"lockup_{c}_q")
