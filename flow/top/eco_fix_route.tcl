@@ -1,0 +1,37 @@
+# Detailed route of the repair on the routed top (eco_fix.tcl): the nets
+# that it changed, on the guides that it gave them, around the wires of
+# every other net, which stay as routed.
+set_thread_count $::env(TOP_THREADS)
+suppress_message ODB 1003
+set reports $::env(TOP_BUILD)/reports
+file mkdir $reports
+
+read_db $::env(TOP_BUILD)/5_eco_fix_global_route.odb
+set block [ord::get_db_block]
+set end_iter [expr {[info exists ::env(TOP_ROUTE_END_ITER)] ? $::env(TOP_ROUTE_END_ITER) : 24}]
+set_routing_layers -signal M1-M7 -clock M4-M7
+detailed_route \
+  -droute_end_iter $end_iter \
+  -output_drc $reports/5_eco_fix_route_drc.rpt \
+  -output_maze $reports/5_eco_fix_route_maze.log \
+  -drc_report_iter_step 4 \
+  -verbose 1
+set violations [drt::detailed_route_num_drvs]
+set antenna_nets [check_antennas -report_file $reports/5_eco_fix_antennas.rpt]
+
+source $::env(TOP_FLOW)/open_nets.tcl
+lassign [open_nets $block] unrouted abutted_nets
+set report [open $reports/5_eco_fix_route.rpt w]
+puts $report "router end pass $end_iter"
+puts $report "router violations $violations"
+puts $report "antenna nets $antenna_nets"
+puts $report "nets joined by abutting pins $abutted_nets"
+puts $report "nets without a wire [llength $unrouted]"
+close $report
+# A database with open nets is kept under another name, so that make never
+# takes it for a finished stage.
+if {[llength $unrouted]} {
+  write_db $::env(TOP_BUILD)/5_eco_fix_open.odb
+  error "eco_fix_route: [llength $unrouted] nets are left unrouted: [lrange $unrouted 0 9]"
+}
+write_db $::env(TOP_BUILD)/5_eco_fix.odb
