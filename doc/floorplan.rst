@@ -23,7 +23,13 @@ final stages. The top is clocked and routed globally with the same early
 views. Its ECO then repairs it with the partition's final views
 (``build/lane/views``) on the global routes' parasitics, routes it globally
 again and routes it in detail once; ``TOP_ECO_FROM=route`` starts the ECO
-from a detailed route instead. The early views' LEF is the final views' LEF,
+from a detailed route instead. The routed ECO database is then repaired on
+its own extraction (``flow/top/eco_fix_shift.tcl``, ``eco_fix.tcl``,
+``eco_fix_groute.tcl`` and ``eco_fix_route.tcl``, ``TOP_ECO_FIX=1`` by
+default): the shift session and the functional session change only what
+their repairs need, the nets that they change are routed globally and in
+detail around every other net's wires, and the rest of the routing stays as
+it was extracted. The early views' LEF is the final views' LEF,
 which the top's back end checks (``cmp``) before the clock tree and again
 before the ECO, so a new partition layout with the same outline and pins
 (the outline is held, see the Partition document, Outline) leaves the
@@ -470,7 +476,16 @@ of BUFx4 SLVT buffers in front of every sink, the core multiplexer's
 scan_clk input too, sized so that each arrives with the latest sink: the
 trees' flops at it, and each partition's latest flops, as its view states
 them, 50 ps after it. In run top-eco-shift-5 that took 296 buffers and left
-every sink within 1,369 to 1,385 ps. The chains are dont-touch. In the
+every sink within 1,369 to 1,385 ps. On the routed wires the three east
+partitions' pins came 100 to 250 ps after that aim (the band's feed is
+slower on its wires than estimated), and shift hold read -130.0 ps at SS
+and -179.2 ps at FF (signoff-top-7t). The repair on the routed database
+(``flow/top/eco_fix_shift.tcl``) therefore moves each chain both ways: it
+takes buffers out of a late sink's chain and adds them to an early one's,
+first to the median sink, then each partition's chain until the worst hold
+slack of the paths into the partition equals that of the paths out of it,
+and puts delay buffers in front of each endpoint still under 5 ps. The
+chains are dont-touch. In the
 functional mode the multiplexers select the functional clocks, so the
 chains carry no functional clock. A feed that reached the partitions
 together, a scan_clk tree from the middle of the band, would avoid most of

@@ -33,8 +33,9 @@ TOP_ECO_FROM ?= global_route
 TOP_ECO_INPUT := $(if $(filter route,$(TOP_ECO_FROM)),route,global_route)
 TOP_ECO_INPUT_DB := $(TOP_BUILD)/$(if $(filter route,$(TOP_ECO_FROM)),5_route,5_2_global_route).odb
 # The routed ECO database is then repaired on its own extraction
-# (TOP_ECO_FIX=1, the default: eco_fix_shift.tcl, eco_fix.tcl and
-# eco_fix_route.tcl), which routes only the nets that it changes.
+# (TOP_ECO_FIX=1, the default: eco_fix_shift.tcl, eco_fix.tcl,
+# eco_fix_groute.tcl and eco_fix_route.tcl), which routes only the nets that
+# it changes.
 TOP_ECO_FIX ?= 1
 ifeq ($(TOP_ECO),1)
 ifeq ($(TOP_ECO_FIX),1)
@@ -106,9 +107,13 @@ $(TOP_KEYS)/eco_fix: $(TOP_KEYS)/eco_fix_shift TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_fix_shift $(TOP_FLOW)/eco_fix_common.tcl $(TOP_FLOW)/eco_fix.tcl \
 	  constraints/warp_engine.func.sdc scripts/spef_drop_nets.py
 
-$(TOP_KEYS)/eco_fix_route: $(TOP_KEYS)/eco_fix TOP_FORCE
+$(TOP_KEYS)/eco_fix_groute: $(TOP_KEYS)/eco_fix TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_fix $(TOP_FLOW)/eco_fix_groute.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/corners.tcl \
+	  $(TOP_FLOW)/rc.tcl $(TOP_FLOW)/open_nets.tcl
+
+$(TOP_KEYS)/eco_fix_route: $(TOP_KEYS)/eco_fix_groute TOP_FORCE
 	@mkdir -p $(TOP_KEYS) && echo $(TOP_ROUTE_END_ITER) > $(TOP_KEYS)/route_end_iter
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_fix $(TOP_FLOW)/eco_fix_route.tcl $(TOP_FLOW)/open_nets.tcl $(TOP_KEYS)/route_end_iter
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_fix_groute $(TOP_FLOW)/eco_fix_route.tcl $(TOP_FLOW)/open_nets.tcl $(TOP_KEYS)/route_end_iter
 
 $(TOP_KEYS)/final: $(TOP_KEYS)/$(TOP_ROUTED_STAGE) TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/$(TOP_ROUTED_STAGE) $(TOP_FLOW)/final.tcl $(TOP_LANE_GDS)
@@ -135,7 +140,8 @@ $(eval $(call top_back_stage,eco_shift,5_eco_shift,eco_shift.tcl,$(TOP_ECO_INPUT
 $(eval $(call top_back_stage,eco,5_eco_global_route,eco.tcl,$(TOP_BUILD)/5_eco_shift.odb,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco_route,5_eco,detail_route.tcl,$(TOP_BUILD)/5_eco_global_route.odb,TOP_DROUTE_STAGE=eco $(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco_fix_shift,5_eco_fix_shift,eco_fix_shift.tcl,$(TOP_BUILD)/5_eco.odb,$(TOP_FINAL_RUN)))
-$(eval $(call top_back_stage,eco_fix,5_eco_fix_global_route,eco_fix.tcl,$(TOP_BUILD)/5_eco_fix_shift.odb,$(TOP_FINAL_RUN)))
+$(eval $(call top_back_stage,eco_fix,5_eco_fix_repair,eco_fix.tcl,$(TOP_BUILD)/5_eco_fix_shift.odb,$(TOP_FINAL_RUN)))
+$(eval $(call top_back_stage,eco_fix_groute,5_eco_fix_global_route,eco_fix_groute.tcl,$(TOP_BUILD)/5_eco_fix_repair.odb,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco_fix_route,5_eco_fix,eco_fix_route.tcl,$(TOP_BUILD)/5_eco_fix_global_route.odb,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_ROUTED_DB),$(TOP_FINAL_RUN)))
 
@@ -164,7 +170,8 @@ top-eco: $(TOP_BUILD)/5_eco.odb
 	@cat $(TOP_BUILD)/reports/5_eco.rpt $(TOP_BUILD)/reports/5_eco_route.rpt
 
 top-eco-fix: $(TOP_BUILD)/5_eco_fix.odb
-	@cat $(TOP_BUILD)/reports/5_eco_fix_shift.rpt $(TOP_BUILD)/reports/5_eco_fix.rpt $(TOP_BUILD)/reports/5_eco_fix_route.rpt
+	@cat $(TOP_BUILD)/reports/5_eco_fix_shift.rpt $(TOP_BUILD)/reports/5_eco_fix.rpt $(TOP_BUILD)/reports/5_eco_fix_groute.rpt \
+	  $(TOP_BUILD)/reports/5_eco_fix_route.rpt
 
 top-final: $(TOP_BUILD)/reports/6_final_timing.rpt $(TOP_BUILD)/warp_engine_route.png
 	@grep -E "^(6_final|setup|hold|violations)" $<

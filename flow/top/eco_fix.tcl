@@ -1,6 +1,7 @@
 # Repair of the routed top on its own extraction, functional session (after
-# eco_fix_shift.tcl): slew, setup and hold, then route guides for the nets
-# that it changes. The wires of every other net stay as routed.
+# eco_fix_shift.tcl): slew, setup and hold. The wires of the nets that it
+# changes are removed, and eco_fix_groute.tcl routes them globally; the
+# wires of every other net stay as routed.
 source $::env(TOP_FLOW)/corners.tcl
 
 read_db $::env(TOP_BUILD)/5_eco_fix_shift.odb
@@ -181,74 +182,6 @@ foreach name [dict keys $touched] {
 }
 puts $report "nets whose wires were removed: [llength $routed]"
 
-# route guides
-# The incremental global route rerouted other nets for the overflow that
-# the routed top keeps in the strip north of the partitions, on one thread
-# (probes top-eco-fix-probe-1, and top-eco-1, top-eco-2); the route of the
-# nets without wires alone replaced the other nets' guides, and the
-# detailed route then rerouted every net (top-eco-route-1). Each changed net
-# is given guides here instead: a box round each pin on M1 to M5, for its
-# access, and the net's bounding box, on M1 to M5 for a net under 30 um
-# across and on M4 to M7 above that, so that a long net runs on the low-
-# resistance layers that the estimate above assumed no worse than. A clock
-# net's box spans M1 to M7.
-set pin_margin [dbu 2.0]
-set box_margin [dbu 1.0]
-# a long net's box reaches 8 um beyond its pins, so that a bus along the
-# strip north of the partitions finds free M4 and M6 tracks beside it
-set long_margin [dbu 8.0]
-set die [$block getDieArea]
-proc guide {net layer x0 y0 x1 y1} {
-  global tech die
-  set x0 [expr {max($x0, [$die xMin])}]
-  set y0 [expr {max($y0, [$die yMin])}]
-  set x1 [expr {min($x1, [$die xMax])}]
-  set y1 [expr {min($y1, [$die yMax])}]
-  set layer [$tech findLayer $layer]
-  odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-}
-set long_nets 0
-foreach net $routed {
-  foreach old [$net getGuides] {
-    odb::dbGuide_destroy $old
-  }
-  set boxes {}
-  foreach iterm [$net getITerms] {
-    set box [$iterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  foreach bterm [$net getBTerms] {
-    set box [$bterm getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  if {![llength $boxes]} continue
-  set x0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]
-  set y0 [tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 1 }]]
-  set x1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]
-  set y1 [tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 3 }]]
-  set long [expr {max($x1 - $x0, $y1 - $y0) > [dbu 30.0]}]
-  incr long_nets $long
-  if {[$net getSigType] eq "CLOCK"} {
-    # clock nets route on M4 to M7 and reach their pins from there
-    set layers {M1 M2 M3 M4 M5 M6 M7}
-    set long 0
-  } else {
-    set layers [expr {$long ? {M4 M5 M6 M7} : {M1 M2 M3 M4 M5}}]
-  }
-  set margin_here [expr {$long ? $long_margin : $box_margin}]
-  foreach layer $layers {
-    guide $net $layer [expr {$x0 - $margin_here}] [expr {$y0 - $margin_here}] [expr {$x1 + $margin_here}] [expr {$y1 + $margin_here}]
-  }
-  if {$long} {
-    foreach box $boxes {
-      lassign $box bx0 by0 bx1 by1
-      foreach layer {M1 M2 M3 M4 M5} {
-        guide $net $layer [expr {$bx0 - $pin_margin}] [expr {$by0 - $pin_margin}] [expr {$bx1 + $pin_margin}] [expr {$by1 + $pin_margin}]
-      }
-    }
-  }
-}
-puts $report "guides for [llength $routed] nets, $long_nets of them over 30 um across"
 close $report
 puts "eco_fix: [exec cat $reports/5_eco_fix.rpt]"
-write_db $::env(TOP_BUILD)/5_eco_fix_global_route.odb
+write_db $::env(TOP_BUILD)/5_eco_fix_repair.odb
