@@ -42,9 +42,13 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
   pass 25 of 25 items at the top and 18 of 18 in the partition, with
   6.32, 39 and 4.83 as before (`function-lane-13`, `function-top-16`).
   Every unit bench passes, 24 of 24 (`unit-benches-2`).
-- The flat timing check and the top's shift-hold repair now time the
+- The flat timing check and the top's shift-hold repairs time the
   registers behind clock gates in the shift mode (doc/checks.rst, Clock
-  gates). Neither has run on a layout of the current RTL.
+  gates); on `top-final-5` the flat check fails shift hold (see the table).
+- Specification, Columns and packets: a null header is followed by at
+  least 31 idle words, so header columns stand more than any skew window
+  apart (the Interface's Field pacing and the Integration notes refer to
+  it).
 - Partition: **signed off on the current RTL.** Rebuilt from an empty build
   folder on the flow of 52e5d63 with the RTL of 68d5e2c (`lane-final-13`),
   its whole sign-off run ends in SIGNOFF PASS with 27 checks passing and none
@@ -82,15 +86,36 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     (55,286 after pass 0, 26 from pass 13 to 19), in the strip a few um
     north of the partitions (M3 spacing and shorts, M1), 0 antenna nets, no
     open net;
-  - final stage (`top-final-5`) and the sign-off's timing group
+  - final stage (`top-final-5`, the layout that the figures below judge)
+    and the sign-off's timing group
     (`signoff-top-7t`): func setup -226.1 ps at SS on 305 endpoints (the
     fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps
     at FF on 82 endpoints; shift hold -130.0 (SS) to -179.2 ps (FF) on up
     to 2,571 endpoints, window_east into `u_lane7`; 2,087 slew pins at SS;
     corners, clocks (port skew, clock slew), sdc, constrained and
-    exceptions pass. The DRC and LVS were running when this commit was
-    made; the routing, IR, structure and function groups have not run on
-    this layout.
+    exceptions pass. DRC passes (`signoff-top-7d`); LVS has not finished
+    on this layout (its run was killed at 29 GB beside a 30 GB route,
+    `signoff-top-8l`); the routing, IR and structure groups have not run
+    on it. The function group passes on the current RTL and bench, mutants
+    included (`function-top-19`).
+  - repair on the routed ECO database's own extraction (flow of 5df0841,
+    `make top-eco-fix`), which is not routed yet:
+    - shift session (`top-eco-fix-shift-3`): each scan_clk delay chain
+      moved both ways, to the median sink and then until every partition's
+      worst shift-hold slack in and out are equal, and 592 delay buffers:
+      shift hold from -130.0 ps (SS) and -179.2 ps (FF) to +5.3 ps and
+      +5.0 ps (top with the partition's views, not sign-off);
+    - functional session (`top-eco-fix-5`): the estimate's wire
+      capacitance scaled to the extraction (x1.666 over 12,791 long nets,
+      `top-eco-fix-probe-3`), the 4,420 nets at a limit, on a path under
+      10 ps or changed by the shift session estimated, the rest extracted:
+      setup from -226.1 ps to -7.0 ps at SS on 1 endpoint, hold met (+11.4
+      ps SS, +5.0 ps FF), 0 slew pins on those parasitics;
+    - global route of its 6,683 nets without wires around the other nets'
+      wires, which kept every guide (`top-eco-fix-groute-1`): 736
+      overflowing edges, north of the partitions;
+    - detailed route of those nets around the others' wires
+      (`top-eco-fix-route-2`): see runs/runs.rst for how far it came.
 - Previous routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst):
   in its sign-off groups LVS, rtl, equiv, gate simulation, structure, DRC,
   routing, power, bench, goals, macros, levels, corners, sdc, constrained,
@@ -109,7 +134,7 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition; the twelve runs took 40.5 s together at the top and 39.7 s in the partition on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); on the bench of 9d992e6 `make bench-long` passes `fields`, `stall_fields`, `tail`, `alignment` and `saturation`; `lost_field` failed on its expectation that `warp_status` read 0, which the tail rule (a18776b) makes 0x0020 for its fields, and is mended in its expectation (`bench-long-3`) | `function-top-17`, `function-lane-14` (bench of 9d992e6), `bench-lane-mutants-1`, runs/runs.rst |
 | gate simulation, routed top | all pass | RTL of 9e2aab0: pass, 24 of 24; not run on the layout of the current RTL (`top-final-5`) | `signoff-top-6` (layout of `top-final-4`), open |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.9% of branches on the current RTL and bench (the partition's passes in `signoff-lane-12`) | `function-top-17` |
-| mutants | 26 of 30, 14 of 20 at each level | partition: 29 of 30 and 19 of 20 on the bench of 9d992e6 (`function-lane-14`). Top: 27 of 30 and 18 of 20 on the bench of fa327bd (`function-top-16`); on the current bench the check failed at 25 of 30 and 18 of 20, since its proof of equivalent survivors was killed by the kernel at memory exhaustion beside the sign-off groups (`function-top-18`), and it is to run again with the machine free. Survivors in Open items | `function-lane-14`, `function-top-16`, `function-top-18`, open |
+| mutants | 26 of 30, 14 of 20 at each level | partition: 29 of 30 and 19 of 20 on the bench of 9d992e6 (`function-lane-14`). Top: 27 of 30 and 18 of 20 on the current bench, 2 survivors proved equivalent and 1 set aside (`function-top-19`; `function-top-18` had failed at 25 of 30 when the kernel killed its proof step beside the sign-off groups). Survivors in Open items | `function-lane-14`, `function-top-19` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,932 synthesized at H_TAPS 2, 27,759 in the final layout with their port buffers | `lane-final-13` (RTL of 68d5e2c) |
 | partition utilization | 54% | 53.6% at the floorplan, 57.3% in the final layout | `lane-final-13` |
 | partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-13`, `signoff-lane-12` |
@@ -125,17 +150,18 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | core_clk insertion and skew | 595 ps, 100 ps | current RTL: 552.6 to 739.3 ps at SS, 186.7 ps of skew (earliest the motion-vector table's flops, latest `u_lane3`'s deskew buffer); 597.3 ps and 160.7 ps of skew at TT, 153.6 ps of skew at FF; lane_rclk 140.4 to 193.7 ps, 53.3 ps, passes. RTL of 9e2aab0: 713.8 ps and 195.1 ps at SS | own clock table, `own-checks-5` on `top-final-5`, open; `own-checks-4` |
 | core_clk at the tree stage and on global routes | 595 ps, 100 ps | current RTL: 605.8 to 678.8 ps, 73.0 ps of spread at SS (estimate of `top-route-15`'s tree stage; 575.1 to 635.3 ps in `top-cts-29` with the branch above the pins); on the global routes partition pins 489.4 to 492.8 ps after the balance, top flops 629.9 to 708.5 ps, bank pins 653.1 to 684.9 ps. RTL of 9e2aab0: on the global routes partition pins 424.2 to 428.1 ps, top flops 610.2 to 668.5 ps | `top-cts-29`, `top-route-15`; `top-route-11`, open |
 | lane_rclk insertion and skew | 350 ps, 80 ps | 140.4 to 193.7 ps, 53.3 ps of skew at SS | `own-checks-5` |
-| Gray buses | 800 ps each bit, spread 200 ps | `top-final-5`: 24 buses, at most 420.5 ps a bit (a dsk bus) and 57.7 ps of spread at SS; TT and FF not run on it. RTL of 9e2aab0: at most 524.5 ps | `own-checks-5`, `own-checks-4` |
+| Gray buses | 800 ps each bit, spread 200 ps | `top-final-5`: 24 buses, at most 420.5 ps a bit (a dsk bus) and 57.7 ps of spread at SS, 285.0 ps and 37.0 ps at TT, 207.9 ps and 27.2 ps at FF. RTL of 9e2aab0: at most 524.5 ps | `own-checks-5`, `own-checks-6`, `own-checks-4` |
 | SLVT share | 25% of cells or less | partition 24.0%; both levels 22.9% on `top-final-5` | `lane-final-13`, `own-checks-5` |
-| scan shift | every chain shifts | `top-final-5`: all 8 chains shift 64 of 64 pattern bits at their expected lengths (3,630 to 3,631), but the check fails on chain 4, whose tracer expects each reset copy's scan multiplexer to drive its flop directly, and g_core_reset[7]'s now drives it through a repair buffer (a weakness of the check, not mended yet) | `own-checks-5`, open |
+| scan shift | every chain shifts | `top-final-5`: pass; all 8 chains shift 64 of 64 pattern bits at their traced lengths (3,630 to 3,631), 29,039 scan flops and 16 reset synchronizer flops behind scan multiplexers, none off a chain, with the tracer that follows a multiplexer through a repair buffer (it had failed chain 4 in `own-checks-5`) | `own-checks-6` |
 | four-state | no control output unknown after reset | pass | own check, `own-checks-5` |
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-5` on `top-final-5` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
 | static IR drop | 1.5% top, 0.5% partition | partition: pass; top: not run on `top-final-5`, whose grid is that of `top-final-4`, which dropped 2.93% on VDD and 2.49% on VSS, both in the band north of the partitions | `signoff-lane-11`, `signoff-top-6p`, open |
-| DRC, LVS | clean | partition: pass; top of the current RTL: DRC passes its 3 items on the windows that the check draws (`signoff-top-7d`); LVS was running when this commit was made (on `top-final-4` it passed every item) | `signoff-lane-11`, `signoff-top-7d` (layout of `top-final-5`), `signoff-top-6`, open |
+| DRC, LVS | clean | partition: pass; top of the current RTL: DRC passes its 3 items on the windows that the check draws (`signoff-top-7d`); LVS has no verdict: its process was killed by the kernel at 29.2 GB while a 30 GB route probe ran beside it (`signoff-top-8l`); on `top-final-4` it passed every item | `signoff-lane-11`, `signoff-top-7d` (layout of `top-final-5`), `signoff-top-8l`, `signoff-top-6`, open |
 | top slack, sign-off | met in both modes at SS, TT and FF | current RTL: func setup -226.1 ps at SS (305 endpoints, the fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps at FF (82 endpoints, window_east scan inputs), met at SS and TT; shift setup met; shift hold -130.0 ps at SS, -165.6 at TT, -179.2 at FF (up to 2,571 endpoints, window_east into `u_lane7`'s win_data pins). RTL of 9e2aab0 (`top-final-4`): func setup -517.9 ps at SS, shift hold -274.6 ps at FF | `signoff-top-7t` (layout of `top-final-5`), open; `signoff-top-6t` |
 | top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | current RTL: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns at a scan_clk delay buffer's input, 0.779 ns at a repeater); port skew and clock slew pass (the clocks check, 13 of 13) | `signoff-top-7t`, open; RTL of 9e2aab0: 1,930 pins at SS, port skew passed (`signoff-top-6t`) |
-| top shift hold after the ECO's shift session | met | +5.4 ps at SS, +5.0 ps at FF with scan_clk balanced at 1,369 to 1,385 ps (top with partition views, not sign-off) | `top-eco-shift-5` |
+| top shift hold after the ECO's shift session | met | on the global routes: +5.4 ps at SS, +5.0 ps at FF with scan_clk balanced at 1,369 to 1,385 ps; on the routed wires of `top-eco-route-3` (the repair's shift session): from -130.0 ps and -179.2 ps to +5.3 ps and +5.0 ps with the chains moved both ways and 592 delay buffers (top with partition views, not sign-off; not routed yet) | `top-eco-shift-5`, `top-eco-fix-shift-3` |
+| top repair on the routed database | met before its route | setup -7.0 ps at SS on 1 endpoint, hold +11.4 ps SS and +5.0 ps FF, 0 slew pins, on the extraction of `top-eco-route-3` with the 4,420 changed or limit nets estimated at the calibrated capacitance (from -226.1 ps on 348 endpoints, 2,123 slew pins); its 6,683 changed nets routed globally with 736 overflowing edges; the detailed route is open | `top-eco-fix-5`, `top-eco-fix-groute-1`, open |
 
 Figures marked RTL of 9e2aab0, or whose runs are `top-final-3`,
 `top-final-4`, `signoff-top-5` or `-6`, `own-checks-3` or `-4`,
@@ -152,10 +178,19 @@ typical-only timing model and are estimates too.
   func setup at SS by 226.1 ps on the fld_step broadcast into `u_lane7`,
   func hold at FF by 11.3 ps, shift hold by up to 179.2 ps, and the slew
   limit at 2,087 pins (`signoff-top-7t`); the router left 6 violations; the
-  flat check and the clock table fail too (`own-checks-5`). The next step is
-  a repair on the routed and extracted database, with the shift session's
-  balance made on the routed wires. The own scan shift check fails on
-  chain 4 although every chain shifts its pattern (see the table). On its first global routes
+  flat check and the clock table fail too (`own-checks-5`). The repair on
+  the routed and extracted database (`make top-eco-fix`) meets setup within
+  7.0 ps and hold on its parasitics and routes its changed nets globally,
+  but its detailed route is not done: routed around the other nets' wires,
+  the router's first pass counted 460,323 violations at 10% of its workers
+  (`top-eco-fix-route-2`), so the changed nets, most of them long nets
+  through the strip north of the partitions, need room that the kept wires
+  leave only after a rip-up of their neighbours. The ways on are a detailed
+  route of the whole design from its guides (the route stage's recipe,
+  about 4 hours at 12 threads), which moves the untouched nets' wires
+  within their guides, or fewer rerouted nets: about 2,440 of the 6,683
+  are nets that the repair estimated but left unchanged (a count from the
+  two sessions' changed nets, not a run). On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
   their pins, was routed round the strip where every window-bus and deskew
   bit turns down to its pin, at 1.3 to 2.1 times its length, and setup read
@@ -174,12 +209,16 @@ typical-only timing model and are estimates too.
   detailed route follows once. The new global route undoes part of the
   repair: -4.4 ps became -93.6 ps at SS, and FF hold went from met to
   -12.3 ps on 193 endpoints, since every net is routed anew (M2 29.9% used,
-  M7 4.8%). A repair on the new global routes in the same session, or an
-  incremental global route of only the changed nets, would keep more of it;
-  neither is in the flow yet (the incremental route did not finish in
-  `top-eco-1` and `top-eco-2`). scan_clk still runs from the port at the
-  west edge along the band, so the shift session delays every sink to the
-  latest one, about 1.48 ns.
+  M7 4.8%), and the detailed route cost another 130 ps on the fld_step
+  broadcast. The repair on the routed database above exists for that
+  reason. The incremental global route (`-start_incremental`,
+  `-end_incremental`) does not serve it: on 40 changed nets it ran on one
+  thread for over 15 minutes, rerouting other nets for the routed top's
+  overflow (`top-eco-fix-probe-1`). The placement estimate gives long nets
+  0.6 of their extracted wire capacitance (`top-eco-fix-probe-3`), so a
+  repair judged on the stock estimate falls short once routed; the repair
+  scales it. scan_clk still runs from the port at the west edge along the
+  band, so the shift sessions delay every sink to about 1.5 ns.
 - The top's sign-off runs in groups (`make signoff` does the same), so no
   whole run exists: a whole
   run at two cores drew 45 of the DRC's 575 windows in 44 minutes
