@@ -37,6 +37,11 @@ TOP_ECO_INPUT_DB := $(TOP_BUILD)/$(if $(filter route,$(TOP_ECO_FROM)),5_route,5_
 # eco_fix_groute.tcl and eco_fix_route.tcl), which routes only the nets that
 # it changes.
 TOP_ECO_FIX ?= 1
+# TOP_ECO_FIX_SETUP=0 (the default) repairs hold alone and routes only the
+# nets that the shift and hold repairs change; with 1 the functional session
+# repairs slew and setup too, whose 6,683 nets the detailed route around the
+# kept wires has not routed (top-eco-fix-route-2).
+TOP_ECO_FIX_SETUP ?= 0
 ifeq ($(TOP_ECO),1)
 ifeq ($(TOP_ECO_FIX),1)
 TOP_ROUTED_STAGE := eco_fix_route
@@ -52,7 +57,7 @@ endif
 
 TOP_BACK_ENV := TOP_THREADS=$(TOP_BACK_THREADS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) TOP_PLACED_DB=$(TOP_PLACED_DB) \
   TOP_LANE_LEF=$(TOP_BACK_LANE_LEF) TOP_LANE_LIB=$(TOP_BACK_LANE_SLOW) TOP_LANE_LIB_FAST=$(TOP_BACK_LANE_FAST) \
-  TOP_LANE_GDS=$(TOP_LANE_GDS) TOP_ROUTED_DB=$(TOP_ROUTED_DB) TOP_ECO_FROM=$(TOP_ECO_INPUT)
+  TOP_LANE_GDS=$(TOP_LANE_GDS) TOP_ROUTED_DB=$(TOP_ROUTED_DB) TOP_ECO_FROM=$(TOP_ECO_INPUT) TOP_ECO_FIX_SETUP=$(TOP_ECO_FIX_SETUP)
 TOP_BACK_RUN := $(TOP_BACK_ENV) openroad -no_init -no_splash -threads $(TOP_BACK_THREADS) -exit
 TOP_FINAL_ENV := $(TOP_BACK_ENV) \
   TOP_LANE_LEF=$(TOP_FINAL_LANE_LEF) TOP_LANE_LIB=$(TOP_FINAL_LANE_SLOW) TOP_LANE_LIB_FAST=$(TOP_FINAL_LANE_FAST)
@@ -104,8 +109,9 @@ $(TOP_KEYS)/eco_fix_shift: $(TOP_KEYS)/eco_route $(TOP_KEYS)/final_lane_views TO
 	  $(TOP_FLOW)/eco_fix_common.tcl $(TOP_FLOW)/eco_fix_shift.tcl constraints/warp_engine.shift.sdc scripts/clock_gate_liberty.tcl
 
 $(TOP_KEYS)/eco_fix: $(TOP_KEYS)/eco_fix_shift TOP_FORCE
+	@mkdir -p $(TOP_KEYS) && echo $(TOP_ECO_FIX_SETUP) > $(TOP_KEYS)/eco_fix_setup
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_fix_shift $(TOP_FLOW)/eco_fix_common.tcl $(TOP_FLOW)/eco_fix.tcl \
-	  constraints/warp_engine.func.sdc scripts/spef_drop_nets.py
+	  constraints/warp_engine.func.sdc scripts/spef_drop_nets.py $(TOP_KEYS)/eco_fix_setup
 
 $(TOP_KEYS)/eco_fix_groute: $(TOP_KEYS)/eco_fix TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_fix $(TOP_FLOW)/eco_fix_groute.tcl $(TOP_FLOW)/groute.tcl $(TOP_FLOW)/corners.tcl \

@@ -22,6 +22,14 @@ unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
 eco_fix_dont_use
 
+# With TOP_ECO_FIX_SETUP=0 the session repairs hold alone: only the shift
+# session's nets are estimated, slew and setup are not repaired, and only the
+# nets that the two sessions change are routed again. A detailed route of
+# the 6,683 nets of the whole repair around the other nets' wires counted
+# 1,966,869 violations at 20% of its first pass (top-eco-fix-route-2), most
+# of its nets long ones through the strip north of the partitions.
+set setup_repair [expr {[info exists ::env(TOP_ECO_FIX_SETUP)] ? $::env(TOP_ECO_FIX_SETUP) : 1}]
+
 # the estimate, scaled to the extraction
 lassign [eco_fix_calibrate $spef 60.0] calibration calibration_nets
 # the routed database's extraction, on which the shift session's changed
@@ -74,37 +82,39 @@ proc net_of_pin {name} {
   }
   return [[sta::sta_to_db_net [get_nets -of_objects $pin]] getName]
 }
-set limits $reports/5_eco_fix_limits.rpt
-report_check_types -max_slew -max_capacitance -violators > $limits
 set limit_pins 0
-set file [open $limits]
-foreach line [split [read $file] \n] {
-  if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
-    set net [net_of_pin $pin]
-    if {![dict exists $estimated $net]} {
-      dict set estimated $net limit
-    }
-    incr limit_pins
-  }
-}
-close $file
-set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
-if {$limit_count > 0 && $limit_pins == 0} {
-  error "eco_fix: no violator read from $limits, against $limit_count slew and capacitance violations"
-}
 set setup_paths 0
-foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-  incr setup_paths
-  foreach point [get_property $path_end points] {
-    set pin [get_property $point pin]
-    if {$pin eq ""} continue
-    set direction [get_property $pin direction]
-    if {$direction ne "output"} continue
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} continue
-    set name [[sta::sta_to_db_net $net] getName]
-    if {![dict exists $estimated $name]} {
-      dict set estimated $name setup
+if {$setup_repair} {
+  set limits $reports/5_eco_fix_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $limits
+  set file [open $limits]
+  foreach line [split [read $file] \n] {
+    if {[regexp {^\s*(\S+)\s+-?[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      set net [net_of_pin $pin]
+      if {![dict exists $estimated $net]} {
+        dict set estimated $net limit
+      }
+      incr limit_pins
+    }
+  }
+  close $file
+  set limit_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+  if {$limit_count > 0 && $limit_pins == 0} {
+    error "eco_fix: no violator read from $limits, against $limit_count slew and capacitance violations"
+  }
+  foreach path_end [find_timing_paths -path_delay max -corner SS -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    incr setup_paths
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {$pin eq ""} continue
+      set direction [get_property $pin direction]
+      if {$direction ne "output"} continue
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} continue
+      set name [[sta::sta_to_db_net $net] getName]
+      if {![dict exists $estimated $name]} {
+        dict set estimated $name setup
+      }
     }
   }
 }
@@ -147,18 +157,22 @@ set before_cells [eco_fix_cells]
 set before_pins [eco_fix_pins]
 
 # repair
-repair_design -slew_margin 10 -cap_margin 10
-puts $report "after repair_design\n[state]"
-flush $report
-# The shift session's hold buffers are kept: this session does not time
-# the shift mode.
-repair_timing -setup -setup_margin $margin -max_iterations 300 -skip_buffer_removal -verbose
-eco_fix_legalize $before_cells
-# the nets that the repairs changed are estimated from here on too
-write_kept [concat [dict keys $estimated] [dict keys [eco_fix_touched $before_cells $before_pins]]]
-eco_fix_read_parasitics $kept
-puts $report "after setup repair and legalizing\n[state]"
-flush $report
+if {$setup_repair} {
+  repair_design -slew_margin 10 -cap_margin 10
+  puts $report "after repair_design\n[state]"
+  flush $report
+  # The shift session's hold buffers are kept: this session does not time
+  # the shift mode.
+  repair_timing -setup -setup_margin $margin -max_iterations 300 -skip_buffer_removal -verbose
+  eco_fix_legalize $before_cells
+  # the nets that the repairs changed are estimated from here on too
+  write_kept [concat [dict keys $estimated] [dict keys [eco_fix_touched $before_cells $before_pins]]]
+  eco_fix_read_parasitics $kept
+  puts $report "after setup repair and legalizing\n[state]"
+  flush $report
+} else {
+  puts $report "slew and setup not repaired (TOP_ECO_FIX_SETUP=0)"
+}
 set hold_count [eco_fix_hold func_hold 5.0 10.0 $before_cells $kept $report]
 puts $report "after hold repair ($hold_count buffers)\n[state]"
 flush $report
