@@ -104,8 +104,11 @@ $(TOP_KEYS)/eco_route: $(TOP_KEYS)/eco TOP_FORCE
 	@mkdir -p $(TOP_KEYS) && echo $(TOP_ROUTE_END_ITER) > $(TOP_KEYS)/route_end_iter
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco $(TOP_FLOW)/detail_route.tcl $(TOP_FLOW)/open_nets.tcl $(TOP_KEYS)/route_end_iter
 
-$(TOP_KEYS)/eco_fix_shift: $(TOP_KEYS)/eco_route $(TOP_KEYS)/final_lane_views TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_route $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
+$(TOP_KEYS)/eco_fix_extract: $(TOP_KEYS)/eco_route TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_route $(TOP_FLOW)/eco_fix_common.tcl $(TOP_FLOW)/eco_fix_extract.tcl
+
+$(TOP_KEYS)/eco_fix_shift: $(TOP_KEYS)/eco_fix_extract $(TOP_KEYS)/final_lane_views TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_fix_extract $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/corners.tcl $(TOP_FLOW)/rc.tcl \
 	  $(TOP_FLOW)/eco_fix_common.tcl $(TOP_FLOW)/eco_fix_shift.tcl constraints/warp_engine.shift.sdc scripts/clock_gate_liberty.tcl
 
 $(TOP_KEYS)/eco_fix: $(TOP_KEYS)/eco_fix_shift TOP_FORCE
@@ -145,7 +148,11 @@ $(eval $(call top_back_stage,route,5_route,detail_route.tcl,$(TOP_BUILD)/5_2_glo
 $(eval $(call top_back_stage,eco_shift,5_eco_shift,eco_shift.tcl,$(TOP_ECO_INPUT_DB),$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco,5_eco_global_route,eco.tcl,$(TOP_BUILD)/5_eco_shift.odb,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco_route,5_eco,detail_route.tcl,$(TOP_BUILD)/5_eco_global_route.odb,TOP_DROUTE_STAGE=eco $(TOP_FINAL_RUN)))
-$(eval $(call top_back_stage,eco_fix_shift,5_eco_fix_shift,eco_fix_shift.tcl,$(TOP_BUILD)/5_eco.odb,$(TOP_FINAL_RUN)))
+# the extraction writes a SPEF file and no database
+$(TOP_BUILD)/5_eco_fix.spef: $(TOP_KEYS)/eco_fix_extract | $(TOP_BUILD)/5_eco.odb
+	@mkdir -p $(TOP_LOGS)
+	$(TOP_BACK_RUN) $(TOP_FLOW)/eco_fix_extract.tcl > $(TOP_LOGS)/5_eco_fix_extract.log 2>&1 || { tail -30 $(TOP_LOGS)/5_eco_fix_extract.log; exit 1; }
+$(eval $(call top_back_stage,eco_fix_shift,5_eco_fix_shift,eco_fix_shift.tcl,$(TOP_BUILD)/5_eco_fix.spef,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco_fix,5_eco_fix_repair,eco_fix.tcl,$(TOP_BUILD)/5_eco_fix_shift.odb,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco_fix_groute,5_eco_fix_global_route,eco_fix_groute.tcl,$(TOP_BUILD)/5_eco_fix_repair.odb,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco_fix_route,5_eco_fix,eco_fix_route.tcl,$(TOP_BUILD)/5_eco_fix_global_route.odb,$(TOP_FINAL_RUN)))

@@ -34,8 +34,8 @@ set block [ord::get_db_block]
 set reports $::env(TOP_BUILD)/reports
 file mkdir $reports
 
-# parasitics extracted from the routed wires, for both corners
-eco_fix_extract $::env(TOP_BUILD)/5_eco_fix.spef
+# parasitics extracted from the routed wires (eco_fix_extract.tcl), for both
+# corners
 eco_fix_read_parasitics $::env(TOP_BUILD)/5_eco_fix.spef
 set ::clock_tree_built 1
 read_sdc constraints/warp_engine.shift.sdc
