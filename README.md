@@ -114,8 +114,9 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     - global route of its 6,683 nets without wires around the other nets'
       wires, which kept every guide (`top-eco-fix-groute-1`): 736
       overflowing edges, north of the partitions;
-    - detailed route of those nets around the others' wires
-      (`top-eco-fix-route-2`): see runs/runs.rst for how far it came.
+    - detailed route of those nets around the others' wires: not done;
+      the shift session's extraction in place had rewritten the wires, and
+      the routes exploded (`top-eco-fix-route-2` to `-4`, see Open items).
 - Previous routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst):
   in its sign-off groups LVS, rtl, equiv, gate simulation, structure, DRC,
   routing, power, bench, goals, macros, levels, corners, sdc, constrained,
@@ -179,18 +180,17 @@ typical-only timing model and are estimates too.
   func hold at FF by 11.3 ps, shift hold by up to 179.2 ps, and the slew
   limit at 2,087 pins (`signoff-top-7t`); the router left 6 violations; the
   flat check and the clock table fail too (`own-checks-5`). The repair on
-  the routed and extracted database (`make top-eco-fix`) meets setup within
-  7.0 ps and hold on its parasitics and routes its changed nets globally,
-  but its detailed route is not done: routed around the other nets' wires,
-  the router's first pass counted 460,323 violations at 10% of its workers
-  (`top-eco-fix-route-2`), so the changed nets, most of them long nets
-  through the strip north of the partitions, need room that the kept wires
-  leave only after a rip-up of their neighbours. The ways on are a detailed
-  route of the whole design from its guides (the route stage's recipe,
-  about 4 hours at 12 threads), which moves the untouched nets' wires
-  within their guides, or fewer rerouted nets: about 2,440 of the 6,683
-  are nets that the repair estimated but left unchanged (a count from the
-  two sessions' changed nets, not a run). On its first global routes
+  the routed and extracted database (`make top-eco-fix`) met setup within
+  7.0 ps and hold on its parasitics with its slew and setup repair
+  (`top-eco-fix-5`, `TOP_ECO_FIX_SETUP=1`), but no detailed route of it
+  finished: the shift session had extracted the database in place, which
+  rewrites its wires, and every route of its changes then counted hundreds
+  of thousands of violations in its first pass (`top-eco-fix-route-2` to
+  `-4`; 60 for a small change on the unextracted database,
+  `top-eco-fix-probe-4` and `-5`). The extraction now runs in a session of
+  its own, and the repair with its hold repairs alone (the default,
+  `TOP_ECO_FIX_SETUP=0`) was started again from it at this commit; the
+  whole repair is to follow. On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
   their pins, was routed round the strip where every window-bus and deskew
   bit turns down to its pin, at 1.3 to 2.1 times its length, and setup read
