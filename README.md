@@ -189,8 +189,10 @@ typical-only timing model and are estimates too.
   `-4`; 60 for a small change on the unextracted database,
   `top-eco-fix-probe-4` and `-5`). The extraction now runs in a session of
   its own, and the repair with its hold repairs alone (the default,
-  `TOP_ECO_FIX_SETUP=0`) was started again from it at this commit; the
-  whole repair is to follow. On its first global routes
+  `TOP_ECO_FIX_SETUP=0`) was made again from it (`top-eco-fix-7`): its
+  detailed route counted 490 violations at 20% of its first pass
+  (`top-eco-fix-route-5`, running at this commit); the whole repair is to
+  follow. On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
   their pins, was routed round the strip where every window-bus and deskew
   bit turns down to its pin, at 1.3 to 2.1 times its length, and setup read
