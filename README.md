@@ -190,9 +190,12 @@ typical-only timing model and are estimates too.
   `top-eco-fix-probe-4` and `-5`). The extraction now runs in a session of
   its own, and the repair with its hold repairs alone (the default,
   `TOP_ECO_FIX_SETUP=0`) was made again from it (`top-eco-fix-7`): its
-  detailed route counted 490 violations at 20% of its first pass
-  (`top-eco-fix-route-5`, running at this commit); the whole repair is to
-  follow. On its first global routes
+  detailed route counted 1,437 violations at 30% of its first pass and
+  then stopped on a pin without an access point (DRT-1231) on a net that
+  the repair had not changed (`top-eco-fix-route-5`). The route stage now
+  computes pin access first and routes every net with such a pin anew
+  (12,879 nets' wires removed); that route (`top-eco-fix-route-6`) was
+  running when this commit was made. The whole repair is to follow. On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
   their pins, was routed round the strip where every window-bus and deskew
   bit turns down to its pin, at 1.3 to 2.1 times its length, and setup read
