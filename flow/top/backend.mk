@@ -138,7 +138,7 @@ $(TOP_KEYS)/timing: $(TOP_KEYS)/final $(TOP_KEYS)/final_lane_views TOP_FORCE
 define top_back_stage
 $(TOP_BUILD)/$(2).odb: $(TOP_KEYS)/$(1) | $(4)
 	@mkdir -p $(TOP_LOGS)
-	$(if $(5),$(5),$(TOP_BACK_RUN)) $(TOP_FLOW)/$(3) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }
+	TOP_STAGE_LOG=$(TOP_LOGS)/$(2).log $(if $(5),$(5),$(TOP_BACK_RUN)) $(TOP_FLOW)/$(3) > $(TOP_LOGS)/$(2).log 2>&1 || { tail -30 $(TOP_LOGS)/$(2).log; exit 1; }
 endef
 
 $(eval $(call top_back_stage,cts,4_cts,cts.tcl))

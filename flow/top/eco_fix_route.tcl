@@ -37,12 +37,49 @@ dict for {name net} $blocked {
   }
 }
 puts "eco_fix_route: [dict size $blocked] nets with a pin without access point, $rewired of them unwired"
-detailed_route \
-  -droute_end_iter $end_iter \
-  -output_drc $reports/5_eco_fix_route_drc.rpt \
-  -output_maze $reports/5_eco_fix_route_maze.log \
-  -drc_report_iter_step 4 \
-  -verbose 1
+# A pin that still has no access point in the router's pass stops it with
+# DRT-1231 (the same scan enable pin again in top-eco-fix-route-6, whose
+# net pin_access had given access points). The stage then reads the pins
+# named in its own log (TOP_STAGE_LOG, which make gives), removes their
+# nets' wires and routes again, up to four times.
+set stage_log [expr {[info exists ::env(TOP_STAGE_LOG)] ? $::env(TOP_STAGE_LOG) : ""}]
+set retried {}
+for {set attempt 0} {1} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -droute_end_iter $end_iter \
+      -output_drc $reports/5_eco_fix_route_drc.rpt \
+      -output_maze $reports/5_eco_fix_route_maze.log \
+      -drc_report_iter_step 4 \
+      -verbose 1
+  } message]} break
+  if {![string match *DRT-1231* $message] || $stage_log eq "" || $attempt >= 4} {
+    error $message
+  }
+  set file [open $stage_log]
+  set text [read $file]
+  close $file
+  set new 0
+  foreach {-> pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+    if {[dict exists $retried $pin]} continue
+    dict set retried $pin 1
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "eco_fix_route: no pin $pin in the database, from DRT-1231"
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr new
+  }
+  if {!$new} {
+    error "eco_fix_route: DRT-1231 again on pins whose nets were already routed anew"
+  }
+  puts "eco_fix_route: attempt [expr {$attempt + 1}], $new nets routed anew for DRT-1231"
+}
 set violations [drt::detailed_route_num_drvs]
 set antenna_nets [check_antennas -report_file $reports/5_eco_fix_antennas.rpt]
 
@@ -50,6 +87,7 @@ source $::env(TOP_FLOW)/open_nets.tcl
 lassign [open_nets $block] unrouted abutted_nets
 set report [open $reports/5_eco_fix_route.rpt w]
 puts $report "nets with a pin without access point [dict size $blocked], wires removed $rewired"
+puts $report "nets routed anew for DRT-1231 [dict size $retried]: [dict keys $retried]"
 puts $report "router end pass $end_iter"
 puts $report "router violations $violations"
 puts $report "antenna nets $antenna_nets"
