@@ -11,37 +11,14 @@ set block [ord::get_db_block]
 set end_iter [expr {[info exists ::env(TOP_ROUTE_END_ITER)] ? $::env(TOP_ROUTE_END_ITER) : 24}]
 set_routing_layers -signal M1-M7 -clock M4-M7
 
-# Pins that the changed cells leave without an access point stop the
-# router (DRT-1231 on u_window_scheduler/s3_column_max\[6\]$_DFF_P_/SE, a
+# A pin that the changed cells leave without an access point stops the
+# router with DRT-1231 (u_window_scheduler/s3_column_max\[6\]$_DFF_P_/SE, a
 # net that the repair did not change, after 12 minutes of the first pass,
-# top-eco-fix-route-5). Pin access is computed first, and the wires of every
-# net with such a pin are removed, so that the router routes it anew from
-# its guides.
-pin_access
-set blocked {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} continue
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
-    if {![llength [$iterm getPrefAccessPoints]]} {
-      dict set blocked [$net getName] $net
-    }
-  }
-}
-set rewired 0
-dict for {name net} $blocked {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr rewired
-  }
-}
-puts "eco_fix_route: [dict size $blocked] nets with a pin without access point, $rewired of them unwired"
-# A pin that still has no access point in the router's pass stops it with
-# DRT-1231 (the same scan enable pin again in top-eco-fix-route-6, whose
-# net pin_access had given access points). The stage then reads the pins
-# named in its own log (TOP_STAGE_LOG, which make gives), removes their
-# nets' wires and routes again, up to four times.
+# top-eco-fix-route-5; computing pin access first and routing anew the
+# 12,879 nets that it gave a pin without a preferred access point did not
+# prevent it, top-eco-fix-route-6). The stage then reads the pins named in
+# its own log (TOP_STAGE_LOG, which make gives), removes their nets' wires
+# and routes again, up to four times.
 set stage_log [expr {[info exists ::env(TOP_STAGE_LOG)] ? $::env(TOP_STAGE_LOG) : ""}]
 set retried {}
 for {set attempt 0} {1} {incr attempt} {
@@ -86,7 +63,6 @@ set antenna_nets [check_antennas -report_file $reports/5_eco_fix_antennas.rpt]
 source $::env(TOP_FLOW)/open_nets.tcl
 lassign [open_nets $block] unrouted abutted_nets
 set report [open $reports/5_eco_fix_route.rpt w]
-puts $report "nets with a pin without access point [dict size $blocked], wires removed $rewired"
 puts $report "nets routed anew for DRT-1231 [dict size $retried]: [dict keys $retried]"
 puts $report "router end pass $end_iter"
 puts $report "router violations $violations"
