@@ -192,10 +192,14 @@ typical-only timing model and are estimates too.
   `TOP_ECO_FIX_SETUP=0`) was made again from it (`top-eco-fix-7`): its
   detailed route counted 1,437 violations at 30% of its first pass and
   then stopped on a pin without an access point (DRT-1231) on a net that
-  the repair had not changed (`top-eco-fix-route-5`). The route stage now
-  computes pin access first and routes every net with such a pin anew
-  (12,879 nets' wires removed); that route (`top-eco-fix-route-6`) was
-  running when this commit was made. The whole repair is to follow. On its first global routes
+  the repair had not changed (`top-eco-fix-route-5`); computing pin
+  access first and routing anew the 12,879 nets that it gave a pin without
+  a preferred access point did not prevent it (`top-eco-fix-route-6`). The
+  route stage now routes anew the nets of the pins that the router names
+  and tries again, up to four times (`top-eco-fix-route-7`, started at
+  this commit; its first pass takes about 45 minutes). When it finishes,
+  `make top-final` and the sign-off groups follow. The whole repair is to
+  follow that. On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
   their pins, was routed round the strip where every window-bus and deskew
   bit turns down to its pin, at 1.3 to 2.1 times its length, and setup read
