@@ -57,7 +57,7 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
   27 of 30 and 17 of 20, again with the bench of the top-level lane cases
   (`function-lane-13`).
 - Top of the current RTL (RTL of 01304d1, flow of 60ec687 and the tree
-  stage of this commit), from an empty build folder on the partition's
+  stage of 7055e17), from an empty build folder on the partition's
   early views:
   - synthesis to placement (`top-place-16`): 51,205 cells synthesized with
     the macros and partitions, 94,701 placed; setup -74.1 ps at SS on the
@@ -69,7 +69,7 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     branch to the partitions detoured round the band's busiest strip and
     setup read -1,009.6 ps at SS (see Open items);
   - with the branch drawn 8 um under the bank row (`top-route-15`, the
-    tree stage of this commit): 0 overflow, partition pins at 418.6 to
+    tree stage of 7055e17): 0 overflow, partition pins at 418.6 to
     421.9 ps on the global routes, setup -147.2 ps at SS before the clock
     balance and -218.0 ps on 241 endpoints after it (which delays the
     partitions by 70 ps), hold -0.6 ps at SS and -9.6 ps at FF, 2,482 slew
@@ -98,8 +98,10 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     `signoff-top-8l`); the routing, IR and structure groups have not run
     on it. The function group passes on the current RTL and bench, mutants
     included (`function-top-19`).
-  - repair on the routed ECO database's own extraction (flow of 5df0841,
-    `make top-eco-fix`), which is not routed yet:
+  - repair on the routed ECO database's own extraction (`make
+    top-eco-fix`; figures of the flow of 5df0841, made again with the same
+    figures from the separate extraction of b5307eb), which is not routed
+    yet:
     - shift session (`top-eco-fix-shift-3`): each scan_clk delay chain
       moved both ways, to the median sink and then until every partition's
       worst shift-hold slack in and out are equal, and 592 delay buffers:
