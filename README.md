@@ -198,10 +198,11 @@ typical-only timing model and are estimates too.
   access first and routing anew the 12,879 nets that it gave a pin without
   a preferred access point did not prevent it (`top-eco-fix-route-6`). The
   route stage now routes anew the nets of the pins that the router names
-  and tries again, up to four times (`top-eco-fix-route-7`, started at
-  this commit; its first pass takes about 45 minutes). When it finishes,
-  `make top-final` and the sign-off groups follow. The whole repair is to
-  follow that. On its first global routes
+  and tries again, up to four times: in `top-eco-fix-route-7` the first
+  attempt stopped on that pin after 22 minutes, the second ran on past it
+  (1,598 violations at 10% of its first pass), and it had not finished when
+  this commit was made. When it finishes, `make top-final` and the sign-off
+  groups follow. The whole repair is to follow that. On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
   their pins, was routed round the strip where every window-bus and deskew
   bit turns down to its pin, at 1.3 to 2.1 times its length, and setup read
