@@ -200,7 +200,7 @@ typical-only timing model and are estimates too.
   route stage now routes anew the nets of the pins that the router names
   and tries again, up to four times: in `top-eco-fix-route-7` the first
   attempt stopped on that pin after 22 minutes, the second ran on past it
-  (4,719 violations at 70% of its first pass), and it had not finished
+  (5,620 violations at 90% of its first pass), and it had not finished
   when this commit was made. When it finishes, `make top-final` and the sign-off
   groups follow. The whole repair is to follow that. On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
