@@ -20,6 +20,32 @@ set_routing_layers -signal M1-M7 -clock M4-M7
 # its own log (TOP_STAGE_LOG, which make gives), removes their nets' wires
 # and routes again, up to four times.
 set stage_log [expr {[info exists ::env(TOP_STAGE_LOG)] ? $::env(TOP_STAGE_LOG) : ""}]
+# Both pins that have stopped the router so were SE pins of scan flops on
+# the scan enable nets, which the repair did not change: the one above, and
+# u_window_scheduler/row_v\[10\]$_SDFFE_PN0P_/SE in the third pass of the
+# second attempt of top-eco-fix-route-8, after the net of the first had been
+# routed anew and had passed. The wires of all scan enable nets are
+# therefore removed before the first attempt, and they are routed on their
+# guides; the retries stay for any other pin.
+set scan_enable_nets {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm SE]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+  set net [$iterm getNet]
+  if {[$net getSigType] ne "SIGNAL" || [dict exists $scan_enable_nets [$net getName]]} continue
+  dict set scan_enable_nets [$net getName] 1
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  if {![llength [$net getGuides]]} {
+    error "eco_fix_route: scan enable net [$net getName] has no guides"
+  }
+}
+if {![dict size $scan_enable_nets]} {
+  error "eco_fix_route: no scan enable net found"
+}
+puts "eco_fix_route: [dict size $scan_enable_nets] scan enable nets routed anew"
 set retried {}
 for {set attempt 0} {1} {incr attempt} {
   if {![catch {
@@ -63,6 +89,7 @@ set antenna_nets [check_antennas -report_file $reports/5_eco_fix_antennas.rpt]
 source $::env(TOP_FLOW)/open_nets.tcl
 lassign [open_nets $block] unrouted abutted_nets
 set report [open $reports/5_eco_fix_route.rpt w]
+puts $report "scan enable nets routed anew [dict size $scan_enable_nets]"
 puts $report "nets routed anew for DRT-1231 [dict size $retried]: [dict keys $retried]"
 puts $report "router end pass $end_iter"
 puts $report "router violations $violations"
