@@ -119,6 +119,11 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     - detailed route of those nets around the others' wires: not done;
       the shift session's extraction in place had rewritten the wires, and
       the routes exploded (`top-eco-fix-route-2` to `-4`, see Open items).
+    - the repair with hold repairs alone (the default, `top-eco-fix-7`):
+      its 1,051 changed nets and the 193 scan enable nets routed around the
+      other nets' wires (`top-eco-fix-route-9`, 14 threads): 11,507
+      violations after the first pass, 19 at 90% of the thirteenth, still
+      running at this commit; no final stage or sign-off on it yet.
 - Previous routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst):
   in its sign-off groups LVS, rtl, equiv, gate simulation, structure, DRC,
   routing, power, bench, goals, macros, levels, corners, sdc, constrained,
@@ -198,11 +203,16 @@ typical-only timing model and are estimates too.
   access first and routing anew the 12,879 nets that it gave a pin without
   a preferred access point did not prevent it (`top-eco-fix-route-6`). The
   route stage now routes anew the nets of the pins that the router names
-  and tries again, up to four times: in `top-eco-fix-route-7` the first
-  attempt stopped on that pin after 22 minutes, the second ran on past it
-  (5,620 violations at 90% of its first pass), and it had not finished
-  when this commit was made. When it finishes, `make top-final` and the sign-off
-  groups follow. The whole repair is to follow that. On its first global routes
+  and tries again, up to four times: in `top-eco-fix-route-8` the second
+  attempt passed that pin and then stopped in its third pass on another
+  scan flop's SE pin of another scan enable net, after 1 h 50 min. Both
+  stops were on scan enable nets, so the stage now routes all 193 of them
+  anew before its first attempt: `top-eco-fix-route-9` has run with no stop,
+  from 11,507 violations after its first pass to 19 at 90% of its
+  thirteenth, and had not finished when this commit was made. When it
+  finishes, `make top-final` and the sign-off groups follow. The whole repair
+  (`TOP_ECO_FIX_SETUP=1`) does not close the setup miss: the miss is in the
+  announcement stage's broadcast (next item). On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
   their pins, was routed round the strip where every window-bus and deskew
   bit turns down to its pin, at 1.3 to 2.1 times its length, and setup read
@@ -215,6 +225,21 @@ typical-only timing model and are estimates too.
   worst path that it lengthened, a partition's dsk_word output into deskew
   control over three repeaters of 160 to 200 ps each on the global routes,
   is one that the ECO's setup repair then took to -4.4 ps (`top-eco-4`).
+- The func setup miss at SS (-226.1 ps on `top-final-5`) is in the
+  announcement stage, which has one copy, placed beside the window
+  scheduler at x = 92 to 186 um, whose 135 registers each drive all eight
+  partitions out to x = 757 um; about 230 of the 305 failing endpoints are
+  its pins on `u_lane5` to `u_lane7`, about 50 are window-bus pins of
+  `u_lane3` and `u_lane4`, and about 20 deskew control registers behind
+  `u_lane5` to `u_lane7`'s dsk_word (`top-band-probe-1`). Its legs run along
+  the strip north of the partition pins, partly on M2 to M4 and with M7
+  jogs. Rebuffering its trees on the calibrated estimate left -187.6 ps
+  (`top-band-probe-2`); clocking the registers earlier would break the
+  near partitions' hold, which is 7 to 43 ps at FF (`top-band-probe-3`);
+  routing the trees again gave them less of M6 and M7 (`top-band-probe-4`).
+  The fix is a copy of the stage for each half of the partitions row, as
+  the window register has (doc/floorplan.rst). It changes the RTL and
+  needs a new top layout from synthesis, and is not made yet.
 - The ECO starts from the global routes (`TOP_ECO_FROM=global_route`): it
   repairs on the global routes' SPEF with placement estimates for the nets
   it changes, then routes the whole design globally again, and the
