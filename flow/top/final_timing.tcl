@@ -84,7 +84,7 @@ foreach clock [get_clocks *] {
   set flops {}
   set srams {}
   foreach pin [all_registers -clock $name -edge_triggered -clock_pins] {
-    set master [get_property [get_property $pin cell] ref_name]
+    set master [get_property [get_cells -of_objects $pin] ref_name]
     if {[string match fakeram* $master]} {
       lappend srams $pin
     } elseif {$master ne "warp_lane"} {

@@ -12,10 +12,11 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 
 ![warp_engine routed](runs/warp_engine_route.png)
 
-The picture is the top's final layout of run `top-final-5`, the top of the
-current RTL (RTL of 01304d1) after its ECO from the global routes and one
-detailed route (flow of e0ec3c1; all routing shown; the partitions along the
-south edge, the bank array above the band).
+The picture is the top's final layout of run `top-final-6`, the top of the
+current RTL (RTL of 01304d1) after its ECO from the global routes, its
+detailed route, and the repair on that routed database's own extraction with
+hold repairs alone (flow of 5bd5def; all routing shown; the partitions along
+the south edge, the bank array above the band).
 
 **The design is not signed off.** Figures below come from the runs that each
 row names; the table of runs is runs/runs.rst, and each run names its commit.
@@ -121,9 +122,18 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
       the routes exploded (`top-eco-fix-route-2` to `-4`, see Open items).
     - the repair with hold repairs alone (the default, `top-eco-fix-7`):
       its 1,051 changed nets and the 193 scan enable nets routed around the
-      other nets' wires (`top-eco-fix-route-9`, 14 threads): 11,507
-      violations after the first pass, 19 at 90% of the thirteenth, still
-      running at this commit; no final stage or sign-off on it yet.
+      other nets' wires (`top-eco-fix-route-9`, 14 threads, 3 h 27 min):
+      4 router violations left after pass 24 (an M1 and an M3 short, two
+      M3 spacing), 0 antenna nets, no open net;
+    - final stage `top-final-6`, the layout in the picture, with the flow's
+      own timing (top with the partition's final views, not sign-off;
+      runs/excerpts/top_final_6.txt): func setup -225.8 ps at SS on 355
+      endpoints (the announcement broadcast), met at FF; func hold +19.9 ps
+      SS and +3.9 ps FF; shift setup met; shift hold +8.3 ps at SS and
+      -3.8 ps at FF on 2 endpoints; 2,133 slew pins at SS. Sign-off's
+      timing group has not run on it. LVS fails on 2 shorts and 1 open, at
+      the router's violations (`signoff-top-9l`); the other groups have not
+      run on it.
 - Previous routed top, RTL of 9e2aab0 (`top-final-4`, runs/top_eco_3.rst):
   in its sign-off groups LVS, rtl, equiv, gate simulation, structure, DRC,
   routing, power, bench, goals, macros, levels, corners, sdc, constrained,
@@ -152,7 +162,7 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | top's own cells | 32,000 (48,000 at synthesis) | 46,568 logic cells synthesized, buffers and ties aside (60,857 at 1024230); over the planned 32,000 | `signoff-top-4s` (9e2aab0) |
 | top setup at placement | within 5% of 1 ns | WNS -74.1 ps (bank read data into the window register), TNS -4.38 ns; after the tree and repair -93.9 ps on 202 endpoints, hold met | `top-place-16`, `top-repair-12` (RTL of 01304d1) |
 | top setup at global route | met | current RTL after the ECO, on its new global routes: -93.6 ps at SS on 208 endpoints, FF hold -12.3 ps on 193, 0 overflow, 1,560 slew pins. Before the ECO, branch under the bank row: -218.0 ps at SS after the clock balance (-147.2 ps before it), 241 endpoints; hold -0.6 ps SS, -9.6 ps FF; 0 overflow; 2,482 slew pins. With the branch 6 um above the partition pins: -1,009.6 ps, 2 overflowing edges. RTL of 9e2aab0: -126.7 ps at SS, 398 endpoints, 0 overflow | `top-eco-4`, `top-route-15`, `top-route-14` (RTL of 01304d1), `top-route-11`, open |
-| top routing | clean | current RTL: 6 router violations after pass 24 (M3 spacing and shorts, M1, in the strip north of the partitions), 0 antenna nets, no open net; the sign-off's routing check has not run on it. RTL of 9e2aab0: 0 router violations, the routing check passed every item | `top-eco-route-3`, open; `top-eco-route-2`, `signoff-top-6r` |
+| top routing | clean | `top-final-6`: 4 router violations after pass 24 of the repair's route (an M1 and an M3 short, two M3 spacing), 0 antenna nets, no open net (`top-eco-fix-route-9`). `top-final-5`: 6 router violations after pass 24 (M3 spacing and shorts, M1, in the strip north of the partitions), 0 antenna nets, no open net; the sign-off's routing check has not run on it. RTL of 9e2aab0: 0 router violations, the routing check passed every item | `top-eco-route-3`, open; `top-eco-route-2`, `signoff-top-6r` |
 | flat timing, func | met | current RTL: SS setup -341.5 ps (the fld_step broadcast into `u_lane7`'s coefficient store, its last repeater leg 319 ps), hold +19.9 ps; FF setup met, hold -11.3 ps (window_east scan inputs). RTL of 9e2aab0: SS setup -708.7 ps, FF hold -1.8 ps | `own-checks-5` on `top-final-5`, open; `own-checks-4` on `top-final-4` |
 | flat timing, shift | met | current RTL, with the registers behind clock gates timed: setup met at SS and FF; hold -125.7 ps at SS and -180.2 ps at FF, window_east into `u_lane7`'s and `u_lane6`'s filter taps: the top flops see scan_clk at 1,284 ps and those partition flops at 1,776 ps, where the shift session balanced the partition pins on the partition's view. RTL of 9e2aab0, gated registers untimed: hold -110.2 ps at SS, -149.0 ps at FF | `own-checks-5` on `top-final-5`, open; `own-checks-4` |
 | core_clk insertion and skew | 595 ps, 100 ps | current RTL: 552.6 to 739.3 ps at SS, 186.7 ps of skew (earliest the motion-vector table's flops, latest `u_lane3`'s deskew buffer); 597.3 ps and 160.7 ps of skew at TT, 153.6 ps of skew at FF; lane_rclk 140.4 to 193.7 ps, 53.3 ps, passes. RTL of 9e2aab0: 713.8 ps and 195.1 ps at SS | own clock table, `own-checks-5` on `top-final-5`, open; `own-checks-4` |
@@ -165,7 +175,7 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-5` on `top-final-5` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
 | static IR drop | 1.5% top, 0.5% partition | partition: pass; top: not run on `top-final-5`, whose grid is that of `top-final-4`, which dropped 2.93% on VDD and 2.49% on VSS, both in the band north of the partitions | `signoff-lane-11`, `signoff-top-6p`, open |
-| DRC, LVS | clean | partition: pass; top of the current RTL: DRC passes its 3 items on the windows that the check draws (`signoff-top-7d`); LVS has no verdict: its process was killed by the kernel at 29.2 GB while a 30 GB route probe ran beside it (`signoff-top-8l`); on `top-final-4` it passed every item | `signoff-lane-11`, `signoff-top-7d` (layout of `top-final-5`), `signoff-top-8l`, `signoff-top-6`, open |
+| DRC, LVS | clean | partition: pass; `top-final-6`: LVS 5 of 7 items, 2 shorts and 1 open at the router's violations (`signoff-top-9l`), DRC not run; `top-final-5`: DRC passes its 3 items on the windows that the check draws (`signoff-top-7d`); LVS has no verdict: its process was killed by the kernel at 29.2 GB while a 30 GB route probe ran beside it (`signoff-top-8l`); on `top-final-4` it passed every item | `signoff-lane-11`, `signoff-top-7d` (layout of `top-final-5`), `signoff-top-8l`, `signoff-top-6`, open |
 | top slack, sign-off | met in both modes at SS, TT and FF | current RTL: func setup -226.1 ps at SS (305 endpoints, the fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps at FF (82 endpoints, window_east scan inputs), met at SS and TT; shift setup met; shift hold -130.0 ps at SS, -165.6 at TT, -179.2 at FF (up to 2,571 endpoints, window_east into `u_lane7`'s win_data pins). RTL of 9e2aab0 (`top-final-4`): func setup -517.9 ps at SS, shift hold -274.6 ps at FF | `signoff-top-7t` (layout of `top-final-5`), open; `signoff-top-6t` |
 | top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | current RTL: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns at a scan_clk delay buffer's input, 0.779 ns at a repeater); port skew and clock slew pass (the clocks check, 13 of 13) | `signoff-top-7t`, open; RTL of 9e2aab0: 1,930 pins at SS, port skew passed (`signoff-top-6t`) |
 | top shift hold after the ECO's shift session | met | on the global routes: +5.4 ps at SS, +5.0 ps at FF with scan_clk balanced at 1,369 to 1,385 ps; on the routed wires of `top-eco-route-3` (the repair's shift session): from -130.0 ps and -179.2 ps to +5.3 ps and +5.0 ps with the chains moved both ways and 592 delay buffers (top with partition views, not sign-off; not routed yet) | `top-eco-shift-5`, `top-eco-fix-shift-3` |
@@ -182,6 +192,13 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
+- The top's newest layout, `top-final-6`, has not been through sign-off's
+  timing, DRC, routing, IR or structure groups. Its LVS fails on 2 shorts
+  and 1 open where the router left 4 violations (`signoff-top-9l`). Those
+  nets are to be routed again by a scripted ECO of the routed database,
+  before the sign-off groups run on it. On the flow's own timing it mends
+  top-final-5's hold misses but for 2 shift endpoints at FF (-3.8 ps) and
+  keeps the setup and slew misses (`top-final-6`).
 - The top of the current RTL (`top-final-5`) is not signed off: it misses
   func setup at SS by 226.1 ps on the fld_step broadcast into `u_lane7`,
   func hold at FF by 11.3 ps, shift hold by up to 179.2 ps, and the slew
@@ -207,10 +224,9 @@ typical-only timing model and are estimates too.
   attempt passed that pin and then stopped in its third pass on another
   scan flop's SE pin of another scan enable net, after 1 h 50 min. Both
   stops were on scan enable nets, so the stage now routes all 193 of them
-  anew before its first attempt: `top-eco-fix-route-9` has run with no stop,
-  from 11,507 violations after its first pass to 19 at 90% of its
-  thirteenth, and had not finished when this commit was made. When it
-  finishes, `make top-final` and the sign-off groups follow. The whole repair
+  anew before its first attempt: `top-eco-fix-route-9` ran with no stop
+  and left 4 violations after pass 24, and `top-final-6` was made from it
+  (item above). The whole repair
   (`TOP_ECO_FIX_SETUP=1`) does not close the setup miss: the miss is in the
   announcement stage's broadcast (next item). On its first global routes
   (`top-route-14`) the core_clk branch to the partitions, drawn 6 um above
