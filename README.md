@@ -175,7 +175,7 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | floorplan targets | south edge, channels, bank pairs, pins, wires | pass | `own-checks-5` on `top-final-5` |
 | die | partitions in a row, channels 12 um or less | 862.9 x 321.8 um, channels 10.4 um | `top-place-10` |
 | static IR drop | 1.5% top, 0.5% partition | partition: pass; top: not run on `top-final-5`, whose grid is that of `top-final-4`, which dropped 2.93% on VDD and 2.49% on VSS, both in the band north of the partitions | `signoff-lane-11`, `signoff-top-6p`, open |
-| DRC, LVS | clean | partition: pass; `top-final-6`: LVS 5 of 7 items, 2 shorts and 1 open at the router's violations (`signoff-top-9l`), DRC not run; `top-final-5`: DRC passes its 3 items on the windows that the check draws (`signoff-top-7d`); LVS has no verdict: its process was killed by the kernel at 29.2 GB while a 30 GB route probe ran beside it (`signoff-top-8l`); on `top-final-4` it passed every item | `signoff-lane-11`, `signoff-top-7d` (layout of `top-final-5`), `signoff-top-8l`, `signoff-top-6`, open |
+| DRC, LVS | clean | partition: pass; `top-final-6`: LVS 5 of 7 items, 2 shorts and 1 open (one short at the router's violations, the rest at scan_clk chain cells) (`signoff-top-9l`), DRC not run; `top-final-5`: DRC passes its 3 items on the windows that the check draws (`signoff-top-7d`); LVS has no verdict: its process was killed by the kernel at 29.2 GB while a 30 GB route probe ran beside it (`signoff-top-8l`); on `top-final-4` it passed every item | `signoff-lane-11`, `signoff-top-7d` (layout of `top-final-5`), `signoff-top-8l`, `signoff-top-6`, open |
 | top slack, sign-off | met in both modes at SS, TT and FF | current RTL: func setup -226.1 ps at SS (305 endpoints, the fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps at FF (82 endpoints, window_east scan inputs), met at SS and TT; shift setup met; shift hold -130.0 ps at SS, -165.6 at TT, -179.2 at FF (up to 2,571 endpoints, window_east into `u_lane7`'s win_data pins). RTL of 9e2aab0 (`top-final-4`): func setup -517.9 ps at SS, shift hold -274.6 ps at FF | `signoff-top-7t` (layout of `top-final-5`), open; `signoff-top-6t` |
 | top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | current RTL: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns at a scan_clk delay buffer's input, 0.779 ns at a repeater); port skew and clock slew pass (the clocks check, 13 of 13) | `signoff-top-7t`, open; RTL of 9e2aab0: 1,930 pins at SS, port skew passed (`signoff-top-6t`) |
 | top shift hold after the ECO's shift session | met | on the global routes: +5.4 ps at SS, +5.0 ps at FF with scan_clk balanced at 1,369 to 1,385 ps; on the routed wires of `top-eco-route-3` (the repair's shift session): from -130.0 ps and -179.2 ps to +5.3 ps and +5.0 ps with the chains moved both ways and 592 delay buffers (top with partition views, not sign-off; not routed yet) | `top-eco-shift-5`, `top-eco-fix-shift-3` |
@@ -194,9 +194,11 @@ typical-only timing model and are estimates too.
 
 - The top's newest layout, `top-final-6`, has not been through sign-off's
   timing, DRC, routing, IR or structure groups. Its LVS fails on 2 shorts
-  and 1 open where the router left 4 violations (`signoff-top-9l`). Those
-  nets are to be routed again by a scripted ECO of the routed database,
-  before the sign-off groups run on it. On the flow's own timing it mends
+  and 1 open (`signoff-top-9l`): one short where the router left its 4
+  violations, and a short and the open at the shift session's scan_clk
+  chain cells near (21, 315) um, where the router reported none; the cause
+  of those is not known. Those nets are to be routed again by a scripted
+  ECO of the routed database, before the sign-off groups run on it. On the flow's own timing it mends
   top-final-5's hold misses but for 2 shift endpoints at FF (-3.8 ps) and
   keeps the setup and slew misses (`top-final-6`).
 - The top of the current RTL (`top-final-5`) is not signed off: it misses
