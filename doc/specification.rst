@@ -143,10 +143,10 @@ waits for the next header column.
      - 128 columns; column i carries tile vector i of set q in its bytes 0 to 3, and bytes 4 to 15 are ignored. Byte b of the column holds entry bits 8b + 7 to 8b. The set is invalid from the packet's header, and becomes valid by the rule that commits a row, when the column after the payload is a good header and no word of the packet had its error bit. A field that starts on an invalid set is outside the supported use.
 
 The host sends a null header before any pause in its stream, so every packet
-is followed by a header column. A null header is followed by at least 31 idle
-words, so that header columns are at least 32 words apart, more than any skew
-window; the lanes cannot otherwise tell two header columns apart when they
-align. It sends the row packets of the two eyes
+is followed by a header column. A null header is followed by at least 64 idle
+words, so that header columns are more than twice the widest skew window
+apart; a lane may lead the others by up to the skew window, and the lanes
+cannot otherwise tell two header columns apart when they align. It sends the row packets of the two eyes
 alternately, both eyes' fields in step, rows of a field in ascending order.
 It sends the motion-vector packet of frame parity q before the first row
 packet of that frame's field 0. The host never cuts a packet short. The parser

@@ -47,9 +47,9 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
   registers behind clock gates in the shift mode (doc/checks.rst, Clock
   gates); on `top-final-5` the flat check fails shift hold (see the table).
 - Specification, Columns and packets: a null header is followed by at
-  least 31 idle words, so header columns stand more than any skew window
-  apart (the Interface's Field pacing and the Integration notes refer to
-  it).
+  least 64 idle words, so header columns stand more than twice the widest
+  skew window apart (the Interface's Field pacing and the Integration notes
+  refer to it).
 - Partition: **signed off on the current RTL.** Rebuilt from an empty build
   folder on the flow of 52e5d63 with the RTL of 68d5e2c (`lane-final-13`),
   its whole sign-off run ends in SIGNOFF PASS with 27 checks passing and none
@@ -294,6 +294,11 @@ typical-only timing model and are estimates too.
   wider wire no less resistance (doc/floorplan.rst). Five clock pins in
   deskew control reached 61.4 ps of clock slew at TT against 60 ps on
   `top-final-3`; the ECO gives them a tree buffer of their own.
+- The top bench's host leaves 8 to 63 idle words after a null header in
+  several runs (tb/warp_engine_tb.sv), fewer than the 64 of the
+  specification's Columns and packets. The rule is there for the lanes'
+  alignment, and which of those pauses fall while the lanes align has not
+  been checked run by run.
 - The top's static IR drop is 2.93% on VDD and 2.49% on VSS against 1.5%
   on the last routed top (RTL of 9e2aab0) (`signoff-top-6p`), both in the band of the top's
   logic just north of the partitions; the bump grid, the strap widths or the rail vias there are
