@@ -72,6 +72,7 @@ foreach name [split [string trim [read $list]] \n] {
 }
 close $list
 set shift_nets [dict size $estimated]
+set shift_names [dict keys $estimated]
 # Names are taken from the database, which escapes the brackets of a net
 # named after a bus bit (window_west\[410\]) as SPEF does; the SPEF filter
 # compares names with the escapes taken out.
@@ -181,8 +182,12 @@ report_checks -path_delay min -group_path_count 5 -digits 1 -corner FF >> $repor
 
 # nets to route: this session's changed nets, the shift session's, and the
 # estimated ones
+# The shift session's clock nets keep their parasitics above but not their
+# wires: a chain buffer that it put in front of a sink leaves the net before
+# it with a wire to that sink's pin. Kept, that wire gave LVS a short and an
+# open at the core multiplexer's scan_clk chain (signoff-top-9l).
 set touched [eco_fix_touched $before_cells $before_pins]
-foreach name [dict keys $estimated] {
+foreach name [concat [dict keys $estimated] $shift_names] {
   dict set touched $name 1
 }
 set routed {}
