@@ -830,8 +830,9 @@ from the arbiter, registered at the macros' pins, and returns the window
 register ``win_data`` at the end of cycle 1. The top registers it again into
 ``window_west`` (for ``u_lane0`` to ``u_lane3``) and ``window_east`` (for
 ``u_lane4`` to ``u_lane7``) at the end of cycle 2, and the scheduler's
-``fld_`` and ``grp_`` outputs into the ``announce_`` registers in the band,
-which drive the partitions. Macro (k, p) of plane P drives
+``fld_`` and ``grp_`` outputs into the ``announce_west_`` and
+``announce_east_`` registers in the band, one copy for each half in the same
+way. Macro (k, p) of plane P drives
 slice 2k + p of the window, bits 128 (2k + p) + 127 to 128 (2k + p), with
 column byte b of the bank word in bits 8b + 7 to 8b of its slice.
 

@@ -25,14 +25,23 @@ foreach inst [$block getInsts] {
 }
 puts "place: [llength $first_stages] Gray synchronizer stages moved to their partitions"
 
-# window register copies: each bit, with the inverter after its flop, just
-# above the mean of its partition pins. Its input leg has a whole cycle and its
-# output leg only the partition's 550 ps input budget. Global placement had
-# left both copies near the middle of the die, 210 um on average from their
-# pins' mean.
+# window and announcement register copies: each bit, with the inverter after
+# its flop, just above the mean of its partition pins. Its input leg has a
+# whole cycle and its output leg only the partition's 550 ps input budget.
+# Global placement had left both window copies near the middle of the die,
+# 210 um on average from their pins' mean, and the single announcement copy
+# beside the window scheduler, up to 630 um from its pins.
 set window_bits 0
+set announce_bits 0
 foreach net [$block getNets] {
-  if {![regexp {^window_(west|east)\\?\[} [$net getName]]} continue
+  set name [$net getName]
+  if {[regexp {^window_(west|east)\\?\[} $name]} {
+    set kind window
+  } elseif {[regexp {^announce_(west|east)_} $name]} {
+    set kind announce
+  } else {
+    continue
+  }
   set sum 0
   set pins 0
   set top 0
@@ -53,10 +62,11 @@ foreach net [$block getNets] {
     set flop [[[$inst findITerm A] getNet] getFirstOutput]
     if {$flop ne "NULL"} { [$flop getInst] setLocation $x [expr {$y + [ord::microns_to_dbu 1.08]}] }
   }
-  incr window_bits
+  incr ${kind}_bits
 }
 if {$window_bits != 2048} { error "place: $window_bits window register bits found, 2048 expected" }
-puts "place: $window_bits window register bits moved over their partition pins"
+if {$announce_bits != 270} { error "place: $announce_bits announcement register bits found, 270 expected" }
+puts "place: $window_bits window and $announce_bits announcement register bits moved over their partition pins"
 
 # scan chains by location
 source $::env(TOP_FLOW)/scan_stitch.tcl

@@ -162,17 +162,28 @@ module warp_engine (
   logic [3:0]        grp_lost;
   logic              grp_last;
 
-  logic              announce_fld_load;
-  logic              announce_fld_eye;
-  logic [39:0]       announce_fld_step;
-  logic              announce_grp_valid;
-  logic              announce_grp_eye;
-  logic [33:0]       announce_grp_u;
-  logic [33:0]       announce_grp_v;
-  logic [10:0]       announce_grp_row_base;
-  logic [6:0]        announce_grp_word_base;
-  logic [3:0]        announce_grp_lost;
-  logic              announce_grp_last;
+  logic              announce_west_fld_load;
+  logic              announce_west_fld_eye;
+  logic [39:0]       announce_west_fld_step;
+  logic              announce_west_grp_valid;
+  logic              announce_west_grp_eye;
+  logic [33:0]       announce_west_grp_u;
+  logic [33:0]       announce_west_grp_v;
+  logic [10:0]       announce_west_grp_row_base;
+  logic [6:0]        announce_west_grp_word_base;
+  logic [3:0]        announce_west_grp_lost;
+  logic              announce_west_grp_last;
+  logic              announce_east_fld_load;
+  logic              announce_east_fld_eye;
+  logic [39:0]       announce_east_fld_step;
+  logic              announce_east_grp_valid;
+  logic              announce_east_grp_eye;
+  logic [33:0]       announce_east_grp_u;
+  logic [33:0]       announce_east_grp_v;
+  logic [10:0]       announce_east_grp_row_base;
+  logic [6:0]        announce_east_grp_word_base;
+  logic [3:0]        announce_east_grp_lost;
+  logic              announce_east_grp_last;
   logic [1023:0]     window_west;
   logic [1023:0]     window_east;
 
@@ -195,17 +206,17 @@ module warp_engine (
     .dsk_flush      (dsk_flush[0]),
     .dsk_flush_req  (dsk_flush_req[0]),
     .dsk_lock       (dsk_lock[0]),
-    .fld_load       (announce_fld_load),
-    .fld_eye        (announce_fld_eye),
-    .fld_step       (announce_fld_step),
-    .grp_valid      (announce_grp_valid),
-    .grp_eye        (announce_grp_eye),
-    .grp_u          (announce_grp_u),
-    .grp_v          (announce_grp_v),
-    .grp_row_base   (announce_grp_row_base),
-    .grp_word_base  (announce_grp_word_base),
-    .grp_lost       (announce_grp_lost),
-    .grp_last       (announce_grp_last),
+    .fld_load       (announce_west_fld_load),
+    .fld_eye        (announce_west_fld_eye),
+    .fld_step       (announce_west_fld_step),
+    .grp_valid      (announce_west_grp_valid),
+    .grp_eye        (announce_west_grp_eye),
+    .grp_u          (announce_west_grp_u),
+    .grp_v          (announce_west_grp_v),
+    .grp_row_base   (announce_west_grp_row_base),
+    .grp_word_base  (announce_west_grp_word_base),
+    .grp_lost       (announce_west_grp_lost),
+    .grp_last       (announce_west_grp_last),
     .grp_lane_id    (3'd0),
     .win_data       (window_west),
     .smp_valid      (smp_valid[0]),
@@ -235,17 +246,17 @@ module warp_engine (
     .dsk_flush      (dsk_flush[1]),
     .dsk_flush_req  (dsk_flush_req[1]),
     .dsk_lock       (dsk_lock[1]),
-    .fld_load       (announce_fld_load),
-    .fld_eye        (announce_fld_eye),
-    .fld_step       (announce_fld_step),
-    .grp_valid      (announce_grp_valid),
-    .grp_eye        (announce_grp_eye),
-    .grp_u          (announce_grp_u),
-    .grp_v          (announce_grp_v),
-    .grp_row_base   (announce_grp_row_base),
-    .grp_word_base  (announce_grp_word_base),
-    .grp_lost       (announce_grp_lost),
-    .grp_last       (announce_grp_last),
+    .fld_load       (announce_west_fld_load),
+    .fld_eye        (announce_west_fld_eye),
+    .fld_step       (announce_west_fld_step),
+    .grp_valid      (announce_west_grp_valid),
+    .grp_eye        (announce_west_grp_eye),
+    .grp_u          (announce_west_grp_u),
+    .grp_v          (announce_west_grp_v),
+    .grp_row_base   (announce_west_grp_row_base),
+    .grp_word_base  (announce_west_grp_word_base),
+    .grp_lost       (announce_west_grp_lost),
+    .grp_last       (announce_west_grp_last),
     .grp_lane_id    (3'd1),
     .win_data       (window_west),
     .smp_valid      (smp_valid[1]),
@@ -275,17 +286,17 @@ module warp_engine (
     .dsk_flush      (dsk_flush[2]),
     .dsk_flush_req  (dsk_flush_req[2]),
     .dsk_lock       (dsk_lock[2]),
-    .fld_load       (announce_fld_load),
-    .fld_eye        (announce_fld_eye),
-    .fld_step       (announce_fld_step),
-    .grp_valid      (announce_grp_valid),
-    .grp_eye        (announce_grp_eye),
-    .grp_u          (announce_grp_u),
-    .grp_v          (announce_grp_v),
-    .grp_row_base   (announce_grp_row_base),
-    .grp_word_base  (announce_grp_word_base),
-    .grp_lost       (announce_grp_lost),
-    .grp_last       (announce_grp_last),
+    .fld_load       (announce_west_fld_load),
+    .fld_eye        (announce_west_fld_eye),
+    .fld_step       (announce_west_fld_step),
+    .grp_valid      (announce_west_grp_valid),
+    .grp_eye        (announce_west_grp_eye),
+    .grp_u          (announce_west_grp_u),
+    .grp_v          (announce_west_grp_v),
+    .grp_row_base   (announce_west_grp_row_base),
+    .grp_word_base  (announce_west_grp_word_base),
+    .grp_lost       (announce_west_grp_lost),
+    .grp_last       (announce_west_grp_last),
     .grp_lane_id    (3'd2),
     .win_data       (window_west),
     .smp_valid      (smp_valid[2]),
@@ -315,17 +326,17 @@ module warp_engine (
     .dsk_flush      (dsk_flush[3]),
     .dsk_flush_req  (dsk_flush_req[3]),
     .dsk_lock       (dsk_lock[3]),
-    .fld_load       (announce_fld_load),
-    .fld_eye        (announce_fld_eye),
-    .fld_step       (announce_fld_step),
-    .grp_valid      (announce_grp_valid),
-    .grp_eye        (announce_grp_eye),
-    .grp_u          (announce_grp_u),
-    .grp_v          (announce_grp_v),
-    .grp_row_base   (announce_grp_row_base),
-    .grp_word_base  (announce_grp_word_base),
-    .grp_lost       (announce_grp_lost),
-    .grp_last       (announce_grp_last),
+    .fld_load       (announce_west_fld_load),
+    .fld_eye        (announce_west_fld_eye),
+    .fld_step       (announce_west_fld_step),
+    .grp_valid      (announce_west_grp_valid),
+    .grp_eye        (announce_west_grp_eye),
+    .grp_u          (announce_west_grp_u),
+    .grp_v          (announce_west_grp_v),
+    .grp_row_base   (announce_west_grp_row_base),
+    .grp_word_base  (announce_west_grp_word_base),
+    .grp_lost       (announce_west_grp_lost),
+    .grp_last       (announce_west_grp_last),
     .grp_lane_id    (3'd3),
     .win_data       (window_west),
     .smp_valid      (smp_valid[3]),
@@ -355,17 +366,17 @@ module warp_engine (
     .dsk_flush      (dsk_flush[4]),
     .dsk_flush_req  (dsk_flush_req[4]),
     .dsk_lock       (dsk_lock[4]),
-    .fld_load       (announce_fld_load),
-    .fld_eye        (announce_fld_eye),
-    .fld_step       (announce_fld_step),
-    .grp_valid      (announce_grp_valid),
-    .grp_eye        (announce_grp_eye),
-    .grp_u          (announce_grp_u),
-    .grp_v          (announce_grp_v),
-    .grp_row_base   (announce_grp_row_base),
-    .grp_word_base  (announce_grp_word_base),
-    .grp_lost       (announce_grp_lost),
-    .grp_last       (announce_grp_last),
+    .fld_load       (announce_east_fld_load),
+    .fld_eye        (announce_east_fld_eye),
+    .fld_step       (announce_east_fld_step),
+    .grp_valid      (announce_east_grp_valid),
+    .grp_eye        (announce_east_grp_eye),
+    .grp_u          (announce_east_grp_u),
+    .grp_v          (announce_east_grp_v),
+    .grp_row_base   (announce_east_grp_row_base),
+    .grp_word_base  (announce_east_grp_word_base),
+    .grp_lost       (announce_east_grp_lost),
+    .grp_last       (announce_east_grp_last),
     .grp_lane_id    (3'd4),
     .win_data       (window_east),
     .smp_valid      (smp_valid[4]),
@@ -395,17 +406,17 @@ module warp_engine (
     .dsk_flush      (dsk_flush[5]),
     .dsk_flush_req  (dsk_flush_req[5]),
     .dsk_lock       (dsk_lock[5]),
-    .fld_load       (announce_fld_load),
-    .fld_eye        (announce_fld_eye),
-    .fld_step       (announce_fld_step),
-    .grp_valid      (announce_grp_valid),
-    .grp_eye        (announce_grp_eye),
-    .grp_u          (announce_grp_u),
-    .grp_v          (announce_grp_v),
-    .grp_row_base   (announce_grp_row_base),
-    .grp_word_base  (announce_grp_word_base),
-    .grp_lost       (announce_grp_lost),
-    .grp_last       (announce_grp_last),
+    .fld_load       (announce_east_fld_load),
+    .fld_eye        (announce_east_fld_eye),
+    .fld_step       (announce_east_fld_step),
+    .grp_valid      (announce_east_grp_valid),
+    .grp_eye        (announce_east_grp_eye),
+    .grp_u          (announce_east_grp_u),
+    .grp_v          (announce_east_grp_v),
+    .grp_row_base   (announce_east_grp_row_base),
+    .grp_word_base  (announce_east_grp_word_base),
+    .grp_lost       (announce_east_grp_lost),
+    .grp_last       (announce_east_grp_last),
     .grp_lane_id    (3'd5),
     .win_data       (window_east),
     .smp_valid      (smp_valid[5]),
@@ -435,17 +446,17 @@ module warp_engine (
     .dsk_flush      (dsk_flush[6]),
     .dsk_flush_req  (dsk_flush_req[6]),
     .dsk_lock       (dsk_lock[6]),
-    .fld_load       (announce_fld_load),
-    .fld_eye        (announce_fld_eye),
-    .fld_step       (announce_fld_step),
-    .grp_valid      (announce_grp_valid),
-    .grp_eye        (announce_grp_eye),
-    .grp_u          (announce_grp_u),
-    .grp_v          (announce_grp_v),
-    .grp_row_base   (announce_grp_row_base),
-    .grp_word_base  (announce_grp_word_base),
-    .grp_lost       (announce_grp_lost),
-    .grp_last       (announce_grp_last),
+    .fld_load       (announce_east_fld_load),
+    .fld_eye        (announce_east_fld_eye),
+    .fld_step       (announce_east_fld_step),
+    .grp_valid      (announce_east_grp_valid),
+    .grp_eye        (announce_east_grp_eye),
+    .grp_u          (announce_east_grp_u),
+    .grp_v          (announce_east_grp_v),
+    .grp_row_base   (announce_east_grp_row_base),
+    .grp_word_base  (announce_east_grp_word_base),
+    .grp_lost       (announce_east_grp_lost),
+    .grp_last       (announce_east_grp_last),
     .grp_lane_id    (3'd6),
     .win_data       (window_east),
     .smp_valid      (smp_valid[6]),
@@ -475,17 +486,17 @@ module warp_engine (
     .dsk_flush      (dsk_flush[7]),
     .dsk_flush_req  (dsk_flush_req[7]),
     .dsk_lock       (dsk_lock[7]),
-    .fld_load       (announce_fld_load),
-    .fld_eye        (announce_fld_eye),
-    .fld_step       (announce_fld_step),
-    .grp_valid      (announce_grp_valid),
-    .grp_eye        (announce_grp_eye),
-    .grp_u          (announce_grp_u),
-    .grp_v          (announce_grp_v),
-    .grp_row_base   (announce_grp_row_base),
-    .grp_word_base  (announce_grp_word_base),
-    .grp_lost       (announce_grp_lost),
-    .grp_last       (announce_grp_last),
+    .fld_load       (announce_east_fld_load),
+    .fld_eye        (announce_east_fld_eye),
+    .fld_step       (announce_east_fld_step),
+    .grp_valid      (announce_east_grp_valid),
+    .grp_eye        (announce_east_grp_eye),
+    .grp_u          (announce_east_grp_u),
+    .grp_v          (announce_east_grp_v),
+    .grp_row_base   (announce_east_grp_row_base),
+    .grp_word_base  (announce_east_grp_word_base),
+    .grp_lost       (announce_east_grp_lost),
+    .grp_last       (announce_east_grp_last),
     .grp_lane_id    (3'd7),
     .win_data       (window_east),
     .smp_valid      (smp_valid[7]),
@@ -775,28 +786,45 @@ module warp_engine (
     .warp_status   (warp_status)
   );
 
-  // announcement stage in the band
+  // Announcement registers of the west and east halves, kept apart as the
+  // window registers are. Each copy is placed at the middle of its half, so
+  // the long leg is on the registers' inputs, which have the slack.
+  (* keep *)
   always_ff @(posedge core_clock) begin
     if (!core_unit_reset_n[RESET_BAND]) begin
-      announce_fld_load <= 1'b0;
-      announce_grp_valid <= 1'b0;
+      announce_west_fld_load <= 1'b0;
+      announce_west_grp_valid <= 1'b0;
+      announce_east_fld_load <= 1'b0;
+      announce_east_grp_valid <= 1'b0;
     end else begin
-      announce_fld_load <= fld_load;
-      announce_grp_valid <= grp_valid;
+      announce_west_fld_load <= fld_load;
+      announce_west_grp_valid <= grp_valid;
+      announce_east_fld_load <= fld_load;
+      announce_east_grp_valid <= grp_valid;
     end
   end
 
   // the announced values are read only with their valid bits
+  (* keep *)
   always_ff @(posedge core_clock) begin
-    announce_fld_eye <= fld_eye;
-    announce_fld_step <= fld_step;
-    announce_grp_eye <= grp_eye;
-    announce_grp_u <= grp_u;
-    announce_grp_v <= grp_v;
-    announce_grp_row_base <= grp_row_base;
-    announce_grp_word_base <= grp_word_base;
-    announce_grp_lost <= grp_lost;
-    announce_grp_last <= grp_last;
+    announce_west_fld_eye <= fld_eye;
+    announce_west_fld_step <= fld_step;
+    announce_west_grp_eye <= grp_eye;
+    announce_west_grp_u <= grp_u;
+    announce_west_grp_v <= grp_v;
+    announce_west_grp_row_base <= grp_row_base;
+    announce_west_grp_word_base <= grp_word_base;
+    announce_west_grp_lost <= grp_lost;
+    announce_west_grp_last <= grp_last;
+    announce_east_fld_eye <= fld_eye;
+    announce_east_fld_step <= fld_step;
+    announce_east_grp_eye <= grp_eye;
+    announce_east_grp_u <= grp_u;
+    announce_east_grp_v <= grp_v;
+    announce_east_grp_row_base <= grp_row_base;
+    announce_east_grp_word_base <= grp_word_base;
+    announce_east_grp_lost <= grp_lost;
+    announce_east_grp_last <= grp_last;
   end
 
   // banks
