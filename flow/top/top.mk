@@ -64,10 +64,10 @@ $(TOP_KEYS)/pdn: $(TOP_KEYS)/scan TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/scan $(TOP_FLOW)/pdn.tcl
 
 $(TOP_KEYS)/gplace: $(TOP_KEYS)/pdn TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/pdn $(TOP_FLOW)/global_place.tcl
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/pdn $(TOP_FLOW)/rc.tcl $(TOP_FLOW)/global_place.tcl
 
 $(TOP_KEYS)/place: $(TOP_KEYS)/gplace TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/gplace $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/gplace $(TOP_FLOW)/rc.tcl $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan_stitch.tcl \
 	  constraints/warp_engine.func.sdc
 
 $(TOP_KEYS)/report: $(TOP_KEYS)/place TOP_FORCE
