@@ -209,6 +209,19 @@ set mux_x [expr {$port_x + 4.0}]
 set mux_y [expr {$port_y - 6.0}]
 $mux_input connect $port_net
 set mux_prefix [file dirname [$mux getName]]
+
+# Placement's slew repair can put a buffer inside the multiplexer
+# (u_core_clock_mux/load_slew17742 on its scan_clk input, top-place-22),
+# which the moves and the scan_clk feed below do not expect.
+set mux_buffers {}
+foreach inst [$block getInsts] {
+  if {[file dirname [$inst getName]] eq $mux_prefix && [string match BUF* [[$inst getMaster] getName]]} {
+    lappend mux_buffers [$inst getName]
+  }
+}
+if {[llength $mux_buffers]} {
+  remove_buffers {*}$mux_buffers
+}
 foreach inst [$block getInsts] {
   if {[file dirname [$inst getName]] eq $mux_prefix} {
     place_cell $inst $mux_x $mux_y
