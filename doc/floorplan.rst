@@ -546,22 +546,14 @@ placement, since the placer had pulled lane 6 and lane 7's toward the middle
 of the band (lane 7's wires took 404 ps, and lane 6's bits spread over 272 ps,
 before the move).
 
-The announcement stage (``announce_*`` in ``rtl/top/warp_engine.sv``, 135
-registers) has one copy. Placement puts it next to the window scheduler,
-at x = 92 to 186 um, so each bit drives all eight partitions, x = 19 to
-757 um, through an inverter and about four repeaters. On the routed top
-(``top-final-5``) that broadcast misses setup at SS by up to 226.1 ps into
-``u_lane5`` to ``u_lane7``, about 230 of the 305 failing endpoints. Its
-legs run along the strip just north of the partition pins, where every
-window-bus bit turns down: fld_step[22]'s last leg is 246 um across with
-368 um of wire, 128 um of it M7 jogs, and the leg before it lies on M2 to
-M4 where its global route had M6 (``top-band-probe-1``). The registers'
-inputs have 495 to 872 ps of setup slack and their outputs only 7 to 43 ps
-of hold at FF (``top-band-probe-3``). Neither rebuffering the trees on the
-calibrated estimate (-187.6 ps, ``top-band-probe-2``) nor a new global
-route of them (``top-band-probe-4``) closes it. The fix is a copy of the
-stage for each half of the partitions row, as for the window register, at
-the middle of its half: that takes the farthest partition pin from about
-630 um to about 190 um from its register, and moves the distance to the
-registers' inputs, which have the slack. It changes the RTL and needs a new
-top layout, and is not made yet.
+The announcement registers (``announce_west_*`` and ``announce_east_*`` in
+``rtl/top/warp_engine.sv``, 135 bits each) are kept in two copies, as the
+window register is, and placement puts each bit with its inverter just
+above the mean of its four partitions' pins (``flow/top/place.tcl``). Their
+inputs, which come from the window scheduler near the west end of the band,
+have a whole cycle. A single copy, which placement had put beside the
+scheduler, drove all eight partitions out to x = 757 um over legs in the
+strip north of the partition pins, partly on M2 to M4, and missed setup at
+SS by 226.1 ps on ``top-final-5`` (``top-band-probe-1``). Its inputs had
+495 to 872 ps of setup slack, and its outputs only 7 to 43 ps of hold at
+FF into the near partitions (``top-band-probe-3``).
