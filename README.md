@@ -13,7 +13,7 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 ![warp_engine routed](runs/warp_engine_route.png)
 
 The picture is the top's final layout of run `top-final-6`, the top of the
-current RTL (RTL of 01304d1) after its ECO from the global routes, its
+RTL of 01304d1 after its ECO from the global routes, its
 detailed route, and the repair on that routed database's own extraction with
 hold repairs alone (flow of 5bd5def; all routing shown; the partitions along
 the south edge, the bank array above the band).
@@ -57,7 +57,24 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
   +7.3 ps func FF and +6.4 ps shift FF, SLVT 24.0%. The mutant check catches
   27 of 30 and 17 of 20, again with the bench of the top-level lane cases
   (`function-lane-13`).
-- Top of the current RTL (RTL of 01304d1, flow of 60ec687 and the tree
+- Top of the RTL of this commit (announcement register in two copies,
+  9ce7c43), laid out anew from synthesis on the flow of this commit; its
+  detailed route, final stage and sign-off have not run, so the table
+  below still judges the layouts of the RTL of 01304d1:
+  - synthesis to placement (`top-place-22`): 270 announcement bits placed
+    over their partitions' pins, 100,956 cells placed, 17,492 buffers from
+    the slew repair at a 40% margin; setup -180.6 ps at SS on placement
+    estimates, on the bank array's plane_select broadcast into
+    win_data_n (-74.1 ps on `top-place-16` at a 20% margin), hold met;
+    scaling the estimate's wire capacitance instead gave -415.8 ps
+    (`top-place-21`, stopped);
+  - tree stage and repair (`top-cts-31`, `top-repair-14`): top flops at
+    624.2 to 674.7 ps (estimate), setup -138.6 ps on 198 endpoints, hold
+    met at SS and FF, 2 slew pins;
+  - its global route (`top-route-16`) needed more congestion rounds than
+    the RTL of 01304d1's and dropped the non-default rule of some clock
+    group nets; it had not finished at this commit.
+- Top of the RTL of 01304d1 (flow of 60ec687 and the tree
   stage of 7055e17), from an empty build folder on the partition's
   early views:
   - synthesis to placement (`top-place-16`): 51,205 cells synthesized with
@@ -196,9 +213,14 @@ typical-only timing model and are estimates too.
   timing, DRC, routing, IR or structure groups. Its LVS fails on 2 shorts
   and 1 open (`signoff-top-9l`): one short where the router left its 4
   violations, and a short and the open at the shift session's scan_clk
-  chain cells near (21, 315) um, where the router reported none; the cause
-  of those is not known. Those nets are to be routed again by a scripted
-  ECO of the routed database, before the sign-off groups run on it. On the flow's own timing it mends
+  chain cells near (21, 315) um, where the router reported none. Their
+  cause: the repair's shift session put two buffers in front of the core
+  multiplexer's scan_clk input, and the functional session, which keeps the
+  clock nets' parasitics, also kept the wire of the net before them, which
+  still ran to the multiplexer's pin. The functional session now routes
+  every net that the shift session changed (b89fef0). No ECO of
+  `top-final-6` was run, since the layout of this commit's RTL replaces it.
+  On the flow's own timing it mends
   top-final-5's hold misses but for 2 shift endpoints at FF (-3.8 ps) and
   keeps the setup and slew misses (`top-final-6`).
 - The top of the current RTL (`top-final-5`) is not signed off: it misses
@@ -255,9 +277,9 @@ typical-only timing model and are estimates too.
   (`top-band-probe-2`); clocking the registers earlier would break the
   near partitions' hold, which is 7 to 43 ps at FF (`top-band-probe-3`);
   routing the trees again gave them less of M6 and M7 (`top-band-probe-4`).
-  The fix is a copy of the stage for each half of the partitions row, as
-  the window register has (doc/floorplan.rst). It changes the RTL and
-  needs a new top layout from synthesis, and is not made yet.
+  The RTL of this commit has a copy of the stage for each half of the
+  partitions row, as the window register has, placed over its partitions'
+  pins (doc/floorplan.rst); its layout has not reached the detailed route.
 - The ECO starts from the global routes (`TOP_ECO_FROM=global_route`): it
   repairs on the global routes' SPEF with placement estimates for the nets
   it changes, then routes the whole design globally again, and the
@@ -301,8 +323,16 @@ typical-only timing model and are estimates too.
   been checked run by run.
 - The top's static IR drop is 2.93% on VDD and 2.49% on VSS against 1.5%
   on the last routed top (RTL of 9e2aab0) (`signoff-top-6p`), both in the band of the top's
-  logic just north of the partitions; the bump grid, the strap widths or the rail vias there are
-  to be revisited.
+  logic just north of the partitions. Two design studies with OpenROAD's
+  own grid analysis, not the sign-off's check (`top-ir-study-1`, `-2`),
+  found the drop shared between the spread on M8 and M9 between bumps and
+  the thin path from M7 to the rails (0.12 um M5 straps, two V5 cuts a
+  crossing, M6 to M7 every 10.8 um), and 3,136 of 5,883 VDD rails that
+  reach a single rail-to-M5 stack, where clock group buffers read up to
+  27.6 mV. The best grid solved meets 1.2% at the sign-off's points but
+  leaves 12.4 mV at clock buffers, and takes 13 to 18% more of M5 to M7.
+  No grid change is in the flow, so the layout of this commit's RTL has
+  the old grid and is expected to miss the limit again.
 - The top's own logic passes the size check at 46,568 cells but is still
   over the planned 32,000 (16,000 in the requirements); the window
   scheduler holds about 16,000 and the strip writer about 9,300. A window
