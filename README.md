@@ -73,7 +73,8 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     met at SS and FF, 2 slew pins;
   - its global route (`top-route-16`) needed more congestion rounds than
     the RTL of 01304d1's and dropped the non-default rule of some clock
-    group nets; it had not finished at this commit.
+    group nets; it had not finished at this commit, after over 2 h 20 min.
+    The 6,249 more buffers of the 40% slew margin are the likely cause.
 - Top of the RTL of 01304d1 (flow of 60ec687 and the tree
   stage of 7055e17), from an empty build folder on the partition's
   early views:
