@@ -99,13 +99,11 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 if {[llength $lane_buffers]} { remove_buffers {*}$lane_buffers }
 
 # electrical repair on the placed wires
-# The slew margin is 40%, because the routed top's long nets carry about 1.67
-# times their estimated wire capacitance (top-eco-fix-5), and at 20% 2,133
-# pins ended over the limit once routed (top-final-6). Scaling the estimate's
-# capacitance instead took the setup repair here to -415.8 ps from -67.8 ps
-# (top-place-21, stopped).
+# A 40% slew margin added 6,249 buffers, and the global route then did not
+# converge (top-route-16, stopped); scaling the estimate's capacitance took
+# the setup repair here to -415.8 ps (top-place-21, stopped).
 estimate_parasitics -placement
-repair_design -slew_margin 40 -cap_margin 20 -max_wire_length 250
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 250
 puts "place: repair done"
 
 # setup repair with ideal clocks on the placed wires

@@ -61,20 +61,23 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
   9ce7c43), laid out anew from synthesis on the flow of this commit; its
   detailed route, final stage and sign-off have not run, so the table
   below still judges the layouts of the RTL of 01304d1:
-  - synthesis to placement (`top-place-22`): 270 announcement bits placed
-    over their partitions' pins, 100,956 cells placed, 17,492 buffers from
-    the slew repair at a 40% margin; setup -180.6 ps at SS on placement
-    estimates, on the bank array's plane_select broadcast into
-    win_data_n (-74.1 ps on `top-place-16` at a 20% margin), hold met;
-    scaling the estimate's wire capacitance instead gave -415.8 ps
-    (`top-place-21`, stopped);
-  - tree stage and repair (`top-cts-31`, `top-repair-14`): top flops at
-    624.2 to 674.7 ps (estimate), setup -138.6 ps on 198 endpoints, hold
-    met at SS and FF, 2 slew pins;
-  - its global route (`top-route-16`) needed more congestion rounds than
-    the RTL of 01304d1's and dropped the non-default rule of some clock
-    group nets; it had not finished at this commit, after over 2 h 20 min.
-    The 6,249 more buffers of the 40% slew margin are the likely cause.
+  - synthesis to placement with a 40% margin in the placement's slew
+    repair (`top-place-22`): 270 announcement bits placed over their
+    partitions' pins, 100,956 cells placed, 17,492 buffers from the slew
+    repair (11,243 at 20%); setup -180.6 ps at SS on placement estimates,
+    on the bank array's plane_select broadcast into win_data_n (-74.1 ps on
+    `top-place-16`), hold met; scaling the estimate's wire capacitance
+    instead gave -415.8 ps (`top-place-21`, stopped);
+  - tree stage and repair on it (`top-cts-31`, `top-repair-14`): top
+    flops at 624.2 to 674.7 ps (estimate), setup -138.6 ps on 198
+    endpoints, hold met at SS and FF, 2 slew pins;
+  - its global route (`top-route-16`) did not converge: after 2 h 45 min
+    the router had dropped the non-default rule of four clock group nets
+    and begun a third round of congestion iterations, and it was stopped.
+    The 6,249 more buffers of the 40% margin are the likely cause;
+  - the flow of this commit places again at the 20% margin
+    (`top-place-23`), which was running at this commit. The slew misses
+    of the routed top (2,133 pins on `top-final-6`) are then open again.
 - Top of the RTL of 01304d1 (flow of 60ec687 and the tree
   stage of 7055e17), from an empty build folder on the partition's
   early views:
