@@ -325,6 +325,14 @@ typical-only timing model and are estimates too.
   specification's Columns and packets. The rule is there for the lanes'
   alignment, and which of those pauses fall while the lanes align has not
   been checked run by run.
+- The slew misses of the routed top (2,133 pins over 0.32 ns at SS on
+  `top-final-6`, most on the window registers' D pins and the repeaters
+  before them) have no fix in the flow. The placement estimate gives long
+  nets about 0.6 of their routed wire capacitance, but scaling it slowed
+  every path and took the placement's setup to -415.8 ps (`top-place-21`),
+  and a 40% slew margin left a global route that did not converge
+  (`top-route-16`). A repair of the long nets alone, on a calibrated
+  estimate after routing, is the remaining route.
 - The top's static IR drop is 2.93% on VDD and 2.49% on VSS against 1.5%
   on the last routed top (RTL of 9e2aab0) (`signoff-top-6p`), both in the band of the top's
   logic just north of the partitions. Two design studies with OpenROAD's
