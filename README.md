@@ -76,7 +76,8 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     and begun a third round of congestion iterations, and it was stopped.
     The 6,249 more buffers of the 40% margin are the likely cause;
   - the flow of this commit places again at the 20% margin
-    (`top-place-23`), which was running at this commit. The slew misses
+    (`top-place-23`), which was running at this commit; no figure of it is
+    recorded. The slew misses
     of the routed top (2,133 pins on `top-final-6`) are then open again.
 - Top of the RTL of 01304d1 (flow of 60ec687 and the tree
   stage of 7055e17), from an empty build folder on the partition's
