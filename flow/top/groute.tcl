@@ -16,6 +16,12 @@ proc top_global_route {congestion_report} {
   # gave M2 30% of its capacity's use and M7 2%, and the window bus's
   # repeater stages took 200 to 400 ps each (-736.6 ps, top-route-4); with it
   # the same placement read -179.0 ps (trial top-grx-4).
-  global_route -congestion_iterations 15 -allow_congestion -resistance_aware \
+  # When its iterations end with overflow the router drops the non-default
+  # rule of some clock nets and starts them again, and in that second round
+  # it stopped on GRT-0183 (heap underflow in its maze route) on a window
+  # net after 70 minutes (top-route-17). The first round had reached no
+  # overflow by its 14th iteration on the RTL of 01304d1 (top-route-15), so
+  # it has 30.
+  global_route -congestion_iterations 30 -allow_congestion -resistance_aware \
     -congestion_report_file $congestion_report -verbose
 }
