@@ -53,6 +53,19 @@ and an idle word (K28.5, D16.2) otherwise. Idle words therefore appear in
 each lane as that lane's clock requires. Before any gap in its stream the
 host closes the last packet with a null header.
 
+After every null header the host sends nothing but idle words for at least
+64 column periods, whatever its queue holds, as the specification's Columns
+and packets requires, so a pause that a run asks for after a packet is never
+shorter. Since every lane clock is faster than the column period, each lane
+then sends at least 64 idle words after the null header, unless an injected
+fault has added words to the lane and so held its queue back. Each lane
+transmitter counts the words that it sends after fewer idle words than the
+host left, and a run fails on such a word in a lane that had no injected
+fault. In the ``errors`` run the words that its faults add left lanes 0, 2,
+3 and 5 with 54 to 63 idle words after a later null header. Only the
+``realign`` run sends null headers with fewer idle words after them, on
+purpose (``send_short_null``).
+
 Each run draws, from its own seed, a frequency offset within +-300 ppm for
 every lane (both ends of the range are always used), a duty cycle of 45% to
 55%, a bit offset and a skew within 20 ns (one lane at 0 ns and one at the
@@ -134,13 +147,13 @@ Runs
      - Eye 0 at +20 rows, with 8 rows below its needed range sent first, must be correct without loss. Eye 1 at -20 rows receives 21 rows while its output is clamped to row 0, so rows are lost and counted. The offset flag must be set for eye 1 only, and both eyes must keep producing groups.
      - DR-05
    * - ``realign``
-     - Twelve lane resets, one lane after another, released at points of the header period that move by 11 columns and one word each time, with 20 ns skew. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery. Last, lane 6 is held in reset for about 4 us, so the alignment restarts at every header. ``realign_count`` must not change from 1 us into the reset until the link has aligned again after the release. Then, with no lane skew and only idle words on the link, each lane in turn is reset, and once ``link_status`` reads 0xFF00 (every lane locked, not aligned) a null header is sent with one row of each eye straight behind it, eye 1's first after the odd lanes' resets. The link must align on that null header, so both rows must be output with their computed values, and ``lost_rows`` and ``dropped_packets`` must not change. The lanes then hold a few words behind the header, so the row header and the row's first payload column are popped in consecutive cycles. Last, on the idle link, the bit stream of every lane moves by 10 bits, as a PHY that locks again at another offset delivers it. Every idle word then carries its K28.5 in the second symbol, which makes it a word with an error (Specification, Capture and alignment), so every lane must unlock and lock again 10 bits on. 0.55 us after the move each ``lane_status`` must read locked, with the PHY's new bit offset as its comma offset (the bit of ``lane_data`` at which a word begins). The link must align on the null header sent 0.3 us after the move, and the rows sent straight behind it must be output with their computed values. ``realign_count`` must rise by at least 9 over the eight resets and the move.
+     - Twelve lane resets, one lane after another, released at points of the row packets' header period that move by 11 columns and one word each time, with 20 ns skew, and the log notes each point. No pause follows these resets, because a pause's null header and its 64 idle words would put the later points inside the pause. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery. Last, lane 6 is held in reset for about 4 us, so the alignment restarts at every header. ``realign_count`` must not change from 1 us into the reset until the link has aligned again after the release. Then, with no lane skew and only idle words on the link, each lane in turn is reset, and once ``link_status`` reads 0xFF00 (every lane locked, not aligned) a null header is sent with one row of each eye straight behind it, eye 1's first after the odd lanes' resets. This host breaks the rule of 64 idle words after a null header on purpose, as does the one after the move below, since with idle words between them the deskew buffers would run empty before the row header. The link must align on that null header, so both rows must be output with their computed values, and ``lost_rows`` and ``dropped_packets`` must not change. The lanes then hold a few words behind the header, so the row header and the row's first payload column are popped in consecutive cycles. Last, on the idle link, the bit stream of every lane moves by 10 bits, as a PHY that locks again at another offset delivers it. Every idle word then carries its K28.5 in the second symbol, which makes it a word with an error (Specification, Capture and alignment), so every lane must unlock and lock again 10 bits on. 0.55 us after the move each ``lane_status`` must read locked, with the PHY's new bit offset as its comma offset (the bit of ``lane_data`` at which a word begins). The link must align on the null header sent 0.3 us after the move, and the rows sent straight behind it must be output with their computed values. ``realign_count`` must rise by at least 9 over the eight resets and the move.
      - DR-06
    * - ``fields``
      - Eye 0 alone runs fields 0 to 3 of frame parity 0. Fields 0 to 2 are each sent one row packet, for row 2047, which finds no slot, so every row of the field is lost and the field is output as zeros. Field 3 needs the red plane of field 0, which it can take only after field 0 has ended and released it (Specification, Marks and Field sequence). Its rows 0 to 5 are sent while field 2 is output, and its first two output rows must leave with their computed values. ``lost_rows`` must reach at least 6,144 and ``dropped_packets`` at least 3 (6,144 and 3 were read). The lane clocks are stopped while the link carries nothing. A field takes about 786,000 cycles at the output's pace, so the run simulates 2.36 ms in about 49 s with Verilator, over the 40 s of a run. It is therefore not among the twelve runs of the design's bench list (twelve is the most that sign-off takes, in 40 s together). ``make bench-long`` (``scripts/bench_long.sh``) builds the bench with Verilator and runs it, with ``lost_field`` and ``stall_fields``: it passed on the RTL of 9e2aab0 in 62 s after a build of about 10 minutes, and the script exits 1 on a run that fails (tried with a run name that the bench does not know).
      -
    * - ``lost_field``
-     - Eye 0 alone runs fields 0 to 2 of frame parity 0, each an identity warp at b2 = 15/16 from row 1,899.5, which needs rows 1,898 to 2,047 only. Its output rows 157 to 2,047 read row 2,047, so each field breaks the tail rule alone and ``warp_status`` must read 0x0020. The sets of fields 0 and 1 are taken, field 0's needed rows are sent one every 450 ns, and no row of field 1 is sent, so field 1's plane never takes its tag. Once field 0 has run out, field 2's set is taken and its first 20 rows are sent. The first of them must end field 1 and take field 2's plane, which holds 16 rows while field 1 is output, so the last four find no slot. Field 1 must give its first group within 40,000 cycles and run out with 0 in every sample, and field 2's output rows 0 to 17 must leave with their computed values, 0 where they read the four rows without a slot. ``lost_rows`` must read 154 (field 1's 150 needed rows and the four) and ``dropped_packets`` 4. The run simulates 1.6 ms in about 32 s, so it is run by ``make bench-long`` with ``fields``.
+     - Eye 0 alone runs fields 0 to 2 of frame parity 0, each an identity warp at b2 = 15/16 from row 1,899.5, which needs rows 1,898 to 2,047 only. Its output rows 157 to 2,047 read row 2,047, so each field breaks the tail rule alone and ``warp_status`` must read 0x0020. The sets of fields 0 and 1 are taken, field 0's needed rows are sent one every 485 ns (a row packet, its null header and 64 idle column periods), and no row of field 1 is sent, so field 1's plane never takes its tag. Once field 0 has run out, field 2's set is taken and its first 20 rows are sent. The first of them must end field 1 and take field 2's plane, which holds 16 rows while field 1 is output, so the last four find no slot. Field 1 must give its first group within 40,000 cycles and run out with 0 in every sample, and field 2's output rows 0 to 17 must leave with their computed values, 0 where they read the four rows without a slot. ``lost_rows`` must read 154 (field 1's 150 needed rows and the four) and ``dropped_packets`` 4. The run simulates 1.6 ms in about 32 s, so it is run by ``make bench-long`` with ``fields``.
      -
    * - ``stall_fields``
      - Both eyes run fields 0 to 3 of frame parity 0 with b2 = 0 (scale flag), each needing rows 0 to 3. While field 0 is output, ``sample_ready`` is held low for 6,000 cycles. In that time field 1's rows arrive, eye 0's set of field 2 is taken at the port and waits there with eye 1's set behind it (checked), and 3,000 ns later field 2's rows arrive, which are dropped since field 2's sets have not reached the scheduler. After fields 0 and 1 have run out, field 3's sets are taken and its rows are sent. Their row headers must end field 2, whose planes never took their tags: field 2 must give its first groups within 40,000 cycles and run out with 0 in every sample, and field 3's first two output rows must leave with their computed values. ``lost_rows`` and ``dropped_packets`` must each read 8. The run simulates 3.2 ms in about 55 s, so it is run by ``make bench-long`` with ``fields``.
@@ -149,7 +162,7 @@ Runs
      - Both eyes, 20 ns skew, sent at the link rate from row 0, and field 0's vector set with mvy from -0.5 to 0.5. Field 0 is at the tail rule's bound (the largest b0 that it allows), with b2 = 17/16 for eye 0 and 15/16 for eye 1 and a span of about 6.4 rows, so 128 output rows of each eye wait on row 2047. Field 1 is at the offset rule's bound (Vtop_lo at -8 rows) with b2 = 15/16, so its released mark first rises at output row 11. The host leaves 64 us between field 0's last payload column and field 1's first row header (Specification, Field pacing), and sends field 1's rows 0 to 63. Field 1's first 60 output rows of each eye must leave with their computed values, ``lost_rows`` and ``dropped_packets`` must read 0 and ``warp_status`` 0. Then each eye takes a set past the tail bound (eye 0 at 17/16 and +32 rows, eye 1 one unit of b0 past its field 0), and ``warp_status`` must read 0x2020. The run simulates 1.43 ms in about 106 s with Verilator, so it runs in ``make bench-long`` and not in the bench list. ``+tail_gap_ns`` sets another gap and ``+tail_extra_rows`` adds rows to field 0's b0: at 61 us nothing was lost and at 60 us 13 rows, and at 64 us 4 rows past the bound lost nothing and 8 rows lost 17.
      -
    * - ``alignment``
-     - At bring-up lane 6's PHY starts 3.2 us after the others, while the host sends a null header every 64 column periods with idle words between them. The link must align on one header column, so ``realign_count``, ``header_errors``, ``lost_rows`` and ``dropped_packets`` must read 0 once each eye has output six rows. With rows streaming, four errored words then unlock lane 2 in a row packet, two more packets follow, and the host pauses for 3 us, in which lane 2 locks again. Lane 4 is then reset in a row packet, and the host again pauses for 3 us before the lane's next idle word. Each must count exactly one realignment and no header error, and the rows sent after each pause must be output with their computed values. Last, lane 1 sends idle words for 45 words in a row packet, so the other lanes' deskew buffers fill, and two packets later the other lanes are held back by as many words. That must count exactly one realignment. The run simulates 52 us in about 6 s with Verilator, more than the bench list's 40 s leaves, so ``make bench-long`` runs it after the ``fields`` run.
+     - At bring-up lane 6's PHY starts 3.2 us after the others, while the host sends a null header every 65 column periods, each followed by its 64 idle words. The link must align on one header column, so ``realign_count``, ``header_errors``, ``lost_rows`` and ``dropped_packets`` must read 0 once each eye has output six rows. With rows streaming, four errored words then unlock lane 2 in a row packet, two more packets follow, and the host pauses for 3 us, in which lane 2 locks again. Lane 4 is then reset in a row packet, and the host again pauses for 3 us before the lane's next idle word. Each must count exactly one realignment and no header error, and the rows sent after each pause must be output with their computed values. Last, lane 1 sends idle words for 45 words in a row packet, so the other lanes' deskew buffers fill, and two packets later the other lanes are held back by as many words. That must count exactly one realignment. The run simulates 52 us in about 6 s with Verilator, more than the bench list's 40 s leaves, so ``make bench-long`` runs it after the ``fields`` run.
      - DR-06
    * - ``saturation``
      - After bring-up, the end of the ``errors`` run (lane 0 alone with core_clk stopped), followed by enough words of two disparity errors to pass 65,535. ``disparity_errors`` must then read 65,535 and ``overflows`` 255, since both saturate. Lane 0 needs about 32,800 such words, with an idle word in every 15 to stay locked, which is 88 us of lane_rclk. The run simulates 95 us in 5.05 G instructions of the -O1 build, 3.5% of the bench list's 144.9 G (about 1.4 s of the list's 39.7 s), so it runs in ``make bench-long``.

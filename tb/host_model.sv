@@ -13,6 +13,7 @@ module host_model (
     logic         header;
     logic         gap;
     int           packet;
+    int           idle_after;
   } column_t;
 
   typedef struct {
@@ -24,6 +25,7 @@ module host_model (
     real        ready_ns;
     int         packet;
     logic       header;
+    int         idle_after;
   } lane_entry_t;
 
   typedef struct {
@@ -42,6 +44,9 @@ module host_model (
   real column_period_ns = 2.501;
   real skew_ns [8];
 
+  // idle words after a null header (Specification, Columns and packets)
+  localparam int NULL_IDLE_WORDS = 64;
+
   column_t        columns [$];
   lane_entry_t    lane_queue [8][$];
   packet_record_t packets [$];
@@ -53,6 +58,13 @@ module host_model (
   logic [7:0]     running_disparity;
   logic           last_was_payload;
   int             columns_sent;
+  int             idle_owed;
+  int             short_nulls;
+  int             lane_idle_owed [8];
+  int             lane_idle_seen [8];
+  int             lane_shortfalls [8];
+  int             lane_fewest_idle [8];
+  logic [7:0]     lane_faulted;
 
   initial begin
     for (int lane = 0; lane < 8; lane++)
@@ -66,6 +78,15 @@ module host_model (
     running_disparity = '0;
     last_was_payload = 1'b0;
     columns_sent = 0;
+    idle_owed = 0;
+    short_nulls = 0;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_idle_owed[lane] = 0;
+      lane_idle_seen[lane] = 0;
+      lane_shortfalls[lane] = 0;
+      lane_fewest_idle[lane] = NULL_IDLE_WORDS;
+    end
+    lane_faulted = '0;
     tx_word = '0;
   end
 
@@ -97,6 +118,7 @@ module host_model (
     column.header = 1'b1;
     column.gap = 1'b0;
     column.packet = packet;
+    column.idle_after = (kind == TYPE_NULL) ? NULL_IDLE_WORDS : 0;
     return column;
   endfunction
 
@@ -108,6 +130,7 @@ module host_model (
     column.header = 1'b0;
     column.gap = 1'b0;
     column.packet = packet;
+    column.idle_after = 0;
     return column;
   endfunction
 
@@ -161,12 +184,26 @@ module host_model (
     return packet;
   endfunction
 
+  // the host sends nothing but idle words for NULL_IDLE_WORDS column periods
+  // after a null header
   function automatic void send_null();
     int packet = log_packet(TYPE_NULL, 0, 0, 0, 0, 1'b0);
     columns.push_back(header_column(TYPE_NULL, 0, 0, 0, 0, 1'b0, packet));
   endfunction
 
-  // every lane idle for a number of column periods
+  // A null header with fewer idle words after it than the specification
+  // requires. Only a run that tests the engine on a host breaking that rule
+  // sends one.
+  function automatic void send_short_null(input int idle_words);
+    int packet = log_packet(TYPE_NULL, 0, 0, 0, 0, 1'b0);
+    column_t column = header_column(TYPE_NULL, 0, 0, 0, 0, 1'b0, packet);
+    column.idle_after = idle_words;
+    columns.push_back(column);
+    short_nulls++;
+  endfunction
+
+  // every lane idle for at least a number of column periods, and after a
+  // null header for at least NULL_IDLE_WORDS
   function automatic void pause(input int count);
     column_t column;
     column.data = '0;
@@ -175,6 +212,7 @@ module host_model (
     column.header = 1'b0;
     column.gap = 1'b1;
     column.packet = -1;
+    column.idle_after = 0;
     for (int i = 0; i < count; i++)
       columns.push_back(column);
   endfunction
@@ -189,17 +227,23 @@ module host_model (
       lane_queue[lane].delete();
   endfunction
 
+  // Every injected fault below adds words to its lane, which its queue then
+  // waits for, so the lane may send fewer idle words after the next null
+  // header than the host's column periods give.
   function automatic void flip_idle(input int lane);
     flip_request[lane] = 1'b1;
+    lane_faulted[lane] = 1'b1;
   endfunction
 
   function automatic void disparity_idle(input int lane);
     disparity_request[lane] = 1'b1;
+    lane_faulted[lane] = 1'b1;
   endfunction
 
   // that many words in a row with an invalid symbol in both halves
   function automatic void error_burst(input int lane, input int words);
     burst_request[lane] = words;
+    lane_faulted[lane] = 1'b1;
   endfunction
 
   // four words of the control symbols K23.7, K27.7, K29.7 and K30.7 in place
@@ -207,6 +251,7 @@ module host_model (
   // symbol of a word
   function automatic void control_words(input int lane);
     control_request[lane] = 4;
+    lane_faulted[lane] = 1'b1;
   endfunction
 
   // words sent ahead of the lane's queue, one at each edge, each built from
@@ -214,6 +259,7 @@ module host_model (
   function automatic void insert_words(input int lane, input word_kind_t kinds [$]);
     foreach (kinds[i])
       inserted[lane].push_back(kinds[i]);
+    lane_faulted[lane] = 1'b1;
   endfunction
 
   task automatic wait_pending_below(input int count);
@@ -241,6 +287,7 @@ module host_model (
       entry.ready_ns = now_ns + skew_ns[lane];
       entry.packet = column.packet;
       entry.header = column.header;
+      entry.idle_after = column.idle_after;
       if (lane_up[lane])
         lane_queue[lane].push_back(entry);
     end
@@ -249,13 +296,19 @@ module host_model (
         packets[column.packet].start_ns = now_ns;
       packets[column.packet].finish_ns = now_ns;
     end
+    idle_owed = column.idle_after;
     columns_sent++;
   endfunction
 
+  // a null header is followed by idle column periods, whatever the queue holds
   initial begin
     forever begin
       #(column_period_ns * 1ns);
-      if (columns.size() == 0 || columns[0].gap) begin
+      if (idle_owed > 0) begin
+        if (columns.size() > 0 && columns[0].gap)
+          void'(columns.pop_front());
+        idle_owed--;
+      end else if (columns.size() == 0 || columns[0].gap) begin
         if (last_was_payload) begin
           send_null();
           emit_column(columns.pop_back());
@@ -295,6 +348,7 @@ module host_model (
       entry.ready_ns = 0.0;
       entry.packet = -1;
       entry.header = 1'b0;
+      entry.idle_after = 0;
       if (!flip_request[lane] && !disparity_request[lane] && burst_request[lane] == 0 &&
           control_request[lane] == 0 && lane_queue[lane].size() > 0) begin
         if (lane_queue[lane][0].ready_ns <= $realtime / 1ns) begin
@@ -314,6 +368,7 @@ module host_model (
         entry.code_error = 1'b0;
         entry.packet = -1;
         entry.header = 1'b0;
+        entry.idle_after = 0;
       end
 
       // edge at which the header word goes to the PHY
@@ -397,6 +452,23 @@ module host_model (
           end
           default: ;
         endcase
+      end
+
+      // Idle words after a null header, counted in each lane, where the
+      // lane's own backlog can leave fewer than the host's column periods.
+      // An edge that carries an injected fault in place of an idle counts as
+      // idle.
+      if (idle) begin
+        if (lane_idle_seen[lane] < lane_idle_owed[lane])
+          lane_idle_seen[lane] <= lane_idle_seen[lane] + 1;
+      end else begin
+        if (lane_idle_seen[lane] < lane_idle_owed[lane]) begin
+          lane_shortfalls[lane] <= lane_shortfalls[lane] + 1;
+          if (lane_idle_seen[lane] < lane_fewest_idle[lane])
+            lane_fewest_idle[lane] <= lane_idle_seen[lane];
+        end
+        lane_idle_owed[lane] <= entry.idle_after;
+        lane_idle_seen[lane] <= 0;
       end
 
       tx_word[lane] <= {second_code, first_code};

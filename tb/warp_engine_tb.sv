@@ -214,6 +214,17 @@ module warp_engine_tb;
     $display("position: eye 0 row %0d group %0d, eye 1 row %0d group %0d; rows fed %0d %0d; %0d columns sent, %0d queued",
              monitor.position_y[0], monitor.position_g[0], monitor.position_y[1], monitor.position_g[1],
              feed_row[0], feed_row[1], host.columns_sent, host.pending());
+    $display("host: %0d null headers with fewer idle words on purpose; by lane, words sent early after a null header %0d %0d %0d %0d %0d %0d %0d %0d, fewest idle words %0d %0d %0d %0d %0d %0d %0d %0d",
+             host.short_nulls, host.lane_shortfalls[0], host.lane_shortfalls[1], host.lane_shortfalls[2],
+             host.lane_shortfalls[3], host.lane_shortfalls[4], host.lane_shortfalls[5], host.lane_shortfalls[6],
+             host.lane_shortfalls[7], host.lane_fewest_idle[0], host.lane_fewest_idle[1], host.lane_fewest_idle[2],
+             host.lane_fewest_idle[3], host.lane_fewest_idle[4], host.lane_fewest_idle[5], host.lane_fewest_idle[6],
+             host.lane_fewest_idle[7]);
+    // only the words of an injected fault can hold a lane back behind the host's columns
+    for (int lane = 0; lane < 8; lane++)
+      if (host.lane_shortfalls[lane] > 0 && !host.lane_faulted[lane])
+        fail($sformatf("host: lane %0d sent a word %0d idle words after a null header, with no fault injected",
+                       lane, host.lane_fewest_idle[lane]));
     $display("summary: groups eye0 %0d eye1 %0d, zero samples %0d %0d, rows found lost %0d, errors %0d",
              monitor.groups[0], monitor.groups[1], monitor.zero_samples[0], monitor.zero_samples[1],
              monitor.rows_found_lost, monitor.errors);
@@ -502,7 +513,6 @@ module warp_engine_tb;
     note($sformatf("H_TAPS %0d", monitor.taps));
     host.wait_drained();
     host.send_null();
-    host.pause(8);
   endtask
 
   // vectors, then the pose sets, each registered with the scoreboard when taken
@@ -572,7 +582,6 @@ module warp_engine_tb;
   task automatic relink_after_core_reset();
     host.pause(400);
     host.send_null();
-    host.pause(8);
   endtask
 
   // lane k reset alone, with idle words afterwards so the lane can lock again
@@ -1020,6 +1029,21 @@ module warp_engine_tb;
     check_lost_rows(status, 0);
   endtask
 
+  // column periods from the last header column sent before a release
+  function automatic void note_release_phase(input int lane, input real released_ns);
+    int last = -1;
+    string kind;
+    foreach (host.packets[p])
+      if (host.packets[p].start_ns >= 0.0 && host.packets[p].start_ns <= released_ns &&
+          (last < 0 || host.packets[p].start_ns > host.packets[last].start_ns))
+        last = p;
+    if (last < 0)
+      return;
+    kind = (host.packets[last].kind == TYPE_NULL) ? "null" : "row";
+    note($sformatf("lane %0d released %0.2f column periods after the header of a %s packet", lane,
+                   (released_ns - host.packets[last].start_ns) / host.column_period_ns, kind));
+  endfunction
+
   // realignments at many phases of the header period, and a lane that stops
   task automatic run_realign();
     field_set_t set0 = plain_set(0, 0, 0, 0.5);
@@ -1052,9 +1076,14 @@ module warp_engine_tb;
         target_ns += period_ns;
       wait_ns(target_ns - 30.0 - $realtime / 1ns);
       begin_disturbance();
-      pulse_lane_reset(step % 8, 30.0);
+      // No pause follows the reset, because a pause's null header and 64
+      // idle words would move the later releases off the row packets' period.
+      lane_rst_n[step % 8] = 1'b0;
+      wait_ns(30.0);
+      lane_rst_n[step % 8] = 1'b1;
       wait_ns(900.0);
       end_disturbance();
+      note_release_phase(step % 8, target_ns);
     end
     wait_ns(800.0);
     read_top(later);
@@ -1107,6 +1136,9 @@ module warp_engine_tb;
     // any lane on an idle link, so the row packet straight behind that null
     // header must arrive whole. The lanes then hold a few words behind the
     // header, and its first payload column follows the row header at once.
+    // The host breaks the 64 idle words after a null header on purpose here,
+    // since with idle words between them the deskew buffers would run empty
+    // before the row header.
     stop_feeding();
     host.wait_drained();
     host.column_period_ns = 2.501;
@@ -1128,7 +1160,7 @@ module warp_engine_tb;
 
       // the lane writes again only once its configuration is loaded
       wait_ns(1000.0);
-      host.send_null();
+      host.send_short_null(0);
       // After odd lanes' resets eye 1's row comes first, so that the row
       // straight behind the null header is of another plane than the header
       // before it.
@@ -1172,20 +1204,19 @@ module warp_engine_tb;
     configure_lanes(1414, 20.0);
 
     // Lane 6's PHY delivers its first commas 3.2 us after the others, while
-    // the host sends a null header every 64 column periods.
+    // the host sends a null header every 65 column periods, each with its 64
+    // idle words.
     phy_enable[6] = 1'b0;
     bring_up();
     until_ns = $realtime / 1ns + 3200.0;
     while ($realtime / 1ns < until_ns) begin
       host.send_null();
-      host.pause(63);
       host.wait_drained();
     end
     phy_enable[6] = 1'b1;
     until_ns = $realtime / 1ns + 2500.0;
     while ($realtime / 1ns < until_ns) begin
       host.send_null();
-      host.pause(63);
       host.wait_drained();
     end
     read_top(earlier);
@@ -1278,13 +1309,14 @@ module warp_engine_tb;
   // The PHYs of every lane lock again 10 bits away on the idle link, so each
   // lane sees every idle word with its comma second. Each lane must unlock
   // and lock again 10 bits on, and the link must align on the next null
-  // header, with the rows that follow straight behind it.
+  // header, with the rows that follow straight behind it. As in the phase
+  // before it, that null header has no idle words after it.
   task automatic slip_symbols(output real slip_ns);
     for (int lane = 0; lane < 8; lane++)
       phy_offset[lane] = 5'((int'(phy_offset[lane]) + 10) % 20);
     slip_ns = $realtime / 1ns;
     wait_ns(300.0);
-    host.send_null();
+    host.send_short_null(0);
   endtask
 
   // lane_status gives the bit of lane_data at which a word begins, which is the PHY's bit offset
@@ -1412,6 +1444,10 @@ module warp_engine_tb;
     host.wait_drained();
     wait_groups(0, 2 * 256);
     wait_ns(300.0);
+
+    // The faults from here on add words to their lanes, so a lane can send
+    // fewer idle words after a later null header than the host's 64, by as
+    // many words as it is held back.
 
     // K23.7, K27.7, K29.7 and K30.7 are in the code table, so words of them
     // count neither code nor disparity errors. Sent on every lane of the idle
@@ -2033,10 +2069,10 @@ module warp_engine_tb;
     pose.send(sets[1]);
     monitor.add_field(sets[1]);
 
-    // one row every 450 ns
+    // one row every 194 column periods (485 ns)
     for (int row = first; row <= last; row++) begin
       send_row(0, 0, 0, row);
-      host.pause(51);
+      host.pause(64);
     end
     stop_link();
     wait_groups(0, field_groups, 1000000.0);
@@ -2052,7 +2088,7 @@ module warp_engine_tb;
       send_row(0, 2, 0, row);
       if (row >= first + 16)
         monitor.set_row(0, 2, 0, row, LOST);
-      host.pause(51);
+      host.pause(64);
     end
     stop_link();
     read_top(status);

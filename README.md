@@ -321,11 +321,16 @@ typical-only timing model and are estimates too.
   wider wire no less resistance (doc/floorplan.rst). Five clock pins in
   deskew control reached 61.4 ps of clock slew at TT against 60 ps on
   `top-final-3`; the ECO gives them a tree buffer of their own.
-- The top bench's host leaves 8 to 63 idle words after a null header in
-  several runs (tb/warp_engine_tb.sv), fewer than the 64 of the
-  specification's Columns and packets. The rule is there for the lanes'
-  alignment, and which of those pauses fall while the lanes align has not
-  been checked run by run.
+- The bench's host, at both levels, keeps the 64 idle words after a
+  null header of the specification's Columns and packets: it sends nothing
+  but idle words for 64 column periods after every null header, and each
+  lane counts the idle words that it sends after one, which fails a run in
+  a lane without an injected fault (`bench-null-idle-1`). The `realign`
+  run sends 9 null headers with rows straight behind them on purpose, on
+  its idle link without skew. In the `errors` run the words that its
+  injected faults add left lanes 0, 2, 3 and 5 with 54 to 63 idle words
+  after a later null header. The unit bench `link_path_tb` still leaves 25
+  idle column periods after each of its null headers.
 - The slew misses of the routed top (2,133 pins over 0.32 ns at SS on
   `top-final-6`, most on the window registers' D pins and the repeaters
   before them) have no fix in the flow. The placement estimate gives long
@@ -385,7 +390,8 @@ typical-only timing model and are estimates too.
   while other runs were loading it, over the 40 s that they are kept under;
   sign-off passed the bench check at those times. Instruction counts put
   the lane cases added to the `realign` and `config` runs at 0.42% of the
-  list.
+  list, and the host's 64 idle words after every null header at 0.35%
+  (`bench-null-idle-1`).
 - The new runs leave gaps (doc/verification.rst): the `tail` run covers one
   pair of fields at the bounds with one seed, and its field 1 starts on its
   own rows rather than at the engine's pace that Field pacing assumes; the
