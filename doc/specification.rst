@@ -827,7 +827,9 @@ Strip writer and scheduler to bank arbiter:
 
 The bank array takes per macro chip enable, write enable, address and data
 from the arbiter, registered at the macros' pins, and returns the window
-register ``win_data`` at the end of cycle 1. The top registers it again into
+register ``win_data`` at the end of cycle 1. The plane select that gates the
+macros' outputs into it is registered once for each slice, beside the slice's
+banks. The top registers it again into
 ``window_west`` (for ``u_lane0`` to ``u_lane3``) and ``window_east`` (for
 ``u_lane4`` to ``u_lane7``) at the end of cycle 2, and the scheduler's
 ``fld_`` and ``grp_`` outputs into the ``announce_west_`` and

@@ -27,15 +27,20 @@ module bank_array (
     end
   end
 
-  // plane select follows the macro read by one cycle
-  logic [5:0] plane_select;
+  // Plane select follows the macro read by one cycle. Each slice has its own
+  // copy beside its banks, since one register driving all 1,024 window bits
+  // across the array needs a repeater chain longer than the cycle.
+  logic [7:0][5:0] plane_select;
 
+  (* keep *)
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      plane_select <= '0;
-    end else begin
-      for (int plane = 0; plane < 6; plane++) begin
-        plane_select[plane] <= rd_req && rd_plane == 3'(plane);
+    for (int slice = 0; slice < 8; slice++) begin
+      if (!rst_n) begin
+        plane_select[slice] <= '0;
+      end else begin
+        for (int plane = 0; plane < 6; plane++) begin
+          plane_select[slice][plane] <= rd_req && rd_plane == 3'(plane);
+        end
       end
     end
   end
@@ -51,7 +56,7 @@ module bank_array (
     for (int slice = 0; slice < 8; slice++) begin
       for (int plane = 0; plane < 6; plane++) begin
         window_next[128 * slice +: 128] = window_next[128 * slice +: 128]
-                                        | (bank_rdata[8 * plane + slice] & {128{plane_select[plane]}});
+                                        | (bank_rdata[8 * plane + slice] & {128{plane_select[slice][plane]}});
       end
     end
   end
