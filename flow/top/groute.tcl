@@ -21,7 +21,8 @@ proc top_global_route {congestion_report} {
   # it stopped on GRT-0183 (heap underflow in its maze route) on a window
   # net after 70 minutes (top-route-17). The first round had reached no
   # overflow by its 14th iteration on the RTL of 01304d1 (top-route-15), so
-  # it has 30.
+  # it has 30, and a congestion report every 5 iterations shows where the
+  # overflow stays.
   global_route -congestion_iterations 30 -allow_congestion -resistance_aware \
-    -congestion_report_file $congestion_report -verbose
+    -congestion_report_file $congestion_report -congestion_report_iter_step 5 -verbose
 }
