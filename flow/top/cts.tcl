@@ -494,11 +494,15 @@ while {[llength $pending]} {
 puts "cts: [llength $tree_nets] nets for the builder"
 
 # tree
+# Its nets get no non-default rule. The global router drops the rule of a
+# clock net when its iterations end with overflow and starts them again, and
+# twice that second round stopped on GRT-0183 (top-route-17, top-route-18).
 clock_tree_synthesis \
   -clk_nets [join [lmap net $tree_nets { $net getName }] " "] \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
-  -sink_clustering_enable
+  -sink_clustering_enable \
+  -apply_ndr none
 
 # The builder can hang a cluster on a branch point far away. Such nets get
 # repeaters; the tree's own nets are already shorter than this.
