@@ -41,7 +41,8 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
   - a full deskew buffer counts one link fault, not two (`alignment`).
   The new long runs are in `make bench-long`; the bench list's twelve runs
   pass 25 of 25 items at the top and 18 of 18 in the partition, with
-  6.32, 39 and 4.83 as before (`function-lane-13`, `function-top-16`).
+  6.32, 39 and 4.82 (`function-top-24`, `function-lane-15`, on the bench
+  of this commit).
   Every unit bench passes, 24 of 24 (`unit-benches-2`).
 - The flat timing check and the top's shift-hold repairs time the
   registers behind clock gates in the shift mode (doc/checks.rst, Clock
@@ -57,28 +58,48 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
   +7.3 ps func FF and +6.4 ps shift FF, SLVT 24.0%. The mutant check catches
   27 of 30 and 17 of 20, again with the bench of the top-level lane cases
   (`function-lane-13`).
-- Top of the RTL of this commit (announcement register in two copies,
-  9ce7c43), laid out anew from synthesis on the flow of this commit; its
-  detailed route, final stage and sign-off have not run, so the table
-  below still judges the layouts of the RTL of 01304d1:
-  - synthesis to placement with a 40% margin in the placement's slew
-    repair (`top-place-22`): 270 announcement bits placed over their
-    partitions' pins, 100,956 cells placed, 17,492 buffers from the slew
-    repair (11,243 at 20%); setup -180.6 ps at SS on placement estimates,
-    on the bank array's plane_select broadcast into win_data_n (-74.1 ps on
-    `top-place-16`), hold met; scaling the estimate's wire capacitance
-    instead gave -415.8 ps (`top-place-21`, stopped);
-  - tree stage and repair on it (`top-cts-31`, `top-repair-14`): top
-    flops at 624.2 to 674.7 ps (estimate), setup -138.6 ps on 198
-    endpoints, hold met at SS and FF, 2 slew pins;
-  - its global route (`top-route-16`) did not converge: after 2 h 45 min
-    the router had dropped the non-default rule of four clock group nets
-    and begun a third round of congestion iterations, and it was stopped.
-    The 6,249 more buffers of the 40% margin are the likely cause;
-  - the flow of this commit places again at the 20% margin
-    (`top-place-23`), which was running at this commit; no figure of it is
-    recorded. The slew misses
-    of the routed top (2,133 pins on `top-final-6`) are then open again.
+- Bank array of this commit (b949e66): the plane select register has a
+  copy for each slice beside its banks. With one copy its 16-buffer chain
+  across the array was the worst path from placement on (-114.3 ps,
+  `top-place-23`). The function group passes on this RTL, with the bench
+  of bf684e1 (`function-top-23`) and with the bench of this commit
+  (`function-top-24`, `function-lane-15`).
+- Top of the RTL of this commit on the flow of this commit (the grid as
+  before), laid out anew from the floorplan; its global route was running
+  at this commit, and its ECO, detailed route, final stage and sign-off
+  have not run, so the table below still judges the layouts of the RTL of
+  01304d1:
+  - placement (`top-place-25`), tree stage (`top-cts-34`, now without
+    non-default rules) and repair (`top-repair-17`): the figures of the
+    same RTL on grid c9 below to the picosecond, since placement and its
+    estimates do not see the grid above M4 or the rules;
+  - global route (`top-route-20`), with a congestion report every 5
+    iterations: running, no figure.
+- Top of the RTL of this commit on a denser grid, c9 of the IR design
+  study `top-ir-study-3` (runs/top_ir_study_3/pdn.tcl: M5 0.216 um at
+  2.7 um, M7 at 5.4 um, M8 and M9 0.48 um at 1.08 um), which is not in the
+  flow, since it breaks rules of the flow's DRC deck (`top-grid-drc-1`):
+  - synthesis to placement (`top-place-24`): 94,629 cells, setup -90.5 ps
+    at SS on placement estimates after legalization (-10.8 ps after the
+    setup repair), worst on bank_wdata from the strip writer into the
+    banks of slice 7; the plane_select paths are no longer among the
+    worst;
+  - tree stage and repair (`top-cts-33`, `top-repair-16`): top flops at
+    625.6 to 676.5 ps (estimate), setup -50.8 ps on 135 endpoints, hold met
+    at SS and FF, 2 slew pins;
+  - global route (`top-route-19`): still in its first round at this
+    commit, 19 of 30 iterations after 2 hours, the later ones about 10
+    minutes each; it is kept running as a study of the denser M5 and M7.
+- RTL of 9ce7c43 (one plane select register) on the flow's grid, flow of
+  3845605: placement at the 20% slew margin (`top-place-23`, -114.3 ps on
+  the plane_select broadcast), tree and repair (`top-cts-32`,
+  `top-repair-15`, -128.3 ps on 276 endpoints, hold met). Its global route
+  with 15 congestion iterations (`top-route-17`) ended its first round with
+  overflow, dropped a clock net's non-default rule and stopped in its second
+  round on GRT-0183 (heap underflow in the router's maze route) after 1 h
+  12 min. With 30 iterations (`top-route-18`) the first round again ended
+  with overflow, after 1 h 30 min, and the second round again stopped on
+  GRT-0183, after 36 minutes.
 - Top of the RTL of 01304d1 (flow of 60ec687 and the tree
   stage of 7055e17), from an empty build folder on the partition's
   early views:
@@ -170,11 +191,11 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload`, `function-top-16`, `signoff-lane-12` |
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
-| one eye alone | about 5.3 (stated limit) | 4.83, in order | bench `one_eye` |
-| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition; the twelve runs took 40.5 s together at the top and 39.7 s in the partition on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); on the bench of 9d992e6 `make bench-long` passes `fields`, `stall_fields`, `tail`, `alignment` and `saturation`; `lost_field` failed on its expectation that `warp_status` read 0, which the tail rule (a18776b) makes 0x0020 for its fields, and is mended in its expectation (`bench-long-3`) | `function-top-17`, `function-lane-14` (bench of 9d992e6), `bench-lane-mutants-1`, runs/runs.rst |
+| one eye alone | about 5.3 (stated limit) | 4.82, in order | bench `one_eye`, `function-top-24` |
+| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition on the RTL and bench of this commit (`function-top-24`, `function-lane-15`); on the bench of 9d992e6 the twelve runs took 40.5 s together at the top and 39.7 s in the partition on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); on the bench of this commit the host's 64 idle words add 0.35% of instructions, and `make bench-long` passes all six runs (`bench-null-idle-1`) | `function-top-24`, `function-lane-15`, `function-top-17` (bench of 9d992e6), `bench-null-idle-1`, runs/runs.rst |
 | gate simulation, routed top | all pass | RTL of 9e2aab0: pass, 24 of 24; not run on the layout of the current RTL (`top-final-5`) | `signoff-top-6` (layout of `top-final-4`), open |
-| coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.9% of branches on the current RTL and bench (the partition's passes in `signoff-lane-12`) | `function-top-17` |
-| mutants | 26 of 30, 14 of 20 at each level | partition: 29 of 30 and 19 of 20 on the bench of 9d992e6 (`function-lane-14`). Top: 27 of 30 and 18 of 20 on the current bench, 2 survivors proved equivalent and 1 set aside (`function-top-19`; `function-top-18` had failed at 25 of 30 when the kernel killed its proof step beside the sign-off groups). Survivors in Open items | `function-lane-14`, `function-top-19` |
+| coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.9% of branches on the RTL and bench of 9d992e6; not run on this commit's (the partition's passed in `signoff-lane-12`) | `function-top-17` |
+| mutants | 26 of 30, 14 of 20 at each level | partition: 29 of 30 and 19 of 20 on the RTL and bench of this commit (`function-lane-15`). Top: 27 of 30 and 18 of 20 on the RTL and bench of this commit, 2 survivors proved equivalent and 1 set aside (`function-top-24`; the same on the bench of 9d992e6 in `function-top-19`; `function-top-18` had failed at 25 of 30 when the kernel killed its proof step beside the sign-off groups). Survivors in Open items | `function-lane-15`, `function-top-24` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,932 synthesized at H_TAPS 2, 27,759 in the final layout with their port buffers | `lane-final-13` (RTL of 68d5e2c) |
 | partition utilization | 54% | 53.6% at the floorplan, 57.3% in the final layout | `lane-final-13` |
 | partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-13`, `signoff-lane-12` |
@@ -285,6 +306,19 @@ typical-only timing model and are estimates too.
   The RTL of this commit has a copy of the stage for each half of the
   partitions row, as the window register has, placed over its partitions'
   pins (doc/floorplan.rst); its layout has not reached the detailed route.
+- The top's global route no longer reaches zero overflow in its first
+  round. On the RTL of 01304d1 it did so at the 14th of 15 iterations
+  (`top-route-15`); on the RTL of 9ce7c43 neither 15 nor 30 iterations
+  sufficed (`top-route-17`, `top-route-18`), and the router then drops a
+  clock net's non-default rule and starts a second round, in which
+  `top-route-17` stopped on GRT-0183. A first pass without iterations puts
+  most of the overflow in the row of gcells that holds the partitions'
+  north edge and their pins, on all three databases alike, so it does not
+  show what changed. The route now writes a congestion report every 5
+  iterations, and the tree stage builds its nets without non-default
+  rules, so that the router has no rule to drop and ends its first round
+  with the overflow that is left for the detailed router. Whether that
+  residue routes has not been seen.
 - The ECO starts from the global routes (`TOP_ECO_FROM=global_route`): it
   repairs on the global routes' SPEF with placement estimates for the nets
   it changes, then routes the whole design globally again, and the
@@ -347,10 +381,21 @@ typical-only timing model and are estimates too.
   the thin path from M7 to the rails (0.12 um M5 straps, two V5 cuts a
   crossing, M6 to M7 every 10.8 um), and 3,136 of 5,883 VDD rails that
   reach a single rail-to-M5 stack, where clock group buffers read up to
-  27.6 mV. The best grid solved meets 1.2% at the sign-off's points but
-  leaves 12.4 mV at clock buffers, and takes 13 to 18% more of M5 to M7.
-  No grid change is in the flow, so the layout of this commit's RTL has
-  the old grid and is expected to miss the limit again.
+  27.6 mV. A third study (`top-ir-study-3`) found grid c9 (M5 0.216 um
+  at 2.7 um, M7 at 5.4 um, M8 and M9 0.48 um at 1.08 um) to meet 1.2% at
+  those points after the workload's band factor, in the bank and table
+  macros and at the partition pins (8.3 mV at the VSS point), at 17.8% more
+  of M5's tracks and 13.3% more of M7's, with 36 VDD and 34 VSS clock group
+  cells at the bank channel ends still over 8.4 mV (up to 13.19 mV). Laid
+  out, c9 breaks five rules of the flow's DRC deck outside the sign-off's
+  stock list (M4.W.3, M4.S.1, M4.S.2, M4.AUX.3, M5.AUX.3) and four inside
+  it (wide-metal spacing on M8 and M9) (`top-grid-drc-1`): its 0.216 um M5
+  takes the kit's wide-power via onto the banks' M4 pins, and one of its
+  via arrays has the name of a smaller via in the partition's GDS, which
+  the GDS merge then enlarges in every partition. M5 at 0.12 um and the
+  previous M8 and M9 clear them all, but leave less copper than c9 and have
+  not been solved for drop. The flow keeps its grid, so the layout of this
+  commit is expected to miss the limit again.
 - The top's own logic passes the size check at 46,568 cells but is still
   over the planned 32,000 (16,000 in the requirements); the window
   scheduler holds about 16,000 and the strip writer about 9,300. A window
