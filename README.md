@@ -371,8 +371,12 @@ typical-only timing model and are estimates too.
   nets about 0.6 of their routed wire capacitance, but scaling it slowed
   every path and took the placement's setup to -415.8 ps (`top-place-21`),
   and a 40% slew margin left a global route that did not converge
-  (`top-route-16`). A repair of the long nets alone, on a calibrated
-  estimate after routing, is the remaining route.
+  (`top-route-16`). On `top-final-6`'s routed database before its repair
+  (its own extraction at SS), 2,043 nets break the limit
+  (`top-slew-study-1`): 1,206 are single-sink legs of 110 to 125 um driven
+  by an LVT BUFx6f, and 718 are window-bus inverters (INVx4 to INVx6)
+  driving four partition pins 236 to 350 um apart. A repair of these nets
+  alone, on a calibrated estimate after routing, is the remaining route.
 - The top's static IR drop is 2.93% on VDD and 2.49% on VSS against 1.5%
   on the last routed top (RTL of 9e2aab0) (`signoff-top-6p`), both in the band of the top's
   logic just north of the partitions. Two design studies with OpenROAD's
