@@ -65,16 +65,22 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
   of bf684e1 (`function-top-23`) and with the bench of this commit
   (`function-top-24`, `function-lane-15`).
 - Top of the RTL of this commit on the flow of this commit (the grid as
-  before), laid out anew from the floorplan; its global route was running
-  at this commit, and its ECO, detailed route, final stage and sign-off
-  have not run, so the table below still judges the layouts of the RTL of
-  01304d1:
+  before), laid out anew from the floorplan; its ECO, detailed route, final
+  stage and sign-off have not run, so the table below still judges the
+  layouts of the RTL of 01304d1:
   - placement (`top-place-25`), tree stage (`top-cts-34`, now without
     non-default rules) and repair (`top-repair-17`): the figures of the
     same RTL on grid c9 below to the picosecond, since placement and its
     estimates do not see the grid above M4 or the rules;
-  - global route (`top-route-20`), with a congestion report every 5
-    iterations: running, no figure.
+  - global route (`top-route-20`): one round of 30 iterations, with no
+    second round, ended at 86 units of overflow, but its detours took the
+    wire from 3.60 m (`top-route-15`) to 4.23 m, and setup read -822.9 ps
+    at SS and -518.1 ps at FF after the clock balance, hold -146.3 ps, with
+    4,011 slew pins. The top flops see core_clk at 679.5 to 916.9 ps: the
+    last overflow sat over the window_east and announce_east copies at
+    x = 600 to 640 um, y = 75 to 80 um, and the branch to them
+    (core_clk_core_root2) takes about 150 ps of wire. The layout is not
+    taken further (see Open items).
 - Top of the RTL of this commit on a denser grid, c9 of the IR design
   study `top-ir-study-3` (runs/top_ir_study_3/pdn.tcl: M5 0.216 um at
   2.7 um, M7 at 5.4 um, M8 and M9 0.48 um at 1.08 um), which is not in the
@@ -316,9 +322,16 @@ typical-only timing model and are estimates too.
   north edge and their pins, on all three databases alike, so it does not
   show what changed. The route now writes a congestion report every 5
   iterations, and the tree stage builds its nets without non-default
-  rules, so that the router has no rule to drop and ends its first round
-  with the overflow that is left for the detailed router. Whether that
-  residue routes has not been seen.
+  rules, so that the router has no rule to drop. With both
+  (`top-route-20`) the round ended at 86 units of overflow with no second
+  round, but the iterations had detoured the wire by 18% and a core_clk
+  branch, and setup read -822.9 ps. The overflow that stays is vertical,
+  5 to 15 um above the partition pins, over the window and announcement
+  copies of each half: every bit of a copy is placed at the mean of its
+  four pins, so the 1,159 bits of the east copies lie within about 100 um
+  of x = 640 um and their input legs all come down there. Spreading those
+  bits along the band, and routing the clock branches before the signal
+  nets, are the next changes; neither has been tried.
 - The ECO starts from the global routes (`TOP_ECO_FROM=global_route`): it
   repairs on the global routes' SPEF with placement estimates for the nets
   it changes, then routes the whole design globally again, and the
