@@ -329,9 +329,14 @@ typical-only timing model and are estimates too.
   5 to 15 um above the partition pins, over the window and announcement
   copies of each half: every bit of a copy is placed at the mean of its
   four pins, so the 1,159 bits of the east copies lie within about 100 um
-  of x = 640 um and their input legs all come down there. Spreading those
-  bits along the band, and routing the clock branches before the signal
-  nets, are the next changes; neither has been tried.
+  of x = 640 um and their input legs all come down there. In a probe with
+  5 iterations (`top-spread-probe-1`), the copies' bits spread along x to
+  three times their distance from their half's mean left 50 units of
+  overflow on 21 edges, against 536 on 355 with the bits kept, and the
+  spots over the copies were gone. The spread is not in the flow, since
+  it lengthens each bit's leg to its partition pins by up to about 95 um
+  and its timing has not been read. Routing the clock branches before the
+  signal nets has not been tried.
 - The ECO starts from the global routes (`TOP_ECO_FROM=global_route`): it
   repairs on the global routes' SPEF with placement estimates for the nets
   it changes, then routes the whole design globally again, and the
