@@ -415,9 +415,14 @@ typical-only timing model and are estimates too.
   takes the kit's wide-power via onto the banks' M4 pins, and one of its
   via arrays has the name of a smaller via in the partition's GDS, which
   the GDS merge then enlarges in every partition. M5 at 0.12 um and the
-  previous M8 and M9 clear them all, but leave less copper than c9 and have
-  not been solved for drop. The flow keeps its grid, so the layout of this
-  commit is expected to miss the limit again.
+  previous M8 and M9 clear them all but miss the drop aim in four places.
+  A fourth study (`top-ir-study-4`) found a grid that meets the aim and
+  adds no DRC rule class to the flow's grid: M5 0.312 um at 2.7 um, M7 at
+  5.4 um, with the partial vias at the bank pin ends removed
+  (runs/top_ir_study_4/pdn.tcl), with 0.07 mV left in the bank macros and
+  at about 25% more of M5's tracks and 13% more of M7's. The top's global
+  route is already its hardest step (see above), so the grid is not in the
+  flow and the layout of this commit is expected to miss the limit again.
 - The top's own logic passes the size check at 46,568 cells but is still
   over the planned 32,000 (16,000 in the requirements); the window
   scheduler holds about 16,000 and the strip writer about 9,300. A window
