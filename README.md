@@ -79,8 +79,13 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
     4,011 slew pins. The top flops see core_clk at 679.5 to 916.9 ps: the
     last overflow sat over the window_east and announce_east copies at
     x = 600 to 640 um, y = 75 to 80 um, and the branch to them
-    (core_clk_core_root2) takes about 150 ps of wire. The layout is not
-    taken further (see Open items).
+    (core_clk_core_root2) takes about 150 ps of wire;
+  - ECO on those routes (`top-eco-shift-7`, `top-eco-5`): shift hold from
+    -637.2 ps to +5.0 ps, func setup from -812.7 ps to -104.5 ps on 315
+    endpoints, hold +5.0 ps, on the global routes' parasitics; its second
+    global route of the whole design had not ended at this commit. The
+    layout is not expected to serve, since its cause is the placement of
+    the band's register copies (see Open items).
 - Top of the RTL of this commit on a denser grid, c9 of the IR design
   study `top-ir-study-3` (runs/top_ir_study_3/pdn.tcl: M5 0.216 um at
   2.7 um, M7 at 5.4 um, M8 and M9 0.48 um at 1.08 um), which is not in the
