@@ -174,7 +174,7 @@ Runs
      - A code error in the first payload word of a row on the earliest lane, while the previous row is still parsed (that row, not the previous one, is lost). A header with a bad check byte (its own row and the row it closes are lost). The last needed row of a field loses its header, and the next field's first row must release the eye. An idle word with one bit flipped into a valid data symbol. Checks ``header_errors``, ``lost_rows`` and the scale flag of the unsupported field. Before the first pose set, a beat 1 follows a beat 0 of another tag and must be counted in ``pose_drops``. At the end every lane in turn sends an idle word whose K28.5 has the wrong disparity. Such a word carries the error bit, so it is not an idle and is written, and each of the eight must count a realignment. Last, lane 3 sends six words with an invalid symbol in both halves. At the default ``lane_config`` the fourth of them unlocks the lane, so the four must be counted in ``code_errors`` (at least 8 symbols), the loss of lock must count a link fault, and the link must come back aligned after a pause of idle words. Between the header errors and the flipped idle word, while the link is idle, every lane sends four words of the control symbols K23.7, K27.7, K29.7 and K30.7, each symbol once as the first and once as the second symbol of a word: they are in the code table, so no lane may count a code or disparity error for them. Lane 0 takes part in lane 3's phase with ten words of its own ahead of its queue. Three errored words and a fourth whose second symbol is D11.7 in its primary code after a positive disparity, which is not in the code table, unlock it. Of the four idle words that follow, the first is in the aligner's window as the lane unlocks and counts no hit, so the other three leave it one hit short of the default lock hits, and the two errored words after them are not decoded. Lane 0 must count exactly 7 code errors. After that phase core_clk and the other lanes' clocks stop, so that lane 0's elastic buffer is no longer read. Lane 0 is written an unlock errors of 15 and sent 116 words whose two symbols both have the wrong disparity, with an idle word after every 14, which keeps it locked. It writes them, so ``overflows`` must rise by exactly 100 (the buffer holds the first 16), ``disparity_errors`` by 232 and ``code_errors`` by 0. Then lane 0 is written an unlock errors of 1 three times, each write one ring_clk edge later in the configuration handshake's turn of three ring_clk edges, while it is sent errored words from 6 lane_rclk cycles before the handshake starts, two ring_clk edges after the write takes effect. The errored word on which the lane unlocks gives the edge at which its working copy took the value, and it must be the same word, within one, for the three writes (the fifth in this run). A handshake that repeated without a write would take the value a ring_clk cycle early or late at two of the three phases. This end of the run simulates 5 us of lane 0 and the ring alone, and the run takes 0.28 G instructions more, 0.2% of the bench list's.
      - DR-09
    * - ``config``
-     - ``lane_config`` with inversion written on six lanes while they are held in reset, for PHYs that invert, and read back on all eight after a write to each lane's read-only ``lane_status``. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset, with the ring held in reset from before it to 0.5 us after it, must return every register and its behaviour to the default on all eight lanes. Since no lane can load its copy in that time, each must drop its inverting copy at the reset. At most 24 code and disparity errors may be counted on a lane, and no lane may count an overflow over the core reset, while only idle words are sent. These two checks alone do not show a lane that keeps its inverting copy, because an inverted 8b/10b stream decodes without code errors and deskew control pops the words of a lone lane while it hunts for a header. ``realign_count`` may then reach at most 4. A row packet sent after the core reset and before any pose set must be dropped and counted. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear. At the end every lane is written with an ``unlock_errors`` of 1, and a second core reset follows with the ring held in reset. Six errored words on every lane must then add at least 8 to each lane's ``code_errors``, as at the default of 4, where one errored word would unlock a lane that kept its copy. Then nine core resets, one for each node: a write that takes effect on the second ring_clk edge after ``core_rst_n`` rises must be lost, and a write to another node that takes effect on the third edge must be kept. After them every lane is held in reset with its skew set to 0, and ``lane_config`` is written with a lock hits of 15 (0x04F0) to every lane. The ring is then held in reset while the lanes are released together, and two row packets are sent 20 ns after the release, so that every lane sees seven to nine idle words and then data words. No working copy can be loaded before the ring leaves reset, so every lane must wait for its load with its aligner held (Specification, Capture and alignment), and none may lock on those commas. Bits 15 to 8 of ``link_status`` (the lanes' locks) must read 0 0.35 us after the release. A lane that ran on the default lock hits of 4 would lock on them. With the ring running, the load follows the release within one turn of the configuration handshake, so such a lane locks only when the release falls early in that turn. Holding the ring in reset makes the case certain.
+     - ``lane_config`` with inversion written on six lanes while they are held in reset, for PHYs that invert, and read back on all eight after a write to each lane's read-only ``lane_status``. Two writes to one register, then a ring reset and a lane reset in mid-traffic, and a write while another lane is in reset. A core reset, with the ring held in reset from before it to 0.5 us after it, must return every register and its behaviour to the default on all eight lanes. Since no lane can load its copy in that time, each must drop its inverting copy at the reset. At most 24 code and disparity errors may be counted on a lane, and no lane may count an overflow over the core reset, while only idle words are sent. These two checks alone do not show a lane that keeps its inverting copy, because an inverted 8b/10b stream decodes without code errors and deskew control pops the words of a lone lane while it hunts for a header. ``realign_count`` may then reach at most 4. A row packet sent after the core reset and before any pose set must be dropped and counted. Reads ``lane_info`` of every lane, and an unmapped address must come back with done clear. While the first 256 groups of each eye are output, every register of the top node and of the eight lane nodes is read twice by a frame one byte longer than its width (Interface, Register ring), its data bytes all 0xA5 in the first pass and 0x5A in the second: the byte after the width must come back as the frame's filler, and no byte up to the width may come back as the filler in both passes, since the read replaces it with the register's value. The second rule would also fail, without a fault, on a register byte that moved from 0xA5 to 0x5A between the two passes. At the end every lane is written with an ``unlock_errors`` of 1, and a second core reset follows with the ring held in reset. Six errored words on every lane must then add at least 8 to each lane's ``code_errors``, as at the default of 4, where one errored word would unlock a lane that kept its copy. Then nine core resets, one for each node: a write that takes effect on the second ring_clk edge after ``core_rst_n`` rises must be lost, and a write to another node that takes effect on the third edge must be kept. After them every lane is held in reset with its skew set to 0, and ``lane_config`` is written with a lock hits of 15 (0x04F0) to every lane. The ring is then held in reset while the lanes are released together, and two row packets are sent 20 ns after the release, so that every lane sees seven to nine idle words and then data words. No working copy can be loaded before the ring leaves reset, so every lane must wait for its load with its aligner held (Specification, Capture and alignment), and none may lock on those commas. Bits 15 to 8 of ``link_status`` (the lanes' locks) must read 0 0.35 us after the release. A lane that ran on the default lock hits of 4 would lock on them. With the ring running, the load follows the release within one turn of the configuration handshake, so such a lane locks only when the release falls early in that turn. Holding the ring in reset makes the case certain.
      - DR-10
    * - ``model``
      - The case of ``tests/cases/model_case.memh``: both eyes, field 0, parity 0, the model's sets and vectors. Every listed point must equal the model's value, and the bench's own value.
@@ -323,6 +323,23 @@ lane 1 by one ring_clk cycle.
        K27.7, K29.7 and K30.7``). Before that phase no run sent a control
        symbol other than K28.3 and K28.5. The sign-off mutant check on that
        bench (``top-mutants-11``) drew it again and caught it.
+
+A one-line fault outside the draw, in the top's register map: ``top_ring_regs``
+without the line that sets ``mv_status``'s width to one byte, so that the
+register takes the map's default width of two bytes. Applied by hand to a copy
+of the RTL, it passes sign-off's bench check on the bench of eff95f8, 25 of 25
+items (``mut-top-2``). That bench read ``mv_status`` only with frames of one
+data byte, and every read frame carried 0 in its data bytes, so a second byte
+would have come back as 0 either way. The ``config`` run now reads every
+register of every node with one byte beyond its width (Runs), and on the
+bench of this commit the same check fails that run: ``read of node 0 address
+0x08 with 2 data bytes returned 0x00 in byte 3, past the register's width of
+1 bytes, where the frame held 0xa5``. The unit bench ``top_ring_regs_tb``
+reads ``mv_status`` and ``warp_status`` with one byte beyond their widths
+too, and fails on the fault. The rule for the bytes inside the width was seen
+to fail once on a second copy, with the lanes' ``code_errors`` at one byte:
+the ``config`` run fails on each of the eight lane nodes, and no other run of
+the list fails (``mut-top-2``).
 
 The partition's draw on the bench of fa327bd (``function-lane-13``,
 ``signoff-lane-12``) caught 27 of 30 and 17 of 20. Each survivor was then

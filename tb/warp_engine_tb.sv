@@ -20,6 +20,14 @@ module warp_engine_tb;
   localparam int REG_DISPARITY_ERRORS = 8'h03;
   localparam int REG_OVERFLOWS = 8'h04;
   localparam int REG_LANE_CONFIG = 8'h10;
+  // each node's map and its registers' widths in bytes
+  localparam int TOP_ADDRESSES [10] = '{REG_ID, REG_LINK_STATUS, REG_REALIGN, REG_HEADER_ERRORS, REG_LOST_ROWS,
+                                        REG_DROPPED, REG_WARP_STATUS, REG_POSE_DROPS, REG_MV_STATUS,
+                                        REG_CORE_CONFIG};
+  localparam int TOP_WIDTHS [10] = '{2, 2, 2, 2, 2, 2, 2, 2, 1, 2};
+  localparam int LANE_ADDRESSES [6] = '{REG_LANE_INFO, REG_LANE_STATUS, REG_CODE_ERRORS, REG_DISPARITY_ERRORS,
+                                         REG_OVERFLOWS, REG_LANE_CONFIG};
+  localparam int LANE_WIDTHS [6] = '{1, 1, 2, 2, 1, 2};
 
   // clocks and resets
   real         core_period_ns;
@@ -1699,6 +1707,66 @@ module warp_engine_tb;
     check_lane_limits(1'b1);
   endtask
 
+  // The width of every register of every node, from the maps of the
+  // Interface document (Register ring). Each register is read by a frame one
+  // byte longer than its width whose data bytes all hold a filler, once with
+  // 0xA5 and once with 0x5A. The byte after the width must come back as the
+  // filler, and no byte up to the width may come back as the filler in both
+  // passes, since the read replaces it with the register's value.
+  task automatic check_register_widths();
+    int addresses [$];
+    int widths [$];
+    int nodes [$];
+    logic [7:0] fillers [2] = '{8'hA5, 8'h5A};
+    ring_frame_t frames [$];
+    ring_frame_t replies [$];
+    logic [7:0] first_pass [$][$];
+    ring_frame_t frame;
+    string name;
+
+    foreach (TOP_ADDRESSES[i]) begin
+      nodes.push_back(TOP_NODE);
+      addresses.push_back(TOP_ADDRESSES[i]);
+      widths.push_back(TOP_WIDTHS[i]);
+    end
+    for (int lane = 0; lane < 8; lane++)
+      foreach (LANE_ADDRESSES[i]) begin
+        nodes.push_back(1 + lane);
+        addresses.push_back(LANE_ADDRESSES[i]);
+        widths.push_back(LANE_WIDTHS[i]);
+      end
+    for (int pass = 0; pass < 2; pass++) begin
+      frames.delete();
+      foreach (addresses[f]) begin
+        frame = ring.read_frame(nodes[f], addresses[f], widths[f] + 1);
+        for (int b = 2; b < frame.size(); b++)
+          frame[b] = fillers[pass];
+        frames.push_back(frame);
+      end
+      ring.transfer_many(frames, replies);
+      foreach (frames[f]) begin
+        name = $sformatf("read of node %0d address 0x%02h with %0d data bytes", nodes[f], addresses[f],
+                         widths[f] + 1);
+        if (f >= replies.size() || replies[f].size() != frames[f].size() || !replies[f][0][7] ||
+            replies[f][0][5:0] != frames[f][0][5:0] || replies[f][1] != frames[f][1]) begin
+          fail($sformatf("%s not executed", name));
+          continue;
+        end
+        if (replies[f][2 + widths[f]] != fillers[pass])
+          fail($sformatf("%s returned 0x%02h in byte %0d, past the register's width of %0d bytes, where the frame held 0x%02h",
+                         name, replies[f][2 + widths[f]], 2 + widths[f], widths[f], fillers[pass]));
+        if (pass == 0) begin
+          first_pass.push_back(replies[f]);
+        end else begin
+          for (int b = 2; b < 2 + widths[f]; b++)
+            if (first_pass[f][b] == fillers[0] && replies[f][b] == fillers[1])
+              fail($sformatf("%s passed byte %0d on unchanged with fillers 0x%02h and 0x%02h, inside the register's width of %0d bytes",
+                             name, b, fillers[0], fillers[1], widths[f]));
+        end
+      end
+    end
+  endtask
+
   // configuration registers through resets
   task automatic run_config();
     field_set_t set0 = plain_set(0, 0, 0, 0.5);
@@ -1714,7 +1782,7 @@ module warp_engine_tb;
     longint overflow_after [8];
     logic done;
 
-    watchdog_ns = 50000.0;
+    watchdog_ns = 60000.0;
     configure_lanes(1111, 20.0);
 
     // every lane but 1 and 2 held in reset while its register is written, for a PHY that inverts
@@ -1757,8 +1825,14 @@ module warp_engine_tb;
     fork
       feed_rows(2'b11, 0, 0, 0, 2047);
     join_none
-    wait_groups(0, 256);
-    wait_groups(1, 256);
+    // the registers' widths while the first groups are output
+    fork
+      check_register_widths();
+      begin
+        wait_groups(0, 256);
+        wait_groups(1, 256);
+      end
+    join
     expect_link_up();
 
     // ring reset keeps the masters, and the data path runs on

@@ -76,6 +76,21 @@ module top_ring_regs_tb;
     end
   endtask
 
+  // a read frame one byte longer than the register, whose data bytes hold
+  // 0xA5 or 0x5A; the expected value holds the filler in the byte beyond the
+  // width
+  task automatic expect_read_filled(logic [7:0] address, int width, logic [31:0] expected, string what);
+    logic [31:0] result;
+    bit done;
+    logic [7:0] filler;
+    filler = expected[8*width +: 8];
+    frame(1'b1, address, width + 1, {4{filler}}, result, done);
+    checks++;
+    if (!done || result !== expected) begin
+      fail($sformatf("%s: read 0x%02h gave %h (done %0b), expected %h", what, address, result, done, expected));
+    end
+  endtask
+
   task automatic write(logic [7:0] address, int bytes, logic [31:0] value);
     logic [31:0] result;
     bit done;
@@ -160,6 +175,9 @@ module top_ring_regs_tb;
     expect_read(8'h06, 2, 32'h1F03, "warp_status");
     expect_read(8'h07, 2, 32'd80, "pose_drops");
     expect_read(8'h08, 1, 32'h05, "mv_status");
+    // a byte beyond a register's width is passed on unchanged
+    expect_read_filled(8'h08, 1, 32'h0000A505, "mv_status with one byte beyond its width");
+    expect_read_filled(8'h06, 2, 32'h005A1F03, "warp_status with one byte beyond its width");
 
     // counters saturate
     pulse_all(33000);

@@ -41,9 +41,20 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
   - a full deskew buffer counts one link fault, not two (`alignment`).
   The new long runs are in `make bench-long`; the bench list's twelve runs
   pass 25 of 25 items at the top and 18 of 18 in the partition, with
-  6.32, 39 and 4.82 (`function-top-24`, `function-lane-15`, on the bench
+  6.32, 39 and 4.82 (`function-top-25`, `function-lane-16`, on the bench
   of this commit).
-  Every unit bench passes, 24 of 24 (`unit-benches-2`).
+  Every unit bench passes, 24 of 24 (`unit-benches-2`, benches of
+  ebc7214; `top_ring_regs_tb` of this commit passes too, `bench-widths-1`).
+- Bench of this commit: the `config` run reads every register of every
+  node with a frame one byte longer than the register, whose data bytes
+  hold a filler. The byte past the width must come back unchanged, and
+  the bytes up to it must be replaced (Interface, Register ring). Before,
+  the bench read the one-byte `mv_status` only with one data byte and a
+  filler of 0, so `top_ring_regs` with `mv_status` at the map's default
+  width of two bytes passed the bench check; on this bench the check fails
+  the `config` run (`mut-top-2`). The reads overlap the run's wait for its
+  first groups and add 1.0% to the list's simulated core_clk cycles
+  (`bench-widths-1`).
 - The flat timing check and the top's shift-hold repairs time the
   registers behind clock gates in the shift mode (doc/checks.rst, Clock
   gates); on `top-final-5` the flat check fails shift hold (see the table).
@@ -62,8 +73,9 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
   copy for each slice beside its banks. With one copy its 16-buffer chain
   across the array was the worst path from placement on (-114.3 ps,
   `top-place-23`). The function group passes on this RTL, with the bench
-  of bf684e1 (`function-top-23`) and with the bench of this commit
-  (`function-top-24`, `function-lane-15`).
+  of bf684e1 (`function-top-23`), with the bench of 44fbab1
+  (`function-top-24`, `function-lane-15`) and with the bench of this
+  commit (`function-top-25`, `function-lane-16`).
 - Top of the RTL of this commit on the flow of this commit (the grid as
   before), laid out anew from the floorplan; its ECO, detailed route, final
   stage and sign-off have not run, so the table below still judges the
@@ -202,11 +214,11 @@ row names; the table of runs is runs/runs.rst, and each run names its commit.
 | sustained output | 6.1 samples/cycle over 40,000 cycles | 6.32 | bench `workload`, `function-top-16`, `signoff-lane-12` |
 | request to first samples | 18 cycles | 14 (assertion in every run) | bench, all runs |
 | lane pins to first samples | 64 cycles (own bound) | 39 | bench `latency` |
-| one eye alone | about 5.3 (stated limit) | 4.82, in order | bench `one_eye`, `function-top-24` |
-| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition on the RTL and bench of this commit (`function-top-24`, `function-lane-15`); on the bench of 9d992e6 the twelve runs took 40.5 s together at the top and 39.7 s in the partition on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); on the bench of this commit the host's 64 idle words add 0.35% of instructions, and `make bench-long` passes all six runs (`bench-null-idle-1`) | `function-top-24`, `function-lane-15`, `function-top-17` (bench of 9d992e6), `bench-null-idle-1`, runs/runs.rst |
+| one eye alone | about 5.3 (stated limit) | 4.82, in order | bench `one_eye`, `function-top-25` |
+| bench runs | all pass | 25 of 25 items at the top, 18 of 18 at the partition on the RTL and bench of this commit (`function-top-25`, `function-lane-16`). On this machine the twelve runs took 43 s together on the bench of eff95f8 and on the bench of this commit, each with at most one single-thread job beside it, and 49 to 50 s with the two levels' checks side by side, so sign-off notes that they exceed the 40 s that the bench list is kept under (`bench-widths-1`, `function-top-25`, `function-lane-16`); on the bench of 9d992e6 the twelve runs took 40.5 s together at the top and 39.7 s in the partition on a loaded machine, against the 40 s that the bench list is kept under (39.6 s in `top-mutants-11` on a quiet one); on the bench of 44fbab1 the host's 64 idle words add 0.35% of instructions, and `make bench-long` passes all six runs (`bench-null-idle-1`) | `function-top-25`, `function-lane-16`, `bench-widths-1`, `function-top-17` (bench of 9d992e6), `bench-null-idle-1`, runs/runs.rst |
 | gate simulation, routed top | all pass | RTL of 9e2aab0: pass, 24 of 24; not run on the layout of the current RTL (`top-final-5`) | `signoff-top-6` (layout of `top-final-4`), open |
 | coverage, warp_engine | 90% of lines and branches | 98.3% of lines, 95.9% of branches on the RTL and bench of 9d992e6; not run on this commit's (the partition's passed in `signoff-lane-12`) | `function-top-17` |
-| mutants | 26 of 30, 14 of 20 at each level | partition: 29 of 30 and 19 of 20 on the RTL and bench of this commit (`function-lane-15`). Top: 27 of 30 and 18 of 20 on the RTL and bench of this commit, 2 survivors proved equivalent and 1 set aside (`function-top-24`; the same on the bench of 9d992e6 in `function-top-19`; `function-top-18` had failed at 25 of 30 when the kernel killed its proof step beside the sign-off groups). Survivors in Open items | `function-lane-15`, `function-top-24` |
+| mutants | 26 of 30, 14 of 20 at each level | partition: 29 of 30 and 19 of 20 on the RTL and bench of this commit (`function-lane-16`). Top: 27 of 30 and 18 of 20 on the RTL and bench of this commit, 2 survivors proved equivalent and 1 set aside (`function-top-25`; the same on the bench of 9d992e6 in `function-top-19`; `function-top-18` had failed at 25 of 30 when the kernel killed its proof step beside the sign-off groups). Survivors in Open items | `function-lane-16`, `function-top-25` |
 | partition cells | 25,000 planned, H_TAPS 2 to 6 | 25,932 synthesized at H_TAPS 2, 27,759 in the final layout with their port buffers | `lane-final-13` (RTL of 68d5e2c) |
 | partition utilization | 54% | 53.6% at the floorplan, 57.3% in the final layout | `lane-final-13` |
 | partition setup, routed, extracted | met at SS and FF | met at SS, TT and FF in both modes | `lane-final-13`, `signoff-lane-12` |
