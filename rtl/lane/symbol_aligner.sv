@@ -27,6 +27,8 @@ module symbol_aligner (
   logic [3:0]  hit_count_next;
   logic [3:0]  error_count_next;
   logic        unlock;
+  logic        new_offset;
+  logic [4:0]  offset_next;
 
   // two words, earliest bit in window[0]
   always_ff @(posedge lane_clk) begin
@@ -64,6 +66,12 @@ module symbol_aligner (
   assign error_count_next = (error_count == 4'd15) ? error_count : error_count + 4'd1;
   assign unlock           = locked & aligned_valid & word_error & (error_count_next >= errors_needed);
 
+  // a hit at another offset while unlocked moves the offset in this edge, and
+  // the word of this edge is taken at the new offset, so that the running
+  // disparity that it leaves is that of the line at its word boundary
+  assign new_offset  = ~locked & ~hit_same & hit_any;
+  assign offset_next = new_offset ? first_hit : offset;
+
   // lock state
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
@@ -75,8 +83,8 @@ module symbol_aligner (
       if (hit_same) begin
         hit_count <= hit_count_next;
         locked <= hit_count_next >= hits_needed;
-      end else if (hit_any) begin
-        offset <= first_hit;
+      end else if (new_offset) begin
+        offset <= offset_next;
         hit_count <= 4'd1;
         locked <= hits_needed == 4'd1;
       end
@@ -90,13 +98,13 @@ module symbol_aligner (
     end
   end
 
-  // word at the locked offset
+  // word at the offset that the lock state holds after this edge
   always_ff @(posedge lane_clk) begin
     if (!lane_rst_n) begin
       aligned <= '0;
       aligned_valid <= 1'b0;
     end else begin
-      aligned <= window[6'(offset) +: 20];
+      aligned <= window[6'(offset_next) +: 20];
       aligned_valid <= locked & ~unlock;
     end
   end
