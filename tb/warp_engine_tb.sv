@@ -1037,6 +1037,25 @@ module warp_engine_tb;
     check_lost_rows(status, 0);
   endtask
 
+  // lane_status, code_errors and disparity_errors of one lane in one pass,
+  // each captured at or after the given time
+  task automatic read_lane_state(input int lane, input real capture_ns, output longint value [3]);
+    ring_frame_t frames [$];
+    ring_frame_t replies [$];
+    int addresses [3] = '{REG_LANE_STATUS, REG_CODE_ERRORS, REG_DISPARITY_ERRORS};
+    int widths [3] = '{1, 2, 2};
+    for (int item = 0; item < 3; item++)
+      frames.push_back(ring.read_frame(1 + lane, addresses[item], widths[item]));
+    while ($realtime / 1ns + 10.0 * real'(2 * (1 + lane) + 4) < capture_ns)
+      @(posedge ring_clk);
+    ring.transfer_many(frames, replies);
+    for (int item = 0; item < 3; item++) begin
+      value[item] = -1;
+      if (item >= replies.size() || !ring.reply_value(frames[item], replies[item], value[item]))
+        fail($sformatf("ring read of lane %0d address 0x%02h not executed", lane, addresses[item]));
+    end
+  endtask
+
   // column periods from the last header column sent before a release
   function automatic void note_release_phase(input int lane, input real released_ns);
     int last = -1;
@@ -1059,6 +1078,7 @@ module warp_engine_tb;
     top_status_t earlier;
     top_status_t later;
     real slip_ns;
+    real start_ns;
 
     watchdog_ns = 80000.0;
     configure_lanes(808, 20.0);
@@ -1152,12 +1172,24 @@ module warp_engine_tb;
     host.column_period_ns = 2.501;
     for (int lane = 0; lane < 8; lane++)
       host.skew_ns[lane] = 0.0;
-    wait_ns(600.0);
+
+    // Lock hits 1 (0x0410) and lane k at bit offset 8 + k, so each lane
+    // locks on its first comma after its reset. Every word from then on is
+    // an idle at that offset, and the lane must count no code or disparity
+    // error (Specification, Decoding).
+    start_ns = $realtime / 1ns;
+    write_lanes(REG_LANE_CONFIG, 16'h0410, 2);
+    if ($realtime / 1ns < start_ns + 600.0)
+      wait_ns(start_ns + 600.0 - $realtime / 1ns);
     read_top(earlier);
     for (int lane = 0; lane < 8; lane++) begin
       longint value = 0;
+      longint state [3];
       real deadline;
+      real released_ns;
+      phy_offset[lane] = 5'(8 + lane);
       pulse_lane_reset(lane, 30.0);
+      released_ns = $realtime / 1ns;
       deadline = $realtime / 1ns + 3000.0;
       while (value != 16'hFF00 && $realtime / 1ns < deadline) begin
         wait_ns(200.0);
@@ -1166,8 +1198,15 @@ module warp_engine_tb;
       if (value != 16'hFF00)
         fail($sformatf("link_status 0x%04h on an idle link after a reset of lane %0d", value, lane));
 
+      start_ns = $realtime / 1ns;
+      read_lane_state(lane, released_ns + 450.0, state);
+      if (state[0] != (((8 + lane) << 1) | 1) || state[1] != 0 || state[2] != 0)
+        fail($sformatf("lane %0d at lock hits 1 and bit offset %0d on an idle link: lane_status 0x%02h, code_errors %0d, disparity_errors %0d",
+                       lane, 8 + lane, state[0], state[1], state[2]));
+
       // the lane writes again only once its configuration is loaded
-      wait_ns(1000.0);
+      if ($realtime / 1ns < start_ns + 1000.0)
+        wait_ns(start_ns + 1000.0 - $realtime / 1ns);
       host.send_short_null(0);
       // After odd lanes' resets eye 1's row comes first, so that the row
       // straight behind the null header is of another plane than the header

@@ -102,6 +102,9 @@ module lane_link_tb;
   // host: idles at first, then data words (K28.3 in some first symbols) with
   // an idle every seventh word, sent with a skew of 11 bits; idle_words forces
   // idles, plain_words data without idles, slip_bits drops bits from the line
+  // (the last word is held while too few bits are queued), and flip_words
+  // sends K28.5 D21.5, which turns the running disparity; line_offset is the
+  // bit of lane_data at which a word begins
   localparam int SKEW = 11;
   bit   disparity = 1'b1;
   bit   line_bits [$];
@@ -111,6 +114,8 @@ module lane_link_tb;
   int   idle_words = 0;
   int   plain_words = 0;
   int   slip_bits = 0;
+  int   flip_words = 0;
+  int   line_offset = (20 - SKEW) % 20;
 
   always @(posedge lane_clk) begin
     int first;
@@ -118,7 +123,11 @@ module lane_link_tb;
     int first_code;
     int second_code;
     logic [19:0] value;
-    if (idle_words > 0 || (plain_words == 0 && (word_count < 40 || word_count % 7 == 0))) begin
+    if (flip_words > 0) begin
+      first = 9'h1BC;
+      second = 8'hB5;
+      flip_words--;
+    end else if (idle_words > 0 || (plain_words == 0 && (word_count < 40 || word_count % 7 == 0))) begin
       first = 9'h1BC;
       second = 8'h50;
       if (idle_words > 0) idle_words--;
@@ -135,11 +144,12 @@ module lane_link_tb;
     second_code = encode(second, disparity);
     for (int index = 0; index < 10; index++) line_bits.push_back(1'((first_code >> index) & 1));
     for (int index = 0; index < 10; index++) line_bits.push_back(1'((second_code >> index) & 1));
-    if (line_bits.size() >= 20 + SKEW) begin
+    if (line_bits.size() >= 20 + SKEW + slip_bits) begin
       for (int index = 0; index < SKEW; index++) begin
         if (word_count == 2) void'(line_bits.pop_front());
       end
       for (int index = 0; index < slip_bits; index++) void'(line_bits.pop_front());
+      line_offset = (line_offset + 20 - slip_bits % 20) % 20;
       slip_bits = 0;
       for (int index = 0; index < 20; index++) value[index] = line_bits.pop_front();
       lane_data <= #0.2 (invert_line ? ~value : value);
@@ -189,9 +199,12 @@ module lane_link_tb;
   bit   checking = 1'b1;
   int   errored = 0;
 
+  int   errored_pops = 0;
+
   always @(posedge core_clk) begin
     pop_taken <= dsk_pop && !dsk_flush && core_rst_n;
     if (pop_taken) begin
+      if (dsk_word[18]) errored_pops++;
       // after a change of line polarity or a reset, words are skipped until one matches
       if (!checking) begin
         synced = 1'b0;
@@ -241,6 +254,19 @@ module lane_link_tb;
     repeat (3) @(negedge ring_clk);
   endtask
 
+  // lane node register, low byte first, -1 when not executed
+  task automatic read_register(input byte unsigned address, input int width, output int value);
+    byte unsigned frame [$];
+    frame = '{8'h43, address};
+    repeat (width) frame.push_back(8'h00);
+    ring_frame(frame);
+    value = -1;
+    if (reply.size() == width + 2 && reply[0] == 8'hC3 && reply[1] == address) begin
+      value = 0;
+      for (int index = 0; index < width; index++) value |= int'(reply[2 + index]) << (8 * index);
+    end
+  endtask
+
   int       reset_locks = 0;
   logic [4:0] slip_offset;
   bit       slip_watch = 1'b0;
@@ -251,6 +277,33 @@ module lane_link_tb;
   always @(negedge lane_clk) begin
     if (slip_watch && !dut.locked) slip_unlocked = 1'b1;
   end
+
+  // unlocks and counted errors while lock_watch is set
+  bit       lock_watch = 1'b0;
+  bit       was_locked = 1'b0;
+  int       unlocks = 0;
+  int       counted_code = 0;
+  int       counted_disparity = 0;
+
+  always @(negedge lane_clk) begin
+    if (lock_watch) begin
+      if (was_locked && !dut.locked) unlocks++;
+      counted_code += int'(dut.code_error[0]) + int'(dut.code_error[1]);
+      counted_disparity += int'(dut.disparity_error[0]) + int'(dut.disparity_error[1]);
+    end
+    was_locked = dut.locked;
+  end
+
+  int       offset_failures = 0;
+  int       relock_failures = 0;
+  int       lane_status;
+  int       code_count;
+  int       disparity_count;
+  int       trial_delivered;
+  int       slip_amounts [12] = '{3, 10, 7, 13, 1, 16, 9, 4, 18, 11, 6, 15};
+  int       expected_offset;
+  bit       relocked;
+  int       slip_errored;
 
   initial begin
     repeat (5) @(negedge ring_clk);
@@ -367,13 +420,102 @@ module lane_link_tb;
     end
     $display("lane link: %0d of 12 lane resets locked at lock hits 15; slip from offset %0d, unlocked %b, %0d words delivered and %0d skipped after it, %0d failures",
              reset_locks, slip_offset, slip_unlocked, delivered - slip_delivered, skipped - slip_skipped, failures);
+
+    // lock hits 1 on a line of idle words: each lane reset locks on the first
+    // comma, at each of the 20 bit offsets and in both running disparities of
+    // the line, with unlock errors 4 (0x0410) and then 1 (0x0110)
+    checking = 1'b0;
+    idle_words = 1000000;
+    #1000;
+    for (int pass = 0; pass < 4; pass++) begin
+      @(negedge lane_clk);
+      lane_rst_n = 1'b0;
+      invert_line = 1'b0;
+      if (pass % 2 == 1) flip_words = 1;
+      ring_frame('{8'h03, 8'h10, 8'h10, (pass < 2) ? 8'h04 : 8'h01});
+      for (int target = 0; target < 20; target++) begin
+        @(negedge lane_clk);
+        lane_rst_n = 1'b0;
+        slip_bits = (line_offset + 20 - target) % 20;
+        repeat (8) @(negedge lane_clk);
+        trial_delivered = delivered;
+        unlocks = 0;
+        counted_code = 0;
+        counted_disparity = 0;
+        lane_rst_n = 1'b1;
+        lock_watch = 1'b1;
+        #450;
+        read_register(8'h01, 1, lane_status);
+        read_register(8'h02, 2, code_count);
+        read_register(8'h03, 2, disparity_count);
+        lock_watch = 1'b0;
+        if (lane_status != ((target << 1) | 1) || code_count != 0 || disparity_count != 0 ||
+            delivered != trial_delivered || unlocks != 0) begin
+          $display("FAIL %t: lock hits 1, unlock errors %0d, bit offset %0d, running disparity %s: lane_status 0x%02h, code_errors %0d, disparity_errors %0d, %0d words delivered, %0d unlocks",
+                   $realtime, (pass < 2) ? 4 : 1, target, (pass == 1 || pass == 2) ? "turned" : "as sent", lane_status,
+                   code_count, disparity_count, delivered - trial_delivered, unlocks);
+          offset_failures++;
+        end
+      end
+    end
+    failures += offset_failures;
+    $display("lane link: %0d of 80 lane resets at lock hits 1 failed", offset_failures);
+
+    // lock hits 1 in traffic, at 0x0110 from the last pass: the line slips by
+    // other bit counts, and from the lock at the new offset on no error may be
+    // counted
+    idle_words = 0;
+    plain_words = 0;
+    #1000;
+    for (int slip = 0; slip < 12; slip++) begin
+      checking = 1'b0;
+      @(negedge lane_clk);
+      expected_offset = (line_offset + 20 - slip_amounts[slip]) % 20;
+      slip_errored = errored_pops;
+      slip_bits = slip_amounts[slip];
+      relocked = 1'b0;
+      slip_unlocked = 1'b0;
+      repeat (400) begin
+        @(negedge lane_clk);
+        if (!dut.locked) slip_unlocked = 1'b1;
+        if (slip_unlocked && dut.locked && dut.comma_offset == 5'(expected_offset)) begin
+          relocked = 1'b1;
+          break;
+        end
+      end
+      unlocks = 0;
+      counted_code = 0;
+      counted_disparity = 0;
+      lock_watch = 1'b1;
+      #200;
+      synced = 1'b0;
+      checking = 1'b1;
+      slip_skipped = skipped;
+      slip_delivered = delivered;
+      #800;
+      read_register(8'h01, 1, lane_status);
+      lock_watch = 1'b0;
+      // only the word that unlocks the lane may carry the error bit
+      if (!relocked || lane_status != ((expected_offset << 1) | 1) || counted_code != 0 ||
+          counted_disparity != 0 || unlocks != 0 || errored_pops - slip_errored != 1 ||
+          delivered - slip_delivered < 200 || skipped - slip_skipped > 20) begin
+        $display("FAIL %t: slip of %0d bits in traffic at lock hits 1: locked again %b, lane_status 0x%02h, expected 0x%02h, %0d code and %0d disparity errors and %0d unlocks from the lock on, %0d words with the error bit, %0d delivered and %0d skipped after it",
+                 $realtime, slip_amounts[slip], relocked, lane_status, (expected_offset << 1) | 1, counted_code,
+                 counted_disparity, unlocks, errored_pops - slip_errored, delivered - slip_delivered,
+                 skipped - slip_skipped);
+        relock_failures++;
+      end
+    end
+    failures += relock_failures;
+    $display("lane link: %0d of 12 slips in traffic at lock hits 1 failed, %0d failures in all", relock_failures,
+             failures);
     if (failures == 0) $display("PASS");
     else $display("FAIL");
     $finish;
   end
 
   initial begin
-    #50us;
+    #150us;
     $display("FAIL: watchdog");
     $finish;
   end
