@@ -497,7 +497,9 @@ inverted. The aligner keeps the last two 20-bit words and looks for K28.5 (in
 either disparity) at each of the 20 bit offsets. While unlocked, a K28.5 at the
 offset of the previous hit counts a hit, and one at any other offset restarts
 the count at 1 there. After ``lock hits`` consecutive hits at one offset the
-lane locks at that offset. While locked, ``unlock errors`` consecutive words
+lane locks at that offset. The word of the edge in which a hit moves the
+offset is taken at the new offset, so the running disparity at the lock is the
+one that the line leaves at its word boundary. While locked, ``unlock errors`` consecutive words
 with an error unlock it. A word whose second symbol is K28.5 is a word with an
 error, as a comma at an odd code-group position is in IEEE 802.3 clause 36,
 because it shows the lane locked one symbol off (after the PHY's bit stream

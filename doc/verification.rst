@@ -147,7 +147,7 @@ Runs
      - Eye 0 at +20 rows, with 8 rows below its needed range sent first, must be correct without loss. Eye 1 at -20 rows receives 21 rows while its output is clamped to row 0, so rows are lost and counted. The offset flag must be set for eye 1 only, and both eyes must keep producing groups.
      - DR-05
    * - ``realign``
-     - Twelve lane resets, one lane after another, released at points of the row packets' header period that move by 11 columns and one word each time, with 20 ns skew, and the log notes each point. No pause follows these resets, because a pause's null header and its 64 idle words would put the later points inside the pause. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery. Last, lane 6 is held in reset for about 4 us, so the alignment restarts at every header. ``realign_count`` must not change from 1 us into the reset until the link has aligned again after the release. Then, with no lane skew and only idle words on the link, every lane is written a ``lane_config`` of 0x0410 (lock hits 1), and each lane in turn is reset with its PHY moved to bit offset 8 + k for lane k. The lane locks on its first comma after the release, and every word from then on is an idle at that offset, so 0.45 us after the release its ``lane_status`` must read locked at that offset and its ``code_errors`` and ``disparity_errors`` 0. An aligner that took the word of the locking edge at the offset it held before the hit, 0 after a reset, decoded the next idle with the running disparity of a word that straddles two idle words, and each of the eight lanes counted one disparity error. The reads fall in the wait before the null header, so the run grows by 10 core_clk cycles and 0.02% of its instructions. Once ``link_status`` reads 0xFF00 (every lane locked, not aligned) a null header is sent with one row of each eye straight behind it, eye 1's first after the odd lanes' resets. This host breaks the rule of 64 idle words after a null header on purpose, as does the one after the move below, since with idle words between them the deskew buffers would run empty before the row header. The link must align on that null header, so both rows must be output with their computed values, and ``lost_rows`` and ``dropped_packets`` must not change. The lanes then hold a few words behind the header, so the row header and the row's first payload column are popped in consecutive cycles. Last, on the idle link and still at lock hits 1, the bit stream of every lane moves by 10 bits, as a PHY that locks again at another offset delivers it. Every idle word then carries its K28.5 in the second symbol, which makes it a word with an error (Specification, Capture and alignment), so every lane must unlock and lock again 10 bits on. 0.55 us after the move each ``lane_status`` must read locked, with the PHY's new bit offset as its comma offset (the bit of ``lane_data`` at which a word begins). The link must align on the null header sent 0.3 us after the move, and the rows sent straight behind it must be output with their computed values. ``realign_count`` must rise by at least 9 over the eight resets and the move.
+     - Twelve lane resets, one lane after another, released at points of the row packets' header period that move by 11 columns and one word each time, with 20 ns skew, and the log notes each point. No pause follows these resets, because a pause's null header and its 64 idle words would put the later points inside the pause. Each must count a realignment. Then lane 4 stops its clock for 1 us without a reset, which must cause a link fault and a recovery. Last, lane 6 is held in reset for about 4 us, so the alignment restarts at every header. ``realign_count`` must not change from 1 us into the reset until the link has aligned again after the release. Then, with no lane skew and only idle words on the link, every lane is written a ``lane_config`` of 0x0410 (lock hits 1), and each lane in turn is reset with its PHY moved to bit offset 8 + k for lane k. The lane locks on its first comma after the release, and every word from then on is an idle at that offset, so 0.45 us after the release its ``lane_status`` must read locked at that offset and its ``code_errors`` and ``disparity_errors`` 0. The reads fall in the wait before the null header. Once ``link_status`` reads 0xFF00 (every lane locked, not aligned) a null header is sent with one row of each eye straight behind it, eye 1's first after the odd lanes' resets. This host breaks the rule of 64 idle words after a null header on purpose, as does the one after the move below, since with idle words between them the deskew buffers would run empty before the row header. The link must align on that null header, so both rows must be output with their computed values, and ``lost_rows`` and ``dropped_packets`` must not change. The lanes then hold a few words behind the header, so the row header and the row's first payload column are popped in consecutive cycles. Last, on the idle link and still at lock hits 1, the bit stream of every lane moves by 10 bits, as a PHY that locks again at another offset delivers it. Every idle word then carries its K28.5 in the second symbol, which makes it a word with an error (Specification, Capture and alignment), so every lane must unlock and lock again 10 bits on. 0.55 us after the move each ``lane_status`` must read locked, with the PHY's new bit offset as its comma offset (the bit of ``lane_data`` at which a word begins). The link must align on the null header sent 0.3 us after the move, and the rows sent straight behind it must be output with their computed values. ``realign_count`` must rise by at least 9 over the eight resets and the move.
      - DR-06
    * - ``fields``
      - Eye 0 alone runs fields 0 to 3 of frame parity 0. Fields 0 to 2 are each sent one row packet, for row 2047, which finds no slot, so every row of the field is lost and the field is output as zeros. Field 3 needs the red plane of field 0, which it can take only after field 0 has ended and released it (Specification, Marks and Field sequence). Its rows 0 to 5 are sent while field 2 is output, and its first two output rows must leave with their computed values. ``lost_rows`` must reach at least 6,144 and ``dropped_packets`` at least 3 (6,144 and 3 were read). The lane clocks are stopped while the link carries nothing. A field takes about 786,000 cycles at the output's pace, so the run simulates 2.36 ms in about 49 s with Verilator, over the 40 s of a run. It is therefore not among the twelve runs of the design's bench list (twelve is the most that sign-off takes, in 40 s together). ``make bench-long`` (``scripts/bench_long.sh``) builds the bench with Verilator and runs it, with ``lost_field`` and ``stall_fields``: it passed on the RTL of 9e2aab0 in 62 s after a build of about 10 minutes, and the script exits 1 on a run that fails (tried with a run name that the bench does not know).
@@ -467,14 +467,6 @@ run in this order.
      - 80 lane resets on a line of idle words, at each of the 20 bit offsets in both running disparities of the line (a word of K28.5 and D21.5 turns it), with ``lane_config`` 0x0410 and then 0x0110 (unlock errors 4 and 1). The lane locks on its first comma. 0.45 us after the release ``lane_status`` must read locked at the offset and ``code_errors`` and ``disparity_errors`` 0, no word may be delivered and the lane must not unlock.
    * - lock hits 1 in traffic
      - Twelve slips of 1 to 18 bits while data words flow, at 0x0110. The lane must unlock and lock again at the new offset. From that lock on no code or disparity error may reach the lane's counters and the lane must not unlock, only the word that unlocked it may be delivered with the error bit, and the words after it must match those sent.
-
-An aligner that takes the word of the locking edge at the offset it held
-before the hit fails the last two cases. Of the 80 lane resets, 40 counted a
-disparity error, at bit offsets 6 and 8 to 16 in both disparities, and at
-unlock errors 1 the lane unlocked on it. The idle with the error reached the
-elastic buffer before its write side was released, so no word was delivered.
-Of the twelve slips, 8 counted a disparity error after the lock and delivered
-a second word with the error bit. The bench simulates 88 us in about 0.5 s.
 
 Not checked
 -----------
