@@ -548,9 +548,14 @@ before the move).
 
 The announcement registers (``announce_west_*`` and ``announce_east_*`` in
 ``rtl/top/warp_engine.sv``, 135 bits each) are kept in two copies, as the
-window register is, and placement puts each bit with its inverter just
-above the mean of its four partitions' pins (``flow/top/place.tcl``). Their
-inputs, which come from the window scheduler near the west end of the band,
+window register is. Placement puts each bit of a window or announcement copy
+with its inverter just above its four partitions' pins, along x at the mean of
+those pins moved away from the copy's own mean to three times its distance
+(``flow/top/place.tcl``). At the pins' mean every bit of a copy lay within
+about 100 um, and the input legs that come down to it overflowed the vertical
+tracks there. Spread, each bit stays inside the span of its pins, at most
+236 um along x from the farthest. The announcement registers' inputs, which
+come from the window scheduler near the west end of the band,
 have a whole cycle. A single copy, which placement had put beside the
 scheduler, drove all eight partitions out to x = 757 um over legs in the
 strip north of the partition pins, partly on M2 to M4, and missed setup at

@@ -26,18 +26,21 @@ foreach inst [$block getInsts] {
 puts "place: [llength $first_stages] Gray synchronizer stages moved to their partitions"
 
 # window and announcement register copies: each bit, with the inverter after
-# its flop, just above the mean of its partition pins. Its input leg has a
-# whole cycle and its output leg only the partition's 550 ps input budget.
-# Global placement had left both window copies near the middle of the die,
-# 210 um on average from their pins' mean, and the single announcement copy
-# beside the window scheduler, up to 630 um from its pins.
-set window_bits 0
-set announce_bits 0
+# its flop, just above its partition pins. Its input leg has a whole cycle and
+# its output leg only the partition's 550 ps input budget. Global placement
+# had left both window copies near the middle of the die, 210 um on average
+# from their pins' mean, and the single announcement copy beside the window
+# scheduler, up to 630 um from its pins.
+# At the mean of its four pins every bit of a copy lies within about 100 um,
+# and the global route then overflowed over the copies (top-route-20), so the
+# bits of each copy are spread along x about the copy's own mean.
+set spread 3.0
+set bits {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[regexp {^window_(west|east)\\?\[} $name]} {
+  if {[regexp {^window_(west|east)\\?\[} $name -> half]} {
     set kind window
-  } elseif {[regexp {^announce_(west|east)_} $name]} {
+  } elseif {[regexp {^announce_(west|east)_} $name -> half]} {
     set kind announce
   } else {
     continue
@@ -45,18 +48,37 @@ foreach net [$block getNets] {
   set sum 0
   set pins 0
   set top 0
+  set low inf
+  set high 0
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] ne "warp_lane"} continue
     set box [$iterm getBBox]
-    set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2}]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set sum [expr {$sum + $pin_x}]
+    set low [expr {min($low, $pin_x)}]
+    set high [expr {max($high, $pin_x)}]
     set top [expr {max($top, [$box yMax])}]
     incr pins
   }
   set driver [$net getFirstOutput]
   if {!$pins || $driver eq "NULL"} continue
-  set x [expr {$sum / $pins}]
+  lappend bits [list $kind $half [$driver getInst] [expr {$sum / $pins}] $top $low $high]
+  dict lappend copy_x $kind,$half [expr {$sum / $pins}]
+}
+dict for {copy values} $copy_x {
+  dict set center $copy [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set window_bits 0
+set announce_bits 0
+set outside 0
+set reach 0
+foreach bit $bits {
+  lassign $bit kind half inst x top low high
+  set middle [dict get $center $kind,$half]
+  set x [expr {round($middle + $spread * ($x - $middle))}]
+  if {$x < $low || $x > $high} { incr outside }
+  set reach [expr {max($reach, $x - $low, $high - $x)}]
   set y [expr {$top + [ord::microns_to_dbu 3.24]}]
-  set inst [$driver getInst]
   $inst setLocation $x $y
   if {[string match INV* [[$inst getMaster] getName]]} {
     set flop [[[$inst findITerm A] getNet] getFirstOutput]
@@ -66,7 +88,8 @@ foreach net [$block getNets] {
 }
 if {$window_bits != 2048} { error "place: $window_bits window register bits found, 2048 expected" }
 if {$announce_bits != 270} { error "place: $announce_bits announcement register bits found, 270 expected" }
-puts "place: $window_bits window and $announce_bits announcement register bits moved over their partition pins"
+puts "place: $window_bits window and $announce_bits announcement register bits moved over their partition pins, spread by $spread"
+puts [format "place: %d bits outside their pins' span, farthest pin %.1f um along x" $outside [ord::dbu_to_microns $reach]]
 
 # scan chains by location
 source $::env(TOP_FLOW)/scan_stitch.tcl
