@@ -230,14 +230,18 @@ Python 3 with pytest.
 
 ## Build
 
-    make signoff-lane             the partition from RTL to its views and its whole sign-off run
-    make top-place                the top from synthesis to placement, on the partition's early views
-    make top-final                from the placed top: tree, repair, global route, ECO, detailed route,
-                                  the repair on the routed database (TOP_ECO_FIX=1, the default) and final stage
-    make signoff                  both levels' sign-off, the top in groups, and the project's own checks
+    make lane-early-views    the partition through its detailed route and the early views
+    make signoff-lane        the partition to its final views and its whole sign-off run
+    make top-place           the top from synthesis to placement, on the early views
+    make top-final           from the placed top: tree, repair, global route, ECO,
+                             detailed route, the repair on the routed database
+                             (TOP_ECO_FIX=1, the default) and final stage
+    make signoff             both levels' sign-off, the top in groups, and the
+                             project's own checks
 
-Each stage keys on the content of its inputs, so it reruns when they change
-and not when only their dates do. build/ may be a link to a folder outside
+Without the early views, `make top-place` places the top on an outline of
+the plan's estimate of the partition. Each stage keys on the content of its
+inputs, so it reruns when they change and not when only their dates do. build/ may be a link to a folder outside
 the checkout.
 
 ## Test
