@@ -554,7 +554,8 @@ those pins moved away from the copy's own mean to three times its distance
 (``flow/top/place.tcl``). At the pins' mean every bit of a copy lay within
 about 100 um, and the input legs that come down to it overflowed the vertical
 tracks there. Spread, each bit stays inside the span of its pins, at most
-236 um along x from the farthest. The announcement registers' inputs, which
+236 um along x from the farthest, and the global route reaches 0 overflow in
+its first round (``top-route-21``). The announcement registers' inputs, which
 come from the window scheduler near the west end of the band,
 have a whole cycle. A single copy, which placement had put beside the
 scheduler, drove all eight partitions out to x = 757 um over legs in the

@@ -24,13 +24,15 @@ it; its row in runs/runs.rst names the commit, the flow and the machine load.
 - **Partition, RTL of this commit: signed off.** `warp_lane` was laid out
   from an empty build folder (`lane-final-14`) and its whole sign-off run
   ends in SIGNOFF PASS (`signoff-lane-13`).
-- **Top, RTL of this commit: not laid out past placement.** Its ECO,
+- **Top, RTL of this commit: laid out through global route.** Its ECO,
   detailed route, final stage, LVS, equivalence, gate simulation and
   sign-off groups have not run, so no sign-off figure of the top describes
   this RTL. Placement ends at -90.5 ps of setup at SS on its estimates
   after legalization and at -10.8 ps after its setup repair, with every
   window and announcement bit within the span of its partition pins
-  (`top-place-27`).
+  (`top-place-27`). The global route reaches 0 overflow in its first round
+  and reads -118.4 ps of setup at SS after the clock balance, hold -1.2 ps
+  at SS and -17.0 ps at FF, and 2,365 slew pins (`top-route-21`).
 - **Last routed top: RTL of 01304d1.** `top-final-5` (its ECO from the
   global routes, then a detailed route) is the last top that sign-off's
   timing group and the project's own checks ran on; `top-final-6` is
@@ -71,15 +73,15 @@ it; its row in runs/runs.rst names the commit, the flow and the machine load.
 | SLVT share | 25% of cells or less | partition 23.6%; both levels 22.9% on `top-final-5` | `lane-final-14`, `own-checks-5` |
 | top's own cells | 32,000 (48,000 at synthesis) | this RTL: 51,243 cells at synthesis with the 49 macros and 8 partitions, 93,994 placed (`top-place-27`); 46,568 logic cells synthesized, buffers and ties aside, on the RTL of 9e2aab0 (`signoff-top-4s`), over the planned 32,000 | `top-place-27`, `signoff-top-4s` |
 | top setup at placement | within 5% of 1 ns | this RTL: WNS -90.5 ps and TNS -4,832.2 ps after legalization, -10.8 ps on 100 endpoints after the setup repair (a bank write-data pin of slice 7); hold +26.3 ps | `top-place-27` |
-| top at the tree stage and repair | met | this RTL: not run | open |
-| top at global route | met, no overflow | this RTL: not run | open |
+| top at the tree stage and repair | met | this RTL: top flops 623.6 to 675.6 ps of core_clk at SS, 52.0 ps of spread, partition pins 454.5 to 456.2 ps (estimate, `top-cts-35`); after the repair setup -81.2 ps at SS on 192 endpoints, hold +14.8 ps SS and +7.7 ps FF, 2 slew pins (`top-repair-18`) | `top-cts-35`, `top-repair-18`, open |
+| top at global route | met, no overflow | this RTL: 0 overflow, 3.56 m of wire; setup -76.3 ps at SS before the clock balance and -118.4 ps on 249 endpoints after it (a partition's dsk_word into deskew control over three repeaters), met at FF; hold -1.2 ps at SS on 1 endpoint, -17.0 ps at FF on 135; 2,365 slew pins; core_clk to the top flops 647.6 to 709.8 ps, to the partition pins 491.2 to 494.6 ps after the balance | `top-route-21`, open |
 | top routing | clean | this RTL: not routed. `top-final-6`: 4 router violations (an M1 and an M3 short, two M3 spacing), 0 antenna nets, no open net. `top-final-5`: 6 router violations, 0 antenna nets; sign-off's routing check has not run on either | `top-eco-fix-route-9`, `top-eco-route-3` |
 | DRC, LVS | clean | this RTL: not run. `top-final-6`: LVS fails, 5 of 7 items, 2 shorts and 1 open; DRC not run. `top-final-5`: DRC passes its 3 items; LVS has no verdict (killed by the kernel at 29.2 GB beside a route) | `signoff-top-9l`, `signoff-top-7d`, `signoff-top-8l` |
 | equivalence, gate simulation, structure | pass | this RTL: not run. Last passed on `top-final-4` (RTL of 9e2aab0), gate simulation 24 of 24 | `signoff-top-6` |
 | top slack, sign-off | met in both modes at SS, TT and FF | this RTL: not run. `top-final-5`: func setup -226.1 ps at SS on 305 endpoints (the fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps at FF on 82 endpoints; shift setup met; shift hold -130.0 ps at SS, -165.6 ps at TT, -179.2 ps at FF. `top-final-6`, the flow's own timing (not sign-off): func setup -225.8 ps at SS on 355 endpoints, hold +19.9 ps SS and +3.9 ps FF, shift hold +8.3 ps SS and -3.8 ps FF on 2 endpoints | `signoff-top-7t`, `top-final-6` |
 | top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | this RTL: not run. `top-final-5`: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns); port skew and clock slew pass. `top-final-6` (own timing): 2,133 pins at SS | `signoff-top-7t`, `top-final-6` |
 | flat timing, both levels | met | this RTL: not run. `top-final-5`: func setup -341.5 ps at SS, hold -11.3 ps at FF; shift setup met, shift hold -125.7 ps at SS and -180.2 ps at FF with the registers behind clock gates timed | `own-checks-5` |
-| core_clk insertion and skew | 595 ps, 100 ps | this RTL: not routed (tree stage estimate in the row above). `top-final-5`: 552.6 to 739.3 ps at SS, 186.7 ps of skew; 160.7 ps at TT, 153.6 ps at FF | `own-checks-5` |
+| core_clk insertion and skew | 595 ps, 100 ps | this RTL: not routed (the global route's figures in the rows above). `top-final-5`: 552.6 to 739.3 ps at SS, 186.7 ps of skew; 160.7 ps at TT, 153.6 ps at FF | `own-checks-5` |
 | lane_rclk insertion and skew | 350 ps, 80 ps | `top-final-5`: 140.4 to 193.7 ps, 53.3 ps of skew at SS | `own-checks-5` |
 | Gray buses | 800 ps each bit, spread 200 ps | `top-final-5`: 24 buses, at most 420.5 ps a bit and 57.7 ps of spread at SS, 285.0 and 37.0 ps at TT, 207.9 and 27.2 ps at FF | `own-checks-5`, `own-checks-6` |
 | scan shift | every chain shifts | `top-final-5`: all 8 chains shift 64 of 64 pattern bits at their traced lengths (3,630 to 3,631) | `own-checks-6` |
@@ -94,10 +96,10 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- The top of this commit's RTL has no routed layout. Its tree stage,
-  repair and global route come next, then the ECO on the global routes
-  with the partition's final views, the detailed route and the final stage
-  (`make top-final` runs them all). The top's detailed route takes about 4
+- The top of this commit's RTL has no detailed route. Its ECO on the
+  global routes of `top-route-21` with the partition's final views comes
+  next, then the detailed route and the final stage (`make top-final` runs
+  them all). The top's detailed route takes about 4
   hours at 12 threads and up to 36 GB, and needs the machine to itself.
 - The misses of the last routed tops, on the RTL of 01304d1, which
   signoff/pending lists with their figures: func setup at SS on the
@@ -110,14 +112,13 @@ typical-only timing model and are estimates too.
   the repair's shift session put before the core multiplexer, where its
   functional session kept the wire of the net before them, which still ran
   to the multiplexer's pin.
-- The top's global route: on the RTL before the copies were spread
-  (`top-route-20`) its round of 30 iterations ended at 86 units of
-  overflow, over the window and announcement copies, after detouring 18%
-  of the wire and a core_clk branch. Placement now spreads each copy's bits
-  along x about the copy's own mean (doc/floorplan.rst); in a probe of 5
-  iterations the spread left 50 units of overflow where 536 had been
-  (`top-spread-probe-1`). No global route of the whole design with the
-  spread has ended yet.
+- The top's setup on the global routes misses by 118.4 ps at SS: the
+  clock balance delays the partition pins by about 70 ps to aim the
+  partitions' own flops at the top flops' mean, and the worst paths run
+  from a partition's dsk_word output into deskew control over three
+  repeaters of 160 to 190 ps each (`top-route-21`). On the RTL of 01304d1
+  the ECO's setup repair took the same kind of path to -4.4 ps before its
+  second global route (`top-eco-4`).
 - The ECO from the global routes repairs on their parasitics and then
   routes every net globally again, which undoes part of its repair: on the
   RTL of 01304d1 setup went from -4.4 ps to -93.6 ps and FF hold from met to
