@@ -252,8 +252,8 @@ the checkout.
 runs the model's tests, every own check on its bad input, `signoff run --only
 lock,design,bench,mutants` at both levels, the partition's flow through
 placement with its constraint, supply and floorplan checks, and `signoff run
---early` at both levels. It took 31 minutes from an empty build folder on the
-bench of 819964f (run `ci-2`).
+--early` at both levels. It took 31 minutes from an empty build folder at
+0ef066a (run `ci-3`).
 
     make bench-long
 
