@@ -79,7 +79,7 @@ it; its row in runs/runs.rst names the commit, the flow and the machine load.
 | top's own cells | 32,000 (48,000 at synthesis) | this RTL: 51,243 cells at synthesis with the 49 macros and 8 partitions, 93,994 placed (`top-place-27`); 46,568 logic cells synthesized, buffers and ties aside, on the RTL of 9e2aab0 (`signoff-top-4s`), over the planned 32,000 | `top-place-27`, `signoff-top-4s` |
 | top setup at placement | within 5% of 1 ns | this RTL: WNS -90.5 ps and TNS -4,832.2 ps after legalization, -10.8 ps on 100 endpoints after the setup repair (a bank write-data pin of slice 7); hold +26.3 ps | `top-place-27` |
 | top at the tree stage and repair | met | this RTL: top flops 623.6 to 675.6 ps of core_clk at SS, 52.0 ps of spread, partition pins 454.5 to 456.2 ps (estimate, `top-cts-35`); after the repair setup -81.2 ps at SS on 192 endpoints, hold +14.8 ps SS and +7.7 ps FF, 2 slew pins (`top-repair-18`) | `top-cts-35`, `top-repair-18`, open |
-| top at global route | met, no overflow | this RTL: 0 overflow, 3.56 m of wire; setup -76.3 ps at SS before the clock balance and -118.4 ps on 249 endpoints after it (a partition's dsk_word into deskew control over three repeaters), met at FF; hold -1.2 ps at SS on 1 endpoint, -17.0 ps at FF on 135; 2,365 slew pins; core_clk to the top flops 647.6 to 709.8 ps, to the partition pins 491.2 to 494.6 ps after the balance ; after the ECO and its new global route: setup -71.4 ps at SS on 171 endpoints, met at FF, hold +16.7 ps SS and +1.9 ps FF, 1,604 slew pins, 0 overflow | `top-route-21`, `top-eco-6`, open |
+| top at global route | met, no overflow | this RTL: 0 overflow, 3.56 m of wire; setup -76.3 ps at SS before the clock balance and -118.4 ps on 249 endpoints after it (a partition's dsk_word into deskew control over three repeaters), met at FF; hold -1.2 ps at SS on 1 endpoint, -17.0 ps at FF on 135; 2,365 slew pins; core_clk to the top flops 647.6 to 709.8 ps, to the partition pins 491.2 to 494.6 ps after the balance; after the ECO and its new global route: setup -71.4 ps at SS on 171 endpoints, met at FF, hold +16.7 ps SS and +1.9 ps FF, 1,604 slew pins, 0 overflow | `top-route-21`, `top-eco-6`, open |
 | top routing | clean | this RTL: not routed. `top-final-6`: 4 router violations (an M1 and an M3 short, two M3 spacing), 0 antenna nets, no open net. `top-final-5`: 6 router violations, 0 antenna nets; sign-off's routing check has not run on either | `top-eco-fix-route-9`, `top-eco-route-3` |
 | DRC, LVS | clean | this RTL: not run. `top-final-6`: LVS fails, 5 of 7 items, 2 shorts and 1 open; DRC not run. `top-final-5`: DRC passes its 3 items; LVS has no verdict (killed by the kernel at 29.2 GB beside a route) | `signoff-top-9l`, `signoff-top-7d`, `signoff-top-8l` |
 | equivalence, gate simulation, structure | pass | this RTL: not run. Last passed on `top-final-4` (RTL of 9e2aab0), gate simulation 24 of 24 | `signoff-top-6` |
