@@ -43,16 +43,19 @@ it; its row in runs/runs.rst names the commit, the flow and the machine load.
   timing group and the project's own checks ran on; `top-final-6` is
   `top-final-5` repaired on its own extraction and routed again, and its
   LVS fails. The table marks each of their figures with the layout's name.
-  The RTL since 01304d1 holds the mends that no routed layout has: deskew
-  control aligns the lanes only on one header column, with the time
-  between their stops bounded; a full deskew buffer counts one link fault;
-  the strip writer ends a field none of whose rows reaches the strip at the
-  next field's row header; the `tail` rule of the supported warps with the
-  host's field pacing; a copy of the bank array's plane select for each
-  slice; a copy of the announcement registers for each half of the
-  partition row, as the window registers have; and, in the partition, the aligner's lock word taken
-  at the new offset, so that a lane with lock hits 1 counts no disparity
-  error when it locks.
+  Both are of the RTL of 01304d1, so both hold its mends: deskew control
+  aligns the lanes only on one header column, with the time between their
+  stops bounded; a full deskew buffer counts one link fault; the strip
+  writer ends a field none of whose rows reaches the strip at the next
+  field's row header; and the `tail` rule of the supported warps with the
+  host's field pacing. Neither shows that it holds them: LVS has no clean
+  verdict on either, and equivalence and gate simulation have run on
+  neither. The RTL changes since 01304d1 are in no routed layout: a copy of
+  the bank array's plane select for each slice, a copy of the announcement
+  registers for each half of the partition row, as the window registers
+  have, and, in the partition, the aligner's lock word taken at the new
+  offset, so that a lane with lock hits 1 counts no disparity error when it
+  locks.
 - **Function, RTL and bench of this commit:** the top's function group
   passes (`function-top-26`: bench 25 of 25, coverage, mutants 27 of 30 and
   18 of 20, goals), and so does the partition's within `signoff-lane-13`.
