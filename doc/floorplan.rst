@@ -24,18 +24,28 @@ views. Its ECO then repairs it with the partition's final views
 (``build/lane/views``) on the global routes' parasitics, routes it globally
 again and routes it in detail once; ``TOP_ECO_FROM=route`` starts the ECO
 from a detailed route instead. The routed ECO database is then repaired on
-its own extraction (``flow/top/eco_fix_extract.tcl``, ``eco_fix_shift.tcl``,
-``eco_fix.tcl``, ``eco_fix_groute.tcl`` and ``eco_fix_route.tcl``,
-``TOP_ECO_FIX=1`` by default): the shift session and the functional session
-change only what their repairs need, the nets that they change are routed
-globally and in detail around every other net's wires, and the rest of the
-routing stays as it was extracted. The extraction runs in a session of its
-own and writes no database, since it rewrites the wires of the database
-that it reads, after which a detailed route of any change fails. By default
-(``TOP_ECO_FIX_SETUP=0``) the functional session repairs hold alone; with
-``TOP_ECO_FIX_SETUP=1`` it repairs slew and setup too, on the extraction
+its own extraction
+(``flow/top/eco_fix_extract.tcl``, ``eco_fix_shift.tcl``, ``eco_fix.tcl``,
+``eco_fix_groute.tcl`` and ``eco_fix_route.tcl``, ``TOP_ECO_FIX=1`` by
+default): the shift session and
+the functional session change only what their repairs need, the nets that
+they change are routed globally and in detail around every other net's
+wires, and the rest of the routing stays as it was extracted. The
+extraction runs in a session of its own and writes no database, since it
+rewrites the wires of the database that it reads, after which a detailed
+route of any change fails. By default (``TOP_ECO_FIX_SETUP=0``) that
+functional session repairs hold alone; with ``TOP_ECO_FIX_SETUP=1`` it
+repairs slew and setup too, on the extraction
 with the nets that it changes estimated at a wire capacitance scaled to the
-extraction's. The early views' LEF is the final views' LEF,
+extraction's. Without that repair (``TOP_ECO_FIX=0``) the scan_clk balance
+that the ECO's shift session made on the first global routes does not hold
+after the detailed route (shift hold -368.2 ps at SS, run top-final-7). The
+router's last violations are then mended on the routed database
+(``flow/top/route_fix.tcl``): the signal nets that its report names and
+every scan enable net lose their wires and are routed again on their guides
+around the other nets' wires, since the SE pins of scan flops stop the
+router for want of an access point when a routed database is read in a new
+session. The early views' LEF is the final views' LEF,
 which the top's back end checks (``cmp``) before the clock tree and again
 before the ECO, so a new partition layout with the same outline and pins
 (the outline is held, see the Partition document, Outline) leaves the

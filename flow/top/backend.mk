@@ -35,7 +35,9 @@ TOP_ECO_INPUT_DB := $(TOP_BUILD)/$(if $(filter route,$(TOP_ECO_FROM)),5_route,5_
 # The routed ECO database is then repaired on its own extraction
 # (TOP_ECO_FIX=1, the default: eco_fix_shift.tcl, eco_fix.tcl,
 # eco_fix_groute.tcl and eco_fix_route.tcl), which routes only the nets that
-# it changes.
+# it changes. Without it (TOP_ECO_FIX=0) the scan_clk balance that the ECO's
+# shift session made on the first global routes does not hold on the
+# detailed route: shift hold -368.2 ps at SS on top-final-7.
 TOP_ECO_FIX ?= 1
 # TOP_ECO_FIX_SETUP=0 (the default) repairs hold alone and routes only the
 # nets that the shift and hold repairs change; with 1 the functional session
@@ -46,18 +48,24 @@ ifeq ($(TOP_ECO),1)
 ifeq ($(TOP_ECO_FIX),1)
 TOP_ROUTED_STAGE := eco_fix_route
 TOP_ROUTED_DB := $(TOP_BUILD)/5_eco_fix.odb
+TOP_ROUTED_DRC := $(TOP_BUILD)/reports/5_eco_fix_route_drc.rpt
 else
 TOP_ROUTED_STAGE := eco_route
 TOP_ROUTED_DB := $(TOP_BUILD)/5_eco.odb
+TOP_ROUTED_DRC := $(TOP_BUILD)/reports/5_eco_route_drc.rpt
 endif
 else
 TOP_ROUTED_STAGE := route
 TOP_ROUTED_DB := $(TOP_BUILD)/5_route.odb
+TOP_ROUTED_DRC := $(TOP_BUILD)/reports/5_3_route_drc.rpt
 endif
+# The router's last violations are mended on the routed database
+# (route_fix.tcl), whose output the final stage reads.
+TOP_FIXED_DB := $(TOP_BUILD)/5_route_fix.odb
 
 TOP_BACK_ENV := TOP_THREADS=$(TOP_BACK_THREADS) TOP_ROUTE_END_ITER=$(TOP_ROUTE_END_ITER) TOP_PLACED_DB=$(TOP_PLACED_DB) \
   TOP_LANE_LEF=$(TOP_BACK_LANE_LEF) TOP_LANE_LIB=$(TOP_BACK_LANE_SLOW) TOP_LANE_LIB_FAST=$(TOP_BACK_LANE_FAST) \
-  TOP_LANE_GDS=$(TOP_LANE_GDS) TOP_ROUTED_DB=$(TOP_ROUTED_DB) TOP_ECO_FROM=$(TOP_ECO_INPUT) TOP_ECO_FIX_SETUP=$(TOP_ECO_FIX_SETUP)
+  TOP_LANE_GDS=$(TOP_LANE_GDS) TOP_ROUTED_DB=$(TOP_FIXED_DB) TOP_ECO_FROM=$(TOP_ECO_INPUT) TOP_ECO_FIX_SETUP=$(TOP_ECO_FIX_SETUP)
 TOP_BACK_RUN := $(TOP_BACK_ENV) openroad -no_init -no_splash -threads $(TOP_BACK_THREADS) -exit
 TOP_FINAL_ENV := $(TOP_BACK_ENV) \
   TOP_LANE_LEF=$(TOP_FINAL_LANE_LEF) TOP_LANE_LIB=$(TOP_FINAL_LANE_SLOW) TOP_LANE_LIB_FAST=$(TOP_FINAL_LANE_FAST)
@@ -124,8 +132,13 @@ $(TOP_KEYS)/eco_fix_route: $(TOP_KEYS)/eco_fix_groute TOP_FORCE
 	@mkdir -p $(TOP_KEYS) && echo $(TOP_ROUTE_END_ITER) > $(TOP_KEYS)/route_end_iter
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/eco_fix_groute $(TOP_FLOW)/eco_fix_route.tcl $(TOP_FLOW)/open_nets.tcl $(TOP_KEYS)/route_end_iter
 
-$(TOP_KEYS)/final: $(TOP_KEYS)/$(TOP_ROUTED_STAGE) TOP_FORCE
-	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/$(TOP_ROUTED_STAGE) $(TOP_FLOW)/final.tcl $(TOP_LANE_GDS)
+$(TOP_KEYS)/route_fix: $(TOP_KEYS)/$(TOP_ROUTED_STAGE) TOP_FORCE
+	@mkdir -p $(TOP_KEYS) && echo $(TOP_ROUTE_END_ITER) $(TOP_ROUTED_DB) $(TOP_ROUTED_DRC) > $(TOP_KEYS)/route_fix_input
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/$(TOP_ROUTED_STAGE) $(TOP_FLOW)/route_fix.tcl $(TOP_FLOW)/open_nets.tcl \
+	  $(TOP_KEYS)/route_fix_input
+
+$(TOP_KEYS)/final: $(TOP_KEYS)/route_fix TOP_FORCE
+	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/route_fix $(TOP_FLOW)/final.tcl $(TOP_LANE_GDS)
 
 $(TOP_KEYS)/timing: $(TOP_KEYS)/final $(TOP_KEYS)/final_lane_views TOP_FORCE
 	@$(TOP_FLOW)/stamp.sh $@ $(TOP_KEYS)/final $(TOP_KEYS)/final_lane_views $(TOP_FLOW)/final_timing.tcl \
@@ -156,7 +169,9 @@ $(eval $(call top_back_stage,eco_fix_shift,5_eco_fix_shift,eco_fix_shift.tcl,$(T
 $(eval $(call top_back_stage,eco_fix,5_eco_fix_repair,eco_fix.tcl,$(TOP_BUILD)/5_eco_fix_shift.odb,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco_fix_groute,5_eco_fix_global_route,eco_fix_groute.tcl,$(TOP_BUILD)/5_eco_fix_repair.odb,$(TOP_FINAL_RUN)))
 $(eval $(call top_back_stage,eco_fix_route,5_eco_fix,eco_fix_route.tcl,$(TOP_BUILD)/5_eco_fix_global_route.odb,$(TOP_FINAL_RUN)))
-$(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_ROUTED_DB),$(TOP_FINAL_RUN)))
+$(eval $(call top_back_stage,route_fix,5_route_fix,route_fix.tcl,$(TOP_ROUTED_DB),\
+  TOP_ROUTE_FIX_INPUT=$(basename $(notdir $(TOP_ROUTED_DB))) TOP_ROUTE_FIX_DRC=$(TOP_ROUTED_DRC) $(TOP_BACK_RUN)))
+$(eval $(call top_back_stage,final,6_final,final.tcl,$(TOP_FIXED_DB),$(TOP_FINAL_RUN)))
 
 # timing of the final database, one session for each mode and corner
 $(TOP_BUILD)/reports/6_final_timing.rpt: $(TOP_KEYS)/timing | $(TOP_BUILD)/6_final.odb
