@@ -12,9 +12,9 @@ one die, `warp_engine`, with eight hardened `warp_lane` partitions, 48
 
 ![warp_engine routed](runs/warp_engine_route.png)
 
-The picture is the last routed top, `top-final-6`: the RTL of 01304d1, not
-the RTL of this commit (all routing shown; the partitions along the south
-edge, the bank array above the band).
+The picture is `top-final-7`, the routed top of the RTL of this commit (all
+routing shown; the partitions along the south edge, the bank array above
+the band).
 
 ## Status
 
@@ -23,39 +23,42 @@ it; its row in runs/runs.rst names the commit, the flow and the machine load.
 
 - **Partition, RTL of this commit: signed off.** `warp_lane` was laid out
   from an empty build folder (`lane-final-14`) and its whole sign-off run
-  ends in SIGNOFF PASS (`signoff-lane-13`).
-- **Top, RTL of this commit: laid out through its ECO on the global
-  routes.** Its detailed route, final stage, LVS, equivalence, gate simulation and
-  sign-off groups have not run, so no sign-off figure of the top describes
-  this RTL. Placement ends at -90.5 ps of setup at SS on its estimates
-  after legalization and at -10.8 ps after its setup repair, with every
-  window and announcement bit within the span of its partition pins
-  (`top-place-27`). The global route reaches 0 overflow in its first round
-  and reads -118.4 ps of setup at SS after the clock balance, hold -1.2 ps
-  at SS and -17.0 ps at FF, and 2,365 slew pins (`top-route-21`). The
-  ECO with the partition's final views meets shift hold (+5.0 ps) and, on
-  the global routes' parasitics, setup and hold; after its new global route
-  of the whole design (0 overflow) setup reads -71.4 ps at SS on 171
-  endpoints, hold is met at SS and FF, and 1,604 pins are over the slew
-  limit (`top-eco-shift-8`, `top-eco-6`).
-- **Last routed top: RTL of 01304d1.** `top-final-5` (its ECO from the
-  global routes, then a detailed route) is the last top that sign-off's
-  timing group and the project's own checks ran on; `top-final-6` is
-  `top-final-5` repaired on its own extraction and routed again, and its
-  LVS fails. The table marks each of their figures with the layout's name.
-  Both are of the RTL of 01304d1, so both hold its mends: deskew control
-  aligns the lanes only on one header column, with the time between their
-  stops bounded; a full deskew buffer counts one link fault; the strip
-  writer ends a field none of whose rows reaches the strip at the next
-  field's row header; and the `tail` rule of the supported warps with the
-  host's field pacing. Neither shows that it holds them: LVS has no clean
-  verdict on either, and equivalence and gate simulation have run on
-  neither. The RTL changes since 01304d1 are in no routed layout: a copy of
-  the bank array's plane select for each slice, a copy of the announcement
-  registers for each half of the partition row, as the window registers
-  have, and, in the partition, the aligner's lock word taken at the new
-  offset, so that a lane with lock hits 1 counts no disparity error when it
-  locks.
+  ends in SIGNOFF PASS (`signoff-lane-13`). Built again from an empty build
+  folder on another machine, it gives the same figures, and the whole run
+  ends in SIGNOFF PASS with its record check passing (`lane-final-15`,
+  `signoff-lane-14`).
+- **Top, RTL of this commit: routed and through its final stage, not
+  signed off** (`top-final-7`). Its ECO from the global routes with the
+  partition's final views (`top-eco-7`), one detailed route (`top-eco-route-4`,
+  1 short left) and the mend of that short on the routed database
+  (`top-route-fix-1`, 0 router violations, 0 antenna nets, no open net) were
+  taken to the final stage without the repair on the routed database's
+  extraction (`TOP_ECO_FIX=0`). Sign-off on this layout: equivalence against
+  the RTL of this commit passes (6 of 6 items), and so do the structure, size
+  and placement checks, and gate simulation of its netlist passes 24 of 24
+  (`signoff-top-10s`); LVS passes 7 of 7 (`signoff-top-10l`). So the mends
+  listed below are in a layout whose LVS is clean and whose netlist is
+  equivalent to the RTL and passes gate simulation. Sign-off's timing, DRC,
+  routing, IR and function groups and the project's own checks have not run
+  on it. The flow's own timing on its extraction misses: func
+  setup -161.4 ps at SS on 557 endpoints, FF hold -19.7 ps on 339, shift hold
+  -368.2 ps at SS and -399.1 ps at FF, 2,259 slew pins at SS. The shift
+  misses come from the scan_clk balance, which the ECO's shift session made
+  on the first global routes and which the detailed route does not keep; the
+  repair on the routed database (`TOP_ECO_FIX=1`, the default) is made for
+  them and has not run on this layout.
+- **Earlier routed tops: RTL of 01304d1.** `top-final-5` and `top-final-6`
+  (the latter repaired on its own extraction, with an LVS that fails) hold
+  that RTL's mends: deskew control aligns the lanes only on one header
+  column, with the time between their stops bounded; a full deskew buffer
+  counts one link fault; the strip writer ends a field none of whose rows
+  reaches the strip at the next field's row header; and the `tail` rule of
+  the supported warps with the host's field pacing. Neither shows that it
+  holds them: LVS has no clean verdict on either, and equivalence and gate
+  simulation ran on neither. `top-final-7` holds them too, with the changes
+  since: a copy of the bank array's plane select for each slice, a copy of
+  the announcement registers for each half of the partition row, and, in the
+  partition, the aligner's lock word taken at the new offset.
 - **Function, RTL and bench of this commit:** the top's function group
   passes (`function-top-26`: bench 25 of 25, coverage, mutants 27 of 30 and
   18 of 20, goals), and so does the partition's within `signoff-lane-13`.
@@ -83,13 +86,13 @@ it; its row in runs/runs.rst names the commit, the flow and the machine load.
 | top setup at placement | within 5% of 1 ns | this RTL: WNS -90.5 ps and TNS -4,832.2 ps after legalization, -10.8 ps on 100 endpoints after the setup repair (a bank write-data pin of slice 7); hold +26.3 ps | `top-place-27` |
 | top at the tree stage and repair | met | this RTL: top flops 623.6 to 675.6 ps of core_clk at SS, 52.0 ps of spread, partition pins 454.5 to 456.2 ps (estimate, `top-cts-35`); after the repair setup -81.2 ps at SS on 192 endpoints, hold +14.8 ps SS and +7.7 ps FF, 2 slew pins (`top-repair-18`) | `top-cts-35`, `top-repair-18`, open |
 | top at global route | met, no overflow | this RTL: 0 overflow, 3.56 m of wire; setup -76.3 ps at SS before the clock balance and -118.4 ps on 249 endpoints after it (a partition's dsk_word into deskew control over three repeaters), met at FF; hold -1.2 ps at SS on 1 endpoint, -17.0 ps at FF on 135; 2,365 slew pins; core_clk to the top flops 647.6 to 709.8 ps, to the partition pins 491.2 to 494.6 ps after the balance; after the ECO and its new global route: setup -71.4 ps at SS on 171 endpoints, met at FF, hold +16.7 ps SS and +1.9 ps FF, 1,604 slew pins, 0 overflow | `top-route-21`, `top-eco-6`, open |
-| top routing | clean | this RTL: not routed. `top-final-6`: 4 router violations (an M1 and an M3 short, two M3 spacing), 0 antenna nets, no open net. `top-final-5`: 6 router violations, 0 antenna nets; sign-off's routing check has not run on either | `top-eco-fix-route-9`, `top-eco-route-3` |
-| DRC, LVS | clean | this RTL: not run. `top-final-6`: LVS fails, 5 of 7 items, 2 shorts and 1 open; DRC not run. `top-final-5`: DRC passes its 3 items; LVS has no verdict (killed by the kernel at 29.2 GB beside a route) | `signoff-top-9l`, `signoff-top-7d`, `signoff-top-8l` |
-| equivalence, gate simulation, structure | pass | this RTL: not run. Last passed on `top-final-4` (RTL of 9e2aab0), gate simulation 24 of 24 | `signoff-top-6` |
-| top slack, sign-off | met in both modes at SS, TT and FF | this RTL: not run. `top-final-5`: func setup -226.1 ps at SS on 305 endpoints (the fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps at FF on 82 endpoints; shift setup met; shift hold -130.0 ps at SS, -165.6 ps at TT, -179.2 ps at FF. `top-final-6`, the flow's own timing (not sign-off): func setup -225.8 ps at SS on 355 endpoints, hold +19.9 ps SS and +3.9 ps FF, shift hold +8.3 ps SS and -3.8 ps FF on 2 endpoints | `signoff-top-7t`, `top-final-6` |
-| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | this RTL: not run. `top-final-5`: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns); port skew and clock slew pass. `top-final-6` (own timing): 2,133 pins at SS | `signoff-top-7t`, `top-final-6` |
-| flat timing, both levels | met | this RTL: not run. `top-final-5`: func setup -341.5 ps at SS, hold -11.3 ps at FF; shift setup met, shift hold -125.7 ps at SS and -180.2 ps at FF with the registers behind clock gates timed | `own-checks-5` |
-| core_clk insertion and skew | 595 ps, 100 ps | this RTL: not routed (the global route's figures in the rows above). `top-final-5`: 552.6 to 739.3 ps at SS, 186.7 ps of skew; 160.7 ps at TT, 153.6 ps at FF | `own-checks-5` |
+| top routing | clean | this RTL: 0 router violations, 0 antenna nets, no open net after the mend of the detailed route's one short (`top-route-fix-1`); 3.18 m of wire; sign-off's routing check has not run on it | `top-eco-route-4`, `top-route-fix-1` |
+| DRC, LVS | clean | `top-final-7`: LVS passes 7 of 7 (metal and vias traced to the cells' pins, as the kit has no LVS deck; the partitions and macros taken as their LEF pins); DRC not run | `signoff-top-10l` |
+| equivalence, gate simulation, structure | pass | `top-final-7`: equivalence with the RTL of this commit 6 of 6, structure 7 of 7, gate simulation 24 of 24, RTL checks 7 of 7 | `signoff-top-10s` |
+| top slack, sign-off | met in both modes at SS, TT and FF | `top-final-7`: sign-off's timing group has not run; the flow's own timing on its extraction: func setup -161.4 ps at SS on 557 endpoints (u_lane0's smp_valid into the output collector over seven repeaters), met at FF; func hold +18.0 ps at SS, -19.7 ps at FF on 339 endpoints; shift setup -244.3 ps at SS on 2 endpoints; shift hold -368.2 ps at SS and -399.1 ps at FF. Earlier, on the RTL of 01304d1, `top-final-5`: func setup -226.1 ps at SS on 305 endpoints (the fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps at FF on 82 endpoints; shift setup met; shift hold -130.0 ps at SS, -165.6 ps at TT, -179.2 ps at FF. `top-final-6`, the flow's own timing (not sign-off): func setup -225.8 ps at SS on 355 endpoints, hold +19.9 ps SS and +3.9 ps FF, shift hold +8.3 ps SS and -3.8 ps FF on 2 endpoints | `signoff-top-7t`, `top-final-6` |
+| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | `top-final-7`, the flow's own timing: 2,259 pins over at SS, 1,129 at FF; sign-off not run. `top-final-5`: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns); port skew and clock slew pass. `top-final-6` (own timing): 2,133 pins at SS | `signoff-top-7t`, `top-final-6` |
+| flat timing, both levels | met | not run on `top-final-7`. `top-final-5`: func setup -341.5 ps at SS, hold -11.3 ps at FF; shift setup met, shift hold -125.7 ps at SS and -180.2 ps at FF with the registers behind clock gates timed | `own-checks-5` |
+| core_clk insertion and skew | 595 ps, 100 ps | `top-final-7`, the flow's own timing at SS: top flops 620.3 to 719.1 ps, partition flops by their view up to 734.4 ps, 122.1 ps over every flop and macro; the own check has not run on it. `top-final-5`: 552.6 to 739.3 ps at SS, 186.7 ps of skew; 160.7 ps at TT, 153.6 ps at FF | `own-checks-5` |
 | lane_rclk insertion and skew | 350 ps, 80 ps | `top-final-5`: 140.4 to 193.7 ps, 53.3 ps of skew at SS | `own-checks-5` |
 | Gray buses | 800 ps each bit, spread 200 ps | `top-final-5`: 24 buses, at most 420.5 ps a bit and 57.7 ps of spread at SS, 285.0 and 37.0 ps at TT, 207.9 and 27.2 ps at FF | `own-checks-5`, `own-checks-6` |
 | scan shift | every chain shifts | `top-final-5`: all 8 chains shift 64 of 64 pattern bits at their traced lengths (3,630 to 3,631) | `own-checks-6` |
@@ -104,43 +107,36 @@ typical-only timing model and are estimates too.
 
 ## Open items
 
-- The top of this commit's RTL has no detailed route. The detailed route
-  of the ECO's database (`top-eco-6`) comes next, then the final stage
-  (`make top-final` runs them, with the repair on the routed database
-  between them by default). The top's detailed route takes about 4
-  hours at 12 threads and up to 36 GB, and needs the machine to itself.
-- The misses of the last routed tops, on the RTL of 01304d1, which
-  signoff/pending lists with their figures: func setup at SS on the
-  announcement broadcast (one copy of the announcement registers drove all
-  eight partitions; this RTL has a copy for each half of the row), shift
-  hold where the ECO's second global route rerouted the nets that its shift
-  session had balanced, 2,087 slew pins, the core_clk insertion and skew,
-  and the LVS shorts and open of `top-final-6`: one short at the router's
-  violations, and a short and the open at the two scan_clk buffers that
-  the repair's shift session put before the core multiplexer, where its
-  functional session kept the wire of the net before them, which still ran
-  to the multiplexer's pin.
-- The top's setup on the global routes misses by 118.4 ps at SS: the
-  clock balance delays the partition pins by about 70 ps to aim the
-  partitions' own flops at the top flops' mean, and the worst paths run
-  from a partition's dsk_word output into deskew control over three
-  repeaters of 160 to 190 ps each (`top-route-21`). The ECO's repair met
-  setup on those routes, and its new global route of every net left
-  -71.4 ps on 171 endpoints (`top-eco-6`), whose paths have not been read.
+- The top of this commit's RTL (`top-final-7`) is routed but not signed
+  off. Sign-off's timing, DRC, routing, IR and function groups and the
+  project's own checks have not run on it,.
+  The next step is the repair on the routed database (`make top-final`
+  with `TOP_ECO_FIX=1`, the default: flow/top/eco_fix_extract.tcl,
+  eco_fix_shift.tcl, eco_fix.tcl, eco_fix_groute.tcl and
+  eco_fix_route.tcl) from the ECO's detailed route, then the mend of the
+  router's last violations and the final stage. Those scripts made
+  `top-final-6` on the RTL of 01304d1 (extraction, shift session, repair and
+  global route at b5307eb, detailed route at a131acd, final stage at
+  5bd5def), whose LVS failed on two shorts and an open where the functional
+  session kept the wire of a net that its shift session had changed; since
+  b89fef0 that session routes every such net again, and no layout has been
+  made with it.
+- The misses of `top-final-7` on the flow's own timing, which
+  signoff/pending lists with sign-off's figures of the last top that its
+  timing group ran on (`top-final-5`, RTL of 01304d1) until that group runs
+  on `top-final-7`: func setup -161.4 ps at SS on 557 endpoints, the worst
+  from u_lane0's smp_valid, 425.7 ps out of the partition by its view, into
+  the output collector's near_valid over seven BUFx3 repeaters; FF hold
+  -19.7 ps on 339 endpoints; shift hold -368.2 ps at SS and -399.1 ps at FF,
+  since scan_clk reaches the partition pins at 1,253.7 to 1,647.9 ps after
+  the detailed route where the ECO's shift session aimed them all at
+  1,482.4 ps on the first global routes; 2,259 slew pins at SS.
 - The ECO from the global routes repairs on their parasitics and then
-  routes every net globally again, which undoes part of its repair: on the
-  RTL of 01304d1 setup went from -4.4 ps to -93.6 ps and FF hold from met to
-  -12.3 ps (`top-eco-4`). The repair on the routed database (`make
-  top-eco-fix`, on by default with `TOP_ECO_FIX=1`; flow/top/eco_fix.tcl,
-  eco_fix_common.tcl, eco_fix_extract.tcl, eco_fix_shift.tcl,
-  eco_fix_groute.tcl and eco_fix_route.tcl) made `top-final-6`: its
-  extraction, shift session, repair and global route with the scripts of
-  b5307eb, its detailed route with eco_fix_route.tcl of a131acd and the
-  final stage of 5bd5def. Since then its functional session routes every
-  net that its shift session changed (b89fef0), where `top-final-6`'s LVS
-  shorts and open came from; no layout has been made with that change.
-  Whether the layout of this RTL needs the repair is not known until its
-  ECO has been routed.
+  routes every net globally again, which undoes part of its repair: setup
+  at SS went from met on the first global routes' parasitics to -71.4 ps on
+  171 endpoints after the second global route (`top-eco-7`, as in
+  `top-eco-6`), and to -161.4 ps after the detailed route and extraction
+  (`top-final-7`). On the RTL of 01304d1 the same happened (`top-eco-4`).
 - Slew: most of the routed top's slew pins are single-sink legs of 110 to
   125 um driven by an LVT BUFx6f and window-bus inverters driving four
   partition pins 236 to 350 um apart (`top-slew-study-1`, on `top-final-6`'s
@@ -213,7 +209,7 @@ typical-only timing model and are estimates too.
   stage renames them before it writes the global routes' SPEF, and the final
   stage renames any left, so that the netlist is legal Verilog.
 - No RTL commit is a candidate for freeze: the top of this RTL is not
-  routed, and its closure may call for RTL changes.
+  signed off, and its closure may call for RTL changes.
 
 ## Documents
 
@@ -244,7 +240,8 @@ Python 3 with pytest.
     make top-place           the top from synthesis to placement, on the early views
     make top-final           from the placed top: tree, repair, global route, ECO,
                              detailed route, the repair on the routed database
-                             (TOP_ECO_FIX=1, the default) and final stage
+                             (TOP_ECO_FIX=1, the default), the mend of the
+                             router's last violations and final stage
     make signoff             both levels' sign-off, the top in groups, and the
                              project's own checks
 
