@@ -38,11 +38,13 @@ it; its row in runs/runs.rst names the commit, the flow and the machine load.
   and placement checks, and gate simulation of its netlist passes 24 of 24
   (`signoff-top-10s`); LVS passes 7 of 7 (`signoff-top-10l`). So the mends
   listed below are in a layout whose LVS is clean and whose netlist is
-  equivalent to the RTL and passes gate simulation. Sign-off's timing, DRC,
-  routing, IR and function groups and the project's own checks have not run
-  on it. The flow's own timing on its extraction misses: func
-  setup -161.4 ps at SS on 557 endpoints, FF hold -19.7 ps on 339, shift hold
-  -368.2 ps at SS and -399.1 ps at FF, 2,259 slew pins at SS. The shift
+  equivalent to the RTL and passes gate simulation. Sign-off's timing group
+  (`signoff-top-10t`, stopped before its clocks, sdc, constrained and
+  exceptions checks reported) misses: func setup -161.4 ps at SS on 557 endpoints,
+  FF hold -19.7 ps on 337, shift hold -368.2 ps at SS and -399.1 ps at FF,
+  2,259 slew pins at SS. Sign-off's DRC was started and stopped after 157 of
+  its windows with no verdict; its routing, IR and function groups and the
+  project's own checks have not run on it. The shift
   misses come from the scan_clk balance, which the ECO's shift session made
   on the first global routes and which the detailed route does not keep; the
   repair on the routed database (`TOP_ECO_FIX=1`, the default) is made for
@@ -89,8 +91,8 @@ it; its row in runs/runs.rst names the commit, the flow and the machine load.
 | top routing | clean | this RTL: 0 router violations, 0 antenna nets, no open net after the mend of the detailed route's one short (`top-route-fix-1`); 3.18 m of wire; sign-off's routing check has not run on it | `top-eco-route-4`, `top-route-fix-1` |
 | DRC, LVS | clean | `top-final-7`: LVS passes 7 of 7 (metal and vias traced to the cells' pins, as the kit has no LVS deck; the partitions and macros taken as their LEF pins); DRC not run | `signoff-top-10l` |
 | equivalence, gate simulation, structure | pass | `top-final-7`: equivalence with the RTL of this commit 6 of 6, structure 7 of 7, gate simulation 24 of 24, RTL checks 7 of 7 | `signoff-top-10s` |
-| top slack, sign-off | met in both modes at SS, TT and FF | `top-final-7`: sign-off's timing group has not run; the flow's own timing on its extraction: func setup -161.4 ps at SS on 557 endpoints (u_lane0's smp_valid into the output collector over seven repeaters), met at FF; func hold +18.0 ps at SS, -19.7 ps at FF on 339 endpoints; shift setup -244.3 ps at SS on 2 endpoints; shift hold -368.2 ps at SS and -399.1 ps at FF. Earlier, on the RTL of 01304d1, `top-final-5`: func setup -226.1 ps at SS on 305 endpoints (the fld_step broadcast into `u_lane7`), met at TT and FF; func hold -11.3 ps at FF on 82 endpoints; shift setup met; shift hold -130.0 ps at SS, -165.6 ps at TT, -179.2 ps at FF. `top-final-6`, the flow's own timing (not sign-off): func setup -225.8 ps at SS on 355 endpoints, hold +19.9 ps SS and +3.9 ps FF, shift hold +8.3 ps SS and -3.8 ps FF on 2 endpoints | `signoff-top-7t`, `top-final-6` |
-| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | `top-final-7`, the flow's own timing: 2,259 pins over at SS, 1,129 at FF; sign-off not run. `top-final-5`: 2,087 pins over at SS, 1,109 at TT, 1,055 at FF (worst 0.828 ns); port skew and clock slew pass. `top-final-6` (own timing): 2,133 pins at SS | `signoff-top-7t`, `top-final-6` |
+| top slack, sign-off | met in both modes at SS, TT and FF | `top-final-7`: func setup -161.4 ps at SS on 557 endpoints (u_lane0's smp_valid into the output collector over seven repeaters), met at TT and FF; func hold -1.0 ps at TT on 2 endpoints and -19.7 ps at FF on 337; func removal -9.1 ps at FF on 2 core reset copies; shift setup at scan_out[7] -244.3 ps at SS and -110.5 ps at TT; shift hold -368.2 ps at SS, -394.5 ps at TT, -399.1 ps at FF. On the RTL of 01304d1, `top-final-5`: func setup -226.1 ps at SS, shift hold -179.2 ps at FF | `signoff-top-10t`, `signoff-top-7t` |
+| top slew and port skew, sign-off | 0.32 ns; port registers within 50 ps of their mean | `top-final-7`: 2,259 pins over at SS, 1,237 at TT, 1,129 at FF (worst 0.959 ns at the input of an ECO scan_clk delay buffer); its clock slew and port skew items had not reported when the run was stopped. `top-final-5`: 2,087 pins at SS | `signoff-top-10t`, `signoff-top-7t` |
 | flat timing, both levels | met | not run on `top-final-7`. `top-final-5`: func setup -341.5 ps at SS, hold -11.3 ps at FF; shift setup met, shift hold -125.7 ps at SS and -180.2 ps at FF with the registers behind clock gates timed | `own-checks-5` |
 | core_clk insertion and skew | 595 ps, 100 ps | `top-final-7`, the flow's own timing at SS: top flops 620.3 to 719.1 ps, partition flops by their view up to 734.4 ps, 122.1 ps over every flop and macro; the own check has not run on it. `top-final-5`: 552.6 to 739.3 ps at SS, 186.7 ps of skew; 160.7 ps at TT, 153.6 ps at FF | `own-checks-5` |
 | lane_rclk insertion and skew | 350 ps, 80 ps | `top-final-5`: 140.4 to 193.7 ps, 53.3 ps of skew at SS | `own-checks-5` |
@@ -108,8 +110,9 @@ typical-only timing model and are estimates too.
 ## Open items
 
 - The top of this commit's RTL (`top-final-7`) is routed but not signed
-  off. Sign-off's timing, DRC, routing, IR and function groups and the
-  project's own checks have not run on it,.
+  off. Its timing misses (below); sign-off's DRC has no verdict on it
+  (stopped after 157 windows for the end of the session), and its routing,
+  IR and function groups and the project's own checks have not run on it.
   The next step is the repair on the routed database (`make top-final`
   with `TOP_ECO_FIX=1`, the default: flow/top/eco_fix_extract.tcl,
   eco_fix_shift.tcl, eco_fix.tcl, eco_fix_groute.tcl and
@@ -121,16 +124,16 @@ typical-only timing model and are estimates too.
   session kept the wire of a net that its shift session had changed; since
   b89fef0 that session routes every such net again, and no layout has been
   made with it.
-- The misses of `top-final-7` on the flow's own timing, which
-  signoff/pending lists with sign-off's figures of the last top that its
-  timing group ran on (`top-final-5`, RTL of 01304d1) until that group runs
-  on `top-final-7`: func setup -161.4 ps at SS on 557 endpoints, the worst
-  from u_lane0's smp_valid, 425.7 ps out of the partition by its view, into
-  the output collector's near_valid over seven BUFx3 repeaters; FF hold
-  -19.7 ps on 339 endpoints; shift hold -368.2 ps at SS and -399.1 ps at FF,
-  since scan_clk reaches the partition pins at 1,253.7 to 1,647.9 ps after
-  the detailed route where the ECO's shift session aimed them all at
-  1,482.4 ps on the first global routes; 2,259 slew pins at SS.
+- The timing misses of `top-final-7`, which signoff/pending lists with
+  sign-off's figures (`signoff-top-10t`): func setup -161.4 ps at SS on 557
+  endpoints, the worst from u_lane0's smp_valid, 425.7 ps out of the
+  partition by its view, into the output collector's near_valid over seven
+  BUFx3 repeaters; FF hold -19.7 ps on 337 endpoints, TT hold -1.0 ps on 2,
+  FF removal -9.1 ps at two core reset copies; shift setup -244.3 ps at the
+  scan_out[7] port; shift hold -368.2 ps at SS and -399.1 ps at FF, since
+  scan_clk reaches the partition pins at 1,253.7 to 1,647.9 ps after the
+  detailed route where the ECO's shift session aimed them all at 1,482.4 ps
+  on the first global routes; 2,259 slew pins at SS.
 - The ECO from the global routes repairs on their parasitics and then
   routes every net globally again, which undoes part of its repair: setup
   at SS went from met on the first global routes' parasitics to -71.4 ps on
